@@ -1,0 +1,40 @@
+#!/bin/bash
+# Continuous-integration checks
+
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build
+passed=0
+failed=0
+failures=()
+
+# run one step and count it
+step() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name FAILED in $((SECONDS - start)) s"
+  fi
+}
+
+step "lock, design and bench" signoff run signoff/bingol_urc.toml --only lock,design,bench --out build/signoff_ci_bench
+step "mutants" signoff run signoff/bingol_urc.toml --only mutants --out build/signoff_ci_mutants
+step "four-state reset check" make --no-print-directory xcheck
+step "flow through placement" make --no-print-directory place
+step "early sign-off on the placed database" make --no-print-directory early
+step "floorplan and scan check" make --no-print-directory check-floorplan
+step "floorplan check on a broken input" make --no-print-directory check-floorplan-bad
+
+echo
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]

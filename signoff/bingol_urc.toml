@@ -1,0 +1,23 @@
+include = "signoff/bingol_urc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/asap7/bingol_urc/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/bingol_urc/base/6_final.odb"
+gds = "build/flow/results/asap7/bingol_urc/base/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+# functional and scan-shift modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
