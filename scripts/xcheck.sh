@@ -11,7 +11,7 @@ platform="$FLOW_HOME/platforms/asap7/verilog"
 rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 echo "xcheck: compiling"
 iverilog -g2012 -o "$out/xcheck.vvp" -s xcheck_tb \
-  "$platform/fakeram_256x128.v" rtl/models/fakeram7_64x256.sv \
+  rtl/models/fakeram_256x128.sv rtl/models/fakeram7_64x256.sv \
   "$platform/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
   $rtl tb/xcheck_tb.sv
 

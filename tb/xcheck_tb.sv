@@ -68,7 +68,7 @@ module xcheck_tb;
   int west_idles = 0;
 
   // control outputs must be known once reset has acted
-  always @(posedge core_clk) begin
+  always @(negedge core_clk) begin
     if (checking) begin
       if ($isunknown(dfe_ready)) begin
         errors++;
@@ -81,11 +81,12 @@ module xcheck_tb;
     end
   end
 
-  always @(posedge ring_tx_clk) begin
+  always @(negedge ring_tx_clk) begin
     if (checking) begin
       if ($isunknown({east_tx_valid, east_tx_sop, east_tx_eop, west_tx_valid, west_tx_sop, west_tx_eop})) begin
         errors++;
-        $display("XCHECK: tx control unknown at %0t", $time);
+        $display("XCHECK: tx control unknown at %0t: east %b%b%b west %b%b%b", $time,
+          east_tx_valid, east_tx_sop, east_tx_eop, west_tx_valid, west_tx_sop, west_tx_eop);
       end
       if (east_tx_valid && east_tx_sop && $isunknown(east_tx_data[63:0])) begin
         errors++;
@@ -108,10 +109,10 @@ module xcheck_tb;
     end
   end
 
-  always @(posedge reg_clk) begin
+  always @(negedge reg_clk) begin
     if (checking && $isunknown({reg_out_valid, reg_irq})) begin
       errors++;
-      $display("XCHECK: register ring output unknown at %0t", $time);
+      $display("XCHECK: register ring output unknown at %0t: valid %b irq %b", $time, reg_out_valid, reg_irq);
     end
   end
 
@@ -185,7 +186,8 @@ module xcheck_tb;
     repeat (8) @(posedge reg_clk);
     checking = 1'b1;
 
-    // first node of a two-node ring, eastbound working
+    // first node of a two-node ring, eastbound working, with no break in the run
+    write_register(8'h03, 32'h000F_FFFF);
     write_register(8'h01, 32'h0104_0110);
     $display("XCHECK: ring register written at %0t", $time);
     send_block(4'd0, 32'd100);

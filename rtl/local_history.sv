@@ -1,0 +1,731 @@
+// Local history banks and slot table
+
+module local_history
+  import bingol_pkg::*;
+#(
+  parameter int WB_DEPTH = 8,
+  parameter int WB_LAG = 5
+) (
+  input  logic                 clk,
+  input  logic                 rst,
+
+  input  logic [2:0]           node_index,
+  input  logic                 work_dir,
+
+  input  logic                 ingress_valid,
+  output logic                 ingress_ready,
+  input  logic                 ingress_write,
+  input  logic                 ingress_drop,
+  input  logic [3:0]           ingress_drop_carrier,
+  input  logic                 ingress_sob,
+  input  logic                 ingress_last,
+  input  logic [3:0]           ingress_carrier,
+  input  logic [5:0]           ingress_word,
+  input  logic [31:0]          ingress_ts,
+  input  logic [127:0]         ingress_data,
+
+  input  logic                 e_rd_req,
+  input  logic [3:0]           e_rd_carrier,
+  input  logic [5:0]           e_rd_word,
+  output logic                 e_rd_gnt,
+  output logic                 e_rd_valid,
+  output logic [127:0]         e_rd_data,
+  input  logic                 w_rd_req,
+  input  logic [3:0]           w_rd_carrier,
+  input  logic [5:0]           w_rd_word,
+  output logic                 w_rd_gnt,
+  output logic                 w_rd_valid,
+  output logic [127:0]         w_rd_data,
+
+  input  logic                 e_wb_valid,
+  input  logic [3:0]           e_wb_carrier,
+  input  logic [5:0]           e_wb_word,
+  input  logic [127:0]         e_wb_data,
+  output logic                 e_wb_ready,
+  input  logic                 w_wb_valid,
+  input  logic [3:0]           w_wb_carrier,
+  input  logic [5:0]           w_wb_word,
+  input  logic [127:0]         w_wb_data,
+  output logic                 w_wb_ready,
+
+  input  logic                 e_rdr_active,
+  input  logic [3:0]           e_rdr_carrier,
+  input  logic [6:0]           e_rdr_next_word,
+  input  logic [31:0]          e_rdr_ts,
+  input  logic                 w_rdr_active,
+  input  logic [3:0]           w_rdr_carrier,
+  input  logic [6:0]           w_rdr_next_word,
+  input  logic [31:0]          w_rdr_ts,
+
+  input  logic                 e_mask_or_valid,
+  input  logic [3:0]           e_mask_or_carrier,
+  input  logic [31:0]          e_mask_or_ts,
+  input  logic [7:0]           e_mask_or_bits,
+  input  logic                 w_mask_or_valid,
+  input  logic [3:0]           w_mask_or_carrier,
+  input  logic [31:0]          w_mask_or_ts,
+  input  logic [7:0]           w_mask_or_bits,
+  input  logic                 e_final_sent_set,
+  input  logic [3:0]           e_final_sent_carrier,
+  input  logic [31:0]          e_final_sent_ts,
+  input  logic                 w_final_sent_set,
+  input  logic [3:0]           w_final_sent_carrier,
+  input  logic [31:0]          w_final_sent_ts,
+  input  logic                 e_sent_set,
+  input  logic [3:0]           e_sent_carrier,
+  input  logic [31:0]          e_sent_ts,
+  input  logic                 w_sent_set,
+  input  logic [3:0]           w_sent_carrier,
+  input  logic [31:0]          w_sent_ts,
+
+  output logic [15:0][31:0]    slot_ts,
+  output logic [15:0][1:0]     slot_state,
+  output logic [15:0][19:0]    slot_done_time,
+  output logic [15:0][7:0]     slot_head_mask,
+  output logic [15:0]          slot_final_sent,
+  output logic [15:0]          slot_sent_e,
+  output logic [15:0]          slot_sent_w,
+  output logic [19:0]          now,
+  output logic                 done_valid,
+  output logic [3:0]           done_carrier,
+  output logic [31:0]          done_ts,
+  output logic                 final_lost
+);
+
+  localparam int WB_STORE = WB_DEPTH - 1;
+  localparam int WB_POINTER_BITS = $clog2(WB_STORE);
+  localparam int WB_COUNT_BITS = $clog2(WB_DEPTH + 1);
+  localparam int WB_READY_LIMIT = WB_DEPTH - WB_LAG - 1;
+
+  // Direction 0 is E and direction 1 is W throughout.
+  logic [1:0]        rd_req;
+  logic [1:0][3:0]   rd_carrier;
+  logic [1:0][5:0]   rd_word;
+  logic [1:0]        rd_gnt;
+  logic [1:0]        rd_valid;
+  logic [1:0][127:0] rd_data;
+  logic [1:0]        wb_valid;
+  logic [1:0][3:0]   wb_carrier;
+  logic [1:0][5:0]   wb_word;
+  logic [1:0][127:0] wb_data;
+  logic [1:0]        wb_ready;
+  logic [1:0]        rdr_active;
+  logic [1:0][3:0]   rdr_carrier;
+  logic [1:0][6:0]   rdr_next_word;
+  logic [1:0][31:0]  rdr_ts;
+
+  assign rd_req = {w_rd_req, e_rd_req};
+  assign rd_carrier = {w_rd_carrier, e_rd_carrier};
+  assign rd_word = {w_rd_word, e_rd_word};
+  assign e_rd_gnt = rd_gnt[0];
+  assign w_rd_gnt = rd_gnt[1];
+  assign e_rd_valid = rd_valid[0];
+  assign w_rd_valid = rd_valid[1];
+  assign e_rd_data = rd_data[0];
+  assign w_rd_data = rd_data[1];
+  assign wb_valid = {w_wb_valid, e_wb_valid};
+  assign wb_carrier = {w_wb_carrier, e_wb_carrier};
+  assign wb_word = {w_wb_word, e_wb_word};
+  assign wb_data = {w_wb_data, e_wb_data};
+  assign e_wb_ready = wb_ready[0];
+  assign w_wb_ready = wb_ready[1];
+  assign rdr_active = {w_rdr_active, e_rdr_active};
+  assign rdr_carrier = {w_rdr_carrier, e_rdr_carrier};
+  assign rdr_next_word = {w_rdr_next_word, e_rdr_next_word};
+  assign rdr_ts = {w_rdr_ts, e_rdr_ts};
+
+  // give the reverse direction first access (W while E carries the sums)
+  logic [1:0] first;
+
+  assign first = work_dir ? 2'b01 : 2'b10;
+
+  // count core cycles
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      now <= 20'd0;
+    end else begin
+      now <= now + 20'd1;
+    end
+  end
+
+  // stage ingress writes
+  // Two entries let ingress_ready come from a flop. The slot table takes a sob or drop when
+  // the entry is loaded, at least one cycle before its word can be written.
+  logic         load;
+  logic         write_valid;
+  logic         write_stale;
+  logic         write_last;
+  logic [3:0]   write_carrier;
+  logic [5:0]   write_word;
+  logic [31:0]  write_ts;
+  logic [127:0] write_data;
+  logic         write_go;
+
+  logic [1:0]         stage_valid;
+  logic [1:0]         stage_stale;
+  logic [1:0]         stage_last;
+  logic [1:0][3:0]    stage_carrier;
+  logic [1:0][5:0]    stage_word;
+  logic [1:0][31:0]   stage_ts;
+  logic [1:0][127:0]  stage_data;
+  logic               stage_in;
+  logic               stage_out;
+  logic [1:0]         stage_count;
+  logic [1:0]         stage_count_next;
+
+  assign load = ingress_valid & ingress_ready;
+  assign stage_count_next = stage_count + 2'(load & ingress_write) - 2'(write_go);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage_in <= 1'b0;
+      stage_out <= 1'b0;
+      stage_count <= 2'd0;
+      stage_valid <= 2'b00;
+      ingress_ready <= 1'b0;
+    end else begin
+      if (load && ingress_write) begin
+        stage_in <= ~stage_in;
+        stage_valid[stage_in] <= 1'b1;
+      end
+      if (write_go) begin
+        stage_out <= ~stage_out;
+        stage_valid[stage_out] <= 1'b0;
+      end
+      stage_count <= stage_count_next;
+      ingress_ready <= (stage_count_next <= 2'd1);
+    end
+  end
+
+  // A block's last word still waiting here when the next block of the same carrier starts
+  // must not mark the new block complete.
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < 2; entry++) begin
+      if (load && ingress_write && stage_in == 1'(entry)) begin
+        stage_stale[entry] <= 1'b0;
+        stage_last[entry] <= ingress_last;
+        stage_carrier[entry] <= ingress_carrier;
+        stage_word[entry] <= ingress_word;
+        stage_ts[entry] <= ingress_ts;
+        stage_data[entry] <= ingress_data;
+      end else if (load && ingress_sob && stage_carrier[entry] == ingress_carrier) begin
+        stage_stale[entry] <= 1'b1;
+      end
+    end
+  end
+
+  assign write_valid = stage_valid[stage_out];
+  assign write_stale = stage_stale[stage_out];
+  assign write_last = stage_last[stage_out];
+  assign write_carrier = stage_carrier[stage_out];
+  assign write_word = stage_word[stage_out];
+  assign write_ts = stage_ts[stage_out];
+  assign write_data = stage_data[stage_out];
+
+  // queue write-backs per direction
+  // The oldest entry sits in a head register so that the guard and the bank grant start
+  // from flops. The other WB_DEPTH-1 entries wait in a small store behind it.
+  logic [1:0]                      wb_head_valid;
+  logic [1:0][3:0]                 wb_head_carrier;
+  logic [1:0][5:0]                 wb_head_word;
+  logic [1:0][127:0]               wb_head_data;
+  logic [1:0]                      wb_go;
+  logic [1:0][WB_STORE-1:0]        wb_store_valid;
+  logic [1:0][WB_STORE-1:0][3:0]   wb_store_carrier;
+
+  for (genvar dir = 0; dir < 2; dir++) begin : g_wb
+    logic [WB_STORE-1:0][3:0]   carrier_store;
+    logic [5:0]                 word_store [WB_STORE];
+    logic [127:0]               data_store [WB_STORE];
+    logic [WB_STORE-1:0]        store_valid;
+    logic [WB_POINTER_BITS-1:0] write_pointer;
+    logic [WB_POINTER_BITS-1:0] read_pointer;
+    logic [WB_COUNT_BITS-1:0]   store_count;
+    logic [WB_COUNT_BITS-1:0]   count;
+    logic [WB_COUNT_BITS-1:0]   count_next;
+    logic                       ready;
+    logic                       head_valid;
+    logic [3:0]                 head_carrier;
+    logic [5:0]                 head_word;
+    logic [127:0]               head_data;
+    logic                       head_free;
+    logic                       head_from_store;
+    logic                       head_from_input;
+    logic                       store_push;
+
+    assign head_free = ~head_valid | wb_go[dir];
+    assign head_from_store = head_free & (store_count != '0);
+    assign head_from_input = head_free & (store_count == '0) & wb_valid[dir];
+    assign store_push = wb_valid[dir] & ~head_from_input;
+
+    always_ff @(posedge clk) begin
+      if (store_push) begin
+        carrier_store[write_pointer] <= wb_carrier[dir];
+        word_store[write_pointer] <= wb_word[dir];
+        data_store[write_pointer] <= wb_data[dir];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (head_from_store) begin
+        head_carrier <= carrier_store[read_pointer];
+        head_word <= word_store[read_pointer];
+        head_data <= data_store[read_pointer];
+      end else if (head_from_input) begin
+        head_carrier <= wb_carrier[dir];
+        head_word <= wb_word[dir];
+        head_data <= wb_data[dir];
+      end
+    end
+
+    assign count_next = count + WB_COUNT_BITS'(wb_valid[dir]) - WB_COUNT_BITS'(wb_go[dir]);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        write_pointer <= '0;
+        read_pointer <= '0;
+        store_count <= '0;
+        store_valid <= '0;
+        count <= '0;
+        head_valid <= 1'b0;
+        ready <= 1'b0;
+      end else begin
+        if (store_push) begin
+          write_pointer <= (write_pointer == WB_POINTER_BITS'(WB_STORE - 1)) ? '0 : write_pointer + 1'b1;
+        end
+        if (head_from_store) begin
+          read_pointer <= (read_pointer == WB_POINTER_BITS'(WB_STORE - 1)) ? '0 : read_pointer + 1'b1;
+        end
+        for (int entry = 0; entry < WB_STORE; entry++) begin
+          if (store_push && write_pointer == WB_POINTER_BITS'(entry)) begin
+            store_valid[entry] <= 1'b1;
+          end else if (head_from_store && read_pointer == WB_POINTER_BITS'(entry)) begin
+            store_valid[entry] <= 1'b0;
+          end
+        end
+        store_count <= store_count + WB_COUNT_BITS'(store_push) - WB_COUNT_BITS'(head_from_store);
+        if (head_free) begin
+          head_valid <= head_from_store | head_from_input;
+        end
+        count <= count_next;
+        ready <= (count_next <= WB_COUNT_BITS'(WB_READY_LIMIT));
+      end
+    end
+
+    assign wb_ready[dir] = ready;
+    assign wb_store_valid[dir] = store_valid;
+    assign wb_store_carrier[dir] = carrier_store;
+    assign wb_head_valid[dir] = head_valid;
+    assign wb_head_carrier[dir] = head_carrier;
+    assign wb_head_word[dir] = head_word;
+    assign wb_head_data[dir] = head_data;
+
+    // check the write-back rule
+    always_ff @(posedge clk) begin
+      if (!rst) begin
+        assert (!(wb_valid[dir] && !wb_go[dir] && count == WB_COUNT_BITS'(WB_DEPTH)));
+      end
+    end
+  end
+
+  // hold writes behind active readers
+  // A write of word w waits while a reader of the same slot has not yet passed w. The ingress
+  // also waits for queued write-backs of its slot, which would otherwise land on the new block.
+  logic       ingress_blocked;
+  logic [1:0] reader_holds_ingress;
+  logic [1:0] wb_pending_for_ingress;
+  logic [1:0] wb_blocked;
+
+  for (genvar dir = 0; dir < 2; dir++) begin : g_guard
+    logic [WB_STORE-1:0] pending;
+
+    assign reader_holds_ingress[dir] = rdr_active[dir]
+      & (rdr_carrier[dir] == write_carrier)
+      & (rdr_next_word[dir] <= {1'b0, write_word})
+      & (rdr_ts[dir] != write_ts);
+
+    for (genvar entry = 0; entry < WB_STORE; entry++) begin : g_entry
+      assign pending[entry] = wb_store_valid[dir][entry] & (wb_store_carrier[dir][entry] == write_carrier);
+    end
+
+    assign wb_pending_for_ingress[dir] = (|pending) | (wb_head_valid[dir] & (wb_head_carrier[dir] == write_carrier));
+
+    assign wb_blocked[dir] = rdr_active[1-dir]
+      & (rdr_carrier[1-dir] == wb_head_carrier[dir])
+      & (rdr_next_word[1-dir] <= {1'b0, wb_head_word[dir]});
+  end
+
+  assign ingress_blocked = (|reader_holds_ingress) | (|wb_pending_for_ingress);
+
+  // arbitrate each bank: reverse read, working read, write-backs, ingress
+  logic [3:0]         read_busy;
+  logic [3:0]         wb_claim;
+  logic [1:0]         wb_want;
+  logic [1:0][1:0]    rd_bank;
+  logic [1:0][1:0]    wb_bank;
+  logic [1:0]         write_bank;
+
+  assign rd_bank[0] = rd_word[0][1:0];
+  assign rd_bank[1] = rd_word[1][1:0];
+  assign wb_bank[0] = wb_head_word[0][1:0];
+  assign wb_bank[1] = wb_head_word[1][1:0];
+  assign write_bank = write_word[1:0];
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      read_busy[bank] = (rd_req[0] & (rd_bank[0] == 2'(bank))) | (rd_req[1] & (rd_bank[1] == 2'(bank)));
+      wb_claim[bank] = (wb_head_valid[0] & (wb_bank[0] == 2'(bank))) | (wb_head_valid[1] & (wb_bank[1] == 2'(bank)));
+    end
+  end
+
+  assign rd_gnt[0] = rd_req[0] & ~(first[1] & rd_req[1] & (rd_bank[1] == rd_bank[0]));
+  assign rd_gnt[1] = rd_req[1] & ~(first[0] & rd_req[0] & (rd_bank[0] == rd_bank[1]));
+
+  assign wb_want[0] = wb_head_valid[0] & ~wb_blocked[0] & ~read_busy[wb_bank[0]];
+  assign wb_want[1] = wb_head_valid[1] & ~wb_blocked[1] & ~read_busy[wb_bank[1]];
+  assign wb_go[0] = wb_want[0] & ~(first[1] & wb_want[1] & (wb_bank[1] == wb_bank[0]));
+  assign wb_go[1] = wb_want[1] & ~(first[0] & wb_want[0] & (wb_bank[0] == wb_bank[1]));
+
+  // yield to any queued write-back of the bank, even a held one, to keep this path short
+  assign write_go = write_valid & ~ingress_blocked & ~read_busy[write_bank] & ~wb_claim[write_bank];
+
+  // drive the bank ports
+  logic [3:0]         bank_req;
+  logic [3:0]         bank_we;
+  logic [3:0][7:0]    bank_addr;
+  logic [3:0][127:0]  bank_wdata;
+  logic [3:0][127:0]  bank_rdata;
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      logic [4:0] select;
+      select[0] = rd_gnt[0] & (rd_bank[0] == 2'(bank));
+      select[1] = rd_gnt[1] & (rd_bank[1] == 2'(bank));
+      select[2] = wb_go[0] & (wb_bank[0] == 2'(bank));
+      select[3] = wb_go[1] & (wb_bank[1] == 2'(bank));
+      select[4] = write_go & (write_bank == 2'(bank));
+      bank_req[bank] = |select;
+      bank_we[bank] = ~read_busy[bank];
+      bank_addr[bank] = ({8{select[0]}} & {rd_carrier[0], rd_word[0][5:2]})
+        | ({8{select[1]}} & {rd_carrier[1], rd_word[1][5:2]})
+        | ({8{select[2]}} & {wb_head_carrier[0], wb_head_word[0][5:2]})
+        | ({8{select[3]}} & {wb_head_carrier[1], wb_head_word[1][5:2]})
+        | ({8{select[4]}} & {write_carrier, write_word[5:2]});
+      bank_wdata[bank] = ({128{select[2]}} & wb_head_data[0])
+        | ({128{select[3]}} & wb_head_data[1])
+        | ({128{select[4]}} & write_data);
+    end
+  end
+
+  sram_256x128 u_hist0 (
+    .clk   (clk),
+    .rst   (rst),
+    .req   (bank_req[0]),
+    .we    (bank_we[0]),
+    .addr  (bank_addr[0]),
+    .wdata (bank_wdata[0]),
+    .rdata (bank_rdata[0])
+  );
+
+  sram_256x128 u_hist1 (
+    .clk   (clk),
+    .rst   (rst),
+    .req   (bank_req[1]),
+    .we    (bank_we[1]),
+    .addr  (bank_addr[1]),
+    .wdata (bank_wdata[1]),
+    .rdata (bank_rdata[1])
+  );
+
+  sram_256x128 u_hist2 (
+    .clk   (clk),
+    .rst   (rst),
+    .req   (bank_req[2]),
+    .we    (bank_we[2]),
+    .addr  (bank_addr[2]),
+    .wdata (bank_wdata[2]),
+    .rdata (bank_rdata[2])
+  );
+
+  sram_256x128 u_hist3 (
+    .clk   (clk),
+    .rst   (rst),
+    .req   (bank_req[3]),
+    .we    (bank_we[3]),
+    .addr  (bank_addr[3]),
+    .wdata (bank_wdata[3]),
+    .rdata (bank_rdata[3])
+  );
+
+  // return read data through the bank-mux register
+  for (genvar dir = 0; dir < 2; dir++) begin : g_return
+    logic         sram_valid;
+    logic         output_valid;
+    logic         mux_valid;
+    logic [1:0]   sram_bank;
+    logic [1:0]   output_bank;
+    logic [127:0] mux_data;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        sram_valid <= 1'b0;
+        output_valid <= 1'b0;
+        mux_valid <= 1'b0;
+      end else begin
+        sram_valid <= rd_gnt[dir];
+        output_valid <= sram_valid;
+        mux_valid <= output_valid;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      sram_bank <= rd_bank[dir];
+      output_bank <= sram_bank;
+      if (output_valid) begin
+        mux_data <= bank_rdata[output_bank];
+      end
+    end
+
+    assign rd_valid[dir] = mux_valid;
+    assign rd_data[dir] = mux_data;
+  end
+
+  // gather set inputs by direction
+  logic [1:0]      mask_or_valid;
+  logic [1:0][3:0] mask_or_carrier;
+  logic [1:0][31:0] mask_or_ts;
+  logic [1:0][7:0] mask_or_bits;
+  logic [1:0]      final_set;
+  logic [1:0][3:0] final_carrier;
+  logic [1:0][31:0] final_ts;
+  logic [1:0]      sent_set;
+  logic [1:0][3:0] sent_carrier;
+  logic [1:0][31:0] sent_ts;
+
+  assign mask_or_valid = {w_mask_or_valid, e_mask_or_valid};
+  assign mask_or_carrier = {w_mask_or_carrier, e_mask_or_carrier};
+  assign mask_or_ts = {w_mask_or_ts, e_mask_or_ts};
+  assign mask_or_bits = {w_mask_or_bits, e_mask_or_bits};
+  assign final_set = {w_final_sent_set, e_final_sent_set};
+  assign final_carrier = {w_final_sent_carrier, e_final_sent_carrier};
+  assign final_ts = {w_final_sent_ts, e_final_sent_ts};
+  assign sent_set = {w_sent_set, e_sent_set};
+  assign sent_carrier = {w_sent_carrier, e_sent_carrier};
+  assign sent_ts = {w_sent_ts, e_sent_ts};
+
+  // compare set inputs with the slot ts and apply them a cycle later
+  // A sob of the same carrier loaded in the compare cycle cancels the set, because the
+  // slot then belongs to the new block.
+  logic [1:0]       mask_or_apply;
+  logic [1:0][3:0]  mask_or_apply_carrier;
+  logic [1:0][7:0]  mask_or_apply_bits;
+  logic [1:0]       final_apply;
+  logic [1:0][3:0]  final_apply_carrier;
+  logic [1:0]       sent_apply;
+  logic [1:0][3:0]  sent_apply_carrier;
+
+  for (genvar dir = 0; dir < 2; dir++) begin : g_match
+    logic mask_or_match;
+    logic final_match;
+    logic sent_match;
+
+    assign mask_or_match = mask_or_valid[dir]
+      & (slot_ts[mask_or_carrier[dir]] == mask_or_ts[dir])
+      & (slot_state[mask_or_carrier[dir]] == SLOT_COMPLETE)
+      & ~(load & ingress_sob & (ingress_carrier == mask_or_carrier[dir]));
+    assign final_match = final_set[dir]
+      & (slot_ts[final_carrier[dir]] == final_ts[dir])
+      & ~(load & ingress_sob & (ingress_carrier == final_carrier[dir]));
+    assign sent_match = sent_set[dir]
+      & (slot_ts[sent_carrier[dir]] == sent_ts[dir])
+      & ~(load & ingress_sob & (ingress_carrier == sent_carrier[dir]));
+
+    logic apply_mask_or;
+    logic apply_final;
+    logic apply_sent;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        apply_mask_or <= 1'b0;
+        apply_final <= 1'b0;
+        apply_sent <= 1'b0;
+      end else begin
+        apply_mask_or <= mask_or_match;
+        apply_final <= final_match;
+        apply_sent <= sent_match;
+      end
+    end
+
+    logic [3:0] apply_mask_or_carrier;
+    logic [7:0] apply_mask_or_bits;
+    logic [3:0] apply_final_carrier;
+    logic [3:0] apply_sent_carrier;
+
+    always_ff @(posedge clk) begin
+      apply_mask_or_carrier <= mask_or_carrier[dir];
+      apply_mask_or_bits <= mask_or_bits[dir];
+      apply_final_carrier <= final_carrier[dir];
+      apply_sent_carrier <= sent_carrier[dir];
+    end
+
+    assign mask_or_apply[dir] = apply_mask_or;
+    assign mask_or_apply_carrier[dir] = apply_mask_or_carrier;
+    assign mask_or_apply_bits[dir] = apply_mask_or_bits;
+    assign final_apply[dir] = apply_final;
+    assign final_apply_carrier[dir] = apply_final_carrier;
+    assign sent_apply[dir] = apply_sent;
+    assign sent_apply_carrier[dir] = apply_sent_carrier;
+  end
+
+  // decode set inputs per slot
+  logic [15:0][7:0] mask_add;
+  logic [15:0]      final_hit;
+
+  always_comb begin
+    for (int carrier = 0; carrier < 16; carrier++) begin
+      mask_add[carrier] = 8'd0;
+      final_hit[carrier] = 1'b0;
+      for (int dir = 0; dir < 2; dir++) begin
+        if (mask_or_apply[dir] && mask_or_apply_carrier[dir] == 4'(carrier)) begin
+          mask_add[carrier] = mask_add[carrier] | mask_or_apply_bits[dir];
+        end
+        if (final_apply[dir] && final_apply_carrier[dir] == 4'(carrier)) begin
+          final_hit[carrier] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // Register the completion to keep the bank grant out of the table update. A sob of the
+  // same carrier loaded in the cycle of the last write cancels it.
+  logic        complete;
+  logic [3:0]  complete_carrier;
+  logic [31:0] complete_ts;
+  logic [7:0]  own_bit;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      complete <= 1'b0;
+    end else begin
+      complete <= write_go & write_last & ~write_stale
+        & ~(load & ingress_sob & (ingress_carrier == write_carrier));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    complete_carrier <= write_carrier;
+    complete_ts <= write_ts;
+  end
+
+  assign own_bit = 8'd1 << node_index;
+
+  // Update the slot table in stream order: completion, set inputs, drop, then a new block.
+  // A sob in the same cycle wins over everything that belongs to the old block.
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_state <= '0;
+      slot_head_mask <= '0;
+      slot_final_sent <= '0;
+      slot_sent_e <= '0;
+      slot_sent_w <= '0;
+    end else begin
+      for (int carrier = 0; carrier < 16; carrier++) begin
+        if (complete && complete_carrier == 4'(carrier)) begin
+          slot_state[carrier] <= SLOT_COMPLETE;
+          slot_head_mask[carrier] <= own_bit;
+        end
+        if (mask_add[carrier] != 8'd0) begin
+          slot_head_mask[carrier] <= slot_head_mask[carrier] | mask_add[carrier];
+        end
+        if (final_hit[carrier]) begin
+          slot_final_sent[carrier] <= 1'b1;
+        end
+        if (sent_apply[0] && sent_apply_carrier[0] == 4'(carrier)) begin
+          slot_sent_e[carrier] <= 1'b1;
+        end
+        if (sent_apply[1] && sent_apply_carrier[1] == 4'(carrier)) begin
+          slot_sent_w[carrier] <= 1'b1;
+        end
+        if (load && ingress_drop && ingress_drop_carrier == 4'(carrier)) begin
+          slot_state[carrier] <= SLOT_EMPTY;
+        end
+        if (load && ingress_sob && ingress_carrier == 4'(carrier)) begin
+          slot_state[carrier] <= SLOT_WRITING;
+          slot_head_mask[carrier] <= 8'd0;
+          slot_final_sent[carrier] <= 1'b0;
+          slot_sent_e[carrier] <= 1'b0;
+          slot_sent_w[carrier] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_ts <= '0;
+      slot_done_time <= '0;
+    end else begin
+      for (int carrier = 0; carrier < 16; carrier++) begin
+        if (complete && complete_carrier == 4'(carrier)) begin
+          slot_done_time[carrier] <= now;
+        end
+        if (load && ingress_sob && ingress_carrier == 4'(carrier)) begin
+          slot_ts[carrier] <= ingress_ts;
+        end
+      end
+    end
+  end
+
+  // pulse completion and overwrite
+  logic overwritten_complete;
+
+  assign overwritten_complete = (slot_state[ingress_carrier] == SLOT_COMPLETE)
+    | (complete & (complete_carrier == ingress_carrier));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      done_valid <= 1'b0;
+      done_carrier <= 4'd0;
+      done_ts <= 32'd0;
+      final_lost <= 1'b0;
+    end else begin
+      done_valid <= complete;
+      if (complete) begin
+        done_carrier <= complete_carrier;
+        done_ts <= complete_ts;
+      end
+      final_lost <= load & ingress_sob & overwritten_complete & ~slot_final_sent[ingress_carrier];
+    end
+  end
+
+  // check that no read returns a word of a newer block than its reader's
+  // The count of words written since the last sob is kept only for this check.
+  logic [15:0][6:0] written;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      written <= '0;
+    end else begin
+      for (int carrier = 0; carrier < 16; carrier++) begin
+        if (load && ingress_sob && ingress_carrier == 4'(carrier)) begin
+          written[carrier] <= 7'd0;
+        end else if (write_go && !write_stale && write_carrier == 4'(carrier)) begin
+          written[carrier] <= written[carrier] + 7'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      for (int dir = 0; dir < 2; dir++) begin
+        if (rd_gnt[dir] && rdr_active[dir] && rdr_carrier[dir] == rd_carrier[dir]
+            && rdr_ts[dir] != slot_ts[rd_carrier[dir]]) begin
+          assert ({1'b0, rd_word[dir]} >= written[rd_carrier[dir]]);
+        end
+      end
+    end
+  end
+
+endmodule
