@@ -42,7 +42,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=resets", "+test=first", "+test=head", "+test=replay", "+test=break", "+test=head_reverse", "+test=gated", "+test=late"]
   },
   "spec": "doc/plan.rst",
   "model": "model/ring_model.py",

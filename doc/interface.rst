@@ -1,0 +1,333 @@
+Bingol-URC interface
+====================
+
+This is what you see at the ports and registers of ``bingol_urc``, with
+``LANES`` = 4. Every output comes straight from a flop, and every input is
+taken by a flop next to its pin with no logic in front. Control outputs have
+the reset values given in the tables. Data outputs are not defined while their
+valid signal is 0.
+
+
+Ports
+-----
+
+Clocks and resets
+.................
+
+==================  ===  =====  ===============================================
+Port                Dir  Width  Meaning
+==================  ===  =====  ===============================================
+``core_clk``        in   1      core clock, 941 ps, also times the DFE interface
+``core_rst_n``      in   1      core reset, active low
+``east_rx_clk``     in   1      east receive clock, 2.56 ns
+``east_rx_rst_n``   in   1      east receive reset, active low
+``west_rx_clk``     in   1      west receive clock, 2.56 ns
+``west_rx_rst_n``   in   1      west receive reset, active low
+``ring_tx_clk``     in   1      clock of both transmit ports, 2.56 ns
+``ring_tx_rst_n``   in   1      transmit reset, active low
+``reg_clk``         in   1      register ring clock, 10 ns
+``reg_rst_n``       in   1      register ring reset, active low
+==================  ===  =====  ===============================================
+
+Each reset is asserted asynchronously and released through two flops of its
+own clock. The logic behind a port leaves reset at the second rising edge of
+its clock after the reset pin rises, and the port can take a transfer from the
+third edge on.
+
+Ring ports
+..........
+
+The west port has the same signals with the prefix ``west_``.
+
+==================  ===  =====  ===============  =====  =============================================
+Port                Dir  Width  Clock            Reset  Meaning
+==================  ===  =====  ===============  =====  =============================================
+``east_rx_data``    in   256    ``east_rx_clk``         ring word
+``east_rx_valid``   in   1      ``east_rx_clk``         word present
+``east_rx_sop``     in   1      ``east_rx_clk``         first word of a packet
+``east_rx_eop``     in   1      ``east_rx_clk``         last word of a packet
+``east_rx_error``   in   1      ``east_rx_clk``         packet bad, read with ``eop`` only
+``east_tx_data``    out  256    ``ring_tx_clk``         ring word
+``east_tx_valid``   out  1      ``ring_tx_clk``  0      word present
+``east_tx_sop``     out  1      ``ring_tx_clk``  0      first word of a packet
+``east_tx_eop``     out  1      ``ring_tx_clk``  0      last word of a packet
+``east_tx_ready``   in   1      ``ring_tx_clk``         the MAC takes the word
+==================  ===  =====  ===============  =====  =============================================
+
+A receive port has no ready. It takes a word on every edge where valid is 1,
+and words may come with gaps. It takes nothing while its own domain or the
+core is in reset, and a packet whose header was not taken is dropped whole. A
+transmit word moves on an edge where valid and ready are both 1. A packet is
+in the packet buffer as a whole before its first word leaves, so it is sent
+without gaps while ready is 1. A transmit port that has sent nothing for
+IDLE_INTERVAL ring cycles sends an idle packet. A sum word that is ready in the
+same cycle goes first, and the idle count restarts with every word sent.
+
+DFE
+...
+
+===============  ===  =====  ===============  =====  ==================================================
+Port             Dir  Width  Clock            Reset  Meaning
+===============  ===  =====  ===============  =====  ==================================================
+``dfe_data``     in   128    ``core_clk``            four samples, lane l in bits 32l+31 to 32l
+``dfe_carrier``  in   4      ``core_clk``            carrier number, the same on every beat of a block
+``dfe_sob``      in   1      ``core_clk``            first beat of a block
+``dfe_ts``       in   32     ``core_clk``            block timestamp, read on the ``dfe_sob`` beat
+``dfe_valid``    in   1      ``core_clk``            beat present
+``dfe_ready``    out  1      ``core_clk``     0      the block takes the beat
+===============  ===  =====  ===============  =====  ==================================================
+
+Register ring and scan
+......................
+
+=================  ===  =====  ============  =====  =======================================================
+Port               Dir  Width  Clock         Reset  Meaning
+=================  ===  =====  ============  =====  =======================================================
+``reg_in_data``    in   8      ``reg_clk``          frame byte from the previous node
+``reg_in_valid``   in   1      ``reg_clk``          byte present
+``reg_out_data``   out  8      ``reg_clk``          frame byte to the next node
+``reg_out_valid``  out  1      ``reg_clk``   0      byte present
+``reg_irq``        out  1      ``reg_clk``   0      interrupt, a level
+``scan_en``        in   1      every clock          shift enable, opens every regional clock gate
+``scan_in``        in   12                          chain inputs
+``scan_out``       out  12                          chain outputs, tied to 0 in the RTL
+=================  ===  =====  ============  =====  =======================================================
+
+Chains 0 to 7 run on ``core_clk``, chain 8 on ``east_rx_clk``, chain 9 on
+``west_rx_clk``, chain 10 on ``ring_tx_clk`` and chain 11 on ``reg_clk``.
+
+
+Ring packets
+------------
+
+A packet is one header word followed by ``length`` payload words. A sum packet
+has 32 payload words, and payload word k holds samples 8k to 8k+7, sample j in
+bits 32j+31 to 32j. Its low 128 bits are therefore block word 2k and its high
+128 bits block word 2k+1. A sample has I in bits 15 to 0 and Q in bits 31 to
+16, both two's complement. An idle packet is a header alone, with ``sop`` and
+``eop`` on the same word, and carries timestamp 0, carrier 0 and mask 0.
+
+=========  ==========  ===========================================================
+Bits       Field       Meaning
+=========  ==========  ===========================================================
+1:0        ptype       0 idle, 1 sum, 2 and 3 fail the check
+2          final       final sum from the head
+3          rfail       remote failure, the sender's receive port on this link is down
+7:4        carrier     carrier number
+15:8       mask        bit k set when node k has contributed
+21:16      length      payload words, 32 for a sum and 0 for an idle packet
+23:22      reserved    0
+55:24      ts          block timestamp
+63:56      check       8'hA5 XOR bytes 0 to 6 of the header
+255:64     reserved    0
+=========  ==========  ===========================================================
+
+A header passes when ``sop`` is set on it, the check byte matches, ptype is 0
+or 1, length matches ptype and the reserved bits are 0. A failed header is
+counted and its packet dropped. A sum packet is good when its header passes,
+exactly 32 payload words follow with ``eop`` on the last, and ``error`` is 0 on
+that word. A ``sop`` inside a packet ends the packet as bad and starts a new
+one. If a receive FIFO is full, the packet is cut and ends as bad. The
+transmit port writes the rfail bit into every header it sends, idle or sum,
+and recomputes the check byte.
+
+
+DFE interface
+-------------
+
+A beat moves on a ``core_clk`` edge where ``dfe_valid`` and ``dfe_ready`` are
+both 1. A block is 64 beats of one carrier in a row, the first with
+``dfe_sob``. Beats of other carriers must not come inside a block. Each of
+these errors drops the block in progress and counts once in
+``cnt_ingress_drop``:
+
+* a beat whose carrier differs from the block's (the rest of the block up to
+  the next ``dfe_sob`` is discarded),
+* a ``dfe_sob`` before the 64th beat (the old block is dropped and the new one
+  starts),
+* beats with no block in progress (discarded, counted once per run of such
+  beats).
+
+An accepted ``dfe_sob`` starts overwriting the history slot of its carrier, and
+the old block of that carrier is gone from then on. ``dfe_ready`` is 0 while
+the core is in reset and falls when the ingress queue is nearly full, when the
+history banks are busy with higher-priority accesses, and while the overtake
+guard holds a write. In the sustained workload at live rate the block takes at
+least 990 samples per lane in every 1000 cycles in which ``dfe_valid`` is 1.
+
+Each 16-bit component x is scaled with the shift s from the ``SHIFT``
+register. For s > 0, y = (x + 2^(s-1)) >>> s with a 17-bit intermediate, and
+for s = 0, y = x. The result is then saturated to -2^(15-s) to 2^(15-s) - 1.
+
+=====  ===========  ===========  =============================================
+s      x = 32767    x = -32768   eight nodes at full scale
+=====  ===========  ===========  =============================================
+0      32767        -32768       saturate in the combiner
+3      4095         -4096        32,760 and -32,768, no saturation
+=====  ===========  ===========  =============================================
+
+
+Register ring
+-------------
+
+The register ring is a byte stream on ``reg_clk``. A frame is seven bytes on
+seven consecutive cycles with ``reg_in_valid`` at 1, in the order hop, op,
+addr, d0, d1, d2, d3 (data little-endian). A cycle with valid at 0 inside a
+frame discards the partial frame.
+
+=======  =============================================
+op       Meaning
+=======  =============================================
+8'h01    write request
+8'h02    read request
+8'h81    write done, data as written
+8'h82    read data
+8'h8F    no such register, data 0 for a read and as written for a write
+=======  =============================================
+
+A node that receives a request with hop not 0 forwards it with hop decreased
+by one. With hop 0 it performs the access and sends the response frame (hop
+0, op with bit 7 set, addr, data) in place of the request. Responses and all
+other frames pass unchanged. Forwarded bytes leave two ``reg_clk`` cycles
+after they arrive. A response leaves once ``reg_file`` has acknowledged, and a
+request waits while the core is in reset. The ring master must keep at most one
+request outstanding. A frame that arrives while this node's response is pending
+is held and forwarded after it. ``reg_irq`` is 1 while any bit is set in both
+``IRQ_STATUS`` and ``IRQ_ENABLE``, synchronised to ``reg_clk``.
+
+
+Register map
+------------
+
+Registers are 32 bits wide at word addresses. Writes to read-only (RO)
+registers have no effect and are answered with 8'h81. A write of any value
+clears a WC counter.
+
+=========  =================  ======  ===============  ===========================================
+Address    Name               Access  Reset            Fields
+=========  =================  ======  ===============  ===========================================
+0x00       ``ID``             RO      32'hB1C0_0004    32'hB1C0_0000 + ``LANES``
+0x01       ``RING``           RW      0                see below
+0x02       ``SHIFT``          RW      0                2:0 shift s
+0x03       ``WATCHDOG``       RW      2000             19:0 D in core cycles
+0x04       ``IDLE_INTERVAL``  RW      64               11:0 ring cycles without a word before an idle packet
+0x05       ``REPLAY_WINDOW``  RW      4000             19:0 core cycles
+0x06       ``LOCAL_WAIT``     RW      600              15:0 core cycles
+0x07       ``FINAL_WAIT``     RW      1500             19:0 core cycles
+0x08       ``STATUS``         RO                       see below
+0x09       ``IRQ_STATUS``     W1C     0                3:0 interrupt events
+0x0A       ``IRQ_ENABLE``     RW      0                3:0 enables, as ``IRQ_STATUS``
+0x10-0x1F  counters           WC      0                15:0 count, a write of any value clears
+=========  =================  ======  ===============  ===========================================
+
+Every other address answers 8'h8F. The reset values of the timers are not the
+values that a ring needs, which *Bingol-URC integration notes* gives.
+
+=====  ==============  ===================================================
+Bits   ``RING`` field  Meaning
+=====  ==============  ===================================================
+2:0    node_index      this node's bit in the mask
+6:4    ring_size - 1   full mask is (1 << ring_size) - 1
+10:8   head_index      index of the head node
+12     work_dir        0 sums travel east (west receive to east transmit)
+17:16  role_east       configured role for eastbound sums, 0 first, 1 member, 2 head
+19:18  role_west       the same for westbound sums
+24     enable          1 combines and forwards sums, opens the aligner region
+=====  ==============  ===================================================
+
+=====  =====================================================================
+Bits   ``STATUS`` (live values)
+=====  =====================================================================
+0      break_e, the east receive port is broken
+1      break_w, the west receive port is broken
+2      link_down_e
+3      link_down_w
+4      rfail_rx_e, the last header on the east port carried rfail
+5      rfail_rx_w
+6      turned, the node has turned
+7      first_work, the node is first in the working direction
+11:8   gate enables, east side, west side, aligner and combiner, replay
+=====  =====================================================================
+
+``IRQ_STATUS`` bit 0 is set when break_e rises, bit 1 when break_w rises,
+bit 2 when either falls and bit 3 when a counter reaches 16'hFFFF.
+
+Counters count events in the core domain and stop at 16'hFFFF. The suffix
+``_e`` names the east receive port, except for ``cnt_align_overflow_e``, which
+belongs to the eastbound aligner fed by the west port.
+
+=======  ==========================  ==========================================================
+Address  Counter                     Counts
+=======  ==========================  ==========================================================
+0x10     ``cnt_ingress_drop``        DFE blocks dropped
+0x11     ``cnt_rx_hdr_err_e``        failed headers on the east port
+0x12     ``cnt_rx_hdr_err_w``        failed headers on the west port
+0x13     ``cnt_rx_err_e``            sum packets from the east port that ended bad
+0x14     ``cnt_rx_err_w``            the same for the west port
+0x15     ``cnt_align_overflow_e``    headers dropped with 8 blocks waiting, eastbound
+0x16     ``cnt_align_overflow_w``    the same, westbound
+0x17     ``cnt_late_local``          partials passed without the own bit, slot already newer
+0x18     ``cnt_missing_local``       partials passed without the own bit after LOCAL_WAIT
+0x19     ``cnt_drop``                partials dropped by role, finals reaching the head
+0x1A     ``cnt_overlap``             partials dropped at the head for an overlapping mask
+0x1B     ``cnt_final_incomplete``    finals sent with an incomplete mask
+0x1C     ``cnt_break_e``             breaks declared on the east port
+0x1D     ``cnt_break_w``             breaks declared on the west port
+0x1E     ``cnt_replay``              blocks replayed after a turn
+0x1F     ``cnt_final_lost``          head slots rewritten before their final was sent
+=======  ==========================  ==========================================================
+
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Requests
+     - Outcome
+   * - Two partials of one block at the head, one from each direction
+     - The first MERGE runs to its last write-back while the second waits in
+       its align bank. If both are ready in the same cycle, direction E goes
+       first. The final follows the second MERGE if the mask is then full.
+   * - FINAL_WAIT expires while a MERGE of the same slot runs
+     - The final waits for the MERGE and carries the merged mask.
+   * - A partial reaches the head after the block's final was sent
+     - Dropped. A final is never sent twice.
+   * - Ingress or write-back write against a stream reading the same slot
+     - The write of word w waits while an active stream on that slot reads
+       the old block and has not passed word w, and ``dfe_ready`` is held
+       low meanwhile.
+   * - History bank accesses in one cycle
+     - Fixed priority per bank: reverse-direction read, working-direction
+       read, write-backs (reverse then working), ingress write. A read is
+       granted in the cycle of its request, and its data arrives exactly 3
+       cycles later. A loser tries again next cycle.
+   * - Packet buffer read and write in one cycle
+     - The read toward the ring FIFO goes first, and the write takes the next
+       free cycle. Reads never come in two cycles running.
+   * - Align bank write and read in one cycle
+     - The write from the receive port goes first, because the port cannot
+       wait. A stream from the bank never reads a word before it is written.
+   * - Remote headers of one direction
+     - Served in arrival order. A header that finds 8 blocks waiting is
+       dropped and counted.
+   * - Idle packet and sum word ready in the same ring cycle
+     - The sum word goes first.
+   * - Break declared on a port with a packet in progress
+     - The packet ends as bad. At the turned node a working stream already
+       running finishes, and later working partials are dropped.
+   * - ``dfe_sob`` inside a block
+     - The old block is dropped and counted, and the new block starts.
+   * - Register read and counter increment in the same cycle
+     - The read returns the value before the increment.
+   * - Counter write (clear) and increment in the same cycle
+     - The counter holds the increment, so no event is lost.
+   * - ``IRQ_STATUS`` write-one-to-clear and a new event of the same bit
+     - The bit stays set.
+   * - Frames arriving while a response is pending
+     - Held and forwarded after the response. One frame fits, which the
+       one-outstanding-request rule ensures.
+   * - A request with hop 0 while this node is busy with another access
+     - Passed on unchanged and unanswered.

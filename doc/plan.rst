@@ -1,0 +1,654 @@
+Bingol-URC specification
+========================
+
+Bingol-URC is one node of an uplink combining ring for a shared-cell radio
+unit. It receives partial sums of antenna-carrier samples from one ring
+neighbour, adds the samples of its own radio unit that carry the same block
+timestamp, and sends the new partial sum on to the other neighbour. The head
+node sends the final sum, which its link partner passes to the fronthaul. When
+a link breaks, the node turns the ring round and replays its stored samples, so
+that a block that was lost in flight still collects every contribution. The
+block is laid out flat in ASAP7 as the level ``bingol_urc``, with a 941 ps core
+clock, about 50,000 cells and ten SRAM macros.
+
+Ports, packet format and registers are specified in *Bingol-URC interface*,
+and what the chip must provide in *Bingol-URC integration notes*.
+
+
+Data flow
+---------
+
+Sums travel in one direction at a time, the working direction. In direction E
+they arrive on the west receive port and leave on the east transmit port.
+Direction W is the mirror. Each direction has its own aligner, combiner and
+align banks, and both directions share the local history.
+
+In direction E the west receive port checks each header, and ``rx_unpack``
+splits every 256-bit ring word into two 128-bit block words and writes them
+into the align banks of direction E. The aligner starts a block as soon as its
+header has passed, the local block with the same timestamp and carrier is
+complete in the history, and the east packet buffer has room for a whole
+packet. The combiner then adds the local words to the remote words as they
+arrive (cut-through) and writes the sums into the packet buffer. The packet
+buffer holds each packet until its last word is in, so a packet that ends in
+error is never sent. The local ingress scales the DFE samples and writes them
+into the history, which keeps the latest block of every carrier for the
+combiners, for replay and for the head's merge.
+
+=======================  =====================================  ==================================
+Unit                     Modules                                Clock region
+=======================  =====================================  ==================================
+Ring receive             ``ring_rx``, ``rx_unpack``             unpack in its direction's side
+Local ingress, history   ``local_ingress``, ``local_history``   ungated
+Aligner, combiner        ``ts_aligner``, ``combiner``           aligner and combiner
+Ring transmit            ``ring_tx``                            core side in its direction's side
+Protection               ``protection_ctrl``, ``replay_seq``    ungated, replay in its own region
+Register ring            ``reg_ring``, ``reg_file``             ``reg_file`` ungated
+=======================  =====================================  ==================================
+
+SRAMs, clock gates, synchronisers, reset synchronisers and clock-crossing
+FIFOs are used only through the wrappers ``sram_256x128``, ``sram_64x256``,
+``clock_gate``, ``sync_bits``, ``reset_sync`` and ``async_fifo``. The ring
+ports receive on their own recovered clocks and transmit on ``ring_tx_clk``,
+and ``reg_ring`` runs on ``reg_clk``. Everything else runs on ``core_clk``.
+
+
+Rates and units
+---------------
+
+=============================  ==========================  ==============================
+Quantity                       Value                       Derivation
+=============================  ==========================  ==============================
+Sample                         32 bits, I 15:0, Q 31:16    two's complement
+Block                          256 samples, 64 words       one carrier, 128-bit words
+Live traffic                   1.966 Gsample/s             16 carriers at 122.88 Msample/s
+Block period of a carrier      2.083 us                    256 / 122.88 MHz
+Mean spacing of blocks         130.2 ns                    2.083 us / 16
+Core datapath, ``LANES`` = 4   4.25 Gsample/s              4 samples at 1.0625 GHz
+One block through a stream     60.2 ns (F)                 64 cycles of 0.941 ns
+One packet on a link           84.48 ns (P)                33 words of 2.56 ns
+Link payload                   3.03 Gsample/s              256 samples per P
+=============================  ==========================  ==============================
+
+The link, not the core datapath, limits what a node can send. Live traffic
+loads it to 65%, and the remaining 54% over live traffic is what replay uses.
+``LANES`` is 4 and only 4 is built. A single-port 128-bit bank delivers at
+most four samples a cycle, so five lanes would add area without throughput,
+and three lanes would need a gearbox in front of the 128-bit words.
+
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 54
+
+   * - Instances
+     - Macro
+     - Use and addressing
+   * - ``u_align_e/u_bank0``, ``u_align_e/u_bank1``, and the same for
+       ``u_align_w``
+     - fakeram_256x128
+     - Remote blocks of one direction, 8 blocks in two banks. Block sequence
+       number n goes to bank n mod 2 at row ((n/2) mod 4) * 64 + w for block
+       word w.
+   * - ``u_hist0`` to ``u_hist3``
+     - fakeram_256x128
+     - Local history, one slot per carrier. Word w of carrier c is in bank
+       w mod 4 at row c * 16 + w/4.
+   * - ``u_txbuf_e``, ``u_txbuf_w``
+     - fakeram7_64x256
+     - Packet buffer of one transmit port, a circular buffer of 64 ring
+       words.
+
+The history holds one block per carrier, so a block stays until the DFE
+starts the next block of its carrier, 2.083 us after its first word or
+2023.1 ns after it was complete. Its banks are interleaved by word, so two
+streams that read one word a cycle never meet again once they start on
+different cycles. Every SRAM output is registered at the macro, and the bank
+multiplexer has its own register stage.
+
+The remote buffer is the shallow one, as in the reduced remote buffer of the
+ASTRON aligner (*Use dp_bsn_align_buffer.vhd for the circular buffer*,
+description of the buffer entity), because the local block is always older
+than the partial that must meet it. A partial waits in the align banks only
+while its local block is late (at most LOCAL_WAIT), behind the stream in
+progress, or at the head until its own packet has ended. New headers arrive at
+most one per packet time, and a waiting partial holds its slot for at most
+LOCAL_WAIT plus one stream (564.6 + 64 ns at the programmed 600 cycles), so at
+most 7.4 more headers arrive meanwhile. Eight slots, two banks of four blocks,
+are therefore enough, and LOCAL_WAIT must stay below (8 * 84.48 - 60.2 - 5) ns,
+that is at most 648 cycles.
+
+Each packet buffer is read toward the ring-clock FIFO with priority, at most
+one word in 2.72 core cycles (one per 2.56 ns). The combiner writes one ring
+word every second cycle, so the single port is busy at most 0.87 of the
+cycles. A stream starts only when 33 words are free. The next packet can
+therefore start filling once two words of the packet on the link have been
+read (5.1 ns into it), and its 64-cycle fill ends before that packet's last
+word leaves at 84.48 ns, so the link runs back to back. Without the room rule
+a first node fed back to back by the DFE would gain 33 - 23.5 = 9.5 words per
+block, and the fourth block would overwrite a packet on the link.
+
+The receive FIFOs (``async_fifo``, 8 entries) cannot hold the MAC off. The
+core side reads one entry per two cycles (1.88 ns), faster than the link
+writes them (2.56 ns), so the writer sees at most the entries hidden by the
+pointer synchronisers, about 2 entries on the read side and 3.4 on the write
+side, plus about one more while a gated side region opens for the first packet
+of a reverse sum. The transmit FIFOs (8 entries, 20.5 ns of data) cover the
+pointer round trip of about 9 ns twice, so a packet never runs dry once its
+first word has left. The ingress keeps at least two beats of skid behind the
+``dfe_ready`` flop, because a beat can be in the pin flops and one more
+accepted before the DFE sees ``dfe_ready`` fall.
+
+
+Clocks, resets and modes
+------------------------
+
+The core clock ``core_clk`` (0.941 ns) also times the DFE interface. The
+receive clocks ``east_rx_clk`` and ``west_rx_clk`` (2.56 ns) are recovered by
+the MACs, ``ring_tx_clk`` (2.56 ns) clocks both transmit ports, and ``reg_clk``
+(10 ns) runs the register ring. All crossings are asynchronous. Data crosses in
+Gray-pointer ``async_fifo`` instances, levels and toggles in two-flop
+``sync_bits``, and register accesses in a four-phase request and acknowledge
+handshake between ``reg_ring`` and ``reg_file``.
+
+Every clock has its own active-low reset port. It is asserted asynchronously
+and released through a two-flop ``reset_sync`` in its own domain. Every
+other flop has a synchronous reset and can be a scan flop. Each domain's reset
+state is synchronised into the domains that it talks to, and no port accepts a
+transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset alone
+     - Effect
+   * - ``core_rst_n``
+     - All core logic resets, including the registers in ``reg_file``.
+       ``dfe_ready`` is 0. Both receive FIFOs flush on both sides, and the
+       receive ports drop incoming packets until the core is out of reset. A
+       packet cut by the reset is dropped whole. Both transmit FIFOs flush, a
+       packet in flight on a transmit port ends early with ``eop`` (the
+       neighbour drops it for its length), and the transmit ports then send
+       idle packets with the remote-failure flag clear until the core runs. A
+       register access waits until the core is out of reset.
+   * - ``east_rx_rst_n``, ``west_rx_rst_n``
+     - That ``ring_rx`` resets and its FIFO flushes on both sides. A block
+       being unpacked ends as bad and is counted. Nothing is taken from the
+       port during the reset.
+   * - ``ring_tx_rst_n``
+     - The ring sides of both transmit ports reset with ``valid`` at 0, both
+       transmit FIFOs flush, and each packet buffer drops the packet being read
+       and restarts at the next whole packet.
+   * - ``reg_rst_n``
+     - ``reg_ring`` resets and ``reg_out_valid`` is 0. An access in progress
+       is abandoned. ``reg_file`` finishes its side, so a write may or may not
+       have taken effect, and the registers keep their values.
+
+The modes are ``func`` and ``shift``. In ``shift`` every clock pin runs at
+10 ns and ``scan_en`` is 1, which holds every regional clock gate open through
+its test enable. The scan chains are built by clock domain, the reset
+synchroniser flops are not in any chain, and no chain ends on the first stage
+of a synchroniser.
+
+
+Core clock trunk and regions
+----------------------------
+
+``core_clk`` enters at the centre of the south edge. A planned trunk runs
+north along the centre line and feeds one ungated branch and four branches
+that each start at a ``clock_gate`` near the root.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 46 22
+
+   * - Region
+     - Gate
+     - Contents
+     - Open while
+   * - ungated
+     -
+     - DFE registers, ``local_ingress``, ``local_history`` with its banks,
+       ``protection_ctrl``, ``reg_file``, core-side FIFO pointers and the
+       synchronisers into the core
+     - always
+   * - east side
+     - ``u_cg_east``
+     - ``u_unpack_e`` (reads the west receive FIFO), core side of the east
+       transmit port with ``u_txbuf_e``
+     - direction E works, is active as reverse, or is not idle
+   * - west side
+     - ``u_cg_west``
+     - the same for direction W
+     - the same for direction W
+   * - aligner and combiner
+     - ``u_cg_align``
+     - both aligners with their banks, both combiners
+     - ``enable`` is 1
+   * - history and replay
+     - ``u_cg_replay``
+     - ``replay_seq``
+     - a replay is pending or running
+
+A side region is named after the edge its sums leave from, so in normal
+operation the reverse side region and the replay region are off. The reverse
+port still sends idle packets, because they are made on the ring-clock side.
+A side region closes only at a packet boundary with its FIFOs and packet buffer
+empty, so a closing gate never cuts a packet. Every gate is open while the core
+is in reset and for 16 cycles after, so that the synchronous resets reach every
+region. The FIFO pointers stay on the ungated branch, so a reset of a ring
+domain alone always flushes both sides, and a gated consumer asserts its read
+enable only while its clock runs.
+
+The gate register in ``protection_ctrl`` holds one flop per gate and is loaded
+every cycle through a decode of at most two gate levels. Each flop drives its
+gate's enable with no logic after it, and a gate opens or closes at the edge
+after its register changes. ``scan_en`` drives the test enables directly. A
+gate near the root sees its clock 250 to 300 ps before the leaf flops do, and
+the enable register sits next to the gates at leaf timing, so the enable path
+has 941 - 300 - 28.2 = 613 ps less the gate's setup time.
+
+The targets for every flop and SRAM clock pin of the core domain, gated or
+not, are 350 ps of insertion delay and 80 ps of skew across the whole domain,
+at SS and at FF, taken from the routed database.
+
+
+Ring protocol
+-------------
+
+Everything below runs on ``core_clk``. The ``RING`` register gives the node
+its index, the ring size (full mask ``(1 << ring_size) - 1``), the head, the
+working direction and a configured role per direction (first, member or
+head). For a direction d, rx_port(d) is its receive port and tx_port(d) its
+transmit port (E: west receive to east transmit). Timestamps compare modulo
+2^32, a slot being newer than T when ``slot_ts - T`` is positive as a signed
+32-bit number.
+
+Link watchdog and remote failure
+................................
+
+Every header that passes its check toggles ``pkt_seen`` of its receive port,
+idle and sum packets alike. ``link_down`` of a port is set when ``pkt_seen``
+has not changed for WATCHDOG (D) core cycles. ``rfail_rx`` is the remote-failure
+flag of the last passing header. A port is broken while ``link_down`` or
+``rfail_rx`` is set, and the break clears when packets without the flag arrive
+again. Each transmit port carries, in every header that it sends, the
+``link_down`` of the receive port on the same side and nothing else. A node
+never sets the flag because sums are missing or because it received the flag.
+When a break is declared on a receive port, a packet in progress from that port
+ends as bad.
+
+Roles
+.....
+
+Roles are recomputed every cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Direction
+     - Role, first rule that applies
+   * - working
+     - HEAD if configured head. OFF if the reverse receive port is broken
+       (the node has turned). FIRST if configured first or the working receive
+       port is broken. Otherwise MEMBER.
+   * - reverse
+     - HEAD if configured head in the working direction. FIRST if the
+       reverse receive port is broken. Otherwise MEMBER, which acts only when
+       a sum arrives on the reverse receive port.
+
+The head sends finals on tx_port(work), or on tx_port(rev) while its reverse
+receive port is broken. Members pass finals on unchanged.
+
+Streams
+.......
+
+Each direction's combiner runs one stream at a time.
+
+* COMBINE adds a remote partial to the own history block and sends it with
+  the own bit added to the mask.
+* LOCAL sends the own history block alone (first node, replay, head final).
+* PASS sends the remote block with the mask and flags given.
+* MERGE (head only) adds a remote partial, after its packet ended good, to the
+  head's history block and writes the sum back, without sending. The
+  partial's mask is then added to ``head_mask``.
+
+A stream that sends starts only when its packet buffer has room for a whole
+packet (33 words). A COMBINE starts at the header when the combiner is free
+and there is room, and otherwise later from the align bank. A stream that
+starts from the align bank before its packet has ended reads each word only
+after it has been written, so back-to-back packets lose a few cycles rather
+than a packet time. If a packet that is being sent ends bad, ``ring_tx``
+discards it and the node sends its own block alone for that timestamp, if the
+slot still holds it. Remote partials are served in arrival order, and a header
+that arrives while 8 blocks wait in its direction is dropped.
+
+Start rule for a remote sum
+...........................
+
+For a sum with timestamp T, carrier c, mask m and final flag f:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 50 38
+
+   * - Role
+     - Condition
+     - Action and counter
+   * - any
+     - f = 1
+     - HEAD drops it (``cnt_drop``), every other role passes it unchanged
+   * - OFF, FIRST
+     - f = 0
+     - drop (``cnt_drop``)
+   * - MEMBER
+     - slot c complete with T
+     - COMBINE
+   * - MEMBER
+     - slot c newer than T
+     - PASS without the own bit (``cnt_late_local``)
+   * - MEMBER
+     - slot c older, writing or empty
+     - wait up to LOCAL_WAIT from the header, then the rows above, or PASS
+       without the own bit (``cnt_missing_local``)
+   * - HEAD
+     - always
+     - wait in the align bank until the packet ends, drop it if it ended bad
+       (``cnt_rx_err``)
+   * - HEAD
+     - slot c complete with T, final not yet sent
+     - drop if m overlaps ``head_mask`` (``cnt_overlap``), otherwise MERGE.
+       After the MERGE, if ``head_mask`` is full, send the final.
+   * - HEAD
+     - slot c complete with T, final already sent
+     - drop, the loss being counted already in ``cnt_final_incomplete``
+   * - HEAD
+     - slot c newer than T
+     - PASS as a final with mask m on this direction's port
+       (``cnt_late_local``)
+   * - HEAD
+     - slot c older, writing or empty
+     - wait up to LOCAL_WAIT, then as newer (``cnt_missing_local``)
+
+Only one MERGE of a given timestamp and carrier runs at a time. A second
+partial of the same block waits in its align bank until the first MERGE has
+written back its last word, direction E going first if both become ready in
+the same cycle.
+
+The head sends a final (LOCAL of slot c with ``head_mask`` and the final flag)
+when the mask becomes full, or FINAL_WAIT cycles after the block completed if
+no final has been sent by then (``cnt_final_incomplete`` if the mask is not
+full). A final never starts while a MERGE of its slot is running. It waits for
+the MERGE and carries the mask that results. A final is never sent twice. A head
+with a ring size of 1 sends each final at once. If the ingress starts a new
+block in a head slot whose final has not been sent, ``cnt_final_lost`` counts
+it.
+
+First, turned and reverse nodes
+...............................
+
+A first node sends LOCAL with its own bit for every block that completes. A
+member that becomes first because its working receive port broke first sends,
+oldest first and ahead of live blocks, every complete block that finished
+within REPLAY_WINDOW before the break and has not been sent in that direction
+(the backlog).
+
+A node whose reverse receive port breaks has turned. It stops sending in the
+working direction and drops working partials. A working stream in progress
+finishes. It opens the reverse side region and the replay region, and replays
+on the reverse transmit port, oldest first and ahead of live blocks, every
+complete block that finished within REPLAY_WINDOW before the break was
+declared, whether it was sent or not (``cnt_replay`` counts each block). It
+then sends live blocks in the reverse direction as first.
+
+The first replayed sample reaches the reverse adder at most 8 cycles after the
+break register is set. ``protection_ctrl`` keeps the oldest slot of the window
+ready on the ungated branch every cycle, and the reverse read has first
+priority on the history.
+
+======  ====================================================================
+Edge    Step after the break register is set
+======  ====================================================================
+1       turn pulse, gate registers set, first read request granted
+2       SRAM read
+3       SRAM output register at the macro
+4       bank multiplexer register, read data valid
+5       transport register toward the reverse combiner
+6       adder input register
+7, 8    spare
+======  ====================================================================
+
+A member that receives a sum on its reverse receive port opens its reverse
+side region and combines its own block into every reverse partial, by the
+start rule as MEMBER, whether it sent that block before or not. The head
+merges reverse partials as it merges working ones.
+
+Changes from the architecture plan
+..................................
+
+The rules above differ from the architecture plan in these places, each for a
+case that the plan got wrong:
+
+* The watchdog counts packets of any type. If only sums counted on a port that
+  should bring sums, the node after a new first node would time out before the
+  first node's own block arrives (its last sum arrived 90 ns and one link after
+  the new first node's last one, while the new first node needs 144 ns and one
+  link to deliver its own block), and it would declare a false break and flag
+  its neighbour.
+* Only the node's own watchdog sets the remote-failure flag. If a received
+  flag or missing sums also set it, both ends of a link would flag each other
+  for ever, even after a repair or a reset of one node.
+* The head merges from the align bank after the packet has ended good. A
+  cut-through write-back would already have replaced the head's own samples
+  when an error shows at the end of the packet.
+* Two merges of one block never overlap. A second partial that starts a cycle
+  after the first would read each word before the first has written it back
+  (at least five cycles after its read) and lose one side's samples under a
+  full mask.
+* When the head's own output link breaks, the head keeps its role and sends
+  finals on its other port. Turning would send finals into the broken link and
+  replay blocks that already hold the upstream samples.
+* A member passes a partial on without its own bit after LOCAL_WAIT. A local
+  block that never arrives would otherwise hold every partial behind it until
+  the align banks overflow, and the receive port cannot hold its neighbour off.
+* Overtake guard. An ingress or write-back write of word w of a slot waits,
+  with ``dfe_ready`` held low, while any active stream on that slot still reads
+  the old block and has not passed word w. The ingress writes one word a cycle
+  and would otherwise overtake a cut-through reader (0.735 words a cycle) and
+  mix the next block into the sum under the node's own bit.
+* The replay window is measured from each block's completion, not from when it
+  was sent, so it must include the time that a block takes to reach this node
+  (see below).
+
+
+Ring-latency budget
+-------------------
+
+A lost block must be found, replayed and merged at the head before the head's
+history slot is rewritten. The longest path is a break on the link into the
+head. In a ring of eight with node 0 first and node 7 the head, the partial of
+block T crosses six links to node 6 and is lost on the seventh. Node 6 finds the
+break after D, turns, and replays T westward over seven crossings, through
+node 0 and the fronthaul partner, to the head.
+
+L is the latency of one crossing, from the transmit pins of one node to the
+receive pins of the next, with both MACs and PHYs and the cable (the partner's
+pass-through counts in its crossing). A cut-through hop takes about 90 ns from
+header in to header out, one packet time plus the FIFO, adder and packet buffer
+pipeline, and a store-and-forward hop 145 ns (P + F). The figures below assume
+D = 150 cycles, an idle interval of 8 ring cycles and FINAL_WAIT = 2060 cycles,
+derived after the table. Times start when T completes in the history of every node, the DFEs of the
+ring being aligned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 80 20
+
+   * - Step, both fibres of link 6 to 7 cut
+     - Time (ns)
+   * - Node 0 streams T into its packet buffer
+     - 60.2
+   * - Six cut-through hops to node 6, six crossings
+     - 540 + 6L
+   * - The tail of T is cut just before node 7, so the last packet from node 7
+       reaches node 6 at most P + L after T left node 6
+     - 84.5 + L
+   * - Watchdog, synchroniser and break register (D and 4 cycles)
+     - 141.2 + 3.8
+   * - Eight-cycle replay start and the 64-cycle buffer fill
+     - 67.8
+   * - Six cut-through hops back (nodes 5 to 0), seven crossings
+     - 540 + 7L
+   * - The head takes the tail and starts the MERGE (8 cycles)
+     - 84.5 + 7.5
+   * - Total
+     - 1529.4 + 14L
+
+The MERGE must start before FINAL_WAIT expires at 1938.5 ns, so
+14L <= 409.1 ns and **L <= 29.2 ns**. This is the hand derivation. When only
+the fibre from node 6 to node 7 fails, node 7 finds the break after D and node 6
+learns it from the flag in node 7's next idle header, within 8 + 4 ring cycles
+(30.7 ns), one crossing and one synchroniser later. That replaces 84.5 + L with
+2L + 34.5 ns and gives L <= 30.6 ns, so it binds only above 50 ns. Each
+nanosecond added to D costs 1/14 ns of L, and each nanosecond added to the
+cut-through hop costs 12/14 ns.
+
+The other breaks are shorter. For a break on the link from node k to k + 1, the
+replay from node k takes 2k + 2 crossings and 2k hops. The new first node k + 1
+sends its backlog to the head over the crossings that the working path had
+left, seven in all with the detection.
+
+===========  ==================  ================================  ======================
+Link cut     Largest L (ns)      Binding path                      Back-to-back DFE (ns)
+===========  ==================  ================================  ======================
+0 to 1       148                 backlog of new first node         83 (estimate)
+1 to 2       148                 backlog of new first node         83 (estimate)
+2 to 3       148                 backlog of new first node         83 (estimate)
+3 to 4       111                 replay from node 3, one fibre     60 (estimate)
+4 to 5       74                  replay from node 4, one fibre     31 (estimate)
+5 to 6       49                  replay from node 5                11 (estimate)
+6 to 7       29                  replay from node 6                not covered
+7 to 0       no limit            partials unaffected               no limit
+===========  ==================  ================================  ======================
+
+The timers follow from the same figures.
+
+* The longest gap between headers on a healthy link is a sum packet and one
+  idle interval, (33 + 8) * 2.56 = 105.0 ns. D = 150 cycles (141.2 ns) leaves
+  34 ns for the neighbour's MAC holding ``tx_ready`` low and for two cycles of
+  synchroniser jitter. An idle interval of 8 ring cycles costs at most one word
+  (2.56 ns) of delay to a packet and a ninth of an otherwise empty link.
+* The final must start before the next block of its carrier begins, 2150
+  cycles after completion, and it may wait for one MERGE or other stream of at
+  most 70 cycles. FINAL_WAIT is therefore at most 2150 - 70 - 10 = 2070 cycles,
+  and 2060 is used.
+* The replay window of the node at position k (k crossings after the first
+  node) must reach back to the oldest block that can have been lost, which
+  completed 60.2 + k(90 + L) + P + L + D + 3.8 ns before the declaration. At
+  most 45 ns may be added. A block that completed before T did so at least
+  130.2 ns earlier, so it can join the window only when the break was declared
+  early enough to pay for its 84.5 ns on the link. For node 6 at L = 29.2 ns
+  this is 1034 ns, and 1120 cycles are programmed.
+* T is the oldest block in the window and leaves first. Each later block
+  leaves one packet time after the one before, 45.7 ns earlier relative to its
+  own completion, so T is the worst case. The backlog of about eight blocks at
+  node 6 clears after about 1.9 us, since every block of backlog takes
+  1/(1/84.48 - 1/130.2) = 240.6 ns of link time to catch up.
+
+These figures assume that the DFE spreads the 16 blocks of a period evenly. If
+it sends them back to back, one every 64 cycles, the first node's link drains
+them at one per 84.48 ns and block j of the burst leaves j * 24.26 ns late (j
+from 0), the 16th by 363.8 ns. The 16th leaves 424 ns after its own completion,
+well inside the history, and the room rule keeps the packet buffer within 64
+words. For the ring budget, though, the replay window must grow by the same
+363.8 ns, and the older blocks it then holds go ahead of a lost block. In the
+worst case (the sixth block of a burst, 121.3 ns late with four older blocks of
+84.48 ns ahead of it) a lost block loses 459 ns more, which gives the last
+column of the table.
+
+Outside this coverage nothing is combined wrongly. The head sends a block
+whose partial is too late as a final with the mask that it has, counted in
+``cnt_final_incomplete``, and drops the late partial. A member whose local
+block has been replaced passes the partial on without its own bit
+(``cnt_late_local``). A block is never combined with a newer one, because the
+start rule compares timestamps and the overtake guard keeps a started stream
+on its own block. A break on the link from the head to its partner loses the
+finals that the head sends into it before the break is declared, at most
+D + P + 2L + 3.8 ns of them (two or three blocks), and they are not sent again.
+
+The reference model computes the same figures by simulation, sweeping a break
+on every link, both fibres, and the phase of the break within a block
+(``python3 model/ring_coverage.py``). Its result is entered here with the run
+that produced it.
+
+==================================================  ===============  =================
+Figure                                              Hand derivation  Reference model
+==================================================  ===============  =================
+Largest L with every single break covered, ring 8   29.2 ns          not yet run
+First-node queueing, 16 blocks back to back         363.8 ns         not yet run
+==================================================  ===============  =================
+
+
+Other margins
+-------------
+
+The DFE interface has 941 - 612 = 329 ps inside the block, or 300.8 ps after
+the setup uncertainty, for the path from pin to flop and its setup, or from the
+``dfe_ready`` flop to its pin. Every DFE input is captured by a flop next to its
+pin, and ``dfe_ready`` comes straight from a flop.
+
+The SRAM figures rest on the typical-only macro model and are estimates. A
+fakeram_256x128 read takes 218 ps from the clock (240 ps with the 10% derate),
+so the output register at the macro has 941 - 28.2 - 240 - 80 = 593 ps left for
+the wire and its setup after uncertainty and skew. The bank multiplexer gets a
+cycle of its own. Inputs need 50 ps of setup (55 ps derated).
+
+
+First floorplan
+---------------
+
+The outline is a rectangle about 1.3 times wider, east to west, than it is
+tall, sized at 53% utilisation. Utilisation is the scan-inserted
+standard-cell area plus the macro area, over the core area. The macros take
+8 * 16.72 * 84.0 + 2 * 33.25 * 46.8 = 14,348 um2. With an estimate of
+8,000 um2 for the standard cells, the core is 22,348 / 0.53 = 42,166 um2, or
+234 x 180 um. The standard-cell figure is an estimate, and the outline is
+recomputed from the area of the first scan-inserted synthesis, before it is
+frozen.
+
+::
+
+   north   reg ring, scan, ring_tx_clk and ring_tx_rst_n pins
+   +----------------------------------------------------------------------+
+   | [Aw0][Aw1]      [H0][H1]  pins  [H2][H3]       [Ae0][Ae1]            |
+   |                      replay_seq                                      |
+   | [TXw] west TX FIFO   westbound | eastbound   east TX FIFO [TXe]      |
+   | west ports     unpack, aligners, combiners        east ports         |
+   |                protection_ctrl, reg_file                             |
+   |                DFE registers, ingress, clock root                    |
+   +----------------------------------------------------------------------+
+   south   DFE pins, core_clk and core_rst_n at the centre
+
+The eight 256x128 macros form one row flush with the north edge. The history
+banks sit at the centre, between the two directions that read them and above
+the ingress that writes them. Each direction's align banks sit at the end of
+the row on the side where its sums leave, above that direction's packet
+buffer. The macro pins are all on the west edge on M4, so a macro whose pins
+must face east is mirrored (MY), and no macro is rotated. Each pair of align or
+history banks faces its pins into a shared channel of at least 10 um. The row
+is 133.8 um of macros, 40 um of channels and a gap of at least 20 um at the
+centre for the north pins, which leaves about 40 um of the width for spacing.
+
+Receive data crosses the die in its own ring clock to the FIFO on its
+direction's side, so the two 256-bit receive buses cross at the centre, and
+transmit data leaves each packet buffer through its FIFO in ``ring_tx_clk``.
+Long buses therefore run in the 2.56 ns clocks, and the core clock tree stays
+compact. The ring pins
+are spread along the east and west edges on M4 and M6 (520 on each edge), the
+DFE pins along the middle of the south edge on M5 and M7, and the register
+ring and scan pins in the north gap. Routing uses M1 to M7.

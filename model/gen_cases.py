@@ -1,0 +1,850 @@
+#!/usr/bin/env python3
+"""Bingol-URC testbench vectors"""
+
+import argparse
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import ring_model as rm
+
+GENERATOR = "model/gen_cases.py"
+
+# script operations, shared with tb/bingol_urc_tb.sv
+OP_END = 0x00
+OP_WAIT = 0x01
+OP_WAIT_UNTIL = 0x02
+OP_REG_WRITE = 0x03
+OP_REG_READ = 0x04
+OP_DFE_BLOCK = 0x05
+OP_RX_PACKET = 0x06
+OP_EXPECT = 0x07
+OP_WAIT_EXPECT = 0x08
+OP_RESET = 0x09
+OP_LINK = 0x0A
+OP_RFAIL = 0x0B
+OP_MARK = 0x0C
+OP_TX_READY = 0x0D
+OP_POLL_REG = 0x0E
+OP_DFE_DRAIN = 0x10
+OP_SET_BASE = 0x11
+
+# port and domain numbers
+EAST_PORT, WEST_PORT = 0, 1
+CORE, EAST_RX, WEST_RX, RING_TX, REG = 0, 1, 2, 3, 4
+
+# flags
+DFE_WRONG_CARRIER = 1
+DFE_SHORT = 2
+DFE_STRAY = 4
+RX_ERROR = 1
+RX_GHOST = 8
+EXPECT_OPTIONAL = 1
+LINK_NORMAL, LINK_SILENT, LINK_STOPPED, LINK_RFAIL = 0, 1, 2, 3
+DONT_CARE = 2
+
+# registers
+REG_ID, REG_RING, REG_SHIFT, REG_WATCHDOG, REG_IDLE, REG_WINDOW = 0x00, 0x01, 0x02, 0x03, 0x04, 0x05
+REG_LOCAL_WAIT, REG_FINAL_WAIT, REG_STATUS, REG_IRQ_STATUS, REG_IRQ_ENABLE = 0x06, 0x07, 0x08, 0x09, 0x0A
+COUNTER_BASE = 0x10
+
+LISTING = False
+
+# bench timing as the model sees it (ns after the bench presents the first beat or word)
+DFE_LATENCY_NS = 3 * rm.CORE_NS
+RX_LATENCY_NS = 3 * rm.RING_NS + 4 * rm.CORE_NS
+RX_WORD_NS = rm.RING_NS * 1.0004
+
+
+def counter_address(name):
+    return COUNTER_BASE + rm.COUNTER_NAMES.index(name)
+
+
+def ring_register(node_index, ring_size, head_index, work_dir, role_east, role_west, enable=1):
+    value = node_index | (ring_size - 1) << 4 | head_index << 8 | work_dir << 12
+    return value | role_east << 16 | role_west << 18 | enable << 24
+
+
+class Script:
+    """Builds one run's script and feeds the same stimulus to the node model."""
+
+    def __init__(self, name, title):
+        self.name = name
+        self.title = title
+        self.records = []
+        self.sim = None
+        self.node = None
+        self.dfe_free = 0
+        self.rx_free = [0, 0]
+        self.optional_windows = []
+        self.expect_count = 0
+        self.link_changes = [[], []]
+        self.idles_until = [0, 0]
+        self.optional_keys = set()
+        self.free_live_order = False
+        self.live_group = {}
+
+    # records
+    def record(self, op, select=0, *args):
+        value = op << 248 | (select & 0xFF) << 240
+        for k, argument in enumerate(args):
+            value |= (argument & rm.MASK32) << (32 * k)
+        self.records.append(f"{value:064x}")
+
+    def mark(self, text):
+        data = text.encode("ascii")[:28]
+        value = OP_MARK << 248
+        for k, byte in enumerate(data):
+            value |= byte << (8 * (27 - k))
+        self.records.append(f"{value:064x}")
+
+    def wait(self, cycles):
+        self.record(OP_WAIT, 0, cycles)
+
+    def wait_until(self, cycle):
+        self.record(OP_WAIT_UNTIL, 0, cycle)
+
+    def reg_write(self, address, data):
+        self.record(OP_REG_WRITE, 0, address, data)
+        if self.node is not None:
+            self.apply_register(address, data)
+
+    def reg_read(self, address, expected, mask=rm.MASK32, response=0x82):
+        self.record(OP_REG_READ, 0, address, expected, mask, response)
+
+    def poll(self, address, expected, mask, timeout_cycles):
+        self.record(OP_POLL_REG, 0, address, expected, mask, timeout_cycles)
+
+    def link(self, port, mode):
+        self.record(OP_LINK, port, mode)
+
+    def rfail(self, port, value):
+        self.record(OP_RFAIL, port, value)
+
+    def tx_ready(self, port, mode, period=0):
+        self.record(OP_TX_READY, port, mode, period)
+
+    def reset(self, domain, cycles, access=1):
+        self.record(OP_RESET, domain, cycles, access)
+
+    def wait_expect(self, timeout):
+        self.record(OP_WAIT_EXPECT, 0, timeout)
+
+    def drain(self):
+        self.record(OP_DFE_DRAIN)
+
+    def end(self):
+        self.record(OP_END)
+
+    # model
+    def start_model(self, config):
+        self.flush_expect()
+        self.sim = rm.Simulator()
+        self.node = rm.Node(self.sim, config, "dut")
+        self.dfe_free = 0
+        self.rx_free = [0, 0]
+        self.link_changes = [[], []]
+        self.idles_until = [0, 0]
+        self.record(OP_SET_BASE)
+
+    def link_mode(self, port, cycle, mode):
+        """Tell the model that the neighbour on `port` changes mode at `cycle`."""
+        self.link_changes[port].append((cycle, mode))
+
+    def mode_at(self, port, cycle):
+        mode = LINK_NORMAL
+        for when, value in sorted(self.link_changes[port]):
+            if when <= cycle:
+                mode = value
+        return mode
+
+    def inject_idles(self, until_cycle, step=100):
+        for port in (EAST_PORT, WEST_PORT):
+            receive = rm.WEST if port == WEST_PORT else rm.EAST
+            cycle = self.idles_until[port]
+            while cycle < until_cycle:
+                mode = self.mode_at(port, cycle)
+                if mode in (LINK_NORMAL, LINK_RFAIL):
+                    idle = rm.Packet(0, 0, 0, ptype=0)
+                    idle.rfail = 1 if mode == LINK_RFAIL else 0
+                    self.sim.at(cycle * rm.CORE_NS + RX_LATENCY_NS, self.node.rx_header, receive, idle)
+                cycle += step
+            # the neighbour sends one last idle packet as it goes silent
+            for when, mode in self.link_changes[port]:
+                if self.idles_until[port] <= when < until_cycle and mode != LINK_NORMAL:
+                    idle = rm.Packet(0, 0, 0, ptype=0)
+                    if mode == LINK_SILENT:
+                        self.sim.at(when * rm.CORE_NS + RX_LATENCY_NS, self.node.rx_header, receive, idle)
+            self.idles_until[port] = max(cycle, until_cycle)
+
+    def apply_register(self, address, data):
+        config = self.node.cfg
+        if address == REG_RING:
+            config.update(node_index=data & 7, ring_size=((data >> 4) & 7) + 1, head_index=(data >> 8) & 7,
+                          work_dir=(data >> 12) & 1, role_east=(data >> 16) & 3, role_west=(data >> 18) & 3,
+                          enable=(data >> 24) & 1)
+            self.node.update_roles()
+        elif address == REG_SHIFT:
+            config["shift"] = data & 7
+        elif address == REG_WATCHDOG:
+            config["watchdog"] = data
+        elif address == REG_WINDOW:
+            config["replay_window"] = data
+        elif address == REG_LOCAL_WAIT:
+            config["local_wait"] = data
+        elif address == REG_FINAL_WAIT:
+            config["final_wait"] = data
+
+    def dfe(self, carrier, ts, seed, amplitude, start, flags=0, parameter=0):
+        """Queue a DFE block; returns the cycle at which its first beat is offered."""
+        start = max(start, self.dfe_free)
+        self.record(OP_DFE_BLOCK, carrier, ts, seed, amplitude, start, flags, parameter)
+        if flags & DFE_STRAY:
+            start += parameter
+            self.node.counters["cnt_ingress_drop"] += 1
+        samples = rm.stimulus_block(seed, amplitude)
+        time = start * rm.CORE_NS + DFE_LATENCY_NS
+        if flags & DFE_WRONG_CARRIER:
+            self.node.dfe_block(carrier, ts, samples, time, beats_ok=parameter)
+            self.dfe_free = start + rm.BLOCK_WORDS
+        elif flags & DFE_SHORT:
+            self.node.dfe_block(carrier, ts, samples, time, beats_ok=parameter)
+            self.dfe_free = start + parameter
+        else:
+            self.node.dfe_block(carrier, ts, samples, time)
+            self.dfe_free = start + rm.BLOCK_WORDS
+        return start
+
+    def rx(self, port, carrier, ts, mask, seed, amplitude, start, final=0, flags=0, rfail=0, parameter=0,
+           cut_after=None):
+        """Queue a sum packet from a neighbour; returns the cycle of its header."""
+        start = max(start, self.rx_free[port])
+        header = rm.header_low(1, final, rfail, carrier, mask, 32, ts)
+        self.record(OP_RX_PACKET, port, header & rm.MASK32, header >> 32, seed, amplitude, start, flags, parameter)
+        self.rx_free[port] = start + int(34 * rm.RING_NS / rm.CORE_NS) + 2
+        if flags & RX_GHOST:
+            return start
+        packet = rm.Packet(carrier, ts, mask, final, rm.stimulus_block(seed, amplitude))
+        packet.rfail = rfail
+        arrival = start * rm.CORE_NS + RX_LATENCY_NS
+        receive = rm.WEST if port == WEST_PORT else rm.EAST
+        holder = {}
+
+        def header_event():
+            holder["entry"] = self.node.rx_header(receive, packet)
+
+        def end_event(good):
+            self.node.rx_end(holder.get("entry"), good)
+
+        self.sim.at(arrival, header_event)
+        if cut_after is None:
+            self.sim.at(arrival + 32 * RX_WORD_NS, end_event, not flags & RX_ERROR)
+        else:
+            self.sim.at((start + cut_after) * rm.CORE_NS + RX_LATENCY_NS, end_event, False)
+        return start
+
+    def optional_between(self, first_cycle, last_cycle):
+        """Expected packets that leave the model between these cycles may or may not appear."""
+        self.optional_windows.append((first_cycle * rm.CORE_NS, last_cycle * rm.CORE_NS))
+
+    def run_model(self, until_cycle):
+        self.inject_idles(until_cycle + 200)
+        self.sim.run(until_cycle * rm.CORE_NS)
+
+    def flush_expect(self):
+        """Write an EXPECT with its payload for every packet that the model sent."""
+        if self.node is None:
+            return
+        self.inject_idles(int((self.sim.now + 40000.0) / rm.CORE_NS))
+        self.sim.run(self.sim.now + 40000.0)
+        for time, port, packet in self.node.sent_log:
+            if packet.ptype != 1:
+                continue
+            optional = any(low <= time <= high for low, high in self.optional_windows)
+            optional = optional or (packet.carrier, packet.ts) in self.optional_keys
+            if LISTING:
+                print(f"  {self.name} expect {self.expect_count:3d} at {time / rm.CORE_NS:7.0f} "
+                      f"{'east' if port == 0 else 'west'} tx {packet.kind:10s} c{packet.carrier:<2d} "
+                      f"ts {packet.ts:08x} mask {packet.mask:02x} final {packet.final}"
+                      f"{' optional' if optional else ''}")
+            header = rm.header_low(1, packet.final, 0, packet.carrier, packet.mask, 32, packet.ts)
+            group = self.expect_count
+            if packet.kind == "live" and self.free_live_order:
+                group = self.live_group.setdefault((port, packet.ts), self.expect_count)
+            self.record(OP_EXPECT, port, header & rm.MASK32, header >> 32,
+                        EXPECT_OPTIONAL if optional else 0, self.expect_count, group)
+            self.expect_count += 1
+            for word in rm.payload_words(packet.data):
+                self.records.append(f"{word:064x}")
+        self.node.sent_log = []
+        self.optional_windows = []
+
+    def counters(self):
+        return self.node.counters
+
+    def write(self, folder):
+        self.flush_expect()
+        path = Path(folder) / f"{self.name}.hex"
+        with open(path, "w") as handle:
+            handle.write(f"// {self.title}. Generated by {GENERATOR}; do not edit.\n")
+            handle.write("\n".join(self.records))
+            handle.write("\n")
+        return path, len(self.records)
+
+
+def member_config(index=3, size=8, work_dir=rm.EAST, **extra):
+    config = dict(rm.DEFAULT_CONFIG)
+    config.update(node_index=index, ring_size=size, head_index=size - 1, work_dir=work_dir,
+                  role_east=rm.CFG_MEMBER, role_west=rm.CFG_MEMBER)
+    config.update(extra)
+    return config
+
+
+def configure(script, config):
+    """Program the node through the register ring."""
+    role_east = config["role_east"]
+    role_west = config["role_west"]
+    script.reg_write(REG_SHIFT, config["shift"])
+    script.reg_write(REG_WATCHDOG, config["watchdog"])
+    script.reg_write(REG_WINDOW, config["replay_window"])
+    script.reg_write(REG_LOCAL_WAIT, config["local_wait"])
+    script.reg_write(REG_FINAL_WAIT, config["final_wait"])
+    script.reg_write(REG_RING, ring_register(config["node_index"], config["ring_size"], config["head_index"],
+                                             config["work_dir"], role_east, role_west))
+    script.reg_read(REG_RING, ring_register(config["node_index"], config["ring_size"], config["head_index"],
+                                            config["work_dir"], role_east, role_west))
+
+
+def start(script, config):
+    configure(script, config)
+    script.start_model(config)
+    script.node.cfg.update(config)
+    script.node.update_roles()
+
+
+def seed_of(run, carrier, ts, node):
+    return (run * 0x01000193 ^ carrier * 0x9E37 ^ ts * 0x45D9F3B ^ node * 0x27D4EB2D) & rm.MASK32
+
+
+def member_round(script, base, ts, run_id, partial_mask=0x07, spacing=94, lead=40, carriers=range(16),
+                 amplitude=14, port=WEST_PORT, partials=True):
+    """16 DFE blocks back to back and a partial for each from the upstream neighbour."""
+    own = script.node.index
+    headers = []
+    for order, carrier in enumerate(carriers):
+        script.dfe(carrier, ts, seed_of(run_id, carrier, ts, own), 16, base + order * rm.BLOCK_WORDS)
+    if not partials:
+        return headers
+    for order, carrier in enumerate(carriers):
+        when = base + (order + 1) * rm.BLOCK_WORDS + lead + order * (spacing - rm.BLOCK_WORDS)
+        headers.append(script.rx(port, carrier, ts, partial_mask, seed_of(run_id, carrier, ts, 9), amplitude, when))
+    return headers
+
+
+# runs
+def run_workload():
+    script = Script("workload", "Sustained workload at node 3, blocks back to back for 16 carriers")
+    config = member_config(3)
+    script.mark("workload: member node 3")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    rounds = 6
+    period = 1536
+    for number in range(rounds):
+        member_round(script, 200 + number * period, 0x1000 + 256 * number, 1)
+    script.run_model(200 + rounds * period + 3000)
+    script.flush_expect()
+    script.wait_expect(200 + rounds * period + 20000)
+    script.reg_read(counter_address("cnt_missing_local"), 0)
+    script.reg_read(counter_address("cnt_late_local"), 0)
+    script.reg_read(counter_address("cnt_align_overflow_e"), 0)
+    script.end()
+    return script
+
+
+def build_resets_script():
+    script = Script("resets", "Each reset alone in mid-traffic at member node 3")
+    config = member_config(3)
+    script.mark("resets: member node 3")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    period = 1600
+    base = 100
+
+    # round 0 clean, round 1 with a ring_tx reset
+    member_round(script, base, 0x2000, 2)
+    member_round(script, base + period, 0x2100, 2)
+    tx_reset = base + period + 700
+    script.optional_between(tx_reset - 300, tx_reset + 250)
+
+    # round 2: a west rx reset cuts the payload of the fourth partial
+    round2 = base + 2 * period
+    headers = []
+    for order in range(6):
+        script.dfe(order, 0x2200, seed_of(2, order, 0x2200, 3), 16, round2 + order * rm.BLOCK_WORDS)
+    for order in range(4):
+        when = round2 + (order + 1) * rm.BLOCK_WORDS + 40 + order * 30
+        cut = order == 3
+        headers.append(script.rx(WEST_PORT, order, 0x2200, 0x07, seed_of(2, order, 0x2200, 9), 14, when,
+                                 cut_after=30 if cut else None))
+    rx_reset = headers[3] + 30
+    rx_hold = 80
+    script.rx(WEST_PORT, 4, 0x2200, 0x07, seed_of(2, 4, 0x2200, 9), 14, rx_reset + rx_hold)
+    script.optional_keys.add((4, 0x2200))
+    script.rx(WEST_PORT, 5, 0x2200, 0x07, seed_of(2, 5, 0x2200, 9), 14, rx_reset + rx_hold + 200)
+
+    # round 3 with an east rx reset and a reg reset, then round 4 cut by a core reset
+    round3 = base + 3 * period
+    member_round(script, round3, 0x2300, 2)
+    round4 = base + 4 * period
+    core_reset = round4 + 600
+    for order in range(8):
+        script.dfe(order, 0x2400, seed_of(2, order, 0x2400, 3), 16, round4 + order * rm.BLOCK_WORDS)
+    for order in range(5):
+        when = round4 + (order + 1) * rm.BLOCK_WORDS + 40 + order * 30
+        script.rx(WEST_PORT, order, 0x2400, 0x07, seed_of(2, order, 0x2400, 9), 14, when)
+    script.optional_keys.update((order, 0x2400) for order in range(8))
+    script.run_model(core_reset)
+    script.flush_expect()
+
+    # a DFE block waits through the core reset and is offered in its first cycle after
+    script.record(OP_DFE_BLOCK, 9, 0x2480, 0x1234, 16, core_reset + 10, 0, 0)
+
+    script.wait_until(tx_reset)
+    script.mark("reset ring_tx alone")
+    script.reset(RING_TX, 30)
+    script.wait_until(rx_reset)
+    script.mark("reset west rx alone")
+    script.reset(WEST_RX, rx_hold)
+    script.wait_until(round3 + 500)
+    script.mark("reset east rx alone")
+    script.reset(EAST_RX, 40)
+    script.wait_until(round3 + 900)
+    script.mark("reset reg alone")
+    script.reset(REG, 60)
+    script.reg_read(REG_RING, ring_register(3, 8, 7, rm.EAST, rm.CFG_MEMBER, rm.CFG_MEMBER))
+    script.reg_read(REG_SHIFT, 3)
+    script.reg_read(counter_address("cnt_rx_err_w"), 1)
+    script.wait_until(core_reset)
+    script.mark("reset core alone")
+    script.reset(CORE, 50)
+    script.drain()
+    script.wait(300)
+    script.rfail(EAST_PORT, 0)
+
+    # reprogram and run a clean round
+    script.mark("after core reset")
+    start(script, config)
+    member_round(script, 100, 0x2500, 2)
+    script.run_model(100 + 3000)
+    script.flush_expect()
+    script.wait_expect(40000)
+    script.end()
+    return script
+
+
+def run_first():
+    script = Script("first", "First node: back-to-back blocks, ingress errors, scaling and registers")
+    config = dict(rm.DEFAULT_CONFIG)
+    config.update(node_index=0, ring_size=8, head_index=7, work_dir=rm.EAST, role_east=rm.CFG_FIRST,
+                  role_west=rm.CFG_MEMBER)
+    script.mark("first: register ring")
+    script.reg_read(REG_ID, 0xB1C00004)
+    script.reg_read(0x0B, 0, 0, 0x8F)
+    script.reg_read(REG_WATCHDOG, 2000)
+    script.reg_read(REG_IDLE, 64)
+    script.reg_read(REG_WINDOW, 4000)
+    script.reg_read(REG_LOCAL_WAIT, 600)
+    script.reg_read(REG_FINAL_WAIT, 1500)
+    script.reg_write(REG_IRQ_ENABLE, 0xF)
+    script.reg_read(REG_IRQ_ENABLE, 0xF, 0xF)
+    script.reg_write(REG_IRQ_ENABLE, 0)
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    script.free_live_order = True
+
+    # sixteen blocks back to back, transmit always ready
+    script.mark("R6: 16 blocks back to back")
+    for carrier in range(16):
+        script.dfe(carrier, 0x3000, seed_of(3, carrier, 0x3000, 0), 16, 100 + carrier * rm.BLOCK_WORDS)
+
+    # the same with the transmit port held off now and then
+    for carrier in range(16):
+        script.dfe(carrier, 0x3100, seed_of(3, carrier, 0x3100, 0), 16, 2400 + carrier * rm.BLOCK_WORDS)
+
+    # ingress errors: another carrier inside a block, an early sob, beats with no block
+    script.dfe(2, 0x3200, 11, 16, 4800, DFE_WRONG_CARRIER, 10)
+    script.dfe(3, 0x3200, 12, 16, 4900, DFE_SHORT, 20)
+    script.dfe(4, 0x3200, 13, 16, 5000)
+    script.dfe(5, 0x3200, 14, 16, 5200, DFE_STRAY, 5)
+
+    # full scale at shift 3, then other shifts
+    script.dfe(6, 0x3300, 0x7FFF7FFF, rm.CONSTANT_SAMPLE, 5600)
+    script.dfe(7, 0x3300, 0x80008000, rm.CONSTANT_SAMPLE, 5700)
+    script.dfe(8, 0x3300, 0x80007FFF, rm.CONSTANT_SAMPLE, 5800)
+    script.run_model(7000)
+    script.flush_expect()
+    script.mark("R6 with transmit back-pressure")
+    script.wait_until(2300)
+    script.tx_ready(EAST_PORT, 1, 5)
+    script.wait_until(4500)
+    script.tx_ready(EAST_PORT, 0)
+    script.mark("R7 ingress errors, R9 full scale")
+    script.wait_expect(20000)
+    script.reg_read(counter_address("cnt_ingress_drop"), 3)
+    script.reg_write(counter_address("cnt_ingress_drop"), 0)
+    script.reg_read(counter_address("cnt_ingress_drop"), 0)
+
+    # each shift on one random block
+    for shift in (0, 1, 5, 7):
+        script.drain()
+        script.wait(200)
+        script.reg_write(REG_SHIFT, shift)
+        script.start_model(dict(script.node.cfg))
+        script.dfe(9 + shift % 7, 0x3400 + shift, 0x51F7 + shift, 16, 50)
+        script.dfe(10 + shift % 5, 0x3400 + shift, 0x7FFF8000, rm.CONSTANT_SAMPLE, 150)
+        script.run_model(3000)
+        script.flush_expect()
+        script.wait_expect(20000)
+    script.end()
+    return script
+
+
+def run_head():
+    script = Script("head", "Head node 7: write-back, overlap, error at end, full scale and late partials")
+    config = dict(rm.DEFAULT_CONFIG)
+    config.update(node_index=7, ring_size=8, head_index=7, work_dir=rm.EAST, role_east=rm.CFG_HEAD,
+                  role_west=rm.CFG_HEAD)
+    script.mark("head: node 7")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    own = 7
+
+    # normal: one partial with every other node
+    for carrier in range(4):
+        begin = script.dfe(carrier, 0x4000, seed_of(4, carrier, 0x4000, own), 16, 100 + carrier * 200)
+        script.rx(WEST_PORT, carrier, 0x4000, 0x7F, seed_of(4, carrier, 0x4000, 9), 12, begin + 120)
+
+    # second review case 4: both partials of a block a few cycles apart
+    for offset in range(8):
+        carrier = 4 + offset
+        begin = script.dfe(carrier, 0x4000, seed_of(4, carrier, 0x4000, own), 16, 1200 + offset * 260)
+        script.rx(WEST_PORT, carrier, 0x4000, 0x78, seed_of(4, carrier, 0x4000, 8), 12, begin + 120)
+        script.rx(EAST_PORT, carrier, 0x4000, 0x07, seed_of(4, carrier, 0x4000, 10), 12, begin + 120 + offset)
+
+    # overlapping partials: the second is dropped and the final is counted incomplete
+    begin = script.dfe(12, 0x4000, seed_of(4, 12, 0x4000, own), 16, 3500)
+    script.rx(WEST_PORT, 12, 0x4000, 0x0F, seed_of(4, 12, 0x4000, 8), 12, begin + 120)
+    script.rx(EAST_PORT, 12, 0x4000, 0x78, seed_of(4, 12, 0x4000, 10), 12, begin + 420)
+
+    # second review case 5: error at the end of one partial
+    begin = script.dfe(13, 0x4000, seed_of(4, 13, 0x4000, own), 16, 3700)
+    script.rx(WEST_PORT, 13, 0x4000, 0x78, seed_of(4, 13, 0x4000, 8), 12, begin + 120, flags=RX_ERROR)
+    script.rx(EAST_PORT, 13, 0x4000, 0x07, seed_of(4, 13, 0x4000, 10), 12, begin + 160)
+
+    # full scale at every node sums to 32760
+    begin = script.dfe(14, 0x4000, 0x7FFF7FFF, rm.CONSTANT_SAMPLE, 3900)
+    script.rx(WEST_PORT, 14, 0x4000, 0x7F, 0x6FF96FF9, rm.CONSTANT_SAMPLE, begin + 120)
+    begin = script.dfe(15, 0x4000, 0x80008000, rm.CONSTANT_SAMPLE, 4000)
+    script.rx(WEST_PORT, 15, 0x4000, 0x7F, 0x90009000, rm.CONSTANT_SAMPLE, begin + 120)
+
+    # a partial older than the block in the slot is passed on as final
+    begin = script.dfe(0, 0x4100, seed_of(4, 0, 0x4100, own), 16, 4300)
+    script.rx(WEST_PORT, 0, 0x4000, 0x7F, seed_of(4, 0, 0x4000, 11), 12, begin + 150)
+
+    # review finding R5: the reverse partial long before the working one
+    for number in range(12):
+        carrier = 1 + number % 15
+        begin = script.dfe(carrier, 0x4200, seed_of(4, carrier, 0x4200, own), 16, 7000 + number * 130)
+        script.rx(EAST_PORT, carrier, 0x4200, 0x01, seed_of(4, carrier, 0x4200, 12), 12, begin + 90)
+        script.rx(WEST_PORT, carrier, 0x4200, 0x7E, seed_of(4, carrier, 0x4200, 13), 12, begin + 900)
+    script.run_model(16000)
+    script.flush_expect()
+    script.mark("normal, case 4, overlap, case 5")
+    script.wait_until(4300)
+    script.mark("R9 full scale, late partial, R5")
+    script.wait_expect(40000)
+    counters = script.counters()
+    for name in ("cnt_overlap", "cnt_final_incomplete", "cnt_rx_err_w", "cnt_late_local",
+                 "cnt_align_overflow_e", "cnt_align_overflow_w", "cnt_missing_local"):
+        script.reg_read(counter_address(name), counters[name])
+    script.end()
+    return script
+
+
+def link_change(script, port, cycle, mode, rfail_port=None, settle=None, rfail_after=None):
+    """Change a neighbour's link at `cycle` in the bench, with rfail don't-care until it settles."""
+    script.wait_until(cycle)
+    if rfail_port is not None:
+        script.rfail(rfail_port, DONT_CARE)
+    script.link(port, mode)
+    if rfail_port is not None and settle is not None:
+        script.wait_until(settle)
+        script.rfail(rfail_port, rfail_after)
+
+
+def run_replay():
+    script = Script("replay", "Break at each cycle offset: replay on the reverse port (R2)")
+    watchdog = 300
+    window = 700
+    script.mark("replay: member node 4")
+    replays = 0
+    for work_dir in (rm.EAST, rm.WEST):
+        config = member_config(4, work_dir=work_dir, watchdog=watchdog, replay_window=window)
+        if work_dir == rm.WEST:
+            script.drain()
+            script.wait(400)
+            script.mark("replay: westbound working")
+        start(script, config)
+        rx_work = WEST_PORT if work_dir == rm.EAST else EAST_PORT
+        rx_rev = EAST_PORT if work_dir == rm.EAST else WEST_PORT
+        tx_work = EAST_PORT if work_dir == rm.EAST else WEST_PORT
+        tx_rev = WEST_PORT if work_dir == rm.EAST else EAST_PORT
+        script.rfail(tx_work, 0)
+        script.rfail(tx_rev, 0)
+        steps = []
+        for offset in range(8):
+            base = 200 + offset * 1700
+            ts = 0x5000 + offset * 256 + work_dir * 0x1000
+
+            # blocks every 130 cycles shifted by the offset, partials for the first four
+            for number in range(6):
+                carrier = (offset * 6 + number) % 16
+                begin = script.dfe(carrier, ts, seed_of(5, carrier, ts, 4), 16, base + offset + number * 130)
+                if number < 4:
+                    script.rx(rx_work, carrier, ts, 0x0F, seed_of(5, carrier, ts, 9), 13, begin + 100)
+            silent = base + 560
+            back = silent + 900
+
+            # a block being written across the declaration goes out live after the replay
+            carrier = (offset * 6 + 6) % 16
+            script.dfe(carrier, ts, seed_of(5, carrier, ts, 4), 16, silent + watchdog - 30 + offset)
+
+            # one working partial after the turn is dropped
+            script.rx(rx_work, (offset * 6 + 5) % 16, ts, 0x0F, 5, 13, silent + watchdog + 200)
+            script.link_mode(rx_rev, silent, LINK_SILENT)
+            script.link_mode(rx_rev, back, LINK_NORMAL)
+            steps.append((silent, back))
+        script.run_model(200 + 8 * 1700 + 3000)
+        script.flush_expect()
+        # rfail goes out on the transmit port beside the silent receive port
+        for silent, back in steps:
+            link_change(script, rx_rev, silent, LINK_SILENT, rx_rev, silent + watchdog + 40, 1)
+            script.poll(REG_STATUS, 1 << 6, 1 << 6, 2000)
+            link_change(script, rx_rev, back, LINK_NORMAL, rx_rev, back + 100, 0)
+        script.wait_expect(30000)
+
+        # the counter runs on across both halves
+        replays += script.counters()["cnt_replay"]
+        script.reg_read(counter_address("cnt_replay"), replays)
+    script.end()
+    return script
+
+
+def run_break():
+    script = Script("break", "Breaks at member node 3: stopped clock, idle-only link, rfail, missing local")
+    watchdog = 300
+    config = member_config(3, watchdog=watchdog, replay_window=800, local_wait=400)
+    script.mark("break: member node 3")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+
+    # R4: the working receive clock stops alone
+    ts = 0x6000
+    for number in range(8):
+        begin = script.dfe(number, ts, seed_of(6, number, ts, 3), 16, 200 + number * 130)
+        if number < 3:
+            script.rx(WEST_PORT, number, ts, 0x07, seed_of(6, number, ts, 9), 13, begin + 100)
+    stop = 200 + 3 * 130 + 250
+    restart = stop + 1400
+    script.link_mode(WEST_PORT, stop, LINK_STOPPED)
+    script.link_mode(WEST_PORT, restart, LINK_NORMAL)
+
+    # only idle packets on the working port for three watchdog times: no break
+    quiet_from = restart + 400
+
+    # second review case 2: rfail received on the reverse port
+    rfail_on = quiet_from + 3 * watchdog + 600
+    rfail_off = rfail_on + 1200
+    ts2 = 0x6100
+    for number in range(4):
+        script.dfe(8 + number, ts2, seed_of(6, 8 + number, ts2, 3), 16, rfail_on - 500 + number * 130)
+    script.link_mode(EAST_PORT, rfail_on, LINK_RFAIL)
+    script.link_mode(EAST_PORT, rfail_off, LINK_NORMAL)
+
+    # second review case 1: a partial whose local block never came, and one whose block was dropped
+    late = rfail_off + 800
+    ts3 = 0x6200
+    script.dfe(1, ts3, seed_of(6, 1, ts3, 3), 16, late, DFE_WRONG_CARRIER, 20)
+    for number in range(2, 6):
+        script.dfe(number, ts3, seed_of(6, number, ts3, 3), 16, late + 100 + number * 70)
+    script.rx(WEST_PORT, 0, ts3, 0x07, seed_of(6, 0, ts3, 9), 13, late + 500)
+    script.rx(WEST_PORT, 1, ts3, 0x07, seed_of(6, 1, ts3, 9), 13, late + 600)
+    for number in range(2, 6):
+        script.rx(WEST_PORT, number, ts3, 0x07, seed_of(6, number, ts3, 9), 13, late + 700 + number * 10)
+
+    # a partial arriving while its block is still being written, and a final passing through
+    ts4 = 0x6300
+    begin = script.dfe(6, ts4, seed_of(6, 6, ts4, 3), 16, late + 2200)
+    script.rx(WEST_PORT, 6, ts4, 0x07, seed_of(6, 6, ts4, 9), 13, begin + 20)
+    script.rx(WEST_PORT, 7, ts4, 0xFF, seed_of(6, 7, ts4, 9), 13, begin + 300, final=1)
+    script.run_model(late + 5000)
+    script.flush_expect()
+
+    script.mark("R4: west rx clock stopped")
+    link_change(script, WEST_PORT, stop, LINK_STOPPED, WEST_PORT, stop + watchdog + 60, 1)
+    script.poll(REG_STATUS, 0x0A, 0x0A, 3000)
+    link_change(script, WEST_PORT, restart, LINK_NORMAL, WEST_PORT, restart + 200, 0)
+    script.poll(REG_STATUS, 0, 0x0F, 3000)
+    script.mark("idle packets only: no break")
+    script.wait_until(quiet_from + 3 * watchdog)
+    script.reg_read(REG_STATUS, 0, 0xCF)
+    script.mark("case 2: rfail on east rx")
+    link_change(script, EAST_PORT, rfail_on, LINK_RFAIL)
+    script.poll(REG_STATUS, 0x11, 0x15, 3000)
+    link_change(script, EAST_PORT, rfail_off, LINK_NORMAL)
+    script.poll(REG_STATUS, 0, 0x0F, 3000)
+    script.mark("case 1: missing local block")
+    script.wait_expect(40000)
+    counters = script.counters()
+    for name in ("cnt_missing_local", "cnt_drop", "cnt_ingress_drop"):
+        script.reg_read(counter_address(name), counters[name])
+    script.end()
+    return script
+
+
+def run_head_reverse():
+    script = Script("head_reverse", "Head with a broken reverse receive port (second review case 3)")
+    watchdog = 300
+    config = dict(rm.DEFAULT_CONFIG)
+    config.update(node_index=7, ring_size=8, head_index=7, work_dir=rm.EAST, role_east=rm.CFG_HEAD,
+                  role_west=rm.CFG_HEAD, watchdog=watchdog)
+    script.mark("head_reverse: node 7")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    silent = 1500
+    back = 4200
+    script.link_mode(EAST_PORT, silent, LINK_SILENT)
+    script.link_mode(EAST_PORT, back, LINK_NORMAL)
+    ts = 0x7000
+    for number in range(16):
+        if number < 4:
+            at = 200 + number * 300
+        elif number < 12:
+            at = silent + watchdog + 300 + (number - 4) * 180
+        else:
+            at = back + 600 + (number - 12) * 200
+        begin = script.dfe(number, ts, seed_of(7, number, ts, 7), 16, at)
+        script.rx(WEST_PORT, number, ts, 0x7F, seed_of(7, number, ts, 9), 12, begin + 120)
+    script.run_model(9000)
+    script.flush_expect()
+    script.mark("break on the head's reverse rx")
+    link_change(script, EAST_PORT, silent, LINK_SILENT, EAST_PORT, silent + watchdog + 60, 1)
+    link_change(script, EAST_PORT, back, LINK_NORMAL, EAST_PORT, back + 200, 0)
+    script.wait_expect(30000)
+    script.end()
+    return script
+
+
+def run_gated():
+    script = Script("gated", "ring_tx reset while the reverse side is gated, and a turn that ends mid-packet (R3)")
+    watchdog = 300
+    config = member_config(3, watchdog=watchdog, replay_window=900)
+    script.mark("gated: member node 3")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    member_round(script, 200, 0x8000, 8, carriers=range(8))
+    tx_reset = 200 + 500
+    script.optional_between(tx_reset - 300, tx_reset + 250)
+
+    # a turn on the reverse port that ends while the replay is on the west link
+    silent = 2600
+    for number in range(6):
+        script.dfe(8 + number, 0x8100, seed_of(8, 8 + number, 0x8100, 3), 16, silent - 700 + number * 110)
+    back = silent + watchdog + 150
+    script.optional_keys.update((carrier, 0x8100) for carrier in range(10, 16))
+    script.link_mode(EAST_PORT, silent, LINK_SILENT)
+    script.link_mode(EAST_PORT, back, LINK_NORMAL)
+    member_round(script, 4500, 0x8200, 8, carriers=range(8))
+    script.run_model(9000)
+    script.flush_expect()
+    script.wait_until(tx_reset)
+    script.mark("reset ring_tx alone")
+    script.reset(RING_TX, 30)
+    script.mark("turn ending in mid-packet")
+    link_change(script, EAST_PORT, silent, LINK_SILENT, EAST_PORT)
+    link_change(script, EAST_PORT, back, LINK_NORMAL)
+    script.wait_until(back + 300)
+    script.rfail(EAST_PORT, 0)
+    script.wait_expect(30000)
+    script.end()
+    return script
+
+
+def run_late():
+    script = Script("late", "Late partials at member node 3 (second review case 6) and timestamp wrap")
+    config = member_config(3, local_wait=300)
+    script.mark("late: member node 3")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+
+    # case 6: the next block of the carrier starts 15 cycles after the late partial
+    ts = 0x9000
+    script.dfe(3, ts, seed_of(9, 3, ts, 3), 16, 100)
+    header = script.rx(WEST_PORT, 3, ts, 0x07, seed_of(9, 3, ts, 9), 14, 600)
+    script.dfe(3, ts + 256, seed_of(9, 3, ts + 256, 3), 16, header + 40)
+    script.rx(WEST_PORT, 3, ts + 256, 0x07, seed_of(9, 3, ts + 256, 9), 14, header + 400)
+
+    # a partial older than the block in the slot passes without this node's bit
+    script.rx(WEST_PORT, 3, ts, 0x07, seed_of(9, 3, ts, 10), 14, header + 700)
+
+    # modular timestamps across the wrap
+    wrap = 0xFFFFFF80
+    begin = script.dfe(4, 0x00000080, seed_of(9, 4, 0x80, 3), 16, 2000)
+    script.rx(WEST_PORT, 4, wrap, 0x07, seed_of(9, 4, wrap, 9), 14, begin + 200)
+    begin = script.dfe(5, wrap, seed_of(9, 5, wrap, 3), 16, 2300)
+    script.rx(WEST_PORT, 5, wrap, 0x07, seed_of(9, 5, wrap, 9), 14, begin + 100)
+    script.run_model(6000)
+    script.flush_expect()
+    script.wait_expect(30000)
+    counters = script.counters()
+    for name in ("cnt_late_local", "cnt_missing_local"):
+        script.reg_read(counter_address(name), counters[name])
+    script.end()
+    return script
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench scripts into tests/cases/.")
+    parser.add_argument("--out", default=str(Path(__file__).resolve().parent.parent / "tests" / "cases"))
+    parser.add_argument("--list", action="store_true", help="print every expected packet")
+    args = parser.parse_args()
+    global LISTING
+    LISTING = args.list
+    Path(args.out).mkdir(parents=True, exist_ok=True)
+    builders = [run_workload, run_first, run_head, run_replay, run_break, run_head_reverse, run_gated, run_late]
+    total = 0
+    for builder in builders:
+        script = builder()
+        path, count = script.write(args.out)
+        size = path.stat().st_size
+        total += size
+        print(f"{path.name}: {count} records, {script.expect_count} expected packets, {size // 1024} KiB")
+    resets = build_resets_script()
+    path, count = resets.write(args.out)
+    total += path.stat().st_size
+    print(f"{path.name}: {count} records, {resets.expect_count} expected packets, {path.stat().st_size // 1024} KiB")
+    print(f"total {total // 1024} KiB")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,956 @@
+// Bingol-URC top-level testbench
+
+`timescale 1ns / 1ps
+
+module bingol_urc_tb;
+
+  import bingol_pkg::*;
+
+  localparam int LANES = 4;
+  localparam int SCRIPT_DEPTH = 16384;
+  localparam int IDLE_GAP = 24;
+  localparam int REG_TIMEOUT = 400;
+  localparam real WATCHDOG_NS = 120000.0;
+
+  // script operations, as written by model/gen_cases.py
+  localparam logic [7:0] OP_END = 8'h00;
+  localparam logic [7:0] OP_WAIT = 8'h01;
+  localparam logic [7:0] OP_WAIT_UNTIL = 8'h02;
+  localparam logic [7:0] OP_REG_WRITE = 8'h03;
+  localparam logic [7:0] OP_REG_READ = 8'h04;
+  localparam logic [7:0] OP_DFE_BLOCK = 8'h05;
+  localparam logic [7:0] OP_RX_PACKET = 8'h06;
+  localparam logic [7:0] OP_EXPECT = 8'h07;
+  localparam logic [7:0] OP_WAIT_EXPECT = 8'h08;
+  localparam logic [7:0] OP_RESET = 8'h09;
+  localparam logic [7:0] OP_LINK = 8'h0A;
+  localparam logic [7:0] OP_RFAIL = 8'h0B;
+  localparam logic [7:0] OP_MARK = 8'h0C;
+  localparam logic [7:0] OP_TX_READY = 8'h0D;
+  localparam logic [7:0] OP_POLL_REG = 8'h0E;
+  localparam logic [7:0] OP_DFE_DRAIN = 8'h10;
+  localparam logic [7:0] OP_SET_BASE = 8'h11;
+
+  // link modes and flags
+  localparam int LINK_NORMAL = 0;
+  localparam int LINK_SILENT = 1;
+  localparam int LINK_STOPPED = 2;
+  localparam int LINK_RFAIL = 3;
+  localparam int DFE_WRONG_CARRIER = 1;
+  localparam int DFE_SHORT = 2;
+  localparam int DFE_STRAY = 4;
+  localparam int RX_ERROR = 1;
+
+  // clocks
+  real core_period = 0.941;
+  logic core_clk = 1'b0;
+  logic east_rx_clk = 1'b0;
+  logic west_rx_clk = 1'b0;
+  logic ring_tx_clk = 1'b0;
+  logic reg_clk = 1'b0;
+  bit east_rx_running = 1'b1;
+  bit west_rx_running = 1'b1;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period)) begin
+      core_period = 0.941;
+    end
+  end
+
+  always #(core_period / 2.0) core_clk = ~core_clk;
+
+  // the three ring clocks differ slightly in period and phase
+  initial begin
+    #0.31;
+    forever begin
+      #1.28;
+      if (east_rx_running) east_rx_clk = ~east_rx_clk;
+    end
+  end
+
+  initial begin
+    #1.07;
+    forever begin
+      #1.2805;
+      if (west_rx_running) west_rx_clk = ~west_rx_clk;
+    end
+  end
+
+  initial begin
+    #0.66;
+    forever #1.2795 ring_tx_clk = ~ring_tx_clk;
+  end
+
+  initial begin
+    #2.3;
+    forever #5.0 reg_clk = ~reg_clk;
+  end
+
+  // resets
+  logic core_rst_n = 1'b0;
+  logic east_rx_rst_n = 1'b0;
+  logic west_rx_rst_n = 1'b0;
+  logic ring_tx_rst_n = 1'b0;
+  logic reg_rst_n = 1'b0;
+
+  // design ports
+  logic [255:0] east_rx_data = '0;
+  logic east_rx_valid = 1'b0;
+  logic east_rx_sop = 1'b0;
+  logic east_rx_eop = 1'b0;
+  logic east_rx_error = 1'b0;
+  logic [255:0] west_rx_data = '0;
+  logic west_rx_valid = 1'b0;
+  logic west_rx_sop = 1'b0;
+  logic west_rx_eop = 1'b0;
+  logic west_rx_error = 1'b0;
+  logic [255:0] east_tx_data;
+  logic east_tx_valid;
+  logic east_tx_sop;
+  logic east_tx_eop;
+  logic east_tx_ready = 1'b1;
+  logic [255:0] west_tx_data;
+  logic west_tx_valid;
+  logic west_tx_sop;
+  logic west_tx_eop;
+  logic west_tx_ready = 1'b1;
+  logic [32*LANES-1:0] dfe_data = '0;
+  logic [3:0] dfe_carrier = '0;
+  logic dfe_sob = 1'b0;
+  logic [31:0] dfe_ts = '0;
+  logic dfe_valid = 1'b0;
+  logic dfe_ready;
+  logic [7:0] reg_in_data = '0;
+  logic reg_in_valid = 1'b0;
+  logic [7:0] reg_out_data;
+  logic reg_out_valid;
+  logic reg_irq;
+  logic [11:0] scan_out;
+
+  bingol_urc dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .east_rx_clk(east_rx_clk),
+    .east_rx_rst_n(east_rx_rst_n),
+    .west_rx_clk(west_rx_clk),
+    .west_rx_rst_n(west_rx_rst_n),
+    .east_rx_data(east_rx_data),
+    .east_rx_valid(east_rx_valid),
+    .east_rx_sop(east_rx_sop),
+    .east_rx_eop(east_rx_eop),
+    .east_rx_error(east_rx_error),
+    .west_rx_data(west_rx_data),
+    .west_rx_valid(west_rx_valid),
+    .west_rx_sop(west_rx_sop),
+    .west_rx_eop(west_rx_eop),
+    .west_rx_error(west_rx_error),
+    .ring_tx_clk(ring_tx_clk),
+    .ring_tx_rst_n(ring_tx_rst_n),
+    .east_tx_data(east_tx_data),
+    .east_tx_valid(east_tx_valid),
+    .east_tx_sop(east_tx_sop),
+    .east_tx_eop(east_tx_eop),
+    .east_tx_ready(east_tx_ready),
+    .west_tx_data(west_tx_data),
+    .west_tx_valid(west_tx_valid),
+    .west_tx_sop(west_tx_sop),
+    .west_tx_eop(west_tx_eop),
+    .west_tx_ready(west_tx_ready),
+    .dfe_data(dfe_data),
+    .dfe_carrier(dfe_carrier),
+    .dfe_sob(dfe_sob),
+    .dfe_ts(dfe_ts),
+    .dfe_valid(dfe_valid),
+    .dfe_ready(dfe_ready),
+    .reg_clk(reg_clk),
+    .reg_rst_n(reg_rst_n),
+    .reg_in_data(reg_in_data),
+    .reg_in_valid(reg_in_valid),
+    .reg_out_data(reg_out_data),
+    .reg_out_valid(reg_out_valid),
+    .reg_irq(reg_irq),
+    .scan_en(1'b0),
+    .scan_in(12'd0),
+    .scan_out(scan_out)
+  );
+
+  // failure reporting
+  int errors = 0;
+  string test_name = "workload";
+
+  function automatic string port_name(input int port);
+    return (port == 0) ? "east" : "west";
+  endfunction
+
+  task automatic fail(input string reason);
+    errors++;
+    $display("BENCH FAIL at %0t ns: %s", $realtime, reason);
+    $error("%s", reason);
+  endtask
+
+  // stimulus samples, the same function as the model's
+  function automatic logic [31:0] mix32(input logic [31:0] value);
+    logic [31:0] x;
+    x = value;
+    x = x ^ (x >> 16);
+    x = x * 32'h7FEB352D;
+    x = x ^ (x >> 15);
+    x = x * 32'h846CA68B;
+    x = x ^ (x >> 16);
+    return x;
+  endfunction
+
+  function automatic logic [31:0] stimulus_sample(input logic [31:0] seed, input logic [31:0] amplitude,
+                                                  input int index);
+    logic [31:0] raw;
+    logic [31:0] index_word;
+    logic signed [15:0] i_part;
+    logic signed [15:0] q_part;
+    if (amplitude == 32'h40) begin
+      return seed;
+    end
+    index_word = index;
+    raw = mix32(seed * 32'h9E3779B1 + index_word * 32'h85EBCA77);
+    i_part = $signed(raw[15:0]) >>> (16 - amplitude);
+    q_part = $signed(raw[31:16]) >>> (16 - amplitude);
+    return {q_part, i_part};
+  endfunction
+
+  function automatic string header_text(input logic [63:0] header);
+    return $sformatf("ptype %0d final %0d rfail %0d carrier %0d mask %02h length %0d ts %08h check %02h",
+                     header[1:0], header[2], header[3], header[7:4], header[15:8], header[21:16],
+                     header[55:24], header[63:56]);
+  endfunction
+
+  // core cycle count and the script's time base
+  int unsigned cycle = 0;
+  int unsigned base = 0;
+
+  always @(posedge core_clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // global watchdog
+  initial begin
+    #(WATCHDOG_NS);
+    fail($sformatf("watchdog: run %s still going after %0.0f ns", test_name, WATCHDOG_NS));
+    $display("BENCH FAIL: watchdog");
+    $finish;
+  end
+
+  // ----------------------------------------------------------------------
+  // DFE driver
+  typedef struct {
+    logic [3:0] carrier;
+    logic [31:0] ts;
+    logic [31:0] seed;
+    logic [31:0] amplitude;
+    int unsigned start;
+    int flags;
+    int parameter_value;
+  } dfe_block_t;
+
+  dfe_block_t dfe_queue[$];
+  dfe_block_t dfe_current;
+  bit dfe_busy = 1'b0;
+  int dfe_beat = 0;
+  int dfe_stray_left = 0;
+  int dfe_last_beat = 0;
+  longint unsigned dfe_valid_cycles = 0;
+  longint unsigned dfe_accepted_beats = 0;
+  longint unsigned dfe_stall_cycles = 0;
+  int dfe_stall_run = 0;
+  int dfe_longest_stall = 0;
+  int core_reset_cycles = 0;
+
+  function automatic logic [32*LANES-1:0] dfe_beat_data(input dfe_block_t block, input int beat);
+    logic [32*LANES-1:0] data;
+    for (int lane = 0; lane < LANES; lane++) begin
+      data[32*lane +: 32] = stimulus_sample(block.seed, block.amplitude, beat * LANES + lane);
+    end
+    return data;
+  endfunction
+
+  task automatic dfe_present(input dfe_block_t block, input int beat, input bit stray);
+    dfe_valid <= 1'b1;
+    dfe_sob <= (beat == 0) && !stray;
+    dfe_ts <= block.ts;
+    dfe_carrier <= block.carrier;
+    if ((block.flags & DFE_WRONG_CARRIER) != 0 && beat == block.parameter_value && !stray) begin
+      dfe_carrier <= block.carrier ^ 4'd1;
+    end
+    dfe_data <= dfe_beat_data(block, beat);
+  endtask
+
+  always @(posedge core_clk) begin
+    automatic bit accepted;
+    accepted = dfe_valid && dfe_ready;
+    if (dfe_valid) dfe_valid_cycles++;
+    if (accepted) dfe_accepted_beats++;
+    if (dfe_valid && !dfe_ready && core_rst_n) begin
+      dfe_stall_cycles++;
+      dfe_stall_run++;
+      if (dfe_stall_run > dfe_longest_stall) dfe_longest_stall = dfe_stall_run;
+    end else begin
+      dfe_stall_run = 0;
+    end
+
+    // advance on an accepted beat, then offer the next one
+    if (dfe_busy && (accepted || !dfe_valid)) begin
+      if (accepted) begin
+        if (dfe_stray_left > 0) begin
+          dfe_stray_left--;
+        end else begin
+          dfe_beat++;
+        end
+      end
+      if (dfe_stray_left > 0) begin
+        dfe_present(dfe_current, 0, 1'b1);
+      end else if (dfe_beat < dfe_last_beat) begin
+        dfe_present(dfe_current, dfe_beat, 1'b0);
+      end else begin
+        dfe_busy = 1'b0;
+        dfe_valid <= 1'b0;
+        dfe_sob <= 1'b0;
+      end
+    end
+    if (!dfe_busy && dfe_queue.size() > 0 && cycle >= base + dfe_queue[0].start) begin
+      dfe_current = dfe_queue.pop_front();
+      dfe_busy = 1'b1;
+      dfe_beat = 0;
+      dfe_stray_left = ((dfe_current.flags & DFE_STRAY) != 0) ? dfe_current.parameter_value : 0;
+      dfe_last_beat = ((dfe_current.flags & DFE_SHORT) != 0) ? dfe_current.parameter_value : 64;
+      dfe_present(dfe_current, 0, dfe_stray_left > 0);
+    end
+  end
+
+  // no DFE transfer while the core is in reset
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      core_reset_cycles <= core_reset_cycles + 1;
+      if (core_reset_cycles >= 2 && dfe_ready) begin
+        fail("dfe_ready is 1 while core_rst_n is asserted");
+      end
+    end else begin
+      core_reset_cycles <= 0;
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // ring neighbours: one driver per receive port
+  typedef struct {
+    logic [63:0] header;
+    logic [31:0] seed;
+    logic [31:0] amplitude;
+    int unsigned start;
+    int flags;
+  } rx_packet_t;
+
+  rx_packet_t rx_queue[2][$];
+  int link_mode[2] = '{LINK_NORMAL, LINK_NORMAL};
+  bit link_last_idle[2] = '{1'b0, 1'b0};
+
+  function automatic logic [255:0] idle_word(input bit rfail);
+    return make_header(PTYPE_IDLE, 1'b0, rfail, 4'd0, 8'd0, 6'd0, 32'd0);
+  endfunction
+
+  function automatic logic [255:0] rx_payload(input rx_packet_t packet, input int word);
+    logic [255:0] data;
+    for (int j = 0; j < 8; j++) begin
+      data[32*j +: 32] = stimulus_sample(packet.seed, packet.amplitude, word * 8 + j);
+    end
+    return data;
+  endfunction
+
+  // one state machine per port, written once and instantiated twice through a generate loop
+  for (genvar port = 0; port < 2; port++) begin : neighbour
+    rx_packet_t current;
+    bit busy = 1'b0;
+    int word = 0;
+    int quiet = 0;
+    logic [255:0] data = '0;
+    logic valid = 1'b0;
+    logic sop = 1'b0;
+    logic eop = 1'b0;
+    logic error = 1'b0;
+    wire clock = (port == 0) ? east_rx_clk : west_rx_clk;
+
+    always @(posedge clock) begin
+      valid <= 1'b0;
+      sop <= 1'b0;
+      eop <= 1'b0;
+      error <= 1'b0;
+      if (busy) begin
+        word++;
+        valid <= 1'b1;
+        data <= rx_payload(current, word - 1);
+        if (word == 32) begin
+          eop <= 1'b1;
+          error <= (current.flags & RX_ERROR) != 0;
+          busy = 1'b0;
+        end
+        quiet = 0;
+      end else if (rx_queue[port].size() > 0 && cycle >= base + rx_queue[port][0].start
+                   && link_mode[port] != LINK_STOPPED) begin
+        current = rx_queue[port].pop_front();
+        busy = 1'b1;
+        word = 0;
+        valid <= 1'b1;
+        sop <= 1'b1;
+        data <= {192'd0, current.header};
+        quiet = 0;
+      end else if (link_last_idle[port] || (quiet >= IDLE_GAP
+                   && (link_mode[port] == LINK_NORMAL || link_mode[port] == LINK_RFAIL))) begin
+        link_last_idle[port] = 1'b0;
+        valid <= 1'b1;
+        sop <= 1'b1;
+        eop <= 1'b1;
+        data <= idle_word(link_mode[port] == LINK_RFAIL);
+        quiet = 0;
+      end else begin
+        quiet++;
+      end
+    end
+  end
+
+  assign east_rx_data = neighbour[0].data;
+  assign east_rx_valid = neighbour[0].valid;
+  assign east_rx_sop = neighbour[0].sop;
+  assign east_rx_eop = neighbour[0].eop;
+  assign east_rx_error = neighbour[0].error;
+  assign west_rx_data = neighbour[1].data;
+  assign west_rx_valid = neighbour[1].valid;
+  assign west_rx_sop = neighbour[1].sop;
+  assign west_rx_eop = neighbour[1].eop;
+  assign west_rx_error = neighbour[1].error;
+
+  // ----------------------------------------------------------------------
+  // expected sum packets, in order per transmit port
+  typedef struct {
+    logic [63:0] header;
+    bit optional_packet;
+    bit matched;
+    int payload_at;
+    int id;
+    int group;
+  } expect_t;
+
+  expect_t expected[2][$];
+  logic [255:0] payload_store[$];
+  int rfail_expect[2] = '{0, 0};
+  int truncation_until = 0;
+  int tx_ready_mode[2] = '{0, 0};
+  int tx_ready_period[2] = '{0, 0};
+  int sums_seen[2] = '{0, 0};
+  int idles_seen[2] = '{0, 0};
+
+  function automatic bit header_matches(input logic [63:0] seen, input logic [63:0] wanted);
+    logic [63:0] field_mask;
+    field_mask = 64'h00FF_FFFF_FFFF_FFF7;
+    return (seen & field_mask) == (wanted & field_mask);
+  endfunction
+
+  task automatic check_sum_packet(input int port, input logic [255:0] words[33]);
+    int found;
+    logic [63:0] header;
+    header = words[0][63:0];
+    found = -1;
+    for (int k = 0; k < expected[port].size(); k++) begin
+      if (!expected[port][k].matched && header_matches(header, expected[port][k].header)) begin
+        found = k;
+        break;
+      end
+    end
+    if (found < 0) begin
+      fail($sformatf("%s tx: unexpected sum packet %s", port_name(port), header_text(header)));
+      return;
+    end
+    for (int k = 0; k < found; k++) begin
+      if (!expected[port][k].matched && !expected[port][k].optional_packet
+          && expected[port][k].group < expected[port][found].group) begin
+        fail($sformatf("%s tx: packet %s arrived before expected packet %0d (%s)", port_name(port),
+                       header_text(header), expected[port][k].id, header_text(expected[port][k].header)));
+        return;
+      end
+    end
+    // optional packets passed over are given up
+    for (int k = 0; k < found; k++) begin
+      if (expected[port][k].optional_packet && expected[port][k].group < expected[port][found].group) begin
+        expected[port][k].matched = 1'b1;
+      end
+    end
+    expected[port][found].matched = 1'b1;
+    for (int w = 1; w <= 32; w++) begin
+      logic [255:0] want;
+      want = payload_store[expected[port][found].payload_at + w - 1];
+      if (words[w] !== want) begin
+        for (int j = 0; j < 8; j++) begin
+          if (words[w][32*j +: 32] !== want[32*j +: 32]) begin
+            fail($sformatf("%s tx: packet %0d (%s) payload word %0d sample %0d: expected I %0d Q %0d, seen I %0d Q %0d",
+                           port_name(port), expected[port][found].id, header_text(header), w - 1, j,
+                           $signed(want[32*j +: 16]), $signed(want[32*j+16 +: 16]),
+                           $signed(words[w][32*j +: 16]), $signed(words[w][32*j+16 +: 16])));
+            return;
+          end
+        end
+      end
+    end
+    sums_seen[port]++;
+    $display("  %0t ns %s tx: packet %0d ts %08h carrier %0d mask %02h final %0d as expected",
+             $realtime, port_name(port), expected[port][found].id, header[55:24], header[7:4], header[15:8],
+             header[2]);
+  endtask
+
+  function automatic bit all_matched();
+    for (int port = 0; port < 2; port++) begin
+      foreach (expected[port][k]) begin
+        if (!expected[port][k].matched && !expected[port][k].optional_packet) return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // transmit monitors
+  for (genvar port = 0; port < 2; port++) begin : monitor
+    logic [255:0] words[33];
+    int count = 0;
+    bit in_packet = 1'b0;
+    bit held_off = 1'b0;
+    int reset_cycles = 0;
+    int ready_count = 0;
+    logic ready_now;
+    wire [255:0] data = (port == 0) ? east_tx_data : west_tx_data;
+    wire valid = (port == 0) ? east_tx_valid : west_tx_valid;
+    wire sop = (port == 0) ? east_tx_sop : west_tx_sop;
+    wire eop = (port == 0) ? east_tx_eop : west_tx_eop;
+    wire ready = (port == 0) ? east_tx_ready : west_tx_ready;
+
+    always @(posedge ring_tx_clk) begin
+      // ring_tx in reset: nothing may be offered
+      if (!ring_tx_rst_n) begin
+        reset_cycles <= reset_cycles + 1;
+        if (reset_cycles >= 2 && valid) begin
+          fail($sformatf("%s_tx_valid is 1 while ring_tx_rst_n is asserted", port_name(port)));
+        end
+      end else begin
+        reset_cycles <= 0;
+      end
+
+      if (valid && ready) begin
+        if (sop) begin
+          if (in_packet && cycle > truncation_until) begin
+            fail($sformatf("%s tx: sop after %0d words of a packet", port_name(port), count));
+          end
+          in_packet = 1'b0;
+          count = 0;
+          held_off = 1'b0;
+          if (!header_ok(data)) begin
+            fail($sformatf("%s tx: header fails its check: %s", port_name(port), header_text(data[63:0])));
+          end else if (rfail_expect[port] != 2 && data[HDR_RFAIL] != rfail_expect[port][0]) begin
+            fail($sformatf("%s tx: rfail %0d, expected %0d in %s", port_name(port), data[HDR_RFAIL],
+                           rfail_expect[port], header_text(data[63:0])));
+          end else if (data[1:0] == PTYPE_IDLE) begin
+            if (!eop || data[55:4] != '0) begin
+              fail($sformatf("%s tx: bad idle packet %s eop %0d", port_name(port), header_text(data[63:0]), eop));
+            end
+            idles_seen[port]++;
+          end else if (eop) begin
+            fail($sformatf("%s tx: sum header with eop", port_name(port)));
+          end else begin
+            words[0] = data;
+            count = 1;
+            in_packet = 1'b1;
+          end
+        end else if (in_packet) begin
+          words[count] = data;
+          count++;
+          if (eop && count != 33) begin
+            if (cycle <= truncation_until) begin
+              $display("  %0t ns %s tx: packet cut after %0d words by a reset", $realtime, port_name(port), count);
+            end else begin
+              fail($sformatf("%s tx: eop after %0d words", port_name(port), count));
+            end
+            in_packet = 1'b0;
+          end else if (count == 33) begin
+            if (!eop) begin
+              fail($sformatf("%s tx: no eop on word 33 of %s", port_name(port), header_text(words[0][63:0])));
+            end
+            in_packet = 1'b0;
+            check_sum_packet(port, words);
+          end
+        end else if (cycle > truncation_until) begin
+          fail($sformatf("%s tx: word outside a packet (sop %0d eop %0d)", port_name(port), sop, eop));
+        end
+      end else if (in_packet && ready && !valid && !held_off && cycle > truncation_until) begin
+        fail($sformatf("%s tx: packet %s ran dry after %0d words", port_name(port),
+                       header_text(words[0][63:0]), count));
+      end
+      if (in_packet && !ready) held_off = 1'b1;
+    end
+
+    // ready pattern, driven from the ring clock
+    always @(posedge ring_tx_clk) begin
+      ready_count <= ready_count + 1;
+      if (tx_ready_mode[port] == 0) begin
+        ready_now = 1'b1;
+      end else begin
+        ready_now = (ready_count % tx_ready_period[port]) != 0;
+      end
+      if (port == 0) begin
+        east_tx_ready <= ready_now;
+      end else begin
+        west_tx_ready <= ready_now;
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // register ring master
+  logic [7:0] reg_frame_out[7];
+  bit reg_send = 1'b0;
+  int reg_send_index = 0;
+  logic [7:0] reg_frame_in[7];
+  int reg_in_count = 0;
+  bit reg_frame_done = 1'b0;
+  logic [7:0] reg_frame_seen[7];
+  int reg_reset_cycles = 0;
+
+  always @(posedge reg_clk) begin
+    reg_in_valid <= 1'b0;
+    if (reg_send) begin
+      reg_in_valid <= 1'b1;
+      reg_in_data <= reg_frame_out[reg_send_index];
+      reg_send_index++;
+      if (reg_send_index == 7) reg_send = 1'b0;
+    end
+    if (reg_out_valid) begin
+      reg_frame_in[reg_in_count] = reg_out_data;
+      reg_in_count++;
+      if (reg_in_count == 7) begin
+        reg_frame_seen = reg_frame_in;
+        reg_frame_done = 1'b1;
+        reg_in_count = 0;
+      end
+    end else begin
+      if (reg_in_count != 0) begin
+        fail($sformatf("register ring: frame of %0d bytes", reg_in_count));
+      end
+      reg_in_count = 0;
+    end
+    if (!reg_rst_n) begin
+      reg_reset_cycles <= reg_reset_cycles + 1;
+      if (reg_reset_cycles >= 2 && reg_out_valid) fail("reg_out_valid is 1 while reg_rst_n is asserted");
+    end else begin
+      reg_reset_cycles <= 0;
+    end
+  end
+
+  // one frame out, one frame back; `answered` is 0 after a timeout
+  task automatic reg_frame(input logic [7:0] hop, input logic [7:0] op, input logic [7:0] address,
+                           input logic [31:0] data, output logic [7:0] reply[7], output bit answered);
+    @(negedge reg_clk);
+    reg_frame_out = '{hop, op, address, data[7:0], data[15:8], data[23:16], data[31:24]};
+    reg_send_index = 0;
+    reg_frame_done = 1'b0;
+    reg_send = 1'b1;
+    answered = 1'b0;
+    for (int k = 0; k < REG_TIMEOUT; k++) begin
+      @(negedge reg_clk);
+      if (reg_frame_done) begin
+        answered = 1'b1;
+        break;
+      end
+    end
+    reply = reg_frame_seen;
+    reg_frame_done = 1'b0;
+  endtask
+
+  task automatic reg_access(input bit write, input logic [7:0] address, input logic [31:0] data,
+                            output logic [7:0] response, output logic [31:0] value, output bit answered);
+    logic [7:0] reply[7];
+    reg_frame(8'h00, write ? 8'h01 : 8'h02, address, data, reply, answered);
+    response = reply[1];
+    value = {reply[6], reply[5], reply[4], reply[3]};
+    if (answered && (reply[0] != 8'h00 || reply[2] != address)) begin
+      fail($sformatf("register ring: reply hop %02h address %02h to a request for %02h", reply[0], reply[2],
+                     address));
+    end
+  endtask
+
+  task automatic reg_write(input logic [7:0] address, input logic [31:0] data);
+    logic [7:0] response;
+    logic [31:0] value;
+    bit answered;
+    reg_access(1'b1, address, data, response, value, answered);
+    if (!answered) begin
+      fail($sformatf("register ring: no reply to the write of %02h", address));
+    end else if (response != 8'h81 || value != data) begin
+      fail($sformatf("register ring: write %02h data %08h: reply %02h data %08h", address, data, response, value));
+    end
+  endtask
+
+  task automatic reg_read(input logic [7:0] address, output logic [7:0] response, output logic [31:0] value);
+    bit answered;
+    reg_access(1'b0, address, 32'd0, response, value, answered);
+    if (!answered) begin
+      fail($sformatf("register ring: no reply to the read of %02h", address));
+    end
+  endtask
+
+  // forwarding: a request with hop 2 comes back with hop 1, a response passes unchanged
+  task automatic reg_forwarding();
+    logic [7:0] reply[7];
+    bit answered;
+    reg_frame(8'h02, 8'h02, 8'h01, 32'hA5A5_0F0F, reply, answered);
+    if (!answered || reply[0] != 8'h01 || reply[1] != 8'h02 || reply[2] != 8'h01
+        || {reply[6], reply[5], reply[4], reply[3]} != 32'hA5A5_0F0F) begin
+      fail($sformatf("register ring: request with hop 2 came back as %02h %02h %02h", reply[0], reply[1], reply[2]));
+    end
+    reg_frame(8'h00, 8'h82, 8'h05, 32'h1234_5678, reply, answered);
+    if (!answered || reply[0] != 8'h00 || reply[1] != 8'h82 || reply[2] != 8'h05
+        || {reply[6], reply[5], reply[4], reply[3]} != 32'h1234_5678) begin
+      fail("register ring: a response frame did not pass unchanged");
+    end
+  endtask
+
+  // ----------------------------------------------------------------------
+  // resets, one domain at a time
+  task automatic pulse_reset(input int domain, input int hold);
+    case (domain)
+      0: begin
+        truncation_until = cycle + hold + 3000;
+        core_rst_n = 1'b0;
+      end
+      1: east_rx_rst_n = 1'b0;
+      2: west_rx_rst_n = 1'b0;
+      3: begin
+        truncation_until = cycle + hold + 300;
+        ring_tx_rst_n = 1'b0;
+      end
+      default: reg_rst_n = 1'b0;
+    endcase
+    repeat (hold) @(posedge core_clk);
+    case (domain)
+      0: begin
+        @(negedge core_clk);
+        core_rst_n = 1'b1;
+      end
+      1: begin
+        @(negedge east_rx_clk);
+        east_rx_rst_n = 1'b1;
+      end
+      2: begin
+        @(negedge west_rx_clk);
+        west_rx_rst_n = 1'b1;
+      end
+      3: begin
+        @(negedge ring_tx_clk);
+        ring_tx_rst_n = 1'b1;
+      end
+      default: begin
+        @(negedge reg_clk);
+        reg_rst_n = 1'b1;
+      end
+    endcase
+  endtask
+
+  // a register access in the first reg_clk cycle after its reset ends may be lost, never wrong
+  task automatic reg_access_after_reset();
+    logic [7:0] reply[7];
+    bit answered;
+    reg_frame(8'h00, 8'h02, 8'h00, 32'd0, reply, answered);
+    if (answered && (reply[1] != 8'h82 || {reply[6], reply[5], reply[4], reply[3]} != (32'hB1C0_0000 + LANES))) begin
+      fail($sformatf("register ring: first access after reset answered %02h %02h%02h%02h%02h", reply[1], reply[6],
+                     reply[5], reply[4], reply[3]));
+    end
+    $display("  %0t ns register access in the first cycle after reset: %s", $realtime,
+             answered ? "answered" : "dropped whole");
+  endtask
+
+  // ----------------------------------------------------------------------
+  // script interpreter
+  logic [255:0] script[SCRIPT_DEPTH];
+
+  function automatic logic [31:0] argument(input logic [255:0] entry, input int k);
+    return entry[32*k +: 32];
+  endfunction
+
+  task automatic run_script();
+    int pc;
+    logic [255:0] entry;
+    logic [7:0] op;
+    logic [7:0] select;
+    logic [7:0] response;
+    logic [31:0] value;
+    pc = 0;
+    forever begin
+      entry = script[pc];
+      op = entry[255:248];
+      select = entry[247:240];
+      pc++;
+      case (op)
+        OP_END: return;
+        OP_WAIT: repeat (argument(entry, 0)) @(posedge core_clk);
+        OP_WAIT_UNTIL: while (cycle < base + argument(entry, 0)) @(posedge core_clk);
+        OP_SET_BASE: base = cycle;
+        OP_MARK: begin
+          string text;
+          text = "";
+          for (int k = 27; k >= 0; k--) begin
+            if (entry[8*k +: 8] != 8'd0) text = {text, string'(entry[8*k +: 8])};
+          end
+          $display("%0t ns: %s", $realtime, text);
+        end
+        OP_REG_WRITE: reg_write(argument(entry, 0), argument(entry, 1));
+        OP_REG_READ: begin
+          reg_read(argument(entry, 0), response, value);
+          if (response != argument(entry, 3)) begin
+            fail($sformatf("register %02h: reply %02h, expected %02h", argument(entry, 0), response,
+                           argument(entry, 3)));
+          end else if ((value & argument(entry, 2)) != (argument(entry, 1) & argument(entry, 2))) begin
+            fail($sformatf("register %02h reads %08h, expected %08h under mask %08h", argument(entry, 0), value,
+                           argument(entry, 1), argument(entry, 2)));
+          end
+        end
+        OP_POLL_REG: begin
+          int unsigned limit;
+          limit = cycle + argument(entry, 3);
+          forever begin
+            reg_read(argument(entry, 0), response, value);
+            if ((value & argument(entry, 2)) == argument(entry, 1)) break;
+            if (cycle > limit) begin
+              fail($sformatf("register %02h still reads %08h, waiting for %08h under mask %08h",
+                             argument(entry, 0), value, argument(entry, 1), argument(entry, 2)));
+              break;
+            end
+          end
+        end
+        OP_DFE_BLOCK: begin
+          dfe_block_t block;
+          block.carrier = select[3:0];
+          block.ts = argument(entry, 0);
+          block.seed = argument(entry, 1);
+          block.amplitude = argument(entry, 2);
+          block.start = argument(entry, 3);
+          block.flags = argument(entry, 4);
+          block.parameter_value = argument(entry, 5);
+          dfe_queue.push_back(block);
+        end
+        OP_RX_PACKET: begin
+          rx_packet_t packet;
+          packet.header = {argument(entry, 1), argument(entry, 0)};
+          packet.seed = argument(entry, 2);
+          packet.amplitude = argument(entry, 3);
+          packet.start = argument(entry, 4);
+          packet.flags = argument(entry, 5);
+          rx_queue[select[0]].push_back(packet);
+        end
+        OP_EXPECT: begin
+          expect_t item;
+          item.header = {argument(entry, 1), argument(entry, 0)};
+          item.optional_packet = argument(entry, 2) & 1;
+          item.matched = 1'b0;
+          item.id = argument(entry, 3);
+          item.group = argument(entry, 4);
+          item.payload_at = payload_store.size();
+          for (int w = 0; w < 32; w++) begin
+            payload_store.push_back(script[pc]);
+            pc++;
+          end
+          expected[select[0]].push_back(item);
+        end
+        OP_WAIT_EXPECT: begin
+          int unsigned limit;
+          limit = cycle + argument(entry, 0);
+          while (!all_matched() && cycle < limit) @(posedge core_clk);
+          if (!all_matched()) begin
+            for (int port = 0; port < 2; port++) begin
+              foreach (expected[port][k]) begin
+                if (!expected[port][k].matched && !expected[port][k].optional_packet) begin
+                  fail($sformatf("%s tx: expected packet %0d never came: %s", port_name(port), expected[port][k].id,
+                                 header_text(expected[port][k].header)));
+                  break;
+                end
+              end
+            end
+          end
+        end
+        OP_RESET: begin
+          pulse_reset(select, argument(entry, 0));
+          if (select == 4 && argument(entry, 1) != 0) reg_access_after_reset();
+        end
+        OP_LINK: begin
+          if (argument(entry, 0) == LINK_SILENT) link_last_idle[select[0]] = 1'b1;
+          link_mode[select[0]] = argument(entry, 0);
+          if (select[0] == 0) east_rx_running = argument(entry, 0) != LINK_STOPPED;
+          else west_rx_running = argument(entry, 0) != LINK_STOPPED;
+        end
+        OP_RFAIL: rfail_expect[select[0]] = argument(entry, 0);
+        OP_TX_READY: begin
+          tx_ready_mode[select[0]] = argument(entry, 0);
+          tx_ready_period[select[0]] = argument(entry, 1);
+        end
+        OP_DFE_DRAIN: while (dfe_queue.size() > 0 || dfe_busy) @(posedge core_clk);
+        default: begin
+          fail($sformatf("script %s: unknown operation %02h at record %0d", test_name, op, pc - 1));
+          return;
+        end
+      endcase
+      if (errors != 0) return;
+    end
+  endtask
+
+  // ----------------------------------------------------------------------
+  // main sequence
+  initial begin
+    string path;
+    logic [7:0] response;
+    logic [31:0] value;
+    void'($value$plusargs("test=%s", test_name));
+    path = {"tests/cases/", test_name, ".hex"};
+    for (int k = 0; k < SCRIPT_DEPTH; k++) script[k] = '0;
+    $readmemh(path, script);
+    $timeformat(-9, 1, "", 0);
+    $display("run %s from %s, core clock %0.3f ns", test_name, path, core_period);
+
+    // release the resets one domain after another
+    #40;
+    reg_rst_n = 1'b1;
+    #7;
+    ring_tx_rst_n = 1'b1;
+    #5;
+    east_rx_rst_n = 1'b1;
+    #3;
+    west_rx_rst_n = 1'b1;
+    #11;
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    repeat (40) @(posedge core_clk);
+
+    // every run begins with the register ring itself
+    reg_read(8'h00, response, value);
+    if (response != 8'h82 || value != (32'hB1C0_0000 + LANES)) begin
+      fail($sformatf("ID reads %02h %08h", response, value));
+    end
+    reg_forwarding();
+
+    if (errors == 0) run_script();
+
+    $display("%0t ns: DFE offered beats in %0d cycles, %0d accepted, held off in %0d cycles (longest %0d)",
+             $realtime, dfe_valid_cycles, dfe_accepted_beats, dfe_stall_cycles, dfe_longest_stall);
+    if (test_name == "workload") begin
+      $display("FIGURE ingress_samples_per_kcycle %0d",
+               (dfe_valid_cycles == 0) ? 0 : (dfe_accepted_beats * LANES * 1000) / dfe_valid_cycles);
+      $display("FIGURE lanes %0d", LANES);
+    end
+    $display("%0t ns: %0d sum packets and %0d idle packets checked on east tx, %0d and %0d on west tx",
+             $realtime, sums_seen[0], idles_seen[0], sums_seen[1], idles_seen[1]);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule
