@@ -1,0 +1,281 @@
+Protocol models
+===============
+
+The protection protocol and the history access pipeline are checked with two
+Murphi models in ``model/murphi/``. ``protocol.m`` models the packets on a small
+ring, with breaks, turning, replay, contributor masks and the head's final
+rule. ``history_pipeline.m`` models one history slot cycle by cycle, with its
+four banks, the access priority, the read latency, the write-back and ingress
+queues and the overtake guard. Both are written at the smallest sizes at which
+requests collide.
+
+You run both with ``make model``. It needs the Debian package ``rumur``. Each
+model is translated with ``rumur --threads 2 --deadlock-detection off``,
+compiled with ``cc -O2 -mcx16 -lpthread`` and run under a limit of five
+minutes. The target fails when a model finds an error or runs past the limit,
+and the logs are kept in ``build/model/``. The target is not part of CI.
+
+
+Message model
+-------------
+
+The ring has three nodes and the fronthaul partner. Node 0 is the first node,
+node 1 a member and node 2 the head, with sums travelling east. The partner
+sits between the head and node 0. It passes finals to the fronthaul and
+everything else on round the ring. It has the same watchdogs and
+remote-failure flag as a node. There is one carrier and two block timestamps.
+Every fibre is a FIFO of one packet. Idle packets are not queued. An idle packet
+arrives when its fibre is empty and it would change the receiver.
+
+The following events are nondeterministic:
+
+* the DFE starting, completing or (at the member) dropping a block,
+* one link breaking, on both fibres or on either one alone, and its repair,
+* a watchdog expiring on a fibre that is down,
+* LOCAL_WAIT and FINAL_WAIT expiring,
+* the order in which nodes and the partner take packets.
+
+Packets carry the mask and the contributions that they actually hold, counted
+per node, so a double count or a lost sample shows as a difference from the
+mask. A packet that a role does not expect is handled by the start rule of
+the specification (Ring protocol), which drops and counts every such case.
+The model asserts that a member never adds its own block to a partial that
+already holds it.
+
+Checks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Rule
+   * - ownership
+     - No node is counted twice in any packet, in the head's history block or
+       in a final. A MERGE never takes a partial that overlaps ``head_mask``.
+   * - data
+     - Every packet, and the head's block, holds exactly the contributions
+       that its mask names.
+   * - one final per block
+     - A second final of one timestamp at the fronthaul must be identical to
+       the first.
+   * - order
+     - Finals that reach the partner from one side arrive in timestamp order.
+   * - no false break
+     - A port is broken only on the link that broke.
+   * - coverage
+     - In the idle end state every timestamp has a final at the fronthaul, or
+       a counter at the head accounts for it, or a final of it was lost on a
+       broken fibre.
+   * - progress
+     - From every reachable state the idle end state can be reached. That
+       state has every link repaired, every break cleared, nothing queued and
+       every final sent. This excludes deadlock and livelock.
+
+Two assumptions keep the untimed model close to the ring. The DFEs start
+block t before any DFE starts block t+1, because the radio units sample in
+step. The replay window covers the block that the slot holds, which is what
+REPLAY_WINDOW is sized for in the ring-latency budget.
+
+
+Pipeline model
+--------------
+
+One slot of 8 words holds block T when checking starts. Word w is in bank
+w mod 4. Each bank takes one access a cycle by fixed priority: reverse read,
+working read, write-back, ingress write. Read data reaches the adder input 5
+cycles after the grant (SRAM, output register, bank multiplexer register,
+transport register, adder input), which is 6 cycles after a turn. The
+write-back queue holds 8 words and the ingress queue 4. ``dfe_ready`` is a
+flop that is low when fewer than two ingress entries are free. Each cycle the
+working stream and the DFE may or may not move. A reverse READ stream requests
+on the first cycle after it starts and may pause after that.
+
+The model starts either as a member or as the head. At a member both streams
+are READ streams (cut-through, align bank or replay). At the head both are
+MERGE streams of partials A and B, and the second is held until the first's
+last write-back has landed. Meanwhile the DFE may write block T+1 into the
+same slot, subject to the overtake guard.
+
+Checks:
+
+* No read reaches the adder with a word of a newer block than its stream's.
+* No write-back lands on a word of a newer block.
+* After both MERGEs, every word of block T holds the own block, A and B, each
+  exactly once.
+* The first word of a replay reaches the adder within 8 cycles of the turn.
+* Neither queue overflows.
+* From every state the pipeline can drain, with the ingress block written.
+
+
+Left out
+--------
+
+The message model has one carrier, two timestamps and three nodes, so it does
+not show queueing between carriers, the 8-block align queue or the replay of
+more than one block. Bad packet ends, resets and the register ring are not
+modelled, nor are counters other than those the coverage check needs. Breaks
+of the link between the partner and node 0 are left out, and only the member
+drops a block, both to keep the run under five minutes. With a single break
+that link carries no sums, and a missing block at the head or the first node is
+covered by a late DFE. Only one break happens in a run. The coverage check
+accepts any final lost on a broken fibre, so it cannot show whether such a
+final could have been replayed.
+
+The pipeline model has one slot and no final send, so the rule that a final
+waits for a running MERGE is not checked there. A MERGE issues a read only when
+the write-back queue has room for every word in flight. This is how the model
+stalls the combiner, because the specification does not say how.
+
+
+Results
+-------
+
+The last two runs of ``make model`` gave the same state counts, and the
+message model took 171 and 189 seconds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 18 14 24
+
+   * - Model
+     - States
+     - Rules fired
+     - Time (s)
+     - Result
+   * - ``protocol.m``
+     - 2,970,396
+     - 14,577,393
+     - 171 to 189
+     - no error
+   * - ``history_pipeline.m``
+     - 398,359
+     - 3,187,294
+     - 58
+     - no error
+
+Translation and compilation take about 40 seconds more for the message model.
+
+
+Findings
+--------
+
+The first version of the message model followed the start rule and the final
+rule as written. It found the following, and each fix below is in the model as
+it stands.
+
+A head block whose final has already left as a passed partial. The member's
+local wait expired, and the partial {0} reached the head while the head's own
+block T was still being written. The head's local wait expired, and {0} left
+as the final of T. The head's block then completed, and the final wait sent
+{2} as a second final of T (57,650 states, 1 second). The same happens when
+the head holds block T-1 and passes a partial of T. Its final wait then sends
+T-1 after T, or T twice. The fix is that the head keeps, per carrier, the
+timestamp of the newest final that has left it. A block that completes with a
+timestamp not newer than that is closed without a final and counted in
+``cnt_final_lost`` unless the passed final had the same timestamp.
+
+A late partial after the final. The final wait sent {2} for T, the ingress
+started T+1, and the partial {0} of T then arrived. The slot was newer, so
+{0} left as a second final of T. The fix is that the head drops every partial
+whose timestamp is not newer than its newest final (``cnt_drop``). This also
+covers a partial that arrives after an incomplete final while the slot still
+holds T.
+
+Order across the two final paths. A final of T left on the east port, the
+fibre from the partner to the head then broke, and the head sent the final of
+T+1 on the west port. That one crossed the two members and reached the
+fronthaul first (355,002 states, 7 seconds). Finals therefore arrive in
+timestamp order only along one path. Order across a change of final port is
+free, and the fronthaul partner must accept it.
+
+Final replay at the head. The head does not turn when its own output link
+breaks, so no replay covers a final that was lost on that link. The model
+therefore sends the head's last final again on the new final port when the
+port changes, if the slot still holds that block and the final came from the
+slot. The fronthaul partner keeps the first final of each timestamp and
+carrier and drops a repeat. A replay is cancelled when a newer final has left
+first, because the replay would otherwise arrive out of order on its path.
+
+The watchdog rule of the specification, which counts packets of any type and
+sets the flag from the own watchdog only, gave no false break on any
+neighbouring link, and every break cleared after its repair.
+
+The pipeline model passed with the rules as written except for one. Three
+variants, each with one rule removed, gave these counterexamples:
+
+* Guard on the read pointer. At the head, a MERGE read word 0 in cycle 1. The
+  DFE started T+1 in cycle 4, and the guard let the ingress write word 0 in
+  cycle 5 because the reader had passed it. The write-back of word 0 left the
+  adder in cycle 6 and landed on block T+1 in cycle 7, which put T's samples
+  into the newer block (1,526 states). A MERGE stream must therefore hold the
+  guard at its oldest word that has not been written back, not at its read
+  pointer. The model uses that rule.
+* No overtake guard. A cut-through stream that was waiting on remote data
+  read word 0 in cycle 4, after the ingress had written word 0 of T+1 in
+  cycle 3 (92,894 states).
+* No hold of the second MERGE. With both MERGEs running, the final block
+  lacked one partial in some words (934,059 states).
+
+The check that the first replay word reaches the adder within 8 cycles held
+in every state. In the model it always arrives after 6 cycles, because the
+reverse read wins every bank that it asks for.
+
+
+Testbench cases
+---------------
+
+Each counterexample above becomes a testbench case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 54 40
+
+   * - Case
+     - Scenario
+     - Expected outcome
+   * - 1
+     - Head DFE late by more than LOCAL_WAIT. The partial of T reaches the head
+       while its own block T is still being written, then the block completes.
+     - One final of T with the partial's mask, none with the head's bit.
+       ``cnt_missing_local`` is 1.
+   * - 2
+     - Head DFE late by a whole block. Partials of T and T+1 pass as finals
+       while the head still holds T-1 or writes T.
+     - Finals of T and T+1 once each, in order. No final of the head's late
+       blocks, and each of those is counted in ``cnt_final_lost``.
+   * - 3
+     - FINAL_WAIT expires at the head with an incomplete mask, then the
+       missing partial arrives, once while the slot holds T and once after
+       T+1 has started.
+     - One final of T. The late partial is dropped and counted in
+       ``cnt_drop``.
+   * - 4
+     - Only the fibre from the partner to the head fails while a final is on
+       the head's east link.
+     - The following finals leave on the west port and reach the fronthaul.
+       Finals from each port are in timestamp order.
+   * - 5
+     - Both fibres of the head's output link fail just after a final left
+       east, and the slot still holds the block.
+     - The head sends the same final on the west port, and the partner
+       passes one of the two to the fronthaul.
+   * - 6
+     - At the head, the DFE starts T+1 of a carrier while a MERGE of T is
+       running, at every offset from the MERGE's first read.
+     - No ingress write lands before the write-back of that word.
+       ``dfe_ready`` falls meanwhile. Block T+1 is intact, and T's final is
+       counted in ``cnt_final_lost`` if it was not sent.
+   * - 7
+     - A cut-through stream of T is overtaken by the DFE's block T+1 at 1 word
+       a cycle.
+     - Every word that is read belongs to T, and ``dfe_ready`` is low until
+       the reader has passed each word.
+   * - 8
+     - Two partials of one block reach the head one cycle apart.
+     - The second waits until the first's last write-back. The final holds
+       both partials and the own block once.
+   * - 9
+     - A break is declared at every cycle offset in both directions.
+     - The first replay word reaches the reverse adder 6 cycles after the
+       break register is set.
