@@ -2,7 +2,8 @@
 
 module async_fifo #(
   parameter int WIDTH = 8,
-  parameter int DEPTH = 8
+  parameter int DEPTH = 8,
+  parameter bit OUTPUT_REG = 1'b1
 ) (
   input  logic                     wr_clk,
   input  logic                     wr_rst,
@@ -63,8 +64,6 @@ module async_fifo #(
   logic        wr_req_at_rd_d;
   logic        rd_stop;
   logic        rd_load;
-  logic        out_valid;
-  logic [WIDTH-1:0] out_data;
 
   // bring each side's pointer and flush state across
   sync_bits #(.WIDTH(AW + 1)) u_rd_gray_sync (
@@ -114,14 +113,10 @@ module async_fifo #(
   end
 
   // count free entries
-  always_ff @(posedge wr_clk) begin
-    if (wr_hold) begin
-      rd_bin_at_wr <= '0;
-    end else begin
-      rd_bin_at_wr <= from_gray(rd_gray_at_wr);
-    end
-  end
-
+  // The count is taken straight from the synchroniser, without a register, because every cycle
+  // of lag in this loop costs FIFO depth. The read pointer is zeroed before the acknowledge that
+  // ends wr_hold, so it has settled to zero by the time the count is used again.
+  assign rd_bin_at_wr = from_gray(rd_gray_at_wr);
   assign wr_used = wr_bin - rd_bin_at_wr;
   assign wr_full = (wr_bin[AW] != rd_bin_at_wr[AW]) && (wr_bin[AW-1:0] == rd_bin_at_wr[AW-1:0]);
   assign wr_ready = ~wr_stop & ~wr_full;
@@ -156,7 +151,6 @@ module async_fifo #(
 
   // The extra cycle after wr_req falls covers a pointer bit that resolves one edge late.
   assign rd_stop = rd_rst | rd_req | wr_req_at_rd | wr_req_at_rd_d;
-  assign rd_load = ~rd_stop & (rd_gray != wr_gray_at_rd) & (~out_valid | rd_en);
 
   // advance the read pointer
   always_ff @(posedge rd_clk) begin
@@ -169,26 +163,40 @@ module async_fifo #(
     end
   end
 
-  // hold the head word in the output register
-  always_ff @(posedge rd_clk) begin
-    if (rd_stop) begin
-      out_valid <= 1'b0;
-    end else if (rd_load) begin
-      out_valid <= 1'b1;
-    end else if (rd_en) begin
-      out_valid <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge rd_clk) begin
-    if (rd_load) begin
-      out_data <= mem[rd_bin[AW-1:0]];
-    end
-  end
-
-  assign rd_data = out_data;
-  assign rd_valid = out_valid & ~rd_stop;
-  assign rd_empty = ~rd_valid;
   assign rd_flush = rd_stop;
+  assign rd_empty = ~rd_valid;
+
+  if (OUTPUT_REG) begin : g_output_reg
+    logic             out_valid;
+    logic [WIDTH-1:0] out_data;
+
+    assign rd_load = ~rd_stop & (rd_gray != wr_gray_at_rd) & (~out_valid | rd_en);
+
+    // hold the head word in the output register
+    always_ff @(posedge rd_clk) begin
+      if (rd_stop) begin
+        out_valid <= 1'b0;
+      end else if (rd_load) begin
+        out_valid <= 1'b1;
+      end else if (rd_en) begin
+        out_valid <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge rd_clk) begin
+      if (rd_load) begin
+        out_data <= mem[rd_bin[AW-1:0]];
+      end
+    end
+
+    assign rd_data = out_data;
+    assign rd_valid = out_valid & ~rd_stop;
+  end else begin : g_output_mux
+    // The head word is read straight from the storage, so the reader must register it. The
+    // path starts at write-clock flops and is covered by the constraint between the clocks.
+    assign rd_valid = ~rd_stop & (rd_gray != wr_gray_at_rd);
+    assign rd_load = rd_valid & rd_en;
+    assign rd_data = mem[rd_bin[AW-1:0]];
+  end
 
 endmodule

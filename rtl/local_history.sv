@@ -3,7 +3,8 @@
 module local_history
   import bingol_pkg::*;
 #(
-  parameter int WB_DEPTH = 8,
+  parameter int INGRESS_DEPTH = 8,
+  parameter int WB_DEPTH = 7,
   parameter int WB_LAG = 5
 ) (
   input  logic                 clk,
@@ -96,6 +97,9 @@ module local_history
   localparam int WB_POINTER_BITS = $clog2(WB_STORE);
   localparam int WB_COUNT_BITS = $clog2(WB_DEPTH + 1);
   localparam int WB_READY_LIMIT = WB_DEPTH - WB_LAG - 1;
+  localparam int INGRESS_POINTER_BITS = $clog2(INGRESS_DEPTH);
+  localparam int INGRESS_COUNT_BITS = $clog2(INGRESS_DEPTH + 1);
+  localparam int INGRESS_IN_FLIGHT = 3;
 
   // Direction 0 is E and direction 1 is W throughout.
   logic [1:0]        rd_req;
@@ -148,79 +152,109 @@ module local_history
     end
   end
 
-  // stage ingress writes
-  // Two entries let ingress_ready come from a flop. The slot table takes a sob or drop when
-  // the entry is loaded, at least one cycle before its word can be written.
-  logic         load;
-  logic         write_valid;
-  logic         write_stale;
-  logic         write_last;
-  logic [3:0]   write_carrier;
-  logic [5:0]   write_word;
-  logic [31:0]  write_ts;
-  logic [127:0] write_data;
-  logic         write_go;
+  // queue ingress writes
+  // The slot table takes a sob or drop when its entry is loaded, at least one cycle before
+  // the word can be written. Entries of a dropped or superseded block are marked dead and
+  // leave the queue without a write, so every live entry belongs to the newest block of its
+  // carrier and its ts is slot_ts of that carrier.
+  logic load;
+  logic push;
 
-  logic [1:0]         stage_valid;
-  logic [1:0]         stage_stale;
-  logic [1:0]         stage_last;
-  logic [1:0][3:0]    stage_carrier;
-  logic [1:0][5:0]    stage_word;
-  logic [1:0][31:0]   stage_ts;
-  logic [1:0][127:0]  stage_data;
-  logic               stage_in;
-  logic               stage_out;
-  logic [1:0]         stage_count;
-  logic [1:0]         stage_count_next;
+  assign load = ingress_valid;
+  assign push = ingress_valid & ingress_write;
 
-  assign load = ingress_valid & ingress_ready;
-  assign stage_count_next = stage_count + 2'(load & ingress_write) - 2'(write_go);
+  logic [127:0]                           entry_data [INGRESS_DEPTH];
+  logic [INGRESS_DEPTH-1:0][5:0]          entry_word;
+  logic [INGRESS_DEPTH-1:0][3:0]          entry_carrier;
+  logic [INGRESS_DEPTH-1:0]               entry_last;
+  logic [INGRESS_DEPTH-1:0]               entry_live;
+  logic [INGRESS_POINTER_BITS-1:0]        entry_in;
+  logic [INGRESS_POINTER_BITS-1:0]        entry_out;
+  logic [INGRESS_POINTER_BITS-1:0]        entry_next;
+  logic [INGRESS_COUNT_BITS-1:0]          entry_count;
+  logic [INGRESS_COUNT_BITS-1:0]          entry_count_next;
+  logic [1:0]                             pop;
+  logic [1:0]                             write_go;
+  logic [INGRESS_COUNT_BITS-1:0]          pop_count;
+
+  function automatic logic [INGRESS_POINTER_BITS-1:0] advance(logic [INGRESS_POINTER_BITS-1:0] pointer,
+                                                              logic [1:0] step);
+    logic [INGRESS_POINTER_BITS:0] sum;
+    sum = (INGRESS_POINTER_BITS+1)'(pointer) + (INGRESS_POINTER_BITS+1)'(step);
+    if (sum >= (INGRESS_POINTER_BITS+1)'(INGRESS_DEPTH)) begin
+      sum = sum - (INGRESS_POINTER_BITS+1)'(INGRESS_DEPTH);
+    end
+    return sum[INGRESS_POINTER_BITS-1:0];
+  endfunction
+
+  assign entry_next = advance(entry_out, 2'd1);
+  assign pop_count = INGRESS_COUNT_BITS'(pop[0]) + INGRESS_COUNT_BITS'(pop[1]);
+  assign entry_count_next = entry_count + INGRESS_COUNT_BITS'(push) - pop_count;
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entry_data[entry_in] <= ingress_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < INGRESS_DEPTH; entry++) begin
+      if (push && entry_in == INGRESS_POINTER_BITS'(entry)) begin
+        entry_last[entry] <= ingress_last;
+        entry_word[entry] <= ingress_word;
+        entry_carrier[entry] <= ingress_carrier;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      stage_in <= 1'b0;
-      stage_out <= 1'b0;
-      stage_count <= 2'd0;
-      stage_valid <= 2'b00;
-      ingress_ready <= 1'b0;
+      entry_in <= '0;
+      entry_out <= '0;
+      entry_count <= '0;
+      entry_live <= '0;
     end else begin
-      if (load && ingress_write) begin
-        stage_in <= ~stage_in;
-        stage_valid[stage_in] <= 1'b1;
+      if (push) begin
+        entry_in <= advance(entry_in, 2'd1);
       end
-      if (write_go) begin
-        stage_out <= ~stage_out;
-        stage_valid[stage_out] <= 1'b0;
-      end
-      stage_count <= stage_count_next;
-      ingress_ready <= (stage_count_next <= 2'd1);
-    end
-  end
-
-  // A block's last word still waiting here when the next block of the same carrier starts
-  // must not mark the new block complete.
-  always_ff @(posedge clk) begin
-    for (int entry = 0; entry < 2; entry++) begin
-      if (load && ingress_write && stage_in == 1'(entry)) begin
-        stage_stale[entry] <= 1'b0;
-        stage_last[entry] <= ingress_last;
-        stage_carrier[entry] <= ingress_carrier;
-        stage_word[entry] <= ingress_word;
-        stage_ts[entry] <= ingress_ts;
-        stage_data[entry] <= ingress_data;
-      end else if (load && ingress_sob && stage_carrier[entry] == ingress_carrier) begin
-        stage_stale[entry] <= 1'b1;
+      entry_out <= advance(entry_out, {pop[1], pop[0] & ~pop[1]});
+      entry_count <= entry_count_next;
+      for (int entry = 0; entry < INGRESS_DEPTH; entry++) begin
+        if (push && entry_in == INGRESS_POINTER_BITS'(entry)) begin
+          entry_live[entry] <= 1'b1;
+        end else if (load && ingress_drop && entry_carrier[entry] == ingress_drop_carrier) begin
+          entry_live[entry] <= 1'b0;
+        end else if (load && ingress_sob && entry_carrier[entry] == ingress_carrier) begin
+          entry_live[entry] <= 1'b0;
+        end
       end
     end
   end
 
-  assign write_valid = stage_valid[stage_out];
-  assign write_stale = stage_stale[stage_out];
-  assign write_last = stage_last[stage_out];
-  assign write_carrier = stage_carrier[stage_out];
-  assign write_word = stage_word[stage_out];
-  assign write_ts = stage_ts[stage_out];
-  assign write_data = stage_data[stage_out];
+  // Grant credit for the three entries that can still arrive after this cycle: the beat in the
+  // ingress pin flops, the beat accepted now and the one accepted next cycle.
+  assign ingress_ready = (entry_count_next <= INGRESS_COUNT_BITS'(INGRESS_DEPTH - INGRESS_IN_FLIGHT));
+
+  // look at the two oldest entries
+  logic [1:0]         candidate_valid;
+  logic [1:0]         candidate_live;
+  logic [1:0]         candidate_last;
+  logic [1:0][3:0]    candidate_carrier;
+  logic [1:0][5:0]    candidate_word;
+  logic [1:0][127:0]  candidate_data;
+
+  assign candidate_valid[0] = (entry_count != '0);
+  assign candidate_valid[1] = (entry_count > INGRESS_COUNT_BITS'(1));
+  assign candidate_live[0] = entry_live[entry_out];
+  assign candidate_live[1] = entry_live[entry_next];
+  assign candidate_last[0] = entry_last[entry_out];
+  assign candidate_last[1] = entry_last[entry_next];
+  assign candidate_carrier[0] = entry_carrier[entry_out];
+  assign candidate_carrier[1] = entry_carrier[entry_next];
+  assign candidate_word[0] = entry_word[entry_out];
+  assign candidate_word[1] = entry_word[entry_next];
+  assign candidate_data[0] = entry_data[entry_out];
+  assign candidate_data[1] = entry_data[entry_next];
 
   // queue write-backs per direction
   // The oldest entry sits in a head register so that the guard and the bank grant start
@@ -329,33 +363,49 @@ module local_history
   end
 
   // hold writes behind active readers
-  // A write of word w waits while a reader of the same slot has not yet passed w. The ingress
-  // also waits for queued write-backs of its slot, which would otherwise land on the new block.
-  logic       ingress_blocked;
-  logic [1:0] reader_holds_ingress;
-  logic [1:0] wb_pending_for_ingress;
-  logic [1:0] wb_blocked;
+  // A write of word w waits while a reader of an older block of the same slot has not yet
+  // passed w. The ingress also waits for queued write-backs of its slot, which would
+  // otherwise land on the new block.
+  logic [1:0]       reader_old;
+  logic [15:0]      wb_slot_busy;
+  logic [1:0]       ingress_hold;
+  logic [1:0]       wb_blocked;
 
   for (genvar dir = 0; dir < 2; dir++) begin : g_guard
-    logic [WB_STORE-1:0] pending;
-
-    assign reader_holds_ingress[dir] = rdr_active[dir]
-      & (rdr_carrier[dir] == write_carrier)
-      & (rdr_next_word[dir] <= {1'b0, write_word})
-      & (rdr_ts[dir] != write_ts);
-
-    for (genvar entry = 0; entry < WB_STORE; entry++) begin : g_entry
-      assign pending[entry] = wb_store_valid[dir][entry] & (wb_store_carrier[dir][entry] == write_carrier);
-    end
-
-    assign wb_pending_for_ingress[dir] = (|pending) | (wb_head_valid[dir] & (wb_head_carrier[dir] == write_carrier));
+    assign reader_old[dir] = rdr_active[dir] & (rdr_ts[dir] != slot_ts[rdr_carrier[dir]]);
 
     assign wb_blocked[dir] = rdr_active[1-dir]
       & (rdr_carrier[1-dir] == wb_head_carrier[dir])
       & (rdr_next_word[1-dir] <= {1'b0, wb_head_word[dir]});
   end
 
-  assign ingress_blocked = (|reader_holds_ingress) | (|wb_pending_for_ingress);
+  always_comb begin
+    for (int carrier = 0; carrier < 16; carrier++) begin
+      wb_slot_busy[carrier] = 1'b0;
+      for (int dir = 0; dir < 2; dir++) begin
+        if (wb_head_valid[dir] && wb_head_carrier[dir] == 4'(carrier)) begin
+          wb_slot_busy[carrier] = 1'b1;
+        end
+        for (int entry = 0; entry < WB_STORE; entry++) begin
+          if (wb_store_valid[dir][entry] && wb_store_carrier[dir][entry] == 4'(carrier)) begin
+            wb_slot_busy[carrier] = 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  for (genvar slot = 0; slot < 2; slot++) begin : g_hold
+    logic [1:0] reader_holds;
+
+    for (genvar dir = 0; dir < 2; dir++) begin : g_dir
+      assign reader_holds[dir] = reader_old[dir]
+        & (rdr_carrier[dir] == candidate_carrier[slot])
+        & (rdr_next_word[dir] <= {1'b0, candidate_word[slot]});
+    end
+
+    assign ingress_hold[slot] = (|reader_holds) | wb_slot_busy[candidate_carrier[slot]];
+  end
 
   // arbitrate each bank: reverse read, working read, write-backs, ingress
   logic [3:0]         read_busy;
@@ -363,13 +413,15 @@ module local_history
   logic [1:0]         wb_want;
   logic [1:0][1:0]    rd_bank;
   logic [1:0][1:0]    wb_bank;
-  logic [1:0]         write_bank;
+  logic [1:0][1:0]    write_bank;
+  logic [1:0]         write_free;
 
   assign rd_bank[0] = rd_word[0][1:0];
   assign rd_bank[1] = rd_word[1][1:0];
   assign wb_bank[0] = wb_head_word[0][1:0];
   assign wb_bank[1] = wb_head_word[1][1:0];
-  assign write_bank = write_word[1:0];
+  assign write_bank[0] = candidate_word[0][1:0];
+  assign write_bank[1] = candidate_word[1][1:0];
 
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
@@ -386,8 +438,16 @@ module local_history
   assign wb_go[0] = wb_want[0] & ~(first[1] & wb_want[1] & (wb_bank[1] == wb_bank[0]));
   assign wb_go[1] = wb_want[1] & ~(first[0] & wb_want[0] & (wb_bank[0] == wb_bank[1]));
 
-  // yield to any queued write-back of the bank, even a held one, to keep this path short
-  assign write_go = write_valid & ~ingress_blocked & ~read_busy[write_bank] & ~wb_claim[write_bank];
+  // Write the oldest entry, and the next one too when the oldest leaves and its bank differs.
+  // Yield to any queued write-back of the bank, even a held one, to keep this path short.
+  assign write_free[0] = ~ingress_hold[0] & ~read_busy[write_bank[0]] & ~wb_claim[write_bank[0]];
+  assign write_free[1] = ~ingress_hold[1] & ~read_busy[write_bank[1]] & ~wb_claim[write_bank[1]];
+
+  assign write_go[0] = candidate_valid[0] & candidate_live[0] & write_free[0];
+  assign pop[0] = candidate_valid[0] & (~candidate_live[0] | write_go[0]);
+  assign write_go[1] = pop[0] & candidate_valid[1] & candidate_live[1] & write_free[1]
+    & ~(write_go[0] & (write_bank[1] == write_bank[0]));
+  assign pop[1] = pop[0] & candidate_valid[1] & (~candidate_live[1] | write_go[1]);
 
   // drive the bank ports
   logic [3:0]         bank_req;
@@ -398,22 +458,25 @@ module local_history
 
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
-      logic [4:0] select;
+      logic [5:0] select;
       select[0] = rd_gnt[0] & (rd_bank[0] == 2'(bank));
       select[1] = rd_gnt[1] & (rd_bank[1] == 2'(bank));
       select[2] = wb_go[0] & (wb_bank[0] == 2'(bank));
       select[3] = wb_go[1] & (wb_bank[1] == 2'(bank));
-      select[4] = write_go & (write_bank == 2'(bank));
+      select[4] = write_go[0] & (write_bank[0] == 2'(bank));
+      select[5] = write_go[1] & (write_bank[1] == 2'(bank));
       bank_req[bank] = |select;
       bank_we[bank] = ~read_busy[bank];
       bank_addr[bank] = ({8{select[0]}} & {rd_carrier[0], rd_word[0][5:2]})
         | ({8{select[1]}} & {rd_carrier[1], rd_word[1][5:2]})
         | ({8{select[2]}} & {wb_head_carrier[0], wb_head_word[0][5:2]})
         | ({8{select[3]}} & {wb_head_carrier[1], wb_head_word[1][5:2]})
-        | ({8{select[4]}} & {write_carrier, write_word[5:2]});
+        | ({8{select[4]}} & {candidate_carrier[0], candidate_word[0][5:2]})
+        | ({8{select[5]}} & {candidate_carrier[1], candidate_word[1][5:2]});
       bank_wdata[bank] = ({128{select[2]}} & wb_head_data[0])
         | ({128{select[3]}} & wb_head_data[1])
-        | ({128{select[4]}} & write_data);
+        | ({128{select[4]}} & candidate_data[0])
+        | ({128{select[5]}} & candidate_data[1]);
     end
   end
 
@@ -598,24 +661,29 @@ module local_history
 
   // Register the completion to keep the bank grant out of the table update. A sob of the
   // same carrier loaded in the cycle of the last write cancels it.
+  logic        last_write;
+  logic [3:0]  last_carrier;
   logic        complete;
   logic [3:0]  complete_carrier;
   logic [31:0] complete_ts;
   logic [7:0]  own_bit;
 
+  assign last_write = (write_go[0] & candidate_last[0]) | (write_go[1] & candidate_last[1]);
+  assign last_carrier = (write_go[1] & candidate_last[1]) ? candidate_carrier[1] : candidate_carrier[0];
+
   always_ff @(posedge clk) begin
     if (rst) begin
       complete <= 1'b0;
     end else begin
-      complete <= write_go & write_last & ~write_stale
-        & ~(load & ingress_sob & (ingress_carrier == write_carrier));
+      complete <= last_write & ~(load & ingress_sob & (ingress_carrier == last_carrier));
     end
   end
 
   always_ff @(posedge clk) begin
-    complete_carrier <= write_carrier;
-    complete_ts <= write_ts;
+    complete_carrier <= last_carrier;
   end
+
+  assign complete_ts = slot_ts[complete_carrier];
 
   assign own_bit = 8'd1 << node_index;
 
@@ -710,8 +778,10 @@ module local_history
       for (int carrier = 0; carrier < 16; carrier++) begin
         if (load && ingress_sob && ingress_carrier == 4'(carrier)) begin
           written[carrier] <= 7'd0;
-        end else if (write_go && !write_stale && write_carrier == 4'(carrier)) begin
-          written[carrier] <= written[carrier] + 7'd1;
+        end else begin
+          written[carrier] <= written[carrier]
+            + 7'(write_go[0] && candidate_carrier[0] == 4'(carrier))
+            + 7'(write_go[1] && candidate_carrier[1] == 4'(carrier));
         end
       end
     end
@@ -725,6 +795,13 @@ module local_history
           assert ({1'b0, rd_word[dir]} >= written[rd_carrier[dir]]);
         end
       end
+    end
+  end
+
+  // check the ingress credit
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (entry_count_next <= INGRESS_COUNT_BITS'(INGRESS_DEPTH));
     end
   end
 

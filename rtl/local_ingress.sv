@@ -1,8 +1,7 @@
 // DFE ingress
 
 module local_ingress #(
-  parameter int LANES = 4,
-  parameter int QUEUE_DEPTH = 8
+  parameter int LANES = 4
 ) (
   input  logic                  clk,
   input  logic                  rst,
@@ -29,25 +28,6 @@ module local_ingress #(
   output logic [31:0]           ingress_ts,
   output logic [127:0]          ingress_data
 );
-
-  localparam int POINTER_BITS = $clog2(QUEUE_DEPTH);
-  localparam int COUNT_BITS = POINTER_BITS + 1;
-
-  typedef struct packed {
-    logic        write;
-    logic        drop;
-    logic [3:0]  drop_carrier;
-    logic        sob;
-    logic        last;
-    logic [3:0]  carrier;
-    logic [5:0]  word;
-    logic [31:0] ts;
-  } control_t;
-
-  typedef struct packed {
-    control_t     control;
-    logic [127:0] data;
-  } entry_t;
 
   // capture the pins, without reset so that nothing sits in front of the flops
   logic [32*LANES-1:0] pin_data;
@@ -153,7 +133,12 @@ module local_ingress #(
   end
 
   logic                        stage_valid;
-  control_t                    stage_control;
+  logic                        stage_write;
+  logic                        stage_drop;
+  logic [3:0]                  stage_drop_carrier;
+  logic                        stage_sob;
+  logic [3:0]                  stage_carrier;
+  logic [5:0]                  stage_word;
   logic [LANES-1:0][1:0][16:0] stage_rounded;
   logic [2:0]                  stage_shift;
 
@@ -166,14 +151,12 @@ module local_ingress #(
   end
 
   always_ff @(posedge clk) begin
-    stage_control.write <= word_beat;
-    stage_control.drop <= abort | mismatch;
-    stage_control.drop_carrier <= block_carrier;
-    stage_control.sob <= start;
-    stage_control.last <= word_beat & ~start & (block_word == 6'd63);
-    stage_control.carrier <= start ? pin_carrier : block_carrier;
-    stage_control.word <= start ? 6'd0 : block_word;
-    stage_control.ts <= start ? pin_ts : block_ts;
+    stage_write <= word_beat;
+    stage_drop <= abort | mismatch;
+    stage_drop_carrier <= block_carrier;
+    stage_sob <= start;
+    stage_carrier <= start ? pin_carrier : block_carrier;
+    stage_word <= start ? 6'd0 : block_word;
     stage_rounded <= rounded;
     stage_shift <= shift_reg;
   end
@@ -193,78 +176,30 @@ module local_ingress #(
     end
   end
 
-  entry_t push_entry;
+  // send the entry to the history, which has room for every beat already accepted
+  assign ingress_valid = stage_valid;
+  assign ingress_write = stage_write;
+  assign ingress_drop = stage_drop;
+  assign ingress_drop_carrier = stage_drop_carrier;
+  assign ingress_sob = stage_sob;
+  assign ingress_last = stage_write & (stage_word == 6'd63);
+  assign ingress_carrier = stage_carrier;
+  assign ingress_word = stage_word;
+  assign ingress_ts = block_ts;
+  assign ingress_data = 128'(scaled);
 
-  assign push_entry.control = stage_control;
-  assign push_entry.data = 128'(scaled);
-
-  // queue entries for the history
-  entry_t                  queue [QUEUE_DEPTH];
-  logic [POINTER_BITS-1:0] write_pointer;
-  logic [POINTER_BITS-1:0] read_pointer;
-  logic [COUNT_BITS-1:0]   count;
-  logic                    push;
-  logic                    pop;
-
-  assign push = stage_valid;
-  assign pop = ingress_valid & ingress_ready;
-
-  always_ff @(posedge clk) begin
-    if (push) begin
-      queue[write_pointer] <= push_entry;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      write_pointer <= '0;
-      read_pointer <= '0;
-      count <= '0;
-    end else begin
-      if (push) begin
-        write_pointer <= write_pointer + 1'b1;
-      end
-      if (pop) begin
-        read_pointer <= read_pointer + 1'b1;
-      end
-      count <= count + COUNT_BITS'(push) - COUNT_BITS'(pop);
-    end
-  end
-
-  entry_t head;
-
-  assign head = queue[read_pointer];
-  assign ingress_valid = (count != '0);
-  assign ingress_write = head.control.write;
-  assign ingress_drop = head.control.drop;
-  assign ingress_drop_carrier = head.control.drop_carrier;
-  assign ingress_sob = head.control.sob;
-  assign ingress_last = head.control.last;
-  assign ingress_carrier = head.control.carrier;
-  assign ingress_word = head.control.word;
-  assign ingress_ts = head.control.ts;
-  assign ingress_data = head.data;
-
-  // drop ready early enough for every beat already on its way
-  // Beats that can still arrive after this decision: the one in the pin flops, the one in the
-  // round stage, the one accepted at the coming edge and the one after it.
-  logic [COUNT_BITS+1:0] committed;
-
-  assign committed = (COUNT_BITS+2)'(count) + (COUNT_BITS+2)'(beat) + (COUNT_BITS+2)'(stage_valid)
-    + (COUNT_BITS+2)'(dfe_ready) + (COUNT_BITS+2)'(1);
-
+  // follow the history credit
   always_ff @(posedge clk) begin
     if (rst) begin
       dfe_ready <= 1'b0;
     end else begin
-      dfe_ready <= (committed <= (COUNT_BITS+2)'(QUEUE_DEPTH));
+      dfe_ready <= ingress_ready;
     end
   end
 
-  // check queue bounds and lane count
+  // check lane count
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(push && !pop && count == COUNT_BITS'(QUEUE_DEPTH)));
       assert (LANES == 4);
     end
   end

@@ -53,11 +53,6 @@ module ring_rx
   logic         rfail_reg;
 
   // FIFO writer
-  logic         entry_valid;
-  logic [1:0]   entry_kind;
-  logic         entry_last;
-  logic         entry_err;
-  logic [255:0] entry_data;
   logic         entry_start;
   logic         entry_is_data;
   logic         fifo_open;
@@ -160,33 +155,17 @@ module ring_rx
     end
   end
 
-  // register the entry
-  always_ff @(posedge rx_clk) begin
-    if (write_flush) begin
-      entry_valid <= 1'b0;
-    end else begin
-      entry_valid <= next_valid;
-    end
-  end
-
-  always_ff @(posedge rx_clk) begin
-    entry_kind <= next_kind;
-    entry_last <= next_last;
-    entry_err <= next_err;
-    entry_data <= in_data;
-  end
-
   // choose the word to write
   // A packet that loses an entry to a full FIFO is cut. The rest of it is dropped, and an error
   // entry ends it in the FIFO as soon as there is room, unless the next header ends it first.
-  assign entry_start = entry_valid & (entry_kind != KIND_DATA);
-  assign entry_is_data = entry_valid & (entry_kind == KIND_DATA);
+  assign entry_start = next_valid & (next_kind != KIND_DATA);
+  assign entry_is_data = next_valid & (next_kind == KIND_DATA);
 
   always_comb begin
     write_en = 1'b0;
-    write_kind = entry_kind;
-    write_last = entry_last;
-    write_err = entry_err;
+    write_kind = next_kind;
+    write_last = next_last;
+    write_err = next_err;
     if (entry_start) begin
       write_en = 1'b1;
     end else if (entry_is_data & fifo_open & ~fifo_cut) begin
@@ -208,7 +187,7 @@ module ring_rx
       fifo_cut <= 1'b0;
     end else if (entry_start) begin
       if (written) begin
-        fifo_open <= (entry_kind == KIND_HDR) & ~entry_last;
+        fifo_open <= (next_kind == KIND_HDR) & ~next_last;
         fifo_cut <= 1'b0;
       end else begin
         fifo_cut <= 1'b1;
@@ -222,14 +201,18 @@ module ring_rx
     end
   end
 
+  // Four entries are enough. The writer comes back to a slot 4 rx cycles after filling it and
+  // needs 2 of them to see it freed, so an entry must move to the output register within
+  // 5.12 ns of its write. That takes at most 3 core cycles (2.8 ns), because the reader takes
+  // an entry every 2 core cycles and the side gate opens 2 cycles after core_rd_valid.
   async_fifo #(
     .WIDTH (ENTRY_WIDTH),
-    .DEPTH (8)
+    .DEPTH (4)
   ) u_fifo (
     .wr_clk   (rx_clk),
     .wr_rst   (rx_rst),
     .wr_en    (write_en),
-    .wr_data  ({write_kind, write_last, write_err, entry_data}),
+    .wr_data  ({write_kind, write_last, write_err, in_data}),
     .wr_ready (write_ready),
     .wr_full  (),
     .wr_flush (write_flush),

@@ -32,6 +32,7 @@ module ring_tx
 );
 
   localparam int ENTRY_WIDTH = 258;
+  localparam int FIFO_DEPTH = 4;
   localparam logic [6:0] PACKET_WORDS = 7'd33;
 
   // packet being written
@@ -46,10 +47,13 @@ module ring_tx
   logic         pair_done;
   logic [127:0] low_word;
   logic         hdr_pending;
-  logic [255:0] sum_header;
+  logic         hdr_final;
+  logic [3:0]   hdr_carrier;
+  logic [7:0]   hdr_mask;
+  logic [31:0]  hdr_ts;
   logic [255:0] hdr_word;
   logic         pay_pending;
-  logic [255:0] pay_word;
+  logic [127:0] high_word;
   logic [5:0]   pay_addr;
   logic         commit;
 
@@ -73,6 +77,7 @@ module ring_tx
   logic         side_idle_reg;
 
   // packet buffer port
+  logic         write_pair;
   logic         write_pay;
   logic         write_hdr;
   logic         buf_ce;
@@ -82,7 +87,7 @@ module ring_tx
   logic [255:0] buf_rdata;
 
   // FIFO ports
-  logic [3:0]   fifo_free;
+  logic [$clog2(FIFO_DEPTH):0] fifo_free;
   logic         fifo_wr_flush;
   logic [ENTRY_WIDTH-1:0] ring_entry;
   logic         ring_entry_valid;
@@ -135,11 +140,7 @@ module ring_tx
         hdr_pending <= 1'b0;
       end
 
-      if (pair_done) begin
-        pay_pending <= 1'b1;
-      end else if (write_pay | take_start) begin
-        pay_pending <= 1'b0;
-      end
+      pay_pending <= pair_done & read_issue;
 
       word_count <= end_count;
 
@@ -150,7 +151,6 @@ module ring_tx
           end_wait <= 1'b1;
         end else begin
           hdr_pending <= 1'b0;
-          pay_pending <= 1'b0;
         end
       end
 
@@ -161,12 +161,13 @@ module ring_tx
     end
   end
 
-  // build the header and pair the block words
-  assign sum_header = make_header(PTYPE_SUM, pkt_final, 1'b0, pkt_carrier, pkt_mask, 6'd32, pkt_ts);
-
+  // keep the header fields and pair the block words
   always_ff @(posedge side_clk) begin
     if (take_start) begin
-      hdr_word <= sum_header;
+      hdr_final <= pkt_final;
+      hdr_carrier <= pkt_carrier;
+      hdr_mask <= pkt_mask;
+      hdr_ts <= pkt_ts;
     end
 
     if (take_word & ~cur_count[0]) begin
@@ -174,34 +175,52 @@ module ring_tx
     end
 
     if (pair_done) begin
-      pay_word <= {pkt_word, low_word};
-      pay_addr <= base_addr + 6'd1 + {cur_count[5:1]};
+      high_word <= pkt_word;
     end
   end
 
-  // The FIFO room is registered from last cycle's free count less every read then in flight,
-  // which keeps the free-count arithmetic off the read decision.
-  // Reads have priority and never come in two cycles running, so a payload word always finds a
-  // write slot before the next pair completes, and the header takes any slot left over.
-  assign read_issue = (ready_count != 7'd0) & ~p1_valid & ~fifo_wr_flush & fifo_room;
-  assign write_pay = pay_pending & ~read_issue;
-  assign write_hdr = hdr_pending & ~pay_pending & ~read_issue;
+  // A payload word is written in the cycle its pair completes, or in the next cycle if a read
+  // took the buffer. The low word is still held then because a new one is stored only at the
+  // end of that cycle. Either way the word count rounded up gives its address.
+  assign hdr_word = make_header(PTYPE_SUM, hdr_final, 1'b0, hdr_carrier, hdr_mask, 6'd32, hdr_ts);
+  assign pay_addr = base_addr + word_count[6:1] + {5'd0, word_count[0]};
 
-  // check that a payload word is written before the next pair completes
+  // The FIFO room is the free count less the word in the output register stage. A read in the
+  // SRAM stage never counts, because it blocks the next read anyway. The count is not
+  // registered and reads always win the buffer port, because one extra cycle in this loop
+  // would leave a hole in a packet with the FIFO at four entries.
+  // Reads never come in two cycles running, so a delayed payload word always gets the next
+  // cycle, and the header takes any slot left over.
+  assign fifo_room = fifo_free > {{$clog2(FIFO_DEPTH){1'b0}}, p2_valid};
+  assign read_issue = (ready_count != 7'd0) & ~p1_valid & ~fifo_wr_flush & fifo_room;
+  assign write_pair = pair_done & ~read_issue;
+  assign write_pay = write_pair | pay_pending;
+  assign write_hdr = hdr_pending & ~write_pay & ~read_issue;
+
+  // check that a delayed payload word never meets a read
   always_ff @(posedge side_clk) begin
     if (!core_rst) begin
-      assert (!(pair_done && pay_pending && !write_pay));
+      assert (!(pay_pending && read_issue));
     end
   end
 
   assign buf_ce = read_issue | write_pay | write_hdr;
   assign buf_we = write_pay | write_hdr;
-  assign buf_wdata = pay_pending ? pay_word : hdr_word;
+
+  always_comb begin
+    if (pay_pending) begin
+      buf_wdata = {high_word, low_word};
+    end else if (pair_done) begin
+      buf_wdata = {pkt_word, low_word};
+    end else begin
+      buf_wdata = hdr_word;
+    end
+  end
 
   always_comb begin
     if (read_issue) begin
       buf_addr = rd_addr;
-    end else if (pay_pending) begin
+    end else if (write_pay) begin
       buf_addr = pay_addr;
     end else begin
       buf_addr = base_addr;
@@ -235,7 +254,6 @@ module ring_tx
       rd_index <= '0;
       p1_valid <= 1'b0;
       p2_valid <= 1'b0;
-      fifo_room <= 1'b0;
     end else begin
       ready_count <= read_issue ? ready_read : ready_kept;
 
@@ -249,7 +267,6 @@ module ring_tx
 
       p1_valid <= read_issue;
       p2_valid <= p1_valid & ~fifo_wr_flush;
-      fifo_room <= fifo_free > ({3'd0, p1_valid} + {3'd0, p2_valid});
     end
   end
 
@@ -275,9 +292,14 @@ module ring_tx
   assign tx_room = tx_room_reg;
   assign side_idle = side_idle_reg;
 
+  // Four entries keep a packet on the link without holes. A slot freed by the ring side is
+  // refilled within 5 core cycles (4.7 ns), which is under the 2 ring cycles (5.12 ns, 5.09 ns
+  // with the ring clock 0.5 % fast) left before the new word must clear the read synchroniser.
+  // The ring side registers the word itself, so the FIFO has no output register.
   async_fifo #(
-    .WIDTH (ENTRY_WIDTH),
-    .DEPTH (8)
+    .WIDTH      (ENTRY_WIDTH),
+    .DEPTH      (FIFO_DEPTH),
+    .OUTPUT_REG (1'b0)
   ) u_fifo (
     .wr_clk   (core_clk),
     .wr_rst   (core_rst),

@@ -57,18 +57,12 @@ module rx_unpack
 
   // output registers
   logic         hdr_valid_reg;
-  logic [31:0]  hdr_ts_reg;
-  logic [3:0]   hdr_carrier_reg;
-  logic [7:0]   hdr_mask_reg;
-  logic         hdr_final_reg;
-  logic [2:0]   hdr_slot_reg;
   logic         word_valid_reg;
   logic [5:0]   word_index_reg;
-  logic [127:0] word_data_reg;
+  logic [127:0] data_reg;
   logic         end_valid_reg;
   logic         end_ok_reg;
   logic         hdr_err_reg;
-  logic         pkt_err_reg;
   logic         drop_reg;
   logic         idle_reg;
 
@@ -193,7 +187,6 @@ module rx_unpack
       end_valid_reg <= 1'b0;
       end_ok_reg <= 1'b0;
       hdr_err_reg <= 1'b0;
-      pkt_err_reg <= 1'b0;
       drop_reg <= 1'b0;
       idle_reg <= 1'b1;
     end else begin
@@ -202,47 +195,44 @@ module rx_unpack
       end_valid_reg <= do_end;
       end_ok_reg <= do_end & do_end_ok;
       hdr_err_reg <= do_hdr_err;
-      pkt_err_reg <= do_end & ~do_end_ok;
       drop_reg <= do_drop;
       idle_reg <= ~(blk_open | dropping | end_pending | do_hdr | do_word | do_end | do_drop
         | do_hdr_err);
     end
   end
 
-  // register the header fields
+  // Header fields and block words share one register, because hdr_valid and word_valid never
+  // come together. The header keeps its own bit positions, so hdr_* are valid only with hdr_valid.
   always_ff @(posedge clk) begin
     if (do_hdr) begin
-      hdr_ts_reg <= fifo_data[HDR_TS_LSB +: 32];
-      hdr_carrier_reg <= fifo_data[HDR_CARRIER_LSB +: 4];
-      hdr_mask_reg <= fifo_data[HDR_MASK_LSB +: 8];
-      hdr_final_reg <= fifo_data[HDR_FINAL];
-      hdr_slot_reg <= seq;
+      data_reg <= fifo_data[127:0];
+    end else if (do_word) begin
+      data_reg <= high_half ? fifo_data[255:128] : fifo_data[127:0];
     end
   end
 
-  // split the payload word
+  // record the word index
   always_ff @(posedge clk) begin
     if (do_word) begin
       word_index_reg <= {entry_index, high_half};
-      word_data_reg <= high_half ? fifo_data[255:128] : fifo_data[127:0];
     end
   end
 
   assign hdr_valid = hdr_valid_reg;
-  assign hdr_ts = hdr_ts_reg;
-  assign hdr_carrier = hdr_carrier_reg;
-  assign hdr_mask = hdr_mask_reg;
-  assign hdr_final = hdr_final_reg;
-  assign hdr_slot = hdr_slot_reg;
+  assign hdr_ts = data_reg[HDR_TS_LSB +: 32];
+  assign hdr_carrier = data_reg[HDR_CARRIER_LSB +: 4];
+  assign hdr_mask = data_reg[HDR_MASK_LSB +: 8];
+  assign hdr_final = data_reg[HDR_FINAL];
+  assign hdr_slot = slot;
   assign word_valid = word_valid_reg;
   assign word_slot = slot;
   assign word_index = word_index_reg;
-  assign word_data = word_data_reg;
+  assign word_data = data_reg;
   assign end_valid = end_valid_reg;
   assign end_slot = slot;
   assign end_ok = end_ok_reg;
   assign hdr_err = hdr_err_reg;
-  assign pkt_err = pkt_err_reg;
+  assign pkt_err = end_valid_reg & ~end_ok_reg;
   assign drop_overflow = drop_reg;
   assign idle = idle_reg;
 

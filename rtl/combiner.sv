@@ -1,0 +1,400 @@
+// Stream combiner
+
+module combiner
+  import bingol_pkg::*;
+#(
+  parameter int LANES = 4
+) (
+  input  logic clk,
+  input  logic rst,
+
+  // stream command
+  input  logic cmd_valid,
+  output logic cmd_ready,
+  input  logic [1:0] cmd_kind,
+  input  logic [3:0] cmd_carrier,
+  input  logic [31:0] cmd_ts,
+  input  logic [7:0] cmd_mask,
+  input  logic [7:0] cmd_pass_mask,
+  input  logic cmd_final,
+  input  logic stream_abort,
+  input  logic release_remote,
+  output logic stream_done,
+  output logic stream_stale,
+  output logic operand_first,
+
+  // remote words
+  input  logic rem_push,
+  input  logic [32*LANES-1:0] rem_data,
+  input  logic rem_flush,
+  input  logic rem_cancel,
+  input  logic [3:0] rem_cancel_count,
+  output logic [3:0] rem_count,
+  output logic rem_overflow,
+
+  // history reads
+  output logic rd_req,
+  output logic [3:0] rd_carrier,
+  output logic [5:0] rd_word,
+  input  logic rd_gnt,
+  input  logic rd_valid,
+  input  logic [32*LANES-1:0] rd_data,
+
+  // history write-back
+  output logic wb_valid,
+  output logic [3:0] wb_carrier,
+  output logic [5:0] wb_word,
+  output logic [32*LANES-1:0] wb_data,
+  input  logic wb_ready,
+
+  // overtake guard
+  output logic rdr_active,
+  output logic [3:0] rdr_carrier,
+  output logic [6:0] rdr_next_word,
+  output logic [31:0] rdr_ts,
+
+  // history slot table
+  input  logic [CARRIERS-1:0][31:0] slot_ts,
+  input  logic [CARRIERS-1:0][1:0] slot_state,
+
+  // ring_tx
+  input  logic tx_room,
+  output logic pkt_start,
+  output logic [31:0] pkt_ts,
+  output logic [3:0] pkt_carrier,
+  output logic [7:0] pkt_mask,
+  output logic pkt_final,
+  output logic pkt_word_valid,
+  output logic [32*LANES-1:0] pkt_word,
+  output logic pkt_end,
+  output logic pkt_ok
+);
+
+  localparam int WORD_BITS = 32 * LANES;
+  localparam logic [1:0] KIND_COMBINE = 2'd0;
+  localparam logic [1:0] KIND_LOCAL = 2'd1;
+  localparam logic [1:0] KIND_PASS = 2'd2;
+  localparam logic [1:0] KIND_MERGE = 2'd3;
+  localparam logic [6:0] LAST_WORD = 7'(BLOCK_WORDS - 1);
+  localparam int REMOTE_DEPTH = 12;
+  localparam logic [3:0] REMOTE_TOP = 4'(REMOTE_DEPTH - 1);
+
+  // stream state
+  logic active;
+  logic [1:0] kind;
+  logic [3:0] carrier;
+  logic [31:0] ts;
+  logic [7:0] mask;
+  logic [7:0] pass_mask;
+  logic final_flag;
+  logic use_local;
+  logic use_remote;
+  logic to_hist;
+  logic check_pending;
+  logic check_fail;
+  logic [6:0] read_word;
+  logic [6:0] pair_count;
+  logic [6:0] out_count;
+  logic started;
+  logic end_wait;
+
+  // history reads in flight and the remote FIFO
+  logic [2:0] inflight;
+  logic [WORD_BITS-1:0] remote_fifo [REMOTE_DEPTH];
+  logic [3:0] remote_wr;
+  logic [3:0] remote_rd;
+  logic [3:0] remote_count;
+
+  // adder pipeline
+  logic op_valid;
+  logic op_first;
+  logic op_last;
+  logic [WORD_BITS-1:0] op_local;
+  logic [WORD_BITS-1:0] op_remote;
+  logic sum_valid;
+  logic sum_first;
+  logic sum_last;
+  logic [WORD_BITS-1:0] sum_data;
+  logic [WORD_BITS-1:0] sum_next;
+
+  // control terms
+  logic take;
+  logic take_read;
+  logic kill;
+  logic convert;
+  logic check_ok;
+  logic granted;
+  logic [3:0] inflight_count;
+  logic remote_claimable;
+  logic read_more;
+  logic pop;
+  logic remote_pop;
+  logic remote_overflow;
+  logic remote_write;
+  logic [3:0] remote_wr_back;
+  logic released;
+  logic end_now;
+  logic end_late;
+  logic end_abort;
+  logic merge_done;
+
+  // command acceptance
+  assign cmd_ready = (~active | stream_abort) & (tx_room | (cmd_kind == KIND_MERGE));
+  assign take = cmd_valid & cmd_ready;
+  assign take_read = take & (cmd_kind == KIND_LOCAL);
+
+  // start check: the slot must still hold the block, or the stream is dropped or passed on
+  assign check_ok = (slot_ts[carrier] == ts) & (slot_state[carrier] == SLOT_COMPLETE);
+  assign kill = active & check_fail & (kind != KIND_COMBINE);
+  assign convert = active & check_fail & (kind == KIND_COMBINE);
+
+  // history read request
+  // A local word is read only when its remote word is already in the FIFO, so every read
+  // returns to an adder input that is free. A MERGE also waits for the write-back queue and
+  // its start check, so that each write-back follows its read grant by exactly five cycles.
+  assign inflight_count = 4'(inflight[0]) + 4'(inflight[1]) + 4'(inflight[2]);
+  assign remote_claimable = remote_count > inflight_count;
+  assign read_more = active & use_local & ~check_fail & ~read_word[6]
+    & (~use_remote | remote_claimable)
+    & (~to_hist | (wb_ready & ~check_pending));
+
+  always_comb begin
+    if (take) begin
+      rd_req = take_read;
+      rd_carrier = cmd_carrier;
+      rd_word = 6'd0;
+    end else begin
+      rd_req = read_more & ~stream_abort;
+      rd_carrier = carrier;
+      rd_word = read_word[5:0];
+    end
+  end
+
+  assign granted = rd_req & rd_gnt;
+
+  // pair a returning local word with its remote word
+  assign pop = active & ~stream_abort & ~check_fail & ~pair_count[6]
+    & (use_local ? inflight[2] : (remote_count != 4'd0));
+  assign remote_pop = pop & use_remote;
+  assign remote_overflow = rem_push & (remote_count == 4'(REMOTE_DEPTH)) & ~remote_pop;
+  assign remote_write = rem_push & ~remote_overflow;
+
+  // end of stream
+  assign released = ~use_remote | release_remote;
+  assign end_now = active & ~to_hist & ~end_wait & sum_valid & sum_last & released
+    & ~stream_abort;
+  assign end_late = end_wait & released & ~stream_abort;
+  assign end_abort = stream_abort & active & ~to_hist & (started | pkt_start);
+  assign merge_done = wb_valid & (out_count == LAST_WORD);
+
+  // stream registers
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      active <= 1'b0;
+      check_pending <= 1'b0;
+      check_fail <= 1'b0;
+    end else begin
+      check_fail <= check_pending & ~check_ok & ~stream_abort;
+      check_pending <= take & (cmd_kind != KIND_PASS);
+      if (take) begin
+        active <= 1'b1;
+      end else if (stream_abort | kill | end_now | end_late | merge_done) begin
+        active <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      kind <= cmd_kind;
+      carrier <= cmd_carrier;
+      ts <= cmd_ts;
+      mask <= cmd_mask;
+      pass_mask <= cmd_pass_mask;
+      final_flag <= cmd_final;
+      use_local <= (cmd_kind != KIND_PASS);
+      use_remote <= (cmd_kind != KIND_LOCAL);
+      to_hist <= (cmd_kind == KIND_MERGE);
+    end else if (convert) begin
+      kind <= KIND_PASS;
+      mask <= pass_mask;
+      use_local <= 1'b0;
+    end
+  end
+
+  // count words read, paired and sent
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_word <= 7'd0;
+      pair_count <= 7'd0;
+      out_count <= 7'd0;
+      started <= 1'b0;
+      end_wait <= 1'b0;
+    end else if (take) begin
+      read_word <= granted ? 7'd1 : 7'd0;
+      pair_count <= 7'd0;
+      out_count <= 7'd0;
+      started <= 1'b0;
+      end_wait <= 1'b0;
+    end else begin
+      if (granted) begin
+        read_word <= read_word + 7'd1;
+      end
+      if (pop) begin
+        pair_count <= pair_count + 7'd1;
+      end
+      if (sum_valid) begin
+        out_count <= out_count + 7'd1;
+      end
+      if (pkt_start) begin
+        started <= 1'b1;
+      end
+      if (active & ~to_hist & sum_valid & sum_last & ~released) begin
+        end_wait <= 1'b1;
+      end
+      if (stream_abort | end_late) begin
+        end_wait <= 1'b0;
+      end
+    end
+  end
+
+  // Reads in flight are tracked here, so that data returning for a dropped stream is ignored.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      inflight <= 3'd0;
+    end else if (stream_abort | kill | convert) begin
+      inflight <= {2'd0, granted};
+    end else begin
+      inflight <= {inflight[1:0], granted};
+    end
+  end
+
+  // remote FIFO
+  always_ff @(posedge clk) begin
+    if (remote_write) begin
+      remote_fifo[remote_wr] <= rem_data;
+    end
+  end
+
+  assign remote_wr_back = (remote_wr >= rem_cancel_count) ? remote_wr - rem_cancel_count
+    : remote_wr + 4'(REMOTE_DEPTH) - rem_cancel_count;
+
+  always_ff @(posedge clk) begin
+    if (rst | rem_flush) begin
+      remote_wr <= 4'd0;
+      remote_rd <= 4'd0;
+      remote_count <= 4'd0;
+    end else begin
+      if (rem_cancel) begin
+        remote_wr <= remote_wr_back;
+      end else if (remote_write) begin
+        remote_wr <= (remote_wr == REMOTE_TOP) ? 4'd0 : remote_wr + 4'd1;
+      end
+      if (remote_pop) begin
+        remote_rd <= (remote_rd == REMOTE_TOP) ? 4'd0 : remote_rd + 4'd1;
+      end
+      if (rem_cancel) begin
+        remote_count <= remote_count - rem_cancel_count - 4'(remote_pop);
+      end else begin
+        remote_count <= remote_count + 4'(remote_write) - 4'(remote_pop);
+      end
+    end
+  end
+
+  assign rem_count = remote_count;
+  assign rem_overflow = remote_overflow;
+
+  // operand stage, the adder input
+  always_ff @(posedge clk) begin
+    if (rst | stream_abort | kill) begin
+      op_valid <= 1'b0;
+    end else begin
+      op_valid <= pop;
+    end
+  end
+
+  // Operand and sum registers load every cycle, with no enable, to save the hold multiplexers.
+  always_ff @(posedge clk) begin
+    op_first <= (pair_count == 7'd0);
+    op_last <= (pair_count == LAST_WORD);
+    op_local <= use_local ? rd_data : '0;
+    op_remote <= use_remote ? remote_fifo[remote_rd] : '0;
+  end
+
+  assign operand_first = op_valid & op_first;
+
+  // saturate I and Q of every lane separately
+  always_comb begin
+    for (int part = 0; part < 2 * LANES; part++) begin
+      logic [16:0] total;
+      total = {op_local[16*part+15], op_local[16*part +: 16]}
+        + {op_remote[16*part+15], op_remote[16*part +: 16]};
+      if (total[16] != total[15]) begin
+        sum_next[16*part +: 16] = total[16] ? 16'h8000 : 16'h7fff;
+      end else begin
+        sum_next[16*part +: 16] = total[15:0];
+      end
+    end
+  end
+
+  // sum stage
+  always_ff @(posedge clk) begin
+    if (rst | stream_abort | kill) begin
+      sum_valid <= 1'b0;
+    end else begin
+      sum_valid <= op_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sum_first <= op_first;
+    sum_last <= op_last;
+    sum_data <= sum_next;
+  end
+
+  // packet to ring_tx
+  assign pkt_start = sum_valid & sum_first & ~to_hist;
+  assign pkt_ts = ts;
+  assign pkt_carrier = carrier;
+  assign pkt_mask = mask;
+  assign pkt_final = final_flag;
+  assign pkt_word_valid = sum_valid & ~to_hist;
+  assign pkt_word = sum_data;
+
+  // end the packet in the cycle after its last word, or at once on abort
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pkt_end <= 1'b0;
+      pkt_ok <= 1'b0;
+      stream_done <= 1'b0;
+      stream_stale <= 1'b0;
+    end else begin
+      pkt_end <= end_now | end_late | end_abort;
+      pkt_ok <= ~stream_abort;
+      stream_done <= end_now | end_late | merge_done;
+      stream_stale <= kill | convert;
+    end
+  end
+
+  // write-back to the history
+  assign wb_valid = sum_valid & to_hist;
+  assign wb_carrier = carrier;
+  assign wb_word = out_count[5:0];
+  assign wb_data = sum_data;
+
+  // overtake guard
+  assign rdr_active = active & (use_local | to_hist);
+  assign rdr_carrier = carrier;
+  assign rdr_next_word = to_hist ? out_count : read_word;
+  assign rdr_ts = ts;
+
+  // checks
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(inflight[2] && !rd_valid));
+      assert (!(pop && use_local && use_remote && (remote_count == 4'd0)));
+      assert (!(rem_cancel && rem_push));
+    end
+  end
+
+endmodule

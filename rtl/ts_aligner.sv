@@ -1,0 +1,1077 @@
+// Timestamp aligner
+
+module ts_aligner
+  import bingol_pkg::*;
+#(
+  parameter int LANES = 4,
+  parameter int DIRECTION = 0
+) (
+  input  logic clk,
+  input  logic rst,
+
+  // configuration
+  input  logic enable,
+  input  logic [2:0] node_index,
+  input  logic [2:0] ring_size_m1,
+  input  logic [15:0] local_wait,
+  input  logic [19:0] final_wait,
+
+  // protection_ctrl and replay_seq
+  input  logic [1:0] role,
+  input  logic final_here,
+  input  logic turn,
+  input  logic first_valid,
+  input  logic [3:0] first_slot,
+  input  logic [31:0] first_ts,
+  input  logic ls_valid,
+  input  logic [3:0] ls_carrier,
+  input  logic [31:0] ls_ts,
+  input  logic [7:0] ls_mask,
+  input  logic ls_final,
+  output logic ls_ready,
+
+  // rx_unpack
+  input  logic hdr_valid,
+  input  logic [31:0] hdr_ts,
+  input  logic [3:0] hdr_carrier,
+  input  logic [7:0] hdr_mask,
+  input  logic hdr_final,
+  input  logic [2:0] hdr_slot,
+  input  logic word_valid,
+  input  logic [2:0] word_slot,
+  input  logic [5:0] word_index,
+  input  logic [32*LANES-1:0] word_data,
+  input  logic end_valid,
+  input  logic [2:0] end_slot,
+  input  logic end_ok,
+  input  logic drop_overflow,
+  output logic align_full,
+
+  // ring_tx
+  input  logic tx_room,
+
+  // local_history
+  input  logic [CARRIERS-1:0][31:0] slot_ts,
+  input  logic [CARRIERS-1:0][1:0] slot_state,
+  input  logic [CARRIERS-1:0][19:0] slot_done_time,
+  input  logic [CARRIERS-1:0][7:0] slot_head_mask,
+  input  logic [CARRIERS-1:0] slot_final_sent,
+  input  logic [19:0] now,
+  input  logic done_valid,
+  input  logic [3:0] done_carrier,
+  output logic mask_or_valid,
+  output logic [3:0] mask_or_carrier,
+  output logic [31:0] mask_or_ts,
+  output logic [7:0] mask_or_bits,
+  output logic final_sent_set,
+  output logic [3:0] final_sent_carrier,
+  output logic [31:0] final_sent_ts,
+  output logic sent_set,
+  output logic [3:0] sent_carrier,
+  output logic [31:0] sent_ts,
+
+  // MERGE interlock with the other direction
+  output logic merge_busy,
+  output logic [31:0] merge_ts,
+  output logic [3:0] merge_carrier,
+  input  logic other_merge_busy,
+  input  logic [31:0] other_merge_ts,
+  input  logic [3:0] other_merge_carrier,
+
+  // combiner
+  output logic cmd_valid,
+  input  logic cmd_ready,
+  output logic [1:0] cmd_kind,
+  output logic [3:0] cmd_carrier,
+  output logic [31:0] cmd_ts,
+  output logic [7:0] cmd_mask,
+  output logic [7:0] cmd_pass_mask,
+  output logic cmd_final,
+  output logic stream_abort,
+  output logic release_remote,
+  input  logic stream_done,
+  input  logic stream_stale,
+  input  logic operand_first,
+  output logic rem_push,
+  output logic [32*LANES-1:0] rem_data,
+  output logic rem_flush,
+  output logic rem_cancel,
+  output logic [3:0] rem_cancel_count,
+  input  logic [3:0] rem_count,
+  input  logic rem_overflow,
+
+  // counter pulses
+  output logic late_local,
+  output logic missing_local,
+  output logic drop,
+  output logic overlap,
+  output logic final_incomplete,
+  output logic align_overflow,
+  output logic rx_err,
+  output logic replay
+);
+
+  localparam int WORD_BITS = 32 * LANES;
+  localparam int TABLE_SIZE = 8;
+  localparam logic [1:0] KIND_COMBINE = 2'd0;
+  localparam logic [1:0] KIND_LOCAL = 2'd1;
+  localparam logic [1:0] KIND_PASS = 2'd2;
+  localparam logic [1:0] KIND_MERGE = 2'd3;
+  localparam logic [1:0] ENTRY_FREE = 2'd0;
+  localparam logic [1:0] ENTRY_WAIT = 2'd1;
+  localparam logic [1:0] ENTRY_RUN = 2'd2;
+  localparam logic [1:0] ENTRY_DONE = 2'd3;
+  localparam logic [1:0] SOURCE_NONE = 2'd0;
+  localparam logic [1:0] SOURCE_CUT = 2'd1;
+  localparam logic [1:0] SOURCE_BANK = 2'd2;
+
+  // The history queues write-backs behind reads, so merge_busy is held this many cycles after
+  // the last one is presented. This keeps the FINAL and the other direction's MERGE of the same
+  // block from reading words that are still in the queue.
+  localparam logic [4:0] MERGE_DRAIN = 5'd16;
+
+  logic [7:0] own_mask;
+  logic [7:0] full_mask;
+
+  assign own_mask = 8'd1 << node_index;
+  assign full_mask = 8'hff >> (3'd7 - ring_size_m1);
+
+  // block table
+  logic [1:0] entry_state [TABLE_SIZE];
+  logic [31:0] entry_ts [TABLE_SIZE];
+  logic [3:0] entry_carrier [TABLE_SIZE];
+  logic [7:0] entry_mask [TABLE_SIZE];
+  logic entry_final [TABLE_SIZE];
+  logic [19:0] entry_deadline [TABLE_SIZE];
+  logic entry_ended [TABLE_SIZE];
+  logic entry_ok [TABLE_SIZE];
+  logic [6:0] entry_words [TABLE_SIZE];
+  logic [2:0] head_ptr;
+  logic [3:0] entry_count;
+  logic [19:0] wait_deadline;
+  logic [TABLE_SIZE-1:0] wait_vector;
+  logic any_wait;
+  logic [2:0] first_wait;
+  logic [2:0] dec_ptr;
+  logic head_pop;
+
+  always_ff @(posedge clk) begin
+    wait_deadline <= now + {4'd0, local_wait};
+  end
+
+  always_comb begin
+    for (int i = 0; i < TABLE_SIZE; i++) begin
+      wait_vector[i] = (entry_state[i] == ENTRY_WAIT);
+    end
+  end
+
+  // find the oldest waiting block
+  always_comb begin
+    logic [2:0] index;
+    first_wait = head_ptr;
+    for (int i = TABLE_SIZE - 1; i >= 0; i--) begin
+      index = head_ptr + 3'(i);
+      if (wait_vector[index]) begin
+        first_wait = index;
+      end
+    end
+  end
+
+  assign any_wait = |wait_vector;
+  assign head_pop = (entry_state[head_ptr] == ENTRY_DONE);
+
+  always_ff @(posedge clk) begin
+    dec_ptr <= first_wait;
+  end
+
+  // stream in the combiner
+  logic run_valid;
+  logic run_accepted;
+  logic [1:0] run_kind;
+  logic [1:0] run_source;
+  logic run_from_table;
+  logic [2:0] run_index;
+  logic [3:0] run_carrier;
+  logic [31:0] run_ts;
+  logic [7:0] run_mask;
+  logic run_own;
+  logic run_replaceable;
+  logic run_head_final;
+  logic run_remote_done;
+
+  // capture of cut-through words
+  logic capture_valid;
+  logic capture_confirmed;
+  logic [2:0] capture_slot;
+  logic [3:0] capture_held;
+  logic capture_push;
+  logic capture_kept;
+  logic capture_start;
+  logic capture_cancel;
+
+  // bank reads
+  logic [6:0] bank_word;
+  logic [2:0] bank_pipe;
+  logic [1:0] bank_pipe_count;
+  logic bank_read;
+  logic bank_write_hit;
+  logic bank_credit;
+  logic bank_raw_ok;
+  logic bank_done;
+  logic [1:0] bank_request;
+  logic [1:0] bank_write;
+  logic [7:0] write_address;
+  logic [7:0] read_address;
+  logic [WORD_BITS-1:0] bank_rdata [2];
+  logic [WORD_BITS-1:0] bank_data;
+
+  // events
+  logic turn_take;
+  logic bad_end;
+  logic overflow_confirmed;
+  logic overflow_tentative;
+  logic abort_event;
+  logic run_done;
+  logic run_stale;
+  logic stale_convert;
+  logic stale_retry;
+  logic retry;
+  logic issue_free;
+
+  // decision pipeline
+  logic pipe_hold;
+  logic p_from_hdr;
+  logic p_valid;
+  logic [2:0] p_index;
+  logic [3:0] p_carrier;
+  logic e1_valid;
+  logic [2:0] e1_index;
+  logic [31:0] e1_ts;
+  logic [3:0] e1_carrier;
+  logic [7:0] e1_mask;
+  logic e1_final;
+  logic [19:0] e1_deadline;
+  logic [31:0] e1_slot_ts;
+  logic [1:0] e1_slot_state;
+  logic [7:0] e1_head_mask;
+  logic [31:0] e1_diff;
+  logic e2_valid;
+  logic [2:0] e2_index;
+  logic [31:0] e2_ts;
+  logic [3:0] e2_carrier;
+  logic [7:0] e2_mask;
+  logic e2_final;
+  logic e2_equal;
+  logic e2_newer;
+  logic e2_complete;
+  logic e2_empty;
+  logic e2_timeout;
+  logic e2_overlap;
+
+  // decision
+  logic d_valid;
+  logic d_ended;
+  logic d_ok;
+  logic d_captured;
+  logic d_drop;
+  logic d_start;
+  logic d_claim;
+  logic d_replace;
+  logic d_count_drop;
+  logic d_count_overlap;
+  logic d_late;
+  logic d_missing;
+  logic [1:0] d_kind;
+  logic [7:0] d_mask;
+  logic d_final;
+  logic other_same_block;
+  logic late_block;
+
+  // starts
+  logic claim_pending;
+  logic [2:0] claim_index;
+  logic claim_withdraw;
+  logic issue_table;
+  logic issue_claim;
+  logic issue_merge;
+  logic issue_replace;
+  logic issue_ls;
+  logic issue_final;
+  logic issue_live;
+  logic replace_valid;
+  logic replace_from_run;
+  logic replace_from_table;
+  logic [3:0] replace_carrier;
+  logic [31:0] replace_ts;
+  logic [4:0] merge_drain;
+
+  // final and live scans
+  logic [3:0] scan_carrier;
+  logic s1_valid;
+  logic [3:0] s1_carrier;
+  logic [1:0] s1_state;
+  logic s1_final_sent;
+  logic [7:0] s1_head_mask;
+  logic [19:0] s1_done_time;
+  logic [31:0] s1_ts;
+  logic s2_valid;
+  logic [3:0] s2_carrier;
+  logic s2_complete;
+  logic s2_final_sent;
+  logic [7:0] s2_head_mask;
+  logic [19:0] s2_elapsed;
+  logic s2_full;
+  logic [31:0] s2_ts;
+  logic final_mode;
+  logic final_candidate;
+  logic live_candidate;
+  logic final_req_valid;
+  logic [3:0] final_req_carrier;
+  logic [31:0] final_req_ts;
+  logic [7:0] final_req_mask;
+  logic [2:0] final_hold;
+  logic final_req_blocked;
+  logic [CARRIERS-1:0] live_pending;
+  logic live_req_valid;
+  logic [3:0] live_req_carrier;
+  logic [31:0] live_req_ts;
+
+  // turn check
+  logic turn_armed;
+  logic [3:0] turn_age;
+
+  // events from the combiner, the unpack and protection_ctrl
+  assign turn_take = turn & enable;
+  assign bad_end = end_valid & ~end_ok & run_valid & run_from_table
+    & (run_source != SOURCE_NONE) & (run_index == end_slot);
+  assign overflow_confirmed = rem_overflow & capture_valid & capture_confirmed;
+  assign overflow_tentative = rem_overflow & capture_valid & ~capture_confirmed;
+  assign abort_event = turn_take | bad_end | overflow_confirmed;
+  assign run_done = stream_done & run_valid;
+  assign run_stale = stream_stale & run_valid;
+  assign stale_convert = run_stale & (run_kind == KIND_COMBINE);
+  assign stale_retry = run_stale & (run_kind == KIND_MERGE);
+  assign retry = (stale_retry | overflow_confirmed) & ~turn_take;
+  assign issue_free = (~run_valid | run_done) & ~claim_pending & ~abort_event & ~run_stale;
+
+  // decision pipeline, first stage: block fields and the slot they meet
+  assign p_from_hdr = hdr_valid & ~any_wait;
+  assign p_valid = (p_from_hdr | any_wait) & ~pipe_hold;
+  assign p_index = p_from_hdr ? hdr_slot : dec_ptr;
+  assign p_carrier = p_from_hdr ? hdr_carrier : entry_carrier[dec_ptr];
+
+  always_ff @(posedge clk) begin
+    if (rst | retry) begin
+      pipe_hold <= 1'b1;
+    end else begin
+      pipe_hold <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | retry) begin
+      e1_valid <= 1'b0;
+    end else begin
+      e1_valid <= p_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    e1_index <= p_index;
+    e1_carrier <= p_carrier;
+    e1_ts <= p_from_hdr ? hdr_ts : entry_ts[dec_ptr];
+    e1_mask <= p_from_hdr ? hdr_mask : entry_mask[dec_ptr];
+    e1_final <= p_from_hdr ? hdr_final : entry_final[dec_ptr];
+    e1_deadline <= p_from_hdr ? wait_deadline : entry_deadline[dec_ptr];
+    e1_slot_ts <= slot_ts[p_carrier];
+    e1_slot_state <= slot_state[p_carrier];
+    e1_head_mask <= slot_head_mask[p_carrier];
+  end
+
+  // second stage: modular ts compare and the wait limit
+  assign e1_diff = e1_slot_ts - e1_ts;
+
+  always_ff @(posedge clk) begin
+    if (rst | retry) begin
+      e2_valid <= 1'b0;
+    end else begin
+      e2_valid <= e1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    e2_index <= e1_index;
+    e2_ts <= e1_ts;
+    e2_carrier <= e1_carrier;
+    e2_mask <= e1_mask;
+    e2_final <= e1_final;
+    e2_equal <= (e1_diff == 32'd0);
+    e2_newer <= ~e1_diff[31] & (e1_diff != 32'd0);
+    e2_complete <= (e1_slot_state == SLOT_COMPLETE);
+    e2_empty <= (e1_slot_state == SLOT_EMPTY);
+    e2_timeout <= (now - e1_deadline) < 20'h80000;
+    e2_overlap <= |(e1_mask & e1_head_mask);
+  end
+
+  // third stage: the start rule
+  assign d_valid = e2_valid & (entry_state[e2_index] == ENTRY_WAIT);
+  assign d_ended = entry_ended[e2_index];
+  assign d_ok = entry_ok[e2_index];
+  assign d_captured = capture_valid & ~capture_confirmed & (capture_slot == e2_index);
+  assign other_same_block = other_merge_busy & (other_merge_ts == e2_ts)
+    & (other_merge_carrier == e2_carrier);
+
+  always_comb begin
+    d_drop = 1'b0;
+    d_start = 1'b0;
+    d_claim = 1'b0;
+    d_replace = 1'b0;
+    d_count_drop = 1'b0;
+    d_count_overlap = 1'b0;
+    d_late = 1'b0;
+    d_missing = 1'b0;
+    d_kind = KIND_PASS;
+    d_mask = e2_mask;
+    d_final = e2_final;
+    late_block = e2_newer & ~e2_empty;
+    if (d_valid && !enable) begin
+      d_drop = 1'b1;
+    end else if (d_valid && ((role == ROLE_OFF) || (role == ROLE_FIRST))) begin
+      d_drop = 1'b1;
+      d_count_drop = 1'b1;
+    end else if (d_valid && (role == ROLE_HEAD)) begin
+      // wait for the end of the packet, then merge, drop, or pass a late partial as final
+      if (e2_final) begin
+        d_drop = 1'b1;
+        d_count_drop = 1'b1;
+      end else if (d_ended && !d_ok) begin
+        d_drop = 1'b1;
+      end else if (d_ended && e2_complete && e2_equal) begin
+        d_drop = e2_overlap;
+        d_count_overlap = e2_overlap;
+        d_claim = !e2_overlap && !merge_busy && !other_same_block;
+      end else if (d_ended && (late_block || e2_timeout)) begin
+        // a late partial leaves as a final sum only on the final port
+        d_late = late_block;
+        d_missing = !late_block;
+        d_final = 1'b1;
+        d_start = final_here;
+        d_drop = !final_here;
+      end
+    end else if (d_valid) begin
+      if (d_ended && !d_ok) begin
+        d_drop = 1'b1;
+        d_replace = !e2_final;
+      end else if (e2_final) begin
+        d_start = 1'b1;
+      end else if (e2_complete && e2_equal) begin
+        d_start = 1'b1;
+        d_kind = KIND_COMBINE;
+        d_mask = e2_mask | own_mask;
+      end else if (late_block || e2_timeout) begin
+        d_start = 1'b1;
+        d_late = late_block;
+        d_missing = !late_block;
+      end
+    end
+  end
+
+  // choose what the combiner does next
+  assign final_req_blocked = (merge_busy & (merge_carrier == final_req_carrier))
+    | (other_merge_busy & (other_merge_carrier == final_req_carrier));
+
+  always_comb begin
+    issue_ls = 1'b0;
+    issue_table = 1'b0;
+    issue_claim = 1'b0;
+    issue_replace = 1'b0;
+    issue_final = 1'b0;
+    issue_live = 1'b0;
+    if (issue_free & ~turn_take) begin
+      if (ls_valid) begin
+        issue_ls = 1'b1;
+      end else if (d_start) begin
+        issue_table = 1'b1;
+      end else if (d_claim) begin
+        issue_claim = 1'b1;
+      end else if (replace_valid) begin
+        issue_replace = 1'b1;
+      end else if (final_req_valid & ~final_req_blocked) begin
+        issue_final = 1'b1;
+      end else if (live_req_valid) begin
+        issue_live = 1'b1;
+      end
+    end
+  end
+
+  assign ls_ready = issue_ls;
+  assign claim_withdraw = claim_pending & (DIRECTION != 0) & other_merge_busy
+    & (other_merge_ts == merge_ts) & (other_merge_carrier == merge_carrier);
+  assign issue_merge = claim_pending & ~claim_withdraw & ~abort_event;
+
+  // drop a tentative capture that will not be cut through
+  assign capture_cancel = capture_valid & ~capture_confirmed & ~rem_overflow & (
+    (d_valid & d_captured & ~d_start)
+    | issue_ls | issue_claim | issue_replace | issue_final | issue_live
+    | (issue_table & ~d_captured));
+
+  // stream record and command
+  always_comb begin
+    case (run_source)
+      SOURCE_CUT: run_remote_done = entry_ended[run_index];
+      SOURCE_BANK: run_remote_done = bank_done;
+      default: run_remote_done = 1'b1;
+    endcase
+  end
+
+  assign release_remote = (run_source == SOURCE_NONE)
+    | (entry_ended[run_index] & entry_ok[run_index]);
+  assign cmd_valid = run_valid & ~run_accepted;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      run_valid <= 1'b0;
+      run_accepted <= 1'b0;
+    end else if (turn_take) begin
+      run_valid <= first_valid;
+      run_accepted <= 1'b0;
+    end else if (bad_end | overflow_confirmed) begin
+      run_valid <= 1'b0;
+    end else if (issue_ls | issue_table | issue_merge | issue_replace | issue_final | issue_live) begin
+      run_valid <= 1'b1;
+      run_accepted <= 1'b0;
+    end else if (run_done | (run_stale & ~stale_convert)) begin
+      run_valid <= 1'b0;
+    end else if (cmd_valid & cmd_ready) begin
+      run_accepted <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (turn_take) begin
+      run_kind <= KIND_LOCAL;
+      run_source <= SOURCE_NONE;
+      run_from_table <= 1'b0;
+      run_carrier <= first_slot;
+      run_ts <= first_ts;
+      run_mask <= own_mask;
+      run_own <= 1'b1;
+      run_replaceable <= 1'b0;
+      run_head_final <= 1'b0;
+      cmd_kind <= KIND_LOCAL;
+      cmd_carrier <= first_slot;
+      cmd_ts <= first_ts;
+      cmd_mask <= own_mask;
+      cmd_pass_mask <= own_mask;
+      cmd_final <= 1'b0;
+    end else if (issue_ls) begin
+      run_kind <= KIND_LOCAL;
+      run_source <= SOURCE_NONE;
+      run_from_table <= 1'b0;
+      run_carrier <= ls_carrier;
+      run_ts <= ls_ts;
+      run_mask <= ls_mask;
+      run_own <= ~ls_final & ((ls_mask & own_mask) != 8'd0);
+      run_replaceable <= 1'b0;
+      run_head_final <= 1'b0;
+      cmd_kind <= KIND_LOCAL;
+      cmd_carrier <= ls_carrier;
+      cmd_ts <= ls_ts;
+      cmd_mask <= ls_mask;
+      cmd_pass_mask <= ls_mask;
+      cmd_final <= ls_final;
+    end else if (issue_table) begin
+      run_kind <= d_kind;
+      run_source <= d_captured ? SOURCE_CUT : SOURCE_BANK;
+      run_from_table <= 1'b1;
+      run_index <= e2_index;
+      run_carrier <= e2_carrier;
+      run_ts <= e2_ts;
+      run_mask <= e2_mask;
+      run_own <= (d_kind == KIND_COMBINE);
+      run_replaceable <= (role == ROLE_MEMBER) & ~e2_final;
+      run_head_final <= 1'b0;
+      cmd_kind <= d_kind;
+      cmd_carrier <= e2_carrier;
+      cmd_ts <= e2_ts;
+      cmd_mask <= d_mask;
+      cmd_pass_mask <= e2_mask;
+      cmd_final <= d_final;
+    end else if (issue_claim) begin
+      run_mask <= e2_mask;
+    end else if (issue_merge) begin
+      run_kind <= KIND_MERGE;
+      run_source <= SOURCE_BANK;
+      run_from_table <= 1'b1;
+      run_index <= claim_index;
+      run_carrier <= merge_carrier;
+      run_ts <= merge_ts;
+      run_own <= 1'b0;
+      run_replaceable <= 1'b0;
+      run_head_final <= 1'b0;
+      cmd_kind <= KIND_MERGE;
+      cmd_carrier <= merge_carrier;
+      cmd_ts <= merge_ts;
+      cmd_final <= 1'b0;
+    end else if (issue_replace) begin
+      run_kind <= KIND_LOCAL;
+      run_source <= SOURCE_NONE;
+      run_from_table <= 1'b0;
+      run_carrier <= replace_carrier;
+      run_ts <= replace_ts;
+      run_mask <= own_mask;
+      run_own <= 1'b1;
+      run_replaceable <= 1'b0;
+      run_head_final <= 1'b0;
+      cmd_kind <= KIND_LOCAL;
+      cmd_carrier <= replace_carrier;
+      cmd_ts <= replace_ts;
+      cmd_mask <= own_mask;
+      cmd_pass_mask <= own_mask;
+      cmd_final <= 1'b0;
+    end else if (issue_final) begin
+      run_kind <= KIND_LOCAL;
+      run_source <= SOURCE_NONE;
+      run_from_table <= 1'b0;
+      run_carrier <= final_req_carrier;
+      run_ts <= final_req_ts;
+      run_mask <= final_req_mask;
+      run_own <= 1'b0;
+      run_replaceable <= 1'b0;
+      run_head_final <= 1'b1;
+      cmd_kind <= KIND_LOCAL;
+      cmd_carrier <= final_req_carrier;
+      cmd_ts <= final_req_ts;
+      cmd_mask <= final_req_mask;
+      cmd_pass_mask <= final_req_mask;
+      cmd_final <= 1'b1;
+    end else if (issue_live) begin
+      run_kind <= KIND_LOCAL;
+      run_source <= SOURCE_NONE;
+      run_from_table <= 1'b0;
+      run_carrier <= live_req_carrier;
+      run_ts <= live_req_ts;
+      run_mask <= own_mask;
+      run_own <= 1'b1;
+      run_replaceable <= 1'b0;
+      run_head_final <= 1'b0;
+      cmd_kind <= KIND_LOCAL;
+      cmd_carrier <= live_req_carrier;
+      cmd_ts <= live_req_ts;
+      cmd_mask <= own_mask;
+      cmd_pass_mask <= own_mask;
+      cmd_final <= 1'b0;
+    end else if (stale_convert) begin
+      run_kind <= KIND_PASS;
+      run_own <= 1'b0;
+    end
+  end
+
+  // claim a MERGE for one cycle before starting it, so that a tie with the other direction
+  // is seen by both sides (direction E keeps it)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      claim_pending <= 1'b0;
+    end else begin
+      claim_pending <= issue_claim;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_claim) begin
+      claim_index <= e2_index;
+    end
+  end
+
+  // hold the MERGE interlock through the claim, the stream and the write-back drain
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      merge_busy <= 1'b0;
+      merge_drain <= 5'd0;
+    end else if (turn_take | claim_withdraw | stale_retry) begin
+      merge_busy <= 1'b0;
+      merge_drain <= 5'd0;
+    end else if (issue_claim) begin
+      merge_busy <= 1'b1;
+      merge_drain <= 5'd0;
+    end else if (run_done & (run_kind == KIND_MERGE)) begin
+      merge_drain <= MERGE_DRAIN;
+    end else if (merge_drain == 5'd1) begin
+      merge_busy <= 1'b0;
+      merge_drain <= 5'd0;
+    end else if (merge_drain != 5'd0) begin
+      merge_drain <= merge_drain - 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_claim) begin
+      merge_ts <= e2_ts;
+      merge_carrier <= e2_carrier;
+    end
+  end
+
+  // table entries
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < TABLE_SIZE; i++) begin
+      if (rst) begin
+        entry_state[i] <= ENTRY_FREE;
+      end else begin
+        if (hdr_valid && (hdr_slot == 3'(i))) begin
+          entry_state[i] <= ENTRY_WAIT;
+        end
+        if (d_valid && (e2_index == 3'(i)) && (d_drop || issue_table)) begin
+          entry_state[i] <= d_drop ? ENTRY_DONE : ENTRY_RUN;
+        end
+        if (issue_merge && (claim_index == 3'(i))) begin
+          entry_state[i] <= ENTRY_RUN;
+        end
+        if (run_valid && run_from_table && (run_index == 3'(i))) begin
+          if (retry) begin
+            entry_state[i] <= ENTRY_WAIT;
+          end else if (turn_take || bad_end || run_done) begin
+            entry_state[i] <= ENTRY_DONE;
+          end
+        end
+        if (head_pop && (head_ptr == 3'(i))) begin
+          entry_state[i] <= ENTRY_FREE;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < TABLE_SIZE; i++) begin
+      if (hdr_valid && (hdr_slot == 3'(i))) begin
+        entry_ts[i] <= hdr_ts;
+        entry_carrier[i] <= hdr_carrier;
+        entry_mask[i] <= hdr_mask;
+        entry_final[i] <= hdr_final;
+        entry_deadline[i] <= wait_deadline;
+        entry_ended[i] <= 1'b0;
+        entry_ok[i] <= 1'b0;
+        entry_words[i] <= 7'd0;
+      end else begin
+        if (word_valid && (word_slot == 3'(i))) begin
+          entry_words[i] <= entry_words[i] + 7'd1;
+        end
+        if (end_valid && (end_slot == 3'(i))) begin
+          entry_ended[i] <= 1'b1;
+          entry_ok[i] <= end_ok;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_ptr <= 3'd0;
+      entry_count <= 4'd0;
+      align_full <= 1'b0;
+    end else begin
+      if (head_pop) begin
+        head_ptr <= head_ptr + 3'd1;
+      end
+      entry_count <= entry_count + 4'(hdr_valid) - 4'(head_pop);
+      align_full <= (entry_count + 4'(hdr_valid) - 4'(head_pop)) == 4'(TABLE_SIZE);
+    end
+  end
+
+  // capture of cut-through words into the combiner's remote FIFO
+  assign capture_start = hdr_valid & enable & (role == ROLE_MEMBER) & ~any_wait
+    & (~capture_valid | (capture_confirmed & run_remote_done))
+    & ~turn_take & ~abort_event & ~claim_pending
+    & (~run_valid | (run_accepted & (run_source != SOURCE_NONE) & run_remote_done));
+  assign capture_push = word_valid & capture_valid & (word_slot == capture_slot);
+  assign capture_kept = capture_push & ~rem_overflow;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      capture_valid <= 1'b0;
+      capture_confirmed <= 1'b0;
+      capture_held <= 4'd0;
+    end else if (turn_take | bad_end | rem_overflow | capture_cancel) begin
+      capture_valid <= 1'b0;
+      capture_confirmed <= 1'b0;
+    end else if (capture_start) begin
+      capture_valid <= 1'b1;
+      capture_confirmed <= 1'b0;
+      capture_held <= 4'd0;
+    end else begin
+      if (issue_table & d_captured) begin
+        capture_confirmed <= 1'b1;
+      end
+      if (run_done & capture_confirmed) begin
+        capture_valid <= 1'b0;
+        capture_confirmed <= 1'b0;
+      end
+      if (capture_kept & ~capture_confirmed) begin
+        capture_held <= capture_held + 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (capture_start) begin
+      capture_slot <= hdr_slot;
+    end
+  end
+
+  // align banks: received words are written, a bank stream reads behind them
+  assign bank_write_hit = word_valid & (word_slot[0] == run_index[0]);
+  assign bank_pipe_count = 2'(bank_pipe[0]) + 2'(bank_pipe[1]) + 2'(bank_pipe[2]);
+  assign bank_credit = ({1'b0, rem_count} + {3'd0, bank_pipe_count}) < 5'd12;
+  assign bank_raw_ok = entry_ended[run_index] | ({1'b0, bank_word[5:0]} < entry_words[run_index]);
+  assign bank_read = run_valid & (run_source == SOURCE_BANK) & ~bank_word[6] & ~bank_write_hit
+    & bank_credit & bank_raw_ok & ~abort_event & ~stale_retry;
+  assign bank_done = bank_word[6] & (bank_pipe == 3'd0);
+
+  always_ff @(posedge clk) begin
+    if (rst | abort_event | stale_retry) begin
+      bank_pipe <= 3'd0;
+    end else begin
+      bank_pipe <= {bank_pipe[1:0], bank_read};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_table | issue_merge) begin
+      bank_word <= 7'd0;
+    end else if (bank_read) begin
+      bank_word <= bank_word + 7'd1;
+    end
+  end
+
+  // register the bank multiplexer in its own stage
+  always_ff @(posedge clk) begin
+    bank_data <= run_index[0] ? bank_rdata[1] : bank_rdata[0];
+  end
+
+  assign bank_request[0] = bank_write[0] | (bank_read & ~run_index[0]);
+  assign bank_request[1] = bank_write[1] | (bank_read & run_index[0]);
+  assign bank_write[0] = word_valid & ~word_slot[0];
+  assign bank_write[1] = word_valid & word_slot[0];
+  assign write_address = {word_slot[2:1], word_index};
+  assign read_address = {run_index[2:1], bank_word[5:0]};
+
+  sram_256x128 u_bank0 (
+    .clk   (clk),
+    .rst   (rst),
+    .req   (bank_request[0]),
+    .we    (bank_write[0]),
+    .addr  (bank_write[0] ? write_address : read_address),
+    .wdata (word_data),
+    .rdata (bank_rdata[0])
+  );
+
+  sram_256x128 u_bank1 (
+    .clk   (clk),
+    .rst   (rst),
+    .req   (bank_request[1]),
+    .we    (bank_write[1]),
+    .addr  (bank_write[1] ? write_address : read_address),
+    .wdata (word_data),
+    .rdata (bank_rdata[1])
+  );
+
+  // remote words to the combiner
+  assign rem_push = capture_push | bank_pipe[2];
+  assign rem_data = bank_pipe[2] ? bank_data : word_data;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stream_abort <= 1'b0;
+      rem_flush <= 1'b0;
+      rem_cancel <= 1'b0;
+    end else begin
+      stream_abort <= abort_event;
+      rem_flush <= abort_event | stale_retry;
+      rem_cancel <= (capture_cancel | overflow_tentative) & ~abort_event;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rem_cancel_count <= capture_held + 4'(capture_kept);
+  end
+
+  // own block alone after a bad partial
+  assign replace_from_run = bad_end & run_replaceable & (role == ROLE_MEMBER);
+  assign replace_from_table = d_valid & d_replace;
+
+  always_ff @(posedge clk) begin
+    if (rst | turn_take) begin
+      replace_valid <= 1'b0;
+    end else if (replace_from_run | replace_from_table) begin
+      replace_valid <= 1'b1;
+    end else if (issue_replace) begin
+      replace_valid <= 1'b0;
+    end
+  end
+
+  // a second bad partial while one is pending is not replaced
+  always_ff @(posedge clk) begin
+    if (~replace_valid | issue_replace) begin
+      replace_carrier <= replace_from_run ? run_carrier : e2_carrier;
+      replace_ts <= replace_from_run ? run_ts : e2_ts;
+    end
+  end
+
+  // slot scan for head finals and first-node live sends
+  assign final_mode = enable & final_here & (role == ROLE_HEAD);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      scan_carrier <= 4'd0;
+      s1_valid <= 1'b0;
+      s2_valid <= 1'b0;
+    end else begin
+      scan_carrier <= scan_carrier + 4'd1;
+      s1_valid <= 1'b1;
+      s2_valid <= s1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s1_carrier <= scan_carrier;
+    s1_state <= slot_state[scan_carrier];
+    s1_final_sent <= slot_final_sent[scan_carrier];
+    s1_head_mask <= slot_head_mask[scan_carrier];
+    s1_done_time <= slot_done_time[scan_carrier];
+    s1_ts <= slot_ts[scan_carrier];
+    s2_carrier <= s1_carrier;
+    s2_complete <= (s1_state == SLOT_COMPLETE);
+    s2_final_sent <= s1_final_sent;
+    s2_head_mask <= s1_head_mask;
+    s2_elapsed <= now - s1_done_time;
+    s2_full <= (s1_head_mask == full_mask);
+    s2_ts <= s1_ts;
+  end
+
+  assign final_candidate = s2_valid & final_mode & s2_complete & ~s2_final_sent
+    & (s2_full | (s2_elapsed >= final_wait))
+    & ~(merge_busy & (merge_carrier == s2_carrier))
+    & ~(other_merge_busy & (other_merge_carrier == s2_carrier));
+  assign live_candidate = s2_valid & s2_complete & live_pending[s2_carrier];
+
+  always_ff @(posedge clk) begin
+    if (rst | ~final_mode | turn_take) begin
+      final_req_valid <= 1'b0;
+      final_hold <= 3'd0;
+    end else if (issue_final) begin
+      final_req_valid <= 1'b0;
+      final_hold <= 3'd7;
+    end else if (final_req_valid & final_req_blocked) begin
+      final_req_valid <= 1'b0;
+      final_hold <= 3'd7;
+    end else if (final_candidate & ~final_req_valid & (final_hold == 3'd0)) begin
+      final_req_valid <= 1'b1;
+    end else if (final_hold != 3'd0) begin
+      final_hold <= final_hold - 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (final_candidate & ~final_req_valid) begin
+      final_req_carrier <= s2_carrier;
+      final_req_ts <= s2_ts;
+      final_req_mask <= s2_head_mask;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | ~enable | (role != ROLE_FIRST)) begin
+      live_pending <= '0;
+    end else begin
+      for (int c = 0; c < CARRIERS; c++) begin
+        if (done_valid && (done_carrier == 4'(c))) begin
+          live_pending[c] <= 1'b1;
+        end else if (issue_live && (live_req_carrier == 4'(c))) begin
+          live_pending[c] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | ~enable | (role != ROLE_FIRST)) begin
+      live_req_valid <= 1'b0;
+    end else if (issue_live) begin
+      live_req_valid <= 1'b0;
+    end else if (live_candidate & ~live_req_valid) begin
+      live_req_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (live_candidate & ~live_req_valid) begin
+      live_req_carrier <= s2_carrier;
+      live_req_ts <= s2_ts;
+    end
+  end
+
+  // history updates and counter pulses
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mask_or_valid <= 1'b0;
+      final_sent_set <= 1'b0;
+      sent_set <= 1'b0;
+      late_local <= 1'b0;
+      missing_local <= 1'b0;
+      drop <= 1'b0;
+      overlap <= 1'b0;
+      final_incomplete <= 1'b0;
+      align_overflow <= 1'b0;
+      rx_err <= 1'b0;
+      replay <= 1'b0;
+    end else begin
+      mask_or_valid <= run_done & (run_kind == KIND_MERGE);
+      final_sent_set <= issue_final;
+      sent_set <= run_done & run_own;
+      late_local <= (issue_table & d_late) | (d_valid & d_drop & d_late) | stale_convert;
+      missing_local <= (issue_table & d_missing) | (d_valid & d_drop & d_missing);
+      drop <= (d_valid & d_drop & d_count_drop) | (turn_take & run_valid & run_from_table);
+      overlap <= d_valid & d_drop & d_count_overlap;
+      final_incomplete <= run_done & run_head_final & (run_mask != full_mask);
+      align_overflow <= drop_overflow | (hdr_valid & (entry_count == 4'(TABLE_SIZE)));
+      rx_err <= end_valid & ~end_ok;
+      replay <= (turn_take & first_valid) | issue_ls;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    mask_or_carrier <= run_carrier;
+    mask_or_ts <= run_ts;
+    mask_or_bits <= run_mask;
+    final_sent_carrier <= final_req_carrier;
+    final_sent_ts <= final_req_ts;
+    sent_carrier <= run_carrier;
+    sent_ts <= run_ts;
+  end
+
+  // checks
+
+  // The first replayed sample must reach the adder input within 8 cycles of the turn. The
+  // count starts in the turn cycle and holds for a turn that finds no stream running.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      turn_armed <= 1'b0;
+      turn_age <= 4'd0;
+    end else if (turn_take & first_valid & ~run_valid & tx_room) begin
+      turn_armed <= 1'b1;
+      turn_age <= 4'd1;
+    end else if (operand_first) begin
+      turn_armed <= 1'b0;
+    end else if (turn_armed) begin
+      turn_age <= turn_age + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(turn_armed && (turn_age >= 4'd8) && !operand_first));
+      assert (!(hdr_valid && (entry_state[hdr_slot] != ENTRY_FREE)));
+      assert (!(rem_push && rem_cancel));
+    end
+  end
+
+endmodule
