@@ -1,0 +1,68 @@
+# Bingol-URC flow settings
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+REPO_DIR := $(abspath $(FLOW_DIR)/..)
+
+# design
+export DESIGN_NAME = bingol_urc
+export PLATFORM = asap7
+export VERILOG_FILES ?= $(shell python3 -c "import json; print(' '.join('$(REPO_DIR)/' + name for name in json.load(open('$(REPO_DIR)/design.json'))['files']))")
+export SDC_FILE = $(REPO_DIR)/constraints/func.sdc
+export PROJECT_SDC = $(SDC_FILE)
+
+# SRAM macros, typical view only, so the same view serves both corners
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+
+# corners
+# The fast corner reads copies of the SRAM views under another library name,
+# written by mk/flow.mk, because OpenSTA warns (STA-1140) on a second library
+# of the same name. The data are the same typical view at both corners.
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(WORK_HOME)/lib/fakeram_256x128_fast.lib \
+                        $(WORK_HOME)/lib/fakeram7_64x256_fast.lib
+
+# The stock metric reports took about 3 min a stage at 150,000 cells, and
+# check_place.tcl reports the placed timing itself.
+export SKIP_REPORT_METRICS = 1
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+export ABC_CLOCK_PERIOD_IN_PS = 941
+
+# floorplan
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/check_supply.tcl
+
+# placement
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export SCAN_CHAIN_FILE = $(RESULTS_DIR)/scan_chains.txt
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/check_place.tcl
+
+# clock tree, then timing repair against port delays from the built tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 15
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+export OR_SEED = 7
+
+# outline from the synthesised area, written by outline.tcl
+-include $(WORK_HOME)/outline.mk

@@ -1,0 +1,2 @@
+run,record,stage,cells,flops,std_cell_area_um2,core_um,utilisation_pct,setup_wns_ps,setup_tns_ps,hold_wns_ps,placement_overflow,route_overflow,drc,notes
+first_full_place,first_full_place.rst,placement,148024,28010,21681,297.3 x 228.7,53.0,-116.8,-15018.5,-10.3,0.0996,not run,not run,SS placed with ideal clocks; 85% of TNS from the core reset synchroniser
