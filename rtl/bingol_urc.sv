@@ -100,6 +100,35 @@ module bingol_urc
     .rst(reg_rst)
   );
 
+  // core reset, registered once per unit
+  // The synchroniser sits by the clock pin at the south edge and would otherwise drive the
+  // synchronous reset of every core unit across the die in one cycle. One more flop per unit
+  // turns that wire into a flop-to-flop path and starts each reset tree next to its unit.
+  // The ingress keeps the synchroniser's own output: it sits beside it at the south edge, and
+  // dfe_ready must fall in the first edge of a core reset.
+  localparam int UNIT_HISTORY = 0;
+  localparam int UNIT_RX_E = 1;
+  localparam int UNIT_RX_W = 2;
+  localparam int UNIT_UNPACK_E = 3;
+  localparam int UNIT_UNPACK_W = 4;
+  localparam int UNIT_ALIGN_E = 5;
+  localparam int UNIT_COMB_E = 6;
+  localparam int UNIT_ALIGN_W = 7;
+  localparam int UNIT_COMB_W = 8;
+  localparam int UNIT_TX_E = 9;
+  localparam int UNIT_TX_W = 10;
+  localparam int UNIT_PROT = 11;
+  localparam int UNIT_REPLAY = 12;
+  localparam int UNIT_REG_FILE = 13;
+  localparam int CORE_UNITS = 14;
+
+  logic [CORE_UNITS-1:0] core_rst_unit;
+
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    core_rst_unit <= {CORE_UNITS{core_rst}};
+  end
+
   // gate the regional clocks
   logic gate_east;
   logic gate_west;
@@ -319,6 +348,7 @@ module bingol_urc
   logic [5:0]   e_wb_word;
   logic [127:0] e_wb_data;
   logic         e_wb_ready;
+  logic         e_wb_empty;
   logic         e_rdr_active;
   logic [3:0]   e_rdr_carrier;
   logic [6:0]   e_rdr_next_word;
@@ -334,6 +364,7 @@ module bingol_urc
   logic [5:0]   w_wb_word;
   logic [127:0] w_wb_data;
   logic         w_wb_ready;
+  logic         w_wb_empty;
   logic         w_rdr_active;
   logic [3:0]   w_rdr_carrier;
   logic [6:0]   w_rdr_next_word;
@@ -454,7 +485,7 @@ module bingol_urc
 
   local_history u_history (
     .clk(core_clk),
-    .rst(core_rst),
+    .rst(core_rst_unit[UNIT_HISTORY]),
     .node_index(node_index),
     .work_dir(work_dir),
     .ingress_valid(ingress_valid),
@@ -485,11 +516,13 @@ module bingol_urc
     .e_wb_word(e_wb_word),
     .e_wb_data(e_wb_data),
     .e_wb_ready(e_wb_ready),
+    .e_wb_empty(e_wb_empty),
     .w_wb_valid(w_wb_valid),
     .w_wb_carrier(w_wb_carrier),
     .w_wb_word(w_wb_word),
     .w_wb_data(w_wb_data),
     .w_wb_ready(w_wb_ready),
+    .w_wb_empty(w_wb_empty),
     .e_rdr_active(e_rdr_active),
     .e_rdr_carrier(e_rdr_carrier),
     .e_rdr_next_word(e_rdr_next_word),
@@ -545,7 +578,7 @@ module bingol_urc
     .rx_sum_seen(rx_e_sum_seen),
     .rx_rfail(rx_e_rfail),
     .core_clk(core_clk),
-    .core_rst(core_rst),
+    .core_rst(core_rst_unit[UNIT_RX_E]),
     .core_rd_en(rx_e_rd_en),
     .core_rd_valid(rx_e_rd_valid),
     .core_rd_kind(rx_e_rd_kind),
@@ -567,7 +600,7 @@ module bingol_urc
     .rx_sum_seen(rx_w_sum_seen),
     .rx_rfail(rx_w_rfail),
     .core_clk(core_clk),
-    .core_rst(core_rst),
+    .core_rst(core_rst_unit[UNIT_RX_W]),
     .core_rd_en(rx_w_rd_en),
     .core_rd_valid(rx_w_rd_valid),
     .core_rd_kind(rx_w_rd_kind),
@@ -580,7 +613,7 @@ module bingol_urc
   // eastbound unpack reads the west receive port (east side region)
   rx_unpack u_unpack_e (
     .clk(east_clk),
-    .rst(core_rst),
+    .rst(core_rst_unit[UNIT_UNPACK_E]),
     .clock_on(gate_east),
     .fifo_valid(rx_w_rd_valid),
     .fifo_kind(rx_w_rd_kind),
@@ -612,7 +645,7 @@ module bingol_urc
   // westbound unpack reads the east receive port (west side region)
   rx_unpack u_unpack_w (
     .clk(west_clk),
-    .rst(core_rst),
+    .rst(core_rst_unit[UNIT_UNPACK_W]),
     .clock_on(gate_west),
     .fifo_valid(rx_e_rd_valid),
     .fifo_kind(rx_e_rd_kind),
@@ -647,7 +680,7 @@ module bingol_urc
     .DIRECTION(0)
   ) u_align_e (
     .clk(align_clk),
-    .rst(core_rst),
+    .rst(core_rst_unit[UNIT_ALIGN_E]),
     .enable(enable),
     .node_index(node_index),
     .ring_size_m1(ring_size_m1),
@@ -689,6 +722,7 @@ module bingol_urc
     .now(now),
     .done_valid(done_valid),
     .done_carrier(done_carrier),
+    .wb_empty(e_wb_empty),
     .mask_or_valid(e_mask_or_valid),
     .mask_or_carrier(e_mask_or_carrier),
     .mask_or_ts(e_mask_or_ts),
@@ -739,7 +773,7 @@ module bingol_urc
     .LANES(LANES)
   ) u_comb_e (
     .clk(align_clk),
-    .rst(core_rst),
+    .rst(core_rst_unit[UNIT_COMB_E]),
     .cmd_valid(e_cmd_valid),
     .cmd_ready(e_cmd_ready),
     .cmd_kind(e_cmd_kind),
@@ -795,7 +829,7 @@ module bingol_urc
     .DIRECTION(1)
   ) u_align_w (
     .clk(align_clk),
-    .rst(core_rst),
+    .rst(core_rst_unit[UNIT_ALIGN_W]),
     .enable(enable),
     .node_index(node_index),
     .ring_size_m1(ring_size_m1),
@@ -837,6 +871,7 @@ module bingol_urc
     .now(now),
     .done_valid(done_valid),
     .done_carrier(done_carrier),
+    .wb_empty(w_wb_empty),
     .mask_or_valid(w_mask_or_valid),
     .mask_or_carrier(w_mask_or_carrier),
     .mask_or_ts(w_mask_or_ts),
@@ -887,7 +922,7 @@ module bingol_urc
     .LANES(LANES)
   ) u_comb_w (
     .clk(align_clk),
-    .rst(core_rst),
+    .rst(core_rst_unit[UNIT_COMB_W]),
     .cmd_valid(w_cmd_valid),
     .cmd_ready(w_cmd_ready),
     .cmd_kind(w_cmd_kind),
@@ -941,7 +976,7 @@ module bingol_urc
   ring_tx u_tx_e (
     .core_clk(core_clk),
     .side_clk(east_clk),
-    .core_rst(core_rst),
+    .core_rst(core_rst_unit[UNIT_TX_E]),
     .tx_room(e_tx_room),
     .pkt_start(e_pkt_start),
     .pkt_ts(e_pkt_ts),
@@ -967,7 +1002,7 @@ module bingol_urc
   ring_tx u_tx_w (
     .core_clk(core_clk),
     .side_clk(west_clk),
-    .core_rst(core_rst),
+    .core_rst(core_rst_unit[UNIT_TX_W]),
     .tx_room(w_tx_room),
     .pkt_start(w_pkt_start),
     .pkt_ts(w_pkt_ts),
@@ -993,7 +1028,7 @@ module bingol_urc
   // protection controller (ungated)
   protection_ctrl u_prot (
     .clk(core_clk),
-    .rst(core_rst),
+    .rst(core_rst_unit[UNIT_PROT]),
     .east_pkt_seen(rx_e_pkt_seen),
     .east_sum_seen(rx_e_sum_seen),
     .east_rfail(rx_e_rfail),
@@ -1053,7 +1088,7 @@ module bingol_urc
   // replay sequencer (history and replay region)
   replay_seq u_replay (
     .clk(replay_clk),
-    .rst(core_rst),
+    .rst(core_rst_unit[UNIT_REPLAY]),
     .own_mask(own_mask),
     .replay_window(replay_window),
     .slot_state(slot_state),
@@ -1128,7 +1163,7 @@ module bingol_urc
     .LANES(LANES)
   ) u_reg_file (
     .clk(core_clk),
-    .rst(core_rst),
+    .rst(core_rst_unit[UNIT_REG_FILE]),
     .req(reg_req),
     .req_write(reg_req_write),
     .req_addr(reg_req_addr),

@@ -3,7 +3,8 @@
 module combiner
   import bingol_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int LANES = 4,
+  parameter int REMOTE_DEPTH = 8
 ) (
   input  logic clk,
   input  logic rst,
@@ -76,8 +77,7 @@ module combiner
   localparam logic [1:0] KIND_PASS = 2'd2;
   localparam logic [1:0] KIND_MERGE = 2'd3;
   localparam logic [6:0] LAST_WORD = 7'(BLOCK_WORDS - 1);
-  localparam int REMOTE_DEPTH = 12;
-  localparam logic [3:0] REMOTE_TOP = 4'(REMOTE_DEPTH - 1);
+  localparam logic [2:0] REMOTE_TOP = 3'(REMOTE_DEPTH - 1);
 
   // stream state
   logic active;
@@ -101,8 +101,8 @@ module combiner
   // history reads in flight and the remote FIFO
   logic [2:0] inflight;
   logic [WORD_BITS-1:0] remote_fifo [REMOTE_DEPTH];
-  logic [3:0] remote_wr;
-  logic [3:0] remote_rd;
+  logic [2:0] remote_wr;
+  logic [2:0] remote_rd;
   logic [3:0] remote_count;
 
   // adder pipeline
@@ -131,7 +131,7 @@ module combiner
   logic remote_pop;
   logic remote_overflow;
   logic remote_write;
-  logic [3:0] remote_wr_back;
+  logic [2:0] remote_wr_back;
   logic released;
   logic end_now;
   logic end_late;
@@ -150,13 +150,16 @@ module combiner
 
   // history read request
   // A local word is read only when its remote word is already in the FIFO, so every read
-  // returns to an adder input that is free. A MERGE also waits for the write-back queue and
-  // its start check, so that each write-back follows its read grant by exactly five cycles.
+  // returns to an adder input that is free. A MERGE also waits for the write-back queue, so
+  // that each write-back follows its read grant by exactly five cycles.
+  // Reads wait for the start check, because a read in the check cycle can meet a word that the
+  // next block has already overwritten. Only word 0 of a LOCAL goes with the command, for the
+  // turn latency.
   assign inflight_count = 4'(inflight[0]) + 4'(inflight[1]) + 4'(inflight[2]);
   assign remote_claimable = remote_count > inflight_count;
-  assign read_more = active & use_local & ~check_fail & ~read_word[6]
+  assign read_more = active & use_local & ~check_pending & ~check_fail & ~read_word[6]
     & (~use_remote | remote_claimable)
-    & (~to_hist | (wb_ready & ~check_pending));
+    & (~to_hist | wb_ready);
 
   always_comb begin
     if (take) begin
@@ -270,28 +273,30 @@ module combiner
   end
 
   // remote FIFO
+  // 8 words: a bank stream needs 7 in flight to move a word a cycle, and 1 covers a denied read
   always_ff @(posedge clk) begin
     if (remote_write) begin
       remote_fifo[remote_wr] <= rem_data;
     end
   end
 
-  assign remote_wr_back = (remote_wr >= rem_cancel_count) ? remote_wr - rem_cancel_count
-    : remote_wr + 4'(REMOTE_DEPTH) - rem_cancel_count;
+  assign remote_wr_back = ({1'b0, remote_wr} >= rem_cancel_count)
+    ? 3'({1'b0, remote_wr} - rem_cancel_count)
+    : 3'({1'b0, remote_wr} + 4'(REMOTE_DEPTH) - rem_cancel_count);
 
   always_ff @(posedge clk) begin
     if (rst | rem_flush) begin
-      remote_wr <= 4'd0;
-      remote_rd <= 4'd0;
+      remote_wr <= 3'd0;
+      remote_rd <= 3'd0;
       remote_count <= 4'd0;
     end else begin
       if (rem_cancel) begin
         remote_wr <= remote_wr_back;
       end else if (remote_write) begin
-        remote_wr <= (remote_wr == REMOTE_TOP) ? 4'd0 : remote_wr + 4'd1;
+        remote_wr <= (remote_wr == REMOTE_TOP) ? 3'd0 : remote_wr + 3'd1;
       end
       if (remote_pop) begin
-        remote_rd <= (remote_rd == REMOTE_TOP) ? 4'd0 : remote_rd + 4'd1;
+        remote_rd <= (remote_rd == REMOTE_TOP) ? 3'd0 : remote_rd + 3'd1;
       end
       if (rem_cancel) begin
         remote_count <= remote_count - rem_cancel_count - 4'(remote_pop);

@@ -43,11 +43,13 @@ module local_history
   input  logic [5:0]           e_wb_word,
   input  logic [127:0]         e_wb_data,
   output logic                 e_wb_ready,
+  output logic                 e_wb_empty,
   input  logic                 w_wb_valid,
   input  logic [3:0]           w_wb_carrier,
   input  logic [5:0]           w_wb_word,
   input  logic [127:0]         w_wb_data,
   output logic                 w_wb_ready,
+  output logic                 w_wb_empty,
 
   input  logic                 e_rdr_active,
   input  logic [3:0]           e_rdr_carrier,
@@ -113,6 +115,7 @@ module local_history
   logic [1:0][5:0]   wb_word;
   logic [1:0][127:0] wb_data;
   logic [1:0]        wb_ready;
+  logic [1:0]        wb_empty;
   logic [1:0]        rdr_active;
   logic [1:0][3:0]   rdr_carrier;
   logic [1:0][6:0]   rdr_next_word;
@@ -133,6 +136,8 @@ module local_history
   assign wb_data = {w_wb_data, e_wb_data};
   assign e_wb_ready = wb_ready[0];
   assign w_wb_ready = wb_ready[1];
+  assign e_wb_empty = wb_empty[0];
+  assign w_wb_empty = wb_empty[1];
   assign rdr_active = {w_rdr_active, e_rdr_active};
   assign rdr_carrier = {w_rdr_carrier, e_rdr_carrier};
   assign rdr_next_word = {w_rdr_next_word, e_rdr_next_word};
@@ -347,6 +352,7 @@ module local_history
     end
 
     assign wb_ready[dir] = ready;
+    assign wb_empty[dir] = (count == '0);
     assign wb_store_valid[dir] = store_valid;
     assign wb_store_carrier[dir] = carrier_store;
     assign wb_head_valid[dir] = head_valid;
@@ -473,10 +479,17 @@ module local_history
         | ({8{select[3]}} & {wb_head_carrier[1], wb_head_word[1][5:2]})
         | ({8{select[4]}} & {candidate_carrier[0], candidate_word[0][5:2]})
         | ({8{select[5]}} & {candidate_carrier[1], candidate_word[1][5:2]});
-      bank_wdata[bank] = ({128{select[2]}} & wb_head_data[0])
-        | ({128{select[3]}} & wb_head_data[1])
-        | ({128{select[4]}} & candidate_data[0])
-        | ({128{select[5]}} & candidate_data[1]);
+      // steer write data by bank alone, since the macro ignores it without a write; this keeps
+      // the overtake guard and write_go off the 128-bit data path into wd_in
+      if (select[2]) begin
+        bank_wdata[bank] = wb_head_data[0];
+      end else if (select[3]) begin
+        bank_wdata[bank] = wb_head_data[1];
+      end else if (candidate_valid[0] & candidate_live[0] & (write_bank[0] == 2'(bank))) begin
+        bank_wdata[bank] = candidate_data[0];
+      end else begin
+        bank_wdata[bank] = candidate_data[1];
+      end
     end
   end
 

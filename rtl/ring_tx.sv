@@ -332,7 +332,9 @@ module ring_tx
   assign entry_sop = ring_entry[257];
   assign entry_eop = ring_entry[256];
   assign advance = ~out_valid | tx_ready;
-  assign idle_due = quiet_count >= interval_ring;
+  // The count still reads one less in the last quiet cycle, so the idle header is loaded at its
+  // end and follows exactly IDLE_INTERVAL quiet cycles.
+  assign idle_due = (13'(quiet_count) + 13'd1) >= 13'(interval_ring);
   assign load_fifo = advance & ring_entry_valid;
   assign load_cut = advance & ~ring_entry_valid & in_packet & ring_flush;
   assign load_idle = advance & ~ring_entry_valid & ~in_packet & idle_due;

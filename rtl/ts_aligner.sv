@@ -4,7 +4,8 @@ module ts_aligner
   import bingol_pkg::*;
 #(
   parameter int LANES = 4,
-  parameter int DIRECTION = 0
+  parameter int DIRECTION = 0,
+  parameter int REMOTE_DEPTH = 8
 ) (
   input  logic clk,
   input  logic rst,
@@ -59,6 +60,7 @@ module ts_aligner
   input  logic [19:0] now,
   input  logic done_valid,
   input  logic [3:0] done_carrier,
+  input  logic wb_empty,
   output logic mask_or_valid,
   output logic [3:0] mask_or_carrier,
   output logic [31:0] mask_or_ts,
@@ -125,11 +127,6 @@ module ts_aligner
   localparam logic [1:0] SOURCE_CUT = 2'd1;
   localparam logic [1:0] SOURCE_BANK = 2'd2;
 
-  // The history queues write-backs behind reads, so merge_busy is held this many cycles after
-  // the last one is presented. This keeps the FINAL and the other direction's MERGE of the same
-  // block from reading words that are still in the queue.
-  localparam logic [4:0] MERGE_DRAIN = 5'd16;
-
   logic [7:0] own_mask;
   logic [7:0] full_mask;
 
@@ -137,27 +134,24 @@ module ts_aligner
   assign full_mask = 8'hff >> (3'd7 - ring_size_m1);
 
   // block table
-  logic [1:0] entry_state [TABLE_SIZE];
-  logic [31:0] entry_ts [TABLE_SIZE];
-  logic [3:0] entry_carrier [TABLE_SIZE];
-  logic [7:0] entry_mask [TABLE_SIZE];
-  logic entry_final [TABLE_SIZE];
-  logic [19:0] entry_deadline [TABLE_SIZE];
-  logic entry_ended [TABLE_SIZE];
-  logic entry_ok [TABLE_SIZE];
-  logic [6:0] entry_words [TABLE_SIZE];
+  logic [TABLE_SIZE-1:0][1:0] entry_state;
+  logic [TABLE_SIZE-1:0][1:0] state_next;
+  logic [TABLE_SIZE-1:0][31:0] entry_ts;
+  logic [TABLE_SIZE-1:0][3:0] entry_carrier;
+  logic [TABLE_SIZE-1:0][7:0] entry_mask;
+  logic [TABLE_SIZE-1:0] entry_final;
+  logic [TABLE_SIZE-1:0][19:0] entry_arrival;
+  logic [TABLE_SIZE-1:0] entry_ended;
+  logic [TABLE_SIZE-1:0] entry_ok;
   logic [2:0] head_ptr;
   logic [3:0] entry_count;
-  logic [19:0] wait_deadline;
   logic [TABLE_SIZE-1:0] wait_vector;
   logic any_wait;
   logic [2:0] first_wait;
   logic [2:0] dec_ptr;
   logic head_pop;
-
-  always_ff @(posedge clk) begin
-    wait_deadline <= now + {4'd0, local_wait};
-  end
+  logic [2:0] receive_slot;
+  logic [6:0] receive_words;
 
   always_comb begin
     for (int i = 0; i < TABLE_SIZE; i++) begin
@@ -187,13 +181,9 @@ module ts_aligner
   // stream in the combiner
   logic run_valid;
   logic run_accepted;
-  logic [1:0] run_kind;
   logic [1:0] run_source;
   logic run_from_table;
   logic [2:0] run_index;
-  logic [3:0] run_carrier;
-  logic [31:0] run_ts;
-  logic [7:0] run_mask;
   logic run_own;
   logic run_replaceable;
   logic run_head_final;
@@ -250,11 +240,13 @@ module ts_aligner
   logic [3:0] e1_carrier;
   logic [7:0] e1_mask;
   logic e1_final;
-  logic [19:0] e1_deadline;
+  logic [19:0] e1_arrival;
   logic [31:0] e1_slot_ts;
   logic [1:0] e1_slot_state;
   logic [7:0] e1_head_mask;
   logic [31:0] e1_diff;
+  logic [31:0] e1_final_diff;
+  logic [19:0] e1_elapsed;
   logic e2_valid;
   logic [2:0] e2_index;
   logic [31:0] e2_ts;
@@ -267,6 +259,7 @@ module ts_aligner
   logic e2_empty;
   logic e2_timeout;
   logic e2_overlap;
+  logic e2_after_final;
 
   // decision
   logic d_valid;
@@ -296,16 +289,23 @@ module ts_aligner
   logic issue_merge;
   logic issue_replace;
   logic issue_ls;
-  logic issue_final;
-  logic issue_live;
+  logic issue_request;
   logic replace_valid;
   logic replace_from_run;
   logic replace_from_table;
   logic [3:0] replace_carrier;
   logic [31:0] replace_ts;
-  logic [4:0] merge_drain;
+  logic merge_drain;
 
-  // final and live scans
+  // newest final per carrier
+  logic [CARRIERS-1:0][31:0] final_ts;
+  logic [CARRIERS-1:0] final_known;
+  logic final_left;
+  logic final_write;
+  logic [3:0] final_write_carrier;
+  logic [31:0] final_write_ts;
+
+  // slot scan for head finals and first-node live sends
   logic [3:0] scan_carrier;
   logic s1_valid;
   logic [3:0] s1_carrier;
@@ -314,6 +314,7 @@ module ts_aligner
   logic [7:0] s1_head_mask;
   logic [19:0] s1_done_time;
   logic [31:0] s1_ts;
+  logic [31:0] s1_final_diff;
   logic s2_valid;
   logic [3:0] s2_carrier;
   logic s2_complete;
@@ -322,19 +323,22 @@ module ts_aligner
   logic [19:0] s2_elapsed;
   logic s2_full;
   logic [31:0] s2_ts;
+  logic s2_after_final;
+  logic s2_same_final;
   logic final_mode;
+  logic live_mode;
   logic final_candidate;
   logic live_candidate;
-  logic final_req_valid;
-  logic [3:0] final_req_carrier;
-  logic [31:0] final_req_ts;
-  logic [7:0] final_req_mask;
-  logic [2:0] final_hold;
-  logic final_req_blocked;
+  logic scan_learn;
+  logic scan_close;
   logic [CARRIERS-1:0] live_pending;
-  logic live_req_valid;
-  logic [3:0] live_req_carrier;
-  logic [31:0] live_req_ts;
+  logic req_valid;
+  logic req_final;
+  logic [3:0] req_carrier;
+  logic [31:0] req_ts;
+  logic [7:0] req_mask;
+  logic [2:0] req_hold;
+  logic req_blocked;
 
   // turn check
   logic turn_armed;
@@ -344,13 +348,16 @@ module ts_aligner
   assign turn_take = turn & enable;
   assign bad_end = end_valid & ~end_ok & run_valid & run_from_table
     & (run_source != SOURCE_NONE) & (run_index == end_slot);
+
+  // A cut-through that overflows the remote FIFO restarts from the bank. No counter records it.
   assign overflow_confirmed = rem_overflow & capture_valid & capture_confirmed;
   assign overflow_tentative = rem_overflow & capture_valid & ~capture_confirmed;
+
   assign abort_event = turn_take | bad_end | overflow_confirmed;
   assign run_done = stream_done & run_valid;
   assign run_stale = stream_stale & run_valid;
-  assign stale_convert = run_stale & (run_kind == KIND_COMBINE);
-  assign stale_retry = run_stale & (run_kind == KIND_MERGE);
+  assign stale_convert = run_stale & (cmd_kind == KIND_COMBINE);
+  assign stale_retry = run_stale & (cmd_kind == KIND_MERGE);
   assign retry = (stale_retry | overflow_confirmed) & ~turn_take;
   assign issue_free = (~run_valid | run_done) & ~claim_pending & ~abort_event & ~run_stale;
 
@@ -382,14 +389,16 @@ module ts_aligner
     e1_ts <= p_from_hdr ? hdr_ts : entry_ts[dec_ptr];
     e1_mask <= p_from_hdr ? hdr_mask : entry_mask[dec_ptr];
     e1_final <= p_from_hdr ? hdr_final : entry_final[dec_ptr];
-    e1_deadline <= p_from_hdr ? wait_deadline : entry_deadline[dec_ptr];
+    e1_arrival <= p_from_hdr ? now : entry_arrival[dec_ptr];
     e1_slot_ts <= slot_ts[p_carrier];
     e1_slot_state <= slot_state[p_carrier];
     e1_head_mask <= slot_head_mask[p_carrier];
   end
 
-  // second stage: modular ts compare and the wait limit
+  // second stage: modular ts compares and the wait limit
   assign e1_diff = e1_slot_ts - e1_ts;
+  assign e1_final_diff = e1_ts - final_ts[e1_carrier];
+  assign e1_elapsed = now - e1_arrival;
 
   always_ff @(posedge clk) begin
     if (rst | retry) begin
@@ -409,15 +418,19 @@ module ts_aligner
     e2_newer <= ~e1_diff[31] & (e1_diff != 32'd0);
     e2_complete <= (e1_slot_state == SLOT_COMPLETE);
     e2_empty <= (e1_slot_state == SLOT_EMPTY);
-    e2_timeout <= (now - e1_deadline) < 20'h80000;
+    e2_timeout <= (e1_elapsed >= {4'd0, local_wait});
     e2_overlap <= |(e1_mask & e1_head_mask);
+    e2_after_final <= ~final_known[e1_carrier] | (~e1_final_diff[31] & (e1_final_diff != 32'd0));
   end
 
   // third stage: the start rule
   assign d_valid = e2_valid & (entry_state[e2_index] == ENTRY_WAIT);
   assign d_ended = entry_ended[e2_index];
   assign d_ok = entry_ok[e2_index];
-  assign d_captured = capture_valid & ~capture_confirmed & (capture_slot == e2_index);
+  // A capture that overflows in the cycle it would be confirmed is cancelled instead, and the
+  // block starts from the bank.
+  assign d_captured = capture_valid & ~capture_confirmed & (capture_slot == e2_index)
+    & ~rem_overflow;
   assign other_same_block = other_merge_busy & (other_merge_ts == e2_ts)
     & (other_merge_carrier == e2_carrier);
 
@@ -446,17 +459,22 @@ module ts_aligner
         d_count_drop = 1'b1;
       end else if (d_ended && !d_ok) begin
         d_drop = 1'b1;
+      end else if (d_ended && !e2_after_final) begin
+        d_drop = 1'b1;
+        d_count_drop = 1'b1;
       end else if (d_ended && e2_complete && e2_equal) begin
         d_drop = e2_overlap;
         d_count_overlap = e2_overlap;
         d_claim = !e2_overlap && !merge_busy && !other_same_block;
       end else if (d_ended && (late_block || e2_timeout)) begin
-        // a late partial leaves as a final sum only on the final port
+        // A late partial leaves as a final only on the final port. On the other port it is
+        // dropped and counted, because only this direction's bank holds its words.
         d_late = late_block;
         d_missing = !late_block;
         d_final = 1'b1;
         d_start = final_here;
         d_drop = !final_here;
+        d_count_drop = !final_here;
       end
     end else if (d_valid) begin
       if (d_ended && !d_ok) begin
@@ -477,16 +495,16 @@ module ts_aligner
   end
 
   // choose what the combiner does next
-  assign final_req_blocked = (merge_busy & (merge_carrier == final_req_carrier))
-    | (other_merge_busy & (other_merge_carrier == final_req_carrier));
+  assign req_blocked = req_final & (
+    (merge_busy & (merge_carrier == req_carrier))
+    | (other_merge_busy & (other_merge_carrier == req_carrier)));
 
   always_comb begin
     issue_ls = 1'b0;
     issue_table = 1'b0;
     issue_claim = 1'b0;
     issue_replace = 1'b0;
-    issue_final = 1'b0;
-    issue_live = 1'b0;
+    issue_request = 1'b0;
     if (issue_free & ~turn_take) begin
       if (ls_valid) begin
         issue_ls = 1'b1;
@@ -496,10 +514,8 @@ module ts_aligner
         issue_claim = 1'b1;
       end else if (replace_valid) begin
         issue_replace = 1'b1;
-      end else if (final_req_valid & ~final_req_blocked) begin
-        issue_final = 1'b1;
-      end else if (live_req_valid) begin
-        issue_live = 1'b1;
+      end else if (req_valid & ~req_blocked) begin
+        issue_request = 1'b1;
       end
     end
   end
@@ -512,7 +528,7 @@ module ts_aligner
   // drop a tentative capture that will not be cut through
   assign capture_cancel = capture_valid & ~capture_confirmed & ~rem_overflow & (
     (d_valid & d_captured & ~d_start)
-    | issue_ls | issue_claim | issue_replace | issue_final | issue_live
+    | issue_ls | issue_claim | issue_replace | issue_request
     | (issue_table & ~d_captured));
 
   // stream record and command
@@ -537,7 +553,7 @@ module ts_aligner
       run_accepted <= 1'b0;
     end else if (bad_end | overflow_confirmed) begin
       run_valid <= 1'b0;
-    end else if (issue_ls | issue_table | issue_merge | issue_replace | issue_final | issue_live) begin
+    end else if (issue_ls | issue_table | issue_merge | issue_replace | issue_request) begin
       run_valid <= 1'b1;
       run_accepted <= 1'b0;
     end else if (run_done | (run_stale & ~stale_convert)) begin
@@ -547,14 +563,12 @@ module ts_aligner
     end
   end
 
+  // The command flops double as the stream record. A MERGE is loaded when it is claimed and
+  // started a cycle later.
   always_ff @(posedge clk) begin
     if (turn_take) begin
-      run_kind <= KIND_LOCAL;
       run_source <= SOURCE_NONE;
       run_from_table <= 1'b0;
-      run_carrier <= first_slot;
-      run_ts <= first_ts;
-      run_mask <= own_mask;
       run_own <= 1'b1;
       run_replaceable <= 1'b0;
       run_head_final <= 1'b0;
@@ -565,12 +579,8 @@ module ts_aligner
       cmd_pass_mask <= own_mask;
       cmd_final <= 1'b0;
     end else if (issue_ls) begin
-      run_kind <= KIND_LOCAL;
       run_source <= SOURCE_NONE;
       run_from_table <= 1'b0;
-      run_carrier <= ls_carrier;
-      run_ts <= ls_ts;
-      run_mask <= ls_mask;
       run_own <= ~ls_final & ((ls_mask & own_mask) != 8'd0);
       run_replaceable <= 1'b0;
       run_head_final <= 1'b0;
@@ -580,46 +590,22 @@ module ts_aligner
       cmd_mask <= ls_mask;
       cmd_pass_mask <= ls_mask;
       cmd_final <= ls_final;
-    end else if (issue_table) begin
-      run_kind <= d_kind;
-      run_source <= d_captured ? SOURCE_CUT : SOURCE_BANK;
+    end else if (issue_table | issue_claim) begin
+      run_source <= (issue_table & d_captured) ? SOURCE_CUT : SOURCE_BANK;
       run_from_table <= 1'b1;
       run_index <= e2_index;
-      run_carrier <= e2_carrier;
-      run_ts <= e2_ts;
-      run_mask <= e2_mask;
-      run_own <= (d_kind == KIND_COMBINE);
-      run_replaceable <= (role == ROLE_MEMBER) & ~e2_final;
+      run_own <= issue_table & (d_kind == KIND_COMBINE);
+      run_replaceable <= issue_table & (role == ROLE_MEMBER) & ~e2_final;
       run_head_final <= 1'b0;
-      cmd_kind <= d_kind;
+      cmd_kind <= issue_claim ? KIND_MERGE : d_kind;
       cmd_carrier <= e2_carrier;
       cmd_ts <= e2_ts;
       cmd_mask <= d_mask;
       cmd_pass_mask <= e2_mask;
-      cmd_final <= d_final;
-    end else if (issue_claim) begin
-      run_mask <= e2_mask;
-    end else if (issue_merge) begin
-      run_kind <= KIND_MERGE;
-      run_source <= SOURCE_BANK;
-      run_from_table <= 1'b1;
-      run_index <= claim_index;
-      run_carrier <= merge_carrier;
-      run_ts <= merge_ts;
-      run_own <= 1'b0;
-      run_replaceable <= 1'b0;
-      run_head_final <= 1'b0;
-      cmd_kind <= KIND_MERGE;
-      cmd_carrier <= merge_carrier;
-      cmd_ts <= merge_ts;
-      cmd_final <= 1'b0;
+      cmd_final <= issue_table & d_final;
     end else if (issue_replace) begin
-      run_kind <= KIND_LOCAL;
       run_source <= SOURCE_NONE;
       run_from_table <= 1'b0;
-      run_carrier <= replace_carrier;
-      run_ts <= replace_ts;
-      run_mask <= own_mask;
       run_own <= 1'b1;
       run_replaceable <= 1'b0;
       run_head_final <= 1'b0;
@@ -629,41 +615,21 @@ module ts_aligner
       cmd_mask <= own_mask;
       cmd_pass_mask <= own_mask;
       cmd_final <= 1'b0;
-    end else if (issue_final) begin
-      run_kind <= KIND_LOCAL;
+    end else if (issue_request) begin
       run_source <= SOURCE_NONE;
       run_from_table <= 1'b0;
-      run_carrier <= final_req_carrier;
-      run_ts <= final_req_ts;
-      run_mask <= final_req_mask;
-      run_own <= 1'b0;
+      run_own <= ~req_final;
       run_replaceable <= 1'b0;
-      run_head_final <= 1'b1;
+      run_head_final <= req_final;
       cmd_kind <= KIND_LOCAL;
-      cmd_carrier <= final_req_carrier;
-      cmd_ts <= final_req_ts;
-      cmd_mask <= final_req_mask;
-      cmd_pass_mask <= final_req_mask;
-      cmd_final <= 1'b1;
-    end else if (issue_live) begin
-      run_kind <= KIND_LOCAL;
-      run_source <= SOURCE_NONE;
-      run_from_table <= 1'b0;
-      run_carrier <= live_req_carrier;
-      run_ts <= live_req_ts;
-      run_mask <= own_mask;
-      run_own <= 1'b1;
-      run_replaceable <= 1'b0;
-      run_head_final <= 1'b0;
-      cmd_kind <= KIND_LOCAL;
-      cmd_carrier <= live_req_carrier;
-      cmd_ts <= live_req_ts;
-      cmd_mask <= own_mask;
-      cmd_pass_mask <= own_mask;
-      cmd_final <= 1'b0;
+      cmd_carrier <= req_carrier;
+      cmd_ts <= req_ts;
+      cmd_mask <= req_mask;
+      cmd_pass_mask <= req_mask;
+      cmd_final <= req_final;
     end else if (stale_convert) begin
-      run_kind <= KIND_PASS;
       run_own <= 1'b0;
+      cmd_kind <= KIND_PASS;
     end
   end
 
@@ -680,63 +646,62 @@ module ts_aligner
   always_ff @(posedge clk) begin
     if (issue_claim) begin
       claim_index <= e2_index;
-    end
-  end
-
-  // hold the MERGE interlock through the claim, the stream and the write-back drain
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      merge_busy <= 1'b0;
-      merge_drain <= 5'd0;
-    end else if (turn_take | claim_withdraw | stale_retry) begin
-      merge_busy <= 1'b0;
-      merge_drain <= 5'd0;
-    end else if (issue_claim) begin
-      merge_busy <= 1'b1;
-      merge_drain <= 5'd0;
-    end else if (run_done & (run_kind == KIND_MERGE)) begin
-      merge_drain <= MERGE_DRAIN;
-    end else if (merge_drain == 5'd1) begin
-      merge_busy <= 1'b0;
-      merge_drain <= 5'd0;
-    end else if (merge_drain != 5'd0) begin
-      merge_drain <= merge_drain - 5'd1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (issue_claim) begin
       merge_ts <= e2_ts;
       merge_carrier <= e2_carrier;
     end
   end
 
-  // table entries
+  // Hold the MERGE interlock until the history has written the last write-back, so that the
+  // FINAL and the other direction's MERGE of the block never read a word still queued.
   always_ff @(posedge clk) begin
+    if (rst) begin
+      merge_busy <= 1'b0;
+      merge_drain <= 1'b0;
+    end else if (turn_take | claim_withdraw | stale_retry) begin
+      merge_busy <= 1'b0;
+      merge_drain <= 1'b0;
+    end else if (issue_claim) begin
+      merge_busy <= 1'b1;
+      merge_drain <= 1'b0;
+    end else if (run_done & (cmd_kind == KIND_MERGE)) begin
+      merge_drain <= 1'b1;
+    end else if (merge_drain & wb_empty) begin
+      merge_busy <= 1'b0;
+      merge_drain <= 1'b0;
+    end
+  end
+
+  // table entries
+  always_comb begin
     for (int i = 0; i < TABLE_SIZE; i++) begin
-      if (rst) begin
-        entry_state[i] <= ENTRY_FREE;
-      end else begin
-        if (hdr_valid && (hdr_slot == 3'(i))) begin
-          entry_state[i] <= ENTRY_WAIT;
-        end
-        if (d_valid && (e2_index == 3'(i)) && (d_drop || issue_table)) begin
-          entry_state[i] <= d_drop ? ENTRY_DONE : ENTRY_RUN;
-        end
-        if (issue_merge && (claim_index == 3'(i))) begin
-          entry_state[i] <= ENTRY_RUN;
-        end
-        if (run_valid && run_from_table && (run_index == 3'(i))) begin
-          if (retry) begin
-            entry_state[i] <= ENTRY_WAIT;
-          end else if (turn_take || bad_end || run_done) begin
-            entry_state[i] <= ENTRY_DONE;
-          end
-        end
-        if (head_pop && (head_ptr == 3'(i))) begin
-          entry_state[i] <= ENTRY_FREE;
+      state_next[i] = entry_state[i];
+      if (hdr_valid && (hdr_slot == 3'(i))) begin
+        state_next[i] = ENTRY_WAIT;
+      end
+      if (d_valid && (e2_index == 3'(i)) && (d_drop || issue_table)) begin
+        state_next[i] = d_drop ? ENTRY_DONE : ENTRY_RUN;
+      end
+      if (issue_merge && (claim_index == 3'(i))) begin
+        state_next[i] = ENTRY_RUN;
+      end
+      if (run_valid && run_from_table && (run_index == 3'(i))) begin
+        if (retry) begin
+          state_next[i] = ENTRY_WAIT;
+        end else if (turn_take || bad_end || run_done) begin
+          state_next[i] = ENTRY_DONE;
         end
       end
+      if (head_pop && (head_ptr == 3'(i))) begin
+        state_next[i] = ENTRY_FREE;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry_state <= '0;
+    end else begin
+      entry_state <= state_next;
     end
   end
 
@@ -747,18 +712,19 @@ module ts_aligner
         entry_carrier[i] <= hdr_carrier;
         entry_mask[i] <= hdr_mask;
         entry_final[i] <= hdr_final;
-        entry_deadline[i] <= wait_deadline;
+        entry_arrival[i] <= now;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < TABLE_SIZE; i++) begin
+      if (hdr_valid && (hdr_slot == 3'(i))) begin
         entry_ended[i] <= 1'b0;
         entry_ok[i] <= 1'b0;
-        entry_words[i] <= 7'd0;
-      end else begin
-        if (word_valid && (word_slot == 3'(i))) begin
-          entry_words[i] <= entry_words[i] + 7'd1;
-        end
-        if (end_valid && (end_slot == 3'(i))) begin
-          entry_ended[i] <= 1'b1;
-          entry_ok[i] <= end_ok;
-        end
+      end else if (end_valid && (end_slot == 3'(i))) begin
+        entry_ended[i] <= 1'b1;
+        entry_ok[i] <= end_ok;
       end
     end
   end
@@ -774,6 +740,16 @@ module ts_aligner
       end
       entry_count <= entry_count + 4'(hdr_valid) - 4'(head_pop);
       align_full <= (entry_count + 4'(hdr_valid) - 4'(head_pop)) == 4'(TABLE_SIZE);
+    end
+  end
+
+  // count the words of the packet being received
+  always_ff @(posedge clk) begin
+    if (hdr_valid) begin
+      receive_slot <= hdr_slot;
+      receive_words <= 7'd0;
+    end else if (word_valid && (word_slot == receive_slot)) begin
+      receive_words <= receive_words + 7'd1;
     end
   end
 
@@ -820,8 +796,9 @@ module ts_aligner
   // align banks: received words are written, a bank stream reads behind them
   assign bank_write_hit = word_valid & (word_slot[0] == run_index[0]);
   assign bank_pipe_count = 2'(bank_pipe[0]) + 2'(bank_pipe[1]) + 2'(bank_pipe[2]);
-  assign bank_credit = ({1'b0, rem_count} + {3'd0, bank_pipe_count}) < 5'd12;
-  assign bank_raw_ok = entry_ended[run_index] | ({1'b0, bank_word[5:0]} < entry_words[run_index]);
+  assign bank_credit = ({1'b0, rem_count} + {3'd0, bank_pipe_count}) < 5'(REMOTE_DEPTH);
+  assign bank_raw_ok = entry_ended[run_index]
+    | ((receive_slot == run_index) & ({1'b0, bank_word[5:0]} < receive_words));
   assign bank_read = run_valid & (run_source == SOURCE_BANK) & ~bank_word[6] & ~bank_write_hit
     & bank_credit & bank_raw_ok & ~abort_event & ~stale_retry;
   assign bank_done = bank_word[6] & (bank_pipe == 3'd0);
@@ -911,13 +888,14 @@ module ts_aligner
   // a second bad partial while one is pending is not replaced
   always_ff @(posedge clk) begin
     if (~replace_valid | issue_replace) begin
-      replace_carrier <= replace_from_run ? run_carrier : e2_carrier;
-      replace_ts <= replace_from_run ? run_ts : e2_ts;
+      replace_carrier <= replace_from_run ? cmd_carrier : e2_carrier;
+      replace_ts <= replace_from_run ? cmd_ts : e2_ts;
     end
   end
 
-  // slot scan for head finals and first-node live sends
+  // scan the slots, one a cycle
   assign final_mode = enable & final_here & (role == ROLE_HEAD);
+  assign live_mode = enable & (role == ROLE_FIRST);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -930,6 +908,8 @@ module ts_aligner
       s2_valid <= s1_valid;
     end
   end
+
+  assign s1_final_diff = s1_ts - final_ts[s1_carrier];
 
   always_ff @(posedge clk) begin
     s1_carrier <= scan_carrier;
@@ -945,67 +925,94 @@ module ts_aligner
     s2_elapsed <= now - s1_done_time;
     s2_full <= (s1_head_mask == full_mask);
     s2_ts <= s1_ts;
+    s2_after_final <= ~final_known[s1_carrier] | (~s1_final_diff[31] & (s1_final_diff != 32'd0));
+    s2_same_final <= final_known[s1_carrier] & (s1_final_diff == 32'd0);
   end
 
-  assign final_candidate = s2_valid & final_mode & s2_complete & ~s2_final_sent
+  // A slot whose ts is not newer than the newest final gets no final of its own. One with the
+  // same ts is marked as sent, and an older one is left for the history to count in
+  // cnt_final_lost when the ingress overwrites it.
+  assign final_candidate = s2_valid & final_mode & s2_complete & ~s2_final_sent & s2_after_final
     & (s2_full | (s2_elapsed >= final_wait))
     & ~(merge_busy & (merge_carrier == s2_carrier))
     & ~(other_merge_busy & (other_merge_carrier == s2_carrier));
-  assign live_candidate = s2_valid & s2_complete & live_pending[s2_carrier];
+  assign live_candidate = s2_valid & live_mode & s2_complete & live_pending[s2_carrier];
 
+  assign scan_close = s2_valid & final_mode & s2_complete & ~s2_final_sent & s2_same_final;
+
+  // learn the finals sent by the other direction's FINAL from the history
+  assign scan_learn = s2_valid & (role == ROLE_HEAD) & s2_final_sent & s2_after_final;
+
+  // Head finals and live sends share one request. After a final is recorded the request waits
+  // out the scan pipeline, so that it never follows a newer final.
   always_ff @(posedge clk) begin
-    if (rst | ~final_mode | turn_take) begin
-      final_req_valid <= 1'b0;
-      final_hold <= 3'd0;
-    end else if (issue_final) begin
-      final_req_valid <= 1'b0;
-      final_hold <= 3'd7;
-    end else if (final_req_valid & final_req_blocked) begin
-      final_req_valid <= 1'b0;
-      final_hold <= 3'd7;
-    end else if (final_candidate & ~final_req_valid & (final_hold == 3'd0)) begin
-      final_req_valid <= 1'b1;
-    end else if (final_hold != 3'd0) begin
-      final_hold <= final_hold - 3'd1;
+    if (rst | turn_take | ~(final_mode | live_mode)) begin
+      req_valid <= 1'b0;
+      req_hold <= 3'd0;
+    end else if (issue_request | final_left | scan_learn) begin
+      req_valid <= 1'b0;
+      req_hold <= 3'd7;
+    end else if (req_valid & req_blocked) begin
+      req_valid <= 1'b0;
+      req_hold <= 3'd7;
+    end else if ((final_candidate | live_candidate) & ~req_valid & (req_hold == 3'd0)) begin
+      req_valid <= 1'b1;
+    end else if (req_hold != 3'd0) begin
+      req_hold <= req_hold - 3'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (final_candidate & ~final_req_valid) begin
-      final_req_carrier <= s2_carrier;
-      final_req_ts <= s2_ts;
-      final_req_mask <= s2_head_mask;
+    if ((final_candidate | live_candidate) & ~req_valid) begin
+      req_final <= final_candidate;
+      req_carrier <= s2_carrier;
+      req_ts <= s2_ts;
+      req_mask <= final_candidate ? s2_head_mask : own_mask;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst | ~enable | (role != ROLE_FIRST)) begin
+    if (rst | ~live_mode) begin
       live_pending <= '0;
     end else begin
       for (int c = 0; c < CARRIERS; c++) begin
         if (done_valid && (done_carrier == 4'(c))) begin
           live_pending[c] <= 1'b1;
-        end else if (issue_live && (live_req_carrier == 4'(c))) begin
+        end else if (issue_request && (req_carrier == 4'(c))) begin
           live_pending[c] <= 1'b0;
         end
       end
     end
   end
 
+  // record the newest final that left this node
   always_ff @(posedge clk) begin
-    if (rst | ~enable | (role != ROLE_FIRST)) begin
-      live_req_valid <= 1'b0;
-    end else if (issue_live) begin
-      live_req_valid <= 1'b0;
-    end else if (live_candidate & ~live_req_valid) begin
-      live_req_valid <= 1'b1;
+    if (rst) begin
+      final_left <= 1'b0;
+    end else begin
+      final_left <= (issue_request & req_final) | (issue_table & (role == ROLE_HEAD));
+    end
+  end
+
+  assign final_write = final_left | scan_learn;
+  assign final_write_carrier = final_left ? cmd_carrier : s2_carrier;
+  assign final_write_ts = final_left ? cmd_ts : s2_ts;
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CARRIERS; c++) begin
+      if (rst || (role != ROLE_HEAD)) begin
+        final_known[c] <= 1'b0;
+      end else if (final_write && (final_write_carrier == 4'(c))) begin
+        final_known[c] <= 1'b1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (live_candidate & ~live_req_valid) begin
-      live_req_carrier <= s2_carrier;
-      live_req_ts <= s2_ts;
+    for (int c = 0; c < CARRIERS; c++) begin
+      if (final_write && (final_write_carrier == 4'(c))) begin
+        final_ts[c] <= final_write_ts;
+      end
     end
   end
 
@@ -1024,14 +1031,14 @@ module ts_aligner
       rx_err <= 1'b0;
       replay <= 1'b0;
     end else begin
-      mask_or_valid <= run_done & (run_kind == KIND_MERGE);
-      final_sent_set <= issue_final;
+      mask_or_valid <= run_done & (cmd_kind == KIND_MERGE);
+      final_sent_set <= (issue_request & req_final) | scan_close;
       sent_set <= run_done & run_own;
       late_local <= (issue_table & d_late) | (d_valid & d_drop & d_late) | stale_convert;
       missing_local <= (issue_table & d_missing) | (d_valid & d_drop & d_missing);
       drop <= (d_valid & d_drop & d_count_drop) | (turn_take & run_valid & run_from_table);
       overlap <= d_valid & d_drop & d_count_overlap;
-      final_incomplete <= run_done & run_head_final & (run_mask != full_mask);
+      final_incomplete <= run_done & run_head_final & (cmd_pass_mask != full_mask);
       align_overflow <= drop_overflow | (hdr_valid & (entry_count == 4'(TABLE_SIZE)));
       rx_err <= end_valid & ~end_ok;
       replay <= (turn_take & first_valid) | issue_ls;
@@ -1039,13 +1046,17 @@ module ts_aligner
   end
 
   always_ff @(posedge clk) begin
-    mask_or_carrier <= run_carrier;
-    mask_or_ts <= run_ts;
-    mask_or_bits <= run_mask;
-    final_sent_carrier <= final_req_carrier;
-    final_sent_ts <= final_req_ts;
-    sent_carrier <= run_carrier;
-    sent_ts <= run_ts;
+    mask_or_carrier <= cmd_carrier;
+    mask_or_ts <= cmd_ts;
+    mask_or_bits <= cmd_pass_mask;
+  end
+
+  assign sent_carrier = mask_or_carrier;
+  assign sent_ts = mask_or_ts;
+
+  always_ff @(posedge clk) begin
+    final_sent_carrier <= (issue_request & req_final) ? req_carrier : s2_carrier;
+    final_sent_ts <= (issue_request & req_final) ? req_ts : s2_ts;
   end
 
   // checks
