@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   NUM_CORES=4 DONT_USE_CELLS="$(DONT_USE)" \
   $(if $(VERILOG_FILES),VERILOG_FILES="$(VERILOG_FILES)")
 
-.PHONY: synth floorplan place early check-floorplan check-floorplan-bad
+.PHONY: synth floorplan place early check-floorplan check-floorplan-bad picture
 
 # SRAM views for the fast corner, renamed
 FAST_RAM_LIBS = $(WORK_HOME)/lib/fakeram_256x128_fast.lib $(WORK_HOME)/lib/fakeram7_64x256_fast.lib
@@ -39,8 +39,14 @@ place: floorplan
 	$(ORFS) place
 	$(REPO_DIR)/flow/check_logs.sh $(LOGS) 3_
 
-early: place
+early:
 	cd $(REPO_DIR) && signoff run signoff/bingol_urc.toml --early $(RESULTS)/3_place.odb --out build/signoff_early
+
+# Display controls need the GUI, and the GUI wrote no image on the offscreen
+# Qt platform, so the picture runs under xvfb-run.
+picture:
+	ODB=$(RESULTS)/3_place.odb IMAGE=$(WORK_HOME)/place.png WIDTH=800 \
+	  xvfb-run -a -s "-screen 0 1600x1200x24" $(OPENROAD) -gui -no_splash $(REPO_DIR)/scripts/layout_picture.tcl
 
 check-floorplan:
 	cd $(REPO_DIR) && ODB=$(RESULTS)/3_place.odb CHAINS=$(RESULTS)/scan_chains.txt CONFIG=flow/config.mk \

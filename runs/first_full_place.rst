@@ -12,11 +12,14 @@ Size
 ----
 
 Synthesis gave 154,776 cells against the planned 50,000, with 28,010 flops, 15,591 buffers from
-ABC and 19,640 um2 of standard cells (21,682 um2 as scan flops). The core that 53% utilisation and
-1.3:1 give is 297.3 x 228.7 um, against 234 x 180 um in the plan. After placement 148,024 standard
-cells remain, besides 9,145 taps and the 10 macros. The four FIFOs, the history, the two aligners
-and the two combiners hold four fifths of the logic, and the FIFO memories are flops. So the size
-is set by queue depths and widths, and fewer lanes alone would not bring it to the plan.
+ABC and 19,640 um2 of standard cells (21,682 um2 as scan flops). The core that 53% utilisation
+and 1.3:1 give is 297.3 x 228.7 um, against 234 x 180 um in the First floorplan section of the
+specification. After placement 148,024 standard cells remain, besides 9,145 taps and the 10
+macros. The four FIFOs, the history, the two aligners
+and the two combiners hold four fifths of the logic, and the FIFO memories are flops. The lane count
+scales only the combiners and the ingress, about a fifth of the logic, so by this estimate
+LANES = 3 alone would not bring the design near 50,000 cells, and the queue depths and widths must
+come down.
 
 ::
 
@@ -59,7 +62,7 @@ Results
 -------
 
 =========================== ================= ====================
-Figure                      Plan              This run
+Figure                      Specification     This run
 =========================== ================= ====================
 cells as placed             about 50,000      148,024
 standard-cell area          about 8,000 um2   21,681 um2
