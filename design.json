@@ -4,6 +4,7 @@
     "rtl/bingol_pkg.sv",
     "rtl/sync_bits.sv",
     "rtl/reset_sync.sv",
+    "rtl/reset_pipe.sv",
     "rtl/async_fifo.sv",
     "rtl/clock_gate.sv",
     "rtl/sram_256x128.sv",

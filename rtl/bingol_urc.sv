@@ -124,9 +124,12 @@ module bingol_urc
 
   logic [CORE_UNITS-1:0] core_rst_unit;
 
-  (* keep *)
-  always_ff @(posedge core_clk) begin
-    core_rst_unit <= {CORE_UNITS{core_rst}};
+  for (genvar unit = 0; unit < CORE_UNITS; unit++) begin : g_core_rst
+    reset_pipe u_rst_pipe (
+      .clk(core_clk),
+      .rst_in(core_rst),
+      .rst_out(core_rst_unit[unit])
+    );
   end
 
   // gate the regional clocks
