@@ -269,6 +269,7 @@ module local_history
   logic [1:0][5:0]                 wb_head_word;
   logic [1:0][127:0]               wb_head_data;
   logic [1:0]                      wb_go;
+  logic [1:0]                      wb_blocked;
   logic [1:0][WB_STORE-1:0]        wb_store_valid;
   logic [1:0][WB_STORE-1:0][3:0]   wb_store_carrier;
 
@@ -351,6 +352,33 @@ module local_history
       end
     end
 
+    // hold a write-back behind the other direction's reader
+    // The guard is registered for the entry that will be the head in the next cycle, so it
+    // sees the reader one cycle late. A reader that starts meanwhile finds the write done,
+    // as if it had started a cycle later.
+    logic head_blocked;
+    logic store_blocked;
+    logic input_blocked;
+    logic blocked;
+
+    assign head_blocked = rdr_active[1-dir] & (rdr_carrier[1-dir] == head_carrier)
+      & (rdr_next_word[1-dir] <= {1'b0, head_word});
+    assign store_blocked = rdr_active[1-dir] & (rdr_carrier[1-dir] == carrier_store[read_pointer])
+      & (rdr_next_word[1-dir] <= {1'b0, word_store[read_pointer]});
+    assign input_blocked = rdr_active[1-dir] & (rdr_carrier[1-dir] == wb_carrier[dir])
+      & (rdr_next_word[1-dir] <= {1'b0, wb_word[dir]});
+
+    always_ff @(posedge clk) begin
+      if (head_from_store) begin
+        blocked <= store_blocked;
+      end else if (head_from_input) begin
+        blocked <= input_blocked;
+      end else begin
+        blocked <= head_blocked;
+      end
+    end
+
+    assign wb_blocked[dir] = blocked;
     assign wb_ready[dir] = ready;
     assign wb_empty[dir] = (count == '0);
     assign wb_store_valid[dir] = store_valid;
@@ -368,50 +396,120 @@ module local_history
     end
   end
 
-  // hold writes behind active readers
-  // A write of word w waits while a reader of an older block of the same slot has not yet
-  // passed w. The ingress also waits for queued write-backs of its slot, which would
-  // otherwise land on the new block.
-  logic [1:0]       reader_old;
-  logic [15:0]      wb_slot_busy;
-  logic [1:0]       ingress_hold;
-  logic [1:0]       wb_blocked;
+  // register the reader pointers at the input
+  logic [1:0]        reader_active;
+  logic [1:0][3:0]   reader_carrier;
+  logic [1:0][6:0]   reader_next_word;
+  logic [1:0][31:0]  reader_ts;
+  logic [1:0][31:0]  reader_slot_ts;
 
-  for (genvar dir = 0; dir < 2; dir++) begin : g_guard
-    assign reader_old[dir] = rdr_active[dir] & (rdr_ts[dir] != slot_ts[rdr_carrier[dir]]);
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reader_active <= '0;
+    end else begin
+      reader_active <= rdr_active;
+    end
+  end
 
-    assign wb_blocked[dir] = rdr_active[1-dir]
-      & (rdr_carrier[1-dir] == wb_head_carrier[dir])
-      & (rdr_next_word[1-dir] <= {1'b0, wb_head_word[dir]});
+  always_ff @(posedge clk) begin
+    for (int dir = 0; dir < 2; dir++) begin
+      reader_carrier[dir] <= rdr_carrier[dir];
+      reader_next_word[dir] <= rdr_next_word[dir];
+      reader_ts[dir] <= rdr_ts[dir];
+      reader_slot_ts[dir] <= slot_ts[rdr_carrier[dir]];
+    end
+  end
+
+  // hold ingress writes behind active readers
+  // The hold of every queue entry is registered a cycle ahead from the registered reader
+  // pointers, so it acts on pointers two cycles old. A pointer only moves forward, so the
+  // old value holds a write a little longer. A reader that starts in the cycle the sob of
+  // its slot is loaded would still be missed, so the words of a new block also wait until
+  // two cycles after their sob.
+  // A write-back of an old block must not land on the new block, so the ingress of a slot
+  // also waits while a write-back queue holds an entry of it. The registered queue contents
+  // lack the write-backs presented in the last cycle, but the stream that presented one
+  // still showed that word as its next word two cycles ago, so the reader hold covers it.
+  logic [1:0]                       reader_old;
+  logic [15:0]                      wb_slot_busy;
+  logic [15:0]                      slot_young;
+  logic                             sob_previous;
+  logic [3:0]                       sob_previous_carrier;
+  logic [INGRESS_DEPTH-1:0]         entry_arriving;
+  logic [INGRESS_DEPTH-1:0][3:0]    entry_carrier_next;
+  logic [INGRESS_DEPTH-1:0][5:0]    entry_word_next;
+  logic [INGRESS_DEPTH-1:0]         entry_hold;
+  logic [1:0]                       ingress_hold;
+
+  for (genvar dir = 0; dir < 2; dir++) begin : g_old
+    assign reader_old[dir] = reader_active[dir] & (reader_ts[dir] != reader_slot_ts[dir]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sob_previous <= 1'b0;
+    end else begin
+      sob_previous <= load & ingress_sob;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sob_previous_carrier <= ingress_carrier;
   end
 
   always_comb begin
     for (int carrier = 0; carrier < 16; carrier++) begin
-      wb_slot_busy[carrier] = 1'b0;
-      for (int dir = 0; dir < 2; dir++) begin
-        if (wb_head_valid[dir] && wb_head_carrier[dir] == 4'(carrier)) begin
-          wb_slot_busy[carrier] = 1'b1;
-        end
-        for (int entry = 0; entry < WB_STORE; entry++) begin
-          if (wb_store_valid[dir][entry] && wb_store_carrier[dir][entry] == 4'(carrier)) begin
-            wb_slot_busy[carrier] = 1'b1;
-          end
+      slot_young[carrier] = (load & ingress_sob & (ingress_carrier == 4'(carrier)))
+        | (sob_previous & (sob_previous_carrier == 4'(carrier)));
+    end
+  end
+
+  // flatten the write-back stores before the per-slot compare
+  logic [2*WB_STORE-1:0]      wb_any_valid;
+  logic [2*WB_STORE-1:0][3:0] wb_any_carrier;
+  logic [15:0]                wb_slot_busy_next;
+
+  assign wb_any_valid = {wb_store_valid[1], wb_store_valid[0]};
+  assign wb_any_carrier = {wb_store_carrier[1], wb_store_carrier[0]};
+
+  always_comb begin
+    for (int carrier = 0; carrier < 16; carrier++) begin
+      wb_slot_busy_next[carrier] = (wb_head_valid[0] && wb_head_carrier[0] == 4'(carrier))
+        || (wb_head_valid[1] && wb_head_carrier[1] == 4'(carrier));
+      for (int entry = 0; entry < 2 * WB_STORE; entry++) begin
+        if (wb_any_valid[entry] && wb_any_carrier[entry] == 4'(carrier)) begin
+          wb_slot_busy_next[carrier] = 1'b1;
         end
       end
     end
   end
 
-  for (genvar slot = 0; slot < 2; slot++) begin : g_hold
+  always_ff @(posedge clk) begin
+    wb_slot_busy <= wb_slot_busy_next;
+  end
+
+  for (genvar entry = 0; entry < INGRESS_DEPTH; entry++) begin : g_hold
     logic [1:0] reader_holds;
+
+    assign entry_arriving[entry] = push & (entry_in == INGRESS_POINTER_BITS'(entry));
+    assign entry_carrier_next[entry] = entry_arriving[entry] ? ingress_carrier : entry_carrier[entry];
+    assign entry_word_next[entry] = entry_arriving[entry] ? ingress_word : entry_word[entry];
 
     for (genvar dir = 0; dir < 2; dir++) begin : g_dir
       assign reader_holds[dir] = reader_old[dir]
-        & (rdr_carrier[dir] == candidate_carrier[slot])
-        & (rdr_next_word[dir] <= {1'b0, candidate_word[slot]});
+        & (reader_carrier[dir] == entry_carrier_next[entry])
+        & (reader_next_word[dir] <= {1'b0, entry_word_next[entry]});
     end
 
-    assign ingress_hold[slot] = (|reader_holds) | wb_slot_busy[candidate_carrier[slot]];
+    always_ff @(posedge clk) begin
+      entry_hold[entry] <= (|reader_holds)
+        | wb_slot_busy[entry_carrier_next[entry]]
+        | slot_young[entry_carrier_next[entry]];
+    end
   end
+
+  assign ingress_hold[0] = entry_hold[entry_out];
+  assign ingress_hold[1] = entry_hold[entry_next];
 
   // arbitrate each bank: reverse read, working read, write-backs, ingress
   logic [3:0]         read_busy;
@@ -589,9 +687,10 @@ module local_history
   assign sent_carrier = {w_sent_carrier, e_sent_carrier};
   assign sent_ts = {w_sent_ts, e_sent_ts};
 
-  // compare set inputs with the slot ts and apply them a cycle later
-  // A sob of the same carrier loaded in the compare cycle cancels the set, because the
-  // slot then belongs to the new block.
+  // register set inputs, compare them with the slot ts, then apply them
+  // A sob of the same carrier loaded in the input or the compare cycle cancels the set,
+  // because the slot then belongs to the new block. One in the apply cycle wins in the
+  // table update.
   logic [1:0]       mask_or_apply;
   logic [1:0][3:0]  mask_or_apply_carrier;
   logic [1:0][7:0]  mask_or_apply_bits;
@@ -601,20 +700,53 @@ module local_history
   logic [1:0][3:0]  sent_apply_carrier;
 
   for (genvar dir = 0; dir < 2; dir++) begin : g_match
+    logic        mask_or_request;
+    logic [3:0]  mask_or_request_carrier;
+    logic [31:0] mask_or_request_ts;
+    logic [7:0]  mask_or_request_bits;
+    logic        final_request;
+    logic [3:0]  final_request_carrier;
+    logic [31:0] final_request_ts;
+    logic        sent_request;
+    logic [3:0]  sent_request_carrier;
+    logic [31:0] sent_request_ts;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        mask_or_request <= 1'b0;
+        final_request <= 1'b0;
+        sent_request <= 1'b0;
+      end else begin
+        mask_or_request <= mask_or_valid[dir] & ~(load & ingress_sob & (ingress_carrier == mask_or_carrier[dir]));
+        final_request <= final_set[dir] & ~(load & ingress_sob & (ingress_carrier == final_carrier[dir]));
+        sent_request <= sent_set[dir] & ~(load & ingress_sob & (ingress_carrier == sent_carrier[dir]));
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      mask_or_request_carrier <= mask_or_carrier[dir];
+      mask_or_request_ts <= mask_or_ts[dir];
+      mask_or_request_bits <= mask_or_bits[dir];
+      final_request_carrier <= final_carrier[dir];
+      final_request_ts <= final_ts[dir];
+      sent_request_carrier <= sent_carrier[dir];
+      sent_request_ts <= sent_ts[dir];
+    end
+
     logic mask_or_match;
     logic final_match;
     logic sent_match;
 
-    assign mask_or_match = mask_or_valid[dir]
-      & (slot_ts[mask_or_carrier[dir]] == mask_or_ts[dir])
-      & (slot_state[mask_or_carrier[dir]] == SLOT_COMPLETE)
-      & ~(load & ingress_sob & (ingress_carrier == mask_or_carrier[dir]));
-    assign final_match = final_set[dir]
-      & (slot_ts[final_carrier[dir]] == final_ts[dir])
-      & ~(load & ingress_sob & (ingress_carrier == final_carrier[dir]));
-    assign sent_match = sent_set[dir]
-      & (slot_ts[sent_carrier[dir]] == sent_ts[dir])
-      & ~(load & ingress_sob & (ingress_carrier == sent_carrier[dir]));
+    assign mask_or_match = mask_or_request
+      & (slot_ts[mask_or_request_carrier] == mask_or_request_ts)
+      & (slot_state[mask_or_request_carrier] == SLOT_COMPLETE)
+      & ~(load & ingress_sob & (ingress_carrier == mask_or_request_carrier));
+    assign final_match = final_request
+      & (slot_ts[final_request_carrier] == final_request_ts)
+      & ~(load & ingress_sob & (ingress_carrier == final_request_carrier));
+    assign sent_match = sent_request
+      & (slot_ts[sent_request_carrier] == sent_request_ts)
+      & ~(load & ingress_sob & (ingress_carrier == sent_request_carrier));
 
     logic apply_mask_or;
     logic apply_final;
@@ -638,10 +770,10 @@ module local_history
     logic [3:0] apply_sent_carrier;
 
     always_ff @(posedge clk) begin
-      apply_mask_or_carrier <= mask_or_carrier[dir];
-      apply_mask_or_bits <= mask_or_bits[dir];
-      apply_final_carrier <= final_carrier[dir];
-      apply_sent_carrier <= sent_carrier[dir];
+      apply_mask_or_carrier <= mask_or_request_carrier;
+      apply_mask_or_bits <= mask_or_request_bits;
+      apply_final_carrier <= final_request_carrier;
+      apply_sent_carrier <= sent_request_carrier;
     end
 
     assign mask_or_apply[dir] = apply_mask_or;

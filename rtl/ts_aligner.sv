@@ -296,6 +296,8 @@ module ts_aligner
   logic [3:0] replace_carrier;
   logic [31:0] replace_ts;
   logic merge_drain;
+  logic [2:0] merge_settle;
+  localparam logic [2:0] MERGE_SETTLE_CYCLES = 3'd6;
 
   // newest final per carrier
   logic [CARRIERS-1:0][31:0] final_ts;
@@ -652,22 +654,30 @@ module ts_aligner
   end
 
   // Hold the MERGE interlock until the history has written the last write-back, so that the
-  // FINAL and the other direction's MERGE of the block never read a word still queued.
+  // FINAL and the other direction's MERGE of the block never read a word still queued. The
+  // settle count then covers the registered mask_or in the history and the two cycles by which
+  // the final scan and the claim read slot_head_mask ahead of their decision.
   always_ff @(posedge clk) begin
     if (rst) begin
       merge_busy <= 1'b0;
       merge_drain <= 1'b0;
+      merge_settle <= '0;
     end else if (turn_take | claim_withdraw | stale_retry) begin
       merge_busy <= 1'b0;
       merge_drain <= 1'b0;
+      merge_settle <= '0;
     end else if (issue_claim) begin
       merge_busy <= 1'b1;
       merge_drain <= 1'b0;
+      merge_settle <= '0;
     end else if (run_done & (cmd_kind == KIND_MERGE)) begin
       merge_drain <= 1'b1;
-    end else if (merge_drain & wb_empty) begin
+    end else if (merge_drain & wb_empty & (merge_settle == MERGE_SETTLE_CYCLES)) begin
       merge_busy <= 1'b0;
       merge_drain <= 1'b0;
+      merge_settle <= '0;
+    end else if (merge_drain & wb_empty) begin
+      merge_settle <= merge_settle + 3'd1;
     end
   end
 
