@@ -4,19 +4,24 @@ Bingol-URC design review
 The architecture plan was reviewed before design work, from the requirements
 and the plan alone. Each finding below (R1 to R10) was worked as a concrete
 case and fixed in the plan. A second reading of the plan found S1 to S6, each
-of which held for the plan and is fixed in the specification. No requirement
-was eased. Testbench runs are selected with ``+test=NAME``. Names marked
-*planned* are the intended runs, which keep that name only once the testbench
-has them, and no result of any run is recorded here yet.
+of which held for the plan and was fixed in the specification before the RTL
+was written. The Murphi models of *Protocol models* found M1 to M4
+in the rules as then written. No requirement was eased.
+
+You select a testbench run with ``+test=NAME``. The runs are workload,
+resets, first, head, replay, break, head_reverse, gated, late, finals, races
+and ports, and ``make xcheck`` runs the four-state reset check. The table
+names the runs and model checks that cover each case. It records no results.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 8 34 29 24
+   :widths: 5 7 28 24 14 22
 
    * - Case
      - Severity
      - Failing case
      - Fix
+     - Status
      - Covered by
    * - R1
      - serious
@@ -27,16 +32,19 @@ has them, and no result of any run is recorded here yet.
      - Cut-through hops (about 90 ns), a replay window bounded by time and
        sent oldest first, and the coverage derived (29 ns per crossing).
        Partials whose local block is gone pass without the node's bit.
-     - Reference model sweep of every link at 29 ns and above
-       (``model/ring_coverage.py``), ``test=ring_latency`` *planned*
+     - fixed, ``ts_aligner``, ``replay_seq``
+     - replay (turn and replay at each offset), break, late. The coverage
+       sweep (``make coverage``) has not been run.
    * - R2
      - serious
      - A replay that owns one phase of a fixed four-cycle bank schedule
        reaches the reverse adder in cycle 9 after the break.
      - Fixed bank priority with the reverse read first and the first replay
        address kept ready, 6 cycles with 2 spare.
-     - ``test=turn_offset`` *planned*, break at every cycle offset in both
-       directions, RTL assertion of 8 cycles
+     - fixed, ``local_history``, ``protection_ctrl``
+     - replay (break at eight cycle offsets, both working directions) with
+       the 8-cycle RTL assertion in ``ts_aligner``, Murphi model
+       ``history_pipeline.m``
    * - R3
      - serious
      - A gated region misses the synchronous reset, so a stale transmit FIFO
@@ -44,46 +52,57 @@ has them, and no result of any run is recorded here yet.
        neighbour declare a false break.
      - Gates open during core reset and 16 cycles after, side regions close
        only at a packet boundary, FIFO pointers ungated.
-     - Four-state reset simulation (``scripts/xcheck.sh``), ``test=resets``
-       *planned* with a ``ring_tx`` reset while gated
+     - fixed, ``protection_ctrl``, ``async_fifo``
+     - ``make xcheck``, gated (``ring_tx`` reset while the reverse side is
+       gated, a turn that ends in mid-packet), resets
    * - R4
      - serious
      - One fibre of a link fails and the node that still receives idle
        packets never turns, so several contributions are lost.
      - Remote-failure flag in every header from a port whose watchdog has
        expired.
-     - ``test=one_fibre`` *planned*, each receive clock stopped alone
+     - fixed, ``protection_ctrl``, ``ring_tx``
+     - break (working receive clock stopped alone), ports (flag received on
+       the working port), replay, Murphi model ``protocol.m``
    * - R5
      - serious
      - Break after the first node. Reverse partials reach the head 5 hops
        early, overflow its 8 align slots, and a read meets a write in one bank.
      - The head merges the first partial into its history, so only the
        history waits.
-     - ``test=head_hold`` *planned*, align-bank occupancy and full masks
+     - fixed, ``ts_aligner``
+     - head (twelve reverse partials about 800 cycles ahead of the working
+       ones, align overflow counters read back)
    * - R6
      - serious
      - First node, 16 DFE blocks back to back. The packet buffer gains 9.5
        words a block and block 4 overwrites a packet on the link.
      - A stream starts only with room for a whole packet (33 words).
-     - ``test=first_burst`` *planned*, model first-node queueing (363.8 ns
-       by hand)
+     - fixed, ``ring_tx``, ``combiner``
+     - first (16 blocks back to back, with the transmit port always ready
+       and with it held off)
    * - R7
      - serious
      - Carriers interleaved beat by beat hit one history bank, and a block is
        overwritten 33 ns after it completes.
      - Blocks of 64 beats in a row, and a foreign beat drops the block.
-     - ``test=ingress_errors`` *planned*, ``test=workload``
+     - fixed, ``local_ingress``
+     - first (another carrier inside a block, an early ``dfe_sob``, beats
+       with no block), workload (whole blocks at live rate)
    * - R8
      - minor
      - ``LANES`` = 5 needs 1.01 packet-buffer accesses a cycle and adds no
        throughput with 128-bit banks.
      - ``LANES`` is 3 or 4, and only 4 is built.
-     - ``test=workload``, at least 990 samples per lane per 1000 valid cycles
+     - fixed
+     - workload, at least 990 samples per lane per 1000 valid cycles
    * - R9
      - minor
      - Shift 3 rounds 32,767 to 4,096, so eight nodes saturate at 32,768.
      - Saturate to the shifted range after rounding.
-     - ``test=ingress_errors`` *planned*, full scale on every node gives 32,760
+     - fixed, ``local_ingress``
+     - first (full scale at shift 3 and other shifts), head (full scale on
+       every node gives 32,760), ports (shift 0 saturates in the combiner)
    * - R10
      - minor
      - The plan's 0.6 ns for the gate-enable path did not follow from its
@@ -91,7 +110,8 @@ has them, and no result of any run is recorded here yet.
        300 ps early, not 150 ps.
      - Restated from the tree plan, 613 ps less the gate's setup, which
        closes with the enable flop next to the gates.
-     - Sign-off clock-gating check at SS on the placed design
+     - fixed in the specification
+     - Sign-off clock-gating check at SS on the routed design, not yet run
    * - S1
      - serious
      - A local block that never arrives (DFE stopped or block dropped) holds
@@ -99,39 +119,92 @@ has them, and no result of any run is recorded here yet.
        lost.
      - LOCAL_WAIT, after which the partial passes without the node's bit,
        below 648 cycles so that the banks cannot fill.
-     - ``test=local_missing`` *planned*
+     - fixed, ``ts_aligner`` start rule
+     - break (a partial whose block never came and one whose block was
+       dropped), late
    * - S2
      - serious
      - With only sums counted, the node after a new first node times out,
        flags back, and both ends of the link hold each other down for good.
      - The watchdog counts every packet, and only the own watchdog sets the
        flag.
-     - ``test=one_fibre`` *planned*, a break that clears again
+     - fixed, ``ring_rx``, ``protection_ctrl``
+     - break (idle packets only for three watchdog times, flag received on
+       the reverse port and cleared), replay, Murphi model ``protocol.m``
    * - S3
      - serious
      - The head's output link breaks. The head turns, finals go into the
        broken link, and the replayed blocks count upstream nodes twice.
      - The head keeps its role and sends finals on its other port, and
        members pass finals unchanged.
-     - ``test=head_output_break`` *planned*, model sweep of link 7
+     - fixed, ``protection_ctrl`` final port, ``ts_aligner``
+     - head_reverse, finals (output link broken), break (a final passing a
+       member), Murphi model ``protocol.m``
    * - S4
      - serious
      - Two partials of one block start a cycle apart at the head, and the
        second reads words before the first writes them back, losing one side
        under a full mask.
      - One MERGE per block at a time, the second held in its align bank.
-     - ``test=head_merge`` *planned*, partials one cycle apart
+     - fixed, ``ts_aligner`` MERGE hold
+     - head (partials 0 to 7 cycles apart), Murphi model
+       ``history_pipeline.m``
    * - S5
      - serious
      - A cut-through partial ends in error at the head after its write-back
        has replaced the head's own samples.
      - The head merges only after the packet has ended good, from the align
        bank.
-     - ``test=head_merge`` *planned*, error on the last word
+     - fixed, ``ts_aligner`` start rule
+     - head (error on the last word of one partial)
    * - S6
      - serious
      - The ingress overtakes a cut-through reader of the same slot and mixes
        block T+1 into the sum of T under the node's bit.
      - Overtake guard, holding ``dfe_ready`` low while a write would pass an
        active reader.
-     - ``test=overtake`` *planned*
+     - fixed, ``local_history`` overtake guard
+     - late (next block 15 cycles after a late partial), races (next block
+       from 12 cycles before to 27 after the header), Murphi model
+       ``history_pipeline.m``
+   * - M1
+     - serious
+     - A partial passed as the final of T at the head, and the head's own
+       block T then completed and sent a second final of T. With the head one
+       block late, T-1 followed T or T left twice.
+     - The head keeps the timestamp of the newest final per carrier, sends no
+       final for a slot that is not newer, and drops every partial that is
+       not newer (``cnt_drop``).
+     - fixed, ``ts_aligner``
+     - finals (cases 1 to 3 of Testbench cases in *Protocol models*), Murphi
+       model
+       ``protocol.m``
+   * - M2
+     - minor
+     - A final of T left east, the head's output fibre broke, and the final
+       of T+1 left west and reached the fronthaul first.
+     - Order across a change of final port is free, and the fronthaul
+       partner must accept it.
+     - fixed in the specification
+     - finals (late partials after the output link broke), head_reverse,
+       Murphi model ``protocol.m`` (order checked per side)
+   * - M3
+     - serious
+     - The guard followed a MERGE's read pointer. The ingress wrote word 0
+       of T+1 after the MERGE had read it, and the write-back of T then
+       landed on T+1.
+     - For a stream that writes back, the guard follows the oldest word not
+       yet written back, and the ingress also waits while a write-back of the
+       slot is queued.
+     - fixed, ``local_history``, ``combiner``
+     - finals (DFE starts T+1 at 16 offsets during a MERGE), Murphi model
+       ``history_pipeline.m``
+   * - M4
+     - minor
+     - A final replayed on the new final port after an output break could
+       follow a newer final of the same carrier on that path.
+     - The model cancels a pending final replay once a newer final has
+       left.
+     - fixed in the Murphi model, still open in the RTL
+     - Murphi model ``protocol.m``. head_reverse and finals accept a
+       replayed final but do not check the cancel.

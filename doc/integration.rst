@@ -32,9 +32,16 @@ Resets
 Every clock has its own active-low reset, asserted asynchronously and released
 inside the block through two flops of its clock. The resets may be released in
 any order, and each may be asserted alone while the others run. Hold each reset
-low for at least 30 ns, three cycles of the slowest clock, so that every domain
-it is synchronised into sees it. A receive clock can stop while its link is
-down, and the block does not need it to run for the core side to work.
+low for at least 30 ns. The clock-crossing FIFOs flush on a reset of any
+length, but the core reset state reaches the register ring as a level through
+a two-flop synchroniser on ``reg_clk``, and 30 ns is three of its cycles. A
+receive clock can stop while its link is down, and the block does not need it
+to run for the core side to work.
+
+``dfe_ready`` falls at the first ``core_clk`` edge after ``core_rst_n`` falls.
+The rest of the core enters and leaves reset one cycle after the ingress,
+because each unit takes the reset through a flop of its own, and the first DFE
+beat can move at the fourth ``core_clk`` edge after ``core_rst_n`` rises.
 
 A reset of the core domain alone also resets the registers, so you must
 program them again afterwards. A reset of ``reg_clk`` alone keeps them. At
@@ -72,10 +79,14 @@ The neighbours must also meet the following:
   a break near the head loses blocks, which are counted.
 * The fronthaul partner sits on the link between the head and node 0. It must
   take final sums from either of its ring ports and pass every other packet on
-  round the ring, idle packets included. It must run the same link watchdog as
-  a node on both of its receive ports and write its own link state into the
-  remote-failure flag of every header it sends, so that a break of one fibre
-  next to it is found. Its pass-through latency counts in its crossing.
+  round the ring, idle packets included. It must keep the first final of each
+  timestamp and carrier and drop a repeat, because the head sends its recent
+  finals again when its output link breaks. Finals reach it in timestamp order
+  along one path, but not across a change of the head's final port. It must
+  run the same link watchdog as a node on both of its receive ports and write
+  its own link state into the remote-failure flag of every header it sends, so
+  that a break of one fibre next to it is found. Its pass-through latency
+  counts in its crossing.
 * The DFE must send every block as 64 beats in a row, one block per carrier
   every 2.083 us, and honour ``dfe_ready``. It should spread the 16 blocks of a
   period evenly. Blocks sent back to back are combined correctly, but reduce
@@ -131,7 +142,12 @@ eight with L = 29.2 ns this gives:
 360   487   613   740   867   993   1120  ``REPLAY_WINDOW`` in cycles
 ====  ====  ====  ====  ====  ====  ====  =============================
 
-The head never turns, so its window is not used. Clear the counters by writing
+The head never turns. Its window selects the finals that it sends again on its
+other port when its output link breaks, counted from each block's completion.
+A lost final completed up to FINAL_WAIT plus D + P + 2L + 3.8 ns before the
+break is declared, about 2,370 cycles, which is longer than a block stays in
+the history (2,150 cycles), so leave the head at its reset value of 4000, which
+takes every final that its slots still hold. Clear the counters by writing
 each of them, set ``IRQ_ENABLE``, then set ``enable``, starting at the head and
 going back to node 0, so that no partial reaches a node that is not yet
 enabled.
@@ -142,8 +158,15 @@ Scan
 
 In ``shift`` mode, drive every clock pin at 10 ns, hold ``scan_en`` at 1,
 which also holds every regional clock gate open, and hold every reset pin
-high. The chains and their clocks are listed in *Bingol-URC interface*,
-and the reset synchroniser flops are not in any chain.
+high. The chains and their clocks are listed in *Bingol-URC interface*.
+They are stitched during placement, by clock domain and location, so in the
+RTL ``scan_in`` is unused and ``scan_out`` is tied to 0. Use the netlist and
+the placed database for the chain order and lengths, which change with every
+run. In run first_full_place the eight ``core_clk`` chains held 2,668 to 2,676
+flops each, the two receive chains 2,638 each, the ``ring_tx_clk`` chain 1,154
+and the ``reg_clk`` chain 199. The reset synchroniser flops are not in any
+chain, and every synchroniser's first stage is followed by its second in the
+chain, so no chain ends on a first stage.
 
 
 Power

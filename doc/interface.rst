@@ -32,7 +32,11 @@ Port                Dir  Width  Meaning
 Each reset is asserted asynchronously and released through two flops of its
 own clock. The logic behind a port leaves reset at the second rising edge of
 its clock after the reset pin rises, and the port can take a transfer from the
-third edge on.
+third edge on. In the core domain only the ingress follows this timing. Every
+other core unit resets through one more flop, so it enters and leaves reset
+one cycle later. ``dfe_ready`` falls at the first ``core_clk`` edge after
+``core_rst_n`` falls. It is loaded at the third edge after ``core_rst_n``
+rises at the earliest, so the first beat can move at the fourth.
 
 Ring ports
 ..........
@@ -59,9 +63,11 @@ and words may come with gaps. It takes nothing while its own domain or the
 core is in reset, and a packet whose header was not taken is dropped whole. A
 transmit word moves on an edge where valid and ready are both 1. A packet is
 in the packet buffer as a whole before its first word leaves, so it is sent
-without gaps while ready is 1. A transmit port that has sent nothing for
-IDLE_INTERVAL ring cycles sends an idle packet. A sum word that is ready in the
-same cycle goes first, and the idle count restarts with every word sent.
+without gaps while ready is 1. When exactly IDLE_INTERVAL ring cycles have
+passed without a word moving on a transmit port, the next cycle carries an
+idle packet, so idle packets on a quiet link are IDLE_INTERVAL + 1 cycles
+apart. A sum word that is ready goes first, and the count restarts with every
+word that moves.
 
 DFE
 ...
@@ -149,11 +155,15 @@ these errors drops the block in progress and counts once in
   beats).
 
 An accepted ``dfe_sob`` starts overwriting the history slot of its carrier, and
-the old block of that carrier is gone from then on. ``dfe_ready`` is 0 while
-the core is in reset and falls when the ingress queue is nearly full, when the
-history banks are busy with higher-priority accesses, and while the overtake
-guard holds a write. In the sustained workload at live rate the block takes at
-least 990 samples per lane in every 1000 cycles in which ``dfe_valid`` is 1.
+the old block of that carrier is gone from then on. Accepted beats wait in an
+8-entry queue in front of the history banks. ``dfe_ready`` is a flop loaded
+every cycle from the queue's credit. It is 1 in a cycle when the queue held
+at most 5 entries at the end of the cycle before, which leaves room for the
+beat in the input flops and two more accepted beats. The queue fills when
+reads and write-backs take the banks or when the overtake guard holds a write,
+and it drains up to two entries a cycle. In the sustained workload at live
+rate the block takes at least 990 samples per lane in every 1000 cycles in
+which ``dfe_valid`` is 1.
 
 Each 16-bit component x is scaled with the shift s from the ``SHIFT``
 register. For s > 0, y = (x + 2^(s-1)) >>> s with a 17-bit intermediate, and
@@ -210,7 +220,7 @@ Address    Name               Access  Reset            Fields
 0x01       ``RING``           RW      0                see below
 0x02       ``SHIFT``          RW      0                2:0 shift s
 0x03       ``WATCHDOG``       RW      2000             19:0 D in core cycles
-0x04       ``IDLE_INTERVAL``  RW      64               11:0 ring cycles without a word before an idle packet
+0x04       ``IDLE_INTERVAL``  RW      64               11:0 quiet ring cycles before each idle packet
 0x05       ``REPLAY_WINDOW``  RW      4000             19:0 core cycles
 0x06       ``LOCAL_WAIT``     RW      600              15:0 core cycles
 0x07       ``FINAL_WAIT``     RW      1500             19:0 core cycles
@@ -254,7 +264,9 @@ bit 2 when either falls and bit 3 when a counter reaches 16'hFFFF.
 
 Counters count events in the core domain and stop at 16'hFFFF. The suffix
 ``_e`` names the east receive port, except for ``cnt_align_overflow_e``, which
-belongs to the eastbound aligner fed by the west port.
+belongs to the eastbound aligner fed by the west port. The counters without a
+suffix are shared by the two directions, and an event of each direction in
+the same cycle adds 2.
 
 =======  ==========================  ==========================================================
 Address  Counter                     Counts
@@ -268,14 +280,22 @@ Address  Counter                     Counts
 0x16     ``cnt_align_overflow_w``    the same, westbound
 0x17     ``cnt_late_local``          partials passed without the own bit, slot already newer
 0x18     ``cnt_missing_local``       partials passed without the own bit after LOCAL_WAIT
-0x19     ``cnt_drop``                partials dropped by role, finals reaching the head
+0x19     ``cnt_drop``                partials dropped by role or at the head, finals at the head
 0x1A     ``cnt_overlap``             partials dropped at the head for an overlapping mask
 0x1B     ``cnt_final_incomplete``    finals sent with an incomplete mask
 0x1C     ``cnt_break_e``             breaks declared on the east port
 0x1D     ``cnt_break_w``             breaks declared on the west port
 0x1E     ``cnt_replay``              blocks replayed after a turn
-0x1F     ``cnt_final_lost``          head slots rewritten before their final was sent
+0x1F     ``cnt_final_lost``          head slots rewritten without a final of their own
 =======  ==========================  ==========================================================
+
+At the head, ``cnt_drop`` also counts a partial whose timestamp is not newer
+than the last final of its carrier, and a late or missing partial that
+arrives on the direction whose transmit port is not the final port (which
+also counts in ``cnt_late_local`` or ``cnt_missing_local``).
+``cnt_final_lost`` also counts a block that was closed without a final
+because a partial of the same or a newer timestamp had already left as the
+final.
 
 
 Requests that meet
@@ -288,17 +308,32 @@ Requests that meet
    * - Requests
      - Outcome
    * - Two partials of one block at the head, one from each direction
-     - The first MERGE runs to its last write-back while the second waits in
-       its align bank. If both are ready in the same cycle, direction E goes
-       first. The final follows the second MERGE if the mask is then full.
+     - The second waits in its align bank until the first MERGE's last
+       write-back has been written into the history bank. If both are ready
+       in the same cycle, direction E goes first. The final follows the
+       second MERGE if the mask is then full.
    * - FINAL_WAIT expires while a MERGE of the same slot runs
      - The final waits for the MERGE and carries the merged mask.
-   * - A partial reaches the head after the block's final was sent
-     - Dropped. A final is never sent twice.
-   * - Ingress or write-back write against a stream reading the same slot
-     - The write of word w waits while an active stream on that slot reads
-       the old block and has not passed word w, and ``dfe_ready`` is held
-       low meanwhile.
+   * - A partial reaches the head after a final of its timestamp and carrier,
+       or of a newer one, has left
+     - Dropped at once and counted in ``cnt_drop``. One final leaves per
+       timestamp and carrier.
+   * - A late or missing partial at the head
+     - It leaves as the final if it arrived on the direction whose transmit
+       port is the final port. On the other direction it is dropped.
+   * - The head's final port changes while finals are on the old path
+     - The head sends again, on the new port, the finals that its slots still
+       hold within REPLAY_WINDOW. Finals from the two ports can reach the
+       partner out of timestamp order, and a repeat is the partner's to drop.
+   * - Ingress write against a stream on the same slot
+     - The write of word w waits while a stream of either direction is active
+       on that slot for an older block and has not passed word w (for a
+       MERGE, the oldest word not yet written back), and while a write-back
+       of that slot is queued. ``dfe_ready`` falls once the ingress queue
+       fills.
+   * - Write-back against the other direction's stream on the same slot
+     - The write-back of word w waits while that stream has not passed
+       word w.
    * - History bank accesses in one cycle
      - Fixed priority per bank: reverse-direction read, working-direction
        read, write-backs (reverse then working), ingress write. A read is
@@ -320,6 +355,8 @@ Requests that meet
        running finishes, and later working partials are dropped.
    * - ``dfe_sob`` inside a block
      - The old block is dropped and counted, and the new block starts.
+   * - Events of both directions on a shared counter in the same cycle
+     - Both are counted.
    * - Register read and counter increment in the same cycle
      - The read returns the value before the increment.
    * - Counter write (clear) and increment in the same cycle

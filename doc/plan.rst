@@ -9,7 +9,7 @@ node sends the final sum, which its link partner passes to the fronthaul. When
 a link breaks, the node turns the ring round and replays its stored samples, so
 that a block that was lost in flight still collects every contribution. The
 block is laid out flat in ASAP7 as the level ``bingol_urc``, with a 941 ps core
-clock, about 50,000 cells and ten SRAM macros.
+clock and ten SRAM macros. The size is given in Size and lane count below.
 
 Ports, packet format and registers are specified in *Bingol-URC interface*,
 and what the chip must provide in *Bingol-URC integration notes*.
@@ -72,9 +72,31 @@ Link payload                   3.03 Gsample/s              256 samples per P
 
 The link, not the core datapath, limits what a node can send. Live traffic
 loads it to 65%, and the remaining 54% over live traffic is what replay uses.
-``LANES`` is 4 and only 4 is built. A single-port 128-bit bank delivers at
-most four samples a cycle, so five lanes would add area without throughput,
-and three lanes would need a gearbox in front of the 128-bit words.
+
+
+Size and lane count
+-------------------
+
+``LANES`` is 4, and only 4 is built. A single-port 128-bit bank delivers at
+most four samples a cycle, so five lanes would add area without throughput.
+
+The plan expected about 50,000 cells. The first synthesis of the full RTL gave
+154,776 cells (run first_full_place), and the RTL with the reduced FIFOs and
+queues gave 124,247 (run reduced_queues_place). The count is set by the four
+256-bit clock-crossing FIFOs, the history and the two aligners. The lane count
+scales only the combiners and the ingress, about a fifth of the logic in the
+first run, so three lanes would save a few percent and cost a gearbox in front
+of the 128-bit words. ``LANES`` therefore stays 4.
+
+======================  ============  ===========  ==============================
+Run                     After         As placed    Standard-cell area with scan
+                        synthesis
+======================  ============  ===========  ==============================
+first_full_place        154,776       148,024      21,682 um2
+reduced_queues_place    124,247       119,931      17,080 um2
+final placement         *to be        *to be       *to be entered*
+                        entered*      entered*
+======================  ============  ===========  ==============================
 
 
 Memories
@@ -131,16 +153,46 @@ word leaves at 84.48 ns, so the link runs back to back. Without the room rule
 a first node fed back to back by the DFE would gain 33 - 23.5 = 9.5 words per
 block, and the fourth block would overwrite a packet on the link.
 
-The receive FIFOs (``async_fifo``, 8 entries) cannot hold the MAC off. The
-core side reads one entry per two cycles (1.88 ns), faster than the link
-writes them (2.56 ns), so the writer sees at most the entries hidden by the
-pointer synchronisers, about 2 entries on the read side and 3.4 on the write
-side, plus about one more while a gated side region opens for the first packet
-of a reverse sum. The transmit FIFOs (8 entries, 20.5 ns of data) cover the
-pointer round trip of about 9 ns twice, so a packet never runs dry once its
-first word has left. The ingress keeps at least two beats of skid behind the
-``dfe_ready`` flop, because a beat can be in the pin flops and one more
-accepted before the DFE sees ``dfe_ready`` fall.
+The queues between the memories are sized as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 64
+
+   * - Queue
+     - Depth
+     - Derivation
+   * - Receive FIFO (``ring_rx``)
+     - 4
+     - The writer comes back to a slot 4 receive cycles after filling it and
+       needs 2 of them to see it freed, so an entry must reach the output
+       register within 5.12 ns of its write. It takes at most 3 core cycles
+       (2.8 ns), because ``rx_unpack`` takes an entry every second cycle and
+       a closed side gate opens 2 cycles after an entry is waiting.
+   * - Transmit FIFO (``ring_tx``)
+     - 4
+     - A slot freed on the ring side is refilled within 5 core cycles
+       (4.7 ns), less than the 2 ring cycles (5.09 ns with the ring clock
+       0.5% fast) before the next word must have crossed the synchroniser.
+       Reads therefore have priority at the packet buffer, and the free count
+       is not registered.
+   * - Remote FIFO (``combiner``)
+     - 8 words
+     - A stream from the align bank needs 7 words in flight to move one word
+       a cycle, and one more covers a read that the bank refuses. A
+       cut-through that overflows it restarts from the align bank.
+   * - Ingress queue (``local_history``)
+     - 8
+     - Three entries are the credit in flight (the beat in the pin flops, the
+       beat accepted in this cycle and the one accepted in the next). The
+       other five hold the DFE's words while reads take their banks, and the
+       queue catches up by writing two entries a cycle to different banks.
+   * - Write-back queues (``local_history``), one per direction
+     - 7
+     - ``wb_ready`` falls once a queue holds two words, and the reads granted
+       before that deliver at most five more, one per cycle of the 5-cycle
+       lag from read grant to write-back, so 2 + 5 words fit. An RTL
+       assertion checks that none is lost.
 
 
 Clocks, resets and modes
@@ -158,7 +210,17 @@ Every clock has its own active-low reset port. It is asserted asynchronously
 and released through a two-flop ``reset_sync`` in its own domain. Every
 other flop has a synchronous reset and can be a scan flop. Each domain's reset
 state is synchronised into the domains that it talks to, and no port accepts a
-transfer while the logic behind it is in reset.
+transfer while the logic behind it is in reset. Each ``async_fifo`` runs a
+four-phase flush handshake when either of its sides is reset, so both sides
+empty whatever the length of the reset.
+
+The core reset synchroniser sits by the clock pin at the south edge. Every
+core unit except the ingress takes its reset through a flop of its own
+(``reset_pipe``, one kit flop per unit so that synthesis cannot merge them),
+so its synchronous reset asserts and releases one cycle after the
+synchroniser's output. The die-wide wire is then a flop-to-flop path. The
+ingress keeps the synchroniser's output, so ``dfe_ready`` falls at the first
+core edge of a reset.
 
 .. list-table::
    :header-rows: 1
@@ -167,26 +229,33 @@ transfer while the logic behind it is in reset.
    * - Reset alone
      - Effect
    * - ``core_rst_n``
-     - All core logic resets, including the registers in ``reg_file``.
-       ``dfe_ready`` is 0. Both receive FIFOs flush on both sides, and the
-       receive ports drop incoming packets until the core is out of reset. A
-       packet cut by the reset is dropped whole. Both transmit FIFOs flush, a
-       packet in flight on a transmit port ends early with ``eop`` (the
-       neighbour drops it for its length), and the transmit ports then send
-       idle packets with the remote-failure flag clear until the core runs. A
-       register access waits until the core is out of reset.
+     - All core logic resets, including the registers in ``reg_file`` and
+       the history, whose blocks are lost. ``dfe_ready`` is 0 from the first
+       edge. Both receive FIFOs flush, and the receive ports drop words until
+       the flush handshake has finished. A packet cut by the reset is dropped
+       whole, and a header that arrives 4 or more receive cycles after the
+       core units leave reset is taken (5 if a synchroniser resolves late).
+       A packet in flight on a transmit port ends early with an ``eop`` word
+       of zeros (the neighbour drops it for its length), and the transmit
+       ports then send idle packets with the remote-failure flag clear until
+       the core runs. A register request is held until the core is out of
+       reset.
    * - ``east_rx_rst_n``, ``west_rx_rst_n``
      - That ``ring_rx`` resets and its FIFO flushes on both sides. A block
-       being unpacked ends as bad and is counted. Nothing is taken from the
-       port during the reset.
+       being unpacked ends as bad and is counted in ``cnt_rx_err``. Words on
+       the port are ignored during the reset, and a packet whose ``sop``
+       comes in the first receive cycle after the reset is released is taken.
    * - ``ring_tx_rst_n``
-     - The ring sides of both transmit ports reset with ``valid`` at 0, both
-       transmit FIFOs flush, and each packet buffer drops the packet being read
-       and restarts at the next whole packet.
+     - Both transmit ports hold ``valid`` at 0 during the reset and in the
+       first cycle after it. Both transmit FIFOs flush, and each packet buffer
+       drops the packet being read and starts again at the next whole
+       committed packet.
    * - ``reg_rst_n``
      - ``reg_ring`` resets and ``reg_out_valid`` is 0. An access in progress
        is abandoned. ``reg_file`` finishes its side, so a write may or may not
-       have taken effect, and the registers keep their values.
+       have taken effect, and the registers keep their values. A request in
+       the first ``reg_clk`` cycle after the reset can be lost whole, and it
+       is never answered wrongly.
 
 The modes are ``func`` and ``shift``. In ``shift`` every clock pin runs at
 10 ns and ``scan_en`` is 1, which holds every regional clock gate open through
@@ -271,7 +340,10 @@ transmit port (E: west receive to east transmit). Timestamps compare modulo
 Link watchdog and remote failure
 ................................
 
-Every header that passes its check toggles ``pkt_seen`` of its receive port,
+Each transmit port sends an idle packet when exactly IDLE_INTERVAL ring cycles
+have passed without a word moving, so idle packets on a quiet link are
+IDLE_INTERVAL + 1 cycles apart. A sum word that is ready goes first. Every
+header that passes its check toggles ``pkt_seen`` of its receive port,
 idle and sum packets alike. ``link_down`` of a port is set when ``pkt_seen``
 has not changed for WATCHDOG (D) core cycles. ``rfail_rx`` is the remote-failure
 flag of the last passing header. A port is broken while ``link_down`` or
@@ -357,37 +429,67 @@ For a sum with timestamp T, carrier c, mask m and final flag f:
      - wait up to LOCAL_WAIT from the header, then the rows above, or PASS
        without the own bit (``cnt_missing_local``)
    * - HEAD
-     - always
+     - T not newer than the newest final of carrier c that has left
+     - drop at once (``cnt_drop``)
+   * - HEAD
+     - otherwise
      - wait in the align bank until the packet ends, drop it if it ended bad
        (``cnt_rx_err``)
    * - HEAD
-     - slot c complete with T, final not yet sent
+     - slot c complete with T
      - drop if m overlaps ``head_mask`` (``cnt_overlap``), otherwise MERGE.
        After the MERGE, if ``head_mask`` is full, send the final.
    * - HEAD
-     - slot c complete with T, final already sent
-     - drop, the loss being counted already in ``cnt_final_incomplete``
-   * - HEAD
      - slot c newer than T
-     - PASS as a final with mask m on this direction's port
-       (``cnt_late_local``)
+     - if this direction's transmit port is the final port, PASS as a final
+       with mask m (``cnt_late_local``), otherwise drop (``cnt_drop`` and
+       ``cnt_late_local``)
    * - HEAD
      - slot c older, writing or empty
-     - wait up to LOCAL_WAIT, then as newer (``cnt_missing_local``)
+     - wait up to LOCAL_WAIT, then as newer, counted in
+       ``cnt_missing_local`` instead of ``cnt_late_local``
 
 Only one MERGE of a given timestamp and carrier runs at a time. A second
-partial of the same block waits in its align bank until the first MERGE has
-written back its last word, direction E going first if both become ready in
-the same cycle.
+partial of the same block waits in its align bank until the history has
+written the first MERGE's last write-back into its bank (the write-back queue
+of that direction is empty), not merely until the word was presented.
+Direction E goes first if both become ready in the same cycle.
 
 The head sends a final (LOCAL of slot c with ``head_mask`` and the final flag)
 when the mask becomes full, or FINAL_WAIT cycles after the block completed if
 no final has been sent by then (``cnt_final_incomplete`` if the mask is not
 full). A final never starts while a MERGE of its slot is running. It waits for
-the MERGE and carries the mask that results. A final is never sent twice. A head
-with a ring size of 1 sends each final at once. If the ingress starts a new
-block in a head slot whose final has not been sent, ``cnt_final_lost`` counts
-it.
+the MERGE and carries the mask that results. A head with a ring size of 1
+sends each final at once.
+
+The head sends exactly one final per timestamp and carrier. Each aligner keeps,
+per carrier, the timestamp of the newest final that has left the node, whether
+it was a final from the slot or a partial passed as a final, and it learns the
+finals that the other direction sent from ``slot_final_sent``. A slot whose
+timestamp is not newer than that gets no final, and a partial that is not
+newer is dropped (start rule above). A late or missing partial leaves as a
+final only on the final port. On the other port it is dropped, because its
+words are only in that direction's align bank. If the ingress starts a new
+block in a head slot that has had no final of its own, ``cnt_final_lost``
+counts it. This includes a block closed without a final because a passed
+final had the same or a newer timestamp. The reference model does not count
+the case of the same timestamp, and that difference is open.
+
+Finals arrive at the fronthaul partner in timestamp order along one path.
+When the final port changes, a final sent on the new port can overtake an
+older one still travelling on the old path, so the order across a change of
+final port is free, and the partner must accept it.
+
+When the head's final port moves to the reverse port, ``replay_seq`` sends
+again on the new port, oldest first, the final of every slot that has sent
+one, still holds that block and completed within REPLAY_WINDOW before the
+change. Each replayed final takes priority over new finals once it is
+offered. This recovers finals lost on the
+broken output link. The partner keeps the first final of each timestamp and carrier
+and drops a repeat. The protocol model also cancels a pending final replay once
+a newer final of the same carrier has left first, because the replay would
+then arrive out of order on its path. The RTL has no such cancel, which is an
+open point.
 
 First, turned and reverse nodes
 ...............................
@@ -456,11 +558,19 @@ case that the plan got wrong:
 * A member passes a partial on without its own bit after LOCAL_WAIT. A local
   block that never arrives would otherwise hold every partial behind it until
   the align banks overflow, and the receive port cannot hold its neighbour off.
-* Overtake guard. An ingress or write-back write of word w of a slot waits,
-  with ``dfe_ready`` held low, while any active stream on that slot still reads
-  the old block and has not passed word w. The ingress writes one word a cycle
-  and would otherwise overtake a cut-through reader (0.735 words a cycle) and
-  mix the next block into the sum under the node's own bit.
+* Overtake guard. An ingress write of word w of slot c waits, with
+  ``dfe_ready`` falling once the ingress queue fills, while a stream of either
+  direction is active on slot c for an older block and has not passed word w,
+  and while either write-back queue holds a word of slot c. A read-only stream
+  has passed word w once its read of w is granted. A MERGE has passed it only
+  once the write-back of w has been presented, so the guard follows the oldest
+  word not yet written back, not the read pointer. A write-back waits in the
+  same way for the other direction's stream on the slot. The ingress writes one
+  word a cycle and would otherwise overtake a cut-through reader (0.735 words a
+  cycle) and mix the next block into the sum under the node's own bit. The
+  guard is registered from the readers' pointers, so it acts on pointers two
+  cycles old, and the words of a new block also wait until two cycles after
+  their ``dfe_sob``.
 * The replay window is measured from each block's completion, not from when it
   was sent, so it must include the time that a block takes to reach this node
   (see below).
@@ -579,7 +689,9 @@ block has been replaced passes the partial on without its own bit
 start rule compares timestamps and the overtake guard keeps a started stream
 on its own block. A break on the link from the head to its partner loses the
 finals that the head sends into it before the break is declared, at most
-D + P + 2L + 3.8 ns of them (two or three blocks), and they are not sent again.
+D + P + 2L + 3.8 ns of them (two or three blocks). The head sends them again
+on its other port (the final replay above), which the coverage sweep does not
+include.
 
 The reference model computes the same figures by simulation, sweeping a break
 on every link, both fibres, and the phase of the break within a block
@@ -615,11 +727,11 @@ First floorplan
 The outline is a rectangle about 1.3 times wider, east to west, than it is
 tall, sized at 53% utilisation. Utilisation is the scan-inserted
 standard-cell area plus the macro area, over the core area. The macros take
-8 * 16.72 * 84.0 + 2 * 33.25 * 46.8 = 14,348 um2. With an estimate of
-8,000 um2 for the standard cells, the core is 22,348 / 0.53 = 42,166 um2, or
-234 x 180 um. The standard-cell figure is an estimate, and the outline is
-recomputed from the area of the first scan-inserted synthesis, before it is
-frozen.
+8 * 16.72 * 84.0 + 2 * 33.25 * 46.8 = 14,348 um2. The plan's estimate of
+8,000 um2 for the standard cells gave a core of 22,348 / 0.53 = 42,166 um2,
+or 234 x 180 um. The flow recomputes the outline from the scan-inserted area
+of every synthesis. In run reduced_queues_place, 17,080 um2 of standard cells
+gave (17,080 + 14,348) / 0.53 = 59,298 um2, a core of 277.7 x 213.8 um.
 
 ::
 
