@@ -43,7 +43,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=resets", "+test=first", "+test=head", "+test=replay", "+test=break", "+test=head_reverse", "+test=gated", "+test=late"]
+    "plusargs": ["+test=workload", "+test=resets", "+test=first", "+test=head", "+test=replay", "+test=break", "+test=head_reverse", "+test=gated", "+test=late", "+test=finals", "+test=races", "+test=ports"]
   },
   "spec": "doc/plan.rst",
   "model": "model/ring_model.py",

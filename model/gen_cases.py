@@ -29,6 +29,8 @@ OP_TX_READY = 0x0D
 OP_POLL_REG = 0x0E
 OP_DFE_DRAIN = 0x10
 OP_SET_BASE = 0x11
+OP_REG_HOLD = 0x12
+OP_IDLE_CHECK = 0x13
 
 # port and domain numbers
 EAST_PORT, WEST_PORT = 0, 1
@@ -39,7 +41,10 @@ DFE_WRONG_CARRIER = 1
 DFE_SHORT = 2
 DFE_STRAY = 4
 RX_ERROR = 1
+RX_IDLE_CUT = 2
 RX_GHOST = 8
+RX_HEADER_ONLY = 16
+RX_GAPS = 32
 EXPECT_OPTIONAL = 1
 LINK_NORMAL, LINK_SILENT, LINK_STOPPED, LINK_RFAIL = 0, 1, 2, 3
 DONT_CARE = 2
@@ -84,6 +89,10 @@ class Script:
         self.optional_keys = set()
         self.free_live_order = False
         self.live_group = {}
+        self.manual = []
+        self.manual_keys = set()
+        self.choice_count = 0
+        self.free_order = {}
 
     # records
     def record(self, op, select=0, *args):
@@ -133,6 +142,24 @@ class Script:
 
     def drain(self):
         self.record(OP_DFE_DRAIN)
+
+    def reg_hold(self, address, expected, delay=0):
+        self.record(OP_REG_HOLD, 0, address, expected, delay)
+
+    def idle_check(self, port, interval):
+        self.record(OP_IDLE_CHECK, port, interval)
+
+    def expect_choice(self, cycle, port, packets, optional=False):
+        """Exactly one of `packets` must leave on `port` (at most one if optional).
+
+        The model's packets of these keys are dropped.
+        """
+        self.choice_count += 1
+        for packet in packets:
+            self.manual.append((cycle * rm.CORE_NS, port, packet, self.choice_count))
+            self.manual_keys.add((packet.carrier, packet.ts))
+            if optional:
+                self.optional_keys.add((packet.carrier, packet.ts))
 
     def end(self):
         self.record(OP_END)
@@ -238,10 +265,27 @@ class Script:
             self.node.rx_end(holder.get("entry"), good)
 
         self.sim.at(arrival, header_event)
-        if cut_after is None:
+        if flags & RX_HEADER_ONLY:
+            self.rx_free[port] = start + 4
+            self.sim.at(arrival + RX_WORD_NS, end_event, False)
+        elif flags & RX_IDLE_CUT:
+            self.sim.at(arrival + (parameter + 1) * RX_WORD_NS, end_event, False)
+        elif flags & RX_GAPS:
+            self.rx_free[port] = start + int((1 + 32 * (parameter + 1)) * rm.RING_NS / rm.CORE_NS) + 4
+            self.sim.at(arrival + 32 * (parameter + 1) * RX_WORD_NS, end_event, True)
+        elif cut_after is None:
             self.sim.at(arrival + 32 * RX_WORD_NS, end_event, not flags & RX_ERROR)
         else:
             self.sim.at((start + cut_after) * rm.CORE_NS + RX_LATENCY_NS, end_event, False)
+        return start
+
+    def rx_raw(self, port, header, start, flags=0, parameter=0, counter=None):
+        """Queue a packet with any header; the model only counts `counter`."""
+        start = max(start, self.rx_free[port])
+        self.record(OP_RX_PACKET, port, header & rm.MASK32, header >> 32, 1, 8, start, flags, parameter)
+        self.rx_free[port] = start + int(34 * rm.RING_NS / rm.CORE_NS) + 2
+        if counter:
+            self.node.counters[counter] += 1
         return start
 
     def optional_between(self, first_cycle, last_cycle):
@@ -258,11 +302,15 @@ class Script:
             return
         self.inject_idles(int((self.sim.now + 40000.0) / rm.CORE_NS))
         self.sim.run(self.sim.now + 40000.0)
-        for time, port, packet in self.node.sent_log:
+        log = [(time, port, packet, 0) for time, port, packet in self.node.sent_log
+               if (packet.carrier, packet.ts) not in self.manual_keys]
+        log = sorted(log + self.manual, key=lambda item: item[0])
+        for time, port, packet, choice in log:
             if packet.ptype != 1:
                 continue
             optional = any(low <= time <= high for low, high in self.optional_windows)
             optional = optional or (packet.carrier, packet.ts) in self.optional_keys
+            optional = optional or packet.kind == "final_again"
             if LISTING:
                 print(f"  {self.name} expect {self.expect_count:3d} at {time / rm.CORE_NS:7.0f} "
                       f"{'east' if port == 0 else 'west'} tx {packet.kind:10s} c{packet.carrier:<2d} "
@@ -272,13 +320,19 @@ class Script:
             group = self.expect_count
             if packet.kind == "live" and self.free_live_order:
                 group = self.live_group.setdefault((port, packet.ts), self.expect_count)
+            if choice:
+                group = self.live_group.setdefault(("choice", choice), self.expect_count)
+            label = self.free_order.get((packet.carrier, packet.ts))
+            if label is not None:
+                group = self.live_group.setdefault(("free", label), self.expect_count)
             self.record(OP_EXPECT, port, header & rm.MASK32, header >> 32,
-                        EXPECT_OPTIONAL if optional else 0, self.expect_count, group)
+                        EXPECT_OPTIONAL if optional else 0, self.expect_count, group, choice)
             self.expect_count += 1
             for word in rm.payload_words(packet.data):
                 self.records.append(f"{word:064x}")
         self.node.sent_log = []
         self.optional_windows = []
+        self.manual = []
 
     def counters(self):
         return self.node.counters
@@ -307,6 +361,7 @@ def configure(script, config):
     role_west = config["role_west"]
     script.reg_write(REG_SHIFT, config["shift"])
     script.reg_write(REG_WATCHDOG, config["watchdog"])
+    script.reg_write(REG_IDLE, config["idle_interval"])
     script.reg_write(REG_WINDOW, config["replay_window"])
     script.reg_write(REG_LOCAL_WAIT, config["local_wait"])
     script.reg_write(REG_FINAL_WAIT, config["final_wait"])
@@ -360,6 +415,7 @@ def run_workload():
     script.reg_read(counter_address("cnt_missing_local"), 0)
     script.reg_read(counter_address("cnt_late_local"), 0)
     script.reg_read(counter_address("cnt_align_overflow_e"), 0)
+    script.reg_read(counter_address("cnt_final_lost"), 0)
     script.end()
     return script
 
@@ -553,9 +609,8 @@ def run_head():
     begin = script.dfe(15, 0x4000, 0x80008000, rm.CONSTANT_SAMPLE, 4000)
     script.rx(WEST_PORT, 15, 0x4000, 0x7F, 0x90009000, rm.CONSTANT_SAMPLE, begin + 120)
 
-    # a partial older than the block in the slot is passed on as final
-    begin = script.dfe(0, 0x4100, seed_of(4, 0, 0x4100, own), 16, 4300)
-    script.rx(WEST_PORT, 0, 0x4000, 0x7F, seed_of(4, 0, 0x4000, 11), 12, begin + 150)
+    # the next block of carrier 0 with no partial
+    script.dfe(0, 0x4100, seed_of(4, 0, 0x4100, own), 16, 4300)
 
     # review finding R5: the reverse partial long before the working one
     for number in range(12):
@@ -724,7 +779,7 @@ def run_head_reverse():
     watchdog = 300
     config = dict(rm.DEFAULT_CONFIG)
     config.update(node_index=7, ring_size=8, head_index=7, work_dir=rm.EAST, role_east=rm.CFG_HEAD,
-                  role_west=rm.CFG_HEAD, watchdog=watchdog)
+                  role_west=rm.CFG_HEAD, watchdog=watchdog, final_replay=True)
     script.mark("head_reverse: node 7")
     start(script, config)
     script.rfail(EAST_PORT, 0)
@@ -823,6 +878,284 @@ def run_late():
     return script
 
 
+def head_config(**extra):
+    config = dict(rm.DEFAULT_CONFIG)
+    config.update(node_index=7, ring_size=8, head_index=7, work_dir=rm.EAST, role_east=rm.CFG_HEAD,
+                  role_west=rm.CFG_HEAD)
+    config.update(extra)
+    return config
+
+
+def run_finals():
+    script = Script("finals", "Head finals: one final per block, late and missing partials, DFE during a MERGE")
+    watchdog = 300
+    config = head_config(local_wait=200, final_wait=900, watchdog=watchdog, final_replay=True)
+    script.mark("finals: head node 7")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    own = 7
+
+    # case 1: the partial waits out LOCAL_WAIT while the own block is still being written
+    ts = 0xB000
+    header = script.rx(WEST_PORT, 1, ts, 0x7F, seed_of(11, 1, ts, 9), 12, 200)
+    script.dfe(1, ts, seed_of(11, 1, ts, own), 16, header + 170)
+
+    # case 2: the own blocks run a whole block late, so T and T+1 leave as passed finals
+    begin = script.dfe(2, ts - 0x100, seed_of(11, 2, ts - 0x100, own), 16, 500)
+    script.rx(WEST_PORT, 2, ts - 0x100, 0x7F, seed_of(11, 2, ts - 0x100, 9), 12, begin + 120)
+    header = script.rx(WEST_PORT, 2, ts, 0x7F, seed_of(11, 2, ts, 9), 12, begin + 400)
+    script.rx(WEST_PORT, 2, ts + 0x100, 0x7F, seed_of(11, 2, ts + 0x100, 9), 12, header + 300)
+    script.dfe(2, ts, seed_of(11, 2, ts, own), 16, header + 700)
+    script.dfe(2, ts + 0x100, seed_of(11, 2, ts + 0x100, own), 16, header + 800)
+
+    # case 3: FINAL_WAIT sends an incomplete final, then its partial arrives twice
+    begin = script.dfe(3, ts, seed_of(11, 3, ts, own), 16, 1800)
+    script.rx(WEST_PORT, 3, ts, 0x7F, seed_of(11, 3, ts, 9), 12, begin + 1100)
+    begin = script.dfe(3, ts + 0x100, seed_of(11, 3, ts + 0x100, own), 16, begin + 1400)
+    script.rx(WEST_PORT, 3, ts, 0x7F, seed_of(11, 3, ts, 9), 12, begin + 100)
+    script.rx(WEST_PORT, 3, ts + 0x100, 0x7F, seed_of(11, 3, ts + 0x100, 9), 12, begin + 300)
+
+    # case 3 on the reverse port: both partials after an incomplete final are dropped
+    begin = script.dfe(7, ts, seed_of(11, 7, ts, own), 16, 2200)
+    script.rx(EAST_PORT, 7, ts, 0x0F, seed_of(11, 7, ts, 10), 12, begin + 1100)
+    script.rx(EAST_PORT, 7, ts, 0x70, seed_of(11, 7, ts, 10), 12, begin + 1300)
+
+    # overwrite the slots of cases 1 and 2 so that every closed block has been counted
+    script.dfe(1, ts + 0x200, seed_of(11, 1, ts + 0x200, own), 16, 3800)
+    script.dfe(2, ts + 0x200, seed_of(11, 2, ts + 0x200, own), 16, 3900)
+    script.rx(WEST_PORT, 1, ts + 0x200, 0x7F, seed_of(11, 1, ts + 0x200, 9), 12, 4000)
+    script.rx(WEST_PORT, 2, ts + 0x200, 0x7F, seed_of(11, 2, ts + 0x200, 9), 12, 4100)
+
+    # the reverse partial completes the mask, with no later reverse partial to follow it
+    begin = script.dfe(8, ts + 0x300, seed_of(11, 8, ts + 0x300, own), 16, 4300)
+    script.rx(WEST_PORT, 8, ts + 0x300, 0x0F, seed_of(11, 8, ts + 0x300, 9), 12, begin + 100)
+    script.rx(EAST_PORT, 8, ts + 0x300, 0x70, seed_of(11, 8, ts + 0x300, 10), 12, begin + 250)
+
+    # case 6: the next block starts at every offset from the end of the partial that a MERGE takes
+    merges = 4900
+    ts6 = 0xB400
+    for number in range(16):
+        carrier = number
+        base = merges + number * 400
+        offset = number * 5
+        begin = script.dfe(carrier, ts6, seed_of(11, carrier, ts6, own), 16, base)
+        header = script.rx(WEST_PORT, carrier, ts6, 0x7F, seed_of(11, carrier, ts6, 9), 12, begin + 80)
+        script.dfe(carrier, ts6 + 0x100, seed_of(11, carrier, ts6 + 0x100, own), 16, header + 92 + offset)
+        script.rx(WEST_PORT, carrier, ts6 + 0x100, 0x7F, seed_of(11, carrier, ts6 + 0x100, 9), 12, header + 300)
+
+        # the final of T leaves merged, leaves as a passed partial, or is lost, in any order across carriers
+        script.free_order[(carrier, ts6)] = "case 6"
+        script.free_order[(carrier, ts6 + 0x100)] = "case 6"
+        remote = rm.stimulus_block(seed_of(11, carrier, ts6, 9), 12)
+        local = rm.scale(rm.stimulus_block(seed_of(11, carrier, ts6, own), 16), config["shift"])
+        merged = rm.Packet(carrier, ts6, 0xFF, 1, rm.saturating_add(remote, local))
+        passed = rm.Packet(carrier, ts6, 0x7F, 1, remote)
+        script.expect_choice(header + 400, EAST_PORT, [merged, passed], optional=True)
+
+    # a break of the head's output link: late and missing partials of the eastbound direction are
+    # dropped and counted, because its port is no longer the final port
+    silent = merges + 16 * 400 + 600
+    back = silent + 2500
+    script.link_mode(EAST_PORT, silent, LINK_SILENT)
+    script.link_mode(EAST_PORT, back, LINK_NORMAL)
+    ts4 = 0xB800
+    begin = script.dfe(4, ts4 + 0x100, seed_of(11, 4, ts4 + 0x100, own), 16, silent + watchdog + 200)
+    script.rx(WEST_PORT, 4, ts4, 0x7F, seed_of(11, 4, ts4, 9), 12, begin + 150)
+    script.rx(WEST_PORT, 5, ts4, 0x7F, seed_of(11, 5, ts4, 9), 12, begin + 400)
+    begin = script.dfe(6, ts4, seed_of(11, 6, ts4, own), 16, begin + 700)
+    script.rx(WEST_PORT, 6, ts4, 0x7F, seed_of(11, 6, ts4, 9), 12, begin + 120)
+    script.run_model(back + 3000)
+    script.flush_expect()
+
+    script.mark("cases 1, 2, 3")
+    script.wait_until(merges)
+    script.mark("case 6: DFE during a MERGE")
+    link_change(script, EAST_PORT, silent, LINK_SILENT, EAST_PORT, silent + watchdog + 60, 1)
+    script.mark("late partials dropped, final port west")
+    link_change(script, EAST_PORT, back, LINK_NORMAL, EAST_PORT, back + 200, 0)
+    script.wait_expect(40000)
+    counters = script.counters()
+    for name in ("cnt_late_local", "cnt_missing_local", "cnt_drop", "cnt_overlap", "cnt_final_incomplete"):
+        script.reg_read(counter_address(name), counters[name])
+    script.end()
+    return script
+
+
+def combine_packet(script, carrier, ts, mask, remote_seed, remote_amplitude, local_seed):
+    """The COMBINE and the PASS that a member can send for one partial."""
+    node = script.node
+    remote = rm.stimulus_block(remote_seed, remote_amplitude)
+    local = rm.scale(rm.stimulus_block(local_seed, 16), node.cfg["shift"])
+    combined = rm.Packet(carrier, ts, mask | node.own_bit, 0, rm.saturating_add(remote, local))
+    passed = rm.Packet(carrier, ts, mask, 0, remote)
+    return combined, passed
+
+
+def run_races():
+    script = Script("races", "Member node 3: a new block against a starting COMBINE, and both directions at once")
+    config = member_config(3, local_wait=300)
+    script.mark("races: member node 3")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    own = 3
+
+    # the next block starts around the header of the partial, so the COMBINE may find its block gone
+    base = 200
+    for number, offset in enumerate(range(-12, 28)):
+        carrier = number % 16
+        ts = 0x40000 + 0x200 * number
+        local_seed = seed_of(12, carrier, ts, own)
+        remote_seed = seed_of(12, carrier, ts, 9)
+        begin = script.dfe(carrier, ts, local_seed, 16, base)
+        header = script.rx(WEST_PORT, carrier, ts, 0x07, remote_seed, 14, begin + 120)
+        script.dfe(carrier, ts + 0x100, seed_of(12, carrier, ts + 0x100, own), 16, header + offset)
+        combined, passed = combine_packet(script, carrier, ts, 0x07, remote_seed, 14, local_seed)
+        if offset < 12:
+            script.expect_choice(header + 100, EAST_PORT, [combined, passed])
+        else:
+            script.expect_choice(header + 100, EAST_PORT, [combined])
+        base = header + 260
+
+    # back-to-back partials, so that a stream starts from the align bank while its packet arrives
+    ts = 0xD800
+    burst = base + 400
+    for carrier in range(8):
+        script.dfe(carrier, ts, seed_of(12, carrier, ts, own), 16, burst + carrier * rm.BLOCK_WORDS)
+    for carrier in range(8):
+        script.rx(WEST_PORT, carrier, ts, 0x07, seed_of(12, carrier, ts, 9), 14, burst + 8 * rm.BLOCK_WORDS + 100)
+    base = burst + 8 * rm.BLOCK_WORDS + 100 + 8 * 94
+
+    # slow partials whose own block completes after the header, so that a bank stream waits for words
+    ts = 0xD900
+    for number in range(12):
+        carrier = number
+        header = base + 100
+        script.dfe(carrier, ts, seed_of(12, carrier, ts, own), 16, header - rm.BLOCK_WORDS + 5 * number)
+        script.rx(WEST_PORT, carrier, ts, 0x07, seed_of(12, carrier, ts, 9), 14, header, flags=RX_GAPS,
+                  parameter=2)
+        base += 500
+
+    # a partial that ends bad while it waits behind a stream, then one with another timestamp
+    for trial in range(6):
+        first, bad, third = 3 * trial % 16, (3 * trial + 1) % 16, (3 * trial + 2) % 16
+        ts = 0xDA00 + 0x100 * trial
+        begin = script.dfe(bad, ts, seed_of(12, bad, ts, own), 16, base)
+        script.dfe(third, ts ^ 0x40, seed_of(12, third, ts ^ 0x40, own), 16, begin + rm.BLOCK_WORDS)
+        header = base + 200
+        script.dfe(first, ts, seed_of(12, first, ts, own), 16, header + 20 + 20 * trial)
+        script.rx(WEST_PORT, first, ts, 0x07, seed_of(12, first, ts, 9), 14, header)
+        script.rx(WEST_PORT, bad, ts, 0x07, seed_of(12, bad, ts, 9), 14, header, flags=RX_ERROR)
+        script.rx(WEST_PORT, third, ts ^ 0x40, 0x07, seed_of(12, third, ts ^ 0x40, 9), 14, header)
+        for carrier, stamp in ((first, ts), (bad, ts), (third, ts ^ 0x40)):
+            script.free_order[(carrier, stamp)] = f"bad behind a stream {trial}"
+        base += 700
+
+    # partials on both receive ports at once, one cycle apart or less
+    ts = 0xD000
+    both = base + 400
+    for number in range(8):
+        carrier = 2 * number
+        begin = script.dfe(carrier, ts, seed_of(12, carrier, ts, own), 16, both + number * 400)
+        script.dfe(carrier + 1, ts, seed_of(12, carrier + 1, ts, own), 16, begin + 64)
+        script.rx(WEST_PORT, carrier, ts, 0x07, seed_of(12, carrier, ts, 9), 14, begin + 200)
+        script.rx(EAST_PORT, carrier + 1, ts, 0xF0, seed_of(12, carrier + 1, ts, 10), 14, begin + 200 + number % 4)
+
+    # the next block overtakes a COMBINE, with timestamps that differ in one high bit only
+    base = both + 8 * 400 + 400
+    for number, offset in enumerate(range(12, 28, 2)):
+        carrier = number
+        ts = 0x60000 + 0x200 * number
+        local_seed = seed_of(12, carrier, ts, own)
+        remote_seed = seed_of(12, carrier, ts, 9)
+        begin = script.dfe(carrier, ts, local_seed, 16, base)
+        header = script.rx(WEST_PORT, carrier, ts, 0x07, remote_seed, 14, begin + 120)
+        script.dfe(carrier, ts | 0x200000, seed_of(12, carrier, ts | 0x200000, own), 16, header + offset)
+        combined, _ = combine_packet(script, carrier, ts, 0x07, remote_seed, 14, local_seed)
+        script.expect_choice(header + 100, EAST_PORT, [combined])
+        base = header + 260
+    script.run_model(base + 2000)
+    script.flush_expect()
+    script.wait_expect(40000)
+    script.reg_read(counter_address("cnt_final_lost"), 0)
+    script.reg_read(counter_address("cnt_align_overflow_e"), 0)
+    script.reg_read(counter_address("cnt_align_overflow_w"), 0)
+    script.end()
+    return script
+
+
+def run_ports():
+    script = Script("ports", "Member node 3: registers, idle spacing, bad headers, cut packets and saturation")
+    config = member_config(3, idle_interval=8, replay_window=300, watchdog=300, shift=0)
+    own = 3
+    script.mark("ports: registers")
+
+    # distinct values in every RW register, read back after all are written
+    values = [(REG_RING, 0x010B_1352, 0x010F_1777), (REG_SHIFT, 5, 7), (REG_WATCHDOG, 0x5A5A5, 0xFFFFF),
+              (REG_IDLE, 0xA5C, 0xFFF), (REG_WINDOW, 0x3C3C3, 0xFFFFF), (REG_LOCAL_WAIT, 0x1234, 0xFFFF),
+              (REG_FINAL_WAIT, 0x6B6B6, 0xFFFFF), (REG_IRQ_ENABLE, 0xA, 0xF)]
+    for address, value, _ in values:
+        script.record(OP_REG_WRITE, 0, address, value)
+    for address, value, mask in values:
+        script.reg_read(address, value, mask)
+    script.reg_write(REG_RING, 0)
+    script.reg_write(REG_IRQ_ENABLE, 0)
+    for delay in range(12):
+        script.reg_hold(REG_LOCAL_WAIT, 0x1234, delay)
+    script.reg_hold(REG_ID, 0xB1C00004)
+
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    script.idle_check(EAST_PORT, 8)
+    script.idle_check(WEST_PORT, 8)
+
+    # headers with ptype 2 and 3 fail on both ports
+    failed = 0
+    for port, counter in ((WEST_PORT, "cnt_rx_hdr_err_w"), (EAST_PORT, "cnt_rx_hdr_err_e")):
+        for number, ptype in enumerate((2, 3)):
+            header = rm.header_low(ptype, 0, 0, 5, 0x07, 32, 0xE000 + number)
+            script.rx_raw(port, header, 200 + 200 * number + 100 * port, counter=counter)
+            failed += 1
+
+    # an idle header inside a partial ends it bad, and the own block goes out alone
+    ts = 0xE100
+    begin = script.dfe(6, ts, seed_of(13, 6, ts, own), 16, 1000)
+    script.rx(WEST_PORT, 6, ts, 0x07, seed_of(13, 6, ts, 9), 14, begin + 100, flags=RX_IDLE_CUT, parameter=12)
+
+    # a sum header with eop, right ahead of the first reverse partial
+    begin = script.dfe(7, ts, seed_of(13, 7, ts, own), 16, 1500)
+    script.dfe(8, ts, seed_of(13, 8, ts, own), 16, begin + 64)
+    header = script.rx(EAST_PORT, 7, ts - 0x100, 0xF0, seed_of(13, 7, ts, 10), 14, begin + 400, flags=RX_HEADER_ONLY)
+    script.rx(EAST_PORT, 8, ts, 0xF0, seed_of(13, 8, ts, 10), 14, header + 1)
+
+    # full scale at shift 0 saturates in the combiner
+    saturate = 2600
+    for number, (local, remote) in enumerate(((0x7FFF7FFF, 0x7FFF7FFF), (0x80008000, 0x80008000),
+                                              (0x80007FFF, 0x80017FF0), (0x7FFF8000, 0x8001000F))):
+        carrier = 9 + number
+        begin = script.dfe(carrier, ts, local, rm.CONSTANT_SAMPLE, saturate + number * 200)
+        script.rx(WEST_PORT, carrier, ts, 0x07, remote, rm.CONSTANT_SAMPLE, begin + 100)
+    script.run_model(saturate + 2000)
+    script.flush_expect()
+    script.wait_expect(20000)
+    counters = script.counters()
+    for name in ("cnt_rx_hdr_err_e", "cnt_rx_hdr_err_w", "cnt_rx_err_e", "cnt_rx_err_w", "cnt_final_lost"):
+        script.reg_read(counter_address(name), counters[name])
+
+    # rfail on the west port breaks the working receive port
+    script.mark("rfail on west rx")
+    script.wait(400)
+    script.link(WEST_PORT, LINK_RFAIL)
+    script.poll(REG_STATUS, 0xA2, 0xAF, 3000)
+    script.link(WEST_PORT, LINK_NORMAL)
+    script.poll(REG_STATUS, 0, 0xAF, 3000)
+    script.reg_read(counter_address("cnt_break_w"), 1)
+    script.end()
+    return script
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench scripts into tests/cases/.")
     parser.add_argument("--out", default=str(Path(__file__).resolve().parent.parent / "tests" / "cases"))
@@ -831,7 +1164,8 @@ def main():
     global LISTING
     LISTING = args.list
     Path(args.out).mkdir(parents=True, exist_ok=True)
-    builders = [run_workload, run_first, run_head, run_replay, run_break, run_head_reverse, run_gated, run_late]
+    builders = [run_workload, run_first, run_head, run_replay, run_break, run_head_reverse, run_gated, run_late,
+                run_finals, run_races, run_ports]
     total = 0
     for builder in builders:
         script = builder()

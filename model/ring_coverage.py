@@ -12,6 +12,7 @@ import ring_model as rm
 
 LINKS = 8
 POSITIONS = (0.0, 1.0)
+FIBRES = (None, rm.EAST, rm.WEST)
 
 
 def phases(pattern, step):
@@ -21,39 +22,48 @@ def phases(pattern, step):
 
 
 def one_run(job):
-    latency, link, phase, position, pattern, settings = job
-    rows, ring = rm.ring_run(latency, link, phase, position, pattern, settings=settings, periods=3)
+    latency, link, phase, position, fibre, pattern, settings = job
+    settings = dict(settings)
+    margin = settings.pop("window_margin", rm.WINDOW_MARGIN_NS)
+    queueing = rm.FIRST_NODE_QUEUEING_NS if pattern == "burst" else 0.0
+    settings["replay_window_per_node"] = rm.replay_window_for(latency, settings["watchdog"], margin, queueing)
+    rows, ring = rm.ring_run(latency, link, phase, position, pattern, fibre=fibre, settings=settings, periods=3)
     counted = sum(1 for row in rows if not row[4])
     head = ring.nodes[-1]
     overlap = head.counters["cnt_overlap"]
-    return latency, link, pattern, counted, overlap
+    return latency, link, fibre, counted, overlap
 
 
 def sweep(latencies, pattern, step, settings, workers):
-    jobs = [(latency, link, phase, position, pattern, settings)
+    jobs = [(latency, link, phase, position, fibre, pattern, settings)
             for latency in latencies for link in range(LINKS)
-            for phase in phases(pattern, step) for position in POSITIONS]
+            for phase in phases(pattern, step) for position in POSITIONS for fibre in FIBRES]
     worst = {}
     with Pool(workers) as pool:
-        for latency, link, _, counted, overlap in pool.imap_unordered(one_run, jobs, chunksize=4):
-            key = (latency, link)
-            previous = worst.get(key, (0, 0))
-            worst[key] = (max(previous[0], counted), max(previous[1], overlap))
+        for latency, link, fibre, counted, overlap in pool.imap_unordered(one_run, jobs, chunksize=4):
+            for key in ((latency, link, fibre), (latency, link, "any")):
+                previous = worst.get(key, (0, 0))
+                worst[key] = (max(previous[0], counted), max(previous[1], overlap))
     return worst
+
+
+FIBRE_NAMES = {None: "both fibres", rm.EAST: "eastbound fibre", rm.WEST: "westbound fibre", "any": "any"}
 
 
 def print_table(title, latencies, worst):
     print(title)
-    print("  latency ns | counted finals, worst case over phase and cut position, links 0 to 7")
-    for latency in latencies:
-        cells = " ".join(f"{worst[(latency, link)][0]:3d}" for link in range(LINKS))
-        print(f"  {latency:10.0f} | {cells}")
+    print("  latency ns | finals not full, worst case over phase and cut position, links 0 to 7")
+    for fibre in FIBRES:
+        print(f"  cut: {FIBRE_NAMES[fibre]}")
+        for latency in latencies:
+            cells = " ".join(f"{worst[(latency, link, fibre)][0]:3d}" for link in range(LINKS))
+            print(f"  {latency:10.1f} | {cells}", flush=True)
 
 
-def largest_covered(latencies, worst, links):
+def largest_covered(latencies, worst, links, fibres=("any",)):
     covered = None
     for latency in sorted(latencies):
-        if all(worst[(latency, link)][0] == 0 for link in links):
+        if all(worst[(latency, link, fibre)][0] == 0 for link in links for fibre in fibres):
             covered = latency
         else:
             break
@@ -85,12 +95,27 @@ def first_node_queueing():
     return waits, last_send, occupancy
 
 
+def refine(latencies, worst, pattern, phase_step, settings, workers, fine_step):
+    """Sweep in fine steps between the last covered and the first uncovered latency."""
+    covered = largest_covered(latencies, worst, range(3, LINKS - 1), (None,))
+    if covered is None or covered == max(latencies):
+        return latencies, worst
+    count = int(round((max(l for l in latencies if l > covered) - covered) / fine_step))
+    finer = [covered + fine_step * k for k in range(1, count)]
+    worst.update(sweep(finer, pattern, phase_step, settings, workers))
+    return sorted(set(latencies) | set(finer)), worst
+
+
 def main():
     parser = argparse.ArgumentParser(description="Sweep the link latency of a ring of eight with a break at every link.")
     parser.add_argument("--max-latency", type=float, default=60.0)
     parser.add_argument("--step", type=float, default=5.0, help="latency step in ns")
+    parser.add_argument("--fine-step", type=float, default=1.0, help="latency step near the edge in ns")
     parser.add_argument("--phase-step", type=float, default=13.0, help="break phase step in ns")
     parser.add_argument("--workers", type=int, default=2)
+    parser.add_argument("--final-replay", action="store_true", help="let the head send its finals again on a turn")
+    parser.add_argument("--window-margin", type=float, default=rm.WINDOW_MARGIN_NS,
+                        help="ns added to the replay window of every node")
     parser.add_argument("--quick", action="store_true", help="coarse sweep for a smoke test")
     args = parser.parse_args()
 
@@ -101,32 +126,46 @@ def main():
         phase_step = 65.0
     latencies = [step * k for k in range(int(args.max_latency / step) + 1)]
     settings = dict(rm.RING_SETTINGS)
+    settings["final_replay"] = args.final_replay
+    settings["window_margin"] = args.window_margin
     print("ring of eight, node 0 first, node 7 head, sums eastbound")
     print(f"settings: D {settings['watchdog']} cycles, idle interval {settings['idle_interval']} ring cycles, "
-          f"final wait {settings['final_wait']} cycles, replay window per node: D + 2 L + one packet "
-          f"+ own send delay + 20 ns, cut-through hop {rm.HOP_NS:.0f} ns")
+          f"final wait {settings['final_wait']} cycles, local wait {settings['local_wait']} cycles, "
+          f"head final replay {'on' if args.final_replay else 'off'}")
+    print(f"replay window of node k: F + k (hop + L) + P + L + D + {rm.DECLARE_NS} ns "
+          f"+ {args.window_margin:.0f} ns, cut-through hop {rm.HOP_NS:.0f} ns")
+    print("breaks: every link, both fibres or one, cut at either end, phase in steps of "
+          f"{phase_step} ns (live) and {8 * phase_step} ns (back to back)")
 
-    # sweep the protocol as specified, then with the head replaying its finals
     results = {}
-    for label, extra in (("as specified", {"final_replay": False}), ("head replays finals on a turn", {"final_replay": True})):
-        merged = dict(settings)
-        merged.update(extra)
-        for pattern in ("live", "burst"):
-            print(f"sweeping {label}, DFE {pattern} ...", flush=True)
-            worst = sweep(latencies, pattern, phase_step if pattern == "live" else 8 * phase_step, merged,
-                          args.workers)
-            results[(label, pattern)] = worst
-            print_table(f"{label}, DFE blocks {'at live rate' if pattern == 'live' else 'back to back'}",
-                        latencies, worst)
+    for pattern in ("live", "burst"):
+        print(f"sweeping DFE {pattern} ...", flush=True)
+        pattern_step = phase_step if pattern == "live" else 8 * phase_step
+        worst = sweep(latencies, pattern, pattern_step, settings, args.workers)
+        swept, worst = refine(latencies, worst, pattern, pattern_step, settings, args.workers, args.fine_step)
+        results[pattern] = (swept, worst)
+        print_table(f"DFE blocks {'at live rate' if pattern == 'live' else 'back to back'}", swept, worst)
 
     print()
-    for (label, pattern), worst in results.items():
-        inner = largest_covered(latencies, worst, range(1, LINKS - 1))
-        every = largest_covered(latencies, worst, range(LINKS))
-        inner_text = "none" if inner is None else f"{inner:.0f} ns"
-        every_text = "none" if every is None else f"{every:.0f} ns"
-        print(f"FIGURE {label}, {pattern}: largest latency with every final full, links 1 to 6: {inner_text}; "
-              f"every link: {every_text}")
+    # largest latency per link, as in the table of the ring-latency budget
+    for pattern, (swept, worst) in results.items():
+        print(f"largest latency with no final short, per link, DFE {pattern} (ns; - for none)")
+        for fibre in FIBRES:
+            cells = []
+            for link in range(LINKS):
+                covered = largest_covered(swept, worst, (link,), (fibre,))
+                cells.append("   -" if covered is None else f"{covered:4.0f}")
+            print(f"  {FIBRE_NAMES[fibre]:16s} | {' '.join(cells)}")
+    print()
+
+    # link 7 carries finals only, and finals lost there before the declaration are not sent again
+    for pattern, (swept, worst) in results.items():
+        for fibres in ((None,), (None, rm.EAST), (rm.WEST,), FIBRES):
+            covered = largest_covered(swept, worst, range(LINKS - 1), fibres)
+            text = "none" if covered is None else f"{covered:.1f} ns"
+            names = ", ".join(FIBRE_NAMES[fibre] for fibre in fibres)
+            print(f"FIGURE largest per-crossing latency covered, ring of 8, links 0 to 6, cut {names}, "
+                  f"DFE {pattern}: {text}")
 
     waits, last_send, occupancy = first_node_queueing()
     print()
@@ -134,6 +173,7 @@ def main():
     print(f"  queueing delay of block k before its packet leaves (ns): {[round(w, 1) for w in waits]}")
     print(f"  largest queueing delay {max(waits):.1f} ns, burst drained {last_send:.1f} ns after its first beat")
     print(f"  packet buffer occupancy at most {occupancy:.1f} of {rm.BUFFER_WORDS} words")
+    print(f"FIGURE first-node queueing, 16 blocks back to back: {max(waits):.1f} ns")
 
 
 if __name__ == "__main__":

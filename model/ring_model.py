@@ -197,6 +197,7 @@ class Slot:
         self.sent = [False, False]
         self.data = None
         self.merging = set()
+        self.final_due = False
         self.contrib = {}
 
 
@@ -299,6 +300,7 @@ class Node:
         self.log = []
         self.roles = [None, None]
         self.turned = False
+        self.final_stamp = [None] * CARRIERS
         self.update_roles()
 
     # configuration helpers
@@ -388,10 +390,12 @@ class Node:
         else:
             self.sim.at(start + BLOCK_WORDS * CORE_NS, self._block_done, carrier, ts, samples)
 
+    def is_head(self):
+        return any(role == HEAD for role in self.roles)
+
     def _sob(self, carrier, ts):
         slot = self.slots[carrier]
-        head = any(role == HEAD for role in self.roles)
-        if head and slot.state == COMPLETE and not slot.final_sent:
+        if self.is_head() and slot.state == COMPLETE and not slot.final_sent:
             self.counters["cnt_final_lost"] += 1
         slot.ts = ts & MASK32
         slot.state = WRITING
@@ -400,6 +404,7 @@ class Node:
         slot.final_sent = False
         slot.sent = [False, False]
         slot.data = None
+        slot.final_due = False
         self.wake_all()
 
     def _drop_block(self, carrier):
@@ -417,6 +422,13 @@ class Node:
         slot.contrib = {self.index: slot.ts}
         if samples is not None:
             slot.data = scale(samples, self.cfg["shift"])
+
+        # close a head block whose timestamp has already left as a final
+        newest = self.final_stamp[carrier]
+        if self.is_head() and newest is not None and not ts_newer(slot.ts, newest):
+            slot.final_sent = True
+            if slot.ts != newest:
+                self.counters["cnt_final_lost"] += 1
         for direction in (EAST, WEST):
             if self.roles[direction] == FIRST:
                 self.queues[direction].append({"kind": "live", "carrier": carrier, "ts": slot.ts,
@@ -474,6 +486,7 @@ class Node:
         if slot.final_sent:
             return
         slot.final_sent = True
+        self.final_stamp[carrier] = slot.ts
         port = self.final_port()
         self.queues[port].append({"kind": "final", "carrier": carrier, "ts": slot.ts,
                                   "mask": slot.head_mask, "time": self.sim.now})
@@ -489,13 +502,18 @@ class Node:
         chosen.sort()
         for _, carrier, ts in reversed(chosen):
             self.queues[port].appendleft({"kind": "final", "carrier": carrier, "ts": ts,
-                                          "mask": self.slots[carrier].head_mask, "time": time})
+                                          "mask": self.slots[carrier].head_mask, "time": time, "again": True})
         self.note(f"final replay {[(c, t) for _, c, t in chosen]}")
         self.wake(port)
 
     def final_timeout(self, carrier, ts):
         slot = self.slots[carrier]
         if slot.ts != ts or slot.state != COMPLETE or slot.final_sent:
+            return
+
+        # a final never starts while a MERGE of its slot runs, and then carries the merged mask
+        if slot.merging:
+            slot.final_due = True
             return
         if slot.head_mask != self.full_mask:
             self.counters["cnt_final_incomplete"] += 1
@@ -666,7 +684,8 @@ class Node:
                 return self.drop_entry(direction, entry, "cnt_final_lost" if kind == "final" else None)
             slot = self.slots[entry["carrier"]]
             if kind == "final":
-                packet = self.local_packet(entry["carrier"], slot.head_mask, 1, "final")
+                packet = self.local_packet(entry["carrier"], slot.head_mask, 1,
+                                           "final_again" if entry.get("again") else "final")
                 slot.final_time = now
             else:
                 packet = self.local_packet(entry["carrier"], self.own_bit, 0, kind)
@@ -684,6 +703,10 @@ class Node:
             return self.start_stream(direction, entry, BLOCK_WORDS * CORE_NS,
                                      self.remote_copy(packet, "forward"))
 
+        # a late partial handed over from the head's other direction
+        if kind == "late_final":
+            return self.start_stream(direction, entry, BLOCK_WORDS * CORE_NS, packet)
+
         if role in (OFF, FIRST):
             return self.drop_entry(direction, entry, "cnt_drop")
 
@@ -697,6 +720,9 @@ class Node:
                 return False
             if not entry["ok"]:
                 return self.drop_entry(direction, entry)
+            newest = self.final_stamp[packet.carrier]
+            if newest is not None and not ts_newer(packet.ts, newest):
+                return self.drop_entry(direction, entry, "cnt_drop")
             if holds:
                 if packet.mask & slot.head_mask:
                     return self.drop_entry(direction, entry, "cnt_overlap")
@@ -710,8 +736,14 @@ class Node:
             if newer or expired:
                 final = self.remote_copy(packet, "late_final")
                 final.final = 1
+                port = self.final_port()
+                # only the final port passes it on: there is no path between the directions
+                if port != tx_port(direction):
+                    self.counters["cnt_late_local" if newer else "cnt_missing_local"] += 1
+                    return self.drop_entry(direction, entry, "cnt_drop")
                 if self.start_stream(direction, entry, BLOCK_WORDS * CORE_NS, final):
                     self.counters["cnt_late_local" if newer else "cnt_missing_local"] += 1
+                    self.final_stamp[packet.carrier] = packet.ts
                     return True
             return False
 
@@ -746,6 +778,8 @@ class Node:
                 slot.data = saturating_add(slot.data, packet.data)
             if slot.head_mask == self.full_mask:
                 self.queue_final(packet.carrier)
+            elif slot.final_due and not slot.merging:
+                self.final_timeout(packet.carrier, slot.ts)
         self.busy_until[direction] = self.sim.now
         self.wake_all()
 
@@ -908,19 +942,24 @@ DEFAULT_CONFIG = {
     "node_index": 0, "ring_size": 8, "head_index": 7, "work_dir": EAST,
     "role_east": CFG_MEMBER, "role_west": CFG_MEMBER, "enable": 1, "shift": 3,
     "watchdog": 2000, "idle_interval": 64, "replay_window": 4000, "local_wait": 600,
-    "final_wait": 1500, "final_replay": True,
+    "final_wait": 1500, "final_replay": False,
 }
 
 # largest wait of a block at the first node when the DFE sends 16 blocks back to back
 FIRST_NODE_QUEUEING_NS = 15 * (PACKET_NS - BLOCK_WORDS * CORE_NS)
 
-# settings that the ring budget is worked out for (core cycles, ring cycles)
+# recommended ring settings (core cycles, ring cycles)
 RING_SETTINGS = {
-    "idle_interval": 16,
-    "watchdog": 300,
+    "idle_interval": 8,
+    "watchdog": 150,
     "local_wait": 600,
-    "final_wait": int((BLOCK_NS - BLOCK_WORDS * CORE_NS - 60.0) / CORE_NS),
+    "final_wait": 2060,
 }
+
+# hand figures of the ring-latency budget (ns)
+STREAM_NS = BLOCK_WORDS * CORE_NS
+DECLARE_NS = 3.8
+WINDOW_MARGIN_NS = 20.0
 
 
 def send_delay(index, latency_ns):
@@ -928,16 +967,15 @@ def send_delay(index, latency_ns):
     return LOCAL_FILL_NS + TX_CROSS_NS + index * (latency_ns + HOP_NS)
 
 
-def replay_window_for(latency_ns, watchdog, margin_ns=20.0, queueing_ns=0.0):
+def replay_window_for(latency_ns, watchdog, margin_ns=WINDOW_MARGIN_NS, queueing_ns=0.0):
     """Replay window of node k in core cycles.
 
-    It spans D, the link round trip, one packet (a packet cut in mid-flight is lost
-    too) and the node's own send delay, so that every block whose partial can have
-    been lost is replayed.
+    The oldest block that node k can have lost completed
+    F + k (hop + L) + P + L + D + 3.8 ns before the declaration.
     """
     def window(index):
-        span = watchdog * CORE_NS + 2 * latency_ns + PACKET_NS + send_delay(index, latency_ns) + margin_ns
-        span += queueing_ns
+        span = STREAM_NS + index * (HOP_NS + latency_ns) + PACKET_NS + latency_ns + watchdog * CORE_NS
+        span += DECLARE_NS + margin_ns + queueing_ns
         return int(span / CORE_NS)
     return window
 

@@ -30,6 +30,8 @@ module bingol_urc_tb;
   localparam logic [7:0] OP_POLL_REG = 8'h0E;
   localparam logic [7:0] OP_DFE_DRAIN = 8'h10;
   localparam logic [7:0] OP_SET_BASE = 8'h11;
+  localparam logic [7:0] OP_REG_HOLD = 8'h12;
+  localparam logic [7:0] OP_IDLE_CHECK = 8'h13;
 
   // link modes and flags
   localparam int LINK_NORMAL = 0;
@@ -40,6 +42,9 @@ module bingol_urc_tb;
   localparam int DFE_SHORT = 2;
   localparam int DFE_STRAY = 4;
   localparam int RX_ERROR = 1;
+  localparam int RX_IDLE_CUT = 2;
+  localparam int RX_HEADER_ONLY = 16;
+  localparam int RX_GAPS = 32;
 
   // clocks
   real core_period = 0.941;
@@ -344,6 +349,7 @@ module bingol_urc_tb;
     logic [31:0] amplitude;
     int unsigned start;
     int flags;
+    int parameter_value;
   } rx_packet_t;
 
   rx_packet_t rx_queue[2][$];
@@ -368,6 +374,7 @@ module bingol_urc_tb;
     bit busy = 1'b0;
     int word = 0;
     int quiet = 0;
+    int gap = 0;
     logic [255:0] data = '0;
     logic valid = 1'b0;
     logic sop = 1'b0;
@@ -380,7 +387,17 @@ module bingol_urc_tb;
       sop <= 1'b0;
       eop <= 1'b0;
       error <= 1'b0;
-      if (busy) begin
+      if (busy && (current.flags & RX_IDLE_CUT) != 0 && word == current.parameter_value) begin
+        busy = 1'b0;
+        valid <= 1'b1;
+        sop <= 1'b1;
+        eop <= 1'b1;
+        data <= idle_word(link_mode[port] == LINK_RFAIL);
+        quiet = 0;
+      end else if (busy && gap > 0) begin
+        gap--;
+      end else if (busy) begin
+        if ((current.flags & RX_GAPS) != 0) gap = current.parameter_value;
         word++;
         valid <= 1'b1;
         data <= rx_payload(current, word - 1);
@@ -393,10 +410,12 @@ module bingol_urc_tb;
       end else if (rx_queue[port].size() > 0 && cycle >= base + rx_queue[port][0].start
                    && link_mode[port] != LINK_STOPPED) begin
         current = rx_queue[port].pop_front();
-        busy = 1'b1;
+        busy = (current.flags & RX_HEADER_ONLY) == 0;
         word = 0;
+        gap = 0;
         valid <= 1'b1;
         sop <= 1'b1;
+        eop <= (current.flags & RX_HEADER_ONLY) != 0;
         data <= {192'd0, current.header};
         quiet = 0;
       end else if (link_last_idle[port] || (quiet >= IDLE_GAP
@@ -433,6 +452,7 @@ module bingol_urc_tb;
     int payload_at;
     int id;
     int group;
+    int choice;
   } expect_t;
 
   expect_t expected[2][$];
@@ -443,6 +463,8 @@ module bingol_urc_tb;
   int tx_ready_period[2] = '{0, 0};
   int sums_seen[2] = '{0, 0};
   int idles_seen[2] = '{0, 0};
+  int idle_interval[2] = '{0, 0};
+  int idle_spacings_checked[2] = '{0, 0};
 
   function automatic bit header_matches(input logic [63:0] seen, input logic [63:0] wanted);
     logic [63:0] field_mask;
@@ -480,6 +502,13 @@ module bingol_urc_tb;
       end
     end
     expected[port][found].matched = 1'b1;
+
+    // the other packets of a choice are no longer wanted
+    if (expected[port][found].choice != 0) begin
+      foreach (expected[port][k]) begin
+        if (expected[port][k].choice == expected[port][found].choice) expected[port][k].matched = 1'b1;
+      end
+    end
     for (int w = 1; w <= 32; w++) begin
       logic [255:0] want;
       want = payload_store[expected[port][found].payload_at + w - 1];
@@ -519,6 +548,8 @@ module bingol_urc_tb;
     int reset_cycles = 0;
     int ready_count = 0;
     logic ready_now;
+    int ring_cycle = 0;
+    int last_word = -1;
     wire [255:0] data = (port == 0) ? east_tx_data : west_tx_data;
     wire valid = (port == 0) ? east_tx_valid : west_tx_valid;
     wire sop = (port == 0) ? east_tx_sop : west_tx_sop;
@@ -535,6 +566,27 @@ module bingol_urc_tb;
       end else begin
         reset_cycles <= 0;
       end
+
+      // exactly IDLE_INTERVAL quiet ring cycles go before an idle packet, never more before any word
+      ring_cycle++;
+      if (!ring_tx_rst_n || !ready || tx_ready_mode[port] != 0 || idle_interval[port] == 0
+          || cycle <= truncation_until) begin
+        last_word = -1;
+      end else if (valid && sop && last_word >= 0) begin
+        if (data[1:0] == PTYPE_IDLE && ring_cycle - last_word - 1 != idle_interval[port]) begin
+          fail($sformatf("%s tx: idle packet after %0d quiet ring cycles, IDLE_INTERVAL is %0d", port_name(port),
+                         ring_cycle - last_word - 1, idle_interval[port]));
+        end else if (ring_cycle - last_word - 1 > idle_interval[port]) begin
+          fail($sformatf("%s tx: %0d quiet ring cycles before a sum packet, IDLE_INTERVAL is %0d", port_name(port),
+                         ring_cycle - last_word - 1, idle_interval[port]));
+        end
+        idle_spacings_checked[port]++;
+      end else if (!valid && last_word >= 0 && ring_cycle - last_word - 1 > idle_interval[port] + 1) begin
+        fail($sformatf("%s tx: no word for %0d ring cycles, IDLE_INTERVAL is %0d", port_name(port),
+                       ring_cycle - last_word - 1, idle_interval[port]));
+        last_word = -1;
+      end
+      if (valid && ready && ring_tx_rst_n) last_word = ring_cycle;
 
       if (valid && ready) begin
         if (sop) begin
@@ -606,29 +658,27 @@ module bingol_urc_tb;
 
   // ----------------------------------------------------------------------
   // register ring master
-  logic [7:0] reg_frame_out[7];
-  bit reg_send = 1'b0;
-  int reg_send_index = 0;
+  typedef logic [7:0] reg_bytes_t[7];
+
+  logic [8:0] reg_stream[$];
   logic [7:0] reg_frame_in[7];
   int reg_in_count = 0;
-  bit reg_frame_done = 1'b0;
-  logic [7:0] reg_frame_seen[7];
+  reg_bytes_t reg_frames_seen[$];
   int reg_reset_cycles = 0;
 
   always @(posedge reg_clk) begin
     reg_in_valid <= 1'b0;
-    if (reg_send) begin
-      reg_in_valid <= 1'b1;
-      reg_in_data <= reg_frame_out[reg_send_index];
-      reg_send_index++;
-      if (reg_send_index == 7) reg_send = 1'b0;
+    if (reg_stream.size() > 0) begin
+      logic [8:0] item;
+      item = reg_stream.pop_front();
+      reg_in_valid <= item[8];
+      reg_in_data <= item[7:0];
     end
     if (reg_out_valid) begin
       reg_frame_in[reg_in_count] = reg_out_data;
       reg_in_count++;
       if (reg_in_count == 7) begin
-        reg_frame_seen = reg_frame_in;
-        reg_frame_done = 1'b1;
+        reg_frames_seen.push_back(reg_frame_in);
         reg_in_count = 0;
       end
     end else begin
@@ -645,24 +695,76 @@ module bingol_urc_tb;
     end
   end
 
-  // one frame out, one frame back; `answered` is 0 after a timeout
-  task automatic reg_frame(input logic [7:0] hop, input logic [7:0] op, input logic [7:0] address,
-                           input logic [31:0] data, output logic [7:0] reply[7], output bit answered);
-    @(negedge reg_clk);
-    reg_frame_out = '{hop, op, address, data[7:0], data[15:8], data[23:16], data[31:24]};
-    reg_send_index = 0;
-    reg_frame_done = 1'b0;
-    reg_send = 1'b1;
+  task automatic reg_queue_frame(input logic [7:0] hop, input logic [7:0] op, input logic [7:0] address,
+                                 input logic [31:0] data);
+    logic [7:0] bytes[7];
+    bytes = '{hop, op, address, data[7:0], data[15:8], data[23:16], data[31:24]};
+    foreach (bytes[k]) reg_stream.push_back({1'b1, bytes[k]});
+  endtask
+
+  // wait for `count` frames back; `answered` is 0 after a timeout
+  task automatic reg_collect(input int count, output bit answered);
     answered = 1'b0;
     for (int k = 0; k < REG_TIMEOUT; k++) begin
       @(negedge reg_clk);
-      if (reg_frame_done) begin
+      if (reg_frames_seen.size() >= count) begin
         answered = 1'b1;
         break;
       end
     end
-    reply = reg_frame_seen;
-    reg_frame_done = 1'b0;
+  endtask
+
+  // one frame out, one frame back
+  task automatic reg_frame(input logic [7:0] hop, input logic [7:0] op, input logic [7:0] address,
+                           input logic [31:0] data, output logic [7:0] reply[7], output bit answered);
+    @(negedge reg_clk);
+    reg_frames_seen.delete();
+    reg_queue_frame(hop, op, address, data);
+    reg_collect(1, answered);
+    reply = answered ? reg_frames_seen[0] : '{default: 8'h00};
+    reg_frames_seen.delete();
+  endtask
+
+  // a frame that arrives while this node's response is pending leaves after the response
+  task automatic reg_held_frame(input logic [7:0] address, input logic [31:0] expected, input int delay);
+    bit answered;
+    reg_bytes_t reply;
+    reg_bytes_t passed;
+    reg_bytes_t second;
+    @(negedge reg_clk);
+    reg_frames_seen.delete();
+    reg_queue_frame(8'h00, 8'h02, address, 32'd0);
+    reg_stream.push_back(9'h000);
+    reg_queue_frame(8'h00, 8'h81, 8'h0C, 32'h5AC3_9600 | address);
+
+    // send the next request as soon as the response is in, while the held frame still drains
+    reg_collect(1, answered);
+    repeat (delay) reg_stream.push_back(9'h000);
+    if (answered) reg_queue_frame(8'h00, 8'h02, 8'h00, 32'd0);
+    reg_collect(3, answered);
+    if (!answered) begin
+      fail($sformatf("register ring: %0d frames back from a read with a frame behind it", reg_frames_seen.size()));
+      reg_frames_seen.delete();
+      return;
+    end
+    reply = reg_frames_seen[0];
+    passed = reg_frames_seen[1];
+    second = reg_frames_seen[2];
+    reg_frames_seen.delete();
+    if (second[1] != 8'h82 || second[2] != 8'h00 || {second[6], second[5], second[4], second[3]} != 32'hB1C0_0004) begin
+      fail($sformatf("register ring: read of ID after a held frame answered %02h %02h %02h%02h%02h%02h", second[1],
+                     second[2], second[6], second[5], second[4], second[3]));
+    end
+    if (reply[0] != 8'h00 || reply[1] != 8'h82 || reply[2] != address
+        || {reply[6], reply[5], reply[4], reply[3]} != expected) begin
+      fail($sformatf("register ring: first frame back %02h %02h %02h %02h%02h%02h%02h, expected the read of %02h",
+                     reply[0], reply[1], reply[2], reply[6], reply[5], reply[4], reply[3], address));
+    end
+    if (passed[0] != 8'h00 || passed[1] != 8'h81 || passed[2] != 8'h0C
+        || {passed[6], passed[5], passed[4], passed[3]} != (32'h5AC3_9600 | address)) begin
+      fail($sformatf("register ring: held frame came back as %02h %02h %02h %02h%02h%02h%02h", passed[0], passed[1],
+                     passed[2], passed[6], passed[5], passed[4], passed[3]));
+    end
   endtask
 
   task automatic reg_access(input bit write, input logic [7:0] address, input logic [31:0] data,
@@ -843,6 +945,7 @@ module bingol_urc_tb;
           packet.amplitude = argument(entry, 3);
           packet.start = argument(entry, 4);
           packet.flags = argument(entry, 5);
+          packet.parameter_value = argument(entry, 6);
           rx_queue[select[0]].push_back(packet);
         end
         OP_EXPECT: begin
@@ -852,6 +955,7 @@ module bingol_urc_tb;
           item.matched = 1'b0;
           item.id = argument(entry, 3);
           item.group = argument(entry, 4);
+          item.choice = argument(entry, 5);
           item.payload_at = payload_store.size();
           for (int w = 0; w < 32; w++) begin
             payload_store.push_back(script[pc]);
@@ -891,6 +995,8 @@ module bingol_urc_tb;
           tx_ready_period[select[0]] = argument(entry, 1);
         end
         OP_DFE_DRAIN: while (dfe_queue.size() > 0 || dfe_busy) @(posedge core_clk);
+        OP_REG_HOLD: reg_held_frame(argument(entry, 0), argument(entry, 1), argument(entry, 2));
+        OP_IDLE_CHECK: idle_interval[select[0]] = argument(entry, 0);
         default: begin
           fail($sformatf("script %s: unknown operation %02h at record %0d", test_name, op, pc - 1));
           return;
@@ -945,6 +1051,8 @@ module bingol_urc_tb;
     end
     $display("%0t ns: %0d sum packets and %0d idle packets checked on east tx, %0d and %0d on west tx",
              $realtime, sums_seen[0], idles_seen[0], sums_seen[1], idles_seen[1]);
+    $display("%0t ns: word spacing checked against IDLE_INTERVAL %0d times on east tx, %0d on west tx",
+             $realtime, idle_spacings_checked[0], idle_spacings_checked[1]);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
