@@ -463,6 +463,10 @@ def build_resets_script():
         when = round4 + (order + 1) * rm.BLOCK_WORDS + 40 + order * 30
         script.rx(WEST_PORT, order, 0x2400, 0x07, seed_of(2, order, 0x2400, 9), 14, when)
     script.optional_keys.update((order, 0x2400) for order in range(8))
+
+    # a partial whose header arrives inside the core reset must be dropped whole, uncounted
+    inside = rm.header_low(1, 0, 0, 10, 0x07, 32, 0x2400)
+    script.rx_raw(WEST_PORT, inside, core_reset + 10)
     script.run_model(core_reset)
     script.flush_expect()
 
@@ -498,6 +502,8 @@ def build_resets_script():
     script.run_model(100 + 3000)
     script.flush_expect()
     script.wait_expect(40000)
+    script.reg_read(counter_address("cnt_drop"), 0)
+    script.reg_read(counter_address("cnt_rx_err_w"), 0)
     script.end()
     return script
 
@@ -935,10 +941,19 @@ def run_finals():
     # case 6: the next block starts at every offset from the end of the partial that a MERGE takes
     merges = 4900
     ts6 = 0xB400
+
+    # Space the carriers so that the final of the previous carrier's next block has left before
+    # the partial ends. Otherwise that final holds the combiner and the MERGE never starts.
+    spacing = 520
     for number in range(16):
         carrier = number
-        base = merges + number * 400
+        base = merges + number * spacing
         offset = number * 5
+
+        # Keep the later blocks clear of the few cycles in which the MERGE is being started. A
+        # block that starts there turns the MERGE into a passed partial or not, by cycle timing.
+        if number:
+            offset += 5
         begin = script.dfe(carrier, ts6, seed_of(11, carrier, ts6, own), 16, base)
         header = script.rx(WEST_PORT, carrier, ts6, 0x7F, seed_of(11, carrier, ts6, 9), 12, begin + 80)
         script.dfe(carrier, ts6 + 0x100, seed_of(11, carrier, ts6 + 0x100, own), 16, header + 92 + offset)
@@ -955,7 +970,7 @@ def run_finals():
 
     # a break of the head's output link: late and missing partials of the eastbound direction are
     # dropped and counted, because its port is no longer the final port
-    silent = merges + 16 * 400 + 600
+    silent = merges + 16 * spacing + 600
     back = silent + 2500
     script.link_mode(EAST_PORT, silent, LINK_SILENT)
     script.link_mode(EAST_PORT, back, LINK_NORMAL)

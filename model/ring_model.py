@@ -589,7 +589,23 @@ class Node:
             queue = self.queues[direction]
             if not queue:
                 return
-            if not self.serve(direction, queue[0]):
+            if self.serve(direction, queue[0]):
+                continue
+
+            # A head final does not wait behind a partial that cannot start yet, such as one
+            # whose packet has not ended. It takes the combiner first, as the RTL request does.
+            if self.roles[direction] != HEAD or queue[0]["kind"] != "remote":
+                return
+            position = next((index for index, entry in enumerate(queue) if entry["kind"] == "final"), None)
+            if position is None:
+                return
+            final = queue[position]
+            del queue[position]
+            queue.appendleft(final)
+            if not self.serve(direction, final):
+                if queue and queue[0] is final:
+                    queue.popleft()
+                    queue.insert(position, final)
                 return
 
     def start_stream(self, direction, entry, length_ns, packet):
@@ -771,6 +787,7 @@ class Node:
         self.release_align(entry, direction)
         slot = self.slots[packet.carrier]
         slot.merging.discard(direction)
+        self.busy_until[direction] = self.sim.now
         if slot.ts == packet.ts and slot.state == COMPLETE:
             slot.head_mask |= packet.mask
             slot.contrib.update(packet.contrib)
@@ -780,7 +797,6 @@ class Node:
                 self.queue_final(packet.carrier)
             elif slot.final_due and not slot.merging:
                 self.final_timeout(packet.carrier, slot.ts)
-        self.busy_until[direction] = self.sim.now
         self.wake_all()
 
     def record_tx(self, port, packet, time):
