@@ -459,8 +459,10 @@ The head sends a final (LOCAL of slot c with ``head_mask`` and the final flag)
 when the mask becomes full, or FINAL_WAIT cycles after the block completed if
 no final has been sent by then (``cnt_final_incomplete`` if the mask is not
 full). A final never starts while a MERGE of its slot is running. It waits for
-the MERGE and carries the mask that results. A head with a ring size of 1
-sends each final at once.
+the MERGE and carries the mask that results. A final does not wait behind a
+partial that cannot start yet, such as one whose packet has not ended or that
+waits for its local block, and takes the combiner first. A head with a ring
+size of 1 sends each final at once.
 
 The head sends exactly one final per timestamp and carrier. Each aligner keeps,
 per carrier, the timestamp of the newest final that has left the node, whether
