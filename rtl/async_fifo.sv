@@ -189,8 +189,11 @@ module async_fifo #(
       end
     end
 
+    // The reader's own reset is left out of rd_valid, so the reset tree does not run on into the
+    // reader's data enables. The reader is in reset in that cycle too, and out_valid clears at
+    // the next edge.
     assign rd_data = out_data;
-    assign rd_valid = out_valid & ~rd_stop;
+    assign rd_valid = out_valid & ~(rd_req | wr_req_at_rd | wr_req_at_rd_d);
   end else begin : g_output_mux
     // The head word is read straight from the storage, so the reader must register it. The
     // path starts at write-clock flops and is covered by the constraint between the clocks.
