@@ -4,7 +4,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/bingol_urc.toml
 PYTHON ?= python3
 
-.PHONY: all ci bench mutants coverage cases xcheck signoff clean
+.PHONY: all ci bench mutants coverage cases xcheck clean
 
 all: place
 

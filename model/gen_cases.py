@@ -493,6 +493,10 @@ def build_resets_script():
     script.reset(CORE, 50)
     script.drain()
     script.wait(300)
+
+    # read the counters before start() clears them: the partial inside the reset left no trace
+    script.reg_read(counter_address("cnt_drop"), 0)
+    script.reg_read(counter_address("cnt_rx_err_w"), 0)
     script.rfail(EAST_PORT, 0)
 
     # reprogram and run a clean round

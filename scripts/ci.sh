@@ -25,7 +25,7 @@ step() {
 }
 
 step "lock, design and bench" signoff run signoff/bingol_urc.toml --only lock,design,bench --out build/signoff_ci_bench
-step "mutants" signoff run signoff/bingol_urc.toml --only mutants --out build/signoff_ci_mutants
+step "mutants and coverage" signoff run signoff/bingol_urc.toml --only mutants,coverage --out build/signoff_ci_mutants
 step "four-state reset check" make --no-print-directory xcheck
 step "flow through placement" make --no-print-directory place
 step "early sign-off on the placed database" make --no-print-directory early
