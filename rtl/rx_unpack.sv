@@ -203,11 +203,14 @@ module rx_unpack
 
   // Header fields and block words share one register, because hdr_valid and word_valid never
   // come together. The header keeps its own bit positions, so hdr_* are valid only with hdr_valid.
+  // The register loads in every cycle, because it is read only in the cycle after do_hdr or
+  // do_word. Keeping the take decision and the FIFO flush off its 128 enables saves the levels
+  // that the receive FIFO's far side cannot afford.
   always_ff @(posedge clk) begin
-    if (do_hdr) begin
+    if ((fifo_kind == KIND_DATA) & high_half) begin
+      data_reg <= fifo_data[255:128];
+    end else begin
       data_reg <= fifo_data[127:0];
-    end else if (do_word) begin
-      data_reg <= high_half ? fifo_data[255:128] : fifo_data[127:0];
     end
   end
 
