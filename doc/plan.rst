@@ -696,16 +696,27 @@ on its other port (the final replay above), which the coverage sweep does not
 include.
 
 The reference model computes the same figures by simulation, sweeping a break
-on every link, both fibres, and the phase of the break within a block
-(``python3 model/ring_coverage.py``). Its result is entered here with the run
-that produced it.
+on every link, both fibres or one, and the phase of the break within a block
+(``python3 model/ring_coverage.py --workers 4``, model of commit 68e8143, DFE at
+live rate, head final replay off).
 
-==================================================  ===============  =================
+==================================================  ===============  ==========================
 Figure                                              Hand derivation  Reference model
-==================================================  ===============  =================
-Largest L with every single break covered, ring 8   29.2 ns          not yet run
-First-node queueing, 16 blocks back to back         363.8 ns         not yet run
-==================================================  ===============  =================
+==================================================  ===============  ==========================
+Largest L with every single break covered, ring 8   29.2 ns          none (see below)
+Largest L with breaks on links 2 to 6 covered       29.2 ns          21 ns
+First-node queueing, 16 blocks back to back         363.8 ns         363.8 ns
+==================================================  ===============  ==========================
+
+The model finds two cases that the hand derivation leaves out, and both stay
+open. A break on link 0 or 1 loses one final at any latency: the turned node
+replays a block whose partial had already crossed the link, the replayed
+reverse partial reaches the head first by the shorter path and is merged, and
+the complete working partial is then dropped as an overlap. A break on the
+head's output link loses two finals while the head's final replay is off in
+the model. On links 2 to 6 the first loss comes at 22 ns, because the replay
+window takes 60.2 ns for the node's own send delay where the model's node needs
+about 69 ns before its header leaves.
 
 
 Other margins
