@@ -11,7 +11,8 @@ in the rules as then written. No requirement was eased.
 You select a testbench run with ``+test=NAME``. The runs are workload,
 resets, first, head, replay, break, head_reverse, gated, late, finals, races
 and ports, and ``make xcheck`` runs the four-state reset check. The table
-names the runs and model checks that cover each case. It records no results.
+names the runs and model checks that cover each case. All twelve runs pass on
+commit caef6a9 (``signoff run --only design,bench``).
 
 .. list-table::
    :header-rows: 1
@@ -32,9 +33,12 @@ names the runs and model checks that cover each case. It records no results.
      - Cut-through hops (about 90 ns), a replay window bounded by time and
        sent oldest first, and the coverage derived (29 ns per crossing).
        Partials whose local block is gone pass without the node's bit.
-     - fixed, ``ts_aligner``, ``replay_seq``
-     - replay (turn and replay at each offset), break, late. The coverage
-       sweep (``make coverage``) has not been run.
+     - open in part: links 2 to 6 covered to 21 ns in the model against
+       29 ns by hand; links 0 and 1 lose one final through a duplicate
+       replay, and the head's output link loses two without final replay
+     - replay (turn and replay at each offset), break, late, and the sweep
+       ``python3 model/ring_coverage.py --workers 4`` (figures in the
+       specification, *Ring-latency budget*)
    * - R2
      - serious
      - A replay that owns one phase of a fixed four-cycle bank schedule
