@@ -81,9 +81,10 @@ Size and lane count
 most four samples a cycle, so five lanes would add area without throughput.
 
 The plan expected about 50,000 cells. The first synthesis of the full RTL gave
-154,776 cells (run first_full_place), and the RTL with the reduced FIFOs and
-queues gave 124,247 (run reduced_queues_place). The count is set by the four
-256-bit clock-crossing FIFOs, the history and the two aligners. The lane count
+154,776 cells (run first_full_place). The RTL with the reduced FIFOs and
+queues gave 124,247 (run reduced_queues_place), and the trial placement gave
+129,539 (run trial_place). The count is set by the four 256-bit clock-crossing
+FIFOs, the history and the two aligners. The lane count
 scales only the combiners and the ingress, about a fifth of the logic in the
 first run, so three lanes would save a few percent and cost a gearbox in front
 of the 128-bit words. ``LANES`` therefore stays 4.
@@ -94,8 +95,7 @@ Run                     After         As placed    Standard-cell area with scan
 ======================  ============  ===========  ==============================
 first_full_place        154,776       148,024      21,682 um2
 reduced_queues_place    124,247       119,931      17,080 um2
-final placement         *to be        *to be       *to be entered*
-                        entered*      entered*
+trial_place             129,539       125,094      17,638 um2
 ======================  ============  ===========  ==============================
 
 
