@@ -16,11 +16,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# Hold scan_en at 0 for sign-off of the functional mode. The flow leaves it
-# free, so that shift paths through the scan inputs also get hold repair.
-if {[info exists ::SIGNOFF_MODE] || [info exists ::env(SIGNOFF_MODE)]} {
-  set_case_analysis 0 [get_ports scan_en]
-}
+# Hold scan_en at 0, because this mode never shifts. Left free, it times
+# paths from the port into every scan enable and across clock domains that
+# never occur. The flow repairs shift hold in a pass of its own.
+set_case_analysis 0 [get_ports scan_en]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

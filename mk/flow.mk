@@ -5,6 +5,9 @@ FLOW_HOME ?= /opt/orfs/flow
 OPENROAD ?= $(FLOW_HOME)/../tools/install/OpenROAD/bin/openroad
 WORK_HOME ?= $(REPO_DIR)/build/flow
 FLOW_VARIANT ?= base
+
+# Placement and routing results depend on the thread count, so it is fixed.
+FLOW_CORES = 8
 RESULTS = $(WORK_HOME)/results/asap7/bingol_urc/$(FLOW_VARIANT)
 LOGS = $(WORK_HOME)/logs/asap7/bingol_urc/$(FLOW_VARIANT)
 
@@ -15,10 +18,10 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(REPO_DIR)/flow/config.mk \
   WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) \
-  NUM_CORES=4 DONT_USE_CELLS="$(DONT_USE)" \
+  NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS="$(DONT_USE)" \
   $(if $(VERILOG_FILES),VERILOG_FILES="$(VERILOG_FILES)")
 
-.PHONY: synth floorplan place early check-floorplan check-floorplan-bad picture
+.PHONY: synth floorplan place cts route final early check-floorplan check-floorplan-bad picture
 
 # SRAM views for the fast corner, renamed
 FAST_RAM_LIBS = $(WORK_HOME)/lib/fakeram_256x128_fast.lib $(WORK_HOME)/lib/fakeram7_64x256_fast.lib
@@ -38,6 +41,26 @@ floorplan: synth
 place: floorplan
 	$(ORFS) place
 	$(REPO_DIR)/flow/check_logs.sh $(LOGS) 3_
+
+cts: place
+	$(ORFS) cts
+	$(REPO_DIR)/flow/check_logs.sh $(LOGS) 4_
+
+# Shift hold is repaired in a session of its own, with the shift
+# constraints, and its database replaces the tree step's for routing.
+$(RESULTS)/4_2_shift_hold.odb: $(RESULTS)/4_1_cts.odb $(REPO_DIR)/flow/shift_hold.tcl $(REPO_DIR)/constraints/shift.sdc
+	rm -f $@
+	cp $(REPO_DIR)/constraints/shift.sdc $(RESULTS)/4_shift.sdc
+	$(ORFS) run RUN_SCRIPT=$(REPO_DIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
+	test -s $@
+	cp $@ $(RESULTS)/4_cts.odb
+
+route: cts $(RESULTS)/4_2_shift_hold.odb
+	$(ORFS) route
+	$(REPO_DIR)/flow/check_logs.sh $(LOGS) 5_
+
+final: route
+	$(ORFS) finish
 
 early:
 	cd $(REPO_DIR) && signoff run signoff/bingol_urc.toml --early $(RESULTS)/3_place.odb --out build/signoff_early

@@ -1,0 +1,117 @@
+# Core clock trunk and regional gates
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set tap_buffer BUFx12f_ASAP7_75t_L
+set tap_gate AND2x6_ASAP7_75t_L
+set gates {u_cg_east.u_icg u_cg_west.u_icg u_cg_align.u_icg u_cg_replay.u_icg}
+
+# Estimate clock wires on M5, where the trees are routed, instead of the
+# platform's 51 ohm/um.
+set_wire_rc -clock -layer M5
+
+# Find the cell that drives an instance pin
+proc driver_of {pin_name} {
+  set iterm [[ord::get_db_block] findITerm $pin_name]
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
+    }
+  }
+  error "Nothing drives $pin_name"
+}
+
+# Split the ungated sinks off the port net behind a tap buffer
+set port_net [[$block findBTerm core_clk] getNet]
+set gate_pins {}
+set ungated_iterms {}
+foreach iterm [$port_net getITerms] {
+  set inst [$iterm getInst]
+  if {[$inst getName] in $gates} {
+    lappend gate_pins [$inst getName]/[[$iterm getMTerm] getName]
+  } else {
+    lappend ungated_iterms $iterm
+  }
+}
+if {[llength $gate_pins] != 4} {
+  error "core_clk reaches [llength $gate_pins] of the four regional gates"
+}
+
+# Put the taps at the centre line, level with the centre of the core
+# domain's sinks
+set sum_y 0.0
+set count 0
+set region_nets [list $port_net]
+foreach name $gates {
+  lappend region_nets [[[$block findInst $name] findITerm GCLK] getNet]
+}
+foreach net $region_nets {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || [$inst getName] in $gates} continue
+    lassign [$inst getLocation] x y
+    set sum_y [expr {$sum_y + $y}]
+    incr count
+  }
+}
+set tap_x [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
+set tap_y [expr {round($sum_y / $count / $dbu)}]
+puts [format "Clock taps at %.1f %.1f um, centre of %d core sinks" $tap_x $tap_y $count]
+
+# The tree builder skips a net that a buffer already drives, so the ungated
+# tap is an AND gate with one input tied high, close to a gate's delay.
+set db [ord::get_db]
+set ungated_tap [odb::dbInst_create $block [$db findMaster $tap_gate] clk_tap_ungated]
+set tie [odb::dbInst_create $block [$db findMaster TIEHIx1_ASAP7_75t_L] clk_tap_ungated_tie]
+set tie_net [odb::dbNet_create $block clk_tap_ungated_high]
+set ungated_net [odb::dbNet_create $block core_clk_ungated]
+$ungated_net setSigType CLOCK
+[$tie findITerm H] connect $tie_net
+[$ungated_tap findITerm B] connect $tie_net
+[$ungated_tap findITerm Y] connect $ungated_net
+foreach iterm $ungated_iterms {
+  $iterm disconnect
+  $iterm connect $ungated_net
+}
+[$ungated_tap findITerm A] connect $port_net
+$ungated_tap setLocation [expr {round($tap_x * $dbu)}] [expr {round(($tap_y - 4.0) * $dbu)}]
+$ungated_tap setPlacementStatus PLACED
+$tie setLocation [expr {round(($tap_x + 2.0) * $dbu)}] [expr {round(($tap_y - 4.0) * $dbu)}]
+$tie setPlacementStatus PLACED
+global_connect
+
+# Move the gates next to the taps, on both sides of the centre line
+set offsets {{4.0 2.0} {-4.0 2.0} {4.0 -2.0} {-4.0 -2.0}}
+foreach name $gates offset $offsets {
+  set inst [$block findInst $name]
+  lassign $offset dx dy
+  $inst setLocation [expr {round(($tap_x + $dx) * $dbu)}] [expr {round(($tap_y + $dy) * $dbu)}]
+  $inst setPlacementStatus PLACED
+}
+
+# Buffer the trunk at its end and at the south edge
+set tap_pins [concat $gate_pins [$ungated_tap getName]/A]
+insert_buffer -buffer_cell $trunk_buffer -net core_clk -load_pins $tap_pins \
+  -location [list $tap_x $tap_y] -buffer_name clk_trunk_end -net_name core_clk_taps
+set trunk_end [driver_of [lindex $gate_pins 0]]
+set root_y [expr {[$core yMin] / double($dbu) + 3.0}]
+insert_buffer -buffer_cell $trunk_buffer -net core_clk -load_pins [$trunk_end getName]/A \
+  -location [list $tap_x $root_y] -buffer_name clk_trunk_root -net_name core_clk_trunk
+
+# Build a tree below each tap and in the other four domains only
+set tree_nets [list [[$ungated_tap findITerm Y] getNet]]
+foreach name $gates {
+  lappend tree_nets [[[$block findInst $name] findITerm GCLK] getNet]
+}
+foreach port {east_rx_clk west_rx_clk ring_tx_clk reg_clk} {
+  lappend tree_nets [[$block findBTerm $port] getNet]
+}
+set tree_names {}
+foreach net $tree_nets {
+  lappend tree_names [$net getName]
+}
+puts "Clock trees below: $tree_names"
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
+  -buf_list $tap_buffer -root_buf $tap_buffer -clk_nets $tree_names]
