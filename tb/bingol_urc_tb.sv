@@ -355,9 +355,17 @@ module bingol_urc_tb;
   rx_packet_t rx_queue[2][$];
   int link_mode[2] = '{LINK_NORMAL, LINK_NORMAL};
   bit link_last_idle[2] = '{1'b0, 1'b0};
+  bit header_burst[2] = '{1'b0, 1'b0};
 
   function automatic logic [255:0] idle_word(input bit rfail);
     return make_header(PTYPE_IDLE, 1'b0, rfail, 4'd0, 8'd0, 6'd0, 32'd0);
+  endfunction
+
+  // an idle header with its check byte inverted
+  function automatic logic [63:0] failed_header();
+    logic [255:0] word;
+    word = idle_word(1'b0);
+    return {~word[63:56], word[55:0]};
   endfunction
 
   function automatic logic [255:0] rx_payload(input rx_packet_t packet, input int word);
@@ -406,6 +414,12 @@ module bingol_urc_tb;
           error <= (current.flags & RX_ERROR) != 0;
           busy = 1'b0;
         end
+        quiet = 0;
+      end else if (header_burst[port]) begin
+        valid <= 1'b1;
+        sop <= 1'b1;
+        eop <= 1'b1;
+        data <= {192'd0, failed_header()};
         quiet = 0;
       end else if (rx_queue[port].size() > 0 && cycle >= base + rx_queue[port][0].start
                    && link_mode[port] != LINK_STOPPED) begin
@@ -869,6 +883,62 @@ module bingol_urc_tb;
              answered ? "answered" : "dropped whole");
   endtask
 
+  // read a register and compare all 32 bits
+  task automatic expect_register(input logic [7:0] address, input logic [31:0] wanted, input string what);
+    logic [7:0] response;
+    logic [31:0] value;
+    reg_read(address, response, value);
+    if (response != 8'h82 || value != wanted) begin
+      fail($sformatf("register %02h %s: reply %02h value %0d, expected %0d", address, what, response, value,
+                     wanted));
+    end else begin
+      $display("  %0t ns register %02h %s: %0d as expected", $realtime, address, what, value);
+    end
+  endtask
+
+  // A core reset flushes both receive FIFOs, so no header that arrives during the reset may be
+  // counted. Failed headers fill every receive cycle of the reset, and the last one is sampled just
+  // before core_rst_n rises, because only a header that late would outlast a missing flush.
+  task automatic core_reset_flush();
+    rx_packet_t late_header;
+    $display("%0t ns: core reset with a failed header in every receive cycle", $realtime);
+
+    // let both neighbours finish their packets
+    while (neighbour[0].busy || neighbour[1].busy || rx_queue[0].size() != 0 || rx_queue[1].size() != 0) begin
+      @(posedge core_clk);
+    end
+
+    // reset the core under the failed headers
+    truncation_until = cycle + 3000;
+    core_rst_n = 1'b0;
+    header_burst = '{1'b1, 1'b1};
+    repeat (50) @(posedge core_clk);
+    @(negedge west_rx_clk);
+    header_burst = '{1'b0, 1'b0};
+    @(posedge west_rx_clk);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    repeat (40) @(posedge core_clk);
+
+    // check that none of them was counted
+    expect_register(8'h11, 32'd0, "cnt_rx_hdr_err_e after failed headers inside a core reset");
+    expect_register(8'h12, 32'd0, "cnt_rx_hdr_err_w after failed headers inside a core reset");
+
+    // send one failed header on each port after the reset
+    late_header.header = failed_header();
+    late_header.seed = 32'd0;
+    late_header.amplitude = 32'd1;
+    late_header.start = 0;
+    late_header.flags = RX_HEADER_ONLY;
+    late_header.parameter_value = 0;
+    base = cycle;
+    rx_queue[0].push_back(late_header);
+    rx_queue[1].push_back(late_header);
+    repeat (100) @(posedge core_clk);
+    expect_register(8'h11, 32'd1, "cnt_rx_hdr_err_e after one failed header");
+    expect_register(8'h12, 32'd1, "cnt_rx_hdr_err_w after one failed header");
+  endtask
+
   // ----------------------------------------------------------------------
   // script interpreter
   logic [255:0] script[SCRIPT_DEPTH];
@@ -1041,6 +1111,7 @@ module bingol_urc_tb;
     reg_forwarding();
 
     if (errors == 0) run_script();
+    if (errors == 0 && test_name == "resets") core_reset_flush();
 
     $display("%0t ns: DFE offered beats in %0d cycles, %0d accepted, held off in %0d cycles (longest %0d)",
              $realtime, dfe_valid_cycles, dfe_accepted_beats, dfe_stall_cycles, dfe_longest_stall);
