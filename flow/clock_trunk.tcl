@@ -3,24 +3,41 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set trunk_buffer BUFx16f_ASAP7_75t_L
-set tap_buffer BUFx12f_ASAP7_75t_L
-set tap_gate AND2x6_ASAP7_75t_L
+set trunk_buffer BUFx16f_ASAP7_75t_SL
+set tap_buffer BUFx12f_ASAP7_75t_SL
+set tap_gate AND2x6_ASAP7_75t_SL
+set gate_master ICGx4_ASAP7_75t_SL
 set gates {u_cg_east.u_icg u_cg_west.u_icg u_cg_align.u_icg u_cg_replay.u_icg}
 
 # Estimate clock wires on M5, where the trees are routed, instead of the
 # platform's 51 ohm/um.
 set_wire_rc -clock -layer M5
 
-# Find the cell that drives an instance pin
-proc driver_of {pin_name} {
-  set iterm [[ord::get_db_block] findITerm $pin_name]
-  foreach other [[$iterm getNet] getITerms] {
-    if {[$other isOutputSignal]} {
-      return [$other getInst]
+# Take the SRAM clock pins off the nets, so that the tree builder makes no
+# separate macro tree, which clocked them up to 170 ps before the flops. They
+# go on the nearest leaf of their region's tree after it is built.
+set ::trunk_macros {}
+set region_roots [list [[$block findBTerm core_clk] getNet] clk_tap_ungated]
+foreach name $gates {
+  lappend region_roots [[[$block findInst $name] findITerm GCLK] getNet] $name
+}
+foreach port {east_rx_clk west_rx_clk ring_tx_clk reg_clk} {
+  set net [[$block findBTerm $port] getNet]
+  lappend region_roots $net $port
+}
+foreach {net root} $region_roots {
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend ::trunk_macros [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] $root]
+      $iterm disconnect
     }
   }
-  error "Nothing drives $pin_name"
+}
+puts "Clock pins of [llength $::trunk_macros] SRAMs taken off their nets"
+
+# Drive each region from a stronger, faster gate than the RTL's
+foreach name $gates {
+  [$block findInst $name] swapMaster [[ord::get_db] findMaster $gate_master]
 }
 
 # Split the ungated sinks off the port net behind a tap buffer
@@ -91,13 +108,12 @@ foreach name $gates offset $offsets {
   $inst setPlacementStatus PLACED
 }
 
-# Buffer the trunk at its end and at the south edge
+# Buffer the trunk at the south edge. One buffer drives the 90 um of trunk
+# and the five taps, which saved a stage of about 30 ps against a second
+# buffer at the taps.
 set tap_pins [concat $gate_pins [$ungated_tap getName]/A]
-insert_buffer -buffer_cell $trunk_buffer -net core_clk -load_pins $tap_pins \
-  -location [list $tap_x $tap_y] -buffer_name clk_trunk_end -net_name core_clk_taps
-set trunk_end [driver_of [lindex $gate_pins 0]]
 set root_y [expr {[$core yMin] / double($dbu) + 3.0}]
-insert_buffer -buffer_cell $trunk_buffer -net core_clk -load_pins [$trunk_end getName]/A \
+insert_buffer -buffer_cell $trunk_buffer -net core_clk -load_pins $tap_pins \
   -location [list $tap_x $root_y] -buffer_name clk_trunk_root -net_name core_clk_trunk
 
 # Build a tree below each tap and in the other four domains only

@@ -5,6 +5,7 @@ set ::clock_tree_built 1
 read_sdc $::env(PROJECT_SDC)
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+source [file join [file dirname [info script]] clock_balance.tcl]
 report_clock_latency -clock core_clk
 
 # Repair setup and hold of the functional mode
