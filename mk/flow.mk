@@ -67,8 +67,9 @@ early:
 
 # Display controls need the GUI, and the GUI wrote no image on the offscreen
 # Qt platform, so the picture runs under xvfb-run.
+PICTURE_STAGE ?= 3_place
 picture:
-	ODB=$(RESULTS)/3_place.odb IMAGE=$(WORK_HOME)/place.png WIDTH=800 DENSITY=$(DENSITY) \
+	ODB=$(RESULTS)/$(PICTURE_STAGE).odb IMAGE=$(WORK_HOME)/$(PICTURE_STAGE).png WIDTH=800 DENSITY=$(DENSITY) \
 	  xvfb-run -a -s "-screen 0 1600x1200x24" $(OPENROAD) -gui -no_splash $(REPO_DIR)/scripts/layout_picture.tcl
 
 check-floorplan:
