@@ -19,7 +19,7 @@ clock-report:
 # command. Every step runs, and the target fails if any of them did.
 signoff: final
 	@status=0; \
-	for step in clock-report scan-flush handoff; do \
+	for step in clock-report scan-flush scan-flush-bad handoff; do \
 	  $(MAKE) --no-print-directory -C $(REPO_DIR) $$step || { echo "signoff: $$step FAILED"; status=1; }; \
 	done; \
 	cd $(REPO_DIR) && $(SIGNOFF) run $(CONFIG) > build/signoff.log 2>&1 || status=1; \

@@ -31,6 +31,9 @@ step "flow through placement" make --no-print-directory place
 step "early sign-off on the placed database" make --no-print-directory early
 step "floorplan and scan check" make --no-print-directory check-floorplan
 step "floorplan check on a broken input" make --no-print-directory check-floorplan-bad
+placed=build/flow/results/asap7/bingol_urc/base/3_place.odb
+step "scan shift through every chain of the placed design" make --no-print-directory scan-flush ODB=$placed
+step "scan shift on a broken chain" make --no-print-directory scan-flush-bad ODB=$PWD/$placed
 
 echo
 for name in "${failures[@]}"; do
