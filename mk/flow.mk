@@ -46,16 +46,17 @@ cts: place
 	$(ORFS) cts
 	$(REPO_DIR)/flow/check_logs.sh $(LOGS) 4_
 
-# Shift hold is repaired in a session of its own, with the shift
-# constraints, and its database replaces the tree step's for routing.
-$(RESULTS)/4_2_shift_hold.odb: $(RESULTS)/4_1_cts.odb $(REPO_DIR)/flow/shift_hold.tcl $(REPO_DIR)/constraints/shift.sdc
+# The scan enable tree and shift hold are repaired in a session of its own,
+# with the shift constraints, and its database replaces the tree step's for
+# routing.
+$(RESULTS)/4_2_scan_repair.odb: $(RESULTS)/4_1_cts.odb $(REPO_DIR)/flow/scan_repair.tcl $(REPO_DIR)/constraints/shift.sdc
 	rm -f $@
 	cp $(REPO_DIR)/constraints/shift.sdc $(RESULTS)/4_shift.sdc
-	$(ORFS) run RUN_SCRIPT=$(REPO_DIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
+	$(ORFS) run RUN_SCRIPT=$(REPO_DIR)/flow/scan_repair.tcl RUN_LOG_NAME_STEM=4_2_scan_repair
 	test -s $@
 	cp $@ $(RESULTS)/4_cts.odb
 
-route: cts $(RESULTS)/4_2_shift_hold.odb
+route: cts $(RESULTS)/4_2_scan_repair.odb
 	$(ORFS) route
 	$(REPO_DIR)/flow/check_logs.sh $(LOGS) 5_
 
