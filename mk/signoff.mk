@@ -1,6 +1,7 @@
 # Bingol-URC sign-off of the final layout
 
 CLOCK_REPORT = $(REPO_DIR)/build/clock_report
+SIGNOFF_JOBS = 12
 
 .PHONY: signoff clock-report
 
@@ -15,13 +16,18 @@ clock-report:
 	  cat $(CLOCK_REPORT)/clock_$$corner.rpt; \
 	done
 
-# Build the layout, run the project's own checks, then the sign-off
-# command. Every step runs, and the target fails if any of them did.
+# Build the layout, then run the sign-off command beside the project's own
+# checks. The command writes its figures to runs/signoff.csv for the record
+# check of later runs. Every step runs, and the target fails if any of them
+# did.
 signoff: final
-	@status=0; \
+	@cd $(REPO_DIR) && rm -f build/signoff.status && \
+	  { $(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --record > build/signoff.log 2>&1; echo $$? > build/signoff.status; } & \
+	status=0; \
 	for step in clock-report scan-flush scan-flush-bad handoff; do \
 	  $(MAKE) --no-print-directory -C $(REPO_DIR) $$step || { echo "signoff: $$step FAILED"; status=1; }; \
 	done; \
-	cd $(REPO_DIR) && $(SIGNOFF) run $(CONFIG) > build/signoff.log 2>&1 || status=1; \
-	grep -E "^(PASS|FAIL|OPEN|N/A|SIGNOFF)" build/signoff.log; \
+	wait; \
+	grep -E "^(PASS|FAIL|OPEN|N/A|SIGNOFF)" $(REPO_DIR)/build/signoff.log; \
+	[ "$$(cat $(REPO_DIR)/build/signoff.status)" = 0 ] || status=1; \
 	exit $$status
