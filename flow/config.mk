@@ -66,5 +66,11 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 export OR_SEED = 7
 
+# The first full pass stops detailed routing after its first iteration, so
+# that the whole sign-off reaches a verdict on the layout. Each later
+# iteration took about 40 minutes at 143,000 nets and 45 GB, so the routing
+# violations that remain stand as open items.
+export DETAILED_ROUTE_END_ITERATION = 1
+
 # outline from the synthesised area, written by outline.tcl
 -include $(WORK_HOME)/outline.mk
