@@ -66,9 +66,9 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 export OR_SEED = 7
 
-# The first full pass stops detailed routing after its first iteration, so
-# that the whole sign-off reaches a verdict on the layout. Each later
-# iteration took about 40 minutes at 143,000 nets and 45 GB, so the routing
+# The first full pass stops detailed routing after iterations 0 and 1, so
+# that the whole sign-off reaches a verdict on the layout. Each iteration
+# took 30 to 40 minutes at 143,000 nets and up to 45 GB, and the routing
 # violations that remain stand as open items.
 export DETAILED_ROUTE_END_ITERATION = 1
 
