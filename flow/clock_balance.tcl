@@ -76,7 +76,7 @@ foreach macro $::trunk_macros {
 estimate_parasitics -placement
 foreach {load x y} $sram_buffers {
   insert_buffer -buffer_cell $macro_buffer -load_pins $load -location [list $x $y] \
-    -buffer_name clk_sram -net_name clk_sram
+    -buffer_name clk_sram -net_name clk_sram_net
 }
 estimate_parasitics -placement
 
@@ -112,7 +112,7 @@ foreach root $regions {
     set x [expr {$x / double([$block getDbUnitsPerMicron]) - 3.0}]
     set y [expr {$y / double([$block getDbUnitsPerMicron])}]
     insert_buffer -buffer_cell $delay_buffer -load_pins $load -location [list $x $y] \
-      -buffer_name clk_balance -net_name clk_balance
+      -buffer_name clk_balance -net_name clk_balance_net
     estimate_parasitics -placement
     incr count
     set middle [lindex [region_midrange $root] 0]

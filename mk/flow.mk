@@ -62,6 +62,13 @@ route: cts $(RESULTS)/4_2_scan_repair.odb
 
 final: route
 	$(ORFS) finish
+	$(MAKE) --no-print-directory -C $(REPO_DIR) $(RESULTS)/6_final.names
+
+# Rename nets that share an instance's name in the final database, which
+# Verilog readers refuse. The stamp is written after the database.
+$(RESULTS)/6_final.names: $(RESULTS)/6_final.odb $(REPO_DIR)/flow/net_names.tcl
+	ODB=$(RESULTS)/6_final.odb $(OPENROAD) -exit -no_init -no_splash $(REPO_DIR)/flow/net_names.tcl
+	touch $@
 
 early:
 	cd $(REPO_DIR) && signoff run signoff/bingol_urc.toml --early $(RESULTS)/3_place.odb --out build/signoff_early
