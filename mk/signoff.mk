@@ -10,7 +10,7 @@ clock-report:
 	mkdir -p $(CLOCK_REPORT)
 	for corner in slow fast; do \
 	  echo "clock-report: $$corner corner"; \
-	  ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef CORNER=$$corner OUT=$(CLOCK_REPORT) REPO_DIR=$(REPO_DIR) \
+	  ODB=$(RESULTS)/6_final.odb RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules CORNER=$$corner OUT=$(CLOCK_REPORT) REPO_DIR=$(REPO_DIR) \
 	    $(OPENROAD) -exit -no_init -no_splash $(REPO_DIR)/scripts/clock_report.tcl > $(CLOCK_REPORT)/clock_$$corner.log 2>&1 \
 	    || { tail -20 $(CLOCK_REPORT)/clock_$$corner.log; exit 1; }; \
 	  cat $(CLOCK_REPORT)/clock_$$corner.rpt; \

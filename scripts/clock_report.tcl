@@ -21,7 +21,10 @@ read_db $::env(ODB)
 set ::clock_tree_built 1
 read_sdc $::env(REPO_DIR)/constraints/func.sdc
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-if {[info exists ::env(SPEF)] && $::env(SPEF) != ""} {
+if {[info exists ::env(RCX_RULES)] && $::env(RCX_RULES) != ""} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set parasitics "extracted from the routed database"
+} elseif {[info exists ::env(SPEF)] && $::env(SPEF) != ""} {
   read_spef $::env(SPEF)
   set parasitics "extracted ([file tail $::env(SPEF)])"
 } else {
