@@ -23,6 +23,8 @@ read_sdc $::env(REPO_DIR)/constraints/func.sdc
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 if {[info exists ::env(RCX_RULES)] && $::env(RCX_RULES) != ""} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $out_dir/clock_$corner.spef
+  read_spef $out_dir/clock_$corner.spef
   set parasitics "extracted from the routed database"
 } elseif {[info exists ::env(SPEF)] && $::env(SPEF) != ""} {
   read_spef $::env(SPEF)
