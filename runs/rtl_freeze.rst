@@ -1,0 +1,42 @@
+RTL freeze
+==========
+
+The RTL is frozen at commit caef6a9 (*Load the unpack word register in every cycle*). Every file
+under rtl/ is unchanged from that commit up to the first full pass, whose layout is built from
+it. A later change to the RTL needs a reason from a report, a review or a failing test, and the
+run record that makes the change names it.
+
+The first full pass asked for no RTL change. Its placement missed setup by 43.7 ps before the
+clock tree, and timing repair after the tree closed setup in the flow (WNS +0.3 ps with the
+tree's latencies, placement parasitics), so no report line calls for restructuring logic.
+
+Outline from the frozen netlist
+-------------------------------
+
+The outline is derived by flow/outline.tcl from the synthesised netlist of the frozen RTL, in the
+clean-clone run of the first full pass (commit 3ef1c7d, build from an empty folder). Every plain
+flop is counted at the area of its scan twin, because the flow swaps them all before
+placement. The core area is the cell and macro area over the 53% utilisation, and the width is
+the square root of the area times 1.3, rounded up to whole sites and rows.
+
+::
+
+   Outline derivation
+     standard cells as synthesised     16166.5 um2
+     with 21596 flops as scan flops       17740.8 um2
+     macros                            14348.0 um2
+     core at 53% utilisation          60545.0 um2
+     core 280.584 x 216.000 um (aspect 1.299, utilisation 52.95%)
+
+The die adds a 2.16 um margin on each side, so it is 284.904 x 220.320 um.
+
+===================================================== ==============================
+Item                                                  Value
+===================================================== ==============================
+Cells after synthesis                                 129,539, ten of them macros
+Flops                                                 21,606, 21,596 of them scan flops
+Standard-cell area with scan flops                    17,740.8 um2
+Macros, eight fakeram_256x128 and two fakeram7_64x256 14,348.0 um2
+Core                                                  280.584 x 216.000 um
+Utilisation of the core by cells and macros           52.95%
+===================================================== ==============================
