@@ -160,8 +160,8 @@ electrical                     scan_en tree slew up to 0.42 ns at 1,008 to 1,574
                                eight scan ports without a buffer
 routing, drc, lvs              3,461 router violations, 27 DRC markers on M4 and V4,
                                172 shorts, all from the unfinished detailed route
-gatesim                        every run fails at 1.9 ns: the testbench judges the
-                               transmit headers before the reset has acted
+gatesim                        every run failed at 1.9 ns: the testbench judged the
+                               transmit headers before the reset had acted
 ============================== ======================================================
 
 The scan shift simulation passed all twelve chains of the final layout (2,260 to 2,266 flops in
@@ -169,9 +169,15 @@ each core chain, 1,329, 1,329, 628 and 199 in the others), and its run with two 
 chain 4 swapped failed on chain 4 alone. The hand-off views were written: GDS, LEF, two
 netlists, SPEF, one Liberty model per corner and the SDC of both modes.
 
+The gate-level failure was the testbench's. Its transmit and register-ring monitors now judge
+nothing until their reset has been asserted for two cycles, because a gate-level start is
+random. With that change ``signoff run --only bench,gatesim`` on the same netlists passed all 24
+items (12 runs on the synthesised and 12 on the final netlist, from three random starts and from
+all ones), and the bench still passes all 12 runs.
+
 Next pass
 ---------
 
 Let the detailed router converge, repair timing on the routed database, buffer the scan ports
 and rebuild the scan enable tree against routed slews, feed the SRAM clock buffers from higher
-in the tree, and fix the testbench so that it judges no output before the reset has acted.
+in the tree.

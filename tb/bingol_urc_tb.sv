@@ -560,6 +560,7 @@ module bingol_urc_tb;
     bit in_packet = 1'b0;
     bit held_off = 1'b0;
     int reset_cycles = 0;
+    bit reset_seen = 1'b0;
     int ready_count = 0;
     logic ready_now;
     int ring_cycle = 0;
@@ -577,81 +578,85 @@ module bingol_urc_tb;
         if (reset_cycles >= 2 && valid) begin
           fail($sformatf("%s_tx_valid is 1 while ring_tx_rst_n is asserted", port_name(port)));
         end
+        if (reset_cycles >= 2) reset_seen <= 1'b1;
       end else begin
         reset_cycles <= 0;
       end
 
-      // exactly IDLE_INTERVAL quiet ring cycles go before an idle packet, never more before any word
-      ring_cycle++;
-      if (!ring_tx_rst_n || !ready || tx_ready_mode[port] != 0 || idle_interval[port] == 0
-          || cycle <= truncation_until) begin
-        last_word = -1;
-      end else if (valid && sop && last_word >= 0) begin
-        if (data[1:0] == PTYPE_IDLE && ring_cycle - last_word - 1 != idle_interval[port]) begin
-          fail($sformatf("%s tx: idle packet after %0d quiet ring cycles, IDLE_INTERVAL is %0d", port_name(port),
+      // judge nothing before the reset has acted, since a gate-level start is random
+      if (reset_seen) begin
+        // exactly IDLE_INTERVAL quiet ring cycles go before an idle packet, never more before any word
+        ring_cycle++;
+        if (!ring_tx_rst_n || !ready || tx_ready_mode[port] != 0 || idle_interval[port] == 0
+            || cycle <= truncation_until) begin
+          last_word = -1;
+        end else if (valid && sop && last_word >= 0) begin
+          if (data[1:0] == PTYPE_IDLE && ring_cycle - last_word - 1 != idle_interval[port]) begin
+            fail($sformatf("%s tx: idle packet after %0d quiet ring cycles, IDLE_INTERVAL is %0d", port_name(port),
+                           ring_cycle - last_word - 1, idle_interval[port]));
+          end else if (ring_cycle - last_word - 1 > idle_interval[port]) begin
+            fail($sformatf("%s tx: %0d quiet ring cycles before a sum packet, IDLE_INTERVAL is %0d", port_name(port),
+                           ring_cycle - last_word - 1, idle_interval[port]));
+          end
+          idle_spacings_checked[port]++;
+        end else if (!valid && last_word >= 0 && ring_cycle - last_word - 1 > idle_interval[port] + 1) begin
+          fail($sformatf("%s tx: no word for %0d ring cycles, IDLE_INTERVAL is %0d", port_name(port),
                          ring_cycle - last_word - 1, idle_interval[port]));
-        end else if (ring_cycle - last_word - 1 > idle_interval[port]) begin
-          fail($sformatf("%s tx: %0d quiet ring cycles before a sum packet, IDLE_INTERVAL is %0d", port_name(port),
-                         ring_cycle - last_word - 1, idle_interval[port]));
+          last_word = -1;
         end
-        idle_spacings_checked[port]++;
-      end else if (!valid && last_word >= 0 && ring_cycle - last_word - 1 > idle_interval[port] + 1) begin
-        fail($sformatf("%s tx: no word for %0d ring cycles, IDLE_INTERVAL is %0d", port_name(port),
-                       ring_cycle - last_word - 1, idle_interval[port]));
-        last_word = -1;
-      end
-      if (valid && ready && ring_tx_rst_n) last_word = ring_cycle;
+        if (valid && ready && ring_tx_rst_n) last_word = ring_cycle;
 
-      if (valid && ready) begin
-        if (sop) begin
-          if (in_packet && cycle > truncation_until) begin
-            fail($sformatf("%s tx: sop after %0d words of a packet", port_name(port), count));
-          end
-          in_packet = 1'b0;
-          count = 0;
-          held_off = 1'b0;
-          if (!header_ok(data)) begin
-            fail($sformatf("%s tx: header fails its check: %s", port_name(port), header_text(data[63:0])));
-          end else if (rfail_expect[port] != 2 && data[HDR_RFAIL] != rfail_expect[port][0]) begin
-            fail($sformatf("%s tx: rfail %0d, expected %0d in %s", port_name(port), data[HDR_RFAIL],
-                           rfail_expect[port], header_text(data[63:0])));
-          end else if (data[1:0] == PTYPE_IDLE) begin
-            if (!eop || data[55:4] != '0) begin
-              fail($sformatf("%s tx: bad idle packet %s eop %0d", port_name(port), header_text(data[63:0]), eop));
+        if (valid && ready) begin
+          if (sop) begin
+            if (in_packet && cycle > truncation_until) begin
+              fail($sformatf("%s tx: sop after %0d words of a packet", port_name(port), count));
             end
-            idles_seen[port]++;
-          end else if (eop) begin
-            fail($sformatf("%s tx: sum header with eop", port_name(port)));
-          end else begin
-            words[0] = data;
-            count = 1;
-            in_packet = 1'b1;
-          end
-        end else if (in_packet) begin
-          words[count] = data;
-          count++;
-          if (eop && count != 33) begin
-            if (cycle <= truncation_until) begin
-              $display("  %0t ns %s tx: packet cut after %0d words by a reset", $realtime, port_name(port), count);
+            in_packet = 1'b0;
+            count = 0;
+            held_off = 1'b0;
+            if (!header_ok(data)) begin
+              fail($sformatf("%s tx: header fails its check: %s", port_name(port), header_text(data[63:0])));
+            end else if (rfail_expect[port] != 2 && data[HDR_RFAIL] != rfail_expect[port][0]) begin
+              fail($sformatf("%s tx: rfail %0d, expected %0d in %s", port_name(port), data[HDR_RFAIL],
+                             rfail_expect[port], header_text(data[63:0])));
+            end else if (data[1:0] == PTYPE_IDLE) begin
+              if (!eop || data[55:4] != '0) begin
+                fail($sformatf("%s tx: bad idle packet %s eop %0d", port_name(port), header_text(data[63:0]), eop));
+              end
+              idles_seen[port]++;
+            end else if (eop) begin
+              fail($sformatf("%s tx: sum header with eop", port_name(port)));
             end else begin
-              fail($sformatf("%s tx: eop after %0d words", port_name(port), count));
+              words[0] = data;
+              count = 1;
+              in_packet = 1'b1;
             end
-            in_packet = 1'b0;
-          end else if (count == 33) begin
-            if (!eop) begin
-              fail($sformatf("%s tx: no eop on word 33 of %s", port_name(port), header_text(words[0][63:0])));
+          end else if (in_packet) begin
+            words[count] = data;
+            count++;
+            if (eop && count != 33) begin
+              if (cycle <= truncation_until) begin
+                $display("  %0t ns %s tx: packet cut after %0d words by a reset", $realtime, port_name(port), count);
+              end else begin
+                fail($sformatf("%s tx: eop after %0d words", port_name(port), count));
+              end
+              in_packet = 1'b0;
+            end else if (count == 33) begin
+              if (!eop) begin
+                fail($sformatf("%s tx: no eop on word 33 of %s", port_name(port), header_text(words[0][63:0])));
+              end
+              in_packet = 1'b0;
+              check_sum_packet(port, words);
             end
-            in_packet = 1'b0;
-            check_sum_packet(port, words);
+          end else if (cycle > truncation_until) begin
+            fail($sformatf("%s tx: word outside a packet (sop %0d eop %0d)", port_name(port), sop, eop));
           end
-        end else if (cycle > truncation_until) begin
-          fail($sformatf("%s tx: word outside a packet (sop %0d eop %0d)", port_name(port), sop, eop));
+        end else if (in_packet && ready && !valid && !held_off && cycle > truncation_until) begin
+          fail($sformatf("%s tx: packet %s ran dry after %0d words", port_name(port),
+                         header_text(words[0][63:0]), count));
         end
-      end else if (in_packet && ready && !valid && !held_off && cycle > truncation_until) begin
-        fail($sformatf("%s tx: packet %s ran dry after %0d words", port_name(port),
-                       header_text(words[0][63:0]), count));
+        if (in_packet && !ready) held_off = 1'b1;
       end
-      if (in_packet && !ready) held_off = 1'b1;
     end
 
     // ready pattern, driven from the ring clock
@@ -679,6 +684,7 @@ module bingol_urc_tb;
   int reg_in_count = 0;
   reg_bytes_t reg_frames_seen[$];
   int reg_reset_cycles = 0;
+  bit reg_reset_seen = 1'b0;
 
   always @(posedge reg_clk) begin
     reg_in_valid <= 1'b0;
@@ -688,7 +694,7 @@ module bingol_urc_tb;
       reg_in_valid <= item[8];
       reg_in_data <= item[7:0];
     end
-    if (reg_out_valid) begin
+    if (reg_out_valid && reg_reset_seen) begin
       reg_frame_in[reg_in_count] = reg_out_data;
       reg_in_count++;
       if (reg_in_count == 7) begin
@@ -704,6 +710,7 @@ module bingol_urc_tb;
     if (!reg_rst_n) begin
       reg_reset_cycles <= reg_reset_cycles + 1;
       if (reg_reset_cycles >= 2 && reg_out_valid) fail("reg_out_valid is 1 while reg_rst_n is asserted");
+      if (reg_reset_cycles >= 2) reg_reset_seen <= 1'b1;
     end else begin
       reg_reset_cycles <= 0;
     end

@@ -11,7 +11,7 @@ macros and `LANES` = 4.
 ![Routed layout](runs/first_full_pass.png)
 
 The design has been through one full pass from RTL to GDS, and `make signoff` has reached a
-verdict on it. It is not signed off: the verdict is SIGNOFF FAIL, with 20 checks passing and gatesim, routing, drc, lvs, slack, clocks and electrical failing, each miss listed in signoff/pending. The RTL is frozen at commit caef6a9 (see
+verdict on it. It is not signed off: the verdict is SIGNOFF FAIL, with 20 checks passing and gatesim, routing, drc, lvs, slack, clocks and electrical failing. gatesim failed on a testbench fault (it judged the transmit and register-ring outputs before the reset had acted); with the testbench fixed, `signoff run --only bench,gatesim` passes all 24 items on the same netlists. Every other miss is listed in signoff/pending. The RTL is frozen at commit caef6a9 (see
 runs/rtl_freeze.rst).
 
 ## Targets and measured figures
@@ -46,7 +46,8 @@ in the last column on the same RTL.
 Closed:
 - The RTL of every unit in the plan, with all ten macros at their sizes, lints and passes all
   twelve testbench runs, and the workload meets the throughput goal. The RTL is frozen.
-- Function checks of the sign-off: design, bench, coverage and mutants pass, and so do equiv
+- Function checks of the sign-off: design, bench, coverage and mutants pass, gatesim passes on
+  the synthesised and the final netlist after the testbench fix, and so do equiv
   (final netlist against synthesis), rtl (final netlist against the RTL), structure, crossings
   and size.
 - The flow from RTL to GDS: floorplan, macros, pins and power grid from the project's hooks,
@@ -69,8 +70,6 @@ Open, each with its figure in signoff/pending:
 - Electrical: the `scan_en` tree breaks the slew limit at 1,008 pins (0.40 ns against 0.32),
   and eight scan ports have no buffer. One reg_clk flop's clock pin has 92 ps of slew at TT.
 - Core insertion delay at SS is 362.1 ps against 350, set by the four history SRAMs.
-- Gate-level simulation fails in every run at 1.9 ns, because the testbench judges the transmit
-  headers before the reset has acted. This is a testbench fault; no netlist fault was found.
 - Size: 129,539 cells after synthesis and 143,151 placed, against about 50,000 planned. The size
   check passes against its ceiling.
 - Ring-latency coverage: a break on link 0 or 1 loses one final at any latency through a
