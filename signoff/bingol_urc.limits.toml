@@ -116,3 +116,10 @@ macro_mw.fakeram7_64x256 = 3.0
 figure = "ingress_rate_per_lane"
 value = "bench_ingress_samples_per_kcycle / bench_lanes"
 min = 990
+
+# outline fixed at RTL freeze: 53% utilisation of the frozen netlist, 1.3:1,
+# die 284.904 x 220.320 um
+[[goal]]
+figure = "die_area_um2"
+min = 62700
+max = 62840
