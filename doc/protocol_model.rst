@@ -122,6 +122,9 @@ covered by a late DFE. Only one break happens in a run. The coverage check
 accepts any final lost on a broken fibre, so it cannot show whether such a
 final could have been replayed.
 
+The message model was written before the reverse hold at the head and does not
+contain it. It has not been run again since the hold was added.
+
 The pipeline model has one slot and no final send, so the rule that a final
 waits for a running MERGE is not checked there. A MERGE issues a read only when
 the write-back queue has room for every word in flight. This is how the model
@@ -196,6 +199,23 @@ port changes, if the slot still holds that block and the final came from the
 slot. The fronthaul partner keeps the first final of each timestamp and
 carrier and drops a repeat. A replay is cancelled when a newer final has left
 first, because the replay would otherwise arrive out of order on its path.
+
+Duplicate replay at the head. This one was found by the ring coverage sweep of
+the reference model, not by the message model. Both fibres of link 0 break just
+after the partial {0} of block T has crossed it. Node 0 declares the break and
+replays T on its reverse port, because its replay window reaches back past T.
+The replay needs one crossing to the head and the working partial {0..6} six
+hops, so the head merged {0} first and then dropped the complete partial as an
+overlap. A break on link 1 does the same with {0, 1}. The fix is that the head
+holds a reverse partial while its working receive port is up, if the block
+completed before the current stretch of reverse sums began and ``head_mask``
+holds only the own bit. The hold ends when a working partial of the block has
+merged, after which the overlap rule drops a duplicate, or FINAL_WAIT -
+LOCAL_WAIT cycles after the block completed. A stretch of sums begins with a
+sum that arrives after a quiet of FINAL_WAIT - LOCAL_WAIT cycles, so that live
+reverse partials after a break are not held. Held partials still fill the
+head's reverse align bank, and in the coverage sweep a break on link 0 loses
+one final from 32 ns per crossing on, when that bank overflows.
 
 The watchdog rule of the specification, which counts packets of any type and
 sets the flag from the own watchdog only, gave no false break on any
@@ -279,3 +299,8 @@ Each counterexample above becomes a testbench case.
      - A break is declared at every cycle offset in both directions.
      - The first replay word reaches the reverse adder 6 cycles after the
        break register is set.
+   * - 10
+     - At the head, the reverse partial {0} of T arrives 415 ns after T
+       completed and the working partial {0..6} 749 ns after (break on link 0,
+       L = 20 ns), and the same for link 1 and other latencies.
+     - One final of T with the full mask. The reverse partial is dropped.

@@ -113,7 +113,8 @@ def main():
     parser.add_argument("--fine-step", type=float, default=1.0, help="latency step near the edge in ns")
     parser.add_argument("--phase-step", type=float, default=13.0, help="break phase step in ns")
     parser.add_argument("--workers", type=int, default=2)
-    parser.add_argument("--final-replay", action="store_true", help="let the head send its finals again on a turn")
+    parser.add_argument("--no-final-replay", dest="final_replay", action="store_false",
+                        help="keep the head from sending its finals again when its final port changes")
     parser.add_argument("--window-margin", type=float, default=rm.WINDOW_MARGIN_NS,
                         help="ns added to the replay window of every node")
     parser.add_argument("--quick", action="store_true", help="coarse sweep for a smoke test")
@@ -132,7 +133,7 @@ def main():
     print(f"settings: D {settings['watchdog']} cycles, idle interval {settings['idle_interval']} ring cycles, "
           f"final wait {settings['final_wait']} cycles, local wait {settings['local_wait']} cycles, "
           f"head final replay {'on' if args.final_replay else 'off'}")
-    print(f"replay window of node k: F + k (hop + L) + P + L + D + {rm.DECLARE_NS} ns "
+    print(f"replay window of node k: S + k (hop + L) + P + 2L + D + {rm.DECLARE_NS} ns "
           f"+ {args.window_margin:.0f} ns, cut-through hop {rm.HOP_NS:.0f} ns")
     print("breaks: every link, both fibres or one, cut at either end, phase in steps of "
           f"{phase_step} ns (live) and {8 * phase_step} ns (back to back)")
@@ -158,7 +159,7 @@ def main():
             print(f"  {FIBRE_NAMES[fibre]:16s} | {' '.join(cells)}")
     print()
 
-    # link 7 carries finals only, and finals lost there before the declaration are not sent again
+    # figures over links 0 to 6, since link 7 carries finals only
     for pattern, (swept, worst) in results.items():
         for fibres in ((None,), (None, rm.EAST), (rm.WEST,), FIBRES):
             covered = largest_covered(swept, worst, range(LINKS - 1), fibres)

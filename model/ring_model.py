@@ -301,6 +301,8 @@ class Node:
         self.roles = [None, None]
         self.turned = False
         self.final_stamp = [None] * CARRIERS
+        self.sum_last = [None, None]
+        self.sum_open = [None, None]
         self.update_roles()
 
     # configuration helpers
@@ -441,6 +443,9 @@ class Node:
                                 carrier, slot.ts)
         self.wake_all()
 
+    def hold_limit_ns(self):
+        return max(self.cfg["final_wait"] - self.cfg["local_wait"], 0) * CORE_NS
+
     def slot_holds(self, carrier, ts):
         slot = self.slots[carrier]
         return slot.state == COMPLETE and slot.ts == ts
@@ -538,6 +543,13 @@ class Node:
             return None
         direction = EAST if port == WEST else WEST
         role = self.roles[direction]
+
+        # a sum after a quiet of FINAL_WAIT - LOCAL_WAIT opens a new stretch of sums
+        if not packet.final:
+            last = self.sum_last[direction]
+            if last is None or now - last >= self.hold_limit_ns() - 1e-9:
+                self.sum_open[direction] = now
+            self.sum_last[direction] = now
         entry = {"kind": "remote", "packet": packet, "time": now, "end": None, "ok": None,
                  "port": port}
         if packet.final:
@@ -742,6 +754,20 @@ class Node:
             if holds:
                 if packet.mask & slot.head_mask:
                     return self.drop_entry(direction, entry, "cnt_overlap")
+
+                # Hold a reverse partial of a block that completed before its stretch of reverse
+                # sums began, until a working partial has merged or FINAL_WAIT - LOCAL_WAIT after
+                # completion, while the working receive port is up. A turned node replays blocks
+                # whose working partial may have passed the break, and merging the replay first
+                # would drop the complete partial as an overlap.
+                work = self.cfg["work_dir"]
+                release = slot.done_time + self.hold_limit_ns()
+                opened = self.sum_open[direction]
+                if direction != work and not self.break_state[rx_port(work)] \
+                        and slot.head_mask == self.own_bit and opened is not None \
+                        and slot.done_time < opened and now < release - 1e-9:
+                    self.sim.at(release, self.wake, direction)
+                    return False
                 if slot.merging:
                     return False
                 self.queues[direction].popleft()
@@ -833,10 +859,11 @@ class Ring:
                 node_config["role_west"] = CFG_HEAD
             window = base.get("replay_window_per_node")
             if window:
-                node_config["replay_window"] = window(index)
+                node_config["replay_window"] = window(index, index == size - 1)
             self.nodes.append(Node(self.sim, node_config, f"node{index}", track_data))
         self.cut = None
         self.fronthaul = {}
+        self.partner_heard = {True: 0.0, False: 0.0}
         self.open_entries = {}
         for index, node in enumerate(self.nodes):
             east_neighbour = (index + 1) % size
@@ -866,9 +893,10 @@ class Ring:
             # the fronthaul partner sits in the middle of the head's link: it takes finals off,
             # forwards other sums and sends its own idle packets on both halves
             if link == self.size - 1:
-                if packet.ptype != 1:
-                    return
                 if distance is not None and distance < 0.5 and time + distance * travel >= cut["time"]:
+                    return
+                self.sim.at(time + travel / 2, self._partner_hear, eastbound)
+                if packet.ptype != 1:
                     return
                 if packet.final:
                     self.sim.at(time + travel / 2, self._fronthaul, packet.copy())
@@ -880,7 +908,9 @@ class Ring:
                         return
                     good = reach + PACKET_NS < cut["time"]
                 receive_port = WEST if eastbound else EAST
-                self.sim.at(time + travel, self._deliver, self.nodes[receiver], receive_port, packet.copy(), good)
+                item = packet.copy()
+                item.rfail = self.partner_rfail(eastbound, time + travel / 2)
+                self.sim.at(time + travel, self._deliver, self.nodes[receiver], receive_port, item, good)
                 return
 
             good = True
@@ -896,6 +926,13 @@ class Ring:
             self.sim.at(time + travel, self._deliver, self.nodes[receiver], receive_port, item, good)
         return sink
 
+    def _partner_hear(self, eastbound):
+        self.partner_heard[eastbound] = self.sim.now
+
+    def partner_rfail(self, eastbound, time):
+        """The partner's flag on a packet that it sends on, set by its watchdog on the other half."""
+        return int(time - self.partner_heard[not eastbound] > self.config["watchdog"] * CORE_NS)
+
     def _partner_idle(self, eastbound):
         """Idle packet from the partner to node 0 (eastbound) or to the head (westbound)."""
         period = (self.config["idle_interval"] + 1) * RING_NS
@@ -907,6 +944,7 @@ class Ring:
                 return
         node = self.nodes[0] if eastbound else self.nodes[self.size - 1]
         idle = Packet(0, 0, 0, ptype=0)
+        idle.rfail = self.partner_rfail(eastbound, self.sim.now)
         self.sim.at(self.sim.now + self.latency / 2, self._deliver, node, WEST if eastbound else EAST, idle, True)
 
     def _deliver(self, node, port, packet, good):
@@ -958,7 +996,7 @@ DEFAULT_CONFIG = {
     "node_index": 0, "ring_size": 8, "head_index": 7, "work_dir": EAST,
     "role_east": CFG_MEMBER, "role_west": CFG_MEMBER, "enable": 1, "shift": 3,
     "watchdog": 2000, "idle_interval": 64, "replay_window": 4000, "local_wait": 600,
-    "final_wait": 1500, "final_replay": False,
+    "final_wait": 1500, "final_replay": True,
 }
 
 # largest wait of a block at the first node when the DFE sends 16 blocks back to back
@@ -973,7 +1011,6 @@ RING_SETTINGS = {
 }
 
 # hand figures of the ring-latency budget (ns)
-STREAM_NS = BLOCK_WORDS * CORE_NS
 DECLARE_NS = 3.8
 WINDOW_MARGIN_NS = 20.0
 
@@ -987,11 +1024,18 @@ def replay_window_for(latency_ns, watchdog, margin_ns=WINDOW_MARGIN_NS, queueing
     """Replay window of node k in core cycles.
 
     The oldest block that node k can have lost completed
-    F + k (hop + L) + P + L + D + 3.8 ns before the declaration.
+    S + k (hop + L) + P + 2L + D + 3.8 ns before the declaration, where S is the
+    first node's send delay. A cut at the far end of the link takes the tail of the
+    block after one crossing, and the neighbour's last header needs a second one back.
     """
-    def window(index):
-        span = STREAM_NS + index * (HOP_NS + latency_ns) + PACKET_NS + latency_ns + watchdog * CORE_NS
+    def window(index, head=False):
+        span = send_delay(index, latency_ns) + PACKET_NS + 2 * latency_ns + watchdog * CORE_NS
         span += DECLARE_NS + margin_ns + queueing_ns
+
+        # the head's window serves its final replay, and a final leaves a MERGE and a fill
+        # after the last partial's header, not a cut-through hop
+        if head:
+            span += PACKET_NS + MERGE_NS + LOCAL_FILL_NS + TX_CROSS_NS - HOP_NS
         return int(span / CORE_NS)
     return window
 

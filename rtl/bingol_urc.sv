@@ -247,6 +247,8 @@ module bingol_urc
   logic [1:0]  role_w;
   logic        final_here_e;
   logic        final_here_w;
+  logic        hold_reverse_e;
+  logic        hold_reverse_w;
   logic        turn_e;
   logic        turn_w;
   logic        head_node;
@@ -691,6 +693,7 @@ module bingol_urc
     .final_wait(final_wait),
     .role(role_e),
     .final_here(final_here_e),
+    .hold_reverse(hold_reverse_e),
     .turn(turn_e),
     .first_valid(first_valid),
     .first_slot(first_slot),
@@ -840,6 +843,7 @@ module bingol_urc
     .final_wait(final_wait),
     .role(role_w),
     .final_here(final_here_w),
+    .hold_reverse(hold_reverse_w),
     .turn(turn_w),
     .first_valid(first_valid),
     .first_slot(first_slot),
@@ -1087,6 +1091,10 @@ module bingol_urc
     .cnt_break_e(cnt_break_e),
     .cnt_break_w(cnt_break_w)
   );
+
+  // hold reverse partials at the head while the working receive port is up
+  assign hold_reverse_e = head_node & work_dir & ~break_e;
+  assign hold_reverse_w = head_node & ~work_dir & ~break_w;
 
   // replay sequencer (history and replay region)
   replay_seq u_replay (

@@ -20,6 +20,7 @@ module ts_aligner
   // protection_ctrl and replay_seq
   input  logic [1:0] role,
   input  logic final_here,
+  input  logic hold_reverse,
   input  logic turn,
   input  logic first_valid,
   input  logic [3:0] first_slot,
@@ -244,6 +245,7 @@ module ts_aligner
   logic [31:0] e1_slot_ts;
   logic [1:0] e1_slot_state;
   logic [7:0] e1_head_mask;
+  logic [19:0] e1_done_time;
   logic [31:0] e1_diff;
   logic [31:0] e1_final_diff;
   logic [19:0] e1_elapsed;
@@ -260,6 +262,12 @@ module ts_aligner
   logic e2_timeout;
   logic e2_overlap;
   logic e2_after_final;
+  logic e2_alone;
+  logic e2_held;
+  logic [19:0] hold_limit;
+  logic [19:0] e1_done_age;
+  logic [19:0] sum_quiet;
+  logic [19:0] sum_open_age;
 
   // decision
   logic d_valid;
@@ -395,12 +403,14 @@ module ts_aligner
     e1_slot_ts <= slot_ts[p_carrier];
     e1_slot_state <= slot_state[p_carrier];
     e1_head_mask <= slot_head_mask[p_carrier];
+    e1_done_time <= slot_done_time[p_carrier];
   end
 
   // second stage: modular ts compares and the wait limit
   assign e1_diff = e1_slot_ts - e1_ts;
   assign e1_final_diff = e1_ts - final_ts[e1_carrier];
   assign e1_elapsed = now - e1_arrival;
+  assign e1_done_age = now - e1_done_time;
 
   always_ff @(posedge clk) begin
     if (rst | retry) begin
@@ -423,6 +433,35 @@ module ts_aligner
     e2_timeout <= (e1_elapsed >= {4'd0, local_wait});
     e2_overlap <= |(e1_mask & e1_head_mask);
     e2_after_final <= ~final_known[e1_carrier] | (~e1_final_diff[31] & (e1_final_diff != 32'd0));
+    e2_alone <= (e1_head_mask == own_mask);
+    e2_held <= (e1_done_age < hold_limit) & (e1_done_age > sum_open_age);
+  end
+
+  // A reverse partial at the head waits for a working partial of its block if the block
+  // completed before the current stretch of sums began, at most until FINAL_WAIT - LOCAL_WAIT
+  // after completion. A turned node also replays blocks whose working partial passed the break,
+  // and merging that replay first would drop the complete partial as an overlap.
+  always_ff @(posedge clk) begin
+    hold_limit <= (final_wait > {4'd0, local_wait}) ? final_wait - {4'd0, local_wait} : 20'd0;
+  end
+
+  // time the stretch of sums, which begins after a quiet of hold_limit cycles
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sum_quiet <= '1;
+      sum_open_age <= '1;
+    end else begin
+      if (hdr_valid && !hdr_final) begin
+        sum_quiet <= '0;
+      end else if (sum_quiet != '1) begin
+        sum_quiet <= sum_quiet + 20'd1;
+      end
+      if (hdr_valid && !hdr_final && (sum_quiet >= hold_limit)) begin
+        sum_open_age <= '0;
+      end else if (sum_open_age != '1) begin
+        sum_open_age <= sum_open_age + 20'd1;
+      end
+    end
   end
 
   // third stage: the start rule
@@ -467,7 +506,8 @@ module ts_aligner
       end else if (d_ended && e2_complete && e2_equal) begin
         d_drop = e2_overlap;
         d_count_overlap = e2_overlap;
-        d_claim = !e2_overlap && !merge_busy && !other_same_block;
+        d_claim = !e2_overlap && !merge_busy && !other_same_block
+          && !(hold_reverse && e2_alone && e2_held);
       end else if (d_ended && (late_block || e2_timeout)) begin
         // A late partial leaves as a final only on the final port. On the other port it is
         // dropped and counted, because only this direction's bank holds its words.

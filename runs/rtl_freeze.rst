@@ -40,3 +40,13 @@ Macros, eight fakeram_256x128 and two fakeram7_64x256 14,348.0 um2
 Core                                                  280.584 x 216.000 um
 Utilisation of the core by cells and macros           52.95%
 ===================================================== ==============================
+
+Changes after freeze
+--------------------
+
+* ``ts_aligner.sv``, ``bingol_urc.sv``: the head holds a reverse partial of a block that completed
+  before the current stretch of reverse sums began, until a working partial of that block has
+  merged or FINAL_WAIT - LOCAL_WAIT after completion, while its working receive port is up.
+  Asked for by the ring coverage sweep of the reference model (``model/ring_coverage.py``, one
+  final lost at every latency for a break on link 0 or 1) and by the bench run ``dup_replay``,
+  which fails on the frozen RTL with a final of mask 81 instead of ff.
