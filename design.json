@@ -43,7 +43,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=resets", "+test=first", "+test=head", "+test=replay", "+test=break", "+test=head_reverse", "+test=gated", "+test=late", "+test=finals", "+test=races", "+test=ports"]
+    "plusargs": ["+test=workload", "+test=resets", "+test=first", "+test=head", "+test=replay", "+test=break", "+test=gated", "+test=finals", "+test=races", "+test=ports", "+test=replay_pair", "+test=dup_replay"]
   },
   "spec": "doc/plan.rst",
   "model": "model/ring_model.py",

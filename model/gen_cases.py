@@ -31,6 +31,8 @@ OP_DFE_DRAIN = 0x10
 OP_SET_BASE = 0x11
 OP_REG_HOLD = 0x12
 OP_IDLE_CHECK = 0x13
+OP_RFAIL_PULSE = 0x14
+OP_REG_SUM = 0x15
 
 # port and domain numbers
 EAST_PORT, WEST_PORT = 0, 1
@@ -87,6 +89,7 @@ class Script:
         self.link_changes = [[], []]
         self.idles_until = [0, 0]
         self.optional_keys = set()
+        self.optional_sends = set()
         self.free_live_order = False
         self.live_group = {}
         self.manual = []
@@ -122,6 +125,10 @@ class Script:
     def reg_read(self, address, expected, mask=rm.MASK32, response=0x82):
         self.record(OP_REG_READ, 0, address, expected, mask, response)
 
+    def reg_sum(self, first, second, expected):
+        """Two registers whose values must add up to `expected`."""
+        self.record(OP_REG_SUM, 0, first, second, expected)
+
     def poll(self, address, expected, mask, timeout_cycles):
         self.record(OP_POLL_REG, 0, address, expected, mask, timeout_cycles)
 
@@ -148,6 +155,23 @@ class Script:
 
     def idle_check(self, port, interval):
         self.record(OP_IDLE_CHECK, port, interval)
+
+    def rfail_pulse(self, port, phase_bin, bins):
+        """One idle header with rfail and one without on the next ring cycle.
+
+        The bench sends the pair from the first ring edge whose phase against core_clk falls in
+        `phase_bin` of `bins`, so that a sweep of the bins covers every way that core_clk can
+        sample a level one ring cycle long.
+        """
+        self.record(OP_RFAIL_PULSE, port, phase_bin, bins)
+
+    def rfail_pulse_model(self, port, cycle):
+        """The same pair as the model sees it, sent at `cycle`."""
+        receive = rm.WEST if port == WEST_PORT else rm.EAST
+        for offset, flag in ((0.0, 1), (rm.RING_NS, 0)):
+            idle = rm.Packet(0, 0, 0, ptype=0)
+            idle.rfail = flag
+            self.sim.at(cycle * rm.CORE_NS + RX_LATENCY_NS + offset, self.node.rx_header, receive, idle)
 
     def expect_choice(self, cycle, port, packets, optional=False):
         """Exactly one of `packets` must leave on `port` (at most one if optional).
@@ -310,6 +334,7 @@ class Script:
                 continue
             optional = any(low <= time <= high for low, high in self.optional_windows)
             optional = optional or (packet.carrier, packet.ts) in self.optional_keys
+            optional = optional or (port, packet.carrier, packet.ts) in self.optional_sends
             optional = optional or packet.kind == "final_again"
             if LISTING:
                 print(f"  {self.name} expect {self.expect_count:3d} at {time / rm.CORE_NS:7.0f} "
@@ -784,8 +809,15 @@ def run_break():
     return script
 
 
-def run_head_reverse():
-    script = Script("head_reverse", "Head with a broken reverse receive port (second review case 3)")
+def restart_core(script):
+    """Reset the core between two parts of one run, so that the next part finds an empty history."""
+    script.drain()
+    script.wait(200)
+    script.reset(CORE, 50)
+    script.wait(100)
+
+
+def head_reverse_cases(script):
     watchdog = 300
     config = dict(rm.DEFAULT_CONFIG)
     config.update(node_index=7, ring_size=8, head_index=7, work_dir=rm.EAST, role_east=rm.CFG_HEAD,
@@ -814,8 +846,6 @@ def run_head_reverse():
     link_change(script, EAST_PORT, silent, LINK_SILENT, EAST_PORT, silent + watchdog + 60, 1)
     link_change(script, EAST_PORT, back, LINK_NORMAL, EAST_PORT, back + 200, 0)
     script.wait_expect(30000)
-    script.end()
-    return script
 
 
 def run_gated():
@@ -854,8 +884,7 @@ def run_gated():
     return script
 
 
-def run_late():
-    script = Script("late", "Late partials at member node 3 (second review case 6) and timestamp wrap")
+def late_cases(script):
     config = member_config(3, local_wait=300)
     script.mark("late: member node 3")
     start(script, config)
@@ -884,8 +913,6 @@ def run_late():
     counters = script.counters()
     for name in ("cnt_late_local", "cnt_missing_local"):
         script.reg_read(counter_address(name), counters[name])
-    script.end()
-    return script
 
 
 def head_config(**extra):
@@ -897,7 +924,8 @@ def head_config(**extra):
 
 
 def run_finals():
-    script = Script("finals", "Head finals: one final per block, late and missing partials, DFE during a MERGE")
+    script = Script("finals", "Head finals: one final per block, late and missing partials, DFE during a MERGE, "
+                                "and a broken reverse receive port")
     watchdog = 300
     config = head_config(local_wait=200, final_wait=900, watchdog=watchdog, final_replay=True)
     script.mark("finals: head node 7")
@@ -997,6 +1025,8 @@ def run_finals():
     counters = script.counters()
     for name in ("cnt_late_local", "cnt_missing_local", "cnt_drop", "cnt_overlap", "cnt_final_incomplete"):
         script.reg_read(counter_address(name), counters[name])
+    restart_core(script)
+    head_reverse_cases(script)
     script.end()
     return script
 
@@ -1012,7 +1042,8 @@ def combine_packet(script, carrier, ts, mask, remote_seed, remote_amplitude, loc
 
 
 def run_races():
-    script = Script("races", "Member node 3: a new block against a starting COMBINE, and both directions at once")
+    script = Script("races", "Member node 3: a new block against a starting COMBINE, both directions at once, "
+                                "and late partials")
     config = member_config(3, local_wait=300)
     script.mark("races: member node 3")
     start(script, config)
@@ -1100,6 +1131,8 @@ def run_races():
     script.reg_read(counter_address("cnt_final_lost"), 0)
     script.reg_read(counter_address("cnt_align_overflow_e"), 0)
     script.reg_read(counter_address("cnt_align_overflow_w"), 0)
+    restart_core(script)
+    late_cases(script)
     script.end()
     return script
 
@@ -1175,6 +1208,158 @@ def run_ports():
     return script
 
 
+def run_replay_pair():
+    script = Script("replay_pair", "First node 4 turned for two or three cycles: two replay requests back to back")
+    own = 4
+    config = member_config(own, watchdog=300, replay_window=600)
+    script.mark("replay_pair: member node 4")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+
+    # rfail on the working receive port makes the node first in the working direction
+    broken = 100
+    script.link_mode(WEST_PORT, broken, LINK_RFAIL)
+
+    # A one-word rfail level on the reverse port turns the node for two or three core cycles.
+    # The turn asks for a replay, and the end of the turn asks for the backlog of the working
+    # direction one or two cycles later. The east transmit port is held off during the first
+    # eight bursts, so that blocks 1 to 6 are complete and unsent with no stream running, and
+    # only the backlog can send them. These bursts sweep eight phases of the pulse against
+    # core_clk. In the last two bursts the link runs, and block 4 is being streamed at the turn.
+    held_bursts = 8
+    bursts = held_bursts + 2
+    period = 2000
+    steps = []
+    for burst in range(bursts):
+        base = 600 + burst * period
+        ts = 0x20000 + 0x100 * burst
+        first = None
+        for number in range(8):
+            carrier = (burst * 8 + number) % 16
+            begin = script.dfe(carrier, ts, seed_of(14, carrier, ts, own), 16, base + number * rm.BLOCK_WORDS)
+            if first is None:
+                first = begin
+        pulse = first + 7 * rm.BLOCK_WORDS + 16
+        script.rfail_pulse_model(EAST_PORT, pulse)
+        steps.append((base - 20, pulse, pulse + 200, burst < held_bursts))
+
+        # the turn may replay the oldest block of the window on the reverse port before it ends
+        script.optional_sends.add((WEST_PORT, burst * 8 % 16, ts))
+    script.run_model(600 + bursts * period + 2000)
+    script.flush_expect()
+
+    script.wait_until(broken)
+    script.link(WEST_PORT, LINK_RFAIL)
+    script.poll(REG_STATUS, 0xA2, 0xEF, 3000)
+    for burst, (hold, pulse, release, held) in enumerate(steps):
+        if held:
+            script.wait_until(hold)
+            script.tx_ready(EAST_PORT, 1, 1)
+        script.wait_until(pulse)
+        script.mark(f"burst {burst}: reverse rfail")
+        script.rfail_pulse(EAST_PORT, burst % held_bursts, held_bursts)
+        if held:
+            script.wait_until(release)
+            script.tx_ready(EAST_PORT, 0)
+    script.wait_expect(30000)
+    script.reg_read(REG_STATUS, 0xA2, 0xEF)
+    script.reg_read(counter_address("cnt_break_e"), bursts)
+    script.end()
+    return script
+
+
+DUPLICATE_LATENCIES = (0.0, 10.0, 20.0, 29.2, 40.0, 60.0)
+
+
+def duplicate_replay(link, latency):
+    """Arrivals at the head of a ring of eight where a replayed partial comes ahead of a working one.
+
+    The ring model breaks `link` at ten phases within one block spacing and at either end. The
+    first block whose reverse partial reaches the head before its working partial, with masks
+    that overlap, gives (reverse ns, reverse mask, working ns, working mask), in ns after the
+    head's own block completed.
+    """
+    settings = dict(rm.RING_SETTINGS)
+    settings["replay_window_per_node"] = rm.replay_window_for(latency, settings["watchdog"])
+    for step in range(10):
+        phase = step * rm.BLOCK_NS / rm.CARRIERS / 10
+        for position in (0.0, 1.0):
+            ring = rm.Ring(8, latency, settings)
+            head = ring.nodes[-1]
+            arrivals = {}
+            receive = head.rx_header
+
+            def logged(port, packet, time=None, arrivals=arrivals, receive=receive, sim=ring.sim):
+                if packet.ptype == 1 and not packet.final:
+                    arrivals.setdefault((packet.ts, packet.carrier), []).append((sim.now, port, packet.mask))
+                return receive(port, packet, time)
+
+            head.rx_header = logged
+            ring.dfe_pattern(4)
+            ring.break_link(link, rm.BLOCK_NS + phase, position)
+            ring.run(4 * rm.BLOCK_NS + 3000.0)
+            for (ts, carrier), seen in sorted(arrivals.items()):
+                reverse = [item for item in seen if item[1] == rm.EAST]
+                working = [item for item in seen if item[1] == rm.WEST]
+                if reverse and working and reverse[0][0] < working[0][0] and reverse[0][2] & working[0][2]:
+                    done = (ts // 256) * rm.BLOCK_NS + carrier * rm.BLOCK_NS / rm.CARRIERS
+                    done += rm.BLOCK_WORDS * rm.CORE_NS
+                    return reverse[0][0] - done, reverse[0][2], working[0][0] - done, working[0][2]
+    return None
+
+
+def run_dup_replay():
+    script = Script("dup_replay", "Head node 7: a duplicate replay from a break on link 0 or 1 ahead of the working partial")
+    own = 7
+    config = head_config(watchdog=300, local_wait=rm.RING_SETTINGS["local_wait"],
+                         final_wait=rm.RING_SETTINGS["final_wait"])
+    script.mark("dup_replay: head node 7")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+
+    # one block a case, with the arrivals that the ring model gives for the break and latency
+    cases = []
+    base = 200
+    spacing = 1600
+    for link in (0, 1):
+        for latency in DUPLICATE_LATENCIES:
+            found = duplicate_replay(link, latency)
+            if found is None:
+                raise SystemExit(f"no duplicate replay at the head for link {link} at {latency} ns")
+            reverse_ns, reverse_mask, working_ns, working_mask = found
+            carrier = len(cases)
+            ts = 0xC000 + 0x100 * carrier
+            begin = script.dfe(carrier, ts, seed_of(15, carrier, ts, own), 16, base)
+            done = begin * rm.CORE_NS + DFE_LATENCY_NS + rm.BLOCK_WORDS * rm.CORE_NS
+            reverse_at = int(round((done + reverse_ns - RX_LATENCY_NS) / rm.CORE_NS))
+            working_at = int(round((done + working_ns - RX_LATENCY_NS) / rm.CORE_NS))
+            script.rx(EAST_PORT, carrier, ts, reverse_mask, seed_of(15, carrier, ts, 10), 12, reverse_at)
+            script.rx(WEST_PORT, carrier, ts, working_mask, seed_of(15, carrier, ts, 9), 12, working_at)
+            cases.append((base, link, latency, reverse_mask, reverse_ns, working_mask, working_ns))
+            base += spacing
+    script.run_model(base + 3000)
+    script.flush_expect()
+
+    for begin, link, latency, reverse_mask, reverse_ns, working_mask, working_ns in cases:
+        script.wait_until(begin)
+        script.mark(f"link {link} L {latency:g} ns rev {reverse_mask:02x}")
+        print(f"  dup_replay: link {link}, L {latency:4.1f} ns: reverse {reverse_mask:02x} at {reverse_ns:6.1f} ns, "
+              f"working {working_mask:02x} at {working_ns:6.1f} ns after completion")
+    script.wait_expect(40000)
+
+    # Each duplicate is dropped once. It counts as an overlap if it is decided before the final
+    # has left and as a drop after, and the model and the RTL differ in that order.
+    counters = script.counters()
+    script.reg_sum(counter_address("cnt_overlap"), counter_address("cnt_drop"),
+                   counters["cnt_overlap"] + counters["cnt_drop"])
+    for name in ("cnt_final_incomplete", "cnt_final_lost"):
+        script.reg_read(counter_address(name), counters[name])
+    script.end()
+    return script
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench scripts into tests/cases/.")
     parser.add_argument("--out", default=str(Path(__file__).resolve().parent.parent / "tests" / "cases"))
@@ -1183,8 +1368,8 @@ def main():
     global LISTING
     LISTING = args.list
     Path(args.out).mkdir(parents=True, exist_ok=True)
-    builders = [run_workload, run_first, run_head, run_replay, run_break, run_head_reverse, run_gated, run_late,
-                run_finals, run_races, run_ports]
+    builders = [run_workload, run_first, run_head, run_replay, run_break, run_gated, run_finals, run_races, run_ports,
+                run_replay_pair, run_dup_replay]
     total = 0
     for builder in builders:
         script = builder()

@@ -32,6 +32,8 @@ module bingol_urc_tb;
   localparam logic [7:0] OP_SET_BASE = 8'h11;
   localparam logic [7:0] OP_REG_HOLD = 8'h12;
   localparam logic [7:0] OP_IDLE_CHECK = 8'h13;
+  localparam logic [7:0] OP_RFAIL_PULSE = 8'h14;
+  localparam logic [7:0] OP_REG_SUM = 8'h15;
 
   // link modes and flags
   localparam int LINK_NORMAL = 0;
@@ -357,6 +359,19 @@ module bingol_urc_tb;
   bit link_last_idle[2] = '{1'b0, 1'b0};
   bit header_burst[2] = '{1'b0, 1'b0};
 
+  // a one-word rfail pulse waits for a ring edge in its phase bin against core_clk
+  int pulse_step[2] = '{0, 0};
+  int pulse_bin[2] = '{0, 0};
+  int pulse_bins[2] = '{1, 1};
+  real pulse_phase[2] = '{0.0, 0.0};
+  realtime core_edge_at = 0.0;
+
+  always @(posedge core_clk) core_edge_at = $realtime;
+
+  function automatic int phase_bin(input int count);
+    return int'($floor(($realtime - core_edge_at) / core_period * count)) % count;
+  endfunction
+
   function automatic logic [255:0] idle_word(input bit rfail);
     return make_header(PTYPE_IDLE, 1'b0, rfail, 4'd0, 8'd0, 6'd0, 32'd0);
   endfunction
@@ -420,6 +435,21 @@ module bingol_urc_tb;
         sop <= 1'b1;
         eop <= 1'b1;
         data <= {192'd0, failed_header()};
+        quiet = 0;
+      end else if (pulse_step[port] == 1 && phase_bin(pulse_bins[port]) == pulse_bin[port]) begin
+        pulse_phase[port] = $realtime - core_edge_at;
+        pulse_step[port] = 2;
+        valid <= 1'b1;
+        sop <= 1'b1;
+        eop <= 1'b1;
+        data <= idle_word(1'b1);
+        quiet = 0;
+      end else if (pulse_step[port] == 2) begin
+        pulse_step[port] = 0;
+        valid <= 1'b1;
+        sop <= 1'b1;
+        eop <= 1'b1;
+        data <= idle_word(link_mode[port] == LINK_RFAIL);
         quiet = 0;
       end else if (rx_queue[port].size() > 0 && cycle >= base + rx_queue[port][0].start
                    && link_mode[port] != LINK_STOPPED) begin
@@ -1074,6 +1104,28 @@ module bingol_urc_tb;
         OP_DFE_DRAIN: while (dfe_queue.size() > 0 || dfe_busy) @(posedge core_clk);
         OP_REG_HOLD: reg_held_frame(argument(entry, 0), argument(entry, 1), argument(entry, 2));
         OP_IDLE_CHECK: idle_interval[select[0]] = argument(entry, 0);
+        OP_REG_SUM: begin
+          logic [7:0] second_response;
+          logic [31:0] second_value;
+          reg_read(argument(entry, 0), response, value);
+          reg_read(argument(entry, 1), second_response, second_value);
+          if (response != 8'h82 || second_response != 8'h82 || value + second_value != argument(entry, 2)) begin
+            fail($sformatf("registers %02h and %02h read %0d and %0d (replies %02h %02h), expected %0d together",
+                           argument(entry, 0), argument(entry, 1), value, second_value, response, second_response,
+                           argument(entry, 2)));
+          end else begin
+            $display("  %0t ns registers %02h and %02h: %0d and %0d, %0d together as expected", $realtime,
+                     argument(entry, 0), argument(entry, 1), value, second_value, argument(entry, 2));
+          end
+        end
+        OP_RFAIL_PULSE: begin
+          pulse_bin[select[0]] = argument(entry, 0);
+          pulse_bins[select[0]] = argument(entry, 1);
+          pulse_step[select[0]] = 1;
+          while (pulse_step[select[0]] != 0) @(posedge core_clk);
+          $display("%0t ns: one rfail header on %s rx, %0.3f ns after a core_clk edge (bin %0d of %0d)", $realtime,
+                   port_name(select[0]), pulse_phase[select[0]], pulse_bin[select[0]], pulse_bins[select[0]]);
+        end
         default: begin
           fail($sformatf("script %s: unknown operation %02h at record %0d", test_name, op, pc - 1));
           return;
