@@ -2,81 +2,106 @@ Bingol-URC integration notes
 ============================
 
 Bingol-URC is delivered as one flat hard block, ``bingol_urc``, for the ASAP7
-platform. These notes give what the chip must provide around it. The ports and
-registers are specified in *Bingol-URC interface*, and the sizes and budgets
-are derived in *Bingol-URC specification*.
+platform. The die is 284.904 x 220.320 um and the core 280.584 x 216.000 um,
+2.16 um inside the die edge on every side. The block contains ten SRAM macros
+and routes and straps every layer from M1 to M7. These notes give what the
+chip must provide around it and what the hand-off views contain. The ports
+and registers are specified in *Bingol-URC interface*, and the sizes and
+budgets are derived in *Bingol-URC specification*.
+
+The block is not signed off. Figures below name the run that produced them,
+and the limits that the chip must know about are listed under Known limits.
+
+
+Pins
+----
+
+Every signal pin sits on the die edge, 0.2 um deep, on a track of its own
+layer, with the layers alternating from one pin to the next. The order along
+each edge is set by flow/pins.tcl. The positions below are those of the LEF
+abstract of run first_full_pass.
+
+=====  =====  ==========  =====================  ============================================
+Edge   Pins   Layers      Span along the edge    Contents
+=====  =====  ==========  =====================  ============================================
+East   522    M4, M6      y 6.144 to 128.160 um  east ring port with ``east_rx_clk`` and
+                                                 ``east_rx_rst_n``, below the macro row
+West   522    M4, M6      y 6.144 to 128.160 um  west ring port, the same
+South  169    M5, M7      x 110.208 to 174.720   DFE port, ``core_clk`` on M7 at the centre
+                          um                     (x 142.464 um), ``core_rst_n`` beside it
+North  48     M5, M7      x 137.856 to 146.880   register ring, scan, ``reg_clk``,
+                          um                     ``reg_rst_n``, ``ring_tx_rst_n``, and
+                                                 ``ring_tx_clk`` on M7 at the centre
+=====  =====  ==========  =====================  ============================================
+
+The supply pins are described under Power.
 
 
 Clocks
 ------
 
-===============  ==========  =======================================  ======================
-Clock            Period      Source                                   Pin
-===============  ==========  =======================================  ======================
-``core_clk``     0.941 ns    chip PLL, the same clock as the DFE      south edge, centre
-``east_rx_clk``  2.56 ns     recovered by the east MAC                east edge
-``west_rx_clk``  2.56 ns     recovered by the west MAC                west edge
-``ring_tx_clk``  2.56 ns     ring reference, shared by both MACs      north edge, centre
-``reg_clk``      10 ns       register ring                            north edge
-===============  ==========  =======================================  ======================
+===============  ========  ======================================  =====  ================
+Clock            Period    Source                                  Pin    Mean insertion
+                                                                          delay, SS / FF
+===============  ========  ======================================  =====  ================
+``core_clk``     0.941 ns  chip PLL, the same clock as the DFE     south  292.6 / 205.1 ps
+``east_rx_clk``  2.56 ns   recovered by the east MAC               east   132.6 / 89.4 ps
+``west_rx_clk``  2.56 ns   recovered by the west MAC               west   133.9 / 91.5 ps
+``ring_tx_clk``  2.56 ns   ring reference, shared by both MACs     north  195.2 / 146.0 ps
+``reg_clk``      10 ns     register ring                           north  120.1 / 84.0 ps
+===============  ========  ======================================  =====  ================
 
-The clocks are asynchronous to each other, and every crossing inside the block
-is synchronised. The DFE must be clocked by the same PLL output as
-``core_clk``, because its valid/ready interface is synchronous. In ``shift``
-mode every clock pin runs at 10 ns.
-
-
-Resets
-------
-
-Every clock has its own active-low reset, asserted asynchronously and released
-inside the block through two flops of its clock. The resets may be released in
-any order, and each may be asserted alone while the others run. Hold each reset
-low for at least 30 ns. The clock-crossing FIFOs flush on a reset of any
-length, but the core reset state reaches the register ring as a level through
-a two-flop synchroniser on ``reg_clk``, and 30 ns is three of its cycles. A
-receive clock can stop while its link is down, and the block does not need it
-to run for the core side to work.
-
-``dfe_ready`` falls at the first ``core_clk`` edge after ``core_rst_n`` falls.
-The rest of the core enters and leaves reset one cycle after the ingress,
-because each unit takes the reset through a flop of its own, and the first DFE
-beat can move at the fourth ``core_clk`` edge after ``core_rst_n`` rises.
-
-A reset of the core domain alone also resets the registers, so you must
-program them again afterwards. A reset of ``reg_clk`` alone keeps them. At
-power-up, start the clocks, release ``reg_rst_n`` and ``core_rst_n``, program
-the registers with ``enable`` at 0, release the receive and transmit resets,
-and then set ``enable``.
+The insertion delays are the mean clock arrival at the registers in the
+sign-off of run first_full_pass. The clocks are asynchronous to each other,
+and every crossing inside the block is synchronised. The DFE must be clocked
+by the same PLL output as ``core_clk``, because its valid/ready interface is
+synchronous. A receive clock may stop while its link is down, and the core
+side does not need it. The block is timed with a setup uncertainty of 3% of
+each period (28.3 ps on ``core_clk``, 76.8 ps on the ring clocks, 300 ps on
+``reg_clk``) and 10 ps for hold, so the jitter of each clock at its pin must
+fit inside these. In ``shift`` mode every clock pin runs at 10 ns.
 
 
-Pins and port budgets
----------------------
+Port budgets
+------------
 
-====================  ===========================  =========  ======================================
-Interface             Edge                         Layers     Budget to the clock at the port flops
-====================  ===========================  =========  ======================================
-East ring port        east, spread along the edge  M4, M6     1.15 ns in and out, own clocks
-West ring port        west, spread along the edge  M4, M6     1.15 ns in and out, own clocks
-DFE and ``core_clk``  south, middle                M5, M7     612 ps in and out
-Register ring         north, centre gap            M5, M7     5 ns in and out
-Scan                  north, centre gap            M5, M7     30% of the 10 ns shift period
-====================  ===========================  =========  ======================================
+The port delays count from the mean clock arrival at the block's registers,
+not from the clock pin, so the chip must add the insertion delays above when
+it times the paths to the block. The Liberty models of the hand-off do this.
+Every input is timed with a ``BUFx4_ASAP7_75t_L`` driving it and every output
+with 5 fF of load. The minimum delay is 0 on every port.
 
-Each reset pin sits with the clock pin of its domain, and has 30% of that
-clock's period. The east and west ring ports take the receive data on their own
-recovered clocks and drive transmit data on ``ring_tx_clk``. Each port has a
-flop next to its pin, so the budgets are the whole of what the neighbours may
-use.
+====================================  =================  ==================  ===============
+Ports                                 Clock              Outside the block,  Left inside
+                                                         in and out
+====================================  =================  ==================  ===============
+``east_rx_*``, ``west_rx_*``          own receive clock  1.15 ns             1.41 ns
+``east_tx_*``, ``west_tx_*``          ``ring_tx_clk``    1.15 ns             1.41 ns
+``dfe_*``                             ``core_clk``       612 ps              329 ps
+``reg_in_*``, ``reg_out_*``,          ``reg_clk``        5 ns                5 ns
+``reg_irq``
+Reset pins                            own clock          30% of the period   70%
+``scan_in``, ``scan_out``             chain clock        30% of the period   70%
+``scan_en``                           ``core_clk``       30% of the period   70%
+====================================  =================  ==================  ===============
+
+Each port has a flop next to its pin, so the budgets are the whole of what the
+neighbours may use. In run first_full_pass the port registers of each clock
+lie within 25 ps of their mean arrival at every corner. The reset pins are
+timed only to their synchroniser, one period of their own clock, and not for
+removal.
 
 The neighbours must also meet the following:
 
 * The ring MACs must not hold ``east_tx_ready`` or ``west_tx_ready`` low for
   more than 13 ring cycles in a row. A longer stall can trip the far node's
   watchdog at the programmed D.
-* For every single break in a ring of eight to be covered, each crossing
-  (both MACs and PHYs and the cable) must take at most 29 ns. With longer links
-  a break near the head loses blocks, which are counted.
+* Each crossing (both MACs and PHYs and the cable) should take at most
+  21 ns. The hand derivation covers every single break in a ring of eight up
+  to 29.2 ns per crossing, but the reference model covers breaks on links 2
+  to 6 only up to 21 ns, and a break on link 0 or 1 loses one final at any
+  latency (see Known limits). Blocks lost outside the coverage are counted,
+  never combined with a newer block.
 * The fronthaul partner sits on the link between the head and node 0. It must
   take final sums from either of its ring ports and pass every other packet on
   round the ring, idle packets included. It must keep the first final of each
@@ -92,6 +117,32 @@ The neighbours must also meet the following:
   period evenly. Blocks sent back to back are combined correctly, but reduce
   the ring coverage near the head. The DFEs of all nodes must deliver the same
   timestamp within LOCAL_WAIT of each other.
+
+
+Resets
+------
+
+Every clock has its own active-low reset, asserted asynchronously and
+released inside the block through two flops of its clock. Hold each reset low
+for at least 30 ns. The resets may be released in any order, and each may be
+asserted alone while the others run. What a reset of one domain does at the
+ports, and when each port takes its first transfer afterwards, is given in
+*Bingol-URC interface*, Resets.
+
+A reset of the core domain alone also resets the registers, so you must
+program them again afterwards. A reset of ``reg_clk`` alone keeps them. At
+power-up, use this order:
+
+#. Start every clock.
+#. Release ``reg_rst_n`` and ``core_rst_n``.
+#. Program the registers with ``enable`` at 0, ``IDLE_INTERVAL`` and
+   ``SHIFT`` included.
+#. Release ``east_rx_rst_n``, ``west_rx_rst_n`` and ``ring_tx_rst_n``.
+#. Set ``enable``, in the order given under Programming a ring.
+
+``IDLE_INTERVAL`` crosses into ``ring_tx_clk`` through a plain two-flop
+synchroniser per bit, which is why it is written before the transmit reset
+is released.
 
 
 Register-ring chain
@@ -156,36 +207,175 @@ enabled.
 Scan
 ----
 
-In ``shift`` mode, drive every clock pin at 10 ns, hold ``scan_en`` at 1,
-which also holds every regional clock gate open, and hold every reset pin
-high. The chains and their clocks are listed in *Bingol-URC interface*.
-They are stitched during placement, by clock domain and location, so in the
-RTL ``scan_in`` is unused and ``scan_out`` is tied to 0. Use the netlist and
-the placed database for the chain order and lengths, which change with every
-run. In run first_full_place the eight ``core_clk`` chains held 2,668 to 2,676
-flops each, the two receive chains 2,638 each, the ``ring_tx_clk`` chain 1,154
-and the ``reg_clk`` chain 199. The reset synchroniser flops are not in any
-chain, and every synchroniser's first stage is followed by its second in the
-chain, so no chain ends on a first stage.
+The block has twelve scan chains, stitched during placement by clock domain
+and location. In the RTL ``scan_in`` is unused and ``scan_out`` is tied to 0,
+so take the chain order from the netlist and the placed database. The
+lengths change with every run.
+
+=======  ===============  =============================
+Chains   Clock            Flops in run first_full_pass
+=======  ===============  =============================
+0 to 7   ``core_clk``     2,260 to 2,266 each
+8        ``east_rx_clk``  1,329
+9        ``west_rx_clk``  1,329
+10       ``ring_tx_clk``  628
+11       ``reg_clk``      199
+=======  ===============  =============================
+
+These are 21,596 scan flops. The flops of the five reset synchronisers are in
+no chain, and every synchroniser's first stage is followed by its second in
+the chain, so no chain ends on a first stage. Every scan flop shifts through
+an inverting output, so a chain of odd length returns its pattern inverted.
+The scan shift simulation of run first_full_pass passed on all twelve chains.
+
+=========  ============================================================
+Mode       Settings
+=========  ============================================================
+``func``   ``scan_en`` held at 0, ``scan_in`` ignored, each ``scan_out``
+           follows the last flop of its chain
+``shift``  ``scan_en`` at 1, which also holds every regional clock gate
+           open, every clock pin at 10 ns, every reset pin held high
+=========  ============================================================
+
+No separate capture mode is defined. A capture cycle with ``scan_en`` at 0
+is timed as ``func``. The scan ports have no buffer inside the block (see
+Known limits), so drive each ``scan_in`` from a buffer or flop close to its
+pin.
 
 
 Power
 -----
 
-The block has one supply pair, VDD and VSS, with a power grid on M1 to M7 fed
-at the block's pins on the top layer. The static IR drop must stay within 3%
-of the supply on each rail. The analysis takes 4 mW for each of the eight
-256x128 macros and 3 mW for each of the two 64x256 macros, 38 mW in all. These
-macro figures rest on a typical-only model and are estimates. The standard-cell
-power comes from the activity of the sustained workload.
+The block has one supply pair. VDD and VSS each have 14 pins on M7, stripes
+0.544 um wide on a 21.6 um pitch that run north to south over the whole core
+(y 2.151 to 218.169 um). Connect the chip grid to them from M8. Inside the
+block the grid is built by flow/pdn.tcl:
+
+======  ===========  ===========  ===============================================
+Layer   Width        Pitch        Use
+======  ===========  ===========  ===============================================
+M1, M2  0.018 um     0.54 um      rails along the standard-cell rows
+M5      0.12 um      10.8 um      straps, and 5.4 um straps over the SRAMs that
+                                  tie their M4 supply pins
+M6      0.288 um     10.8 um      straps
+M7      0.544 um     21.6 um      straps and block pins
+======  ===========  ===========  ===============================================
+
+In run first_full_pass the block draws 118.0 mW at TT on the sustained
+workload, 63.2 mW of it in the macros and 21.1 mW in the clock trees. The
+static IR drop inside the block, fed at its M7 pins, is 2.70% (18.9 mV) on
+VDD and 2.52% (17.7 mV) on VSS, against the specification's 3% per rail,
+and the worst point is a ``core_clk`` leaf buffer in the gap at the centre
+of the north macro row.
+The analysis takes 4 mW for each 256x128 macro and 3 mW for each 64x256
+macro, and the macro figures rest on a typical-only model, so all of these
+are estimates. The drops of the chip grid and the block grid add. If the
+chip holds the whole path from its supply to the cells to 3%, its own grid
+may drop at most 0.30% (2.1 mV) on VDD and 0.48% (3.3 mV) on VSS at the
+block's pins.
+
+
+Keep-outs
+---------
+
+The LEF abstract obstructs M1 to M7 and the threshold-voltage layers over the
+whole outline, so the chip may route across the block only on M8 and M9, and
+must place nothing inside it. Reach each pin from outside the outline on its
+own layer. Inside the block, the macros have a 2 um halo without rows, and
+the channels between the paired SRAMs carry soft placement blockages. These
+concern only the block's own flow.
+
+
+Known limits
+------------
+
+The block's sign-off reached SIGNOFF FAIL in run first_full_pass. Every item
+below stands in signoff/pending or the README with its figure.
+
+======================================  =============================================  ================
+Limit                                   Figure                                         Run
+======================================  =============================================  ================
+Setup at SS, ``func``                   -14.4 ps on 22 endpoints into the history      first_full_pass
+                                        SRAM write data (TNS -0.114 ns)
+Hold at SS, both modes                  -6.0 ps from ``scan_in[0]`` to its first       first_full_pass
+                                        chain flop
+Scan ports                              8 of them meet logic without a buffer          first_full_pass
+``scan_en`` tree                        slew up to 0.42 ns against 0.32 ns at 1,008    first_full_pass
+                                        pins (SS) to 1,574 pins (FF)
+``reg_clk`` clock slew at TT            92.4 ps at one synchroniser flop (limit 60)    first_full_pass
+Core insertion delay at SS              362.1 ps against 350 ps, at the four           first_full_pass
+                                        history SRAMs
+Routing                                 detailed routing stopped after two             first_full_pass
+                                        iterations: 3,461 violations, 27 DRC
+                                        markers, 172 LVS shorts
+Ring coverage per crossing              29.2 ns by hand derivation, 21 ns for links    reference model
+                                        2 to 6 in the model, a final lost on links 0   sweep, model of
+                                        and 1 at any latency                           commit 68e8143
+SRAM timing and power                   typical-only views, 10% derate                 all runs
+======================================  =============================================  ================
+
+Timing at FF passes in both modes (setup +151.9 ps, hold +3.3 ps), and the
+gate-level simulation of the final netlist passes all twelve testbench runs
+after the testbench fix of commit 4befbe2.
 
 
 Hand-off views
 --------------
 
-The Makefile builds the hand-off views from the routed database: the GDS, the
-LEF abstract, a Liberty timing model, the netlist, the SPEF, and the
-constraints of both modes (``func`` and ``shift``). It also writes the trunk
-report, with insertion delay and skew for each clock region and for the whole
-core domain at SS and FF. Timing in the Liberty model rests on the
-typical-only SRAM model.
+``make handoff`` builds the views from the final database into
+``build/handoff`` (mk/handoff.mk and scripts/handoff_*.tcl). Views of any
+other database, given with ``ODB=``, go to ``build/handoff_dev`` and may lack
+the GDS and the SPEF. The views are made in five OpenROAD sessions on two
+threads each (the layout views, the SDC of each mode and the Liberty model of
+each corner), and a failing session stops the target with the tail of its
+log.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - File
+     - How it is made
+     - What it leaves out
+   * - ``bingol_urc.gds``
+     - a copy of the flow's final GDS
+     - the SRAM layouts: the platform has none, so the fakeram cells in it
+       are empty
+   * - ``bingol_urc.lef``
+     - ``write_abstract_lef -bloat_occupied_layers`` on the final database
+     - every shape inside the block: M1 to M7 are obstructed in full
+   * - ``bingol_urc.v``
+     - ``write_verilog`` without the physical-only cells (30 masters in run
+       first_full_pass)
+     - taps, fill and other cells without logic, and the supply pins
+   * - ``bingol_urc_pg.v``
+     - ``write_verilog -include_pwr_gnd``
+     - nothing: every instance with its supply pins
+   * - ``bingol_urc.spef``
+     - ``extract_parasitics`` with the platform's rule file, which has one
+       process corner, written only from a routed database
+     - corner variation of the wires: the same SPEF serves slow and fast
+   * - ``bingol_urc_slow.lib``, ``bingol_urc_fast.lib``
+     - ``write_timing_model`` in one session per corner, slow from the SS
+       cells and fast from the FF cells, with constraints/func.sdc,
+       propagated clocks, ``scan_en`` held at 0 and the SPEF
+     - the ``shift`` mode, the delay of an input driver (``set_driving_cell``
+       is removed first), and any corner spread of the SRAMs
+   * - ``bingol_urc_func.sdc``, ``bingol_urc_shift.sdc``
+     - ``write_sdc`` after reading constraints/func.sdc or shift.sdc with
+       propagated clocks, both corners and the SPEF, as in the flow
+     - the project's comments. Port delays refer to the register clock pin
+       nearest the mean arrival
+   * - ``manifest.txt``
+     - scripts/handoff_manifest.tcl: size and MD5 checksum of every view,
+       with these notes
+     - the target fails if a view is missing or empty
+
+The per-region latency and skew report is not a hand-off view of this target.
+``make clock-report`` writes it from the routed database at SS and FF.
+
+The SRAMs have a typical view only, which both corners use with a derate of
+10%. The SRAM arcs of the Liberty models, the SRAM timing in every SDC-based
+analysis, the macro power and the IR drop are therefore estimates. In run
+first_full_pass the SPEF was extracted from a route with 3,461 violations
+left, so it describes an unfinished route.

@@ -3,9 +3,9 @@ Bingol-URC interface
 
 This is what you see at the ports and registers of ``bingol_urc``, with
 ``LANES`` = 4. Every output comes straight from a flop, and every input is
-taken by a flop next to its pin with no logic in front. Control outputs have
-the reset values given in the tables. Data outputs are not defined while their
-valid signal is 0.
+taken by a flop next to its pin with no logic in front. Control outputs take
+the reset values given in the tables from the reset of their own clock
+domain. Data outputs are not defined while their valid signal is 0.
 
 
 Ports
@@ -30,13 +30,8 @@ Port                Dir  Width  Meaning
 ==================  ===  =====  ===============================================
 
 Each reset is asserted asynchronously and released through two flops of its
-own clock. The logic behind a port leaves reset at the second rising edge of
-its clock after the reset pin rises, and the port can take a transfer from the
-third edge on. In the core domain only the ingress follows this timing. Every
-other core unit resets through one more flop, so it enters and leaves reset
-one cycle later. ``dfe_ready`` falls at the first ``core_clk`` edge after
-``core_rst_n`` falls. It is loaded at the third edge after ``core_rst_n``
-rises at the earliest, so the first beat can move at the fourth.
+own clock. What each reset does, and when each port takes its first transfer
+after it, is given under Resets below.
 
 Ring ports
 ..........
@@ -59,11 +54,13 @@ Port                Dir  Width  Clock            Reset  Meaning
 ==================  ===  =====  ===============  =====  =============================================
 
 A receive port has no ready. It takes a word on every edge where valid is 1,
-and words may come with gaps. It takes nothing while its own domain or the
-core is in reset, and a packet whose header was not taken is dropped whole. A
-transmit word moves on an edge where valid and ready are both 1. A packet is
-in the packet buffer as a whole before its first word leaves, so it is sent
-without gaps while ready is 1. When exactly IDLE_INTERVAL ring cycles have
+and words may come with gaps. A word with valid at 1 outside a packet and
+without ``sop`` is ignored and not counted. The port takes nothing while its
+own domain or the core is in reset, and a packet whose header was not taken
+is dropped whole. A transmit word moves on an edge where valid and ready are
+both 1. Once valid is 1, the word, ``sop`` and ``eop`` stay unchanged until
+that edge. A packet is in the packet buffer as a whole before its first word
+leaves, so it is sent without gaps while ready is 1. When exactly IDLE_INTERVAL ring cycles have
 passed without a word moving on a transmit port, the next cycle carries an
 idle packet, so idle packets on a quiet link are IDLE_INTERVAL + 1 cycles
 apart. A sum word that is ready goes first, and the count restarts with every
@@ -93,7 +90,7 @@ Port               Dir  Width  Clock         Reset  Meaning
 ``reg_in_valid``   in   1      ``reg_clk``          byte present
 ``reg_out_data``   out  8      ``reg_clk``          frame byte to the next node
 ``reg_out_valid``  out  1      ``reg_clk``   0      byte present
-``reg_irq``        out  1      ``reg_clk``   0      interrupt, a level
+``reg_irq``        out  1      ``reg_clk``   core   interrupt, a level, 0 while the core is in reset
 ``scan_en``        in   1      every clock          shift enable, opens every regional clock gate
 ``scan_in``        in   12                          chain inputs
 ``scan_out``       out  12                          chain outputs, tied to 0 in the RTL
@@ -182,8 +179,10 @@ Register ring
 
 The register ring is a byte stream on ``reg_clk``. A frame is seven bytes on
 seven consecutive cycles with ``reg_in_valid`` at 1, in the order hop, op,
-addr, d0, d1, d2, d3 (data little-endian). A cycle with valid at 0 inside a
-frame discards the partial frame.
+addr, d0, d1, d2, d3 (data little-endian). A cycle with valid at 0 ends a
+frame. A request for this node that ends before its seventh byte is discarded
+without an answer. The bytes of every other frame are forwarded as they
+arrive, so a short frame travels on as it is, and no node answers it.
 
 =======  =============================================
 op       Meaning
@@ -233,17 +232,26 @@ Address    Name               Access  Reset            Fields
 Every other address answers 8'h8F. The reset values of the timers are not the
 values that a ring needs, which *Bingol-URC integration notes* gives.
 
-=====  ==============  ===================================================
+=====  ==============  ==========================================================
 Bits   ``RING`` field  Meaning
-=====  ==============  ===================================================
+=====  ==============  ==========================================================
 2:0    node_index      this node's bit in the mask
 6:4    ring_size - 1   full mask is (1 << ring_size) - 1
-10:8   head_index      index of the head node
+10:8   head_index      index of the head node, stored and read back only
 12     work_dir        0 sums travel east (west receive to east transmit)
-17:16  role_east       configured role for eastbound sums, 0 first, 1 member, 2 head
-19:18  role_west       the same for westbound sums
+17:16  role_east       configured role when work_dir is 0: 0 first, 1 member,
+                       2 head, 3 acts as member
+19:18  role_west       the same when work_dir is 1
 24     enable          1 combines and forwards sums, opens the aligner region
-=====  ==============  ===================================================
+=====  ==============  ==========================================================
+
+The other bits read as 0. Only the role field of the working direction is
+used, and the node is the head when that field is 2, whatever head_index
+holds. With enable at 0 both roles are OFF and the aligner and combiner region
+stops once its streams have ended, so received sums are neither combined nor
+forwarded, and nothing counts them but the header check in the receive port.
+The transmit ports still send idle packets, and the watchdogs, breaks and
+``STATUS`` still follow the links.
 
 =====  =====================================================================
 Bits   ``STATUS`` (live values)
@@ -368,3 +376,86 @@ Requests that meet
        one-outstanding-request rule ensures.
    * - A request with hop 0 while this node is busy with another access
      - Passed on unchanged and unanswered.
+   * - ``SHIFT`` write while a block is being taken
+     - The new shift applies from the beat after the write, so one block can
+       carry two scalings. Write ``SHIFT`` with ``enable`` at 0.
+   * - ``IDLE_INTERVAL`` write while ``ring_tx_clk`` runs out of reset
+     - The value reaches the transmit ports through a two-flop synchroniser
+       per bit, so one idle packet can come at a spacing that is neither the
+       old nor the new one. Write it before ``ring_tx_rst_n`` is released.
+   * - A register access and the start of a core reset
+     - The access is answered. A request that ``reg_file`` had not yet
+       answered is carried out after the reset, on the reset values. A read
+       returns a value from before or after the reset, and a write can be
+       lost to the reset.
+
+
+Resets
+------
+
+Each reset pin is asserted asynchronously and released through two flops of
+its own clock. Count the rising edges of a clock from the one after its reset
+pin rises. The logic behind a port is in reset at edges 1 and 2 and runs from
+edge 3. Every core unit except the ingress takes the core reset through one
+more flop, so it enters and leaves reset one ``core_clk`` edge later than the
+ingress. The resets may be released in any order. Hold every reset low for
+at least 30 ns. The clock-crossing FIFOs flush on a reset of any length, but
+the first transfers given below assume that the flush handshake has finished
+inside the reset, and the core reset takes up to three ``reg_clk`` cycles to
+reach ``reg_ring``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 50 34
+
+   * - Reset alone
+     - Effect
+     - First transfer after it ends
+   * - ``core_rst_n``
+     - All core logic resets, including every register of the register map
+       and the history, whose blocks are lost. ``dfe_ready`` is 0 from the
+       first ``core_clk`` edge after the pin falls. Both receive FIFOs flush,
+       the receive ports drop words until the flush has finished, and a
+       packet cut by the reset is dropped whole without a count. A packet in
+       flight on a transmit port ends within a few ring cycles with an
+       ``eop`` word of zeros without ``sop``, which the neighbour drops as a
+       short packet. The
+       transmit ports then send idle packets with rfail clear until the core
+       runs. A register request waits until ``reg_ring`` sees the core out of
+       reset. ``reg_irq`` falls two or three ``reg_clk`` edges after the
+       interrupt register in the core is reset.
+     - ``dfe_ready`` is loaded at edge 3 and the first beat moves at edge 4.
+       A receive header that arrives 4 or more receive cycles after the core
+       units leave reset is taken (5 if a synchroniser resolves late). A
+       waiting register request goes to ``reg_file`` once the end of the core
+       reset has passed the two-flop synchroniser in ``reg_clk``.
+   * - ``east_rx_rst_n``, ``west_rx_rst_n``
+     - That ``ring_rx`` resets and its FIFO flushes on both sides. A block
+       being unpacked ends as bad and counts in ``cnt_rx_err_e`` or
+       ``cnt_rx_err_w``. Words on the port are ignored during the reset.
+       The port's remote-failure flag clears until the next header passes.
+     - A word on the pins at edge 3 is taken, so a packet whose ``sop``
+       comes at edge 3 or later is received whole. A packet that began
+       earlier is dropped.
+   * - ``ring_tx_rst_n``
+     - Both transmit ports set ``valid``, ``sop`` and ``eop`` to 0 at the
+       first ``ring_tx_clk`` edge after the pin falls. A packet on the link
+       stops without ``eop``, and the neighbour ends it as bad at its next
+       ``sop``. Both transmit FIFOs flush, and each packet buffer drops the
+       packet being read and keeps every other committed packet.
+     - ``valid`` can rise at edge 3 at the earliest. The first word is an
+       idle header or the first word of a whole committed packet, never the
+       rest of a cut one.
+   * - ``reg_rst_n``
+     - ``reg_ring`` resets and ``reg_out_valid`` is 0 from the first
+       ``reg_clk`` edge after the pin falls, which cuts a frame being
+       forwarded. An access in progress is abandoned without an answer.
+       ``reg_file`` finishes its side, so a write may or may not have taken
+       effect, and every register keeps its value. ``reg_irq`` is not reset.
+     - A frame whose hop byte is on the pins at edge 3 or later is taken
+       whole. A frame that began earlier is lost, and its remaining bytes
+       travel on as a short frame that no node answers.
+
+At power-up every output is unknown until its own reset has acted, and
+``reg_irq`` until the core reset has. The four-state reset check (``make
+xcheck``) holds every control output to a known value after reset.

@@ -80,24 +80,60 @@ Size and lane count
 ``LANES`` is 4, and only 4 is built. A single-port 128-bit bank delivers at
 most four samples a cycle, so five lanes would add area without throughput.
 
-The plan expected about 50,000 cells. The first synthesis of the full RTL gave
-154,776 cells (run first_full_place). The RTL with the reduced FIFOs and
-queues gave 124,247 (run reduced_queues_place), and the trial placement gave
-129,539 (run trial_place). The count is set by the four 256-bit clock-crossing
-FIFOs, the history and the two aligners. The lane count
-scales only the combiners and the ingress, about a fifth of the logic in the
-first run, so three lanes would save a few percent and cost a gearbox in front
-of the 128-bit words. ``LANES`` therefore stays 4.
+The plan expected about 50,000 cells. The frozen RTL synthesises to 129,539
+cells, ten of them macros, with 21,606 flops and 16,166.5 um2 of standard
+cells (run first_full_pass, the same netlist as run trial_place). Scan flops,
+the clock trees and hold repair bring the final layout to 143,151 standard
+cells (run first_full_pass).
 
-======================  ============  ===========  ==============================
-Run                     After         As placed    Standard-cell area with scan
-                        synthesis
-======================  ============  ===========  ==============================
-first_full_place        154,776       148,024      21,682 um2
-reduced_queues_place    124,247       119,931      17,080 um2
-trial_place             129,539       125,094      17,638 um2
-======================  ============  ===========  ==============================
+The table below splits the design by unit. It comes from run hier_synth, a
+synthesis of the RTL of commit caef6a9 (rtl/ is unchanged up to 6766ded) with
+the flow's own script, settings and cell list, every module kept as its own
+level (``SYNTH_HIERARCHICAL=1``, ``SYNTH_MINIMUM_KEEP_SIZE=0``). Kept
+boundaries stop optimisation across modules, so this run gives 143,213 cells
+and 17,095.0 um2 of standard cells, 10.6% and 5.7% more than the flat netlist.
+Use the shares, not the counts, for the flat design. Flops are counted before
+scan insertion, and the area excludes the ten macros.
 
+=============================================  =======  =====  ======  ============  ===============
+Unit                                           Cells    Share  Flops   Area (um2)    Scales with
+                                                                                     ``LANES``
+=============================================  =======  =====  ======  ============  ===============
+Local history, with its SRAM output registers  41,407   28.9%  5,464   4,807.9       no
+Aligners, with their SRAM output registers     32,591   22.8%  4,256   3,770.1       bank data only
+Ring transmit, both ports                      20,738   14.5%  3,930   2,630.3       no
+Combiners                                      17,775   12.4%  3,030   2,188.8       yes
+Ring receive and unpack, both ports            16,446   11.5%  3,526   2,083.8       no
+Protection controller and replay sequencer     7,603    5.3%   507     784.3         no
+Register ring and register file                4,440    3.1%   606     540.2         no
+Local ingress                                  2,127    1.5%   374     277.3         yes
+Top level, reset flops, clock gates            76       0.1%   24      12.2          no
+Total standard cells                           143,203         21,717  17,095.0
+=============================================  =======  =====  ======  ============  ===============
+
+Wide data registers set the size, together with the load enables and read
+multiplexers around them. The four 256-bit clock-crossing FIFOs, one in each
+ring port, hold four words each, and the receive FIFOs an output word as
+well. They take 4,726 flops and 24,330 cells, 17.0% of the design, counted
+inside the ring transmit and receive rows. The history holds the 8-entry
+ingress queue, two write-back queues of seven 128-bit words, the slot table
+of 16 carriers and the output registers of its four banks. Each aligner keeps
+a table of eight waiting blocks and the timestamp of the newest final of each
+carrier, and each combiner a remote FIFO of eight 128-bit words. The estimate
+of 50,000 cells was made before these queues were sized (see Memories
+below). The flat netlist has about six cells for every flop.
+
+Only the combiners and the ingress are built ``LANES`` wide, 19,902 cells or
+13.9% of the design. Every SRAM word, ring word and queue stays 128 or 256
+bits wide whatever the lane count. Three lanes would therefore save at most a
+quarter of that share, about 5,000 cells or 3.5%, before the gearboxes that
+they need wherever a 128-bit word meets a 96-bit lane (ingress to history,
+history and align banks to the combiner, combiner to ring transmit). A block
+would take 86 cycles (80.9 ns) instead of 64 (60.2 ns). The first stream,
+the replay fill and the longest stream that a final may wait for would each
+grow by about 21 ns, and all of it comes out of the ring-latency budget below,
+so every break would be covered only for a shorter latency per crossing than
+29.2 ns. ``LANES`` therefore stays 4.
 
 Memories
 --------
@@ -208,7 +244,7 @@ handshake between ``reg_ring`` and ``reg_file``.
 
 Every clock has its own active-low reset port. It is asserted asynchronously
 and released through a two-flop ``reset_sync`` in its own domain. Every
-other flop has a synchronous reset and can be a scan flop. Each domain's reset
+other flop is reset synchronously, if at all, and can be a scan flop. Each domain's reset
 state is synchronised into the domains that it talks to, and no port accepts a
 transfer while the logic behind it is in reset. Each ``async_fifo`` runs a
 four-phase flush handshake when either of its sides is reset, so both sides
@@ -222,40 +258,8 @@ synchroniser's output. The die-wide wire is then a flop-to-flop path. The
 ingress keeps the synchroniser's output, so ``dfe_ready`` falls at the first
 core edge of a reset.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 18 82
-
-   * - Reset alone
-     - Effect
-   * - ``core_rst_n``
-     - All core logic resets, including the registers in ``reg_file`` and
-       the history, whose blocks are lost. ``dfe_ready`` is 0 from the first
-       edge. Both receive FIFOs flush, and the receive ports drop words until
-       the flush handshake has finished. A packet cut by the reset is dropped
-       whole, and a header that arrives 4 or more receive cycles after the
-       core units leave reset is taken (5 if a synchroniser resolves late).
-       A packet in flight on a transmit port ends early with an ``eop`` word
-       of zeros (the neighbour drops it for its length), and the transmit
-       ports then send idle packets with the remote-failure flag clear until
-       the core runs. A register request is held until the core is out of
-       reset.
-   * - ``east_rx_rst_n``, ``west_rx_rst_n``
-     - That ``ring_rx`` resets and its FIFO flushes on both sides. A block
-       being unpacked ends as bad and is counted in ``cnt_rx_err``. Words on
-       the port are ignored during the reset, and a packet whose ``sop``
-       comes in the first receive cycle after the reset is released is taken.
-   * - ``ring_tx_rst_n``
-     - Both transmit ports hold ``valid`` at 0 during the reset and in the
-       first cycle after it. Both transmit FIFOs flush, and each packet buffer
-       drops the packet being read and starts again at the next whole
-       committed packet.
-   * - ``reg_rst_n``
-     - ``reg_ring`` resets and ``reg_out_valid`` is 0. An access in progress
-       is abandoned. ``reg_file`` finishes its side, so a write may or may not
-       have taken effect, and the registers keep their values. A request in
-       the first ``reg_clk`` cycle after the reset can be lost whole, and it
-       is never answered wrongly.
+What a reset of one domain alone does, and when each port takes its first
+transfer after a reset ends, is specified in *Bingol-URC interface*, Resets.
 
 The modes are ``func`` and ``shift``. In ``shift`` every clock pin runs at
 10 ns and ``scan_en`` is 1, which holds every regional clock gate open through
@@ -774,6 +778,6 @@ direction's side, so the two 256-bit receive buses cross at the centre, and
 transmit data leaves each packet buffer through its FIFO in ``ring_tx_clk``.
 Long buses therefore run in the 2.56 ns clocks, and the core clock tree stays
 compact. The ring pins
-are spread along the east and west edges on M4 and M6 (520 on each edge), the
+are spread along the east and west edges on M4 and M6 (522 on each edge), the
 DFE pins along the middle of the south edge on M5 and M7, and the register
 ring and scan pins in the north gap. Routing uses M1 to M7.
