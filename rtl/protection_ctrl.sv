@@ -334,8 +334,10 @@ module protection_ctrl
     end
   end
 
+  // Keep a request that was raised in the cycle replay_seq took the previous one. It is
+  // then taken two cycles later with the fields it loaded, instead of being cleared.
   assign pending_next = turn_e || turn_w || (first_by_break_next && !first_by_break)
-    || (head_rev_break_next && !head_rev_break) || (replay_pending && !replay_take);
+    || (head_rev_break_next && !head_rev_break) || (replay_pending && replay_take);
 
   // Gate register: the flops drive the clock gate enables with no logic after them, because
   // the gates sit near the clock root and lose 250 to 300 ps of the cycle. The aligner region

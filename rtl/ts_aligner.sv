@@ -186,6 +186,7 @@ module ts_aligner
   logic run_from_table;
   logic [2:0] run_index;
   logic run_own;
+  logic run_start;
   logic run_replaceable;
   logic run_head_final;
   logic run_remote_done;
@@ -585,6 +586,18 @@ module ts_aligner
   assign release_remote = (run_source == SOURCE_NONE)
     | (entry_ended[run_index] & entry_ok[run_index]);
   assign cmd_valid = run_valid & ~run_accepted;
+
+  // Mark a block sent in the cycle after its stream is issued. The combiner can take the
+  // command much later while the transmit port is held off, and a backlog scan in between
+  // must not pick the block again.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      run_start <= 1'b0;
+    end else begin
+      run_start <= turn_take ? first_valid
+        : (issue_ls | issue_table | issue_merge | issue_replace | issue_request);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1083,7 +1096,7 @@ module ts_aligner
     end else begin
       mask_or_valid <= run_done & (cmd_kind == KIND_MERGE);
       final_sent_set <= (issue_request & req_final) | scan_close;
-      sent_set <= run_done & run_own;
+      sent_set <= run_start & run_own;
       late_local <= (issue_table & d_late) | (d_valid & d_drop & d_late) | stale_convert;
       missing_local <= (issue_table & d_missing) | (d_valid & d_drop & d_missing);
       drop <= (d_valid & d_drop & d_count_drop) | (turn_take & run_valid & run_from_table);

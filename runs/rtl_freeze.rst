@@ -50,3 +50,11 @@ Changes after freeze
   Asked for by the ring coverage sweep of the reference model (``model/ring_coverage.py``, one
   final lost at every latency for a break on link 0 or 1) and by the bench run ``dup_replay``,
   which fails on the frozen RTL with a final of mask 81 instead of ff.
+* ``ts_aligner.sv``: a block is marked sent in the cycle after its stream is issued, not when the
+  stream ends. Asked for by the bench run ``replay_pair``: with the transmit port held off, the
+  backlog replay of the first node read the block as unsent 320 ns after its live stream was
+  issued, and the block left twice (3749.8 and 3834.3 ns).
+* ``protection_ctrl.sv``: a replay request raised in the cycle in which ``replay_seq`` takes the
+  previous one stays pending for the next take. Asked for by the same run, burst 4: the backlog
+  request that followed a turn by one cycle was cleared without being taken, and four blocks
+  were never replayed.
