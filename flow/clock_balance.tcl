@@ -80,10 +80,12 @@ foreach {load x y} $sram_buffers {
 }
 estimate_parasitics -placement
 
-# Give the midrange of the late arrivals at a region's sinks
-proc region_midrange {root} {
+# Give the midrange of the late arrivals at a region's sinks, at its flops
+# alone or at every sink
+proc region_midrange {root {flops_only 0}} {
   set arrivals {}
   foreach iterm [lindex [walk_tree [region_net $root]] 1] {
+    if {$flops_only && [[[$iterm getInst] getMaster] isBlock]} continue
     set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     lappend arrivals [get_property $pin arrival_max_rise]
   }
@@ -92,21 +94,72 @@ proc region_midrange {root} {
   return [list [expr {($low + $high) / 2.0}] $low $high]
 }
 
-# Delay the early regions at their taps until their midranges meet the
-# latest one. Each buffer adds about 15 ps.
+# Feed each SRAM buffer from the tree level whose arrival puts the SRAM
+# nearest the middle of its region's flops, up to three levels above the
+# nearest leaf, with the buffer next to that level's driver. A buffer at the
+# SRAM pin fed above the nearest leaf added up to 60 um of wire to that
+# net, which delayed its other leaves by 18 ps and left the history SRAMs
+# 40 ps after the ungated flops.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+foreach {load x y} $sram_buffers {
+  lassign [split $load /] inst_name pin_name
+  set sram_pin [get_pins $load]
+  set buffer [driver_of [[[$block findInst $inst_name] findITerm $pin_name] getNet]]
+  set root [lindex [lsearch -index 0 -inline $::trunk_macros $inst_name] 2]
+  lassign [region_midrange $root 1] middle low high
+  set input [$buffer findITerm A]
+  set net [$input getNet]
+  set best_net $net
+  set best_cost 1e9
+  for {set level 0} {$level < 3} {incr level} {
+    set driver [driver_of $net]
+    if {$driver == ""} break
+    lassign [$driver getLocation] driver_x driver_y
+    $buffer setLocation [expr {$driver_x + round(1.08 * $dbu)}] $driver_y
+    $input disconnect
+    $input connect $net
+    estimate_parasitics -placement
+    set cost [expr {abs([get_property $sram_pin arrival_max_rise] - $middle)}]
+    if {$cost < $best_cost} {
+      set best_net $net
+      set best_cost $cost
+    }
+    if {[$driver findITerm A] == "NULL" || [$driver getName] == $root} break
+    set net [[$driver findITerm A] getNet]
+  }
+  lassign [[driver_of $best_net] getLocation] driver_x driver_y
+  $buffer setLocation [expr {$driver_x + round(1.08 * $dbu)}] $driver_y
+  $input disconnect
+  $input connect $best_net
+  estimate_parasitics -placement
+  puts [format "SRAM %s clock %.1f ps from %s, region flops %.1f to %.1f ps" \
+    $inst_name [get_property $sram_pin arrival_max_rise] [$best_net getName] $low $high]
+}
+
+# Delay the early regions at their taps until their latest sinks meet the
+# latest sinks of the slowest region, which leaves the core's insertion delay
+# at that region's own and its skew at the widest region's spread. Matching
+# midranges instead put the core 10 to 18 ps later for the same skew. Each
+# buffer adds about 15 ps.
 set regions {clk_tap_ungated u_cg_east.u_icg u_cg_west.u_icg u_cg_align.u_icg u_cg_replay.u_icg}
 set target 0.0
 foreach root $regions {
   lassign [region_midrange $root] middle low high
-  dict set middles $root $middle
   puts [format "Region %-18s %6.1f to %6.1f ps" $root $low $high]
-  set target [expr {max($target, $middle)}]
+  set target [expr {max($target, $high)}]
 }
 foreach root $regions {
   set input [expr {$root == "clk_tap_ungated" ? "A" : "CLK"}]
-  set middle [dict get $middles $root]
+  lassign [region_midrange $root] middle low high
   set count 0
-  while {$target - $middle > 10.0 && $count < 24} {
+  while {$target - $high > 10.0 && $count < 24} {
     set load "$root/$input"
     lassign [[$block findInst $root] getLocation] x y
     set x [expr {$x / double([$block getDbUnitsPerMicron]) - 3.0}]
@@ -115,7 +168,7 @@ foreach root $regions {
       -buffer_name clk_balance -net_name clk_balance_net
     estimate_parasitics -placement
     incr count
-    set middle [lindex [region_midrange $root] 0]
+    lassign [region_midrange $root] middle low high
   }
-  puts [format "Region %-18s %2d delay buffers, midrange %6.1f ps, target %6.1f ps" $root $count $middle $target]
+  puts [format "Region %-18s %2d delay buffers, %6.1f to %6.1f ps, target %6.1f ps" $root $count $low $high $target]
 }

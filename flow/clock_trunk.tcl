@@ -129,5 +129,10 @@ foreach net $tree_nets {
   lappend tree_names [$net getName]
 }
 puts "Clock trees below: $tree_names"
+# Clusters of up to 30 sinks within 40 um take one level off the trees. On
+# the first full pass's placement they cut the latest ungated flop from
+# 355.7 to 341.3 ps and the tree cells from 2,669 to 1,026, with the
+# widest region spread at 47 ps (estimated, SS).
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
+  -sink_clustering_size 30 -sink_clustering_max_diameter 40 \
   -buf_list $tap_buffer -root_buf $tap_buffer -clk_nets $tree_names]

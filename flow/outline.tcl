@@ -1,7 +1,5 @@
-# Core outline from the synthesised netlist
+# Core outline
 
-set utilisation 0.53
-set aspect 1.3
 set margin 2.16
 
 read_db $::env(RESULTS_DIR)/1_synth.odb
@@ -32,27 +30,19 @@ foreach inst [$block getInsts] {
   set scan_area [expr {$scan_area + $area}]
 }
 
-# size the core, then round it to whole sites and rows
-set core_area [expr {($scan_area + $macro_area) / $utilisation}]
-set width [expr {sqrt($core_area * $aspect)}]
-set height [expr {$width / $aspect}]
-foreach lib [$db getLibs] {
-  if {[$lib findSite asap7sc7p5t] != "NULL"} {
-    set site [$lib findSite asap7sc7p5t]
-  }
-}
-set site_width [expr {[$site getWidth] / double($dbu)}]
-set row_height [expr {[$site getHeight] / double($dbu)}]
-set width [expr {ceil($width / $site_width) * $site_width}]
-set height [expr {ceil($height / $row_height) * $row_height}]
+# The outline was fixed at RTL freeze from the frozen netlist, 17,740.8 um2
+# of cells with scan and 14,348.0 um2 of macros at 53%. Later netlists are
+# reported against it.
+set width 280.584
+set height 216.000
+set core_area [expr {$width * $height}]
 
-puts "Outline derivation"
+puts "Outline"
 puts [format "  standard cells as synthesised  %10.1f um2" $cell_area]
 puts [format "  with %d flops as scan flops    %10.1f um2" $flops $scan_area]
 puts [format "  macros                         %10.1f um2" $macro_area]
-puts [format "  core at %.0f%% utilisation       %10.1f um2" [expr {$utilisation * 100}] $core_area]
-puts [format "  core %.3f x %.3f um (aspect %.3f, utilisation %.2f%%)" $width $height [expr {$width / $height}] \
-  [expr {100.0 * ($scan_area + $macro_area) / ($width * $height)}]]
+puts [format "  core %.3f x %.3f um, fixed at RTL freeze (aspect %.3f, utilisation %.2f%%)" $width $height \
+  [expr {$width / $height}] [expr {100.0 * ($scan_area + $macro_area) / $core_area}]]
 
 set die_width [expr {$width + 2 * $margin}]
 set die_height [expr {$height + 2 * $margin}]

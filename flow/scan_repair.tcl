@@ -31,7 +31,12 @@ set scan_en_x [expr {min(max($scan_en_x, [$core xMin] / double($dbu) + 2.0), [$c
 set scan_en_y [expr {min(max($scan_en_y, [$core yMin] / double($dbu) + 2.0), [$core yMax] / double($dbu) - 2.0)}]
 insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net scan_en -location [list $scan_en_x $scan_en_y] \
   -buffer_name scan_en_input -net_name scan_en_buffered
+# Repair with a slew margin, since the routed tree broke the 0.32 ns limit
+# by up to 25% (0.40 ns at 1,008 pins at SS) after a repair without one.
+set ::env(SLEW_MARGIN) 30
+set ::env(CAP_MARGIN) 20
 repair_design_helper
+unset ::env(SLEW_MARGIN) ::env(CAP_MARGIN)
 estimate_parasitics -placement
 
 # Repair hold in shift
