@@ -50,7 +50,7 @@ the ring coverage sweep in the specification.
        working partial has merged, and the model replays the head's finals
        as the RTL does. Every break of links 0 to 6 is covered to 28.0 ns
        per crossing in the model (links 2 to 6 to 28 ns after the replay
-       window was corrected), against 29.2 ns by hand; a break on link 0
+       window was corrected), against 26.7 ns by hand; a break on link 0
        still loses one final from 32 ns and two from 53 ns
      - replay (turn and replay at each offset), break, races (late part),
        dup_replay (links 0 and 1 from 0 to 60 ns), and the sweep

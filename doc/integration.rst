@@ -97,11 +97,10 @@ The neighbours must also meet the following:
   more than 13 ring cycles in a row. A longer stall can trip the far node's
   watchdog at the programmed D.
 * Each crossing (both MACs and PHYs and the cable) should take at most
-  21 ns. The hand derivation covers every single break in a ring of eight up
-  to 29.2 ns per crossing, but the reference model covers breaks on links 2
-  to 6 only up to 21 ns, and a break on link 0 or 1 loses one final at any
-  latency (see Known limits). Blocks lost outside the coverage are counted,
-  never combined with a newer block.
+  26.7 ns. The hand derivation covers every single break in a ring of eight up
+  to 26.7 ns per crossing, and the reference model covers every break of links
+  0 to 6 up to 28.0 ns (see Known limits). Blocks lost outside the coverage are
+  counted, never combined with a newer block.
 * The fronthaul partner sits on the link between the head and node 0. It must
   take final sums from either of its ring ports and pass every other packet on
   round the ring, idle packets included. It must keep the first final of each
@@ -184,13 +183,13 @@ role_west           only the working direction's role is used, write the same va
 ==================  ===============================================================
 
 The replay window of node k, in nanoseconds, is
-60.2 + k(90 + L) + 84.5 + L + 141.2 + 3.8 + 20, where L is the latency of one
+69.1 + k(90 + L) + 84.5 + 2L + 141.2 + 3.8 + 20, where L is the latency of one
 crossing, and it is programmed in core cycles (divide by 0.941). For a ring of
-eight with L = 29.2 ns this gives:
+eight with L = 26.7 ns this gives:
 
 ====  ====  ====  ====  ====  ====  ====  =============================
 0     1     2     3     4     5     6     node
-360   487   613   740   867   993   1120  ``REPLAY_WINDOW`` in cycles
+395   519   643   767   891   1015  1139  ``REPLAY_WINDOW`` in cycles
 ====  ====  ====  ====  ====  ====  ====  =============================
 
 The head never turns. Its window selects the finals that it sends again on its
@@ -308,9 +307,9 @@ Core insertion delay at SS              362.1 ps against 350 ps, at the four    
 Routing                                 detailed routing stopped after two             first_full_pass
                                         iterations: 3,461 violations, 27 DRC
                                         markers, 172 LVS shorts
-Ring coverage per crossing              29.2 ns by hand derivation, 21 ns for links    reference model
-                                        2 to 6 in the model, a final lost on links 0   sweep, model of
-                                        and 1 at any latency                           commit 68e8143
+Ring coverage per crossing              26.7 ns by hand derivation, 28.0 ns for every  reference model
+                                        break of links 0 to 6 in the model; link 0     sweep, model of
+                                        loses one final from 32 ns                     commit 76e4608
 SRAM timing and power                   typical-only views, 10% derate                 all runs
 ======================================  =============================================  ================
 

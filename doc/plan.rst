@@ -133,7 +133,7 @@ would take 86 cycles (80.9 ns) instead of 64 (60.2 ns). The first stream,
 the replay fill and the longest stream that a final may wait for would each
 grow by about 21 ns, and all of it comes out of the ring-latency budget below,
 so every break would be covered only for a shorter latency per crossing than
-29.2 ns. ``LANES`` therefore stays 4.
+26.7 ns. ``LANES`` therefore stays 4.
 
 Memories
 --------
@@ -607,13 +607,15 @@ ring being aligned.
 
    * - Step, both fibres of link 6 to 7 cut
      - Time (ns)
-   * - Node 0 streams T into its packet buffer
-     - 60.2
+   * - Node 0 streams T into its packet buffer and its header leaves (68
+       cycles of fill and two ring cycles)
+     - 69.1
    * - Six cut-through hops to node 6, six crossings
      - 540 + 6L
-   * - The tail of T is cut just before node 7, so the last packet from node 7
-       reaches node 6 at most P + L after T left node 6
-     - 84.5 + L
+   * - The tail of T is cut just before node 7, at most P + L after T left
+       node 6, and the last packet from node 7 needs one more crossing back, so
+       it reaches node 6 at most P + 2L after T left node 6
+     - 84.5 + 2L
    * - Watchdog, synchroniser and break register (D and 4 cycles)
      - 141.2 + 3.8
    * - Eight-cycle replay start and the 64-cycle buffer fill
@@ -623,21 +625,23 @@ ring being aligned.
    * - The head takes the tail and starts the MERGE (8 cycles)
      - 84.5 + 7.5
    * - Total
-     - 1529.4 + 14L
+     - 1538.3 + 15L
 
 The MERGE must start before FINAL_WAIT expires at 1938.5 ns, so
-14L <= 409.1 ns and **L <= 29.2 ns**. This is the hand derivation. When only
+15L <= 400.2 ns and **L <= 26.7 ns**. This is the hand derivation. It takes
+every step at its worst phase, and the reference model covers 28.0 ns (below). When only
 the fibre from node 6 to node 7 fails, node 7 finds the break after D and node 6
 learns it from the flag in node 7's next idle header, within 8 + 4 ring cycles
-(30.7 ns), one crossing and one synchroniser later. That replaces 84.5 + L with
-2L + 34.5 ns and gives L <= 30.6 ns, so it binds only above 50 ns. Each
-nanosecond added to D costs 1/14 ns of L, and each nanosecond added to the
-cut-through hop costs 12/14 ns.
+(30.7 ns), one crossing and one synchroniser later. That replaces 84.5 + 2L with
+2L + 34.5 ns, so it never binds. Each nanosecond added to D costs 1/15 ns of L,
+and each nanosecond added to the cut-through hop costs 12/15 ns.
 
 The other breaks are shorter. For a break on the link from node k to k + 1, the
 replay from node k takes 2k + 2 crossings and 2k hops. The new first node k + 1
 sends its backlog to the head over the crossings that the working path had
-left, seven in all with the detection.
+left, seven in all with the detection. The rows for links 0 to 5 were derived
+with the earlier send delay of 60.2 ns and the P + L term, and have not been
+recomputed. The reference model covers each of them to 28 ns or more.
 
 ===========  ==================  ================================  ======================
 Link cut     Largest L (ns)      Binding path                      Back-to-back DFE (ns)
@@ -648,7 +652,7 @@ Link cut     Largest L (ns)      Binding path                      Back-to-back 
 3 to 4       111                 replay from node 3, one fibre     60 (estimate)
 4 to 5       74                  replay from node 4, one fibre     31 (estimate)
 5 to 6       49                  replay from node 5                11 (estimate)
-6 to 7       29                  replay from node 6                not covered
+6 to 7       26.7                replay from node 6                not covered
 7 to 0       no limit            partials unaffected               no limit
 ===========  ==================  ================================  ======================
 
@@ -665,11 +669,13 @@ The timers follow from the same figures.
   and 2060 is used.
 * The replay window of the node at position k (k crossings after the first
   node) must reach back to the oldest block that can have been lost, which
-  completed 60.2 + k(90 + L) + P + L + D + 3.8 ns before the declaration. At
-  most 45 ns may be added. A block that completed before T did so at least
+  completed 69.1 + k(90 + L) + P + 2L + D + 3.8 ns before the declaration. At
+  most 45 ns may be added. The head's window for its final replay adds
+  P + MERGE + S - 90 ns (131 ns), because a final leaves after the last
+  partial has ended, merged and been filled, not after a hop. A block that completed before T did so at least
   130.2 ns earlier, so it can join the window only when the break was declared
-  early enough to pay for its 84.5 ns on the link. For node 6 at L = 29.2 ns
-  this is 1034 ns, and 1120 cycles are programmed.
+  early enough to pay for its 84.5 ns on the link. For node 6 at L = 26.7 ns
+  this is 1052 ns, and with 20 ns of margin 1139 cycles are programmed.
 * T is the oldest block in the window and leaves first. Each later block
   leaves one packet time after the one before, 45.7 ns earlier relative to its
   own completion, so T is the worst case. The backlog of about eight blocks at
@@ -701,26 +707,29 @@ include.
 
 The reference model computes the same figures by simulation, sweeping a break
 on every link, both fibres or one, and the phase of the break within a block
-(``python3 model/ring_coverage.py --workers 4``, model of commit 68e8143, DFE at
-live rate, head final replay off).
+(``python3 model/ring_coverage.py --workers 4``, model of commit 76e4608, DFE at
+live rate, head final replay on as in the RTL).
 
 ==================================================  ===============  ==========================
 Figure                                              Hand derivation  Reference model
 ==================================================  ===============  ==========================
-Largest L with every single break covered, ring 8   29.2 ns          none (see below)
-Largest L with breaks on links 2 to 6 covered       29.2 ns          21 ns
+Largest L with every break of links 0 to 6 covered  26.7 ns          28.0 ns
+Largest L with breaks on links 2 to 6 covered       26.7 ns          28 ns
 First-node queueing, 16 blocks back to back         363.8 ns         363.8 ns
 ==================================================  ===============  ==========================
 
-The model finds two cases that the hand derivation leaves out, and both stay
-open. A break on link 0 or 1 loses one final at any latency: the turned node
-replays a block whose partial had already crossed the link, the replayed
-reverse partial reaches the head first by the shorter path and is merged, and
-the complete working partial is then dropped as an overlap. A break on the
-head's output link loses two finals while the head's final replay is off in
-the model. On links 2 to 6 the first loss comes at 22 ns, because the replay
-window takes 60.2 ns for the node's own send delay where the model's node needs
-about 69 ns before its header leaves.
+The model found two cases that the hand derivation left out. A break on link 0
+or 1 lost one final at any latency: the turned node replayed a block whose
+partial had already crossed the link, the replayed reverse partial reached the
+head first by the shorter path and was merged, and the complete working partial
+was then dropped as an overlap. The head now holds such a reverse partial until
+a working partial of its block has merged, or until FINAL_WAIT - LOCAL_WAIT
+cycles after the block completed (start rule above), and the model does the
+same. The held partials fill the head's reverse align bank, so a break on link 0
+still loses one final from 32 ns per crossing and two from 53 ns. A break on the
+head's output link lost finals in the model only because the model had no final
+replay, which the RTL has. With the replay window corrected as above, the model
+covers links 2 to 6 to 28 ns, where it lost the first final at 22 ns before.
 
 
 Other margins
