@@ -1310,52 +1310,90 @@ def duplicate_replay(link, latency):
 
 
 def run_dup_replay():
-    script = Script("dup_replay", "Head node 7: a duplicate replay from a break on link 0 or 1 ahead of the working partial")
+    script = Script("dup_replay", "Head node 7: a duplicate replay from a break on link 0 or 1 ahead of the working partial, "
+                                  "in both working directions")
     own = 7
-    config = head_config(watchdog=300, local_wait=rm.RING_SETTINGS["local_wait"],
-                         final_wait=rm.RING_SETTINGS["final_wait"])
     script.mark("dup_replay: head node 7")
-    start(script, config)
-    script.rfail(EAST_PORT, 0)
-    script.rfail(WEST_PORT, 0)
 
-    # one block a case, with the arrivals that the ring model gives for the break and latency
-    cases = []
-    base = 200
-    spacing = 1600
+    # the ring model runs eastbound, so westbound working takes its arrivals with the ports swapped
+    arrivals = {}
     for link in (0, 1):
         for latency in DUPLICATE_LATENCIES:
             found = duplicate_replay(link, latency)
             if found is None:
                 raise SystemExit(f"no duplicate replay at the head for link {link} at {latency} ns")
-            reverse_ns, reverse_mask, working_ns, working_mask = found
-            carrier = len(cases)
-            ts = 0xC000 + 0x100 * carrier
-            begin = script.dfe(carrier, ts, seed_of(15, carrier, ts, own), 16, base)
-            done = begin * rm.CORE_NS + DFE_LATENCY_NS + rm.BLOCK_WORDS * rm.CORE_NS
-            reverse_at = int(round((done + reverse_ns - RX_LATENCY_NS) / rm.CORE_NS))
-            working_at = int(round((done + working_ns - RX_LATENCY_NS) / rm.CORE_NS))
-            script.rx(EAST_PORT, carrier, ts, reverse_mask, seed_of(15, carrier, ts, 10), 12, reverse_at)
-            script.rx(WEST_PORT, carrier, ts, working_mask, seed_of(15, carrier, ts, 9), 12, working_at)
-            cases.append((base, link, latency, reverse_mask, reverse_ns, working_mask, working_ns))
-            base += spacing
-    script.run_model(base + 3000)
-    script.flush_expect()
+            arrivals[(link, latency)] = found
 
-    for begin, link, latency, reverse_mask, reverse_ns, working_mask, working_ns in cases:
-        script.wait_until(begin)
-        script.mark(f"link {link} L {latency:g} ns rev {reverse_mask:02x}")
-        print(f"  dup_replay: link {link}, L {latency:4.1f} ns: reverse {reverse_mask:02x} at {reverse_ns:6.1f} ns, "
-              f"working {working_mask:02x} at {working_ns:6.1f} ns after completion")
-    script.wait_expect(40000)
+    for work_dir, stamp_base in ((rm.EAST, 0xC000), (rm.WEST, 0xD000)):
+        config = head_config(work_dir=work_dir, watchdog=300, local_wait=rm.RING_SETTINGS["local_wait"],
+                             final_wait=rm.RING_SETTINGS["final_wait"])
+        direction = "east" if work_dir == rm.EAST else "west"
+        if work_dir == rm.WEST:
+            script.drain()
+            script.wait(5000)
+            script.mark("westbound working")
+        start(script, config)
+        script.rfail(EAST_PORT, 0)
+        script.rfail(WEST_PORT, 0)
+        rx_work = WEST_PORT if work_dir == rm.EAST else EAST_PORT
+        rx_rev = EAST_PORT if work_dir == rm.EAST else WEST_PORT
 
-    # Each duplicate is dropped once. It counts as an overlap if it is decided before the final
-    # has left and as a drop after, and the model and the RTL differ in that order.
-    counters = script.counters()
-    script.reg_sum(counter_address("cnt_overlap"), counter_address("cnt_drop"),
-                   counters["cnt_overlap"] + counters["cnt_drop"])
-    for name in ("cnt_final_incomplete", "cnt_final_lost"):
-        script.reg_read(counter_address(name), counters[name])
+        # one block a case, with the arrivals that the ring model gives for the break and latency
+        cases = []
+        base = 200
+        spacing = 1600
+        for link in (0, 1):
+            for latency in DUPLICATE_LATENCIES:
+                reverse_ns, reverse_mask, working_ns, working_mask = arrivals[(link, latency)]
+                carrier = len(cases)
+                ts = stamp_base + 0x100 * carrier
+                begin = script.dfe(carrier, ts, seed_of(15, carrier, ts, own), 16, base)
+                done = begin * rm.CORE_NS + DFE_LATENCY_NS + rm.BLOCK_WORDS * rm.CORE_NS
+                reverse_at = int(round((done + reverse_ns - RX_LATENCY_NS) / rm.CORE_NS))
+                working_at = int(round((done + working_ns - RX_LATENCY_NS) / rm.CORE_NS))
+                script.rx(rx_rev, carrier, ts, reverse_mask, seed_of(15, carrier, ts, 10), 12, reverse_at)
+                script.rx(rx_work, carrier, ts, working_mask, seed_of(15, carrier, ts, 9), 12, working_at)
+                cases.append((base, carrier, ts, link, latency, reverse_mask, reverse_ns, working_mask, working_ns))
+                base += spacing
+
+        # A working partial that opens a stretch of sums merges at once, and its final goes
+        # ahead of the FINAL_WAIT final of an earlier block with no partial. Holding it as if
+        # it came from the reverse port would turn the two finals round.
+        lone = script.dfe(12, stamp_base + 0xC00, seed_of(15, 12, stamp_base + 0xC00, own), 16, base + 400)
+        begin = script.dfe(13, stamp_base + 0xD00, seed_of(15, 13, stamp_base + 0xD00, own), 16, lone + 1000)
+        script.rx(rx_work, 13, stamp_base + 0xD00, 0x7F, seed_of(15, 13, stamp_base + 0xD00, 9), 12, begin + 200)
+        script.run_model(begin + 4000)
+
+        # each case must give exactly one final, with the full mask, on the working transmit port
+        tx_final = EAST_PORT if work_dir == rm.EAST else WEST_PORT
+        full = (1 << config["ring_size"]) - 1
+        for _, carrier, ts, link, latency, *_ in cases:
+            finals = [(port, packet.mask) for _, port, packet in script.node.sent_log
+                      if packet.ptype == 1 and packet.final and (packet.carrier, packet.ts) == (carrier, ts)]
+            if finals != [(tx_final, full)]:
+                raise SystemExit(f"dup_replay {direction}: link {link} at {latency} ns gives finals {finals}")
+        script.flush_expect()
+
+        for begin, carrier, ts, link, latency, reverse_mask, reverse_ns, working_mask, working_ns in cases:
+            script.wait_until(begin)
+            script.mark(f"{direction} link {link} L {latency:g} rev {reverse_mask:02x}")
+            print(f"  dup_replay {direction}: link {link}, L {latency:4.1f} ns: reverse {reverse_mask:02x} at "
+                  f"{reverse_ns:6.1f} ns, working {working_mask:02x} at {working_ns:6.1f} ns after completion")
+        script.wait_until(lone)
+        script.mark(f"{direction} working partial first")
+        script.wait_expect(40000)
+
+        # Each duplicate is dropped once. It counts as an overlap if it is decided before the final
+        # has left and as a drop after, and the model and the RTL differ in that order.
+        counters = script.counters()
+        script.reg_sum(counter_address("cnt_overlap"), counter_address("cnt_drop"),
+                       counters["cnt_overlap"] + counters["cnt_drop"])
+        for name in ("cnt_final_incomplete", "cnt_final_lost"):
+            script.reg_read(counter_address(name), counters[name])
+
+        # clear the counters read above, since the next direction starts a fresh model
+        for name in ("cnt_overlap", "cnt_drop", "cnt_final_incomplete", "cnt_final_lost"):
+            script.reg_write(counter_address(name), 0)
     script.end()
     return script
 
