@@ -95,11 +95,13 @@ proc region_midrange {root {flops_only 0}} {
 }
 
 # Feed each SRAM buffer from the tree level whose arrival puts the SRAM
-# nearest the middle of its region's flops, up to three levels above the
-# nearest leaf, with the buffer next to that level's driver. A buffer at the
-# SRAM pin fed above the nearest leaf added up to 60 um of wire to that
-# net, which delayed its other leaves by 18 ps and left the history SRAMs
-# 40 ps after the ungated flops.
+# nearest the middle of its region's flops: above the nearest leaf with the
+# buffer at the pin, or up to three levels higher with the buffer halfway
+# between that level's driver and the pin. A buffer at the pin alone added
+# up to 60 um of wire to the net above the nearest leaf, which delayed its
+# other leaves by 18 ps and left the history SRAMs 40 ps after the ungated
+# flops. A buffer next to a high driver left the far aligner SRAMs 20 ps
+# after their flops, behind 100 um of wire.
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -115,32 +117,47 @@ foreach {load x y} $sram_buffers {
   set root [lindex [lsearch -index 0 -inline $::trunk_macros $inst_name] 2]
   lassign [region_midrange $root 1] middle low high
   set input [$buffer findITerm A]
+  set pin_x [expr {round($x * $dbu)}]
+  set pin_y [expr {round($y * $dbu)}]
+
+  # candidate feeds: a net and a buffer location
   set net [$input getNet]
-  set best_net $net
-  set best_cost 1e9
+  set candidates [list [list $net $pin_x $pin_y]]
   for {set level 0} {$level < 3} {incr level} {
     set driver [driver_of $net]
     if {$driver == ""} break
     lassign [$driver getLocation] driver_x driver_y
-    $buffer setLocation [expr {$driver_x + round(1.08 * $dbu)}] $driver_y
-    $input disconnect
-    $input connect $net
-    estimate_parasitics -placement
-    set cost [expr {abs([get_property $sram_pin arrival_max_rise] - $middle)}]
-    if {$cost < $best_cost} {
-      set best_net $net
-      set best_cost $cost
-    }
+    lappend candidates [list $net [expr {($driver_x + $pin_x) / 2}] [expr {($driver_y + $pin_y) / 2}]]
     if {[$driver findITerm A] == "NULL" || [$driver getName] == $root} break
     set net [[$driver findITerm A] getNet]
   }
-  lassign [[driver_of $best_net] getLocation] driver_x driver_y
-  $buffer setLocation [expr {$driver_x + round(1.08 * $dbu)}] $driver_y
-  $input disconnect
-  $input connect $best_net
-  estimate_parasitics -placement
+
+  # time each, and keep the one nearest the middle that is not after the last flop
+  set best ""
+  set best_cost 1e9
+  foreach candidate $candidates {
+    lassign $candidate net buffer_x buffer_y
+    $buffer setLocation $buffer_x $buffer_y
+    $input disconnect
+    $input connect $net
+    estimate_parasitics -placement
+    set arrival [get_property $sram_pin arrival_max_rise]
+    set cost [expr {abs($arrival - $middle) + 2.0 * max(0.0, $arrival - $high)}]
+    if {$cost < $best_cost} {
+      set best $candidate
+      set best_cost $cost
+    }
+    if {abs($arrival - $middle) < 8.0} break
+  }
+  if {$best != $candidate} {
+    lassign $best net buffer_x buffer_y
+    $buffer setLocation $buffer_x $buffer_y
+    $input disconnect
+    $input connect $net
+    estimate_parasitics -placement
+  }
   puts [format "SRAM %s clock %.1f ps from %s, region flops %.1f to %.1f ps" \
-    $inst_name [get_property $sram_pin arrival_max_rise] [$best_net getName] $low $high]
+    $inst_name [get_property $sram_pin arrival_max_rise] [$net getName] $low $high]
 }
 
 # Delay the early regions at their taps until their latest sinks meet the
