@@ -107,6 +107,5 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-annotate 5_4_eco_${mode}_after
-report_state "after repair, $mode mode"
+# The next session, and sign-off after the last, extract the result again.
 orfs_write_db $::env(RESULTS_DIR)/[expr {$mode == "func" ? "5_4_eco_func.odb" : "5_4_eco.odb"}]
