@@ -1,26 +1,24 @@
 # Post-route repair on extracted parasitics
 
+# Only threshold-voltage swaps are made. A cell of another flavour has the
+# same footprint and pins, so the routed wires stay as they are. An ECO with
+# new buffers took 21 cells and 59 nets into detailed routing, and the
+# router then reported 1.9 million violations over the whole block in its
+# first pass.
 source $::env(SCRIPTS_DIR)/load.tcl
-set mode $::env(ECO_MODE)
 set ::clock_tree_built 1
-if {$mode == "func"} {
-  load_design 5_route.odb 5_route.sdc
-  read_sdc $::env(PROJECT_SDC)
-} else {
-  load_design 5_4_eco_func.odb 4_shift.sdc
-}
+load_design 5_route.odb 5_route.sdc
+read_sdc $::env(PROJECT_SDC)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # Extract the routed wires and annotate both corners with them
-proc annotate {name} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/$name.spef
-  write_spef $spef
-  read_spef -corner slow $spef
-  read_spef -corner fast $spef
-}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/5_4_eco.spef
+write_spef $spef
+read_spef -corner slow $spef
+read_spef -corner fast $spef
 
 # Print the figures that the repair works on
 proc report_state {label} {
@@ -30,82 +28,75 @@ proc report_state {label} {
   report_worst_slack -min
   report_check_types -max_slew -max_capacitance -violators
 }
+report_state "before repair"
 
-annotate 5_4_eco_${mode}
-report_state "before repair, $mode mode"
-
-# Note every cell and its master, so that only new and resized cells move
+# Note every cell's master, to count the swaps
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-remove_fillers
-if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
-  source $::env(FASTROUTE_TCL)
+# Swap the drivers of nets over the slew limit to the fastest flavour
+set db [ord::get_db]
+set swapped 0
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set report [sta::redirect_string_end]
+foreach line [split $report "\n"] {
+  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+  set pin [get_pins -quiet $name]
+  if {$pin == ""} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm == "NULL" || $iterm == ""} continue
+  set net [$iterm getNet]
+  if {$net == "NULL"} continue
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set name [[$inst getMaster] getName]
+    if {![regsub {_ASAP7_75t_(R|L)$} $name {_ASAP7_75t_SL} fast]} continue
+    set master [$db findMaster $fast]
+    if {$master != "NULL"} {
+      $inst swapMaster $master
+      incr swapped
+    }
+  }
 }
-global_route -start_incremental
+puts "ECO: $swapped drivers of nets over the slew limit swapped to SLVT"
 
-# Allow the kit's hold cells, as the scan pass does
-set_dont_use $::env(DONT_USE_CELLS)
-unset_dont_use [get_lib_cells */HB*]
-
-if {$mode == "shift"} {
-  # Shift mode holds only: its setup has nanoseconds to spare
-  unset_case_analysis [get_ports scan_en]
-  set_false_path -from [get_ports scan_en]
-  repair_timing -hold -hold_margin 3 -verbose
-} else {
-  repair_design -slew_margin 10 -cap_margin 10 -verbose
-  repair_timing -setup -setup_margin 3 -repair_tns 100 -verbose
-  repair_timing -hold -hold_margin 3 -verbose
+# Repair setup by threshold-voltage swaps alone: every cell on a path that
+# misses by less than the margin goes to SLVT, for up to five passes. The
+# flow's repair_timing crashed here in the global router's callback of
+# swapMaster (signal 11 in GlobalRouter::addDirtyNet), since this session
+# has no global routes.
+set margin 3.0
+for {set pass 1} {$pass <= 5} {incr pass} {
+  set swaps 0
+  foreach path_end [find_timing_paths -path_delay max -slack_max $margin -group_path_count 500 -endpoint_path_count 1] {
+    foreach pin [[$path_end path] pins] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm == "NULL" || $iterm == "" || ![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set name [[$inst getMaster] getName]
+      if {[[$inst getMaster] isSequential] || [string match ICG* $name]} continue
+      if {![regsub {_ASAP7_75t_(R|L)$} $name {_ASAP7_75t_SL} fast]} continue
+      set master [$db findMaster $fast]
+      if {$master != "NULL"} {
+        $inst swapMaster $master
+        incr swaps
+      }
+    }
+  }
+  puts "ECO: pass $pass, $swaps cells on paths within $margin ps swapped to SLVT"
+  if {$swaps == 0} break
 }
 
-# Legalise the new and resized cells around the others
-set locked {}
-set moved {}
+set changed 0
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] != "PLACED"} continue
-  if {[dict exists $masters $name] && [dict get $masters $name] == [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  } else {
-    lappend moved $inst
+  if {[dict get $masters [$inst getName]] != [[$inst getMaster] getName]} {
+    incr changed
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-puts "ECO: [llength $moved] new or resized cells placed"
-
-# Route again every net that touches a new or resized cell
-set touched [dict create]
-foreach inst $moved {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net == "NULL" || [$net getSigType] != "SIGNAL"} continue
-    dict set touched [$net getName] $net
-  }
-}
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire != "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "ECO: [dict size $touched] nets to route again"
-global_route -end_incremental
-
-# Route the changed nets, and fill again
-if {[llength $moved]} {
-  detailed_route -or_seed $::env(OR_SEED) -verbose 1 \
-    -output_drc $::env(REPORTS_DIR)/5_4_eco_${mode}_drc.rpt
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-# The next session, and sign-off after the last, extract the result again.
-orfs_write_db $::env(RESULTS_DIR)/[expr {$mode == "func" ? "5_4_eco_func.odb" : "5_4_eco.odb"}]
+puts "ECO: $changed cells swapped to another flavour"
+report_state "after repair"
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb

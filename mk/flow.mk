@@ -98,7 +98,7 @@ ORFS_CLEAN_final = clean_finish
 OWN_RESULTS_floorplan = $(WORK_HOME)/outline.mk
 OWN_RESULTS_place = $(RESULTS)/scan_chains.txt
 OWN_RESULTS_scan-repair = $(RESULTS)/4_2_scan_repair.odb $(RESULTS)/4_shift.sdc
-OWN_RESULTS_eco = $(RESULTS)/5_4_eco_func.odb $(RESULTS)/5_4_eco.odb
+OWN_RESULTS_eco = $(RESULTS)/5_4_eco.odb
 RESULTS_synth = $(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc
 RESULTS_floorplan = $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(OWN_RESULTS_floorplan)
 RESULTS_place = $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(OWN_RESULTS_place)
@@ -188,17 +188,15 @@ run-route:
 	$(CHECK_LOGS) 5_
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_pre_eco.odb
 
-# The ECO repairs the functional mode and then shift hold, each in a session
-# of its own with its mode's constraints. Its database takes the place of
-# 5_route.odb, so that the final stage of ORFS continues from it.
+# The ECO database takes the place of 5_route.odb, so that the final stage
+# of ORFS continues from it.
 eco: route
 	$(call run_stage,eco)
 
 run-eco:
 	$(call clean_from,eco)
 	cp $(RESULTS)/5_route_pre_eco.odb $(RESULTS)/5_route.odb
-	$(ORFS) run RUN_SCRIPT=$(REPO_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_func ECO_MODE=func
-	$(ORFS) run RUN_SCRIPT=$(REPO_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_shift ECO_MODE=shift
+	$(ORFS) run RUN_SCRIPT=$(REPO_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	test -s $(RESULTS)/5_4_eco.odb
 	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
 

@@ -25,6 +25,42 @@ Scan enable tree and shift hold     about 5    274 hold buffers (2,552)
                                     minutes
 Global route and repair             10.7 min   no overflow, 22.58% of resources, 1,277,551
                                                um; setup +0.035 ps, 565 hold buffers (706)
+Detailed route to convergence       66.1 min   40,089 violations after iteration 0, 3,990
+                                               after 1, 2,028 after 2, 50 after 3, none
+                                               after 8; 1,036 mm, 1.48 million vias, peak
+                                               47.0 GB
 =================================== ========== ==========================================
+
+Detailed routing
+----------------
+
+The router converged, where the first pass was stopped with 4,410 violations
+after two iterations. Pin access took 8 s against 7 min 3 s, but the first
+iteration was hardly cleaner than before, so the padding did not remove the
+cause of the M2 violations that it was aimed at::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4
+   EOL                  0   2510      0    316      0     96
+   Metal Spacing       97    947      0   1028      0    190
+   Recheck             36   8086      0   4620      0    809
+   Short                0   4074    144    701     20    337
+   eolKeepOut           0  13836      0   1194      0    438
+
+The peak of 47.0 GB is the same as before, as the probe of the memory's growth
+predicted: the hold and clock cells that were saved are about 5% of the block.
+
+Post-route ECO
+--------------
+
+The routed database, extracted, had setup WNS -11.2 ps and TNS -31.4 ps at
+SS, hold +1.75 ps, and a few nets over the slew limit (332 ps against 320).
+The first form of the ECO stage repaired setup to +3.3 ps with 11 cells
+resized, 9 buffers on slew and 1 hold buffer, then placed the 21 cells and
+sent 59 nets to the detailed router. The router's first pass over the block
+counted 1,888,244 violations at 50%, and the stage was stopped after 20
+minutes. The likely cause is that ``global_route -start_incremental`` in a
+new session routes every net again and gives the router guides that the
+existing wires no longer follow; it was not confirmed. The ECO stage now
+swaps threshold-voltage flavours only, which needs no routing.
 
 RUN-RESULTS-BELOW
