@@ -51,6 +51,10 @@ Clock            Period    Source                                  Pin    Mean i
 ``reg_clk``      10 ns     register ring                           north  120.1 / 84.0 ps
 ===============  ========  ======================================  =====  ================
 
+These delays are those of run first_full_pass. The closure pass reports every
+group and clock of the routed database in runs/clock_report.rst: the core
+domain's latest sink is at 366.9 ps at SS and 251.7 ps at FF there.
+
 The insertion delays are the mean clock arrival at the registers in the
 sign-off of run first_full_pass. The clocks are asynchronous to each other,
 and every crossing inside the block is synchronised. The DFE must be clocked

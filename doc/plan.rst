@@ -746,6 +746,17 @@ so the output register at the macro has 941 - 28.2 - 240 - 80 = 593 ps left for
 the wire and its setup after uncertainty and skew. The bank multiplexer gets a
 cycle of its own. Inputs need 50 ps of setup (55 ps derated).
 
+The hold margin of the flow's repairs is 10 ps on top of the 10 ps hold
+uncertainty. It covers the change from the estimated parasitics of placement
+and global routing to the extracted ones, which the post-route ECO cannot
+repair with new buffers (it swaps threshold-voltage flavours only). A scan hop
+between two flops on one leaf buffer has 13.3 ps of hold slack at FF (clock to
+QN 26.0 ps, hold time 2.7 ps, uncertainty 10 ps), so a margin of 15 ps gave
+every hop a hold buffer, and 10 ps gives none to a hop inside a leaf cluster.
+In the closure pass the extracted hold slack was +1.75 ps with this margin,
+and the flow inserted 7,318 hold buffers against 15,695 with 15 ps and the
+earlier chain order.
+
 
 First floorplan
 ---------------

@@ -63,4 +63,35 @@ new session routes every net again and gives the router guides that the
 existing wires no longer follow; it was not confirmed. The ECO stage now
 swaps threshold-voltage flavours only, which needs no routing.
 
+After the ECO the database was finished (fill, final report, GDS) with
+``make run-final`` at commit 3acdc2b, because the stamps of mk/flow.mk, which
+had just changed, would have sent ``make final`` back to synthesis.
+
+Clock tree
+----------
+
+``make clock-report`` on the final database (runs/clock_report.rst):
+
+============== ====================== ====================== ======================
+Group          SS latest, skew (ps)   FF latest, skew (ps)   Delay buffers at tap
+============== ====================== ====================== ======================
+ungated        349.6, 67.7            251.7, 53.0            0
+east side      356.4, 25.8            244.7, 24.4            8
+west side      350.2, 43.3            247.7, 34.4            5
+aligner        339.4, 31.2            242.4, 30.9            1
+history/replay 366.9, 15.1            238.5, 14.7            13
+core domain    366.9, 85.0            251.7, 53.0
+============== ====================== ====================== ======================
+
+FF meets both targets. SS misses both, and the cause is the balance, not the
+trees: the taps were balanced on estimated parasitics, where every region's
+latest sink came to 368 ps, and routing took 18.6 ps off the ungated tree,
+whose delay is mostly wire, but only 2 ps off the history and replay region,
+whose delay is mostly its 13 delay buffers at the tap. The SRAMs are no longer
+the latest sinks (320.4 to 341.1 ps at SS, against 362.1 ps in the first
+pass), and the gate enables keep 483 ps of setup and 158 ps of hold slack at
+SS. The fix for the next run is to trim the balance after routing: the delay
+buffers can change threshold-voltage flavour in the ECO stage without new
+routing, which moves each by a few ps.
+
 RUN-RESULTS-BELOW
