@@ -94,4 +94,47 @@ SS. The fix for the next run is to trim the balance after routing: the delay
 buffers can change threshold-voltage flavour in the ECO stage without new
 routing, which moves each by a few ps.
 
-RUN-RESULTS-BELOW
+Sign-off
+--------
+
+``signoff run signoff/bingol_urc.toml -j 12 --record`` on the final database
+(started by hand at commit 3acdc2b, not through ``make signoff``)::
+
+   PASS  size, structure, bench (19 of 19), design, placement, grid, coverage,
+         equiv, mutants (27 of 30, 17 of 20), macros, gatesim (24 of 24),
+         crossings, power, parasitics, corners, constrained, exceptions, sdc, ir
+   FAIL  lvs          gds/wires: 26 wires, vias or pins of the database are
+                      missing from the GDS (all on M2)
+   FAIL  drc          rule/V1.M2.EN.2: 31906, rule/M3.S.6: 2765, rule/M2.S.6:
+                      392, rule/V1.S.3: 17; "stock blocks have none"
+   FAIL  rtl          registers: 5069 of 21761 registers' next states differ
+                      from the RTL (3 differ, 5,066 unmatched)
+   FAIL  electrical   slew/func/FF: 21 pins over; worst place23775/A 0.3299 ns
+   FAIL  slack, clocks   only their first-pass pending rows, under which
+                      nothing fails any more
+
+SIGNOFF-TAIL
+
+========================= ===================== ==========================
+Class                     First pass            Closure pass
+========================= ===================== ==========================
+Router violations         4,410 (stopped)       0 (converged)
+Setup at SS (func)        -14.4 ps              met
+Hold at SS                -6.0 ps (scan_in[0])  met
+Slew over the limit       1,008 pins SS, 1,574  none at SS and TT, 21 pins
+                          FF                    at FF
+Unbuffered scan ports     8                     0
+Clock slew at TT          92.4 ps (limit 60)    met
+Core latency SS / FF      362.1 / 268.7 ps      366.9 / 251.7 ps
+Core skew SS / FF         64.0 / 60.7 ps        85.0 / 53.0 ps
+Hold buffers              15,695                7,318
+Standard cells            143,151               135,596
+DRC classes beyond stock  M4, V4 (27 markers)   M2, M3, V1 (35,080 markers)
+LVS                       172 shorts            26 M2 shapes missing in GDS
+netlist against RTL       pass                  fail (3 registers differ)
+========================= ===================== ==========================
+
+Not run or not checked here: ``make signoff`` as one command from a clean
+checkout, and the release run. The Murphi models were not rerun after the
+RTL change. The causes of the new DRC classes, of the missing GDS shapes and of
+the rtl check's difference were not found in this session.

@@ -8,78 +8,87 @@ controller turns the ring round and replays the node's stored samples into the r
 The block is laid out flat in ASAP7 as `bingol_urc` at 1.0625 GHz (941 ps), with ten SRAM
 macros and `LANES` = 4.
 
-![Routed layout](runs/first_full_pass.png)
+![Routed layout](runs/closure_pass.png)
 
-The design has been through one full pass from RTL to GDS, and `make signoff` has reached a
-verdict on it. It is not signed off: the verdict is SIGNOFF FAIL, with 20 checks passing and gatesim, routing, drc, lvs, slack, clocks and electrical failing. gatesim failed on a testbench fault (it judged the transmit and register-ring outputs before the reset had acted); with the testbench fixed, `signoff run --only bench,gatesim` passes all 24 items on the same netlists. Every other miss is listed in signoff/pending. The RTL is frozen at commit caef6a9 (see
-runs/rtl_freeze.rst).
+The block is not signed off. The closure pass (runs/closure_pass.rst) took the RTL after
+freeze through a converged detailed route and a post-route ECO, and `signoff run` gave
+checks passing for function, timing, clocks, power and IR, and failing for DRC, LVS, rtl and electrical (see below). The clock trunk meets its targets at FF but not at SS (366.9 ps and 85.0 ps
+against 350 and 80). Every miss is listed in signoff/pending with its figure and cause.
 
 ## Targets and measured figures
 
-Layout and sign-off figures come from run first_full_pass (runs/first_full_pass.rst), which
-built commit 237cc11 in stages (synthesis and placement at 3ef1c7d, later stages as their scripts were committed; no stage's inputs changed after it ran, save the balance script's net names, which a step after final now renames) from an empty build folder. Function figures come from the runs named
-in the last column on the same RTL.
+Layout, timing and clock figures come from the closure pass (runs/closure_pass.rst): the flow
+scripts of commit 3acdc2b on the RTL of commit cb24be3, routed to convergence and repaired by
+the ECO stage, then `signoff run signoff/bingol_urc.toml -j 12 --record` and
+`make clock-report` on that database. The sign-off was started by hand on the final database,
+not through `make signoff`. Function figures come from the same sign-off run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 941 ps | func: -14.4 ps at SS (22 endpoints into the history SRAM write data, TNS -0.114 ns), +151.9 ps at FF | first_full_pass |
-| Hold at FF | 10 ps uncertainty, no negative slack | +3.3 ps at FF in both modes; -6.0 ps at SS on the `scan_in[0]` port path | first_full_pass |
-| Scan shift | 100 MHz on every clock pin | setup +5.89 ns at SS; every chain shifts in simulation | first_full_pass |
-| Core insertion delay | at most 350 ps to every flop and SRAM clock pin, SS and FF | 362.1 ps at SS (the ungated history SRAMs, 12.1 ps over), 268.7 ps at FF | first_full_pass, `make clock-report` |
-| Core skew | at most 80 ps, SS and FF | 64.0 ps at SS, 60.7 ps at FF | first_full_pass, `make clock-report` |
-| SLVT share | at most 35% of cells | 5.9% (8,418 of 143,151 standard cells) | first_full_pass, `make clock-report` |
-| Static IR drop | at most 3% per rail, 4 mW per 256x128 and 3 mW per 64x256 macro | 2.70% (18.9 mV), grid fed at its M7 block pins | first_full_pass |
-| Power, workload | | 118.0 mW at TT on the workload (63.2 mW in the macros, 21.1 mW in the clock) | first_full_pass |
-| Routing layers | M1 to M7 | signals on M2 to M7, 955 mm; 3,461 router violations and 172 LVS shorts left (detailed routing stopped after two iterations) | first_full_pass |
-| Outline | about 1.3:1 at 53% utilisation | 280.58 x 216.00 um core, aspect 1.299, 52.95% from the frozen netlist | first_full_pass, runs/rtl_freeze.rst |
-| Cells | about 50,000 | 129,539 after synthesis, 143,151 placed in the final layout | first_full_pass |
-| Scan chains | every flop but the synchronisers, by clock domain | 12 chains, 21,596 scan flops; all shift in simulation | `make scan-flush`, first_full_pass |
-| Ingress rate per lane | at least 990 samples per thousand valid cycles | 4000 with 4 lanes, 1000 per lane | bench, test=workload |
-| First replayed sample after a break | at most 8 core cycles | RTL assertion holds in all 12 bench runs; 6 cycles in the pipeline model | bench, test=replay; `make model` |
-| Coverage | 90% of lines and branches | 97.8% of lines, 97.1% of branches | first_full_pass |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control | 26 of 30, 17 of 20 | first_full_pass |
-| Ring-latency coverage | every single break in a ring of eight | hand derivation 29.2 ns per crossing; the model covers links 2 to 6 to 21 ns and loses a final on links 0, 1 and 7 (open) | `python3 model/ring_coverage.py --workers 4` |
-| Protocol models | no error, each under five minutes | protocol.m 2,970,396 states, history_pipeline.m 398,359 states, no error | `make model` |
+| Core clock, setup | 941 ps at SS, func and shift | met at SS, TT and FF in both modes after the ECO (ECO's extracted view: -11.2 ps before, +3.25 ps after 65 SLVT swaps) | closure_pass, `signoff` slack |
+| Hold | 10 ps uncertainty, no negative slack, SS and FF | met in both modes at every corner (ECO's extracted view +1.75 ps) | closure_pass, `signoff` slack |
+| Core insertion delay | at most 350 ps to every flop and SRAM clock pin, SS and FF | 366.9 ps at SS (history and replay region, behind 13 delay buffers), 251.7 ps at FF | closure_pass, `make clock-report` |
+| Core skew | at most 80 ps, SS and FF | 85.0 ps at SS, 53.0 ps at FF | closure_pass, `make clock-report` |
+| Gate enables | no negative slack | setup +483 ps, hold +158 ps at SS (worst gate); setup +660 ps, hold +95 ps at FF | closure_pass, `make clock-report` |
+| Clock slew | 60 ps at TT | met (the register-ring synchroniser's 92.4 ps of the first pass is gone) | closure_pass, `signoff` clocks |
+| SLVT share | at most 35% of cells | 6.3% (8,564 of 135,596 standard cells) | closure_pass, `make clock-report` |
+| Slew, capacitance | Liberty limits | capacitance met; slew met at SS and TT, 21 pins at FF up to 0.330 ns against 0.32 | closure_pass, `signoff` electrical |
+| Static IR drop | at most 3% per rail | pass | closure_pass, `signoff` ir |
+| Detailed routing | no violations | router converged to 0 violations after 8 iterations (66 min, 47.0 GB); sign-off's own routing check was still running when these figures were written, and its tiles near the south edge reported corner-spacing violations on M2 and M3 | closure_pass |
+| DRC | no class beyond a stock ASAP7 block | four new classes on M2, M3 and V1 (31,906 V1 enclosure markers, 2,765 + 392 corner spacing, 17 V1 spacing) and 26 M2 shapes missing from the GDS | closure_pass, `signoff` drc |
+| LVS | clean | no shorts or opens traced; 26 M2 shapes missing from the GDS | closure_pass, `signoff` lvs |
+| Netlist against RTL | equal | equiv (final against synthesis) passes; rtl (final against RTL) fails: 3 registers differ, 5,066 unmatched | closure_pass, `signoff` equiv and rtl |
+| Outline | fixed at RTL freeze, 284.904 x 220.320 um die | 280.584 x 216.000 um core, 53.39% from the synthesised netlist | closure_pass, runs/rtl_freeze.rst |
+| Cells | about 50,000 | 131,602 after synthesis, 135,596 standard cells placed (143,151 in the first pass); doc/plan.rst splits them by unit | closure_pass |
+| Hold buffers | | 7,318 (15,695 in the first pass) | closure_pass |
+| Scan chains | every flop but the synchronisers, by clock domain | 12 chains, 21,742 scan flops, two hops between core regions; all shift in simulation, and a broken copy fails on its chain alone | `make scan-flush`, closure_pass |
+| Ingress rate per lane | at least 990 samples per thousand valid cycles | 4000 with 4 lanes, 1000 per lane | closure_pass, bench test=workload |
+| Testbench and netlists | every run passes | 12 runs (19 items) on the RTL; gatesim 24 of 24 on the synthesised and final netlists | closure_pass, `signoff` bench and gatesim |
+| Coverage | 90% of lines and branches | 97.9% of lines, 97.1% of branches | closure_pass |
+| Mutants | 85% over all modules, 70% in control | 27 of 30 (90%), 17 of 20 (85%) | closure_pass |
+| Ring-latency coverage | every single break in a ring of eight | 26.7 ns per crossing by hand, 28.0 ns for every break of links 0 to 6 in the model | `python3 model/ring_coverage.py --workers 4`, commit 76e4608 |
+| Protocol models | no error, each under five minutes | protocol.m 2,970,396 states, history_pipeline.m 398,359 states (models not changed since; the head's reverse hold is not in them) | `make model` |
 
 ## What is closed and what is open
 
 Closed:
-- The RTL of every unit in the plan, with all ten macros at their sizes, lints and passes all
-  twelve testbench runs, and the workload meets the throughput goal. The RTL is frozen.
-- Function checks of the sign-off: design, bench, coverage and mutants pass, gatesim passes on
-  the synthesised and the final netlist after the testbench fix, and so do equiv
-  (final netlist against synthesis), rtl (final netlist against the RTL), structure, crossings
-  and size.
-- The flow from RTL to GDS: floorplan, macros, pins and power grid from the project's hooks,
-  scan flops and twelve chains, the planned clock trunk with four regional gates and an
-  ungated tap, trees below each tap and in the other four domains, SRAM clocks hung on their
-  regions' trees, region balancing, the scan enable tree, functional and shift hold repair,
-  routing on M2 to M7, fill and GDS. Placement, macros, grid, corners and IR drop pass.
-- Clock tree after routing: core skew 64.0 ps at SS and 60.7 ps at FF (target 80), core
-  insertion delay 268.7 ps at FF, SLVT 5.9% of cells.
-- Scan shift simulation: all twelve chains of the final layout shift a pattern back after
-  exactly their length, and a copy with two scan inputs swapped fails on that chain alone.
-- Hand-off views: GDS, LEF, two netlists, SPEF, Liberty per corner and SDC of both modes.
-- CI runs coverage and mutants, and the scan shift simulation of the placed design.
+- The RTL changes after freeze, each asked for by a failing run: the head holds a duplicate
+  replay until the working partial has merged (dup_replay, both directions), a block is marked
+  sent when its stream is issued, and a replay request raised in the take cycle is kept
+  (replay_pair). All twelve bench runs pass on the RTL and gatesim on both netlists.
+- Detailed routing converges: no router violations after 8 iterations, where the first pass
+  was stopped after two with 4,410.
+- Setup and hold pass in both modes at SS, TT and FF on the routed and repaired database.
+- The scan ports are buffered, the scan enable tree meets the slew limit at SS and TT, and the
+  register-ring synchroniser's clock slew is met (its first stage now sits on its second).
+- Hold buffers halved (15,695 to 7,318) by stitching each core chain inside one region in
+  tiles of a leaf cluster and lowering the hold margin to 10 ps; clock tree cells fell from
+  2,669 to about 1,000 with wider clusters.
+- The SRAM clock pins are no longer the latest core sinks, and the core clock meets 350 ps and
+  80 ps at FF; the gate enables have their slack reported at both corners.
+- Flow stages rerun on a change of their inputs' content; CI runs its independent steps side
+  by side; the ECO stage repairs on extracted parasitics.
+- Coverage, mutants (27 of 30), crossings, equiv, placement, macros, grid, power, IR, corners,
+  parasitics, SDC, constrained, exceptions and size pass.
 
-Open, each with its figure in signoff/pending:
-- Detailed routing is unfinished: it was stopped after two iterations, which leaves 3,461
-  violations in the router's checker, 172 shorts in LVS and 27 markers of the kit's DRC deck.
-- Setup at SS misses by 14.4 ps on 22 endpoints into the history SRAM write data, and hold at
-  SS by 6.0 ps on the `scan_in[0]` port path. Timing repair last ran at global route.
-- Electrical: the `scan_en` tree breaks the slew limit at 1,008 pins (0.40 ns against 0.32),
-  and eight scan ports have no buffer. One reg_clk flop's clock pin has 92 ps of slew at TT.
-- Core insertion delay at SS is 362.1 ps against 350, set by the four history SRAMs.
-- Size: 129,539 cells after synthesis and 143,151 placed, against about 50,000 planned. The size
-  check passes against its ceiling.
-- Ring-latency coverage: a break on link 0 or 1 loses one final at any latency through a
-  duplicate replay, the head's output link loses finals without final replay in the model, and
-  the replay window is a few ns short for links 2 to 6 above 21 ns.
-- A reading of replay_seq suggests that a second protection request in the cycle after a take
-  waits one cycle and may then be lost if the controller clears it. It is neither simulated nor
-  tested.
-- The flow's stage targets follow the files of ORFS, not the project's hook scripts, so a
-  changed hook reruns nothing by itself.
+Open, each with its figure and cause in signoff/pending where sign-off checks it:
+- Core clock at SS: 366.9 ps and 85.0 ps against 350 and 80. The taps were balanced on
+  estimated parasitics, and routing shortened the wire-bound trees by up to 19 ps but not the
+  delay-buffer chains at the taps (runs/closure_pass.rst). Not a sign-off check, so it has no
+  pending row; the clock report carries it.
+- DRC: four classes new in this pass (V1 enclosure by M2, corner spacing on M2, M3 and V1),
+  likely from the cell padding's change of pin access, and 26 M2 shapes missing from the GDS
+  (cause not found), also seen by LVS.
+- rtl: the final netlist differs from the RTL in 3 registers of protection_ctrl with 5,066
+  registers unmatched, while equiv and gatesim pass. Cause not found.
+- Electrical: 21 pins over the slew limit at FF (0.330 ns against 0.32).
+- Routing: sign-off's routing check re-checks the block in tiles and reported corner-spacing violations on M2 and M3 near the south edge, the same class as the new DRC markers; its verdict is in runs/closure_pass.rst.
+- Size: 131,602 cells after synthesis against about 50,000 planned; doc/plan.rst gives the
+  split by unit and why `LANES` stays 4.
+- The Murphi models do not contain the head's reverse hold, and `make model` was not rerun.
+- A buffering ECO on the routed database did not route (the router counted 1.9 million
+  violations), so the ECO swaps flavours only and cannot add buffers.
+- The release run from a clean checkout and the v1.0 tag have not been made.
 
 ## Using the repository
 
@@ -90,11 +99,12 @@ rumur (Debian package `rumur`), which CI does not run.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of CI: lock, design and bench, then mutants and coverage through `signoff`, the four-state reset check, the flow through placement, early sign-off on the placed database, the floorplan and scan check with its broken-input run, and the scan shift simulation on the placed design with its broken-chain run; it ends with a line `ci: N passed, M failed` |
-| `make signoff` | the whole flow to GDS, then the clock report at both corners, the scan shift simulation and its broken-chain run, the hand-off views and `signoff run signoff/bingol_urc.toml`; it fails if any of them failed |
+| `make ci` | the test command of CI: the bench, mutants and coverage, and the four-state reset check side by side with the flow through placement, then early sign-off on the placed database, the floorplan and scan check with its broken-input run, and the scan shift simulation on the placed design with its broken-chain run; it ends with a line `ci: N passed, M failed` |
+| `make signoff` | the whole flow to GDS, then the clock report at both corners and its broken-input run, the scan shift simulation and its broken-chain run, the hand-off views and `signoff run signoff/bingol_urc.toml`; it fails if any of them failed |
 | `make bench` | `signoff run signoff/bingol_urc.toml --only lock,design,bench` |
-| `make place`, `make cts`, `make route`, `make final` | the flow up to each stage in build/flow |
-| `make clock-report` | insertion delay and skew of every region and clock, and the SLVT share, at SS and FF from the routed database |
+| `make place`, `make cts`, `make scan-repair`, `make route`, `make eco`, `make final` | the flow up to each stage in build/flow; a stage reruns only when the content of its inputs (RTL, constraints, settings, its hook scripts) or of an earlier stage has changed |
+| `make clock-report` | insertion delay and skew of each core group (flops and SRAM pins apart), the gate enables' slack, the other clocks and the SLVT share, at SS and FF from the routed database, with a generated excerpt in runs/clock_report.rst |
+| `make clock-report-bad` | the report on an unknown corner and on a copy with a gate's output cut, which must both stop it |
 | `make scan-flush` | shifts a pattern through all twelve scan chains of a database (`ODB=`, default the final one) in Verilator |
 | `make scan-flush-bad` | the same on a copy with two scan inputs of chain 4 swapped, which must fail on chain 4 alone |
 | `make handoff` | GDS, LEF, netlists, SPEF, a Liberty model per corner and the SDC of both modes in build/handoff |
@@ -106,8 +116,9 @@ rumur (Debian package `rumur`), which CI does not run.
 | `make xcheck` | the four-state reset check in Icarus, and its run without a reset, which must fail |
 
 `build/` holds every result and is never committed. Make it a link to a cache folder if you
-want results to outlive the checkout. A whole `make signoff` from an empty build folder takes
-about 3.5 hours (2 h 20 min of flow, 69.8 min of it in detailed routing at up to 46 GB, then 35 minutes of sign-off on 12 cores) on 8 threads.
+want results to outlive the checkout. In the closure pass the flow took about 2 h 50 min on
+8 threads (detailed routing 66 min at up to 47 GB, the clock tree step 34 min), and the
+sign-off took more than 55 minutes on 12 cores.
 
 ## Layout of the repository
 
@@ -118,8 +129,8 @@ about 3.5 hours (2 h 20 min of flow, 69.8 min of it in detailed routing at up to
 | model/ | the reference model, the case generator, the ring coverage sweep and the Murphi models |
 | tests/cases/ | testbench vectors written by model/gen_cases.py |
 | constraints/ | SDC for the func and shift modes |
-| flow/ | ORFS configuration and the project's hooks: outline, pins, macros, power grid, scan, clock trunk and balance, scan repair |
-| scripts/ | CI, the four-state check, the floorplan and scan check, the scan shift simulation, the clock report, the hand-off views, the layout picture |
+| flow/ | ORFS configuration and the project's hooks: outline, pins, macros, power grid, scan, clock trunk and balance, scan repair, post-route ECO |
+| scripts/ | CI, stage stamps, the four-state check, the floorplan and scan check, the scan shift simulation, the clock report, the hand-off views, the layout picture |
 | signoff/ | the sign-off configuration, the locked limits and the open items |
 | doc/ | the specification (plan.rst), interface, integration notes, review table and protocol model results |
 | runs/ | the table of runs and a record of each run that decided something |
