@@ -113,7 +113,18 @@ Sign-off
    FAIL  slack, clocks   only their first-pass pending rows, under which
                       nothing fails any more
 
-SIGNOFF-TAIL
+The routing check re-checks the block in tiles with the router's own rules,
+and splits a tile that gives more than 10,000 markers. It was still running
+one tile at a time when this record was written (tiles 13, 17 and 21 split in
+four, each part with about 12,000 markers), so the run has no final verdict
+and runs/signoff.csv was not rewritten. Tile 17 alone gave 10,000 ``Min Area``
+markers (8,782 on M2, on pads of about 28 by 18 nm at vias, for example on
+``west_tx_data[237]``) and 2,062 ``Corner Spacing``. The router's last
+iteration reported none of these, and the first pass's routing check had no
+``Min Area`` either, so the steps after routing are the suspects: the ECO
+session, which writes the database after extracting it, the fill and the final
+report. ``5_route_pre_eco.odb`` of this run stays in its build folder for that
+comparison.
 
 ========================= ===================== ==========================
 Class                     First pass            Closure pass

@@ -11,9 +11,12 @@ macros and `LANES` = 4.
 ![Routed layout](runs/closure_pass.png)
 
 The block is not signed off. The closure pass (runs/closure_pass.rst) took the RTL after
-freeze through a converged detailed route and a post-route ECO, and `signoff run` gave
-checks passing for function, timing, clocks, power and IR, and failing for DRC, LVS, rtl and electrical (see below). The clock trunk meets its targets at FF but not at SS (366.9 ps and 85.0 ps
-against 350 and 80). Every miss is listed in signoff/pending with its figure and cause.
+freeze through a converged detailed route and a post-route ECO, and `signoff run` had
+passed its function, timing, clock, power and IR checks and failed DRC, LVS, rtl and
+electrical when the session stopped, with its routing check still running, so the run has no
+final verdict. The clock trunk meets its targets at FF but not at SS (366.9 ps and 85.0 ps
+against 350 and 80). Every miss that sign-off reported is listed in signoff/pending with its
+figure and cause; the routing check had reported nothing yet.
 
 ## Targets and measured figures
 
@@ -34,7 +37,7 @@ not through `make signoff`. Function figures come from the same sign-off run.
 | SLVT share | at most 35% of cells | 6.3% (8,564 of 135,596 standard cells) | closure_pass, `make clock-report` |
 | Slew, capacitance | Liberty limits | capacitance met; slew met at SS and TT, 21 pins at FF up to 0.330 ns against 0.32 | closure_pass, `signoff` electrical |
 | Static IR drop | at most 3% per rail | pass | closure_pass, `signoff` ir |
-| Detailed routing | no violations | router converged to 0 violations after 8 iterations (66 min, 47.0 GB); sign-off's own routing check was still running when these figures were written, and its tiles near the south edge reported corner-spacing violations on M2 and M3 | closure_pass |
+| Detailed routing | no violations | router converged to 0 violations after 8 iterations (66 min, 47.0 GB); sign-off's routing check had not finished when the session stopped; its first tiles gave about 12,000 markers each (Min Area on small M2 pads at vias, Corner Spacing), none of which the router reported | closure_pass |
 | DRC | no class beyond a stock ASAP7 block | four new classes on M2, M3 and V1 (31,906 V1 enclosure markers, 2,765 + 392 corner spacing, 17 V1 spacing) and 26 M2 shapes missing from the GDS | closure_pass, `signoff` drc |
 | LVS | clean | no shorts or opens traced; 26 M2 shapes missing from the GDS | closure_pass, `signoff` lvs |
 | Netlist against RTL | equal | equiv (final against synthesis) passes; rtl (final against RTL) fails: 3 registers differ, 5,066 unmatched | closure_pass, `signoff` equiv and rtl |
@@ -82,7 +85,7 @@ Open, each with its figure and cause in signoff/pending where sign-off checks it
 - rtl: the final netlist differs from the RTL in 3 registers of protection_ctrl with 5,066
   registers unmatched, while equiv and gatesim pass. Cause not found.
 - Electrical: 21 pins over the slew limit at FF (0.330 ns against 0.32).
-- Routing: sign-off's routing check re-checks the block in tiles and reported corner-spacing violations on M2 and M3 near the south edge, the same class as the new DRC markers; its verdict is in runs/closure_pass.rst.
+- Routing: sign-off's routing check had not finished, and its first tiles gave about 12,000 Min Area and Corner Spacing markers each that the router's last iteration did not report. The steps after routing (the ECO session that writes the extracted database, fill, final report) are the suspects; without its verdict the run has no sign-off verdict, and runs/signoff.csv was not rewritten.
 - Size: 131,602 cells after synthesis against about 50,000 planned; doc/plan.rst gives the
   split by unit and why `LANES` stays 4.
 - The Murphi models do not contain the head's reverse hold, and `make model` was not rerun.
@@ -118,7 +121,7 @@ rumur (Debian package `rumur`), which CI does not run.
 `build/` holds every result and is never committed. Make it a link to a cache folder if you
 want results to outlive the checkout. In the closure pass the flow took about 2 h 50 min on
 8 threads (detailed routing 66 min at up to 47 GB, the clock tree step 34 min), and the
-sign-off took more than 55 minutes on 12 cores.
+sign-off had run for more than an hour on 12 cores without finishing its routing check.
 
 ## Layout of the repository
 
