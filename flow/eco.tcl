@@ -91,12 +91,19 @@ for {set pass 1} {$pass <= 5} {incr pass} {
   if {$swaps == 0} break
 }
 
+# List the swaps for flow/eco_apply.tcl. Extraction re-encodes the routed
+# wires and drops the router's patches, so this session's database is not
+# written: in the closure pass a net lost 17 of its 30 wire items, and the
+# sign-off's routing check found thousands of Min Area markers.
 set changed 0
+set file [open $::env(RESULTS_DIR)/5_4_eco_swaps.txt w]
 foreach inst [$block getInsts] {
-  if {[dict get $masters [$inst getName]] != [[$inst getMaster] getName]} {
+  set master [[$inst getMaster] getName]
+  if {[dict get $masters [$inst getName]] != $master} {
+    puts $file "[$inst getName] $master"
     incr changed
   }
 }
+close $file
 puts "ECO: $changed cells swapped to another flavour"
 report_state "after repair"
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb

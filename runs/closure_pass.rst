@@ -123,8 +123,17 @@ markers (8,782 on M2, on pads of about 28 by 18 nm at vias, for example on
 iteration reported none of these, and the first pass's routing check had no
 ``Min Area`` either, so the steps after routing are the suspects: the ECO
 session, which writes the database after extracting it, the fill and the final
-report. ``5_route_pre_eco.odb`` of this run stays in its build folder for that
-comparison.
+report.
+
+The cause was then found in the ECO session. Extraction re-encodes the routed
+wires in the database, and the session wrote its database after extracting:
+``west_tx_data[237]`` has 30 wire items with a patch in ``5_route_pre_eco.odb``
+and 13 without it in ``5_4_eco.odb`` and ``6_1_fill.odb``. The ECO stage now
+chooses its swaps on extracted parasitics without writing that database, and
+``flow/eco_apply.tcl`` applies the list to the routed database in a session of
+its own (the net keeps its 30 items). The sign-off run above was stopped in its
+routing check, the 65 swaps were applied to the routed database that way, and
+the final stage was run again from it.
 
 ========================= ===================== ==========================
 Class                     First pass            Closure pass

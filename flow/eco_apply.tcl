@@ -1,0 +1,23 @@
+# Post-route ECO swaps on the routed database
+
+# Apply the flavour swaps that flow/eco.tcl chose on extracted parasitics to
+# the routed database as the router left it.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set block [ord::get_db_block]
+set db [ord::get_db]
+set count 0
+set file [open $::env(RESULTS_DIR)/5_4_eco_swaps.txt]
+while {[gets $file line] >= 0} {
+  lassign $line name master_name
+  set inst [$block findInst $name]
+  set master [$db findMaster $master_name]
+  if {$inst == "NULL" || $master == "NULL"} {
+    error "ECO swap $name to $master_name names no cell or master"
+  }
+  $inst swapMaster $master
+  incr count
+}
+close $file
+puts "ECO: $count swaps applied"
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
