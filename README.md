@@ -11,20 +11,23 @@ macros and `LANES` = 4.
 ![Routed layout](runs/closure_pass.png)
 
 The block is not signed off. The closure pass (runs/closure_pass.rst) took the RTL after
-freeze through a converged detailed route and a post-route ECO, and `signoff run` had
-passed its function, timing, clock, power and IR checks and failed DRC, LVS, rtl and
-electrical when the session stopped, with its routing check still running, so the run has no
-final verdict. The clock trunk meets its targets at FF but not at SS (366.9 ps and 85.0 ps
-against 350 and 80). Every miss that sign-off reported is listed in signoff/pending with its
-figure and cause; the routing check had reported nothing yet.
+freeze through a converged detailed route and a post-route ECO. Its full `signoff run` passed
+the function, timing, clock, power and IR checks and failed rtl and electrical; it was stopped
+in its routing check, which found wire patches lost by the ECO session. With that fixed and the
+final stage rerun, DRC and LVS pass, and the routing check was still running when the session
+stopped, so the run has no final verdict. The clock trunk meets its targets at FF but not at SS
+(366.9 ps and 85.0 ps against 350 and 80). Every miss that sign-off reported is listed in
+signoff/pending with its figure and cause.
 
 ## Targets and measured figures
 
 Layout, timing and clock figures come from the closure pass (runs/closure_pass.rst): the flow
 scripts of commit 3acdc2b on the RTL of commit cb24be3, routed to convergence and repaired by
-the ECO stage, then `signoff run signoff/bingol_urc.toml -j 12 --record` and
-`make clock-report` on that database. The sign-off was started by hand on the final database,
-not through `make signoff`. Function figures come from the same sign-off run.
+the ECO stage, then `signoff run signoff/bingol_urc.toml -j 12 --record` (stopped in its
+routing check) and `make clock-report` on that database. The ECO's swaps were then applied as
+commit e550a94 does, the final stage was rerun, and `signoff run --only drc,lvs,routing` gave
+the DRC and LVS rows. Every sign-off run was started by hand, not through `make signoff`.
+Function figures come from the first sign-off run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -37,9 +40,9 @@ not through `make signoff`. Function figures come from the same sign-off run.
 | SLVT share | at most 35% of cells | 6.3% (8,564 of 135,596 standard cells) | closure_pass, `make clock-report` |
 | Slew, capacitance | Liberty limits | capacitance met; slew met at SS and TT, 21 pins at FF up to 0.330 ns against 0.32 | closure_pass, `signoff` electrical |
 | Static IR drop | at most 3% per rail | pass | closure_pass, `signoff` ir |
-| Detailed routing | no violations | router converged to 0 violations after 8 iterations (66 min, 47.0 GB); sign-off's routing check had not finished when the session stopped; its first tiles gave about 12,000 markers each (Min Area on small M2 pads at vias, Corner Spacing), none of which the router reported | closure_pass |
-| DRC | no class beyond a stock ASAP7 block | four new classes on M2, M3 and V1 (31,906 V1 enclosure markers, 2,765 + 392 corner spacing, 17 V1 spacing) and 26 M2 shapes missing from the GDS | closure_pass, `signoff` drc |
-| LVS | clean | no shorts or opens traced; 26 M2 shapes missing from the GDS | closure_pass, `signoff` lvs |
+| Detailed routing | no violations | router converged to 0 violations after 8 iterations (66 min, 47.0 GB); sign-off's routing check had not finished when the session stopped, and its first tiles gave 27, 16 and 2 markers (end-of-line keep-out, min width) after the ECO fix | closure_pass |
+| DRC | no class beyond a stock ASAP7 block | no class beyond a stock block (on the deck's 134 sampled windows), after the ECO fix; the first finish had four new classes from wires that the ECO session had re-encoded | closure_pass, `signoff run --only drc,lvs,routing` at e550a94 |
+| LVS | clean | clean (no shorts or opens traced, every shape of the database in the GDS), after the ECO fix | closure_pass, same run |
 | Netlist against RTL | equal | equiv (final against synthesis) passes; rtl (final against RTL) fails: 3 registers differ, 5,066 unmatched | closure_pass, `signoff` equiv and rtl |
 | Outline | fixed at RTL freeze, 284.904 x 220.320 um die | 280.584 x 216.000 um core, 53.39% from the synthesised netlist | closure_pass, runs/rtl_freeze.rst |
 | Cells | about 50,000 | 131,602 after synthesis, 135,596 standard cells placed (143,151 in the first pass); doc/plan.rst splits them by unit | closure_pass |
@@ -62,6 +65,8 @@ Closed:
 - Detailed routing converges: no router violations after 8 iterations, where the first pass
   was stopped after two with 4,410.
 - Setup and hold pass in both modes at SS, TT and FF on the routed and repaired database.
+- DRC has no class beyond a stock block and LVS is clean, where the first pass had 27 markers
+  and 172 shorts.
 - The scan ports are buffered, the scan enable tree meets the slew limit at SS and TT, and the
   register-ring synchroniser's clock slew is met (its first stage now sits on its second).
 - Hold buffers halved (15,695 to 7,318) by stitching each core chain inside one region in
@@ -79,13 +84,10 @@ Open, each with its figure and cause in signoff/pending where sign-off checks it
   estimated parasitics, and routing shortened the wire-bound trees by up to 19 ps but not the
   delay-buffer chains at the taps (runs/closure_pass.rst). Not a sign-off check, so it has no
   pending row; the clock report carries it.
-- DRC: four classes new in this pass (V1 enclosure by M2, corner spacing on M2, M3 and V1),
-  likely from the cell padding's change of pin access, and 26 M2 shapes missing from the GDS
-  (cause not found), also seen by LVS.
 - rtl: the final netlist differs from the RTL in 3 registers of protection_ctrl with 5,066
   registers unmatched, while equiv and gatesim pass. Cause not found.
 - Electrical: 21 pins over the slew limit at FF (0.330 ns against 0.32).
-- Routing: sign-off's routing check had not finished, and its first tiles gave about 12,000 Min Area and Corner Spacing markers each that the router's last iteration did not report. The steps after routing (the ECO session that writes the extracted database, fill, final report) are the suspects; without its verdict the run has no sign-off verdict, and runs/signoff.csv was not rewritten.
+- Routing: sign-off's routing check had not finished on the repaired database when the session stopped (its first tiles gave 27, 16 and 2 markers), so the run has no sign-off verdict, and runs/signoff.csv was not rewritten.
 - Size: 131,602 cells after synthesis against about 50,000 planned; doc/plan.rst gives the
   split by unit and why `LANES` stays 4.
 - The Murphi models do not contain the head's reverse hold, and `make model` was not rerun.
