@@ -165,18 +165,41 @@ foreach {load x y} $sram_buffers {
 # at that region's own and its skew at the widest region's spread. Matching
 # midranges instead put the core 10 to 18 ps later for the same skew. Each
 # buffer adds about 15 ps.
+#
+# The regions are matched on their routed latency as predicted from the
+# estimate. Routing shortens the wires of a region's tree below its tap, but
+# not the trunk and the delay buffers above it: balanced on the estimate
+# alone, the closure pass came out with the latest sinks earlier by these
+# shares of the tree's delay below the tap (routed and extracted at SS
+# against the estimate here), which left the history and replay region,
+# behind 13 delay buffers and with the least shrink, 17 ps after the ungated
+# one (366.9 against 349.6 ps).
+set ::routed_shrink {
+  clk_tap_ungated   0.076
+  u_cg_east.u_icg   0.077
+  u_cg_west.u_icg   0.082
+  u_cg_align.u_icg  0.102
+  u_cg_replay.u_icg 0.020
+}
+proc routed_latest {root} {
+  set input [expr {$root == "clk_tap_ungated" ? "A" : "CLK"}]
+  lassign [region_midrange $root] middle low high
+  set tap [get_property [get_pins $root/$input] arrival_max_rise]
+  set predicted [expr {$high - [dict get $::routed_shrink $root] * ($high - $tap)}]
+  return [list $low $high $predicted]
+}
 set regions {clk_tap_ungated u_cg_east.u_icg u_cg_west.u_icg u_cg_align.u_icg u_cg_replay.u_icg}
 set target 0.0
 foreach root $regions {
-  lassign [region_midrange $root] middle low high
-  puts [format "Region %-18s %6.1f to %6.1f ps" $root $low $high]
-  set target [expr {max($target, $high)}]
+  lassign [routed_latest $root] low high predicted
+  puts [format "Region %-18s %6.1f to %6.1f ps, routed latest predicted %6.1f ps" $root $low $high $predicted]
+  set target [expr {max($target, $predicted)}]
 }
 foreach root $regions {
   set input [expr {$root == "clk_tap_ungated" ? "A" : "CLK"}]
-  lassign [region_midrange $root] middle low high
+  lassign [routed_latest $root] low high predicted
   set count 0
-  while {$target - $high > 10.0 && $count < 24} {
+  while {$target - $predicted > 10.0 && $count < 24} {
     set load "$root/$input"
     lassign [[$block findInst $root] getLocation] x y
     set x [expr {$x / double([$block getDbUnitsPerMicron]) - 3.0}]
@@ -185,7 +208,8 @@ foreach root $regions {
       -buffer_name clk_balance -net_name clk_balance_net
     estimate_parasitics -placement
     incr count
-    lassign [region_midrange $root] middle low high
+    lassign [routed_latest $root] low high predicted
   }
-  puts [format "Region %-18s %2d delay buffers, %6.1f to %6.1f ps, target %6.1f ps" $root $count $low $high $target]
+  puts [format "Region %-18s %2d delay buffers, %6.1f to %6.1f ps, routed latest predicted %6.1f ps, target %6.1f ps" \
+    $root $count $low $high $predicted $target]
 }

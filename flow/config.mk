@@ -34,7 +34,12 @@ export SKIP_REPORT_METRICS = 1
 export SYNTH_HDL_FRONTEND = slang
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE :=
-export SYNTH_ARGS = -noabc
+# -nofsm keeps state registers in the RTL's encoding. With the FSM pass,
+# synthesis recoded role_e, role_w and replay_kind of protection_ctrl and
+# access_state of reg_ring, and the sign-off's comparison with the RTL then
+# left 3 registers different and 5,066 unmatched (closure pass); the same
+# comparison on a netlist synthesised with -nofsm passed.
+export SYNTH_ARGS = -noabc -nofsm
 export ABC_AREA = 0
 export ABC_CLOCK_PERIOD_IN_PS = 941
 
@@ -57,6 +62,11 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAIN_FILE = $(RESULTS_DIR)/scan_chains.txt
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/check_place.tcl
+# Slew margin of repair_design at placement and global route. In the
+# closure pass, nets that placement repair left at 0.316 ns at SS came out
+# at 0.330 ns at FF once extracted, over the 0.32 ns limit at 21 pins
+# (place23775/A, a BUFx10 driving 75 loads over 20 um).
+export SLEW_MARGIN = 10
 
 # clock tree: own core trunk and regional taps, then timing repair against
 # port delays from the built tree

@@ -33,10 +33,18 @@ insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net scan_en -location [list $sca
   -buffer_name scan_en_input -net_name scan_en_buffered
 # Repair with a slew margin, since the routed tree broke the 0.32 ns limit
 # by up to 25% (0.40 ns at 1,008 pins at SS) after a repair without one.
-set ::env(SLEW_MARGIN) 30
+# With 30% the closure pass still reached 0.325 ns at FF on nine SE pins of
+# u_comb_w (a BUFx24 leaf of 72 loads), 1.45 times the repair's target.
+set saved_margins [list $::env(SLEW_MARGIN) [expr {[info exists ::env(CAP_MARGIN)] ? $::env(CAP_MARGIN) : ""}]]
+set ::env(SLEW_MARGIN) 45
 set ::env(CAP_MARGIN) 20
 repair_design_helper
-unset ::env(SLEW_MARGIN) ::env(CAP_MARGIN)
+set ::env(SLEW_MARGIN) [lindex $saved_margins 0]
+if {[lindex $saved_margins 1] == ""} {
+  unset ::env(CAP_MARGIN)
+} else {
+  set ::env(CAP_MARGIN) [lindex $saved_margins 1]
+}
 estimate_parasitics -placement
 
 # Repair hold in shift
