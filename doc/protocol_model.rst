@@ -3,11 +3,13 @@ Protocol models
 
 The protection protocol and the history access pipeline are checked with two
 Murphi models in ``model/murphi/``. ``protocol.m`` models the packets on a small
-ring, with breaks, turning, replay, contributor masks and the head's final
-rule. ``history_pipeline.m`` models one history slot cycle by cycle, with its
-four banks, the access priority, the read latency, the write-back and ingress
-queues and the overtake guard. Both are written at the smallest sizes at which
-requests collide.
+ring, with breaks, turning, replay, contributor masks, the head's final rule
+and the head's hold of reverse partials. ``history_pipeline.m`` models one
+history slot cycle by cycle, with its four banks, the access priority, the read
+latency, the write-back and ingress queues and the overtake guard, and beside
+it the replay request handshake between ``protection_ctrl`` and
+``replay_seq``. Both are written at the smallest sizes at which requests
+collide.
 
 You run both with ``make model``. It needs the Debian package ``rumur``. Each
 model is translated with ``rumur --threads 2 --deadlock-detection off``,
@@ -32,7 +34,7 @@ The following events are nondeterministic:
 * the DFE starting, completing or (at the member) dropping a block,
 * one link breaking, on both fibres or on either one alone, and its repair,
 * a watchdog expiring on a fibre that is down,
-* LOCAL_WAIT and FINAL_WAIT expiring,
+* LOCAL_WAIT, FINAL_WAIT and the reverse hold time expiring,
 * the order in which nodes and the partner take packets.
 
 Packets carry the mask and the contributions that they actually hold, counted
@@ -41,6 +43,16 @@ mask. A packet that a role does not expect is handled by the start rule of
 the specification (Ring protocol), which drops and counts every such case.
 The model asserts that a member never adds its own block to a partial that
 already holds it.
+
+The head holds a reverse partial (one that arrives on its east port) instead
+of merging it while three conditions are met. Its working receive port is not
+broken, ``head_mask`` holds only the own bit, and the hold time has not passed.
+The held partial stays at the front of its fibre. The hold ends when a working
+partial of the block has merged, after which the overlap rule drops a
+duplicate, or when the working port breaks, or when the hold time expires. In
+the RTL the hold time ends FINAL_WAIT - LOCAL_WAIT cycles after the block
+completed. The model lets it expire at any moment while a partial is held, and
+from then on holds nothing more in that block.
 
 Checks:
 
@@ -53,9 +65,15 @@ Checks:
    * - ownership
      - No node is counted twice in any packet, in the head's history block or
        in a final. A MERGE never takes a partial that overlaps ``head_mask``.
+       This is also the check that no block is merged twice at the head.
    * - data
      - Every packet, and the head's block, holds exactly the contributions
        that its mask names.
+   * - reverse hold
+     - Once the head has merged a reverse partial with its working receive
+       port up, a working partial of that block that it drops as an overlap
+       holds no contribution that the head's block lacks, unless the hold time
+       has passed.
    * - one final per block
      - A second final of one timestamp at the fronthaul must be identical to
        the first.
@@ -71,6 +89,11 @@ Checks:
      - From every reachable state the idle end state can be reached. That
        state has every link repaired, every break cleared, nothing queued and
        every final sent. This excludes deadlock and livelock.
+
+A working partial dropped as an overlap loses the samples that it alone
+carries, so the final of that block leaves incomplete. The reverse hold check
+is therefore the model's form of "no final is lost when a duplicate reverse
+partial arrives before the working one".
 
 Two assumptions keep the untimed model close to the ring. The DFEs start
 block t before any DFE starts block t+1, because the radio units sample in
@@ -97,6 +120,19 @@ MERGE streams of partials A and B, and the second is held until the first's
 last write-back has landed. Meanwhile the DFE may write block T+1 into the
 same slot, subject to the overtake guard.
 
+A third start state checks the replay request handshake with the slot idle.
+In any cycle a request may be raised (a turn, a node becoming first by a
+break, or a break of the head's reverse port), three at most. The two
+registers follow ``protection_ctrl`` and ``replay_seq``. ``replay_seq`` takes
+``replay_pending`` in a cycle in which ``replay_take`` is low, and
+``replay_take`` is the take of the cycle before. ``replay_pending`` is set by
+a request and kept while ``replay_pending`` and ``replay_take`` are both high,
+which is the case for a request raised in the cycle of a take. A take copies
+the request fields as they stand in its cycle, before a request of the same
+cycle has written them, so such a request is served only by the next take.
+The handshake shares no state with the slot, which is why it has a start
+state of its own rather than multiplying the slot's states.
+
 Checks:
 
 * No read reaches the adder with a word of a newer block than its stream's.
@@ -106,6 +142,43 @@ Checks:
 * The first word of a replay reaches the adder within 8 cycles of the turn.
 * Neither queue overflows.
 * From every state the pipeline can drain, with the ingress block written.
+* No replay request is lost. A request that has been raised and not yet taken
+  by a later take is still pending.
+* No replay request is taken twice. Every take serves a request raised since
+  the take before.
+* From every state the handshake can settle with no request pending.
+
+
+Changes after freeze
+--------------------
+
+Three RTL changes were made after the freeze (*RTL freeze*, Changes after
+freeze). Each is in the model whose abstraction reaches it, and no further.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Change
+     - Message model
+     - Pipeline model
+   * - The head holds a duplicate reverse partial (``ts_aligner``,
+       ``bingol_urc``)
+     - Modelled, with the reverse hold check.
+     - Outside. The model has no masks, and it already runs the two MERGEs of
+       a block in either order.
+   * - A block is marked sent in the cycle after its stream is issued
+       (``ts_aligner``)
+     - Outside. A node's own block is sent in one step that also sets its sent
+       flag, so the model already behaves as the changed RTL. There is no
+       interval between issue and end in which a backlog could read the flag.
+     - Outside. The model has no sent flags and no transmit port.
+   * - A replay request raised in the take cycle stays pending
+       (``protection_ctrl``)
+     - Outside. The model is untimed, and a replay is a flag set in the same
+       step as the role change, with no request register for a second request
+       to meet.
+     - Modelled, as the replay request handshake.
 
 
 Left out
@@ -122,42 +195,162 @@ covered by a late DFE. Only one break happens in a run. The coverage check
 accepts any final lost on a broken fibre, so it cannot show whether such a
 final could have been replayed.
 
-The message model was written before the reverse hold at the head and does not
-contain it. It has not been run again since the hold was added.
+The reverse hold is modelled without the condition that the block completed
+before the current stretch of reverse sums began. The model holds every
+reverse partial that meets the other conditions. A stretch is defined by a
+quiet time of FINAL_WAIT - LOCAL_WAIT, which an untimed model cannot measure,
+and the condition only decides whether live reverse partials wait. That every
+duplicate meets it rests on the DFEs being aligned, so that the head has
+completed a block long before a replay of it can arrive, and on one break per
+run. The model does not check that argument. The model also lets FINAL_WAIT
+expire while a partial is held, which the RTL cannot, since the hold ends
+LOCAL_WAIT earlier. That can only make a final poorer. Held partials fill the
+head's reverse align bank in the RTL, and the ring coverage sweep loses a final
+from 32 ns per crossing when that bank overflows. The model's fibre of one
+packet cannot show that.
+
+The reverse hold check covers working partials dropped after a reverse merge
+made with the working receive port up and before the hold time. It does not
+cover a working partial that overlaps another working partial, a reverse
+partial merged while the working port is declared broken, or a reverse partial
+dropped as an overlap. The first two appear in the model only in orders that
+the link timing excludes (see Findings).
 
 The pipeline model has one slot and no final send, so the rule that a final
 waits for a running MERGE is not checked there. A MERGE issues a read only when
 the write-back queue has room for every word in flight. This is how the model
-stalls the combiner, because the specification does not say how.
+stalls the combiner, because the specification does not say how. The replay
+request handshake is modelled as its two registers only. The request fields,
+``replay_cancel``, the sequencer's scan and restart and the skip slot are not
+in it, and a take does not start the slot's reverse READ, because the first
+block after a turn is read through the aligner's turn path and not through
+``replay_seq``.
 
 
 Results
 -------
 
-The last two runs of ``make model`` gave the same state counts, and the
-message model took 171 and 189 seconds.
+These are the figures of ``make model`` run from the repository top after the
+changes above. The previous figures come from the unchanged models, run again
+the same way before the changes, and match the counts recorded for them
+before. The message model's run is about half state search (88 s) and half
+liveness proof.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 18 18 14 24
+   :widths: 22 20 20 12 12 14
 
    * - Model
      - States
      - Rules fired
      - Time (s)
      - Result
+     - Previous states
    * - ``protocol.m``
-     - 2,970,396
-     - 14,577,393
-     - 171 to 189
+     - 3,076,462
+     - 15,054,036
+     - 188
      - no error
+     - 2,970,396 (164 s)
    * - ``history_pipeline.m``
-     - 398,359
-     - 3,187,294
-     - 58
+     - 398,371
+     - 3,187,314
+     - 50
      - no error
+     - 398,359 (49 s)
 
-Translation and compilation take about 40 seconds more for the message model.
+An earlier run of the same rules, translated and compiled by hand with the
+same options, gave the same counts in 179 s and 47 s. The whole target took
+288 s, of which translation and compilation took about 30 s for the message
+model and 20 s for the pipeline model. The handshake adds 12 states to the
+pipeline model.
+
+
+Mutant runs
+-----------
+
+Each new check was run on a copy of its model with one line put back to the
+rule before the change, or changed to a wrong rule that the check must catch.
+You make a copy by changing the line shown, then translate, compile and run it
+with the options of ``make model``. With two threads the first counterexample
+found can differ from run to run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 30 14
+
+   * - Copy of
+     - Line changed
+     - Failure
+     - States
+   * - ``protocol.m``
+     - the hold condition in ``Decide`` becomes ``if false then``
+     - reverse hold check
+     - 114,877
+   * - ``protocol.m``
+     - the overlap test in ``Decide`` applies only to ``d = EAST``
+     - invariant "head block matches its mask"
+     - 85,918
+   * - ``history_pipeline.m``
+     - ``replay_pending := raise | (replay_pending & !replay_take)``
+     - invariant "no replay request is lost"
+     - 42
+   * - ``history_pipeline.m``
+     - ``replay_pending := raise | replay_pending``
+     - "replay request taken twice"
+     - 111
+
+Without the hold, the trace is the duplicate replay that the ring coverage
+sweep found.
+
+::
+
+   Assertion failed: protocol_nohold.m:328.7-329.76: working partial dropped after a reverse merge loses a contribution
+   (DFEs start and complete T)
+   Rule "send own block", n: 0, d: EAST fired.
+   Rule "sum arrives", n: 1, s: WEST fired.
+   Rule "link breaks", k: 0, kind: 0 fired.
+   Rule "watchdog expires", e: 0, s: EAST fired.
+   Rule "send own block", n: 0, d: WEST fired.
+   Rule "partner forwards", s: EAST fired.
+   Rule "sum arrives", n: 2, s: EAST fired.
+   Rule "sum arrives", n: 2, s: WEST fired.
+
+Node 0 sends {0} of T, node 1 combines it into {0, 1}, and both fibres of link
+0 break. Node 0 turns and replays {0} westward, and the head merges it. The
+head then drops {0, 1} as an overlap, so node 1's samples are lost. An earlier
+run of the same edit stopped on a break of link 1 instead (127,275 states), in
+which node 0 passes node 1's live reverse partial without its own bit and node
+1 combines {0, 1} after a repair. Both end in the same drop.
+
+The second copy skips the overlap test for reverse partials, as a faulty hold
+release would. The head merged the working partial {0} (node 1 had not started
+T and passed it on after LOCAL_WAIT), node 0 then replayed {0} after a break on
+link 0, and the head merged it a second time. This shows that the data check
+catches a block merged twice.
+
+With the rule before the change, the request raised in the take cycle is
+cleared one cycle later without a take:
+
+::
+
+   invariant "no replay request is lost" failed
+   Startstate "replay requests" fired.
+   Rule "request clock", raise: true fired.
+   replay_pending:true
+   requests_left:2
+   request_open:true
+   Rule "request clock", raise: true fired.
+   replay_take:true
+   requests_left:1
+   Rule "request clock", raise: false fired.
+   replay_pending:false
+   replay_take:false
+
+With ``replay_pending`` never cleared, ``replay_seq`` takes the single request
+again two cycles after the first take.
+
+On the updated models every check passes (Results).
 
 
 Findings
@@ -201,21 +394,42 @@ carrier and drops a repeat. A replay is cancelled when a newer final has left
 first, because the replay would otherwise arrive out of order on its path.
 
 Duplicate replay at the head. This one was found by the ring coverage sweep of
-the reference model, not by the message model. Both fibres of link 0 break just
-after the partial {0} of block T has crossed it. Node 0 declares the break and
-replays T on its reverse port, because its replay window reaches back past T.
-The replay needs one crossing to the head and the working partial {0..6} six
-hops, so the head merged {0} first and then dropped the complete partial as an
-overlap. A break on link 1 does the same with {0, 1}. The fix is that the head
-holds a reverse partial while its working receive port is up, if the block
-completed before the current stretch of reverse sums began and ``head_mask``
-holds only the own bit. The hold ends when a working partial of the block has
-merged, after which the overlap rule drops a duplicate, or FINAL_WAIT -
-LOCAL_WAIT cycles after the block completed. A stretch of sums begins with a
-sum that arrives after a quiet of FINAL_WAIT - LOCAL_WAIT cycles, so that live
-reverse partials after a break are not held. Held partials still fill the
-head's reverse align bank, and in the coverage sweep a break on link 0 loses
-one final from 32 ns per crossing on, when that bank overflows.
+the reference model, and the message model now shows it too (Mutant runs).
+Both fibres of link 0 break just after the partial {0} of block T has crossed
+it. Node 0 declares the break and replays T on its reverse port, because its
+replay window reaches back past T. The replay needs one crossing to the head
+and the working partial {0..6} six hops, so the head merged {0} first and then
+dropped the complete partial as an overlap. A break on link 1 does the same
+with {0, 1}. The fix is that the head holds a reverse partial while its working
+receive port is up, if the block completed before the current stretch of
+reverse sums began and ``head_mask`` holds only the own bit. The hold ends
+when a working partial of the block has merged, after which the overlap rule
+drops a duplicate, or FINAL_WAIT - LOCAL_WAIT cycles after the block
+completed. A stretch of sums begins with a sum that arrives after a quiet of
+FINAL_WAIT - LOCAL_WAIT cycles, so that live reverse partials after a break
+are not held. Held partials still fill the head's reverse align bank, and in
+the coverage sweep a break on link 0 loses one final from 32 ns per crossing
+on, when that bank overflows.
+
+Scope of the reverse hold check. Two wider forms of the check failed on the
+model with the hold, each in an order that the link timing excludes, and the
+check was narrowed to the case that the hold is meant for.
+
+* Every overlap drop of a working partial (170,664 states). Both fibres of
+  link 0 broke before node 0 had sent T. Node 1 became first and sent {1},
+  which the head merged. Node 0 sent {0} only after the fibre into node 1 was
+  repaired, and node 1, a member again, combined it into {0, 1}, which the
+  head dropped. In the ring node 0 sends its block 69.1 ns after completion,
+  so it cannot still hold the block once a break has been declared and
+  repaired.
+* Every overlap drop after a reverse merge (50,124 states). The fibre from
+  node 1 to the head broke and the head declared it. After the repair, node 1
+  combined {0, 1} before it had seen the head's remote-failure flag, then saw
+  it, turned and replayed {1}. The head merged {1} because its working port was
+  still declared broken, and then dropped {0, 1}. In the ring node 1 learns
+  the flag from the head's next idle header, within 30.7 ns and one crossing
+  of the declaration, so it sends no working partial while the head's port is
+  broken.
 
 The watchdog rule of the specification, which counts packets of any type and
 sets the flag from the own watchdog only, gave no false break on any
@@ -245,7 +459,12 @@ reverse read wins every bank that it asks for.
 Testbench cases
 ---------------
 
-Each counterexample above becomes a testbench case.
+The counterexamples in Findings became the cases below, apart from the two
+traces that only narrowed the reverse hold check. Case 10 is also the trace of
+the mutant run without the hold. The link 1 trace of an earlier run of that
+mutant, with a repair within a block, has no case. The sent flag at issue and
+the request kept in the take cycle come from the bench run ``replay_pair``
+(*RTL freeze*), not from a model.
 
 .. list-table::
    :header-rows: 1

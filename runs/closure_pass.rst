@@ -162,7 +162,52 @@ LVS                       172 shorts            clean (after the ECO fix)
 netlist against RTL       pass                  fail (3 registers differ)
 ========================= ===================== ==========================
 
-Not run or not checked here: ``make signoff`` as one command from a clean
-checkout, and the release run. The Murphi models were not rerun after the
-RTL change. The cause of the rtl check's difference was not found in this
-session.
+Not run or not checked in the closure pass itself: ``make signoff`` as one
+command from a clean checkout, and the release run. The Murphi models were not
+rerun after the RTL change.
+
+Probes on the closure pass after its run
+----------------------------------------
+
+Each was run on the closure pass's databases (flow 3acdc2b, ECO fix e550a94)
+in scratch folders, and each led to a change at commit 4370cb4.
+
+- Routing check. ``signoff run signoff/bingol_urc.toml --only routing,antenna
+  -j 4`` on the final database: ``PASS routing, 6 of 6 items passed, 846 s``
+  (wire length 1.0365e6 um; antenna not applicable, the kit has no antenna
+  rules). With the DRC and LVS run above, every layout check of the closure
+  pass passes. A bare ``drt::check_drc`` on one 49 um strip of
+  ``5_2_route.odb``, with the database's own 0.57 um grid, gave 268 markers
+  where the router's last iteration gave none; the sign-off's check, which
+  checks in 17 and 21 um tiles and leaves out markers at tile edges, gave
+  none, so the bare figure is not a finding.
+- Netlist against the RTL. ``points.txt`` of the rtl check lists
+  ``u_prot.role_e[0..2]``, ``u_prot.role_w[0..3]``, ``u_prot.replay_kind`` and
+  ``u_reg_ring.access_state[0..4]`` as having no partner: synthesis's FSM
+  pass had recoded these state registers (``role_e`` and ``role_w`` are two
+  bits in the RTL), and the 5,066 unmatched registers are those whose next
+  state the recoded registers feed. Synthesis with ``SYNTH_ARGS = -noabc
+  -nofsm`` keeps the RTL's encoding (two bits each, ``access_state`` three),
+  and ``signoff run --only rtl`` on that synthesised netlist passed.
+- Slew at FF. The 21 pins lie on two nets: ``net23777``, a ``BUFx10`` (SLVT)
+  from placement repair driving 75 loads over about 20 um (0.316 ns at SS and
+  TT, 0.330 ns at FF), and a ``scan_en`` leaf, a ``BUFx24`` driving 72 scan
+  enables of ``u_comb_w`` (0.325 ns at FF after a repair with a 30% margin on
+  placement estimates). ``SLEW_MARGIN = 10`` now applies at placement and
+  global route, and the scan enable tree is repaired with 45%.
+- Clock trim by flavour. A trim of the history and replay tap by swapping its
+  13 delay buffers to a faster flavour was written and run on the routed
+  database: every buffer of the trunk and of the balance chains is already
+  SLVT (``BUFx4f_ASAP7_75t_SL``, ``BUFx16f_ASAP7_75t_SL``), so no swap was
+  possible, and removing a buffer needs new routing. The trim was not kept.
+- Clock balance on predicted routed latency. The balance log of the closure
+  pass (estimated parasitics) and its clock report (routed and extracted, SS)
+  give each region's shrink through routing: ungated 368.2 to 349.6 ps, east
+  367.7 to 356.4, west 362.7 to 350.2, aligner and combiner 361.1 to 339.4,
+  history and replay 369.1 to 366.9. Against each region's tree delay below
+  its tap (routed: 245.1, 146.1, 152.3, 212.7 and 108.9 ps) that is 7.6, 7.7,
+  8.2, 10.2 and 2.0%. ``flow/clock_balance.tcl`` now predicts each region's
+  routed latest sink with these shares and balances on the prediction, which
+  should give the history and replay region one or two delay buffers fewer.
+  This is the third attempt on the core insertion delay (first pass 362.1 ps,
+  closure pass 366.9 ps).

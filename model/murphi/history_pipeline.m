@@ -11,6 +11,7 @@ const
   IN_DEPTH : 4;
   LATENCY : 5;
   TURN_LIMIT : 8;
+  REQUESTS : 3;
 
 type
   Index : 0..WORDS-1;
@@ -58,6 +59,13 @@ var
   dfe_ready : boolean;
   dfe_next : 0..WORDS;
   at_head : boolean;
+
+  -- replay request from protection_ctrl to replay_seq
+  request_check : boolean;
+  replay_pending : boolean;
+  replay_take : boolean;
+  requests_left : 0..REQUESTS;
+  request_open : boolean;
 
 -- pipeline occupancy
 function InFlight(d : Dir) : 0..LATENCY;
@@ -148,36 +156,59 @@ begin
   undefine stream[d].pipe;
 end;
 
+procedure ClearSlot();
+begin
+  for w : Index do
+    memory[w].stamp := 0;
+    for d : Dir do memory[w].part[d] := 0; endfor;
+  endfor;
+  slot_stamp := 0;
+  for d : Dir do
+    stream[d].active := false;
+    stream[d].done := false;
+    Retire(d);
+  endfor;
+  undefine wb_queue;
+  wb_count := 0;
+  undefine in_queue;
+  in_count := 0;
+  dfe_ready := true;
+  dfe_next := 0;
+end;
+
 -- slot holds block T and no stream has run yet
 ruleset head : boolean do
   startstate
   begin
-    for w : Index do
-      memory[w].stamp := 0;
-      for d : Dir do memory[w].part[d] := 0; endfor;
-    endfor;
-    slot_stamp := 0;
-    for d : Dir do
-      stream[d].active := false;
-      stream[d].done := false;
-      Retire(d);
-    endfor;
-    undefine wb_queue;
-    wb_count := 0;
-    undefine in_queue;
-    in_count := 0;
-    dfe_ready := true;
-    dfe_next := 0;
+    ClearSlot();
     at_head := head;
+    request_check := false;
+    replay_pending := false;
+    replay_take := false;
+    requests_left := 0;
+    request_open := false;
   end;
 endruleset;
+
+-- The request handshake shares no state with the slot, so it starts from a
+-- state of its own with the slot idle rather than multiply the slot's states.
+startstate "replay requests"
+begin
+  ClearSlot();
+  at_head := false;
+  request_check := true;
+  replay_pending := false;
+  replay_take := false;
+  requests_left := REQUESTS;
+  request_open := false;
+end;
 
 -- stream starts
 -- At the head the second MERGE of a block is held until the first one's
 -- last write-back has landed. A replay after a turn is a reverse READ.
 ruleset d : Dir do
   rule "stream starts"
-    !stream[d].active & slot_stamp = 0 & dfe_next = 0
+    !request_check & !stream[d].active & slot_stamp = 0 & dfe_next = 0
     & (!at_head | forall o : Dir do !Pending(o) endforall)
   ==>
   begin
@@ -194,7 +225,7 @@ endruleset;
 -- one core clock cycle
 ruleset rev_go : boolean; work_go : boolean; dfe_valid : boolean do
   rule "clock"
-    true
+    !request_check
   ==>
   var request : array [Dir] of boolean;
   var bank_busy : array [0..BANKS-1] of boolean;
@@ -292,6 +323,34 @@ ruleset rev_go : boolean; work_go : boolean; dfe_valid : boolean do
   end;
 endruleset;
 
+-- replay request, one core clock cycle
+-- Any cycle may raise a request (a turn, a first node by break or a break of
+-- the head's reverse port). replay_seq takes a pending request unless it took
+-- one in the cycle before.
+ruleset raise : boolean do
+  rule "request clock"
+    request_check & (!raise | requests_left > 0)
+  ==>
+  var take : boolean;
+  begin
+    take := replay_pending & !replay_take;
+    if take then
+      assert request_open "replay request taken twice";
+      request_open := false;
+    endif;
+
+    -- open the request until a later take
+    if raise then
+      request_open := true;
+      requests_left := requests_left - 1;
+    endif;
+
+    -- keep a request raised in the take cycle, whose fields the take missed
+    replay_pending := raise | (replay_pending & replay_take);
+    replay_take := take;
+  end;
+endruleset;
+
 -- both partials and the own block exactly once
 invariant "merged block holds both partials once"
   at_head & stream[REV].done & stream[WORK].done & wb_count = 0 ->
@@ -304,5 +363,12 @@ invariant "own block never overwritten under a merge"
     memory[w].stamp = 0 -> forall d : Dir do memory[w].part[d] <= 1 endforall
   endforall;
 
+invariant "no replay request is lost"
+  request_open -> replay_pending;
+
 liveness "pipeline drains"
-  !Pending(REV) & !Pending(WORK) & wb_count = 0 & in_count = 0 & dfe_next = WORDS;
+  request_check
+  | (!Pending(REV) & !Pending(WORK) & wb_count = 0 & in_count = 0 & dfe_next = WORDS);
+
+liveness "replay requests settle"
+  !request_check | (requests_left = 0 & !replay_pending & !request_open);

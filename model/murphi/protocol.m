@@ -18,7 +18,7 @@ type
   Count : 0..2;
   Role : enum { OFF, FIRST, MEMBER, HEAD };
   SlotState : enum { EMPTY, WRITING, COMPLETE };
-  Action : enum { DROP, PASS, PASS_FINAL, PASS_NO_OWN, COMBINE, MERGE, OVERLAP, WAIT };
+  Action : enum { DROP, PASS, PASS_FINAL, PASS_NO_OWN, COMBINE, MERGE, OVERLAP, WAIT, HOLD };
   Mask : array [Node] of boolean;
   Sum : array [Node] of Count;
 
@@ -59,6 +59,9 @@ type
     owe_final : boolean;
     from_slot : boolean;
     final_stamp : Stamp;
+    -- reverse hold, and the checker's note of a reverse merge
+    hold_over : boolean;
+    reverse_merged : boolean;
   end;
 
 var
@@ -285,6 +288,13 @@ begin
     if !isundefined(head.final_stamp) & p.stamp <= head.final_stamp then return DROP; endif;
     if Holds(n, p.stamp) then
       if Overlap(p.mask, head.mask) then return OVERLAP; endif;
+      -- Hold a reverse partial while only the own block is merged and the
+      -- working receive port is up. A turned node replays blocks whose working
+      -- partial has already passed the break, and that partial would then be
+      -- dropped as an overlap.
+      if d = WEST & !Break(n, WEST) & !head.hold_over & head.mask = OwnMask(n) then
+        return HOLD;
+      endif;
       return MERGE;
     endif;
     if Newer(n, p.stamp) then return PASS_FINAL; endif;
@@ -310,7 +320,14 @@ begin
   d := Opposite(s);
 
   switch a
-  case DROP, OVERLAP:
+  case DROP:
+    Pop(n, s);
+
+  case OVERLAP:
+    if s = WEST & head.reverse_merged & !head.hold_over then
+      assert forall k : Node do p.mask[k] -> head.mask[k] endforall
+        "working partial dropped after a reverse merge loses a contribution";
+    endif;
     Pop(n, s);
 
   case PASS:
@@ -351,6 +368,7 @@ begin
         head.mask[k] := head.mask[k] | p.mask[k];
         head.data[k] := head.data[k] + p.data[k];
       endfor;
+      if s = EAST & !Break(n, WEST) then head.reverse_merged := true; endif;
       if Full(head.mask) then SendFinal(); endif;
     endif;
   endswitch;
@@ -387,6 +405,8 @@ begin
   head.owe_final := false;
   head.from_slot := false;
   undefine head.final_stamp;
+  head.hold_over := false;
+  head.reverse_merged := false;
 
   breaks_left := 1;
   drops_left := 1;
@@ -425,6 +445,8 @@ ruleset n : Node do
       head.final_sent := false;
       head.owe_final := false;
       head.from_slot := false;
+      head.hold_over := false;
+      head.reverse_merged := false;
     endif;
   end;
 
@@ -488,7 +510,7 @@ ruleset n : Node; s : Side do
   begin
     Header(n, s, fibre[n][s].queue[0].rfail);
     a := Decide(n, Opposite(s), fibre[n][s].queue[0]);
-    if a != WAIT then Start(n, s, a); endif;
+    if a != WAIT & a != HOLD then Start(n, s, a); endif;
   end;
 
   rule "local wait expires"
@@ -506,6 +528,21 @@ ruleset n : Node; s : Side do
     endif;
   end;
 endruleset;
+
+-- The hold of a reverse partial ends FINAL_WAIT - LOCAL_WAIT after the block
+-- completed. The time is taken as passed only when a partial is held, because
+-- it changes nothing else.
+rule "reverse hold expires"
+  fibre[HEAD_NODE][EAST].count > 0
+  & Decide(HEAD_NODE, WEST, fibre[HEAD_NODE][EAST].queue[0]) = HOLD
+==>
+var a : Action;
+begin
+  Header(HEAD_NODE, EAST, fibre[HEAD_NODE][EAST].queue[0].rfail);
+  head.hold_over := true;
+  a := Decide(HEAD_NODE, WEST, fibre[HEAD_NODE][EAST].queue[0]);
+  if a != WAIT & a != HOLD then Start(HEAD_NODE, EAST, a); endif;
+end;
 
 -- fronthaul partner
 ruleset s : Side do
