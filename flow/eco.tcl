@@ -26,6 +26,7 @@ proc report_state {label} {
   report_worst_slack -max
   report_tns
   report_worst_slack -min
+  report_checks -path_delay min -group_path_count 10 -format end
   report_check_types -max_slew -max_capacitance -violators
 }
 report_state "before repair"
@@ -88,6 +89,43 @@ for {set pass 1} {$pass <= 5} {incr pass} {
     }
   }
   puts "ECO: pass $pass, $swaps cells on paths within $margin ps swapped to SLVT"
+  if {$swaps == 0} break
+}
+
+# Repair hold by threshold-voltage swaps towards RVT, the slowest flavour,
+# on paths that miss hold by less than the margin, for cells whose setup
+# slack covers the added delay. Hold repair with buffers would need new
+# routing.
+set hold_margin 2.0
+set setup_reserve 40.0
+set slower {_SL _L _L _R}
+for {set pass 1} {$pass <= 6} {incr pass} {
+  # Collect the cells first, since a timing query after a swap frees the paths
+  set candidates {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 500 -endpoint_path_count 1] {
+    foreach pin [[$path_end path] pins] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm == "NULL" || $iterm == "" || ![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set name [[$inst getMaster] getName]
+      if {[[$inst getMaster] isSequential] || [string match ICG* $name]} continue
+      if {![regexp {_ASAP7_75t_(SL|L)$} $name]} continue
+      lappend candidates [list $inst [get_full_name $pin]]
+    }
+  }
+  set swaps 0
+  foreach candidate [lsort -unique $candidates] {
+    lassign $candidate inst pin_name
+    set setup [get_property [get_pins $pin_name] slack_max]
+    if {![string is double -strict $setup] || $setup < $setup_reserve} continue
+    regexp {^(.*_ASAP7_75t)(_SL|_L)$} [[$inst getMaster] getName] -> base flavour
+    set master [$db findMaster $base[dict get $slower $flavour]]
+    if {$master != "NULL"} {
+      $inst swapMaster $master
+      incr swaps
+    }
+  }
+  puts "ECO: hold pass $pass, $swaps cells on paths within $hold_margin ps of hold swapped to a slower flavour"
   if {$swaps == 0} break
 }
 
