@@ -8,92 +8,80 @@ controller turns the ring round and replays the node's stored samples into the r
 The block is laid out flat in ASAP7 as `bingol_urc` at 1.0625 GHz (941 ps), with ten SRAM
 macros and `LANES` = 4.
 
-![Routed layout](runs/closure_pass.png)
+![Routed layout of the release run](runs/release_run.png)
 
-The block is not signed off. The closure pass (runs/closure_pass.rst) took the RTL after
-freeze through a converged detailed route and a post-route ECO. Its full `signoff run` passed
-the function, timing, clock, power and IR checks and failed rtl and electrical; it was stopped
-in its routing check, which found wire patches lost by the ECO session. With that fixed and the
-final stage rerun, DRC and LVS pass, and the routing check was still running when the session
-stopped, so the run has no final verdict. The clock trunk meets its targets at FF but not at SS
-(366.9 ps and 85.0 ps against 350 and 80). Every miss that sign-off reported is listed in
-signoff/pending with its figure and cause.
+The block is not signed off. The release run (runs/release_run.rst), `make signoff` from a
+clean checkout, ends SIGNOFF OPEN: every check passes except two, and what they miss is listed
+in signoff/pending. The data slew limit of 0.32 ns is broken on ten placement-repair nets (87
+pins at FF, worst 0.377 ns), and the `reg_clk` clock slew limit of 60 ps at TT on one
+synchroniser leaf (100.55 ps). Both need a change of placement and a new route. The clock
+trunk meets 350 ps and 80 ps in every core group at SS and FF.
 
 ## Targets and measured figures
 
-Layout, timing and clock figures come from the closure pass (runs/closure_pass.rst): the flow
-scripts of commit 3acdc2b on the RTL of commit cb24be3, routed to convergence and repaired by
-the ECO stage, then `signoff run signoff/bingol_urc.toml -j 12 --record` (stopped in its
-routing check) and `make clock-report` on that database. The ECO's swaps were then applied as
-commit e550a94 does, the final stage was rerun, and `signoff run --only drc,lvs,routing` gave
-the DRC and LVS rows. Every sign-off run was started by hand, not through `make signoff`.
-Function figures come from the first sign-off run.
+Figures come from the release run. Its first part was `make signoff` from a clean clone of
+commit 80d5395 with an empty build folder (176 min). Its second part, after the ECO stage had
+gained hold repair, was `make signoff` in the same clone at commit 593e6ac: the content stamps
+found synthesis through routing unchanged, so the ECO, the final stage and every sign-off step
+ran again. The sign-off and clock figures below are the second part's, the flow figures the
+first part's.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Check |
 |---|---|---|---|
-| Core clock, setup | 941 ps at SS, func and shift | met at SS, TT and FF in both modes after the ECO (ECO's extracted view: -11.2 ps before, +3.25 ps after 65 SLVT swaps) | closure_pass, `signoff` slack |
-| Hold | 10 ps uncertainty, no negative slack, SS and FF | met in both modes at every corner (ECO's extracted view +1.75 ps) | closure_pass, `signoff` slack |
-| Core insertion delay | at most 350 ps to every flop and SRAM clock pin, SS and FF | 366.9 ps at SS (history and replay region, behind 13 delay buffers), 251.7 ps at FF | closure_pass, `make clock-report` |
-| Core skew | at most 80 ps, SS and FF | 85.0 ps at SS, 53.0 ps at FF | closure_pass, `make clock-report` |
-| Gate enables | no negative slack | setup +483 ps, hold +158 ps at SS (worst gate); setup +660 ps, hold +95 ps at FF | closure_pass, `make clock-report` |
-| Clock slew | 60 ps at TT | met (the register-ring synchroniser's 92.4 ps of the first pass is gone) | closure_pass, `signoff` clocks |
-| SLVT share | at most 35% of cells | 6.3% (8,564 of 135,596 standard cells) | closure_pass, `make clock-report` |
-| Slew, capacitance | Liberty limits | capacitance met; slew met at SS and TT, 21 pins at FF up to 0.330 ns against 0.32 | closure_pass, `signoff` electrical |
-| Static IR drop | at most 3% per rail | pass | closure_pass, `signoff` ir |
-| Detailed routing | no violations | router converged to 0 violations after 8 iterations (66 min, 47.0 GB); sign-off's routing check had not finished when the session stopped, and its first tiles gave 27, 16 and 2 markers (end-of-line keep-out, min width) after the ECO fix | closure_pass |
-| DRC | no class beyond a stock ASAP7 block | no class beyond a stock block (on the deck's 134 sampled windows), after the ECO fix; the first finish had four new classes from wires that the ECO session had re-encoded | closure_pass, `signoff run --only drc,lvs,routing` at e550a94 |
-| LVS | clean | clean (no shorts or opens traced, every shape of the database in the GDS), after the ECO fix | closure_pass, same run |
-| Netlist against RTL | equal | equiv (final against synthesis) passes; rtl (final against RTL) fails: 3 registers differ, 5,066 unmatched | closure_pass, `signoff` equiv and rtl |
-| Outline | fixed at RTL freeze, 284.904 x 220.320 um die | 280.584 x 216.000 um core, 53.39% from the synthesised netlist | closure_pass, runs/rtl_freeze.rst |
-| Cells | about 50,000 | 131,602 after synthesis, 135,596 standard cells placed (143,151 in the first pass); doc/plan.rst splits them by unit | closure_pass |
-| Hold buffers | | 7,318 (15,695 in the first pass) | closure_pass |
-| Scan chains | every flop but the synchronisers, by clock domain | 12 chains, 21,742 scan flops, two hops between core regions; all shift in simulation, and a broken copy fails on its chain alone | `make scan-flush`, closure_pass |
-| Ingress rate per lane | at least 990 samples per thousand valid cycles | 4000 with 4 lanes, 1000 per lane | closure_pass, bench test=workload |
-| Testbench and netlists | every run passes | 12 runs (19 items) on the RTL; gatesim 24 of 24 on the synthesised and final netlists | closure_pass, `signoff` bench and gatesim |
-| Coverage | 90% of lines and branches | 97.9% of lines, 97.1% of branches | closure_pass |
-| Mutants | 85% over all modules, 70% in control | 27 of 30 (90%), 17 of 20 (85%) | closure_pass |
+| Core clock, setup | 941 ps at SS, func and shift | +3.0 ps at SS, +139.3 ps at TT, +180.9 ps at FF (func) | `signoff` slack |
+| Hold | 10 ps uncertainty, no negative slack, SS and FF | +24.0 ps at SS, +13.6 ps at TT, +3.9 ps at FF, both modes (first part: -4.2 ps at FF on two SRAM write-data pins, repaired by the ECO's flavour swaps) | `signoff` slack |
+| Core insertion delay | at most 350 ps to every flop and SRAM clock pin, SS and FF | 329.0 ps at SS, 237.2 ps at FF | `make clock-report` |
+| Core skew | at most 80 ps, SS and FF | 46.3 ps at SS, 43.2 ps at FF | `make clock-report` |
+| Gate enables | no negative slack | setup +529.9 ps, hold +158.6 ps at SS (worst gate); setup +677.6 ps, hold +94.5 ps at FF | `make clock-report` |
+| Clock slew | 60 ps at TT | 100.55 ps at `u_reg_ring.u_sync.stage1_reg[2]/CLK`, 3 of 21,747 pins over (open) | `signoff` clocks |
+| SLVT share | at most 35% of cells | 6.1% (8,354 of 137,032 standard cells) | `make clock-report` |
+| Slew, capacitance | Liberty limits | capacitance met; slew over 0.32 ns at 16, 32 and 87 pins at SS, TT and FF, worst 0.377 ns (open) | `signoff` electrical |
+| Static IR drop | at most 3% per rail | 2.43% on VDD (17.0 mV), 2.32% on VSS | `signoff` ir |
+| Power | | 112.6 mW at TT on the workload, 63.2 mW of it in the SRAMs' typical views (an estimate) | `signoff` power |
+| Detailed routing | no violations | router converged to 0 after 8 iterations (72 min, 46.8 GB); routing check passed | `signoff` routing |
+| DRC | no class beyond a stock ASAP7 block | none beyond stock | `signoff` drc |
+| LVS | clean | clean | `signoff` lvs |
+| Netlist against RTL | equal | rtl and equiv pass | `signoff` rtl, equiv |
+| Outline | fixed at RTL freeze, 284.904 x 220.320 um die | 280.584 x 216.000 um core, 55.4% utilisation with taps and macros | `signoff` placement |
+| Cells | about 50,000 | 131,850 after synthesis, 137,032 standard cells placed; doc/plan.rst splits them by unit | `signoff` size, placement |
+| Hold buffers | | 7,728 (7,318 in the closure pass, 15,695 in the first pass) | flow logs |
+| Scan chains | every flop but the synchronisers, by clock domain | 12 chains; all shift in simulation on the final database, and a broken copy fails on its chain alone | `make scan-flush`, `make scan-flush-bad` |
+| Ingress rate per lane | at least 990 samples per thousand valid cycles | 1000 per lane, 4000 with 4 lanes | `signoff` bench, test=workload |
+| Testbench and netlists | every run passes | 12 runs (19 items) on the RTL; gatesim 24 of 24 on the synthesised and final netlists | `signoff` bench, gatesim |
+| Coverage | 90% of lines and branches | 97.9% of lines, 97.1% of branches | `signoff` coverage |
+| Mutants | 85% over all modules, 70% in control | 27 of 30 (90%), 17 of 20 (85%) | `signoff` mutants |
 | Ring-latency coverage | every single break in a ring of eight | 26.7 ns per crossing by hand, 28.0 ns for every break of links 0 to 6 in the model | `python3 model/ring_coverage.py --workers 4`, commit 76e4608 |
-| Protocol models | no error, each under five minutes | protocol.m 2,970,396 states, history_pipeline.m 398,359 states (models not changed since; the head's reverse hold is not in them) | `make model` |
+| Protocol models | no error, each under five minutes | protocol.m 3,076,462 states in 188 s, history_pipeline.m 398,371 states in 50 s, with the head's reverse hold and the replay request handshake | `make model`, commit 15b0292 |
 
 ## What is closed and what is open
 
 Closed:
-- The RTL changes after freeze, each asked for by a failing run: the head holds a duplicate
-  replay until the working partial has merged (dup_replay, both directions), a block is marked
-  sent when its stream is issued, and a replay request raised in the take cycle is kept
-  (replay_pair). All twelve bench runs pass on the RTL and gatesim on both netlists.
-- Detailed routing converges: no router violations after 8 iterations, where the first pass
-  was stopped after two with 4,410.
-- Setup and hold pass in both modes at SS, TT and FF on the routed and repaired database.
-- DRC has no class beyond a stock block and LVS is clean, where the first pass had 27 markers
-  and 172 shorts.
-- The scan ports are buffered, the scan enable tree meets the slew limit at SS and TT, and the
-  register-ring synchroniser's clock slew is met (its first stage now sits on its second).
-- Hold buffers halved (15,695 to 7,318) by stitching each core chain inside one region in
-  tiles of a leaf cluster and lowering the hold margin to 10 ps; clock tree cells fell from
-  2,669 to about 1,000 with wider clusters.
-- The SRAM clock pins are no longer the latest core sinks, and the core clock meets 350 ps and
-  80 ps at FF; the gate enables have their slack reported at both corners.
-- Flow stages rerun on a change of their inputs' content; CI runs its independent steps side
-  by side; the ECO stage repairs on extracted parasitics.
-- Coverage, mutants (27 of 30), crossings, equiv, placement, macros, grid, power, IR, corners,
-  parasitics, SDC, constrained, exceptions and size pass.
+- `make signoff` runs from a clean checkout to a verdict in about three hours on 8 flow
+  threads, and every stage reruns only when the content of its inputs changes.
+- Detailed routing converges with no router violations, and the routing, DRC and LVS checks
+  pass.
+- Setup and hold pass in both modes at SS, TT and FF. The ECO stage repairs setup and hold on
+  extracted parasitics by flavour swaps.
+- The final netlist matches the RTL. Synthesis keeps the state registers' encoding
+  (`-nofsm`); with the FSM pass the rtl check had left 3 registers different.
+- The core clock meets 350 ps and 80 ps in every group at SS and FF, after the third attempt:
+  the regions are balanced on their latency as predicted after routing, from the shrink
+  measured per region in the closure pass.
+- The RTL changes after freeze, the bench runs that asked for them, and the Murphi models
+  with the same changes.
+- The trunk report, the hand-off views (9 views with a manifest) and the integration notes.
 
-Open, each with its figure and cause in signoff/pending where sign-off checks it:
-- Core clock at SS: 366.9 ps and 85.0 ps against 350 and 80. The taps were balanced on
-  estimated parasitics, and routing shortened the wire-bound trees by up to 19 ps but not the
-  delay-buffer chains at the taps (runs/closure_pass.rst). Not a sign-off check, so it has no
-  pending row; the clock report carries it.
-- rtl: the final netlist differs from the RTL in 3 registers of protection_ctrl with 5,066
-  registers unmatched, while equiv and gatesim pass. Cause not found.
-- Electrical: 21 pins over the slew limit at FF (0.330 ns against 0.32).
-- Routing: sign-off's routing check had not finished on the repaired database when the session stopped (its first tiles gave 27, 16 and 2 markers), so the run has no sign-off verdict, and runs/signoff.csv was not rewritten.
-- Size: 131,602 cells after synthesis against about 50,000 planned; doc/plan.rst gives the
+Open, each in signoff/pending with its figure and cause:
+- Slew at 16, 32 and 87 pins at SS, TT and FF, worst 0.377 ns against 0.32 ns, on ten nets
+  from placement repair (the worst a `BUFx24` driving 91 loads over 29 by 18 um). Global-route
+  repair with a 10% margin passed them, and routing on M2 and M3 made them up to 30% slower.
+  The ECO stage cannot add buffers: on a scratch copy the router then took the whole block
+  through track assignment again, a full route.
+- Clock slew at TT of 100.55 ps against 60 ps at the `reg_clk` synchroniser of bit 2, whose
+  two stages were placed at the top edge, 57 um from the other sinks of their leaf.
+- Size: 131,850 cells after synthesis against about 50,000 planned; doc/plan.rst gives the
   split by unit and why `LANES` stays 4.
-- The Murphi models do not contain the head's reverse hold, and `make model` was not rerun.
-- A buffering ECO on the routed database did not route (the router counted 1.9 million
-  violations), so the ECO swaps flavours only and cannot add buffers.
-- The release run from a clean checkout and the v1.0 tag have not been made.
+- `signoff run --release` and the tag: see runs/release_run.rst.
 
 ## Using the repository
 
@@ -121,9 +109,9 @@ rumur (Debian package `rumur`), which CI does not run.
 | `make xcheck` | the four-state reset check in Icarus, and its run without a reset, which must fail |
 
 `build/` holds every result and is never committed. Make it a link to a cache folder if you
-want results to outlive the checkout. In the closure pass the flow took about 2 h 50 min on
-8 threads (detailed routing 66 min at up to 47 GB, the clock tree step 34 min), and the
-sign-off had run for more than an hour on 12 cores without finishing its routing check.
+want results to outlive the checkout. In the release run `make signoff` took 176 min from a
+clean checkout on 8 flow threads and 12 sign-off cores (detailed routing 72 min at up to
+46.8 GB, the clock tree step 23 min, the sign-off steps about 50 min).
 
 ## Layout of the repository
 
