@@ -17,14 +17,20 @@ part of finals, after a core reset. The table
 names the testbench runs and model checks that cover each case, and the
 project run in which they passed.
 
-In run first_full_pass the sign-off passed all twelve testbench runs on the
-frozen RTL (commit caef6a9), with 97.8% of lines and 97.1% of branches
-covered and 26 of 30 mutants caught. The same twelve runs then passed at
-gate level on the synthesised and the final netlist, after the testbench fix
-of commit 4befbe2. ``make xcheck`` passed in the CI run of run trial_place
-on commit caef6a9. The Murphi models run with ``make model`` and have no run
-record of their own. Their results are in *Protocol models*, and those of
-the ring coverage sweep in the specification.
+The release run (release_run) ran ``make signoff`` in a clean clone, first
+at commit 80d5395 and then at 593e6ac, on the RTL of commit cb24be3. In both
+parts the sign-off passed all twelve testbench runs (19 items), with 97.9% of
+lines and 97.1% of branches covered and 27 of 30 mutants caught (17 of 20 in
+the control logic). The same twelve runs passed at gate level on the
+synthesised and the final netlist, 24 of 24. ``make xcheck`` is not part of
+``make signoff``. It passed, with its run without a reset failing as it
+must, in a run of the CI entry point (``bash .ci/run``) on a clone of commit
+80d5395, which holds the RTL after freeze. The Murphi models were
+run again with ``make model`` after those changes and now contain the head's
+reverse hold and the replay request handshake. ``protocol.m`` reached
+3,076,462 states and ``history_pipeline.m`` 398,371, both without error
+(*Protocol models*, Results). The ring coverage sweep is reported in the
+specification, *Ring-latency budget*.
 
 .. list-table::
    :header-rows: 1
@@ -56,8 +62,8 @@ the ring coverage sweep in the specification.
        dup_replay (links 0 and 1 from 0 to 60 ns), and the sweep
        ``python3 model/ring_coverage.py --workers 4`` (figures in the
        specification, *Ring-latency budget*)
-     - first_full_pass (bench); ring coverage sweep of commit 76e4608 (dup_replay
-       fails on the frozen RTL and passes on 76e4608)
+     - release_run (bench); ring coverage sweep of commit 76e4608 (dup_replay
+       fails on the frozen RTL and passes from 76e4608 on)
    * - R2
      - serious
      - A replay that owns one phase of a fixed four-cycle bank schedule
@@ -68,7 +74,7 @@ the ring coverage sweep in the specification.
      - replay (break at eight cycle offsets, both working directions) with
        the 8-cycle RTL assertion in ``ts_aligner``, Murphi model
        ``history_pipeline.m``
-     - first_full_pass (bench); ``make model``
+     - release_run (bench); ``make model``
    * - R3
      - serious
      - A gated region misses the synchronous reset, so a stale transmit FIFO
@@ -79,7 +85,7 @@ the ring coverage sweep in the specification.
      - fixed, ``protection_ctrl``, ``async_fifo``
      - ``make xcheck``, gated (``ring_tx`` reset while the reverse side is
        gated, a turn that ends in mid-packet), resets
-     - first_full_pass (bench); trial_place (CI with ``make xcheck``)
+     - release_run (bench); CI on 80d5395 (``make xcheck``)
    * - R4
      - serious
      - One fibre of a link fails and the node that still receives idle
@@ -89,7 +95,7 @@ the ring coverage sweep in the specification.
      - fixed, ``protection_ctrl``, ``ring_tx``
      - break (working receive clock stopped alone), ports (flag received on
        the working port), replay, Murphi model ``protocol.m``
-     - first_full_pass (bench); ``make model``
+     - release_run (bench); ``make model``
    * - R5
      - serious
      - Break after the first node. Reverse partials reach the head 5 hops
@@ -99,7 +105,7 @@ the ring coverage sweep in the specification.
      - fixed, ``ts_aligner``
      - head (twelve reverse partials about 800 cycles ahead of the working
        ones, align overflow counters read back)
-     - first_full_pass (bench)
+     - release_run (bench)
    * - R6
      - serious
      - First node, 16 DFE blocks back to back. The packet buffer gains 9.5
@@ -108,7 +114,7 @@ the ring coverage sweep in the specification.
      - fixed, ``ring_tx``, ``combiner``
      - first (16 blocks back to back, with the transmit port always ready
        and with it held off)
-     - first_full_pass (bench)
+     - release_run (bench)
    * - R7
      - serious
      - Carriers interleaved beat by beat hit one history bank, and a block is
@@ -117,7 +123,7 @@ the ring coverage sweep in the specification.
      - fixed, ``local_ingress``
      - first (another carrier inside a block, an early ``dfe_sob``, beats
        with no block), workload (whole blocks at live rate)
-     - first_full_pass (bench)
+     - release_run (bench)
    * - R8
      - minor
      - ``LANES`` = 5 needs 1.01 packet-buffer accesses a cycle and adds no
@@ -125,7 +131,7 @@ the ring coverage sweep in the specification.
      - ``LANES`` is 3 or 4, and only 4 is built.
      - fixed
      - workload, at least 990 samples per lane per 1000 valid cycles
-     - first_full_pass (bench, 1,000 samples per lane)
+     - release_run (bench, 1,000 samples per lane)
    * - R9
      - minor
      - Shift 3 rounds 32,767 to 4,096, so eight nodes saturate at 32,768.
@@ -133,7 +139,7 @@ the ring coverage sweep in the specification.
      - fixed, ``local_ingress``
      - first (full scale at shift 3 and other shifts), head (full scale on
        every node gives 32,760), ports (shift 0 saturates in the combiner)
-     - first_full_pass (bench)
+     - release_run (bench)
    * - R10
      - minor
      - The plan's 0.6 ns for the gate-enable path did not follow from its
@@ -142,9 +148,10 @@ the ring coverage sweep in the specification.
      - Restated from the tree plan, 613 ps less the gate's setup, which
        closes with the enable flop next to the gates.
      - fixed in the specification, closed on the routed design
-     - sign-off setup and hold of the four gate enables at SS: setup slack
-       +485.8 to +565.6 ps, hold +217.2 to +324.1 ps
-     - first_full_pass (sign-off timing)
+     - setup and hold of the four gate enables at SS in the clock report of
+       the routed database: setup slack +529.9 to +636.4 ps, hold +158.6 to
+       +289.0 ps
+     - release_run (``make clock-report``, second part)
    * - S1
      - serious
      - A local block that never arrives (DFE stopped or block dropped) holds
@@ -155,7 +162,7 @@ the ring coverage sweep in the specification.
      - fixed, ``ts_aligner`` start rule
      - break (a partial whose block never came and one whose block was
        dropped), races (late part)
-     - first_full_pass (bench)
+     - release_run (bench)
    * - S2
      - serious
      - With only sums counted, the node after a new first node times out,
@@ -165,7 +172,7 @@ the ring coverage sweep in the specification.
      - fixed, ``ring_rx``, ``protection_ctrl``
      - break (idle packets only for three watchdog times, flag received on
        the reverse port and cleared), replay, Murphi model ``protocol.m``
-     - first_full_pass (bench); ``make model``
+     - release_run (bench); ``make model``
    * - S3
      - serious
      - The head's output link breaks. The head turns, finals go into the
@@ -175,7 +182,7 @@ the ring coverage sweep in the specification.
      - fixed, ``protection_ctrl`` final port, ``ts_aligner``
      - finals (head-reverse part, and output link broken), break (a final passing a
        member), Murphi model ``protocol.m``
-     - first_full_pass (bench); ``make model``
+     - release_run (bench); ``make model``
    * - S4
      - serious
      - Two partials of one block start a cycle apart at the head, and the
@@ -185,7 +192,7 @@ the ring coverage sweep in the specification.
      - fixed, ``ts_aligner`` MERGE hold
      - head (partials 0 to 7 cycles apart), Murphi model
        ``history_pipeline.m``
-     - first_full_pass (bench); ``make model``
+     - release_run (bench); ``make model``
    * - S5
      - serious
      - A cut-through partial ends in error at the head after its write-back
@@ -194,7 +201,7 @@ the ring coverage sweep in the specification.
        bank.
      - fixed, ``ts_aligner`` start rule
      - head (error on the last word of one partial)
-     - first_full_pass (bench)
+     - release_run (bench)
    * - S6
      - serious
      - The ingress overtakes a cut-through reader of the same slot and mixes
@@ -205,7 +212,7 @@ the ring coverage sweep in the specification.
      - races (late part: next block 15 cycles after a late partial; next block
        from 12 cycles before to 27 after the header), Murphi model
        ``history_pipeline.m``
-     - first_full_pass (bench); ``make model``
+     - release_run (bench); ``make model``
    * - M1
      - serious
      - A partial passed as the final of T at the head, and the head's own
@@ -218,7 +225,7 @@ the ring coverage sweep in the specification.
      - finals (cases 1 to 3 of Testbench cases in *Protocol models*), Murphi
        model
        ``protocol.m``
-     - first_full_pass (bench); ``make model``
+     - release_run (bench); ``make model``
    * - M2
      - minor
      - A final of T left east, the head's output fibre broke, and the final
@@ -228,7 +235,7 @@ the ring coverage sweep in the specification.
      - fixed in the specification
      - finals (late partials after the output link broke, and the head-reverse part),
        Murphi model ``protocol.m`` (order checked per side)
-     - first_full_pass (bench); ``make model``
+     - release_run (bench); ``make model``
    * - M3
      - serious
      - The guard followed a MERGE's read pointer. The ingress wrote word 0
@@ -240,7 +247,7 @@ the ring coverage sweep in the specification.
      - fixed, ``local_history``, ``combiner``
      - finals (DFE starts T+1 at 16 offsets during a MERGE), Murphi model
        ``history_pipeline.m``
-     - first_full_pass (bench); ``make model``
+     - release_run (bench); ``make model``
    * - M4
      - minor
      - A final replayed on the new final port after an output break could

@@ -9,8 +9,13 @@ chip must provide around it and what the hand-off views contain. The ports
 and registers are specified in *Bingol-URC interface*, and the sizes and
 budgets are derived in *Bingol-URC specification*.
 
-The block is not signed off. Figures below name the run that produced them,
-and the limits that the chip must know about are listed under Known limits.
+The block is not signed off. The figures below come from the release run
+(release_run), which ran ``make signoff`` in a clean clone. Its first part
+built the layout from an empty build folder at commit 80d5395. Its second
+part, at commit 593e6ac, reran the post-route ECO, the final stage and every
+sign-off step on the same routed database, and the sign-off figures are those
+of the second part. The sign-off ended SIGNOFF OPEN, and the limits that the
+chip must know about are listed under Known limits.
 
 
 Pins
@@ -19,7 +24,7 @@ Pins
 Every signal pin sits on the die edge, 0.2 um deep, on a track of its own
 layer, with the layers alternating from one pin to the next. The order along
 each edge is set by flow/pins.tcl. The positions below are those of the LEF
-abstract of run first_full_pass.
+abstract of the release run.
 
 =====  =====  ==========  =====================  ============================================
 Edge   Pins   Layers      Span along the edge    Contents
@@ -44,26 +49,27 @@ Clocks
 Clock            Period    Source                                  Pin    Mean insertion
                                                                           delay, SS / FF
 ===============  ========  ======================================  =====  ================
-``core_clk``     0.941 ns  chip PLL, the same clock as the DFE     south  292.6 / 205.1 ps
-``east_rx_clk``  2.56 ns   recovered by the east MAC               east   132.6 / 89.4 ps
-``west_rx_clk``  2.56 ns   recovered by the west MAC               west   133.9 / 91.5 ps
-``ring_tx_clk``  2.56 ns   ring reference, shared by both MACs     north  195.2 / 146.0 ps
-``reg_clk``      10 ns     register ring                           north  120.1 / 84.0 ps
+``core_clk``     0.941 ns  chip PLL, the same clock as the DFE     south  280.8 / 195.8 ps
+``east_rx_clk``  2.56 ns   recovered by the east MAC               east   146.2 / 107.1 ps
+``west_rx_clk``  2.56 ns   recovered by the west MAC               west   152.8 / 115.6 ps
+``ring_tx_clk``  2.56 ns   ring reference, shared by both MACs     north  200.7 / 155.6 ps
+``reg_clk``      10 ns     register ring                           north  123.6 / 83.9 ps
 ===============  ========  ======================================  =====  ================
 
-These delays are those of run first_full_pass. The closure pass reports every
-group and clock of the routed database in runs/clock_report.rst: the core
-domain's latest sink is at 366.9 ps at SS and 251.7 ps at FF there.
-
 The insertion delays are the mean clock arrival at the registers in the
-sign-off of run first_full_pass. The clocks are asynchronous to each other,
-and every crossing inside the block is synchronised. The DFE must be clocked
-by the same PLL output as ``core_clk``, because its valid/ready interface is
-synchronous. A receive clock may stop while its link is down, and the core
-side does not need it. The block is timed with a setup uncertainty of 3% of
-each period (28.3 ps on ``core_clk``, 76.8 ps on the ring clocks, 300 ps on
-``reg_clk``) and 10 ps for hold, so the jitter of each clock at its pin must
-fit inside these. In ``shift`` mode every clock pin runs at 10 ns.
+sign-off of the release run. Its clock report (``make clock-report``) gives
+every group and clock of the routed database. The latest core sink is at
+329.0 ps at SS and 237.2 ps at FF, and the core skew is 46.3 ps and 43.2 ps,
+inside the specification's 350 ps and 80 ps.
+
+The clocks are asynchronous to each other, and every crossing inside the
+block is synchronised. The DFE must be clocked by the same PLL output as
+``core_clk``, because its valid/ready interface is synchronous. A receive
+clock may stop while its link is down, and the core side does not need it.
+The block is timed with a setup uncertainty of 3% of each period (28.3 ps on
+``core_clk``, 76.8 ps on the ring clocks, 300 ps on ``reg_clk``) and 10 ps
+for hold, so the jitter of each clock at its pin must fit inside these. In
+``shift`` mode every clock pin runs at 10 ns.
 
 
 Port budgets
@@ -90,8 +96,10 @@ Reset pins                            own clock          30% of the period   70%
 ====================================  =================  ==================  ===============
 
 Each port has a flop next to its pin, so the budgets are the whole of what the
-neighbours may use. In run first_full_pass the port registers of each clock
-lie within 25 ps of their mean arrival at every corner. The reset pins are
+neighbours may use. In the release run the port registers of each clock lie
+within 41 ps of their mean arrival at every corner, and those of ``core_clk``
+within 22 ps. With the minimum delay at 0, the tightest hold path through a
+port is ``dfe_data[69]`` at FF, with 3.9 ps of slack. The reset pins are
 timed only to their synchroniser, one period of their own clock, and not for
 removal.
 
@@ -102,8 +110,9 @@ The neighbours must also meet the following:
   watchdog at the programmed D.
 * Each crossing (both MACs and PHYs and the cable) should take at most
   26.7 ns. The hand derivation covers every single break in a ring of eight up
-  to 26.7 ns per crossing, and the reference model covers every break of links
-  0 to 6 up to 28.0 ns (see Known limits). Blocks lost outside the coverage are
+  to 26.7 ns per crossing. The reference model covers every break of links 0
+  to 6 up to 28.0 ns, and a break on link 0 loses one final from 32 ns (ring
+  coverage sweep of commit 76e4608). Blocks lost outside the coverage are
   counted, never combined with a newer block.
 * The fronthaul partner sits on the link between the head and node 0. It must
   take final sums from either of its ring ports and pass every other packet on
@@ -216,20 +225,22 @@ so take the chain order from the netlist and the placed database. The
 lengths change with every run.
 
 =======  ===============  =============================
-Chains   Clock            Flops in run first_full_pass
+Chains   Clock            Flops in the release run
 =======  ===============  =============================
-0 to 7   ``core_clk``     2,260 to 2,266 each
+0 to 7   ``core_clk``     1,699 to 2,478 each
 8        ``east_rx_clk``  1,329
 9        ``west_rx_clk``  1,329
 10       ``ring_tx_clk``  628
-11       ``reg_clk``      199
+11       ``reg_clk``      197
 =======  ===============  =============================
 
-These are 21,596 scan flops. The flops of the five reset synchronisers are in
+These are 21,737 scan flops. The flops of the five reset synchronisers are in
 no chain, and every synchroniser's first stage is followed by its second in
 the chain, so no chain ends on a first stage. Every scan flop shifts through
 an inverting output, so a chain of odd length returns its pattern inverted.
-The scan shift simulation of run first_full_pass passed on all twelve chains.
+The lengths are those that the scan shift simulation (``make scan-flush``)
+found in the final database of the release run, where it passed on all
+twelve chains.
 
 =========  ============================================================
 Mode       Settings
@@ -241,15 +252,14 @@ Mode       Settings
 =========  ============================================================
 
 No separate capture mode is defined. A capture cycle with ``scan_en`` at 0
-is timed as ``func``. The scan ports have no buffer inside the block (see
-Known limits), so drive each ``scan_in`` from a buffer or flop close to its
-pin.
+is timed as ``func``. Every scan port, like every other port, meets a buffer
+inside the block before any logic.
 
 
 Power
 -----
 
-The block has one supply pair. VDD and VSS each have 14 pins on M7, stripes
+The block has one supply pair. VDD and VSS each have 13 pins on M7, stripes
 0.544 um wide on a 21.6 um pitch that run north to south over the whole core
 (y 2.151 to 218.169 um). Connect the chip grid to them from M8. Inside the
 block the grid is built by flow/pdn.tcl:
@@ -264,17 +274,17 @@ M6      0.288 um     10.8 um      straps
 M7      0.544 um     21.6 um      straps and block pins
 ======  ===========  ===========  ===============================================
 
-In run first_full_pass the block draws 118.0 mW at TT on the sustained
-workload, 63.2 mW of it in the macros and 21.1 mW in the clock trees. The
-static IR drop inside the block, fed at its M7 pins, is 2.70% (18.9 mV) on
-VDD and 2.52% (17.7 mV) on VSS, against the specification's 3% per rail,
-and the worst point is a ``core_clk`` leaf buffer in the gap at the centre
-of the north macro row.
-The analysis takes 4 mW for each 256x128 macro and 3 mW for each 64x256
-macro, and the macro figures rest on a typical-only model, so all of these
-are estimates. The drops of the chip grid and the block grid add. If the
+In the release run the block draws 112.6 mW at TT on the sustained workload,
+63.2 mW of it in the macros and 15.2 mW in the clock trees. The static IR
+drop inside the block, fed at its M7 pins, is 2.43% (17.0 mV) on VDD and
+2.32% (16.3 mV) on VSS, against the specification's 3% per rail. Both worst
+points lie in the gap at the centre of the north macro row. On VDD it is an
+SRAM clock buffer at (149.7, 169.3) um, and on VSS a ``core_clk`` leaf buffer
+at (135.2, 148.5) um. The analysis takes 4 mW for each 256x128 macro and
+3 mW for each 64x256 macro, and the macro figures rest on a typical-only
+model, so all of these are estimates. The drops of the chip grid and the block grid add. If the
 chip holds the whole path from its supply to the cells to 3%, its own grid
-may drop at most 0.30% (2.1 mV) on VDD and 0.48% (3.3 mV) on VSS at the
+may drop at most 0.56% (3.9 mV) on VDD and 0.67% (4.7 mV) on VSS at the
 block's pins.
 
 
@@ -292,34 +302,36 @@ concern only the block's own flow.
 Known limits
 ------------
 
-The block's sign-off reached SIGNOFF FAIL in run first_full_pass. Every item
-below stands in signoff/pending or the README with its figure.
+The sign-off of the release run ended SIGNOFF OPEN, because every check that
+failed is listed in signoff/pending. These are the open items, with the
+figures of the second part.
 
-======================================  =============================================  ================
-Limit                                   Figure                                         Run
-======================================  =============================================  ================
-Setup at SS, ``func``                   -14.4 ps on 22 endpoints into the history      first_full_pass
-                                        SRAM write data (TNS -0.114 ns)
-Hold at SS, both modes                  -6.0 ps from ``scan_in[0]`` to its first       first_full_pass
-                                        chain flop
-Scan ports                              8 of them meet logic without a buffer          first_full_pass
-``scan_en`` tree                        slew up to 0.42 ns against 0.32 ns at 1,008    first_full_pass
-                                        pins (SS) to 1,574 pins (FF)
-``reg_clk`` clock slew at TT            92.4 ps at one synchroniser flop (limit 60)    first_full_pass
-Core insertion delay at SS              362.1 ps against 350 ps, at the four           first_full_pass
-                                        history SRAMs
-Routing                                 detailed routing stopped after two             first_full_pass
-                                        iterations: 3,461 violations, 27 DRC
-                                        markers, 172 LVS shorts
-Ring coverage per crossing              26.7 ns by hand derivation, 28.0 ns for every  reference model
-                                        break of links 0 to 6 in the model; link 0     sweep, model of
-                                        loses one final from 32 ns                     commit 76e4608
-SRAM timing and power                   typical-only views, 10% derate                 all runs
-======================================  =============================================  ================
+=========================  ============================================  ==========================
+Limit                      Figure                                        Pending items
+=========================  ============================================  ==========================
+Data slew, both modes      16, 32 and 87 pins over 0.32 ns at SS, TT     six ``electrical`` slew
+                           and FF, worst 0.339, 0.352 and 0.377 ns at    items, ``func`` and
+                           ``clone32810/A``                              ``shift`` at each corner
+``reg_clk`` clock slew at  100.55 ps against 60 ps at                    two ``clocks`` slew items,
+TT, both modes             ``u_reg_ring.u_sync.stage1_reg[2]/CLK``,      ``func`` and ``shift``
+                           3 of 21,747 clock pins over
+=========================  ============================================  ==========================
 
-Timing at FF passes in both modes (setup +151.9 ps, hold +3.3 ps), and the
-gate-level simulation of the final netlist passes all twelve testbench runs
-after the testbench fix of commit 4befbe2.
+The slew misses are on nets buffered by placement repair. The worst,
+``net22318``, is a BUFx24 driving 91 loads, and nine smaller nets are of the
+same kind. They met the repair's slew margin on global-route estimates and
+came out slower once routed and extracted. The post-route ECO swaps
+threshold-voltage flavours only and cannot add buffers. The ``reg_clk`` miss
+is at the synchroniser pair of one register-ring bit, which is placed at the
+top edge 57 um from the other sinks of its leaf.
+
+The other 25 checks that apply passed in the second part. Setup and hold are
+met in both modes at SS, TT and FF, with a worst setup slack of +3.0 ps at SS
+and a worst hold slack of +3.9 ps at FF. The detailed route converged to no
+violations after 8 iterations in the first part, and the sign-off's routing
+check, LVS and the gate-level simulation of all twelve testbench runs on the
+synthesised and the final netlist pass. DRC found no marker class beyond
+those of a stock ASAP7 block on the 134 windows of 667 that its deck sampled.
 
 
 Hand-off views
@@ -348,8 +360,8 @@ log.
      - ``write_abstract_lef -bloat_occupied_layers`` on the final database
      - every shape inside the block: M1 to M7 are obstructed in full
    * - ``bingol_urc.v``
-     - ``write_verilog`` without the physical-only cells (30 masters in run
-       first_full_pass)
+     - ``write_verilog`` without the physical-only cells (30 masters in the
+       release run)
      - taps, fill and other cells without logic, and the supply pins
    * - ``bingol_urc_pg.v``
      - ``write_verilog -include_pwr_gnd``
@@ -379,6 +391,8 @@ The per-region latency and skew report is not a hand-off view of this target.
 
 The SRAMs have a typical view only, which both corners use with a derate of
 10%. The SRAM arcs of the Liberty models, the SRAM timing in every SDC-based
-analysis, the macro power and the IR drop are therefore estimates. In run
-first_full_pass the SPEF was extracted from a route with 3,461 violations
-left, so it describes an unfinished route.
+analysis, the macro power and the IR drop are therefore estimates.
+
+The views in build/handoff of the release run were built by ``make signoff``
+in its second part, from the final database of commit 593e6ac. Their
+manifest.txt lists the nine views with the size and MD5 checksum of each.
