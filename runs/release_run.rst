@@ -154,6 +154,9 @@ before routing (for the nets, a fanout or wire-length bound in placement
 repair, or a buffering ECO that routes only the changed nets; for the
 synchroniser, a placement bound that keeps both stages near the rest of the
 ``reg_clk`` leaf), and then a full route, which did not fit after this run.
-``signoff run --release`` was run on the second part's results; its verdict is
-below. The run was not repeated at the commit that records it, which changes
-only documents.
+``signoff run signoff/bingol_urc.toml --release -j 12`` on the second part's
+results (05:20) ended ``SIGNOFF FAIL bingol_urc (not signed off): 26 passed;
+failed: clocks, electrical``. The release bars admit no open item, so the two
+pending items fail there, and the block has no release. The v1.0 tag was
+therefore not made. The run was not repeated at the commit that records it,
+which changes only documents.

@@ -81,7 +81,9 @@ Open, each in signoff/pending with its figure and cause:
   two stages were placed at the top edge, 57 um from the other sinks of their leaf.
 - Size: 131,850 cells after synthesis against about 50,000 planned; doc/plan.rst gives the
   split by unit and why `LANES` stays 4.
-- `signoff run --release` and the tag: see runs/release_run.rst.
+- Release: `signoff run --release` on the release run ends SIGNOFF FAIL (26 checks passed,
+  clocks and electrical failed, since the release bars admit no open item), so v1.0 is not
+  tagged.
 
 ## Using the repository
 
