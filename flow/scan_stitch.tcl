@@ -111,16 +111,90 @@ dict for {driver loads} $fed_by {
     }
   }
 }
-set firsts [dict values $first_of]
 
-# Put each first stage on its second stage. Its input comes from another
-# clock and is untimed, so the placer pulled u_reg_ring.u_sync.stage1_reg[2]
-# 80 um out of the register clock's area, and its leaf broke the clock slew
-# limit. Detailed placement legalises the pair side by side.
-dict for {second first} $first_of {
-  $first setLocation {*}[$second getLocation]
+# Put each synchroniser pair beside the nearest other flop of its clock, and
+# the cells between its two stages (the inverter that restores the polarity
+# of QN) with it. Its first stage takes its input from another clock and is
+# untimed, so the placer pulled u_reg_ring.u_sync.stage1_reg[2] 80 um out of
+# the register clock's area, and its leaf broke the clock slew limit. With
+# the first stage moved onto its second stage only, the release run still
+# had that pair at the north edge, 57 um from the other sinks of its leaf
+# (100.6 ps of clock slew at TT against 60 ps), and its inverter 125 um away,
+# where three repeaters went on the wire to it. Detailed placement legalises
+# the cells side by side.
+proc between {first second} {
+  set d_net [[$second findITerm D] getNet]
+  set parent [dict create]
+  set front [list $first]
+  for {set depth 0} {$depth < 4 && [llength $front] > 0} {incr depth} {
+    set next {}
+    foreach inst $front {
+      foreach out [$inst getITerms] {
+        if {![$out isOutputSignal] || [$out getNet] == "NULL"} continue
+        foreach load [[$out getNet] getITerms] {
+          set cell [$load getInst]
+          if {![$load isInputSignal] || $cell == $second || [dict exists $parent $cell]} continue
+          if {[[$cell getMaster] isSequential]} continue
+          set inputs 0
+          foreach pin [$cell getITerms] {
+            if {[$pin isInputSignal]} {
+              incr inputs
+            }
+          }
+          if {$inputs != 1} continue
+          dict set parent $cell $inst
+          lappend next $cell
+        }
+      }
+    }
+    foreach cell $next {
+      foreach out [$cell getITerms] {
+        if {![$out isOutputSignal] || [$out getNet] != $d_net} continue
+        set chain {}
+        while {$cell != $first} {
+          lappend chain $cell
+          set cell [dict get $parent $cell]
+        }
+        return $chain
+      }
+    }
+    set front $next
+  }
+  return {}
 }
-puts "Scan: [llength $flops] scan flops, [llength $firsts] synchroniser first stages kept ahead of their second stage"
+set paired [dict create]
+dict for {second first} $first_of {
+  dict set paired $second 1
+  dict set paired $first 1
+}
+set farthest 0.0
+set carried 0
+dict for {second first} $first_of {
+  lassign [$second getLocation] x y
+  set clock [dict get $domain $second]
+  set best ""
+  dict for {inst other} $domain {
+    if {$other != $clock || [dict exists $paired $inst]} continue
+    lassign [$inst getLocation] ox oy
+    set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+    if {$best == "" || $distance < $best} {
+      set best $distance
+      set target [list $ox $oy]
+    }
+  }
+  if {$best == ""} {
+    set target [list $x $y]
+    set best 0
+  }
+  set farthest [expr {max($farthest, $best / double($dbu))}]
+  set cells [concat [list $second $first] [between $first $second]]
+  incr carried [expr {[llength $cells] - 2}]
+  foreach cell $cells {
+    $cell setLocation {*}$target
+  }
+}
+set firsts [dict values $first_of]
+puts "Scan: [llength $flops] scan flops, [llength $firsts] synchroniser pairs put beside a flop of their clock (farthest move [format %.1f $farthest] um), with $carried cells between their stages"
 
 # units of the chains: a flop alone, or a first stage with its second stage
 set units [dict create]
