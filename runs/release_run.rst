@@ -50,10 +50,13 @@ and the clock report met both targets at both corners in every group (SS
 
 The hold miss is on the write data of one history SRAM, whose pins need
 hold at every corner, and the ECO stage did not repair hold. The slew misses
-lie on ten nets of the same kind. The worst, ``net22318``, is a ``BUFx24``
-from placement repair that drives 91 loads over 29 by 18 um: global-route
-repair found 3 slew violations with the 10% margin and left this net, which
-came out up to 30% slower once routed on M2 and M3 and extracted. The clock
+lie on three nets of the same kind, with 84, 85 and 91 loads (an earlier
+version of this record said ten nets, a miscount). The worst, ``net22318``,
+is a ``BUFx24`` from placement repair that drives 91 loads over 29 by 18 um.
+Global-route repair with the 10% margin found 3 slew violations and left
+this net; it was estimated at 140 ps after placement and came out at 377 ps
+at FF once routed and extracted (measured after the run, see
+runs/release_run2.rst). The clock
 slew is at the ``reg_clk`` synchroniser of bit 2, whose two stages were placed
 together at the top edge (x 144 um), 57 um from the other sinks of their
 leaf. In the closure pass the same pair met the limit.
