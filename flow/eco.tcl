@@ -95,8 +95,11 @@ for {set pass 1} {$pass <= 5} {incr pass} {
 # Repair hold by threshold-voltage swaps towards RVT, the slowest flavour,
 # on paths that miss hold by less than the margin, for cells whose setup
 # slack covers the added delay. Hold repair with buffers would need new
-# routing.
-set hold_margin 2.0
+# routing. This session reads one extraction for both corners, and the
+# sign-off reads hold at FF up to 2.2 ps worse: in the second release run
+# dfe_data[107] to u_ingress.pin_data[107] read +2.16 ps here, above a margin
+# of 2 ps, and -0.055 ps at sign-off. The margin of 5 ps covers that spread.
+set hold_margin 5.0
 set setup_reserve 40.0
 set slower {_SL _L _L _R}
 for {set pass 1} {$pass <= 6} {incr pass} {
