@@ -198,8 +198,19 @@ foreach root $regions {
 foreach root $regions {
   set input [expr {$root == "clk_tap_ungated" ? "A" : "CLK"}]
   lassign [routed_latest $root] low high predicted
+  # Add a buffer only while the predicted latest stays at or below the
+  # target once it is in. The slowest region sets the target and cannot be
+  # made earlier, so a region above it sets the core's insertion delay. In
+  # the second release run the loop went on while the gap was over 10 ps,
+  # which left the west side predicted at 346.1 ps (9 buffers) and the
+  # history and replay region at 346.5 ps (13 buffers), above the target of
+  # 343.8 ps. The west side came out at 354.2 ps at SS, over the 350 ps
+  # limit, since its tree shrank by 4.4 ps once routed where the share below
+  # predicted 12.5 ps. Each buffer adds about 15 ps; the loop takes the gain
+  # of the last one as the next step.
+  set step 15.0
   set count 0
-  while {$target - $predicted > 10.0 && $count < 24} {
+  while {$target - $predicted >= $step && $count < 24} {
     set load "$root/$input"
     lassign [[$block findInst $root] getLocation] x y
     set x [expr {$x / double([$block getDbUnitsPerMicron]) - 3.0}]
@@ -208,7 +219,9 @@ foreach root $regions {
       -buffer_name clk_balance -net_name clk_balance_net
     estimate_parasitics -placement
     incr count
+    set before $predicted
     lassign [routed_latest $root] low high predicted
+    set step [expr {max($predicted - $before, 5.0)}]
   }
   puts [format "Region %-18s %2d delay buffers, %6.1f to %6.1f ps, routed latest predicted %6.1f ps, target %6.1f ps" \
     $root $count $low $high $predicted $target]
