@@ -3,6 +3,7 @@
 set block [ord::get_db_block]
 set delay_buffer BUFx4f_ASAP7_75t_SL
 set macro_buffer BUFx12f_ASAP7_75t_SL
+set leaf_buffer BUFx12f_ASAP7_75t_SL
 
 # Find the net that a region's tree starts from
 proc region_net {root} {
@@ -44,6 +45,48 @@ proc walk_tree {net} {
   }
   return [list $leaves $sinks]
 }
+
+# Give each flop that the tree builder left on a net above the leaves a leaf
+# buffer of its own at its clock pin. In the second release run the builder
+# hung u_history.u_hist2.rdata[90] on clknet_5_26__leaf_core_clk_ungated,
+# a net that feeds six leaf buffers over 85 um, and the clock slew at that
+# flop was 126.18 ps at TT against 60 ps. A west-side flop sat on such a net
+# too. The buffer puts each at the level of the other flops of its tree.
+set leaf_loads {}
+foreach net [$block getNets] {
+  if {[$net getSigType] != "CLOCK" || ![string match clknet_* [$net getName]]} continue
+  set flops {}
+  set children 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock]} continue
+    if {[$master isSequential]} {
+      if {![string match ICG* [$master getName]]} {
+        lappend flops $iterm
+      }
+      continue
+    }
+    set out [[$iterm getInst] findITerm Y]
+    if {$out != "NULL" && [$out getNet] != "NULL"} {
+      incr children
+    }
+  }
+  if {!$children} continue
+  foreach iterm $flops {
+    lappend leaf_loads $iterm [$net getName]
+  }
+}
+foreach {iterm net_name} $leaf_loads {
+  set inst [$iterm getInst]
+  lassign [$inst getLocation] x y
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell $leaf_buffer -load_pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] \
+    -location [list [expr {$x / double($dbu) - 2.0}] [expr {$y / double($dbu)}]] \
+    -buffer_name clk_leaf -net_name clk_leaf_net
+  puts "Clock: [$inst getName] on $net_name, above the leaves, given a leaf buffer"
+}
+puts "Clock: [expr {[llength $leaf_loads] / 2}] flops on nets above the leaves given a leaf buffer"
 
 # Clock each SRAM from a buffer at its pin, fed from the net above the
 # nearest leaf of its region's tree, so that it sees as many stages as the
