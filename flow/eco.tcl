@@ -37,9 +37,15 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# Swap the drivers of nets over the slew limit to the fastest flavour
+# Swap the drivers of nets within 10% of the slew limit to the fastest
+# flavour. The Liberty limit is 320 ps. In the second release run this
+# session saw no pin over it, and the sign-off read 318.7 ps at FF at
+# _171711_/A2, a load of a BUFx10 from placement repair with 36 loads, so the
+# swap works to 288 ps, the margin of placement repair. The limit is set in
+# this session only; the tighter of it and Liberty's applies.
 set db [ord::get_db]
 set swapped 0
+set_max_transition 288 [current_design]
 sta::redirect_string_begin
 report_check_types -max_slew -violators
 set report [sta::redirect_string_end]
@@ -63,7 +69,7 @@ foreach line [split $report "\n"] {
     }
   }
 }
-puts "ECO: $swapped drivers of nets over the slew limit swapped to SLVT"
+puts "ECO: $swapped drivers of nets within 10% of the slew limit swapped to SLVT"
 
 # Repair setup by threshold-voltage swaps alone: every cell on a path that
 # misses by less than the margin goes to SLVT, for up to five passes. The
