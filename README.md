@@ -8,43 +8,42 @@ controller turns the ring round and replays the node's stored samples into the r
 The block is laid out flat in ASAP7 as `bingol_urc` at 1.0625 GHz (941 ps), with ten SRAM
 macros and `LANES` = 4.
 
-![Routed layout of the release run](runs/release_run.png)
+![Routed layout of the first release run](runs/release_run.png)
 
-The block is not signed off. The release run (runs/release_run.rst), `make signoff` from a
-clean checkout, ends SIGNOFF OPEN: every check passes except two, and what they miss is listed
-in signoff/pending. The data slew limit of 0.32 ns is broken on ten placement-repair nets (87
-pins at FF, worst 0.377 ns), and the `reg_clk` clock slew limit of 60 ps at TT on one
-synchroniser leaf (100.55 ps). Both need a change of placement and a new route. The clock
-trunk meets 350 ps and 80 ps in every core group at SS and FF.
+The block is not signed off. The second release run (runs/release_run2.rst), `make signoff`
+from a clean clone of commit c8bde22, ends SIGNOFF FAIL on two checks: one hold path at FF
+misses by 0.055 ps (`dfe_data[107]` to `u_ingress.pin_data[107]`), and one flop that the tree
+builder left on a net above the leaves sees 126.18 ps of clock slew at TT against 60 ps. Its
+clock report misses the 350 ps insertion limit at SS in the west-side group (354.2 ps). The two
+open items of the first release run, data slew and the `reg_clk` synchroniser's clock slew, are
+closed in it. The causes of the three misses and their fixes (commits 0b2c1e4 to 60f5d1d) are
+in that record; a run of the fixes from the clock tree stage on was under way when these figures
+were written.
 
 ## Targets and measured figures
 
-Figures come from the release run. Its first part was `make signoff` from a clean clone of
-commit 80d5395 with an empty build folder (176 min). Its second part, after the ECO stage had
-gained hold repair, was `make signoff` in the same clone at commit 593e6ac: the content stamps
-found synthesis through routing unchanged, so the ECO, the final stage and every sign-off step
-ran again. The sign-off and clock figures below are the second part's, the flow figures the
-first part's.
+Figures come from the second release run: `make signoff` from a clean clone of commit c8bde22
+with an empty build folder (164 min).
 
 | Target | Specification | Measured | Check |
 |---|---|---|---|
-| Core clock, setup | 941 ps at SS, func and shift | +3.0 ps at SS, +139.3 ps at TT, +180.9 ps at FF (func) | `signoff` slack |
-| Hold | 10 ps uncertainty, no negative slack, SS and FF | +24.0 ps at SS, +13.6 ps at TT, +3.9 ps at FF, both modes (first part: -4.2 ps at FF on two SRAM write-data pins, repaired by the ECO's flavour swaps) | `signoff` slack |
-| Core insertion delay | at most 350 ps to every flop and SRAM clock pin, SS and FF | 329.0 ps at SS, 237.2 ps at FF | `make clock-report` |
-| Core skew | at most 80 ps, SS and FF | 46.3 ps at SS, 43.2 ps at FF | `make clock-report` |
-| Gate enables | no negative slack | setup +529.9 ps, hold +158.6 ps at SS (worst gate); setup +677.6 ps, hold +94.5 ps at FF | `make clock-report` |
-| Clock slew | 60 ps at TT | 100.55 ps at `u_reg_ring.u_sync.stage1_reg[2]/CLK`, 3 of 21,747 pins over (open) | `signoff` clocks |
-| SLVT share | at most 35% of cells | 6.1% (8,354 of 137,032 standard cells) | `make clock-report` |
-| Slew, capacitance | Liberty limits | capacitance met; slew over 0.32 ns at 16, 32 and 87 pins at SS, TT and FF, worst 0.377 ns (open) | `signoff` electrical |
-| Static IR drop | at most 3% per rail | 2.43% on VDD (17.0 mV), 2.32% on VSS | `signoff` ir |
-| Power | | 112.6 mW at TT on the workload, 63.2 mW of it in the SRAMs' typical views (an estimate) | `signoff` power |
-| Detailed routing | no violations | router converged to 0 after 8 iterations (72 min, 46.8 GB); routing check passed | `signoff` routing |
+| Core clock, setup | 941 ps at SS, func and shift | +3.0 ps at SS, +111.9 ps at TT, +154.2 ps at FF (func) | `signoff` slack |
+| Hold | 10 ps uncertainty, no negative slack, SS and FF | +14.1 ps at SS, +7.3 ps at TT, -0.055 ps at FF on one port path, both modes (open) | `signoff` slack |
+| Core insertion delay | at most 350 ps to every flop and SRAM clock pin, SS and FF | 354.2 ps at SS in the west-side group (open), 259.1 ps at FF | `make clock-report` |
+| Core skew | at most 80 ps, SS and FF | 77.0 ps at SS, 67.1 ps at FF | `make clock-report` |
+| Gate enables | no negative slack | setup +538.6 ps, hold +127.8 ps at SS; setup +679.0 ps, hold +75.9 ps at FF (worst gate) | `make clock-report` |
+| Clock slew | 60 ps at TT | 126.18 ps at `u_history.u_hist2.rdata[90]/CLK`, 1 of 21,747 pins over (open) | `signoff` clocks |
+| SLVT share | at most 35% of cells | 6.1% (8,426 of 138,421 standard cells) | `make clock-report` |
+| Slew, capacitance | Liberty limits | met at every corner; worst slew 0.3187 ns at FF against 0.32 ns | `signoff` electrical |
+| Static IR drop | at most 3% per rail | 2.32% on VDD (16.3 mV), 2.34% on VSS (16.4 mV) | `signoff` ir |
+| Power | | 112.8 mW at TT on the workload, 63.2 mW of it in the SRAMs' typical views (an estimate) | `signoff` power |
+| Detailed routing | no violations | router converged to 0 (62 min, 47.6 GB); routing check passed | `signoff` routing |
 | DRC | no class beyond a stock ASAP7 block | none beyond stock | `signoff` drc |
 | LVS | clean | clean | `signoff` lvs |
 | Netlist against RTL | equal | rtl and equiv pass | `signoff` rtl, equiv |
-| Outline | fixed at RTL freeze, 284.904 x 220.320 um die | 280.584 x 216.000 um core, 55.4% utilisation with taps and macros | `signoff` placement |
-| Cells | about 50,000 | 131,850 after synthesis, 137,032 standard cells placed; doc/plan.rst splits them by unit | `signoff` size, placement |
-| Hold buffers | | 7,728 (7,318 in the closure pass, 15,695 in the first pass) | flow logs |
+| Outline | fixed at RTL freeze, 284.904 x 220.320 um die | 280.584 x 216.000 um core, 55.7% utilisation with taps and macros | `signoff` placement |
+| Cells | about 50,000 | 131,850 after synthesis, 138,421 standard cells placed; doc/plan.rst splits them by unit | `signoff` size, placement |
+| Hold buffers | | 8,253 (7,728 in the first release run, 15,695 in the first pass) | flow logs |
 | Scan chains | every flop but the synchronisers, by clock domain | 12 chains; all shift in simulation on the final database, and a broken copy fails on its chain alone | `make scan-flush`, `make scan-flush-bad` |
 | Ingress rate per lane | at least 990 samples per thousand valid cycles | 1000 per lane, 4000 with 4 lanes | `signoff` bench, test=workload |
 | Testbench and netlists | every run passes | 12 runs (19 items) on the RTL; gatesim 24 of 24 on the synthesised and final netlists | `signoff` bench, gatesim |
@@ -56,34 +55,34 @@ first part's.
 ## What is closed and what is open
 
 Closed:
-- `make signoff` runs from a clean checkout to a verdict in about three hours on 8 flow
+- `make signoff` runs from a clean checkout to a verdict in under three hours on 8 flow
   threads, and every stage reruns only when the content of its inputs changes.
 - Detailed routing converges with no router violations, and the routing, DRC and LVS checks
   pass.
-- Setup and hold pass in both modes at SS, TT and FF. The ECO stage repairs setup and hold on
+- Setup passes in both modes at SS, TT and FF. The ECO stage repairs setup and hold on
   extracted parasitics by flavour swaps.
-- The final netlist matches the RTL. Synthesis keeps the state registers' encoding
-  (`-nofsm`); with the FSM pass the rtl check had left 3 registers different.
-- The core clock meets 350 ps and 80 ps in every group at SS and FF, after the third attempt:
-  the regions are balanced on their latency as predicted after routing, from the shrink
-  measured per region in the closure pass.
+- Data slew and capacitance pass at every corner: nets of more than 48 loads are split before
+  placement repair.
+- The `reg_clk` synchronisers meet the clock slew limit: each pair is placed beside a flop of
+  its clock with the cells between its stages.
+- The final netlist matches the RTL.
 - The RTL changes after freeze, the bench runs that asked for them, and the Murphi models
   with the same changes.
 - The trunk report, the hand-off views (9 views with a manifest) and the integration notes.
 
-Open, each in signoff/pending with its figure and cause:
-- Slew at 16, 32 and 87 pins at SS, TT and FF, worst 0.377 ns against 0.32 ns, on ten nets
-  from placement repair (the worst a `BUFx24` driving 91 loads over 29 by 18 um). Global-route
-  repair with a 10% margin passed them, and routing on M2 and M3 made them up to 30% slower.
-  The ECO stage cannot add buffers: on a scratch copy the router then took the whole block
-  through track assignment again, a full route.
-- Clock slew at TT of 100.55 ps against 60 ps at the `reg_clk` synchroniser of bit 2, whose
-  two stages were placed at the top edge, 57 um from the other sinks of their leaf.
+Open:
+- Hold at FF: -0.055 ps on `dfe_data[107]` to `u_ingress.pin_data[107]`, which the ECO read at
+  +2.16 ps on its own extraction, above its margin of 2 ps (fixed in 0b2c1e4, not yet run
+  through sign-off).
+- Clock slew: 126.18 ps at TT at `u_history.u_hist2.rdata[90]/CLK`, on a net above the leaves
+  of the ungated tree (fixed in 2ecd7f4, not yet run through sign-off).
+- Core insertion delay at SS: 354.2 ps in the west-side group, after the balance overshot its
+  target (fixed in a6b56e5, not yet run through sign-off).
+- Case R1 of doc/design_review.rst is open in part (a break on link 0 still loses a final from
+  32 ns), and case M4 is fixed in the Murphi model but not in the RTL.
 - Size: 131,850 cells after synthesis against about 50,000 planned; doc/plan.rst gives the
   split by unit and why `LANES` stays 4.
-- Release: `signoff run --release` on the release run ends SIGNOFF FAIL (26 checks passed,
-  clocks and electrical failed, since the release bars admit no open item), so v1.0 is not
-  tagged.
+- Release: no run has passed `signoff run --release`, so v1.0 is not tagged.
 
 ## Using the repository
 
@@ -111,9 +110,9 @@ rumur (Debian package `rumur`), which CI does not run.
 | `make xcheck` | the four-state reset check in Icarus, and its run without a reset, which must fail |
 
 `build/` holds every result and is never committed. Make it a link to a cache folder if you
-want results to outlive the checkout. In the release run `make signoff` took 176 min from a
-clean checkout on 8 flow threads and 12 sign-off cores (detailed routing 72 min at up to
-46.8 GB, the clock tree step 23 min, the sign-off steps about 50 min).
+want results to outlive the checkout. In the second release run `make signoff` took 164 min
+from a clean checkout on 8 flow threads and 12 sign-off cores (detailed routing 62 min at up to
+47.6 GB, the clock tree step 23 min, the sign-off steps about 36 min).
 
 ## Layout of the repository
 
@@ -126,6 +125,6 @@ clean checkout on 8 flow threads and 12 sign-off cores (detailed routing 72 min 
 | constraints/ | SDC for the func and shift modes |
 | flow/ | ORFS configuration and the project's hooks: outline, pins, macros, power grid, scan, clock trunk and balance, scan repair, post-route ECO |
 | scripts/ | CI, stage stamps, the four-state check, the floorplan and scan check, the scan shift simulation, the clock report, the hand-off views, the layout picture |
-| signoff/ | the sign-off configuration, the locked limits and the open items |
+| signoff/ | the sign-off configuration and the locked limits |
 | doc/ | the specification (plan.rst), interface, integration notes, review table and protocol model results |
 | runs/ | the table of runs and a record of each run that decided something |
