@@ -9,3 +9,4 @@ first_full_pass,first_full_pass.rst,signoff,143151,21606,19422,280.6 x 216.0,56.
 hier_synth,hier_synth.rst,synthesis,143213,21717,17095,,,,,,,,,hierarchical synthesis of caef6a9 for the size by unit; totals 10.6% above flat
 closure_pass,closure_pass.rst,signoff,135596,21742,,280.6 x 216.0,53.4,3.25,0.0,1.75,,0,,RTL cb24be3 and flow 3acdc2b; slack columns from the ECO extraction, sign-off slack passes in both modes; router converged; ECO 65 SLVT swaps; core latency 366.9/251.7 ps and skew 85.0/53.0 ps at SS/FF; 7318 hold buffers; DRC and LVS clean after the ECO fix; rtl fails; routing check unfinished
 release_run,release_run.rst,signoff,137032,21747,18965,280.6 x 216.0,55.4,3.0,0.0,3.9,,0,0,make signoff from a clean clone of 80d5395 then at 593e6ac from the ECO stage; SIGNOFF OPEN (electrical slew 87 pins at FF; reg_clk clock slew 100.55 ps at TT); core latency 329.0/237.2 ps and skew 46.3/43.2 ps at SS/FF; 7728 hold buffers; 112.6 mW; IR 2.43%
+release_run2,release_run2.rst,signoff,138421,21747,19142,280.6 x 216.0,55.7,3.0,0.0,-0.055,,0,0,make signoff from a clean clone of c8bde22; SIGNOFF FAIL (hold -0.055 ps at FF on dfe_data[107]; clock slew 126.18 ps at TT on u_hist2.rdata[90]); data slew met (worst 0.3187 ns); core latency 354.2/259.1 ps and skew 77.0/67.1 ps at SS/FF; 8253 hold buffers; 112.8 mW; IR 2.34%
