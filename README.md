@@ -8,42 +8,40 @@ controller turns the ring round and replays the node's stored samples into the r
 The block is laid out flat in ASAP7 as `bingol_urc` at 1.0625 GHz (941 ps), with ten SRAM
 macros and `LANES` = 4.
 
-![Routed layout of the first release run](runs/release_run.png)
+![Routed layout of the closing run](runs/closing_run.png)
 
-The block is not signed off. The second release run (runs/release_run2.rst), `make signoff`
-from a clean clone of commit c8bde22, ends SIGNOFF FAIL on two checks: one hold path at FF
-misses by 0.055 ps (`dfe_data[107]` to `u_ingress.pin_data[107]`), and one flop that the tree
-builder left on a net above the leaves sees 126.18 ps of clock slew at TT against 60 ps. Its
-clock report misses the 350 ps insertion limit at SS in the west-side group (354.2 ps). The two
-open items of the first release run, data slew and the `reg_clk` synchroniser's clock slew, are
-closed in it. The causes of the three misses and their fixes (commits 0b2c1e4 to 60f5d1d) are
-in that record; a run of the fixes from the clock tree stage on was under way when these figures
-were written.
+The closing run (runs/closing_run.rst) signs the block off: `make signoff` at commit 60f5d1d
+ends SIGNOFF PASS with 27 checks passed, and `make clock-report` from its routed database
+meets 350 ps and 80 ps in every core group at SS and FF. The run reused the placement of the
+second release run (runs/release_run2.rst, `make signoff` from a clean clone of c8bde22 with
+an empty build folder), which the content stamps found unchanged, and ran the clock tree stage
+and every stage after it. A run of 60f5d1d from an empty build folder has not been made, so no
+release is tagged yet.
 
 ## Targets and measured figures
 
-Figures come from the second release run: `make signoff` from a clean clone of commit c8bde22
-with an empty build folder (164 min).
+Figures come from the closing run, commit 60f5d1d (148 min from the clock tree stage on;
+the second release run took 164 min from an empty build folder).
 
 | Target | Specification | Measured | Check |
 |---|---|---|---|
-| Core clock, setup | 941 ps at SS, func and shift | +3.0 ps at SS, +111.9 ps at TT, +154.2 ps at FF (func) | `signoff` slack |
-| Hold | 10 ps uncertainty, no negative slack, SS and FF | +14.1 ps at SS, +7.3 ps at TT, -0.055 ps at FF on one port path, both modes (open) | `signoff` slack |
-| Core insertion delay | at most 350 ps to every flop and SRAM clock pin, SS and FF | 354.2 ps at SS in the west-side group (open), 259.1 ps at FF | `make clock-report` |
-| Core skew | at most 80 ps, SS and FF | 77.0 ps at SS, 67.1 ps at FF | `make clock-report` |
-| Gate enables | no negative slack | setup +538.6 ps, hold +127.8 ps at SS; setup +679.0 ps, hold +75.9 ps at FF (worst gate) | `make clock-report` |
-| Clock slew | 60 ps at TT | 126.18 ps at `u_history.u_hist2.rdata[90]/CLK`, 1 of 21,747 pins over (open) | `signoff` clocks |
-| SLVT share | at most 35% of cells | 6.1% (8,426 of 138,421 standard cells) | `make clock-report` |
-| Slew, capacitance | Liberty limits | met at every corner; worst slew 0.3187 ns at FF against 0.32 ns | `signoff` electrical |
-| Static IR drop | at most 3% per rail | 2.32% on VDD (16.3 mV), 2.34% on VSS (16.4 mV) | `signoff` ir |
+| Core clock, setup | 941 ps at SS, func and shift | +3.4 ps at SS, +142.2 ps at TT, +180.8 ps at FF (func) | `signoff` slack |
+| Hold | 10 ps uncertainty, no negative slack, SS and FF | +18.8 ps at SS, +11.2 ps at TT, +2.6 ps at FF, both modes | `signoff` slack |
+| Core insertion delay | at most 350 ps to every flop and SRAM clock pin, SS and FF | 338.0 ps at SS, 245.5 ps at FF | `make clock-report` |
+| Core skew | at most 80 ps, SS and FF | 51.8 ps at SS, 50.7 ps at FF | `make clock-report` |
+| Gate enables | no negative slack | setup +526.8 ps, hold +159.3 ps at SS; setup +684.3 ps, hold +95.7 ps at FF (worst gate) | `make clock-report` |
+| Clock slew | 60 ps at TT | 51.35 ps at `u_align_w.entry_arrival[133]/CLK` | `signoff` clocks |
+| SLVT share | at most 35% of cells | 6.1% (8,395 of 138,182 standard cells) | `make clock-report` |
+| Slew, capacitance | Liberty limits | met at every corner; worst slew 0.3008 ns at FF against 0.32 ns | `signoff` electrical |
+| Static IR drop | at most 3% per rail | 2.22% on VDD (15.6 mV), 2.21% on VSS (15.5 mV) | `signoff` ir |
 | Power | | 112.8 mW at TT on the workload, 63.2 mW of it in the SRAMs' typical views (an estimate) | `signoff` power |
-| Detailed routing | no violations | router converged to 0 (62 min, 47.6 GB); routing check passed | `signoff` routing |
+| Detailed routing | no violations | router converged to 0 (66 min, 47.4 GB); routing check passed | `signoff` routing |
 | DRC | no class beyond a stock ASAP7 block | none beyond stock | `signoff` drc |
 | LVS | clean | clean | `signoff` lvs |
 | Netlist against RTL | equal | rtl and equiv pass | `signoff` rtl, equiv |
-| Outline | fixed at RTL freeze, 284.904 x 220.320 um die | 280.584 x 216.000 um core, 55.7% utilisation with taps and macros | `signoff` placement |
-| Cells | about 50,000 | 131,850 after synthesis, 138,421 standard cells placed; doc/plan.rst splits them by unit | `signoff` size, placement |
-| Hold buffers | | 8,253 (7,728 in the first release run, 15,695 in the first pass) | flow logs |
+| Outline | fixed at RTL freeze, 284.904 x 220.320 um die | 280.584 x 216.000 um core, 55.6% utilisation with taps and macros | `signoff` placement |
+| Cells | about 50,000 | 131,850 after synthesis, 138,182 standard cells placed; doc/plan.rst splits them by unit | `signoff` size, placement |
+| Hold buffers | | 8,035 (8,253 in the second release run, 7,728 in the first, 15,695 in the first pass) | flow logs |
 | Scan chains | every flop but the synchronisers, by clock domain | 12 chains; all shift in simulation on the final database, and a broken copy fails on its chain alone | `make scan-flush`, `make scan-flush-bad` |
 | Ingress rate per lane | at least 990 samples per thousand valid cycles | 1000 per lane, 4000 with 4 lanes | `signoff` bench, test=workload |
 | Testbench and netlists | every run passes | 12 runs (19 items) on the RTL; gatesim 24 of 24 on the synthesised and final netlists | `signoff` bench, gatesim |
@@ -54,35 +52,29 @@ with an empty build folder (164 min).
 
 ## What is closed and what is open
 
-Closed:
-- `make signoff` runs from a clean checkout to a verdict in under three hours on 8 flow
-  threads, and every stage reruns only when the content of its inputs changes.
-- Detailed routing converges with no router violations, and the routing, DRC and LVS checks
-  pass.
-- Setup passes in both modes at SS, TT and FF. The ECO stage repairs setup and hold on
-  extracted parasitics by flavour swaps.
-- Data slew and capacitance pass at every corner: nets of more than 48 loads are split before
-  placement repair.
-- The `reg_clk` synchronisers meet the clock slew limit: each pair is placed beside a flop of
-  its clock with the cells between its stages.
-- The final netlist matches the RTL.
+Closed (closing run, commit 60f5d1d):
+- `make signoff` ends SIGNOFF PASS: setup and hold in both modes at SS, TT and FF, clock slew,
+  data slew and capacitance, routing, DRC, LVS, IR drop, power, the netlists against the RTL,
+  gate-level simulation and every other check that applies.
+- The core clock meets 350 ps and 80 ps in every group at SS and FF (`make clock-report`).
+- Detailed routing converges with no router violations. The ECO stage repairs setup, hold and
+  slew margin on extracted parasitics by flavour swaps.
+- Nets of more than 48 loads are split before placement repair; the synchroniser pairs sit
+  beside a flop of their clock; flops that the tree builder leaves above the leaves get a leaf
+  buffer; the balance never delays a region past the slowest one.
+- Every stage reruns only when the content of its inputs changes.
 - The RTL changes after freeze, the bench runs that asked for them, and the Murphi models
   with the same changes.
 - The trunk report, the hand-off views (9 views with a manifest) and the integration notes.
 
 Open:
-- Hold at FF: -0.055 ps on `dfe_data[107]` to `u_ingress.pin_data[107]`, which the ECO read at
-  +2.16 ps on its own extraction, above its margin of 2 ps (fixed in 0b2c1e4, not yet run
-  through sign-off).
-- Clock slew: 126.18 ps at TT at `u_history.u_hist2.rdata[90]/CLK`, on a net above the leaves
-  of the ungated tree (fixed in 2ecd7f4, not yet run through sign-off).
-- Core insertion delay at SS: 354.2 ps in the west-side group, after the balance overshot its
-  target (fixed in a6b56e5, not yet run through sign-off).
+- A `make signoff` of 60f5d1d from an empty build folder has not been made; the closing run
+  reused the second release run's placement. Until it is made and passes, v1.0 is not tagged.
 - Case R1 of doc/design_review.rst is open in part (a break on link 0 still loses a final from
   32 ns), and case M4 is fixed in the Murphi model but not in the RTL.
 - Size: 131,850 cells after synthesis against about 50,000 planned; doc/plan.rst gives the
   split by unit and why `LANES` stays 4.
-- Release: no run has passed `signoff run --release`, so v1.0 is not tagged.
+- The hold slack at FF is +2.6 ps and the setup slack at SS +3.4 ps: the margins are thin.
 
 ## Using the repository
 
@@ -112,7 +104,8 @@ rumur (Debian package `rumur`), which CI does not run.
 `build/` holds every result and is never committed. Make it a link to a cache folder if you
 want results to outlive the checkout. In the second release run `make signoff` took 164 min
 from a clean checkout on 8 flow threads and 12 sign-off cores (detailed routing 62 min at up to
-47.6 GB, the clock tree step 23 min, the sign-off steps about 36 min).
+47.6 GB, the clock tree step 23 min, the sign-off steps about 36 min). Detailed routing needs
+nearly all of the machine's 48 GB: run nothing large beside it.
 
 ## Layout of the repository
 
