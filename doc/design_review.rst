@@ -17,15 +17,16 @@ part of finals, after a core reset. The table
 names the testbench runs and model checks that cover each case, and the
 project run in which they passed.
 
-The release run (release_run) ran ``make signoff`` in a clean clone, first
-at commit 80d5395 and then at 593e6ac, on the RTL of commit cb24be3. In both
-parts the sign-off passed all twelve testbench runs (19 items), with 97.9% of
-lines and 97.1% of branches covered and 27 of 30 mutants caught (17 of 20 in
-the control logic). The same twelve runs passed at gate level on the
-synthesised and the final netlist, 24 of 24. ``make xcheck`` is not part of
-``make signoff``. It passed, with its run without a reset failing as it
-must, in a run of the CI entry point (``bash .ci/run``) on a clone of commit
-80d5395, which holds the RTL after freeze. The Murphi models were
+The closing run (closing_run) ran ``make signoff`` at commit 60f5d1d on the
+RTL of commit cb24be3, which the second release run (release_run2) had
+synthesised from an empty build folder. Both sign-offs passed all twelve
+testbench runs (19 items), with 97.9% of lines and 97.1% of branches covered
+and 27 of 30 mutants caught (17 of 20 in the control logic). The same twelve
+runs passed at gate level on the synthesised and the final netlist, 24 of 24.
+``make xcheck`` is not part of ``make signoff``. It passed, with its run
+without a reset failing as it must, in runs of the CI entry point
+(``bash .ci/run``), the last on a clone of commit c8bde22, which holds the
+same RTL. The Murphi models were
 run again with ``make model`` after those changes and now contain the head's
 reverse hold and the replay request handshake. ``protocol.m`` reached
 3,076,462 states and ``history_pipeline.m`` 398,371, both without error
@@ -62,7 +63,7 @@ specification, *Ring-latency budget*.
        dup_replay (links 0 and 1 from 0 to 60 ns), and the sweep
        ``python3 model/ring_coverage.py --workers 4`` (figures in the
        specification, *Ring-latency budget*)
-     - release_run (bench); ring coverage sweep of commit 76e4608 (dup_replay
+     - closing_run (bench); ring coverage sweep of commit 76e4608 (dup_replay
        fails on the frozen RTL and passes from 76e4608 on)
    * - R2
      - serious
@@ -74,7 +75,7 @@ specification, *Ring-latency budget*.
      - replay (break at eight cycle offsets, both working directions) with
        the 8-cycle RTL assertion in ``ts_aligner``, Murphi model
        ``history_pipeline.m``
-     - release_run (bench); ``make model``
+     - closing_run (bench); ``make model``
    * - R3
      - serious
      - A gated region misses the synchronous reset, so a stale transmit FIFO
@@ -85,7 +86,7 @@ specification, *Ring-latency budget*.
      - fixed, ``protection_ctrl``, ``async_fifo``
      - ``make xcheck``, gated (``ring_tx`` reset while the reverse side is
        gated, a turn that ends in mid-packet), resets
-     - release_run (bench); CI on 80d5395 (``make xcheck``)
+     - closing_run (bench); CI on c8bde22 (``make xcheck``)
    * - R4
      - serious
      - One fibre of a link fails and the node that still receives idle
@@ -95,7 +96,7 @@ specification, *Ring-latency budget*.
      - fixed, ``protection_ctrl``, ``ring_tx``
      - break (working receive clock stopped alone), ports (flag received on
        the working port), replay, Murphi model ``protocol.m``
-     - release_run (bench); ``make model``
+     - closing_run (bench); ``make model``
    * - R5
      - serious
      - Break after the first node. Reverse partials reach the head 5 hops
@@ -105,7 +106,7 @@ specification, *Ring-latency budget*.
      - fixed, ``ts_aligner``
      - head (twelve reverse partials about 800 cycles ahead of the working
        ones, align overflow counters read back)
-     - release_run (bench)
+     - closing_run (bench)
    * - R6
      - serious
      - First node, 16 DFE blocks back to back. The packet buffer gains 9.5
@@ -114,7 +115,7 @@ specification, *Ring-latency budget*.
      - fixed, ``ring_tx``, ``combiner``
      - first (16 blocks back to back, with the transmit port always ready
        and with it held off)
-     - release_run (bench)
+     - closing_run (bench)
    * - R7
      - serious
      - Carriers interleaved beat by beat hit one history bank, and a block is
@@ -123,7 +124,7 @@ specification, *Ring-latency budget*.
      - fixed, ``local_ingress``
      - first (another carrier inside a block, an early ``dfe_sob``, beats
        with no block), workload (whole blocks at live rate)
-     - release_run (bench)
+     - closing_run (bench)
    * - R8
      - minor
      - ``LANES`` = 5 needs 1.01 packet-buffer accesses a cycle and adds no
@@ -131,7 +132,7 @@ specification, *Ring-latency budget*.
      - ``LANES`` is 3 or 4, and only 4 is built.
      - fixed
      - workload, at least 990 samples per lane per 1000 valid cycles
-     - release_run (bench, 1,000 samples per lane)
+     - closing_run (bench, 1,000 samples per lane)
    * - R9
      - minor
      - Shift 3 rounds 32,767 to 4,096, so eight nodes saturate at 32,768.
@@ -139,7 +140,7 @@ specification, *Ring-latency budget*.
      - fixed, ``local_ingress``
      - first (full scale at shift 3 and other shifts), head (full scale on
        every node gives 32,760), ports (shift 0 saturates in the combiner)
-     - release_run (bench)
+     - closing_run (bench)
    * - R10
      - minor
      - The plan's 0.6 ns for the gate-enable path did not follow from its
@@ -149,9 +150,9 @@ specification, *Ring-latency budget*.
        closes with the enable flop next to the gates.
      - fixed in the specification, closed on the routed design
      - setup and hold of the four gate enables at SS in the clock report of
-       the routed database: setup slack +529.9 to +636.4 ps, hold +158.6 to
-       +289.0 ps
-     - release_run (``make clock-report``, second part)
+       the routed database: setup slack +526.8 to +636.0 ps, hold +159.3 to
+       +271.7 ps
+     - closing_run (``make clock-report``)
    * - S1
      - serious
      - A local block that never arrives (DFE stopped or block dropped) holds
@@ -162,7 +163,7 @@ specification, *Ring-latency budget*.
      - fixed, ``ts_aligner`` start rule
      - break (a partial whose block never came and one whose block was
        dropped), races (late part)
-     - release_run (bench)
+     - closing_run (bench)
    * - S2
      - serious
      - With only sums counted, the node after a new first node times out,
@@ -172,7 +173,7 @@ specification, *Ring-latency budget*.
      - fixed, ``ring_rx``, ``protection_ctrl``
      - break (idle packets only for three watchdog times, flag received on
        the reverse port and cleared), replay, Murphi model ``protocol.m``
-     - release_run (bench); ``make model``
+     - closing_run (bench); ``make model``
    * - S3
      - serious
      - The head's output link breaks. The head turns, finals go into the
@@ -182,7 +183,7 @@ specification, *Ring-latency budget*.
      - fixed, ``protection_ctrl`` final port, ``ts_aligner``
      - finals (head-reverse part, and output link broken), break (a final passing a
        member), Murphi model ``protocol.m``
-     - release_run (bench); ``make model``
+     - closing_run (bench); ``make model``
    * - S4
      - serious
      - Two partials of one block start a cycle apart at the head, and the
@@ -192,7 +193,7 @@ specification, *Ring-latency budget*.
      - fixed, ``ts_aligner`` MERGE hold
      - head (partials 0 to 7 cycles apart), Murphi model
        ``history_pipeline.m``
-     - release_run (bench); ``make model``
+     - closing_run (bench); ``make model``
    * - S5
      - serious
      - A cut-through partial ends in error at the head after its write-back
@@ -201,7 +202,7 @@ specification, *Ring-latency budget*.
        bank.
      - fixed, ``ts_aligner`` start rule
      - head (error on the last word of one partial)
-     - release_run (bench)
+     - closing_run (bench)
    * - S6
      - serious
      - The ingress overtakes a cut-through reader of the same slot and mixes
@@ -212,7 +213,7 @@ specification, *Ring-latency budget*.
      - races (late part: next block 15 cycles after a late partial; next block
        from 12 cycles before to 27 after the header), Murphi model
        ``history_pipeline.m``
-     - release_run (bench); ``make model``
+     - closing_run (bench); ``make model``
    * - M1
      - serious
      - A partial passed as the final of T at the head, and the head's own
@@ -225,7 +226,7 @@ specification, *Ring-latency budget*.
      - finals (cases 1 to 3 of Testbench cases in *Protocol models*), Murphi
        model
        ``protocol.m``
-     - release_run (bench); ``make model``
+     - closing_run (bench); ``make model``
    * - M2
      - minor
      - A final of T left east, the head's output fibre broke, and the final
@@ -235,7 +236,7 @@ specification, *Ring-latency budget*.
      - fixed in the specification
      - finals (late partials after the output link broke, and the head-reverse part),
        Murphi model ``protocol.m`` (order checked per side)
-     - release_run (bench); ``make model``
+     - closing_run (bench); ``make model``
    * - M3
      - serious
      - The guard followed a MERGE's read pointer. The ingress wrote word 0
@@ -247,7 +248,7 @@ specification, *Ring-latency budget*.
      - fixed, ``local_history``, ``combiner``
      - finals (DFE starts T+1 at 16 offsets during a MERGE), Murphi model
        ``history_pipeline.m``
-     - release_run (bench); ``make model``
+     - closing_run (bench); ``make model``
    * - M4
      - minor
      - A final replayed on the new final port after an output break could

@@ -9,13 +9,12 @@ chip must provide around it and what the hand-off views contain. The ports
 and registers are specified in *Bingol-URC interface*, and the sizes and
 budgets are derived in *Bingol-URC specification*.
 
-The block is not signed off. The figures below come from the release run
-(release_run), which ran ``make signoff`` in a clean clone. Its first part
-built the layout from an empty build folder at commit 80d5395. Its second
-part, at commit 593e6ac, reran the post-route ECO, the final stage and every
-sign-off step on the same routed database, and the sign-off figures are those
-of the second part. The sign-off ended SIGNOFF OPEN, and the limits that the
-chip must know about are listed under Known limits.
+The block is signed off. The figures below come from the closing run
+(closing_run), ``make signoff`` at commit 60f5d1d in a clean clone, which
+ended SIGNOFF PASS. It reused the synthesis and placement of the second
+release run (release_run2, an empty build folder at commit c8bde22), whose
+inputs are unchanged, and ran the clock tree stage and every stage after it.
+What the chip must still know about is listed under Known limits.
 
 
 Pins
@@ -24,7 +23,7 @@ Pins
 Every signal pin sits on the die edge, 0.2 um deep, on a track of its own
 layer, with the layers alternating from one pin to the next. The order along
 each edge is set by flow/pins.tcl. The positions below are those of the LEF
-abstract of the release run.
+abstract of the closing run.
 
 =====  =====  ==========  =====================  ============================================
 Edge   Pins   Layers      Span along the edge    Contents
@@ -49,17 +48,17 @@ Clocks
 Clock            Period    Source                                  Pin    Mean insertion
                                                                           delay, SS / FF
 ===============  ========  ======================================  =====  ================
-``core_clk``     0.941 ns  chip PLL, the same clock as the DFE     south  280.8 / 195.8 ps
-``east_rx_clk``  2.56 ns   recovered by the east MAC               east   146.2 / 107.1 ps
-``west_rx_clk``  2.56 ns   recovered by the west MAC               west   152.8 / 115.6 ps
-``ring_tx_clk``  2.56 ns   ring reference, shared by both MACs     north  200.7 / 155.6 ps
-``reg_clk``      10 ns     register ring                           north  123.6 / 83.9 ps
+``core_clk``     0.941 ns  chip PLL, the same clock as the DFE     south  286.2 / 198.8 ps
+``east_rx_clk``  2.56 ns   recovered by the east MAC               east   143.3 / 104.2 ps
+``west_rx_clk``  2.56 ns   recovered by the west MAC               west   161.9 / 118.2 ps
+``ring_tx_clk``  2.56 ns   ring reference, shared by both MACs     north  195.3 / 148.2 ps
+``reg_clk``      10 ns     register ring                           north  132.2 / 91.2 ps
 ===============  ========  ======================================  =====  ================
 
 The insertion delays are the mean clock arrival at the registers in the
-sign-off of the release run. Its clock report (``make clock-report``) gives
+sign-off of the closing run. Its clock report (``make clock-report``) gives
 every group and clock of the routed database. The latest core sink is at
-329.0 ps at SS and 237.2 ps at FF, and the core skew is 46.3 ps and 43.2 ps,
+338.0 ps at SS and 245.5 ps at FF, and the core skew is 51.8 ps and 50.7 ps,
 inside the specification's 350 ps and 80 ps.
 
 The clocks are asynchronous to each other, and every crossing inside the
@@ -96,10 +95,10 @@ Reset pins                            own clock          30% of the period   70%
 ====================================  =================  ==================  ===============
 
 Each port has a flop next to its pin, so the budgets are the whole of what the
-neighbours may use. In the release run the port registers of each clock lie
-within 41 ps of their mean arrival at every corner, and those of ``core_clk``
-within 22 ps. With the minimum delay at 0, the tightest hold path through a
-port is ``dfe_data[69]`` at FF, with 3.9 ps of slack. The reset pins are
+neighbours may use. In the closing run the port registers of each clock lie
+within 46 ps of their mean arrival at every corner, and those of ``core_clk``
+within 26 ps. With the minimum delay at 0, the tightest hold path through a
+port is ``scan_in[6]`` at FF, with 2.6 ps of slack. The reset pins are
 timed only to their synchroniser, one period of their own clock, and not for
 removal.
 
@@ -225,7 +224,7 @@ so take the chain order from the netlist and the placed database. The
 lengths change with every run.
 
 =======  ===============  =============================
-Chains   Clock            Flops in the release run
+Chains   Clock            Flops in the closing run
 =======  ===============  =============================
 0 to 7   ``core_clk``     1,699 to 2,478 each
 8        ``east_rx_clk``  1,329
@@ -239,7 +238,7 @@ no chain, and every synchroniser's first stage is followed by its second in
 the chain, so no chain ends on a first stage. Every scan flop shifts through
 an inverting output, so a chain of odd length returns its pattern inverted.
 The lengths are those that the scan shift simulation (``make scan-flush``)
-found in the final database of the release run, where it passed on all
+found in the final database of the closing run, where it passed on all
 twelve chains.
 
 =========  ============================================================
@@ -274,17 +273,17 @@ M6      0.288 um     10.8 um      straps
 M7      0.544 um     21.6 um      straps and block pins
 ======  ===========  ===========  ===============================================
 
-In the release run the block draws 112.6 mW at TT on the sustained workload,
+In the closing run the block draws 112.8 mW at TT on the sustained workload,
 63.2 mW of it in the macros and 15.2 mW in the clock trees. The static IR
-drop inside the block, fed at its M7 pins, is 2.43% (17.0 mV) on VDD and
-2.32% (16.3 mV) on VSS, against the specification's 3% per rail. Both worst
-points lie in the gap at the centre of the north macro row. On VDD it is an
-SRAM clock buffer at (149.7, 169.3) um, and on VSS a ``core_clk`` leaf buffer
-at (135.2, 148.5) um. The analysis takes 4 mW for each 256x128 macro and
+drop inside the block, fed at its M7 pins, is 2.22% (15.6 mV) on VDD and
+2.21% (15.5 mV) on VSS, against the specification's 3% per rail. Both worst
+points lie at the centre of the north macro row. On VDD it is an SRAM clock
+buffer (``clk_sram25106``) at (135.2, 169.3) um, and on VSS a history flop
+(``u_history.entry_data[1][110]``) at (149.0, 216.5) um. The analysis takes 4 mW for each 256x128 macro and
 3 mW for each 64x256 macro, and the macro figures rest on a typical-only
 model, so all of these are estimates. The drops of the chip grid and the block grid add. If the
 chip holds the whole path from its supply to the cells to 3%, its own grid
-may drop at most 0.56% (3.9 mV) on VDD and 0.67% (4.7 mV) on VSS at the
+may drop at most 0.78% (5.4 mV) on VDD and 0.79% (5.5 mV) on VSS at the
 block's pins.
 
 
@@ -302,36 +301,20 @@ concern only the block's own flow.
 Known limits
 ------------
 
-The sign-off of the release run ended SIGNOFF OPEN, because every check that
-failed is listed in signoff/pending. These are the open items, with the
-figures of the second part.
-
-=========================  ============================================  ==========================
-Limit                      Figure                                        Pending items
-=========================  ============================================  ==========================
-Data slew, both modes      16, 32 and 87 pins over 0.32 ns at SS, TT     six ``electrical`` slew
-                           and FF, worst 0.339, 0.352 and 0.377 ns at    items, ``func`` and
-                           ``clone32810/A``                              ``shift`` at each corner
-``reg_clk`` clock slew at  100.55 ps against 60 ps at                    two ``clocks`` slew items,
-TT, both modes             ``u_reg_ring.u_sync.stage1_reg[2]/CLK``,      ``func`` and ``shift``
-                           3 of 21,747 clock pins over
-=========================  ============================================  ==========================
-
-The slew misses are on nets buffered by placement repair. The worst,
-``net22318``, is a BUFx24 driving 91 loads, and nine smaller nets are of the
-same kind. They met the repair's slew margin on global-route estimates and
-came out slower once routed and extracted. The post-route ECO swaps
-threshold-voltage flavours only and cannot add buffers. The ``reg_clk`` miss
-is at the synchroniser pair of one register-ring bit, which is placed at the
-top edge 57 um from the other sinks of its leaf.
-
-The other 25 checks that apply passed in the second part. Setup and hold are
-met in both modes at SS, TT and FF, with a worst setup slack of +3.0 ps at SS
-and a worst hold slack of +3.9 ps at FF. The detailed route converged to no
-violations after 8 iterations in the first part, and the sign-off's routing
+The sign-off of the closing run ended SIGNOFF PASS: every check that applies
+passed, and no item is pending. Setup and hold are met in both modes at SS,
+TT and FF, with a worst setup slack of +3.4 ps at SS and a worst hold slack
+of +2.6 ps at FF (``scan_in[6]``), so the margins at the pins are thin: a
+chip that times the block flat should expect hold inside it to differ by a
+few ps from the block's own figure. The worst data slew is 0.3008 ns at FF
+against 0.32 ns, and the worst clock slew 51.35 ps at TT against 60 ps. The
+detailed route converged to no violations, and the sign-off's routing
 check, LVS and the gate-level simulation of all twelve testbench runs on the
 synthesised and the final netlist pass. DRC found no marker class beyond
 those of a stock ASAP7 block on the 134 windows of 667 that its deck sampled.
+
+The closing run reused the placement of the second release run; a run of
+the same commit from an empty build folder has not been made.
 
 
 Hand-off views
@@ -361,7 +344,7 @@ log.
      - every shape inside the block: M1 to M7 are obstructed in full
    * - ``bingol_urc.v``
      - ``write_verilog`` without the physical-only cells (30 masters in the
-       release run)
+       closing run)
      - taps, fill and other cells without logic, and the supply pins
    * - ``bingol_urc_pg.v``
      - ``write_verilog -include_pwr_gnd``
@@ -393,6 +376,6 @@ The SRAMs have a typical view only, which both corners use with a derate of
 10%. The SRAM arcs of the Liberty models, the SRAM timing in every SDC-based
 analysis, the macro power and the IR drop are therefore estimates.
 
-The views in build/handoff of the release run were built by ``make signoff``
-in its second part, from the final database of commit 593e6ac. Their
-manifest.txt lists the nine views with the size and MD5 checksum of each.
+The views in build/handoff of the closing run were built by ``make signoff``
+from the final database of commit 60f5d1d. Their manifest.txt lists the nine
+views with the size and MD5 checksum of each.
