@@ -126,5 +126,9 @@ Open and not run
 - A ``make signoff`` of 60f5d1d from an empty build folder has not been
   made; the closing run reused the second release run's placement, as
   described above.
-- ``signoff run signoff/bingol_urc.toml --release -j 12`` on this run's
-  results: see the README, which gives its verdict.
+- ``signoff run signoff/bingol_urc.toml --release -j 12 --out
+  build/signoff_release`` on this run's results (19:27 to 20:06) ended
+  ``SIGNOFF PASS bingol_urc: 28 passed; not applicable: lock, frozen,
+  antenna, rebuilt, levels, faults``: the release bars pass, the record
+  check included. The v1.0 tag waits for the run from an empty build
+  folder.

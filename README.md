@@ -15,8 +15,9 @@ ends SIGNOFF PASS with 27 checks passed, and `make clock-report` from its routed
 meets 350 ps and 80 ps in every core group at SS and FF. The run reused the placement of the
 second release run (runs/release_run2.rst, `make signoff` from a clean clone of c8bde22 with
 an empty build folder), which the content stamps found unchanged, and ran the clock tree stage
-and every stage after it. A run of 60f5d1d from an empty build folder has not been made, so no
-release is tagged yet.
+and every stage after it. `signoff run --release` on the same results also ends SIGNOFF PASS
+(28 passed). A run of 60f5d1d from an empty build folder has not been made, so v1.0 is not
+tagged yet. The commits after 60f5d1d change only documents and records.
 
 ## Targets and measured figures
 
