@@ -36,7 +36,7 @@ handoff: $(HANDOFF_WORK)/views.done $(HANDOFF_WORK)/sdc_func.done $(HANDOFF_WORK
   $(HANDOFF_WORK)/model_slow.done $(HANDOFF_WORK)/model_fast.done
 	@rm -f $(HANDOFF_DIR)/$(HANDOFF_DESIGN).gds
 	@if [ -f $(abspath $(GDS)) ]; then echo "handoff: copying $(abspath $(GDS))"; cp $(abspath $(GDS)) $(HANDOFF_DIR)/$(HANDOFF_DESIGN).gds; fi
-	@HANDOFF_DIR=$(HANDOFF_DIR) DESIGN=$(HANDOFF_DESIGN) HANDOFF_DEV=$(HANDOFF_DEV) ODB=$(abspath $(ODB)) GDS=$(abspath $(GDS)) \
+	@REPO_DIR=$(REPO_DIR) HANDOFF_DIR=$(HANDOFF_DIR) DESIGN=$(HANDOFF_DESIGN) HANDOFF_DEV=$(HANDOFF_DEV) ODB=$(abspath $(ODB)) GDS=$(abspath $(GDS)) \
 	  tclsh $(REPO_DIR)/scripts/handoff_manifest.tcl
 
 # Liberty lists of each corner, as the flow reads them

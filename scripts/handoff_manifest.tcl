@@ -22,8 +22,26 @@ foreach view $views {
   }
 }
 
+# name the commit of the checkout that built the views; a checkout whose
+# commit cannot be read stops the manifest
+set repo $::env(REPO_DIR)
+if {[catch {exec git -C $repo rev-parse HEAD} commit] || ![regexp {^[0-9a-f]{40}$} $commit]} {
+  puts "handoff: FAILED, the commit of $repo could not be read: $commit"
+  exit 1
+}
+if {[catch {exec git -C $repo status --porcelain --untracked-files=no} changes]} {
+  puts "handoff: FAILED, the state of the checkout $repo could not be read: $changes"
+  exit 1
+}
+set changed [llength [split [string trim $changes] \n]]
+if {[string trim $changes] eq ""} {
+  set source "Built from commit $commit, with no uncommitted change to tracked files."
+} else {
+  set source "Built from commit $commit, with uncommitted changes to $changed tracked file(s)."
+}
+
 # explain sources
-set notes {}
+set notes [list $source]
 lappend notes "Every view except the GDS was written from $::env(ODB) by mk/handoff.mk and the scripts/handoff_*.tcl scripts."
 if {[file exists $out/$design.gds]} {
   lappend notes "The GDS is a copy of $::env(GDS). The platform has no layout for the fakeram SRAMs, so their cells in it are empty."
