@@ -33,11 +33,14 @@ if {[catch {exec git -C $repo status --porcelain --untracked-files=no} changes]}
   puts "handoff: FAILED, the state of the checkout $repo could not be read: $changes"
   exit 1
 }
-set changed [llength [split [string trim $changes] \n]]
-if {[string trim $changes] eq ""} {
+set changed {}
+foreach line [split [string trim $changes] \n] {
+  if {$line ne ""} {lappend changed [string range $line 3 end]}
+}
+if {![llength $changed]} {
   set source "Built from commit $commit, with no uncommitted change to tracked files."
 } else {
-  set source "Built from commit $commit, with uncommitted changes to $changed tracked file(s)."
+  set source "Built from commit $commit, with uncommitted changes to [llength $changed] tracked file(s): [join $changed {, }]."
 }
 
 # explain sources
