@@ -34,8 +34,8 @@ if {[catch {exec git -C $repo status --porcelain --untracked-files=no} changes]}
   exit 1
 }
 set changed {}
-foreach line [split [string trim $changes] \n] {
-  if {$line ne ""} {lappend changed [string range $line 3 end]}
+foreach line [split $changes \n] {
+  if {[string trim $line] ne ""} {lappend changed [string range $line 3 end]}
 }
 if {![llength $changed]} {
   set source "Built from commit $commit, with no uncommitted change to tracked files."
