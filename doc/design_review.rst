@@ -17,9 +17,10 @@ part of finals, after a core reset. The table
 names the testbench runs and model checks that cover each case, and the
 project run in which they passed.
 
-The closing run (closing_run) ran ``make signoff`` at commit 60f5d1d on the
-RTL of commit cb24be3, which the second release run (release_run2) had
-synthesised from an empty build folder. Both sign-offs passed all twelve
+The release run (release_1_0) ran ``make signoff`` from a clean checkout of
+commit 2a8f687 (v1.0) with an empty build folder, on the RTL of commit
+cb24be3; the closing run (closing_run, commit 60f5d1d) and the second
+release run (release_run2) ran the same RTL. All three sign-offs passed all twelve
 testbench runs (19 items), with 97.9% of lines and 97.1% of branches covered
 and 27 of 30 mutants caught (17 of 20 in the control logic). The same twelve
 runs passed at gate level on the synthesised and the final netlist, 24 of 24.
@@ -63,7 +64,7 @@ specification, *Ring-latency budget*.
        dup_replay (links 0 and 1 from 0 to 60 ns), and the sweep
        ``python3 model/ring_coverage.py --workers 4`` (figures in the
        specification, *Ring-latency budget*)
-     - closing_run (bench); ring coverage sweep of commit 76e4608 (dup_replay
+     - release_1_0 (bench); ring coverage sweep of commit 76e4608 (dup_replay
        fails on the frozen RTL and passes from 76e4608 on)
    * - R2
      - serious
@@ -75,7 +76,7 @@ specification, *Ring-latency budget*.
      - replay (break at eight cycle offsets, both working directions) with
        the 8-cycle RTL assertion in ``ts_aligner``, Murphi model
        ``history_pipeline.m``
-     - closing_run (bench); ``make model``
+     - release_1_0 (bench); ``make model``
    * - R3
      - serious
      - A gated region misses the synchronous reset, so a stale transmit FIFO
@@ -86,7 +87,7 @@ specification, *Ring-latency budget*.
      - fixed, ``protection_ctrl``, ``async_fifo``
      - ``make xcheck``, gated (``ring_tx`` reset while the reverse side is
        gated, a turn that ends in mid-packet), resets
-     - closing_run (bench); CI on a311055 (``make xcheck``)
+     - release_1_0 (bench); CI on a311055 (``make xcheck``)
    * - R4
      - serious
      - One fibre of a link fails and the node that still receives idle
@@ -96,7 +97,7 @@ specification, *Ring-latency budget*.
      - fixed, ``protection_ctrl``, ``ring_tx``
      - break (working receive clock stopped alone), ports (flag received on
        the working port), replay, Murphi model ``protocol.m``
-     - closing_run (bench); ``make model``
+     - release_1_0 (bench); ``make model``
    * - R5
      - serious
      - Break after the first node. Reverse partials reach the head 5 hops
@@ -106,7 +107,7 @@ specification, *Ring-latency budget*.
      - fixed, ``ts_aligner``
      - head (twelve reverse partials about 800 cycles ahead of the working
        ones, align overflow counters read back)
-     - closing_run (bench)
+     - release_1_0 (bench)
    * - R6
      - serious
      - First node, 16 DFE blocks back to back. The packet buffer gains 9.5
@@ -115,7 +116,7 @@ specification, *Ring-latency budget*.
      - fixed, ``ring_tx``, ``combiner``
      - first (16 blocks back to back, with the transmit port always ready
        and with it held off)
-     - closing_run (bench)
+     - release_1_0 (bench)
    * - R7
      - serious
      - Carriers interleaved beat by beat hit one history bank, and a block is
@@ -124,7 +125,7 @@ specification, *Ring-latency budget*.
      - fixed, ``local_ingress``
      - first (another carrier inside a block, an early ``dfe_sob``, beats
        with no block), workload (whole blocks at live rate)
-     - closing_run (bench)
+     - release_1_0 (bench)
    * - R8
      - minor
      - ``LANES`` = 5 needs 1.01 packet-buffer accesses a cycle and adds no
@@ -132,7 +133,7 @@ specification, *Ring-latency budget*.
      - ``LANES`` is 3 or 4, and only 4 is built.
      - fixed
      - workload, at least 990 samples per lane per 1000 valid cycles
-     - closing_run (bench, 1,000 samples per lane)
+     - release_1_0 (bench, 1,000 samples per lane)
    * - R9
      - minor
      - Shift 3 rounds 32,767 to 4,096, so eight nodes saturate at 32,768.
@@ -140,7 +141,7 @@ specification, *Ring-latency budget*.
      - fixed, ``local_ingress``
      - first (full scale at shift 3 and other shifts), head (full scale on
        every node gives 32,760), ports (shift 0 saturates in the combiner)
-     - closing_run (bench)
+     - release_1_0 (bench)
    * - R10
      - minor
      - The plan's 0.6 ns for the gate-enable path did not follow from its
@@ -152,7 +153,7 @@ specification, *Ring-latency budget*.
      - setup and hold of the four gate enables at SS in the clock report of
        the routed database: setup slack +526.8 to +636.0 ps, hold +159.3 to
        +271.7 ps
-     - closing_run (``make clock-report``)
+     - release_1_0 (``make clock-report``)
    * - S1
      - serious
      - A local block that never arrives (DFE stopped or block dropped) holds
@@ -163,7 +164,7 @@ specification, *Ring-latency budget*.
      - fixed, ``ts_aligner`` start rule
      - break (a partial whose block never came and one whose block was
        dropped), races (late part)
-     - closing_run (bench)
+     - release_1_0 (bench)
    * - S2
      - serious
      - With only sums counted, the node after a new first node times out,
@@ -173,7 +174,7 @@ specification, *Ring-latency budget*.
      - fixed, ``ring_rx``, ``protection_ctrl``
      - break (idle packets only for three watchdog times, flag received on
        the reverse port and cleared), replay, Murphi model ``protocol.m``
-     - closing_run (bench); ``make model``
+     - release_1_0 (bench); ``make model``
    * - S3
      - serious
      - The head's output link breaks. The head turns, finals go into the
@@ -183,7 +184,7 @@ specification, *Ring-latency budget*.
      - fixed, ``protection_ctrl`` final port, ``ts_aligner``
      - finals (head-reverse part, and output link broken), break (a final passing a
        member), Murphi model ``protocol.m``
-     - closing_run (bench); ``make model``
+     - release_1_0 (bench); ``make model``
    * - S4
      - serious
      - Two partials of one block start a cycle apart at the head, and the
@@ -193,7 +194,7 @@ specification, *Ring-latency budget*.
      - fixed, ``ts_aligner`` MERGE hold
      - head (partials 0 to 7 cycles apart), Murphi model
        ``history_pipeline.m``
-     - closing_run (bench); ``make model``
+     - release_1_0 (bench); ``make model``
    * - S5
      - serious
      - A cut-through partial ends in error at the head after its write-back
@@ -202,7 +203,7 @@ specification, *Ring-latency budget*.
        bank.
      - fixed, ``ts_aligner`` start rule
      - head (error on the last word of one partial)
-     - closing_run (bench)
+     - release_1_0 (bench)
    * - S6
      - serious
      - The ingress overtakes a cut-through reader of the same slot and mixes
@@ -213,7 +214,7 @@ specification, *Ring-latency budget*.
      - races (late part: next block 15 cycles after a late partial; next block
        from 12 cycles before to 27 after the header), Murphi model
        ``history_pipeline.m``
-     - closing_run (bench); ``make model``
+     - release_1_0 (bench); ``make model``
    * - M1
      - serious
      - A partial passed as the final of T at the head, and the head's own
@@ -226,7 +227,7 @@ specification, *Ring-latency budget*.
      - finals (cases 1 to 3 of Testbench cases in *Protocol models*), Murphi
        model
        ``protocol.m``
-     - closing_run (bench); ``make model``
+     - release_1_0 (bench); ``make model``
    * - M2
      - minor
      - A final of T left east, the head's output fibre broke, and the final
@@ -236,7 +237,7 @@ specification, *Ring-latency budget*.
      - fixed in the specification
      - finals (late partials after the output link broke, and the head-reverse part),
        Murphi model ``protocol.m`` (order checked per side)
-     - closing_run (bench); ``make model``
+     - release_1_0 (bench); ``make model``
    * - M3
      - serious
      - The guard followed a MERGE's read pointer. The ingress wrote word 0
@@ -248,7 +249,7 @@ specification, *Ring-latency budget*.
      - fixed, ``local_history``, ``combiner``
      - finals (DFE starts T+1 at 16 offsets during a MERGE), Murphi model
        ``history_pipeline.m``
-     - closing_run (bench); ``make model``
+     - release_1_0 (bench); ``make model``
    * - M4
      - minor
      - A final replayed on the new final port after an output break could

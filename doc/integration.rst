@@ -9,11 +9,11 @@ chip must provide around it and what the hand-off views contain. The ports
 and registers are specified in *Bingol-URC interface*, and the sizes and
 budgets are derived in *Bingol-URC specification*.
 
-The block is signed off. The figures below come from the closing run
-(closing_run), ``make signoff`` at commit 60f5d1d in a clean clone, which
-ended SIGNOFF PASS. It reused the synthesis and placement of the second
-release run (release_run2, an empty build folder at commit c8bde22), whose
-inputs are unchanged, and ran the clock tree stage and every stage after it.
+The block is signed off. The figures below come from the release run
+(release_1_0), ``make signoff`` from a clean checkout of commit 2a8f687
+(tagged v1.0) with an empty build folder, which ended SIGNOFF PASS. The
+closing run (closing_run, commit 60f5d1d, the same RTL, constraints and
+flow) gave the same sign-off figures.
 What the chip must still know about is listed under Known limits.
 
 
@@ -23,7 +23,7 @@ Pins
 Every signal pin sits on the die edge, 0.2 um deep, on a track of its own
 layer, with the layers alternating from one pin to the next. The order along
 each edge is set by flow/pins.tcl. The positions below are those of the LEF
-abstract of the closing run.
+abstract of the release run.
 
 =====  =====  ==========  =====================  ============================================
 Edge   Pins   Layers      Span along the edge    Contents
@@ -56,7 +56,7 @@ Clock            Period    Source                                  Pin    Mean i
 ===============  ========  ======================================  =====  ================
 
 The insertion delays are the mean clock arrival at the registers in the
-sign-off of the closing run. Its clock report (``make clock-report``) gives
+sign-off of the release run. Its clock report (``make clock-report``) gives
 every group and clock of the routed database. The latest core sink is at
 338.0 ps at SS and 245.5 ps at FF, and the core skew is 51.8 ps and 50.7 ps,
 inside the specification's 350 ps and 80 ps.
@@ -95,7 +95,7 @@ Reset pins                            own clock          30% of the period   70%
 ====================================  =================  ==================  ===============
 
 Each port has a flop next to its pin, so the budgets are the whole of what the
-neighbours may use. In the closing run the port registers of each clock lie
+neighbours may use. In the release run the port registers of each clock lie
 within 46 ps of their mean arrival at every corner, and those of ``core_clk``
 within 26 ps. With the minimum delay at 0, the tightest hold path through a
 port is ``scan_in[6]`` at FF, with 2.6 ps of slack. The reset pins are
@@ -224,7 +224,7 @@ so take the chain order from the netlist and the placed database. The
 lengths change with every run.
 
 =======  ===============  =============================
-Chains   Clock            Flops in the closing run
+Chains   Clock            Flops in the release run
 =======  ===============  =============================
 0 to 7   ``core_clk``     1,699 to 2,478 each
 8        ``east_rx_clk``  1,329
@@ -238,7 +238,7 @@ no chain, and every synchroniser's first stage is followed by its second in
 the chain, so no chain ends on a first stage. Every scan flop shifts through
 an inverting output, so a chain of odd length returns its pattern inverted.
 The lengths are those that the scan shift simulation (``make scan-flush``)
-found in the final database of the closing run, where it passed on all
+found in the final database of the release run, where it passed on all
 twelve chains.
 
 =========  ============================================================
@@ -273,7 +273,7 @@ M6      0.288 um     10.8 um      straps
 M7      0.544 um     21.6 um      straps and block pins
 ======  ===========  ===========  ===============================================
 
-In the closing run the block draws 112.8 mW at TT on the sustained workload,
+In the release run the block draws 112.8 mW at TT on the sustained workload,
 63.2 mW of it in the macros and 15.2 mW in the clock trees. The static IR
 drop inside the block, fed at its M7 pins, is 2.22% (15.6 mV) on VDD and
 2.21% (15.5 mV) on VSS, against the specification's 3% per rail. Both worst
@@ -301,7 +301,7 @@ concern only the block's own flow.
 Known limits
 ------------
 
-The sign-off of the closing run ended SIGNOFF PASS: every check that applies
+The sign-off of the release run ended SIGNOFF PASS: every check that applies
 passed, and no item is pending. Setup and hold are met in both modes at SS,
 TT and FF, with a worst setup slack of +3.4 ps at SS and a worst hold slack
 of +2.6 ps at FF (``scan_in[6]``), so the margins at the pins are thin: a
@@ -313,8 +313,9 @@ check, LVS and the gate-level simulation of all twelve testbench runs on the
 synthesised and the final netlist pass. DRC found no marker class beyond
 those of a stock ASAP7 block on the 134 windows of 667 that its deck sampled.
 
-The closing run reused the placement of the second release run; a run of
-the same commit from an empty build folder has not been made.
+The ECO stage's own timing report after its swaps is not a check: in the
+release run it read -719.75 ps of setup on one endpoint, where a fresh
+session with the same swaps read +3.42 ps and the sign-off +3.4 ps.
 
 
 Hand-off views
@@ -344,7 +345,7 @@ log.
      - every shape inside the block: M1 to M7 are obstructed in full
    * - ``bingol_urc.v``
      - ``write_verilog`` without the physical-only cells (30 masters in the
-       closing run)
+       release run)
      - taps, fill and other cells without logic, and the supply pins
    * - ``bingol_urc_pg.v``
      - ``write_verilog -include_pwr_gnd``
@@ -376,6 +377,10 @@ The SRAMs have a typical view only, which both corners use with a derate of
 10%. The SRAM arcs of the Liberty models, the SRAM timing in every SDC-based
 analysis, the macro power and the IR drop are therefore estimates.
 
-The views in build/handoff of the closing run were built by ``make signoff``
-from the final database of commit 60f5d1d. Their manifest.txt lists the nine
-views with the size and MD5 checksum of each.
+The views in build/handoff of the release run were built by ``make signoff``
+from the final database of commit 2a8f687 (v1.0). Their manifest.txt lists the
+nine views with the size and MD5 checksum of each, but not the commit: the
+line that names the commit and whether the checkout had uncommitted changes
+was added to scripts/handoff_manifest.tcl after v1.0. The manifest of the
+release run's views was written again with it, from the same views, in the
+release run's folder (runs/release_1_0.rst).

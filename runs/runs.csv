@@ -11,3 +11,4 @@ closure_pass,closure_pass.rst,signoff,135596,21742,,280.6 x 216.0,53.4,3.25,0.0,
 release_run,release_run.rst,signoff,137032,21747,18965,280.6 x 216.0,55.4,3.0,0.0,3.9,,0,0,make signoff from a clean clone of 80d5395 then at 593e6ac from the ECO stage; SIGNOFF OPEN (electrical slew 87 pins at FF; reg_clk clock slew 100.55 ps at TT); core latency 329.0/237.2 ps and skew 46.3/43.2 ps at SS/FF; 7728 hold buffers; 112.6 mW; IR 2.43%
 release_run2,release_run2.rst,signoff,138421,21747,19142,280.6 x 216.0,55.7,3.0,0.0,-0.055,,0,0,make signoff from a clean clone of c8bde22; SIGNOFF FAIL (hold -0.055 ps at FF on dfe_data[107]; clock slew 126.18 ps at TT on u_hist2.rdata[90]); data slew met (worst 0.3187 ns); core latency 354.2/259.1 ps and skew 77.0/67.1 ps at SS/FF; 8253 hold buffers; 112.8 mW; IR 2.34%
 closing_run,closing_run.rst,signoff,138182,21747,19121,280.6 x 216.0,55.6,3.4,0.0,2.6,,0,0,make signoff at 60f5d1d from the clock tree stage on the placement of release_run2 (stamps unchanged); SIGNOFF PASS (27 passed); clock slew 51.35 ps; worst data slew 0.3008 ns; core latency 338.0/245.5 ps and skew 51.8/50.7 ps at SS/FF; 8035 hold buffers; 112.8 mW; IR 2.22%
+release_1_0,release_1_0.rst,signoff,138182,21747,19121,280.6 x 216.0,55.6,3.4,0.0,2.6,,0,0,make signoff from a clean clone of 2a8f687 (v1.0) with an empty build folder in 161 min; SIGNOFF PASS (27 passed); clock slew 51.35 ps; worst data slew 0.3008 ns; core latency 338.0/245.5 ps and skew 51.8/50.7 ps at SS/FF; 8035 hold buffers; 112.8 mW; IR 2.22%

@@ -8,21 +8,20 @@ controller turns the ring round and replays the node's stored samples into the r
 The block is laid out flat in ASAP7 as `bingol_urc` at 1.0625 GHz (941 ps), with ten SRAM
 macros and `LANES` = 4.
 
-![Routed layout of the closing run](runs/closing_run.png)
+![Routed layout of the release run](runs/release_1_0.png)
 
-The closing run (runs/closing_run.rst) signs the block off: `make signoff` at commit 60f5d1d
-ends SIGNOFF PASS with 27 checks passed, and `make clock-report` from its routed database
-meets 350 ps and 80 ps in every core group at SS and FF. The run reused the placement of the
-second release run (runs/release_run2.rst, `make signoff` from a clean clone of c8bde22 with
-an empty build folder), which the content stamps found unchanged, and ran the clock tree stage
-and every stage after it. `signoff run --release` on the same results also ends SIGNOFF PASS
-(28 passed). A run of 60f5d1d from an empty build folder has not been made, so v1.0 is not
-tagged yet. The commits after 60f5d1d change only documents and records.
+The block is signed off. The release run (runs/release_1_0.rst) is `make signoff` from a
+clean checkout of commit 2a8f687 with an empty build folder: it ends SIGNOFF PASS with 27
+checks passed, and `make clock-report` from its routed database meets 350 ps and 80 ps in
+every core group at SS and FF. `signoff run --release` on the same results ends SIGNOFF PASS (28 passed).
+Commit 2a8f687 is tagged v1.0. The commits after it change README.md, runs/ and doc/, and
+add the commit line to the hand-off manifest (scripts/handoff_manifest.tcl, mk/handoff.mk).
 
 ## Targets and measured figures
 
-Figures come from the closing run, commit 60f5d1d (148 min from the clock tree stage on;
-the second release run took 164 min from an empty build folder).
+Figures come from the release run, commit 2a8f687 (v1.0), 161 min from an empty build
+folder. The closing run (runs/closing_run.rst, commit 60f5d1d, the same RTL, constraints and
+flow) gave the same sign-off figures.
 
 | Target | Specification | Measured | Check |
 |---|---|---|---|
@@ -32,17 +31,17 @@ the second release run took 164 min from an empty build folder).
 | Core skew | at most 80 ps, SS and FF | 51.8 ps at SS, 50.7 ps at FF | `make clock-report` |
 | Gate enables | no negative slack | setup +526.8 ps, hold +159.3 ps at SS; setup +684.3 ps, hold +95.7 ps at FF (worst gate) | `make clock-report` |
 | Clock slew | 60 ps at TT | 51.35 ps at `u_align_w.entry_arrival[133]/CLK` | `signoff` clocks |
-| SLVT share | at most 35% of cells | 6.1% (8,395 of 138,182 standard cells) | `make clock-report` |
+| SLVT share | at most 35% of cells | 6.1% (8,397 of 138,182 standard cells) | `make clock-report` |
 | Slew, capacitance | Liberty limits | met at every corner; worst slew 0.3008 ns at FF against 0.32 ns | `signoff` electrical |
 | Static IR drop | at most 3% per rail | 2.22% on VDD (15.6 mV), 2.21% on VSS (15.5 mV) | `signoff` ir |
 | Power | | 112.8 mW at TT on the workload, 63.2 mW of it in the SRAMs' typical views (an estimate) | `signoff` power |
-| Detailed routing | no violations | router converged to 0 (66 min, 47.4 GB); routing check passed | `signoff` routing |
+| Detailed routing | no violations | router converged to 0 (63 min, 46.6 GB); routing check passed | `signoff` routing |
 | DRC | no class beyond a stock ASAP7 block | none beyond stock | `signoff` drc |
 | LVS | clean | clean | `signoff` lvs |
 | Netlist against RTL | equal | rtl and equiv pass | `signoff` rtl, equiv |
 | Outline | fixed at RTL freeze, 284.904 x 220.320 um die | 280.584 x 216.000 um core, 55.6% utilisation with taps and macros | `signoff` placement |
 | Cells | about 50,000 | 131,850 after synthesis, 138,182 standard cells placed; doc/plan.rst splits them by unit | `signoff` size, placement |
-| Hold buffers | | 8,035 (8,253 in the second release run, 7,728 in the first, 15,695 in the first pass) | flow logs |
+| Hold buffers | | 8,035 (the same in the closing run; 8,253 in the second release run, 15,695 in the first pass) | flow logs |
 | Scan chains | every flop but the synchronisers, by clock domain | 12 chains; all shift in simulation on the final database, and a broken copy fails on its chain alone | `make scan-flush`, `make scan-flush-bad` |
 | Ingress rate per lane | at least 990 samples per thousand valid cycles | 1000 per lane, 4000 with 4 lanes | `signoff` bench, test=workload |
 | Testbench and netlists | every run passes | 12 runs (19 items) on the RTL; gatesim 24 of 24 on the synthesised and final netlists | `signoff` bench, gatesim |
@@ -53,8 +52,8 @@ the second release run took 164 min from an empty build folder).
 
 ## What is closed and what is open
 
-Closed (closing run, commit 60f5d1d):
-- `make signoff` ends SIGNOFF PASS: setup and hold in both modes at SS, TT and FF, clock slew,
+Closed (release run, commit 2a8f687, v1.0):
+- `make signoff` from a clean checkout with an empty build folder ends SIGNOFF PASS: setup and hold in both modes at SS, TT and FF, clock slew,
   data slew and capacitance, routing, DRC, LVS, IR drop, power, the netlists against the RTL,
   gate-level simulation and every other check that applies.
 - The core clock meets 350 ps and 80 ps in every group at SS and FF (`make clock-report`).
@@ -69,13 +68,18 @@ Closed (closing run, commit 60f5d1d):
 - The trunk report, the hand-off views (9 views with a manifest) and the integration notes.
 
 Open:
-- A `make signoff` of 60f5d1d from an empty build folder has not been made; the closing run
-  reused the second release run's placement. Until it is made and passes, v1.0 is not tagged.
 - Case R1 of doc/design_review.rst is open in part (a break on link 0 still loses a final from
   32 ns), and case M4 is fixed in the Murphi model but not in the RTL.
 - Size: 131,850 cells after synthesis against about 50,000 planned; doc/plan.rst gives the
   split by unit and why `LANES` stays 4.
 - The hold slack at FF is +2.6 ps and the setup slack at SS +3.4 ps: the margins are thin.
+- The hand-off manifest of v1.0 lists each view's checksum but not the commit; the script
+  writes the commit since 2361e0a, and the release run's views were listed again with it
+  (runs/release_1_0.rst).
+- The ECO stage's own report after its swaps is not reliable: it read -719.75 ps of setup on
+  one endpoint in the release run, where a fresh session with the same swaps and the sign-off
+  read +3.4 ps; its cause was not found (runs/release_1_0.rst). Its hold passes swapped 26
+  cells in the release run and 27 in the closing run on the same routed database.
 
 ## Using the repository
 
@@ -103,9 +107,9 @@ rumur (Debian package `rumur`), which CI does not run.
 | `make xcheck` | the four-state reset check in Icarus, and its run without a reset, which must fail |
 
 `build/` holds every result and is never committed. Make it a link to a cache folder if you
-want results to outlive the checkout. In the second release run `make signoff` took 164 min
-from a clean checkout on 8 flow threads and 12 sign-off cores (detailed routing 62 min at up to
-47.6 GB, the clock tree step 23 min, the sign-off steps about 36 min). Detailed routing needs
+want results to outlive the checkout. In the release run `make signoff` took 161 min from a
+clean checkout on 8 flow threads and 12 sign-off cores (detailed routing 63 min at up to
+46.6 GB, the clock tree step 22 min, the sign-off steps 33 min). Detailed routing needs
 nearly all of the machine's 48 GB: run nothing large beside it.
 
 ## Layout of the repository
