@@ -26,7 +26,7 @@ and 27 of 30 mutants caught (17 of 20 in the control logic). The same twelve
 runs passed at gate level on the synthesised and the final netlist, 24 of 24.
 ``make xcheck`` is not part of ``make signoff``. It passed, with its run
 without a reset failing as it must, in runs of the CI entry point
-(``bash .ci/run``), the last on a clone of commit a311055, which holds the
+(``bash .ci/run``), the last on a clean clone of commit 0837cb1, which holds the
 same RTL. The Murphi models were
 run again with ``make model`` after those changes and now contain the head's
 reverse hold and the replay request handshake. ``protocol.m`` reached
@@ -87,7 +87,7 @@ specification, *Ring-latency budget*.
      - fixed, ``protection_ctrl``, ``async_fifo``
      - ``make xcheck``, gated (``ring_tx`` reset while the reverse side is
        gated, a turn that ends in mid-packet), resets
-     - release_1_0 (bench); CI on a311055 (``make xcheck``)
+     - release_1_0 (bench); CI on 0837cb1 (``make xcheck``)
    * - R4
      - serious
      - One fibre of a link fails and the node that still receives idle

@@ -164,3 +164,11 @@ Known weaknesses seen in this run
   in the closing run on the same routed database). The final slacks were
   the same in both.
 - Margins are thin: setup +3.4 ps at SS, hold +2.6 ps at FF.
+
+CI
+--
+
+``bash .ci/run`` with CI=true and an empty HOME on a clean clone of commit
+0837cb1 (the record of this run) and an empty build folder, 00:15 to 00:43
+UTC: ``ci: 9 passed, 0 failed in 1710 s``. The four-state reset check
+passed and its run without a reset failed as it must.
