@@ -53,9 +53,10 @@ flow) gave the same sign-off figures.
 ## What is closed and what is open
 
 Closed (release run, commit 2a8f687, v1.0):
-- `make signoff` from a clean checkout with an empty build folder ends SIGNOFF PASS: setup and hold in both modes at SS, TT and FF, clock slew,
-  data slew and capacitance, routing, DRC, LVS, IR drop, power, the netlists against the RTL,
-  gate-level simulation and every other check that applies.
+- `make signoff` from a clean checkout with an empty build folder ends SIGNOFF PASS: setup
+  and hold in both modes at SS, TT and FF, clock slew, data slew and capacitance, routing,
+  DRC, LVS, IR drop, power, the netlists against the RTL, gate-level simulation and every
+  other check that applies; `signoff run --release` ends SIGNOFF PASS too.
 - The core clock meets 350 ps and 80 ps in every group at SS and FF (`make clock-report`).
 - Detailed routing converges with no router violations. The ECO stage repairs setup, hold and
   slew margin on extracted parasitics by flavour swaps.
@@ -66,6 +67,8 @@ Closed (release run, commit 2a8f687, v1.0):
 - The RTL changes after freeze, the bench runs that asked for them, and the Murphi models
   with the same changes.
 - The trunk report, the hand-off views (9 views with a manifest) and the integration notes.
+- CI (`bash .ci/run`, CI=true, empty HOME) on a clean clone of 0837cb1: 9 passed, 0 failed
+  in 1710 s.
 
 Open:
 - Case R1 of doc/design_review.rst is open in part (a break on link 0 still loses a final from
