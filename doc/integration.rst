@@ -314,8 +314,9 @@ synthesised and the final netlist pass. DRC found no marker class beyond
 those of a stock ASAP7 block on the 134 windows of 667 that its deck sampled.
 
 The ECO stage's own timing report after its swaps is not a check: in the
-release run it read -719.75 ps of setup on one endpoint, where a fresh
-session with the same swaps read +3.42 ps and the sign-off +3.4 ps.
+release run its ``report_worst_slack`` read -719.75 ps of setup on one
+endpoint, where a path search in such a state, a fresh session with the same
+swaps and the sign-off all read +3.4 ps.
 
 
 Hand-off views

@@ -156,13 +156,20 @@ Known weaknesses seen in this run
   one endpoint (TNS -719.75 ps). A separate session that read the same
   routed database, extracted it the same way and applied the 151 swaps of
   5_4_eco_swaps.txt at once read +3.42 ps, as the sign-off did (+3.417 ps).
-  The in-session figure comes from the session's timing state after a
-  sequence of swaps; its cause was not found (the second release run showed
-  the same kind of figure, -1,014.6 ps). The ECO stage's after-report is
-  therefore not a check; the sign-off's slack is.
-- The ECO's hold passes are not repeatable to the cell (26 swaps here, 27
-  in the closing run on the same routed database). The final slacks were
-  the same in both.
+  A second probe ran flow/eco.tcl with a report after each pass (same
+  database, 8 threads): ``report_worst_slack -max`` read +3.42 ps after the
+  setup passes, -384.30 ps after the first hold pass and +3.42 ps again
+  after the second, while ``report_checks -path_delay max`` in the state
+  that read -384.30 ps found +3.42 ps as the worst path of every group. The
+  large figures therefore come from the worst-slack figure that the session
+  keeps across ``swapMaster`` calls, not from any path; a report that
+  searches the paths gives the true worst. The ECO stage's after-report is
+  not a check; the sign-off's slack is. flow/eco.tcl is unchanged in v1.0.
+- The ECO's hold passes are not repeatable to the cell: on byte-identical
+  routed databases the first hold pass swapped 23 cells in this run, 24 in
+  the closing run and 25 in the probe above. The final sign-off slacks of
+  the two runs were the same. The hold passes choose cells by the pins'
+  setup slack in that session, which may read the same kept figures.
 - Margins are thin: setup +3.4 ps at SS, hold +2.6 ps at FF.
 
 CI

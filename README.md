@@ -79,10 +79,10 @@ Open:
 - The hand-off manifest of v1.0 lists each view's checksum but not the commit; the script
   writes the commit since 2361e0a, and the release run's views were listed again with it
   (runs/release_1_0.rst).
-- The ECO stage's own report after its swaps is not reliable: it read -719.75 ps of setup on
-  one endpoint in the release run, where a fresh session with the same swaps and the sign-off
-  read +3.4 ps; its cause was not found (runs/release_1_0.rst). Its hold passes swapped 26
-  cells in the release run and 27 in the closing run on the same routed database.
+- The ECO stage's own report after its swaps is not reliable: `report_worst_slack` read
+  -719.75 ps of setup in the release run, where `report_checks` in such a state, a fresh
+  session with the same swaps and the sign-off all read +3.4 ps (runs/release_1_0.rst). Its
+  hold passes swapped 23, 24 and 25 cells in three sessions on the same routed database.
 
 ## Using the repository
 
