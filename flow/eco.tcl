@@ -20,12 +20,28 @@ write_spef $spef
 read_spef -corner slow $spef
 read_spef -corner fast $spef
 
-# Print the figures that the repair works on
+# Print the figures that the repair works on. The worst slack and the TNS
+# come from a path search, because report_worst_slack and report_tns keep a
+# figure from before swapMaster: on the routed database of release 1.0,
+# after the first hold pass, report_worst_slack read -384.30 ps while
+# report_checks found +3.42 ps.
 proc report_state {label} {
   puts "ECO $label"
-  report_worst_slack -max
-  report_tns
-  report_worst_slack -min
+  foreach kind {max min} {
+    set worst ""
+    set total 0.0
+    foreach path_end [find_timing_paths -path_delay $kind -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0] {
+      set total [expr {$total + [$path_end slack]}]
+    }
+    foreach path_end [find_timing_paths -path_delay $kind -group_path_count 1 -endpoint_path_count 1] {
+      set slack [$path_end slack]
+      if {$worst == "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+    puts [format "ECO %s: worst slack %.3f ps, total negative slack %.3f ps" $kind [expr {$worst * 1e12}] [expr {$total * 1e12}]]
+  }
+  report_checks -path_delay max -group_path_count 1 -format end
   report_checks -path_delay min -group_path_count 10 -format end
   report_check_types -max_slew -max_capacitance -violators
 }
@@ -49,6 +65,7 @@ set_max_transition 288 [current_design]
 sta::redirect_string_begin
 report_check_types -max_slew -violators
 set report [sta::redirect_string_end]
+set candidates {}
 foreach line [split $report "\n"] {
   if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
   set pin [get_pins -quiet $name]
@@ -59,14 +76,19 @@ foreach line [split $report "\n"] {
   if {$net == "NULL"} continue
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    set name [[$inst getMaster] getName]
-    if {![regsub {_ASAP7_75t_(R|L)$} $name {_ASAP7_75t_SL} fast]} continue
-    set master [$db findMaster $fast]
-    if {$master != "NULL"} {
-      $inst swapMaster $master
-      incr swapped
-    }
+    lappend candidates [[$iterm getInst] getName]
+  }
+}
+
+# Swap in the order of instance names, which is the same in every session
+foreach inst_name [lsort -unique $candidates] {
+  set inst [$block findInst $inst_name]
+  set name [[$inst getMaster] getName]
+  if {![regsub {_ASAP7_75t_(R|L)$} $name {_ASAP7_75t_SL} fast]} continue
+  set master [$db findMaster $fast]
+  if {$master != "NULL"} {
+    $inst swapMaster $master
+    incr swapped
   }
 }
 puts "ECO: $swapped drivers of nets within 10% of the slew limit swapped to SLVT"
@@ -78,20 +100,24 @@ puts "ECO: $swapped drivers of nets within 10% of the slew limit swapped to SLVT
 # has no global routes.
 set margin 3.0
 for {set pass 1} {$pass <= 5} {incr pass} {
-  set swaps 0
+  set candidates {}
   foreach path_end [find_timing_paths -path_delay max -slack_max $margin -group_path_count 500 -endpoint_path_count 1] {
     foreach pin [[$path_end path] pins] {
       set iterm [sta::sta_to_db_pin $pin]
       if {$iterm == "NULL" || $iterm == "" || ![$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      set name [[$inst getMaster] getName]
-      if {[[$inst getMaster] isSequential] || [string match ICG* $name]} continue
-      if {![regsub {_ASAP7_75t_(R|L)$} $name {_ASAP7_75t_SL} fast]} continue
-      set master [$db findMaster $fast]
-      if {$master != "NULL"} {
-        $inst swapMaster $master
-        incr swaps
-      }
+      lappend candidates [[$iterm getInst] getName]
+    }
+  }
+  set swaps 0
+  foreach inst_name [lsort -unique $candidates] {
+    set inst [$block findInst $inst_name]
+    set name [[$inst getMaster] getName]
+    if {[[$inst getMaster] isSequential] || [string match ICG* $name]} continue
+    if {![regsub {_ASAP7_75t_(R|L)$} $name {_ASAP7_75t_SL} fast]} continue
+    set master [$db findMaster $fast]
+    if {$master != "NULL"} {
+      $inst swapMaster $master
+      incr swaps
     }
   }
   puts "ECO: pass $pass, $swaps cells on paths within $margin ps swapped to SLVT"
@@ -119,12 +145,17 @@ for {set pass 1} {$pass <= 6} {incr pass} {
       set name [[$inst getMaster] getName]
       if {[[$inst getMaster] isSequential] || [string match ICG* $name]} continue
       if {![regexp {_ASAP7_75t_(SL|L)$} $name]} continue
-      lappend candidates [list $inst [get_full_name $pin]]
+      lappend candidates [list [$inst getName] [get_full_name $pin]]
     }
   }
+
+  # Judge the cells in the order of instance and pin names. Each swap
+  # changes the setup slack that later candidates are judged on, and the
+  # order of database handles differs from session to session.
   set swaps 0
   foreach candidate [lsort -unique $candidates] {
-    lassign $candidate inst pin_name
+    lassign $candidate inst_name pin_name
+    set inst [$block findInst $inst_name]
     set setup [get_property [get_pins $pin_name] slack_max]
     if {![string is double -strict $setup] || $setup < $setup_reserve} continue
     regexp {^(.*_ASAP7_75t)(_SL|_L)$} [[$inst getMaster] getName] -> base flavour
@@ -144,10 +175,10 @@ for {set pass 1} {$pass <= 6} {incr pass} {
 # sign-off's routing check found thousands of Min Area markers.
 set changed 0
 set file [open $::env(RESULTS_DIR)/5_4_eco_swaps.txt w]
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[dict get $masters [$inst getName]] != $master} {
-    puts $file "[$inst getName] $master"
+foreach inst_name [lsort [dict keys $masters]] {
+  set master [[[$block findInst $inst_name] getMaster] getName]
+  if {[dict get $masters $inst_name] != $master} {
+    puts $file "$inst_name $master"
     incr changed
   }
 }

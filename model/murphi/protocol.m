@@ -336,14 +336,21 @@ begin
       Send(n, d, p);
     endif;
 
+  -- A late partial leaves as a final only when it travels toward the final
+  -- port. On the other side it is dropped and counted, because only the bank
+  -- of its own direction holds its words. A passed final then never meets an
+  -- owed final replay, which would otherwise follow it on the new final port.
   case PASS_FINAL, WAIT:
-    if Room(n, head.final_side) then
+    if d != head.final_side then
+      Pop(n, s);
+      if a = PASS_FINAL then accounted[p.stamp] := true; endif;
+    elsif Room(n, head.final_side) then
+      assert !head.owe_final "passed final ahead of an owed final replay";
       Pop(n, s);
       p.final := true;
       Send(n, head.final_side, p);
       head.final_stamp := p.stamp;
       head.from_slot := false;
-      head.owe_final := false;
     endif;
 
   case PASS_NO_OWN:
