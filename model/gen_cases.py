@@ -848,6 +848,77 @@ def head_reverse_cases(script):
     script.wait_expect(30000)
 
 
+# The next block's sob lands 403 + offset cycles after the break is declared. The replay reads
+# slot 0 from about offset 139 and loads it at about offset 157, so the offsets bracket that.
+FINAL_ORDER_ROUTES = [("working", None), ("reverse", None)] + [("history", offset)
+                                                             for offset in (97, 137, 147, 155, 162, 197, 257)]
+
+
+def final_order_cases(script, work_dir, stamp):
+    """Newer finals of one carrier against a pending final replay on the new final port (M4)."""
+    watchdog = 300
+    local_wait = 200
+    config = head_config(work_dir=work_dir, watchdog=watchdog, local_wait=local_wait, final_wait=900,
+                         replay_window=2000, final_replay=True)
+    direction = "east" if work_dir == rm.EAST else "west"
+    script.mark(f"final order: head, {direction}")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    own = 7
+    rx_work = WEST_PORT if work_dir == rm.EAST else EAST_PORT
+    rx_rev = EAST_PORT if work_dir == rm.EAST else WEST_PORT
+
+    # carrier 0 completes last, so the replay sends it last, and the sequencer reads its slot first
+    carrier = 0
+    order = list(range(1, 8)) + [carrier]
+    steps = []
+    base = 200
+    for number, (route, offset) in enumerate(FINAL_ORDER_ROUTES):
+        ts = stamp + 0x200 * number
+        newer = ts + 0x100
+        for position, other in enumerate(order):
+            begin = script.dfe(other, ts, seed_of(16, other, ts, own), 16, base + position * rm.BLOCK_WORDS)
+            script.rx(rx_work, other, ts, 0x7F, seed_of(16, other, ts, 9), 12, begin + 120)
+        broken = base + 1700
+        declared = broken + watchdog
+        back = declared + 1500
+        mode = LINK_RFAIL if route == "reverse" else LINK_SILENT
+        script.link_mode(rx_rev, broken, mode)
+        script.link_mode(rx_rev, back, LINK_NORMAL)
+
+        # a partial of the next block ahead of its own block on the working port, dropped after LOCAL_WAIT
+        if route == "working":
+            header = script.rx(rx_work, carrier, newer, 0x7F, seed_of(16, carrier, newer, 9), 12, declared + 40)
+            script.dfe(carrier, newer, seed_of(16, carrier, newer, own), 16, header + local_wait + 150)
+
+        # the same on the reverse port, whose rfail keeps it broken, so the partial leaves as a final
+        elif route == "reverse":
+            header = script.rx(rx_rev, carrier, newer, 0x7F, seed_of(16, carrier, newer, 10), 12, broken + 60,
+                               rfail=1)
+            script.dfe(carrier, newer, seed_of(16, carrier, newer, own), 16, header + 1500)
+
+        # the next block and its partial while the replay reaches slot 0, so its final leaves from the history
+        else:
+            begin = script.dfe(carrier, newer, seed_of(16, carrier, newer, own), 16, declared + 400 + offset)
+            script.rx(rx_work, carrier, newer, 0x7F, seed_of(16, carrier, newer, 9), 12, begin + 120)
+        steps.append((route, offset, broken, back, mode))
+        base = back + 400
+    script.run_model(base + 2000)
+    script.flush_expect()
+
+    for route, offset, broken, back, mode in steps:
+        label = route if offset is None else f"{route} {offset}"
+        script.mark(f"{direction} order {label}")
+        if mode == LINK_SILENT:
+            link_change(script, rx_rev, broken, mode, rx_rev, broken + watchdog + 60, 1)
+            link_change(script, rx_rev, back, LINK_NORMAL, rx_rev, back + 200, 0)
+        else:
+            link_change(script, rx_rev, broken, mode)
+            link_change(script, rx_rev, back, LINK_NORMAL)
+    script.wait_expect(30000)
+
+
 def run_gated():
     script = Script("gated", "ring_tx reset while the reverse side is gated, and a turn that ends mid-packet (R3)")
     watchdog = 300
@@ -1027,6 +1098,9 @@ def run_finals():
         script.reg_read(counter_address(name), counters[name])
     restart_core(script)
     head_reverse_cases(script)
+    for work_dir, stamp in ((rm.EAST, 0x30000), (rm.WEST, 0x38000)):
+        restart_core(script)
+        final_order_cases(script, work_dir, stamp)
     script.end()
     return script
 

@@ -75,10 +75,16 @@ module replay_seq
   logic [19:0] best_age;
   logic        ls_ready;
   logic        accepted;
+  logic        load_stale;
 
   assign take = replay_pending && !replay_take;
   assign ls_ready = dir ? ls_ready_w : ls_ready_e;
   assign accepted = (state == SEQ_OFFER) && ls_ready;
+
+  // The ingress can start the carrier's next block between the scan and the load. The slot then
+  // holds a block that is being written, with no final sent, so it is skipped for this request.
+  assign load_stale = (slot_state[best_slot] != SLOT_COMPLETE)
+    || ((kind == REPLAY_FINAL) && !slot_final_sent[best_slot]);
 
   // A new request restarts the sequence, so a later break always replaces an earlier one.
   always_ff @(posedge clk) begin
@@ -128,7 +134,14 @@ module replay_seq
             end
           end
           SEQ_LOAD: begin
-            state <= SEQ_OFFER;
+            if (load_stale) begin
+              taken[best_slot] <= 1'b1;
+              state <= SEQ_SCAN;
+              feeding <= 1'b1;
+              feed_index <= '0;
+            end else begin
+              state <= SEQ_OFFER;
+            end
           end
           SEQ_OFFER: begin
             if (accepted) begin
@@ -217,7 +230,7 @@ module replay_seq
     end else if (take || replay_cancel || accepted) begin
       ls_valid_e <= 1'b0;
       ls_valid_w <= 1'b0;
-    end else if (state == SEQ_LOAD) begin
+    end else if ((state == SEQ_LOAD) && !load_stale) begin
       ls_valid_e <= !dir;
       ls_valid_w <= dir;
       ls_carrier <= best_slot;

@@ -58,3 +58,9 @@ Changes after freeze
   previous one stays pending for the next take. Asked for by the same run, burst 4: the backlog
   request that followed a turn by one cycle was cleared without being taken, and four blocks
   were never replayed.
+* ``replay_seq.sv`` (release 1.1): the sequencer skips a slot whose block the ingress has
+  replaced between the scan and the load, and marks it taken for the rest of the request. Asked
+  for by the bench run ``finals``, part *east order history 147*, which fails on the RTL of
+  release 1.0 with a final of carrier 0, timestamp 00030900 and mask 00 on the west port, sent
+  while that block was still being written and about 100 ns ahead of its real final (mask ff).
+  This is the RTL's form of case M4 of the design review.

@@ -85,3 +85,9 @@ from = ["core_rst_n", "east_rx_rst_n", "west_rx_rst_n", "ring_tx_rst_n", "reg_rs
 to = ["u_rst_*.stage_reg"]
 modes = ["func"]
 reason = "every reset port is asserted asynchronously and released through the reset_sync of its own clock"
+
+# planted faults
+[[fault]]
+name = "replay_load_stale"
+patch = "tests/faults/replay_load_stale.patch"
+fails = "bench"

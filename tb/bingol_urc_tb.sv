@@ -574,6 +574,52 @@ module bingol_urc_tb;
              header[2]);
   endtask
 
+  // newest final per carrier on each transmit port
+  logic [31:0] newest_final_ts[2][16];
+  logic [7:0] newest_final_mask[2][16];
+  bit newest_final_known[2][16];
+  int finals_ordered[2] = '{0, 0};
+
+  task automatic check_final_order(input int port, input logic [63:0] header);
+    logic [3:0] carrier;
+    logic [31:0] ts;
+    logic [7:0] mask;
+    logic [31:0] difference;
+    carrier = header[7:4];
+    ts = header[55:24];
+    mask = header[15:8];
+    finals_ordered[port]++;
+    if (!newest_final_known[port][carrier]) begin
+      newest_final_known[port][carrier] = 1'b1;
+      newest_final_ts[port][carrier] = ts;
+      newest_final_mask[port][carrier] = mask;
+      return;
+    end
+
+    // compare as the RTL does, modulo 2^32
+    difference = newest_final_ts[port][carrier] - ts;
+    if (difference != 0 && !difference[31]) begin
+      fail($sformatf("%s tx: final carrier %0d ts %08h mask %02h after final ts %08h mask %02h of the same carrier",
+                     port_name(port), carrier, ts, mask, newest_final_ts[port][carrier],
+                     newest_final_mask[port][carrier]));
+    end else if (difference == 0 && mask != newest_final_mask[port][carrier]) begin
+      fail($sformatf("%s tx: final carrier %0d ts %08h mask %02h after a final of the same ts with mask %02h",
+                     port_name(port), carrier, ts, mask, newest_final_mask[port][carrier]));
+    end else if (difference != 0) begin
+      newest_final_ts[port][carrier] = ts;
+      newest_final_mask[port][carrier] = mask;
+    end
+  endtask
+
+  // forget the finals when the core is reset, because the runs restart their timestamps
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      for (int port = 0; port < 2; port++) begin
+        for (int carrier = 0; carrier < 16; carrier++) newest_final_known[port][carrier] = 1'b0;
+      end
+    end
+  end
+
   function automatic bit all_matched();
     for (int port = 0; port < 2; port++) begin
       foreach (expected[port][k]) begin
@@ -657,6 +703,7 @@ module bingol_urc_tb;
             end else if (eop) begin
               fail($sformatf("%s tx: sum header with eop", port_name(port)));
             end else begin
+              if (data[HDR_FINAL]) check_final_order(port, data[63:0]);
               words[0] = data;
               count = 1;
               in_packet = 1'b1;
@@ -1181,6 +1228,8 @@ module bingol_urc_tb;
     end
     $display("%0t ns: %0d sum packets and %0d idle packets checked on east tx, %0d and %0d on west tx",
              $realtime, sums_seen[0], idles_seen[0], sums_seen[1], idles_seen[1]);
+    $display("%0t ns: order of %0d finals checked on east tx, %0d on west tx", $realtime, finals_ordered[0],
+             finals_ordered[1]);
     $display("%0t ns: word spacing checked against IDLE_INTERVAL %0d times on east tx, %0d on west tx",
              $realtime, idle_spacings_checked[0], idle_spacings_checked[1]);
     if (errors == 0) begin
