@@ -230,11 +230,11 @@ block after a turn is read through the aligner's turn path and not through
 Results
 -------
 
-These are the figures of ``make model`` run from the repository top after the
-changes above. The previous figures come from the unchanged models, run again
-the same way before the changes, and match the counts recorded for them
-before. The message model's run is about half state search (88 s) and half
-liveness proof.
+These are the figures of ``make model`` run from the repository top at commit
+bdb2591, after the late-partial rule of release 1.1. The previous figures are
+those of the release 1.0 model, run the same way on the same machine just
+before the change. The message model took 190 s to translate, compile and
+check, and the whole target 277 s before the change.
 
 .. list-table::
    :header-rows: 1
@@ -247,11 +247,11 @@ liveness proof.
      - Result
      - Previous states
    * - ``protocol.m``
-     - 3,076,462
-     - 15,054,036
-     - 188
+     - 2,638,413
+     - 13,027,939
+     - 162
      - no error
-     - 2,970,396 (164 s)
+     - 3,076,462 (179 s)
    * - ``history_pipeline.m``
      - 398,371
      - 3,187,314
@@ -259,11 +259,8 @@ liveness proof.
      - no error
      - 398,359 (49 s)
 
-An earlier run of the same rules, translated and compiled by hand with the
-same options, gave the same counts in 179 s and 47 s. The whole target took
-288 s, of which translation and compilation took about 30 s for the message
-model and 20 s for the pipeline model. The handshake adds 12 states to the
-pipeline model.
+The pipeline model was not changed, and its figures are from the run before
+the change.
 
 
 Mutant runs
@@ -283,6 +280,10 @@ found can differ from run to run.
      - Line changed
      - Failure
      - States
+   * - ``protocol.m``
+     - the side test of ``PASS_FINAL, WAIT`` in ``Start`` becomes ``if false then``
+     - "passed final ahead of an owed final replay"
+     - 84,164
    * - ``protocol.m``
      - the hold condition in ``Decide`` becomes ``if false then``
      - reverse hold check
@@ -390,8 +391,26 @@ breaks, so no replay covers a final that was lost on that link. The model
 therefore sends the head's last final again on the new final port when the
 port changes, if the slot still holds that block and the final came from the
 slot. The fronthaul partner keeps the first final of each timestamp and
-carrier and drops a repeat. A replay is cancelled when a newer final has left
-first, because the replay would otherwise arrive out of order on its path.
+carrier and drops a repeat. The replay is dropped when the head's next block
+starts, because the slot then no longer holds the final.
+
+The first version of the model also passed a late partial as a final on the
+new final port when it arrived on the other side, and then a replay still owed
+would follow the newer final on that path (case M4 of the design review). The
+model cancelled the replay in that case. The RTL passes a late partial as a
+final only when it travels toward the final port and drops and counts it on
+the other side, because only the bank of its own direction holds its words.
+The model now does the same, and the cancel has become the assertion "passed
+final ahead of an owed final replay". It holds over the whole state space, so
+with the RTL's rule a passed final never meets an owed replay. With the old
+rule the assertion fails after 84,164 states (Mutant runs).
+
+The RTL's sequencer reads the slot again when it loads the chosen final, some
+cycles after its scan. Up to release 1.0 it offered whatever the slot held
+then, so a block that the ingress had started in between left as a final of
+mask 00 ahead of the real final of that timestamp (the bench run ``finals``,
+part *east order history 147*). Since release 1.1 it skips such a slot, which
+is the model's drop at the start of the next block.
 
 Duplicate replay at the head. This one was found by the ring coverage sweep of
 the reference model, and the message model now shows it too (Mutant runs).
