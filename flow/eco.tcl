@@ -53,6 +53,21 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# Leave the clock network alone. A path's pins include its launch clock
+# path, and a clock buffer slowed for the hold of one path delays the capture
+# clock of others: in the first run of release 1.1 the hold passes swapped 45
+# clock buffers and left -4.31 ps at u_comb_w.remote_fifo[7][6]/SI.
+proc drives_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net != "NULL" && [$net getSigType] == "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Swap the drivers of nets within 10% of the slew limit to the fastest
 # flavour. The Liberty limit is 320 ps. In the second release run this
 # session saw no pin over it, and the sign-off read 318.7 ps at FF at
@@ -83,6 +98,7 @@ foreach line [split $report "\n"] {
 # Swap in the order of instance names, which is the same in every session
 foreach inst_name [lsort -unique $candidates] {
   set inst [$block findInst $inst_name]
+  if {[drives_clock $inst]} continue
   set name [[$inst getMaster] getName]
   if {![regsub {_ASAP7_75t_(R|L)$} $name {_ASAP7_75t_SL} fast]} continue
   set master [$db findMaster $fast]
@@ -112,7 +128,7 @@ for {set pass 1} {$pass <= 5} {incr pass} {
   foreach inst_name [lsort -unique $candidates] {
     set inst [$block findInst $inst_name]
     set name [[$inst getMaster] getName]
-    if {[[$inst getMaster] isSequential] || [string match ICG* $name]} continue
+    if {[[$inst getMaster] isSequential] || [string match ICG* $name] || [drives_clock $inst]} continue
     if {![regsub {_ASAP7_75t_(R|L)$} $name {_ASAP7_75t_SL} fast]} continue
     set master [$db findMaster $fast]
     if {$master != "NULL"} {
@@ -131,6 +147,9 @@ for {set pass 1} {$pass <= 5} {incr pass} {
 # sign-off reads hold at FF up to 2.2 ps worse: in the second release run
 # dfe_data[107] to u_ingress.pin_data[107] read +2.16 ps here, above a margin
 # of 2 ps, and -0.055 ps at sign-off. The margin of 5 ps covers that spread.
+# The launching flop is a candidate too, because a scan hop from one flop's
+# output straight to the next one's SI has no other cell: without it, two
+# such hops stayed at +0.60 and +1.31 ps in the second session of release 1.1.
 set hold_margin 5.0
 set setup_reserve 40.0
 set slower {_SL _L _L _R}
@@ -143,7 +162,7 @@ for {set pass 1} {$pass <= 6} {incr pass} {
       if {$iterm == "NULL" || $iterm == "" || ![$iterm isOutputSignal]} continue
       set inst [$iterm getInst]
       set name [[$inst getMaster] getName]
-      if {[[$inst getMaster] isSequential] || [string match ICG* $name]} continue
+      if {[string match ICG* $name] || [drives_clock $inst]} continue
       if {![regexp {_ASAP7_75t_(SL|L)$} $name]} continue
       lappend candidates [list [$inst getName] [get_full_name $pin]]
     }
