@@ -9,7 +9,11 @@ set db [ord::get_db]
 set count 0
 set file [open $::env(RESULTS_DIR)/5_4_eco_swaps.txt]
 while {[gets $file line] >= 0} {
-  lassign $line name master_name
+  # Split on white space, not as a Tcl list, which would drop the
+  # backslashes of escaped names such as u_comb_w.pkt_word\[10\]$_DFF_P_
+  if {![regexp {^(\S+)\s+(\S+)$} $line -> name master_name]} {
+    error "ECO swap line '$line' is not a cell and a master"
+  }
   set inst [$block findInst $name]
   set master [$db findMaster $master_name]
   if {$inst == "NULL" || $master == "NULL"} {
