@@ -232,6 +232,7 @@ proc routed_latest {root} {
   return [list $low $high $predicted]
 }
 set regions {clk_tap_ungated u_cg_east.u_icg u_cg_west.u_icg u_cg_align.u_icg u_cg_replay.u_icg}
+set ::balance_guard 10.0
 set target 0.0
 foreach root $regions {
   lassign [routed_latest $root] low high predicted
@@ -251,9 +252,18 @@ foreach root $regions {
   # limit, since its tree shrank by 4.4 ps once routed where the share below
   # predicted 12.5 ps. Each buffer adds about 15 ps; the loop takes the gain
   # of the last one as the next step.
+  #
+  # A region also stops $::balance_guard ps short of the target. In the first
+  # build of release 1.1 the ungated region set the target at 341.6 ps and
+  # the west side, predicted at 341.2 ps with 5 delay buffers, came out at
+  # 358.2 ps at SS once routed and extracted, 17.0 ps after its prediction;
+  # in release 1.0 it came out 4.1 ps after. With the guard, a region predicted as that one
+  # was ends at most 348.6 ps, and the regions' latest sinks lie up to
+  # guard plus one step apart on the estimate, which the 80 ps skew limit
+  # leaves room for.
   set step 15.0
   set count 0
-  while {$target - $predicted >= $step && $count < 24} {
+  while {$target - $::balance_guard - $predicted >= $step && $count < 24} {
     set load "$root/$input"
     lassign [[$block findInst $root] getLocation] x y
     set x [expr {$x / double([$block getDbUnitsPerMicron]) - 3.0}]
@@ -266,6 +276,6 @@ foreach root $regions {
     lassign [routed_latest $root] low high predicted
     set step [expr {max($predicted - $before, 5.0)}]
   }
-  puts [format "Region %-18s %2d delay buffers, %6.1f to %6.1f ps, routed latest predicted %6.1f ps, target %6.1f ps" \
-    $root $count $low $high $predicted $target]
+  puts [format "Region %-18s %2d delay buffers, %6.1f to %6.1f ps, routed latest predicted %6.1f ps, target %6.1f ps less %.1f ps" \
+    $root $count $low $high $predicted $target $::balance_guard]
 }
