@@ -24,4 +24,84 @@ while {[gets $file line] >= 0} {
 }
 close $file
 puts "ECO: $count swaps applied"
+
+# Route again the nets of this list on the routed database: remove each
+# one's wires, keep its global-route guides, and let the detailed router,
+# with the route stage's settings, route the nets that have no wires while it
+# keeps every other net's. Each line is a net and why.
+#
+# _123336_: in the release run of commit a94cb15 the sign-off's routing check
+# found an M4 spacing and end-of-line keep-out marker between this net and a
+# VDD strap at (153.904, 123.405) um, in all three of its tilings, where the
+# router's own last pass had counted no violation.
+set reroute_nets {
+  _123336_
+}
+set dbu [$block getDbUnitsPerMicron]
+
+set nets {}
+foreach name $reroute_nets {
+  set net [$block findNet $name]
+  if {$net == "NULL"} {
+    error "ECO reroute: no net $name in the routed database"
+  }
+  if {[$net getWire] == "NULL"} {
+    error "ECO reroute: net $name has no wires to route again"
+  }
+  if {[llength [$net getGuides]] == 0} {
+    error "ECO reroute: net $name has no global-route guides"
+  }
+  lappend nets $net
+}
+
+# The area of each net's pins, for the check after routing
+set boxes {}
+foreach net $nets {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  lappend boxes [list [$net getName] [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+    [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+  odb::dbWire_destroy [$net getWire]
+  puts "ECO reroute: [$net getName] unrouted"
+}
+puts "ECO reroute: [llength $nets] nets to route again"
+
+if {[llength $nets]} {
+  # the detailed router's settings of the route stage; it keeps the wires of
+  # every other net and routes the nets that have none
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+    -or_seed $::env(OR_SEED) -droute_end_iter 64 -verbose 1
+  foreach item $boxes {
+    lassign $item name x0 y0 x1 y1
+    if {[[$block findNet $name] getWire] == "NULL"} {
+      error "ECO reroute: $name was not routed"
+    }
+    # the check of the routing rules over the net's pins and 2 um round them
+    set margin [expr {2 * $dbu}]
+    set box [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+    set report $::env(REPORTS_DIR)/5_4_eco_check_$name.rpt
+    drt::check_drc -box $box -output_file $report -marker_name eco_$name
+    set markers [[$block findMarkerCategory eco_$name] getMarkerCount]
+    # the markers on the net itself, from the report's source lines
+    set own 0
+    set file [open $report]
+    while {[gets $file line] >= 0} {
+      if {[regexp {^\s*srcs:} $line] && [lsearch -exact [lrange [split [string trim $line]] 1 end] net:$name] >= 0} {
+        incr own
+      }
+    }
+    close $file
+    puts [format "ECO reroute: %s routed, %d markers on it and %d in all in (%.3f %.3f) to (%.3f %.3f) um" \
+      $name $own $markers [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] \
+      [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]]
+    if {$own} {
+      error "ECO reroute: $own markers remain on $name"
+    }
+  }
+}
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb

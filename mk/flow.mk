@@ -69,7 +69,7 @@ FILES_synth = $(RTL_FILES) constraints/func.sdc flow/config.mk mk/flow.mk
 FILES_floorplan = flow/outline.tcl
 FILES_cts = flow/clock_balance.tcl
 FILES_scan-repair = flow/scan_repair.tcl constraints/shift.sdc
-FILES_eco = flow/eco.tcl flow/eco_apply.tcl flow/eco_route.tcl flow/eco_reroute.txt
+FILES_eco = flow/eco.tcl flow/eco_apply.tcl
 FILES_final = flow/net_names.tcl
 
 # Hook variables of flow/config.mk, as VARIABLE=flow/file.tcl
@@ -98,7 +98,7 @@ ORFS_CLEAN_final = clean_finish
 OWN_RESULTS_floorplan = $(WORK_HOME)/outline.mk
 OWN_RESULTS_place = $(RESULTS)/scan_chains.txt
 OWN_RESULTS_scan-repair = $(RESULTS)/4_2_scan_repair.odb $(RESULTS)/4_shift.sdc
-OWN_RESULTS_eco = $(RESULTS)/5_4_eco_swaps.txt $(RESULTS)/5_4_eco.odb $(RESULTS)/5_4_eco_route.odb
+OWN_RESULTS_eco = $(RESULTS)/5_4_eco_swaps.txt $(RESULTS)/5_4_eco.odb
 RESULTS_synth = $(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc
 RESULTS_floorplan = $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(OWN_RESULTS_floorplan)
 RESULTS_place = $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(OWN_RESULTS_place)
@@ -199,9 +199,7 @@ run-eco:
 	$(ORFS) run RUN_SCRIPT=$(REPO_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(ORFS) run RUN_SCRIPT=$(REPO_DIR)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_4_eco_apply
 	test -s $(RESULTS)/5_4_eco.odb
-	$(ORFS) run RUN_SCRIPT=$(REPO_DIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
-	test -s $(RESULTS)/5_4_eco_route.odb
-	cp $(RESULTS)/5_4_eco_route.odb $(RESULTS)/5_route.odb
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
 
 # Rename nets that share an instance's name in the final database, which
 # Verilog readers refuse.
