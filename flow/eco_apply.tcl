@@ -34,8 +34,14 @@ puts "ECO: $count swaps applied"
 # found an M4 spacing and end-of-line keep-out marker between this net and a
 # VDD strap at (153.904, 123.405) um, in all three of its tilings, where the
 # router's own last pass had counted no violation.
+#
+# net32608: the router, run again with _123336_ alone unrouted, stopped with
+# DRT-1231 (no access point) at u_rx_e.u_fifo.mem[1][146]/SE, a scan enable
+# pin of this net, which the ECO had not touched; with its wires removed too
+# the router builds its pin access again.
 set reroute_nets {
   _123336_
+  net32608
 }
 set dbu [$block getDbUnitsPerMicron]
 
