@@ -17,22 +17,24 @@ part of finals, after a core reset. The table
 names the testbench runs and model checks that cover each case, and the
 project run in which they passed.
 
-The release run (release_1_0) ran ``make signoff`` from a clean checkout of
-commit 2a8f687 (v1.0) with an empty build folder, on the RTL of commit
-cb24be3; the closing run (closing_run, commit 60f5d1d) and the second
-release run (release_run2) ran the same RTL. All three sign-offs passed all twelve
-testbench runs (19 items), with 97.9% of lines and 97.1% of branches covered
-and 27 of 30 mutants caught (17 of 20 in the control logic). The same twelve
-runs passed at gate level on the synthesised and the final netlist, 24 of 24.
+The run of release 1.1 (release_1_1, run rel11g: a clean checkout of commit
+a94cb15 built through detailed routing, and the ECO stage and all after it at
+commit 98c9c19, which holds the same RTL and bench) passed all
+twelve testbench runs (19 items), with 97.9% of lines and 97.3% of branches
+covered and 27 of 30 mutants caught (18 of 20 in the control logic); the same
+twelve runs passed at gate level on the synthesised and the final netlist, 24
+of 24. The
+bench has checked the order and mask of finals per carrier and port in every
+run since release 1.1, and the finals run has the 18 parts of case M4. Release
+1.0 (release_1_0, commit 2a8f687) passed the runs of its own bench.
 ``make xcheck`` is not part of ``make signoff``. It passed, with its run
-without a reset failing as it must, in runs of the CI entry point
-(``bash .ci/run``), the last on a clean clone of commit 0837cb1, which holds the
-same RTL. The Murphi models were
-run again with ``make model`` after those changes and now contain the head's
-reverse hold and the replay request handshake. ``protocol.m`` reached
-3,076,462 states and ``history_pipeline.m`` 398,371, both without error
-(*Protocol models*, Results). The ring coverage sweep is reported in the
-specification, *Ring-latency budget*.
+without a reset failing as it must, in the CI entry point (``bash .ci/run``)
+on a clean clone of commit a94cb15, which holds the RTL and bench of 1.1. The
+Murphi models were run again with ``make model`` at commit bdb2591, with the
+late-partial rule of release 1.1. ``protocol.m`` reached 2,638,413 states and
+``history_pipeline.m`` 398,371, both without error (*Protocol models*,
+Results). The ring coverage sweep is reported in the specification,
+*Ring-latency budget*.
 
 .. list-table::
    :header-rows: 1
@@ -64,7 +66,7 @@ specification, *Ring-latency budget*.
        dup_replay (links 0 and 1 from 0 to 60 ns), and the sweep
        ``python3 model/ring_coverage.py --workers 4`` (figures in the
        specification, *Ring-latency budget*)
-     - release_1_0 (bench); ring coverage sweep of commit 76e4608 (dup_replay
+     - release_1_1 (bench); ring coverage sweep of commit 76e4608 (dup_replay
        fails on the frozen RTL and passes from 76e4608 on)
    * - R2
      - serious
@@ -76,7 +78,7 @@ specification, *Ring-latency budget*.
      - replay (break at eight cycle offsets, both working directions) with
        the 8-cycle RTL assertion in ``ts_aligner``, Murphi model
        ``history_pipeline.m``
-     - release_1_0 (bench); ``make model``
+     - release_1_1 (bench); ``make model``
    * - R3
      - serious
      - A gated region misses the synchronous reset, so a stale transmit FIFO
@@ -87,7 +89,7 @@ specification, *Ring-latency budget*.
      - fixed, ``protection_ctrl``, ``async_fifo``
      - ``make xcheck``, gated (``ring_tx`` reset while the reverse side is
        gated, a turn that ends in mid-packet), resets
-     - release_1_0 (bench); CI on 0837cb1 (``make xcheck``)
+     - release_1_1 (bench); CI on a94cb15 (``make xcheck``)
    * - R4
      - serious
      - One fibre of a link fails and the node that still receives idle
@@ -97,7 +99,7 @@ specification, *Ring-latency budget*.
      - fixed, ``protection_ctrl``, ``ring_tx``
      - break (working receive clock stopped alone), ports (flag received on
        the working port), replay, Murphi model ``protocol.m``
-     - release_1_0 (bench); ``make model``
+     - release_1_1 (bench); ``make model``
    * - R5
      - serious
      - Break after the first node. Reverse partials reach the head 5 hops
@@ -107,7 +109,7 @@ specification, *Ring-latency budget*.
      - fixed, ``ts_aligner``
      - head (twelve reverse partials about 800 cycles ahead of the working
        ones, align overflow counters read back)
-     - release_1_0 (bench)
+     - release_1_1 (bench)
    * - R6
      - serious
      - First node, 16 DFE blocks back to back. The packet buffer gains 9.5
@@ -116,7 +118,7 @@ specification, *Ring-latency budget*.
      - fixed, ``ring_tx``, ``combiner``
      - first (16 blocks back to back, with the transmit port always ready
        and with it held off)
-     - release_1_0 (bench)
+     - release_1_1 (bench)
    * - R7
      - serious
      - Carriers interleaved beat by beat hit one history bank, and a block is
@@ -125,7 +127,7 @@ specification, *Ring-latency budget*.
      - fixed, ``local_ingress``
      - first (another carrier inside a block, an early ``dfe_sob``, beats
        with no block), workload (whole blocks at live rate)
-     - release_1_0 (bench)
+     - release_1_1 (bench)
    * - R8
      - minor
      - ``LANES`` = 5 needs 1.01 packet-buffer accesses a cycle and adds no
@@ -133,7 +135,7 @@ specification, *Ring-latency budget*.
      - ``LANES`` is 3 or 4, and only 4 is built.
      - fixed
      - workload, at least 990 samples per lane per 1000 valid cycles
-     - release_1_0 (bench, 1,000 samples per lane)
+     - release_1_1 (bench, 1,000 samples per lane)
    * - R9
      - minor
      - Shift 3 rounds 32,767 to 4,096, so eight nodes saturate at 32,768.
@@ -141,7 +143,7 @@ specification, *Ring-latency budget*.
      - fixed, ``local_ingress``
      - first (full scale at shift 3 and other shifts), head (full scale on
        every node gives 32,760), ports (shift 0 saturates in the combiner)
-     - release_1_0 (bench)
+     - release_1_1 (bench)
    * - R10
      - minor
      - The plan's 0.6 ns for the gate-enable path did not follow from its
@@ -151,9 +153,9 @@ specification, *Ring-latency budget*.
        closes with the enable flop next to the gates.
      - fixed in the specification, closed on the routed design
      - setup and hold of the four gate enables at SS in the clock report of
-       the routed database: setup slack +526.8 to +636.0 ps, hold +159.3 to
-       +271.7 ps
-     - release_1_0 (``make clock-report``)
+       the routed database: setup slack +475.6 to +573.2 ps, hold +218.8 to
+       +321.1 ps
+     - release_1_1 (``make clock-report``, run rel11g at 98c9c19)
    * - S1
      - serious
      - A local block that never arrives (DFE stopped or block dropped) holds
@@ -164,7 +166,7 @@ specification, *Ring-latency budget*.
      - fixed, ``ts_aligner`` start rule
      - break (a partial whose block never came and one whose block was
        dropped), races (late part)
-     - release_1_0 (bench)
+     - release_1_1 (bench)
    * - S2
      - serious
      - With only sums counted, the node after a new first node times out,
@@ -174,7 +176,7 @@ specification, *Ring-latency budget*.
      - fixed, ``ring_rx``, ``protection_ctrl``
      - break (idle packets only for three watchdog times, flag received on
        the reverse port and cleared), replay, Murphi model ``protocol.m``
-     - release_1_0 (bench); ``make model``
+     - release_1_1 (bench); ``make model``
    * - S3
      - serious
      - The head's output link breaks. The head turns, finals go into the
@@ -184,7 +186,7 @@ specification, *Ring-latency budget*.
      - fixed, ``protection_ctrl`` final port, ``ts_aligner``
      - finals (head-reverse part, and output link broken), break (a final passing a
        member), Murphi model ``protocol.m``
-     - release_1_0 (bench); ``make model``
+     - release_1_1 (bench); ``make model``
    * - S4
      - serious
      - Two partials of one block start a cycle apart at the head, and the
@@ -194,7 +196,7 @@ specification, *Ring-latency budget*.
      - fixed, ``ts_aligner`` MERGE hold
      - head (partials 0 to 7 cycles apart), Murphi model
        ``history_pipeline.m``
-     - release_1_0 (bench); ``make model``
+     - release_1_1 (bench); ``make model``
    * - S5
      - serious
      - A cut-through partial ends in error at the head after its write-back
@@ -203,7 +205,7 @@ specification, *Ring-latency budget*.
        bank.
      - fixed, ``ts_aligner`` start rule
      - head (error on the last word of one partial)
-     - release_1_0 (bench)
+     - release_1_1 (bench)
    * - S6
      - serious
      - The ingress overtakes a cut-through reader of the same slot and mixes
@@ -214,7 +216,7 @@ specification, *Ring-latency budget*.
      - races (late part: next block 15 cycles after a late partial; next block
        from 12 cycles before to 27 after the header), Murphi model
        ``history_pipeline.m``
-     - release_1_0 (bench); ``make model``
+     - release_1_1 (bench); ``make model``
    * - M1
      - serious
      - A partial passed as the final of T at the head, and the head's own
@@ -227,7 +229,7 @@ specification, *Ring-latency budget*.
      - finals (cases 1 to 3 of Testbench cases in *Protocol models*), Murphi
        model
        ``protocol.m``
-     - release_1_0 (bench); ``make model``
+     - release_1_1 (bench); ``make model``
    * - M2
      - minor
      - A final of T left east, the head's output fibre broke, and the final
@@ -237,7 +239,7 @@ specification, *Ring-latency budget*.
      - fixed in the specification
      - finals (late partials after the output link broke, and the head-reverse part),
        Murphi model ``protocol.m`` (order checked per side)
-     - release_1_0 (bench); ``make model``
+     - release_1_1 (bench); ``make model``
    * - M3
      - serious
      - The guard followed a MERGE's read pointer. The ingress wrote word 0
@@ -249,17 +251,23 @@ specification, *Ring-latency budget*.
      - fixed, ``local_history``, ``combiner``
      - finals (DFE starts T+1 at 16 offsets during a MERGE), Murphi model
        ``history_pipeline.m``
-     - release_1_0 (bench); ``make model``
+     - release_1_1 (bench); ``make model``
    * - M4
      - minor
      - A final replayed on the new final port after an output break could
-       follow a newer final of the same carrier on that path.
-     - The model cancels a pending final replay once a newer final has
-       left.
-     - fixed in the Murphi model, still open in the RTL
-     - Murphi model ``protocol.m``. The finals run and its head-reverse part accept a
-       replayed final but do not check the cancel.
-     - ``make model``
+       follow a newer final of the same carrier on that path. In the RTL the
+       sequencer loaded a slot that the next block had taken since its scan,
+       and sent a final of mask 00 ahead of the real final of that timestamp.
+     - A late partial passes as a final only toward the final port, as in the
+       RTL, so it never meets an owed replay (an assertion in the model). The
+       sequencer skips a slot whose block has been replaced since the scan.
+     - fixed, ``replay_seq`` (release 1.1)
+     - finals (parts *east order* and *west order*: a late partial on each
+       port, and the next block at seven offsets around the sequencer's scan
+       and load), the bench's check of final order and mask per carrier and
+       port, the planted fault ``replay_load_stale``, Murphi model
+       ``protocol.m``
+     - release_1_1 (bench); ``make model``
 
 
 Architecture reviews in closure

@@ -9,12 +9,36 @@ chip must provide around it and what the hand-off views contain. The ports
 and registers are specified in *Bingol-URC interface*, and the sizes and
 budgets are derived in *Bingol-URC specification*.
 
-The block is signed off. The figures below come from the release run
-(release_1_0), ``make signoff`` from a clean checkout of commit 2a8f687
-(tagged v1.0) with an empty build folder, which ended SIGNOFF PASS. The
-closing run (closing_run, commit 60f5d1d, the same RTL, constraints and
-flow) gave the same sign-off figures.
-What the chip must still know about is listed under Known limits.
+The figures below are those of release 1.1, a candidate at commit 98c9c19
+(run release_1_1: a clean checkout of commit a94cb15 built through detailed
+routing, and the ECO stage, the final stage and the sign-off of 98c9c19 on
+that build), whose sign-off ended SIGNOFF PASS with 28 checks passed. A clean-checkout ``make
+signoff`` of 98c9c19 has not run yet; release 1.0 (commit 2a8f687) is the last
+release made that way. The releases and their commits are listed in
+*Bingol-URC releases*. What the chip must still know about is listed under
+Known limits.
+
+
+Changes in release 1.1
+----------------------
+
+The ports, registers, pins, outline, supply pins, clocks and port budgets
+are those of release 1.0, and so is the programming of a ring. One
+behaviour at the ports has changed. After the head's output link breaks,
+the head replays its recent finals on its other port, and in release 1.0 a
+replay could catch a slot whose next block had just started and send a
+final of that new timestamp with mask 00, ahead of the block's real final.
+The sequencer now skips such a slot. In every testbench run of release 1.1,
+each final of a carrier on a port is at least as new as the one before it,
+and a repeated timestamp carries the same mask.
+
+The clock tree's region balance now stops each delayed region 10 ps short of
+its target, so the core's latest sink at SS stays inside 350 ps. The layout
+was built again from synthesis, so every hand-off view is new.
+Instance names, the netlist, the timing models, the insertion delays and the
+scan chains differ from those of release 1.0, and the figures in these notes
+are those of release 1.1. Replace all nine views together, and take the scan
+chain order from the new netlist.
 
 
 Pins
@@ -48,18 +72,19 @@ Clocks
 Clock            Period    Source                                  Pin    Mean insertion
                                                                           delay, SS / FF
 ===============  ========  ======================================  =====  ================
-``core_clk``     0.941 ns  chip PLL, the same clock as the DFE     south  286.2 / 198.8 ps
-``east_rx_clk``  2.56 ns   recovered by the east MAC               east   143.3 / 104.2 ps
-``west_rx_clk``  2.56 ns   recovered by the west MAC               west   161.9 / 118.2 ps
-``ring_tx_clk``  2.56 ns   ring reference, shared by both MACs     north  195.3 / 148.2 ps
-``reg_clk``      10 ns     register ring                           north  132.2 / 91.2 ps
+``core_clk``     0.941 ns  chip PLL, the same clock as the DFE     south  301.0 / 210.4 ps
+``east_rx_clk``  2.56 ns   recovered by the east MAC               east   136.0 / 97.5 ps
+``west_rx_clk``  2.56 ns   recovered by the west MAC               west   132.3 / 94.8 ps
+``ring_tx_clk``  2.56 ns   ring reference, shared by both MACs     north  199.6 / 156.8 ps
+``reg_clk``      10 ns     register ring                           north  128.0 / 88.5 ps
 ===============  ========  ======================================  =====  ================
 
-The insertion delays are the mean clock arrival at the registers in the
+The insertion delays are the mean clock arrival at the port registers in the
 sign-off of the release run. Its clock report (``make clock-report``) gives
 every group and clock of the routed database. The latest core sink is at
-338.0 ps at SS and 245.5 ps at FF, and the core skew is 51.8 ps and 50.7 ps,
-inside the specification's 350 ps and 80 ps.
+345.1 ps at SS and 250.1 ps at FF, and the core skew is 53.9 ps and 56.4 ps,
+inside the specification's 350 ps and 80 ps (clock report of run rel11g at
+98c9c19).
 
 The clocks are asynchronous to each other, and every crossing inside the
 block is synchronised. The DFE must be clocked by the same PLL output as
@@ -96,9 +121,9 @@ Reset pins                            own clock          30% of the period   70%
 
 Each port has a flop next to its pin, so the budgets are the whole of what the
 neighbours may use. In the release run the port registers of each clock lie
-within 46 ps of their mean arrival at every corner, and those of ``core_clk``
-within 26 ps. With the minimum delay at 0, the tightest hold path through a
-port is ``scan_in[6]`` at FF, with 2.6 ps of slack. The reset pins are
+within 29 ps of their mean arrival at every corner. With the minimum delay
+at 0, the tightest hold path through a port is ``scan_in[7]`` at FF, with
+5.3 ps of slack. The reset pins are
 timed only to their synchroniser, one period of their own clock, and not for
 removal.
 
@@ -273,17 +298,17 @@ M6      0.288 um     10.8 um      straps
 M7      0.544 um     21.6 um      straps and block pins
 ======  ===========  ===========  ===============================================
 
-In the release run the block draws 112.8 mW at TT on the sustained workload,
-63.2 mW of it in the macros and 15.2 mW in the clock trees. The static IR
-drop inside the block, fed at its M7 pins, is 2.22% (15.6 mV) on VDD and
-2.21% (15.5 mV) on VSS, against the specification's 3% per rail. Both worst
-points lie at the centre of the north macro row. On VDD it is an SRAM clock
-buffer (``clk_sram25106``) at (135.2, 169.3) um, and on VSS a history flop
-(``u_history.entry_data[1][110]``) at (149.0, 216.5) um. The analysis takes 4 mW for each 256x128 macro and
+In run rel11g the block draws 112.4 mW at TT on the sustained workload,
+63.2 mW of it in the macros and 15.0 mW in the clock trees. The static IR
+drop inside the block, fed at its M7 pins, is 2.13% (14.9 mV) on VDD and
+2.41% (16.9 mV) on VSS, against the specification's 3% per rail. Both worst
+points lie at a clock buffer of the ungated core tree
+(``clkbuf_5_15__f_core_clk_ungated``) at (135.2, 148.8) um, near the centre
+of the core. The analysis takes 4 mW for each 256x128 macro and
 3 mW for each 64x256 macro, and the macro figures rest on a typical-only
 model, so all of these are estimates. The drops of the chip grid and the block grid add. If the
 chip holds the whole path from its supply to the cells to 3%, its own grid
-may drop at most 0.78% (5.4 mV) on VDD and 0.79% (5.5 mV) on VSS at the
+may drop at most 0.87% (6.1 mV) on VDD and 0.59% (4.1 mV) on VSS at the
 block's pins.
 
 
@@ -301,22 +326,22 @@ concern only the block's own flow.
 Known limits
 ------------
 
-The sign-off of the release run ended SIGNOFF PASS: every check that applies
-passed, and no item is pending. Setup and hold are met in both modes at SS,
-TT and FF, with a worst setup slack of +3.4 ps at SS and a worst hold slack
-of +2.6 ps at FF (``scan_in[6]``), so the margins at the pins are thin: a
-chip that times the block flat should expect hold inside it to differ by a
-few ps from the block's own figure. The worst data slew is 0.3008 ns at FF
-against 0.32 ns, and the worst clock slew 51.35 ps at TT against 60 ps. The
-detailed route converged to no violations, and the sign-off's routing
-check, LVS and the gate-level simulation of all twelve testbench runs on the
-synthesised and the final netlist pass. DRC found no marker class beyond
-those of a stock ASAP7 block on the 134 windows of 667 that its deck sampled.
+The sign-off of run rel11g ended SIGNOFF PASS: every check that applies
+passed. Setup and hold are met in both modes at SS, TT and FF, with a worst
+setup slack of +7.7 ps at SS and a worst hold slack of +5.3 ps at FF (the
+scan input ``scan_in[7]`` into ``u_history.entry_data[3][101]``), so the
+margins at the pins are thin: a chip that times the block flat should
+expect hold inside it to differ by a few ps from the block's own figure. The
+worst data slew is 0.2896 ns at SS against 0.32 ns, and the worst clock slew
+56.5 ps at TT against 60 ps. The core's latest sink at SS is 345.1 ps, 4.9 ps
+inside the specification's 350 ps. The routing check, DRC, LVS and the
+gate-level simulation of all twelve testbench runs on the synthesised and the
+final netlist pass.
 
-The ECO stage's own timing report after its swaps is not a check: in the
-release run its ``report_worst_slack`` read -719.75 ps of setup on one
-endpoint, where a path search in such a state, a fresh session with the same
-swaps and the sign-off all read +3.4 ps.
+These figures come from a build whose stages up to detailed routing ran
+from a clean checkout of a94cb15, and whose ECO stage, which routed two nets
+again, and later stages ran at 98c9c19. A clean-checkout ``make signoff`` of
+98c9c19 has not run yet.
 
 
 Hand-off views
@@ -378,10 +403,9 @@ The SRAMs have a typical view only, which both corners use with a derate of
 10%. The SRAM arcs of the Liberty models, the SRAM timing in every SDC-based
 analysis, the macro power and the IR drop are therefore estimates.
 
-The views in build/handoff of the release run were built by ``make signoff``
-from the final database of commit 2a8f687 (v1.0). Their manifest.txt lists the
-nine views with the size and MD5 checksum of each, but not the commit: the
-line that names the commit and whether the checkout had uncommitted changes
-was added to scripts/handoff_manifest.tcl after v1.0. The manifest of the
-release run's views was written again with it, from the same views, in the
-release run's folder (runs/release_1_0.rst).
+The views in build/handoff of run rel11g were built by ``make signoff``
+from the final database of commit 98c9c19 (release 1.1, candidate). Their
+manifest.txt names that commit and lists the nine views with the size and
+MD5 checksum of each (runs/release_1_1.rst, Hand-off views). The GDS and the
+SPEF carry the date they were written, so their checksums differ between two
+builds of equal databases; the other seven views repeat byte for byte.

@@ -1,0 +1,59 @@
+Releases
+========
+
+A release is one commit on main from which ``make signoff``, run in a clean
+checkout with an empty build folder, ended SIGNOFF PASS, on whose results
+``signoff run --release`` passed as well, and whose routed database meets the
+trunk targets of ``make clock-report`` (350 ps of insertion delay and 80 ps of
+skew in every core group at SS and FF). You rebuild a release with ``git
+checkout COMMIT`` and ``make signoff``. Tags are not relied on, because a copy
+of the repository does not always carry them, so this table is the list of
+releases. Commits after a release commit that change only documents and run
+records belong to that release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 12 14 20 40
+
+   * - Release
+     - Commit
+     - Date
+     - Status
+     - Sign-off run
+     - Changes
+   * - 1.0
+     - 2a8f687
+     - 2026-12-22
+     - released
+     - release_1_0 (runs/release_1_0.rst)
+     - First release. ``make signoff`` 20:39 to 23:20 UTC, SIGNOFF PASS with
+       27 checks, ``signoff run --release`` SIGNOFF PASS with 28, and the
+       trunk report within 350 ps and 80 ps at SS and FF.
+   * - 1.1
+     - 98c9c19
+     - 2026-12-23
+     - candidate: no clean-checkout ``make signoff`` of this commit yet
+     - release_1_1 (runs/release_1_1.rst)
+     - Functional change for review case M4: the replay sequencer skips a
+       slot whose block the ingress has replaced since its scan. The
+       testbench checks the order and mask of finals per carrier and port,
+       and the finals run has 18 new parts. The post-route ECO stage judges
+       its candidates in name order, so it gives the same swaps from the
+       same database, leaves the clock network alone and may slow a
+       launching flop for hold. The clock tree's region balance stops each
+       delayed region 10 ps short of its target. The protocol model passes
+       late partials as the RTL does. The layout was rebuilt from synthesis.
+       The ECO stage routes listed nets again (one routing marker of the clean
+       build of a94cb15). Run rel11g: SIGNOFF PASS with 28 checks from the
+       ECO stage on at 98c9c19 over a clean build of a94cb15; trunk report
+       within 350 ps and 80 ps at SS and FF.
+
+Release 1.1 keeps the outline, pins, macro places, power grid, clock trunk and
+flow settings of release 1.0, but for the guard of the region balance, which
+the first build of 1.1 called for (runs/release_1_1.rst, Trunk report of the
+first build). The fix adds a few gates to ``replay_seq``, and
+the layout was built again from synthesis rather than patched into the routed
+database of 1.0. No tool here computes a functional patch, and the scripted
+flow rebuilds the whole design from committed files in under three hours,
+with every sign-off check run on the result. Release 1.0 stays buildable from
+its own commit.
