@@ -30,12 +30,22 @@ define handoff_session
 	@touch $@
 endef
 
+# The GDS and the SPEF carry the date of the last commit that changed a
+# build input (scripts/handoff_dates.py), not the time they were written,
+# so that two builds of one commit give the same checksums.
+HANDOFF_INPUTS = rtl constraints flow mk scripts design.json Makefile
+
 .PHONY: handoff handoff-source
 
 handoff: $(HANDOFF_WORK)/views.done $(HANDOFF_WORK)/sdc_func.done $(HANDOFF_WORK)/sdc_shift.done \
   $(HANDOFF_WORK)/model_slow.done $(HANDOFF_WORK)/model_fast.done
 	@rm -f $(HANDOFF_DIR)/$(HANDOFF_DESIGN).gds
 	@if [ -f $(abspath $(GDS)) ]; then echo "handoff: copying $(abspath $(GDS))"; cp $(abspath $(GDS)) $(HANDOFF_DIR)/$(HANDOFF_DESIGN).gds; fi
+	@epoch=$$(git -C $(REPO_DIR) log -1 --format=%ct -- $(HANDOFF_INPUTS)); \
+	  if [ -z "$$epoch" ]; then echo "handoff: FAILED, no commit date of the build inputs could be read"; exit 1; fi; \
+	  dated=$$(for view in $(HANDOFF_DESIGN).gds $(HANDOFF_DESIGN).spef; do \
+	    if [ -f $(HANDOFF_DIR)/$$view ]; then echo $(HANDOFF_DIR)/$$view; fi; done); \
+	  if [ -n "$$dated" ]; then python3 $(REPO_DIR)/scripts/handoff_dates.py $$epoch $$dated; fi
 	@REPO_DIR=$(REPO_DIR) HANDOFF_DIR=$(HANDOFF_DIR) DESIGN=$(HANDOFF_DESIGN) HANDOFF_DEV=$(HANDOFF_DEV) ODB=$(abspath $(ODB)) GDS=$(abspath $(GDS)) \
 	  tclsh $(REPO_DIR)/scripts/handoff_manifest.tcl
 

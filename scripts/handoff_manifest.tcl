@@ -56,6 +56,7 @@ if {[file exists $out/$design.spef]} {
 } else {
   lappend notes "The database is not routed, so no SPEF was written and every timing session used estimate_parasitics -placement instead."
 }
+lappend notes "The GDS and the SPEF carry the date of the last commit that changed a build input (scripts/handoff_dates.py), not the time of writing, so that two builds of one commit give the same checksums."
 lappend notes "The LEF abstract obstructs each occupied layer (M1 to M7) over the whole block (write_abstract_lef -bloat_occupied_layers), so routing above the block uses M8 and M9."
 lappend notes "$design.v leaves out physical-only cells such as taps and fill, and ${design}_pg.v keeps every instance with its supply pins."
 lappend notes "Each Liberty model was written in a session with its own corner alone, slow from the SS cells and fast from the FF cells. The SRAMs have a typical view only, which both corners use. The models come from constraints/func.sdc with propagated clocks and scan_en held at 0, read without set_driving_cell, so no arc contains the delay of an input driver."
