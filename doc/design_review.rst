@@ -17,9 +17,8 @@ part of finals, after a core reset. The table
 names the testbench runs and model checks that cover each case, and the
 project run in which they passed.
 
-The run of release 1.1 (release_1_1, run rel11g: a clean checkout of commit
-a94cb15 built through detailed routing, and the ECO stage and all after it at
-commit 98c9c19, which holds the same RTL and bench) passed all
+The release run of 1.1 (release_1_1, run rel11h: ``make signoff`` from a
+clean checkout of commit 71fa01f) passed all
 twelve testbench runs (19 items), with 97.9% of lines and 97.3% of branches
 covered and 27 of 30 mutants caught (18 of 20 in the control logic); the same
 twelve runs passed at gate level on the synthesised and the final netlist, 24
@@ -155,7 +154,7 @@ Results). The ring coverage sweep is reported in the specification,
      - setup and hold of the four gate enables at SS in the clock report of
        the routed database: setup slack +475.6 to +573.2 ps, hold +218.8 to
        +321.1 ps
-     - release_1_1 (``make clock-report``, run rel11g at 98c9c19)
+     - release_1_1 (``make clock-report``, run rel11h at 71fa01f)
    * - S1
      - serious
      - A local block that never arrives (DFE stopped or block dropped) holds

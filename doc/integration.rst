@@ -9,14 +9,11 @@ chip must provide around it and what the hand-off views contain. The ports
 and registers are specified in *Bingol-URC interface*, and the sizes and
 budgets are derived in *Bingol-URC specification*.
 
-The figures below are those of release 1.1, a candidate at commit 98c9c19
-(run release_1_1: a clean checkout of commit a94cb15 built through detailed
-routing, and the ECO stage, the final stage and the sign-off of 98c9c19 on
-that build), whose sign-off ended SIGNOFF PASS with 28 checks passed. A clean-checkout ``make
-signoff`` of 98c9c19 has not run yet; release 1.0 (commit 2a8f687) is the last
-release made that way. The releases and their commits are listed in
-*Bingol-URC releases*. What the chip must still know about is listed under
-Known limits.
+The figures below are those of release 1.1, commit 71fa01f (run
+release_1_1: ``make signoff`` from a clean checkout of that commit with an
+empty build folder), whose sign-off ended SIGNOFF PASS with 28 checks passed.
+The releases and their commits are listed in *Bingol-URC releases*. What the
+chip must still know about is listed under Known limits.
 
 
 Changes in release 1.1
@@ -39,6 +36,9 @@ Instance names, the netlist, the timing models, the insertion delays and the
 scan chains differ from those of release 1.0, and the figures in these notes
 are those of release 1.1. Replace all nine views together, and take the scan
 chain order from the new netlist.
+The GDS and the SPEF now carry the date of the last commit that changed a
+build input instead of the time they were written, so a rebuild of the
+release commit gives the manifest's checksums for every view.
 
 
 Pins
@@ -83,8 +83,8 @@ The insertion delays are the mean clock arrival at the port registers in the
 sign-off of the release run. Its clock report (``make clock-report``) gives
 every group and clock of the routed database. The latest core sink is at
 345.1 ps at SS and 250.1 ps at FF, and the core skew is 53.9 ps and 56.4 ps,
-inside the specification's 350 ps and 80 ps (clock report of run rel11g at
-98c9c19).
+inside the specification's 350 ps and 80 ps (clock report of the release
+run of 1.1).
 
 The clocks are asynchronous to each other, and every crossing inside the
 block is synchronised. The DFE must be clocked by the same PLL output as
@@ -298,7 +298,7 @@ M6      0.288 um     10.8 um      straps
 M7      0.544 um     21.6 um      straps and block pins
 ======  ===========  ===========  ===============================================
 
-In run rel11g the block draws 112.4 mW at TT on the sustained workload,
+In the release run of 1.1 the block draws 112.4 mW at TT on the sustained workload,
 63.2 mW of it in the macros and 15.0 mW in the clock trees. The static IR
 drop inside the block, fed at its M7 pins, is 2.13% (14.9 mV) on VDD and
 2.41% (16.9 mV) on VSS, against the specification's 3% per rail. Both worst
@@ -326,7 +326,7 @@ concern only the block's own flow.
 Known limits
 ------------
 
-The sign-off of run rel11g ended SIGNOFF PASS: every check that applies
+The sign-off of the release run of 1.1 ended SIGNOFF PASS: every check that applies
 passed. Setup and hold are met in both modes at SS, TT and FF, with a worst
 setup slack of +7.7 ps at SS and a worst hold slack of +5.3 ps at FF (the
 scan input ``scan_in[7]`` into ``u_history.entry_data[3][101]``), so the
@@ -338,10 +338,8 @@ inside the specification's 350 ps. The routing check, DRC, LVS and the
 gate-level simulation of all twelve testbench runs on the synthesised and the
 final netlist pass.
 
-These figures come from a build whose stages up to detailed routing ran
-from a clean checkout of a94cb15, and whose ECO stage, which routed two nets
-again, and later stages ran at 98c9c19. A clean-checkout ``make signoff`` of
-98c9c19 has not run yet.
+These figures come from ``make signoff`` in a clean checkout of commit
+71fa01f with an empty build folder.
 
 
 Hand-off views
@@ -403,9 +401,10 @@ The SRAMs have a typical view only, which both corners use with a derate of
 10%. The SRAM arcs of the Liberty models, the SRAM timing in every SDC-based
 analysis, the macro power and the IR drop are therefore estimates.
 
-The views in build/handoff of run rel11g were built by ``make signoff``
-from the final database of commit 98c9c19 (release 1.1, candidate). Their
+The views in build/handoff of the release run were built by ``make
+signoff`` from the final database of commit 71fa01f (release 1.1). Their
 manifest.txt names that commit and lists the nine views with the size and
 MD5 checksum of each (runs/release_1_1.rst, Hand-off views). The GDS and the
-SPEF carry the date they were written, so their checksums differ between two
-builds of equal databases; the other seven views repeat byte for byte.
+SPEF carry the date of the last commit that changed a build input, not the
+time they were written, so two builds of one commit give the same checksums
+for all nine views; a second build with the same stage inputs did.

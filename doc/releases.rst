@@ -30,23 +30,24 @@ records belong to that release.
        27 checks, ``signoff run --release`` SIGNOFF PASS with 28, and the
        trunk report within 350 ps and 80 ps at SS and FF.
    * - 1.1
-     - 98c9c19
+     - 71fa01f
      - 2026-12-23
-     - candidate: no clean-checkout ``make signoff`` of this commit yet
+     - released
      - release_1_1 (runs/release_1_1.rst)
      - Functional change for review case M4: the replay sequencer skips a
        slot whose block the ingress has replaced since its scan. The
        testbench checks the order and mask of finals per carrier and port,
        and the finals run has 18 new parts. The post-route ECO stage judges
        its candidates in name order, so it gives the same swaps from the
-       same database, leaves the clock network alone and may slow a
-       launching flop for hold. The clock tree's region balance stops each
-       delayed region 10 ps short of its target. The protocol model passes
-       late partials as the RTL does. The layout was rebuilt from synthesis.
-       The ECO stage routes listed nets again (one routing marker of the clean
-       build of a94cb15). Run rel11g: SIGNOFF PASS with 28 checks from the
-       ECO stage on at 98c9c19 over a clean build of a94cb15; trunk report
-       within 350 ps and 80 ps at SS and FF.
+       same database, leaves the clock network alone, may slow a launching
+       flop for hold, and routes listed nets again with a rule check. The
+       clock tree's region balance stops each delayed region 10 ps short of
+       its target. The protocol model passes late partials as the RTL does.
+       The hand-off GDS and SPEF carry the date of the last commit that
+       changed a build input. The layout was rebuilt from synthesis.
+       ``make signoff`` (run rel11h) 15:43 to 19:12 UTC, SIGNOFF PASS with 28
+       checks, ``signoff run --release`` SIGNOFF PASS with 30, and the trunk
+       report within 350 ps and 80 ps at SS and FF.
 
 Release 1.1 keeps the outline, pins, macro places, power grid, clock trunk and
 flow settings of release 1.0, but for the guard of the region balance, which

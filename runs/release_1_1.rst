@@ -3,15 +3,22 @@ Release run 1.1
 
 Release 1.1 makes one functional change, for case M4 of the design review,
 makes the post-route ECO stage repeatable, and stops the clock tree's region
-balance short of its target. The release run is ``make signoff`` from a clean
-clone of commit a94cb15 with an empty build folder, on committed files only,
-in ``/var/cache/bingol_urc/rel11f`` (8 flow threads, 12 sign-off cores).
-It reached detailed routing and ended SIGNOFF FAIL on one routing marker.
-The candidate commit 98c9c19 routes that net again in the ECO stage; its
-ECO stage and everything after it ran on a second clean build of a94cb15
-(``rel11g``) and ended SIGNOFF PASS with 28 checks passed (below, *Release
-run*). A clean-checkout ``make signoff`` of 98c9c19 has not run, so 1.1
-stays a candidate.
+balance short of its target. The release run (``rel11h``) is ``make
+signoff`` from a clean clone of commit 71fa01f with an empty build folder, on
+committed files only, in ``/var/cache/bingol_urc/rel11h`` (8 flow threads,
+12 sign-off cores). It ran from 15:43 to 19:12 UTC on 2026-12-23 (209 min)
+and ended SIGNOFF PASS with 28 checks passed; ``make clock-report`` from its
+routed database met 350 ps and 80 ps in every group at SS and FF, and
+``signoff run --release`` on the same results ended SIGNOFF PASS with 30
+checks passed (*Release bars*). Its final database is byte for byte that of ``rel11g`` (below), and
+all nine hand-off views have the same checksums as ``rel11g``'s.
+
+Before it, a clean clone of a94cb15 (``rel11f``) reached sign-off and failed
+one routing marker; commit 98c9c19 routes that net again in the ECO stage,
+and its ECO stage and everything after it ran on a second clean build of
+a94cb15 (``rel11g``) with SIGNOFF PASS. Commit 71fa01f then gave the hand-off
+GDS and SPEF a fixed date; it changes no input of the flow's stages, so the
+stage stamps of 98c9c19 and 71fa01f agree.
 
 The outline, pins, macro places, power grid, clock trunk and flow settings
 are those of release 1.0, but for one change in the region balance (below,
@@ -340,8 +347,9 @@ second build's router beside it and up to 25 GB of swap in use.
 Trunk report
 ------------
 
-``make clock-report`` on the final database of run rel11g at 98c9c19 (below),
-against release 1.0's and the first build's:
+``make clock-report`` on the final database of the release run (rel11h at
+71fa01f, runs/clock_report.rst; rel11g at 98c9c19 gave the same report
+from the same database), against release 1.0's and the first build's:
 
 ============== ============ ============ ============ ============ ============ ============
 Group          SS, 1.0      SS, first    SS, 1.1      FF, 1.0      FF, first    FF, 1.1
@@ -412,14 +420,62 @@ judge::
 The clock report of the final database (above) read within 1.2 ps of
 rel11f's at a94cb15.
 
-Release run
------------
+Sign-off of rel11g at 98c9c19
+-----------------------------
 
 ``make signoff`` in rel11g at 98c9c19 ran from 13:21 to 14:34 UTC (72 min:
 the ECO stage 36 min, the final stage, then the clock report, the scan shift
-simulation, the hand-off views and the sign-off side by side). It ended::
+simulation, the hand-off views and the sign-off side by side). It ended
+``SIGNOFF PASS bingol_urc: 28 passed``, with every figure and path of the
+release run below.
+
+Release run
+-----------
+
+``make signoff`` in a clean clone of 71fa01f (``rel11h``), with an empty
+build folder and nothing else running beside it but a third clone's stages
+up to the scan repair (below, *Hand-off views*), ran from 15:43:14 to
+19:12:37 UTC on 2026-12-23, 209 min. The stages ended at these times (the
+results' write times):
+
+=========================== ======== =============================================
+Stage                       ended    notes
+=========================== ======== =============================================
+Synthesis                   15:46:34 130,903 cells, the netlist of rel11f and rel11g
+Floorplan                   15:48:12
+Placement                   16:02:06
+Clock tree and scan repair  16:24:27 6,463 hold buffers after the tree, 119 in the
+                                     scan pass
+Global route                16:36:23 575 hold buffers at global route (7,157 in all)
+Detailed route              17:37:00 0 violations after 7 passes, 60.7 min, peak
+                                     47.05 GB (the flow log's figure)
+ECO                         18:26:42 55 swaps (setup -13.392 to +8.337 ps, hold
+                                     +1.349 to +5.741 ps), then two nets routed
+                                     again: 88, 51, 51, 0 violations in 42.4 min,
+                                     peak 47.8 GB, up to 3.3 GB of swap in use
+Final                       18:35:32 GDS written
+Clock report, scan shift,   19:12:37 ``signoff run`` 2,128 s to its last check
+hand-off, sign-off
+=========================== ======== =============================================
+
+The stage stamps (the hashes of each stage's inputs) were those of rel11g
+for every stage, and the databases after synthesis, floorplan, placement,
+the clock tree, the scan repair, detailed routing (5_route_pre_eco.odb) and
+the ECO (5_route.odb), the swap list and the final database (6_final.odb,
+MD5 315bfffd42b9482bcf44397a98f5b0b7) had the same MD5 as rel11g's. The ECO
+router took 42.4 min here against 31.7 min in rel11g, on the same work and
+with the same count per pass; the machine was swapping lightly in both. It
+ended::
 
    SIGNOFF PASS bingol_urc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
+
+(the lock is not applicable because a clone outside the project's folder
+has no lock beside it; the release run below compared it). Every figure of
+the sign-off's report equals rel11g's but the RTL simulation's run time, and
+every check's items are the same.
+The layout picture runs/release_1_1.png was made by ``make picture`` from
+rel11g's final database at 98c9c19, whose MD5 is that of the release run's.
+The worst paths of each mode:
 
 ================ ========= ====================================================
 Check            1.1       path (sign-off)
@@ -473,47 +529,84 @@ The manifest's checksums of the GDS and the SPEF therefore change with every
 build (Known weaknesses).
 
 The views of the candidate, written by ``make signoff`` in rel11g at 98c9c19
-(manifest.txt; final database MD5 315bfffd42b9482bcf44397a98f5b0b7)::
+(final database MD5 315bfffd42b9482bcf44397a98f5b0b7), had these checksums
+for the seven views that carry no date: the LEF e48ef61a..., bingol_urc.v
+ae2eeb09..., bingol_urc_pg.v fc634559..., the slow and fast models
+214953bb... and 5c79614e..., and the SDC of func and shift 03b560fe... and
+ddb8ed40.... The netlists and the LEF are those of a94cb15, since the ECO
+routed two nets again and changed no cell.
 
-   191431484  9dc3697d6d154361ef035b747c1f74b6  bingol_urc.gds
+Commit 71fa01f sets the date of the GDS (its BGNLIB and BGNSTR records) and
+of the SPEF (its ``*DATE`` line) to the date of the last commit that changed a
+build input (scripts/handoff_dates.py, called by mk/handoff.mk), here
+2026-12-23 15:40:33 UTC. The script stops on a file that it cannot read as a
+whole GDS library (tried on a file of text) or on a SPEF without a ``*DATE``
+line in its header (tried on a cut copy). KLayout's Python module read a re-dated copy of
+rel11g's GDS (top cell bingol_urc, 235 cells; the script re-dated 233
+structures).
+
+The release run (rel11h) wrote these views (build/handoff/manifest.txt)::
+
+   191431484  57756f2c2fa8e48de57e82c447964684  bingol_urc.gds
       203100  e48ef61abbda66b70dfb5f1136f6912e  bingol_urc.lef
     16747929  ae2eeb09e3af00269df9d413a53d1572  bingol_urc.v
     37706781  fc634559c76dae352b3b68f47d6bb65f  bingol_urc_pg.v
-   242634132  3864ca10c36b94e853ee770d0770c978  bingol_urc.spef
+   242634132  ad8d4080e3095cc4decb82f3f0b9e422  bingol_urc.spef
      1013629  214953bb8b99e0232611a0f681fa56fd  bingol_urc_slow.lib
      1011514  5c79614ebbf99308eab53784d3b29a82  bingol_urc_fast.lib
       568836  03b560feb1fe9f51cc66f20bfdc18e54  bingol_urc_func.sdc
       569338  ddb8ed4096d9688527a3a96ff8644d73  bingol_urc_shift.sdc
 
-   Built from commit 98c9c1920e55828bb50c546964165b308fd2eccf, with uncommitted
+   Built from commit 71fa01fcbc126a5d952e51b5308a3d01bbd904c9, with uncommitted
    changes to 1 tracked file(s): runs/clock_report.rst.
 
 The one changed file is the clock report excerpt that ``make signoff``
-writes into the checkout before the hand-off step. The netlists and the LEF
-are those of a94cb15, since the ECO routed two nets again and changed no
-cell; the GDS, the SPEF, the timing models and the SDC changed with the
-routing. No second build of 98c9c19 ran, so these checksums are not yet
-repeated.
+writes into the checkout before the hand-off step. rel11g's checkout was then
+moved to 71fa01f as well, and ``make handoff`` there (which reran no flow
+stage, since no stage input changed) wrote the same nine checksums, line for
+line (``diff`` of the two manifests' tables: no difference). These are the two
+builds compared: rel11h is a clean clone of 71fa01f built from an empty
+folder; rel11g is a clean clone of a94cb15 built from an empty folder up to
+detailed routing, whose ECO and final stages ran at 98c9c19 and whose
+hand-off ran at 71fa01f, with the same stage stamps as rel11h at every
+stage. A third clean clone of 71fa01f (``rel11i``) ran beside the release
+run up to the scan repair; its databases after synthesis, floorplan,
+placement, the clock tree and the scan repair, and its scan chain list, had
+the same MD5 as rel11h's and rel11g's. It was stopped there, because its
+router (47 GB) could not run beside the release run's routers and sign-off
+within the machine's 48 GB and this session's time.
 
 Release bars
 ------------
 
 ``signoff run signoff/bingol_urc.toml --release -j 12 --out
-build/signoff_release`` was started on rel11g's results at 14:37 UTC and had
-not ended when these notes were committed; its verdict is not recorded here
-and the release bars stay open.
+build/signoff_release`` ran on the release run's results, from 19:16:31 to
+19:51:02 UTC (34.5 min), in the clone mounted at a folder beside the lock so
+that the lock is compared. It ended::
+
+   SIGNOFF PASS bingol_urc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The two checks beyond the 28 of ``make signoff`` are the lock (2 of 2: no
+locked file missing or changed, every locked limits file included) and the
+record (18 of 18: each figure that ``make signoff`` wrote to runs/signoff.csv
+measured again within its tolerance, for example setup slack 0.007722 ns and
+power 112.45 mW, as recorded). Every other check passed with the same items as in ``make
+signoff``. (An earlier ``--release`` run on rel11g's results at 98c9c19, at
+14:37 UTC, had passed every check up to and including routing when it was
+stopped; it left no verdict.)
 
 Known weaknesses
 ----------------
 
-- No clean-checkout ``make signoff`` of the candidate commit 98c9c19 has
-  run. Its figures come from rel11g, a clean build of a94cb15 whose stages up
-  to detailed routing are inputs-equal to 98c9c19's (the stage stamps agree),
-  with the ECO stage and every later one run at 98c9c19.
-- The GDS and the SPEF carry the date they were written, so their MD5 in the
-  manifest differ between two builds whose databases are equal. Compared
-  with the dates masked (the GDS's BGNLIB and BGNSTR records, the SPEF's
-  ``*DATE`` line), rel11f's and rel11g's were the same at a94cb15.
+- The two builds whose hand-off checksums agree are not both clean builds
+  of 71fa01f: rel11g ran its stages up to detailed routing at a94cb15, its
+  ECO and final stages at 98c9c19 and its hand-off at 71fa01f, each with
+  the same stage stamps as rel11h. A third clean clone of 71fa01f matched
+  rel11h only through the scan repair, since two routers of 47 GB cannot run
+  at once on this machine.
+- The date in the hand-off GDS and SPEF is that of the last commit that
+  changed a build input, not the time of writing, so it does not tell when
+  a view was written; the manifest names the commit.
 - The router's last pass counted no violation where the sign-off's routing
   check found one (M4 spacing to a VDD strap). The ECO stage routes such
   nets again by name, so a change that moves the layout needs the list

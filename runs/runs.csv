@@ -7,7 +7,7 @@ fifo_valid_place,fifo_valid_place.rst,placement,129610,21606,,280.6 x 216.0,53.0
 trial_place,trial_place.rst,placement,129539,21606,17638,280.6 x 216.0,52.8,-26.6,-268.9,-12.0,0.0992,not run,not run,SS placed with ideal clocks in a clean-clone CI run of caef6a9; SLVT 4.9%
 first_full_pass,first_full_pass.rst,signoff,143151,21606,19422,280.6 x 216.0,56.1,-14.4,-114.3,-6.0,,0,3461,make signoff SIGNOFF FAIL; detailed route stopped after 2 iterations; core latency 362.1/268.7 ps and skew 64.0/60.7 ps at SS/FF; IR 2.70%; 118.0 mW
 hier_synth,hier_synth.rst,synthesis,143213,21717,17095,,,,,,,,,hierarchical synthesis of caef6a9 for the size by unit; totals 10.6% above flat
-closure_pass,closure_pass.rst,signoff,135596,21742,,280.6 x 216.0,53.4,3.25,0.0,1.75,,0,,RTL cb24be3 and flow 3acdc2b; slack columns from the ECO extraction, sign-off slack passes in both modes; router converged; ECO 65 SLVT swaps; core latency 366.9/251.7 ps and skew 85.0/53.0 ps at SS/FF; 7318 hold buffers; DRC and LVS clean after the ECO fix; rtl fails; routing check unfinished
+closure_pass,closure_pass.rst,signoff,135596,21742,,280.6 x 216.0,53.4,3.25,0.0,1.75,,0,,"RTL cb24be3 and flow 3acdc2b; slack columns from the ECO extraction, sign-off slack passes in both modes; router converged; ECO 65 SLVT swaps; core latency 366.9/251.7 ps and skew 85.0/53.0 ps at SS/FF; 7318 hold buffers; DRC and LVS clean after the ECO fix; rtl fails; routing check unfinished"
 release_run,release_run.rst,signoff,137032,21747,18965,280.6 x 216.0,55.4,3.0,0.0,3.9,,0,0,make signoff from a clean clone of 80d5395 then at 593e6ac from the ECO stage; SIGNOFF OPEN (electrical slew 87 pins at FF; reg_clk clock slew 100.55 ps at TT); core latency 329.0/237.2 ps and skew 46.3/43.2 ps at SS/FF; 7728 hold buffers; 112.6 mW; IR 2.43%
 release_run2,release_run2.rst,signoff,138421,21747,19142,280.6 x 216.0,55.7,3.0,0.0,-0.055,,0,0,make signoff from a clean clone of c8bde22; SIGNOFF FAIL (hold -0.055 ps at FF on dfe_data[107]; clock slew 126.18 ps at TT on u_hist2.rdata[90]); data slew met (worst 0.3187 ns); core latency 354.2/259.1 ps and skew 77.0/67.1 ps at SS/FF; 8253 hold buffers; 112.8 mW; IR 2.34%
 closing_run,closing_run.rst,signoff,138182,21747,19121,280.6 x 216.0,55.6,3.4,0.0,2.6,,0,0,make signoff at 60f5d1d from the clock tree stage on the placement of release_run2 (stamps unchanged); SIGNOFF PASS (27 passed); clock slew 51.35 ps; worst data slew 0.3008 ns; core latency 338.0/245.5 ps and skew 51.8/50.7 ps at SS/FF; 8035 hold buffers; 112.8 mW; IR 2.22%
@@ -15,4 +15,5 @@ release_1_0,release_1_0.rst,signoff,138182,21747,19121,280.6 x 216.0,55.6,3.4,0.
 release_1_1_first,release_1_1.rst,signoff,136236,21747,18959,280.6 x 216.0,55.4,3.8,0.0,-4.3,,0,0,make signoff from a clean clone of 7fb2b96 (RTL and bench of 1.1) in 176 min; SIGNOFF FAIL (27 passed; hold -4.311 ps at FF at u_comb_w.remote_fifo[7][6]/SI after the ECO's hold passes slowed 45 clock buffers); 7038 hold buffers; 112.4 mW; IR 2.44%
 release_1_1_probe,release_1_1.rst,signoff,136236,21747,18959,280.6 x 216.0,55.4,4.0,0.0,5.1,,0,0,ECO and final stages of 3bd5ce1 on a copy of the routed database of release_1_1_first; SIGNOFF PASS (29 passed); core latency 358.2/252.4 ps at SS/FF (west_side over 350 ps at SS) and skew 58.6/51.4 ps; 112.4 mW; IR 2.44%
 release_1_1_a94,release_1_1.rst,signoff,136354,21747,18968,280.6 x 216.0,,8.3,0.0,5.6,,0,0,make signoff from a clean clone of a94cb15 (rel11f) in 149 min; SIGNOFF FAIL (27 passed; routing: one M4 spacing marker between _123336_ and VDD); core latency 344.9/249.6 ps and skew 53.6/55.8 ps at SS/FF; 7157 hold buffers; 112.4 mW; a second clean clone (rel11g) gave the same final database
-release_1_1,release_1_1.rst,signoff,136354,21747,18968,280.6 x 216.0,,7.7,0.0,5.3,,0,0,rel11g: clean clone of a94cb15 through detailed routing then make signoff at 98c9c19 from the ECO stage on (72 min; two nets routed again); SIGNOFF PASS (28 passed); clock slew 56.5 ps; worst data slew 0.2896 ns; core latency 345.1/250.1 ps and skew 53.9/56.4 ps at SS/FF; 7157 hold buffers; 112.4 mW; IR 2.41%; release bars not recorded
+release_1_1_candidate,release_1_1.rst,signoff,136354,21747,18968,280.6 x 216.0,,7.7,0.0,5.3,,0,0,rel11g: clean clone of a94cb15 through detailed routing then make signoff at 98c9c19 from the ECO stage on (72 min; two nets routed again); SIGNOFF PASS (28 passed); clock slew 56.5 ps; worst data slew 0.2896 ns; core latency 345.1/250.1 ps and skew 53.9/56.4 ps at SS/FF; 7157 hold buffers; 112.4 mW; IR 2.41%; release bars not recorded
+release_1_1,release_1_1.rst,signoff,136354,21747,18968,280.6 x 216.0,55.4,7.7,0.0,5.3,,0,0,rel11h: make signoff from a clean clone of 71fa01f with an empty build folder (209 min; detailed route 60.7 min at 47.05 GB; ECO router 42.4 min at 47.8 GB); SIGNOFF PASS (28 passed); every figure and final database (MD5 315bfffd) equal to rel11g's; core latency 345.1/250.1 ps and skew 53.9/56.4 ps at SS/FF; 7157 hold buffers; 112.4 mW; IR 2.41%; nine hand-off checksums equal to rel11g's at 71fa01f; release bars in release_1_1.rst

@@ -10,17 +10,16 @@ macros and `LANES` = 4.
 
 ![Routed layout of the release run of 1.1](runs/release_1_1.png)
 
-Releases are listed with their commits in doc/releases.rst. Release 1.0 (commit 2a8f687) is
-the last release whose `make signoff` ran from a clean checkout and met every target. Release 1.1
-is a candidate at commit 98c9c19: its figures below come from a build that ran from a clean
-checkout of a94cb15 through detailed routing, and from the ECO stage on of 98c9c19, whose flow
-differs from a94cb15's only in that stage (runs/release_1_1.rst): SIGNOFF PASS, 28 checks passed, and the trunk report within 350 ps and 80 ps at SS and FF. A clean-checkout
-`make signoff` of 98c9c19 has not run. The commits after 98c9c19 change only README.md, runs/
-and doc/.
+Releases are listed with their commits in doc/releases.rst. The figures below are those of
+release 1.1, commit 71fa01f: `make signoff` from a clean clone of that commit with an empty
+build folder (run rel11h, runs/release_1_1.rst) ended SIGNOFF PASS with 28 checks passed, its
+clock report met 350 ps and 80 ps in every group at SS and FF, and `signoff run --release` on
+the same results ended SIGNOFF PASS with 30 checks passed (runs/release_1_1.rst, Release bars). The commits after 71fa01f
+change only README.md, runs/ and doc/. Release 1.0 is commit 2a8f687 (runs/release_1_0.rst).
 
 ## Targets and measured figures
 
-Figures come from the run of release 1.1 (runs/release_1_1.rst, run rel11g at commit 98c9c19).
+Figures come from the release run of 1.1 (runs/release_1_1.rst, run rel11h at commit 71fa01f).
 Release 1.0's figures are in runs/release_1_0.rst.
 
 | Target | Specification | Measured | Check |
@@ -35,7 +34,7 @@ Release 1.0's figures are in runs/release_1_0.rst.
 | Slew, capacitance | Liberty limits | met at every corner; worst slew 0.2896 ns at SS against 0.32 ns, capacitance 11.3 fF against 23.04 fF | `signoff` electrical |
 | Static IR drop | at most 3% per rail | 2.13% on VDD (14.9 mV), 2.41% on VSS (16.9 mV), both at `clkbuf_5_15__f_core_clk_ungated` | `signoff` ir |
 | Power | | 112.4 mW at TT on the workload, 63.2 mW of it in the SRAMs' typical views (an estimate) and 15.0 mW in the clock trees | `signoff` power |
-| Detailed routing | no violations | router converged to 0 (55.9 min, 46.1 GB in run rel11f of a94cb15); the ECO router routed two nets again to 0 in 31.7 min; routing check passed (6 of 6) | `signoff` routing |
+| Detailed routing | no violations | router converged to 0 (60.7 min, 47.05 GB); the ECO router routed two nets again to 0 in 42.4 min (47.8 GB); routing check passed (6 of 6) | `signoff` routing |
 | DRC | no class beyond a stock ASAP7 block | none beyond stock | `signoff` drc |
 | LVS | clean | clean | `signoff` lvs |
 | Netlist against RTL | equal | rtl and equiv pass | `signoff` rtl, equiv |
@@ -54,6 +53,10 @@ Release 1.0's figures are in runs/release_1_0.rst.
 ## What is closed and what is open
 
 Closed (runs/release_1_1.rst):
+- Release 1.1: `make signoff` from a clean clone of 71fa01f with an empty build folder (run
+  rel11h) ended SIGNOFF PASS, 28 checks passed, in 209 min, with the figures above;
+  `make clock-report` on its routed database met 350 ps and 80 ps in every group at SS and FF;
+  `signoff run --release` on the same results: SIGNOFF PASS, 30 checks passed (the lock and the record included).
 - Case M4 of doc/design_review.rst. The bench checks the order and mask of finals per carrier
   on each port in every run, and 18 new parts of the finals run put a newer block of a carrier
   against a pending final replay. On the RTL of 1.0 the part *east order history 147* fails
@@ -62,42 +65,39 @@ Closed (runs/release_1_1.rst):
   Murphi model passes late partials as the RTL does, with an assertion in place of its cancel.
 - The post-route ECO stage judges its candidates in name order: three sessions on release
   1.0's routed database wrote the same 153 swaps and database, two on the first 1.1 build's the
-  same 106, and the two clean builds of a94cb15 the same 55. It prints the worst slack from a
-  path search, leaves the clock network alone, may slow a launching flop for hold, and routes
-  again the nets that it lists, with a rule check round each.
+  same 106, and the clean builds rel11f, rel11g and rel11h the same 55. It prints the worst
+  slack from a path search, leaves the clock network alone, may slow a launching flop for hold,
+  and routes again the nets that it lists, with a rule check round each.
 - The trunk target, which the first build of 1.1 missed at SS (358.2 ps in west_side): with the
   region balance's 10 ps guard (a94cb15) the core's latest sink is at 345.1 ps at SS and
-  250.1 ps at FF, with 53.9 ps and 56.4 ps of skew (run rel11g at 98c9c19).
-- Two clean-checkout builds of a94cb15 (rel11f and rel11g) had the same databases after every
-  stage and the same final database; their hand-off views had the same MD5 but for the GDS and
-  the SPEF, which differ only in the dates that their writers put in.
-- The sign-off of the candidate (run rel11g at 98c9c19): SIGNOFF PASS, 28 checks passed, with the
-  figures above; `make signoff` there took 72 min from the ECO stage on. The clean build of
-  a94cb15 (rel11f) had failed only its routing check, on one M4 marker that the ECO now routes
-  again.
+  250.1 ps at FF, with 53.9 ps and 56.4 ps of skew (run rel11h).
+- Repeatable builds: rel11h and rel11g (a clean clone of a94cb15 through detailed routing, with
+  the ECO and final stages at 98c9c19 and the hand-off at 71fa01f, every stage stamp equal to
+  rel11h's) had the same databases after every stage, the same final database and the same
+  MD5 for all nine hand-off views. Since 71fa01f the GDS and the SPEF carry the date of the last
+  commit that changed a build input instead of their time of writing.
 - Releases are listed by commit in doc/releases.rst, since tags may not reach a copy.
 - CI (`bash .ci/run`, CI=true, empty HOME) on a clean clone of a94cb15: 9 passed, 0 failed in
-  1481 s. The commits after it change the ECO stage, which CI does not run, and documents.
+  1481 s. The commits after it change the ECO stage and the hand-off, which CI does not run,
+  and documents.
 
 Open:
-- A clean-checkout `make signoff` of 98c9c19, and so the release of 1.1. The clean build of
-  a94cb15 (rel11f) ended SIGNOFF FAIL on one routing marker, M4 spacing between `_123336_` and
-  VDD, where the router had counted none; 98c9c19 routes that net again in the ECO stage, and
-  its figures come from the second clean build of a94cb15 moved to 98c9c19 (rel11g). The first
-  rerun of rel11f for the fix, at a6a13d9, started again from synthesis (a change to
-  mk/flow.mk is hashed with synthesis) and was stopped, with rel11f's results lost.
-- The release bars: `signoff run --release` on rel11g's results was started at 14:37 UTC and had
-  not ended at this commit.
-- The hand-off manifest's MD5 of the GDS and the SPEF changes from build to build with the
-  dates written into them (GDS BGNLIB and BGNSTR records, the SPEF's `*DATE` line).
+- The two builds whose hand-off checksums agree are not both clean builds of 71fa01f (see
+  above). A third clean clone of 71fa01f matched rel11h through the scan repair and was stopped
+  there: two routers of 47 GB do not fit side by side in the machine's 48 GB.
 - Case R1 of doc/design_review.rst is open in part (a break on link 0 still loses a final
   from 32 ns).
 - Size: 130,903 cells after synthesis against about 50,000 planned; doc/plan.rst gives the
   split by unit and why `LANES` stays 4.
-- The margins are thin: setup +7.7 ps at SS, hold +5.3 ps at FF, and the west side's latest sink is 4.9 ps inside 350 ps at SS.
+- The margins are thin: setup +7.7 ps at SS, hold +5.3 ps at FF, and the west side's latest
+  sink is 4.9 ps inside 350 ps at SS.
+- Detailed routing and the ECO stage's router each peak at 47 to 48 GB, all of the machine's
+  memory, with some swap in use.
 - The reference model does not model the head's rate of MERGEs, one surviving mutant in
   `replay_seq` is reached by no run, and a first node's replay of unsent blocks is not
   checked again at its load (runs/release_1_1.rst, Known weaknesses).
+- The record compares 1.1 with 1.0 by the first build's layout comparison; the release
+  database was not compared with 1.0's, whose build is no longer on the machine.
 
 ## Using the repository
 
@@ -125,11 +125,11 @@ rumur (Debian package `rumur`), which CI does not run.
 | `make xcheck` | the four-state reset check in Icarus, and its run without a reset, which must fail |
 
 `build/` holds every result and is never committed. Make it a link to a cache folder if you
-want results to outlive the checkout. In the clean build of a94cb15 (rel11f) `make signoff`
-took 149 min on 8 flow threads and 12 sign-off cores, with a second build beside it for part
-of the time (detailed routing 55.9 min at 46.1 GB; the process peaked at 47.2 GB). Detailed
-routing, and the ECO stage's routing of listed nets, need nearly all of the machine's 48 GB:
-run nothing large beside them.
+want results to outlive the checkout. In the release run of 71fa01f (rel11h) `make signoff`
+took 209 min on 8 flow threads and 12 sign-off cores: 53 min to global route, detailed routing
+60.7 min at 47.05 GB, the ECO stage 50 min (its router 42.4 min at 47.8 GB), the final stage
+9 min and the sign-off steps 37 min. Detailed routing, and the ECO stage's routing of listed
+nets, need nearly all of the machine's 48 GB: run nothing large beside them.
 
 ## Layout of the repository
 
@@ -143,6 +143,6 @@ run nothing large beside them.
 | constraints/ | SDC for the func and shift modes |
 | flow/ | ORFS configuration and the project's hooks: outline, pins, macros, power grid, scan, clock trunk and balance, scan repair, post-route ECO |
 | scripts/ | CI, stage stamps, the four-state check, the floorplan and scan check, the scan shift simulation, the clock report, the hand-off views, the layout picture, the comparison of two final layouts |
-| signoff/ | the sign-off configuration, the locked limits and the list of open items (pending) |
+| signoff/ | the sign-off configuration and the locked limits; no item is pending |
 | doc/ | the specification (plan.rst), interface, integration notes, review table, protocol model results and the list of releases |
 | runs/ | the table of runs and a record of each run that decided something |
