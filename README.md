@@ -77,9 +77,8 @@ Closed (runs/release_1_1.rst):
   MD5 for all nine hand-off views. Since 71fa01f the GDS and the SPEF carry the date of the last
   commit that changed a build input instead of their time of writing.
 - Releases are listed by commit in doc/releases.rst, since tags may not reach a copy.
-- CI (`bash .ci/run`, CI=true, empty HOME) on a clean clone of a94cb15: 9 passed, 0 failed in
-  1481 s. The commits after it change the ECO stage and the hand-off, which CI does not run,
-  and documents.
+- CI (`bash .ci/run`, CI=true, empty HOME) on a clean clone of caee665 (the release's first
+  documents commit, whose build inputs are 71fa01f's): 9 passed, 0 failed in 1811 s.
 
 Open:
 - The two builds whose hand-off checksums agree are not both clean builds of 71fa01f (see
