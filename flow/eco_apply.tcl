@@ -25,35 +25,57 @@ while {[gets $file line] >= 0} {
 close $file
 puts "ECO: $count swaps applied"
 
-# Route again the nets of this list on the routed database: remove each
-# one's wires, keep its global-route guides, and let the detailed router,
-# with the route stage's settings, route the nets that have no wires while it
-# keeps every other net's. Each line is a net and why.
-#
-# _123336_: in the release run of commit a94cb15 the sign-off's routing check
-# found an M4 spacing and end-of-line keep-out marker between this net and a
-# VDD strap at (153.904, 123.405) um, in all three of its tilings, where the
-# router's own last pass had counted no violation.
-#
-# net32608: the router, run again with _123336_ alone unrouted, stopped with
-# DRT-1231 (no access point) at u_rx_e.u_fifo.mem[1][146]/SE, a scan enable
-# pin of this net, which the ECO had not touched; with its wires removed too
-# the router builds its pin access again.
-set reroute_nets {
-  _123336_
-  net32608
+# Check the routing rules over the whole die. The swaps keep every
+# footprint and pin shape, so only a net on a marker of this check is routed
+# again. Release 1.1 needed this for an M4 end-of-line marker beside an
+# off-track via stack pad of the supply grid, which the router's own last
+# pass had not counted.
+set check_report $::env(REPORTS_DIR)/5_4_eco_check.rpt
+drt::check_drc -output_file $check_report -marker_name eco_check
+
+# Collect the nets on the markers, by query of the marker sources
+proc category_markers {category} {
+  set markers [$category getMarkers]
+  foreach sub [$category getMarkerCategories] {
+    lappend markers {*}[category_markers $sub]
+  }
+  return $markers
+}
+set category [$block findMarkerCategory eco_check]
+if {$category == "NULL"} {
+  error "ECO check: the rule check wrote no marker category"
+}
+set markers [category_markers $category]
+set names {}
+foreach marker $markers {
+  set box [$marker getBBox]
+  set sources {}
+  foreach source [$marker getSources] {
+    if {[$source getObjectType] == "dbNetObj"} {
+      set net [odb::dbNet_getNet $block [$source getId]]
+      lappend sources [$net getName]
+    }
+  }
+  puts [format "ECO check: marker %s on %s at (%.3f %.3f) to (%.3f %.3f) um, nets %s" \
+    [[$marker getCategory] getName] [[$marker getTechLayer] getName] \
+    [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}] \
+    [expr {[$box xMax] / 1000.0}] [expr {[$box yMax] / 1000.0}] $sources]
+  foreach name $sources {
+    if {$name != "VDD" && $name != "VSS"} {
+      lappend names $name
+    }
+  }
+}
+set names [lsort -unique $names]
+puts "ECO check: [llength $markers] markers, [llength $names] signal nets to route again"
+if {[llength $markers] && ![llength $names]} {
+  error "ECO check: markers with no signal net on them"
 }
 set dbu [$block getDbUnitsPerMicron]
 
 set nets {}
-foreach name $reroute_nets {
+foreach name $names {
   set net [$block findNet $name]
-  if {$net == "NULL"} {
-    error "ECO reroute: no net $name in the routed database"
-  }
-  if {[$net getWire] == "NULL"} {
-    error "ECO reroute: net $name has no wires to route again"
-  }
   if {[llength [$net getGuides]] == 0} {
     error "ECO reroute: net $name has no global-route guides"
   }

@@ -14,7 +14,13 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offs
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 21.6 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+
+# Put the stack's M3 and M4 pads on the routing tracks. Rails repeat every
+# 0.27 um and M4 tracks every 0.048 um, so seven rails in eight had an
+# off-track M4 pad 6 to 18 nm from the wire on the next track, and the
+# router left an end-of-line keep-out marker beside one that its own passes
+# had not counted.
+add_pdn_connect -grid core -layers {M2 M5} -ongrid {M3 M4}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # The kit's deck wants 45 nm between V6 cuts, and pdngen's default array
