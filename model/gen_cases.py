@@ -303,6 +303,34 @@ class Script:
             self.sim.at((start + cut_after) * rm.CORE_NS + RX_LATENCY_NS, end_event, False)
         return start
 
+    def rx_train(self, port, blocks, start):
+        """Queue sum packets that follow each other on `port` with no idle cycle between them.
+
+        Each block is (carrier, ts, mask, seed, amplitude, final). The bench starts a queued packet
+        on the ring edge after the one before has ended, so every packet gets the same start cycle.
+        Returns the cycle of the first header.
+        """
+        start = max(start, self.rx_free[port])
+        receive = rm.WEST if port == WEST_PORT else rm.EAST
+        first = start * rm.CORE_NS + RX_LATENCY_NS
+        for order, (carrier, ts, mask, seed, amplitude, final) in enumerate(blocks):
+            header = rm.header_low(1, final, 0, carrier, mask, 32, ts)
+            self.record(OP_RX_PACKET, port, header & rm.MASK32, header >> 32, seed, amplitude, start, 0, 0)
+            packet = rm.Packet(carrier, ts, mask, final, rm.stimulus_block(seed, amplitude))
+            arrival = first + order * 33 * RX_WORD_NS
+            holder = {}
+
+            def header_event(packet=packet, holder=holder):
+                holder["entry"] = self.node.rx_header(receive, packet)
+
+            def end_event(holder=holder):
+                self.node.rx_end(holder.get("entry"), True)
+
+            self.sim.at(arrival, header_event)
+            self.sim.at(arrival + 32 * RX_WORD_NS, end_event)
+        self.rx_free[port] = start + int((33 * len(blocks) + 1) * rm.RING_NS / rm.CORE_NS) + 2
+        return start
+
     def rx_raw(self, port, header, start, flags=0, parameter=0, counter=None):
         """Queue a packet with any header; the model only counts `counter`."""
         start = max(start, self.rx_free[port])
@@ -986,6 +1014,38 @@ def late_cases(script):
         script.reg_read(counter_address(name), counters[name])
 
 
+def overflow_cases(script):
+    config = member_config(3)
+    script.mark("overflow: member node 3")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    own = 3
+
+    # queue three complete blocks and their partials, the third after the first two have been sent
+    ts = 0x70000
+    for carrier in range(3):
+        script.dfe(carrier, ts, seed_of(17, carrier, ts, own), 16, 100 + carrier * rm.BLOCK_WORDS)
+    headers = []
+    for carrier in range(3):
+        at = 400 if carrier == 0 else headers[-1] + 94 + 60 * (carrier - 1)
+        headers.append(script.rx(WEST_PORT, carrier, ts, 0x07, seed_of(17, carrier, ts, 9), 14, at))
+    hold = 300
+    release = headers[2] + 300
+    script.run_model(release + 2000)
+    script.flush_expect()
+
+    # Hold the east link off, so that the two packets fill the packet buffer. The third partial
+    # then starts as a cut-through without room, overflows the remote FIFO and must be sent again
+    # from the align bank once the link runs.
+    script.wait_until(hold)
+    script.tx_ready(EAST_PORT, 1, 1)
+    script.wait_until(release)
+    script.tx_ready(EAST_PORT, 0)
+    script.wait_expect(30000)
+    script.reg_read(counter_address("cnt_align_overflow_e"), 0)
+
+
 def head_config(**extra):
     config = dict(rm.DEFAULT_CONFIG)
     config.update(node_index=7, ring_size=8, head_index=7, work_dir=rm.EAST, role_east=rm.CFG_HEAD,
@@ -1207,12 +1267,15 @@ def run_races():
     script.reg_read(counter_address("cnt_align_overflow_w"), 0)
     restart_core(script)
     late_cases(script)
+    restart_core(script)
+    overflow_cases(script)
     script.end()
     return script
 
 
 def run_ports():
-    script = Script("ports", "Member node 3: registers, idle spacing, bad headers, cut packets and saturation")
+    script = Script("ports", "Member node 3: registers, idle spacing, bad headers, cut packets, saturation and "
+                             "finals back to back")
     config = member_config(3, idle_interval=8, replay_window=300, watchdog=300, shift=0)
     own = 3
     script.mark("ports: registers")
@@ -1263,7 +1326,12 @@ def run_ports():
         carrier = 9 + number
         begin = script.dfe(carrier, ts, local, rm.CONSTANT_SAMPLE, saturate + number * 200)
         script.rx(WEST_PORT, carrier, ts, 0x07, remote, rm.CONSTANT_SAMPLE, begin + 100)
-    script.run_model(saturate + 2000)
+
+    # Pass finals back to back on the east port. The next header reaches the unpack in the cycle
+    # after a packet's last word at some phases of the two clocks, and 13 packets cover them all.
+    train = [(carrier, ts + 0x100, 0xFF, seed_of(13, carrier, ts + 0x100, 10), 14, 1) for carrier in range(13)]
+    first = script.rx_train(EAST_PORT, train, saturate + 1000)
+    script.run_model(first + 13 * 90 + 2000)
     script.flush_expect()
     script.wait_expect(20000)
     counters = script.counters()
