@@ -78,7 +78,11 @@ step bench "lock, design and bench" \
   signoff run signoff/bingol_urc.toml --only lock,design,bench -j $CHECK_JOBS --out build/signoff_ci_bench &
 step mutants "mutants and coverage" \
   signoff run signoff/bingol_urc.toml --only mutants,coverage -j $CHECK_JOBS --out build/signoff_ci_mutants &
-step xcheck "four-state reset check" make --no-print-directory xcheck &
+{
+  step xcheck "four-state reset check" make --no-print-directory xcheck
+  step proofs "mutant equivalence proofs" make --no-print-directory mutant-proofs
+  step proofs_bad "mutant equivalence proofs on wrong mutants" make --no-print-directory mutant-proofs-bad
+} &
 after_placement &
 
 # report the running steps every five minutes until all have ended
@@ -98,7 +102,7 @@ wait
 passed=0
 failed=0
 failures=()
-for id in bench mutants xcheck place placed_0 placed_1 placed_2 placed_3 placed_4; do
+for id in bench mutants xcheck proofs proofs_bad place placed_0 placed_1 placed_2 placed_3 placed_4; do
   name=$(cat "$logs/$id.name" 2>/dev/null || echo "$id")
   if [ "$(cat "$logs/$id.status" 2>/dev/null)" = 0 ]; then
     passed=$((passed + 1))
