@@ -13,7 +13,13 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 21.6 -offset 2.0
-add_pdn_connect -grid core -layers {M1 M2}
+
+# Join the M1 and M2 rails with a cut every 0.54 um. The default array put
+# one every 51 nm, 4.4 million V1 cuts, and the detailed router loads every
+# cut into each worker that covers it. On a copy of the global-routed design
+# without these cuts, its memory at 40% of the first pass fell from 33.0 to
+# 19.4 GB.
+add_pdn_connect -grid core -layers {M1 M2} -cut_pitch {0.54 0.54}
 
 # Put the stack's M3 and M4 pads on the routing tracks. Rails repeat every
 # 0.27 um and M4 tracks every 0.048 um, so seven rails in eight had an
