@@ -49,6 +49,18 @@ records belong to that release.
        checks, ``signoff run --release`` SIGNOFF PASS with 30, and the trunk
        report within 350 ps and 80 ps at SS and FF.
 
+   * - 1.2
+     - (d95306d)
+     - 2026-12-24
+     - candidate
+     - cand12a (runs/release_1_2.rst)
+     - Power grid: the M3 and M4 pads of the M2 to M5 via stacks sit on the
+       routing tracks, and the M1 and M2 rails are joined by a V1 cut every
+       0.54 um. The ECO stage swaps flavours only and routes nothing. Two
+       bench parts and three mutant proofs. ``make signoff`` from a clean
+       clone of d95306d (cand12a) failed one check, electrical (slew of one
+       net at SS); not released.
+
 Release 1.1 keeps the outline, pins, macro places, power grid, clock trunk and
 flow settings of release 1.0, but for the guard of the region balance, which
 the first build of 1.1 called for (runs/release_1_1.rst, Trunk report of the

@@ -17,3 +17,5 @@ release_1_1_probe,release_1_1.rst,signoff,136236,21747,18959,280.6 x 216.0,55.4,
 release_1_1_a94,release_1_1.rst,signoff,136354,21747,18968,280.6 x 216.0,,8.3,0.0,5.6,,0,0,make signoff from a clean clone of a94cb15 (rel11f) in 149 min; SIGNOFF FAIL (27 passed; routing: one M4 spacing marker between _123336_ and VDD); core latency 344.9/249.6 ps and skew 53.6/55.8 ps at SS/FF; 7157 hold buffers; 112.4 mW; a second clean clone (rel11g) gave the same final database
 release_1_1_candidate,release_1_1.rst,signoff,136354,21747,18968,280.6 x 216.0,,7.7,0.0,5.3,,0,0,rel11g: clean clone of a94cb15 through detailed routing then make signoff at 98c9c19 from the ECO stage on (72 min; two nets routed again); SIGNOFF PASS (28 passed); clock slew 56.5 ps; worst data slew 0.2896 ns; core latency 345.1/250.1 ps and skew 53.9/56.4 ps at SS/FF; 7157 hold buffers; 112.4 mW; IR 2.41%; release bars not recorded
 release_1_1,release_1_1.rst,signoff,136354,21747,18968,280.6 x 216.0,55.4,7.7,0.0,5.3,,0,0,rel11h: make signoff from a clean clone of 71fa01f with an empty build folder (209 min; detailed route 60.7 min at 47.05 GB; ECO router 42.4 min at 47.8 GB); SIGNOFF PASS (28 passed); every figure and final database (MD5 315bfffd) equal to rel11g's; core latency 345.1/250.1 ps and skew 53.9/56.4 ps at SS/FF; 7157 hold buffers; 112.4 mW; IR 2.41%; nine hand-off checksums equal to rel11g's at 71fa01f; release bars in release_1_1.rst
+base11,router_memory.rst,route,136354,,,,,,,,,0,not run,1.1 flow rebuilt through detailed route at 8f6ad5b (stage inputs of 71fa01f); detailed route 61.7 min at 45.9 GB peak (46.96 GB for the step); the M4 marker of 1.1 at (153.903 123.402) reproduced; probes gc2 dropv1 both on copies of its global-routed database
+cand12a,release_1_2.rst,signoff,136301,,,,,4.8,0.0,5.0,,0,0,make signoff from a clean clone of d95306d (grid pads on tracks; V1 cut pitch 0.54 um; ECO swaps only); detailed route 58.1 min at 33.28 GB; ECO 5 min without routing; 117 swaps; SIGNOFF FAIL on electrical (17 pins of net18202 at 0.3399 ns against 0.32 ns at SS); routing check passed; core latency 344.4/259.4 ps and skew 50.3/65.1 ps at SS/FF; 7217 hold buffers

@@ -17,6 +17,13 @@ clock report met 350 ps and 80 ps in every group at SS and FF, and `signoff run 
 the same results ended SIGNOFF PASS with 30 checks passed (runs/release_1_1.rst, Release bars). The commits after 71fa01f
 change only README.md, runs/ and doc/. Release 1.0 is commit 2a8f687 (runs/release_1_0.rst).
 
+Release 1.2 is a candidate, not yet released (runs/release_1_2.rst). It changes the power grid
+in two places, for the routing marker of 1.1 and for the detailed router's memory
+(runs/router_memory.rst), applies the ECO stage's swaps without routing, and adds bench parts
+and proofs for the mutants that survived in 1.1 (runs/mutants_1_2.rst). Its figures below name
+their run: `base11` is 1.1's flow rebuilt through detailed routing at 8f6ad5b, and `cand12a` is
+`make signoff` from a clean clone of d95306d.
+
 ## Targets and measured figures
 
 Figures come from the release run of 1.1 (runs/release_1_1.rst, run rel11h at commit 71fa01f).
@@ -34,7 +41,7 @@ Release 1.0's figures are in runs/release_1_0.rst.
 | Slew, capacitance | Liberty limits | met at every corner; worst slew 0.2896 ns at SS against 0.32 ns, capacitance 11.3 fF against 23.04 fF | `signoff` electrical |
 | Static IR drop | at most 3% per rail | 2.13% on VDD (14.9 mV), 2.41% on VSS (16.9 mV), both at `clkbuf_5_15__f_core_clk_ungated` | `signoff` ir |
 | Power | | 112.4 mW at TT on the workload, 63.2 mW of it in the SRAMs' typical views (an estimate) and 15.0 mW in the clock trees | `signoff` power |
-| Detailed routing | no violations | router converged to 0 (60.7 min, 47.05 GB); the ECO router routed two nets again to 0 in 42.4 min (47.8 GB); routing check passed (6 of 6) | `signoff` routing |
+| Detailed routing | no violations | router converged to 0 (60.7 min, 47.05 GB); the ECO router routed two nets again to 0 in 42.4 min (47.8 GB); routing check passed (6 of 6); the 1.2 candidate (cand12a) routed to 0 in 58.1 min at 33.28 GB, routed nothing in its ECO stage, and passed the routing check with no net named in the flow | `signoff` routing |
 | DRC | no class beyond a stock ASAP7 block | none beyond stock | `signoff` drc |
 | LVS | clean | clean | `signoff` lvs |
 | Netlist against RTL | equal | rtl and equiv pass | `signoff` rtl, equiv |
@@ -45,7 +52,7 @@ Release 1.0's figures are in runs/release_1_0.rst.
 | Ingress rate per lane | at least 990 samples per thousand valid cycles | 1000 per lane, 4000 with 4 lanes | `signoff` bench, test=workload |
 | Testbench and netlists | every run passes | 12 runs (19 items) on the RTL, with the order and mask of finals checked per carrier and port; gatesim 24 of 24 on the synthesised and final netlists | `signoff` bench, gatesim |
 | Coverage | 90% of lines and branches | 97.9% of lines, 97.3% of branches | `signoff` coverage |
-| Mutants | 85% over all modules, 70% in control | 27 of 30 (90%), 18 of 20 (90%) | `signoff` mutants |
+| Mutants | 85% over all modules, 70% in control | 27 of 30 (90%), 18 of 20 (90%); on the bench of c941562, 27 of 30 and 20 of 20, and the three survivors are shown equivalent by proofs (runs/mutants_1_2.rst) | `signoff` mutants, `make mutant-proofs` |
 | Planted faults | each caught | replay_load_stale (the M4 fix removed) caught by the bench | `signoff` faults |
 | Ring-latency coverage | every single break in a ring of eight | 26.7 ns per crossing by hand, 28.0 ns for every break of links 0 to 6 in the model | `python3 model/ring_coverage.py --workers 4`, commit 76e4608 |
 | Protocol models | no error, each under five minutes | protocol.m 2,638,413 states in 162 s, history_pipeline.m 398,371 states in 50 s | `make model`, commit bdb2591 |
@@ -80,6 +87,22 @@ Closed (runs/release_1_1.rst):
 - CI (`bash .ci/run`, CI=true, empty HOME) on a clean clone of caee665 (the release's first
   documents commit, whose build inputs are 71fa01f's): 9 passed, 0 failed in 1811 s.
 
+Closed for the 1.2 candidate (runs/router_memory.rst, runs/mutants_1_2.rst, runs/release_1_2.rst):
+- The detailed router's memory is read from its own lines on 1.1's rebuilt flow (base11: 61.7
+  min, peak 45.9 GB, 46.96 GB for the step) and tested by three probes on copies of its
+  global-routed database. Each routing clip holds its content until its batch of about 1,008
+  clips ends, and the largest fixed content was the grid's 4.4 million V1 cuts. With one cut
+  every 0.54 um, the candidate's router peaked at 33.3 GB (cand12a).
+- The M4 marker of 1.1 came from off-track M4 pads in the M2 to M5 via stacks, one of which sat
+  6 nm below the wire on the next track. The stacks' M3 and M4 pads are now put on the routing
+  tracks, and no net name is written in the flow.
+- The ECO stage applies its threshold-voltage swaps after a check that each keeps the cell's
+  outline, pins and metal obstructions, and routes nothing.
+- Mutants: two survivors of 1.1 are caught by new parts of the ports and races runs; the other
+  three are shown equivalent by 1-induction proofs in Yosys (`make mutant-proofs`, each with a
+  wrong mutant that fails to prove).
+- CI on a clean clone of d3c43d8: 11 passed, 0 failed in 1821 s.
+
 Open:
 - The two builds whose hand-off checksums agree are not both clean builds of 71fa01f (see
   above). A third clean clone of 71fa01f matched rel11h through the scan repair and was stopped
@@ -90,11 +113,21 @@ Open:
   split by unit and why `LANES` stays 4.
 - The margins are thin: setup +7.7 ps at SS, hold +5.3 ps at FF, and the west side's latest
   sink is 4.9 ps inside 350 ps at SS.
-- Detailed routing and the ECO stage's router each peak at 47 to 48 GB, all of the machine's
-  memory, with some swap in use.
-- The reference model does not model the head's rate of MERGEs, one surviving mutant in
-  `replay_seq` is reached by no run, and a first node's replay of unsent blocks is not
-  checked again at its load (runs/release_1_1.rst, Known weaknesses).
+- The 1.2 candidate's sign-off (cand12a) failed one check, electrical: 17 loads of one net
+  (`net18202`, a BUFx2 from placement repair with 36 loads) reach 0.3399 ns at SS against
+  0.32 ns. The ECO stage, which only swaps flavours, printed the violation and went on. Its
+  other checks, routing included, passed (runs/release_1_2.rst).
+- Release 1.2 is not released: the two clean builds of one commit side by side, with equal
+  checksums, have not run, and neither have the release bars of the candidate.
+- The router's target of 22 GB is missed: the candidate peaked at 33.3 GB. About 1,008 clips
+  are held at once whatever the thread count, and about 10 GB more builds up over the first
+  pass. Halving the GCells kept a probe under 20 GB to mid-pass but doubled the pass time and
+  left six times the violations (runs/router_memory.rst).
+- The sign-off's mutants check still counts three survivors (27 of 30). The proof for the
+  register ring's mutant assumes the interface's rule of one frame held behind a pending
+  response, stated on two internal signals.
+- The reference model does not model the head's rate of MERGEs, and a first node's replay of
+  unsent blocks is not checked again at its load (runs/release_1_1.rst, Known weaknesses).
 - The record compares 1.1 with 1.0 by the first build's layout comparison; the release
   database was not compared with 1.0's, whose build is no longer on the machine.
 
@@ -107,7 +140,7 @@ rumur (Debian package `rumur`), which CI does not run.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of CI: the bench, mutants and coverage, and the four-state reset check side by side with the flow through placement, then early sign-off on the placed database, the floorplan and scan check with its broken-input run, and the scan shift simulation on the placed design with its broken-chain run; it ends with a line `ci: N passed, M failed` |
+| `make ci` | the test command of CI: the bench, mutants and coverage, and the four-state reset check and the mutant proofs with their broken-input run side by side with the flow through placement, then early sign-off on the placed database, the floorplan and scan check with its broken-input run, and the scan shift simulation on the placed design with its broken-chain run; it ends with a line `ci: N passed, M failed` |
 | `make signoff` | the whole flow to GDS, then the clock report at both corners and its broken-input run, the scan shift simulation and its broken-chain run, the hand-off views and `signoff run signoff/bingol_urc.toml`; it fails if any of them failed |
 | `make bench` | `signoff run signoff/bingol_urc.toml --only lock,design,bench` |
 | `make place`, `make cts`, `make scan-repair`, `make route`, `make eco`, `make final` | the flow up to each stage in build/flow; a stage reruns only when the content of its inputs (RTL, constraints, settings, its hook scripts) or of an earlier stage has changed |
@@ -122,13 +155,16 @@ rumur (Debian package `rumur`), which CI does not run.
 | `make model` | the two Murphi models |
 | `make cases` | regenerates tests/cases from the reference model |
 | `make xcheck` | the four-state reset check in Icarus, and its run without a reset, which must fail |
+| `make mutant-proofs` | equivalence proofs in Yosys for the three mutants that no bench run can catch, each with a wrong mutant that must fail to prove |
+| `make mutant-proofs-bad` | the proofs with every wrong mutant swapped in, which must fail |
 
 `build/` holds every result and is never committed. Make it a link to a cache folder if you
 want results to outlive the checkout. In the release run of 71fa01f (rel11h) `make signoff`
 took 209 min on 8 flow threads and 12 sign-off cores: 53 min to global route, detailed routing
 60.7 min at 47.05 GB, the ECO stage 50 min (its router 42.4 min at 47.8 GB), the final stage
-9 min and the sign-off steps 37 min. Detailed routing, and the ECO stage's routing of listed
-nets, need nearly all of the machine's 48 GB: run nothing large beside them.
+9 min and the sign-off steps 37 min. With the grid of the 1.2 candidate, detailed routing
+peaked at 33.3 GB (cand12a) and the ECO stage runs no router: a second detailed route does not
+fit beside it in the machine's 48 GB.
 
 ## Layout of the repository
 
