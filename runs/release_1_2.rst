@@ -96,6 +96,7 @@ Core latency, SS          344.4 ps (ungated SRAMs),    345.1 ps (west_side),
                           skew 50.3 ps                 skew 53.9 ps
 Core latency, FF          259.4 ps, skew 65.1 ps       250.1 ps, skew 56.4 ps
 Slew, SS                  0.3399 ns, FAIL              0.2896 ns
+IR drop, VDD / VSS        2.53% / 2.82%                2.13% / 2.41%
 Routing check             pass, no net routed again    pass after two nets routed
                                                        again by name
 Router violations         39,735, 3,668, 1,663, 31,    (``base11``) 39,743, 3,867,
@@ -106,15 +107,20 @@ ECO routing               none                         42.4 min, 47.8 GB
 
 ``make clock-report`` on the candidate's routed database met 350 ps and 80 ps
 in every group at SS and FF (east_side 331.6, west_side 323.9, align_combine
-324.6, history_replay 310.0 and ungated 344.4 ps at SS). IR drop, power and
-clock slew are in the sign-off's report of the run and were not copied here
-before this record was written. ``signoff run --release`` was not run on the
+324.6, history_replay 310.0 and ungated 344.4 ps at SS). Static IR drop rose
+from 2.13% on VDD and 2.41% on VSS in 1.1 to 2.53% (17.7 mV) and 2.82%
+(19.7 mV), inside the 3% limit but with 0.18% left on VSS (the sign-off's
+ir logs). The two grid changes were not measured apart, so which one adds
+the drop is open. Power and clock slew are in the sign-off's report of the
+run and were not copied here. ``signoff run --release`` was not run on the
 candidate, since its sign-off failed.
 
 Open
 ----
 
 - The slew of ``net18202`` (above).
+- IR drop rose by 0.4 points on each rail with the new grid, and the
+  margin on VSS is 0.18%.
 - The router's peak of 33.3 GB misses the target of 22 GB. What limits it is
   given in ``runs/router_memory.rst``.
 - No second clean build of the candidate ran beside the first, so the

@@ -117,6 +117,8 @@ Open:
   (`net18202`, a BUFx2 from placement repair with 36 loads) reach 0.3399 ns at SS against
   0.32 ns. The ECO stage, which only swaps flavours, printed the violation and went on. Its
   other checks, routing included, passed (runs/release_1_2.rst).
+- With the 1.2 candidate's grid, static IR drop rose to 2.53% on VDD and 2.82% on VSS
+  (cand12a), from 2.13% and 2.41%, which leaves 0.18% to the 3% limit on VSS.
 - Release 1.2 is not released: the two clean builds of one commit side by side, with equal
   checksums, have not run, and neither have the release bars of the candidate.
 - The router's target of 22 GB is missed: the candidate peaked at 33.3 GB. About 1,008 clips
