@@ -67,7 +67,12 @@ Sign-off of the candidate
 The picture is the final layout of ``cand12a`` (``make picture
 PICTURE_STAGE=6_final``).
 
-The sign-off of ``cand12a`` passed the routing check (6 of 6), with the
+``make signoff`` of ``cand12a`` ran from 00:29 to 03:15 UTC (2:45:38, peak
+resident set 34.08 GB, the detailed router) and ended::
+
+   SIGNOFF FAIL bingol_urc (not signed off): 27 passed; failed: electrical; not applicable: lock, frozen, antenna, rebuilt, levels, record
+
+The sign-off passed the routing check (6 of 6), with the
 stacks' pads on the tracks and no net routed again, and it passed slack, IR
 drop, DRC, LVS and the other checks below. It failed ``electrical``:
 17 pins over the slew limit at SS in both modes, all loads of one net::
@@ -112,7 +117,9 @@ from 2.13% on VDD and 2.41% on VSS in 1.1 to 2.53% (17.7 mV) and 2.82%
 (19.7 mV), inside the 3% limit but with 0.18% left on VSS (the sign-off's
 ir logs). The two grid changes were not measured apart, so which one adds
 the drop is open. Power and clock slew are in the sign-off's report of the
-run and were not copied here. ``signoff run --release`` was not run on the
+run and were not copied here. The clocks check passed (34 of 34). The
+sign-off's figures were not added to ``runs/signoff.csv``, which keeps
+release 1.1's, since the candidate failed. ``signoff run --release`` was not run on the
 candidate, since its sign-off failed.
 
 Open

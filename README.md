@@ -113,7 +113,8 @@ Open:
   split by unit and why `LANES` stays 4.
 - The margins are thin: setup +7.7 ps at SS, hold +5.3 ps at FF, and the west side's latest
   sink is 4.9 ps inside 350 ps at SS.
-- The 1.2 candidate's sign-off (cand12a) failed one check, electrical: 17 loads of one net
+- The 1.2 candidate's sign-off (cand12a, `make signoff` 00:29 to 03:15 UTC on 2026-12-24,
+  SIGNOFF FAIL with 27 passed) failed one check, electrical: 17 loads of one net
   (`net18202`, a BUFx2 from placement repair with 36 loads) reach 0.3399 ns at SS against
   0.32 ns. The ECO stage, which only swaps flavours, printed the violation and went on. Its
   other checks, routing included, passed (runs/release_1_2.rst).
