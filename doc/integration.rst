@@ -9,11 +9,27 @@ chip must provide around it and what the hand-off views contain. The ports
 and registers are specified in *Bingol-URC interface*, and the sizes and
 budgets are derived in *Bingol-URC specification*.
 
-The figures below are those of release 1.1, commit 71fa01f (run
-release_1_1: ``make signoff`` from a clean checkout of that commit with an
-empty build folder), whose sign-off ended SIGNOFF PASS with 28 checks passed.
+The figures below are those of release 1.2, commit b91a7dc (run rel12a:
+``make signoff`` from a clean checkout of that commit with an empty build
+folder), whose sign-off ended SIGNOFF PASS with 29 checks passed.
 The releases and their commits are listed in *Bingol-URC releases*. What the
 chip must still know about is listed under Known limits.
+
+
+Changes in release 1.2
+----------------------
+
+The ports, registers, pins, outline, supply pins, clocks, port budgets and
+function are those of release 1.1. The block's power grid joins the M1 and M2
+rails with a V1 cut every 0.54 um instead of every 51 nm, and puts the M3 and
+M4 pads of its M2 to M5 via stacks on the routing tracks; the M7 supply pins
+are unchanged. The static IR drop inside the block rose to 2.54% on VDD and
+2.82% on VSS (from 2.13% and 2.41%), which leaves less of the 3% budget to
+the chip grid (see Power). The layout was built again from synthesis, so
+every hand-off view but the LEF abstract is new: instance names, the
+netlists, the timing models, the SPEF, the insertion delays and the scan
+chain order differ from those of release 1.1. Replace all nine views
+together.
 
 
 Changes in release 1.1
@@ -72,19 +88,19 @@ Clocks
 Clock            Period    Source                                  Pin    Mean insertion
                                                                           delay, SS / FF
 ===============  ========  ======================================  =====  ================
-``core_clk``     0.941 ns  chip PLL, the same clock as the DFE     south  301.0 / 210.4 ps
-``east_rx_clk``  2.56 ns   recovered by the east MAC               east   136.0 / 97.5 ps
-``west_rx_clk``  2.56 ns   recovered by the west MAC               west   132.3 / 94.8 ps
-``ring_tx_clk``  2.56 ns   ring reference, shared by both MACs     north  199.6 / 156.8 ps
-``reg_clk``      10 ns     register ring                           north  128.0 / 88.5 ps
+``core_clk``     0.941 ns  chip PLL, the same clock as the DFE     south  292.6 / 205.2 ps
+``east_rx_clk``  2.56 ns   recovered by the east MAC               east   133.1 / 93.5 ps
+``west_rx_clk``  2.56 ns   recovered by the west MAC               west   139.9 / 103.3 ps
+``ring_tx_clk``  2.56 ns   ring reference, shared by both MACs     north  191.1 / 146.4 ps
+``reg_clk``      10 ns     register ring                           north  122.7 / 84.5 ps
 ===============  ========  ======================================  =====  ================
 
 The insertion delays are the mean clock arrival at the port registers in the
 sign-off of the release run. Its clock report (``make clock-report``) gives
 every group and clock of the routed database. The latest core sink is at
-345.1 ps at SS and 250.1 ps at FF, and the core skew is 53.9 ps and 56.4 ps,
+344.2 ps at SS and 259.4 ps at FF, and the core skew is 50.6 ps and 65.3 ps,
 inside the specification's 350 ps and 80 ps (clock report of the release
-run of 1.1).
+run of 1.2).
 
 The clocks are asynchronous to each other, and every crossing inside the
 block is synchronised. The DFE must be clocked by the same PLL output as
@@ -121,9 +137,9 @@ Reset pins                            own clock          30% of the period   70%
 
 Each port has a flop next to its pin, so the budgets are the whole of what the
 neighbours may use. In the release run the port registers of each clock lie
-within 29 ps of their mean arrival at every corner. With the minimum delay
-at 0, the tightest hold path through a port is ``scan_in[7]`` at FF, with
-5.3 ps of slack. The reset pins are
+within 38 ps of their mean arrival at every corner (``west_rx_clk`` at FF).
+With the minimum delay at 0, the tightest hold path through a port is
+``dfe_data[124]`` at FF, with 7.2 ps of slack. The reset pins are
 timed only to their synchroniser, one period of their own clock, and not for
 removal.
 
@@ -291,24 +307,26 @@ block the grid is built by flow/pdn.tcl:
 ======  ===========  ===========  ===============================================
 Layer   Width        Pitch        Use
 ======  ===========  ===========  ===============================================
-M1, M2  0.018 um     0.54 um      rails along the standard-cell rows
+M1, M2  0.018 um     0.54 um      rails along the standard-cell rows, joined
+                                  by a V1 cut every 0.54 um
 M5      0.12 um      10.8 um      straps, and 5.4 um straps over the SRAMs that
                                   tie their M4 supply pins
 M6      0.288 um     10.8 um      straps
 M7      0.544 um     21.6 um      straps and block pins
 ======  ===========  ===========  ===============================================
 
-In the release run of 1.1 the block draws 112.4 mW at TT on the sustained workload,
+In the release run of 1.2 the block draws 112.5 mW at TT on the sustained workload,
 63.2 mW of it in the macros and 15.0 mW in the clock trees. The static IR
-drop inside the block, fed at its M7 pins, is 2.13% (14.9 mV) on VDD and
-2.41% (16.9 mV) on VSS, against the specification's 3% per rail. Both worst
-points lie at a clock buffer of the ungated core tree
-(``clkbuf_5_15__f_core_clk_ungated``) at (135.2, 148.8) um, near the centre
-of the core. The analysis takes 4 mW for each 256x128 macro and
+drop inside the block, fed at its M7 pins, is 2.54% (17.8 mV) on VDD and
+2.82% (19.7 mV) on VSS, against the specification's 3% per rail. The worst
+VDD point lies at a leaf buffer of the ungated core tree
+(``clkbuf_leaf_124_core_clk_ungated``) at (149.3, 216.8) um, at the north
+edge of the core, and the worst VSS point at a clock load cell
+(``clkload5``) at (135.2, 148.0) um, near its centre. The analysis takes 4 mW for each 256x128 macro and
 3 mW for each 64x256 macro, and the macro figures rest on a typical-only
 model, so all of these are estimates. The drops of the chip grid and the block grid add. If the
 chip holds the whole path from its supply to the cells to 3%, its own grid
-may drop at most 0.87% (6.1 mV) on VDD and 0.59% (4.1 mV) on VSS at the
+may drop at most 0.46% (3.2 mV) on VDD and 0.18% (1.3 mV) on VSS at the
 block's pins.
 
 
@@ -326,20 +344,22 @@ concern only the block's own flow.
 Known limits
 ------------
 
-The sign-off of the release run of 1.1 ended SIGNOFF PASS: every check that applies
+The sign-off of the release run of 1.2 ended SIGNOFF PASS: every check that applies
 passed. Setup and hold are met in both modes at SS, TT and FF, with a worst
-setup slack of +7.7 ps at SS and a worst hold slack of +5.3 ps at FF (the
-scan input ``scan_in[7]`` into ``u_history.entry_data[3][101]``), so the
-margins at the pins are thin: a chip that times the block flat should
-expect hold inside it to differ by a few ps from the block's own figure. The
-worst data slew is 0.2896 ns at SS against 0.32 ns, and the worst clock slew
-56.5 ps at TT against 60 ps. The core's latest sink at SS is 345.1 ps, 4.9 ps
-inside the specification's 350 ps. The routing check, DRC, LVS and the
+setup slack of +8.6 ps at SS and a worst hold slack of +5.6 ps at FF (from
+``u_comb_e.pkt_word[31]`` into the east transmit SRAM's ``wd_in[159]``); the
+tightest port path is ``dfe_data[124]`` at FF with +7.2 ps. The margins are
+thin: a chip that times the block flat should expect hold inside it to
+differ by a few ps from the block's own figure. The worst data slew is
+0.2855 ns at FF against 0.32 ns, and the worst clock slew 55.2 ps at TT
+against 60 ps. The core's latest sink at SS is 344.2 ps, 5.8 ps inside the
+specification's 350 ps. The static IR drop on VSS leaves 0.18% of the 3%
+budget to the chip grid. The routing check, DRC, LVS and the
 gate-level simulation of all twelve testbench runs on the synthesised and the
 final netlist pass.
 
 These figures come from ``make signoff`` in a clean checkout of commit
-71fa01f with an empty build folder.
+b91a7dc with an empty build folder.
 
 
 Hand-off views
@@ -402,9 +422,10 @@ The SRAMs have a typical view only, which both corners use with a derate of
 analysis, the macro power and the IR drop are therefore estimates.
 
 The views in build/handoff of the release run were built by ``make
-signoff`` from the final database of commit 71fa01f (release 1.1). Their
+signoff`` from the final database of commit b91a7dc (release 1.2). Their
 manifest.txt names that commit and lists the nine views with the size and
-MD5 checksum of each (runs/release_1_1.rst, Hand-off views). The GDS and the
-SPEF carry the date of the last commit that changed a build input, not the
-time they were written, so two builds of one commit give the same checksums
-for all nine views; a second build with the same stage inputs did.
+MD5 checksum of each (runs/release_1_2.rst, Release builds). The GDS and
+the SPEF carry the date of the last commit that changed a build input, not
+the time they were written, so two builds of one commit give the same
+checksums for all nine views: two clean builds of b91a7dc, run side by
+side, did.

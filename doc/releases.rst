@@ -50,16 +50,21 @@ records belong to that release.
        report within 350 ps and 80 ps at SS and FF.
 
    * - 1.2
-     - (d95306d)
+     - b91a7dc
      - 2026-12-24
-     - candidate
-     - cand12a (runs/release_1_2.rst)
+     - released
+     - rel12a, rel12b (runs/release_1_2.rst)
      - Power grid: the M3 and M4 pads of the M2 to M5 via stacks sit on the
        routing tracks, and the M1 and M2 rails are joined by a V1 cut every
-       0.54 um. The ECO stage swaps flavours only and routes nothing. Two
-       bench parts and three mutant proofs. ``make signoff`` from a clean
-       clone of d95306d (cand12a) failed one check, electrical (slew of one
-       net at SS); not released.
+       0.54 um. The global-route stage repairs slew again after its timing
+       repair. The ECO stage swaps flavours only, routes nothing and stops
+       on a pin over the Liberty limits. Two bench parts and three mutant
+       proofs. The layout was rebuilt from synthesis. ``make signoff`` (run
+       rel12a) 03:53 to 07:16 UTC, SIGNOFF PASS with 29 checks (the lock
+       compared); a second clean clone (rel12b) built side by side gave the
+       same final database and hand-off checksums; ``signoff run --release``
+       SIGNOFF PASS with 30, and the trunk
+       report within 350 ps and 80 ps at SS and FF.
 
 Release 1.1 keeps the outline, pins, macro places, power grid, clock trunk and
 flow settings of release 1.0, but for the guard of the region balance, which
@@ -67,6 +72,12 @@ the first build of 1.1 called for (runs/release_1_1.rst, Trunk report of the
 first build). The fix adds a few gates to ``replay_seq``, and
 the layout was built again from synthesis rather than patched into the routed
 database of 1.0. No tool here computes a functional patch, and the scripted
-flow rebuilds the whole design from committed files in under three hours,
+flow rebuilds the whole design from committed files in about three and a
+half hours (209 min in rel11h, 203 min in rel12a),
 with every sign-off check run on the result. Release 1.0 stays buildable from
 its own commit.
+
+Release 1.2 keeps the function, constraints, outline, pins, macro places and
+clock trunk of release 1.1. Its grid changes and flow fixes change the
+placement and routing, so the layout was built again from synthesis, and
+every hand-off view but the LEF abstract is new (runs/release_1_2.rst).

@@ -122,12 +122,17 @@ the candidate build ``cand12a`` (``runs/release_1_2.rst``), which also puts
 the via stacks' pads on the tracks, the router held 621,811 V1 shapes and
 peaked at 33.28 GB (34.08 GB for the step) in 58.1 min, against 45.86 GB
 and 61.7 min for ``base11``, and it counted 39,735 violations after
-iteration 0 and 0 at the end.
+iteration 0 and 0 at the end. In the release run ``rel12a`` (commit b91a7dc,
+the same grid) the router peaked at 33.58 GB (34.38 GB for the step) in
+69.1 min, with 40,430 violations after iteration 0 and 0 after iteration 4;
+its first two passes ran beside another build's clock tree and global
+route.
 
 What limits it
 --------------
 
-The target of 22 GB is missed by three attempts: the candidate's 33.3 GB,
+The target of 22 GB is missed by three attempts: the candidate's 33.3 GB
+(33.6 GB in the release run),
 the halved GCells' 28.5 GB at mid-pass, and both changes together at 19.4 GB
 at mid-pass but about twice the pass time and six times the violations. The
 remaining memory is the rest of each clip's content, held for about 1,008

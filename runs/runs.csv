@@ -19,3 +19,7 @@ release_1_1_candidate,release_1_1.rst,signoff,136354,21747,18968,280.6 x 216.0,,
 release_1_1,release_1_1.rst,signoff,136354,21747,18968,280.6 x 216.0,55.4,7.7,0.0,5.3,,0,0,rel11h: make signoff from a clean clone of 71fa01f with an empty build folder (209 min; detailed route 60.7 min at 47.05 GB; ECO router 42.4 min at 47.8 GB); SIGNOFF PASS (28 passed); every figure and final database (MD5 315bfffd) equal to rel11g's; core latency 345.1/250.1 ps and skew 53.9/56.4 ps at SS/FF; 7157 hold buffers; 112.4 mW; IR 2.41%; nine hand-off checksums equal to rel11g's at 71fa01f; release bars in release_1_1.rst
 base11,router_memory.rst,route,136354,,,,,,,,,0,not run,1.1 flow rebuilt through detailed route at 8f6ad5b (stage inputs of 71fa01f); detailed route 61.7 min at 45.9 GB peak (46.96 GB for the step); the M4 marker of 1.1 at (153.903 123.402) reproduced; probes gc2 dropv1 both on copies of its global-routed database
 cand12a,release_1_2.rst,signoff,136301,,,,,4.8,0.0,5.0,,0,0,make signoff from a clean clone of d95306d (grid pads on tracks; V1 cut pitch 0.54 um; ECO swaps only); detailed route 58.1 min at 33.28 GB; ECO 5 min without routing; 117 swaps; SIGNOFF FAIL on electrical (17 pins of net18202 at 0.3399 ns against 0.32 ns at SS); routing check passed; core latency 344.4/259.4 ps and skew 50.3/65.1 ps at SS/FF; 7217 hold buffers
+rel12a,release_1_2.rst,signoff,136303,21747,18954,280.6 x 216.0,55.4,8.6,0.0,5.6,,0,0,release 1.2: make signoff from a clean clone of b91a7dc with an empty build folder (3:22:37; peak 34.38 GB); detailed route 69.1 min at 33.58 GB with 0 violations; ECO 138 swaps and no router; SIGNOFF PASS (29 passed with the lock); core latency 344.2/259.4 ps and skew 50.6/65.3 ps at SS/FF; IR 2.54%/2.82%; 7217 hold buffers
+slew12,release_1_2.rst,route,,,,,,,,,,,,probes on copies of cand12a databases: net18202 had 15 loads after placement and 36 after the global-route stage removed place18202 (351.8 ps at 29 pins with global-route parasitics; 372.8 ps routed); repair_design on that database put 2 buffers on it and left no pin over 288 ps; the global-route stage with flow/grt_repair.tcl from the tree database did the same (12:48 min; 4.28 GB); the ECO stop failed the stage on the routed database (17 pins)
+rel12b,release_1_2.rst,signoff,136303,21747,18954,280.6 x 216.0,55.4,8.6,0.0,5.6,,0,0,release 1.2 second build: make signoff from another clean clone of b91a7dc with an empty build folder; run beside rel12a (05:00 to 08:13 UTC; 3:13:14; peak 32.58 GB); detailed route 73.9 min at 31.82 GB; every stage database and the final database (MD5 4143ef6b) and all nine hand-off checksums equal to rel12a's; SIGNOFF PASS (29 passed)
+rel12a_release,release_1_2.rst,signoff,,,,,,,,,,,,signoff run --release on rel12a's results (07:18:51 to 07:58:31 UTC): SIGNOFF PASS (30 passed; lock 2 of 2; record 18 of 18)

@@ -8,131 +8,130 @@ controller turns the ring round and replays the node's stored samples into the r
 The block is laid out flat in ASAP7 as `bingol_urc` at 1.0625 GHz (941 ps), with ten SRAM
 macros and `LANES` = 4.
 
-![Routed layout of the release run of 1.1](runs/release_1_1.png)
+![Routed layout of the release run of 1.2](runs/release_1_2.png)
 
 Releases are listed with their commits in doc/releases.rst. The figures below are those of
-release 1.1, commit 71fa01f: `make signoff` from a clean clone of that commit with an empty
-build folder (run rel11h, runs/release_1_1.rst) ended SIGNOFF PASS with 28 checks passed, its
-clock report met 350 ps and 80 ps in every group at SS and FF, and `signoff run --release` on
-the same results ended SIGNOFF PASS with 30 checks passed (runs/release_1_1.rst, Release bars). The commits after 71fa01f
-change only README.md, runs/ and doc/. Release 1.0 is commit 2a8f687 (runs/release_1_0.rst).
+release 1.2, commit b91a7dc: `make signoff` from a clean clone of that commit with an empty
+build folder (run rel12a, runs/release_1_2.rst) ended SIGNOFF PASS with 29 checks passed, the
+lock included; its clock report met 350 ps and 80 ps in every group at SS and FF. A second
+clean clone (run rel12b), built side by side with it, ended SIGNOFF PASS with the same final
+database and the same checksums for all nine hand-off views, and `signoff run --release` on
+rel12a's results ended SIGNOFF PASS with 30 checks passed (the lock and the record included).
+The commits after b91a7dc change only README.md, runs/ and doc/. Release 1.1 is commit 71fa01f
+(runs/release_1_1.rst) and release 1.0 is commit 2a8f687 (runs/release_1_0.rst).
 
-Release 1.2 is a candidate, not yet released (runs/release_1_2.rst). It changes the power grid
-in two places, for the routing marker of 1.1 and for the detailed router's memory
-(runs/router_memory.rst), applies the ECO stage's swaps without routing, and adds bench parts
-and proofs for the mutants that survived in 1.1 (runs/mutants_1_2.rst). Its figures below name
-their run: `base11` is 1.1's flow rebuilt through detailed routing at 8f6ad5b, and `cand12a` is
-`make signoff` from a clean clone of d95306d.
+Release 1.2 changes the power grid in two places, for the routing marker of 1.1 and for the
+detailed router's memory (runs/router_memory.rst), repairs slew again after the global-route
+stage's timing repair, applies the ECO stage's swaps without routing and stops that stage on a
+pin over the Liberty limits, and adds bench parts and proofs for the mutants that survived in
+1.1 (runs/mutants_1_2.rst).
 
 ## Targets and measured figures
 
-Figures come from the release run of 1.1 (runs/release_1_1.rst, run rel11h at commit 71fa01f).
-Release 1.0's figures are in runs/release_1_0.rst.
+Figures come from the release run of 1.2 (runs/release_1_2.rst, run rel12a at commit b91a7dc).
+The figures of 1.1 stand beside them in runs/release_1_2.rst (1.2 against 1.1); release 1.0's
+are in runs/release_1_0.rst.
 
 | Target | Specification | Measured | Check |
 |---|---|---|---|
-| Core clock, setup | 941 ps at SS, func and shift | +7.7 ps at SS, +141.6 ps at TT, +178.5 ps at FF (func); shift +5.85 ns at SS | `signoff` slack |
-| Hold | 10 ps uncertainty, no negative slack, SS and FF | +20.2 ps at SS, +12.5 ps at TT, +5.3 ps at FF, both modes (`scan_in[7]` into `u_history.entry_data[3][101]`) | `signoff` slack |
-| Core insertion delay | at most 350 ps to every flop and SRAM clock pin, SS and FF | 345.1 ps at SS (west_side), 250.1 ps at FF | `make clock-report` |
-| Core skew | at most 80 ps, SS and FF | 53.9 ps at SS, 56.4 ps at FF | `make clock-report` |
-| Gate enables | no negative slack | setup +475.6 ps, hold +218.8 ps at SS; setup +661.9 ps, hold +126.3 ps at FF (worst gate) | `make clock-report` |
-| Clock slew | 60 ps at TT | 56.5 ps at `u_history.e_wb_ready$_SDFF_PP0_/CLK` | `signoff` clocks |
-| SLVT share | at most 35% of cells | 6.6% (8,993 of 136,354 standard cells) | `make clock-report` |
-| Slew, capacitance | Liberty limits | met at every corner; worst slew 0.2896 ns at SS against 0.32 ns, capacitance 11.3 fF against 23.04 fF | `signoff` electrical |
-| Static IR drop | at most 3% per rail | 2.13% on VDD (14.9 mV), 2.41% on VSS (16.9 mV), both at `clkbuf_5_15__f_core_clk_ungated` | `signoff` ir |
-| Power | | 112.4 mW at TT on the workload, 63.2 mW of it in the SRAMs' typical views (an estimate) and 15.0 mW in the clock trees | `signoff` power |
-| Detailed routing | no violations | router converged to 0 (60.7 min, 47.05 GB); the ECO router routed two nets again to 0 in 42.4 min (47.8 GB); routing check passed (6 of 6); the 1.2 candidate (cand12a) routed to 0 in 58.1 min at 33.28 GB, routed nothing in its ECO stage, and passed the routing check with no net named in the flow | `signoff` routing |
+| Core clock, setup | 941 ps at SS, func and shift | +8.6 ps at SS, +127.1 ps at TT, +172.3 ps at FF (func); shift +5.81 ns at SS | `signoff` slack |
+| Hold | 10 ps uncertainty, no negative slack, SS and FF | +26.5 ps at SS, +14.7 ps at TT, +5.6 ps at FF, both modes (`u_comb_e.pkt_word[31]` into the east transmit SRAM's `wd_in[159]`) | `signoff` slack |
+| Core insertion delay | at most 350 ps to every flop and SRAM clock pin, SS and FF | 344.2 ps at SS (SRAMs on the ungated tree), 259.4 ps at FF | `make clock-report` |
+| Core skew | at most 80 ps, SS and FF | 50.6 ps at SS, 65.3 ps at FF | `make clock-report` |
+| Gate enables | no negative slack | setup +471.9 ps, hold +199.8 ps at SS; setup +648.8 ps, hold +120.2 ps at FF (worst gate) | `make clock-report` |
+| Clock slew | 60 ps at TT | 55.2 ps at `u_unpack_w.word_data[115]$_DFF_P_/CLK` | `signoff` clocks |
+| SLVT share | at most 35% of cells | 6.7% (9,068 of 136,303 standard cells) | `make clock-report` |
+| Slew, capacitance | Liberty limits | met at every corner; worst slew 0.2855 ns at FF against 0.32 ns, capacitance 11.98 fF against 23.04 fF; the ECO stage stops on a pin over either | `signoff` electrical |
+| Static IR drop | at most 3% per rail | 2.54% on VDD (17.8 mV, at `clkbuf_leaf_124_core_clk_ungated`), 2.82% on VSS (19.7 mV, at `clkload5`); 1.1 had 2.13% and 2.41% | `signoff` ir |
+| Power | | 112.5 mW at TT on the workload, 63.2 mW of it in the SRAMs' typical views (an estimate) and 15.0 mW in the clock trees | `signoff` power |
+| Detailed routing | no violations | router converged to 0 in 69.1 min at a peak of 33.58 GB (1.1: 60.7 min at 47.05 GB, and an ECO router of 42.4 min at 47.8 GB); the ECO stage routes nothing; routing check passed (6 of 6) with no net named in the flow; target of 22 GB missed (runs/router_memory.rst) | `signoff` routing |
 | DRC | no class beyond a stock ASAP7 block | none beyond stock | `signoff` drc |
 | LVS | clean | clean | `signoff` lvs |
 | Netlist against RTL | equal | rtl and equiv pass | `signoff` rtl, equiv |
 | Outline | fixed at RTL freeze, 284.904 x 220.320 um die | 280.584 x 216.000 um core | `signoff` placement |
-| Cells | about 50,000 | 130,903 after synthesis, 136,354 standard cells placed; doc/plan.rst splits them by unit | `signoff` size, placement |
-| Hold buffers | | 7,157 (8,035 in release 1.0) | flow logs |
+| Cells | about 50,000 | 130,903 after synthesis, 136,303 standard cells placed; doc/plan.rst splits them by unit | `signoff` size, placement |
+| Hold buffers | | 7,217 (7,157 in 1.1, 8,035 in 1.0) | flow logs |
 | Scan chains | every flop but the synchronisers, by clock domain | 12 chains; all shift in simulation on the final database, and a broken copy fails on its chain alone | `make scan-flush`, `make scan-flush-bad` |
 | Ingress rate per lane | at least 990 samples per thousand valid cycles | 1000 per lane, 4000 with 4 lanes | `signoff` bench, test=workload |
 | Testbench and netlists | every run passes | 12 runs (19 items) on the RTL, with the order and mask of finals checked per carrier and port; gatesim 24 of 24 on the synthesised and final netlists | `signoff` bench, gatesim |
-| Coverage | 90% of lines and branches | 97.9% of lines, 97.3% of branches | `signoff` coverage |
-| Mutants | 85% over all modules, 70% in control | 27 of 30 (90%), 18 of 20 (90%); on the bench of c941562, 27 of 30 and 20 of 20, and the three survivors are shown equivalent by proofs (runs/mutants_1_2.rst) | `signoff` mutants, `make mutant-proofs` |
+| Coverage | 90% of lines and branches | 98.0% of lines, 97.4% of branches | `signoff` coverage |
+| Mutants | 85% over all modules, 70% in control | 27 of 30 (90%), 20 of 20 (100%); the three survivors are shown equivalent by proofs (runs/mutants_1_2.rst) and stay counted | `signoff` mutants, `make mutant-proofs` |
 | Planted faults | each caught | replay_load_stale (the M4 fix removed) caught by the bench | `signoff` faults |
 | Ring-latency coverage | every single break in a ring of eight | 26.7 ns per crossing by hand, 28.0 ns for every break of links 0 to 6 in the model | `python3 model/ring_coverage.py --workers 4`, commit 76e4608 |
 | Protocol models | no error, each under five minutes | protocol.m 2,638,413 states in 162 s, history_pipeline.m 398,371 states in 50 s | `make model`, commit bdb2591 |
 
 ## What is closed and what is open
 
-Closed (runs/release_1_1.rst):
-- Release 1.1: `make signoff` from a clean clone of 71fa01f with an empty build folder (run
-  rel11h) ended SIGNOFF PASS, 28 checks passed, in 209 min, with the figures above;
-  `make clock-report` on its routed database met 350 ps and 80 ps in every group at SS and FF;
-  `signoff run --release` on the same results: SIGNOFF PASS, 30 checks passed (the lock and the record included).
-- Case M4 of doc/design_review.rst. The bench checks the order and mask of finals per carrier
-  on each port in every run, and 18 new parts of the finals run put a newer block of a carrier
-  against a pending final replay. On the RTL of 1.0 the part *east order history 147* fails
-  with a final of mask 00; `replay_seq` now skips a slot that the ingress has taken since its
-  scan, every run passes, and the fix's removal is a planted fault that the bench catches. The
-  Murphi model passes late partials as the RTL does, with an assertion in place of its cancel.
-- The post-route ECO stage judges its candidates in name order: three sessions on release
-  1.0's routed database wrote the same 153 swaps and database, two on the first 1.1 build's the
-  same 106, and the clean builds rel11f, rel11g and rel11h the same 55. It prints the worst
-  slack from a path search, leaves the clock network alone, may slow a launching flop for hold,
-  and routes again the nets that it lists, with a rule check round each.
-- The trunk target, which the first build of 1.1 missed at SS (358.2 ps in west_side): with the
-  region balance's 10 ps guard (a94cb15) the core's latest sink is at 345.1 ps at SS and
-  250.1 ps at FF, with 53.9 ps and 56.4 ps of skew (run rel11h).
-- Repeatable builds: rel11h and rel11g (a clean clone of a94cb15 through detailed routing, with
-  the ECO and final stages at 98c9c19 and the hand-off at 71fa01f, every stage stamp equal to
-  rel11h's) had the same databases after every stage, the same final database and the same
-  MD5 for all nine hand-off views. Since 71fa01f the GDS and the SPEF carry the date of the last
-  commit that changed a build input instead of their time of writing.
-- Releases are listed by commit in doc/releases.rst, since tags may not reach a copy.
-- CI (`bash .ci/run`, CI=true, empty HOME) on a clean clone of caee665 (the release's first
-  documents commit, whose build inputs are 71fa01f's): 9 passed, 0 failed in 1811 s.
-
-Closed for the 1.2 candidate (runs/router_memory.rst, runs/mutants_1_2.rst, runs/release_1_2.rst):
-- The detailed router's memory is read from its own lines on 1.1's rebuilt flow (base11: 61.7
-  min, peak 45.9 GB, 46.96 GB for the step) and tested by three probes on copies of its
-  global-routed database. Each routing clip holds its content until its batch of about 1,008
-  clips ends, and the largest fixed content was the grid's 4.4 million V1 cuts. With one cut
-  every 0.54 um, the candidate's router peaked at 33.3 GB (cand12a).
+Closed in release 1.2 (runs/release_1_2.rst, runs/router_memory.rst, runs/mutants_1_2.rst):
+- Release 1.2: `make signoff` from a clean clone of b91a7dc with an empty build folder (run
+  rel12a) ended SIGNOFF PASS, 29 checks passed with the lock compared, in 3:22:37 at a peak of
+  34.38 GB, with the figures above; `make clock-report` on its routed database met 350 ps and
+  80 ps in every group at SS and FF; `signoff run --release` on the same results: SIGNOFF
+  PASS, 30 checks passed (lock 2 of 2, record 18 of 18), in 39.7 min.
+- Two clean builds of one commit side by side: rel12b, a second clean clone of b91a7dc built
+  with `make signoff` from an empty folder (05:00 to 08:13 UTC, 3:13:14, peak 32.58 GB), was
+  started 66 min after rel12a so that its detailed router began after rel12a's ended. It
+  ended SIGNOFF PASS (29) with every stage's database, the final database (MD5 4143ef6b) and
+  all nine hand-off checksums equal to rel12a's. This closes the open item of 1.1, whose two
+  matching builds were not both clean builds of its commit.
+- Router memory, read from the router's own lines on 1.1's rebuilt flow (base11: 61.7 min, peak
+  45.9 GB) and tested by three one-change probes on copies of its global-routed database. Each
+  routing clip holds its content until its batch of about 1,008 clips ends, and the largest
+  fixed content was the grid's 4.4 million V1 cuts. With one cut every 0.54 um, the router of
+  rel12a peaked at 33.58 GB and the ECO stage runs no router (1.1: 47.05 GB and 47.8 GB).
 - The M4 marker of 1.1 came from off-track M4 pads in the M2 to M5 via stacks, one of which sat
-  6 nm below the wire on the next track. The stacks' M3 and M4 pads are now put on the routing
-  tracks, and no net name is written in the flow.
-- The ECO stage applies its threshold-voltage swaps after a check that each keeps the cell's
-  outline, pins and metal obstructions, and routes nothing.
+  6 nm below the wire on the next track. The stacks' M3 and M4 pads are now on the routing
+  tracks; the routing check passes and no net name is written in the flow.
+- The candidate's slew failure (cand12a, one net at 0.3399 ns against 0.32 ns at SS): the
+  global-route stage's timing repair removed a buffer and left a BUFx2 with 36 loads at
+  351.8 ps, and no design repair followed. `repair_design` now runs again after it, and the
+  ECO stage stops on any pin over the Liberty slew or capacitance limit; that stop was seen to
+  fail the stage on the candidate's routed database.
 - Mutants: two survivors of 1.1 are caught by new parts of the ports and races runs; the other
   three are shown equivalent by 1-induction proofs in Yosys (`make mutant-proofs`, each with a
   wrong mutant that fails to prove).
-- CI on a clean clone of d3c43d8: 11 passed, 0 failed in 1821 s.
+- CI (`bash .ci/run`, CI=true, empty HOME) on a clean clone of b91a7dc: 11 passed, 0 failed in
+  1851 s.
+
+Closed in earlier releases (runs/release_1_1.rst, runs/release_1_0.rst):
+- Release 1.1 (run rel11h, SIGNOFF PASS with 28 checks, `signoff run --release` with 30) and
+  release 1.0 (run release_1_0).
+- Case M4 of doc/design_review.rst. The bench checks the order and mask of finals per carrier
+  on each port in every run, and 18 parts of the finals run put a newer block of a carrier
+  against a pending final replay. `replay_seq` skips a slot that the ingress has taken since
+  its scan, and the fix's removal is a planted fault that the bench catches.
+- The post-route ECO stage judges its candidates in name order, so the same routed database
+  gives the same swaps (rel12a: 138), leaves the clock network alone and may slow a launching
+  flop for hold.
+- The trunk target: the region balance stops each delayed region 10 ps short of its target.
+- The GDS and the SPEF carry the date of the last commit that changed a build input, so two
+  builds of one commit can give the same checksums for all nine hand-off views.
+- Releases are listed by commit in doc/releases.rst, since tags may not reach a copy.
 
 Open:
-- The two builds whose hand-off checksums agree are not both clean builds of 71fa01f (see
-  above). A third clean clone of 71fa01f matched rel11h through the scan repair and was stopped
-  there: two routers of 47 GB do not fit side by side in the machine's 48 GB.
+- The router's target of 22 GB is missed: rel12a's router peaked at 33.58 GB and cand12a's at
+  33.28 GB. About 1,008 clips are held at once whatever the thread count, and about 10 GB more
+  builds up over the first pass. Halving the GCells kept a probe under 20 GB to mid-pass but
+  doubled the pass time and left six times the violations (runs/router_memory.rst). Two
+  routers do not fit side by side in the machine's 47 GB, so the two release builds were
+  started an hour apart.
+- The power grid changed for the router's memory as well as for the marker's cause, though
+  only the marker's cause was to change it. Static IR drop rose to 2.54% on VDD and 2.82% on
+  VSS (rel12a), from 2.13% and 2.41%, which leaves 0.18% to the 3% limit on VSS; the two grid
+  changes were not measured apart.
+- The sign-off's mutants check still counts three survivors (27 of 30). The proof for the
+  register ring's mutant assumes the interface's rule of one frame held behind a pending
+  response, stated on two internal signals.
 - Case R1 of doc/design_review.rst is open in part (a break on link 0 still loses a final
   from 32 ns).
 - Size: 130,903 cells after synthesis against about 50,000 planned; doc/plan.rst gives the
   split by unit and why `LANES` stays 4.
-- The margins are thin: setup +7.7 ps at SS, hold +5.3 ps at FF, and the west side's latest
-  sink is 4.9 ps inside 350 ps at SS.
-- The 1.2 candidate's sign-off (cand12a, `make signoff` 00:29 to 03:15 UTC on 2026-12-24,
-  SIGNOFF FAIL with 27 passed) failed one check, electrical: 17 loads of one net
-  (`net18202`, a BUFx2 from placement repair with 36 loads) reach 0.3399 ns at SS against
-  0.32 ns. The ECO stage, which only swaps flavours, printed the violation and went on. Its
-  other checks, routing included, passed (runs/release_1_2.rst).
-- With the 1.2 candidate's grid, static IR drop rose to 2.53% on VDD and 2.82% on VSS
-  (cand12a), from 2.13% and 2.41%, which leaves 0.18% to the 3% limit on VSS.
-- Release 1.2 is not released: the two clean builds of one commit side by side, with equal
-  checksums, have not run, and neither have the release bars of the candidate.
-- The router's target of 22 GB is missed: the candidate peaked at 33.3 GB. About 1,008 clips
-  are held at once whatever the thread count, and about 10 GB more builds up over the first
-  pass. Halving the GCells kept a probe under 20 GB to mid-pass but doubled the pass time and
-  left six times the violations (runs/router_memory.rst).
-- The sign-off's mutants check still counts three survivors (27 of 30). The proof for the
-  register ring's mutant assumes the interface's rule of one frame held behind a pending
-  response, stated on two internal signals.
+- The margins are thin: setup +8.6 ps at SS, hold +5.6 ps at FF, and the ungated tree's
+  latest SRAM clock is 5.8 ps inside 350 ps at SS.
 - The reference model does not model the head's rate of MERGEs, and a first node's replay of
   unsent blocks is not checked again at its load (runs/release_1_1.rst, Known weaknesses).
-- The record compares 1.1 with 1.0 by the first build's layout comparison; the release
-  database was not compared with 1.0's, whose build is no longer on the machine.
+- The release databases of 1.2, 1.1 and 1.0 were not compared with each other by the layout
+  comparison script; 1.1 was compared with 1.0 only through its first build.
 
 ## Using the repository
 
@@ -162,12 +161,12 @@ rumur (Debian package `rumur`), which CI does not run.
 | `make mutant-proofs-bad` | the proofs with every wrong mutant swapped in, which must fail |
 
 `build/` holds every result and is never committed. Make it a link to a cache folder if you
-want results to outlive the checkout. In the release run of 71fa01f (rel11h) `make signoff`
-took 209 min on 8 flow threads and 12 sign-off cores: 53 min to global route, detailed routing
-60.7 min at 47.05 GB, the ECO stage 50 min (its router 42.4 min at 47.8 GB), the final stage
-9 min and the sign-off steps 37 min. With the grid of the 1.2 candidate, detailed routing
-peaked at 33.3 GB (cand12a) and the ECO stage runs no router: a second detailed route does not
-fit beside it in the machine's 48 GB.
+want results to outlive the checkout. In the release run of b91a7dc (rel12a) `make signoff`
+took 3:22:37 on 8 flow threads and 12 sign-off cores, beside a second build: 61.5 min to
+global route, detailed routing 69.1 min at a peak of 33.58 GB, the ECO stage 6 min with no
+router, the final stage 6.4 min and the clock report, scan shift, hand-off and sign-off 57 min.
+A second detailed route does not fit beside the first in the machine's 47 GB; with rel12a's
+sign-off beside rel12b's detailed route, 13 GB of swap was in use when read at 06:59 UTC.
 
 ## Layout of the repository
 
