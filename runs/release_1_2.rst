@@ -19,9 +19,10 @@ Changes
   marker).
 - Power grid, for the router's memory: the M1 and M2 rails are joined by one
   V1 cut every 0.54 um instead of every 51 nm, 295,514 cuts instead of
-  4,417,132 (``runs/router_memory.rst``). The issue of 1.2 allowed grid
+  4,417,132 (``runs/router_memory.rst``). The scope of 1.2 allowed grid
   changes only for the marker's cause; this second change is made for the
-  router's memory, and IR drop was measured again (below).
+  router's memory, a deviation from that scope, and IR drop was measured
+  again (below).
 - Global-route stage: ``repair_design`` runs again after the stage's timing
   repair (flow/grt_repair.tcl), since in the candidate build the timing
   repair's buffer removal left a net over the slew limit (below, The slew
@@ -97,8 +98,8 @@ sign-off did and stopped the stage::
 Release builds
 --------------
 
-Each build is ``launch.sh NAME b91a7dc``, run by hand from the machine's
-cache folder: ``git clone`` of the project into ``/work/NAME``, a new empty
+Each build is ``launch.sh NAME b91a7dc``, a script in the machine's cache
+folder that is not part of the project: ``git clone`` of the project into ``/work/NAME``, a new empty
 build folder under ``/var/cache/bingol_urc`` linked as ``build``, and
 ``/usr/bin/time -v make signoff`` (8 flow threads, 12 sign-off cores). The
 clones sit beside the lock, so both sign-offs compared it. ``rel12b`` was
