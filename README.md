@@ -90,8 +90,8 @@ Closed in release 1.2 (runs/release_1_2.rst, runs/router_memory.rst, runs/mutant
 - Mutants: two survivors of 1.1 are caught by new parts of the ports and races runs; the other
   three are shown equivalent by 1-induction proofs in Yosys (`make mutant-proofs`, each with a
   wrong mutant that fails to prove).
-- CI (`bash .ci/run`, CI=true, empty HOME) on a clean clone of b91a7dc: 11 passed, 0 failed in
-  1851 s.
+- CI (`bash .ci/run`, CI=true, empty HOME) on clean clones of b91a7dc (11 passed, 0 failed in
+  1851 s) and of 83b6f55, the release's first documents commit (11 passed, 0 failed in 1601 s).
 
 Closed in earlier releases (runs/release_1_1.rst, runs/release_1_0.rst):
 - Release 1.1 (run rel11h, SIGNOFF PASS with 28 checks, `signoff run --release` with 30) and
