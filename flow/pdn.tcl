@@ -7,10 +7,15 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # standard cells: rails on M1 and M2, straps on M5, M6 and M7, pins on M7
+#
+# The M5 straps repeat every 7.2 um. The 2 um halos of the history SRAMs
+# leave a 16 um channel of cells between u_hist1 and u_hist2 that a 10.8 um
+# pitch fed from a single strap pair, so its rails ran up to 7.7 um to the
+# strap and set the worst static drop of both nets.
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 7.2 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 21.6 -offset 2.0
 

@@ -67,6 +67,7 @@ HOOKS_final = PRE_DENSITY_FILL_TCL POST_DENSITY_FILL_TCL PRE_FINAL_REPORT_TCL PO
 RTL_FILES = $(or $(VERILOG_FILES),$(shell python3 -c "import json; print(' '.join(json.load(open('$(REPO_DIR)/design.json'))['files']))"))
 FILES_synth = $(RTL_FILES) constraints/func.sdc flow/config.mk mk/flow.mk
 FILES_floorplan = flow/outline.tcl
+FILES_place = flow/spares.tcl flow/scan_stitch.tcl
 FILES_cts = flow/clock_balance.tcl
 FILES_scan-repair = flow/scan_repair.tcl constraints/shift.sdc
 FILES_eco = flow/eco.tcl flow/eco_apply.tcl

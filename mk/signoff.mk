@@ -52,7 +52,7 @@ signoff: final
 	@cd $(REPO_DIR) && rm -f build/signoff.status && \
 	  { $(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --record > build/signoff.log 2>&1; echo $$? > build/signoff.status; } & \
 	status=0; \
-	for step in clock-report clock-report-bad scan-flush scan-flush-bad handoff; do \
+	for step in clock-report clock-report-bad spare-report scan-flush scan-flush-bad handoff; do \
 	  $(MAKE) --no-print-directory -C $(REPO_DIR) $$step || { echo "signoff: $$step FAILED"; status=1; }; \
 	done; \
 	wait; \
