@@ -171,6 +171,8 @@ proc new_inst {master_name name x y} {
     error "Spares: no cell $master_name"
   }
   set inst [odb::dbInst_create $block $master $name]
+  [$inst findITerm VDD] connect [$block findNet VDD]
+  [$inst findITerm VSS] connect [$block findNet VSS]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   return $inst
@@ -185,7 +187,8 @@ foreach site $sites {
   set count [dict create]
   foreach {kind master number} $group_cells {
     for {set copy 0} {$copy < $number} {incr copy} {
-      set inst [new_inst $master spare_${index}_${kind}_[dict incr count $kind] $x $y]
+      dict incr count $kind
+      set inst [new_inst $master spare_${index}_${kind}_[dict get $count $kind] $x $y]
       lappend untouched $inst
       dict incr made $kind
       foreach iterm [$inst getITerms] {
