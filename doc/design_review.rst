@@ -6,7 +6,9 @@ and the plan alone. Each finding below (R1 to R10) was worked as a concrete
 case and fixed in the plan. A second reading of the plan found S1 to S6, each
 of which held for the plan and was fixed in the specification before the RTL
 was written. The Murphi models of *Protocol models* found M1 to M4
-in the rules as then written. No requirement was eased.
+in the rules as then written. The plan for a base with spare cells and a
+metal-only fix on it (releases 1.3 and 1.4) was read in the same way and
+gave E1 to E5. No requirement was eased.
 
 You select a testbench run with ``+test=NAME``. The runs are workload,
 resets, first, head, replay, break, gated, finals, races, ports,
@@ -267,6 +269,65 @@ Results). The ring coverage sweep is reported in the specification,
        port, the planted fault ``replay_load_stale``, Murphi model
        ``protocol.m``
      - release_1_1 (bench); ``make model``
+   * - E1
+     - serious
+     - A ``[frozen]`` table for the metal-only fix that held M1 and V1 would
+       fail on every reconnected pin. The check counts a via on each layer
+       that it spans, and every cell pin in this kit is on M1, so each new
+       connection changes M1 and V1.
+     - Hold V4 and every layer above it, and leave M1 to V3 free. The
+       ``base_layers`` item guards the cells.
+     - fixed in the ECO's configuration; not yet run
+     - ``[frozen]`` of signoff/bingol_urc_eco.toml
+     - none yet (release 1.4 not built)
+   * - E2
+     - serious
+     - A bench case whose live stream of the backlog block has already ended
+       before the replay scan passes on the faulty RTL, because that block
+       was marked sent before the scan read its slot.
+     - The live stream is issued after the scan has read the slot and
+       before the load, and the bench judges the first node's working
+       transmit port by the rule that it carries no block twice.
+     - fixed in the bench case
+     - break (second part, eco/backlog_case.patch), ``make eco-bench``,
+       ``make eco-bench-base``, planted fault ``replay_unsent_stale``
+     - runs/backlog_repeat.rst
+   * - E3
+     - serious
+     - Copying the whole fan-in of the registers that ``load_stale`` steers
+       from a new synthesis would need hundreds of spares, because gate and
+       net names differ between two syntheses and those registers have wide
+       selection cones.
+     - The ECO reuses every net of 1.3 whose function is unchanged and maps
+       only the new logic (the sent-bit selection and the new term of the
+       load check) onto spares near its loads, with no cell added, removed,
+       moved or resized.
+     - open (release 1.4 not built)
+     - the ECO script and the ``equiv`` check of the ECO's configuration
+     - none yet
+   * - E4
+     - serious
+     - A spare flop of the core clock used in logic of ``reg_clk``, the ring
+       transmit clock or a receive clock would make an unsynchronised
+       crossing.
+     - Spare flops on every clock that has control logic, each a sink of its
+       clock's tree and in its scan chain from the base on, with every
+       control flop within 25 um of a spare flop of its own clock.
+     - fixed in the base of release 1.3 (``flow/spares.tcl``)
+     - ``make spare-report``
+     - spares_trial (runs/release_1_3.rst)
+   * - E5
+     - serious
+     - The detailed router on the whole database moves neighbours and clock
+       wires and has no region mode. 1.1's ECO router took 42.4 min at
+       47.8 GB for two nets.
+     - Route the changed nets in a scratch session from the DEF, with every
+       other net held as special wiring, and splice their wires into the
+       database.
+     - fixed in ``eco/eco_route.tcl``; tried on a copy of 1.2
+     - the script's own check that no other net changed, seen to fail on a
+       damaged copy
+     - runs/eco_route_trial.rst (20 nets, 7 min 03 s, 8.46 GB)
 
 
 Architecture reviews in closure

@@ -341,6 +341,38 @@ the channels between the paired SRAMs carry soft placement blockages. These
 concern only the block's own flow.
 
 
+Spare cells and metal-only fixes
+--------------------------------
+
+From release 1.3 the block holds groups of spare cells, placed after global
+placement by ``flow/spares.tcl`` and sized in the specification (*Spare
+cells*). A group's cells are named ``spare_G_KIND_N`` (for example
+``spare_12_aoi22_3``), its spare flops ``spare_G_flop_CLOCK`` after the
+clock net that they were put on, and its tie cells and tie nets
+``spare_G_tie_N`` and ``spare_G_tied_N``. Every spare input is tied low.
+``make spare-report`` lists the spares by kind and gives, for each control
+unit, the largest distance from its flops to the nearest spare of each kind.
+
+A later fix uses them as follows.
+
+1. Write the RTL and bench change as a patch in eco/, and check it with
+   ``make eco-bench`` on a patched copy. The released RTL stays as it is,
+   so that ``make`` rebuilds the base database.
+2. In a script on the base's final database, disconnect each chosen spare's
+   inputs from its tie net and connect them and its output to the existing
+   nets. Reuse every net whose function is unchanged and map only the new
+   logic. Never add, remove, move or resize a cell, because each of these
+   changes a base layer. A spare flop already sits on its clock's tree and
+   in its scan chain, so use only its D and QN pins (QN also feeds the next
+   flop's scan input).
+3. Route the changed nets with ``eco/eco_route.sh`` (``ECO_IN``,
+   ``ECO_NETS``, ``ECO_OUT``). It routes them on M2 to M4 in a scratch
+   session with every other net held, splices their wires into the database
+   and stops if any other net changed (runs/eco_route_trial.rst).
+4. Sign the result off with signoff/bingol_urc_eco.toml, whose ``[frozen]``
+   table holds the base layers, the clock tree, the pins and outline, and
+   V4 and every layer above it.
+
 Known limits
 ------------
 

@@ -504,7 +504,10 @@ A first node sends LOCAL with its own bit for every block that completes. A
 member that becomes first because its working receive port broke first sends,
 oldest first and ahead of live blocks, every complete block that finished
 within REPLAY_WINDOW before the break and has not been sent in that direction
-(the backlog).
+(the backlog). The working transmit port of a first node carries each block
+(carrier and timestamp) at most once, live or in the backlog. A block that
+completes in the cycle in which the break is declared is both a live block and
+part of the backlog, and it must still leave only once.
 
 A node whose reverse receive port breaks has turned. It stops sending in the
 working direction and drops working partials. A working stream in progress
@@ -757,6 +760,79 @@ In the closure pass the extracted hold slack was +1.75 ps with this margin,
 and the flow inserted 7,318 hold buffers against 15,695 with 15 ps and the
 earlier chain order.
 
+
+Spare cells
+-----------
+
+A fix found after the base layers are committed reaches the layout through
+the metal layers only, on spare cells that the base already holds. The
+spares are sized from the first such fix, the second load check of a first
+node's backlog replay in ``replay_seq`` (see *First, turned and reverse
+nodes*), with an allowance for one fix of the same size in every other
+control unit.
+
+The fix adds one term to ``load_stale``: the sent bit of the loaded slot in
+the replay direction, for an unsent replay. That is a 32-to-1 selection on
+``dir`` and ``best_slot``, a decode of the replay kind and one more OR term.
+Synthesised alone, with and without the fix, and mapped to generic NAND,
+NOR, AOI, OAI and XOR gates, ``replay_seq`` grows from 1,852 to 1,902 cells
+(run spares_size), so a fix is taken as 50 gates. About 36 of them are the
+selection, which spares build as a tree of AOI22 and OAI22 gates with
+inverters on the select lines.
+
+The allowance is one fix of 50 gates in each of the eleven control units:
+``protection_ctrl``, ``replay_seq``, the two aligners, the two combiners,
+``reg_ring``, the two receive ports and the two transmit ports. That is 550
+gates. A spare is only of use near the logic that it joins, so reach sets
+the count rather than the allowance. Every flop of a control unit must have
+a spare group within 25 um (Manhattan) when the spares are placed, and a
+spare flop of its own clock within 25 um.
+
+Each group holds the gates below, and its inputs are tied low through tie
+cells of its own, one for every 16 pins. The gates are LVT, as is most of
+the logic, and the buffers also come in SLVT for a path near its limit. The
+spare gates and their tie cells and nets are ``dont_touch``, so that no
+repair step removes or resizes them.
+
+=====================  ====================================  =====
+Kind                   Cell                                  Count
+=====================  ====================================  =====
+Inverter               ``INVx1_ASAP7_75t_L``                 3
+NAND2                  ``NAND2x1_ASAP7_75t_L``               2
+NOR2                   ``NOR2x1_ASAP7_75t_L``                2
+AOI21, OAI21           ``AOI21x1``, ``OAI21x1`` (LVT)        1 each
+AOI22, OAI22           ``AOI22x1``, ``OAI22x1`` (LVT)        3 each
+XOR2                   ``XOR2x1_ASAP7_75t_L``                1
+Buffer                 ``BUFx2`` and ``BUFx4f`` (LVT),       3
+                       ``BUFx4f`` (SLVT)
+Tie high, tie low      ``TIEHIx1``, ``TIELOx1`` (LVT)        1 each
+=====================  ====================================  =====
+
+Groups are placed after global placement (``flow/spares.tcl``). A grid of
+30 um over the rows, outside a 4 um keep-out round each SRAM, gives the
+first groups. A group is then added on the control flop that lies farthest
+from every group, until none is farther than 25 um. So the groups are
+densest where control logic is spread between the SRAMs. Detailed placement
+then legalises each group's cells round its site.
+
+A group also gets a spare scan flop (``SDFHx1_ASAP7_75t_L``, as the design's
+flops) on each clock that has a flop within 15 um of it, and more are added
+until every control flop has a spare flop of its own clock within 25 um.
+The clocks are the ungated core clock, the four regional gates, both
+receive clocks, ``ring_tx_clk`` and ``reg_clk``. A fix in the register ring
+or a port therefore never takes a core flop, which would make an
+unsynchronised crossing. Spare flops are clock sinks of their clock and sit
+in its scan chain from the base on, with D tied low, so that a fix adds no
+sink to a tree and no flop to a chain. They are not ``dont_touch``, because
+a ``dont_touch`` sink stops the clock tree builder.
+
+On the placement of release 1.2 (run spares_trial, a copy of rel12a's
+global placement), this gave 83 groups: 39 on the grid and 44 on control
+flops. They hold 1,577 spare gates and 224 spare flops, 253.5 um2 or 1.41%
+of the standard-cell area, with 299 tie cells for their inputs. ``make
+spare-report`` reports the count, the area share and, for each control
+unit, the largest distance from any of its flops to the nearest spare of
+each kind, from the database of a run.
 
 First floorplan
 ---------------

@@ -1,0 +1,678 @@
+Bench miss of the backlog fix: the live send of the block is issued at D+17 or D+18, so its sent
+bit is set after the load and the replay sends the block again (new part of the break run 9 cycles earlier)
+
+diff -ru a/model/gen_cases.py b/model/gen_cases.py
+--- a/model/gen_cases.py	2026-12-24 14:50:54.371726341 +0000
++++ b/model/gen_cases.py	2026-12-24 14:50:54.376102089 +0000
+@@ -866,7 +866,7 @@
+     own = 3
+     edge, combined, after = 0, (5, 6), 9
+     steps = []
+-    base = 206
++    base = 197
+     for number, offset in enumerate(BACKLOG_STARTS):
+         ts = 0x50000 + 0x100 * number
+ 
+diff -ru a/tests/cases/break.hex b/tests/cases/break.hex
+--- a/tests/cases/break.hex	2026-12-24 14:50:54.373883888 +0000
++++ b/tests/cases/break.hex	2026-12-24 14:50:54.378226824 +0000
+@@ -746,150 +746,150 @@
+ 1100000000000000000000000000000000000000000000000000000000000000
+ 0b00000000000000000000000000000000000000000000000000000000000000
+ 0b01000000000000000000000000000000000000000000000000000000000000
+-05050000000000000000000000000000000000ce00000010795acac200050000
+-060100000000000000000000000001320000000e68584fd0d600050000200751
+-050600000000000000000000000000000000015000000010795a689b00050000
+-060100000000000000000000000001b40000000e6858ed89e600050000200761
+-05000000000000000000000000000000000003b2000000107959ddd100050000
+-050900000000000000000000000000000000051a00000010795c523e00050000
+-050500000000000000000000000000000000096e000000101cbbf1c200050100
+-060100000000000000000000000009d20000000e0db974d0d700050100200751
+-05060000000000000000000000000000000009f0000000101cbb539b00050100
+-06010000000000000000000000000a540000000e0db9d689e700050100200761
+-0500000000000000000000000000000000000c53000000101cb8e6d100050100
+-0509000000000000000000000000000000000dba000000101cbd693e00050100
+-050500000000000000000000000000000000120e00000010b218bcc200050200
+-060100000000000000000000000012720000000ea31a39d0d400050200200751
+-050600000000000000000000000000000000129000000010b2181e9b00050200
+-060100000000000000000000000012f40000000ea31a9b89e400050200200761
+-05000000000000000000000000000000000014f400000010b21babd100050200
+-050900000000000000000000000000000000165a00000010b21e243e00050200
+-0505000000000000000000000000000000001aae0000001050797bc200050300
+-06010000000000000000000000001b120000000e417bfed0d500050300200751
+-0506000000000000000000000000000000001b30000000105079d99b00050300
+-06010000000000000000000000001b940000000e417b5c89e500050300200761
+-0500000000000000000000000000000000001d9500000010507a6cd100050300
+-0509000000000000000000000000000000001efa00000010507fe33e00050300
+-050500000000000000000000000000000000234e00000010f7de26c200050400
+-060100000000000000000000000023b20000000ee6dca3d0d200050400200751
+-05060000000000000000000000000000000023d000000010f7de849b00050400
+-060100000000000000000000000024340000000ee6dc0189e200050400200761
+-050000000000000000000000000000000000263600000010f7dd31d100050400
+-050900000000000000000000000000000000279a00000010f7d8be3e00050400
+-0505000000000000000000000000000000002bee00000010953eedc200050500
+-06010000000000000000000000002c520000000e843c68d0d300050500200751
+-0506000000000000000000000000000000002c7000000010953e4f9b00050500
+-06010000000000000000000000002cd40000000e843cca89e300050500200761
+-0500000000000000000000000000000000002ed700000010953dfad100050500
+-050900000000000000000000000000000000303a000000109538753e00050500
+-050500000000000000000000000000000000348e00000010289fa8c200050600
+-060100000000000000000000000034f20000000e399d2dd0d000050600200751
+-050600000000000000000000000000000000351000000010289f0a9b00050600
+-060100000000000000000000000035740000000e399d8f89e000050600200761
+-050000000000000000000000000000000000377800000010289cbfd100050600
+-05090000000000000000000000000000000038da000000102899303e00050600
+-0505000000000000000000000000000000003d2e00000010cefc57c200050700
+-06010000000000000000000000003d920000000edffed2d0d100050700200751
+-0506000000000000000000000000000000003db000000010cefcf59b00050700
+-06010000000000000000000000003e140000000edffe7089e100050700200761
+-050000000000000000000000000000000000401900000010ceff40d100050700
+-050900000000000000000000000000000000417a00000010cefacf3e00050700
+-05050000000000000000000000000000000045ce000000106c5d12c200050800
+-060100000000000000000000000046320000000e7d5f97d0de00050800200751
+-0506000000000000000000000000000000004650000000106c5db09b00050800
+-060100000000000000000000000046b40000000e7d5f3589ee00050800200761
+-05000000000000000000000000000000000048b2000000106c5e05d100050800
+-0509000000000000000000000000000000004a1a000000106c5b8a3e00050800
+-0505000000000000000000000000000000004e6e0000001003bdd9c200050900
+-06010000000000000000000000004ed20000000e12bf5cd0df00050900200751
+-0506000000000000000000000000000000004ef00000001003bd7b9b00050900
+-06010000000000000000000000004f540000000e12bffe89ef00050900200761
+-05000000000000000000000000000000000051530000001003beced100050900
+-05090000000000000000000000000000000052ba0000001003bb413e00050900
+-050500000000000000000000000000000000570e00000010a12284c200050a00
+-060100000000000000000000000057720000000eb02001d0dc00050a00200751
+-050600000000000000000000000000000000579000000010a122269b00050a00
+-060100000000000000000000000057f40000000eb020a389ec00050a00200761
+-05000000000000000000000000000000000059f400000010a12193d100050a00
+-0509000000000000000000000000000000005b5a00000010a1241c3e00050a00
+-0505000000000000000000000000000000005fae00000010448343c200050b00
+-060100000000000000000000000060120000000e5581c6d0dd00050b00200751
+-0506000000000000000000000000000000006030000000104483e19b00050b00
+-060100000000000000000000000060940000000e55816489ed00050b00200761
+-050000000000000000000000000000000000629500000010448054d100050b00
+-05090000000000000000000000000000000063fa000000104485db3e00050b00
+-050500000000000000000000000000000000684e000000101ae00ec200050c00
+-060100000000000000000000000068b20000000e0be28bd0da00050c00200751
+-05060000000000000000000000000000000068d0000000101ae0ac9b00050c00
+-060100000000000000000000000069340000000e0be22989ea00050c00200761
+-0500000000000000000000000000000000006b36000000101ae319d100050c00
+-0509000000000000000000000000000000006c9a000000101ae6963e00050c00
+-05050000000000000000000000000000000070ee00000010b84135c200050d00
+-060100000000000000000000000071520000000ea943b0d0db00050d00200751
+-050600000000000000000000000000000000717000000010b841979b00050d00
+-060100000000000000000000000071d40000000ea9431289eb00050d00200761
+-05000000000000000000000000000000000073d700000010b84222d100050d00
+-050900000000000000000000000000000000753a00000010b847ad3e00050d00
+-050500000000000000000000000000000000798e000000105fa1f0c200050e00
+-060100000000000000000000000079f20000000e4ea375d0d800050e00200751
+-0506000000000000000000000000000000007a10000000105fa1529b00050e00
+-06010000000000000000000000007a740000000e4ea3d789e800050e00200761
+-0500000000000000000000000000000000007c78000000105fa2e7d100050e00
+-0509000000000000000000000000000000007dda000000105fa7683e00050e00
+-050500000000000000000000000000000000822e00000010fd06bfc200050f00
+-060100000000000000000000000082920000000eec043ad0d900050f00200751
+-05060000000000000000000000000000000082b000000010fd061d9b00050f00
+-060100000000000000000000000083140000000eec049889e900050f00200761
+-050000000000000000000000000000000000851900000010fd05a8d100050f00
+-050900000000000000000000000000000000867a00000010fd00273e00050f00
+-0505000000000000000000000000000000008ace0000001093677ac200051000
+-06010000000000000000000000008b320000000e8265ffd0c600051000200751
+-0506000000000000000000000000000000008b50000000109367d89b00051000
+-06010000000000000000000000008bb40000000e82655d89f600051000200761
+-0500000000000000000000000000000000008db20000001093646dd100051000
+-0509000000000000000000000000000000008f1a000000109361e23e00051000
+-050500000000000000000000000000000000936e0000001036c421c200051100
+-060100000000000000000000000093d20000000e27c6a4d0c700051100200751
+-05060000000000000000000000000000000093f00000001036c4839b00051100
+-060100000000000000000000000094540000000e27c60689f700051100200761
+-05000000000000000000000000000000000096530000001036c736d100051100
+-05090000000000000000000000000000000097ba0000001036c2b93e00051100
+-0505000000000000000000000000000000009c0e00000010d424ecc200051200
+-06010000000000000000000000009c720000000ec52669d0c400051200200751
+-0506000000000000000000000000000000009c9000000010d4244e9b00051200
+-06010000000000000000000000009cf40000000ec526cb89f400051200200761
+-0500000000000000000000000000000000009ef400000010d427fbd100051200
+-050900000000000000000000000000000000a05a00000010d422743e00051200
+-050500000000000000000000000000000000a4ae000000106b85abc200051300
+-0601000000000000000000000000a5120000000e7a872ed0c500051300200751
+-050600000000000000000000000000000000a530000000106b85099b00051300
+-0601000000000000000000000000a5940000000e7a878c89f500051300200761
+-050000000000000000000000000000000000a795000000106b86bcd100051300
+-050900000000000000000000000000000000a8fa000000106b83333e00051300
+-050500000000000000000000000000000000ad4e0000001009ea56c200051400
+-0601000000000000000000000000adb20000000e18e8d3d0c200051400200751
+-050600000000000000000000000000000000add00000001009eaf49b00051400
+-0601000000000000000000000000ae340000000e18e87189f200051400200761
+-050000000000000000000000000000000000b0360000001009e941d100051400
+-050900000000000000000000000000000000b19a0000001009ecce3e00051400
+-050500000000000000000000000000000000b5ee00000010af4b1dc200051500
+-0601000000000000000000000000b6520000000ebe4998d0c300051500200751
+-050600000000000000000000000000000000b67000000010af4bbf9b00051500
+-0601000000000000000000000000b6d40000000ebe493a89f300051500200761
+-050000000000000000000000000000000000b8d700000010af480ad100051500
+-050900000000000000000000000000000000ba3a00000010af4d853e00051500
+-050500000000000000000000000000000000be8e0000001042abd8c200051600
+-0601000000000000000000000000bef20000000e53a95dd0c000051600200751
+-050600000000000000000000000000000000bf100000001042ab7a9b00051600
+-0601000000000000000000000000bf740000000e53a9ff89f000051600200761
+-050000000000000000000000000000000000c1780000001042a8cfd100051600
+-050900000000000000000000000000000000c2da0000001042ad403e00051600
+-050500000000000000000000000000000000c72e00000010e00887c200051700
+-0601000000000000000000000000c7920000000ef10a02d0c100051700200751
+-050600000000000000000000000000000000c7b000000010e008259b00051700
+-0601000000000000000000000000c8140000000ef10aa089f100051700200761
+-050000000000000000000000000000000000ca1900000010e00b90d100051700
+-050900000000000000000000000000000000cb7a00000010e00e1f3e00051700
++05050000000000000000000000000000000000c500000010795acac200050000
++060100000000000000000000000001290000000e68584fd0d600050000200751
++050600000000000000000000000000000000014700000010795a689b00050000
++060100000000000000000000000001ab0000000e6858ed89e600050000200761
++05000000000000000000000000000000000003a9000000107959ddd100050000
++050900000000000000000000000000000000051100000010795c523e00050000
++0505000000000000000000000000000000000965000000101cbbf1c200050100
++060100000000000000000000000009c90000000e0db974d0d700050100200751
++05060000000000000000000000000000000009e7000000101cbb539b00050100
++06010000000000000000000000000a4b0000000e0db9d689e700050100200761
++0500000000000000000000000000000000000c4a000000101cb8e6d100050100
++0509000000000000000000000000000000000db1000000101cbd693e00050100
++050500000000000000000000000000000000120500000010b218bcc200050200
++060100000000000000000000000012690000000ea31a39d0d400050200200751
++050600000000000000000000000000000000128700000010b2181e9b00050200
++060100000000000000000000000012eb0000000ea31a9b89e400050200200761
++05000000000000000000000000000000000014eb00000010b21babd100050200
++050900000000000000000000000000000000165100000010b21e243e00050200
++0505000000000000000000000000000000001aa50000001050797bc200050300
++06010000000000000000000000001b090000000e417bfed0d500050300200751
++0506000000000000000000000000000000001b27000000105079d99b00050300
++06010000000000000000000000001b8b0000000e417b5c89e500050300200761
++0500000000000000000000000000000000001d8c00000010507a6cd100050300
++0509000000000000000000000000000000001ef100000010507fe33e00050300
++050500000000000000000000000000000000234500000010f7de26c200050400
++060100000000000000000000000023a90000000ee6dca3d0d200050400200751
++05060000000000000000000000000000000023c700000010f7de849b00050400
++0601000000000000000000000000242b0000000ee6dc0189e200050400200761
++050000000000000000000000000000000000262d00000010f7dd31d100050400
++050900000000000000000000000000000000279100000010f7d8be3e00050400
++0505000000000000000000000000000000002be500000010953eedc200050500
++06010000000000000000000000002c490000000e843c68d0d300050500200751
++0506000000000000000000000000000000002c6700000010953e4f9b00050500
++06010000000000000000000000002ccb0000000e843cca89e300050500200761
++0500000000000000000000000000000000002ece00000010953dfad100050500
++0509000000000000000000000000000000003031000000109538753e00050500
++050500000000000000000000000000000000348500000010289fa8c200050600
++060100000000000000000000000034e90000000e399d2dd0d000050600200751
++050600000000000000000000000000000000350700000010289f0a9b00050600
++0601000000000000000000000000356b0000000e399d8f89e000050600200761
++050000000000000000000000000000000000376f00000010289cbfd100050600
++05090000000000000000000000000000000038d1000000102899303e00050600
++0505000000000000000000000000000000003d2500000010cefc57c200050700
++06010000000000000000000000003d890000000edffed2d0d100050700200751
++0506000000000000000000000000000000003da700000010cefcf59b00050700
++06010000000000000000000000003e0b0000000edffe7089e100050700200761
++050000000000000000000000000000000000401000000010ceff40d100050700
++050900000000000000000000000000000000417100000010cefacf3e00050700
++05050000000000000000000000000000000045c5000000106c5d12c200050800
++060100000000000000000000000046290000000e7d5f97d0de00050800200751
++0506000000000000000000000000000000004647000000106c5db09b00050800
++060100000000000000000000000046ab0000000e7d5f3589ee00050800200761
++05000000000000000000000000000000000048a9000000106c5e05d100050800
++0509000000000000000000000000000000004a11000000106c5b8a3e00050800
++0505000000000000000000000000000000004e650000001003bdd9c200050900
++06010000000000000000000000004ec90000000e12bf5cd0df00050900200751
++0506000000000000000000000000000000004ee70000001003bd7b9b00050900
++06010000000000000000000000004f4b0000000e12bffe89ef00050900200761
++050000000000000000000000000000000000514a0000001003beced100050900
++05090000000000000000000000000000000052b10000001003bb413e00050900
++050500000000000000000000000000000000570500000010a12284c200050a00
++060100000000000000000000000057690000000eb02001d0dc00050a00200751
++050600000000000000000000000000000000578700000010a122269b00050a00
++060100000000000000000000000057eb0000000eb020a389ec00050a00200761
++05000000000000000000000000000000000059eb00000010a12193d100050a00
++0509000000000000000000000000000000005b5100000010a1241c3e00050a00
++0505000000000000000000000000000000005fa500000010448343c200050b00
++060100000000000000000000000060090000000e5581c6d0dd00050b00200751
++0506000000000000000000000000000000006027000000104483e19b00050b00
++0601000000000000000000000000608b0000000e55816489ed00050b00200761
++050000000000000000000000000000000000628c00000010448054d100050b00
++05090000000000000000000000000000000063f1000000104485db3e00050b00
++0505000000000000000000000000000000006845000000101ae00ec200050c00
++060100000000000000000000000068a90000000e0be28bd0da00050c00200751
++05060000000000000000000000000000000068c7000000101ae0ac9b00050c00
++0601000000000000000000000000692b0000000e0be22989ea00050c00200761
++0500000000000000000000000000000000006b2d000000101ae319d100050c00
++0509000000000000000000000000000000006c91000000101ae6963e00050c00
++05050000000000000000000000000000000070e500000010b84135c200050d00
++060100000000000000000000000071490000000ea943b0d0db00050d00200751
++050600000000000000000000000000000000716700000010b841979b00050d00
++060100000000000000000000000071cb0000000ea9431289eb00050d00200761
++05000000000000000000000000000000000073ce00000010b84222d100050d00
++050900000000000000000000000000000000753100000010b847ad3e00050d00
++0505000000000000000000000000000000007985000000105fa1f0c200050e00
++060100000000000000000000000079e90000000e4ea375d0d800050e00200751
++0506000000000000000000000000000000007a07000000105fa1529b00050e00
++06010000000000000000000000007a6b0000000e4ea3d789e800050e00200761
++0500000000000000000000000000000000007c6f000000105fa2e7d100050e00
++0509000000000000000000000000000000007dd1000000105fa7683e00050e00
++050500000000000000000000000000000000822500000010fd06bfc200050f00
++060100000000000000000000000082890000000eec043ad0d900050f00200751
++05060000000000000000000000000000000082a700000010fd061d9b00050f00
++0601000000000000000000000000830b0000000eec049889e900050f00200761
++050000000000000000000000000000000000851000000010fd05a8d100050f00
++050900000000000000000000000000000000867100000010fd00273e00050f00
++0505000000000000000000000000000000008ac50000001093677ac200051000
++06010000000000000000000000008b290000000e8265ffd0c600051000200751
++0506000000000000000000000000000000008b47000000109367d89b00051000
++06010000000000000000000000008bab0000000e82655d89f600051000200761
++0500000000000000000000000000000000008da90000001093646dd100051000
++0509000000000000000000000000000000008f11000000109361e23e00051000
++05050000000000000000000000000000000093650000001036c421c200051100
++060100000000000000000000000093c90000000e27c6a4d0c700051100200751
++05060000000000000000000000000000000093e70000001036c4839b00051100
++0601000000000000000000000000944b0000000e27c60689f700051100200761
++050000000000000000000000000000000000964a0000001036c736d100051100
++05090000000000000000000000000000000097b10000001036c2b93e00051100
++0505000000000000000000000000000000009c0500000010d424ecc200051200
++06010000000000000000000000009c690000000ec52669d0c400051200200751
++0506000000000000000000000000000000009c8700000010d4244e9b00051200
++06010000000000000000000000009ceb0000000ec526cb89f400051200200761
++0500000000000000000000000000000000009eeb00000010d427fbd100051200
++050900000000000000000000000000000000a05100000010d422743e00051200
++050500000000000000000000000000000000a4a5000000106b85abc200051300
++0601000000000000000000000000a5090000000e7a872ed0c500051300200751
++050600000000000000000000000000000000a527000000106b85099b00051300
++0601000000000000000000000000a58b0000000e7a878c89f500051300200761
++050000000000000000000000000000000000a78c000000106b86bcd100051300
++050900000000000000000000000000000000a8f1000000106b83333e00051300
++050500000000000000000000000000000000ad450000001009ea56c200051400
++0601000000000000000000000000ada90000000e18e8d3d0c200051400200751
++050600000000000000000000000000000000adc70000001009eaf49b00051400
++0601000000000000000000000000ae2b0000000e18e87189f200051400200761
++050000000000000000000000000000000000b02d0000001009e941d100051400
++050900000000000000000000000000000000b1910000001009ecce3e00051400
++050500000000000000000000000000000000b5e500000010af4b1dc200051500
++0601000000000000000000000000b6490000000ebe4998d0c300051500200751
++050600000000000000000000000000000000b66700000010af4bbf9b00051500
++0601000000000000000000000000b6cb0000000ebe493a89f300051500200761
++050000000000000000000000000000000000b8ce00000010af480ad100051500
++050900000000000000000000000000000000ba3100000010af4d853e00051500
++050500000000000000000000000000000000be850000001042abd8c200051600
++0601000000000000000000000000bee90000000e53a95dd0c000051600200751
++050600000000000000000000000000000000bf070000001042ab7a9b00051600
++0601000000000000000000000000bf6b0000000e53a9ff89f000051600200761
++050000000000000000000000000000000000c16f0000001042a8cfd100051600
++050900000000000000000000000000000000c2d10000001042ad403e00051600
++050500000000000000000000000000000000c72500000010e00887c200051700
++0601000000000000000000000000c7890000000ef10a02d0c100051700200751
++050600000000000000000000000000000000c7a700000010e008259b00051700
++0601000000000000000000000000c80b0000000ef10aa089f100051700200761
++050000000000000000000000000000000000ca1000000010e00b90d100051700
++050900000000000000000000000000000000cb7100000010e00e1f3e00051700
+ 070000000000000000000000000000140000001400000000de00050000200f51
+ 1fb6f22de6c9085fda4e067cdc520a770819e28df1f6ffacf2a4faa00cb6e9f8
+ 0199e108f0c5fea312c2efdaec84f8160e87040923320b200d98f7461d0719c5
+@@ -4060,268 +4060,268 @@
+ 0b6d0484f82d0ffff94dfed6f4eff6c40db3069ff2bc0d67f5bd0fd6fd5efe4b
+ 1600000000000000000000000000000000000000000000000000000000000001
+ 0c0000006261636b6c6f672074727920303a20736f6220323430000000000000
+-02000000000000000000000000000000000000000000000000000000000002c2
++02000000000000000000000000000000000000000000000000000000000002b9
+ 0b01000000000000000000000000000000000000000000000000000000000002
+ 0a01000000000000000000000000000000000000000000000000000000000001
+-020000000000000000000000000000000000000000000000000000000000042a
++0200000000000000000000000000000000000000000000000000000000000421
+ 0b01000000000000000000000000000000000000000000000000000000000001
+-020000000000000000000000000000000000000000000000000000000000070e
++0200000000000000000000000000000000000000000000000000000000000705
+ 0b01000000000000000000000000000000000000000000000000000000000002
+ 0a01000000000000000000000000000000000000000000000000000000000000
+-02000000000000000000000000000000000000000000000000000000000007d6
++02000000000000000000000000000000000000000000000000000000000007cd
+ 0b01000000000000000000000000000000000000000000000000000000000000
+ 0c0000006261636b6c6f672074727920313a20736f6220323431000000000000
+-0200000000000000000000000000000000000000000000000000000000000b62
++0200000000000000000000000000000000000000000000000000000000000b59
+ 0b01000000000000000000000000000000000000000000000000000000000002
+ 0a01000000000000000000000000000000000000000000000000000000000001
+-0200000000000000000000000000000000000000000000000000000000000cca
++0200000000000000000000000000000000000000000000000000000000000cc1
+ 0b01000000000000000000000000000000000000000000000000000000000001
+-0200000000000000000000000000000000000000000000000000000000000fae
++0200000000000000000000000000000000000000000000000000000000000fa5
+ 0b01000000000000000000000000000000000000000000000000000000000002
+ 0a01000000000000000000000000000000000000000000000000000000000000
+-0200000000000000000000000000000000000000000000000000000000001076
++020000000000000000000000000000000000000000000000000000000000106d
+ 0b01000000000000000000000000000000000000000000000000000000000000
+ 0c0000006261636b6c6f672074727920323a20736f6220323432000000000000
+-0200000000000000000000000000000000000000000000000000000000001402
++02000000000000000000000000000000000000000000000000000000000013f9
+ 0b01000000000000000000000000000000000000000000000000000000000002
+ 0a01000000000000000000000000000000000000000000000000000000000001
+-020000000000000000000000000000000000000000000000000000000000156a
++0200000000000000000000000000000000000000000000000000000000001561
+ 0b01000000000000000000000000000000000000000000000000000000000001
+-020000000000000000000000000000000000000000000000000000000000184e
++0200000000000000000000000000000000000000000000000000000000001845
+ 0b01000000000000000000000000000000000000000000000000000000000002
+ 0a01000000000000000000000000000000000000000000000000000000000000
+-0200000000000000000000000000000000000000000000000000000000001916
++020000000000000000000000000000000000000000000000000000000000190d
+ 0b01000000000000000000000000000000000000000000000000000000000000
+ 0c0000006261636b6c6f672074727920333a20736f6220323433000000000000
+-0200000000000000000000000000000000000000000000000000000000001ca2
++0200000000000000000000000000000000000000000000000000000000001c99
+ 0b01000000000000000000000000000000000000000000000000000000000002
+ 0a01000000000000000000000000000000000000000000000000000000000001
+-0200000000000000000000000000000000000000000000000000000000001e0a
++0200000000000000000000000000000000000000000000000000000000001e01
+ 0b01000000000000000000000000000000000000000000000000000000000001
+-02000000000000000000000000000000000000000000000000000000000020ee
++02000000000000000000000000000000000000000000000000000000000020e5
+ 0b01000000000000000000000000000000000000000000000000000000000002
+ 0a01000000000000000000000000000000000000000000000000000000000000
+-02000000000000000000000000000000000000000000000000000000000021b6
++02000000000000000000000000000000000000000000000000000000000021ad
+ 0b01000000000000000000000000000000000000000000000000000000000000
+ 0c0000006261636b6c6f672074727920343a20736f6220323434000000000000
+-0200000000000000000000000000000000000000000000000000000000002542
++0200000000000000000000000000000000000000000000000000000000002539
+ 0b01000000000000000000000000000000000000000000000000000000000002
+ 0a01000000000000000000000000000000000000000000000000000000000001
+-02000000000000000000000000000000000000000000000000000000000026aa
++02000000000000000000000000000000000000000000000000000000000026a1
+ 0b01000000000000000000000000000000000000000000000000000000000001
+-020000000000000000000000000000000000000000000000000000000000298e
++0200000000000000000000000000000000000000000000000000000000002985
+ 0b01000000000000000000000000000000000000000000000000000000000002
+ 0a01000000000000000000000000000000000000000000000000000000000000
+-0200000000000000000000000000000000000000000000000000000000002a56
++0200000000000000000000000000000000000000000000000000000000002a4d
+ 0b01000000000000000000000000000000000000000000000000000000000000
+ 0c0000006261636b6c6f672074727920353a20736f6220323435000000000000
+-0200000000000000000000000000000000000000000000000000000000002de2
++0200000000000000000000000000000000000000000000000000000000002dd9
+ 0b01000000000000000000000000000000000000000000000000000000000002
+ 0a01000000000000000000000000000000000000000000000000000000000001
+-0200000000000000000000000000000000000000000000000000000000002f4a
++0200000000000000000000000000000000000000000000000000000000002f41
+ 0b01000000000000000000000000000000000000000000000000000000000001
+-020000000000000000000000000000000000000000000000000000000000322e
++0200000000000000000000000000000000000000000000000000000000003225
+ 0b01000000000000000000000000000000000000000000000000000000000002
+ 0a01000000000000000000000000000000000000000000000000000000000000
+-02000000000000000000000000000000000000000000000000000000000032f6
++02000000000000000000000000000000000000000000000000000000000032ed
+ 0b01000000000000000000000000000000000000000000000000000000000000
+ 0c0000006261636b6c6f672074727920363a20736f6220323436000000000000
+-0200000000000000000000000000000000000000000000000000000000003682
++0200000000000000000000000000000000000000000000000000000000003679
+ 0b01000000000000000000000000000000000000000000000000000000000002
+ 0a01000000000000000000000000000000000000000000000000000000000001
+-02000000000000000000000000000000000000000000000000000000000037ea
++02000000000000000000000000000000000000000000000000000000000037e1
+ 0b01000000000000000000000000000000000000000000000000000000000001
+-0200000000000000000000000000000000000000000000000000000000003ace
++0200000000000000000000000000000000000000000000000000000000003ac5
+ 0b01000000000000000000000000000000000000000000000000000000000002
+ 0a01000000000000000000000000000000000000000000000000000000000000
+-0200000000000000000000000000000000000000000000000000000000003b96
++0200000000000000000000000000000000000000000000000000000000003b8d
+ 0b01000000000000000000000000000000000000000000000000000000000000
+ 0c0000006261636b6c6f672074727920373a20736f6220323437000000000000
+-0200000000000000000000000000000000000000000000000000000000003f22
++0200000000000000000000000000000000000000000000000000000000003f19
+ 0b01000000000000000000000000000000000000000000000000000000000002
+ 0a01000000000000000000000000000000000000000000000000000000000001
+-020000000000000000000000000000000000000000000000000000000000408a
++0200000000000000000000000000000000000000000000000000000000004081
+ 0b01000000000000000000000000000000000000000000000000000000000001
+-020000000000000000000000000000000000000000000000000000000000436e
++0200000000000000000000000000000000000000000000000000000000004365
+ 0b01000000000000000000000000000000000000000000000000000000000002
+ 0a01000000000000000000000000000000000000000000000000000000000000
+-0200000000000000000000000000000000000000000000000000000000004436
++020000000000000000000000000000000000000000000000000000000000442d
+ 0b01000000000000000000000000000000000000000000000000000000000000
+ 0c0000006261636b6c6f672074727920383a20736f6220323430000000000000
+-02000000000000000000000000000000000000000000000000000000000047c2
++02000000000000000000000000000000000000000000000000000000000047b9
+ 0b01000000000000000000000000000000000000000000000000000000000002
+ 0a01000000000000000000000000000000000000000000000000000000000001
+-020000000000000000000000000000000000000000000000000000000000492a
++0200000000000000000000000000000000000000000000000000000000004921
+ 0b01000000000000000000000000000000000000000000000000000000000001
+-0200000000000000000000000000000000000000000000000000000000004c0e
++0200000000000000000000000000000000000000000000000000000000004c05
+ 0b01000000000000000000000000000000000000000000000000000000000002
+ 0a01000000000000000000000000000000000000000000000000000000000000
+-0200000000000000000000000000000000000000000000000000000000004cd6
++0200000000000000000000000000000000000000000000000000000000004ccd
+ 0b01000000000000000000000000000000000000000000000000000000000000
+ 0c0000006261636b6c6f672074727920393a20736f6220323431000000000000
+-0200000000000000000000000000000000000000000000000000000000005062
++0200000000000000000000000000000000000000000000000000000000005059
+ 0b01000000000000000000000000000000000000000000000000000000000002
+ 0a01000000000000000000000000000000000000000000000000000000000001
+-02000000000000000000000000000000000000000000000000000000000051ca
++02000000000000000000000000000000000000000000000000000000000051c1
+ 0b01000000000000000000000000000000000000000000000000000000000001
+-02000000000000000000000000000000000000000000000000000000000054ae
++02000000000000000000000000000000000000000000000000000000000054a5
+ 0b01000000000000000000000000000000000000000000000000000000000002
+ 0a01000000000000000000000000000000000000000000000000000000000000
+-0200000000000000000000000000000000000000000000000000000000005576
++020000000000000000000000000000000000000000000000000000000000556d
+ 0b01000000000000000000000000000000000000000000000000000000000000
+ 0c0000006261636b6c6f67207472792031303a20736f62203234320000000000
+-0200000000000000000000000000000000000000000000000000000000005902
++02000000000000000000000000000000000000000000000000000000000058f9
+ 0b01000000000000000000000000000000000000000000000000000000000002
+ 0a01000000000000000000000000000000000000000000000000000000000001
+-0200000000000000000000000000000000000000000000000000000000005a6a
++0200000000000000000000000000000000000000000000000000000000005a61
+ 0b01000000000000000000000000000000000000000000000000000000000001
+-0200000000000000000000000000000000000000000000000000000000005d4e
++0200000000000000000000000000000000000000000000000000000000005d45
+ 0b01000000000000000000000000000000000000000000000000000000000002
+ 0a01000000000000000000000000000000000000000000000000000000000000
+-0200000000000000000000000000000000000000000000000000000000005e16
++0200000000000000000000000000000000000000000000000000000000005e0d
+ 0b01000000000000000000000000000000000000000000000000000000000000
+ 0c0000006261636b6c6f67207472792031313a20736f62203234330000000000
+-02000000000000000000000000000000000000000000000000000000000061a2
++0200000000000000000000000000000000000000000000000000000000006199
+ 0b01000000000000000000000000000000000000000000000000000000000002
+ 0a01000000000000000000000000000000000000000000000000000000000001
+-020000000000000000000000000000000000000000000000000000000000630a
++0200000000000000000000000000000000000000000000000000000000006301
+ 0b01000000000000000000000000000000000000000000000000000000000001
+-02000000000000000000000000000000000000000000000000000000000065ee
++02000000000000000000000000000000000000000000000000000000000065e5
+ 0b01000000000000000000000000000000000000000000000000000000000002
+ 0a01000000000000000000000000000000000000000000000000000000000000
+-02000000000000000000000000000000000000000000000000000000000066b6
++02000000000000000000000000000000000000000000000000000000000066ad
+ 0b01000000000000000000000000000000000000000000000000000000000000
+ 0c0000006261636b6c6f67207472792031323a20736f62203234340000000000
+-0200000000000000000000000000000000000000000000000000000000006a42
++0200000000000000000000000000000000000000000000000000000000006a39
+ 0b01000000000000000000000000000000000000000000000000000000000002
+ 0a01000000000000000000000000000000000000000000000000000000000001
+-0200000000000000000000000000000000000000000000000000000000006baa
++0200000000000000000000000000000000000000000000000000000000006ba1
+ 0b01000000000000000000000000000000000000000000000000000000000001
+-0200000000000000000000000000000000000000000000000000000000006e8e
++0200000000000000000000000000000000000000000000000000000000006e85
+ 0b01000000000000000000000000000000000000000000000000000000000002
+ 0a01000000000000000000000000000000000000000000000000000000000000
+-0200000000000000000000000000000000000000000000000000000000006f56
++0200000000000000000000000000000000000000000000000000000000006f4d
+ 0b01000000000000000000000000000000000000000000000000000000000000
+ 0c0000006261636b6c6f67207472792031333a20736f62203234350000000000
+-02000000000000000000000000000000000000000000000000000000000072e2
++02000000000000000000000000000000000000000000000000000000000072d9
+ 0b01000000000000000000000000000000000000000000000000000000000002
+ 0a01000000000000000000000000000000000000000000000000000000000001
+-020000000000000000000000000000000000000000000000000000000000744a
++0200000000000000000000000000000000000000000000000000000000007441
+ 0b01000000000000000000000000000000000000000000000000000000000001
+-020000000000000000000000000000000000000000000000000000000000772e
++0200000000000000000000000000000000000000000000000000000000007725
+ 0b01000000000000000000000000000000000000000000000000000000000002
+ 0a01000000000000000000000000000000000000000000000000000000000000
+-02000000000000000000000000000000000000000000000000000000000077f6
++02000000000000000000000000000000000000000000000000000000000077ed
+ 0b01000000000000000000000000000000000000000000000000000000000000
+ 0c0000006261636b6c6f67207472792031343a20736f62203234360000000000
+-0200000000000000000000000000000000000000000000000000000000007b82
++0200000000000000000000000000000000000000000000000000000000007b79
+ 0b01000000000000000000000000000000000000000000000000000000000002
+ 0a01000000000000000000000000000000000000000000000000000000000001
+-0200000000000000000000000000000000000000000000000000000000007cea
++0200000000000000000000000000000000000000000000000000000000007ce1
+ 0b01000000000000000000000000000000000000000000000000000000000001
+-0200000000000000000000000000000000000000000000000000000000007fce
++0200000000000000000000000000000000000000000000000000000000007fc5
+ 0b01000000000000000000000000000000000000000000000000000000000002
+ 0a01000000000000000000000000000000000000000000000000000000000000
+-0200000000000000000000000000000000000000000000000000000000008096
++020000000000000000000000000000000000000000000000000000000000808d
+ 0b01000000000000000000000000000000000000000000000000000000000000
+ 0c0000006261636b6c6f67207472792031353a20736f62203234370000000000
+-0200000000000000000000000000000000000000000000000000000000008422
++0200000000000000000000000000000000000000000000000000000000008419
+ 0b01000000000000000000000000000000000000000000000000000000000002
+ 0a01000000000000000000000000000000000000000000000000000000000001
+-020000000000000000000000000000000000000000000000000000000000858a
++0200000000000000000000000000000000000000000000000000000000008581
+ 0b01000000000000000000000000000000000000000000000000000000000001
+-020000000000000000000000000000000000000000000000000000000000886e
++0200000000000000000000000000000000000000000000000000000000008865
+ 0b01000000000000000000000000000000000000000000000000000000000002
+ 0a01000000000000000000000000000000000000000000000000000000000000
+-0200000000000000000000000000000000000000000000000000000000008936
++020000000000000000000000000000000000000000000000000000000000892d
+ 0b01000000000000000000000000000000000000000000000000000000000000
+ 0c0000006261636b6c6f67207472792031363a20736f62203234300000000000
+-0200000000000000000000000000000000000000000000000000000000008cc2
++0200000000000000000000000000000000000000000000000000000000008cb9
+ 0b01000000000000000000000000000000000000000000000000000000000002
+ 0a01000000000000000000000000000000000000000000000000000000000001
+-0200000000000000000000000000000000000000000000000000000000008e2a
++0200000000000000000000000000000000000000000000000000000000008e21
+ 0b01000000000000000000000000000000000000000000000000000000000001
+-020000000000000000000000000000000000000000000000000000000000910e
++0200000000000000000000000000000000000000000000000000000000009105
+ 0b01000000000000000000000000000000000000000000000000000000000002
+ 0a01000000000000000000000000000000000000000000000000000000000000
+-02000000000000000000000000000000000000000000000000000000000091d6
++02000000000000000000000000000000000000000000000000000000000091cd
+ 0b01000000000000000000000000000000000000000000000000000000000000
+ 0c0000006261636b6c6f67207472792031373a20736f62203234310000000000
+-0200000000000000000000000000000000000000000000000000000000009562
++0200000000000000000000000000000000000000000000000000000000009559
+ 0b01000000000000000000000000000000000000000000000000000000000002
+ 0a01000000000000000000000000000000000000000000000000000000000001
+-02000000000000000000000000000000000000000000000000000000000096ca
++02000000000000000000000000000000000000000000000000000000000096c1
+ 0b01000000000000000000000000000000000000000000000000000000000001
+-02000000000000000000000000000000000000000000000000000000000099ae
++02000000000000000000000000000000000000000000000000000000000099a5
+ 0b01000000000000000000000000000000000000000000000000000000000002
+ 0a01000000000000000000000000000000000000000000000000000000000000
+-0200000000000000000000000000000000000000000000000000000000009a76
++0200000000000000000000000000000000000000000000000000000000009a6d
+ 0b01000000000000000000000000000000000000000000000000000000000000
+ 0c0000006261636b6c6f67207472792031383a20736f62203234320000000000
+-0200000000000000000000000000000000000000000000000000000000009e02
++0200000000000000000000000000000000000000000000000000000000009df9
+ 0b01000000000000000000000000000000000000000000000000000000000002
+ 0a01000000000000000000000000000000000000000000000000000000000001
+-0200000000000000000000000000000000000000000000000000000000009f6a
++0200000000000000000000000000000000000000000000000000000000009f61
+ 0b01000000000000000000000000000000000000000000000000000000000001
+-020000000000000000000000000000000000000000000000000000000000a24e
++020000000000000000000000000000000000000000000000000000000000a245
+ 0b01000000000000000000000000000000000000000000000000000000000002
+ 0a01000000000000000000000000000000000000000000000000000000000000
+-020000000000000000000000000000000000000000000000000000000000a316
++020000000000000000000000000000000000000000000000000000000000a30d
+ 0b01000000000000000000000000000000000000000000000000000000000000
+ 0c0000006261636b6c6f67207472792031393a20736f62203234330000000000
+-020000000000000000000000000000000000000000000000000000000000a6a2
++020000000000000000000000000000000000000000000000000000000000a699
+ 0b01000000000000000000000000000000000000000000000000000000000002
+ 0a01000000000000000000000000000000000000000000000000000000000001
+-020000000000000000000000000000000000000000000000000000000000a80a
++020000000000000000000000000000000000000000000000000000000000a801
+ 0b01000000000000000000000000000000000000000000000000000000000001
+-020000000000000000000000000000000000000000000000000000000000aaee
++020000000000000000000000000000000000000000000000000000000000aae5
+ 0b01000000000000000000000000000000000000000000000000000000000002
+ 0a01000000000000000000000000000000000000000000000000000000000000
+-020000000000000000000000000000000000000000000000000000000000abb6
++020000000000000000000000000000000000000000000000000000000000abad
+ 0b01000000000000000000000000000000000000000000000000000000000000
+ 0c0000006261636b6c6f67207472792032303a20736f62203234340000000000
+-020000000000000000000000000000000000000000000000000000000000af42
++020000000000000000000000000000000000000000000000000000000000af39
+ 0b01000000000000000000000000000000000000000000000000000000000002
+ 0a01000000000000000000000000000000000000000000000000000000000001
+-020000000000000000000000000000000000000000000000000000000000b0aa
++020000000000000000000000000000000000000000000000000000000000b0a1
+ 0b01000000000000000000000000000000000000000000000000000000000001
+-020000000000000000000000000000000000000000000000000000000000b38e
++020000000000000000000000000000000000000000000000000000000000b385
+ 0b01000000000000000000000000000000000000000000000000000000000002
+ 0a01000000000000000000000000000000000000000000000000000000000000
+-020000000000000000000000000000000000000000000000000000000000b456
++020000000000000000000000000000000000000000000000000000000000b44d
+ 0b01000000000000000000000000000000000000000000000000000000000000
+ 0c0000006261636b6c6f67207472792032313a20736f62203234350000000000
+-020000000000000000000000000000000000000000000000000000000000b7e2
++020000000000000000000000000000000000000000000000000000000000b7d9
+ 0b01000000000000000000000000000000000000000000000000000000000002
+ 0a01000000000000000000000000000000000000000000000000000000000001
+-020000000000000000000000000000000000000000000000000000000000b94a
++020000000000000000000000000000000000000000000000000000000000b941
+ 0b01000000000000000000000000000000000000000000000000000000000001
+-020000000000000000000000000000000000000000000000000000000000bc2e
++020000000000000000000000000000000000000000000000000000000000bc25
+ 0b01000000000000000000000000000000000000000000000000000000000002
+ 0a01000000000000000000000000000000000000000000000000000000000000
+-020000000000000000000000000000000000000000000000000000000000bcf6
++020000000000000000000000000000000000000000000000000000000000bced
+ 0b01000000000000000000000000000000000000000000000000000000000000
+ 0c0000006261636b6c6f67207472792032323a20736f62203234360000000000
+-020000000000000000000000000000000000000000000000000000000000c082
++020000000000000000000000000000000000000000000000000000000000c079
+ 0b01000000000000000000000000000000000000000000000000000000000002
+ 0a01000000000000000000000000000000000000000000000000000000000001
+-020000000000000000000000000000000000000000000000000000000000c1ea
++020000000000000000000000000000000000000000000000000000000000c1e1
+ 0b01000000000000000000000000000000000000000000000000000000000001
+-020000000000000000000000000000000000000000000000000000000000c4ce
++020000000000000000000000000000000000000000000000000000000000c4c5
+ 0b01000000000000000000000000000000000000000000000000000000000002
+ 0a01000000000000000000000000000000000000000000000000000000000000
+-020000000000000000000000000000000000000000000000000000000000c596
++020000000000000000000000000000000000000000000000000000000000c58d
+ 0b01000000000000000000000000000000000000000000000000000000000000
+ 0c0000006261636b6c6f67207472792032333a20736f62203234370000000000
+-020000000000000000000000000000000000000000000000000000000000c922
++020000000000000000000000000000000000000000000000000000000000c919
+ 0b01000000000000000000000000000000000000000000000000000000000002
+ 0a01000000000000000000000000000000000000000000000000000000000001
+-020000000000000000000000000000000000000000000000000000000000ca8a
++020000000000000000000000000000000000000000000000000000000000ca81
+ 0b01000000000000000000000000000000000000000000000000000000000001
+-020000000000000000000000000000000000000000000000000000000000cd6e
++020000000000000000000000000000000000000000000000000000000000cd65
+ 0b01000000000000000000000000000000000000000000000000000000000002
+ 0a01000000000000000000000000000000000000000000000000000000000000
+-020000000000000000000000000000000000000000000000000000000000ce36
++020000000000000000000000000000000000000000000000000000000000ce2d
+ 0b01000000000000000000000000000000000000000000000000000000000000
+ 0800000000000000000000000000000000000000000000000000000000007530
+ 1600000000000000000000000000000000000000000000000000000000000000
