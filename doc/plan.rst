@@ -828,9 +828,9 @@ a ``dont_touch`` sink stops the clock tree builder.
 
 On the placement of release 1.2 (run spares_trial, a copy of rel12a's
 global placement), this gave 83 groups: 39 on the grid and 44 on control
-flops. They hold 1,577 spare gates and 224 spare flops, 253.5 um2 or 1.41%
-of the standard-cell area, with 299 tie cells for their inputs. ``make
-spare-report`` reports the count, the area share and, for each control
+flops. They hold 1,743 spare gates (spare tie cells included) and 224 spare
+flops, 260.8 um2 or 1.43% of the standard-cell area, with 299 tie cells for
+their inputs. ``make spare-report`` reports the count, the area share and, for each control
 unit, the largest distance from any of its flops to the nearest spare of
 each kind, from the database of a run.
 

@@ -23,3 +23,7 @@ rel12a,release_1_2.rst,signoff,136303,21747,18954,280.6 x 216.0,55.4,8.6,0.0,5.6
 slew12,release_1_2.rst,route,,,,,,,,,,,,probes on copies of cand12a databases: net18202 had 15 loads after placement and 36 after the global-route stage removed place18202 (351.8 ps at 29 pins with global-route parasitics; 372.8 ps routed); repair_design on that database put 2 buffers on it and left no pin over 288 ps; the global-route stage with flow/grt_repair.tcl from the tree database did the same (12:48 min; 4.28 GB); the ECO stop failed the stage on the routed database (17 pins)
 rel12b,release_1_2.rst,signoff,136303,21747,18954,280.6 x 216.0,55.4,8.6,0.0,5.6,,0,0,release 1.2 second build: make signoff from another clean clone of b91a7dc with an empty build folder; run beside rel12a (05:00 to 08:13 UTC; 3:13:14; peak 32.58 GB); detailed route 73.9 min at 31.82 GB; every stage database and the final database (MD5 4143ef6b) and all nine hand-off checksums equal to rel12a's; SIGNOFF PASS (29 passed)
 rel12a_release,release_1_2.rst,signoff,,,,,,,,,,,,signoff run --release on rel12a's results (07:18:51 to 07:58:31 UTC): SIGNOFF PASS (30 passed; lock 2 of 2; record 18 of 18)
+spares_trial,release_1_3.rst,placement,136898,,18285,,,,,,,,,spares put on a copy of rel12a's global placement by flow/spares.tcl: 83 groups (39 on a 30 um grid; 44 on control flops) with 1743 gates and 224 flops; 260.8 um2 or 1.43% of standard-cell area; every control flop within 24.4 um of each kind and of a spare flop of its clock; a first spread with groups at unit medians left 53.7 um
+ir_grid,ir_grid_1_3.rst,signoff,,,,,,,,,,,,grids rebuilt on copies of rel12a's final database and solved by the sign-off's IR scripts: 1.1 grid 2.41%/2.54%; 1.1 with 1.2's V1 pitch 2.54%/2.82%; 1.1 with on-track pads 2.34%/2.54%; 1.2 2.54%/2.82% (equal to sign-off); M5 every 7.2 um 1.69%/1.81% (run m5p72); M5 every 5.4 um the same (run m5p54)
+eco_route_trial,eco_route_trial.rst,route,,,,,,,,,,0,,eco/eco_route.sh on a copy of rel12a's final database with 20 nets changed: 7 min 03 s at a peak of 8.46 GB; router 71 then 0 violations; 138412 other nets unchanged; a copy with one other net's wire deleted failed the check
+backlog_case,backlog_repeat.rst,bench,,,,,,,,,,,,bench case on copies: break run fails on the released RTL (block carrier 0 ts 00050300 sent again); passes with eco/replay_unsent_load.patch; fails with the planted fault; two variants (live request at D+18; combiner held off) fail with the fix and are kept in eco/misses

@@ -49,7 +49,7 @@ set cell_area 0
 set cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] != "CORE"} continue
+  if {[$master isBlock] || ![string match CORE* [$master getType]]} continue
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   set cell_area [expr {$cell_area + $area}]
   incr cells

@@ -1,0 +1,148 @@
+Release 1.3 (not signed off)
+============================
+
+Release 1.3 is to be the base for a metal-only fix: the function, RTL,
+constraints, outline, pins, macro places and clock trunk of 1.2, with spare
+cells placed in the base and a power grid with more margin for static IR
+drop. The backlog repeat of a first node stays in its RTL, listed as open.
+No build of 1.3 had ended when work stopped, so it is not signed off and is
+not in doc/releases.rst.
+
+Changes
+-------
+
+- Spare cells (flow/spares.tcl, run by flow/global_place.tcl after global
+  placement and before the scan chains are stitched). The specification
+  derives the mix, count and spread (*Spare cells*). Spare gates, their tie
+  cells and tie nets are ``dont_touch``. Spare flops are sinks of their
+  clock and take their place in its scan chain like any other flop.
+- ``make spare-report`` (scripts/spare_report.tcl, part of ``make
+  signoff``) counts the spares by kind, gives their area share and, for each
+  control unit, the largest distance from its flops to the nearest spare of
+  each kind and to a spare flop of the flop's own clock. It stops with an
+  error on a database without spares (tried on rel12a's final database).
+- Power grid: the M5 straps of the core grid repeat every 7.2 um instead of
+  10.8 um (runs/ir_grid_1_3.rst).
+
+Spares on the placement of 1.2
+------------------------------
+
+Run spares_trial put the spares on a copy of rel12a's global placement
+(3_3_place_gp.odb) and ran ``make spare-report``'s script on it. The 30 um
+grid gave 39 groups outside the SRAMs' keep-out, and 44 more were put on
+control flops that lay farther than 25 um from every group::
+
+   Spares: 83 groups, 39 on the grid and 44 on control flops
+   Spares: inv 249, nand2 166, nor2 166, aoi21 83, oai21 83, aoi22 249, oai22 249, xor2 83, buf 249, tiehi 83, tielo 83, flop 224
+   Spare report: 1967 spare cells, 260.75 um2, 1.43% of 18284.6 um2 of standard cells (136898 cells)
+
+A first version of the report counted only cells of LEF class CORE, so it
+left out the tie cells (CORE_TIEHIGH and CORE_TIELOW) and read 1,801 spares
+and 1.41%. It now counts every CORE class. The spare flops by clock were 77 on the ungated core clock, 59, 20, 13 and
+18 behind the aligner, east, replay and west gates, 12 and 11 on the east
+and west receive clocks, 11 on ``ring_tx_clk`` and 3 on ``reg_clk``. The
+largest distance from a flop of each control unit to the nearest spare of a
+kind, in um (Manhattan), before detailed placement:
+
+==========  =====  ==========  ========================
+Unit        Flops  Any gate    Spare flop of its clock
+==========  =====  ==========  ========================
+u_prot      326    23.5        23.9
+u_replay    181    17.0        16.8
+u_align_e   2211   22.9        22.7
+u_align_w   2191   24.0        24.4
+u_comb_e    1515   24.1        24.4
+u_comb_w    1515   22.8        22.6
+u_reg_ring  194    21.3        20.7
+u_rx_e      1606   23.0        24.2
+u_rx_w      1606   22.5        22.7
+u_tx_e      1965   22.8        22.8
+u_tx_w      1965   22.4        22.4
+==========  =====  ==========  ========================
+
+"Any gate" is the largest figure over the ten gate kinds (inverter, NAND2,
+NOR2, AOI21, OAI21, AOI22, OAI22, XOR2, LVT buffer and SLVT buffer), which
+differ by less than 0.5 um because every group holds every kind. The first
+version of the spread used the grid and two groups at the medians of each
+unit's flops. It left u_align_w at 53.7 um and u_rx_w at 49.0 um from the
+nearest group, since their flops lie in the channels between SRAMs, and was
+replaced by the placement on the farthest control flop.
+
+Static IR drop
+--------------
+
+runs/ir_grid_1_3.rst measured the two grid changes of 1.2 apart, on grids
+rebuilt on copies of rel12a's final database and solved by the sign-off's
+own IR scripts with its own power. The rebuilt 1.2 grid read exactly the
+sign-off's 2.54% and 2.82%.
+
+==========================  =======  =======
+Grid                        VDD      VSS
+==========================  =======  =======
+1.1 (run g11)               2.41%    2.54%
+1.1 with 1.2's V1 pitch     2.54%    2.82%
+1.1 with on-track pads      2.34%    2.54%
+1.2 (run g12)               2.54%    2.82%
+1.2, M5 every 7.2 um        1.69%    1.81%
+==========================  =======  =======
+
+The V1 pitch made the whole rise, and the drop sat in one 16 um channel of
+cells between u_hist1 and u_hist2 that the 10.8 um pitch fed from a single
+strap pair. M5 straps every 7.2 um give that channel two pairs without
+adding a V1 cut, for 48,447 more V2 to V4 cuts and 704 more V5 cuts. Their
+effect on the detailed router's memory and on routing was not measured.
+These figures are on 1.2's placement. 1.3's own figure comes only from its
+sign-off, which has not run.
+
+Builds
+------
+
+The first build, ``rel13a``, was a clean clone of c6f3bb7 started with
+``make signoff`` at 14:19 UTC. CI on another clean clone of the same commit
+stopped in detailed placement, where flow/check_place.tcl found the spares'
+supply pins open::
+
+   Unconnected supply pin spare_40_oai22_inv 3 nand2 2 nor2 2 aoi21 1 oai21 1 aoi22 3 oai22 2/VDD
+   Error: detail_place.tcl, 42 4142 supply pins are not connected
+
+The stage's own ``global_connect`` cannot reach a cell once it is
+``dont_touch``, and the name took the whole count dictionary instead of the
+count. Commit a2093fc connects each new cell's VDD and VSS when it is made
+and names it by group, kind and number, and rel13a was stopped by hand at
+the same stage.
+
+The second build, ``rel13b``, is a clean clone of a2093fc with an empty
+build folder, started with ``make signoff`` at 14:41 UTC on 8 flow threads.
+Its placement put 84 groups (39 on the grid, 45 on control flops) with
+1,764 gates and 235 flops, and passed the placement checks. Against
+rel12a at the same stage:
+
+===============================  ==============  ==============
+Figure, detailed placement       rel12a (1.2)    rel13b (1.3)
+===============================  ==============  ==============
+Instances after repair           135,513         137,855
+Scan flops in the chains         21,737          21,972
+Chain of ``ring_tx_clk``         628 flops       639 flops
+Chain of ``reg_clk``             197 flops       202 flops
+Setup WNS, estimated, worst      -70.2 ps        -69.8 ps
+Setup TNS                        -3,684.4 ps     -2,062.1 ps
+Hold WNS, estimated              -10.4 ps        -10.6 ps
+===============================  ==============  ==============
+
+The build had not ended when work stopped, which ends every run, so 1.3 has
+no routed database, sign-off, clock report, IR drop, router memory or spare
+leakage figure of its own. The table of 1.3 against 1.2 at sign-off is
+therefore not given.
+
+Not done and not checked
+------------------------
+
+- Release 1.3 is not signed off, and ``signoff run --release`` has not run on
+  it.
+- The spares' leakage was not read. It comes from the sign-off's power
+  check of a finished build.
+- The effect of the denser M5 straps on global and detailed routing, and on
+  the router's peak memory (34.4 GB allowed), was not measured.
+- The spread of the spares was judged before detailed placement. The
+  distances after legalisation come from ``make spare-report`` on a final
+  database, which has not been written.

@@ -17,7 +17,7 @@ lock included; its clock report met 350 ps and 80 ps in every group at SS and FF
 clean clone (run rel12b), built side by side with it, ended SIGNOFF PASS with the same final
 database and the same checksums for all nine hand-off views, and `signoff run --release` on
 rel12a's results ended SIGNOFF PASS with 30 checks passed (the lock and the record included).
-The commits after b91a7dc change only README.md, runs/ and doc/. Release 1.1 is commit 71fa01f
+The commits from b91a7dc to 6069e98 change only README.md, runs/ and doc/. Release 1.1 is commit 71fa01f
 (runs/release_1_1.rst) and release 1.0 is commit 2a8f687 (runs/release_1_0.rst).
 
 Release 1.2 changes the power grid in two places, for the routing marker of 1.1 and for the
@@ -25,6 +25,11 @@ detailed router's memory (runs/router_memory.rst), repairs slew again after the 
 stage's timing repair, applies the ECO stage's swaps without routing and stops that stage on a
 pin over the Liberty limits, and adds bench parts and proofs for the mutants that survived in
 1.1 (runs/mutants_1_2.rst).
+
+Work toward release 1.3 (a base with spare cells and a power grid with more margin) and release
+1.4 (a metal-only fix of the backlog repeat on those spares) is on main after the 1.2 documents.
+Neither is released. The figures in the table below are still those of release 1.2, and what the
+later commits have measured is listed under *What is closed and what is open*.
 
 ## Targets and measured figures
 
@@ -61,6 +66,35 @@ are in runs/release_1_0.rst.
 | Protocol models | no error, each under five minutes | protocol.m 2,638,413 states in 162 s, history_pipeline.m 398,371 states in 50 s | `make model`, commit bdb2591 |
 
 ## What is closed and what is open
+
+Closed after release 1.2, toward releases 1.3 and 1.4 (runs/release_1_3.rst):
+- The backlog repeat of a first node has a bench case, written before its fix. It is a second
+  part of the break run, in which a block completes in the cycle in which the break is declared
+  and its live stream is issued after the replay scan has read its slot and before the load. The
+  bench fails a run when the first node's working transmit port carries a block twice, a rule
+  that the specification now states. On the RTL of 1.2 the run fails (`make eco-bench-base`);
+  with the fix in eco/replay_unsent_load.patch it passes (`make eco-bench`), and the fix's
+  removal is the planted fault of the ECO's configuration (runs/backlog_repeat.rst).
+- The ECO's sign-off configuration (signoff/bingol_urc_eco.toml) reads a patched copy of the
+  sources that make writes in build/eco/src. Its bench, design and faults checks pass there, and
+  CI runs its bench and the failing run without the fix.
+- Spare cells: groups of gates, buffers in LVT and SLVT, tie cells and spare scan flops on every
+  clock that has control logic are placed after global placement and sized in the specification
+  (*Spare cells*). On 1.2's placement they came to 83 groups, 1,743 gates and 224 flops,
+  260.8 um2 or 1.43% of the standard-cell area, with every control flop within 24.4 um of each
+  kind (run spares_trial). `make spare-report` gives these figures from a database, and stopped
+  with an error on 1.2's final database, which has no spares.
+- Static IR drop, measured on grids rebuilt on copies of 1.2's final database with the
+  sign-off's own power and scripts (runs/ir_grid_1_3.rst): the V1 cut pitch of 1.2 made the
+  whole rise of the grid (2.41%/2.54% to 2.54%/2.82% on VDD/VSS), and the on-track pads made
+  none. The worst drop sat in a 16 um channel between two history SRAMs, fed from one M5 strap
+  pair. M5 straps every 7.2 um read 1.69% on VDD and 1.81% on VSS (run m5p72), with no more V1
+  cuts, and are in the flow.
+- Metal-only ECO routing: eco/eco_route.sh routes only the changed nets in a scratch session
+  from the DEF with every other net held, splices their wires into the database and stops if any
+  other net changed. On a copy of 1.2's final database with 20 nets changed it took 7 min 03 s
+  at a peak of 8.46 GB, with 0 violations and 138,412 other nets unchanged
+  (runs/eco_route_trial.rst).
 
 Closed in release 1.2 (runs/release_1_2.rst, runs/router_memory.rst, runs/mutants_1_2.rst):
 - Release 1.2: `make signoff` from a clean clone of b91a7dc with an empty build folder (run
@@ -109,6 +143,20 @@ Closed in earlier releases (runs/release_1_1.rst, runs/release_1_0.rst):
 - Releases are listed by commit in doc/releases.rst, since tags may not reach a copy.
 
 Open:
+- Release 1.3 is not signed off. Its build (run rel13b, a clean clone of a2093fc) had not ended
+  when work stopped, so it has no sign-off, clock report, IR drop, router memory or spare
+  leakage figures. The first build (rel13a, c6f3bb7) stopped in detailed placement on 4,142
+  unconnected supply pins of the spares, fixed in a2093fc.
+- Release 1.4 is not built: the ECO script that maps the fix onto spares, its routing on 1.3's
+  database, the `[frozen]` figures, the changed-mask list and the ECO's sign-off are not done.
+- The fix reads the sent bit again at the load, as planned, but two timings still send a block
+  twice with it: a live request issued 17 or 18 cycles after the declaration, and a live request
+  held behind a busy combiner. Both are kept as tests in eco/misses/ and fail
+  (`make eco-bench-misses`); closing them needs the live request dropped once its slot has been
+  sent or offered (runs/backlog_repeat.rst).
+- The released RTL (1.2, and 1.3 by plan) still repeats the block in the bench case.
+- The ECO configuration's planted fault replaces the fault of 1.1's fix, whose patch does not
+  apply to the fixed `replay_seq`.
 - The router's target of 22 GB is missed: rel12a's router peaked at 33.58 GB and cand12a's at
   33.28 GB. About 1,008 clips are held at once whatever the thread count, and about 10 GB more
   builds up over the first pass. Halving the GCells kept a probe under 20 GB to mid-pass but
@@ -142,7 +190,7 @@ rumur (Debian package `rumur`), which CI does not run.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of CI: the bench, mutants and coverage, and the four-state reset check and the mutant proofs with their broken-input run side by side with the flow through placement, then early sign-off on the placed database, the floorplan and scan check with its broken-input run, and the scan shift simulation on the placed design with its broken-chain run; it ends with a line `ci: N passed, M failed` |
+| `make ci` | the test command of CI: the bench, mutants and coverage, and the four-state reset check and the mutant proofs with their broken-input run side by side with the flow through placement, then early sign-off on the placed database, the floorplan and scan check with its broken-input run, and the scan shift simulation on the placed design with its broken-chain run, and the ECO's bench and its run without the fix; it ends with a line `ci: N passed, M failed` |
 | `make signoff` | the whole flow to GDS, then the clock report at both corners and its broken-input run, the scan shift simulation and its broken-chain run, the hand-off views and `signoff run signoff/bingol_urc.toml`; it fails if any of them failed |
 | `make bench` | `signoff run signoff/bingol_urc.toml --only lock,design,bench` |
 | `make place`, `make cts`, `make scan-repair`, `make route`, `make eco`, `make final` | the flow up to each stage in build/flow; a stage reruns only when the content of its inputs (RTL, constraints, settings, its hook scripts) or of an earlier stage has changed |
@@ -159,6 +207,10 @@ rumur (Debian package `rumur`), which CI does not run.
 | `make xcheck` | the four-state reset check in Icarus, and its run without a reset, which must fail |
 | `make mutant-proofs` | equivalence proofs in Yosys for the three mutants that no bench run can catch, each with a wrong mutant that must fail to prove |
 | `make mutant-proofs-bad` | the proofs with every wrong mutant swapped in, which must fail |
+| `make spare-report` | the spare cells of a database (`ODB=`, default the final one) by kind, their area share, and the largest distance from each control unit's flops to the nearest spare of each kind |
+| `make eco-bench` | copies the sources to build/eco/src, applies the bench case and the fix from eco/, and runs `signoff run signoff/bingol_urc_eco.toml --only lock,design,bench` there |
+| `make eco-bench-base` | the bench case without the fix, whose break run must fail on a block sent twice |
+| `make eco-bench-misses` | the two bench variants that the fix misses, each of which fails while the miss stands |
 
 `build/` holds every result and is never committed. Make it a link to a cache folder if you
 want results to outlive the checkout. In the release run of b91a7dc (rel12a) `make signoff`
@@ -180,6 +232,7 @@ sign-off beside rel12b's detailed route, 13 GB of swap was in use when read at 0
 | constraints/ | SDC for the func and shift modes |
 | flow/ | ORFS configuration and the project's hooks: outline, pins, macros, power grid, scan, clock trunk and balance, scan repair, post-route ECO |
 | scripts/ | CI, stage stamps, the four-state check, the floorplan and scan check, the scan shift simulation, the clock report, the hand-off views, the layout picture, the comparison of two final layouts |
-| signoff/ | the sign-off configuration and the locked limits; no item is pending |
+| signoff/ | the sign-off configuration, the ECO's configuration and the locked limits; no item is pending |
+| eco/ | the fix and the bench case as patches, the ECO's planted fault and known misses, and the ECO routing script |
 | doc/ | the specification (plan.rst), interface, integration notes, review table, protocol model results and the list of releases |
 | runs/ | the table of runs and a record of each run that decided something |
