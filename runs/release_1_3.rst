@@ -129,6 +129,22 @@ Setup TNS                        -3,684.4 ps     -2,062.1 ps
 Hold WNS, estimated              -10.4 ps        -10.6 ps
 ===============================  ==============  ==============
 
+It then passed the clock tree stage (25:07 min, against 24:35 in rel12a)
+and the scan repair, and had started global routing when these figures were
+read (15:38 UTC):
+
+===============================  ==============  ==============
+Figure, tree and scan repair     rel12a (1.2)    rel13b (1.3)
+===============================  ==============  ==============
+Hold buffers, tree stage         6,519           6,547
+Hold buffers, scan repair        148             118
+Hold WNS after scan repair       +10.0 ps        +10.0 ps
+Latest flop, tree stage report   372.56 ps       373.95 ps
+===============================  ==============  ==============
+
+The latest flop is the tree stage's own ``report_clock_latency`` with
+placement parasitics, not the clock report of a routed database.
+
 The build had not ended when work stopped, which ends every run, so 1.3 has
 no routed database, sign-off, clock report, IR drop, router memory or spare
 leakage figure of its own. The table of 1.3 against 1.2 at sign-off is

@@ -27,3 +27,5 @@ spares_trial,release_1_3.rst,placement,136898,,18285,,,,,,,,,spares put on a cop
 ir_grid,ir_grid_1_3.rst,signoff,,,,,,,,,,,,grids rebuilt on copies of rel12a's final database and solved by the sign-off's IR scripts: 1.1 grid 2.41%/2.54%; 1.1 with 1.2's V1 pitch 2.54%/2.82%; 1.1 with on-track pads 2.34%/2.54%; 1.2 2.54%/2.82% (equal to sign-off); M5 every 7.2 um 1.69%/1.81% (run m5p72); M5 every 5.4 um the same (run m5p54)
 eco_route_trial,eco_route_trial.rst,route,,,,,,,,,,0,,eco/eco_route.sh on a copy of rel12a's final database with 20 nets changed: 7 min 03 s at a peak of 8.46 GB; router 71 then 0 violations; 138412 other nets unchanged; a copy with one other net's wire deleted failed the check
 backlog_case,backlog_repeat.rst,bench,,,,,,,,,,,,bench case on copies: break run fails on the released RTL (block carrier 0 ts 00050300 sent again); passes with eco/replay_unsent_load.patch; fails with the planted fault; two variants (live request at D+18; combiner held off) fail with the fix and are kept in eco/misses
+rel13a,release_1_3.rst,placement,,,,,,,,,,,,make signoff from a clean clone of c6f3bb7 (14:19 UTC); stopped by hand in detailed placement after CI on the same commit stopped there on 4142 unconnected supply pins of the dont_touch spares; fixed in a2093fc
+rel13b,release_1_3.rst,cts,137855,21972,,280.6 x 216.0,,-69.8,-2062.1,-10.6,,,,make signoff from a clean clone of a2093fc (14:41 UTC); 84 spare groups with 1764 gates and 235 flops; placement figures estimated (rel12a -70.2/-3684.4/-10.4); tree stage 25:07 min with 6547 hold buffers and 118 at scan repair; in global routing when work stopped; not signed off

@@ -95,6 +95,9 @@ Closed after release 1.2, toward releases 1.3 and 1.4 (runs/release_1_3.rst):
   other net changed. On a copy of 1.2's final database with 20 nets changed it took 7 min 03 s
   at a peak of 8.46 GB, with 0 violations and 138,412 other nets unchanged
   (runs/eco_route_trial.rst).
+- CI (`bash .ci/run`, CI=true, empty HOME) on clean clones of a2093fc (11 passed, 0 failed in
+  2111 s) and of 9c7f982, the last commit that changes code (13 passed, 0 failed in 2101 s, the
+  ECO bench and its run without the fix included).
 
 Closed in release 1.2 (runs/release_1_2.rst, runs/router_memory.rst, runs/mutants_1_2.rst):
 - Release 1.2: `make signoff` from a clean clone of b91a7dc with an empty build folder (run
