@@ -60,7 +60,7 @@ rm -f "$ECO_RESULTS"/6_*
 cp "$work/routed.odb" "$ECO_RESULTS/6_1_fill.odb"
 cp "$ECO_BASE_SDC" "$ECO_RESULTS/6_1_fill.sdc"
 cp "$ECO_BASE_SDC" "$ECO_RESULTS/6_final.sdc"
-run finish $ORFS_ECO do-6_report do-gds
+run finish bash -c "$ORFS_ECO do-6_report do-gds"
 run names env ODB="$ECO_RESULTS/6_final.odb" "$openroad" -exit -no_init -no_splash flow/net_names.tcl
 for view in odb gds sdc v; do
   cp "$ECO_RESULTS/6_final.$view" "$ECO_LAYOUT/6_final.$view"

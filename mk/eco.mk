@@ -69,14 +69,14 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 ECO_SYNTH_WORK = $(ECO_DIR)/synth_flow
 ECO_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('$(REPO_DIR)/design.json'))['files']))")
 
-.PHONY: eco-layout eco-synth eco-signoff eco-masks eco-masks-moved eco-map-bad eco-clock-report eco-handoff eco
+.PHONY: eco-layout eco-synth eco-signoff eco-masks eco-masks-moved eco-map-bad eco-clock-report eco-handoff eco-metal
 
-$(ECO_LIBS): $(REPO_DIR)/flow/config.mk
-	mkdir -p $(@D)
-	$(ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p' > $@
-	test -s $@
-
-eco-layout: final $(ECO_LIBS)
+# (mk/eco.mk is read before mk/flow.mk sets REPO_DIR, so no rule here names
+# a path in its target or prerequisites.)
+eco-layout: final
+	mkdir -p $(ECO_DIR)
+	$(ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p' > $(ECO_LIBS)
+	test -s $(ECO_LIBS)
 	ECO_BASE=$(RESULTS)/6_final.odb ECO_BASE_SDC=$(RESULTS)/6_final.sdc ECO_LIBS=$(ECO_LIBS) \
 	  ECO_LAYOUT=$(ECO_LAYOUT) ECO_RESULTS=$(ECO_RESULTS) ORFS_ECO='$(ECO_ORFS)' OPENROAD_EXE=$(OPENROAD) \
 	  bash $(REPO_DIR)/eco/eco_layout.sh
@@ -127,7 +127,7 @@ eco-handoff:
 
 # The whole ECO after the base's sign-off: every step runs, and the target
 # fails if any of them did.
-eco:
+eco-metal:
 	@status=0; for step in eco-layout eco-map-bad eco-signoff eco-clock-report eco-masks eco-masks-moved eco-handoff; do \
-	  $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) $$step || { echo "eco: $$step FAILED"; status=1; }; \
+	  $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) $$step || { echo "eco-metal: $$step FAILED"; status=1; }; \
 	done; exit $$status

@@ -59,5 +59,5 @@ signoff: final
 	wait; \
 	grep -E "^(PASS|FAIL|OPEN|N/A|SIGNOFF)" $(REPO_DIR)/build/signoff.log; \
 	[ "$$(cat $(REPO_DIR)/build/signoff.status)" = 0 ] || status=1; \
-	$(MAKE) --no-print-directory -C $(REPO_DIR) eco || { echo "signoff: eco FAILED"; status=1; }; \
+	$(MAKE) --no-print-directory -C $(REPO_DIR) eco-metal || { echo "signoff: eco-metal FAILED"; status=1; }; \
 	exit $$status
