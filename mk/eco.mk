@@ -90,10 +90,11 @@ eco-synth: eco-src
 
 # The configuration's paths count from the patched copy: the layout in
 # build/eco/layout, the patched synthesis in build/eco/synth and the base
-# for [frozen] in build/flow.
+# for [frozen] in build/flow. --record writes the figures to the copy's
+# runs/signoff.csv, which a release run in the copy measures again.
 eco-signoff: eco-synth
 	test -s $(ECO_LAYOUT)/6_final.odb
-	cd $(ECO_SRC) && $(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --out $(ECO_DIR)/signoff > $(ECO_DIR)/signoff.log 2>&1; \
+	cd $(ECO_SRC) && $(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(ECO_DIR)/signoff > $(ECO_DIR)/signoff.log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL|OPEN|N/A|SIGNOFF)" $(ECO_DIR)/signoff.log; exit $$status
 
 eco-masks:
