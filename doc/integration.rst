@@ -353,25 +353,40 @@ clock net that they were put on, and its tie cells and tie nets
 ``make spare-report`` lists the spares by kind and gives, for each control
 unit, the largest distance from its flops to the nearest spare of each kind.
 
-A later fix uses them as follows.
+A later fix uses them as follows; the backlog fix of release 1.4 is the
+worked example (``make eco-metal``, mk/eco.mk).
 
 1. Write the RTL and bench change as a patch in eco/, and check it with
    ``make eco-bench`` on a patched copy. The released RTL stays as it is,
    so that ``make`` rebuilds the base database.
-2. In a script on the base's final database, disconnect each chosen spare's
-   inputs from its tie net and connect them and its output to the existing
-   nets. Reuse every net whose function is unchanged and map only the new
-   logic. Never add, remove, move or resize a cell, because each of these
-   changes a base layer. A spare flop already sits on its clock's tree and
-   in its scan chain, so use only its D and QN pins (QN also feeds the next
-   flop's scan input).
-3. Route the changed nets with ``eco/eco_route.sh`` (``ECO_IN``,
+2. Map the new logic onto spares by script on the base's final database
+   (eco/eco_map.py for the backlog fix). Reuse every net whose function is
+   unchanged and map only the new logic. Net and gate names differ between
+   two syntheses, so find the nets by function: eco/netsim.py simulates the
+   placed netlist from its Liberty functions with random register values,
+   and a net is known by its signature. Never add, remove, move or resize a
+   cell, because each of these changes a base layer. A spare flop already
+   sits on its clock's tree and in its scan chain, so use only its D and QN
+   pins (QN also feeds the next flop's scan input). Check the edited
+   netlist against the patched function before routing; eco/eco_map.py does
+   so and stops on a mismatch (``make eco-map-bad`` shows it failing on an
+   edit with ``dir`` swapped).
+3. Apply the pin connections with eco/eco_edit.tcl, which lifts and restores
+   the spares' and tie nets' ``dont_touch``, writes the list of nets whose
+   connections changed, and stops if any instance was added, removed, moved
+   or given another master.
+4. Route the changed nets with ``eco/eco_route.sh`` (``ECO_IN``,
    ``ECO_NETS``, ``ECO_OUT``). It routes them on M2 to M4 in a scratch
    session with every other net held, splices their wires into the database
-   and stops if any other net changed (runs/eco_route_trial.rst).
-4. Sign the result off with signoff/bingol_urc_eco.toml, whose ``[frozen]``
-   table holds the base layers, the clock tree, the pins and outline, and
-   V4 and every layer above it.
+   and stops if any other net changed (runs/eco_route_trial.rst). Then run
+   the flow's final report and GDS on the result. eco/eco_layout.sh does
+   steps 2 to 4 and this, each stage timed, into build/eco/layout.
+5. Sign the result off with signoff/bingol_urc_eco.toml (``make
+   eco-signoff``), against the patched RTL's synthesis (``make eco-synth``).
+   Its ``[frozen]`` table holds the base layers, the clock tree, the pins and
+   outline, and V4 and every layer above it. ``make eco-masks`` lists the
+   masks that differ from the base, read from the two GDS files layer by
+   layer, and fails on any mask outside M1 to M4 and V1 to V3.
 
 Known limits
 ------------
