@@ -54,7 +54,14 @@ is at ``u_replay.ls_ts[8]`` through the new logic.
 7  as 4, each select from the earliest copy by the base's           -37.7   -477
    arrivals (eco/eco_arrivals.tcl), order by arrival, one buffer
    per level
+8  as 7, with a buffer for each tree at the first level (eight       -86.5   -1,407
+   loads each)
 == ================================================================ ======= ========
+
+In 8 the two first-level buffers of one polarity sat at the two trees'
+centres, so the register output that fed them carried two long wires
+(16.2 fF and a 204 ps slew at ``best_slot[2]``'s QN, against 7.6 fF and
+103 ps in 7); the script went back to 7.
 
 The first run of 4 had the trees' polarity wrong (four inverting levels over
 the registers' inverted outputs); the script's own check failed on it
