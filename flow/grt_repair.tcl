@@ -15,9 +15,20 @@
 # This hook runs at the end of the stage, after the timing repair, and
 # repeats the stage's own sequence: repair_design, then detailed placement
 # of the new cells and global routing of the nets that changed.
+#
+# Its slew margin is 25% (240 ps at the limit of 320 ps), not the flow's
+# 10%. In the first build of release 1.3 (run rel13c) this repair left no
+# pin over 288 ps by the global-route estimate, yet after detailed routing
+# nine loads of net18773 (a BUFx10 SLVT driving 48 OA211 inputs up to
+# 40 um away) read 321 to 327 ps at SS, and the ECO stage stopped on them.
+# The routed slew was at least 13.5% over the estimate there, against 6% on
+# the net of cand12a.
 puts "Repair slew and capacitance after timing repair..."
 estimate_parasitics -global_routing
+set flow_slew_margin $::env(SLEW_MARGIN)
+set ::env(SLEW_MARGIN) 25
 repair_design_helper
+set ::env(SLEW_MARGIN) $flow_slew_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental \
