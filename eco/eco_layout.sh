@@ -10,7 +10,9 @@
 #   timing  arrivals of the base (eco/eco_arrivals.tcl)
 #   map     the fix onto free spares (eco/eco_map.py), checked by simulation
 #   edit    the pin connections (eco/eco_edit.tcl); no cell changes
-#   route   the changed nets alone, on M2 to M4 (eco/eco_route.sh)
+#   route   the changed nets alone, on M2 to M4 (eco/eco_route.sh); on
+#           violations at the ECO's nets, map again without the spares
+#           that they name (eco/eco_avoid.py), three rounds at most
 #   finish  the flow's final report and GDS on the routed database
 # Nothing else of the flow runs: no placement, no repair, no flavour swap.
 set -euo pipefail
@@ -45,15 +47,42 @@ run dump env ECO_IN="$work/base.odb" ECO_DUMP="$work/base.dump" \
   "$openroad" -no_init -exit eco/eco_dump.tcl
 run timing env ECO_IN="$work/base.odb" ECO_SDC="$ECO_BASE_SDC" ECO_LIBS="$ECO_LIBS" \
   ECO_ARRIVALS="$work/arrivals.txt" "$openroad" -no_init -exit eco/eco_arrivals.tcl
-run map python3 eco/eco_map.py --dump "$work/base.dump" --arrivals "$work/arrivals.txt" \
-  --edits "$ECO_LAYOUT/edits.tcl" --report "$ECO_LAYOUT/map.rpt"
-grep "^eco_map" "$work/map.log"
-run edit env ECO_IN="$work/base.odb" ECO_EDITS="$ECO_LAYOUT/edits.tcl" ECO_OUT="$work/edited.odb" \
-  ECO_NETS="$ECO_LAYOUT/changed_nets.txt" "$openroad" -no_init -exit eco/eco_edit.tcl
-grep "^eco_edit" "$work/edit.log"
-run route env ECO_IN="$work/edited.odb" ECO_NETS="$ECO_LAYOUT/changed_nets.txt" \
-  ECO_OUT="$work/routed.odb" ECO_WORK="$work/route" bash eco/eco_route.sh
-grep "^eco_route" "$work/route.log" | grep -v "stage .* log" || true
+# Map, edit and route. A route that leaves violations at the ECO's nets (a
+# spare pin that the held wiring around it blocks) names the spares to
+# avoid (eco/eco_avoid.py), and the next round maps without them; three
+# rounds at most.
+avoid=$ECO_LAYOUT/avoid.txt
+if [ -n "${ECO_AVOID:-}" ]; then cp "$ECO_AVOID" "$avoid"; else : > "$avoid"; fi
+for round in 1 2 3; do
+  echo "eco_layout: round $round, $(wc -l < "$avoid") spares avoided"
+  run map python3 eco/eco_map.py --dump "$work/base.dump" --arrivals "$work/arrivals.txt" \
+    --avoid "$avoid" --edits "$ECO_LAYOUT/edits.tcl" --report "$ECO_LAYOUT/map.rpt"
+  grep "^eco_map" "$work/map.log"
+  run edit env ECO_IN="$work/base.odb" ECO_EDITS="$ECO_LAYOUT/edits.tcl" ECO_OUT="$work/edited.odb" \
+    ECO_NETS="$ECO_LAYOUT/changed_nets.txt" "$openroad" -no_init -exit eco/eco_edit.tcl
+  grep "^eco_edit" "$work/edit.log"
+  rm -rf "$work/route"
+  if ECO_IN="$work/edited.odb" ECO_NETS="$ECO_LAYOUT/changed_nets.txt" ECO_OUT="$work/routed.odb" \
+    ECO_WORK="$work/route" /usr/bin/time -f "%e %M" -o "$work/route.time" bash eco/eco_route.sh \
+    > "$work/route_$round.log" 2>&1; then
+    read -r seconds kbytes < <(tail -n 1 "$work/route.time")
+    peak=$(( kbytes > peak ? kbytes : peak ))
+    echo "eco_layout: stage route took $seconds s, peak $(( kbytes / 1024 )) MB"
+    grep "^eco_route" "$work/route_$round.log" | grep -v "stage .* log" || true
+    break
+  fi
+  read -r seconds kbytes < <(tail -n 1 "$work/route.time")
+  peak=$(( kbytes > peak ? kbytes : peak ))
+  echo "eco_layout: stage route failed after $seconds s, peak $(( kbytes / 1024 )) MB"
+  grep "^eco_route" "$work/route_$round.log" | grep -v "stage .* log" | tail -n 4 || true
+  if [ "$round" = 3 ] || [ ! -s "$work/route/route_drc.rpt" ]; then
+    echo "eco_layout: stage route FAILED"
+    exit 1
+  fi
+  cp "$work/route/route_drc.rpt" "$ECO_LAYOUT/route_drc_$round.rpt"
+  python3 eco/eco_avoid.py --drc "$work/route/route_drc.rpt" --edits "$ECO_LAYOUT/edits.tcl" \
+    --dump "$work/base.dump" --avoid "$avoid" || { echo "eco_layout: stage route FAILED"; exit 1; }
+done
 # the flow's final report (extraction, IR drop, 6_final.*) and GDS
 mkdir -p "$ECO_RESULTS"
 rm -f "$ECO_RESULTS"/6_*

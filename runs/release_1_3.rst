@@ -23,6 +23,8 @@ Changes
   error on a database without spares (tried on rel12a's final database).
 - Power grid: the M5 straps of the core grid repeat every 7.2 um instead of
   10.8 um (runs/ir_grid_1_3.rst).
+- Global-route stage: the second design repair (flow/grt_repair.tcl) takes
+  a slew margin of 25% instead of the flow's 10% (below, Builds).
 
 Spares on the placement of 1.2
 ------------------------------
@@ -145,10 +147,67 @@ Latest flop, tree stage report   372.56 ps       373.95 ps
 The latest flop is the tree stage's own ``report_clock_latency`` with
 placement parasitics, not the clock report of a routed database.
 
-The build had not ended when work stopped, which ends every run, so 1.3 has
-no routed database, sign-off, clock report, IR drop, router memory or spare
-leakage figure of its own. The table of 1.3 against 1.2 at sign-off is
-therefore not given.
+That build had not ended when work stopped, which ends every run.
+
+The third build, ``rel13c``, a clean clone of 708a309 (the flow of
+a2093fc with later changes to the spare report and documents only) with an
+empty build folder, started with ``make signoff`` at 16:28 UTC on
+2026-12-24. Its placement, clock tree and global-route databases had the
+MD5 of rel13b's (3_place.odb 64b731c1, 4_cts.odb e198783a, 5_1_grt.odb
+533881f2), though the two clones lay in different folders. Its stages:
+
+=========================== ======== ========= ========== ==================================
+Stage                       ended    run time  peak       notes
+=========================== ======== ========= ========== ==================================
+Synthesis                   16:31    2.4 min   0.64 GB
+Placement                   16:50    11.7 min  2.56 GB    global placement; spares and
+                                     global               stitching in its hook
+Clock tree                  17:15    24.9 min  2.82 GB
+Scan repair                 17:19
+Global route                17:34    14.7 min  4.28 GB    second repair: no pin over 288 ps
+Detailed route              18:43    69.4 min  34.69 GB   router 66.9 min, peak 33.88 GB,
+                                                          0 violations
+ECO                         18:48    failed               97 swaps, then 9 pins over the
+                                                          slew limit
+=========================== ======== ========= ========== ==================================
+
+The router's passes read 40,170, 3,867, 1,825, 15 and 0 violations
+(rel12a: 40,430, 3,540, 1,826, 34, 0). Its step peaked at 34,691,724 KB
+against rel12a's 34,382,752 KB, 0.9% more, so the limit of 1.2's 34.4 GB
+for the step is missed by 0.3 GB; the router's own peak line read
+33,878.64 MB against 33,576.91 MB. The denser M5 straps add 48,447 V2 to
+V4 cuts, which the router holds as fixed content of each clip
+(runs/router_memory.rst), and no other input of the step changed.
+
+The flow's ECO stage swapped 97 cells (90 to SLVT for setup, 7 slower for
+hold; worst setup +4.8 ps and hold +5.5 ps after them) and then stopped, as
+its rule says, on pins over the Liberty slew limit once the routed wires
+were extracted::
+
+   _147280_/C                            320.00  327.04   -7.04 (VIOLATED)
+   ...
+   _230908_/C                            320.00  321.30   -1.30 (VIOLATED)
+   ECO: 9 pins over the slew limit, 0 pins over the capacitance limit
+   Error: eco.tcl, 220 ECO: pins over the Liberty limits remain after the swaps
+
+All nine are loads of ``net18773``, which ``place18774``, a BUFx10 in SLVT,
+drove to 48 OA211 inputs up to 40 um away; an SLVT driver has no faster
+flavour to swap to. The global-route stage's second repair had left no pin
+over 288 ps (its 10% margin) by the global-route estimate, so the routed
+slew on this net was at least 13.5% over the estimate, against 6% on the
+net of cand12a in 1.2. Commit 0efab11 gives that repair a margin of 25%
+(240 ps); on the same placement it split ``net18773`` (7 pins left on it
+after the stage, 49 before) and one other net.
+
+Run ``rel14c``, a clean clone of bb82805 (the flow of 1.3 with the ECO's
+scripts), had reached detailed routing, with synthesis, floorplan,
+placement and clock-tree databases of the same MD5 as rel13c's (1_synth.odb
+8ef9d20b, 2_floorplan.odb 48d139ef, 3_place.odb 64b731c1, 4_cts.odb
+e198783a). It
+was stopped at 19:20 UTC, its checkout moved to 0efab11, and ``make
+signoff`` started again in the same build folder. The stamps kept synthesis
+to scan repair, whose inputs had not changed, and the flow reran from
+global routing.
 
 Not done and not checked
 ------------------------
