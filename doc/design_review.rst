@@ -302,9 +302,14 @@ Results). The ring coverage sweep is reported in the specification,
        only the new logic (the sent-bit selection and the new term of the
        load check) onto spares near its loads, with no cell added, removed,
        moved or resized.
-     - open (release 1.4 not built)
-     - the ECO script and the ``equiv`` check of the ECO's configuration
-     - none yet
+     - fixed in ``eco/eco_map.py``, which finds by simulation where
+       ``load_stale`` enters the logic and maps only the sent-bit selection
+       and the new term onto 58 spares; release 1.4 not built
+     - the script's own check of the edited netlist against the patched
+       function (``make eco-map-bad`` sees it fail on a broken edit), and
+       the ``equiv`` check of the ECO's configuration
+     - runs/eco_map_trial.rst (equiv 6 of 6 on a trial layout);
+       runs/release_1_4.rst
    * - E4
      - serious
      - A spare flop of the core clock used in logic of ``reg_clk``, the ring
@@ -324,10 +329,13 @@ Results). The ring coverage sweep is reported in the specification,
      - Route the changed nets in a scratch session from the DEF, with every
        other net held as special wiring, and splice their wires into the
        database.
-     - fixed in ``eco/eco_route.tcl``; tried on a copy of 1.2
+     - fixed in ``eco/eco_route.tcl``; tried on a copy of 1.2. On 1.3's
+       routed database 3 shorts at spare pins were left, and
+       ``eco/eco_layout.sh`` maps again without the spares that they name
      - the script's own check that no other net changed, seen to fail on a
-       damaged copy
-     - runs/eco_route_trial.rst (20 nets, 7 min 03 s, 8.46 GB)
+       damaged copy, and its check of the router's violations
+     - runs/eco_route_trial.rst (20 nets, 7 min 03 s, 8.46 GB);
+       runs/release_1_4.rst (127 nets, 3 violations, 33.8 min)
 
 
 Architecture reviews in closure

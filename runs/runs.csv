@@ -29,3 +29,6 @@ eco_route_trial,eco_route_trial.rst,route,,,,,,,,,,0,,eco/eco_route.sh on a copy
 backlog_case,backlog_repeat.rst,bench,,,,,,,,,,,,bench case on copies: break run fails on the released RTL (block carrier 0 ts 00050300 sent again); passes with eco/replay_unsent_load.patch; fails with the planted fault; two variants (live request at D+18; combiner held off) fail with the fix and are kept in eco/misses
 rel13a,release_1_3.rst,placement,,,,,,,,,,,,make signoff from a clean clone of c6f3bb7 (14:19 UTC); stopped by hand in detailed placement after CI on the same commit stopped there on 4142 unconnected supply pins of the dont_touch spares; fixed in a2093fc
 rel13b,release_1_3.rst,cts,137855,21972,,280.6 x 216.0,,-69.8,-2062.1,-10.6,,,,make signoff from a clean clone of a2093fc (14:41 UTC); 84 spare groups with 1764 gates and 235 flops; placement figures estimated (rel12a -70.2/-3684.4/-10.4); tree stage 25:07 min with 6547 hold buffers and 118 at scan repair; in global routing when work stopped; not signed off
+rel13c,release_1_3.rst,eco,137855,,,280.6 x 216.0,,+4.8,0.0,+5.5,,,0,make signoff from a clean clone of 708a309 (16:28 UTC); databases to global route equal to rel13b's; router 66.9 min with 0 violations and its step at 34.69 GB (1.2: 34.38 GB); the flow's ECO stage swapped 97 cells and stopped on 9 loads of net18773 at 321 to 327 ps at SS (limit 320); slacks are the ECO stage's own after its swaps; not signed off
+eco_map_trial,eco_map_trial.rst,route,,,,,,-37.7,-477,,,,,eight ways of mapping the backlog fix onto spares on copies of rel13b's global-route database (equal to rel13c's); worst estimated setup slack from -564.2 to -37.7 ps against the base's -32.4 ps; the last one built by eco/eco_map.py (58 spares); equiv with the patched RTL's synthesis passed on its layout
+eco_routed_trial,release_1_4.rst,route,,,,,,,,,,,3,eco/eco_layout.sh on rel13c's routed database before its ECO stage: mapping and edit as in eco_map_trial (215 pins, 127 nets); the route of the 127 nets left 3 M2 shorts at three spares' pins after 2025.5 s at 12.35 GB beside two other runs; a second round without those spares started 20:26 UTC

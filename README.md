@@ -29,7 +29,8 @@ pin over the Liberty limits, and adds bench parts and proofs for the mutants tha
 Work toward release 1.3 (a base with spare cells and a power grid with more margin) and release
 1.4 (a metal-only fix of the backlog repeat on those spares) is on main after the 1.2 documents.
 Neither is released. The figures in the table below are still those of release 1.2, and what the
-later commits have measured is listed under *What is closed and what is open*.
+later commits have measured is listed under *What is closed and what is open*, with the run that
+measured it.
 
 ## Targets and measured figures
 
@@ -67,7 +68,28 @@ are in runs/release_1_0.rst.
 
 ## What is closed and what is open
 
-Closed after release 1.2, toward releases 1.3 and 1.4 (runs/release_1_3.rst):
+Closed after release 1.2, toward releases 1.3 and 1.4 (runs/release_1_3.rst, runs/release_1_4.rst):
+- The flow of 1.3 rebuilds the same databases in two clean clones: rel13b (a2093fc) and rel13c
+  (708a309) wrote placement, clock-tree and global-route databases of equal MD5, and rel14c
+  (bb82805) the same synthesis to clock-tree databases.
+- The slew stop of rel13c's ECO stage (nine loads of one BUFx10 SLVT net at 321 to 327 ps at
+  SS after routing, though the global-route repair had left none over 288 ps by its estimate)
+  is traced and fixed in 0efab11: that repair now takes a 25% slew margin, and on the same
+  placement it split the net (run rel14c).
+- The backlog fix is mapped onto spares by script (eco/eco_map.py): the point where
+  `load_stale` enters the logic is found by simulating the placed netlist, the term enters on two
+  early inputs of the load's AND5 split by `dir`, and 58 spares with 215 pin connections give the
+  patched function, which the script checks on the edited netlist. Eight structures were tried
+  on 1.3's global-route database; the one kept estimated -37.7 ps worst setup slack against the
+  base's -32.4 ps there, and its layout passed `equiv` against the patched RTL's synthesis (6
+  of 6, runs/eco_map_trial.rst).
+- `make eco-metal` runs the ECO after the base's sign-off: layout (eco/eco_layout.sh, each
+  stage timed), the mapping's broken-edit run, the patched synthesis and the ECO's sign-off, the
+  mask list from the two GDS files (eco/mask_diff.py) with its one-moved-cell run, the clock
+  report and the hand-off views of the ECO. The mask list named 13 base masks for one moved cell
+  on 1.2's GDS.
+- CI (`bash .ci/run`, CI=true, empty HOME) on a clean clone of 0efab11, the last commit that
+  changes the flow: 13 passed, 0 failed in 1861 s.
 - The backlog repeat of a first node has a bench case, written before its fix. It is a second
   part of the break run, in which a block completes in the cycle in which the break is declared
   and its live stream is issued after the replay scan has read its slot and before the load. The
@@ -146,12 +168,18 @@ Closed in earlier releases (runs/release_1_1.rst, runs/release_1_0.rst):
 - Releases are listed by commit in doc/releases.rst, since tags may not reach a copy.
 
 Open:
-- Release 1.3 is not signed off. Its build (run rel13b, a clean clone of a2093fc) had not ended
-  when work stopped, so it has no sign-off, clock report, IR drop, router memory or spare
-  leakage figures. The first build (rel13a, c6f3bb7) stopped in detailed placement on 4,142
-  unconnected supply pins of the spares, fixed in a2093fc.
-- Release 1.4 is not built: the ECO script that maps the fix onto spares, its routing on 1.3's
-  database, the `[frozen]` figures, the changed-mask list and the ECO's sign-off are not done.
+- Release 1.3 is not signed off. Its clean build rel13c (708a309) stopped in the flow's ECO stage on
+  slew (above). The build with the fix, rel14c, had not ended when work stopped; it is not a
+  clean clone of the fix's commit, since its checkout was moved from bb82805 to 0efab11 during
+  detailed routing and the flow reran from global routing in the same folder.
+- Router memory of 1.3: rel13c's detailed-route step peaked at 34.69 GB against 1.2's 34.38 GB,
+  so the limit of 1.2's figure is missed by 0.3 GB; the denser M5 straps add 48,447 V2 to V4
+  cuts, which the router holds in every clip. 1.3's own IR drop was not read, since no 1.3 build
+  reached sign-off.
+- Release 1.4 is not built. On rel13c's routed database the route of the ECO's 127 nets left 3
+  M2 shorts at spare pins after 33.8 min (over the 30 minutes allowed, beside two other runs);
+  the next round without those spares had not been judged (runs/release_1_4.rst). No
+  `[frozen]` figures, mask list, views or ECO sign-off exist.
 - The fix reads the sent bit again at the load, as planned, but two timings still send a block
   twice with it: a live request issued 17 or 18 cycles after the declaration, and a live request
   held behind a busy combiner. Both are kept as tests in eco/misses/ and fail
@@ -194,7 +222,7 @@ rumur (Debian package `rumur`), which CI does not run.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command of CI: the bench, mutants and coverage, and the four-state reset check and the mutant proofs with their broken-input run side by side with the flow through placement, then early sign-off on the placed database, the floorplan and scan check with its broken-input run, and the scan shift simulation on the placed design with its broken-chain run, and the ECO's bench and its run without the fix; it ends with a line `ci: N passed, M failed` |
-| `make signoff` | the whole flow to GDS, then the clock report at both corners and its broken-input run, the scan shift simulation and its broken-chain run, the hand-off views and `signoff run signoff/bingol_urc.toml`; it fails if any of them failed |
+| `make signoff` | the whole flow to GDS, then the clock report at both corners and its broken-input run, the spare report, the scan shift simulation and its broken-chain run, the hand-off views and `signoff run signoff/bingol_urc.toml`, then `make eco-metal`; it fails if any of them failed |
 | `make bench` | `signoff run signoff/bingol_urc.toml --only lock,design,bench` |
 | `make place`, `make cts`, `make scan-repair`, `make route`, `make eco`, `make final` | the flow up to each stage in build/flow; a stage reruns only when the content of its inputs (RTL, constraints, settings, its hook scripts) or of an earlier stage has changed |
 | `make clock-report` | insertion delay and skew of each core group (flops and SRAM pins apart), the gate enables' slack, the other clocks and the SLVT share, at SS and FF from the routed database, with a generated excerpt in runs/clock_report.rst |
@@ -214,6 +242,7 @@ rumur (Debian package `rumur`), which CI does not run.
 | `make eco-bench` | copies the sources to build/eco/src, applies the bench case and the fix from eco/, and runs `signoff run signoff/bingol_urc_eco.toml --only lock,design,bench` there |
 | `make eco-bench-base` | the bench case without the fix, whose break run must fail on a block sent twice |
 | `make eco-bench-misses` | the two bench variants that the fix misses, each of which fails while the miss stands |
+| `make eco-metal` | the metal-only ECO of the backlog fix on the final database: `eco-layout` (mapping, pin edit, routing of the changed nets and the flow's final report, into build/eco/layout), `eco-map-bad`, `eco-signoff` (with `eco-synth`), `eco-clock-report`, `eco-masks`, `eco-masks-moved` and `eco-handoff`; `make signoff` runs it after the base |
 
 `build/` holds every result and is never committed. Make it a link to a cache folder if you
 want results to outlive the checkout. In the release run of b91a7dc (rel12a) `make signoff`
@@ -236,6 +265,6 @@ sign-off beside rel12b's detailed route, 13 GB of swap was in use when read at 0
 | flow/ | ORFS configuration and the project's hooks: outline, pins, macros, power grid, scan, clock trunk and balance, scan repair, post-route ECO |
 | scripts/ | CI, stage stamps, the four-state check, the floorplan and scan check, the scan shift simulation, the clock report, the hand-off views, the layout picture, the comparison of two final layouts |
 | signoff/ | the sign-off configuration, the ECO's configuration and the locked limits; no item is pending |
-| eco/ | the fix and the bench case as patches, the ECO's planted fault and known misses, and the ECO routing script |
+| eco/ | the fix and the bench case as patches, the ECO's planted fault and known misses, the netlist simulation and mapping of the fix onto spares, the pin edit, the ECO routing, the ECO's layout script and the mask comparison |
 | doc/ | the specification (plan.rst), interface, integration notes, review table, protocol model results and the list of releases |
 | runs/ | the table of runs and a record of each run that decided something |
