@@ -72,12 +72,16 @@ ECO_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('$(REPO
 .PHONY: eco-layout eco-synth eco-signoff eco-masks eco-masks-moved eco-map-bad eco-clock-report eco-handoff eco-metal
 
 # (mk/eco.mk is read before mk/flow.mk sets REPO_DIR, so no rule here names
-# a path in its target or prerequisites.)
+# a path in its target or prerequisites.) eco/avoid_spares.txt lists the
+# spares whose pins the held wiring of 1.3's routed database blocks: the
+# first round of run eco_routed_trial left its three shorts there
+# (runs/release_1_4.rst), and the second, without them, routed clean.
 eco-layout: final
 	mkdir -p $(ECO_DIR)
 	$(ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p' > $(ECO_LIBS)
 	test -s $(ECO_LIBS)
-	ECO_BASE=$(RESULTS)/6_final.odb ECO_BASE_SDC=$(RESULTS)/6_final.sdc ECO_LIBS=$(ECO_LIBS) \
+	ECO_AVOID=$(REPO_DIR)/eco/avoid_spares.txt \
+	  ECO_BASE=$(RESULTS)/6_final.odb ECO_BASE_SDC=$(RESULTS)/6_final.sdc ECO_LIBS=$(ECO_LIBS) \
 	  ECO_LAYOUT=$(ECO_LAYOUT) ECO_RESULTS=$(ECO_RESULTS) ORFS_ECO='$(ECO_ORFS)' OPENROAD_EXE=$(OPENROAD) \
 	  bash $(REPO_DIR)/eco/eco_layout.sh
 
