@@ -65,6 +65,19 @@ records belong to that release.
        same final database and hand-off checksums; ``signoff run --release``
        SIGNOFF PASS with 30, and the trunk
        report within 350 ps and 80 ps at SS and FF.
+   * - 1.3
+     - 0efab11
+     - 
+     - not released
+     - rel14c (runs/release_1_3.rst)
+     - Spare cells in the base, M5 straps every 7.2 um, and a 25% slew
+       margin for the global-route stage's second repair. rel14c ended
+       SIGNOFF PASS with 29 checks and its trunk report within 350 ps and
+       80 ps, but it is not a clean build of 0efab11 from an empty folder
+       (it reran from global routing after its checkout moved from
+       bb82805), and the detailed-route step peaked 0.05 GB over 1.2's.
+       The clean build of 708a309 (rel13c) stopped on slew in the ECO
+       stage.
 
 Release 1.1 keeps the outline, pins, macro places, power grid, clock trunk and
 flow settings of release 1.0, but for the guard of the region balance, which

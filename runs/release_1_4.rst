@@ -3,9 +3,10 @@ Release 1.4 (not built)
 
 Release 1.4 is to be a metal-only ECO of the backlog fix
 (eco/replay_unsent_load.patch) on the final database of release 1.3, made
-on the spares placed in 1.3's base. It is not built: 1.3 had no signed-off
-final database when work stopped (runs/release_1_3.rst), and the ECO's
-routing on a fully routed database had not yet ended clean.
+on the spares placed in 1.3's base. It is not built: the ECO's route on
+1.3's signed-off final database (run rel14c, runs/release_1_3.rst) had not
+ended clean when it was stopped to give the cores to 1.3's release run, so
+there is no ECO layout, sign-off, mask list or view of 1.4.
 
 What the commit holds
 ---------------------
@@ -98,11 +99,37 @@ again without the spares that a failed round names. The trial's time, 33.8
 min for the route alone, is over the 30 minutes allowed for the whole ECO;
 it ran beside two 8-thread runs on the 15 cores.
 
+The second round of the trial, started with those three spares avoided,
+mapped 58 spares without them (129 nets changed) and routed them clean: the router
+went from 965 violations to 0 in 12 passes, and the check found no other
+net changed. The route stage took 1,013.7 s (16.9 min) at 11.08 GB,
+beside rel14c's detailed routing. eco/avoid_spares.txt now holds the three
+names, and ``make eco-layout`` starts from them.
+
+On 1.3's final database
+-----------------------
+
+Run eco14 copied rel14c's build folder (final database MD5 7c07354d...) and
+ran ``make eco-layout`` in a checkout of 330649e at 21:10 UTC: dump 21.0 s,
+arrivals 48.7 s, mapping 77.8 s (the same AND5, 58 spares, the three listed
+spares avoided, check passed), edit 12.5 s (215 pins, 129 nets). The route
+went from 934 violations to 2 in six passes and held 2 through pass 37,
+when it was stopped by hand at 21:37 UTC, about 24 minutes in, so that
+``signoff run --release`` on 1.3 had the cores. The final database differs
+from the trial's by the flow ECO stage's 97 flavour swaps, which change no
+wire, so the two violations lie elsewhere than the trial's three; the
+router writes its report only at the end, so they are not known.
+
 Not done
 --------
 
-- No ECO on a final database of 1.3, so no ``[frozen]`` figures, masks
-  list, nine views, clock report or ECO sign-off.
+- No finished ECO on 1.3's final database, so no ``[frozen]`` figures,
+  mask list, nine views, clock report or ECO sign-off, and no ECO stage
+  time. The route alone took 16.9 min in the clean trial round and was
+  past 24 min on the final database, both beside other runs, against 30
+  minutes allowed for the whole stage.
+- ``make signoff`` from a clean clone of a commit with the ECO has not
+  run.
 - The one-moved-cell check of the mask list ran only on 1.2's GDS against
   itself: it named well, fin, Gate, GCut, Active, Nselect, Pselect, LIG,
   LISD, V0, M1, SDT and BOUNDARY (4 min 51 s).

@@ -31,4 +31,6 @@ rel13a,release_1_3.rst,placement,,,,,,,,,,,,make signoff from a clean clone of c
 rel13b,release_1_3.rst,cts,137855,21972,,280.6 x 216.0,,-69.8,-2062.1,-10.6,,,,make signoff from a clean clone of a2093fc (14:41 UTC); 84 spare groups with 1764 gates and 235 flops; placement figures estimated (rel12a -70.2/-3684.4/-10.4); tree stage 25:07 min with 6547 hold buffers and 118 at scan repair; in global routing when work stopped; not signed off
 rel13c,release_1_3.rst,eco,137855,,,280.6 x 216.0,,+4.8,0.0,+5.5,,,0,make signoff from a clean clone of 708a309 (16:28 UTC); databases to global route equal to rel13b's; router 66.9 min with 0 violations and its step at 34.69 GB (1.2: 34.38 GB); the flow's ECO stage swapped 97 cells and stopped on 9 loads of net18773 at 321 to 327 ps at SS (limit 320); slacks are the ECO stage's own after its swaps; not signed off
 eco_map_trial,eco_map_trial.rst,route,,,,,,-37.7,-477,,,,,eight ways of mapping the backlog fix onto spares on copies of rel13b's global-route database (equal to rel13c's); worst estimated setup slack from -564.2 to -37.7 ps against the base's -32.4 ps; the last one built by eco/eco_map.py (58 spares); equiv with the patched RTL's synthesis passed on its layout
-eco_routed_trial,release_1_4.rst,route,,,,,,,,,,,3,eco/eco_layout.sh on rel13c's routed database before its ECO stage: mapping and edit as in eco_map_trial (215 pins, 127 nets); the route of the 127 nets left 3 M2 shorts at three spares' pins after 2025.5 s at 12.35 GB beside two other runs; a second round without those spares started 20:26 UTC
+eco_routed_trial,release_1_4.rst,route,,,,,,,,,,,3,eco/eco_layout.sh on rel13c's routed database before its ECO stage: mapping and edit as in eco_map_trial (215 pins and 127 nets); the route of the 127 nets left 3 M2 shorts at three spares' pins after 2025.5 s at 12.35 GB beside two other runs; the second round without those spares (129 nets) routed with 0 violations in 1013.7 s at 11.08 GB and passed the check that no other net changed
+rel14c,release_1_3.rst,signoff,138887,,19256.9,280.6 x 216.0,55.9,+3.4,0.0,+4.9,,,0,clean clone of bb82805 moved to 0efab11 during detailed routing and rerun from global routing in its folder; router 61.5 min at 33.63 GB and the step 34.43 GB (1.2: 34.38); 97 swaps; SIGNOFF PASS with 29 checks; IR 1.69%/1.81%; clock report SS 339.9 ps/59.2 ps and FF 256.9 ps/71.0 ps; 1999 spares with 4.28 uW of leakage at TT; its ECO step stopped by hand
+eco14,release_1_4.rst,route,,,,,,,,,,,2,make eco-layout at 330649e on a copy of rel14c's final database with three spares avoided: mapping and edit passed (58 spares and 129 nets); route held 2 violations from pass 6 to 37 and was stopped by hand at 21:37 UTC for the release run of 1.3

@@ -28,9 +28,10 @@ pin over the Liberty limits, and adds bench parts and proofs for the mutants tha
 
 Work toward release 1.3 (a base with spare cells and a power grid with more margin) and release
 1.4 (a metal-only fix of the backlog repeat on those spares) is on main after the 1.2 documents.
-Neither is released. The figures in the table below are still those of release 1.2, and what the
-later commits have measured is listed under *What is closed and what is open*, with the run that
-measured it.
+Neither is released. The layout of 1.3 at commit 0efab11 ended SIGNOFF PASS (run rel14c, not a
+clean build from an empty folder); 1.4 is not built. The figures in the table below are still those
+of release 1.2; 1.3's stand against them in runs/release_1_3.rst, and what the later commits have
+measured is listed under *What is closed and what is open*, with the run that measured it.
 
 ## Targets and measured figures
 
@@ -88,6 +89,12 @@ Closed after release 1.2, toward releases 1.3 and 1.4 (runs/release_1_3.rst, run
   mask list from the two GDS files (eco/mask_diff.py) with its one-moved-cell run, the clock
   report and the hand-off views of the ECO. The mask list named 13 base masks for one moved cell
   on 1.2's GDS.
+- Release 1.3's layout (run rel14c at 0efab11, runs/release_1_3.rst): SIGNOFF PASS with 29 checks
+  (lock 2 of 2); setup +3.4 ps at SS, hold +4.9 ps at FF; static IR drop 1.69% on VDD and 1.81%
+  on VSS (1.2: 2.54% and 2.82%); `make clock-report` met 350 ps and 80 ps in every group at SS
+  (latest 339.9 ps, skew 59.2 ps) and FF (256.9 ps, 71.0 ps) (runs/clock_report_1_3.rst);
+  1,999 spares, 266.9 um2 (1.39% of the cell area) and 4.28 uW of leakage at TT; scan shift,
+  hand-off views and spare report passed.
 - CI (`bash .ci/run`, CI=true, empty HOME) on a clean clone of 0efab11, the last commit that
   changes the flow: 13 passed, 0 failed in 1861 s.
 - The backlog repeat of a first node has a bench case, written before its fix. It is a second
@@ -168,18 +175,21 @@ Closed in earlier releases (runs/release_1_1.rst, runs/release_1_0.rst):
 - Releases are listed by commit in doc/releases.rst, since tags may not reach a copy.
 
 Open:
-- Release 1.3 is not signed off. Its clean build rel13c (708a309) stopped in the flow's ECO stage on
-  slew (above). The build with the fix, rel14c, had not ended when work stopped; it is not a
-  clean clone of the fix's commit, since its checkout was moved from bb82805 to 0efab11 during
-  detailed routing and the flow reran from global routing in the same folder.
-- Router memory of 1.3: rel13c's detailed-route step peaked at 34.69 GB against 1.2's 34.38 GB,
-  so the limit of 1.2's figure is missed by 0.3 GB; the denser M5 straps add 48,447 V2 to V4
-  cuts, which the router holds in every clip. 1.3's own IR drop was not read, since no 1.3 build
-  reached sign-off.
-- Release 1.4 is not built. On rel13c's routed database the route of the ECO's 127 nets left 3
-  M2 shorts at spare pins after 33.8 min (over the 30 minutes allowed, beside two other runs);
-  the next round without those spares had not been judged (runs/release_1_4.rst). No
-  `[frozen]` figures, mask list, views or ECO sign-off exist.
+- Release 1.3 is signed off but not released. Its clean build rel13c (708a309) stopped in the
+  flow's ECO stage on slew (above). rel14c, moved from bb82805 to 0efab11 during detailed routing
+  and rerun from global routing in its folder, ended SIGNOFF PASS with 29 checks, but it is not
+  a clean build of 0efab11 from an empty folder, so doc/releases.rst lists 1.3 as not released.
+- Router memory of 1.3: rel14c's detailed-route step peaked at 34.43 GB against 1.2's 34.38 GB,
+  0.05 GB over the limit of 1.2's figure (rel13c, before the slew fix: 34.69 GB). The denser M5
+  straps add 48,447 V2 to V4 cuts, which the router holds in every clip; a grid with extra straps
+  only where the drop sat was not tried.
+- Three spare distances after legalisation lie 0.1 to 1.1 um beyond the specification's 25 um
+  reach (u_comb_w's NOR2 and TIELO, u_rx_w's TIEHI).
+- Release 1.4 is not built. On rel13c's routed database the ECO's first route left 3 M2 shorts at
+  spare pins (33.8 min); without those spares the second round routed clean in 16.9 min. On 1.3's
+  final database (run eco14, with those spares avoided) the route held 2 violations from its sixth
+  pass and was stopped after about 24 minutes to give the cores to 1.3's release run
+  (runs/release_1_4.rst). No `[frozen]` figures, mask list, views or ECO sign-off exist.
 - The fix reads the sent bit again at the load, as planned, but two timings still send a block
   twice with it: a live request issued 17 or 18 cycles after the declaration, and a live request
   held behind a busy combiner. Both are kept as tests in eco/misses/ and fail
