@@ -272,6 +272,15 @@ at 21:36 UTC::
 
    SIGNOFF PASS bingol_urc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
 
+``signoff run signoff/bingol_urc.toml --release -j 12 --out
+build/signoff_release`` then ran in rel14c's folder on the same results
+from 21:37 to 22:17 UTC and ended::
+
+   SIGNOFF PASS bingol_urc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+with the record check measuring again the figures that ``make signoff``
+wrote to rel14c's runs/signoff.csv.
+
 The ECO step that ``make signoff`` runs after it (``make eco-metal``) was
 stopped by hand, because rel14c's checkout (0efab11) predates the list of
 spares to avoid (runs/release_1_4.rst). The clock report of rel14c is
@@ -337,4 +346,3 @@ Not done and not checked
   tried: the extra M5 straps could be limited to where the drop sat.
 - Three spare distances after legalisation lie 0.1 to 1.1 um beyond the
   specification's 25 um reach (above).
-- ``signoff run --release`` on rel14c's results: see below.

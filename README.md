@@ -94,7 +94,8 @@ Closed after release 1.2, toward releases 1.3 and 1.4 (runs/release_1_3.rst, run
   on VSS (1.2: 2.54% and 2.82%); `make clock-report` met 350 ps and 80 ps in every group at SS
   (latest 339.9 ps, skew 59.2 ps) and FF (256.9 ps, 71.0 ps) (runs/clock_report_1_3.rst);
   1,999 spares, 266.9 um2 (1.39% of the cell area) and 4.28 uW of leakage at TT; scan shift,
-  hand-off views and spare report passed.
+  hand-off views and spare report passed; `signoff run --release` on the same results: SIGNOFF
+  PASS with 30 checks, the record included (21:37 to 22:17 UTC).
 - CI (`bash .ci/run`, CI=true, empty HOME) on a clean clone of 0efab11, the last commit that
   changes the flow: 13 passed, 0 failed in 1861 s.
 - The backlog repeat of a first node has a bench case, written before its fix. It is a second
