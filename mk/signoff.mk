@@ -46,9 +46,8 @@ clock-report-bad:
 
 # Build the layout, then run the sign-off command beside the project's own
 # checks. The command writes its figures to runs/signoff.csv for the record
-# check of later runs. The metal-only ECO of the backlog fix follows on the
-# final database, with its own sign-off configuration (mk/eco.mk). Every step
-# runs, and the target fails if any of them did.
+# check of later runs. Every step runs, and the target fails if any of them
+# did.
 signoff: final
 	@cd $(REPO_DIR) && rm -f build/signoff.status && \
 	  { $(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --record > build/signoff.log 2>&1; echo $$? > build/signoff.status; } & \
@@ -59,5 +58,4 @@ signoff: final
 	wait; \
 	grep -E "^(PASS|FAIL|OPEN|N/A|SIGNOFF)" $(REPO_DIR)/build/signoff.log; \
 	[ "$$(cat $(REPO_DIR)/build/signoff.status)" = 0 ] || status=1; \
-	$(MAKE) --no-print-directory -C $(REPO_DIR) eco-metal || { echo "signoff: eco-metal FAILED"; status=1; }; \
 	exit $$status

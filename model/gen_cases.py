@@ -33,6 +33,7 @@ OP_REG_HOLD = 0x12
 OP_IDLE_CHECK = 0x13
 OP_RFAIL_PULSE = 0x14
 OP_REG_SUM = 0x15
+OP_REPEAT_CHECK = 0x16
 
 # port and domain numbers
 EAST_PORT, WEST_PORT = 0, 1
@@ -155,6 +156,10 @@ class Script:
 
     def idle_check(self, port, interval):
         self.record(OP_IDLE_CHECK, port, interval)
+
+    def repeat_check(self, port, on):
+        """Fail on a block (carrier, ts) that leaves `port` twice as a non-final sum, while on."""
+        self.record(OP_REPEAT_CHECK, port, on)
 
     def rfail_pulse(self, port, phase_bin, bins):
         """One idle header with rfail and one without on the next ring cycle.
@@ -584,6 +589,7 @@ def run_first():
     start(script, config)
     script.rfail(EAST_PORT, 0)
     script.rfail(WEST_PORT, 0)
+    script.repeat_check(EAST_PORT, 1)
     script.free_live_order = True
 
     # sixteen blocks back to back, transmit always ready
@@ -765,7 +771,8 @@ def run_replay():
 
 
 def run_break():
-    script = Script("break", "Breaks at member node 3: stopped clock, idle-only link, rfail, missing local")
+    script = Script("break", "Breaks at member node 3: stopped clock, idle-only link, rfail, missing local, "
+                             "backlog against a live block")
     watchdog = 300
     config = member_config(3, watchdog=watchdog, replay_window=800, local_wait=400)
     script.mark("break: member node 3")
@@ -816,10 +823,12 @@ def run_break():
     script.flush_expect()
 
     script.mark("R4: west rx clock stopped")
+    script.repeat_check(EAST_PORT, 1)
     link_change(script, WEST_PORT, stop, LINK_STOPPED, WEST_PORT, stop + watchdog + 60, 1)
     script.poll(REG_STATUS, 0x0A, 0x0A, 3000)
     link_change(script, WEST_PORT, restart, LINK_NORMAL, WEST_PORT, restart + 200, 0)
     script.poll(REG_STATUS, 0, 0x0F, 3000)
+    script.repeat_check(EAST_PORT, 0)
     script.mark("idle packets only: no break")
     script.wait_until(quiet_from + 3 * watchdog)
     script.reg_read(REG_STATUS, 0, 0xCF)
@@ -833,8 +842,69 @@ def run_break():
     counters = script.counters()
     for name in ("cnt_missing_local", "cnt_drop", "cnt_ingress_drop"):
         script.reg_read(counter_address(name), counters[name])
+    restart_core(script)
+    backlog_cases(script)
     script.end()
     return script
+
+
+# The edge block completes in the cycle in which the break is declared, which makes it both a live
+# block and the only block of the backlog, when its first beat is offered about 243 cycles after the
+# working port falls silent. The declaration moves by up to four cycles with the phase of the west
+# receive clock, so three rounds each step the start over eight cycles.
+BACKLOG_STARTS = list(range(240, 248)) * 3
+
+
+def backlog_cases(script):
+    """A member that becomes first by a break of its working receive port sends each block once."""
+    watchdog = 300
+    config = member_config(3, watchdog=watchdog, replay_window=800)
+    script.mark("backlog: member node 3")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    own = 3
+    edge, combined, after = 0, (5, 6), 9
+    steps = []
+    base = 206
+    for number, offset in enumerate(BACKLOG_STARTS):
+        ts = 0x50000 + 0x100 * number
+
+        # two blocks combined as a member, so sent before the break
+        for order, carrier in enumerate(combined):
+            begin = script.dfe(carrier, ts, seed_of(18, carrier, ts, own), 16, base + order * 130)
+            script.rx(WEST_PORT, carrier, ts, 0x07, seed_of(18, carrier, ts, 9), 14, begin + 100)
+
+        # the edge block, with no partial, then a live block
+        silent = base + 500
+        script.dfe(edge, ts, seed_of(18, edge, ts, own), 16, silent + offset)
+        script.dfe(after, ts, seed_of(18, after, ts, own), 16, silent + watchdog + 300)
+        back = silent + watchdog + 800
+        script.link_mode(WEST_PORT, silent, LINK_SILENT)
+        script.link_mode(WEST_PORT, back, LINK_NORMAL)
+        steps.append((number, offset, ts, silent, back))
+
+        # The tries are a multiple of 16 cycles apart, so that the aligner's slot scan, which
+        # issues the live request, stands at the same place against every declaration.
+        base = back + 608
+    script.run_model(base + 2000)
+
+    # the model sends every block of a try once, on the east port
+    for number, offset, ts, *_ in steps:
+        sent = sorted((packet.carrier, port) for _, port, packet in script.node.sent_log
+                      if packet.ptype == 1 and packet.ts == ts)
+        if sent != [(carrier, EAST_PORT) for carrier in sorted((edge, *combined, after))]:
+            raise SystemExit(f"backlog try {number}: the model sends {sent}")
+    script.flush_expect()
+
+    script.repeat_check(EAST_PORT, 1)
+    for number, offset, ts, silent, back in steps:
+        script.mark(f"backlog try {number}: sob {offset}")
+        link_change(script, WEST_PORT, silent, LINK_SILENT, WEST_PORT, silent + watchdog + 60, 1)
+        link_change(script, WEST_PORT, back, LINK_NORMAL, WEST_PORT, back + 200, 0)
+    script.wait_expect(30000)
+    script.repeat_check(EAST_PORT, 0)
+    script.reg_read(counter_address("cnt_break_w"), len(steps))
 
 
 def restart_core(script):
@@ -1394,6 +1464,7 @@ def run_replay_pair():
     script.wait_until(broken)
     script.link(WEST_PORT, LINK_RFAIL)
     script.poll(REG_STATUS, 0xA2, 0xEF, 3000)
+    script.repeat_check(EAST_PORT, 1)
     for burst, (hold, pulse, release, held) in enumerate(steps):
         if held:
             script.wait_until(hold)

@@ -711,6 +711,10 @@ class Node:
             if not self.slot_holds(entry["carrier"], entry["ts"]):
                 return self.drop_entry(direction, entry, "cnt_final_lost" if kind == "final" else None)
             slot = self.slots[entry["carrier"]]
+
+            # send a block once in a direction, whether live or from the backlog
+            if kind in ("live", "backlog") and slot.sent[direction]:
+                return self.drop_entry(direction, entry)
             if kind == "final":
                 packet = self.local_packet(entry["carrier"], slot.head_mask, 1,
                                            "final_again" if entry.get("again") else "final")

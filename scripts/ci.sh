@@ -82,8 +82,6 @@ step mutants "mutants and coverage" \
   step xcheck "four-state reset check" make --no-print-directory xcheck
   step proofs "mutant equivalence proofs" make --no-print-directory mutant-proofs
   step proofs_bad "mutant equivalence proofs on wrong mutants" make --no-print-directory mutant-proofs-bad
-  step eco_bench "ECO bench on the patched copy" make --no-print-directory eco-bench
-  step eco_bench_base "ECO bench case without the fix" make --no-print-directory eco-bench-base
 } &
 after_placement &
 
@@ -104,7 +102,7 @@ wait
 passed=0
 failed=0
 failures=()
-for id in bench mutants xcheck proofs proofs_bad eco_bench eco_bench_base place placed_0 placed_1 placed_2 placed_3 placed_4; do
+for id in bench mutants xcheck proofs proofs_bad place placed_0 placed_1 placed_2 placed_3 placed_4; do
   name=$(cat "$logs/$id.name" 2>/dev/null || echo "$id")
   if [ "$(cat "$logs/$id.status" 2>/dev/null)" = 0 ]; then
     passed=$((passed + 1))

@@ -91,3 +91,8 @@ reason = "every reset port is asserted asynchronously and released through the r
 name = "replay_load_stale"
 patch = "tests/faults/replay_load_stale.patch"
 fails = "bench"
+
+[[fault]]
+name = "replay_unsent_stale"
+patch = "tests/faults/replay_unsent_stale.patch"
+fails = "bench"

@@ -34,6 +34,7 @@ module bingol_urc_tb;
   localparam logic [7:0] OP_IDLE_CHECK = 8'h13;
   localparam logic [7:0] OP_RFAIL_PULSE = 8'h14;
   localparam logic [7:0] OP_REG_SUM = 8'h15;
+  localparam logic [7:0] OP_REPEAT_CHECK = 8'h16;
 
   // link modes and flags
   localparam int LINK_NORMAL = 0;
@@ -611,11 +612,30 @@ module bingol_urc_tb;
     end
   endtask
 
-  // forget the finals when the core is reset, because the runs restart their timestamps
+  // A first node sends each of its blocks once on its working transmit port, whether live or
+  // from the backlog. The check keys a sum by carrier and timestamp.
+  bit repeat_check[2] = '{1'b0, 1'b0};
+  realtime first_sent_at[2][logic [35:0]];
+  int blocks_once[2] = '{0, 0};
+
+  task automatic check_repeat(input int port, input logic [63:0] header);
+    logic [35:0] key;
+    key = {header[7:4], header[55:24]};
+    if (first_sent_at[port].exists(key)) begin
+      fail($sformatf("%s tx: block carrier %0d ts %08h mask %02h sent again, first sent at %0t ns", port_name(port),
+                     header[7:4], header[55:24], header[15:8], first_sent_at[port][key]));
+    end else begin
+      first_sent_at[port][key] = $realtime;
+      blocks_once[port]++;
+    end
+  endtask
+
+  // forget the finals and sent blocks when the core is reset, because the runs restart their timestamps
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
       for (int port = 0; port < 2; port++) begin
         for (int carrier = 0; carrier < 16; carrier++) newest_final_known[port][carrier] = 1'b0;
+        first_sent_at[port].delete();
       end
     end
   end
@@ -704,6 +724,7 @@ module bingol_urc_tb;
               fail($sformatf("%s tx: sum header with eop", port_name(port)));
             end else begin
               if (data[HDR_FINAL]) check_final_order(port, data[63:0]);
+              else if (repeat_check[port]) check_repeat(port, data[63:0]);
               words[0] = data;
               count = 1;
               in_packet = 1'b1;
@@ -1151,6 +1172,10 @@ module bingol_urc_tb;
         OP_DFE_DRAIN: while (dfe_queue.size() > 0 || dfe_busy) @(posedge core_clk);
         OP_REG_HOLD: reg_held_frame(argument(entry, 0), argument(entry, 1), argument(entry, 2));
         OP_IDLE_CHECK: idle_interval[select[0]] = argument(entry, 0);
+        OP_REPEAT_CHECK: begin
+          repeat_check[select[0]] = argument(entry, 0) != 0;
+          first_sent_at[select[0]].delete();
+        end
         OP_REG_SUM: begin
           logic [7:0] second_response;
           logic [31:0] second_value;
@@ -1232,6 +1257,8 @@ module bingol_urc_tb;
              finals_ordered[1]);
     $display("%0t ns: word spacing checked against IDLE_INTERVAL %0d times on east tx, %0d on west tx",
              $realtime, idle_spacings_checked[0], idle_spacings_checked[1]);
+    $display("%0t ns: %0d blocks checked for a repeat on east tx, %0d on west tx", $realtime, blocks_once[0],
+             blocks_once[1]);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

@@ -1,0 +1,4 @@
+# Known misses of the bench: runs that fail on the current RTL
+.PHONY: bench-misses
+bench-misses:
+	@scripts/bench_run.sh --misses
