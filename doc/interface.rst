@@ -140,7 +140,8 @@ DFE interface
 
 A beat moves on a ``core_clk`` edge where ``dfe_valid`` and ``dfe_ready`` are
 both 1. A block is 64 beats of one carrier in a row, the first with
-``dfe_sob``. Beats of other carriers must not come inside a block. Each of
+``dfe_sob``, and ``dfe_valid`` may be 0 between its beats. Beats of other
+carriers must not come inside a block. Each of
 these errors drops the block in progress and counts once in
 ``cnt_ingress_drop``:
 
@@ -148,8 +149,9 @@ these errors drops the block in progress and counts once in
   the next ``dfe_sob`` is discarded),
 * a ``dfe_sob`` before the 64th beat (the old block is dropped and the new one
   starts),
-* beats with no block in progress (discarded, counted once per run of such
-  beats).
+* beats with no block in progress (discarded, and counted once for all such
+  beats up to the next ``dfe_sob``, whatever cycles with ``dfe_valid`` at 0
+  come between).
 
 An accepted ``dfe_sob`` starts overwriting the history slot of its carrier, and
 the old block of that carrier is gone from then on. Accepted beats wait in an
@@ -160,7 +162,10 @@ beat in the input flops and two more accepted beats. The queue fills when
 reads and write-backs take the banks or when the overtake guard holds a write,
 and it drains up to two entries a cycle. In the sustained workload at live
 rate the block takes at least 990 samples per lane in every 1000 cycles in
-which ``dfe_valid`` is 1.
+which ``dfe_valid`` is 1. The figure holds with the 16 blocks of a period
+spread evenly. Blocks sent back to back can take fewer while the overtake
+guard holds them, and a burst whose blocks met partials of the same carrier
+took 953 per 1000.
 
 Each 16-bit component x is scaled with the shift s from the ``SHIFT``
 register. For s > 0, y = (x + 2^(s-1)) >>> s with a 17-bit intermediate, and
@@ -180,9 +185,10 @@ Register ring
 The register ring is a byte stream on ``reg_clk``. A frame is seven bytes on
 seven consecutive cycles with ``reg_in_valid`` at 1, in the order hop, op,
 addr, d0, d1, d2, d3 (data little-endian). A cycle with valid at 0 ends a
-frame. A request for this node that ends before its seventh byte is discarded
-without an answer. The bytes of every other frame are forwarded as they
-arrive, so a short frame travels on as it is, and no node answers it.
+frame. A frame that ends before its op byte is forwarded as it is, whatever
+its hop. A request for this node that ends before its seventh byte is
+discarded without an answer. The bytes of every other frame are forwarded as
+they arrive, so a short frame travels on as it is, and no node answers it.
 
 =======  =============================================
 op       Meaning
@@ -293,9 +299,13 @@ Address  Counter                     Counts
 0x1B     ``cnt_final_incomplete``    finals sent with an incomplete mask
 0x1C     ``cnt_break_e``             breaks declared on the east port
 0x1D     ``cnt_break_w``             breaks declared on the west port
-0x1E     ``cnt_replay``              blocks replayed after a turn
+0x1E     ``cnt_replay``              blocks sent by a replay: a turn, a new first node's
+                                     backlog or the head's final replay
 0x1F     ``cnt_final_lost``          head slots rewritten without a final of their own
 =======  ==========================  ==========================================================
+
+``cnt_late_local`` and ``cnt_missing_local`` count a partial when its pass
+starts, even if the packet then ends bad and is discarded.
 
 At the head, ``cnt_drop`` also counts a partial whose timestamp is not newer
 than the last final of its carrier, and a late or missing partial that
@@ -442,7 +452,10 @@ reach ``reg_ring``.
        first ``ring_tx_clk`` edge after the pin falls. A packet on the link
        stops without ``eop``, and the neighbour ends it as bad at its next
        ``sop``. Both transmit FIFOs flush, and each packet buffer drops the
-       packet being read and keeps every other committed packet.
+       packet that it is reading into the FIFO and keeps every other
+       committed packet. That can be the packet after the one on the link,
+       whose first words had already entered the FIFO, so a port can lose
+       both.
      - ``valid`` can rise at edge 3 at the earliest. The first word is an
        idle header or the first word of a whole committed packet, never the
        rest of a cut one.
@@ -453,8 +466,10 @@ reach ``reg_ring``.
        ``reg_file`` finishes its side, so a write may or may not have taken
        effect, and every register keeps its value. ``reg_irq`` is not reset.
      - A frame whose hop byte is on the pins at edge 3 or later is taken
-       whole. A frame that began earlier is lost, and its remaining bytes
-       travel on as a short frame that no node answers.
+       whole. A request with hop 0 that arrives while ``reg_file`` finishes
+       the abandoned access waits for it and is then answered. A frame that
+       began earlier is lost, and its remaining bytes travel on as a short
+       frame that no node answers.
 
 At power-up every output is unknown until its own reset has acted, and
 ``reg_irq`` until the core reset has. The four-state reset check (``make
