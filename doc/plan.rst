@@ -339,7 +339,8 @@ working direction and a configured role per direction (first, member or
 head). For a direction d, rx_port(d) is its receive port and tx_port(d) its
 transmit port (E: west receive to east transmit). Timestamps compare modulo
 2^32, a slot being newer than T when ``slot_ts - T`` is positive as a signed
-32-bit number.
+32-bit number. Each carrier's timestamps are compared only with that
+carrier's, so the carriers need not share a time base.
 
 Link watchdog and remote failure
 ................................
@@ -491,8 +492,9 @@ again on the new port, oldest first, the final of every slot that has sent
 one, still holds that block and completed within REPLAY_WINDOW before the
 change. Each replayed final takes priority over new finals once it is
 offered. This recovers finals lost on the
-broken output link. The partner keeps the first final of each timestamp and carrier
-and drops a repeat. The protocol model also cancels a pending final replay once
+broken output link. The replay can also repeat a final that was first sent
+on the new port after the change. The partner keeps the first final of each
+timestamp and carrier and drops a repeat. The protocol model also cancels a pending final replay once
 a newer final of the same carrier has left first, because the replay would
 then arrive out of order on its path. The RTL has no such cancel, which is an
 open point.
