@@ -156,7 +156,14 @@ The neighbours must also meet the following:
   counted, never combined with a newer block.
 * The fronthaul partner sits on the link between the head and node 0. It must
   take final sums from either of its ring ports and pass every other packet on
-  round the ring, idle packets included. It must keep the first final of each
+  round the ring, idle packets included. Each of its transmit ports must also
+  send an idle packet after IDLE_INTERVAL quiet ring cycles, as a node's does,
+  both on a quiet port and where it has taken a final off the ring. Without
+  them, two finals taken back to back leave node 0 without a header for
+  194 ns, longer than the 141.2 ns of a WATCHDOG of 150 cycles. A pure
+  pass-through also leaves the head's reverse port silent after a cut between
+  the partner and node 0, and the head then moves its finals into the broken
+  path. It must keep the first final of each
   timestamp and carrier and drop a repeat, because the head sends its recent
   finals again when its output link breaks. Finals reach it in timestamp order
   along one path, but not across a change of the head's final port. It must
@@ -165,7 +172,8 @@ The neighbours must also meet the following:
   that a break of one fibre next to it is found. Its pass-through latency
   counts in its crossing.
 * The DFE must send every block as 64 beats in a row, one block per carrier
-  every 2.083 us, and honour ``dfe_ready``. It should spread the 16 blocks of a
+  every 2.083 us, and honour ``dfe_ready``. ``dfe_valid`` may be 0 between
+  the beats of a block. It should spread the 16 blocks of a
   period evenly. Blocks sent back to back are combined correctly, but reduce
   the ring coverage near the head. The DFEs of all nodes must deliver the same
   timestamp within LOCAL_WAIT of each other.
