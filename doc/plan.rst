@@ -293,7 +293,8 @@ that each start at a ``clock_gate`` near the root.
      - ``u_cg_east``
      - ``u_unpack_e`` (reads the west receive FIFO), core side of the east
        transmit port with ``u_txbuf_e``
-     - direction E works, is active as reverse, or is not idle
+     - direction E works, is active as reverse, its aligner holds a stream,
+       or it is not idle
    * - west side
      - ``u_cg_west``
      - the same for direction W

@@ -412,6 +412,7 @@ module bingol_urc
   logic [7:0]   e_cmd_pass_mask;
   logic         e_cmd_final;
   logic         e_stream_abort;
+  logic         e_stream_pending;
   logic         e_release_remote;
   logic         e_stream_done;
   logic         e_stream_stale;
@@ -432,6 +433,7 @@ module bingol_urc
   logic [7:0]   w_cmd_pass_mask;
   logic         w_cmd_final;
   logic         w_stream_abort;
+  logic         w_stream_pending;
   logic         w_release_remote;
   logic         w_stream_done;
   logic         w_stream_stale;
@@ -754,6 +756,7 @@ module bingol_urc
     .cmd_pass_mask(e_cmd_pass_mask),
     .cmd_final(e_cmd_final),
     .stream_abort(e_stream_abort),
+    .stream_pending(e_stream_pending),
     .release_remote(e_release_remote),
     .stream_done(e_stream_done),
     .stream_stale(e_stream_stale),
@@ -904,6 +907,7 @@ module bingol_urc
     .cmd_pass_mask(w_cmd_pass_mask),
     .cmd_final(w_cmd_final),
     .stream_abort(w_stream_abort),
+    .stream_pending(w_stream_pending),
     .release_remote(w_release_remote),
     .stream_done(w_stream_done),
     .stream_stale(w_stream_stale),
@@ -1060,6 +1064,8 @@ module bingol_urc
     .west_tx_idle(w_tx_idle),
     .east_stream_active(e_rdr_active),
     .west_stream_active(w_rdr_active),
+    .east_stream_pending(e_stream_pending),
+    .west_stream_pending(w_stream_pending),
     .role_e(role_e),
     .role_w(role_w),
     .final_here_e(final_here_e),

@@ -33,6 +33,8 @@ module protection_ctrl
   input  logic        west_tx_idle,
   input  logic        east_stream_active,
   input  logic        west_stream_active,
+  input  logic        east_stream_pending,
+  input  logic        west_stream_pending,
 
   output logic [1:0]  role_e,
   output logic [1:0]  role_w,
@@ -115,6 +117,8 @@ module protection_ctrl
   logic        settling;
   logic        want_east;
   logic        want_west;
+  logic        keep_east;
+  logic        keep_west;
   logic        pending_next;
 
   logic [3:0]  scan_index;
@@ -357,6 +361,12 @@ module protection_ctrl
   assign want_west = enable && (work_dir || (role_w_next == ROLE_FIRST) || final_w_next
     || (!work_dir && rev_active));
 
+  // A side stays open while its aligner holds a stream, and for one cycle after its role or
+  // final port moves away. The aligner can issue in that last cycle, and ring_tx reports idle
+  // until the first word arrives, several cycles after the issue.
+  assign keep_east = east_stream_pending || (role_e == ROLE_FIRST) || final_here_e;
+  assign keep_west = west_stream_pending || (role_w == ROLE_FIRST) || final_here_w;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       gate_east <= 1'b1;
@@ -364,8 +374,10 @@ module protection_ctrl
       gate_align <= 1'b1;
       gate_replay <= 1'b1;
     end else begin
-      gate_east <= settling || want_east || !east_unpack_idle || east_fifo_valid || !east_tx_idle;
-      gate_west <= settling || want_west || !west_unpack_idle || west_fifo_valid || !west_tx_idle;
+      gate_east <= settling || want_east || keep_east || !east_unpack_idle || east_fifo_valid
+        || !east_tx_idle;
+      gate_west <= settling || want_west || keep_west || !west_unpack_idle || west_fifo_valid
+        || !west_tx_idle;
       gate_align <= settling || enable || east_stream_active || west_stream_active;
       gate_replay <= settling || pending_next || replay_busy;
     end

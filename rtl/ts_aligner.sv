@@ -91,6 +91,7 @@ module ts_aligner
   output logic [7:0] cmd_pass_mask,
   output logic cmd_final,
   output logic stream_abort,
+  output logic stream_pending,
   output logic release_remote,
   input  logic stream_done,
   input  logic stream_stale,
@@ -586,6 +587,7 @@ module ts_aligner
   assign release_remote = (run_source == SOURCE_NONE)
     | (entry_ended[run_index] & entry_ok[run_index]);
   assign cmd_valid = run_valid & ~run_accepted;
+  assign stream_pending = run_valid;
 
   // Mark a block sent in the cycle after its stream is issued. The combiner can take the
   // command much later while the transmit port is held off, and a backlog scan in between
