@@ -465,23 +465,26 @@ The head sends a final (LOCAL of slot c with ``head_mask`` and the final flag)
 when the mask becomes full, or FINAL_WAIT cycles after the block completed if
 no final has been sent by then (``cnt_final_incomplete`` if the mask is not
 full). A final never starts while a MERGE of its slot is running. It waits for
-the MERGE and carries the mask that results. A final does not wait behind a
-partial that cannot start yet, such as one whose packet has not ended or that
-waits for its local block, and takes the combiner first. A head with a ring
-size of 1 sends each final at once.
+the MERGE and carries the mask that results. A final goes ahead of the
+partials that wait in its direction, one past FINAL_WAIT ahead of a full one,
+so it waits for at most the stream in progress. Only a partial of its own
+block that can merge in that cycle goes first. A head with a ring size of 1
+sends each final at once.
 
 The head sends exactly one final per timestamp and carrier. Each aligner keeps,
 per carrier, the timestamp of the newest final that has left the node, whether
-it was a final from the slot or a partial passed as a final, and it learns the
-finals that the other direction sent from ``slot_final_sent``. A slot whose
+it was a final from the slot or a partial passed as a final. A final from the
+slot has left once its stream has started with the block still in the slot.
+Each aligner learns the other's finals as they leave, and a slot final that
+the other aligner has issued holds back a final of the same carrier until it
+has ended. A slot whose
 timestamp is not newer than that gets no final, and a partial that is not
 newer is dropped (start rule above). A late or missing partial leaves as a
 final only on the final port. On the other port it is dropped, because its
 words are only in that direction's align bank. If the ingress starts a new
 block in a head slot that has had no final of its own, ``cnt_final_lost``
 counts it. This includes a block closed without a final because a passed
-final had the same or a newer timestamp. The reference model does not count
-the case of the same timestamp, and that difference is open.
+final had the same or a newer timestamp.
 
 Finals arrive at the fronthaul partner in timestamp order along one path.
 When the final port changes, a final sent on the new port can overtake an

@@ -194,6 +194,7 @@ class Slot:
         self.sob_time = None
         self.head_mask = 0
         self.final_sent = False
+        self.final_queued = False
         self.sent = [False, False]
         self.data = None
         self.merging = set()
@@ -404,6 +405,7 @@ class Node:
         slot.sob_time = self.sim.now
         slot.head_mask = 0
         slot.final_sent = False
+        slot.final_queued = False
         slot.sent = [False, False]
         slot.data = None
         slot.final_due = False
@@ -425,12 +427,11 @@ class Node:
         if samples is not None:
             slot.data = scale(samples, self.cfg["shift"])
 
-        # close a head block whose timestamp has already left as a final
+        # Close a head block whose timestamp has already left as a final. It gets no final of
+        # its own, so the overwrite counts it in cnt_final_lost.
         newest = self.final_stamp[carrier]
         if self.is_head() and newest is not None and not ts_newer(slot.ts, newest):
-            slot.final_sent = True
-            if slot.ts != newest:
-                self.counters["cnt_final_lost"] += 1
+            slot.final_queued = True
         for direction in (EAST, WEST):
             if self.roles[direction] == FIRST:
                 self.queues[direction].append({"kind": "live", "carrier": carrier, "ts": slot.ts,
@@ -486,16 +487,21 @@ class Node:
         self.queues[direction] = kept
 
     # head final rule
-    def queue_final(self, carrier):
+    def queue_final(self, carrier, due=False):
         slot = self.slots[carrier]
-        if slot.final_sent:
+        if slot.final_sent or slot.final_queued:
             return
-        slot.final_sent = True
-        self.final_stamp[carrier] = slot.ts
+        slot.final_queued = True
         port = self.final_port()
         self.queues[port].append({"kind": "final", "carrier": carrier, "ts": slot.ts,
-                                  "mask": slot.head_mask, "time": self.sim.now})
+                                  "mask": slot.head_mask, "time": self.sim.now, "due": due})
         self.wake(port)
+
+    def record_final(self, carrier):
+        """A final of the slot has started, so it leaves whole."""
+        slot = self.slots[carrier]
+        slot.final_sent = True
+        self.final_stamp[carrier] = slot.ts
 
     def replay_finals(self, port, time):
         """Send again, on the new final port, every final sent within the replay window."""
@@ -513,16 +519,14 @@ class Node:
 
     def final_timeout(self, carrier, ts):
         slot = self.slots[carrier]
-        if slot.ts != ts or slot.state != COMPLETE or slot.final_sent:
+        if slot.ts != ts or slot.state != COMPLETE or slot.final_sent or slot.final_queued:
             return
 
         # a final never starts while a MERGE of its slot runs, and then carries the merged mask
         if slot.merging:
             slot.final_due = True
             return
-        if slot.head_mask != self.full_mask:
-            self.counters["cnt_final_incomplete"] += 1
-        self.queue_final(carrier)
+        self.queue_final(carrier, due=True)
 
     # ring receive
     def rx_header(self, port, packet, time=None):
@@ -601,6 +605,8 @@ class Node:
             queue = self.queues[direction]
             if not queue:
                 return
+            if self.roles[direction] == HEAD:
+                self.finals_first(queue)
             if self.serve(direction, queue[0]):
                 continue
 
@@ -619,6 +625,27 @@ class Node:
                     queue.popleft()
                     queue.insert(position, final)
                 return
+
+    @staticmethod
+    def finals_first(queue):
+        """A head final goes ahead of the partials, one past FINAL_WAIT first, as the RTL request does.
+
+        A partial in front that belongs to the final's block and has ended good goes first, since
+        the final then carries its mask.
+        """
+        if queue[0]["kind"] == "final":
+            return
+        finals = [index for index, entry in enumerate(queue) if entry["kind"] == "final"]
+        if not finals:
+            return
+        position = next((index for index in finals if queue[index].get("due")), finals[0])
+        final = queue[position]
+        front = queue[0]
+        if front["kind"] == "remote" and front["end"] is not None and front["ok"] \
+                and front["packet"].carrier == final["carrier"] and front["packet"].ts == final["ts"]:
+            return
+        del queue[position]
+        queue.appendleft(final)
 
     def start_stream(self, direction, entry, length_ns, packet):
         """Start a stream to the transmit port; False while the buffer has no room."""
@@ -709,7 +736,7 @@ class Node:
         # local streams: live, backlog, replay, alone, final
         if kind in ("live", "backlog", "replay", "alone", "final"):
             if not self.slot_holds(entry["carrier"], entry["ts"]):
-                return self.drop_entry(direction, entry, "cnt_final_lost" if kind == "final" else None)
+                return self.drop_entry(direction, entry)
             slot = self.slots[entry["carrier"]]
 
             # send a block once in a direction, whether live or from the backlog
@@ -725,6 +752,10 @@ class Node:
                 return False
             if kind != "final":
                 slot.sent[direction] = True
+            elif not entry.get("again"):
+                self.record_final(entry["carrier"])
+                if slot.head_mask != self.full_mask:
+                    self.counters["cnt_final_incomplete"] += 1
             return True
 
         packet = entry["packet"]
@@ -750,11 +781,11 @@ class Node:
         if role == HEAD:
             if entry["end"] is None:
                 return False
-            if not entry["ok"]:
-                return self.drop_entry(direction, entry)
             newest = self.final_stamp[packet.carrier]
             if newest is not None and not ts_newer(packet.ts, newest):
                 return self.drop_entry(direction, entry, "cnt_drop")
+            if not entry["ok"]:
+                return self.drop_entry(direction, entry)
             if holds:
                 if packet.mask & slot.head_mask:
                     return self.drop_entry(direction, entry, "cnt_overlap")

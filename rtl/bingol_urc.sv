@@ -358,6 +358,7 @@ module bingol_urc
   logic [3:0]   e_rdr_carrier;
   logic [6:0]   e_rdr_next_word;
   logic [31:0]  e_rdr_ts;
+  logic         e_final_busy;
   logic         w_rd_req;
   logic [3:0]   w_rd_carrier;
   logic [5:0]   w_rd_word;
@@ -374,6 +375,7 @@ module bingol_urc
   logic [3:0]   w_rdr_carrier;
   logic [6:0]   w_rdr_next_word;
   logic [31:0]  w_rdr_ts;
+  logic         w_final_busy;
 
   logic         e_mask_or_valid;
   logic [3:0]   e_mask_or_carrier;
@@ -416,6 +418,9 @@ module bingol_urc
   logic         e_release_remote;
   logic         e_stream_done;
   logic         e_stream_stale;
+  logic         e_stream_started;
+  logic         e_final_left;
+  logic         e_final_pending;
   logic         e_operand_first;
   logic         e_rem_push;
   logic [127:0] e_rem_data;
@@ -437,6 +442,9 @@ module bingol_urc
   logic         w_release_remote;
   logic         w_stream_done;
   logic         w_stream_stale;
+  logic         w_stream_started;
+  logic         w_final_left;
+  logic         w_final_pending;
   logic         w_operand_first;
   logic         w_rem_push;
   logic [127:0] w_rem_data;
@@ -534,10 +542,12 @@ module bingol_urc
     .e_rdr_carrier(e_rdr_carrier),
     .e_rdr_next_word(e_rdr_next_word),
     .e_rdr_ts(e_rdr_ts),
+    .e_final_busy(e_final_busy),
     .w_rdr_active(w_rdr_active),
     .w_rdr_carrier(w_rdr_carrier),
     .w_rdr_next_word(w_rdr_next_word),
     .w_rdr_ts(w_rdr_ts),
+    .w_final_busy(w_final_busy),
     .e_mask_or_valid(e_mask_or_valid),
     .e_mask_or_carrier(e_mask_or_carrier),
     .e_mask_or_ts(e_mask_or_ts),
@@ -747,6 +757,12 @@ module bingol_urc
     .other_merge_busy(w_merge_busy),
     .other_merge_ts(w_merge_ts),
     .other_merge_carrier(w_merge_carrier),
+    .final_left(e_final_left),
+    .final_pending(e_final_pending),
+    .other_final_left(w_final_left),
+    .other_final_pending(w_final_pending),
+    .other_cmd_carrier(w_cmd_carrier),
+    .other_cmd_ts(w_cmd_ts),
     .cmd_valid(e_cmd_valid),
     .cmd_ready(e_cmd_ready),
     .cmd_kind(e_cmd_kind),
@@ -760,6 +776,7 @@ module bingol_urc
     .release_remote(e_release_remote),
     .stream_done(e_stream_done),
     .stream_stale(e_stream_stale),
+    .stream_started(e_stream_started),
     .operand_first(e_operand_first),
     .rem_push(e_rem_push),
     .rem_data(e_rem_data),
@@ -795,6 +812,7 @@ module bingol_urc
     .release_remote(e_release_remote),
     .stream_done(e_stream_done),
     .stream_stale(e_stream_stale),
+    .stream_started(e_stream_started),
     .operand_first(e_operand_first),
     .rem_push(e_rem_push),
     .rem_data(e_rem_data),
@@ -818,6 +836,7 @@ module bingol_urc
     .rdr_carrier(e_rdr_carrier),
     .rdr_next_word(e_rdr_next_word),
     .rdr_ts(e_rdr_ts),
+    .final_busy(e_final_busy),
     .slot_ts(slot_ts),
     .slot_state(slot_state),
     .tx_room(e_tx_room),
@@ -898,6 +917,12 @@ module bingol_urc
     .other_merge_busy(e_merge_busy),
     .other_merge_ts(e_merge_ts),
     .other_merge_carrier(e_merge_carrier),
+    .final_left(w_final_left),
+    .final_pending(w_final_pending),
+    .other_final_left(e_final_left),
+    .other_final_pending(e_final_pending),
+    .other_cmd_carrier(e_cmd_carrier),
+    .other_cmd_ts(e_cmd_ts),
     .cmd_valid(w_cmd_valid),
     .cmd_ready(w_cmd_ready),
     .cmd_kind(w_cmd_kind),
@@ -911,6 +936,7 @@ module bingol_urc
     .release_remote(w_release_remote),
     .stream_done(w_stream_done),
     .stream_stale(w_stream_stale),
+    .stream_started(w_stream_started),
     .operand_first(w_operand_first),
     .rem_push(w_rem_push),
     .rem_data(w_rem_data),
@@ -946,6 +972,7 @@ module bingol_urc
     .release_remote(w_release_remote),
     .stream_done(w_stream_done),
     .stream_stale(w_stream_stale),
+    .stream_started(w_stream_started),
     .operand_first(w_operand_first),
     .rem_push(w_rem_push),
     .rem_data(w_rem_data),
@@ -969,6 +996,7 @@ module bingol_urc
     .rdr_carrier(w_rdr_carrier),
     .rdr_next_word(w_rdr_next_word),
     .rdr_ts(w_rdr_ts),
+    .final_busy(w_final_busy),
     .slot_ts(slot_ts),
     .slot_state(slot_state),
     .tx_room(w_tx_room),

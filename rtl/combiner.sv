@@ -22,6 +22,7 @@ module combiner
   input  logic release_remote,
   output logic stream_done,
   output logic stream_stale,
+  output logic stream_started,
   output logic operand_first,
 
   // remote words
@@ -53,6 +54,7 @@ module combiner
   output logic [3:0] rdr_carrier,
   output logic [6:0] rdr_next_word,
   output logic [31:0] rdr_ts,
+  output logic final_busy,
 
   // history slot table
   input  logic [CARRIERS-1:0][31:0] slot_ts,
@@ -373,11 +375,13 @@ module combiner
       pkt_ok <= 1'b0;
       stream_done <= 1'b0;
       stream_stale <= 1'b0;
+      stream_started <= 1'b0;
     end else begin
       pkt_end <= end_now | end_late | end_abort;
       pkt_ok <= ~stream_abort;
       stream_done <= end_now | end_late | merge_done;
       stream_stale <= kill | convert;
+      stream_started <= check_pending & check_ok & ~stream_abort;
     end
   end
 
@@ -392,6 +396,10 @@ module combiner
   assign rdr_carrier = carrier;
   assign rdr_next_word = to_hist ? out_count : read_word;
   assign rdr_ts = ts;
+
+  // A final that has passed its start check leaves whole, so the history does not count its
+  // block as lost.
+  assign final_busy = active & final_flag & ~check_fail;
 
   // checks
   always_ff @(posedge clk) begin

@@ -55,10 +55,12 @@ module local_history
   input  logic [3:0]           e_rdr_carrier,
   input  logic [6:0]           e_rdr_next_word,
   input  logic [31:0]          e_rdr_ts,
+  input  logic                 e_final_busy,
   input  logic                 w_rdr_active,
   input  logic [3:0]           w_rdr_carrier,
   input  logic [6:0]           w_rdr_next_word,
   input  logic [31:0]          w_rdr_ts,
+  input  logic                 w_final_busy,
 
   input  logic                 e_mask_or_valid,
   input  logic [3:0]           e_mask_or_carrier,
@@ -696,6 +698,7 @@ module local_history
   logic [1:0][7:0]  mask_or_apply_bits;
   logic [1:0]       final_apply;
   logic [1:0][3:0]  final_apply_carrier;
+  logic [1:0]       final_flight;
   logic [1:0]       sent_apply;
   logic [1:0][3:0]  sent_apply_carrier;
 
@@ -781,6 +784,9 @@ module local_history
     assign mask_or_apply_bits[dir] = apply_mask_or_bits;
     assign final_apply[dir] = apply_final;
     assign final_apply_carrier[dir] = apply_final_carrier;
+    assign final_flight[dir] = (final_set[dir] & (final_carrier[dir] == ingress_carrier))
+      | (final_request & (final_request_carrier == ingress_carrier))
+      | (apply_final & (apply_final_carrier == ingress_carrier));
     assign sent_apply[dir] = apply_sent;
     assign sent_apply_carrier[dir] = apply_sent_carrier;
   end
@@ -891,10 +897,16 @@ module local_history
   end
 
   // pulse completion and overwrite
+  // A final that is being sent, or whose sent bit is on its way to the table, keeps its block
+  // from being counted as lost.
   logic overwritten_complete;
+  logic final_running;
 
   assign overwritten_complete = (slot_state[ingress_carrier] == SLOT_COMPLETE)
     | (complete & (complete_carrier == ingress_carrier));
+  assign final_running = (e_final_busy & (e_rdr_carrier == ingress_carrier))
+    | (w_final_busy & (w_rdr_carrier == ingress_carrier))
+    | (|final_flight);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -908,7 +920,8 @@ module local_history
         done_carrier <= complete_carrier;
         done_ts <= complete_ts;
       end
-      final_lost <= load & ingress_sob & overwritten_complete & ~slot_final_sent[ingress_carrier];
+      final_lost <= load & ingress_sob & overwritten_complete & ~slot_final_sent[ingress_carrier]
+        & ~final_running;
     end
   end
 

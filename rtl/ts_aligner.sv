@@ -81,6 +81,14 @@ module ts_aligner
   input  logic [31:0] other_merge_ts,
   input  logic [3:0] other_merge_carrier,
 
+  // head finals of the other direction
+  output logic final_left,
+  output logic final_pending,
+  input  logic other_final_left,
+  input  logic other_final_pending,
+  input  logic [3:0] other_cmd_carrier,
+  input  logic [31:0] other_cmd_ts,
+
   // combiner
   output logic cmd_valid,
   input  logic cmd_ready,
@@ -95,6 +103,7 @@ module ts_aligner
   output logic release_remote,
   input  logic stream_done,
   input  logic stream_stale,
+  input  logic stream_started,
   input  logic operand_first,
   output logic rem_push,
   output logic [32*LANES-1:0] rem_data,
@@ -312,8 +321,13 @@ module ts_aligner
   // newest final per carrier
   logic [CARRIERS-1:0][31:0] final_ts;
   logic [CARRIERS-1:0] final_known;
-  logic final_left;
   logic final_write;
+  logic learn_valid;
+  logic learn_newer;
+  logic learn_write;
+  logic [3:0] learn_carrier;
+  logic [31:0] learn_ts;
+  logic [31:0] learn_diff;
   logic [3:0] final_write_carrier;
   logic [31:0] final_write_ts;
 
@@ -336,13 +350,12 @@ module ts_aligner
   logic s2_full;
   logic [31:0] s2_ts;
   logic s2_after_final;
-  logic s2_same_final;
+  logic s2_due;
   logic final_mode;
   logic live_mode;
   logic final_candidate;
   logic live_candidate;
   logic scan_learn;
-  logic scan_close;
   logic [CARRIERS-1:0] live_pending;
   logic req_valid;
   logic req_final;
@@ -350,7 +363,11 @@ module ts_aligner
   logic [31:0] req_ts;
   logic [7:0] req_mask;
   logic [2:0] req_hold;
+  logic req_due;
   logic req_blocked;
+  logic req_go;
+  logic req_load;
+  logic claim_first;
 
   // turn check
   logic turn_armed;
@@ -500,11 +517,11 @@ module ts_aligner
       if (e2_final) begin
         d_drop = 1'b1;
         d_count_drop = 1'b1;
-      end else if (d_ended && !d_ok) begin
-        d_drop = 1'b1;
       end else if (d_ended && !e2_after_final) begin
         d_drop = 1'b1;
         d_count_drop = 1'b1;
+      end else if (d_ended && !d_ok) begin
+        d_drop = 1'b1;
       end else if (d_ended && e2_complete && e2_equal) begin
         d_drop = e2_overlap;
         d_count_overlap = e2_overlap;
@@ -543,6 +560,12 @@ module ts_aligner
     (merge_busy & (merge_carrier == req_carrier))
     | (other_merge_busy & (other_merge_carrier == req_carrier)));
 
+  // A request goes ahead of the table, so that a final waits for at most the stream in
+  // progress. A MERGE claimed for the same carrier still goes first, and the final then
+  // carries its mask.
+  assign claim_first = d_claim & (e2_carrier == req_carrier);
+  assign req_go = req_valid & ~req_blocked & (final_mode | live_mode) & ~claim_first;
+
   always_comb begin
     issue_ls = 1'b0;
     issue_table = 1'b0;
@@ -552,14 +575,14 @@ module ts_aligner
     if (issue_free & ~turn_take) begin
       if (ls_valid) begin
         issue_ls = 1'b1;
+      end else if (req_go) begin
+        issue_request = 1'b1;
       end else if (d_start) begin
         issue_table = 1'b1;
       end else if (d_claim) begin
         issue_claim = 1'b1;
       end else if (replace_valid) begin
         issue_replace = 1'b1;
-      end else if (req_valid & ~req_blocked) begin
-        issue_request = 1'b1;
       end
     end
   end
@@ -991,36 +1014,39 @@ module ts_aligner
     s2_full <= (s1_head_mask == full_mask);
     s2_ts <= s1_ts;
     s2_after_final <= ~final_known[s1_carrier] | (~s1_final_diff[31] & (s1_final_diff != 32'd0));
-    s2_same_final <= final_known[s1_carrier] & (s1_final_diff == 32'd0);
   end
 
-  // A slot whose ts is not newer than the newest final gets no final of its own. One with the
-  // same ts is marked as sent, and an older one is left for the history to count in
-  // cnt_final_lost when the ingress overwrites it.
+  // A slot whose ts is not newer than the newest final gets no final of its own, and the
+  // history counts it in cnt_final_lost when the ingress overwrites it. A final of the carrier
+  // that the other direction has issued and not finished blocks the slot until it is learned.
+  assign s2_due = s2_elapsed >= final_wait;
   assign final_candidate = s2_valid & final_mode & s2_complete & ~s2_final_sent & s2_after_final
-    & (s2_full | (s2_elapsed >= final_wait))
+    & (s2_full | s2_due)
     & ~(merge_busy & (merge_carrier == s2_carrier))
-    & ~(other_merge_busy & (other_merge_carrier == s2_carrier));
+    & ~(other_merge_busy & (other_merge_carrier == s2_carrier))
+    & ~(other_final_pending & (other_cmd_carrier == s2_carrier));
   assign live_candidate = s2_valid & live_mode & s2_complete & live_pending[s2_carrier];
-
-  assign scan_close = s2_valid & final_mode & s2_complete & ~s2_final_sent & s2_same_final;
 
   // learn the finals sent by the other direction's FINAL from the history
   assign scan_learn = s2_valid & (role == ROLE_HEAD) & s2_final_sent & s2_after_final;
 
   // Head finals and live sends share one request. After a final is recorded the request waits
-  // out the scan pipeline, so that it never follows a newer final.
+  // out the scan pipeline, so that it never follows a newer final. A final past FINAL_WAIT
+  // replaces one that is not.
+  assign req_load = (final_candidate | live_candidate) & (req_hold == 3'd0)
+    & (~req_valid | (final_candidate & s2_due & ~req_due));
+
   always_ff @(posedge clk) begin
     if (rst | turn_take | ~(final_mode | live_mode)) begin
       req_valid <= 1'b0;
       req_hold <= 3'd0;
-    end else if (issue_request | final_left | scan_learn) begin
+    end else if (issue_request | final_left | scan_learn | learn_valid) begin
       req_valid <= 1'b0;
       req_hold <= 3'd7;
     end else if (req_valid & req_blocked) begin
       req_valid <= 1'b0;
       req_hold <= 3'd7;
-    end else if ((final_candidate | live_candidate) & ~req_valid & (req_hold == 3'd0)) begin
+    end else if (req_load) begin
       req_valid <= 1'b1;
     end else if (req_hold != 3'd0) begin
       req_hold <= req_hold - 3'd1;
@@ -1028,8 +1054,9 @@ module ts_aligner
   end
 
   always_ff @(posedge clk) begin
-    if ((final_candidate | live_candidate) & ~req_valid) begin
+    if (req_load) begin
       req_final <= final_candidate;
+      req_due <= final_candidate & s2_due;
       req_carrier <= s2_carrier;
       req_ts <= s2_ts;
       req_mask <= final_candidate ? s2_head_mask : own_mask;
@@ -1050,18 +1077,42 @@ module ts_aligner
     end
   end
 
-  // record the newest final that left this node
+  // Record the newest final that left this node. A final from the slot counts once it has
+  // passed the combiner's start check, because a final killed there never leaves.
   always_ff @(posedge clk) begin
     if (rst) begin
       final_left <= 1'b0;
     end else begin
-      final_left <= (issue_request & req_final) | (issue_table & (role == ROLE_HEAD));
+      final_left <= (stream_started & run_valid & run_head_final)
+        | (issue_table & (role == ROLE_HEAD));
     end
   end
 
-  assign final_write = final_left | scan_learn;
-  assign final_write_carrier = final_left ? cmd_carrier : s2_carrier;
-  assign final_write_ts = final_left ? cmd_ts : s2_ts;
+  assign final_pending = run_valid & run_head_final;
+
+  // learn the finals of the other direction, kept until the own record leaves a cycle free
+  assign learn_diff = other_cmd_ts - final_ts[other_cmd_carrier];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      learn_valid <= 1'b0;
+    end else begin
+      learn_valid <= other_final_left | (learn_valid & final_left);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (other_final_left) begin
+      learn_carrier <= other_cmd_carrier;
+      learn_ts <= other_cmd_ts;
+      learn_newer <= ~final_known[other_cmd_carrier] | (~learn_diff[31] & (learn_diff != 32'd0));
+    end
+  end
+
+  assign learn_write = learn_valid & learn_newer & ~final_left;
+  assign final_write = final_left | learn_write | scan_learn;
+  assign final_write_carrier = final_left ? cmd_carrier : learn_write ? learn_carrier : s2_carrier;
+  assign final_write_ts = final_left ? cmd_ts : learn_write ? learn_ts : s2_ts;
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < CARRIERS; c++) begin
@@ -1097,7 +1148,7 @@ module ts_aligner
       replay <= 1'b0;
     end else begin
       mask_or_valid <= run_done & (cmd_kind == KIND_MERGE);
-      final_sent_set <= (issue_request & req_final) | scan_close;
+      final_sent_set <= stream_started & run_valid & run_head_final;
       sent_set <= run_start & run_own;
       late_local <= (issue_table & d_late) | (d_valid & d_drop & d_late) | stale_convert;
       missing_local <= (issue_table & d_missing) | (d_valid & d_drop & d_missing);
@@ -1120,8 +1171,8 @@ module ts_aligner
   assign sent_ts = mask_or_ts;
 
   always_ff @(posedge clk) begin
-    final_sent_carrier <= (issue_request & req_final) ? req_carrier : s2_carrier;
-    final_sent_ts <= (issue_request & req_final) ? req_ts : s2_ts;
+    final_sent_carrier <= cmd_carrier;
+    final_sent_ts <= cmd_ts;
   end
 
   // checks
