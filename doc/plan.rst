@@ -403,7 +403,8 @@ starts from the align bank before its packet has ended reads each word only
 after it has been written, so back-to-back packets lose a few cycles rather
 than a packet time. If a packet that is being sent ends bad, ``ring_tx``
 discards it and the node sends its own block alone for that timestamp, if the
-slot still holds it. Remote partials are served in arrival order, and a header
+slot still holds it. Remote partials are served in arrival order, except
+that no partial waits behind a reverse partial that the head holds. A header
 that arrives while 8 blocks wait in its direction is dropped.
 
 Start rule for a remote sum

@@ -610,6 +610,10 @@ class Node:
             if self.serve(direction, queue[0]):
                 continue
 
+            # a reverse partial held at the head lets the partials behind it go first
+            if queue[0].get("held") and self.serve_behind_held(direction, queue):
+                continue
+
             # A head final does not wait behind a partial that cannot start yet, such as one
             # whose packet has not ended. It takes the combiner first, as the RTL request does.
             if self.roles[direction] != HEAD or queue[0]["kind"] != "remote":
@@ -625,6 +629,21 @@ class Node:
                     queue.popleft()
                     queue.insert(position, final)
                 return
+
+    def serve_behind_held(self, direction, queue):
+        """Try the entries behind held ones in order, up to the first that waits without a hold."""
+        for position in range(1, len(queue)):
+            entry = queue[position]
+            del queue[position]
+            queue.appendleft(entry)
+            if self.serve(direction, entry):
+                return True
+            if queue and queue[0] is entry:
+                queue.popleft()
+                queue.insert(position, entry)
+            if not entry.get("held"):
+                return False
+        return False
 
     @staticmethod
     def finals_first(queue):
@@ -798,9 +817,10 @@ class Node:
                 work = self.cfg["work_dir"]
                 release = slot.done_time + self.hold_limit_ns()
                 opened = self.sum_open[direction]
-                if direction != work and not self.break_state[rx_port(work)] \
-                        and slot.head_mask == self.own_bit and opened is not None \
-                        and slot.done_time < opened and now < release - 1e-9:
+                entry["held"] = direction != work and not self.break_state[rx_port(work)] \
+                    and slot.head_mask == self.own_bit and opened is not None \
+                    and slot.done_time < opened and now < release - 1e-9
+                if entry["held"]:
                     self.sim.at(release, self.wake, direction)
                     return False
                 if slot.merging:

@@ -157,6 +157,14 @@ module ts_aligner
   logic [2:0] head_ptr;
   logic [3:0] entry_count;
   logic [TABLE_SIZE-1:0] wait_vector;
+  logic [TABLE_SIZE-1:0] entry_held;
+  logic skip_phase;
+  logic found_plain;
+  logic found_held;
+  logic take_held;
+  logic [2:0] first_plain;
+  logic [2:0] next_held;
+  logic [2:0] held_ptr;
   logic any_wait;
   logic [2:0] first_wait;
   logic [2:0] dec_ptr;
@@ -170,17 +178,50 @@ module ts_aligner
     end
   end
 
-  // find the oldest waiting block
+  // find the oldest waiting block that is not held
   always_comb begin
     logic [2:0] index;
-    first_wait = head_ptr;
+    first_plain = head_ptr;
+    found_plain = 1'b0;
     for (int i = TABLE_SIZE - 1; i >= 0; i--) begin
       index = head_ptr + 3'(i);
-      if (wait_vector[index]) begin
-        first_wait = index;
+      if (wait_vector[index] && !entry_held[index]) begin
+        first_plain = index;
+        found_plain = 1'b1;
       end
     end
   end
+
+  // take the held blocks in turn
+  always_comb begin
+    logic [2:0] index;
+    next_held = held_ptr;
+    found_held = 1'b0;
+    for (int i = TABLE_SIZE; i >= 1; i--) begin
+      index = held_ptr + 3'(i);
+      if (wait_vector[index] && entry_held[index]) begin
+        next_held = index;
+        found_held = 1'b1;
+      end
+    end
+  end
+
+  // A reverse partial held at the head is decided again only in every second cycle, so that
+  // the partials behind it are still served.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      skip_phase <= 1'b0;
+      held_ptr <= 3'd0;
+    end else begin
+      skip_phase <= ~skip_phase;
+      if (take_held) begin
+        held_ptr <= next_held;
+      end
+    end
+  end
+
+  assign take_held = found_held & (skip_phase | ~found_plain);
+  assign first_wait = take_held ? next_held : first_plain;
 
   assign any_wait = |wait_vector;
   assign head_pop = (entry_state[head_ptr] == ENTRY_DONE);
@@ -293,6 +334,7 @@ module ts_aligner
   logic d_count_overlap;
   logic d_late;
   logic d_missing;
+  logic d_held;
   logic [1:0] d_kind;
   logic [7:0] d_mask;
   logic d_final;
@@ -503,6 +545,7 @@ module ts_aligner
     d_count_overlap = 1'b0;
     d_late = 1'b0;
     d_missing = 1'b0;
+    d_held = 1'b0;
     d_kind = KIND_PASS;
     d_mask = e2_mask;
     d_final = e2_final;
@@ -525,8 +568,8 @@ module ts_aligner
       end else if (d_ended && e2_complete && e2_equal) begin
         d_drop = e2_overlap;
         d_count_overlap = e2_overlap;
-        d_claim = !e2_overlap && !merge_busy && !other_same_block
-          && !(hold_reverse && e2_alone && e2_held);
+        d_held = !e2_overlap && hold_reverse && e2_alone && e2_held;
+        d_claim = !e2_overlap && !merge_busy && !other_same_block && !d_held;
       end else if (d_ended && (late_block || e2_timeout)) begin
         // A late partial leaves as a final only on the final port. On the other port it is
         // dropped and counted, because only this direction's bank holds its words.
@@ -801,6 +844,16 @@ module ts_aligner
         entry_mask[i] <= hdr_mask;
         entry_final[i] <= hdr_final;
         entry_arrival[i] <= now;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < TABLE_SIZE; i++) begin
+      if (hdr_valid && (hdr_slot == 3'(i))) begin
+        entry_held[i] <= 1'b0;
+      end else if (d_valid && (e2_index == 3'(i))) begin
+        entry_held[i] <= d_held;
       end
     end
   end
