@@ -393,8 +393,10 @@ Each direction's combiner runs one stream at a time.
 * LOCAL sends the own history block alone (first node, replay, head final).
 * PASS sends the remote block with the mask and flags given.
 * MERGE (head only) adds a remote partial, after its packet ended good, to the
-  head's history block and writes the sum back, without sending. The
-  partial's mask is then added to ``head_mask``.
+  head's history block and writes the sum back. The partial's mask is then
+  added to ``head_mask``. A MERGE that makes ``head_mask`` full in the
+  direction of the final port also sends the sum as the final, so a block
+  takes one stream at the head. Any other MERGE sends nothing.
 
 A stream that sends starts only when its packet buffer has room for a whole
 packet (33 words). A COMBINE starts at the header when the combiner is free

@@ -508,7 +508,9 @@ class Node:
         window = self.cfg["replay_window"] * CORE_NS
         chosen = []
         for carrier, slot in enumerate(self.slots):
-            if slot.state == COMPLETE and slot.final_sent and slot.done_time >= time - window:
+            # a MERGE that is sending the final sets the slot's sent bit only at its end
+            if slot.state == COMPLETE and slot.final_sent and not slot.merging \
+                    and slot.done_time >= time - window:
                 chosen.append((slot.done_time, carrier, slot.ts))
         chosen.sort()
         for _, carrier, ts in reversed(chosen):
@@ -708,6 +710,8 @@ class Node:
         self.release_align(stream["entry"], direction)
         packet = stream["packet"]
         self.tx[tx_port(direction)].ready(stream["buffer"], packet, self.sim.now)
+        if stream.get("merge"):
+            self.finish_merge(direction, stream["entry"])
         self.wake(direction)
 
     def abort_stream(self, stream):
@@ -760,6 +764,10 @@ class Node:
 
             # send a block once in a direction, whether live or from the backlog
             if kind in ("live", "backlog") and slot.sent[direction]:
+                return self.drop_entry(direction, entry)
+
+            # a MERGE that filled the mask may have sent the final first
+            if kind == "final" and not entry.get("again") and slot.final_sent:
                 return self.drop_entry(direction, entry)
             if kind == "final":
                 packet = self.local_packet(entry["carrier"], slot.head_mask, 1,
@@ -825,6 +833,20 @@ class Node:
                     return False
                 if slot.merging:
                     return False
+
+                # a MERGE that fills the mask on the final port sends the final itself
+                if packet.mask | slot.head_mask == self.full_mask and self.final_port() == tx_port(direction) \
+                        and not slot.final_sent:
+                    final = self.local_packet(packet.carrier, self.full_mask, 1, "final")
+                    final.contrib.update(packet.contrib)
+                    if self.track_data and packet.data is not None and slot.data is not None:
+                        final.data = saturating_add(slot.data, packet.data)
+                    if not self.start_stream(direction, entry, MERGE_NS, final):
+                        return False
+                    entry["stream"]["merge"] = True
+                    slot.merging.add(direction)
+                    self.record_final(packet.carrier)
+                    return True
                 self.queues[direction].popleft()
                 slot.merging.add(direction)
                 self.busy_until[direction] = now + MERGE_NS

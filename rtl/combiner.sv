@@ -92,6 +92,7 @@ module combiner
   logic use_local;
   logic use_remote;
   logic to_hist;
+  logic to_port;
   logic check_pending;
   logic check_fail;
   logic [6:0] read_word;
@@ -139,9 +140,12 @@ module combiner
   logic end_late;
   logic end_abort;
   logic merge_done;
+  logic final_tail;
 
   // command acceptance
-  assign cmd_ready = (~active | stream_abort) & (tx_room | (cmd_kind == KIND_MERGE));
+  // A MERGE with the final flag set is the head's last MERGE of a block. It also sends the sum
+  // as the final, so it needs room like any stream that sends.
+  assign cmd_ready = (~active | stream_abort) & (tx_room | ((cmd_kind == KIND_MERGE) & ~cmd_final));
   assign take = cmd_valid & cmd_ready;
   assign take_read = take & (cmd_kind == KIND_LOCAL);
 
@@ -186,10 +190,10 @@ module combiner
 
   // end of stream
   assign released = ~use_remote | release_remote;
-  assign end_now = active & ~to_hist & ~end_wait & sum_valid & sum_last & released
+  assign end_now = active & to_port & ~end_wait & sum_valid & sum_last & released
     & ~stream_abort;
   assign end_late = end_wait & released & ~stream_abort;
-  assign end_abort = stream_abort & active & ~to_hist & (started | pkt_start);
+  assign end_abort = stream_abort & active & to_port & (started | pkt_start);
   assign merge_done = wb_valid & (out_count == LAST_WORD);
 
   // stream registers
@@ -220,6 +224,7 @@ module combiner
       use_local <= (cmd_kind != KIND_PASS);
       use_remote <= (cmd_kind != KIND_LOCAL);
       to_hist <= (cmd_kind == KIND_MERGE);
+      to_port <= (cmd_kind != KIND_MERGE) | cmd_final;
     end else if (convert) begin
       kind <= KIND_PASS;
       mask <= pass_mask;
@@ -254,7 +259,7 @@ module combiner
       if (pkt_start) begin
         started <= 1'b1;
       end
-      if (active & ~to_hist & sum_valid & sum_last & ~released) begin
+      if (active & to_port & sum_valid & sum_last & ~released) begin
         end_wait <= 1'b1;
       end
       if (stream_abort | end_late) begin
@@ -360,12 +365,12 @@ module combiner
   end
 
   // packet to ring_tx
-  assign pkt_start = sum_valid & sum_first & ~to_hist;
+  assign pkt_start = sum_valid & sum_first & to_port;
   assign pkt_ts = ts;
   assign pkt_carrier = carrier;
   assign pkt_mask = mask;
   assign pkt_final = final_flag;
-  assign pkt_word_valid = sum_valid & ~to_hist;
+  assign pkt_word_valid = sum_valid & to_port;
   assign pkt_word = sum_data;
 
   // end the packet in the cycle after its last word, or at once on abort
@@ -398,8 +403,17 @@ module combiner
   assign rdr_ts = ts;
 
   // A final that has passed its start check leaves whole, so the history does not count its
-  // block as lost.
-  assign final_busy = active & final_flag & ~check_fail;
+  // block as lost. The cycle after a MERGE that sends the final is covered too, until the
+  // aligner reports its sent bit.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      final_tail <= 1'b0;
+    end else begin
+      final_tail <= merge_done & final_flag;
+    end
+  end
+
+  assign final_busy = (active & final_flag & ~check_fail) | final_tail;
 
   // checks
   always_ff @(posedge clk) begin

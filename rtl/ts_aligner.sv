@@ -316,6 +316,8 @@ module ts_aligner
   logic e2_after_final;
   logic e2_alone;
   logic e2_held;
+  logic e2_fills;
+  logic merge_send;
   logic [19:0] hold_limit;
   logic [19:0] e1_done_age;
   logic [19:0] sum_quiet;
@@ -495,6 +497,7 @@ module ts_aligner
     e2_overlap <= |(e1_mask & e1_head_mask);
     e2_after_final <= ~final_known[e1_carrier] | (~e1_final_diff[31] & (e1_final_diff != 32'd0));
     e2_alone <= (e1_head_mask == own_mask);
+    e2_fills <= ((e1_mask | e1_head_mask) == full_mask);
     e2_held <= (e1_done_age < hold_limit) & (e1_done_age > sum_open_age);
   end
 
@@ -719,13 +722,13 @@ module ts_aligner
       run_index <= e2_index;
       run_own <= issue_table & (d_kind == KIND_COMBINE);
       run_replaceable <= issue_table & (role == ROLE_MEMBER) & ~e2_final;
-      run_head_final <= 1'b0;
+      run_head_final <= issue_claim & merge_send;
       cmd_kind <= issue_claim ? KIND_MERGE : d_kind;
       cmd_carrier <= e2_carrier;
       cmd_ts <= e2_ts;
-      cmd_mask <= d_mask;
+      cmd_mask <= (issue_claim & merge_send) ? full_mask : d_mask;
       cmd_pass_mask <= e2_mask;
-      cmd_final <= issue_table & d_final;
+      cmd_final <= issue_table ? d_final : merge_send;
     end else if (issue_replace) begin
       run_source <= SOURCE_NONE;
       run_from_table <= 1'b0;
@@ -755,6 +758,11 @@ module ts_aligner
       cmd_kind <= KIND_PASS;
     end
   end
+
+  // A MERGE that fills the mask on the final port sends the final itself, so that a block
+  // takes one stream at the head instead of two.
+  assign merge_send = final_mode & e2_fills
+    & ~(other_final_pending & (other_cmd_carrier == e2_carrier));
 
   // claim a MERGE for one cycle before starting it, so that a tie with the other direction
   // is seen by both sides (direction E keeps it)
@@ -1131,7 +1139,9 @@ module ts_aligner
   end
 
   // Record the newest final that left this node. A final from the slot counts once it has
-  // passed the combiner's start check, because a final killed there never leaves.
+  // passed the combiner's start check, because a final killed there never leaves. The slot's
+  // sent bit of a MERGE that sends the final is set with its mask at the end, so that a final
+  // replay never reads the slot half merged.
   always_ff @(posedge clk) begin
     if (rst) begin
       final_left <= 1'b0;
@@ -1201,13 +1211,14 @@ module ts_aligner
       replay <= 1'b0;
     end else begin
       mask_or_valid <= run_done & (cmd_kind == KIND_MERGE);
-      final_sent_set <= stream_started & run_valid & run_head_final;
+      final_sent_set <= run_head_final & ((stream_started & run_valid & (cmd_kind != KIND_MERGE))
+        | (run_done & (cmd_kind == KIND_MERGE)));
       sent_set <= run_start & run_own;
       late_local <= (issue_table & d_late) | (d_valid & d_drop & d_late) | stale_convert;
       missing_local <= (issue_table & d_missing) | (d_valid & d_drop & d_missing);
       drop <= (d_valid & d_drop & d_count_drop) | (turn_take & run_valid & run_from_table);
       overlap <= d_valid & d_drop & d_count_overlap;
-      final_incomplete <= run_done & run_head_final & (cmd_pass_mask != full_mask);
+      final_incomplete <= run_done & run_head_final & (cmd_mask != full_mask);
       align_overflow <= drop_overflow | (hdr_valid & (entry_count == 4'(TABLE_SIZE)));
       rx_err <= end_valid & ~end_ok;
       replay <= (turn_take & first_valid) | issue_ls;

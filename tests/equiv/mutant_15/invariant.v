@@ -14,7 +14,7 @@ module tx_invariant (
   wire active, end_wait, hdr_pending, pay_pending, stale, p1_valid, tx_room, pkt_start, pkt_end, pkt_ok;
   wire [6:0] ready_count, word_count, pair_count, out_count;
   wire [5:0] rd_addr, base_addr, rd_index;
-  wire comb_active, to_hist, op_valid, op_first, sum_valid, sum_first, comb_end_wait, op_last, sum_last;
+  wire comb_active, to_port, op_valid, op_first, sum_valid, sum_first, comb_end_wait, op_last, sum_last;
   tx_core u_core (
     .clk(clk), .rst(rst), .en_align(en_align), .en_side(en_side), .cmd_valid(cmd_valid), .cmd_kind(cmd_kind),
     .cmd_carrier(cmd_carrier), .cmd_ts(cmd_ts), .cmd_mask(cmd_mask), .cmd_pass_mask(cmd_pass_mask),
@@ -29,7 +29,7 @@ module tx_invariant (
     .\u_tx.word_count (word_count), .\u_tx.rd_addr (rd_addr), .\u_tx.rd_index (rd_index),
     .\u_tx.base_addr (base_addr), .\u_tx.tx_room_reg (tx_room), .\pkt_start (pkt_start),
     .\pkt_end (pkt_end), .\pkt_ok (pkt_ok),
-    .\u_comb.active (comb_active), .\u_comb.to_hist (to_hist), .\u_comb.pair_count (pair_count),
+    .\u_comb.active (comb_active), .\u_comb.to_port (to_port), .\u_comb.pair_count (pair_count),
     .\u_comb.op_valid (op_valid), .\u_comb.op_first (op_first), .\u_comb.sum_valid (sum_valid),
     .\u_comb.sum_first (sum_first), .\u_comb.end_wait (comb_end_wait), .\u_comb.op_last (op_last),
     .\u_comb.sum_last (sum_last), .\u_comb.out_count (out_count)
@@ -46,7 +46,7 @@ module tx_invariant (
 
   // Check the combiner room rule
   wire room_rule = !(en_side && pkt_start && !active && !end_wait) | (ready_count <= 7'd31);
-  wire first_pending = !to_hist & ((comb_active & (pair_count == 7'd0)) | (op_valid & op_first) | (sum_valid & sum_first));
+  wire first_pending = to_port & ((comb_active & (pair_count == 7'd0)) | (op_valid & op_first) | (sum_valid & sum_first));
 
   // Relate the buffer to the transmit state
   wire open = active | end_wait;
@@ -66,7 +66,7 @@ module tx_invariant (
     & (!(sum_valid & !sum_first) | (out_count != 7'd0))
     & (!(op_valid & op_first) | ((out_count == 7'd0) & !sum_valid))
     & (!(op_valid & !op_first) | (pair_count >= 7'd2))
-    & (!comb_end_wait | (!op_valid & !sum_valid & !to_hist & (pair_count == 7'd64) & (out_count == 7'd64)))
+    & (!comb_end_wait | (!op_valid & !sum_valid & to_port & (pair_count == 7'd64) & (out_count == 7'd64)))
     & (!comb_active | (pair_count == out_count + {6'd0, op_valid} + {6'd0, sum_valid}))
     & (!op_valid | (op_last ? (pair_count == 7'd64) : (pair_count <= 7'd63)))
     & (!(sum_valid & sum_last) | ((pair_count == 7'd64) & !op_valid))
