@@ -48,6 +48,11 @@ RX_IDLE_CUT = 2
 RX_GHOST = 8
 RX_HEADER_ONLY = 16
 RX_GAPS = 32
+RX_SHORT = 64
+RX_SOP_END = 128
+RX_STOP = 256
+READY_SLOW = 2
+READY_STALLS = 3
 EXPECT_OPTIONAL = 1
 LINK_NORMAL, LINK_SILENT, LINK_STOPPED, LINK_RFAIL = 0, 1, 2, 3
 DONT_CARE = 2
@@ -335,6 +340,40 @@ class Script:
             self.sim.at(arrival + 32 * RX_WORD_NS, end_event)
         self.rx_free[port] = start + int((33 * len(blocks) + 1) * rm.RING_NS / rm.CORE_NS) + 2
         return start
+
+    def rx_burst(self, port, blocks, start):
+        """Queue sum packets back to back on `port`, each with its own ending.
+
+        Each block is (carrier, ts, mask, seed, amplitude, flags, parameter). RX_SHORT ends a
+        packet with eop on payload word `parameter`, RX_SOP_END puts sop in place of the eop,
+        and RX_ERROR sets error on the eop word. Returns the cycle of the first header and the
+        arrival of each packet's last word in ns after the script base.
+        """
+        start = max(start, self.rx_free[port])
+        receive = rm.WEST if port == WEST_PORT else rm.EAST
+        arrival = start * rm.CORE_NS + RX_LATENCY_NS
+        last_words = []
+        for carrier, ts, mask, seed, amplitude, flags, parameter in blocks:
+            header = rm.header_low(1, 0, 0, carrier, mask, 32, ts)
+            self.record(OP_RX_PACKET, port, header & rm.MASK32, header >> 32, seed, amplitude, start, flags,
+                        parameter)
+            packet = rm.Packet(carrier, ts, mask, 0, rm.stimulus_block(seed, amplitude))
+            words = parameter if flags & RX_SHORT else 32
+            good = not flags & (RX_SHORT | RX_SOP_END | RX_ERROR)
+            holder = {}
+
+            def header_event(packet=packet, holder=holder):
+                holder["entry"] = self.node.rx_header(receive, packet)
+
+            def end_event(holder=holder, good=good):
+                self.node.rx_end(holder.get("entry"), good)
+
+            self.sim.at(arrival, header_event)
+            self.sim.at(arrival + words * RX_WORD_NS, end_event)
+            last_words.append(arrival - RX_LATENCY_NS + words * RX_WORD_NS)
+            arrival += (words + 1) * RX_WORD_NS
+        self.rx_free[port] = int((arrival - RX_LATENCY_NS) / rm.CORE_NS) + 4
+        return start, last_words
 
     def rx_raw(self, port, header, start, flags=0, parameter=0, counter=None):
         """Queue a packet with any header; the model only counts `counter`."""
@@ -1611,6 +1650,81 @@ def run_dup_replay():
     return script
 
 
+# The MAC speeds up this long before the bad partial's last word (ns), so that room for the bad
+# partial's stream comes in the cycle in which its end arrives. Whether it does depends on the
+# phase of the ring clocks against core_clk, which moves from try to try, so each lead is tried
+# three times.
+BAD_END_LEADS = [lead / 2 for lead in range(264, 268)] * 3
+BAD_END_KINDS = [("error", RX_ERROR, 0, "work"), ("short", RX_SHORT, 31, "work"), ("sop", RX_SOP_END, 0, "work"),
+                 ("reverse", RX_ERROR, 0, "reverse")]
+
+
+def bad_end_cases(script, kinds, leads, stamp):
+    """Three good partials fill the packet buffer of a slow MAC, then a bad one and four good ones."""
+    config = member_config(3)
+    script.mark("bad end: member node 3")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    own = 3
+    steps = []
+    base = 200
+    number = 0
+    for name, flags, parameter, route in kinds:
+        rx = WEST_PORT if route == "work" else EAST_PORT
+        tx = EAST_PORT if route == "work" else WEST_PORT
+        mask = 0x07 if route == "work" else 0xF0
+        for lead in leads:
+            ts = stamp + 0x100 * number
+            carriers = range(8 * (number % 2), 8 * (number % 2) + 8)
+            number += 1
+
+            # eight own blocks, complete before their partials
+            for order, carrier in enumerate(carriers):
+                script.dfe(carrier, ts, seed_of(20, carrier, ts, own), 16, base + order * rm.BLOCK_WORDS)
+
+            # partials back to back, the fourth ending bad
+            train = []
+            for order, carrier in enumerate(carriers):
+                bad = order == 3
+                train.append((carrier, ts, mask, seed_of(20, carrier, ts, 9), 14, flags if bad else 0,
+                              parameter if bad else 0))
+            first, last_words = script.rx_burst(rx, train, base + 8 * rm.BLOCK_WORDS + 150)
+
+            # the bad partial's own block may go out alone, and the later partials in any order
+            script.optional_keys.add((carriers[3], ts))
+            for carrier in carriers[3:]:
+                script.free_order[(carrier, ts)] = f"bad end {number}"
+            slow = base + 8 * rm.BLOCK_WORDS
+            fast = int(round((last_words[3] - lead) / rm.CORE_NS))
+            steps.append((name, lead, tx, slow, fast))
+
+            # The next try's own blocks go to the other eight slots while this try drains. The odd
+            # spacing moves the clock phases by a different amount at each try.
+            base = first + 1497 - 8 * rm.BLOCK_WORDS - 150
+    script.run_model(base + 3000)
+    script.flush_expect()
+
+    for name, lead, tx, slow, fast in steps:
+        script.wait_until(slow)
+        script.mark(f"bad end {name}: {lead:g} ns")
+        script.tx_ready(tx, READY_SLOW, 14)
+        script.wait_until(fast)
+        script.tx_ready(tx, 0)
+    script.wait_expect(20000)
+    counters = script.counters()
+    for name in ("cnt_rx_err_e", "cnt_rx_err_w"):
+        script.reg_read(counter_address(name), counters[name])
+
+
+def run_bad_end():
+    script = Script("bad_end", "Member node 3: a partial that ends bad as room for its stream comes, behind a "
+                               "slow MAC")
+    bad_end_cases(script, BAD_END_KINDS, BAD_END_LEADS, 0x80000)
+    script.end()
+    return script
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench scripts into tests/cases/.")
     parser.add_argument("--out", default=str(Path(__file__).resolve().parent.parent / "tests" / "cases"))
@@ -1620,7 +1734,7 @@ def main():
     LISTING = args.list
     Path(args.out).mkdir(parents=True, exist_ok=True)
     builders = [run_workload, run_first, run_head, run_replay, run_break, run_gated, run_finals, run_races, run_ports,
-                run_replay_pair, run_dup_replay]
+                run_replay_pair, run_dup_replay, run_bad_end]
     total = 0
     for builder in builders:
         script = builder()

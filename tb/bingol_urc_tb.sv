@@ -48,6 +48,11 @@ module bingol_urc_tb;
   localparam int RX_IDLE_CUT = 2;
   localparam int RX_HEADER_ONLY = 16;
   localparam int RX_GAPS = 32;
+  localparam int RX_SHORT = 64;
+  localparam int RX_SOP_END = 128;
+  localparam int RX_STOP = 256;
+  localparam int READY_SLOW = 2;
+  localparam int READY_STALLS = 3;
 
   // clocks
   real core_period = 0.941;
@@ -418,6 +423,12 @@ module bingol_urc_tb;
         eop <= 1'b1;
         data <= idle_word(link_mode[port] == LINK_RFAIL);
         quiet = 0;
+      end else if (busy && (current.flags & RX_STOP) != 0 && word == current.parameter_value) begin
+        // stop the link dead after the words already sampled, with no end to the packet
+        busy = 1'b0;
+        link_mode[port] = LINK_STOPPED;
+        if (port == 0) east_rx_running = 1'b0;
+        else west_rx_running = 1'b0;
       end else if (busy && gap > 0) begin
         gap--;
       end else if (busy) begin
@@ -425,8 +436,9 @@ module bingol_urc_tb;
         word++;
         valid <= 1'b1;
         data <= rx_payload(current, word - 1);
-        if (word == 32) begin
-          eop <= 1'b1;
+        if (word == 32 || ((current.flags & RX_SHORT) != 0 && word == current.parameter_value)) begin
+          eop <= (current.flags & RX_SOP_END) == 0;
+          sop <= (current.flags & RX_SOP_END) != 0;
           error <= (current.flags & RX_ERROR) != 0;
           busy = 1'b0;
         end
@@ -658,6 +670,9 @@ module bingol_urc_tb;
     int reset_cycles = 0;
     bit reset_seen = 1'b0;
     int ready_count = 0;
+    int stall_left = 0;
+    int slow_count = 0;
+    int mode_seen = 0;
     logic ready_now;
     int ring_cycle = 0;
     int last_word = -1;
@@ -762,9 +777,21 @@ module bingol_urc_tb;
       ready_count <= ready_count + 1;
       if (tx_ready_mode[port] == 0) begin
         ready_now = 1'b1;
+      end else if (tx_ready_mode[port] == READY_SLOW) begin
+        // the slow pattern starts its period when it is set, so that a try can place its last word
+        slow_count = (mode_seen == READY_SLOW) ? slow_count + 1 : 0;
+        ready_now = (slow_count % tx_ready_period[port]) == 0;
+      end else if (tx_ready_mode[port] == READY_STALLS) begin
+        ready_now = stall_left == 0;
+        if (stall_left > 0) begin
+          stall_left--;
+        end else if (mix32(ready_count) % 1000 < tx_ready_period[port]) begin
+          stall_left = 1 + mix32(ready_count + 32'h5bd1e995) % 13;
+        end
       end else begin
         ready_now = (ready_count % tx_ready_period[port]) != 0;
       end
+      mode_seen = tx_ready_mode[port];
       if (port == 0) begin
         east_tx_ready <= ready_now;
       end else begin
