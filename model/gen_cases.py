@@ -392,12 +392,12 @@ class Script:
         self.inject_idles(until_cycle + 200)
         self.sim.run(until_cycle * rm.CORE_NS)
 
-    def flush_expect(self):
+    def flush_expect(self, ahead_ns=40000.0):
         """Write an EXPECT with its payload for every packet that the model sent."""
         if self.node is None:
             return
-        self.inject_idles(int((self.sim.now + 40000.0) / rm.CORE_NS))
-        self.sim.run(self.sim.now + 40000.0)
+        self.inject_idles(int((self.sim.now + ahead_ns) / rm.CORE_NS))
+        self.sim.run(self.sim.now + ahead_ns)
         log = [(time, port, packet, 0) for time, port, packet in self.node.sent_log
                if (packet.carrier, packet.ts) not in self.manual_keys]
         log = sorted(log + self.manual, key=lambda item: item[0])
@@ -1725,6 +1725,75 @@ def run_bad_end():
     return script
 
 
+# payload words of the cut partial before its link stops dead
+CUT_WORDS = list(range(0, 29, 2))
+
+
+def cut_break_cases(script, words_list, stamp):
+    """The working link goes dead inside a partial, and WATCHDOG declares the break."""
+    watchdog = 300
+    config = member_config(3, watchdog=watchdog, replay_window=800)
+    script.mark("cut break: member node 3")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    script.repeat_check(EAST_PORT, 1)
+    own = 3
+    spacing = 138
+    base = 200
+    for number, words in enumerate(words_list):
+        ts = stamp + 0x100 * number
+        carriers = [(8 * number + order) % 16 for order in range(8)]
+
+        # blocks at live rate, the first two combined with their partials
+        headers = []
+        for order, carrier in enumerate(carriers):
+            begin = script.dfe(carrier, ts, seed_of(21, carrier, ts, own), 16, base + order * spacing)
+            if order < 3:
+                headers.append(script.rx(WEST_PORT, carrier, ts, 0x07, seed_of(21, carrier, ts, 9), 14,
+                                         begin + rm.BLOCK_WORDS + 60, flags=RX_STOP if order == 2 else 0,
+                                         parameter=words, cut_after=watchdog if order == 2 else None))
+
+        # The third partial stops after `words` payload words and ends bad at the declaration. Its
+        # own block leaves alone or with the backlog, in either order.
+        cut = headers[2]
+        script.link_mode(WEST_PORT, cut, LINK_STOPPED)
+        restart = base + 8 * spacing + 300
+        script.link_mode(WEST_PORT, restart, LINK_NORMAL)
+        for carrier in carriers[2:5]:
+            script.free_order[(carrier, ts)] = f"cut {number}"
+        script.run_model(restart)
+
+        # the model sends the first two combined, three blocks alone or in the backlog and three live
+        sent = sorted((packet.carrier, packet.mask) for _, port, packet in script.node.sent_log
+                      if packet.ptype == 1 and packet.ts == ts and port == EAST_PORT)
+        wanted = sorted([(carrier, 0x0F) for carrier in carriers[:2]] + [(carrier, 0x08) for carrier in carriers[2:]])
+        if sent != wanted:
+            raise SystemExit(f"cut break try {number}: the model sends {sent}")
+        script.flush_expect(ahead_ns=0.0)
+
+        # every block of the try must leave before the link comes back
+        script.wait_until(cut)
+        script.mark(f"cut after {words} words")
+        script.rfail(WEST_PORT, DONT_CARE)
+        script.wait_until(cut + watchdog + 60)
+        script.rfail(WEST_PORT, 1)
+        script.wait_expect(restart - cut - watchdog - 80)
+        link_change(script, WEST_PORT, restart, LINK_NORMAL, WEST_PORT, restart + 200, 0)
+        base = restart + 400
+    script.repeat_check(EAST_PORT, 0)
+    counters = script.counters()
+    for name in ("cnt_rx_err_w", "cnt_break_w"):
+        script.reg_read(counter_address(name), counters[name])
+
+
+def run_cut_break():
+    script = Script("cut_break", "Member node 3: a break declared with a partial in progress on the working port")
+    cut_break_cases(script, CUT_WORDS, 0x90000)
+    script.end()
+    return script
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench scripts into tests/cases/.")
     parser.add_argument("--out", default=str(Path(__file__).resolve().parent.parent / "tests" / "cases"))
@@ -1734,7 +1803,7 @@ def main():
     LISTING = args.list
     Path(args.out).mkdir(parents=True, exist_ok=True)
     builders = [run_workload, run_first, run_head, run_replay, run_break, run_gated, run_finals, run_races, run_ports,
-                run_replay_pair, run_dup_replay, run_bad_end]
+                run_replay_pair, run_dup_replay, run_bad_end, run_cut_break]
     total = 0
     for builder in builders:
         script = builder()

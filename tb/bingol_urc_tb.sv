@@ -424,11 +424,9 @@ module bingol_urc_tb;
         data <= idle_word(link_mode[port] == LINK_RFAIL);
         quiet = 0;
       end else if (busy && (current.flags & RX_STOP) != 0 && word == current.parameter_value) begin
-        // stop the link dead after the words already sampled, with no end to the packet
+        // the link goes dead inside the packet, while the receive clock runs on
         busy = 1'b0;
         link_mode[port] = LINK_STOPPED;
-        if (port == 0) east_rx_running = 1'b0;
-        else west_rx_running = 1'b0;
       end else if (busy && gap > 0) begin
         gap--;
       end else if (busy) begin
