@@ -1794,6 +1794,75 @@ def run_cut_break():
     return script
 
 
+# cycles that the bench takes from the start of a RING write to the new enable
+ENABLE_WRITE_CYCLES = 111
+
+# how long enable stays at 0 in each of three turns (cycles)
+ENABLE_GAPS = [531, 1063, 1594]
+
+
+def enable_toggle_cases(script, gaps, stamp):
+    """A member at live rate with enable written to 0 and back to 1 in service."""
+    config = member_config(3)
+    script.mark("enable toggle: member node 3")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    own = 3
+    spacing = 138
+    settle = 150
+    ring_on = ring_register(3, 8, 7, rm.EAST, rm.CFG_MEMBER, rm.CFG_MEMBER)
+    ring_off = ring_register(3, 8, 7, rm.EAST, rm.CFG_MEMBER, rm.CFG_MEMBER, enable=0)
+
+    # turns of enable, each followed by 1.9 us of service
+    turns = []
+    at = 1500
+    for gap in gaps:
+        turns.append((at, at + gap))
+        at += gap + 2000
+    finish = at
+
+    def set_enable(value):
+        script.node.cfg["enable"] = value
+        script.node.update_roles()
+
+    for off, on in turns:
+        script.sim.at((off + ENABLE_WRITE_CYCLES) * rm.CORE_NS, set_enable, 0)
+        script.sim.at((on + ENABLE_WRITE_CYCLES) * rm.CORE_NS, set_enable, 1)
+    changes = [cycle + ENABLE_WRITE_CYCLES for turn in turns for cycle in turn]
+
+    # blocks at live rate with a partial each; one near a change of enable may or may not combine
+    for number in range((finish - 200) // spacing):
+        carrier = number % 16
+        ts = stamp + 0x100 * (number // 16)
+        begin = script.dfe(carrier, ts, seed_of(22, carrier, ts, own), 16, 200 + number * spacing)
+        header = script.rx(WEST_PORT, carrier, ts, 0x07, seed_of(22, carrier, ts, 9), 14, begin + rm.BLOCK_WORDS + 60)
+        if any(abs(header - change) < settle for change in changes):
+            script.optional_keys.add((carrier, ts))
+    script.run_model(finish + 1000)
+    script.flush_expect()
+
+    # write SHIFT with enable at 0, as the interface asks, with the value that it holds
+    for number, (off, on) in enumerate(turns):
+        script.wait_until(off)
+        script.mark(f"enable 0 for {on - off} cycles")
+        script.record(OP_REG_WRITE, 0, REG_RING, ring_off)
+        script.reg_write(REG_SHIFT, config["shift"])
+        script.wait_until(on)
+        script.mark("enable 1")
+        script.record(OP_REG_WRITE, 0, REG_RING, ring_on)
+    script.wait_expect(20000)
+    for name in ("cnt_align_overflow_e", "cnt_late_local", "cnt_missing_local"):
+        script.reg_read(counter_address(name), 0)
+
+
+def run_enable_toggle():
+    script = Script("enable_toggle", "Member node 3: enable written to 0 and back to 1 three times in service")
+    enable_toggle_cases(script, ENABLE_GAPS, 0xA0000)
+    script.end()
+    return script
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench scripts into tests/cases/.")
     parser.add_argument("--out", default=str(Path(__file__).resolve().parent.parent / "tests" / "cases"))
@@ -1803,7 +1872,8 @@ def main():
     LISTING = args.list
     Path(args.out).mkdir(parents=True, exist_ok=True)
     builders = [run_workload, run_first, run_head, run_replay, run_break, run_gated, run_finals, run_races, run_ports,
-                run_replay_pair, run_dup_replay, run_bad_end, run_cut_break]
+                run_replay_pair, run_dup_replay, run_bad_end, run_cut_break,
+                run_enable_toggle]
     total = 0
     for builder in builders:
         script = builder()

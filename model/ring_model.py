@@ -329,7 +329,9 @@ class Node:
         work = self.cfg["work_dir"]
         rev = 1 - work
         head = self.cfg_role(work) == CFG_HEAD
-        if head:
+        if not self.cfg.get("enable", 1):
+            roles = {work: OFF, rev: OFF}
+        elif head:
             roles = {work: HEAD, rev: HEAD}
         else:
             if self.break_state[rx_port(rev)]:
@@ -541,6 +543,10 @@ class Node:
             self.set_break(port)
         if packet.ptype != 1:
             return None
+
+        # with enable at 0 a sum is neither combined nor forwarded, and nothing counts it
+        if not self.cfg.get("enable", 1):
+            return None
         direction = EAST if port == WEST else WEST
         role = self.roles[direction]
 
@@ -740,7 +746,7 @@ class Node:
             return self.start_stream(direction, entry, BLOCK_WORDS * CORE_NS, packet)
 
         if role in (OFF, FIRST):
-            return self.drop_entry(direction, entry, "cnt_drop")
+            return self.drop_entry(direction, entry, "cnt_drop" if self.cfg.get("enable", 1) else None)
 
         slot = self.slots[packet.carrier]
         holds = self.slot_holds(packet.carrier, packet.ts)
