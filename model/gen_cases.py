@@ -1863,6 +1863,38 @@ def run_enable_toggle():
     return script
 
 
+def align_hold_cases(script, waits, stamp):
+    """Twelve partials back to back whose local blocks never come, at LOCAL_WAIT up to 648."""
+    config = member_config(3)
+    script.mark("align hold: member node 3")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    base = 200
+    for number, wait in enumerate(waits):
+        ts = stamp + 0x100 * number
+        script.drain()
+        script.mark(f"LOCAL_WAIT {wait}")
+        script.reg_write(REG_LOCAL_WAIT, wait)
+        script.start_model(dict(script.node.cfg))
+        train = [(carrier, ts, 0x07, seed_of(23, carrier, ts, 9), 14, 0, 0) for carrier in range(12)]
+        script.rx_burst(WEST_PORT, train, base)
+        script.run_model(base + 12 * 90 + wait + 2000)
+        script.flush_expect()
+        script.wait_expect(20000)
+        counters = script.counters()
+        for name in ("cnt_align_overflow_e", "cnt_missing_local"):
+            script.reg_read(counter_address(name), counters[name])
+            script.reg_write(counter_address(name), 0)
+
+
+def run_align_hold():
+    script = Script("align_hold", "Member node 3: twelve partials one packet time apart without their local blocks")
+    align_hold_cases(script, [644, 646, 648], 0xB0000)
+    script.end()
+    return script
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench scripts into tests/cases/.")
     parser.add_argument("--out", default=str(Path(__file__).resolve().parent.parent / "tests" / "cases"))
@@ -1873,7 +1905,7 @@ def main():
     Path(args.out).mkdir(parents=True, exist_ok=True)
     builders = [run_workload, run_first, run_head, run_replay, run_break, run_gated, run_finals, run_races, run_ports,
                 run_replay_pair, run_dup_replay, run_bad_end, run_cut_break,
-                run_enable_toggle]
+                run_enable_toggle, run_align_hold]
     total = 0
     for builder in builders:
         script = builder()
