@@ -1895,6 +1895,81 @@ def run_align_hold():
     return script
 
 
+# Each try is (edge carrier, sob offset, held). At the backlog part's spacing the aligner's slot
+# scan issues the live request of carrier c at about D + 8 + c, so carriers 8 to 11 put it at
+# D + 16 to D + 19, after the sequencer's load at D + 21 has read the sent bit. A held try keeps
+# the east port off over the declaration with a COMBINE waiting for room, so that the live
+# request and the backlog offer both wait for the combiner.
+BACKLOG_LATE_TRIES = ([(carrier, offset, False) for carrier in (8, 9, 10, 11) for offset in range(240, 248)]
+                      + [(0, offset, True) for offset in range(241, 246)] * 3)
+
+
+def backlog_late_cases(script, tries, stamp):
+    """A block that completes as the break is declared leaves once, with a late or held live request."""
+    watchdog = 300
+    config = member_config(3, watchdog=watchdog, replay_window=800)
+    script.mark("backlog late: member node 3")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    own = 3
+    steps = []
+    base = 206
+    for number, (edge, offset, held) in enumerate(tries):
+        ts = stamp + 0x100 * number
+        combined = [(edge + order) % 16 for order in range(5, 8 if held else 7)]
+        after = (edge + 9) % 16
+
+        # blocks combined as a member before the break, the third of a held try waiting for room
+        for order, carrier in enumerate(combined):
+            begin = script.dfe(carrier, ts, seed_of(24, carrier, ts, own), 16, base + order * 130)
+            script.rx(WEST_PORT, carrier, ts, 0x07, seed_of(24, carrier, ts, 9), 14, begin + 100)
+
+        # the edge block, with no partial, then a live block
+        silent = base + 500
+        script.dfe(edge, ts, seed_of(24, edge, ts, own), 16, silent + offset)
+        script.dfe(after, ts, seed_of(24, after, ts, own), 16, silent + watchdog + 300)
+        back = silent + watchdog + 560
+        script.link_mode(WEST_PORT, silent, LINK_SILENT)
+        script.link_mode(WEST_PORT, back, LINK_NORMAL)
+        steps.append((number, edge, offset, held, ts, base, silent, back, combined + [edge, after]))
+
+        # keep the tries a multiple of the 16-cycle slot scan apart
+        base = back + 400
+    script.run_model(base + 2000)
+
+    # the model sends every block of a try once, on the east port
+    for number, edge, offset, held, ts, *_, blocks in steps:
+        sent = sorted((packet.carrier, port) for _, port, packet in script.node.sent_log
+                      if packet.ptype == 1 and packet.ts == ts)
+        if sent != sorted((carrier, EAST_PORT) for carrier in blocks):
+            raise SystemExit(f"backlog late try {number}: the model sends {sent}")
+    script.flush_expect()
+
+    script.repeat_check(EAST_PORT, 1)
+    for number, edge, offset, held, ts, base, silent, back, _ in steps:
+        script.wait_until(base)
+        script.mark(f"late {number}: c{edge} sob {offset}{' held' if held else ''}")
+        if held:
+            script.tx_ready(EAST_PORT, 1, 1)
+        link_change(script, WEST_PORT, silent, LINK_SILENT, WEST_PORT, silent + watchdog + 60, 1)
+        if held:
+            script.wait_until(silent + watchdog + 250)
+            script.tx_ready(EAST_PORT, 0)
+        link_change(script, WEST_PORT, back, LINK_NORMAL, WEST_PORT, back + 200, 0)
+    script.wait_expect(30000)
+    script.repeat_check(EAST_PORT, 0)
+    script.reg_read(counter_address("cnt_break_w"), len(steps))
+
+
+def run_backlog_late():
+    script = Script("backlog_late", "Member node 3: a block completing as the break is declared, with a late live "
+                                    "request or a busy combiner")
+    backlog_late_cases(script, BACKLOG_LATE_TRIES, 0xC0000)
+    script.end()
+    return script
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench scripts into tests/cases/.")
     parser.add_argument("--out", default=str(Path(__file__).resolve().parent.parent / "tests" / "cases"))
@@ -1905,7 +1980,8 @@ def main():
     Path(args.out).mkdir(parents=True, exist_ok=True)
     builders = [run_workload, run_first, run_head, run_replay, run_break, run_gated, run_finals, run_races, run_ports,
                 run_replay_pair, run_dup_replay, run_bad_end, run_cut_break,
-                run_enable_toggle, run_align_hold]
+                run_enable_toggle, run_align_hold,
+                run_backlog_late]
     total = 0
     for builder in builders:
         script = builder()
