@@ -34,6 +34,7 @@ OP_IDLE_CHECK = 0x13
 OP_RFAIL_PULSE = 0x14
 OP_REG_SUM = 0x15
 OP_REPEAT_CHECK = 0x16
+OP_IDLE_PRESENT = 0x17
 
 # port and domain numbers
 EAST_PORT, WEST_PORT = 0, 1
@@ -53,6 +54,7 @@ RX_SOP_END = 128
 RX_STOP = 256
 READY_SLOW = 2
 READY_STALLS = 3
+READY_HOLD = 4
 EXPECT_OPTIONAL = 1
 LINK_NORMAL, LINK_SILENT, LINK_STOPPED, LINK_RFAIL = 0, 1, 2, 3
 DONT_CARE = 2
@@ -165,6 +167,10 @@ class Script:
     def repeat_check(self, port, on):
         """Fail on a block (carrier, ts) that leaves `port` twice as a non-final sum, while on."""
         self.record(OP_REPEAT_CHECK, port, on)
+
+    def idle_present(self, port, interval):
+        """Check every idle header on `port` against the last word moved; 0 turns the check off."""
+        self.record(OP_IDLE_PRESENT, port, interval)
 
     def rfail_pulse(self, port, phase_bin, bins):
         """One idle header with rfail and one without on the next ring cycle.
@@ -1970,6 +1976,39 @@ def run_backlog_late():
     return script
 
 
+def idle_hold_cases(script, intervals, holds):
+    """Idle headers on a quiet link while the MAC holds ready at 0 after each one."""
+    config = member_config(3, idle_interval=intervals[0])
+    script.mark("idle hold: member node 3")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    for interval in intervals:
+        script.reg_write(REG_IDLE, interval)
+        script.wait(200)
+        for port in (EAST_PORT, WEST_PORT):
+            script.idle_present(port, interval)
+
+        # ready stays 1, then drops for `hold` ring cycles after each idle header that moves
+        script.mark(f"IDLE_INTERVAL {interval}")
+        script.wait(300)
+        for hold in holds:
+            script.mark(f"ready 0 for {hold} ring cycles")
+            for port in (EAST_PORT, WEST_PORT):
+                script.tx_ready(port, READY_HOLD, hold)
+            script.wait(40 * (interval + hold + 2))
+        for port in (EAST_PORT, WEST_PORT):
+            script.tx_ready(port, 0)
+            script.idle_present(port, 0)
+
+
+def run_idle_hold():
+    script = Script("idle_hold", "Member node 3: idle packet spacing on a quiet link with the MAC holding ready at 0")
+    idle_hold_cases(script, [8, 1], list(range(1, 25)))
+    script.end()
+    return script
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench scripts into tests/cases/.")
     parser.add_argument("--out", default=str(Path(__file__).resolve().parent.parent / "tests" / "cases"))
@@ -1981,7 +2020,7 @@ def main():
     builders = [run_workload, run_first, run_head, run_replay, run_break, run_gated, run_finals, run_races, run_ports,
                 run_replay_pair, run_dup_replay, run_bad_end, run_cut_break,
                 run_enable_toggle, run_align_hold,
-                run_backlog_late]
+                run_backlog_late, run_idle_hold]
     total = 0
     for builder in builders:
         script = builder()

@@ -35,6 +35,7 @@ module bingol_urc_tb;
   localparam logic [7:0] OP_RFAIL_PULSE = 8'h14;
   localparam logic [7:0] OP_REG_SUM = 8'h15;
   localparam logic [7:0] OP_REPEAT_CHECK = 8'h16;
+  localparam logic [7:0] OP_IDLE_PRESENT = 8'h17;
 
   // link modes and flags
   localparam int LINK_NORMAL = 0;
@@ -53,6 +54,7 @@ module bingol_urc_tb;
   localparam int RX_STOP = 256;
   localparam int READY_SLOW = 2;
   localparam int READY_STALLS = 3;
+  localparam int READY_HOLD = 4;
 
   // clocks
   real core_period = 0.941;
@@ -670,6 +672,7 @@ module bingol_urc_tb;
     int ready_count = 0;
     int stall_left = 0;
     int slow_count = 0;
+    int hold_left = 0;
     int mode_seen = 0;
     logic ready_now;
     int ring_cycle = 0;
@@ -779,6 +782,10 @@ module bingol_urc_tb;
         // the slow pattern starts its period when it is set, so that a try can place its last word
         slow_count = (mode_seen == READY_SLOW) ? slow_count + 1 : 0;
         ready_now = (slow_count % tx_ready_period[port]) == 0;
+      end else if (tx_ready_mode[port] == READY_HOLD) begin
+        if (valid && ready && sop && data[1:0] == PTYPE_IDLE) hold_left = tx_ready_period[port];
+        ready_now = hold_left == 0;
+        if (hold_left > 0) hold_left--;
       end else if (tx_ready_mode[port] == READY_STALLS) begin
         ready_now = stall_left == 0;
         if (stall_left > 0) begin
@@ -794,6 +801,39 @@ module bingol_urc_tb;
         east_tx_ready <= ready_now;
       end else begin
         west_tx_ready <= ready_now;
+      end
+    end
+  end
+
+  // An idle header is presented exactly IDLE_INTERVAL quiet ring cycles after the last word that
+  // moved, however long the MAC held the word before it.
+  int idle_present_interval[2] = '{0, 0};
+  int idle_presentations[2] = '{0, 0};
+
+  for (genvar port = 0; port < 2; port++) begin : idle_watch
+    int ring_cycle = 0;
+    int last_move = -1;
+    bit waiting = 1'b0;
+    wire [255:0] data = (port == 0) ? east_tx_data : west_tx_data;
+    wire valid = (port == 0) ? east_tx_valid : west_tx_valid;
+    wire sop = (port == 0) ? east_tx_sop : west_tx_sop;
+    wire ready = (port == 0) ? east_tx_ready : west_tx_ready;
+
+    always @(posedge ring_tx_clk) begin
+      ring_cycle++;
+      if (!ring_tx_rst_n || idle_present_interval[port] == 0 || cycle <= truncation_until) begin
+        last_move = -1;
+        waiting = 1'b0;
+      end else begin
+        if (valid && sop && data[1:0] == PTYPE_IDLE && !waiting && last_move >= 0) begin
+          idle_presentations[port]++;
+          if (ring_cycle - last_move - 1 != idle_present_interval[port]) begin
+            fail($sformatf("%s tx: idle header presented %0d ring cycles after the last word moved, IDLE_INTERVAL is %0d",
+                           port_name(port), ring_cycle - last_move - 1, idle_present_interval[port]));
+          end
+        end
+        waiting = valid && !ready;
+        if (valid && ready) last_move = ring_cycle;
       end
     end
   end
@@ -1197,6 +1237,13 @@ module bingol_urc_tb;
         OP_DFE_DRAIN: while (dfe_queue.size() > 0 || dfe_busy) @(posedge core_clk);
         OP_REG_HOLD: reg_held_frame(argument(entry, 0), argument(entry, 1), argument(entry, 2));
         OP_IDLE_CHECK: idle_interval[select[0]] = argument(entry, 0);
+        OP_IDLE_PRESENT: begin
+          if (argument(entry, 0) == 0) begin
+            $display("%0t ns: %0d idle headers checked against the last word moved on %s tx", $realtime,
+                     idle_presentations[select[0]], port_name(select[0]));
+          end
+          idle_present_interval[select[0]] = argument(entry, 0);
+        end
         OP_REPEAT_CHECK: begin
           repeat_check[select[0]] = argument(entry, 0) != 0;
           first_sent_at[select[0]].delete();
