@@ -35,6 +35,7 @@ OP_RFAIL_PULSE = 0x14
 OP_REG_SUM = 0x15
 OP_REPEAT_CHECK = 0x16
 OP_IDLE_PRESENT = 0x17
+OP_REG_HOLD_GAP = 0x18
 
 # port and domain numbers
 EAST_PORT, WEST_PORT = 0, 1
@@ -167,6 +168,11 @@ class Script:
     def repeat_check(self, port, on):
         """Fail on a block (carrier, ts) that leaves `port` twice as a non-final sum, while on."""
         self.record(OP_REPEAT_CHECK, port, on)
+
+    def reg_hold_gap(self, address, expected, gap, response=0x82):
+        """A read of `address`, then `gap` idle cycles and a frame of another node, which leaves whole after
+        the response, with a cycle of valid at 0 between them."""
+        self.record(OP_REG_HOLD_GAP, 0, address, response, expected, gap)
 
     def idle_present(self, port, interval):
         """Check every idle header on `port` against the last word moved; 0 turns the check off."""
@@ -2009,6 +2015,18 @@ def run_idle_hold():
     return script
 
 
+def run_reg_held():
+    script = Script("reg_held", "Register ring: a frame held behind a response leaves as a frame of its own")
+    script.mark("reg held: held frames")
+    script.reg_write(REG_LOCAL_WAIT, 0x1234)
+    for gap in range(1, 13):
+        script.reg_hold_gap(REG_ID, 0xB1C00004, gap)
+        script.reg_hold_gap(REG_LOCAL_WAIT, 0x1234, gap)
+        script.reg_hold_gap(0x0B, 0, gap, response=0x8F)
+    script.end()
+    return script
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench scripts into tests/cases/.")
     parser.add_argument("--out", default=str(Path(__file__).resolve().parent.parent / "tests" / "cases"))
@@ -2020,7 +2038,7 @@ def main():
     builders = [run_workload, run_first, run_head, run_replay, run_break, run_gated, run_finals, run_races, run_ports,
                 run_replay_pair, run_dup_replay, run_bad_end, run_cut_break,
                 run_enable_toggle, run_align_hold,
-                run_backlog_late, run_idle_hold]
+                run_backlog_late, run_idle_hold, run_reg_held]
     total = 0
     for builder in builders:
         script = builder()

@@ -36,6 +36,7 @@ module bingol_urc_tb;
   localparam logic [7:0] OP_REG_SUM = 8'h15;
   localparam logic [7:0] OP_REPEAT_CHECK = 8'h16;
   localparam logic [7:0] OP_IDLE_PRESENT = 8'h17;
+  localparam logic [7:0] OP_REG_HOLD_GAP = 8'h18;
 
   // link modes and flags
   localparam int LINK_NORMAL = 0;
@@ -951,6 +952,53 @@ module bingol_urc_tb;
     end
   endtask
 
+  // A cycle with valid at 0 ends a frame, so a held frame must not follow the response at once.
+  bit reg_frame_ends = 1'b0;
+  int reg_valid_run = 0;
+
+  always @(posedge reg_clk) begin
+    if (reg_out_valid && reg_reset_seen) begin
+      reg_valid_run++;
+      if (reg_frame_ends && reg_valid_run == 8) fail("register ring: valid stays 1 after the seventh byte of a frame");
+    end else begin
+      reg_valid_run = 0;
+    end
+  end
+
+  // a read with hop 0, then after `gap` idle cycles a frame of another node, which must leave whole after the response
+  task automatic reg_held_gap(input logic [7:0] address, input logic [7:0] op, input logic [31:0] expected,
+                              input int gap);
+    bit answered;
+    reg_bytes_t reply;
+    reg_bytes_t passed;
+    @(negedge reg_clk);
+    reg_frames_seen.delete();
+    reg_queue_frame(8'h00, 8'h02, address, 32'd0);
+    repeat (gap) reg_stream.push_back(9'h000);
+    reg_queue_frame(8'h00, 8'h82, 8'h07, 32'hC3A5_0000 | gap);
+    reg_collect(2, answered);
+    if (!answered) begin
+      fail($sformatf("register ring: %0d frames back from a read with a frame %0d cycles behind it",
+                     reg_frames_seen.size(), gap));
+      reg_frames_seen.delete();
+      return;
+    end
+    reply = reg_frames_seen[0];
+    passed = reg_frames_seen[1];
+    reg_frames_seen.delete();
+    if (reply[1] != op || reply[2] != address || {reply[6], reply[5], reply[4], reply[3]} != expected) begin
+      fail($sformatf("register ring: read of %02h with a frame %0d cycles behind answered %02h %02h %02h%02h%02h%02h",
+                     address, gap, reply[1], reply[2], reply[6], reply[5], reply[4], reply[3]));
+    end
+    if (passed[1] != 8'h82 || passed[2] != 8'h07 || {passed[6], passed[5], passed[4], passed[3]} != (32'hC3A5_0000 | gap)) begin
+      fail($sformatf("register ring: frame %0d cycles behind a read came back as %02h %02h %02h%02h%02h%02h", gap,
+                     passed[1], passed[2], passed[6], passed[5], passed[4], passed[3]));
+    end else begin
+      $display("  %0t ns register read of %02h, frame %0d cycles behind it: both back as expected", $realtime,
+               address, gap);
+    end
+  endtask
+
   task automatic reg_access(input bit write, input logic [7:0] address, input logic [31:0] data,
                             output logic [7:0] response, output logic [31:0] value, output bit answered);
     logic [7:0] reply[7];
@@ -1237,6 +1285,11 @@ module bingol_urc_tb;
         OP_DFE_DRAIN: while (dfe_queue.size() > 0 || dfe_busy) @(posedge core_clk);
         OP_REG_HOLD: reg_held_frame(argument(entry, 0), argument(entry, 1), argument(entry, 2));
         OP_IDLE_CHECK: idle_interval[select[0]] = argument(entry, 0);
+        OP_REG_HOLD_GAP: begin
+          reg_frame_ends = 1'b1;
+          reg_held_gap(argument(entry, 0), argument(entry, 1), argument(entry, 2), argument(entry, 3));
+          reg_frame_ends = 1'b0;
+        end
         OP_IDLE_PRESENT: begin
           if (argument(entry, 0) == 0) begin
             $display("%0t ns: %0d idle headers checked against the last word moved on %s tx", $realtime,
