@@ -36,6 +36,7 @@ OP_REG_SUM = 0x15
 OP_REPEAT_CHECK = 0x16
 OP_IDLE_PRESENT = 0x17
 OP_REG_HOLD_GAP = 0x18
+OP_REG_READ_RESET = 0x19
 
 # port and domain numbers
 EAST_PORT, WEST_PORT = 0, 1
@@ -173,6 +174,10 @@ class Script:
         """A read of `address`, then `gap` idle cycles and a frame of another node, which leaves whole after
         the response, with a cycle of valid at 0 between them."""
         self.record(OP_REG_HOLD_GAP, 0, address, response, expected, gap)
+
+    def reg_read_reset(self, address, expected, delay_ns, hold=50, response=0x82):
+        """A read of `address` with a core reset of `hold` cycles `delay_ns` after its last byte."""
+        self.record(OP_REG_READ_RESET, 0, address, response, expected, delay_ns, hold)
 
     def idle_present(self, port, interval):
         """Check every idle header on `port` against the last word moved; 0 turns the check off."""
@@ -2027,6 +2032,16 @@ def run_reg_held():
     return script
 
 
+def run_reg_reset():
+    script = Script("reg_reset", "Register ring: reads answered across a core reset")
+    script.mark("reg reset: reads")
+    for delay in range(30, 50):
+        script.reg_read_reset(REG_ID, 0xB1C00004, delay)
+        script.reg_read_reset(0x0B, 0, delay, response=0x8F)
+    script.end()
+    return script
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench scripts into tests/cases/.")
     parser.add_argument("--out", default=str(Path(__file__).resolve().parent.parent / "tests" / "cases"))
@@ -2038,7 +2053,8 @@ def main():
     builders = [run_workload, run_first, run_head, run_replay, run_break, run_gated, run_finals, run_races, run_ports,
                 run_replay_pair, run_dup_replay, run_bad_end, run_cut_break,
                 run_enable_toggle, run_align_hold,
-                run_backlog_late, run_idle_hold, run_reg_held]
+                run_backlog_late, run_idle_hold, run_reg_held,
+                run_reg_reset]
     total = 0
     for builder in builders:
         script = builder()

@@ -37,6 +37,7 @@ module bingol_urc_tb;
   localparam logic [7:0] OP_REPEAT_CHECK = 8'h16;
   localparam logic [7:0] OP_IDLE_PRESENT = 8'h17;
   localparam logic [7:0] OP_REG_HOLD_GAP = 8'h18;
+  localparam logic [7:0] OP_REG_READ_RESET = 8'h19;
 
   // link modes and flags
   localparam int LINK_NORMAL = 0;
@@ -999,6 +1000,38 @@ module bingol_urc_tb;
     end
   endtask
 
+  // a read whose last byte is followed `delay` ns later by a core reset is still answered, with the value
+  // from before or after the reset
+  task automatic reg_read_reset(input logic [7:0] address, input logic [7:0] op, input logic [31:0] expected,
+                                input int delay, input int hold);
+    bit answered;
+    reg_bytes_t reply;
+    @(negedge reg_clk);
+    reg_frames_seen.delete();
+    reg_queue_frame(8'h00, 8'h02, address, 32'd0);
+    wait (reg_stream.size() == 0);
+
+    // reset the core `delay` ns after the edge that drives the last byte
+    #(delay);
+    truncation_until = cycle + hold + 3000;
+    core_rst_n = 1'b0;
+    repeat (hold) @(posedge core_clk);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    reg_collect(1, answered);
+    reply = answered ? reg_frames_seen[0] : '{default: 8'h00};
+    reg_frames_seen.delete();
+    if (!answered) begin
+      fail($sformatf("register ring: no answer to the read of %02h with a core reset %0d ns after it", address, delay));
+    end else if (reply[1] != op || reply[2] != address || {reply[6], reply[5], reply[4], reply[3]} != expected) begin
+      fail($sformatf("register ring: read of %02h with a core reset %0d ns after it answered %02h %02h%02h%02h%02h",
+                     address, delay, reply[1], reply[6], reply[5], reply[4], reply[3]));
+    end else begin
+      $display("  %0t ns register read of %02h with a core reset %0d ns after it: %02h %02h%02h%02h%02h as expected",
+               $realtime, address, delay, reply[1], reply[6], reply[5], reply[4], reply[3]);
+    end
+  endtask
+
   task automatic reg_access(input bit write, input logic [7:0] address, input logic [31:0] data,
                             output logic [7:0] response, output logic [31:0] value, output bit answered);
     logic [7:0] reply[7];
@@ -1285,6 +1318,8 @@ module bingol_urc_tb;
         OP_DFE_DRAIN: while (dfe_queue.size() > 0 || dfe_busy) @(posedge core_clk);
         OP_REG_HOLD: reg_held_frame(argument(entry, 0), argument(entry, 1), argument(entry, 2));
         OP_IDLE_CHECK: idle_interval[select[0]] = argument(entry, 0);
+        OP_REG_READ_RESET: reg_read_reset(argument(entry, 0), argument(entry, 1), argument(entry, 2),
+                                          argument(entry, 3), argument(entry, 4));
         OP_REG_HOLD_GAP: begin
           reg_frame_ends = 1'b1;
           reg_held_gap(argument(entry, 0), argument(entry, 1), argument(entry, 2), argument(entry, 3));
