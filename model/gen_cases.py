@@ -2042,6 +2042,52 @@ def run_reg_reset():
     return script
 
 
+def late_count_cases(script, rounds, stamp):
+    """Late partials back to back behind a stalling MAC, each counted once in cnt_late_local."""
+    config = member_config(3)
+    script.mark("late count: member node 3")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    own = 3
+    base = 200
+
+    # the east MAC stalls about 20% of its cycles, in runs of 1 to 13
+    script.tx_ready(EAST_PORT, READY_STALLS, 36)
+    for number in range(rounds):
+        ts = stamp + 0x200 * number
+
+        # the next block of every carrier starts before the partials of the old ones arrive
+        for carrier in range(16):
+            script.dfe(carrier, ts, seed_of(25, carrier, ts, own), 16, base + carrier * rm.BLOCK_WORDS)
+        for carrier in range(16):
+            script.dfe(carrier, ts + 0x100, seed_of(25, carrier, ts + 0x100, own), 16,
+                       base + (16 + carrier) * rm.BLOCK_WORDS)
+        train = [(carrier, ts, 0x07, seed_of(25, carrier, ts, 9), 14, 0, 0) for carrier in range(16)]
+        first, _ = script.rx_burst(WEST_PORT, train, base + 31 * rm.BLOCK_WORDS + 20)
+        base = first + 16 * 90 + 1500
+        script.run_model(base)
+        counted = dict(script.counters())
+        script.flush_expect(ahead_ns=0.0)
+
+        # read and clear the counters after each round of 16 partials
+        script.wait_until(first)
+        script.mark(f"late count round {number}")
+        script.wait_expect(base - first)
+        for name in ("cnt_late_local", "cnt_missing_local", "cnt_align_overflow_e"):
+            script.reg_read(counter_address(name), counted.get(name, 0))
+            script.reg_write(counter_address(name), 0)
+            script.counters()[name] = 0
+    script.tx_ready(EAST_PORT, 0)
+
+
+def run_late_count():
+    script = Script("late_count", "Member node 3: late partials back to back behind a stalling MAC, each counted once")
+    late_count_cases(script, 6, 0xD0000)
+    script.end()
+    return script
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench scripts into tests/cases/.")
     parser.add_argument("--out", default=str(Path(__file__).resolve().parent.parent / "tests" / "cases"))
@@ -2054,7 +2100,7 @@ def main():
                 run_replay_pair, run_dup_replay, run_bad_end, run_cut_break,
                 run_enable_toggle, run_align_hold,
                 run_backlog_late, run_idle_hold, run_reg_held,
-                run_reg_reset]
+                run_reg_reset, run_late_count]
     total = 0
     for builder in builders:
         script = builder()
