@@ -37,6 +37,8 @@ OP_REPEAT_CHECK = 0x16
 OP_IDLE_PRESENT = 0x17
 OP_REG_HOLD_GAP = 0x18
 OP_REG_READ_RESET = 0x19
+OP_TAG = 0x1A
+OP_REG_TAGGED = 0x1B
 
 # port and domain numbers
 EAST_PORT, WEST_PORT = 0, 1
@@ -54,6 +56,7 @@ RX_GAPS = 32
 RX_SHORT = 64
 RX_SOP_END = 128
 RX_STOP = 256
+RX_RFAIL_AFTER = 512
 READY_SLOW = 2
 READY_STALLS = 3
 READY_HOLD = 4
@@ -106,6 +109,7 @@ class Script:
         self.manual_keys = set()
         self.choice_count = 0
         self.free_order = {}
+        self.tags = {}
 
     # records
     def record(self, op, select=0, *args):
@@ -178,6 +182,10 @@ class Script:
     def reg_read_reset(self, address, expected, delay_ns, hold=50, response=0x82):
         """A read of `address` with a core reset of `hold` cycles `delay_ns` after its last byte."""
         self.record(OP_REG_READ_RESET, 0, address, response, expected, delay_ns, hold)
+
+    def reg_tagged(self, address, tag, total=0, same=False):
+        """Counter `address` and the packets sent under `tag` add up to `total`, or are equal if `same`."""
+        self.record(OP_REG_TAGGED, 0, address, tag, total, 1 if same else 0)
 
     def idle_present(self, port, interval):
         """Check every idle header on `port` against the last word moved; 0 turns the check off."""
@@ -424,6 +432,7 @@ class Script:
             optional = any(low <= time <= high for low, high in self.optional_windows)
             optional = optional or (packet.carrier, packet.ts) in self.optional_keys
             optional = optional or (port, packet.carrier, packet.ts) in self.optional_sends
+            optional = optional or (port, packet.carrier, packet.ts, packet.mask) in self.optional_sends
             optional = optional or packet.kind == "final_again"
             if LISTING:
                 print(f"  {self.name} expect {self.expect_count:3d} at {time / rm.CORE_NS:7.0f} "
@@ -444,6 +453,9 @@ class Script:
             self.expect_count += 1
             for word in rm.payload_words(packet.data):
                 self.records.append(f"{word:064x}")
+            tag = self.tags.get((port, packet.carrier, packet.ts, packet.mask))
+            if tag is not None:
+                self.record(OP_TAG, 0, self.expect_count - 1, tag)
         self.node.sent_log = []
         self.optional_windows = []
         self.manual = []
@@ -2088,6 +2100,63 @@ def run_late_count():
     return script
 
 
+# Each try is (ring cycles from the reverse partial's last word to the first idle header with
+# rfail, cycles added to the partial's start). The turn then falls from a few cycles before the
+# COMBINE's end to a few after it, at six phases of the receive clock.
+TURN_TRIES = [(gap, shift) for shift in range(6) for gap in (1, 2, 3)]
+
+
+def turn_drop_cases(script, tries, stamp):
+    """A turn just after a reverse COMBINE: cnt_drop counts it only if its packet does not leave."""
+    window = 600
+    config = member_config(3, replay_window=window)
+    script.mark("turn drop: member node 3")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    own = 3
+    tag = 1
+    combined = 0xF0 | 1 << own
+    base = 200
+    for number, (gap, shift) in enumerate(tries):
+        carrier = number % 16
+        ts = stamp + 0x100 * number
+        begin = script.dfe(carrier, ts, seed_of(26, carrier, ts, own), 16, base)
+        header = script.rx(EAST_PORT, carrier, ts, 0xF0, seed_of(26, carrier, ts, 10), 14, begin + 160 + shift,
+                           flags=RX_RFAIL_AFTER, parameter=gap)
+
+        # the neighbour's first idle header with rfail, and the link back without it
+        flagged = header + int((33 + gap) * RX_WORD_NS / rm.CORE_NS)
+        idle = rm.Packet(0, 0, 0, ptype=0)
+        idle.rfail = 1
+        script.sim.at(flagged * rm.CORE_NS + RX_LATENCY_NS, script.node.rx_header, rm.EAST, idle)
+        script.link_mode(EAST_PORT, flagged + 1, LINK_RFAIL)
+        back = flagged + 1200
+        script.link_mode(EAST_PORT, back, LINK_NORMAL)
+
+        # The COMBINE leaves if its packet was whole when the turn came, and the replay of the
+        # block follows it. cnt_drop and the COMBINEs sent add up to the tries.
+        script.optional_sends.add((WEST_PORT, carrier, ts, combined))
+        script.tags[(WEST_PORT, carrier, ts, combined)] = tag
+        base = back + window
+        script.run_model(base)
+        script.flush_expect(ahead_ns=0.0)
+
+        script.wait_until(header)
+        script.mark(f"rfail {gap} ring cycles after")
+        link_change(script, EAST_PORT, back, LINK_NORMAL)
+        script.wait_expect(base - back)
+        script.reg_tagged(counter_address("cnt_drop"), tag, total=number + 1)
+    script.reg_read(counter_address("cnt_break_e"), len(tries))
+
+
+def run_turn_drop():
+    script = Script("turn_drop", "Member node 3: a turn as a reverse COMBINE ends, counted in cnt_drop only if cut off")
+    turn_drop_cases(script, TURN_TRIES, 0xE0000)
+    script.end()
+    return script
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench scripts into tests/cases/.")
     parser.add_argument("--out", default=str(Path(__file__).resolve().parent.parent / "tests" / "cases"))
@@ -2100,7 +2169,7 @@ def main():
                 run_replay_pair, run_dup_replay, run_bad_end, run_cut_break,
                 run_enable_toggle, run_align_hold,
                 run_backlog_late, run_idle_hold, run_reg_held,
-                run_reg_reset, run_late_count]
+                run_reg_reset, run_late_count, run_turn_drop]
     total = 0
     for builder in builders:
         script = builder()

@@ -38,6 +38,8 @@ module bingol_urc_tb;
   localparam logic [7:0] OP_IDLE_PRESENT = 8'h17;
   localparam logic [7:0] OP_REG_HOLD_GAP = 8'h18;
   localparam logic [7:0] OP_REG_READ_RESET = 8'h19;
+  localparam logic [7:0] OP_TAG = 8'h1A;
+  localparam logic [7:0] OP_REG_TAGGED = 8'h1B;
 
   // link modes and flags
   localparam int LINK_NORMAL = 0;
@@ -54,6 +56,7 @@ module bingol_urc_tb;
   localparam int RX_SHORT = 64;
   localparam int RX_SOP_END = 128;
   localparam int RX_STOP = 256;
+  localparam int RX_RFAIL_AFTER = 512;
   localparam int READY_SLOW = 2;
   localparam int READY_STALLS = 3;
   localparam int READY_HOLD = 4;
@@ -408,6 +411,7 @@ module bingol_urc_tb;
     int word = 0;
     int quiet = 0;
     int gap = 0;
+    int rfail_gap = 0;
     logic [255:0] data = '0;
     logic valid = 1'b0;
     logic sop = 1'b0;
@@ -443,8 +447,20 @@ module bingol_urc_tb;
           sop <= (current.flags & RX_SOP_END) != 0;
           error <= (current.flags & RX_ERROR) != 0;
           busy = 1'b0;
+          if ((current.flags & RX_RFAIL_AFTER) != 0) rfail_gap = current.parameter_value + 1;
         end
         quiet = 0;
+      end else if (rfail_gap > 0) begin
+        // the neighbour flags a remote failure right after the packet and keeps the flag
+        rfail_gap--;
+        if (rfail_gap == 0) begin
+          link_mode[port] = LINK_RFAIL;
+          valid <= 1'b1;
+          sop <= 1'b1;
+          eop <= 1'b1;
+          data <= idle_word(1'b1);
+          quiet = 0;
+        end
       end else if (header_burst[port]) begin
         valid <= 1'b1;
         sop <= 1'b1;
@@ -515,6 +531,10 @@ module bingol_urc_tb;
   } expect_t;
 
   expect_t expected[2][$];
+
+  // expected packets that a counter must match, counted as they arrive
+  int tag_of[int];
+  int tag_seen[int];
   logic [255:0] payload_store[$];
   int rfail_expect[2] = '{0, 0};
   int truncation_until = 0;
@@ -584,6 +604,7 @@ module bingol_urc_tb;
       end
     end
     sums_seen[port]++;
+    if (tag_of.exists(expected[port][found].id)) tag_seen[tag_of[expected[port][found].id]]++;
     $display("  %0t ns %s tx: packet %0d ts %08h carrier %0d mask %02h final %0d as expected",
              $realtime, port_name(port), expected[port][found].id, header[55:24], header[7:4], header[15:8],
              header[2]);
@@ -1318,6 +1339,22 @@ module bingol_urc_tb;
         OP_DFE_DRAIN: while (dfe_queue.size() > 0 || dfe_busy) @(posedge core_clk);
         OP_REG_HOLD: reg_held_frame(argument(entry, 0), argument(entry, 1), argument(entry, 2));
         OP_IDLE_CHECK: idle_interval[select[0]] = argument(entry, 0);
+        OP_TAG: tag_of[argument(entry, 0)] = argument(entry, 1);
+        OP_REG_TAGGED: begin
+          int seen;
+          seen = tag_seen.exists(argument(entry, 1)) ? tag_seen[argument(entry, 1)] : 0;
+          reg_read(argument(entry, 0), response, value);
+          if (argument(entry, 3) == 0 && (response != 8'h82 || value + seen != argument(entry, 2))) begin
+            fail($sformatf("register %02h reads %0d with %0d of its packets sent, expected %0d together", argument(entry, 0),
+                           value, seen, argument(entry, 2)));
+          end else if (argument(entry, 3) != 0 && (response != 8'h82 || value != seen)) begin
+            fail($sformatf("register %02h reads %0d with %0d of its packets sent, expected the same", argument(entry, 0),
+                           value, seen));
+          end else begin
+            $display("  %0t ns register %02h: %0d with %0d of its packets sent, as expected", $realtime,
+                     argument(entry, 0), value, seen);
+          end
+        end
         OP_REG_READ_RESET: reg_read_reset(argument(entry, 0), argument(entry, 1), argument(entry, 2),
                                           argument(entry, 3), argument(entry, 4));
         OP_REG_HOLD_GAP: begin
