@@ -2157,6 +2157,107 @@ def run_turn_drop():
     return script
 
 
+def replay_count_cases(script, route, stamp, tag):
+    """A turn or a backlog, with a DFE burst after the declaration that rewrites the slots being replayed."""
+    watchdog = 300
+    config = member_config(3, watchdog=watchdog, replay_window=2500)
+    script.mark(f"replay count: {route}")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    own = 3
+    spacing = 138
+    base = 200
+    rx_broken = EAST_PORT if route == "turn" else WEST_PORT
+    tx_sent = WEST_PORT if route == "turn" else EAST_PORT
+
+    # sixteen blocks at live rate, none of them sent
+    for carrier in range(16):
+        script.dfe(carrier, stamp, seed_of(27, carrier, stamp, own), 16, base + carrier * spacing)
+    silent = base + 16 * spacing - 200
+    declared = silent + watchdog
+    back = silent + 3500
+    script.link_mode(rx_broken, silent, LINK_SILENT)
+    script.link_mode(rx_broken, back, LINK_NORMAL)
+
+    # the next block of every carrier, back to back from just after the declaration, sent live in
+    # the order in which the slot scan finds them
+    script.free_live_order = True
+    for carrier in range(16):
+        script.dfe(carrier, stamp + 0x100, seed_of(27, carrier, stamp + 0x100, own), 16,
+                   declared + 60 + carrier * rm.BLOCK_WORDS)
+    script.run_model(back + 2000)
+
+    # A replayed block leaves if its stream starts before the burst rewrites its slot, and
+    # cnt_replay must count exactly the blocks that leave.
+    for carrier in range(16):
+        samples = rm.scale(rm.stimulus_block(seed_of(27, carrier, stamp, own), 16), config["shift"])
+        packet = rm.Packet(carrier, stamp, 1 << own, 0, samples)
+        script.expect_choice(declared + carrier, tx_sent, [packet], optional=True)
+        script.tags[(tx_sent, carrier, stamp, 1 << own)] = tag
+    script.flush_expect()
+
+    link_change(script, rx_broken, silent, LINK_SILENT, rx_broken, silent + watchdog + 60, 1)
+    link_change(script, rx_broken, back, LINK_NORMAL, rx_broken, back + 200, 0)
+    script.wait_expect(20000)
+    script.reg_tagged(counter_address("cnt_replay"), tag, same=True)
+
+
+def final_replay_count_cases(script, stamp, tag):
+    """A head of a ring of one whose final port moves, with a DFE burst that rewrites the slots being replayed."""
+    watchdog = 300
+    config = head_config(node_index=0, ring_size=1, head_index=0, watchdog=watchdog, replay_window=2500,
+                         final_replay=True)
+    script.mark("replay count: head finals")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    own = 0
+    spacing = 138
+    base = 200
+
+    # every block leaves as a final on the east port as it completes
+    done = []
+    for carrier in range(16):
+        begin = script.dfe(carrier, stamp, seed_of(27, carrier, stamp, own), 16, base + carrier * spacing)
+        done.append(begin + rm.BLOCK_WORDS + 3)
+    silent = base + 16 * spacing - 200
+    declared = silent + watchdog
+    back = silent + 3500
+    script.link_mode(EAST_PORT, silent, LINK_SILENT)
+    script.link_mode(EAST_PORT, back, LINK_NORMAL)
+    for carrier in range(16):
+        script.dfe(carrier, stamp + 0x100, seed_of(27, carrier, stamp + 0x100, own), 16,
+                   declared + 60 + carrier * rm.BLOCK_WORDS)
+        script.free_order[(carrier, stamp + 0x100)] = "finals after the burst"
+    script.run_model(back + 2000)
+
+    # each final leaves on the east port, and again on the west port if its slot still holds it
+    for carrier in range(16):
+        samples = rm.scale(rm.stimulus_block(seed_of(27, carrier, stamp, own), 16), config["shift"])
+        final = rm.Packet(carrier, stamp, 1 << own, 1, samples)
+        script.expect_choice(done[carrier], EAST_PORT, [final])
+        script.expect_choice(declared + carrier, WEST_PORT, [final], optional=True)
+        script.tags[(WEST_PORT, carrier, stamp, 1 << own)] = tag
+    script.flush_expect()
+
+    link_change(script, EAST_PORT, silent, LINK_SILENT, EAST_PORT, silent + watchdog + 60, 1)
+    link_change(script, EAST_PORT, back, LINK_NORMAL, EAST_PORT, back + 200, 0)
+    script.wait_expect(20000)
+    script.reg_tagged(counter_address("cnt_replay"), tag, same=True)
+
+
+def run_replay_count():
+    script = Script("replay_count", "Member node 3: cnt_replay against the blocks that a turn or a backlog sends")
+    replay_count_cases(script, "turn", 0xF0000, 1)
+    restart_core(script)
+    replay_count_cases(script, "backlog", 0xF1000, 2)
+    restart_core(script)
+    final_replay_count_cases(script, 0xF2000, 3)
+    script.end()
+    return script
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench scripts into tests/cases/.")
     parser.add_argument("--out", default=str(Path(__file__).resolve().parent.parent / "tests" / "cases"))
@@ -2169,7 +2270,7 @@ def main():
                 run_replay_pair, run_dup_replay, run_bad_end, run_cut_break,
                 run_enable_toggle, run_align_hold,
                 run_backlog_late, run_idle_hold, run_reg_held,
-                run_reg_reset, run_late_count, run_turn_drop]
+                run_reg_reset, run_late_count, run_turn_drop, run_replay_count]
     total = 0
     for builder in builders:
         script = builder()
