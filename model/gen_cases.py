@@ -1611,6 +1611,162 @@ def run_dup_replay():
     return script
 
 
+
+# carrier order and start offset of each burst; the offsets move the bursts against the aligner's
+# slot scan, which takes one carrier a cycle
+LIVE_BURSTS = [(list(range(16)), 0), (list(range(16)), 7), (list(range(15, -1, -1)), 3),
+               (list(range(15, -1, -1)), 12), ([5, 12, 0, 9, 14, 3, 7, 10, 1, 15, 6, 11, 2, 8, 13, 4], 5),
+               ([11, 2, 8, 13, 4, 5, 12, 0, 9, 14, 3, 7, 10, 1, 15, 6], 10)]
+
+# DFE at live rate: one block every 139 cycles, 16 carriers in turn
+LIVE_SPACING = 139
+LIVE_PERIOD = rm.CARRIERS * LIVE_SPACING
+
+
+def live_dfe(script, first, periods, stamp, run_id, own):
+    """Blocks of every carrier at live rate; returns the cycle at which the last one starts."""
+    begin = first
+    for period in range(periods):
+        ts = stamp + 0x100 * period
+        for carrier in range(rm.CARRIERS):
+            begin = script.dfe(carrier, ts, seed_of(run_id, carrier, ts, own), 16,
+                               first + period * LIVE_PERIOD + carrier * LIVE_SPACING)
+    return begin
+
+
+def live_bursts(script):
+    config = dict(rm.DEFAULT_CONFIG)
+    config.update(node_index=0, ring_size=8, head_index=7, work_dir=rm.EAST, role_east=rm.CFG_FIRST,
+                  role_west=rm.CFG_MEMBER)
+    script.mark("live order: first node 0")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    own = 0
+
+    # sixteen blocks back to back per burst, in completion order on the east port
+    starts = []
+    base = 200
+    for number, (carriers, offset) in enumerate(LIVE_BURSTS):
+        ts = 0x80000 + 0x100 * number
+        for position, carrier in enumerate(carriers):
+            script.dfe(carrier, ts, seed_of(19, carrier, ts, own), 16, base + offset + position * rm.BLOCK_WORDS)
+        starts.append((number, base, carriers[0], offset))
+        base += 2400
+    script.run_model(base + 2000)
+    script.flush_expect()
+
+    script.repeat_check(EAST_PORT, 1)
+    for number, begin, carrier, offset in starts:
+        script.wait_until(begin)
+        script.mark(f"burst {number}: from c{carrier} at +{offset}")
+    script.wait_expect(30000)
+    script.repeat_check(EAST_PORT, 0)
+
+
+# (declaration phase after a block completes, break length) of each turn, in cycles
+LIVE_TURNS = [(30, 6400), (75, 7450), (118, 8500)]
+
+
+def live_turn(script):
+    """A member turned by a silent reverse port replays 16 blocks and then sends live blocks."""
+    watchdog = rm.RING_SETTINGS["watchdog"]
+    config = member_config(3, watchdog=watchdog, replay_window=4000)
+    script.mark("live order: turned member 3")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    own = 3
+
+    # the DFE runs at live rate through every turn
+    first = 200
+    steps = []
+    completion = first + rm.BLOCK_WORDS + 2 * LIVE_PERIOD
+    for phase, length in LIVE_TURNS:
+        silent = completion + phase - watchdog
+        back = silent + length
+        script.link_mode(EAST_PORT, silent, LINK_SILENT)
+        script.link_mode(EAST_PORT, back, LINK_NORMAL)
+        script.optional_between(back - 200, back + 400)
+        steps.append((phase, length, silent, back))
+        completion += ((back + 3000 - completion) // LIVE_SPACING + 1) * LIVE_SPACING
+    periods = (completion - first) // LIVE_PERIOD + 1
+    live_dfe(script, first, periods, 0x90000, 20, own)
+    script.run_model(first + periods * LIVE_PERIOD + 2000)
+    script.flush_expect()
+
+    for phase, length, silent, back in steps:
+        script.mark(f"turn at +{phase} for {length}")
+        link_change(script, EAST_PORT, silent, LINK_SILENT, EAST_PORT, silent + watchdog + 60, 1)
+        link_change(script, EAST_PORT, back, LINK_NORMAL, EAST_PORT, back + 200, 0)
+    script.wait_expect(30000)
+    script.reg_read(counter_address("cnt_replay"), script.counters()["cnt_replay"])
+
+
+
+# (silence after the last partial, break length) of each try, in cycles
+LIVE_BACKLOGS = [(1100, 5000), (1500, 5200), (3000, 5400)]
+
+
+def live_backlog(script):
+    """A member whose working port falls silent sends its backlog and then live blocks as first."""
+    watchdog = 300
+    config = member_config(3, watchdog=watchdog, replay_window=4000)
+    script.mark("live order: new first node 3")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    own = 3
+    first = 200
+    lag = 160
+
+    def completion(index):
+        return first + index * LIVE_SPACING + rm.BLOCK_WORDS
+
+    # partials for a dozen blocks, then silence, then the break
+    steps = []
+    index = rm.CARRIERS
+    for gap, length in LIVE_BACKLOGS:
+        last = index + 12
+        for block in range(index, last + 1):
+            carrier, ts = block % rm.CARRIERS, 0xA0000 + 0x100 * (block // rm.CARRIERS)
+            script.rx(WEST_PORT, carrier, ts, 0x07, seed_of(21, carrier, ts, 9), 14, completion(block) + lag)
+
+        # declare the break halfway between two completions
+        target = completion(last) + lag + gap + watchdog
+        declared = completion((target - completion(0)) // LIVE_SPACING) + LIVE_SPACING // 2
+        silent = declared - watchdog
+        back = declared + length
+        script.link_mode(WEST_PORT, silent, LINK_SILENT)
+        script.link_mode(WEST_PORT, back, LINK_NORMAL)
+        script.optional_between(back - 200, back + 400)
+        steps.append((gap, length, silent, back))
+        index = (back + 1500 - completion(0)) // LIVE_SPACING + 1
+    periods = index // rm.CARRIERS + 1
+    live_dfe(script, first, periods, 0xA0000, 21, own)
+    script.run_model(first + periods * LIVE_PERIOD + 2000)
+    script.flush_expect()
+
+    script.repeat_check(EAST_PORT, 1)
+    for gap, length, silent, back in steps:
+        script.mark(f"backlog, silent after {gap}")
+        link_change(script, WEST_PORT, silent, LINK_SILENT, WEST_PORT, silent + watchdog + 60, 1)
+        link_change(script, WEST_PORT, back, LINK_NORMAL, WEST_PORT, back + 200, 0)
+    script.wait_expect(30000)
+    script.repeat_check(EAST_PORT, 0)
+
+
+def run_live_order():
+    script = Script("live_order", "Live blocks oldest first: first node bursts, a turned member and a new first node")
+    live_bursts(script)
+    restart_core(script)
+    live_turn(script)
+    restart_core(script)
+    live_backlog(script)
+    script.end()
+    return script
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench scripts into tests/cases/.")
     parser.add_argument("--out", default=str(Path(__file__).resolve().parent.parent / "tests" / "cases"))
@@ -1620,7 +1776,7 @@ def main():
     LISTING = args.list
     Path(args.out).mkdir(parents=True, exist_ok=True)
     builders = [run_workload, run_first, run_head, run_replay, run_break, run_gated, run_finals, run_races, run_ports,
-                run_replay_pair, run_dup_replay]
+                run_replay_pair, run_dup_replay, run_live_order]
     total = 0
     for builder in builders:
         script = builder()

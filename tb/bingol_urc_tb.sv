@@ -7,7 +7,7 @@ module bingol_urc_tb;
   import bingol_pkg::*;
 
   localparam int LANES = 4;
-  localparam int SCRIPT_DEPTH = 16384;
+  localparam int SCRIPT_DEPTH = 32768;
   localparam int IDLE_GAP = 24;
   localparam int REG_TIMEOUT = 400;
   localparam real WATCHDOG_NS = 120000.0;

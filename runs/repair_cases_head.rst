@@ -1,0 +1,79 @@
+Repair cases at the ports
+=========================
+
+The runs below judge ``bingol_urc`` at its ports only: the sums on both
+transmit ports, the counters read over the register ring and ``dfe_ready``.
+Each run is written by its own function of ``model/gen_cases.py`` into
+``tests/cases/NAME.hex``, and the reference model gives every expected packet
+and counter. Every run fails on the RTL of commit 3cb6252 and is listed in
+``tests/misses.txt``, so you run them with::
+
+   scripts/bench_run.sh --misses
+   scripts/bench_run.sh live_order
+
+A run stops at its first failure. Where a run has several parts, each part
+after the first was also run alone, to show that it fails by itself. You build
+such a script from the part's function, for example::
+
+   python3 -c 'import sys; sys.path.insert(0, "model"); import gen_cases as g
+   s = g.Script("live_turn", "part"); g.live_turn(s); s.end(); s.write("build/part/tests/cases")'
+
+and run ``build/bench_own/obj/bench +test=live_turn +period_ns=0.941`` from
+``build/part``. The runs take 0.1 to 1.5 s of wall time in Verilator.
+
+
+Live blocks oldest first (``live_order``)
+-----------------------------------------
+
+A first node sends LOCAL with its own bit for every block that completes, and
+a turned node sends live blocks in the reverse direction as first after its
+replay. A new first node sends its backlog ahead of live blocks. Every block
+must leave once, and the oldest block that waits goes first, which keeps a
+burst of 16 blocks within the 424 ns that the specification derives for the
+16th block.
+
+The run has three parts, separated by core resets.
+
+=================  ===========================================================
+Part               Case
+=================  ===========================================================
+``live_bursts``    First node 0, transmit always ready. Six bursts of 16
+                   blocks back to back (one every 64 cycles), with the
+                   carriers in ascending, descending and two mixed orders and
+                   start offsets of 0 to 12 cycles against the slot scan.
+``live_turn``      Member node 3 with REPLAY_WINDOW 4000 and WATCHDOG 150,
+                   DFE at live rate (16 carriers, 139 cycles apart). The east
+                   receive port falls silent three times, with the
+                   declaration 30, 75 and 118 cycles after a completion and
+                   breaks of 6.0, 7.0 and 8.0 us. The turn replays 16 blocks.
+``live_backlog``   Member node 3, DFE at live rate, a partial 160 cycles after
+                   each completion. The working port falls silent 1100, 1500
+                   and 3000 cycles after the last partial, so that 11, 14 and
+                   15 blocks make the backlog, and stays silent for about
+                   5 us.
+=================  ===========================================================
+
+Blocks that are streamed when a break ends are optional. The repeat check is
+on for the east port in the first and third parts.
+
+Result on 3cb6252. In the first burst, carrier 12 leaves before carrier 11::
+
+   3568.0 ns east tx: packet 10 ts 00080000 carrier 10 mask 01 final 0 as expected
+   BENCH FAIL at 3652.5 ns: east tx: packet ... carrier 12 mask 01 length 32 ts 00080000 ...
+     arrived before expected packet 11 (... carrier 11 mask 01 length 32 ts 00080000 ...)
+
+Run alone, the turn part fails after the 16 replayed blocks and the first live
+block, and the backlog part fails when a live block goes ahead of the last
+backlog block::
+
+   8293.8 ns west tx: packet 16 ts 00090200 carrier 1 mask 08 final 0 as expected
+   BENCH FAIL at 8378.3 ns: west tx: packet ... carrier 4 mask 08 length 32 ts 00090200 ...
+     arrived before expected packet 17 (... carrier 2 mask 08 length 32 ts 00090200 ...)
+
+   9269.1 ns east tx: packet 29 ts 000a0200 carrier 13 mask 08 final 0 as expected
+   BENCH FAIL at 9353.6 ns: east tx: packet ... carrier 0 mask 08 length 32 ts 000a0300 ...
+     arrived before expected packet 30 (... carrier 14 mask 08 length 32 ts 000a0200 ...)
+
+The run passed whole (491 of 493 packets, the other two optional) on a trial
+copy of the RTL whose aligner offers a live block only when no older complete
+block of another carrier is pending. That copy is not part of the repository.
