@@ -1767,6 +1767,49 @@ def run_live_order():
     return script
 
 
+
+def first_finals_part(script, mixed):
+    config = dict(rm.DEFAULT_CONFIG)
+    config.update(node_index=0, ring_size=8, head_index=7, work_dir=rm.EAST, role_east=rm.CFG_FIRST,
+                  role_west=rm.CFG_MEMBER)
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    own = 0
+    ts = 0xB0000 + 0x1000 * mixed
+
+    # twelve finals on the working receive port, one at a time
+    if not mixed:
+        for number in range(12):
+            carrier = (5 * number) % rm.CARRIERS
+            script.rx(WEST_PORT, carrier, ts + 0x100 * number, 0xFF, seed_of(22, carrier, ts, 9), 14,
+                      200 + number * 300, final=1)
+
+    # twelve finals back to back while twelve own blocks complete, in any order between the two
+    else:
+        finals = [(carrier, ts, 0xFF, seed_of(22, carrier, ts, 9), 14, 1) for carrier in range(12)]
+        script.rx_train(WEST_PORT, finals, 200)
+        for carrier in range(12):
+            script.dfe(carrier, ts + 0x100, seed_of(22, carrier, ts + 0x100, own), 16, 200 + carrier * rm.BLOCK_WORDS)
+            script.free_order[(carrier, ts)] = "mixed"
+            script.free_order[(carrier, ts + 0x100)] = "mixed"
+    script.run_model(6000)
+    script.flush_expect()
+    script.wait_expect(30000)
+    script.reg_read(counter_address("cnt_drop"), 0)
+
+
+def run_first_finals():
+    script = Script("first_finals", "First node 0 passes finals unchanged, alone and between its own blocks")
+    script.mark("first finals: first node 0")
+    first_finals_part(script, False)
+    restart_core(script)
+    script.mark("finals between own blocks")
+    first_finals_part(script, True)
+    script.end()
+    return script
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench scripts into tests/cases/.")
     parser.add_argument("--out", default=str(Path(__file__).resolve().parent.parent / "tests" / "cases"))
@@ -1776,7 +1819,8 @@ def main():
     LISTING = args.list
     Path(args.out).mkdir(parents=True, exist_ok=True)
     builders = [run_workload, run_first, run_head, run_replay, run_break, run_gated, run_finals, run_races, run_ports,
-                run_replay_pair, run_dup_replay, run_live_order]
+                run_replay_pair, run_dup_replay, run_live_order,
+                run_first_finals]
     total = 0
     for builder in builders:
         script = builder()

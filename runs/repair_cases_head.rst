@@ -77,3 +77,24 @@ backlog block::
 The run passed whole (491 of 493 packets, the other two optional) on a trial
 copy of the RTL whose aligner offers a live block only when no older complete
 block of another carrier is pending. That copy is not part of the repository.
+
+
+Finals through a first node (``first_finals``)
+----------------------------------------------
+
+By the first row of the start rule, a final is dropped by the head and passed
+unchanged by every other role. First node 0, with both links up, receives
+finals (mask ff) on its working receive port in two parts, separated by a core
+reset. In the first, 12 finals arrive 300 cycles apart. In the second, 12
+finals arrive back to back while 12 own blocks complete back to back, and the
+finals and live blocks may leave in any order between each other. Each final
+must leave the east port unchanged, and ``cnt_drop`` must stay 0.
+
+Result on 3cb6252. No final leaves, in either part::
+
+   BENCH FAIL at 30562.7 ns: east tx: expected packet 0 never came: ptype 1 final 1 rfail 0
+     carrier 0 mask ff length 32 ts 000b0000 check 74
+
+The second part alone fails in the same way on the final of ts 000b1000, after
+the 12 live blocks have left. The run passed on a trial copy of the RTL whose
+aligner tests the final flag before the drop of the OFF and FIRST roles.
