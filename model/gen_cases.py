@@ -1810,6 +1810,73 @@ def run_first_finals():
     return script
 
 
+
+# end of the three merged partials against A's FINAL_WAIT, in cycles (-200 ns to +100 ns)
+STARVED_OFFSETS = list(range(-212, 107, 29))
+
+# end of one merged partial before A's FINAL_WAIT, with A's next block 2100 cycles after completion
+KILLED_OFFSETS = [-30, -20, -10]
+
+
+def run_final_starved():
+    script = Script("final_starved", "Head node 7: a FINAL_WAIT final against merges, and a late partial after "
+                                     "a final that could not start")
+    final_wait = rm.RING_SETTINGS["final_wait"]
+    config = head_config(watchdog=300, local_wait=rm.RING_SETTINGS["local_wait"], final_wait=final_wait)
+    script.mark("final starved: head node 7")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    own = 7
+    blocks = []
+    partials = []
+    tries = []
+    base = 200
+    train_words = int(33 * RX_WORD_NS / rm.CORE_NS)
+    for number, offset in enumerate(STARVED_OFFSETS + KILLED_OFFSETS):
+        alone = (4 * number) % rm.CARRIERS
+        ts = 0xC0000 + 0x200 * number
+        killed = number >= len(STARVED_OFFSETS)
+        others = [(alone + k) % rm.CARRIERS for k in ((1,) if killed else (1, 2, 3))]
+        done = base + rm.BLOCK_WORDS
+        blocks.append((base, alone, ts))
+
+        # Block A has no partial, and its final leaves with the own bit before the next block
+        # starts. Where a MERGE still runs when the next block starts, A gets no final.
+        after = 2100 if killed else 2160
+        blocks.append((done + after, alone, ts + 0x100))
+
+        # full partials of other complete blocks that end around A's FINAL_WAIT
+        train_end = done + final_wait + offset
+        train_start = train_end - len(others) * train_words
+        for order, carrier in enumerate(others):
+            blocks.append((train_start - 400 + order * rm.BLOCK_WORDS, carrier, ts))
+            script.free_order[(carrier, ts)] = f"try {number}"
+        script.free_order[(alone, ts)] = f"try {number}"
+        partials.append((train_start, [(carrier, ts, 0x7F, seed_of(23, carrier, ts, 9), 12, 0) for carrier in others]))
+
+        # a partial of A after its next block has started: dropped, or passed as A's final
+        partials.append((done + after + 300, [(alone, ts, 0x7F, seed_of(23, alone, ts, 9), 12, 0)]))
+        tries.append((number, offset, base, killed))
+        base += 2700
+    for begin, carrier, ts in sorted(blocks):
+        script.dfe(carrier, ts, seed_of(23, carrier, ts, own), 16, begin)
+    for begin, train in sorted(partials):
+        script.rx_train(WEST_PORT, train, begin)
+    script.run_model(base + 5000)
+    script.flush_expect()
+
+    for number, offset, begin, killed in tries:
+        script.wait_until(begin)
+        script.mark(f"try {number}: {'merge' if killed else 'partials'} end {offset:+d}")
+    script.wait_expect(30000)
+    counters = script.counters()
+    for name in ("cnt_final_incomplete", "cnt_drop", "cnt_late_local", "cnt_final_lost", "cnt_overlap"):
+        script.reg_read(counter_address(name), counters[name])
+    script.end()
+    return script
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench scripts into tests/cases/.")
     parser.add_argument("--out", default=str(Path(__file__).resolve().parent.parent / "tests" / "cases"))
@@ -1820,7 +1887,7 @@ def main():
     Path(args.out).mkdir(parents=True, exist_ok=True)
     builders = [run_workload, run_first, run_head, run_replay, run_break, run_gated, run_finals, run_races, run_ports,
                 run_replay_pair, run_dup_replay, run_live_order,
-                run_first_finals]
+                run_first_finals, run_final_starved]
     total = 0
     for builder in builders:
         script = builder()

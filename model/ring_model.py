@@ -486,15 +486,25 @@ class Node:
         self.queues[direction] = kept
 
     # head final rule
-    def queue_final(self, carrier):
+    def queue_final(self, carrier, expired=False):
         slot = self.slots[carrier]
         if slot.final_sent:
             return
         slot.final_sent = True
-        self.final_stamp[carrier] = slot.ts
         port = self.final_port()
-        self.queues[port].append({"kind": "final", "carrier": carrier, "ts": slot.ts,
-                                  "mask": slot.head_mask, "time": self.sim.now})
+        entry = {"kind": "final", "carrier": carrier, "ts": slot.ts, "mask": slot.head_mask,
+                 "time": self.sim.now, "expired": expired}
+
+        # A final whose FINAL_WAIT has passed waits only for the stream in progress, so it goes
+        # ahead of every other waiting stream of its direction, behind older expired finals.
+        queue = self.queues[port]
+        if expired:
+            position = 0
+            while position < len(queue) and queue[position].get("expired"):
+                position += 1
+            queue.insert(position, entry)
+        else:
+            queue.append(entry)
         self.wake(port)
 
     def replay_finals(self, port, time):
@@ -520,9 +530,7 @@ class Node:
         if slot.merging:
             slot.final_due = True
             return
-        if slot.head_mask != self.full_mask:
-            self.counters["cnt_final_incomplete"] += 1
-        self.queue_final(carrier)
+        self.queue_final(carrier, expired=True)
 
     # ring receive
     def rx_header(self, port, packet, time=None):
@@ -725,6 +733,14 @@ class Node:
                 return False
             if kind != "final":
                 slot.sent[direction] = True
+
+            # a final counts as left once its stream has started, not when it was queued
+            elif not entry.get("again"):
+                newest = self.final_stamp[entry["carrier"]]
+                if newest is None or ts_newer(slot.ts, newest):
+                    self.final_stamp[entry["carrier"]] = slot.ts
+                if slot.head_mask != self.full_mask:
+                    self.counters["cnt_final_incomplete"] += 1
             return True
 
         packet = entry["packet"]

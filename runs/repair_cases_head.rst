@@ -98,3 +98,51 @@ Result on 3cb6252. No final leaves, in either part::
 The second part alone fails in the same way on the final of ts 000b1000, after
 the 12 live blocks have left. The run passed on a trial copy of the RTL whose
 aligner tests the final flag before the drop of the OFF and FIRST roles.
+
+
+FINAL_WAIT final against merges (``final_starved``)
+---------------------------------------------------
+
+A final may wait for one MERGE or other stream of at most 70 cycles, which is
+why FINAL_WAIT may be at most 2070 cycles, and the head sends exactly one
+final per timestamp and carrier. A final that could not start before its slot
+was rewritten has not left, so a later partial of that block must still leave
+as its final.
+
+Head node 7 works eastbound with FINAL_WAIT 2060 and LOCAL_WAIT 600. Each try
+uses four carriers. Block A completes and gets no partial. Full partials (mask
+7f) of three other complete blocks arrive back to back on the west port and
+end between 212 cycles before and 98 cycles after A's FINAL_WAIT, in 11 steps
+of 29 cycles. A's next block starts 2160 cycles after A completed, and a
+partial of A arrives 300 cycles after that. The finals of one try may leave in
+any order. A's final must leave with mask 80 and the late partial of A is
+dropped. In the reference model A's final starts 2063 to 2130 cycles after A
+completed, so a repaired RTL has at least 30 cycles in hand in every try.
+
+Three more tries have one full partial that ends 30, 20 or 10 cycles before
+A's FINAL_WAIT and A's next block 2100 cycles after completion. The MERGE then
+still runs when the next block starts, A gets no final of its own, and the
+late partial of A must leave as its final (mask 7f, ``cnt_late_local``).
+
+To follow the rule, the reference model now puts a final whose FINAL_WAIT has
+expired ahead of every waiting stream of its direction, and records a final
+as left, and counts it in ``cnt_final_incomplete``, when its stream starts
+rather than when it is queued. The hex files of the other runs are unchanged
+by this.
+
+Result on 3cb6252. In try 1, A's final (carrier 4, ts 000c0200) never leaves,
+and the final of the next block comes first::
+
+   BENCH FAIL at 9297.3 ns: east tx: packet ... carrier 4 mask 80 length 32 ts 000c0300 ...
+     arrived before expected packet 7 (... carrier 4 mask 80 length 32 ts 000c0200 ...)
+
+With every packet made optional, A's final left in tries 0, 2 and 3 and was
+missing in tries 1 and 4. In try 4 the late partial of A left as the final,
+which stopped that run. Run
+alone, the three tries with a MERGE at the expiry fail on the late partial,
+which is dropped because the final that never started was recorded as left::
+
+   BENCH FAIL at 6701.5 ns: east tx: packet ... carrier 0 mask 80 length 32 ts 000c0100 ...
+     arrived before expected packet 1 (... carrier 0 mask 7f length 32 ts 000c0000 ...)
+
+No repaired RTL was available for this run, so it has not been seen to pass.
