@@ -49,6 +49,8 @@ RX_GHOST = 8
 RX_HEADER_ONLY = 16
 RX_GAPS = 32
 EXPECT_OPTIONAL = 1
+EXPECT_EITHER_PORT = 2
+EXPECT_SAME_PAYLOAD = 4
 LINK_NORMAL, LINK_SILENT, LINK_STOPPED, LINK_RFAIL = 0, 1, 2, 3
 DONT_CARE = 2
 
@@ -97,6 +99,7 @@ class Script:
         self.manual_keys = set()
         self.choice_count = 0
         self.free_order = {}
+        self.either_choices = set()
 
     # records
     def record(self, op, select=0, *args):
@@ -189,6 +192,22 @@ class Script:
             self.manual_keys.add((packet.carrier, packet.ts))
             if optional:
                 self.optional_keys.add((packet.carrier, packet.ts))
+
+    def expect_either_port(self, label, repeat_port):
+        """Each final that the model has sent so far must leave on one of the two ports.
+
+        It may leave once more on `repeat_port`, as the head's final replay sends it, and
+        never a third time. The finals may come in any order between carriers.
+        """
+        for time, _, packet in self.node.sent_log:
+            if packet.ptype != 1 or not packet.final or packet.kind == "final_again":
+                continue
+            self.choice_count += 1
+            self.either_choices.add(self.choice_count)
+            for port in (EAST_PORT, WEST_PORT, repeat_port):
+                self.manual.append((time, port, packet, self.choice_count))
+            self.manual_keys.add((packet.carrier, packet.ts))
+            self.free_order[(packet.carrier, packet.ts)] = label
 
     def end(self):
         self.record(OP_END)
@@ -362,6 +381,7 @@ class Script:
         log = [(time, port, packet, 0) for time, port, packet in self.node.sent_log
                if (packet.carrier, packet.ts) not in self.manual_keys]
         log = sorted(log + self.manual, key=lambda item: item[0])
+        previous = None
         for time, port, packet, choice in log:
             if packet.ptype != 1:
                 continue
@@ -383,11 +403,17 @@ class Script:
             label = self.free_order.get((packet.carrier, packet.ts))
             if label is not None:
                 group = self.live_group.setdefault(("free", label), self.expect_count)
-            self.record(OP_EXPECT, port, header & rm.MASK32, header >> 32,
-                        EXPECT_OPTIONAL if optional else 0, self.expect_count, group, choice)
+            flags = EXPECT_OPTIONAL if optional else 0
+            if choice in self.either_choices:
+                flags |= EXPECT_EITHER_PORT
+            if packet is previous:
+                flags |= EXPECT_SAME_PAYLOAD
+            self.record(OP_EXPECT, port, header & rm.MASK32, header >> 32, flags, self.expect_count, group, choice)
             self.expect_count += 1
-            for word in rm.payload_words(packet.data):
-                self.records.append(f"{word:064x}")
+            if packet is not previous:
+                for word in rm.payload_words(packet.data):
+                    self.records.append(f"{word:064x}")
+            previous = packet
         self.node.sent_log = []
         self.optional_windows = []
         self.manual = []
@@ -1877,6 +1903,89 @@ def run_final_starved():
     return script
 
 
+
+# offsets of each change of the final port from the model's start of the final that it aims at, in cycles
+PORT_CHANGE_OFFSETS = list(range(-6, 22, 2))
+
+
+def final_port_rfail(script, cycle, on):
+    """Set or clear rfail on the head's east receive port within one ring cycle of `cycle`."""
+    script.wait_until(cycle)
+    script.link(EAST_PORT, LINK_RFAIL if on else LINK_NORMAL)
+    script.rfail_pulse(EAST_PORT, 0, 1)
+
+
+def final_port_traffic(script, periods, first=200):
+    """Ten carriers at live rate, a full partial of each 100 to 600 ns after completion."""
+    own = 7
+    for period in range(periods):
+        ts = 0xD0000 + 0x100 * period
+        for carrier in range(10):
+            begin = script.dfe(carrier, ts, seed_of(24, carrier, ts, own), 16,
+                               first + period * LIVE_PERIOD + carrier * LIVE_SPACING)
+            lag = 106 + (period * 7 + carrier * 3) * 37 % 532
+            script.rx(WEST_PORT, carrier, ts, 0x7F, seed_of(24, carrier, ts, 9), 12, begin + rm.BLOCK_WORDS + lag)
+
+
+def final_port_changes(config):
+    """Aim each change of the final port at a final that the model starts.
+
+    rfail is set for 2 to 3.5 us, then clear for about 1.6 us.
+    """
+    trial = Script("final_port", "")
+    trial.start_model(config)
+    periods = 4 * len(PORT_CHANGE_OFFSETS) + 4
+    final_port_traffic(trial, periods)
+    trial.run_model(200 + periods * LIVE_PERIOD)
+    starts = sorted(time / rm.CORE_NS - 64 for time, _, packet in trial.node.sent_log if packet.final)
+    changes = []
+    cycle = 200 + 2 * LIVE_PERIOD
+    tries = len(PORT_CHANGE_OFFSETS)
+    for number, offset in enumerate(PORT_CHANGE_OFFSETS):
+        hold = 2130 + number * 1590 // max(tries - 1, 1)
+        for on, gap in ((True, hold), (False, 1700)):
+            aim = next(start for start in starts if start > cycle)
+            changes.append((int(aim) + offset, on, number, offset))
+            cycle = int(aim) + offset + gap
+    return changes
+
+
+def run_final_port():
+    script = Script("final_port", "Head node 7: finals across changes of the final port, with rfail from the partner")
+    config = head_config(watchdog=300, local_wait=rm.RING_SETTINGS["local_wait"],
+                         final_wait=rm.RING_SETTINGS["final_wait"], replay_window=4000, final_replay=True)
+    changes = final_port_changes(config)
+    script.mark("final port: head node 7")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    periods = (changes[-1][0] + 3000) // LIVE_PERIOD + 1
+    final_port_traffic(script, periods)
+
+    # the partner's idle packets carry rfail from the change on
+    for change, on, number, offset in changes:
+        idle = rm.Packet(0, 0, 0, ptype=0)
+        idle.rfail = 1 if on else 0
+        at = change * rm.CORE_NS + RX_LATENCY_NS + (0.0 if on else rm.RING_NS)
+        script.sim.at(at, script.node.rx_header, rm.EAST, idle)
+        script.link_mode(EAST_PORT, change, LINK_RFAIL if on else LINK_NORMAL)
+    script.run_model(200 + periods * LIVE_PERIOD + 3000)
+    script.expect_either_port("finals", WEST_PORT)
+    script.flush_expect()
+
+    for change, on, number, offset in changes:
+        if on:
+            script.wait_until(change - 50)
+            script.mark(f"try {number}: rfail at {offset:+d}")
+        final_port_rfail(script, change, on)
+    script.wait_expect(30000)
+    counters = script.counters()
+    for name in ("cnt_final_lost", "cnt_final_incomplete", "cnt_drop", "cnt_overlap"):
+        script.reg_read(counter_address(name), counters[name])
+    script.end()
+    return script
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench scripts into tests/cases/.")
     parser.add_argument("--out", default=str(Path(__file__).resolve().parent.parent / "tests" / "cases"))
@@ -1887,7 +1996,7 @@ def main():
     Path(args.out).mkdir(parents=True, exist_ok=True)
     builders = [run_workload, run_first, run_head, run_replay, run_break, run_gated, run_finals, run_races, run_ports,
                 run_replay_pair, run_dup_replay, run_live_order,
-                run_first_finals, run_final_starved]
+                run_first_finals, run_final_starved, run_final_port]
     total = 0
     for builder in builders:
         script = builder()

@@ -146,3 +146,48 @@ which is dropped because the final that never started was recorded as left::
      arrived before expected packet 1 (... carrier 0 mask 7f length 32 ts 000c0000 ...)
 
 No repaired RTL was available for this run, so it has not been seen to pass.
+
+
+Finals across a change of the final port (``final_port``)
+---------------------------------------------------------
+
+The head sends exactly one final per timestamp and carrier, on its working
+transmit port, or on its reverse transmit port while its reverse receive port
+is broken. When the final port moves to the reverse port, the final replay
+may send a final once more there. No final may be lost at the change, and none
+may leave a third time.
+
+Head node 7 works eastbound with FINAL_WAIT 2060, LOCAL_WAIT 600 and
+REPLAY_WINDOW 4000. Ten carriers run at live rate (139 cycles apart, period
+2224 cycles), and a full partial of each block arrives on the west port 106 to
+638 cycles after completion. The partner sets rfail in its idle packets on the
+east receive port for 2.0 to 3.5 us and then clears it for about 1.6 us, 14
+times. Each change is aimed at the start of a final in the reference model,
+from 6 cycles before it to 20 cycles after it in steps of 2. The testbench
+sends the first idle packet with the new flag on the next ring edge, so the
+change is placed to within one ring cycle.
+
+The reference model sets the final port from its own idle packets, so it can
+place a final near a change on the other port. Every final of the run is
+therefore expected on either port, in any order between carriers. Once a
+final has left on one port, a second copy may follow on the west port (the
+final replay), and a third copy fails the run. The payload and mask of every
+copy are checked. The testbench learned this rule for the run, together with
+an expected packet that shares the payload of the one before it, which keeps
+the script within its memory.
+
+Result on 3cb6252. In try 1, rfail is cleared while the west aligner sends
+the final of carrier 2 (ts 000d0500), and that final leaves on neither port.
+No counter moves, and the run fails when it waits for the final::
+
+   13920.7 ns west tx: packet 154 ts 000d0500 carrier 1 mask ff final 1 as expected
+   13984.5 ns: one rfail header on east rx, 0.115 ns after a core_clk edge (bin 0 of 1)
+   14240.7 ns east tx: packet 159 ts 000d0500 carrier 3 mask ff final 1 as expected
+   BENCH FAIL at 99921.2 ns: east tx: expected packet 156 never came: ptype 1 final 1 rfail 0
+     carrier 2 mask ff length 32 ts 000d0500 check 57
+
+In the same run, 56 finals left on the east port and again on the west port,
+and 9 left twice on the west port. No final left three times, so the double
+send by both aligners followed by a replay was not reproduced here. A final
+that leaves on both ports within a few ns, where the second copy does not come
+from the replay, cannot be told from a replay at the ports and is not judged.

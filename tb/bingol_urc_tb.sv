@@ -498,9 +498,11 @@ module bingol_urc_tb;
     int id;
     int group;
     int choice;
+    bit either_port;
   } expect_t;
 
   expect_t expected[2][$];
+  int either_copies[int];
   logic [255:0] payload_store[$];
   int rfail_expect[2] = '{0, 0};
   int truncation_until = 0;
@@ -549,9 +551,22 @@ module bingol_urc_tb;
     expected[port][found].matched = 1'b1;
 
     // the other packets of a choice are no longer wanted
-    if (expected[port][found].choice != 0) begin
+    if (expected[port][found].choice != 0 && !expected[port][found].either_port) begin
       foreach (expected[port][k]) begin
         if (expected[port][k].choice == expected[port][found].choice) expected[port][k].matched = 1'b1;
+      end
+    end
+
+    // a packet wanted on either port may come once more where the script allows it, never a third time
+    if (expected[port][found].either_port) begin
+      either_copies[expected[port][found].choice]++;
+      for (int side = 0; side < 2; side++) begin
+        foreach (expected[side][k]) begin
+          if (expected[side][k].choice == expected[port][found].choice && !expected[side][k].matched) begin
+            if (either_copies[expected[port][found].choice] == 1) expected[side][k].optional_packet = 1'b1;
+            else expected[side][k].matched = 1'b1;
+          end
+        end
       end
     end
     for (int w = 1; w <= 32; w++) begin
@@ -1127,14 +1142,19 @@ module bingol_urc_tb;
           expect_t item;
           item.header = {argument(entry, 1), argument(entry, 0)};
           item.optional_packet = argument(entry, 2) & 1;
+          item.either_port = (argument(entry, 2) & 2) != 0;
           item.matched = 1'b0;
           item.id = argument(entry, 3);
           item.group = argument(entry, 4);
           item.choice = argument(entry, 5);
           item.payload_at = payload_store.size();
-          for (int w = 0; w < 32; w++) begin
-            payload_store.push_back(script[pc]);
-            pc++;
+          if ((argument(entry, 2) & 4) != 0) begin
+            item.payload_at = payload_store.size() - 32;
+          end else begin
+            for (int w = 0; w < 32; w++) begin
+              payload_store.push_back(script[pc]);
+              pc++;
+            end
           end
           expected[select[0]].push_back(item);
         end
