@@ -1986,6 +1986,63 @@ def run_final_port():
     return script
 
 
+
+# start of the next block of the oldest carrier against the declaration of the break, in cycles,
+# first with no other block in the window, then with one
+TURN_REWRITE_OFFSETS = list(range(-2, 13))
+TURN_REWRITE_ROUNDS = (False, True)
+
+
+def run_turn_rewrite():
+    script = Script("turn_rewrite", "Member node 3 turned while the oldest block of its window is rewritten")
+    watchdog = 300
+    config = member_config(3, watchdog=watchdog, replay_window=2400)
+    script.mark("turn rewrite: member node 3")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    own = 3
+    blocks = []
+    steps = []
+    declared = 3000
+    for number, (remains, offset) in enumerate((remains, offset) for remains in TURN_REWRITE_ROUNDS
+                                               for offset in TURN_REWRITE_OFFSETS):
+        carrier, other = (2 * number) % rm.CARRIERS, (2 * number + 1) % rm.CARRIERS
+        ts = 0xE0000 + 0x200 * number
+
+        # the oldest block completed 2232 cycles before its carrier's next block starts
+        rewrite = declared + offset
+        blocks.append((rewrite - 2232 - rm.BLOCK_WORDS, carrier, ts))
+        blocks.append((rewrite, carrier, ts + 0x100))
+
+        # it is replayed if it is still whole at the declaration
+        samples = rm.scale(rm.stimulus_block(seed_of(25, carrier, ts, own), 16), config["shift"])
+        replayed = rm.Packet(carrier, ts, 1 << own, 0, samples)
+        script.expect_choice(declared, WEST_PORT, [replayed], optional=True)
+
+        # another block of the window, which the turn must still replay
+        if remains:
+            blocks.append((declared - 1000 - rm.BLOCK_WORDS, other, ts))
+        silent = declared - watchdog - 4
+        back = declared + 360
+        script.link_mode(EAST_PORT, silent, LINK_SILENT)
+        script.link_mode(EAST_PORT, back, LINK_NORMAL)
+        steps.append((number, remains, offset, silent, back))
+        declared += 2800
+    for begin, carrier, ts in sorted(blocks):
+        script.dfe(carrier, ts, seed_of(25, carrier, ts, own), 16, begin)
+    script.run_model(declared + 2000)
+    script.flush_expect()
+
+    for number, remains, offset, silent, back in steps:
+        script.mark(f"try {number}: sob {offset:+d}{', one more' if remains else ''}")
+        link_change(script, EAST_PORT, silent, LINK_SILENT, EAST_PORT, silent + watchdog + 60, 1)
+        link_change(script, EAST_PORT, back, LINK_NORMAL, EAST_PORT, back + 200, 0)
+    script.wait_expect(30000)
+    script.end()
+    return script
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench scripts into tests/cases/.")
     parser.add_argument("--out", default=str(Path(__file__).resolve().parent.parent / "tests" / "cases"))
@@ -1996,7 +2053,8 @@ def main():
     Path(args.out).mkdir(parents=True, exist_ok=True)
     builders = [run_workload, run_first, run_head, run_replay, run_break, run_gated, run_finals, run_races, run_ports,
                 run_replay_pair, run_dup_replay, run_live_order,
-                run_first_finals, run_final_starved, run_final_port]
+                run_first_finals, run_final_starved, run_final_port,
+                run_turn_rewrite]
     total = 0
     for builder in builders:
         script = builder()

@@ -191,3 +191,40 @@ and 9 left twice on the west port. No final left three times, so the double
 send by both aligners followed by a replay was not reproduced here. A final
 that leaves on both ports within a few ns, where the second copy does not come
 from the replay, cannot be told from a replay at the ports and is not judged.
+
+
+Turn on a slot rewritten at the declaration (``turn_rewrite``)
+--------------------------------------------------------------
+
+Replayed data must reach the reverse adder at most 8 core cycles after a break
+is declared. The block that must come first is the oldest one that the history
+still holds at the declaration, and when none is left, nothing is replayed.
+The 8-cycle rule is not visible at the ports, so the run is judged by the
+RTL's own assertion on it in ``ts_aligner`` together with the packets on the
+west port.
+
+Member node 3 works eastbound with WATCHDOG 300 and REPLAY_WINDOW 2400. In
+each try the east receive port falls silent, so the node turns, and the next
+block of the oldest carrier starts 2232 cycles after that carrier's block
+completed, at 2 cycles before to 12 cycles after the declaration that the
+script aims at, in steps of 1. In the first 15 tries no other block is in the
+window. In the next 15, one more block completed 1000 cycles before the
+declaration and must be replayed. The oldest block may be replayed or not,
+depending on whether its rewrite started before the declaration, and the next
+block of its carrier must leave live. The link comes back 360 cycles after the
+declaration.
+
+Result on 3cb6252. With no other block in the window, tries 0 to 5 (next block
+up to 3 cycles after the aimed declaration) replay nothing and send the next
+block live. In try 6 the next block starts in the turn cycle::
+
+   18844.2 ns: try 6: sob +4
+   [20968.0] %Error: ts_aligner.sv:1145: Assertion failed in bingol_urc_tb.dut.u_align_w: 'assert' failed.
+
+The round with one more block, run alone, replays that block and sends the
+live block in tries 0 to 5, and trips the same assertion in try 6 (next block
+4 cycles after the aimed declaration). A trial sweep from 6 cycles before the
+aimed declaration hit the turn cycle at 5 cycles after it, because the
+declaration moves with the phase of the east receive clock. What the ports
+show after the assertion was not seen, because the assertion stops the
+simulation.
