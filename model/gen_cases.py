@@ -2043,6 +2043,44 @@ def run_turn_rewrite():
     return script
 
 
+
+def run_head_rate():
+    script = Script("head_rate", "Head node 7 at live rate: 16 carriers with full partials, every final full")
+    config = head_config(watchdog=300, local_wait=rm.RING_SETTINGS["local_wait"],
+                         final_wait=rm.RING_SETTINGS["final_wait"])
+    script.mark("head rate: head node 7")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    own = 7
+    first = 200
+    periods = 8
+
+    # the partials of a healthy ring of eight end 750 to 950 ns after completion
+    for period in range(periods):
+        ts = 0xF0000 + 0x100 * period
+        for carrier in range(rm.CARRIERS):
+            begin = script.dfe(carrier, ts, seed_of(26, carrier, ts, own), 16,
+                               first + period * LIVE_PERIOD + carrier * LIVE_SPACING)
+            lag = 700 + (period * 5 + carrier * 7) * 29 % 210
+            script.rx(WEST_PORT, carrier, ts, 0x7F, seed_of(26, carrier, ts, 9), 12, begin + rm.BLOCK_WORDS + lag)
+
+            # the partials do not arrive in carrier order, so neither need the finals
+            script.free_order[(carrier, ts)] = "finals"
+    script.run_model(first + periods * LIVE_PERIOD + 4000)
+    script.flush_expect()
+
+    for period in range(periods):
+        script.wait_until(first + period * LIVE_PERIOD)
+        script.mark(f"period {period}")
+    script.wait_expect(30000)
+    counters = script.counters()
+    for name in ("cnt_final_incomplete", "cnt_final_lost", "cnt_drop", "cnt_overlap", "cnt_align_overflow_e"):
+        script.reg_read(counter_address(name), counters[name])
+    script.end()
+    return script
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench scripts into tests/cases/.")
     parser.add_argument("--out", default=str(Path(__file__).resolve().parent.parent / "tests" / "cases"))
@@ -2054,7 +2092,7 @@ def main():
     builders = [run_workload, run_first, run_head, run_replay, run_break, run_gated, run_finals, run_races, run_ports,
                 run_replay_pair, run_dup_replay, run_live_order,
                 run_first_finals, run_final_starved, run_final_port,
-                run_turn_rewrite]
+                run_turn_rewrite, run_head_rate]
     total = 0
     for builder in builders:
         script = builder()

@@ -228,3 +228,29 @@ aimed declaration hit the turn cycle at 5 cycles after it, because the
 declaration moves with the phase of the east receive clock. What the ports
 show after the assertion was not seen, because the assertion stops the
 simulation.
+
+
+Head at live rate (``head_rate``)
+---------------------------------
+
+The head must take one block per 130.2 ns, the mean spacing of 16 carriers at
+live rate, so that every final of a healthy ring leaves full. Each block at
+the head takes a MERGE of its partial and a final.
+
+Head node 7 works eastbound with FINAL_WAIT 2060 and LOCAL_WAIT 600. Sixteen
+carriers run at live rate (139 cycles apart, 130.8 ns) for eight periods, and
+the full partial (mask 7f) of each block ends on the west port 700 to 910
+cycles after completion, as in a healthy ring of eight. Every one of the 128
+finals must leave with mask ff, in any order between carriers, and
+``cnt_final_incomplete`` and ``cnt_final_lost`` must stay 0. The reference
+model spends 140 cycles on each block (a MERGE of 72 and a final of 68), so it
+falls behind by one cycle a block and still sends every final full within the
+run.
+
+Result on 3cb6252. Seven of the 128 finals never leave (carrier 6 of
+ts 000f0400, carriers 3 and 14 of ts 000f0500, carriers 0, 2, 9 and 14 of
+ts 000f0600), and no final leaves incomplete::
+
+   17156.2 ns: period 7
+   BENCH FAIL at 45416.2 ns: east tx: expected packet 70 never came: ptype 1 final 1 rfail 0
+     carrier 6 mask ff length 32 ts 000f0400 check 14
