@@ -2081,6 +2081,49 @@ def run_head_rate():
     return script
 
 
+
+# completion of block B after block A, in cycles
+HELD_SPACINGS = list(range(700, 1201, 50))
+
+
+def run_held_reverse():
+    script = Script("held_reverse", "Head node 7: reverse partials of two held blocks, the newer one first")
+    config = head_config(watchdog=300, local_wait=rm.RING_SETTINGS["local_wait"],
+                         final_wait=rm.RING_SETTINGS["final_wait"])
+    script.mark("held reverse: head node 7")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    own = 7
+    tries = []
+    base = 200
+    for number, spacing in enumerate(HELD_SPACINGS):
+        older, newer = (2 * number) % rm.CARRIERS, (2 * number + 1) % rm.CARRIERS
+        ts = 0x100000 + 0x100 * number
+
+        # A, then B, and no working partial for either
+        script.dfe(older, ts, seed_of(27, older, ts, own), 16, base)
+        begin = script.dfe(newer, ts, seed_of(27, newer, ts, own), 16, base + spacing)
+
+        # after a quiet reverse port, the partial of B and then that of A
+        train = [(carrier, ts, 0x07, seed_of(27, carrier, ts, 10), 12, 0) for carrier in (newer, older)]
+        script.rx_train(EAST_PORT, train, begin + rm.BLOCK_WORDS + 213)
+        tries.append((number, spacing, base))
+        base += spacing + 3200
+    script.run_model(base + 3000)
+    script.flush_expect()
+
+    for number, spacing, begin in tries:
+        script.wait_until(begin)
+        script.mark(f"try {number}: B {spacing} after A")
+    script.wait_expect(30000)
+    counters = script.counters()
+    for name in ("cnt_final_incomplete", "cnt_drop", "cnt_overlap", "cnt_final_lost"):
+        script.reg_read(counter_address(name), counters[name])
+    script.end()
+    return script
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench scripts into tests/cases/.")
     parser.add_argument("--out", default=str(Path(__file__).resolve().parent.parent / "tests" / "cases"))
@@ -2092,7 +2135,7 @@ def main():
     builders = [run_workload, run_first, run_head, run_replay, run_break, run_gated, run_finals, run_races, run_ports,
                 run_replay_pair, run_dup_replay, run_live_order,
                 run_first_finals, run_final_starved, run_final_port,
-                run_turn_rewrite, run_head_rate]
+                run_turn_rewrite, run_head_rate, run_held_reverse]
     total = 0
     for builder in builders:
         script = builder()

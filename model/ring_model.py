@@ -612,6 +612,10 @@ class Node:
             if self.serve(direction, queue[0]):
                 continue
 
+            # A partial that the head holds does not hold up the entries that arrived after it.
+            if self.roles[direction] == HEAD and self.serve_behind_held(direction):
+                continue
+
             # A head final does not wait behind a partial that cannot start yet, such as one
             # whose packet has not ended. It takes the combiner first, as the RTL request does.
             if self.roles[direction] != HEAD or queue[0]["kind"] != "remote":
@@ -627,6 +631,24 @@ class Node:
                     queue.popleft()
                     queue.insert(position, final)
                 return
+
+    def serve_behind_held(self, direction):
+        """Try the entries behind a held partial in arrival order; True if one left the queue."""
+        queue = self.queues[direction]
+        if not queue[0].get("held"):
+            return False
+        for position in range(1, len(queue)):
+            entry = queue[position]
+            del queue[position]
+            queue.appendleft(entry)
+            if self.serve(direction, entry):
+                return True
+            if queue and queue[0] is entry:
+                queue.popleft()
+                queue.insert(position, entry)
+            if not entry.get("held"):
+                return False
+        return False
 
     def start_stream(self, direction, entry, length_ns, packet):
         """Start a stream to the transmit port; False while the buffer has no room."""
@@ -764,6 +786,7 @@ class Node:
         expired = now >= entry["deadline"] - 1e-9
 
         if role == HEAD:
+            entry["held"] = False
             if entry["end"] is None:
                 return False
             if not entry["ok"]:
@@ -786,6 +809,7 @@ class Node:
                 if direction != work and not self.break_state[rx_port(work)] \
                         and slot.head_mask == self.own_bit and opened is not None \
                         and slot.done_time < opened and now < release - 1e-9:
+                    entry["held"] = True
                     self.sim.at(release, self.wake, direction)
                     return False
                 if slot.merging:

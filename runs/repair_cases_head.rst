@@ -254,3 +254,33 @@ ts 000f0600), and no final leaves incomplete::
    17156.2 ns: period 7
    BENCH FAIL at 45416.2 ns: east tx: expected packet 70 never came: ptype 1 final 1 rfail 0
      carrier 6 mask ff length 32 ts 000f0400 check 14
+
+
+Held reverse partial ahead of another (``held_reverse``)
+--------------------------------------------------------
+
+The head holds a reverse partial of a block that completed before the current
+stretch of reverse sums, until a working partial of the block has merged or
+until FINAL_WAIT - LOCAL_WAIT cycles after the block completed. A held partial
+must not hold up the partials that arrived after it, because the DFEs deliver
+a timestamp within LOCAL_WAIT of each other but not the carriers in one order,
+so a replay can bring a newer block first.
+
+Head node 7 works eastbound with LOCAL_WAIT 600 and FINAL_WAIT 2060, so a
+partial is held for at most 1460 cycles after completion. In each try, after a
+quiet reverse port, block A completes and block B of another carrier completes
+700 to 1200 cycles later, in 11 steps of 50. No working partial comes. The
+reverse partials of B and then of A (mask 07) arrive back to back on the east
+port 213 cycles after B completed. Each partial must be merged once its hold
+ends, and both finals must leave at FINAL_WAIT with mask 87.
+
+The reference model followed the same order as the RTL, so it now lets the
+entries behind a held partial be served in arrival order. No other hex file
+changes.
+
+Result on 3cb6252. A's partial waits behind B's hold, and A's final leaves at
+its FINAL_WAIT with the own bit alone::
+
+   2491.1 ns: try 0: B 700 after A
+   BENCH FAIL at 4666.3 ns: east tx: unexpected sum packet ptype 1 final 1 rfail 0 carrier 0
+     mask 80 length 32 ts 00100000 check 10
