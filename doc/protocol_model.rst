@@ -370,7 +370,7 @@ the head holds block T-1 and passes a partial of T. Its final wait then sends
 T-1 after T, or T twice. The fix is that the head keeps, per carrier, the
 timestamp of the newest final that has left it. A block that completes with a
 timestamp not newer than that is closed without a final and counted in
-``cnt_final_lost`` unless the passed final had the same timestamp.
+``cnt_final_lost``, also when the passed final had the same timestamp.
 
 A late partial after the final. The final wait sent {2} for T, the ingress
 started T+1, and the partial {0} of T then arrived. The slot was newer, so

@@ -34,6 +34,7 @@ OP_IDLE_CHECK = 0x13
 OP_RFAIL_PULSE = 0x14
 OP_REG_SUM = 0x15
 OP_REPEAT_CHECK = 0x16
+OP_REG_SEEN = 0x17
 
 # port and domain numbers
 EAST_PORT, WEST_PORT = 0, 1
@@ -132,6 +133,10 @@ class Script:
     def reg_sum(self, first, second, expected):
         """Two registers whose values must add up to `expected`."""
         self.record(OP_REG_SUM, 0, first, second, expected)
+
+    def reg_seen(self, address, first_choice, last_choice, expected):
+        """A register plus the packets of these choices that have left must come to `expected`."""
+        self.record(OP_REG_SEEN, 0, address, first_choice, last_choice, expected)
 
     def poll(self, address, expected, mask, timeout_cycles):
         self.record(OP_POLL_REG, 0, address, expected, mask, timeout_cycles)
@@ -2124,6 +2129,115 @@ def run_held_reverse():
     return script
 
 
+
+def counters_same_stamp(script):
+    """A block closed because a partial of its own timestamp left as the final counts as lost."""
+    config = head_config(watchdog=300, local_wait=200, final_wait=900)
+    script.mark("counters: same-stamp close")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    own = 7
+
+    # the partial waits out LOCAL_WAIT while the own block is still being written, then the
+    # slot is rewritten by the next block
+    ts = 0x110000
+    for number in range(4):
+        carrier = 3 * number
+        header = script.rx(WEST_PORT, carrier, ts, 0x7F, seed_of(28, carrier, ts, 9), 12, 200 + number * 600)
+        script.dfe(carrier, ts, seed_of(28, carrier, ts, own), 16, header + 170)
+        script.dfe(carrier, ts + 0x100, seed_of(28, carrier, ts + 0x100, own), 16, header + 1500)
+    script.run_model(6000)
+    script.flush_expect()
+    script.wait_expect(30000)
+    script.wait_until(6000)
+    counters = script.counters()
+    for name in ("cnt_final_lost", "cnt_missing_local", "cnt_final_incomplete"):
+        script.reg_read(counter_address(name), counters[name])
+
+
+# FINAL_WAIT of each try, with the next block 2150 cycles after completion, and the start of
+# the block against the aligner's 16-cycle slot scan
+LOST_FINAL_TRIES = [(final_wait, phase) for final_wait in (2125, 2140) for phase in range(16)]
+
+
+def counters_final_in_flight(script):
+    """A final that leaves whole just before the next block starts does not count as lost."""
+    config = head_config(watchdog=300, local_wait=600, final_wait=LOST_FINAL_TRIES[0][0])
+    script.mark("counters: final in flight")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    own = 7
+
+    # The aligner finds an expired block on its slot scan, which reaches each carrier once in
+    # 16 cycles, so the start phase rather than FINAL_WAIT moves the final cycle by cycle.
+    steps = []
+    base = 400
+    first_choice = script.choice_count + 1
+    for number, (final_wait, phase) in enumerate(LOST_FINAL_TRIES):
+        carrier = number % rm.CARRIERS
+        ts = 0x120000 + 0x200 * number
+        begin = 16 * (base // 16 + 1) + (carrier + phase) % 16
+        done = begin + rm.BLOCK_WORDS
+        script.dfe(carrier, ts, seed_of(29, carrier, ts, own), 16, begin)
+        script.dfe(carrier, ts + 0x100, seed_of(29, carrier, ts + 0x100, own), 16, done + 2150)
+        samples = rm.scale(rm.stimulus_block(seed_of(29, carrier, ts, own), 16), config["shift"])
+        script.expect_choice(done + final_wait, EAST_PORT, [rm.Packet(carrier, ts, 1 << own, 1, samples)],
+                             optional=True)
+        steps.append((number, final_wait, begin))
+        base = done + 2150 + 200
+    last_choice = script.choice_count
+    script.run_model(base + 4000)
+    script.flush_expect()
+
+    for number, final_wait, begin in steps:
+        script.wait_until(begin - 300)
+        script.mark(f"try {number}: {final_wait}, phase {begin % 16}")
+        script.reg_write(REG_FINAL_WAIT, final_wait)
+    script.wait_expect(30000)
+
+    # every block of a try either got its final out or counts as lost
+    script.reg_seen(counter_address("cnt_final_lost"), first_choice, last_choice, len(steps))
+
+
+def counters_bad_repeat(script):
+    """A partial not newer than the last final is dropped at once and counted, also when it ends bad."""
+    config = head_config(watchdog=300, local_wait=600, final_wait=1500)
+    script.mark("counters: bad repeat")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    own = 7
+    ts = 0x130000
+    for number in range(6):
+        carrier = number
+        begin = script.dfe(carrier, ts, seed_of(30, carrier, ts, own), 16, 200 + number * 700)
+        script.rx(WEST_PORT, carrier, ts, 0x7F, seed_of(30, carrier, ts, 9), 12, begin + 120)
+
+        # the same partial again after the final, ending bad in every other try
+        flags = RX_ERROR if number % 2 == 0 else 0
+        script.rx(WEST_PORT, carrier, ts, 0x7F, seed_of(30, carrier, ts, 9), 12, begin + 500, flags=flags)
+    script.run_model(7000)
+    script.flush_expect()
+    script.wait_expect(30000)
+    script.wait_until(6000)
+    counters = script.counters()
+    for name in ("cnt_drop", "cnt_rx_err_w", "cnt_overlap"):
+        script.reg_read(counter_address(name), counters[name])
+
+
+def run_head_counters():
+    script = Script("head_counters", "Head node 7: cnt_final_lost and cnt_drop in three corner cases")
+    counters_same_stamp(script)
+    restart_core(script)
+    counters_final_in_flight(script)
+    restart_core(script)
+    counters_bad_repeat(script)
+    script.end()
+    return script
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench scripts into tests/cases/.")
     parser.add_argument("--out", default=str(Path(__file__).resolve().parent.parent / "tests" / "cases"))
@@ -2135,7 +2249,7 @@ def main():
     builders = [run_workload, run_first, run_head, run_replay, run_break, run_gated, run_finals, run_races, run_ports,
                 run_replay_pair, run_dup_replay, run_live_order,
                 run_first_finals, run_final_starved, run_final_port,
-                run_turn_rewrite, run_head_rate, run_held_reverse]
+                run_turn_rewrite, run_head_rate, run_held_reverse, run_head_counters]
     total = 0
     for builder in builders:
         script = builder()

@@ -425,12 +425,12 @@ class Node:
         if samples is not None:
             slot.data = scale(samples, self.cfg["shift"])
 
-        # close a head block whose timestamp has already left as a final
+        # close a head block whose timestamp has already left as a final, which counts as lost
+        # also when a partial of the same timestamp left as the final
         newest = self.final_stamp[carrier]
         if self.is_head() and newest is not None and not ts_newer(slot.ts, newest):
             slot.final_sent = True
-            if slot.ts != newest:
-                self.counters["cnt_final_lost"] += 1
+            self.counters["cnt_final_lost"] += 1
         for direction in (EAST, WEST):
             if self.roles[direction] == FIRST:
                 self.queues[direction].append({"kind": "live", "carrier": carrier, "ts": slot.ts,
@@ -787,13 +787,15 @@ class Node:
 
         if role == HEAD:
             entry["held"] = False
+
+            # a partial not newer than the newest final is dropped at once, whatever its end
+            newest = self.final_stamp[packet.carrier]
+            if newest is not None and not ts_newer(packet.ts, newest):
+                return self.drop_entry(direction, entry, "cnt_drop")
             if entry["end"] is None:
                 return False
             if not entry["ok"]:
                 return self.drop_entry(direction, entry)
-            newest = self.final_stamp[packet.carrier]
-            if newest is not None and not ts_newer(packet.ts, newest):
-                return self.drop_entry(direction, entry, "cnt_drop")
             if holds:
                 if packet.mask & slot.head_mask:
                     return self.drop_entry(direction, entry, "cnt_overlap")

@@ -284,3 +284,60 @@ its FINAL_WAIT with the own bit alone::
    2491.1 ns: try 0: B 700 after A
    BENCH FAIL at 4666.3 ns: east tx: unexpected sum packet ptype 1 final 1 rfail 0 carrier 0
      mask 80 length 32 ts 00100000 check 10
+
+
+Counters of the head (``head_counters``)
+----------------------------------------
+
+``cnt_final_lost`` counts a head slot that is rewritten without a final of its
+own, including a block that was closed because a partial of the same or a
+newer timestamp had already left as the final. A block whose final left is
+never counted. ``cnt_drop`` counts a partial whose timestamp is not newer than
+the last final of its carrier, and such a partial is dropped at once, whatever
+its end. The run has three parts, separated by core resets, all at head
+node 7 working eastbound.
+
+===================  =========================================================
+Part                 Case and check
+===================  =========================================================
+Same-stamp close     LOCAL_WAIT 200. A partial of T arrives while the own
+                     block T is being written and leaves as the final
+                     (``cnt_missing_local``). The block then completes and is
+                     closed, and its slot is rewritten. Four carriers, so
+                     ``cnt_final_lost`` must read 4.
+Final in flight      No partial, the next block 2150 cycles after completion.
+                     FINAL_WAIT 2125 and 2140, each with the block started at
+                     all 16 phases of the aligner's slot scan, 32 tries. Each
+                     block's final may leave or not, and ``cnt_final_lost``
+                     plus the finals that left must come to 32.
+Bad repeat           FINAL_WAIT 1500. Six blocks, each with a full partial and
+                     then the same partial again after the final, ending bad
+                     in every other try. ``cnt_drop`` must read 6 and
+                     ``cnt_rx_err_w`` 3.
+===================  =========================================================
+
+The reference model now counts the same-stamp close in ``cnt_final_lost``, as
+the interface does, and the protocol-model notes say the same. It also drops a
+partial that is not newer than the last final before it waits for the end of
+the packet. The testbench gained a check of a register plus the number of
+expected packets of a set of choices that arrived, which the second part uses.
+No other hex file changes.
+
+Result on 3cb6252. Each part fails alone. The same-stamp close is not
+counted::
+
+   BENCH FAIL at 8172.3 ns: register 1f reads 00000000, expected 00000004 under mask ffffffff
+
+In the second part, 22 finals left and 12 blocks were counted, so two blocks
+whose final left whole were counted as lost::
+
+   BENCH FAIL at 78222.3 ns: register 1f reads 12 (reply 82) with 22 packets of choices 1 to 32 seen,
+     expected 32 together
+
+In the third part only the three repeats that ended good are counted::
+
+   BENCH FAIL at 8172.3 ns: register 19 reads 00000003, expected 00000006 under mask ffffffff
+
+A first version of the second part kept the start phase fixed and swept
+FINAL_WAIT from 2125 to 2155. Its finals moved in steps of 16 cycles with the
+scan, and it passed on 3cb6252.

@@ -35,6 +35,7 @@ module bingol_urc_tb;
   localparam logic [7:0] OP_RFAIL_PULSE = 8'h14;
   localparam logic [7:0] OP_REG_SUM = 8'h15;
   localparam logic [7:0] OP_REPEAT_CHECK = 8'h16;
+  localparam logic [7:0] OP_REG_SEEN = 8'h17;
 
   // link modes and flags
   localparam int LINK_NORMAL = 0;
@@ -499,6 +500,7 @@ module bingol_urc_tb;
     int group;
     int choice;
     bit either_port;
+    bit arrived;
   } expect_t;
 
   expect_t expected[2][$];
@@ -549,6 +551,7 @@ module bingol_urc_tb;
       end
     end
     expected[port][found].matched = 1'b1;
+    expected[port][found].arrived = 1'b1;
 
     // the other packets of a choice are no longer wanted
     if (expected[port][found].choice != 0 && !expected[port][found].either_port) begin
@@ -1144,6 +1147,7 @@ module bingol_urc_tb;
           item.optional_packet = argument(entry, 2) & 1;
           item.either_port = (argument(entry, 2) & 2) != 0;
           item.matched = 1'b0;
+          item.arrived = 1'b0;
           item.id = argument(entry, 3);
           item.group = argument(entry, 4);
           item.choice = argument(entry, 5);
@@ -1208,6 +1212,25 @@ module bingol_urc_tb;
           end else begin
             $display("  %0t ns registers %02h and %02h: %0d and %0d, %0d together as expected", $realtime,
                      argument(entry, 0), argument(entry, 1), value, second_value, argument(entry, 2));
+          end
+        end
+        OP_REG_SEEN: begin
+          int seen;
+          seen = 0;
+          for (int port = 0; port < 2; port++) begin
+            foreach (expected[port][k]) begin
+              if (expected[port][k].arrived && expected[port][k].choice >= argument(entry, 1)
+                  && expected[port][k].choice <= argument(entry, 2)) seen++;
+            end
+          end
+          reg_read(argument(entry, 0), response, value);
+          if (response != 8'h82 || value + seen != argument(entry, 3)) begin
+            fail($sformatf("register %02h reads %0d (reply %02h) with %0d packets of choices %0d to %0d seen, expected %0d together",
+                           argument(entry, 0), value, response, seen, argument(entry, 1), argument(entry, 2),
+                           argument(entry, 3)));
+          end else begin
+            $display("  %0t ns register %02h: %0d, with %0d packets seen %0d together as expected", $realtime,
+                     argument(entry, 0), value, seen, argument(entry, 3));
           end
         end
         OP_RFAIL_PULSE: begin
