@@ -19,7 +19,22 @@ such a script from the part's function, for example::
    s = g.Script("live_turn", "part"); g.live_turn(s); s.end(); s.write("build/part/tests/cases")'
 
 and run ``build/bench_own/obj/bench +test=live_turn +period_ns=0.941`` from
-``build/part``. The runs take 0.1 to 1.5 s of wall time in Verilator.
+``build/part``. On 3cb6252 the runs stop after 0.1 to 1.3 s of wall time in
+Verilator, and a run that goes to its end takes at most about 2 s.
+
+======================  ======================================  ==================================
+Run                     Rule                                    First failure on 3cb6252
+======================  ======================================  ==================================
+``live_order``          live blocks once each, oldest first     carrier 12 before 11 in a burst
+``first_finals``        a first node passes finals unchanged    no final leaves
+``final_starved``       a FINAL_WAIT final before the next      A's final killed, try 1
+                        block
+``final_port``          no final lost at a final port change    final of carrier 2 on no port
+``turn_rewrite``        replay within 8 cycles of the turn      assertion in ``ts_aligner``
+``head_rate``           every final full at live rate           7 of 128 finals never leave
+``held_reverse``        a held partial holds up no other        final with mask 80
+``head_counters``       ``cnt_final_lost`` and ``cnt_drop``     same-stamp close not counted
+======================  ======================================  ==================================
 
 
 Live blocks oldest first (``live_order``)
