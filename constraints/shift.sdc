@@ -14,9 +14,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# Hold scan_en at 1, because this mode only shifts. It selects the scan
-# input of every flop and opens every regional clock gate.
-set_case_analysis 1 [get_ports scan_en]
+# Leave scan_en free. Held at 1, it would open every regional clock gate in
+# silicon, but OpenSTA passes no clock edge through a gate whose SE is
+# constant 1, so the flops behind the four regional gates would go
+# unclocked. Free, the mode also times the capture paths at the shift
+# clock, which the functional mode covers at speed.
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
