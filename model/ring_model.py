@@ -427,12 +427,12 @@ class Node:
         if samples is not None:
             slot.data = scale(samples, self.cfg["shift"])
 
-        # close a head block whose timestamp has already left as a final
+        # close a head block whose timestamp has already left as a final, which counts as lost
+        # also when a partial of the same timestamp left as the final
         newest = self.final_stamp[carrier]
         if self.is_head() and newest is not None and not ts_newer(slot.ts, newest):
             slot.final_sent = True
-            if slot.ts != newest:
-                self.counters["cnt_final_lost"] += 1
+            self.counters["cnt_final_lost"] += 1
         for direction in (EAST, WEST):
             if self.roles[direction] == FIRST:
                 self.queues[direction].append({"kind": "live", "carrier": carrier, "ts": slot.ts,
@@ -488,15 +488,25 @@ class Node:
         self.queues[direction] = kept
 
     # head final rule
-    def queue_final(self, carrier):
+    def queue_final(self, carrier, expired=False):
         slot = self.slots[carrier]
         if slot.final_sent:
             return
         slot.final_sent = True
-        self.final_stamp[carrier] = slot.ts
         port = self.final_port()
-        self.queues[port].append({"kind": "final", "carrier": carrier, "ts": slot.ts,
-                                  "mask": slot.head_mask, "time": self.sim.now})
+        entry = {"kind": "final", "carrier": carrier, "ts": slot.ts, "mask": slot.head_mask,
+                 "time": self.sim.now, "expired": expired}
+
+        # A final whose FINAL_WAIT has passed waits only for the stream in progress, so it goes
+        # ahead of every other waiting stream of its direction, behind older expired finals.
+        queue = self.queues[port]
+        if expired:
+            position = 0
+            while position < len(queue) and queue[position].get("expired"):
+                position += 1
+            queue.insert(position, entry)
+        else:
+            queue.append(entry)
         self.wake(port)
 
     def replay_finals(self, port, time):
@@ -522,9 +532,7 @@ class Node:
         if slot.merging:
             slot.final_due = True
             return
-        if slot.head_mask != self.full_mask:
-            self.counters["cnt_final_incomplete"] += 1
-        self.queue_final(carrier)
+        self.queue_final(carrier, expired=True)
 
     # ring receive
     def rx_header(self, port, packet, time=None):
@@ -610,6 +618,10 @@ class Node:
             if self.serve(direction, queue[0]):
                 continue
 
+            # A partial that the head holds does not hold up the entries that arrived after it.
+            if self.roles[direction] == HEAD and self.serve_behind_held(direction):
+                continue
+
             # A head final does not wait behind a partial that cannot start yet, such as one
             # whose packet has not ended. It takes the combiner first, as the RTL request does.
             if self.roles[direction] != HEAD or queue[0]["kind"] != "remote":
@@ -625,6 +637,24 @@ class Node:
                     queue.popleft()
                     queue.insert(position, final)
                 return
+
+    def serve_behind_held(self, direction):
+        """Try the entries behind a held partial in arrival order; True if one left the queue."""
+        queue = self.queues[direction]
+        if not queue[0].get("held"):
+            return False
+        for position in range(1, len(queue)):
+            entry = queue[position]
+            del queue[position]
+            queue.appendleft(entry)
+            if self.serve(direction, entry):
+                return True
+            if queue and queue[0] is entry:
+                queue.popleft()
+                queue.insert(position, entry)
+            if not entry.get("held"):
+                return False
+        return False
 
     def start_stream(self, direction, entry, length_ns, packet):
         """Start a stream to the transmit port; False while the buffer has no room."""
@@ -731,6 +761,14 @@ class Node:
                 return False
             if kind != "final":
                 slot.sent[direction] = True
+
+            # a final counts as left once its stream has started, not when it was queued
+            elif not entry.get("again"):
+                newest = self.final_stamp[entry["carrier"]]
+                if newest is None or ts_newer(slot.ts, newest):
+                    self.final_stamp[entry["carrier"]] = slot.ts
+                if slot.head_mask != self.full_mask:
+                    self.counters["cnt_final_incomplete"] += 1
             return True
 
         packet = entry["packet"]
@@ -754,13 +792,16 @@ class Node:
         expired = now >= entry["deadline"] - 1e-9
 
         if role == HEAD:
+            entry["held"] = False
+
+            # a partial not newer than the newest final is dropped at once, whatever its end
+            newest = self.final_stamp[packet.carrier]
+            if newest is not None and not ts_newer(packet.ts, newest):
+                return self.drop_entry(direction, entry, "cnt_drop")
             if entry["end"] is None:
                 return False
             if not entry["ok"]:
                 return self.drop_entry(direction, entry)
-            newest = self.final_stamp[packet.carrier]
-            if newest is not None and not ts_newer(packet.ts, newest):
-                return self.drop_entry(direction, entry, "cnt_drop")
             if holds:
                 if packet.mask & slot.head_mask:
                     return self.drop_entry(direction, entry, "cnt_overlap")
@@ -776,6 +817,7 @@ class Node:
                 if direction != work and not self.break_state[rx_port(work)] \
                         and slot.head_mask == self.own_bit and opened is not None \
                         and slot.done_time < opened and now < release - 1e-9:
+                    entry["held"] = True
                     self.sim.at(release, self.wake, direction)
                     return False
                 if slot.merging:

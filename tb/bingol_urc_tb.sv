@@ -7,7 +7,7 @@ module bingol_urc_tb;
   import bingol_pkg::*;
 
   localparam int LANES = 4;
-  localparam int SCRIPT_DEPTH = 16384;
+  localparam int SCRIPT_DEPTH = 32768;
   localparam int IDLE_GAP = 24;
   localparam int REG_TIMEOUT = 400;
   localparam real WATCHDOG_NS = 120000.0;
@@ -35,11 +35,12 @@ module bingol_urc_tb;
   localparam logic [7:0] OP_RFAIL_PULSE = 8'h14;
   localparam logic [7:0] OP_REG_SUM = 8'h15;
   localparam logic [7:0] OP_REPEAT_CHECK = 8'h16;
-  localparam logic [7:0] OP_IDLE_PRESENT = 8'h17;
-  localparam logic [7:0] OP_REG_HOLD_GAP = 8'h18;
-  localparam logic [7:0] OP_REG_READ_RESET = 8'h19;
-  localparam logic [7:0] OP_TAG = 8'h1A;
-  localparam logic [7:0] OP_REG_TAGGED = 8'h1B;
+  localparam logic [7:0] OP_REG_SEEN = 8'h17;
+  localparam logic [7:0] OP_IDLE_PRESENT = 8'h18;
+  localparam logic [7:0] OP_REG_HOLD_GAP = 8'h19;
+  localparam logic [7:0] OP_REG_READ_RESET = 8'h1A;
+  localparam logic [7:0] OP_TAG = 8'h1B;
+  localparam logic [7:0] OP_REG_TAGGED = 8'h1C;
 
   // link modes and flags
   localparam int LINK_NORMAL = 0;
@@ -528,9 +529,12 @@ module bingol_urc_tb;
     int id;
     int group;
     int choice;
+    bit either_port;
+    bit arrived;
   } expect_t;
 
   expect_t expected[2][$];
+  int either_copies[int];
 
   // expected packets that a counter must match, counted as they arrive
   int tag_of[int];
@@ -581,11 +585,25 @@ module bingol_urc_tb;
       end
     end
     expected[port][found].matched = 1'b1;
+    expected[port][found].arrived = 1'b1;
 
     // the other packets of a choice are no longer wanted
-    if (expected[port][found].choice != 0) begin
+    if (expected[port][found].choice != 0 && !expected[port][found].either_port) begin
       foreach (expected[port][k]) begin
         if (expected[port][k].choice == expected[port][found].choice) expected[port][k].matched = 1'b1;
+      end
+    end
+
+    // a packet wanted on either port may come once more where the script allows it, never a third time
+    if (expected[port][found].either_port) begin
+      either_copies[expected[port][found].choice]++;
+      for (int side = 0; side < 2; side++) begin
+        foreach (expected[side][k]) begin
+          if (expected[side][k].choice == expected[port][found].choice && !expected[side][k].matched) begin
+            if (either_copies[expected[port][found].choice] == 1) expected[side][k].optional_packet = 1'b1;
+            else expected[side][k].matched = 1'b1;
+          end
+        end
       end
     end
     for (int w = 1; w <= 32; w++) begin
@@ -1294,14 +1312,20 @@ module bingol_urc_tb;
           expect_t item;
           item.header = {argument(entry, 1), argument(entry, 0)};
           item.optional_packet = argument(entry, 2) & 1;
+          item.either_port = (argument(entry, 2) & 2) != 0;
           item.matched = 1'b0;
+          item.arrived = 1'b0;
           item.id = argument(entry, 3);
           item.group = argument(entry, 4);
           item.choice = argument(entry, 5);
           item.payload_at = payload_store.size();
-          for (int w = 0; w < 32; w++) begin
-            payload_store.push_back(script[pc]);
-            pc++;
+          if ((argument(entry, 2) & 4) != 0) begin
+            item.payload_at = payload_store.size() - 32;
+          end else begin
+            for (int w = 0; w < 32; w++) begin
+              payload_store.push_back(script[pc]);
+              pc++;
+            end
           end
           expected[select[0]].push_back(item);
         end
@@ -1385,6 +1409,25 @@ module bingol_urc_tb;
           end else begin
             $display("  %0t ns registers %02h and %02h: %0d and %0d, %0d together as expected", $realtime,
                      argument(entry, 0), argument(entry, 1), value, second_value, argument(entry, 2));
+          end
+        end
+        OP_REG_SEEN: begin
+          int seen;
+          seen = 0;
+          for (int port = 0; port < 2; port++) begin
+            foreach (expected[port][k]) begin
+              if (expected[port][k].arrived && expected[port][k].choice >= argument(entry, 1)
+                  && expected[port][k].choice <= argument(entry, 2)) seen++;
+            end
+          end
+          reg_read(argument(entry, 0), response, value);
+          if (response != 8'h82 || value + seen != argument(entry, 3)) begin
+            fail($sformatf("register %02h reads %0d (reply %02h) with %0d packets of choices %0d to %0d seen, expected %0d together",
+                           argument(entry, 0), value, response, seen, argument(entry, 1), argument(entry, 2),
+                           argument(entry, 3)));
+          end else begin
+            $display("  %0t ns register %02h: %0d, with %0d packets seen %0d together as expected", $realtime,
+                     argument(entry, 0), value, seen, argument(entry, 3));
           end
         end
         OP_RFAIL_PULSE: begin
