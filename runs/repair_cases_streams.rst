@@ -220,7 +220,7 @@ Result on 3cb6252::
      answered 82 00000000
 
 Alone, both addresses are answered 8'h82 with 0 for each delay from 39 to
-47 ns. The finding gives 29 to 40 ns, measured from a later point of the byte.
+47 ns. The finding gives 29 to 40 ns from a reference point of its own.
 
 
 Late partials counted twice (``late_count``)
