@@ -2681,10 +2681,14 @@ def run_reg_reset():
     return script
 
 
-def late_count_cases(script, rounds, stamp):
-    """Late partials back to back behind a stalling MAC, each counted once in cnt_late_local."""
-    config = member_config(3)
-    script.mark("late count: member node 3")
+def late_count_cases(script, rounds, stamp, missing=False):
+    """Late partials back to back behind a stalling MAC, each counted once in cnt_late_local.
+
+    With `missing`, the slots hold no block and LOCAL_WAIT is 0, so that every partial passes
+    at its header and counts in cnt_missing_local.
+    """
+    config = member_config(3, local_wait=0 if missing else 600)
+    script.mark(f"{'missing' if missing else 'late'} count: member node 3")
     start(script, config)
     script.rfail(EAST_PORT, 0)
     script.rfail(WEST_PORT, 0)
@@ -2697,9 +2701,9 @@ def late_count_cases(script, rounds, stamp):
         ts = stamp + 0x200 * number
 
         # the next block of every carrier starts before the partials of the old ones arrive
-        for carrier in range(16):
+        for carrier in range(16 if not missing else 0):
             script.dfe(carrier, ts, seed_of(25, carrier, ts, own), 16, base + carrier * rm.BLOCK_WORDS)
-        for carrier in range(16):
+        for carrier in range(16 if not missing else 0):
             script.dfe(carrier, ts + 0x100, seed_of(25, carrier, ts + 0x100, own), 16,
                        base + (16 + carrier) * rm.BLOCK_WORDS)
         train = [(carrier, ts, 0x07, seed_of(25, carrier, ts, 9), 14, 0, 0) for carrier in range(16)]
@@ -2711,7 +2715,7 @@ def late_count_cases(script, rounds, stamp):
 
         # read and clear the counters after each round of 16 partials
         script.wait_until(first)
-        script.mark(f"late count round {number}")
+        script.mark(f"count round {number}")
         script.wait_expect(base - first)
         for name in ("cnt_late_local", "cnt_missing_local", "cnt_align_overflow_e"):
             script.reg_read(counter_address(name), counted.get(name, 0))
@@ -2721,8 +2725,11 @@ def late_count_cases(script, rounds, stamp):
 
 
 def run_late_count():
-    script = Script("late_count", "Member node 3: late partials back to back behind a stalling MAC, each counted once")
+    script = Script("late_count", "Member node 3: late and missing partials back to back behind a stalling MAC, each "
+                                  "counted once")
     late_count_cases(script, 6, 0xD0000)
+    restart_core(script)
+    late_count_cases(script, 6, 0xD8000, missing=True)
     script.end()
     return script
 

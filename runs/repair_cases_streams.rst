@@ -226,19 +226,21 @@ Alone, both addresses are answered 8'h82 with 0 for each delay from 39 to
 Late partials counted twice (``late_count``)
 --------------------------------------------
 
-``cnt_late_local`` counts a partial once. Member node 3 has an east MAC that
-stalls about 20% of its ring cycles, in runs of 1 to 13. In each of six rounds
-the next block of every carrier has started when 16 partials of the old blocks
-arrive back to back, so that all 16 leave as PASS. After each round the counter
-must read 16, and is cleared.
+``cnt_late_local`` and ``cnt_missing_local`` count a partial once. Member node
+3 has an east MAC that stalls about 20% of its ring cycles, in runs of 1 to 13.
+In each of six rounds the next block of every carrier has started when 16
+partials of the old blocks arrive back to back, so that all 16 leave as PASS.
+After each round ``cnt_late_local`` must read 16, and is cleared. A second
+part, after a core reset, does the same with empty slots and LOCAL_WAIT 0, so
+that every partial passes at its header and counts in ``cnt_missing_local``.
 
 Result on 3cb6252. The first round reads 17::
 
    6112.7 ns east tx: packet 15 ts 000d0000 carrier 15 mask 07 final 0 as expected
    BENCH FAIL at 6332.3 ns: register 17 reads 00000011, expected 00000010 under mask ffffffff
 
-Over the six rounds the count was 102 for 96 partials. ``cnt_missing_local``
-has the same structure and is not driven by a case of its own.
+Over the six rounds the count was 102 for 96 partials. The second part alone
+fails in its first round in the same way, with ``cnt_missing_local`` at 17.
 
 
 Drop counted at a turn (``turn_drop``)
