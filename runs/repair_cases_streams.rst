@@ -95,6 +95,10 @@ until the link returns::
    BENCH FAIL at 3794.8 ns: east tx: expected packet 2 never came: ... carrier 2 mask 08
      length 32 ts 00090000 check a5
 
+A probe copy of the RTL passed the run, with all 120 blocks sent once. In that
+copy the rise of ``break_w`` ends the packet open in the eastbound unpack as
+bad, and the own block of a bad partial is sent alone in any role.
+
 A stopped receive clock was tried first and dropped. The header then stays in
 the pipeline of ``ring_rx``, the core never sees the partial, and the node
 sends its backlog normally. The stale header flows on when the clock returns.
@@ -302,5 +306,5 @@ design and bench passed (19 of 19 bench items), and the twelve runs of
 ``design.json`` pass in the branch's own build. The hex files of the existing
 runs come out of the generator unchanged. Gate-level runs, coverage and
 mutants were not run with the new runs, which are not in ``design.json``.
-Apart from the two probe copies named above, no run was tried on a repaired
+Apart from the three probe copies named above, no run was tried on a repaired
 RTL, so a repair can still show an expectation that is too strict.
