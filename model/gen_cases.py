@@ -734,6 +734,8 @@ def run_first():
         script.run_model(3000)
         script.flush_expect()
         script.wait_expect(20000)
+    restart_core(script)
+    head_counters_cases(script)
     script.end()
     return script
 
@@ -796,6 +798,8 @@ def run_head():
     for name in ("cnt_overlap", "cnt_final_incomplete", "cnt_rx_err_w", "cnt_late_local",
                  "cnt_align_overflow_e", "cnt_align_overflow_w", "cnt_missing_local"):
         script.reg_read(counter_address(name), counters[name])
+    restart_core(script)
+    final_port_cases(script)
     script.end()
     return script
 
@@ -1148,6 +1152,10 @@ def run_gated():
     script.wait_until(back + 300)
     script.rfail(EAST_PORT, 0)
     script.wait_expect(30000)
+    restart_core(script)
+    head_rate_cases(script)
+    restart_core(script)
+    held_reverse_cases(script)
     script.end()
     return script
 
@@ -1577,6 +1585,8 @@ def run_replay_pair():
     script.wait_expect(30000)
     script.reg_read(REG_STATUS, 0xA2, 0xEF)
     script.reg_read(counter_address("cnt_break_e"), bursts)
+    restart_core(script)
+    final_starved_cases(script)
     script.end()
     return script
 
@@ -1917,9 +1927,8 @@ STARVED_OFFSETS = list(range(-212, 107, 29))
 KILLED_OFFSETS = [-30, -20, -10]
 
 
-def run_final_starved():
-    script = Script("final_starved", "Head node 7: a FINAL_WAIT final against merges, and a late partial after "
-                                     "a final that could not start")
+def final_starved_cases(script):
+    """A FINAL_WAIT final against merges, and a late partial after a final that could not start."""
     final_wait = rm.RING_SETTINGS["final_wait"]
     config = head_config(watchdog=300, local_wait=rm.RING_SETTINGS["local_wait"], final_wait=final_wait)
     script.mark("final starved: head node 7")
@@ -1972,8 +1981,6 @@ def run_final_starved():
     counters = script.counters()
     for name in ("cnt_final_incomplete", "cnt_drop", "cnt_late_local", "cnt_final_lost", "cnt_overlap"):
         script.reg_read(counter_address(name), counters[name])
-    script.end()
-    return script
 
 
 
@@ -2023,8 +2030,8 @@ def final_port_changes(config):
     return changes
 
 
-def run_final_port():
-    script = Script("final_port", "Head node 7: finals across changes of the final port, with rfail from the partner")
+def final_port_cases(script):
+    """Finals across changes of the final port, with rfail from the partner."""
     config = head_config(watchdog=300, local_wait=rm.RING_SETTINGS["local_wait"],
                          final_wait=rm.RING_SETTINGS["final_wait"], replay_window=4000, final_replay=True)
     changes = final_port_changes(config)
@@ -2055,8 +2062,6 @@ def run_final_port():
     counters = script.counters()
     for name in ("cnt_final_lost", "cnt_final_incomplete", "cnt_drop", "cnt_overlap"):
         script.reg_read(counter_address(name), counters[name])
-    script.end()
-    return script
 
 
 
@@ -2117,8 +2122,8 @@ def run_turn_rewrite():
 
 
 
-def run_head_rate():
-    script = Script("head_rate", "Head node 7 at live rate: 16 carriers with full partials, every final full")
+def head_rate_cases(script):
+    """Head at live rate: 16 carriers with full partials, every final full."""
     config = head_config(watchdog=300, local_wait=rm.RING_SETTINGS["local_wait"],
                          final_wait=rm.RING_SETTINGS["final_wait"])
     script.mark("head rate: head node 7")
@@ -2150,8 +2155,6 @@ def run_head_rate():
     counters = script.counters()
     for name in ("cnt_final_incomplete", "cnt_final_lost", "cnt_drop", "cnt_overlap", "cnt_align_overflow_e"):
         script.reg_read(counter_address(name), counters[name])
-    script.end()
-    return script
 
 
 
@@ -2159,8 +2162,8 @@ def run_head_rate():
 HELD_SPACINGS = list(range(700, 1201, 50))
 
 
-def run_held_reverse():
-    script = Script("held_reverse", "Head node 7: reverse partials of two held blocks, the newer one first")
+def held_reverse_cases(script):
+    """Reverse partials of two held blocks, the newer one first."""
     config = head_config(watchdog=300, local_wait=rm.RING_SETTINGS["local_wait"],
                          final_wait=rm.RING_SETTINGS["final_wait"])
     script.mark("held reverse: head node 7")
@@ -2193,8 +2196,6 @@ def run_held_reverse():
     counters = script.counters()
     for name in ("cnt_final_incomplete", "cnt_drop", "cnt_overlap", "cnt_final_lost"):
         script.reg_read(counter_address(name), counters[name])
-    script.end()
-    return script
 
 
 
@@ -2295,15 +2296,13 @@ def counters_bad_repeat(script):
         script.reg_read(counter_address(name), counters[name])
 
 
-def run_head_counters():
-    script = Script("head_counters", "Head node 7: cnt_final_lost and cnt_drop in three corner cases")
+def head_counters_cases(script):
+    """cnt_final_lost and cnt_drop in three corner cases."""
     counters_same_stamp(script)
     restart_core(script)
     counters_final_in_flight(script)
     restart_core(script)
     counters_bad_repeat(script)
-    script.end()
-    return script
 
 
 # The MAC speeds up this long before the bad partial's last word (ns), so that room for the bad
@@ -2902,8 +2901,7 @@ def main():
     Path(args.out).mkdir(parents=True, exist_ok=True)
     builders = [run_workload, run_first, run_head, run_replay, run_break, run_gated, run_finals, run_races, run_ports,
                 run_replay_pair, run_dup_replay, run_live_order,
-                run_first_finals, run_final_starved, run_final_port,
-                run_turn_rewrite, run_head_rate, run_held_reverse, run_head_counters, run_bad_end,
+                run_first_finals, run_turn_rewrite, run_bad_end,
                 run_cut_break, run_enable_toggle, run_align_hold, run_backlog_late, run_idle_hold,
                 run_reg_held, run_reg_reset, run_late_count, run_turn_drop, run_replay_count]
     total = 0

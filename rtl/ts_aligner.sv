@@ -559,11 +559,12 @@ module ts_aligner
       d_drop = 1'b1;
       d_count_drop = 1'b1;
     end else if (d_valid && (role == ROLE_HEAD)) begin
-      // wait for the end of the packet, then merge, drop, or pass a late partial as final
+      // drop a partial not newer than the last final at once, otherwise wait for the end of
+      // the packet, then merge, drop, or pass a late partial as final
       if (e2_final) begin
         d_drop = 1'b1;
         d_count_drop = 1'b1;
-      end else if (d_ended && !e2_after_final) begin
+      end else if (!e2_after_final) begin
         d_drop = 1'b1;
         d_count_drop = 1'b1;
       end else if (d_ended && !d_ok) begin
