@@ -145,7 +145,8 @@ module combiner
   // command acceptance
   // A MERGE with the final flag set is the head's last MERGE of a block. It also sends the sum
   // as the final, so it needs room like any stream that sends.
-  assign cmd_ready = (~active | stream_abort) & (tx_room | ((cmd_kind == KIND_MERGE) & ~cmd_final));
+  assign cmd_ready = (~active | stream_abort)
+    & (tx_room | ((cmd_kind == KIND_MERGE) & ~cmd_final));
   assign take = cmd_valid & cmd_ready;
   assign take_read = take & (cmd_kind == KIND_LOCAL);
 
@@ -402,9 +403,9 @@ module combiner
   assign rdr_next_word = to_hist ? out_count : read_word;
   assign rdr_ts = ts;
 
-  // A final that has passed its start check leaves whole, so the history does not count its
-  // block as lost. The cycle after a MERGE that sends the final is covered too, until the
-  // aligner reports its sent bit.
+  // A final from the slot that has passed its start check leaves whole, so the history does
+  // not count its block as lost. A partial passed as a final is of another block. The cycle
+  // after a MERGE that sends the final is covered too, until the aligner reports its sent bit.
   always_ff @(posedge clk) begin
     if (rst) begin
       final_tail <= 1'b0;
@@ -413,7 +414,7 @@ module combiner
     end
   end
 
-  assign final_busy = (active & final_flag & ~check_fail) | final_tail;
+  assign final_busy = (active & final_flag & use_local & ~check_fail) | final_tail;
 
   // checks
   always_ff @(posedge clk) begin
