@@ -78,14 +78,19 @@ module reg_file #(
   always_ff @(posedge clk) begin
     if (rst) begin
       ack <= 1'b0;
-      ack_rdata <= '0;
-      ack_error <= 1'b0;
     end else if (access) begin
       ack <= 1'b1;
-      ack_rdata <= read_value;
-      ack_error <= read_error;
     end else if (!req_sync) begin
       ack <= 1'b0;
+    end
+  end
+
+  // Keep the answer out of the core reset, because reg_ring loads it two reg_clk edges after
+  // ack and a reset in between would turn it into zeros.
+  always_ff @(posedge clk) begin
+    if (access && !rst) begin
+      ack_rdata <= read_value;
+      ack_error <= read_error;
     end
   end
 
