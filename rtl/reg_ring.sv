@@ -49,6 +49,8 @@ module reg_ring (
   logic        busy;
   logic [7:0]  forward_byte;
   logic        direct_now;
+  logic        out_direct;
+  logic        out_gap_due;
   logic        job;
   access_state_t access_state;
   logic [7:0]  resp_op;
@@ -95,7 +97,7 @@ module reg_ring (
   // pins, so that forwarded bytes keep the fixed two-cycle latency.
   assign pin_request = reg_in_valid && ((reg_in_data == OP_WRITE) || (reg_in_data == OP_READ));
   assign busy = (access_state == ACCESS_REQ) || (access_state == ACCESS_READY)
-    || (access_state == ACCESS_SEND) || job || !hold_empty;
+    || (access_state == ACCESS_SEND) || job || !hold_empty || out_gap_due;
 
   always_comb begin
     if (a_pos == 3'd0) begin
@@ -198,8 +200,13 @@ module reg_ring (
     end
   end
 
+  // A frame from this node (response or held) starts only after a cycle with valid at 0. A
+  // frame that arrives right behind the last byte of one is held for the same reason.
+  assign out_gap_due = reg_out_valid && !out_direct;
+
   // build the response frame
-  assign resp_start = (access_state == ACCESS_READY) && !direct_now && hold_at_frame;
+  assign resp_start = (access_state == ACCESS_READY) && !direct_now && hold_at_frame
+    && !reg_out_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -233,7 +240,7 @@ module reg_ring (
   assign hold_push = a_valid && frame_fifo && !hold_full;
   assign response_due = job || (access_state == ACCESS_REQ) || (access_state == ACCESS_READY);
   assign hold_pop = !hold_empty && !direct_now && (access_state != ACCESS_SEND)
-    && !(response_due && hold_at_frame);
+    && !(response_due && hold_at_frame) && !(hold_at_frame && reg_out_valid);
 
   always_ff @(posedge clk) begin
     if (hold_push) begin
@@ -252,6 +259,15 @@ module reg_ring (
       if (hold_pop) begin
         hold_rd <= hold_rd + 4'd1;
       end
+    end
+  end
+
+  // note a forwarded output byte
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_direct <= 1'b0;
+    end else begin
+      out_direct <= direct_now;
     end
   end
 
