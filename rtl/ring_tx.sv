@@ -102,6 +102,7 @@ module ring_tx
   logic         idle_due;
   logic         in_packet;
   logic         advance;
+  logic         moving;
   logic         load_fifo;
   logic         load_cut;
   logic         load_idle;
@@ -332,9 +333,12 @@ module ring_tx
   assign entry_sop = ring_entry[257];
   assign entry_eop = ring_entry[256];
   assign advance = ~out_valid | tx_ready;
+  assign moving = out_valid & tx_ready;
   // The count still reads one less in the last quiet cycle, so the idle header is loaded at its
-  // end and follows exactly IDLE_INTERVAL quiet cycles.
-  assign idle_due = (13'(quiet_count) + 13'd1) >= 13'(interval_ring);
+  // end and follows exactly IDLE_INTERVAL quiet cycles. In the cycle a word moves the count
+  // restarts, so only an interval of 0 lets the next idle follow at once.
+  assign idle_due = moving ? (interval_ring == 12'd0)
+    : ((13'(quiet_count) + 13'd1) >= 13'(interval_ring));
   assign load_fifo = advance & ring_entry_valid;
   assign load_cut = advance & ~ring_entry_valid & in_packet & ring_flush;
   assign load_idle = advance & ~ring_entry_valid & ~in_packet & idle_due;
