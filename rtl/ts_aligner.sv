@@ -357,8 +357,12 @@ module ts_aligner
 
   // events from the combiner, the unpack and protection_ctrl
   assign turn_take = turn & enable;
-  assign bad_end = end_valid & ~end_ok & run_valid & run_from_table
-    & (run_source != SOURCE_NONE) & (run_index == end_slot);
+
+  // An end pulse in the cycle that issues its entry names the entry before run_index has
+  // caught up, so a running entry that has already ended bad counts as a bad end as well.
+  assign bad_end = run_valid & run_from_table & (run_source != SOURCE_NONE)
+    & ((end_valid & ~end_ok & (run_index == end_slot))
+      | (entry_ended[run_index] & ~entry_ok[run_index]));
 
   // A cut-through that overflows the remote FIFO restarts from the bank. No counter records it.
   assign overflow_confirmed = rem_overflow & capture_valid & capture_confirmed;
