@@ -414,6 +414,7 @@ module bingol_urc
   logic         e_stream_abort;
   logic         e_release_remote;
   logic         e_stream_done;
+  logic         e_stream_ending;
   logic         e_stream_stale;
   logic         e_operand_first;
   logic         e_rem_push;
@@ -434,6 +435,7 @@ module bingol_urc
   logic         w_stream_abort;
   logic         w_release_remote;
   logic         w_stream_done;
+  logic         w_stream_ending;
   logic         w_stream_stale;
   logic         w_operand_first;
   logic         w_rem_push;
@@ -756,6 +758,7 @@ module bingol_urc
     .stream_abort(e_stream_abort),
     .release_remote(e_release_remote),
     .stream_done(e_stream_done),
+    .stream_ending(e_stream_ending),
     .stream_stale(e_stream_stale),
     .operand_first(e_operand_first),
     .rem_push(e_rem_push),
@@ -791,6 +794,7 @@ module bingol_urc
     .stream_abort(e_stream_abort),
     .release_remote(e_release_remote),
     .stream_done(e_stream_done),
+    .stream_ending(e_stream_ending),
     .stream_stale(e_stream_stale),
     .operand_first(e_operand_first),
     .rem_push(e_rem_push),
@@ -906,6 +910,7 @@ module bingol_urc
     .stream_abort(w_stream_abort),
     .release_remote(w_release_remote),
     .stream_done(w_stream_done),
+    .stream_ending(w_stream_ending),
     .stream_stale(w_stream_stale),
     .operand_first(w_operand_first),
     .rem_push(w_rem_push),
@@ -941,6 +946,7 @@ module bingol_urc
     .stream_abort(w_stream_abort),
     .release_remote(w_release_remote),
     .stream_done(w_stream_done),
+    .stream_ending(w_stream_ending),
     .stream_stale(w_stream_stale),
     .operand_first(w_operand_first),
     .rem_push(w_rem_push),

@@ -21,6 +21,7 @@ module combiner
   input  logic stream_abort,
   input  logic release_remote,
   output logic stream_done,
+  output logic stream_ending,
   output logic stream_stale,
   output logic operand_first,
 
@@ -189,6 +190,7 @@ module combiner
   assign end_late = end_wait & released & ~stream_abort;
   assign end_abort = stream_abort & active & ~to_hist & (started | pkt_start);
   assign merge_done = wb_valid & (out_count == LAST_WORD);
+  assign stream_ending = end_now | end_late;
 
   // stream registers
   always_ff @(posedge clk) begin

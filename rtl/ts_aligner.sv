@@ -93,6 +93,7 @@ module ts_aligner
   output logic stream_abort,
   output logic release_remote,
   input  logic stream_done,
+  input  logic stream_ending,
   input  logic stream_stale,
   input  logic operand_first,
   output logic rem_push,
@@ -144,6 +145,7 @@ module ts_aligner
   logic [TABLE_SIZE-1:0][19:0] entry_arrival;
   logic [TABLE_SIZE-1:0] entry_ended;
   logic [TABLE_SIZE-1:0] entry_ok;
+  logic [TABLE_SIZE-1:0] entry_counted;
   logic [2:0] head_ptr;
   logic [3:0] entry_count;
   logic [TABLE_SIZE-1:0] wait_vector;
@@ -190,6 +192,9 @@ module ts_aligner
   logic run_replaceable;
   logic run_head_final;
   logic run_remote_done;
+  logic run_replay;
+  logic turn_last;
+  logic pass_counted;
 
   // capture of cut-through words
   logic capture_valid;
@@ -369,8 +374,11 @@ module ts_aligner
   assign overflow_tentative = rem_overflow & capture_valid & ~capture_confirmed;
 
   assign abort_event = turn_take | bad_end | overflow_confirmed;
-  assign run_done = stream_done & run_valid;
-  assign run_stale = stream_stale & run_valid;
+
+  // A pulse from the combiner in the cycle after a turn belongs to the stream that the turn
+  // replaced, so it is ignored.
+  assign run_done = stream_done & run_valid & ~turn_last;
+  assign run_stale = stream_stale & run_valid & ~turn_last;
   assign stale_convert = run_stale & (cmd_kind == KIND_COMBINE);
   assign stale_retry = run_stale & (cmd_kind == KIND_MERGE);
   assign retry = (stale_retry | overflow_confirmed) & ~turn_take;
@@ -692,6 +700,23 @@ module ts_aligner
     end
   end
 
+  // note a replay stream and the turn
+  always_ff @(posedge clk) begin
+    if (turn_take | issue_ls) begin
+      run_replay <= 1'b1;
+    end else if (issue_table | issue_claim | issue_replace | issue_request) begin
+      run_replay <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      turn_last <= 1'b0;
+    end else begin
+      turn_last <= turn_take;
+    end
+  end
+
   // claim a MERGE for one cycle before starting it, so that a tie with the other direction
   // is seen by both sides (direction E keeps it)
   always_ff @(posedge clk) begin
@@ -807,6 +832,21 @@ module ts_aligner
       end
       entry_count <= entry_count + 4'(hdr_valid) - 4'(head_pop);
       align_full <= (entry_count + 4'(hdr_valid) - 4'(head_pop)) == 4'(TABLE_SIZE);
+    end
+  end
+
+  // Count a late or missing partial once, when its first stream starts or it is dropped, and
+  // not again when a cut-through that overflowed restarts it from the bank.
+  assign pass_counted = d_valid & (issue_table | d_drop) & (d_late | d_missing);
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < TABLE_SIZE; i++) begin
+      if (hdr_valid && (hdr_slot == 3'(i))) begin
+        entry_counted[i] <= 1'b0;
+      end else if ((pass_counted && (e2_index == 3'(i)))
+          || (stale_convert && run_from_table && (run_index == 3'(i)))) begin
+        entry_counted[i] <= 1'b1;
+      end
     end
   end
 
@@ -1101,14 +1141,16 @@ module ts_aligner
       mask_or_valid <= run_done & (cmd_kind == KIND_MERGE);
       final_sent_set <= (issue_request & req_final) | scan_close;
       sent_set <= run_start & run_own;
-      late_local <= (issue_table & d_late) | (d_valid & d_drop & d_late) | stale_convert;
-      missing_local <= (issue_table & d_missing) | (d_valid & d_drop & d_missing);
-      drop <= (d_valid & d_drop & d_count_drop) | (turn_take & run_valid & run_from_table);
+      late_local <= (pass_counted & d_late & ~entry_counted[e2_index])
+        | (stale_convert & ~entry_counted[run_index]);
+      missing_local <= pass_counted & d_missing & ~entry_counted[e2_index];
+      drop <= (d_valid & d_drop & d_count_drop)
+        | (turn_take & run_valid & run_from_table & ~stream_done & ~stream_ending);
       overlap <= d_valid & d_drop & d_count_overlap;
       final_incomplete <= run_done & run_head_final & (cmd_pass_mask != full_mask);
       align_overflow <= drop_overflow | (hdr_valid & (entry_count == 4'(TABLE_SIZE)));
       rx_err <= end_valid & ~end_ok;
-      replay <= (turn_take & first_valid) | issue_ls;
+      replay <= run_done & run_replay;
     end
   end
 
