@@ -193,6 +193,7 @@ module ts_aligner
   logic run_head_final;
   logic run_remote_done;
   logic run_replay;
+  logic run_release;
   logic turn_last;
   logic pass_counted;
 
@@ -595,8 +596,13 @@ module ts_aligner
     endcase
   end
 
-  assign release_remote = (run_source == SOURCE_NONE)
-    | (entry_ended[run_index] & entry_ok[run_index]);
+  assign release_remote = ~run_from_table | (entry_ended[run_index] & entry_ok[run_index]);
+
+  // Free the entry of a bank stream once every read is issued and the packet has ended good.
+  // The rest of the stream needs nothing from the entry, and a waiting partial then holds its
+  // slot for LOCAL_WAIT and one stream. The run no longer counts as from the table.
+  assign run_release = run_valid & run_from_table & (run_source == SOURCE_BANK) & bank_word[6]
+    & entry_ended[run_index] & entry_ok[run_index];
   assign cmd_valid = run_valid & ~run_accepted;
 
   // Mark a block sent in the cycle after its stream is issued. The combiner can take the
@@ -697,6 +703,8 @@ module ts_aligner
     end else if (stale_convert) begin
       run_own <= 1'b0;
       cmd_kind <= KIND_PASS;
+    end else if (run_release) begin
+      run_from_table <= 1'b0;
     end
   end
 
@@ -779,7 +787,7 @@ module ts_aligner
       if (run_valid && run_from_table && (run_index == 3'(i))) begin
         if (retry) begin
           state_next[i] = ENTRY_WAIT;
-        end else if (turn_take || bad_end || run_done) begin
+        end else if (turn_take || bad_end || run_done || run_release) begin
           state_next[i] = ENTRY_DONE;
         end
       end
@@ -1145,7 +1153,7 @@ module ts_aligner
         | (stale_convert & ~entry_counted[run_index]);
       missing_local <= pass_counted & d_missing & ~entry_counted[e2_index];
       drop <= (d_valid & d_drop & d_count_drop)
-        | (turn_take & run_valid & run_from_table & ~stream_done & ~stream_ending);
+        | (turn_take & run_valid & (cmd_kind != KIND_LOCAL) & ~stream_done & ~stream_ending);
       overlap <= d_valid & d_drop & d_count_overlap;
       final_incomplete <= run_done & run_head_final & (cmd_pass_mask != full_mask);
       align_overflow <= drop_overflow | (hdr_valid & (entry_count == 4'(TABLE_SIZE)));
