@@ -301,7 +301,8 @@ that each start at a ``clock_gate`` near the root.
    * - aligner and combiner
      - ``u_cg_align``
      - both aligners with their banks, both combiners
-     - ``enable`` is 1
+     - ``enable`` is 1, and until its streams have ended and its align
+       tables are empty. Sums that arrive while it is closed are discarded.
    * - history and replay
      - ``u_cg_replay``
      - ``replay_seq``

@@ -136,6 +136,7 @@ module bingol_urc
   logic gate_east;
   logic gate_west;
   logic gate_align;
+  logic align_open;
   logic gate_replay;
   logic east_clk;
   logic west_clk;
@@ -298,6 +299,7 @@ module bingol_urc
   logic         e_hdr_err;
   logic         e_drop_overflow;
   logic         e_align_full;
+  logic         e_align_busy;
   logic         e_unpack_idle;
   logic         unused_e_pkt_err;
   logic         w_hdr_valid;
@@ -316,6 +318,7 @@ module bingol_urc
   logic         w_hdr_err;
   logic         w_drop_overflow;
   logic         w_align_full;
+  logic         w_align_busy;
   logic         w_unpack_idle;
   logic         unused_w_pkt_err;
 
@@ -622,6 +625,7 @@ module bingol_urc
     .clk(east_clk),
     .rst(core_rst_unit[UNIT_UNPACK_E]),
     .clock_on(gate_east),
+    .align_on(align_open),
     .fifo_valid(rx_w_rd_valid),
     .fifo_kind(rx_w_rd_kind),
     .fifo_last(rx_w_rd_last),
@@ -654,6 +658,7 @@ module bingol_urc
     .clk(west_clk),
     .rst(core_rst_unit[UNIT_UNPACK_W]),
     .clock_on(gate_west),
+    .align_on(align_open),
     .fifo_valid(rx_e_rd_valid),
     .fifo_kind(rx_e_rd_kind),
     .fifo_last(rx_e_rd_last),
@@ -721,6 +726,7 @@ module bingol_urc
     .end_ok(e_end_ok),
     .drop_overflow(e_drop_overflow),
     .align_full(e_align_full),
+    .align_busy(e_align_busy),
     .tx_room(e_tx_room),
     .slot_ts(slot_ts),
     .slot_state(slot_state),
@@ -873,6 +879,7 @@ module bingol_urc
     .end_ok(w_end_ok),
     .drop_overflow(w_drop_overflow),
     .align_full(w_align_full),
+    .align_busy(w_align_busy),
     .tx_room(w_tx_room),
     .slot_ts(slot_ts),
     .slot_state(slot_state),
@@ -1066,6 +1073,8 @@ module bingol_urc
     .west_tx_idle(w_tx_idle),
     .east_stream_active(e_rdr_active),
     .west_stream_active(w_rdr_active),
+    .east_align_busy(e_align_busy),
+    .west_align_busy(w_align_busy),
     .role_e(role_e),
     .role_w(role_w),
     .final_here_e(final_here_e),
@@ -1092,6 +1101,7 @@ module bingol_urc
     .gate_east(gate_east),
     .gate_west(gate_west),
     .gate_align(gate_align),
+    .align_open(align_open),
     .gate_replay(gate_replay),
     .status(status),
     .cnt_break_e(cnt_break_e),

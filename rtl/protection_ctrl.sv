@@ -33,6 +33,8 @@ module protection_ctrl
   input  logic        west_tx_idle,
   input  logic        east_stream_active,
   input  logic        west_stream_active,
+  input  logic        east_align_busy,
+  input  logic        west_align_busy,
 
   output logic [1:0]  role_e,
   output logic [1:0]  role_w,
@@ -63,6 +65,7 @@ module protection_ctrl
   output logic        gate_east,
   output logic        gate_west,
   output logic        gate_align,
+  output logic        align_open,
   output logic        gate_replay,
 
   output logic [11:0] status,
@@ -116,6 +119,7 @@ module protection_ctrl
   logic        want_east;
   logic        want_west;
   logic        pending_next;
+  logic        align_want;
 
   logic [3:0]  scan_index;
   logic [3:0]  a_index;
@@ -352,6 +356,8 @@ module protection_ctrl
   end
 
   assign settling = !settle_count[4];
+  assign align_want = settling || enable || east_stream_active || west_stream_active
+    || east_align_busy || west_align_busy;
   assign want_east = enable && (!work_dir || (role_e_next == ROLE_FIRST) || final_e_next
     || (work_dir && rev_active));
   assign want_west = enable && (work_dir || (role_w_next == ROLE_FIRST) || final_w_next
@@ -366,8 +372,19 @@ module protection_ctrl
     end else begin
       gate_east <= settling || want_east || !east_unpack_idle || east_fifo_valid || !east_tx_idle;
       gate_west <= settling || want_west || !west_unpack_idle || west_fifo_valid || !west_tx_idle;
-      gate_align <= settling || enable || east_stream_active || west_stream_active;
+      gate_align <= align_want || align_open;
       gate_replay <= settling || pending_next || replay_busy;
+    end
+  end
+
+  // The unpacks pass headers to the aligners only while align_open is 1, and the aligner
+  // region then stays open for the next cycle, when the header reaches the table. A header
+  // taken while the region is stopped would be numbered in the unpack and never in the table.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      align_open <= 1'b1;
+    end else begin
+      align_open <= align_want;
     end
   end
 

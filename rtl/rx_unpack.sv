@@ -6,6 +6,7 @@ module rx_unpack
   input  logic         clk,
   input  logic         rst,
   input  logic         clock_on,
+  input  logic         align_on,
 
   input  logic         fifo_valid,
   input  logic [1:0]   fifo_kind,
@@ -89,7 +90,7 @@ module rx_unpack
       if (fifo_kind == KIND_HDR) begin
         if (blk_open) begin
           do_end = 1'b1;
-        end else if (align_full) begin
+        end else if (align_full | ~align_on) begin
           take = 1'b1;
           do_drop = 1'b1;
         end else begin
@@ -195,7 +196,7 @@ module rx_unpack
       end_valid_reg <= do_end;
       end_ok_reg <= do_end & do_end_ok;
       hdr_err_reg <= do_hdr_err;
-      drop_reg <= do_drop;
+      drop_reg <= do_drop & align_on;
       idle_reg <= ~(blk_open | dropping | end_pending | do_hdr | do_word | do_end | do_drop
         | do_hdr_err);
     end

@@ -48,6 +48,7 @@ module ts_aligner
   input  logic end_ok,
   input  logic drop_overflow,
   output logic align_full,
+  output logic align_busy,
 
   // ring_tx
   input  logic tx_room,
@@ -834,12 +835,14 @@ module ts_aligner
       head_ptr <= 3'd0;
       entry_count <= 4'd0;
       align_full <= 1'b0;
+      align_busy <= 1'b0;
     end else begin
       if (head_pop) begin
         head_ptr <= head_ptr + 3'd1;
       end
       entry_count <= entry_count + 4'(hdr_valid) - 4'(head_pop);
       align_full <= (entry_count + 4'(hdr_valid) - 4'(head_pop)) == 4'(TABLE_SIZE);
+      align_busy <= (entry_count + 4'(hdr_valid) - 4'(head_pop)) != 4'd0;
     end
   end
 
