@@ -34,6 +34,7 @@ OP_IDLE_CHECK = 0x13
 OP_RFAIL_PULSE = 0x14
 OP_REG_SUM = 0x15
 OP_REPEAT_CHECK = 0x16
+OP_REG_SEEN = 0x17
 
 # port and domain numbers
 EAST_PORT, WEST_PORT = 0, 1
@@ -49,6 +50,8 @@ RX_GHOST = 8
 RX_HEADER_ONLY = 16
 RX_GAPS = 32
 EXPECT_OPTIONAL = 1
+EXPECT_EITHER_PORT = 2
+EXPECT_SAME_PAYLOAD = 4
 LINK_NORMAL, LINK_SILENT, LINK_STOPPED, LINK_RFAIL = 0, 1, 2, 3
 DONT_CARE = 2
 
@@ -97,6 +100,7 @@ class Script:
         self.manual_keys = set()
         self.choice_count = 0
         self.free_order = {}
+        self.either_choices = set()
 
     # records
     def record(self, op, select=0, *args):
@@ -129,6 +133,10 @@ class Script:
     def reg_sum(self, first, second, expected):
         """Two registers whose values must add up to `expected`."""
         self.record(OP_REG_SUM, 0, first, second, expected)
+
+    def reg_seen(self, address, first_choice, last_choice, expected):
+        """A register plus the packets of these choices that have left must come to `expected`."""
+        self.record(OP_REG_SEEN, 0, address, first_choice, last_choice, expected)
 
     def poll(self, address, expected, mask, timeout_cycles):
         self.record(OP_POLL_REG, 0, address, expected, mask, timeout_cycles)
@@ -189,6 +197,22 @@ class Script:
             self.manual_keys.add((packet.carrier, packet.ts))
             if optional:
                 self.optional_keys.add((packet.carrier, packet.ts))
+
+    def expect_either_port(self, label, repeat_port):
+        """Each final that the model has sent so far must leave on one of the two ports.
+
+        It may leave once more on `repeat_port`, as the head's final replay sends it, and
+        never a third time. The finals may come in any order between carriers.
+        """
+        for time, _, packet in self.node.sent_log:
+            if packet.ptype != 1 or not packet.final or packet.kind == "final_again":
+                continue
+            self.choice_count += 1
+            self.either_choices.add(self.choice_count)
+            for port in (EAST_PORT, WEST_PORT, repeat_port):
+                self.manual.append((time, port, packet, self.choice_count))
+            self.manual_keys.add((packet.carrier, packet.ts))
+            self.free_order[(packet.carrier, packet.ts)] = label
 
     def end(self):
         self.record(OP_END)
@@ -362,6 +386,7 @@ class Script:
         log = [(time, port, packet, 0) for time, port, packet in self.node.sent_log
                if (packet.carrier, packet.ts) not in self.manual_keys]
         log = sorted(log + self.manual, key=lambda item: item[0])
+        previous = None
         for time, port, packet, choice in log:
             if packet.ptype != 1:
                 continue
@@ -383,11 +408,17 @@ class Script:
             label = self.free_order.get((packet.carrier, packet.ts))
             if label is not None:
                 group = self.live_group.setdefault(("free", label), self.expect_count)
-            self.record(OP_EXPECT, port, header & rm.MASK32, header >> 32,
-                        EXPECT_OPTIONAL if optional else 0, self.expect_count, group, choice)
+            flags = EXPECT_OPTIONAL if optional else 0
+            if choice in self.either_choices:
+                flags |= EXPECT_EITHER_PORT
+            if packet is previous:
+                flags |= EXPECT_SAME_PAYLOAD
+            self.record(OP_EXPECT, port, header & rm.MASK32, header >> 32, flags, self.expect_count, group, choice)
             self.expect_count += 1
-            for word in rm.payload_words(packet.data):
-                self.records.append(f"{word:064x}")
+            if packet is not previous:
+                for word in rm.payload_words(packet.data):
+                    self.records.append(f"{word:064x}")
+            previous = packet
         self.node.sent_log = []
         self.optional_windows = []
         self.manual = []
@@ -1611,6 +1642,602 @@ def run_dup_replay():
     return script
 
 
+
+# carrier order and start offset of each burst; the offsets move the bursts against the aligner's
+# slot scan, which takes one carrier a cycle
+LIVE_BURSTS = [(list(range(16)), 0), (list(range(16)), 7), (list(range(15, -1, -1)), 3),
+               (list(range(15, -1, -1)), 12), ([5, 12, 0, 9, 14, 3, 7, 10, 1, 15, 6, 11, 2, 8, 13, 4], 5),
+               ([11, 2, 8, 13, 4, 5, 12, 0, 9, 14, 3, 7, 10, 1, 15, 6], 10)]
+
+# DFE at live rate: one block every 139 cycles, 16 carriers in turn
+LIVE_SPACING = 139
+LIVE_PERIOD = rm.CARRIERS * LIVE_SPACING
+
+
+def live_dfe(script, first, periods, stamp, run_id, own):
+    """Blocks of every carrier at live rate; returns the cycle at which the last one starts."""
+    begin = first
+    for period in range(periods):
+        ts = stamp + 0x100 * period
+        for carrier in range(rm.CARRIERS):
+            begin = script.dfe(carrier, ts, seed_of(run_id, carrier, ts, own), 16,
+                               first + period * LIVE_PERIOD + carrier * LIVE_SPACING)
+    return begin
+
+
+def live_bursts(script):
+    config = dict(rm.DEFAULT_CONFIG)
+    config.update(node_index=0, ring_size=8, head_index=7, work_dir=rm.EAST, role_east=rm.CFG_FIRST,
+                  role_west=rm.CFG_MEMBER)
+    script.mark("live order: first node 0")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    own = 0
+
+    # sixteen blocks back to back per burst, in completion order on the east port
+    starts = []
+    base = 200
+    for number, (carriers, offset) in enumerate(LIVE_BURSTS):
+        ts = 0x80000 + 0x100 * number
+        for position, carrier in enumerate(carriers):
+            script.dfe(carrier, ts, seed_of(19, carrier, ts, own), 16, base + offset + position * rm.BLOCK_WORDS)
+        starts.append((number, base, carriers[0], offset))
+        base += 2400
+    script.run_model(base + 2000)
+    script.flush_expect()
+
+    script.repeat_check(EAST_PORT, 1)
+    for number, begin, carrier, offset in starts:
+        script.wait_until(begin)
+        script.mark(f"burst {number}: from c{carrier} at +{offset}")
+    script.wait_expect(30000)
+    script.repeat_check(EAST_PORT, 0)
+
+
+# (declaration phase after a block completes, break length) of each turn, in cycles
+LIVE_TURNS = [(30, 6400), (75, 7450), (118, 8500)]
+
+
+def live_turn(script):
+    """A member turned by a silent reverse port replays 16 blocks and then sends live blocks."""
+    watchdog = rm.RING_SETTINGS["watchdog"]
+    config = member_config(3, watchdog=watchdog, replay_window=4000)
+    script.mark("live order: turned member 3")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    own = 3
+
+    # the DFE runs at live rate through every turn
+    first = 200
+    steps = []
+    completion = first + rm.BLOCK_WORDS + 2 * LIVE_PERIOD
+    for phase, length in LIVE_TURNS:
+        silent = completion + phase - watchdog
+        back = silent + length
+        script.link_mode(EAST_PORT, silent, LINK_SILENT)
+        script.link_mode(EAST_PORT, back, LINK_NORMAL)
+        script.optional_between(back - 200, back + 400)
+        steps.append((phase, length, silent, back))
+        completion += ((back + 3000 - completion) // LIVE_SPACING + 1) * LIVE_SPACING
+    periods = (completion - first) // LIVE_PERIOD + 1
+    live_dfe(script, first, periods, 0x90000, 20, own)
+    script.run_model(first + periods * LIVE_PERIOD + 2000)
+    script.flush_expect()
+
+    for phase, length, silent, back in steps:
+        script.mark(f"turn at +{phase} for {length}")
+        link_change(script, EAST_PORT, silent, LINK_SILENT, EAST_PORT, silent + watchdog + 60, 1)
+        link_change(script, EAST_PORT, back, LINK_NORMAL, EAST_PORT, back + 200, 0)
+    script.wait_expect(30000)
+    script.reg_read(counter_address("cnt_replay"), script.counters()["cnt_replay"])
+
+
+
+# (silence after the last partial, break length) of each try, in cycles
+LIVE_BACKLOGS = [(1100, 5000), (1500, 5200), (3000, 5400)]
+
+
+def live_backlog(script):
+    """A member whose working port falls silent sends its backlog and then live blocks as first."""
+    watchdog = 300
+    config = member_config(3, watchdog=watchdog, replay_window=4000)
+    script.mark("live order: new first node 3")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    own = 3
+    first = 200
+    lag = 160
+
+    def completion(index):
+        return first + index * LIVE_SPACING + rm.BLOCK_WORDS
+
+    # partials for a dozen blocks, then silence, then the break
+    steps = []
+    index = rm.CARRIERS
+    for gap, length in LIVE_BACKLOGS:
+        last = index + 12
+        for block in range(index, last + 1):
+            carrier, ts = block % rm.CARRIERS, 0xA0000 + 0x100 * (block // rm.CARRIERS)
+            script.rx(WEST_PORT, carrier, ts, 0x07, seed_of(21, carrier, ts, 9), 14, completion(block) + lag)
+
+        # declare the break halfway between two completions
+        target = completion(last) + lag + gap + watchdog
+        declared = completion((target - completion(0)) // LIVE_SPACING) + LIVE_SPACING // 2
+        silent = declared - watchdog
+        back = declared + length
+        script.link_mode(WEST_PORT, silent, LINK_SILENT)
+        script.link_mode(WEST_PORT, back, LINK_NORMAL)
+        script.optional_between(back - 200, back + 400)
+        steps.append((gap, length, silent, back))
+        index = (back + 1500 - completion(0)) // LIVE_SPACING + 1
+    periods = index // rm.CARRIERS + 1
+    live_dfe(script, first, periods, 0xA0000, 21, own)
+    script.run_model(first + periods * LIVE_PERIOD + 2000)
+    script.flush_expect()
+
+    script.repeat_check(EAST_PORT, 1)
+    for gap, length, silent, back in steps:
+        script.mark(f"backlog, silent after {gap}")
+        link_change(script, WEST_PORT, silent, LINK_SILENT, WEST_PORT, silent + watchdog + 60, 1)
+        link_change(script, WEST_PORT, back, LINK_NORMAL, WEST_PORT, back + 200, 0)
+    script.wait_expect(30000)
+    script.repeat_check(EAST_PORT, 0)
+
+
+def run_live_order():
+    script = Script("live_order", "Live blocks oldest first: first node bursts, a turned member and a new first node")
+    live_bursts(script)
+    restart_core(script)
+    live_turn(script)
+    restart_core(script)
+    live_backlog(script)
+    script.end()
+    return script
+
+
+
+def first_finals_part(script, mixed):
+    config = dict(rm.DEFAULT_CONFIG)
+    config.update(node_index=0, ring_size=8, head_index=7, work_dir=rm.EAST, role_east=rm.CFG_FIRST,
+                  role_west=rm.CFG_MEMBER)
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    own = 0
+    ts = 0xB0000 + 0x1000 * mixed
+
+    # twelve finals on the working receive port, one at a time
+    if not mixed:
+        for number in range(12):
+            carrier = (5 * number) % rm.CARRIERS
+            script.rx(WEST_PORT, carrier, ts + 0x100 * number, 0xFF, seed_of(22, carrier, ts, 9), 14,
+                      200 + number * 300, final=1)
+
+    # twelve finals back to back while twelve own blocks complete, in any order between the two
+    else:
+        finals = [(carrier, ts, 0xFF, seed_of(22, carrier, ts, 9), 14, 1) for carrier in range(12)]
+        script.rx_train(WEST_PORT, finals, 200)
+        for carrier in range(12):
+            script.dfe(carrier, ts + 0x100, seed_of(22, carrier, ts + 0x100, own), 16, 200 + carrier * rm.BLOCK_WORDS)
+            script.free_order[(carrier, ts)] = "mixed"
+            script.free_order[(carrier, ts + 0x100)] = "mixed"
+    script.run_model(6000)
+    script.flush_expect()
+    script.wait_expect(30000)
+    script.reg_read(counter_address("cnt_drop"), 0)
+
+
+def run_first_finals():
+    script = Script("first_finals", "First node 0 passes finals unchanged, alone and between its own blocks")
+    script.mark("first finals: first node 0")
+    first_finals_part(script, False)
+    restart_core(script)
+    script.mark("finals between own blocks")
+    first_finals_part(script, True)
+    script.end()
+    return script
+
+
+
+# end of the three merged partials against A's FINAL_WAIT, in cycles (-200 ns to +100 ns)
+STARVED_OFFSETS = list(range(-212, 107, 29))
+
+# end of one merged partial before A's FINAL_WAIT, with A's next block 2100 cycles after completion
+KILLED_OFFSETS = [-30, -20, -10]
+
+
+def run_final_starved():
+    script = Script("final_starved", "Head node 7: a FINAL_WAIT final against merges, and a late partial after "
+                                     "a final that could not start")
+    final_wait = rm.RING_SETTINGS["final_wait"]
+    config = head_config(watchdog=300, local_wait=rm.RING_SETTINGS["local_wait"], final_wait=final_wait)
+    script.mark("final starved: head node 7")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    own = 7
+    blocks = []
+    partials = []
+    tries = []
+    base = 200
+    train_words = int(33 * RX_WORD_NS / rm.CORE_NS)
+    for number, offset in enumerate(STARVED_OFFSETS + KILLED_OFFSETS):
+        alone = (4 * number) % rm.CARRIERS
+        ts = 0xC0000 + 0x200 * number
+        killed = number >= len(STARVED_OFFSETS)
+        others = [(alone + k) % rm.CARRIERS for k in ((1,) if killed else (1, 2, 3))]
+        done = base + rm.BLOCK_WORDS
+        blocks.append((base, alone, ts))
+
+        # Block A has no partial, and its final leaves with the own bit before the next block
+        # starts. Where a MERGE still runs when the next block starts, A gets no final.
+        after = 2100 if killed else 2160
+        blocks.append((done + after, alone, ts + 0x100))
+
+        # full partials of other complete blocks that end around A's FINAL_WAIT
+        train_end = done + final_wait + offset
+        train_start = train_end - len(others) * train_words
+        for order, carrier in enumerate(others):
+            blocks.append((train_start - 400 + order * rm.BLOCK_WORDS, carrier, ts))
+            script.free_order[(carrier, ts)] = f"try {number}"
+        script.free_order[(alone, ts)] = f"try {number}"
+        partials.append((train_start, [(carrier, ts, 0x7F, seed_of(23, carrier, ts, 9), 12, 0) for carrier in others]))
+
+        # a partial of A after its next block has started: dropped, or passed as A's final
+        partials.append((done + after + 300, [(alone, ts, 0x7F, seed_of(23, alone, ts, 9), 12, 0)]))
+        tries.append((number, offset, base, killed))
+        base += 2700
+    for begin, carrier, ts in sorted(blocks):
+        script.dfe(carrier, ts, seed_of(23, carrier, ts, own), 16, begin)
+    for begin, train in sorted(partials):
+        script.rx_train(WEST_PORT, train, begin)
+    script.run_model(base + 5000)
+    script.flush_expect()
+
+    for number, offset, begin, killed in tries:
+        script.wait_until(begin)
+        script.mark(f"try {number}: {'merge' if killed else 'partials'} end {offset:+d}")
+    script.wait_expect(30000)
+    counters = script.counters()
+    for name in ("cnt_final_incomplete", "cnt_drop", "cnt_late_local", "cnt_final_lost", "cnt_overlap"):
+        script.reg_read(counter_address(name), counters[name])
+    script.end()
+    return script
+
+
+
+# offsets of each change of the final port from the model's start of the final that it aims at, in cycles
+PORT_CHANGE_OFFSETS = list(range(-6, 22, 2))
+
+
+def final_port_rfail(script, cycle, on):
+    """Set or clear rfail on the head's east receive port within one ring cycle of `cycle`."""
+    script.wait_until(cycle)
+    script.link(EAST_PORT, LINK_RFAIL if on else LINK_NORMAL)
+    script.rfail_pulse(EAST_PORT, 0, 1)
+
+
+def final_port_traffic(script, periods, first=200):
+    """Ten carriers at live rate, a full partial of each 100 to 600 ns after completion."""
+    own = 7
+    for period in range(periods):
+        ts = 0xD0000 + 0x100 * period
+        for carrier in range(10):
+            begin = script.dfe(carrier, ts, seed_of(24, carrier, ts, own), 16,
+                               first + period * LIVE_PERIOD + carrier * LIVE_SPACING)
+            lag = 106 + (period * 7 + carrier * 3) * 37 % 532
+            script.rx(WEST_PORT, carrier, ts, 0x7F, seed_of(24, carrier, ts, 9), 12, begin + rm.BLOCK_WORDS + lag)
+
+
+def final_port_changes(config):
+    """Aim each change of the final port at a final that the model starts.
+
+    rfail is set for 2 to 3.5 us, then clear for about 1.6 us.
+    """
+    trial = Script("final_port", "")
+    trial.start_model(config)
+    periods = 4 * len(PORT_CHANGE_OFFSETS) + 4
+    final_port_traffic(trial, periods)
+    trial.run_model(200 + periods * LIVE_PERIOD)
+    starts = sorted(time / rm.CORE_NS - 64 for time, _, packet in trial.node.sent_log if packet.final)
+    changes = []
+    cycle = 200 + 2 * LIVE_PERIOD
+    tries = len(PORT_CHANGE_OFFSETS)
+    for number, offset in enumerate(PORT_CHANGE_OFFSETS):
+        hold = 2130 + number * 1590 // max(tries - 1, 1)
+        for on, gap in ((True, hold), (False, 1700)):
+            aim = next(start for start in starts if start > cycle)
+            changes.append((int(aim) + offset, on, number, offset))
+            cycle = int(aim) + offset + gap
+    return changes
+
+
+def run_final_port():
+    script = Script("final_port", "Head node 7: finals across changes of the final port, with rfail from the partner")
+    config = head_config(watchdog=300, local_wait=rm.RING_SETTINGS["local_wait"],
+                         final_wait=rm.RING_SETTINGS["final_wait"], replay_window=4000, final_replay=True)
+    changes = final_port_changes(config)
+    script.mark("final port: head node 7")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    periods = (changes[-1][0] + 3000) // LIVE_PERIOD + 1
+    final_port_traffic(script, periods)
+
+    # the partner's idle packets carry rfail from the change on
+    for change, on, number, offset in changes:
+        idle = rm.Packet(0, 0, 0, ptype=0)
+        idle.rfail = 1 if on else 0
+        at = change * rm.CORE_NS + RX_LATENCY_NS + (0.0 if on else rm.RING_NS)
+        script.sim.at(at, script.node.rx_header, rm.EAST, idle)
+        script.link_mode(EAST_PORT, change, LINK_RFAIL if on else LINK_NORMAL)
+    script.run_model(200 + periods * LIVE_PERIOD + 3000)
+    script.expect_either_port("finals", WEST_PORT)
+    script.flush_expect()
+
+    for change, on, number, offset in changes:
+        if on:
+            script.wait_until(change - 50)
+            script.mark(f"try {number}: rfail at {offset:+d}")
+        final_port_rfail(script, change, on)
+    script.wait_expect(30000)
+    counters = script.counters()
+    for name in ("cnt_final_lost", "cnt_final_incomplete", "cnt_drop", "cnt_overlap"):
+        script.reg_read(counter_address(name), counters[name])
+    script.end()
+    return script
+
+
+
+# start of the next block of the oldest carrier against the declaration of the break, in cycles,
+# first with no other block in the window, then with one
+TURN_REWRITE_OFFSETS = list(range(-2, 13))
+TURN_REWRITE_ROUNDS = (False, True)
+
+
+def run_turn_rewrite():
+    script = Script("turn_rewrite", "Member node 3 turned while the oldest block of its window is rewritten")
+    watchdog = 300
+    config = member_config(3, watchdog=watchdog, replay_window=2400)
+    script.mark("turn rewrite: member node 3")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    own = 3
+    blocks = []
+    steps = []
+    declared = 3000
+    for number, (remains, offset) in enumerate((remains, offset) for remains in TURN_REWRITE_ROUNDS
+                                               for offset in TURN_REWRITE_OFFSETS):
+        carrier, other = (2 * number) % rm.CARRIERS, (2 * number + 1) % rm.CARRIERS
+        ts = 0xE0000 + 0x200 * number
+
+        # the oldest block completed 2232 cycles before its carrier's next block starts
+        rewrite = declared + offset
+        blocks.append((rewrite - 2232 - rm.BLOCK_WORDS, carrier, ts))
+        blocks.append((rewrite, carrier, ts + 0x100))
+
+        # it is replayed if it is still whole at the declaration
+        samples = rm.scale(rm.stimulus_block(seed_of(25, carrier, ts, own), 16), config["shift"])
+        replayed = rm.Packet(carrier, ts, 1 << own, 0, samples)
+        script.expect_choice(declared, WEST_PORT, [replayed], optional=True)
+
+        # another block of the window, which the turn must still replay
+        if remains:
+            blocks.append((declared - 1000 - rm.BLOCK_WORDS, other, ts))
+        silent = declared - watchdog - 4
+        back = declared + 360
+        script.link_mode(EAST_PORT, silent, LINK_SILENT)
+        script.link_mode(EAST_PORT, back, LINK_NORMAL)
+        steps.append((number, remains, offset, silent, back))
+        declared += 2800
+    for begin, carrier, ts in sorted(blocks):
+        script.dfe(carrier, ts, seed_of(25, carrier, ts, own), 16, begin)
+    script.run_model(declared + 2000)
+    script.flush_expect()
+
+    for number, remains, offset, silent, back in steps:
+        script.mark(f"try {number}: sob {offset:+d}{', one more' if remains else ''}")
+        link_change(script, EAST_PORT, silent, LINK_SILENT, EAST_PORT, silent + watchdog + 60, 1)
+        link_change(script, EAST_PORT, back, LINK_NORMAL, EAST_PORT, back + 200, 0)
+    script.wait_expect(30000)
+    script.end()
+    return script
+
+
+
+def run_head_rate():
+    script = Script("head_rate", "Head node 7 at live rate: 16 carriers with full partials, every final full")
+    config = head_config(watchdog=300, local_wait=rm.RING_SETTINGS["local_wait"],
+                         final_wait=rm.RING_SETTINGS["final_wait"])
+    script.mark("head rate: head node 7")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    own = 7
+    first = 200
+    periods = 8
+
+    # the partials of a healthy ring of eight end 750 to 950 ns after completion
+    for period in range(periods):
+        ts = 0xF0000 + 0x100 * period
+        for carrier in range(rm.CARRIERS):
+            begin = script.dfe(carrier, ts, seed_of(26, carrier, ts, own), 16,
+                               first + period * LIVE_PERIOD + carrier * LIVE_SPACING)
+            lag = 700 + (period * 5 + carrier * 7) * 29 % 210
+            script.rx(WEST_PORT, carrier, ts, 0x7F, seed_of(26, carrier, ts, 9), 12, begin + rm.BLOCK_WORDS + lag)
+
+            # the partials do not arrive in carrier order, so neither need the finals
+            script.free_order[(carrier, ts)] = "finals"
+    script.run_model(first + periods * LIVE_PERIOD + 4000)
+    script.flush_expect()
+
+    for period in range(periods):
+        script.wait_until(first + period * LIVE_PERIOD)
+        script.mark(f"period {period}")
+    script.wait_expect(30000)
+    counters = script.counters()
+    for name in ("cnt_final_incomplete", "cnt_final_lost", "cnt_drop", "cnt_overlap", "cnt_align_overflow_e"):
+        script.reg_read(counter_address(name), counters[name])
+    script.end()
+    return script
+
+
+
+# completion of block B after block A, in cycles
+HELD_SPACINGS = list(range(700, 1201, 50))
+
+
+def run_held_reverse():
+    script = Script("held_reverse", "Head node 7: reverse partials of two held blocks, the newer one first")
+    config = head_config(watchdog=300, local_wait=rm.RING_SETTINGS["local_wait"],
+                         final_wait=rm.RING_SETTINGS["final_wait"])
+    script.mark("held reverse: head node 7")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    own = 7
+    tries = []
+    base = 200
+    for number, spacing in enumerate(HELD_SPACINGS):
+        older, newer = (2 * number) % rm.CARRIERS, (2 * number + 1) % rm.CARRIERS
+        ts = 0x100000 + 0x100 * number
+
+        # A, then B, and no working partial for either
+        script.dfe(older, ts, seed_of(27, older, ts, own), 16, base)
+        begin = script.dfe(newer, ts, seed_of(27, newer, ts, own), 16, base + spacing)
+
+        # after a quiet reverse port, the partial of B and then that of A
+        train = [(carrier, ts, 0x07, seed_of(27, carrier, ts, 10), 12, 0) for carrier in (newer, older)]
+        script.rx_train(EAST_PORT, train, begin + rm.BLOCK_WORDS + 213)
+        tries.append((number, spacing, base))
+        base += spacing + 3200
+    script.run_model(base + 3000)
+    script.flush_expect()
+
+    for number, spacing, begin in tries:
+        script.wait_until(begin)
+        script.mark(f"try {number}: B {spacing} after A")
+    script.wait_expect(30000)
+    counters = script.counters()
+    for name in ("cnt_final_incomplete", "cnt_drop", "cnt_overlap", "cnt_final_lost"):
+        script.reg_read(counter_address(name), counters[name])
+    script.end()
+    return script
+
+
+
+def counters_same_stamp(script):
+    """A block closed because a partial of its own timestamp left as the final counts as lost."""
+    config = head_config(watchdog=300, local_wait=200, final_wait=900)
+    script.mark("counters: same-stamp close")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    own = 7
+
+    # the partial waits out LOCAL_WAIT while the own block is still being written, then the
+    # slot is rewritten by the next block
+    ts = 0x110000
+    for number in range(4):
+        carrier = 3 * number
+        header = script.rx(WEST_PORT, carrier, ts, 0x7F, seed_of(28, carrier, ts, 9), 12, 200 + number * 600)
+        script.dfe(carrier, ts, seed_of(28, carrier, ts, own), 16, header + 170)
+        script.dfe(carrier, ts + 0x100, seed_of(28, carrier, ts + 0x100, own), 16, header + 1500)
+    script.run_model(6000)
+    script.flush_expect()
+    script.wait_expect(30000)
+    script.wait_until(6000)
+    counters = script.counters()
+    for name in ("cnt_final_lost", "cnt_missing_local", "cnt_final_incomplete"):
+        script.reg_read(counter_address(name), counters[name])
+
+
+# FINAL_WAIT of each try, with the next block 2150 cycles after completion, and the start of
+# the block against the aligner's 16-cycle slot scan
+LOST_FINAL_TRIES = [(final_wait, phase) for final_wait in (2125, 2140) for phase in range(16)]
+
+
+def counters_final_in_flight(script):
+    """A final that leaves whole just before the next block starts does not count as lost."""
+    config = head_config(watchdog=300, local_wait=600, final_wait=LOST_FINAL_TRIES[0][0])
+    script.mark("counters: final in flight")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    own = 7
+
+    # The aligner finds an expired block on its slot scan, which reaches each carrier once in
+    # 16 cycles, so the start phase rather than FINAL_WAIT moves the final cycle by cycle.
+    steps = []
+    base = 400
+    first_choice = script.choice_count + 1
+    for number, (final_wait, phase) in enumerate(LOST_FINAL_TRIES):
+        carrier = number % rm.CARRIERS
+        ts = 0x120000 + 0x200 * number
+        begin = 16 * (base // 16 + 1) + (carrier + phase) % 16
+        done = begin + rm.BLOCK_WORDS
+        script.dfe(carrier, ts, seed_of(29, carrier, ts, own), 16, begin)
+        script.dfe(carrier, ts + 0x100, seed_of(29, carrier, ts + 0x100, own), 16, done + 2150)
+        samples = rm.scale(rm.stimulus_block(seed_of(29, carrier, ts, own), 16), config["shift"])
+        script.expect_choice(done + final_wait, EAST_PORT, [rm.Packet(carrier, ts, 1 << own, 1, samples)],
+                             optional=True)
+        steps.append((number, final_wait, begin))
+        base = done + 2150 + 200
+    last_choice = script.choice_count
+    script.run_model(base + 4000)
+    script.flush_expect()
+
+    for number, final_wait, begin in steps:
+        script.wait_until(begin - 300)
+        script.mark(f"try {number}: {final_wait}, phase {begin % 16}")
+        script.reg_write(REG_FINAL_WAIT, final_wait)
+    script.wait_expect(30000)
+
+    # every block of a try either got its final out or counts as lost
+    script.reg_seen(counter_address("cnt_final_lost"), first_choice, last_choice, len(steps))
+
+
+def counters_bad_repeat(script):
+    """A partial not newer than the last final is dropped at once and counted, also when it ends bad."""
+    config = head_config(watchdog=300, local_wait=600, final_wait=1500)
+    script.mark("counters: bad repeat")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    own = 7
+    ts = 0x130000
+    for number in range(6):
+        carrier = number
+        begin = script.dfe(carrier, ts, seed_of(30, carrier, ts, own), 16, 200 + number * 700)
+        script.rx(WEST_PORT, carrier, ts, 0x7F, seed_of(30, carrier, ts, 9), 12, begin + 120)
+
+        # the same partial again after the final, ending bad in every other try
+        flags = RX_ERROR if number % 2 == 0 else 0
+        script.rx(WEST_PORT, carrier, ts, 0x7F, seed_of(30, carrier, ts, 9), 12, begin + 500, flags=flags)
+    script.run_model(7000)
+    script.flush_expect()
+    script.wait_expect(30000)
+    script.wait_until(6000)
+    counters = script.counters()
+    for name in ("cnt_drop", "cnt_rx_err_w", "cnt_overlap"):
+        script.reg_read(counter_address(name), counters[name])
+
+
+def run_head_counters():
+    script = Script("head_counters", "Head node 7: cnt_final_lost and cnt_drop in three corner cases")
+    counters_same_stamp(script)
+    restart_core(script)
+    counters_final_in_flight(script)
+    restart_core(script)
+    counters_bad_repeat(script)
+    script.end()
+    return script
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench scripts into tests/cases/.")
     parser.add_argument("--out", default=str(Path(__file__).resolve().parent.parent / "tests" / "cases"))
@@ -1620,7 +2247,9 @@ def main():
     LISTING = args.list
     Path(args.out).mkdir(parents=True, exist_ok=True)
     builders = [run_workload, run_first, run_head, run_replay, run_break, run_gated, run_finals, run_races, run_ports,
-                run_replay_pair, run_dup_replay]
+                run_replay_pair, run_dup_replay, run_live_order,
+                run_first_finals, run_final_starved, run_final_port,
+                run_turn_rewrite, run_head_rate, run_held_reverse, run_head_counters]
     total = 0
     for builder in builders:
         script = builder()
