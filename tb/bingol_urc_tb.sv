@@ -36,6 +36,11 @@ module bingol_urc_tb;
   localparam logic [7:0] OP_REG_SUM = 8'h15;
   localparam logic [7:0] OP_REPEAT_CHECK = 8'h16;
   localparam logic [7:0] OP_REG_SEEN = 8'h17;
+  localparam logic [7:0] OP_IDLE_PRESENT = 8'h18;
+  localparam logic [7:0] OP_REG_HOLD_GAP = 8'h19;
+  localparam logic [7:0] OP_REG_READ_RESET = 8'h1A;
+  localparam logic [7:0] OP_TAG = 8'h1B;
+  localparam logic [7:0] OP_REG_TAGGED = 8'h1C;
 
   // link modes and flags
   localparam int LINK_NORMAL = 0;
@@ -49,6 +54,13 @@ module bingol_urc_tb;
   localparam int RX_IDLE_CUT = 2;
   localparam int RX_HEADER_ONLY = 16;
   localparam int RX_GAPS = 32;
+  localparam int RX_SHORT = 64;
+  localparam int RX_SOP_END = 128;
+  localparam int RX_STOP = 256;
+  localparam int RX_RFAIL_AFTER = 512;
+  localparam int READY_SLOW = 2;
+  localparam int READY_STALLS = 3;
+  localparam int READY_HOLD = 4;
 
   // clocks
   real core_period = 0.941;
@@ -400,6 +412,7 @@ module bingol_urc_tb;
     int word = 0;
     int quiet = 0;
     int gap = 0;
+    int rfail_gap = 0;
     logic [255:0] data = '0;
     logic valid = 1'b0;
     logic sop = 1'b0;
@@ -419,6 +432,10 @@ module bingol_urc_tb;
         eop <= 1'b1;
         data <= idle_word(link_mode[port] == LINK_RFAIL);
         quiet = 0;
+      end else if (busy && (current.flags & RX_STOP) != 0 && word == current.parameter_value) begin
+        // the link goes dead inside the packet, while the receive clock runs on
+        busy = 1'b0;
+        link_mode[port] = LINK_STOPPED;
       end else if (busy && gap > 0) begin
         gap--;
       end else if (busy) begin
@@ -426,12 +443,25 @@ module bingol_urc_tb;
         word++;
         valid <= 1'b1;
         data <= rx_payload(current, word - 1);
-        if (word == 32) begin
-          eop <= 1'b1;
+        if (word == 32 || ((current.flags & RX_SHORT) != 0 && word == current.parameter_value)) begin
+          eop <= (current.flags & RX_SOP_END) == 0;
+          sop <= (current.flags & RX_SOP_END) != 0;
           error <= (current.flags & RX_ERROR) != 0;
           busy = 1'b0;
+          if ((current.flags & RX_RFAIL_AFTER) != 0) rfail_gap = current.parameter_value + 1;
         end
         quiet = 0;
+      end else if (rfail_gap > 0) begin
+        // the neighbour flags a remote failure right after the packet and keeps the flag
+        rfail_gap--;
+        if (rfail_gap == 0) begin
+          link_mode[port] = LINK_RFAIL;
+          valid <= 1'b1;
+          sop <= 1'b1;
+          eop <= 1'b1;
+          data <= idle_word(1'b1);
+          quiet = 0;
+        end
       end else if (header_burst[port]) begin
         valid <= 1'b1;
         sop <= 1'b1;
@@ -505,6 +535,10 @@ module bingol_urc_tb;
 
   expect_t expected[2][$];
   int either_copies[int];
+
+  // expected packets that a counter must match, counted as they arrive
+  int tag_of[int];
+  int tag_seen[int];
   logic [255:0] payload_store[$];
   int rfail_expect[2] = '{0, 0};
   int truncation_until = 0;
@@ -588,6 +622,7 @@ module bingol_urc_tb;
       end
     end
     sums_seen[port]++;
+    if (tag_of.exists(expected[port][found].id)) tag_seen[tag_of[expected[port][found].id]]++;
     $display("  %0t ns %s tx: packet %0d ts %08h carrier %0d mask %02h final %0d as expected",
              $realtime, port_name(port), expected[port][found].id, header[55:24], header[7:4], header[15:8],
              header[2]);
@@ -676,6 +711,10 @@ module bingol_urc_tb;
     int reset_cycles = 0;
     bit reset_seen = 1'b0;
     int ready_count = 0;
+    int stall_left = 0;
+    int slow_count = 0;
+    int hold_left = 0;
+    int mode_seen = 0;
     logic ready_now;
     int ring_cycle = 0;
     int last_word = -1;
@@ -780,13 +819,62 @@ module bingol_urc_tb;
       ready_count <= ready_count + 1;
       if (tx_ready_mode[port] == 0) begin
         ready_now = 1'b1;
+      end else if (tx_ready_mode[port] == READY_SLOW) begin
+        // the slow pattern starts its period when it is set, so that a try can place its last word
+        slow_count = (mode_seen == READY_SLOW) ? slow_count + 1 : 0;
+        ready_now = (slow_count % tx_ready_period[port]) == 0;
+      end else if (tx_ready_mode[port] == READY_HOLD) begin
+        if (valid && ready && sop && data[1:0] == PTYPE_IDLE) hold_left = tx_ready_period[port];
+        ready_now = hold_left == 0;
+        if (hold_left > 0) hold_left--;
+      end else if (tx_ready_mode[port] == READY_STALLS) begin
+        ready_now = stall_left == 0;
+        if (stall_left > 0) begin
+          stall_left--;
+        end else if (mix32(ready_count) % 1000 < tx_ready_period[port]) begin
+          stall_left = 1 + mix32(ready_count + 32'h5bd1e995) % 13;
+        end
       end else begin
         ready_now = (ready_count % tx_ready_period[port]) != 0;
       end
+      mode_seen = tx_ready_mode[port];
       if (port == 0) begin
         east_tx_ready <= ready_now;
       end else begin
         west_tx_ready <= ready_now;
+      end
+    end
+  end
+
+  // An idle header is presented exactly IDLE_INTERVAL quiet ring cycles after the last word that
+  // moved, however long the MAC held the word before it.
+  int idle_present_interval[2] = '{0, 0};
+  int idle_presentations[2] = '{0, 0};
+
+  for (genvar port = 0; port < 2; port++) begin : idle_watch
+    int ring_cycle = 0;
+    int last_move = -1;
+    bit waiting = 1'b0;
+    wire [255:0] data = (port == 0) ? east_tx_data : west_tx_data;
+    wire valid = (port == 0) ? east_tx_valid : west_tx_valid;
+    wire sop = (port == 0) ? east_tx_sop : west_tx_sop;
+    wire ready = (port == 0) ? east_tx_ready : west_tx_ready;
+
+    always @(posedge ring_tx_clk) begin
+      ring_cycle++;
+      if (!ring_tx_rst_n || idle_present_interval[port] == 0 || cycle <= truncation_until) begin
+        last_move = -1;
+        waiting = 1'b0;
+      end else begin
+        if (valid && sop && data[1:0] == PTYPE_IDLE && !waiting && last_move >= 0) begin
+          idle_presentations[port]++;
+          if (ring_cycle - last_move - 1 != idle_present_interval[port]) begin
+            fail($sformatf("%s tx: idle header presented %0d ring cycles after the last word moved, IDLE_INTERVAL is %0d",
+                           port_name(port), ring_cycle - last_move - 1, idle_present_interval[port]));
+          end
+        end
+        waiting = valid && !ready;
+        if (valid && ready) last_move = ring_cycle;
       end
     end
   end
@@ -901,6 +989,85 @@ module bingol_urc_tb;
         || {passed[6], passed[5], passed[4], passed[3]} != (32'h5AC3_9600 | address)) begin
       fail($sformatf("register ring: held frame came back as %02h %02h %02h %02h%02h%02h%02h", passed[0], passed[1],
                      passed[2], passed[6], passed[5], passed[4], passed[3]));
+    end
+  endtask
+
+  // A cycle with valid at 0 ends a frame, so a held frame must not follow the response at once.
+  bit reg_frame_ends = 1'b0;
+  int reg_valid_run = 0;
+
+  always @(posedge reg_clk) begin
+    if (reg_out_valid && reg_reset_seen) begin
+      reg_valid_run++;
+      if (reg_frame_ends && reg_valid_run == 8) fail("register ring: valid stays 1 after the seventh byte of a frame");
+    end else begin
+      reg_valid_run = 0;
+    end
+  end
+
+  // a read with hop 0, then after `gap` idle cycles a frame of another node, which must leave whole after the response
+  task automatic reg_held_gap(input logic [7:0] address, input logic [7:0] op, input logic [31:0] expected,
+                              input int gap);
+    bit answered;
+    reg_bytes_t reply;
+    reg_bytes_t passed;
+    @(negedge reg_clk);
+    reg_frames_seen.delete();
+    reg_queue_frame(8'h00, 8'h02, address, 32'd0);
+    repeat (gap) reg_stream.push_back(9'h000);
+    reg_queue_frame(8'h00, 8'h82, 8'h07, 32'hC3A5_0000 | gap);
+    reg_collect(2, answered);
+    if (!answered) begin
+      fail($sformatf("register ring: %0d frames back from a read with a frame %0d cycles behind it",
+                     reg_frames_seen.size(), gap));
+      reg_frames_seen.delete();
+      return;
+    end
+    reply = reg_frames_seen[0];
+    passed = reg_frames_seen[1];
+    reg_frames_seen.delete();
+    if (reply[1] != op || reply[2] != address || {reply[6], reply[5], reply[4], reply[3]} != expected) begin
+      fail($sformatf("register ring: read of %02h with a frame %0d cycles behind answered %02h %02h %02h%02h%02h%02h",
+                     address, gap, reply[1], reply[2], reply[6], reply[5], reply[4], reply[3]));
+    end
+    if (passed[1] != 8'h82 || passed[2] != 8'h07 || {passed[6], passed[5], passed[4], passed[3]} != (32'hC3A5_0000 | gap)) begin
+      fail($sformatf("register ring: frame %0d cycles behind a read came back as %02h %02h %02h%02h%02h%02h", gap,
+                     passed[1], passed[2], passed[6], passed[5], passed[4], passed[3]));
+    end else begin
+      $display("  %0t ns register read of %02h, frame %0d cycles behind it: both back as expected", $realtime,
+               address, gap);
+    end
+  endtask
+
+  // a read whose last byte is followed `delay` ns later by a core reset is still answered, with the value
+  // from before or after the reset
+  task automatic reg_read_reset(input logic [7:0] address, input logic [7:0] op, input logic [31:0] expected,
+                                input int delay, input int hold);
+    bit answered;
+    reg_bytes_t reply;
+    @(negedge reg_clk);
+    reg_frames_seen.delete();
+    reg_queue_frame(8'h00, 8'h02, address, 32'd0);
+    wait (reg_stream.size() == 0);
+
+    // reset the core `delay` ns after the edge that drives the last byte
+    #(delay);
+    truncation_until = cycle + hold + 3000;
+    core_rst_n = 1'b0;
+    repeat (hold) @(posedge core_clk);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    reg_collect(1, answered);
+    reply = answered ? reg_frames_seen[0] : '{default: 8'h00};
+    reg_frames_seen.delete();
+    if (!answered) begin
+      fail($sformatf("register ring: no answer to the read of %02h with a core reset %0d ns after it", address, delay));
+    end else if (reply[1] != op || reply[2] != address || {reply[6], reply[5], reply[4], reply[3]} != expected) begin
+      fail($sformatf("register ring: read of %02h with a core reset %0d ns after it answered %02h %02h%02h%02h%02h",
+                     address, delay, reply[1], reply[6], reply[5], reply[4], reply[3]));
+    end else begin
+      $display("  %0t ns register read of %02h with a core reset %0d ns after it: %02h %02h%02h%02h%02h as expected",
+               $realtime, address, delay, reply[1], reply[6], reply[5], reply[4], reply[3]);
     end
   endtask
 
@@ -1196,6 +1363,36 @@ module bingol_urc_tb;
         OP_DFE_DRAIN: while (dfe_queue.size() > 0 || dfe_busy) @(posedge core_clk);
         OP_REG_HOLD: reg_held_frame(argument(entry, 0), argument(entry, 1), argument(entry, 2));
         OP_IDLE_CHECK: idle_interval[select[0]] = argument(entry, 0);
+        OP_TAG: tag_of[argument(entry, 0)] = argument(entry, 1);
+        OP_REG_TAGGED: begin
+          int seen;
+          seen = tag_seen.exists(argument(entry, 1)) ? tag_seen[argument(entry, 1)] : 0;
+          reg_read(argument(entry, 0), response, value);
+          if (argument(entry, 3) == 0 && (response != 8'h82 || value + seen != argument(entry, 2))) begin
+            fail($sformatf("register %02h reads %0d with %0d of its packets sent, expected %0d together", argument(entry, 0),
+                           value, seen, argument(entry, 2)));
+          end else if (argument(entry, 3) != 0 && (response != 8'h82 || value != seen)) begin
+            fail($sformatf("register %02h reads %0d with %0d of its packets sent, expected the same", argument(entry, 0),
+                           value, seen));
+          end else begin
+            $display("  %0t ns register %02h: %0d with %0d of its packets sent, as expected", $realtime,
+                     argument(entry, 0), value, seen);
+          end
+        end
+        OP_REG_READ_RESET: reg_read_reset(argument(entry, 0), argument(entry, 1), argument(entry, 2),
+                                          argument(entry, 3), argument(entry, 4));
+        OP_REG_HOLD_GAP: begin
+          reg_frame_ends = 1'b1;
+          reg_held_gap(argument(entry, 0), argument(entry, 1), argument(entry, 2), argument(entry, 3));
+          reg_frame_ends = 1'b0;
+        end
+        OP_IDLE_PRESENT: begin
+          if (argument(entry, 0) == 0) begin
+            $display("%0t ns: %0d idle headers checked against the last word moved on %s tx", $realtime,
+                     idle_presentations[select[0]], port_name(select[0]));
+          end
+          idle_present_interval[select[0]] = argument(entry, 0);
+        end
         OP_REPEAT_CHECK: begin
           repeat_check[select[0]] = argument(entry, 0) != 0;
           first_sent_at[select[0]].delete();
