@@ -665,6 +665,8 @@ def build_resets_script():
     script.wait_expect(40000)
     script.reg_read(counter_address("cnt_drop"), 0)
     script.reg_read(counter_address("cnt_rx_err_w"), 0)
+    restart_core(script)
+    bad_end_cases(script, BAD_END_KINDS, BAD_END_LEADS, 0x80000)
     script.end()
     return script
 
@@ -865,6 +867,14 @@ def run_replay():
         # the counter runs on across both halves
         replays += script.counters()["cnt_replay"]
         script.reg_read(counter_address("cnt_replay"), replays)
+    restart_core(script)
+    turn_drop_cases(script, TURN_TRIES, 0xE0000)
+    restart_core(script)
+    replay_count_cases(script, "turn", 0xF0000, 2)
+    restart_core(script)
+    replay_count_cases(script, "backlog", 0xF1000, 3)
+    restart_core(script)
+    final_replay_count_cases(script, 0xF2000, 4)
     script.end()
     return script
 
@@ -1148,6 +1158,10 @@ def run_gated():
     script.wait_until(back + 300)
     script.rfail(EAST_PORT, 0)
     script.wait_expect(30000)
+    restart_core(script)
+    enable_toggle_cases(script, ENABLE_GAPS, 0xA0000)
+    restart_core(script)
+    align_hold_cases(script, [644, 646, 648], 0xB0000)
     script.end()
     return script
 
@@ -1438,6 +1452,10 @@ def run_races():
     late_cases(script)
     restart_core(script)
     overflow_cases(script)
+    restart_core(script)
+    late_count_cases(script, 6, 0xD0000)
+    restart_core(script)
+    late_count_cases(script, 6, 0xD8000, missing=True)
     script.end()
     return script
 
@@ -1515,6 +1533,14 @@ def run_ports():
     script.link(WEST_PORT, LINK_NORMAL)
     script.poll(REG_STATUS, 0, 0xAF, 3000)
     script.reg_read(counter_address("cnt_break_w"), 1)
+    restart_core(script)
+    script.idle_check(EAST_PORT, 0)
+    script.idle_check(WEST_PORT, 0)
+    idle_hold_cases(script, [8, 1], list(range(1, 25)))
+    restart_core(script)
+    reg_held_cases(script)
+    restart_core(script)
+    reg_reset_cases(script)
     script.end()
     return script
 
@@ -2373,14 +2399,6 @@ def bad_end_cases(script, kinds, leads, stamp):
         script.reg_read(counter_address(name), counters[name])
 
 
-def run_bad_end():
-    script = Script("bad_end", "Member node 3: a partial that ends bad as room for its stream comes, behind a "
-                               "slow MAC")
-    bad_end_cases(script, BAD_END_KINDS, BAD_END_LEADS, 0x80000)
-    script.end()
-    return script
-
-
 # payload words of the cut partial before its link stops dead
 CUT_WORDS = list(range(0, 29, 2))
 
@@ -2512,13 +2530,6 @@ def enable_toggle_cases(script, gaps, stamp):
         script.reg_read(counter_address(name), 0)
 
 
-def run_enable_toggle():
-    script = Script("enable_toggle", "Member node 3: enable written to 0 and back to 1 three times in service")
-    enable_toggle_cases(script, ENABLE_GAPS, 0xA0000)
-    script.end()
-    return script
-
-
 def align_hold_cases(script, waits, stamp):
     """Twelve partials back to back whose local blocks never come, at LOCAL_WAIT up to 648."""
     config = member_config(3)
@@ -2542,13 +2553,6 @@ def align_hold_cases(script, waits, stamp):
         for name in ("cnt_align_overflow_e", "cnt_missing_local"):
             script.reg_read(counter_address(name), counters[name])
             script.reg_write(counter_address(name), 0)
-
-
-def run_align_hold():
-    script = Script("align_hold", "Member node 3: twelve partials one packet time apart without their local blocks")
-    align_hold_cases(script, [644, 646, 648], 0xB0000)
-    script.end()
-    return script
 
 
 # Each try is (edge carrier, sob offset, held). At the backlog part's spacing the aligner's slot
@@ -2652,33 +2656,22 @@ def idle_hold_cases(script, intervals, holds):
             script.idle_present(port, 0)
 
 
-def run_idle_hold():
-    script = Script("idle_hold", "Member node 3: idle packet spacing on a quiet link with the MAC holding ready at 0")
-    idle_hold_cases(script, [8, 1], list(range(1, 25)))
-    script.end()
-    return script
-
-
-def run_reg_held():
-    script = Script("reg_held", "Register ring: a frame held behind a response leaves as a frame of its own")
+def reg_held_cases(script):
+    """A read with hop 0 and, a few idle cycles behind it, a 7-byte frame of another node."""
     script.mark("reg held: held frames")
     script.reg_write(REG_LOCAL_WAIT, 0x1234)
     for gap in range(1, 13):
         script.reg_hold_gap(REG_ID, 0xB1C00004, gap)
         script.reg_hold_gap(REG_LOCAL_WAIT, 0x1234, gap)
         script.reg_hold_gap(0x0B, 0, gap, response=0x8F)
-    script.end()
-    return script
 
 
-def run_reg_reset():
-    script = Script("reg_reset", "Register ring: reads answered across a core reset")
+def reg_reset_cases(script):
+    """Reads of ID and of an unused address with a core reset 30 to 49 ns after the request."""
     script.mark("reg reset: reads")
     for delay in range(30, 50):
         script.reg_read_reset(REG_ID, 0xB1C00004, delay)
         script.reg_read_reset(0x0B, 0, delay, response=0x8F)
-    script.end()
-    return script
 
 
 def late_count_cases(script, rounds, stamp, missing=False):
@@ -2722,16 +2715,6 @@ def late_count_cases(script, rounds, stamp, missing=False):
             script.reg_write(counter_address(name), 0)
             script.counters()[name] = 0
     script.tx_ready(EAST_PORT, 0)
-
-
-def run_late_count():
-    script = Script("late_count", "Member node 3: late and missing partials back to back behind a stalling MAC, each "
-                                  "counted once")
-    late_count_cases(script, 6, 0xD0000)
-    restart_core(script)
-    late_count_cases(script, 6, 0xD8000, missing=True)
-    script.end()
-    return script
 
 
 # Each try is (ring cycles from the reverse partial's last word to the first idle header with
@@ -2782,13 +2765,6 @@ def turn_drop_cases(script, tries, stamp):
         script.wait_expect(base - back)
         script.reg_tagged(counter_address("cnt_drop"), tag, total=number + 1)
     script.reg_read(counter_address("cnt_break_e"), len(tries))
-
-
-def run_turn_drop():
-    script = Script("turn_drop", "Member node 3: a turn as a reverse COMBINE ends, counted in cnt_drop only if cut off")
-    turn_drop_cases(script, TURN_TRIES, 0xE0000)
-    script.end()
-    return script
 
 
 def replay_count_cases(script, route, stamp, tag):
@@ -2881,17 +2857,6 @@ def final_replay_count_cases(script, stamp, tag):
     script.reg_tagged(counter_address("cnt_replay"), tag, same=True)
 
 
-def run_replay_count():
-    script = Script("replay_count", "Member node 3: cnt_replay against the blocks that a turn or a backlog sends")
-    replay_count_cases(script, "turn", 0xF0000, 1)
-    restart_core(script)
-    replay_count_cases(script, "backlog", 0xF1000, 2)
-    restart_core(script)
-    final_replay_count_cases(script, 0xF2000, 3)
-    script.end()
-    return script
-
-
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench scripts into tests/cases/.")
     parser.add_argument("--out", default=str(Path(__file__).resolve().parent.parent / "tests" / "cases"))
@@ -2903,9 +2868,8 @@ def main():
     builders = [run_workload, run_first, run_head, run_replay, run_break, run_gated, run_finals, run_races, run_ports,
                 run_replay_pair, run_dup_replay, run_live_order,
                 run_first_finals, run_final_starved, run_final_port,
-                run_turn_rewrite, run_head_rate, run_held_reverse, run_head_counters, run_bad_end,
-                run_cut_break, run_enable_toggle, run_align_hold, run_backlog_late, run_idle_hold,
-                run_reg_held, run_reg_reset, run_late_count, run_turn_drop, run_replay_count]
+                run_turn_rewrite, run_head_rate, run_held_reverse, run_head_counters,
+                run_cut_break, run_backlog_late]
     total = 0
     for builder in builders:
         script = builder()
