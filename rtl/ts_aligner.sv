@@ -491,7 +491,7 @@ module ts_aligner
     late_block = e2_newer & ~e2_empty;
     if (d_valid && !enable) begin
       d_drop = 1'b1;
-    end else if (d_valid && ((role == ROLE_OFF) || (role == ROLE_FIRST))) begin
+    end else if (d_valid && ((role == ROLE_OFF) || (role == ROLE_FIRST)) && !e2_final) begin
       d_drop = 1'b1;
       d_count_drop = 1'b1;
     end else if (d_valid && (role == ROLE_HEAD)) begin
