@@ -205,6 +205,8 @@ module bingol_urc
   logic [31:0]  ingress_ts;
   logic [127:0] ingress_data;
   logic         ingress_drop_pulse;
+  logic         sob_next;
+  logic [3:0]   sob_next_carrier;
 
   // history slot table
   logic [15:0][31:0] slot_ts;
@@ -475,6 +477,8 @@ module bingol_urc
     .dfe_ready(dfe_ready),
     .shift(shift),
     .drop_pulse(ingress_drop_pulse),
+    .sob_next(sob_next),
+    .sob_next_carrier(sob_next_carrier),
     .ingress_valid(ingress_valid),
     .ingress_ready(ingress_ready),
     .ingress_write(ingress_write),
@@ -1052,6 +1056,10 @@ module bingol_urc
     .slot_done_time(slot_done_time),
     .slot_ts(slot_ts),
     .now(now),
+    .sob_now(ingress_valid & ingress_sob),
+    .sob_now_carrier(ingress_carrier),
+    .sob_next(sob_next),
+    .sob_next_carrier(sob_next_carrier),
     .east_unpack_idle(e_unpack_idle),
     .east_fifo_valid(rx_w_rd_valid),
     .east_tx_idle(e_tx_idle),

@@ -15,6 +15,8 @@ module local_ingress #(
 
   input  logic [2:0]            shift,
   output logic                  drop_pulse,
+  output logic                  sob_next,
+  output logic [3:0]            sob_next_carrier,
 
   output logic                  ingress_valid,
   input  logic                  ingress_ready,
@@ -80,6 +82,10 @@ module local_ingress #(
   assign mismatch = beat & ~pin_sob & block_active & (pin_carrier != block_carrier);
   assign word_beat = start | (beat & block_active & ~mismatch);
   assign orphan = beat & ~pin_sob & ~block_active & ~discarding;
+
+  // a block that starts here takes its slot in the history in the next cycle
+  assign sob_next = start;
+  assign sob_next_carrier = pin_carrier;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -24,6 +24,10 @@ module protection_ctrl
   input  logic [15:0][19:0] slot_done_time,
   input  logic [15:0][31:0] slot_ts,
   input  logic [19:0] now,
+  input  logic        sob_now,
+  input  logic [3:0]  sob_now_carrier,
+  input  logic        sob_next,
+  input  logic [3:0]  sob_next_carrier,
 
   input  logic        east_unpack_idle,
   input  logic        east_fifo_valid,
@@ -146,6 +150,11 @@ module protection_ctrl
   logic        second_ok;
   logic [3:0]  second_slot_q;
   logic [31:0] second_ts_q;
+  logic        best_rewrite;
+  logic        second_rewrite;
+  logic        best_hit;
+  logic        second_hit;
+  logic        use_best;
 
   // synchronise receive status
   sync_bits #(
@@ -454,6 +463,13 @@ module protection_ctrl
     assign slot_complete[i] = (slot_state[i] == SLOT_COMPLETE);
   end
 
+  // The combiner checks the turn stream's slot two cycles after the turn, so a slot whose next
+  // block loads in this cycle or the next is no longer held by then.
+  assign best_rewrite = (sob_now && (sob_now_carrier == pub_best_slot))
+    || (sob_next && (sob_next_carrier == pub_best_slot));
+  assign second_rewrite = (sob_now && (sob_now_carrier == pub_second_slot))
+    || (sob_next && (sob_next_carrier == pub_second_slot));
+
   always_ff @(posedge clk) begin
     if (rst) begin
       best_ok <= 1'b0;
@@ -463,18 +479,24 @@ module protection_ctrl
       second_slot_q <= '0;
       second_ts_q <= '0;
     end else begin
-      best_ok <= pub_best_valid && slot_complete[pub_best_slot];
+      best_ok <= pub_best_valid && slot_complete[pub_best_slot] && !best_rewrite;
       best_slot_q <= pub_best_slot;
       best_ts_q <= slot_ts[pub_best_slot];
-      second_ok <= pub_second_valid && slot_complete[pub_second_slot];
+      second_ok <= pub_second_valid && slot_complete[pub_second_slot] && !second_rewrite;
       second_slot_q <= pub_second_slot;
       second_ts_q <= slot_ts[pub_second_slot];
     end
   end
 
-  assign first_valid = best_ok || second_ok;
-  assign first_slot = best_ok ? best_slot_q : second_slot_q;
-  assign first_ts = best_ok ? best_ts_q : second_ts_q;
+  // A block that loads in the cycle after the turn is known only from the ingress pin flops in
+  // the turn cycle, so that one check stays after the flops.
+  assign best_hit = sob_next && (sob_next_carrier == best_slot_q);
+  assign second_hit = sob_next && (sob_next_carrier == second_slot_q);
+  assign use_best = best_ok && !best_hit;
+
+  assign first_valid = use_best || (second_ok && !second_hit);
+  assign first_slot = use_best ? best_slot_q : second_slot_q;
+  assign first_ts = use_best ? best_ts_q : second_ts_q;
 
   // collect status fields
   assign status = {gate_replay, gate_align, gate_west, gate_east,
