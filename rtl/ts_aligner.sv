@@ -25,6 +25,7 @@ module ts_aligner
   input  logic first_valid,
   input  logic [3:0] first_slot,
   input  logic [31:0] first_ts,
+  input  logic replay_busy,
   input  logic ls_valid,
   input  logic [3:0] ls_carrier,
   input  logic [31:0] ls_ts,
@@ -58,6 +59,7 @@ module ts_aligner
   input  logic [CARRIERS-1:0][19:0] slot_done_time,
   input  logic [CARRIERS-1:0][7:0] slot_head_mask,
   input  logic [CARRIERS-1:0] slot_final_sent,
+  input  logic [CARRIERS-1:0] slot_sent,
   input  logic [19:0] now,
   input  logic done_valid,
   input  logic [3:0] done_carrier,
@@ -343,6 +345,14 @@ module ts_aligner
   logic scan_learn;
   logic scan_close;
   logic [CARRIERS-1:0] live_pending;
+  logic [CARRIERS*(CARRIERS-1)/2-1:0] live_before;
+  logic [CARRIERS-1:0][CARRIERS-1:0] live_older;
+  logic [CARRIERS-1:0] live_ready;
+  logic [CARRIERS-1:0] live_oldest;
+  logic [3:0] live_pick;
+  logic scan_live;
+  logic s1_live;
+  logic s2_live;
   logic req_valid;
   logic req_final;
   logic [3:0] req_carrier;
@@ -960,15 +970,23 @@ module ts_aligner
   assign final_mode = enable & final_here & (role == ROLE_HEAD);
   assign live_mode = enable & (role == ROLE_FIRST);
 
+  // A first node reads only the slot of its oldest pending live block, so that live blocks
+  // leave in completion order.
   always_ff @(posedge clk) begin
     if (rst) begin
       scan_carrier <= 4'd0;
+      scan_live <= 1'b0;
       s1_valid <= 1'b0;
+      s1_live <= 1'b0;
       s2_valid <= 1'b0;
+      s2_live <= 1'b0;
     end else begin
-      scan_carrier <= scan_carrier + 4'd1;
+      scan_carrier <= live_mode ? live_pick : scan_carrier + 4'd1;
+      scan_live <= live_mode & (live_oldest != '0);
       s1_valid <= 1'b1;
+      s1_live <= scan_live;
       s2_valid <= s1_valid;
+      s2_live <= s1_live;
     end
   end
 
@@ -999,7 +1017,9 @@ module ts_aligner
     & (s2_full | (s2_elapsed >= final_wait))
     & ~(merge_busy & (merge_carrier == s2_carrier))
     & ~(other_merge_busy & (other_merge_carrier == s2_carrier));
-  assign live_candidate = s2_valid & live_mode & s2_complete & live_pending[s2_carrier];
+  // Live blocks wait while the replay of this direction runs, because its blocks are older.
+  assign live_candidate = s2_valid & s2_live & live_mode & s2_complete & live_pending[s2_carrier]
+    & ~replay_busy;
 
   assign scan_close = s2_valid & final_mode & s2_complete & ~s2_final_sent & s2_same_final;
 
@@ -1044,6 +1064,42 @@ module ts_aligner
         end else if (issue_request && (req_carrier == 4'(c))) begin
           live_pending[c] <= 1'b0;
         end
+      end
+    end
+  end
+
+  // Keep the completion order of every pair of slots. The bit of pair (i, j), i < j, is set
+  // while slot i holds the older block.
+  for (genvar i = 0; i < CARRIERS; i++) begin : g_live_order
+    for (genvar j = 0; j < CARRIERS; j++) begin : g_pair
+      localparam int PAIR = i * (CARRIERS - 1) - i * (i - 1) / 2 + j - i - 1;
+      if (i < j) begin : g_below
+        always_ff @(posedge clk) begin
+          if (done_valid && (done_carrier == 4'(j))) begin
+            live_before[PAIR] <= 1'b1;
+          end else if (done_valid && (done_carrier == 4'(i))) begin
+            live_before[PAIR] <= 1'b0;
+          end
+        end
+        assign live_older[i][j] = live_ready[j] & ~live_before[PAIR];
+      end else if (i > j) begin : g_above
+        localparam int MIRROR = j * (CARRIERS - 1) - j * (j - 1) / 2 + i - j - 1;
+        assign live_older[i][j] = live_ready[j] & live_before[MIRROR];
+      end else begin : g_self
+        assign live_older[i][j] = 1'b0;
+      end
+    end
+
+    // pick the oldest pending block that its slot still holds and that has not left
+    assign live_ready[i] = live_pending[i] & (slot_state[i] == SLOT_COMPLETE) & ~slot_sent[i];
+    assign live_oldest[i] = live_ready[i] & (live_older[i] == '0);
+  end
+
+  always_comb begin
+    live_pick = 4'd0;
+    for (int i = 0; i < CARRIERS; i++) begin
+      if (live_oldest[i]) begin
+        live_pick = live_pick | 4'(i);
       end
     end
   end
