@@ -14,6 +14,7 @@ module rx_unpack
   input  logic [255:0] fifo_data,
   input  logic         fifo_flush,
   output logic         fifo_rd_en,
+  input  logic         port_break,
 
   input  logic         align_full,
   output logic         hdr_valid,
@@ -70,7 +71,8 @@ module rx_unpack
 
   // decide one event per cycle
   // A header or bad header that meets an open block ends that block first and is taken in the
-  // next cycle. An end after the last word always comes one cycle after that word.
+  // next cycle. An end after the last word always comes one cycle after that word. A break
+  // declared on the port ends an open block as bad, and its remaining words are discarded.
   always_comb begin
     take = 1'b0;
     do_hdr = 1'b0;
@@ -85,6 +87,8 @@ module rx_unpack
     end else if (end_pending) begin
       do_end = 1'b1;
       do_end_ok = end_pending_ok;
+    end else if (port_break & blk_open) begin
+      do_end = 1'b1;
     end else if (fifo_valid) begin
       if (fifo_kind == KIND_HDR) begin
         if (blk_open) begin

@@ -944,8 +944,9 @@ module ts_aligner
     rem_cancel_count <= capture_held + 4'(capture_kept);
   end
 
-  // own block alone after a bad partial
-  assign replace_from_run = bad_end & run_replaceable & (role == ROLE_MEMBER);
+  // Send the own block alone after a bad partial. A node that became first while the partial
+  // was cut by the break still sends it, because the block was marked sent at issue.
+  assign replace_from_run = bad_end & run_replaceable & ((role == ROLE_MEMBER) | (role == ROLE_FIRST));
   assign replace_from_table = d_valid & d_replace;
 
   always_ff @(posedge clk) begin
