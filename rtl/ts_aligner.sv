@@ -1091,7 +1091,7 @@ module ts_aligner
       end
     end
 
-    // pick the oldest pending block that its slot still holds and that has not left
+    // pick the oldest pending block still held and unsent
     assign live_ready[i] = live_pending[i] & (slot_state[i] == SLOT_COMPLETE) & ~slot_sent[i];
     assign live_oldest[i] = live_ready[i] & (live_older[i] == '0);
   end
