@@ -666,6 +666,14 @@ def run_first():
         script.run_model(3000)
         script.flush_expect()
         script.wait_expect(20000)
+    restart_core(script)
+    script.mark("first finals: first node 0")
+    first_finals_part(script, False)
+    restart_core(script)
+    script.mark("finals between own blocks")
+    first_finals_part(script, True)
+    restart_core(script)
+    live_bursts(script)
     script.end()
     return script
 
@@ -797,6 +805,8 @@ def run_replay():
         # the counter runs on across both halves
         replays += script.counters()["cnt_replay"]
         script.reg_read(counter_address("cnt_replay"), replays)
+    restart_core(script)
+    live_turn(script)
     script.end()
     return script
 
@@ -875,6 +885,8 @@ def run_break():
         script.reg_read(counter_address(name), counters[name])
     restart_core(script)
     backlog_cases(script)
+    restart_core(script)
+    live_backlog(script)
     script.end()
     return script
 
@@ -1080,6 +1092,8 @@ def run_gated():
     script.wait_until(back + 300)
     script.rfail(EAST_PORT, 0)
     script.wait_expect(30000)
+    restart_core(script)
+    turn_rewrite_cases(script)
     script.end()
     return script
 
@@ -1787,18 +1801,6 @@ def live_backlog(script):
     script.repeat_check(EAST_PORT, 0)
 
 
-def run_live_order():
-    script = Script("live_order", "Live blocks oldest first: first node bursts, a turned member and a new first node")
-    live_bursts(script)
-    restart_core(script)
-    live_turn(script)
-    restart_core(script)
-    live_backlog(script)
-    script.end()
-    return script
-
-
-
 def first_finals_part(script, mixed):
     config = dict(rm.DEFAULT_CONFIG)
     config.update(node_index=0, ring_size=8, head_index=7, work_dir=rm.EAST, role_east=rm.CFG_FIRST,
@@ -1828,18 +1830,6 @@ def first_finals_part(script, mixed):
     script.flush_expect()
     script.wait_expect(30000)
     script.reg_read(counter_address("cnt_drop"), 0)
-
-
-def run_first_finals():
-    script = Script("first_finals", "First node 0 passes finals unchanged, alone and between its own blocks")
-    script.mark("first finals: first node 0")
-    first_finals_part(script, False)
-    restart_core(script)
-    script.mark("finals between own blocks")
-    first_finals_part(script, True)
-    script.end()
-    return script
-
 
 
 # end of the three merged partials against A's FINAL_WAIT, in cycles (-200 ns to +100 ns)
@@ -1998,8 +1988,8 @@ TURN_REWRITE_OFFSETS = list(range(-2, 13))
 TURN_REWRITE_ROUNDS = (False, True)
 
 
-def run_turn_rewrite():
-    script = Script("turn_rewrite", "Member node 3 turned while the oldest block of its window is rewritten")
+def turn_rewrite_cases(script):
+    """A member turned while the oldest block of its window is rewritten."""
     watchdog = 300
     config = member_config(3, watchdog=watchdog, replay_window=2400)
     script.mark("turn rewrite: member node 3")
@@ -2044,8 +2034,6 @@ def run_turn_rewrite():
         link_change(script, EAST_PORT, silent, LINK_SILENT, EAST_PORT, silent + watchdog + 60, 1)
         link_change(script, EAST_PORT, back, LINK_NORMAL, EAST_PORT, back + 200, 0)
     script.wait_expect(30000)
-    script.end()
-    return script
 
 
 
@@ -2247,9 +2235,8 @@ def main():
     LISTING = args.list
     Path(args.out).mkdir(parents=True, exist_ok=True)
     builders = [run_workload, run_first, run_head, run_replay, run_break, run_gated, run_finals, run_races, run_ports,
-                run_replay_pair, run_dup_replay, run_live_order,
-                run_first_finals, run_final_starved, run_final_port,
-                run_turn_rewrite, run_head_rate, run_held_reverse, run_head_counters]
+                run_replay_pair, run_dup_replay, run_final_starved, run_final_port,
+                run_head_rate, run_held_reverse, run_head_counters]
     total = 0
     for builder in builders:
         script = builder()
