@@ -35,6 +35,11 @@ OP_RFAIL_PULSE = 0x14
 OP_REG_SUM = 0x15
 OP_REPEAT_CHECK = 0x16
 OP_REG_SEEN = 0x17
+OP_IDLE_PRESENT = 0x18
+OP_REG_HOLD_GAP = 0x19
+OP_REG_READ_RESET = 0x1A
+OP_TAG = 0x1B
+OP_REG_TAGGED = 0x1C
 
 # port and domain numbers
 EAST_PORT, WEST_PORT = 0, 1
@@ -49,6 +54,13 @@ RX_IDLE_CUT = 2
 RX_GHOST = 8
 RX_HEADER_ONLY = 16
 RX_GAPS = 32
+RX_SHORT = 64
+RX_SOP_END = 128
+RX_STOP = 256
+RX_RFAIL_AFTER = 512
+READY_SLOW = 2
+READY_STALLS = 3
+READY_HOLD = 4
 EXPECT_OPTIONAL = 1
 EXPECT_EITHER_PORT = 2
 EXPECT_SAME_PAYLOAD = 4
@@ -101,6 +113,7 @@ class Script:
         self.choice_count = 0
         self.free_order = {}
         self.either_choices = set()
+        self.tags = {}
 
     # records
     def record(self, op, select=0, *args):
@@ -168,6 +181,23 @@ class Script:
     def repeat_check(self, port, on):
         """Fail on a block (carrier, ts) that leaves `port` twice as a non-final sum, while on."""
         self.record(OP_REPEAT_CHECK, port, on)
+
+    def reg_hold_gap(self, address, expected, gap, response=0x82):
+        """A read of `address`, then `gap` idle cycles and a frame of another node, which leaves whole after
+        the response, with a cycle of valid at 0 between them."""
+        self.record(OP_REG_HOLD_GAP, 0, address, response, expected, gap)
+
+    def reg_read_reset(self, address, expected, delay_ns, hold=50, response=0x82):
+        """A read of `address` with a core reset of `hold` cycles `delay_ns` after its last byte."""
+        self.record(OP_REG_READ_RESET, 0, address, response, expected, delay_ns, hold)
+
+    def reg_tagged(self, address, tag, total=0, same=False):
+        """Counter `address` and the packets sent under `tag` add up to `total`, or are equal if `same`."""
+        self.record(OP_REG_TAGGED, 0, address, tag, total, 1 if same else 0)
+
+    def idle_present(self, port, interval):
+        """Check every idle header on `port` against the last word moved; 0 turns the check off."""
+        self.record(OP_IDLE_PRESENT, port, interval)
 
     def rfail_pulse(self, port, phase_bin, bins):
         """One idle header with rfail and one without on the next ring cycle.
@@ -360,6 +390,40 @@ class Script:
         self.rx_free[port] = start + int((33 * len(blocks) + 1) * rm.RING_NS / rm.CORE_NS) + 2
         return start
 
+    def rx_burst(self, port, blocks, start):
+        """Queue sum packets back to back on `port`, each with its own ending.
+
+        Each block is (carrier, ts, mask, seed, amplitude, flags, parameter). RX_SHORT ends a
+        packet with eop on payload word `parameter`, RX_SOP_END puts sop in place of the eop,
+        and RX_ERROR sets error on the eop word. Returns the cycle of the first header and the
+        arrival of each packet's last word in ns after the script base.
+        """
+        start = max(start, self.rx_free[port])
+        receive = rm.WEST if port == WEST_PORT else rm.EAST
+        arrival = start * rm.CORE_NS + RX_LATENCY_NS
+        last_words = []
+        for carrier, ts, mask, seed, amplitude, flags, parameter in blocks:
+            header = rm.header_low(1, 0, 0, carrier, mask, 32, ts)
+            self.record(OP_RX_PACKET, port, header & rm.MASK32, header >> 32, seed, amplitude, start, flags,
+                        parameter)
+            packet = rm.Packet(carrier, ts, mask, 0, rm.stimulus_block(seed, amplitude))
+            words = parameter if flags & RX_SHORT else 32
+            good = not flags & (RX_SHORT | RX_SOP_END | RX_ERROR)
+            holder = {}
+
+            def header_event(packet=packet, holder=holder):
+                holder["entry"] = self.node.rx_header(receive, packet)
+
+            def end_event(holder=holder, good=good):
+                self.node.rx_end(holder.get("entry"), good)
+
+            self.sim.at(arrival, header_event)
+            self.sim.at(arrival + words * RX_WORD_NS, end_event)
+            last_words.append(arrival - RX_LATENCY_NS + words * RX_WORD_NS)
+            arrival += (words + 1) * RX_WORD_NS
+        self.rx_free[port] = int((arrival - RX_LATENCY_NS) / rm.CORE_NS) + 4
+        return start, last_words
+
     def rx_raw(self, port, header, start, flags=0, parameter=0, counter=None):
         """Queue a packet with any header; the model only counts `counter`."""
         start = max(start, self.rx_free[port])
@@ -377,12 +441,12 @@ class Script:
         self.inject_idles(until_cycle + 200)
         self.sim.run(until_cycle * rm.CORE_NS)
 
-    def flush_expect(self):
+    def flush_expect(self, ahead_ns=40000.0):
         """Write an EXPECT with its payload for every packet that the model sent."""
         if self.node is None:
             return
-        self.inject_idles(int((self.sim.now + 40000.0) / rm.CORE_NS))
-        self.sim.run(self.sim.now + 40000.0)
+        self.inject_idles(int((self.sim.now + ahead_ns) / rm.CORE_NS))
+        self.sim.run(self.sim.now + ahead_ns)
         log = [(time, port, packet, 0) for time, port, packet in self.node.sent_log
                if (packet.carrier, packet.ts) not in self.manual_keys]
         log = sorted(log + self.manual, key=lambda item: item[0])
@@ -393,6 +457,7 @@ class Script:
             optional = any(low <= time <= high for low, high in self.optional_windows)
             optional = optional or (packet.carrier, packet.ts) in self.optional_keys
             optional = optional or (port, packet.carrier, packet.ts) in self.optional_sends
+            optional = optional or (port, packet.carrier, packet.ts, packet.mask) in self.optional_sends
             optional = optional or packet.kind == "final_again"
             if LISTING:
                 print(f"  {self.name} expect {self.expect_count:3d} at {time / rm.CORE_NS:7.0f} "
@@ -419,6 +484,9 @@ class Script:
                 for word in rm.payload_words(packet.data):
                     self.records.append(f"{word:064x}")
             previous = packet
+            tag = self.tags.get((port, packet.carrier, packet.ts, packet.mask))
+            if tag is not None:
+                self.record(OP_TAG, 0, self.expect_count - 1, tag)
         self.node.sent_log = []
         self.optional_windows = []
         self.manual = []
@@ -2226,6 +2294,592 @@ def run_head_counters():
     return script
 
 
+# The MAC speeds up this long before the bad partial's last word (ns), so that room for the bad
+# partial's stream comes in the cycle in which its end arrives. Whether it does depends on the
+# phase of the ring clocks against core_clk, which moves from try to try, so each lead is tried
+# three times.
+BAD_END_LEADS = [lead / 2 for lead in range(264, 268)] * 3
+BAD_END_KINDS = [("error", RX_ERROR, 0, "work"), ("short", RX_SHORT, 31, "work"), ("sop", RX_SOP_END, 0, "work"),
+                 ("reverse", RX_ERROR, 0, "reverse")]
+
+
+def bad_end_cases(script, kinds, leads, stamp):
+    """Three good partials fill the packet buffer of a slow MAC, then a bad one and four good ones."""
+    config = member_config(3)
+    script.mark("bad end: member node 3")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    own = 3
+    steps = []
+    base = 200
+    number = 0
+    for name, flags, parameter, route in kinds:
+        rx = WEST_PORT if route == "work" else EAST_PORT
+        tx = EAST_PORT if route == "work" else WEST_PORT
+        mask = 0x07 if route == "work" else 0xF0
+        for lead in leads:
+            ts = stamp + 0x100 * number
+            carriers = range(8 * (number % 2), 8 * (number % 2) + 8)
+            number += 1
+
+            # eight own blocks, complete before their partials
+            for order, carrier in enumerate(carriers):
+                script.dfe(carrier, ts, seed_of(20, carrier, ts, own), 16, base + order * rm.BLOCK_WORDS)
+
+            # partials back to back, the fourth ending bad
+            train = []
+            for order, carrier in enumerate(carriers):
+                bad = order == 3
+                train.append((carrier, ts, mask, seed_of(20, carrier, ts, 9), 14, flags if bad else 0,
+                              parameter if bad else 0))
+            first, last_words = script.rx_burst(rx, train, base + 8 * rm.BLOCK_WORDS + 150)
+
+            # the bad partial's own block may go out alone, and the later partials in any order
+            script.optional_keys.add((carriers[3], ts))
+            for carrier in carriers[3:]:
+                script.free_order[(carrier, ts)] = f"bad end {number}"
+            slow = base + 8 * rm.BLOCK_WORDS
+            fast = int(round((last_words[3] - lead) / rm.CORE_NS))
+            steps.append((name, lead, tx, slow, fast))
+
+            # The next try's own blocks go to the other eight slots while this try drains. The odd
+            # spacing moves the clock phases by a different amount at each try.
+            base = first + 1497 - 8 * rm.BLOCK_WORDS - 150
+    script.run_model(base + 3000)
+    script.flush_expect()
+
+    for name, lead, tx, slow, fast in steps:
+        script.wait_until(slow)
+        script.mark(f"bad end {name}: {lead:g} ns")
+        script.tx_ready(tx, READY_SLOW, 14)
+        script.wait_until(fast)
+        script.tx_ready(tx, 0)
+    script.wait_expect(20000)
+    counters = script.counters()
+    for name in ("cnt_rx_err_e", "cnt_rx_err_w"):
+        script.reg_read(counter_address(name), counters[name])
+
+
+def run_bad_end():
+    script = Script("bad_end", "Member node 3: a partial that ends bad as room for its stream comes, behind a "
+                               "slow MAC")
+    bad_end_cases(script, BAD_END_KINDS, BAD_END_LEADS, 0x80000)
+    script.end()
+    return script
+
+
+# payload words of the cut partial before its link stops dead
+CUT_WORDS = list(range(0, 29, 2))
+
+
+def cut_break_cases(script, words_list, stamp):
+    """The working link goes dead inside a partial, and WATCHDOG declares the break."""
+    watchdog = 300
+    config = member_config(3, watchdog=watchdog, replay_window=800)
+    script.mark("cut break: member node 3")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    script.repeat_check(EAST_PORT, 1)
+    own = 3
+    spacing = 138
+    base = 200
+    for number, words in enumerate(words_list):
+        ts = stamp + 0x100 * number
+        carriers = [(8 * number + order) % 16 for order in range(8)]
+
+        # blocks at live rate, the first two combined with their partials
+        headers = []
+        for order, carrier in enumerate(carriers):
+            begin = script.dfe(carrier, ts, seed_of(21, carrier, ts, own), 16, base + order * spacing)
+            if order < 3:
+                headers.append(script.rx(WEST_PORT, carrier, ts, 0x07, seed_of(21, carrier, ts, 9), 14,
+                                         begin + rm.BLOCK_WORDS + 60, flags=RX_STOP if order == 2 else 0,
+                                         parameter=words, cut_after=watchdog if order == 2 else None))
+
+        # The third partial stops after `words` payload words and ends bad at the declaration. Its
+        # own block leaves alone or with the backlog, in either order.
+        cut = headers[2]
+        script.link_mode(WEST_PORT, cut, LINK_STOPPED)
+        restart = base + 8 * spacing + 300
+        script.link_mode(WEST_PORT, restart, LINK_NORMAL)
+        for carrier in carriers[2:5]:
+            script.free_order[(carrier, ts)] = f"cut {number}"
+        script.run_model(restart)
+
+        # the model sends the first two combined, three blocks alone or in the backlog and three live
+        sent = sorted((packet.carrier, packet.mask) for _, port, packet in script.node.sent_log
+                      if packet.ptype == 1 and packet.ts == ts and port == EAST_PORT)
+        wanted = sorted([(carrier, 0x0F) for carrier in carriers[:2]] + [(carrier, 0x08) for carrier in carriers[2:]])
+        if sent != wanted:
+            raise SystemExit(f"cut break try {number}: the model sends {sent}")
+        script.flush_expect(ahead_ns=0.0)
+
+        # every block of the try must leave before the link comes back
+        script.wait_until(cut)
+        script.mark(f"cut after {words} words")
+        script.rfail(WEST_PORT, DONT_CARE)
+        script.wait_until(cut + watchdog + 60)
+        script.rfail(WEST_PORT, 1)
+        script.wait_expect(restart - cut - watchdog - 80)
+        link_change(script, WEST_PORT, restart, LINK_NORMAL, WEST_PORT, restart + 200, 0)
+        base = restart + 400
+    script.repeat_check(EAST_PORT, 0)
+    counters = script.counters()
+    for name in ("cnt_rx_err_w", "cnt_break_w"):
+        script.reg_read(counter_address(name), counters[name])
+
+
+def run_cut_break():
+    script = Script("cut_break", "Member node 3: a break declared with a partial in progress on the working port")
+    cut_break_cases(script, CUT_WORDS, 0x90000)
+    script.end()
+    return script
+
+
+# cycles that the bench takes from the start of a RING write to the new enable
+ENABLE_WRITE_CYCLES = 111
+
+# how long enable stays at 0 in each of three turns (cycles)
+ENABLE_GAPS = [531, 1063, 1594]
+
+
+def enable_toggle_cases(script, gaps, stamp):
+    """A member at live rate with enable written to 0 and back to 1 in service."""
+    config = member_config(3)
+    script.mark("enable toggle: member node 3")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    own = 3
+    spacing = 138
+    settle = 150
+    ring_on = ring_register(3, 8, 7, rm.EAST, rm.CFG_MEMBER, rm.CFG_MEMBER)
+    ring_off = ring_register(3, 8, 7, rm.EAST, rm.CFG_MEMBER, rm.CFG_MEMBER, enable=0)
+
+    # turns of enable, each followed by 1.9 us of service
+    turns = []
+    at = 1500
+    for gap in gaps:
+        turns.append((at, at + gap))
+        at += gap + 2000
+    finish = at
+
+    def set_enable(value):
+        script.node.cfg["enable"] = value
+        script.node.update_roles()
+
+    for off, on in turns:
+        script.sim.at((off + ENABLE_WRITE_CYCLES) * rm.CORE_NS, set_enable, 0)
+        script.sim.at((on + ENABLE_WRITE_CYCLES) * rm.CORE_NS, set_enable, 1)
+    changes = [cycle + ENABLE_WRITE_CYCLES for turn in turns for cycle in turn]
+
+    # blocks at live rate with a partial each; one near a change of enable may or may not combine
+    for number in range((finish - 200) // spacing):
+        carrier = number % 16
+        ts = stamp + 0x100 * (number // 16)
+        begin = script.dfe(carrier, ts, seed_of(22, carrier, ts, own), 16, 200 + number * spacing)
+        header = script.rx(WEST_PORT, carrier, ts, 0x07, seed_of(22, carrier, ts, 9), 14, begin + rm.BLOCK_WORDS + 60)
+        if any(abs(header - change) < settle for change in changes):
+            script.optional_keys.add((carrier, ts))
+    script.run_model(finish + 1000)
+    script.flush_expect()
+
+    # write SHIFT with enable at 0, as the interface asks, with the value that it holds
+    for number, (off, on) in enumerate(turns):
+        script.wait_until(off)
+        script.mark(f"enable 0 for {on - off} cycles")
+        script.record(OP_REG_WRITE, 0, REG_RING, ring_off)
+        script.reg_write(REG_SHIFT, config["shift"])
+        script.wait_until(on)
+        script.mark("enable 1")
+        script.record(OP_REG_WRITE, 0, REG_RING, ring_on)
+    script.wait_expect(20000)
+    for name in ("cnt_align_overflow_e", "cnt_late_local", "cnt_missing_local"):
+        script.reg_read(counter_address(name), 0)
+
+
+def run_enable_toggle():
+    script = Script("enable_toggle", "Member node 3: enable written to 0 and back to 1 three times in service")
+    enable_toggle_cases(script, ENABLE_GAPS, 0xA0000)
+    script.end()
+    return script
+
+
+def align_hold_cases(script, waits, stamp):
+    """Twelve partials back to back whose local blocks never come, at LOCAL_WAIT up to 648."""
+    config = member_config(3)
+    script.mark("align hold: member node 3")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    base = 200
+    for number, wait in enumerate(waits):
+        ts = stamp + 0x100 * number
+        script.drain()
+        script.mark(f"LOCAL_WAIT {wait}")
+        script.reg_write(REG_LOCAL_WAIT, wait)
+        script.start_model(dict(script.node.cfg))
+        train = [(carrier, ts, 0x07, seed_of(23, carrier, ts, 9), 14, 0, 0) for carrier in range(12)]
+        script.rx_burst(WEST_PORT, train, base)
+        script.run_model(base + 12 * 90 + wait + 2000)
+        script.flush_expect()
+        script.wait_expect(20000)
+        counters = script.counters()
+        for name in ("cnt_align_overflow_e", "cnt_missing_local"):
+            script.reg_read(counter_address(name), counters[name])
+            script.reg_write(counter_address(name), 0)
+
+
+def run_align_hold():
+    script = Script("align_hold", "Member node 3: twelve partials one packet time apart without their local blocks")
+    align_hold_cases(script, [644, 646, 648], 0xB0000)
+    script.end()
+    return script
+
+
+# Each try is (edge carrier, sob offset, held). At the backlog part's spacing the aligner's slot
+# scan issues the live request of carrier c at about D + 8 + c, so carriers 8 to 11 put it at
+# D + 16 to D + 19, after the sequencer's load at D + 21 has read the sent bit. A held try keeps
+# the east port off over the declaration with a COMBINE waiting for room, so that the live
+# request and the backlog offer both wait for the combiner.
+BACKLOG_LATE_TRIES = ([(carrier, offset, False) for carrier in (8, 9, 10, 11) for offset in range(240, 248)]
+                      + [(0, offset, True) for offset in range(241, 246)] * 3)
+
+
+def backlog_late_cases(script, tries, stamp):
+    """A block that completes as the break is declared leaves once, with a late or held live request."""
+    watchdog = 300
+    config = member_config(3, watchdog=watchdog, replay_window=800)
+    script.mark("backlog late: member node 3")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    own = 3
+    steps = []
+    base = 206
+    for number, (edge, offset, held) in enumerate(tries):
+        ts = stamp + 0x100 * number
+        combined = [(edge + order) % 16 for order in range(5, 8 if held else 7)]
+        after = (edge + 9) % 16
+
+        # blocks combined as a member before the break, the third of a held try waiting for room
+        for order, carrier in enumerate(combined):
+            begin = script.dfe(carrier, ts, seed_of(24, carrier, ts, own), 16, base + order * 130)
+            script.rx(WEST_PORT, carrier, ts, 0x07, seed_of(24, carrier, ts, 9), 14, begin + 100)
+
+        # the edge block, with no partial, then a live block
+        silent = base + 500
+        script.dfe(edge, ts, seed_of(24, edge, ts, own), 16, silent + offset)
+        script.dfe(after, ts, seed_of(24, after, ts, own), 16, silent + watchdog + 300)
+        back = silent + watchdog + 560
+        script.link_mode(WEST_PORT, silent, LINK_SILENT)
+        script.link_mode(WEST_PORT, back, LINK_NORMAL)
+        steps.append((number, edge, offset, held, ts, base, silent, back, combined + [edge, after]))
+
+        # keep the tries a multiple of the 16-cycle slot scan apart
+        base = back + 400
+    script.run_model(base + 2000)
+
+    # the model sends every block of a try once, on the east port
+    for number, edge, offset, held, ts, *_, blocks in steps:
+        sent = sorted((packet.carrier, port) for _, port, packet in script.node.sent_log
+                      if packet.ptype == 1 and packet.ts == ts)
+        if sent != sorted((carrier, EAST_PORT) for carrier in blocks):
+            raise SystemExit(f"backlog late try {number}: the model sends {sent}")
+    script.flush_expect()
+
+    script.repeat_check(EAST_PORT, 1)
+    for number, edge, offset, held, ts, base, silent, back, _ in steps:
+        script.wait_until(base)
+        script.mark(f"late {number}: c{edge} sob {offset}{' held' if held else ''}")
+        if held:
+            script.tx_ready(EAST_PORT, 1, 1)
+        link_change(script, WEST_PORT, silent, LINK_SILENT, WEST_PORT, silent + watchdog + 60, 1)
+        if held:
+            script.wait_until(silent + watchdog + 250)
+            script.tx_ready(EAST_PORT, 0)
+        link_change(script, WEST_PORT, back, LINK_NORMAL, WEST_PORT, back + 200, 0)
+    script.wait_expect(30000)
+    script.repeat_check(EAST_PORT, 0)
+    script.reg_read(counter_address("cnt_break_w"), len(steps))
+
+
+def run_backlog_late():
+    script = Script("backlog_late", "Member node 3: a block completing as the break is declared, with a late live "
+                                    "request or a busy combiner")
+    backlog_late_cases(script, BACKLOG_LATE_TRIES, 0xC0000)
+    script.end()
+    return script
+
+
+def idle_hold_cases(script, intervals, holds):
+    """Idle headers on a quiet link while the MAC holds ready at 0 after each one."""
+    config = member_config(3, idle_interval=intervals[0])
+    script.mark("idle hold: member node 3")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    for interval in intervals:
+        script.reg_write(REG_IDLE, interval)
+        script.wait(200)
+        for port in (EAST_PORT, WEST_PORT):
+            script.idle_present(port, interval)
+
+        # ready stays 1, then drops for `hold` ring cycles after each idle header that moves
+        script.mark(f"IDLE_INTERVAL {interval}")
+        script.wait(300)
+        for hold in holds:
+            script.mark(f"ready 0 for {hold} ring cycles")
+            for port in (EAST_PORT, WEST_PORT):
+                script.tx_ready(port, READY_HOLD, hold)
+            script.wait(40 * (interval + hold + 2))
+        for port in (EAST_PORT, WEST_PORT):
+            script.tx_ready(port, 0)
+            script.idle_present(port, 0)
+
+
+def run_idle_hold():
+    script = Script("idle_hold", "Member node 3: idle packet spacing on a quiet link with the MAC holding ready at 0")
+    idle_hold_cases(script, [8, 1], list(range(1, 25)))
+    script.end()
+    return script
+
+
+def run_reg_held():
+    script = Script("reg_held", "Register ring: a frame held behind a response leaves as a frame of its own")
+    script.mark("reg held: held frames")
+    script.reg_write(REG_LOCAL_WAIT, 0x1234)
+    for gap in range(1, 13):
+        script.reg_hold_gap(REG_ID, 0xB1C00004, gap)
+        script.reg_hold_gap(REG_LOCAL_WAIT, 0x1234, gap)
+        script.reg_hold_gap(0x0B, 0, gap, response=0x8F)
+    script.end()
+    return script
+
+
+def run_reg_reset():
+    script = Script("reg_reset", "Register ring: reads answered across a core reset")
+    script.mark("reg reset: reads")
+    for delay in range(30, 50):
+        script.reg_read_reset(REG_ID, 0xB1C00004, delay)
+        script.reg_read_reset(0x0B, 0, delay, response=0x8F)
+    script.end()
+    return script
+
+
+def late_count_cases(script, rounds, stamp, missing=False):
+    """Late partials back to back behind a stalling MAC, each counted once in cnt_late_local.
+
+    With `missing`, the slots hold no block and LOCAL_WAIT is 0, so that every partial passes
+    at its header and counts in cnt_missing_local.
+    """
+    config = member_config(3, local_wait=0 if missing else 600)
+    script.mark(f"{'missing' if missing else 'late'} count: member node 3")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    own = 3
+    base = 200
+
+    # the east MAC stalls about 20% of its cycles, in runs of 1 to 13
+    script.tx_ready(EAST_PORT, READY_STALLS, 36)
+    for number in range(rounds):
+        ts = stamp + 0x200 * number
+
+        # the next block of every carrier starts before the partials of the old ones arrive
+        for carrier in range(16 if not missing else 0):
+            script.dfe(carrier, ts, seed_of(25, carrier, ts, own), 16, base + carrier * rm.BLOCK_WORDS)
+        for carrier in range(16 if not missing else 0):
+            script.dfe(carrier, ts + 0x100, seed_of(25, carrier, ts + 0x100, own), 16,
+                       base + (16 + carrier) * rm.BLOCK_WORDS)
+        train = [(carrier, ts, 0x07, seed_of(25, carrier, ts, 9), 14, 0, 0) for carrier in range(16)]
+        first, _ = script.rx_burst(WEST_PORT, train, base + 31 * rm.BLOCK_WORDS + 20)
+        base = first + 16 * 90 + 1500
+        script.run_model(base)
+        counted = dict(script.counters())
+        script.flush_expect(ahead_ns=0.0)
+
+        # read and clear the counters after each round of 16 partials
+        script.wait_until(first)
+        script.mark(f"count round {number}")
+        script.wait_expect(base - first)
+        for name in ("cnt_late_local", "cnt_missing_local", "cnt_align_overflow_e"):
+            script.reg_read(counter_address(name), counted.get(name, 0))
+            script.reg_write(counter_address(name), 0)
+            script.counters()[name] = 0
+    script.tx_ready(EAST_PORT, 0)
+
+
+def run_late_count():
+    script = Script("late_count", "Member node 3: late and missing partials back to back behind a stalling MAC, each "
+                                  "counted once")
+    late_count_cases(script, 6, 0xD0000)
+    restart_core(script)
+    late_count_cases(script, 6, 0xD8000, missing=True)
+    script.end()
+    return script
+
+
+# Each try is (ring cycles from the reverse partial's last word to the first idle header with
+# rfail, cycles added to the partial's start). The turn then falls from a few cycles before the
+# COMBINE's end to a few after it, at six phases of the receive clock.
+TURN_TRIES = [(gap, shift) for shift in range(6) for gap in (1, 2, 3)]
+
+
+def turn_drop_cases(script, tries, stamp):
+    """A turn just after a reverse COMBINE: cnt_drop counts it only if its packet does not leave."""
+    window = 600
+    config = member_config(3, replay_window=window)
+    script.mark("turn drop: member node 3")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    own = 3
+    tag = 1
+    combined = 0xF0 | 1 << own
+    base = 200
+    for number, (gap, shift) in enumerate(tries):
+        carrier = number % 16
+        ts = stamp + 0x100 * number
+        begin = script.dfe(carrier, ts, seed_of(26, carrier, ts, own), 16, base)
+        header = script.rx(EAST_PORT, carrier, ts, 0xF0, seed_of(26, carrier, ts, 10), 14, begin + 160 + shift,
+                           flags=RX_RFAIL_AFTER, parameter=gap)
+
+        # the neighbour's first idle header with rfail, and the link back without it
+        flagged = header + int((33 + gap) * RX_WORD_NS / rm.CORE_NS)
+        idle = rm.Packet(0, 0, 0, ptype=0)
+        idle.rfail = 1
+        script.sim.at(flagged * rm.CORE_NS + RX_LATENCY_NS, script.node.rx_header, rm.EAST, idle)
+        script.link_mode(EAST_PORT, flagged + 1, LINK_RFAIL)
+        back = flagged + 1200
+        script.link_mode(EAST_PORT, back, LINK_NORMAL)
+
+        # The COMBINE leaves if its packet was whole when the turn came, and the replay of the
+        # block follows it. cnt_drop and the COMBINEs sent add up to the tries.
+        script.optional_sends.add((WEST_PORT, carrier, ts, combined))
+        script.tags[(WEST_PORT, carrier, ts, combined)] = tag
+        base = back + window
+        script.run_model(base)
+        script.flush_expect(ahead_ns=0.0)
+
+        script.wait_until(header)
+        script.mark(f"rfail {gap} ring cycles after")
+        link_change(script, EAST_PORT, back, LINK_NORMAL)
+        script.wait_expect(base - back)
+        script.reg_tagged(counter_address("cnt_drop"), tag, total=number + 1)
+    script.reg_read(counter_address("cnt_break_e"), len(tries))
+
+
+def run_turn_drop():
+    script = Script("turn_drop", "Member node 3: a turn as a reverse COMBINE ends, counted in cnt_drop only if cut off")
+    turn_drop_cases(script, TURN_TRIES, 0xE0000)
+    script.end()
+    return script
+
+
+def replay_count_cases(script, route, stamp, tag):
+    """A turn or a backlog, with a DFE burst after the declaration that rewrites the slots being replayed."""
+    watchdog = 300
+    config = member_config(3, watchdog=watchdog, replay_window=2500)
+    script.mark(f"replay count: {route}")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    own = 3
+    spacing = 138
+    base = 200
+    rx_broken = EAST_PORT if route == "turn" else WEST_PORT
+    tx_sent = WEST_PORT if route == "turn" else EAST_PORT
+
+    # sixteen blocks at live rate, none of them sent
+    for carrier in range(16):
+        script.dfe(carrier, stamp, seed_of(27, carrier, stamp, own), 16, base + carrier * spacing)
+    silent = base + 16 * spacing - 200
+    declared = silent + watchdog
+    back = silent + 3500
+    script.link_mode(rx_broken, silent, LINK_SILENT)
+    script.link_mode(rx_broken, back, LINK_NORMAL)
+
+    # the next block of every carrier, back to back from just after the declaration, sent live in
+    # the order in which the slot scan finds them
+    script.free_live_order = True
+    for carrier in range(16):
+        script.dfe(carrier, stamp + 0x100, seed_of(27, carrier, stamp + 0x100, own), 16,
+                   declared + 60 + carrier * rm.BLOCK_WORDS)
+    script.run_model(back + 2000)
+
+    # A replayed block leaves if its stream starts before the burst rewrites its slot, and
+    # cnt_replay must count exactly the blocks that leave.
+    for carrier in range(16):
+        samples = rm.scale(rm.stimulus_block(seed_of(27, carrier, stamp, own), 16), config["shift"])
+        packet = rm.Packet(carrier, stamp, 1 << own, 0, samples)
+        script.expect_choice(declared + carrier, tx_sent, [packet], optional=True)
+        script.tags[(tx_sent, carrier, stamp, 1 << own)] = tag
+    script.flush_expect()
+
+    link_change(script, rx_broken, silent, LINK_SILENT, rx_broken, silent + watchdog + 60, 1)
+    link_change(script, rx_broken, back, LINK_NORMAL, rx_broken, back + 200, 0)
+    script.wait_expect(20000)
+    script.reg_tagged(counter_address("cnt_replay"), tag, same=True)
+
+
+def final_replay_count_cases(script, stamp, tag):
+    """A head of a ring of one whose final port moves, with a DFE burst that rewrites the slots being replayed."""
+    watchdog = 300
+    config = head_config(node_index=0, ring_size=1, head_index=0, watchdog=watchdog, replay_window=2500,
+                         final_replay=True)
+    script.mark("replay count: head finals")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    own = 0
+    spacing = 138
+    base = 200
+
+    # every block leaves as a final on the east port as it completes
+    done = []
+    for carrier in range(16):
+        begin = script.dfe(carrier, stamp, seed_of(27, carrier, stamp, own), 16, base + carrier * spacing)
+        done.append(begin + rm.BLOCK_WORDS + 3)
+    silent = base + 16 * spacing - 200
+    declared = silent + watchdog
+    back = silent + 3500
+    script.link_mode(EAST_PORT, silent, LINK_SILENT)
+    script.link_mode(EAST_PORT, back, LINK_NORMAL)
+    for carrier in range(16):
+        script.dfe(carrier, stamp + 0x100, seed_of(27, carrier, stamp + 0x100, own), 16,
+                   declared + 60 + carrier * rm.BLOCK_WORDS)
+        script.free_order[(carrier, stamp + 0x100)] = "finals after the burst"
+    script.run_model(back + 2000)
+
+    # each final leaves on the east port, and again on the west port if its slot still holds it
+    for carrier in range(16):
+        samples = rm.scale(rm.stimulus_block(seed_of(27, carrier, stamp, own), 16), config["shift"])
+        final = rm.Packet(carrier, stamp, 1 << own, 1, samples)
+        script.expect_choice(done[carrier], EAST_PORT, [final])
+        script.expect_choice(declared + carrier, WEST_PORT, [final], optional=True)
+        script.tags[(WEST_PORT, carrier, stamp, 1 << own)] = tag
+    script.flush_expect()
+
+    link_change(script, EAST_PORT, silent, LINK_SILENT, EAST_PORT, silent + watchdog + 60, 1)
+    link_change(script, EAST_PORT, back, LINK_NORMAL, EAST_PORT, back + 200, 0)
+    script.wait_expect(20000)
+    script.reg_tagged(counter_address("cnt_replay"), tag, same=True)
+
+
+def run_replay_count():
+    script = Script("replay_count", "Member node 3: cnt_replay against the blocks that a turn or a backlog sends")
+    replay_count_cases(script, "turn", 0xF0000, 1)
+    restart_core(script)
+    replay_count_cases(script, "backlog", 0xF1000, 2)
+    restart_core(script)
+    final_replay_count_cases(script, 0xF2000, 3)
+    script.end()
+    return script
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench scripts into tests/cases/.")
     parser.add_argument("--out", default=str(Path(__file__).resolve().parent.parent / "tests" / "cases"))
@@ -2236,7 +2890,9 @@ def main():
     Path(args.out).mkdir(parents=True, exist_ok=True)
     builders = [run_workload, run_first, run_head, run_replay, run_break, run_gated, run_finals, run_races, run_ports,
                 run_replay_pair, run_dup_replay, run_final_starved, run_final_port,
-                run_head_rate, run_held_reverse, run_head_counters]
+                run_head_rate, run_held_reverse, run_head_counters, run_bad_end,
+                run_cut_break, run_enable_toggle, run_align_hold, run_backlog_late, run_idle_hold,
+                run_reg_held, run_reg_reset, run_late_count, run_turn_drop, run_replay_count]
     total = 0
     for builder in builders:
         script = builder()
