@@ -875,6 +875,8 @@ def run_replay():
         script.reg_read(counter_address("cnt_replay"), replays)
     restart_core(script)
     live_turn(script)
+    restart_core(script)
+    cut_break_cases(script, CUT_WORDS, 0x90000)
     script.end()
     return script
 
@@ -1591,6 +1593,11 @@ def run_replay_pair():
     script.wait_expect(30000)
     script.reg_read(REG_STATUS, 0xA2, 0xEF)
     script.reg_read(counter_address("cnt_break_e"), bursts)
+
+    # the next part starts with the working receive port up
+    script.link(WEST_PORT, LINK_NORMAL)
+    restart_core(script)
+    backlog_late_cases(script, BACKLOG_LATE_TRIES, 0xC0000)
     script.end()
     return script
 
@@ -2431,13 +2438,6 @@ def cut_break_cases(script, words_list, stamp):
         script.reg_read(counter_address(name), counters[name])
 
 
-def run_cut_break():
-    script = Script("cut_break", "Member node 3: a break declared with a partial in progress on the working port")
-    cut_break_cases(script, CUT_WORDS, 0x90000)
-    script.end()
-    return script
-
-
 # cycles that the bench takes from the start of a RING write to the new enable
 ENABLE_WRITE_CYCLES = 111
 
@@ -2604,14 +2604,6 @@ def backlog_late_cases(script, tries, stamp):
     script.wait_expect(30000)
     script.repeat_check(EAST_PORT, 0)
     script.reg_read(counter_address("cnt_break_w"), len(steps))
-
-
-def run_backlog_late():
-    script = Script("backlog_late", "Member node 3: a block completing as the break is declared, with a late live "
-                                    "request or a busy combiner")
-    backlog_late_cases(script, BACKLOG_LATE_TRIES, 0xC0000)
-    script.end()
-    return script
 
 
 def idle_hold_cases(script, intervals, holds):
@@ -2891,7 +2883,7 @@ def main():
     builders = [run_workload, run_first, run_head, run_replay, run_break, run_gated, run_finals, run_races, run_ports,
                 run_replay_pair, run_dup_replay, run_final_starved, run_final_port,
                 run_head_rate, run_held_reverse, run_head_counters, run_bad_end,
-                run_cut_break, run_enable_toggle, run_align_hold, run_backlog_late, run_idle_hold,
+                run_enable_toggle, run_align_hold, run_idle_hold,
                 run_reg_held, run_reg_reset, run_late_count, run_turn_drop, run_replay_count]
     total = 0
     for builder in builders:
