@@ -736,6 +736,14 @@ def run_first():
         script.run_model(3000)
         script.flush_expect()
         script.wait_expect(20000)
+    restart_core(script)
+    script.mark("first finals: first node 0")
+    first_finals_part(script, False)
+    restart_core(script)
+    script.mark("finals between own blocks")
+    first_finals_part(script, True)
+    restart_core(script)
+    live_bursts(script)
     script.end()
     return script
 
@@ -875,6 +883,10 @@ def run_replay():
     replay_count_cases(script, "backlog", 0xF1000, 3)
     restart_core(script)
     final_replay_count_cases(script, 0xF2000, 4)
+    restart_core(script)
+    live_turn(script)
+    restart_core(script)
+    cut_break_cases(script, CUT_WORDS, 0x90000)
     script.end()
     return script
 
@@ -953,6 +965,8 @@ def run_break():
         script.reg_read(counter_address(name), counters[name])
     restart_core(script)
     backlog_cases(script)
+    restart_core(script)
+    live_backlog(script)
     script.end()
     return script
 
@@ -1162,6 +1176,8 @@ def run_gated():
     enable_toggle_cases(script, ENABLE_GAPS, 0xA0000)
     restart_core(script)
     align_hold_cases(script, [644, 646, 648], 0xB0000)
+    restart_core(script)
+    turn_rewrite_cases(script)
     script.end()
     return script
 
@@ -1603,6 +1619,11 @@ def run_replay_pair():
     script.wait_expect(30000)
     script.reg_read(REG_STATUS, 0xA2, 0xEF)
     script.reg_read(counter_address("cnt_break_e"), bursts)
+
+    # the next part starts with the working receive port up
+    script.link(WEST_PORT, LINK_NORMAL)
+    restart_core(script)
+    backlog_late_cases(script, BACKLOG_LATE_TRIES, 0xC0000)
     script.end()
     return script
 
@@ -1881,18 +1902,6 @@ def live_backlog(script):
     script.repeat_check(EAST_PORT, 0)
 
 
-def run_live_order():
-    script = Script("live_order", "Live blocks oldest first: first node bursts, a turned member and a new first node")
-    live_bursts(script)
-    restart_core(script)
-    live_turn(script)
-    restart_core(script)
-    live_backlog(script)
-    script.end()
-    return script
-
-
-
 def first_finals_part(script, mixed):
     config = dict(rm.DEFAULT_CONFIG)
     config.update(node_index=0, ring_size=8, head_index=7, work_dir=rm.EAST, role_east=rm.CFG_FIRST,
@@ -1922,18 +1931,6 @@ def first_finals_part(script, mixed):
     script.flush_expect()
     script.wait_expect(30000)
     script.reg_read(counter_address("cnt_drop"), 0)
-
-
-def run_first_finals():
-    script = Script("first_finals", "First node 0 passes finals unchanged, alone and between its own blocks")
-    script.mark("first finals: first node 0")
-    first_finals_part(script, False)
-    restart_core(script)
-    script.mark("finals between own blocks")
-    first_finals_part(script, True)
-    script.end()
-    return script
-
 
 
 # end of the three merged partials against A's FINAL_WAIT, in cycles (-200 ns to +100 ns)
@@ -2092,8 +2089,8 @@ TURN_REWRITE_OFFSETS = list(range(-2, 13))
 TURN_REWRITE_ROUNDS = (False, True)
 
 
-def run_turn_rewrite():
-    script = Script("turn_rewrite", "Member node 3 turned while the oldest block of its window is rewritten")
+def turn_rewrite_cases(script):
+    """A member turned while the oldest block of its window is rewritten."""
     watchdog = 300
     config = member_config(3, watchdog=watchdog, replay_window=2400)
     script.mark("turn rewrite: member node 3")
@@ -2138,8 +2135,6 @@ def run_turn_rewrite():
         link_change(script, EAST_PORT, silent, LINK_SILENT, EAST_PORT, silent + watchdog + 60, 1)
         link_change(script, EAST_PORT, back, LINK_NORMAL, EAST_PORT, back + 200, 0)
     script.wait_expect(30000)
-    script.end()
-    return script
 
 
 
@@ -2461,13 +2456,6 @@ def cut_break_cases(script, words_list, stamp):
         script.reg_read(counter_address(name), counters[name])
 
 
-def run_cut_break():
-    script = Script("cut_break", "Member node 3: a break declared with a partial in progress on the working port")
-    cut_break_cases(script, CUT_WORDS, 0x90000)
-    script.end()
-    return script
-
-
 # cycles that the bench takes from the start of a RING write to the new enable
 ENABLE_WRITE_CYCLES = 111
 
@@ -2620,14 +2608,6 @@ def backlog_late_cases(script, tries, stamp):
     script.wait_expect(30000)
     script.repeat_check(EAST_PORT, 0)
     script.reg_read(counter_address("cnt_break_w"), len(steps))
-
-
-def run_backlog_late():
-    script = Script("backlog_late", "Member node 3: a block completing as the break is declared, with a late live "
-                                    "request or a busy combiner")
-    backlog_late_cases(script, BACKLOG_LATE_TRIES, 0xC0000)
-    script.end()
-    return script
 
 
 def idle_hold_cases(script, intervals, holds):
@@ -2866,10 +2846,8 @@ def main():
     LISTING = args.list
     Path(args.out).mkdir(parents=True, exist_ok=True)
     builders = [run_workload, run_first, run_head, run_replay, run_break, run_gated, run_finals, run_races, run_ports,
-                run_replay_pair, run_dup_replay, run_live_order,
-                run_first_finals, run_final_starved, run_final_port,
-                run_turn_rewrite, run_head_rate, run_held_reverse, run_head_counters,
-                run_cut_break, run_backlog_late]
+                run_replay_pair, run_dup_replay, run_final_starved, run_final_port,
+                run_head_rate, run_held_reverse, run_head_counters]
     total = 0
     for builder in builders:
         script = builder()

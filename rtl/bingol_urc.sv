@@ -206,6 +206,8 @@ module bingol_urc
   logic [31:0]  ingress_ts;
   logic [127:0] ingress_data;
   logic         ingress_drop_pulse;
+  logic         sob_next;
+  logic [3:0]   sob_next_carrier;
 
   // history slot table
   logic [15:0][31:0] slot_ts;
@@ -480,6 +482,8 @@ module bingol_urc
     .dfe_ready(dfe_ready),
     .shift(shift),
     .drop_pulse(ingress_drop_pulse),
+    .sob_next(sob_next),
+    .sob_next_carrier(sob_next_carrier),
     .ingress_valid(ingress_valid),
     .ingress_ready(ingress_ready),
     .ingress_write(ingress_write),
@@ -633,6 +637,7 @@ module bingol_urc
     .fifo_data(rx_w_rd_data),
     .fifo_flush(rx_w_flush),
     .fifo_rd_en(rx_w_rd_en),
+    .port_break(cnt_break_w),
     .align_full(e_align_full),
     .hdr_valid(e_hdr_valid),
     .hdr_ts(e_hdr_ts),
@@ -666,6 +671,7 @@ module bingol_urc
     .fifo_data(rx_e_rd_data),
     .fifo_flush(rx_e_flush),
     .fifo_rd_en(rx_e_rd_en),
+    .port_break(cnt_break_e),
     .align_full(w_align_full),
     .hdr_valid(w_hdr_valid),
     .hdr_ts(w_hdr_ts),
@@ -705,6 +711,7 @@ module bingol_urc
     .first_valid(first_valid),
     .first_slot(first_slot),
     .first_ts(first_ts),
+    .replay_busy(replay_busy & ~replay_dir),
     .ls_valid(ls_valid_e),
     .ls_carrier(ls_carrier),
     .ls_ts(ls_ts),
@@ -733,6 +740,7 @@ module bingol_urc
     .slot_done_time(slot_done_time),
     .slot_head_mask(slot_head_mask),
     .slot_final_sent(slot_final_sent),
+    .slot_sent(slot_sent_e),
     .now(now),
     .done_valid(done_valid),
     .done_carrier(done_carrier),
@@ -858,6 +866,7 @@ module bingol_urc
     .first_valid(first_valid),
     .first_slot(first_slot),
     .first_ts(first_ts),
+    .replay_busy(replay_busy & replay_dir),
     .ls_valid(ls_valid_w),
     .ls_carrier(ls_carrier),
     .ls_ts(ls_ts),
@@ -886,6 +895,7 @@ module bingol_urc
     .slot_done_time(slot_done_time),
     .slot_head_mask(slot_head_mask),
     .slot_final_sent(slot_final_sent),
+    .slot_sent(slot_sent_w),
     .now(now),
     .done_valid(done_valid),
     .done_carrier(done_carrier),
@@ -1065,6 +1075,10 @@ module bingol_urc
     .slot_done_time(slot_done_time),
     .slot_ts(slot_ts),
     .now(now),
+    .sob_now(ingress_valid & ingress_sob),
+    .sob_now_carrier(ingress_carrier),
+    .sob_next(sob_next),
+    .sob_next_carrier(sob_next_carrier),
     .east_unpack_idle(e_unpack_idle),
     .east_fifo_valid(rx_w_rd_valid),
     .east_tx_idle(e_tx_idle),
