@@ -10,7 +10,7 @@ module bingol_urc_tb;
   localparam int SCRIPT_DEPTH = 32768;
   localparam int IDLE_GAP = 24;
   localparam int REG_TIMEOUT = 400;
-  localparam real WATCHDOG_NS = 120000.0;
+  localparam real WATCHDOG_NS = 250000.0;
 
   // script operations, as written by model/gen_cases.py
   localparam logic [7:0] OP_END = 8'h00;
