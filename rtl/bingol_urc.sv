@@ -136,6 +136,7 @@ module bingol_urc
   logic gate_east;
   logic gate_west;
   logic gate_align;
+  logic align_open;
   logic gate_replay;
   logic east_clk;
   logic west_clk;
@@ -205,6 +206,8 @@ module bingol_urc
   logic [31:0]  ingress_ts;
   logic [127:0] ingress_data;
   logic         ingress_drop_pulse;
+  logic         sob_next;
+  logic [3:0]   sob_next_carrier;
 
   // history slot table
   logic [15:0][31:0] slot_ts;
@@ -298,6 +301,7 @@ module bingol_urc
   logic         e_hdr_err;
   logic         e_drop_overflow;
   logic         e_align_full;
+  logic         e_align_busy;
   logic         e_unpack_idle;
   logic         unused_e_pkt_err;
   logic         w_hdr_valid;
@@ -316,6 +320,7 @@ module bingol_urc
   logic         w_hdr_err;
   logic         w_drop_overflow;
   logic         w_align_full;
+  logic         w_align_busy;
   logic         w_unpack_idle;
   logic         unused_w_pkt_err;
 
@@ -417,6 +422,7 @@ module bingol_urc
   logic         e_stream_pending;
   logic         e_release_remote;
   logic         e_stream_done;
+  logic         e_stream_ending;
   logic         e_stream_stale;
   logic         e_stream_started;
   logic         e_final_left;
@@ -441,6 +447,7 @@ module bingol_urc
   logic         w_stream_pending;
   logic         w_release_remote;
   logic         w_stream_done;
+  logic         w_stream_ending;
   logic         w_stream_stale;
   logic         w_stream_started;
   logic         w_final_left;
@@ -485,6 +492,8 @@ module bingol_urc
     .dfe_ready(dfe_ready),
     .shift(shift),
     .drop_pulse(ingress_drop_pulse),
+    .sob_next(sob_next),
+    .sob_next_carrier(sob_next_carrier),
     .ingress_valid(ingress_valid),
     .ingress_ready(ingress_ready),
     .ingress_write(ingress_write),
@@ -632,6 +641,7 @@ module bingol_urc
     .clk(east_clk),
     .rst(core_rst_unit[UNIT_UNPACK_E]),
     .clock_on(gate_east),
+    .align_on(align_open),
     .fifo_valid(rx_w_rd_valid),
     .fifo_kind(rx_w_rd_kind),
     .fifo_last(rx_w_rd_last),
@@ -639,6 +649,7 @@ module bingol_urc
     .fifo_data(rx_w_rd_data),
     .fifo_flush(rx_w_flush),
     .fifo_rd_en(rx_w_rd_en),
+    .port_break(cnt_break_w),
     .align_full(e_align_full),
     .hdr_valid(e_hdr_valid),
     .hdr_ts(e_hdr_ts),
@@ -664,6 +675,7 @@ module bingol_urc
     .clk(west_clk),
     .rst(core_rst_unit[UNIT_UNPACK_W]),
     .clock_on(gate_west),
+    .align_on(align_open),
     .fifo_valid(rx_e_rd_valid),
     .fifo_kind(rx_e_rd_kind),
     .fifo_last(rx_e_rd_last),
@@ -671,6 +683,7 @@ module bingol_urc
     .fifo_data(rx_e_rd_data),
     .fifo_flush(rx_e_flush),
     .fifo_rd_en(rx_e_rd_en),
+    .port_break(cnt_break_e),
     .align_full(w_align_full),
     .hdr_valid(w_hdr_valid),
     .hdr_ts(w_hdr_ts),
@@ -710,6 +723,7 @@ module bingol_urc
     .first_valid(first_valid),
     .first_slot(first_slot),
     .first_ts(first_ts),
+    .replay_busy(replay_busy & ~replay_dir),
     .ls_valid(ls_valid_e),
     .ls_carrier(ls_carrier),
     .ls_ts(ls_ts),
@@ -731,12 +745,14 @@ module bingol_urc
     .end_ok(e_end_ok),
     .drop_overflow(e_drop_overflow),
     .align_full(e_align_full),
+    .align_busy(e_align_busy),
     .tx_room(e_tx_room),
     .slot_ts(slot_ts),
     .slot_state(slot_state),
     .slot_done_time(slot_done_time),
     .slot_head_mask(slot_head_mask),
     .slot_final_sent(slot_final_sent),
+    .slot_sent(slot_sent_e),
     .now(now),
     .done_valid(done_valid),
     .done_carrier(done_carrier),
@@ -775,6 +791,7 @@ module bingol_urc
     .stream_pending(e_stream_pending),
     .release_remote(e_release_remote),
     .stream_done(e_stream_done),
+    .stream_ending(e_stream_ending),
     .stream_stale(e_stream_stale),
     .stream_started(e_stream_started),
     .operand_first(e_operand_first),
@@ -811,6 +828,7 @@ module bingol_urc
     .stream_abort(e_stream_abort),
     .release_remote(e_release_remote),
     .stream_done(e_stream_done),
+    .stream_ending(e_stream_ending),
     .stream_stale(e_stream_stale),
     .stream_started(e_stream_started),
     .operand_first(e_operand_first),
@@ -870,6 +888,7 @@ module bingol_urc
     .first_valid(first_valid),
     .first_slot(first_slot),
     .first_ts(first_ts),
+    .replay_busy(replay_busy & replay_dir),
     .ls_valid(ls_valid_w),
     .ls_carrier(ls_carrier),
     .ls_ts(ls_ts),
@@ -891,12 +910,14 @@ module bingol_urc
     .end_ok(w_end_ok),
     .drop_overflow(w_drop_overflow),
     .align_full(w_align_full),
+    .align_busy(w_align_busy),
     .tx_room(w_tx_room),
     .slot_ts(slot_ts),
     .slot_state(slot_state),
     .slot_done_time(slot_done_time),
     .slot_head_mask(slot_head_mask),
     .slot_final_sent(slot_final_sent),
+    .slot_sent(slot_sent_w),
     .now(now),
     .done_valid(done_valid),
     .done_carrier(done_carrier),
@@ -935,6 +956,7 @@ module bingol_urc
     .stream_pending(w_stream_pending),
     .release_remote(w_release_remote),
     .stream_done(w_stream_done),
+    .stream_ending(w_stream_ending),
     .stream_stale(w_stream_stale),
     .stream_started(w_stream_started),
     .operand_first(w_operand_first),
@@ -971,6 +993,7 @@ module bingol_urc
     .stream_abort(w_stream_abort),
     .release_remote(w_release_remote),
     .stream_done(w_stream_done),
+    .stream_ending(w_stream_ending),
     .stream_stale(w_stream_stale),
     .stream_started(w_stream_started),
     .operand_first(w_operand_first),
@@ -1084,6 +1107,10 @@ module bingol_urc
     .slot_done_time(slot_done_time),
     .slot_ts(slot_ts),
     .now(now),
+    .sob_now(ingress_valid & ingress_sob),
+    .sob_now_carrier(ingress_carrier),
+    .sob_next(sob_next),
+    .sob_next_carrier(sob_next_carrier),
     .east_unpack_idle(e_unpack_idle),
     .east_fifo_valid(rx_w_rd_valid),
     .east_tx_idle(e_tx_idle),
@@ -1094,6 +1121,8 @@ module bingol_urc
     .west_stream_active(w_rdr_active),
     .east_stream_pending(e_stream_pending),
     .west_stream_pending(w_stream_pending),
+    .east_align_busy(e_align_busy),
+    .west_align_busy(w_align_busy),
     .role_e(role_e),
     .role_w(role_w),
     .final_here_e(final_here_e),
@@ -1120,6 +1149,7 @@ module bingol_urc
     .gate_east(gate_east),
     .gate_west(gate_west),
     .gate_align(gate_align),
+    .align_open(align_open),
     .gate_replay(gate_replay),
     .status(status),
     .cnt_break_e(cnt_break_e),

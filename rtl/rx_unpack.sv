@@ -6,6 +6,7 @@ module rx_unpack
   input  logic         clk,
   input  logic         rst,
   input  logic         clock_on,
+  input  logic         align_on,
 
   input  logic         fifo_valid,
   input  logic [1:0]   fifo_kind,
@@ -14,6 +15,7 @@ module rx_unpack
   input  logic [255:0] fifo_data,
   input  logic         fifo_flush,
   output logic         fifo_rd_en,
+  input  logic         port_break,
 
   input  logic         align_full,
   output logic         hdr_valid,
@@ -70,7 +72,8 @@ module rx_unpack
 
   // decide one event per cycle
   // A header or bad header that meets an open block ends that block first and is taken in the
-  // next cycle. An end after the last word always comes one cycle after that word.
+  // next cycle. An end after the last word always comes one cycle after that word. A break
+  // declared on the port ends an open block as bad, and its remaining words are discarded.
   always_comb begin
     take = 1'b0;
     do_hdr = 1'b0;
@@ -85,11 +88,13 @@ module rx_unpack
     end else if (end_pending) begin
       do_end = 1'b1;
       do_end_ok = end_pending_ok;
+    end else if (port_break & blk_open) begin
+      do_end = 1'b1;
     end else if (fifo_valid) begin
       if (fifo_kind == KIND_HDR) begin
         if (blk_open) begin
           do_end = 1'b1;
-        end else if (align_full) begin
+        end else if (align_full | ~align_on) begin
           take = 1'b1;
           do_drop = 1'b1;
         end else begin
@@ -195,7 +200,7 @@ module rx_unpack
       end_valid_reg <= do_end;
       end_ok_reg <= do_end & do_end_ok;
       hdr_err_reg <= do_hdr_err;
-      drop_reg <= do_drop;
+      drop_reg <= do_drop & align_on;
       idle_reg <= ~(blk_open | dropping | end_pending | do_hdr | do_word | do_end | do_drop
         | do_hdr_err);
     end

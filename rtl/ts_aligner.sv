@@ -25,6 +25,7 @@ module ts_aligner
   input  logic first_valid,
   input  logic [3:0] first_slot,
   input  logic [31:0] first_ts,
+  input  logic replay_busy,
   input  logic ls_valid,
   input  logic [3:0] ls_carrier,
   input  logic [31:0] ls_ts,
@@ -48,6 +49,7 @@ module ts_aligner
   input  logic end_ok,
   input  logic drop_overflow,
   output logic align_full,
+  output logic align_busy,
 
   // ring_tx
   input  logic tx_room,
@@ -58,6 +60,7 @@ module ts_aligner
   input  logic [CARRIERS-1:0][19:0] slot_done_time,
   input  logic [CARRIERS-1:0][7:0] slot_head_mask,
   input  logic [CARRIERS-1:0] slot_final_sent,
+  input  logic [CARRIERS-1:0] slot_sent,
   input  logic [19:0] now,
   input  logic done_valid,
   input  logic [3:0] done_carrier,
@@ -102,6 +105,7 @@ module ts_aligner
   output logic stream_pending,
   output logic release_remote,
   input  logic stream_done,
+  input  logic stream_ending,
   input  logic stream_stale,
   input  logic stream_started,
   input  logic operand_first,
@@ -154,6 +158,7 @@ module ts_aligner
   logic [TABLE_SIZE-1:0][19:0] entry_arrival;
   logic [TABLE_SIZE-1:0] entry_ended;
   logic [TABLE_SIZE-1:0] entry_ok;
+  logic [TABLE_SIZE-1:0] entry_counted;
   logic [2:0] head_ptr;
   logic [3:0] entry_count;
   logic [TABLE_SIZE-1:0] wait_vector;
@@ -241,6 +246,10 @@ module ts_aligner
   logic run_replaceable;
   logic run_head_final;
   logic run_remote_done;
+  logic run_replay;
+  logic run_release;
+  logic turn_last;
+  logic pass_counted;
 
   // capture of cut-through words
   logic capture_valid;
@@ -401,6 +410,14 @@ module ts_aligner
   logic live_candidate;
   logic scan_learn;
   logic [CARRIERS-1:0] live_pending;
+  logic [CARRIERS*(CARRIERS-1)/2-1:0] live_before;
+  logic [CARRIERS-1:0][CARRIERS-1:0] live_older;
+  logic [CARRIERS-1:0] live_ready;
+  logic [CARRIERS-1:0] live_oldest;
+  logic [3:0] live_pick;
+  logic scan_live;
+  logic s1_live;
+  logic s2_live;
   logic req_valid;
   logic req_final;
   logic [3:0] req_carrier;
@@ -419,16 +436,23 @@ module ts_aligner
 
   // events from the combiner, the unpack and protection_ctrl
   assign turn_take = turn & enable;
-  assign bad_end = end_valid & ~end_ok & run_valid & run_from_table
-    & (run_source != SOURCE_NONE) & (run_index == end_slot);
+
+  // An end pulse in the cycle that issues its entry names the entry before run_index has
+  // caught up, so a running entry that has already ended bad counts as a bad end as well.
+  assign bad_end = run_valid & run_from_table & (run_source != SOURCE_NONE)
+    & ((end_valid & ~end_ok & (run_index == end_slot))
+      | (entry_ended[run_index] & ~entry_ok[run_index]));
 
   // A cut-through that overflows the remote FIFO restarts from the bank. No counter records it.
   assign overflow_confirmed = rem_overflow & capture_valid & capture_confirmed;
   assign overflow_tentative = rem_overflow & capture_valid & ~capture_confirmed;
 
   assign abort_event = turn_take | bad_end | overflow_confirmed;
-  assign run_done = stream_done & run_valid;
-  assign run_stale = stream_stale & run_valid;
+
+  // A pulse from the combiner in the cycle after a turn belongs to the stream that the turn
+  // replaced, so it is ignored.
+  assign run_done = stream_done & run_valid & ~turn_last;
+  assign run_stale = stream_stale & run_valid & ~turn_last;
   assign stale_convert = run_stale & (cmd_kind == KIND_COMBINE);
   assign stale_retry = run_stale & (cmd_kind == KIND_MERGE);
   assign retry = (stale_retry | overflow_confirmed) & ~turn_take;
@@ -555,7 +579,7 @@ module ts_aligner
     late_block = e2_newer & ~e2_empty;
     if (d_valid && !enable) begin
       d_drop = 1'b1;
-    end else if (d_valid && ((role == ROLE_OFF) || (role == ROLE_FIRST))) begin
+    end else if (d_valid && ((role == ROLE_OFF) || (role == ROLE_FIRST)) && !e2_final) begin
       d_drop = 1'b1;
       d_count_drop = 1'b1;
     end else if (d_valid && (role == ROLE_HEAD)) begin
@@ -607,9 +631,9 @@ module ts_aligner
     (merge_busy & (merge_carrier == req_carrier))
     | (other_merge_busy & (other_merge_carrier == req_carrier)));
 
-  // A request goes ahead of the table, so that a final waits for at most the stream in
-  // progress. A MERGE claimed for the same carrier still goes first, and the final then
-  // carries its mask.
+  // A head final goes ahead of the table, so that it waits for at most the stream in progress.
+  // A MERGE claimed for the same carrier still goes first, and the final then carries its
+  // mask. A live send stays behind the table, so that a first node keeps passing finals.
   assign claim_first = d_claim & (e2_carrier == req_carrier);
   assign req_go = req_valid & ~req_blocked & (final_mode | live_mode) & ~claim_first;
 
@@ -622,7 +646,7 @@ module ts_aligner
     if (issue_free & ~turn_take) begin
       if (ls_valid) begin
         issue_ls = 1'b1;
-      end else if (req_go) begin
+      end else if (req_go & req_final) begin
         issue_request = 1'b1;
       end else if (d_start) begin
         issue_table = 1'b1;
@@ -630,6 +654,8 @@ module ts_aligner
         issue_claim = 1'b1;
       end else if (replace_valid) begin
         issue_replace = 1'b1;
+      end else if (req_go) begin
+        issue_request = 1'b1;
       end
     end
   end
@@ -654,8 +680,13 @@ module ts_aligner
     endcase
   end
 
-  assign release_remote = (run_source == SOURCE_NONE)
-    | (entry_ended[run_index] & entry_ok[run_index]);
+  assign release_remote = ~run_from_table | (entry_ended[run_index] & entry_ok[run_index]);
+
+  // Free the entry of a bank stream once every read is issued and the packet has ended good.
+  // The rest of the stream needs nothing from the entry, and a waiting partial then holds its
+  // slot for LOCAL_WAIT and one stream. The run no longer counts as from the table.
+  assign run_release = run_valid & run_from_table & (run_source == SOURCE_BANK) & bank_word[6]
+    & entry_ended[run_index] & entry_ok[run_index];
   assign cmd_valid = run_valid & ~run_accepted;
   assign stream_pending = run_valid;
 
@@ -757,6 +788,25 @@ module ts_aligner
     end else if (stale_convert) begin
       run_own <= 1'b0;
       cmd_kind <= KIND_PASS;
+    end else if (run_release) begin
+      run_from_table <= 1'b0;
+    end
+  end
+
+  // note a replay stream and the turn
+  always_ff @(posedge clk) begin
+    if (turn_take | issue_ls) begin
+      run_replay <= 1'b1;
+    end else if (issue_table | issue_claim | issue_replace | issue_request) begin
+      run_replay <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      turn_last <= 1'b0;
+    end else begin
+      turn_last <= turn_take;
     end
   end
 
@@ -827,7 +877,7 @@ module ts_aligner
       if (run_valid && run_from_table && (run_index == 3'(i))) begin
         if (retry) begin
           state_next[i] = ENTRY_WAIT;
-        end else if (turn_take || bad_end || run_done) begin
+        end else if (turn_take || bad_end || run_done || run_release) begin
           state_next[i] = ENTRY_DONE;
         end
       end
@@ -884,12 +934,29 @@ module ts_aligner
       head_ptr <= 3'd0;
       entry_count <= 4'd0;
       align_full <= 1'b0;
+      align_busy <= 1'b0;
     end else begin
       if (head_pop) begin
         head_ptr <= head_ptr + 3'd1;
       end
       entry_count <= entry_count + 4'(hdr_valid) - 4'(head_pop);
       align_full <= (entry_count + 4'(hdr_valid) - 4'(head_pop)) == 4'(TABLE_SIZE);
+      align_busy <= (entry_count + 4'(hdr_valid) - 4'(head_pop)) != 4'd0;
+    end
+  end
+
+  // Count a late or missing partial once, when its first stream starts or it is dropped, and
+  // not again when a cut-through that overflowed restarts it from the bank.
+  assign pass_counted = d_valid & (issue_table | d_drop) & (d_late | d_missing);
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < TABLE_SIZE; i++) begin
+      if (hdr_valid && (hdr_slot == 3'(i))) begin
+        entry_counted[i] <= 1'b0;
+      end else if ((pass_counted && (e2_index == 3'(i)))
+          || (stale_convert && run_from_table && (run_index == 3'(i)))) begin
+        entry_counted[i] <= 1'b1;
+      end
     end
   end
 
@@ -1021,8 +1088,9 @@ module ts_aligner
     rem_cancel_count <= capture_held + 4'(capture_kept);
   end
 
-  // own block alone after a bad partial
-  assign replace_from_run = bad_end & run_replaceable & (role == ROLE_MEMBER);
+  // Send the own block alone after a bad partial. A node that became first while the partial
+  // was cut by the break still sends it, because the block was marked sent at issue.
+  assign replace_from_run = bad_end & run_replaceable & ((role == ROLE_MEMBER) | (role == ROLE_FIRST));
   assign replace_from_table = d_valid & d_replace;
 
   always_ff @(posedge clk) begin
@@ -1047,15 +1115,23 @@ module ts_aligner
   assign final_mode = enable & final_here & (role == ROLE_HEAD);
   assign live_mode = enable & (role == ROLE_FIRST);
 
+  // A first node reads only the slot of its oldest pending live block, so that live blocks
+  // leave in completion order.
   always_ff @(posedge clk) begin
     if (rst) begin
       scan_carrier <= 4'd0;
+      scan_live <= 1'b0;
       s1_valid <= 1'b0;
+      s1_live <= 1'b0;
       s2_valid <= 1'b0;
+      s2_live <= 1'b0;
     end else begin
-      scan_carrier <= scan_carrier + 4'd1;
+      scan_carrier <= live_mode ? live_pick : scan_carrier + 4'd1;
+      scan_live <= live_mode & (live_oldest != '0);
       s1_valid <= 1'b1;
+      s1_live <= scan_live;
       s2_valid <= s1_valid;
+      s2_live <= s1_live;
     end
   end
 
@@ -1087,7 +1163,9 @@ module ts_aligner
     & ~(merge_busy & (merge_carrier == s2_carrier))
     & ~(other_merge_busy & (other_merge_carrier == s2_carrier))
     & ~(other_final_pending & (other_cmd_carrier == s2_carrier));
-  assign live_candidate = s2_valid & live_mode & s2_complete & live_pending[s2_carrier];
+  // Live blocks wait while the replay of this direction runs, because its blocks are older.
+  assign live_candidate = s2_valid & s2_live & live_mode & s2_complete & live_pending[s2_carrier]
+    & ~replay_busy;
 
   // learn the finals sent by the other direction's FINAL from the history
   assign scan_learn = s2_valid & (role == ROLE_HEAD) & s2_final_sent & s2_after_final;
@@ -1135,6 +1213,42 @@ module ts_aligner
         end else if (issue_request && (req_carrier == 4'(c))) begin
           live_pending[c] <= 1'b0;
         end
+      end
+    end
+  end
+
+  // Keep the completion order of every pair of slots. The bit of pair (i, j), i < j, is set
+  // while slot i holds the older block.
+  for (genvar i = 0; i < CARRIERS; i++) begin : g_live_order
+    for (genvar j = 0; j < CARRIERS; j++) begin : g_pair
+      localparam int PAIR = i * (CARRIERS - 1) - i * (i - 1) / 2 + j - i - 1;
+      if (i < j) begin : g_below
+        always_ff @(posedge clk) begin
+          if (done_valid && (done_carrier == 4'(j))) begin
+            live_before[PAIR] <= 1'b1;
+          end else if (done_valid && (done_carrier == 4'(i))) begin
+            live_before[PAIR] <= 1'b0;
+          end
+        end
+        assign live_older[i][j] = live_ready[j] & ~live_before[PAIR];
+      end else if (i > j) begin : g_above
+        localparam int MIRROR = j * (CARRIERS - 1) - j * (j - 1) / 2 + i - j - 1;
+        assign live_older[i][j] = live_ready[j] & live_before[MIRROR];
+      end else begin : g_self
+        assign live_older[i][j] = 1'b0;
+      end
+    end
+
+    // pick the oldest pending block still held and unsent
+    assign live_ready[i] = live_pending[i] & (slot_state[i] == SLOT_COMPLETE) & ~slot_sent[i];
+    assign live_oldest[i] = live_ready[i] & (live_older[i] == '0);
+  end
+
+  always_comb begin
+    live_pick = 4'd0;
+    for (int i = 0; i < CARRIERS; i++) begin
+      if (live_oldest[i]) begin
+        live_pick = live_pick | 4'(i);
       end
     end
   end
@@ -1215,14 +1329,16 @@ module ts_aligner
       final_sent_set <= run_head_final & ((stream_started & run_valid & (cmd_kind != KIND_MERGE))
         | (run_done & (cmd_kind == KIND_MERGE)));
       sent_set <= run_start & run_own;
-      late_local <= (issue_table & d_late) | (d_valid & d_drop & d_late) | stale_convert;
-      missing_local <= (issue_table & d_missing) | (d_valid & d_drop & d_missing);
-      drop <= (d_valid & d_drop & d_count_drop) | (turn_take & run_valid & run_from_table);
+      late_local <= (pass_counted & d_late & ~entry_counted[e2_index])
+        | (stale_convert & ~entry_counted[run_index]);
+      missing_local <= pass_counted & d_missing & ~entry_counted[e2_index];
+      drop <= (d_valid & d_drop & d_count_drop)
+        | (turn_take & run_valid & (cmd_kind != KIND_LOCAL) & ~stream_done & ~stream_ending);
       overlap <= d_valid & d_drop & d_count_overlap;
       final_incomplete <= run_done & run_head_final & (cmd_mask != full_mask);
       align_overflow <= drop_overflow | (hdr_valid & (entry_count == 4'(TABLE_SIZE)));
       rx_err <= end_valid & ~end_ok;
-      replay <= (turn_take & first_valid) | issue_ls;
+      replay <= run_done & run_replay;
     end
   end
 
