@@ -1186,6 +1186,8 @@ def run_gated():
     head_rate_cases(script)
     restart_core(script)
     held_reverse_cases(script)
+    restart_core(script)
+    held_plain_cases(script)
     script.end()
     return script
 
@@ -2218,6 +2220,52 @@ def held_reverse_cases(script):
     for name in ("cnt_final_incomplete", "cnt_drop", "cnt_overlap", "cnt_final_lost"):
         script.reg_read(counter_address(name), counters[name])
 
+
+
+# Held partials ahead of the plain one in each try. With seven, the plain partial takes the
+# last entry of a full align table, the one that the search for a plain entry reaches last.
+HELD_PLAIN_TRIES = [1, 7]
+
+
+def held_plain_cases(script):
+    """A partial behind reverse partials that the head holds merges before its final is due."""
+    config = head_config(work_dir=rm.WEST, watchdog=300, local_wait=200, final_wait=2000)
+    script.mark("held plain: head node 7")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    own = 7
+    tries = []
+    base = 200
+    for number, count in enumerate(HELD_PLAIN_TRIES):
+        ts = 0x140000 + 0x100 * number
+        plain = 8 * number
+        held = [plain + 1 + order for order in range(count)]
+
+        # the plain block and its working partial, which leaves the head mask at 0xF0
+        begin = script.dfe(plain, ts, seed_of(31, plain, ts, own), 16, base)
+        script.rx(EAST_PORT, plain, ts, 0x70, seed_of(31, plain, ts, 8), 12, begin + rm.BLOCK_WORDS + 60)
+
+        # Complete the held blocks more than LOCAL_WAIT after the plain one. They are then held
+        # past the plain block's FINAL_WAIT, so a plain partial stuck behind them misses its final.
+        for carrier in held:
+            begin = script.dfe(carrier, ts, seed_of(31, carrier, ts, own), 16, base + 400)
+
+        # send the reverse partials on a quiet port, the held ones first
+        train = [(carrier, ts, 0x0F, seed_of(31, carrier, ts, 10), 12, 0) for carrier in held + [plain]]
+        script.rx_train(WEST_PORT, train, begin + rm.BLOCK_WORDS + 50)
+        tries.append((number, count, base))
+        base += 3500
+    script.run_model(base + 2500)
+    script.flush_expect()
+
+    for number, count, begin in tries:
+        script.wait_until(begin)
+        script.mark(f"try {number}: {count} held ahead")
+    script.wait_expect(30000)
+    counters = script.counters()
+    for name in ("cnt_final_incomplete", "cnt_drop", "cnt_overlap"):
+        script.reg_read(counter_address(name), counters[name])
 
 
 def counters_same_stamp(script):
