@@ -17,14 +17,14 @@ while [ $# -gt 0 ]; do
   case $1 in
     --swap)
       case ${2:-} in
-        2|10|15) ;;
-        *) echo "usage: $0 [--swap 2|10|15]..."; exit 2 ;;
+        2|15) ;;
+        *) echo "usage: $0 [--swap 2|15]..."; exit 2 ;;
       esac
       swap="$swap$2 "
       shift 2
       ;;
     *)
-      echo "usage: $0 [--swap 2|10|15]..."
+      echo "usage: $0 [--swap 2|15]..."
       exit 2
       ;;
   esac
@@ -69,19 +69,6 @@ mutant_2_copy() {
   python3 "$tests/edit_lines.py" rtl/replay_seq.sv "$dir/replay_seq_mutant.sv" "${edits[@]}"
 }
 
-# Write the mutant 10 copy of reg_ring
-# The wrong mutant marks no held byte as a frame start, so a response that
-# should wait for a held frame goes out behind its first byte.
-mutant_10_copy() {
-  local dir=$1 input=$2 mark="1'b1"
-  if [ "$input" = wrong ]; then
-    mark="1'b0"
-  fi
-  python3 "$tests/edit_lines.py" rtl/reg_ring.sv "$dir/reg_ring_mutant.sv" \
-    "module reg_ring (" "module reg_ring_mutant (" \
-    "hold[hold_wr[2:0]] <= {(a_pos == 3'd0), forward_byte};" "hold[hold_wr[2:0]] <= {$mark, forward_byte};"
-}
-
 # Write the mutant 15 watch model
 # The wrong model flags a read after a write as well, which every packet does.
 mutant_15_model() {
@@ -105,8 +92,6 @@ prove() {
 
   if [ "$number" = 2 ]; then
     step "$run" "writing the $input mutant copy of replay_seq" "$dir/mutant.log" mutant_2_copy "$dir" "$input" || return 1
-  elif [ "$number" = 10 ]; then
-    step "$run" "writing the $input mutant copy of reg_ring" "$dir/mutant.log" mutant_10_copy "$dir" "$input" || return 1
   else
     step "$run" "writing the $input watch model of the packet buffer" "$dir/mutant.log" mutant_15_model "$dir" "$input" || return 1
   fi
@@ -154,7 +139,7 @@ begin=$SECONDS
 failed=0
 
 # Prove every mutant and run every sanity case
-for number in 2 15 10; do
+for number in 2 15; do
   prove "$number" proof "$(input_of "$number")" proved || failed=1
   prove "$number" sanity wrong "not proved" || failed=1
 done

@@ -8,8 +8,11 @@ module replay_side #(parameter bit MUTANT = 0) (
   input  logic [19:0] watchdog, replay_window,
   input  logic [15:0][1:0] slot_state, input logic [15:0][19:0] slot_done_time,
   input  logic [15:0][31:0] slot_ts, input logic [19:0] now,
+  input  logic sob_now, input logic [3:0] sob_now_carrier, input logic sob_next,
+  input  logic [3:0] sob_next_carrier,
   input  logic east_unpack_idle, east_fifo_valid, east_tx_idle, west_unpack_idle, west_fifo_valid,
   input  logic west_tx_idle, east_stream_active, west_stream_active, east_stream_pending, west_stream_pending,
+  input  logic east_align_busy, west_align_busy,
   input  logic [7:0] own_mask, input logic [15:0][7:0] slot_head_mask,
   input  logic [15:0] slot_final_sent, slot_sent_e, slot_sent_w,
   input  logic ls_ready_e, ls_ready_w,
@@ -20,7 +23,7 @@ module replay_side #(parameter bit MUTANT = 0) (
   logic [3:0] first_slot; logic [31:0] first_ts;
   logic replay_pending, replay_dir; logic [1:0] replay_kind; logic replay_skip_valid;
   logic [3:0] replay_skip_slot; logic [19:0] replay_time; logic replay_cancel, replay_take, replay_busy;
-  logic break_e, break_w, rfail_tx_e, rfail_tx_w, gate_east, gate_west, gate_align, gate_replay;
+  logic break_e, break_w, rfail_tx_e, rfail_tx_w, gate_east, gate_west, gate_align, align_open, gate_replay;
   logic [11:0] status; logic cnt_break_e, cnt_break_w;
   logic ls_valid_e, ls_valid_w; logic [3:0] ls_carrier; logic [31:0] ls_ts; logic [7:0] ls_mask; logic ls_final;
   logic replay_clk;
@@ -37,7 +40,7 @@ module replay_side #(parameter bit MUTANT = 0) (
 
   assign observed = {role_e, role_w, final_here_e, final_here_w, turn_e, turn_w, head_node, first_valid,
     first_slot, first_ts, break_e, break_w, rfail_tx_e, rfail_tx_w, gate_east, gate_west, gate_align,
-    gate_replay, status, cnt_break_e, cnt_break_w, replay_pending, replay_dir, replay_kind, replay_skip_valid,
+    align_open, gate_replay, status, cnt_break_e, cnt_break_w, replay_pending, replay_dir, replay_kind, replay_skip_valid,
     replay_skip_slot, replay_time, replay_cancel, replay_take, replay_busy,
     ls_valid_e, ls_valid_w, ls_carrier, ls_ts, ls_mask, ls_final};
 endmodule
@@ -50,8 +53,11 @@ module replay_pair (
   input  logic [19:0] watchdog, replay_window,
   input  logic [15:0][1:0] slot_state, input logic [15:0][19:0] slot_done_time,
   input  logic [15:0][31:0] slot_ts, input logic [19:0] now,
+  input  logic sob_now, input logic [3:0] sob_now_carrier, input logic sob_next,
+  input  logic [3:0] sob_next_carrier,
   input  logic east_unpack_idle, east_fifo_valid, east_tx_idle, west_unpack_idle, west_fifo_valid,
   input  logic west_tx_idle, east_stream_active, west_stream_active, east_stream_pending, west_stream_pending,
+  input  logic east_align_busy, west_align_busy,
   input  logic [7:0] own_mask, input logic [15:0][7:0] slot_head_mask,
   input  logic [15:0] slot_final_sent, slot_sent_e, slot_sent_w,
   input  logic ls_ready_e, ls_ready_w,
