@@ -1,0 +1,128 @@
+Mutation check after the RTL repairs
+====================================
+
+The sign-off's mutation check draws 30 mutants over all modules and 20 more
+in control logic, and counts a mutant as caught when a bench run fails or
+hangs with it. After the repairs of the aligners, ``protection_ctrl``,
+``replay_seq``, ``rx_unpack``, ``ring_tx``, ``reg_ring``, ``reg_file`` and the
+combiner, it caught 27 of 30 and 20 of 20, with mutant 24 as a new survivor.
+You run the check with::
+
+   signoff run signoff/bingol_urc.toml --only mutants,coverage -j 3 --out build/signoff_mut
+
+It takes about 9 minutes on 3 cores, and ``build/signoff_mut/mutants/mutants.csv``
+lists every mutant with its verdict and the run that caught it.
+
+Survivors
+---------
+
+======  ==========================================  ===============  ===============
+Mutant  Line and change                             Before           After
+======  ==========================================  ===============  ===============
+2       ``rtl/replay_seq.sv:108``, ``take`` stuck   survives,        survives,
+        at 1 as the condition that loads ``kind``   proof broken     proved
+10      ``rtl/reg_ring.sv:247``, ``a_pos == 3'd0``  caught by        caught by
+        stuck at 1 in the byte written to ``hold``  ``ports``,       ``ports``,
+                                                    proof fails      proof removed
+15      ``rtl/sram_64x256.sv:17``, ``we_in`` of     survives,        survives,
+        ``u_tx_e.u_txbuf.u_sram`` stuck at 1        proved           proved
+24      ``rtl/ts_aligner.sv:193``, ``entry_held``   survives         caught by
+        inverted in the search of ``u_align_e``                      ``gated``
+        for a waiting entry that is not held
+======  ==========================================  ===============  ===============
+
+Mutant 24
+---------
+
+The head node holds a reverse partial of a block that completed
+before the current stretch of reverse sums began, until FINAL_WAIT -
+LOCAL_WAIT cycles after completion. A partial that arrived behind it must
+not wait for that hold (*Bingol-URC specification*, Streams). The aligner
+therefore looks for the oldest waiting entry that is not held, and on every
+second cycle it takes a held entry instead.
+
+The search is unrolled over the eight table positions from ``head_ptr``.
+Mutant 24 inverts the held bit at one position only, ``head_ptr + 7``, which
+the search reaches last. That position is waiting only when the table is full,
+so the mutant shows only when a plain partial waits there behind seven entries
+that are not plain. Without another plain entry, ``found_plain`` stays at 0, the aligner takes held entries
+in every cycle, and the plain partial waits for the first hold to end.
+
+The gated run has a new last part, ``held_plain_cases`` in
+``model/gen_cases.py``, after a core reset. Head node 7 is configured with
+the west as working direction, so the east aligner (``u_align_e``) serves the
+reverse partials, with LOCAL_WAIT 200 and FINAL_WAIT 2000. In each try a plain
+block completes first and its working partial (mask 0x70) merges. Blocks that
+complete 400 cycles later get no working partial, and their reverse partials
+(mask 0x0F) reach a quiet west port ahead of the plain block's reverse
+partial, so they are held for 1,800 cycles after completion. The plain block's
+final is due 2,000 cycles after its own completion, and it must leave full
+(mask 0xFF) on the west transmit port.
+
+=====  ===========  ======================================  ===============================
+Try    Held ahead   Plain final, RTL                        With mutant 24
+=====  ===========  ======================================  ===============================
+0      1            carrier 0, mask ff                      the same
+1      7            carrier 8, mask ff                      carrier 8, mask f0 at FINAL_WAIT
+=====  ===========  ======================================  ===============================
+
+The reference model gives every expected final and the counters
+``cnt_final_incomplete``, ``cnt_drop`` and ``cnt_overlap``. With mutant 24 the
+gated run stops at::
+
+   BENCH FAIL at 187504.0 ns: west tx: unexpected sum packet ptype 1 final 1 rfail 0 carrier 8 mask f0 length 32 ts 00140100 check e5
+
+A copy of ``ts_aligner`` with the held bit inverted at every position of the
+search fails already in try 0 (carrier 0, mask f0). The part adds
+9 us to the gated run (189 us simulated in all), and ``make bench`` passes with
+its 12 runs (19 of 19 items, 25.9 s of simulation under load).
+
+Proofs
+------
+
+The check still counts mutants 2 and 15 as survivors, because its own proof
+gives up after about a minute. ``make mutant-proofs`` proves both equivalent,
+each with a sanity case in which a wrong mutant must fail to prove.
+
+``protection_ctrl`` has new inputs (``sob_now``, ``sob_now_carrier``,
+``sob_next``, ``sob_next_carrier``, ``east_align_busy``, ``west_align_busy``)
+and a new output ``align_open``, so the mutant 2 pair did not elaborate. They
+are now free inputs of the pair, ``align_open`` is compared with the other
+outputs, and its register is among those that must match. The mutant 15 pair
+elaborates unchanged. The combiner's new ``stream_ending`` output is left open
+there, as the pair's other unused outputs are.
+
+The mutant 10 proof no longer held after the ``reg_ring`` repair, and the
+ports run now catches that mutant, so the proof and its swap are removed.
+``make mutant-proofs-bad`` now requires every swapped proof to end as not
+proved, not only the script to fail.
+
+=================================  ==============  ==================================
+Proof                              Induction       Result
+=================================  ==============  ==================================
+mutant 2                           length 1        proved in 10 to 17 s
+mutant 2, wrong mutant             length 6        not proved in 149 to 192 s
+mutant 15                          length 1        proved in 3 s
+mutant 15, wrong watch model       length 3        not proved in 5 to 7 s
+=================================  ==============  ==================================
+
+``make mutant-proofs`` ends MUTANT PROOFS PASS in 174 s, and
+``make mutant-proofs-bad`` reports both proofs not proved with their wrong
+mutants in 359 s.
+
+Figures
+-------
+
+=============================  ======================  ======================
+Figure                         Before                  After
+=============================  ======================  ======================
+Mutants, all modules           27 of 30 (90.0%)        28 of 30 (93.3%)
+Mutants, control logic         20 of 20 (100%)         20 of 20 (100%)
+Lines covered                  98.6%                   98.6%
+Branches covered               98.0%                   98.0%
+=============================  ======================  ======================
+
+Both columns come from the command above on this branch, before and after
+the new part. The bench, coverage, mutation check and proofs were run on the
+RTL. Gate-level simulation and the layout flow were not run, since no RTL
+changed.
