@@ -810,6 +810,8 @@ def run_head():
         script.reg_read(counter_address(name), counters[name])
     restart_core(script)
     final_port_cases(script)
+    restart_core(script)
+    final_port_sweep_cases(script)
     script.end()
     return script
 
@@ -2082,6 +2084,80 @@ def final_port_cases(script):
         if on:
             script.wait_until(change - 50)
             script.mark(f"try {number}: rfail at {offset:+d}")
+        final_port_rfail(script, change, on)
+    script.wait_expect(30000)
+    counters = script.counters()
+    for name in ("cnt_final_lost", "cnt_final_incomplete", "cnt_drop", "cnt_overlap"):
+        script.reg_read(counter_address(name), counters[name])
+
+
+# Offsets of each change in the sweep from the model's start of the final that it aims at, in
+# cycles. The RTL issues a final at the scan of its slot, up to a scan period after the model
+# starts it, so the offsets span the 16-cycle scan and the few cycles that the final's words
+# need to reach ring_tx.
+PORT_SWEEP_OFFSETS = list(range(-10, 14))
+PORT_SWEEP_SPACING = 528
+PORT_SWEEP_LAG = 212
+
+
+def port_sweep_config():
+    return head_config(watchdog=300, local_wait=rm.RING_SETTINGS["local_wait"],
+                       final_wait=rm.RING_SETTINGS["final_wait"], replay_window=4000, final_replay=True)
+
+
+def port_sweep_start(rfail):
+    """Model's start of the final of a lone block, in cycles after its partial's header."""
+    trial = Script("final_port_sweep", "")
+    trial.start_model(port_sweep_config())
+    if rfail:
+        trial.link_mode(EAST_PORT, 0, LINK_RFAIL)
+    begin = trial.dfe(0, 0xE0000, 1, 16, 400)
+    header = trial.rx(WEST_PORT, 0, 0xE0000, 0x7F, 2, 12, begin + rm.BLOCK_WORDS + PORT_SWEEP_LAG)
+    trial.run_model(header + 2000)
+    start = next(time / rm.CORE_NS - 64 for time, _, packet in trial.node.sent_log if packet.final)
+    return int(start) - header
+
+
+def final_port_sweep_cases(script):
+    """Lone finals, each with a change of the final port stepped by one cycle across the scan."""
+    starts = {True: port_sweep_start(False), False: port_sweep_start(True)}
+    config = port_sweep_config()
+    script.mark("final port sweep: head node 7")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    own = 7
+
+    # One block a try, rfail set in the even tries and cleared in the odd ones. Every try uses the
+    # same carrier, so that the next block rewrites the slot before the next final replay, which
+    # would otherwise send a final lost at a clear.
+    tries = []
+    number = 0
+    carrier = 2
+    for offset in PORT_SWEEP_OFFSETS:
+        for on in (True, False):
+            ts = 0xE0000 + 0x100 * number
+            begin = script.dfe(carrier, ts, seed_of(25, carrier, ts, own), 16, 400 + number * PORT_SWEEP_SPACING)
+            header = script.rx(WEST_PORT, carrier, ts, 0x7F, seed_of(25, carrier, ts, 9), 12,
+                               begin + rm.BLOCK_WORDS + PORT_SWEEP_LAG)
+            tries.append((header + starts[on] + offset, on, number, offset))
+            number += 1
+    end = 400 + number * PORT_SWEEP_SPACING + 3000
+
+    # the partner's idle packets carry rfail from the change on
+    for change, on, number, offset in tries:
+        idle = rm.Packet(0, 0, 0, ptype=0)
+        idle.rfail = 1 if on else 0
+        at = change * rm.CORE_NS + RX_LATENCY_NS + (0.0 if on else rm.RING_NS)
+        script.sim.at(at, script.node.rx_header, rm.EAST, idle)
+        script.link_mode(EAST_PORT, change, LINK_RFAIL if on else LINK_NORMAL)
+    script.run_model(end)
+    script.expect_either_port("sweep", WEST_PORT)
+    script.flush_expect()
+
+    for change, on, number, offset in tries:
+        script.wait_until(change - 100)
+        script.mark(f"try {number}: {'set' if on else 'clear'} {offset:+d}")
         final_port_rfail(script, change, on)
     script.wait_expect(30000)
     counters = script.counters()
