@@ -812,6 +812,8 @@ def run_head():
     final_port_cases(script)
     restart_core(script)
     final_port_sweep_cases(script)
+    restart_core(script)
+    final_port_repeat_cases(script)
     script.end()
     return script
 
@@ -2164,6 +2166,61 @@ def final_port_sweep_cases(script):
     for name in ("cnt_final_lost", "cnt_final_incomplete", "cnt_drop", "cnt_overlap"):
         script.reg_read(counter_address(name), counters[name])
 
+
+# Changes of the repeat part, in cycles after the start of a period of its traffic. The RTL of
+# 3cb6252 issues the final of carrier 9 of the period before about 2160 cycles in, 14 cycles
+# after the scan of its slot, so the west aligner's scan reads the slot before the sent bit
+# is set. The set is stepped by one cycle over ten periods because the ring clock places it
+# only to within about three core cycles.
+PORT_REPEAT_SET = 2149
+PORT_REPEAT_HOLD = 1100
+PORT_REPEAT_OFFSETS = list(range(-4, 6))
+
+
+def final_port_repeat_cases(script):
+    """Finals at live rate with the final port moving west as a final leaves east."""
+    config = port_sweep_config()
+    script.mark("final port repeat: head node 7")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    own = 7
+
+    # the same ten blocks and partial lags in every period
+    periods = len(PORT_REPEAT_OFFSETS) + 1
+    for period in range(periods):
+        ts = 0xD0000 + 0x100 * period
+        for carrier in range(10):
+            begin = script.dfe(carrier, ts, seed_of(24, carrier, ts, own), 16,
+                               200 + period * LIVE_PERIOD + carrier * LIVE_SPACING)
+            lag = 106 + carrier * 3 * 37 % 532
+            script.rx(WEST_PORT, carrier, ts, 0x7F, seed_of(24, carrier, ts, 9), 12, begin + rm.BLOCK_WORDS + lag)
+
+    # set rfail once a period and clear it before the next one
+    changes = []
+    for number, offset in enumerate(PORT_REPEAT_OFFSETS):
+        change = 200 + number * LIVE_PERIOD + PORT_REPEAT_SET + offset
+        changes.append((change, True, number, offset))
+        changes.append((change + PORT_REPEAT_HOLD, False, number, offset))
+    for change, on, number, offset in changes:
+        idle = rm.Packet(0, 0, 0, ptype=0)
+        idle.rfail = 1 if on else 0
+        at = change * rm.CORE_NS + RX_LATENCY_NS + (0.0 if on else rm.RING_NS)
+        script.sim.at(at, script.node.rx_header, rm.EAST, idle)
+        script.link_mode(EAST_PORT, change, LINK_RFAIL if on else LINK_NORMAL)
+    script.run_model(200 + periods * LIVE_PERIOD + 3000)
+    script.expect_either_port("repeat", WEST_PORT)
+    script.flush_expect()
+
+    for change, on, number, offset in changes:
+        if on:
+            script.wait_until(change - 100)
+            script.mark(f"try {number}: set {offset:+d}")
+        final_port_rfail(script, change, on)
+    script.wait_expect(30000)
+    counters = script.counters()
+    for name in ("cnt_final_lost", "cnt_final_incomplete", "cnt_drop", "cnt_overlap"):
+        script.reg_read(counter_address(name), counters[name])
 
 
 # start of the next block of the oldest carrier against the declaration of the break, in cycles,
