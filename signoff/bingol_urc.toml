@@ -93,6 +93,6 @@ patch = "tests/faults/replay_load_stale.patch"
 fails = "bench"
 
 [[fault]]
-name = "replay_unsent_stale"
-patch = "tests/faults/replay_unsent_stale.patch"
+name = "live_during_replay"
+patch = "tests/faults/live_during_replay.patch"
 fails = "bench"
