@@ -208,6 +208,96 @@ that leaves on both ports within a few ns, where the second copy does not come
 from the replay, cannot be told from a replay at the ports and is not judged.
 
 
+Final port parts of the ``head`` run
+------------------------------------
+
+When the RTL was repaired, ``final_port`` became a part of the ``head`` run
+after ``restart_core``, and its own run went. In that place it passed on
+3cb6252, and it also passed when built alone with the current generator. The
+cause is the reference model rather than the fold. Since the head MERGE that
+fills the mask sends the final itself, the model starts each final about 68
+cycles earlier than before. 3cb6252 still issues the final at the scan of its
+slot after the MERGE and falls further behind at live rate, so the changes
+aimed at the model's starts no longer meet its finals. The hex file of the
+original run still fails on 3cb6252 with the current testbench.
+
+Two parts now follow ``final_port`` in the ``head`` run, each after a core
+reset, and both use the judge of ``final_port``.
+
+===============================  ============================================
+Part                             Case
+===============================  ============================================
+``final_port_sweep_cases``       One block of carrier 2 every 528 cycles (33
+                                 scan periods), with its full partial 212
+                                 cycles after completion. rfail is set in the
+                                 even tries and cleared in the odd ones, at
+                                 the model's start of the try's final plus
+                                 -10 to +13 cycles in steps of one, both ways
+                                 at each offset (48 tries).
+``final_port_repeat_cases``      The ten blocks and partial lags of the first
+                                 period of ``final_port``, repeated for 11
+                                 periods of 2224 cycles. rfail is set 2149
+                                 cycles into a period plus -4 to +5 cycles,
+                                 one step a period, and cleared 1100 cycles
+                                 later.
+===============================  ============================================
+
+On 3cb6252 a final of the west aligner is lost when the port moves back east
+in its issue cycle or up to 6 cycles later. That issue cycle lies anywhere
+within a scan period of the model's start, depending on the scan phase, and
+the ring clock places a change only to within about three core cycles. The
+sweep therefore steps by one cycle over 24 offsets. Every try uses one
+carrier, because the final replay of the next set would otherwise send a
+final that was lost at a clear, and the next block rewrites the slot first.
+
+The repeat part catches the triple send. On 3cb6252 the east aligner waits
+behind other streams and issues the final of carrier 9 14 cycles past a scan
+of its slot. If the port moves west in that cycle, the west aligner reads the
+slot two cycles later, before the sent bit arrives, and sends the final too.
+The final replay then sends it a third time.
+
+You run the parts alone as described at the top of this record, with
+``final_port_sweep_cases`` or ``final_port_repeat_cases`` in place of
+``live_turn``. The ``head`` runs below were made with
+``scripts/bench_run.sh head``, on this branch and on a copy of it with the
+RTL of 3cb6252.
+
+===============================  ===========  ===================================
+Run                              RTL          Result
+===============================  ===========  ===================================
+``head``                         current      pass, 143 us (89 us before)
+``head``                         3cb6252      fail in the sweep, finals lost at
+                                              clears -1 to +4
+sweep alone, blocks shifted 0    3cb6252      16 of 16 fail, 5 to 9 clears lost
+to 15 cycles                                  in each
+sweep alone, the same            current      16 of 16 pass
+repeat alone, 10 placements      3cb6252      10 of 10 fail on a third copy
+repeat alone, the same           current      10 of 10 pass
+===============================  ===========  ===================================
+
+The ``head`` run on 3cb6252 stops at the first lost final of the sweep::
+
+   102324.3 ns: try 19: clear -1
+   103090.6 ns west tx: packet 1140 ts 000e1400 carrier 2 mask ff final 1 as expected
+   BENCH FAIL at 144622.0 ns: east tx: expected packet 1136 never came: ptype 1 final 1 rfail 0
+     carrier 2 mask ff length 32 ts 000e1300 check 42
+
+The repeat part alone on 3cb6252 fails on the third copy::
+
+   BENCH FAIL at 15927.7 ns: west tx: unexpected sum packet ptype 1 final 1 rfail 0 carrier 9
+     mask ff length 32 ts 000d0500 check e7
+
+With both parts, ``make bench`` passes with 19 of 19 items and the twelve runs
+simulate in 25.2 s under load.
+
+The shifted sweeps were built from a copy of the generator with the blocks
+moved against the scan, which is not part of the repository. The repeat part
+depends on the scan phase of carrier 9 on 3cb6252, so it keeps this case only
+while the traffic and the east aligner's load stay as they are. A final that
+leaves once on each port, where the second copy does not come from the
+replay, is still not judged.
+
+
 Turn on a slot rewritten at the declaration (``turn_rewrite``)
 --------------------------------------------------------------
 
