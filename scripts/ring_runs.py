@@ -102,8 +102,10 @@ def run_all(runs, workers):
     return done
 
 
-def break_args(number, link, fibre, cut_at, repair_at=None):
+def break_args(number, link, fibre, cut_at, repair_at=None, on_sum=False):
     args = [f"+cut{number}={link}", f"+fibre{number}={fibre}", f"+cut{number}_at={cut_at:.1f}"]
+    if on_sum:
+        args.append(f"+cut{number}_on_sum=1")
     if repair_at is not None:
         args.append(f"+repair{number}_at={repair_at:.1f}")
     return args
@@ -114,10 +116,10 @@ def short_runs():
     cut_at = BLOCK_NS + 3 * SLOT_NS
     return [
         Run("quiet_l20", ["+latency=20", "+periods=3"]),
-        Run("link5_east_l20", ["+latency=20", "+periods=4"] + break_args(1, 5, "e", cut_at)),
-        Run("link6_east_l26.7", ["+latency=26.7", "+periods=4"] + break_args(1, 6, "e", cut_at)),
-        Run("link0_both_l26.7", ["+latency=26.7", "+periods=4"] + break_args(1, 0, "b", cut_at)),
-        Run("link7_both_l20", ["+latency=20", "+periods=4"] + break_args(1, 7, "b", cut_at)),
+        Run("link5_east_l20", ["+latency=20", "+periods=4"] + break_args(1, 5, "e", cut_at, on_sum=True)),
+        Run("link6_east_l26.7", ["+latency=26.7", "+periods=4"] + break_args(1, 6, "e", cut_at, on_sum=True)),
+        Run("link0_both_l26.7", ["+latency=26.7", "+periods=4"] + break_args(1, 0, "b", cut_at, on_sum=True)),
+        Run("link7_both_l20", ["+latency=20", "+periods=4"] + break_args(1, 7, "b", cut_at, on_sum=True)),
         Run("link5_both_repair_l20", ["+latency=20", "+periods=7"] + break_args(1, 5, "b", cut_at, cut_at + 6000.0)),
     ]
 
@@ -142,20 +144,28 @@ def hop(args):
     return 0
 
 
-# coverage sweep over links, fibres, latencies and the phase of the cut within a slot
+# Coverage sweep over links, fibres and latencies. A cut that takes the eastbound fibre is made
+# just ahead of a sum packet, in slot 1 or 5 of the second period; a cut of the westbound fibre
+# alone is made at two times within slot 3.
+def sweep_cuts(fibre, count):
+    if fibre == "w":
+        return [(BLOCK_NS + 3 * SLOT_NS + SLOT_NS * k / count, False) for k in range(count)]
+    slots = [1, 5, 3, 7, 2, 6, 4, 8][:count]
+    return [(BLOCK_NS + slot * SLOT_NS, True) for slot in slots]
+
+
 def sweep(args):
     latencies = [float(value) for value in args.latencies.split(",")]
     links = [int(value) for value in args.links.split(",")]
     fibres = args.fibres.split(",")
-    phases = [SLOT_NS * k / args.phases for k in range(args.phases)]
     runs = []
     for latency in latencies:
         for link in links:
             for fibre in fibres:
-                for number, phase in enumerate(phases):
-                    cut_at = BLOCK_NS + 3 * SLOT_NS + phase
+                for number, (cut_at, on_sum) in enumerate(sweep_cuts(fibre, args.phases)):
                     runs.append(Run(f"sweep_l{latency:g}_link{link}{fibre}_p{number}",
-                                    [f"+latency={latency}", "+periods=4"] + break_args(1, link, fibre, cut_at)))
+                                    [f"+latency={latency}", "+periods=4"]
+                                    + break_args(1, link, fibre, cut_at, on_sum=on_sum)))
     print(f"ring: sweep of {len(runs)} runs on {args.workers} cores", flush=True)
     done = run_all(runs, args.workers)
 
@@ -168,8 +178,8 @@ def sweep(args):
         lost = 999 if lost is None else lost
         worst[key] = max(worst.get(key, 0), lost)
 
-    lines = ["Blocks not complete at the partner, worst over the cut phases "
-             f"({args.phases} in a slot of {SLOT_NS:.1f} ns), 10 carriers, DFEs up to 100 ns apart", ""]
+    lines = [f"Blocks not complete at the partner, worst of {args.phases} cuts per cell, 10 carriers, "
+             "DFEs up to 100 ns apart", ""]
     header = "  latency ns | " + " ".join(f"link {link}" for link in links)
     for fibre in fibres:
         lines.append(f"cut: {FIBRE_NAMES[fibre]}")
@@ -255,7 +265,7 @@ def main():
     parser.add_argument("--latency", type=float, default=20.0, help="crossing latency of the repair runs")
     parser.add_argument("--links", default="0,1,2,3,4,5,6,7")
     parser.add_argument("--fibres", default="e,w,b")
-    parser.add_argument("--phases", type=int, default=2, help="cut phases within a slot of 130.2 ns")
+    parser.add_argument("--phases", type=int, default=2, help="cuts per link, fibre and latency")
     args = parser.parse_args()
     build()
     return {"short": short, "hop": hop, "sweep": sweep, "repair": repair}[args.set](args)

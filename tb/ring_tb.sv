@@ -29,6 +29,8 @@ module ring_tb;
   int final_wait = 2060;
   int shift = 3;
   bit trace = 1'b0;
+  int trace_level = 0;
+  int trace_carrier = -1;
 
   function automatic real plus_real(input string name, input real fallback);
     real value;
@@ -184,6 +186,7 @@ module ring_tb;
   // cut state per fibre, asked by the run and taken between packets
   bit cut_request[FIBRES];
   bit cut_active[FIBRES];
+  bit cut_on_sum[FIBRES];
 
   // register ring bytes into node 0 and out of the head
   logic [7:0] reg_in_data = '0;
@@ -435,6 +438,45 @@ module ring_tb;
       end
     end
 
+    // print every sum header that leaves, with +trace=2
+    always @(posedge tx_clk) begin
+      for (int port = 0; port < 2; port++) begin
+        if (trace_level >= 2 && tx_valid[port] && tx_sop[port] && tx_data[port][1:0] == PTYPE_SUM
+            && (trace_carrier < 0 || trace_carrier == tx_data[port][7:4])) begin
+          $display("  %0.1f ns node %0d %s tx: carrier %0d ts %08h mask %02h final %0d", run_time() - 2.0 * tx_half(k),
+                   k, (port == EAST) ? "east" : "west", tx_data[port][7:4], tx_data[port][55:24], tx_data[port][15:8],
+                   tx_data[port][HDR_FINAL]);
+        end
+      end
+    end
+
+    // print the commands of both aligners, with +trace=3
+    always @(posedge core_clk) begin
+      if (trace_level >= 3 && dut.e_cmd_valid && dut.e_cmd_ready
+          && (trace_carrier < 0 || trace_carrier == dut.e_cmd_carrier)) begin
+        $display("  %0.1f ns node %0d aligner E: %s carrier %0d ts %08h mask %02h final %0d", run_time(), k,
+                 kind_name(dut.e_cmd_kind), dut.e_cmd_carrier, dut.e_cmd_ts, dut.e_cmd_mask, dut.e_cmd_final);
+      end
+      if (trace_level >= 3 && dut.w_cmd_valid && dut.w_cmd_ready
+          && (trace_carrier < 0 || trace_carrier == dut.w_cmd_carrier)) begin
+        $display("  %0.1f ns node %0d aligner W: %s carrier %0d ts %08h mask %02h final %0d", run_time(), k,
+                 kind_name(dut.w_cmd_kind), dut.w_cmd_carrier, dut.w_cmd_ts, dut.w_cmd_mask, dut.w_cmd_final);
+      end
+    end
+
+    // print counter steps once the traffic runs
+    logic [15:0] counted[16];
+
+    always @(posedge core_clk) begin
+      for (int index = 0; index < 16; index++) begin
+        if (trace && traffic_go && dut.u_reg_file.counter[index] != counted[index]) begin
+          $display("  %0.1f ns node %0d: cnt_%s %0d", run_time(), k, counter_name(index),
+                   dut.u_reg_file.counter[index]);
+        end
+        counted[index] = dut.u_reg_file.counter[index];
+      end
+    end
+
     // print breaks and roles as they change
     logic [1:0] role_seen[2] = '{2'd0, 2'd0};
     logic break_seen[2] = '{1'b0, 1'b0};
@@ -453,6 +495,15 @@ module ring_tb;
       role_seen[WEST] = dut.role_w;
     end
   end
+
+  function automatic string kind_name(input logic [1:0] kind);
+    case (kind)
+      2'd0: return "COMBINE";
+      2'd1: return "LOCAL";
+      2'd2: return "PASS";
+      default: return "MERGE";
+    endcase
+  endfunction
 
   function automatic string role_name(input logic [1:0] role);
     case (role)
@@ -517,7 +568,8 @@ module ring_tb;
     // take the word at the sender's edge, changing the cut state only between packets
     always @(posedge send_clk) begin
       word_t word;
-      if (!in_packet && cut_active[s] != cut_request[s]) begin
+      if (!in_packet && cut_active[s] != cut_request[s]
+          && (cut_active[s] || !cut_on_sum[s] || (send_valid && send_sop && send_data[1:0] == PTYPE_SUM))) begin
         cut_active[s] = cut_request[s];
         if (cut_active[s]) $display("  %0.1f ns fibre %0d of link %0d cut", run_time(), s, (s >= 16) ? 7 : s / 2);
         else $display("  %0.1f ns fibre %0d of link %0d repaired", run_time(), s, (s >= 16) ? 7 : s / 2);
@@ -853,32 +905,45 @@ module ring_tb;
 
   int breaks_asked = 0;
 
-  task automatic schedule_break(input int number);
+  task automatic run_break(input int number);
     int link;
     string which;
     real cut_at;
     real repair_at;
+    bit on_sum;
     if (!$value$plusargs($sformatf("cut%0d=%%d", number), link)) return;
     breaks_asked++;
     if (!$value$plusargs($sformatf("fibre%0d=%%s", number), which)) which = "b";
     cut_at = plus_real($sformatf("cut%0d_at", number), 4500.0);
     repair_at = plus_real($sformatf("repair%0d_at", number), -1.0);
-    fork
-      begin
-        #(traffic_start + cut_at - $realtime);
-        $display("%0.1f ns: cut %s of link %0d asked", run_time(),
-                 fibre_text(which), link);
-        cut_fibres(link, which, 1'b1);
-        $display("RING EVENT cut %0d %s %0.1f", link, which, cut_at);
-        if (repair_at > cut_at) begin
-          #(repair_at - cut_at);
-          $display("%0.1f ns: repair of link %0d asked", run_time(), link);
-          $display("RING EVENT repair %0d %s %0.1f", link, which, repair_at);
-          cut_fibres(link, which, 1'b0);
-        end
-      end
-    join_none
+    on_sum = plus_int($sformatf("cut%0d_on_sum", number), 0) != 0 && which != "w";
+    #(traffic_start + cut_at - $realtime);
+    $display("%0.1f ns: cut %s of link %0d asked", run_time(), fibre_text(which), link);
+
+    // With +cutN_on_sum the eastbound fibre is cut just ahead of the next sum packet, the latest
+    // cut that still loses it, and the westbound fibre follows at once.
+    if (on_sum) begin
+      cut_on_sum[2 * link] = 1'b1;
+      cut_request[2 * link] = 1'b1;
+      while (!cut_active[2 * link]) #1;
+      cut_on_sum[2 * link] = 1'b0;
+    end
+    cut_fibres(link, which, 1'b1);
+    $display("RING EVENT cut %0d %s %0.1f", link, which, run_time());
+    if (repair_at > run_time()) begin
+      #(traffic_start + repair_at - $realtime);
+      $display("%0.1f ns: repair of link %0d asked", run_time(), link);
+      $display("RING EVENT repair %0d %s %0.1f", link, which, repair_at);
+      cut_fibres(link, which, 1'b0);
+    end
   endtask
+
+  for (genvar number = 1; number <= 4; number++) begin : breaker
+    initial begin
+      wait (traffic_go);
+      run_break(number);
+    end
+  end
 
   // ----------------------------------------------------------------------
   // results
@@ -1022,10 +1087,13 @@ module ring_tb;
     carriers = plus_int("carriers", 10);
     periods = plus_int("periods", 4);
     window_hop = plus_real("window_hop", 90.0);
-    trace = plus_int("trace", 0) != 0;
+    trace_level = plus_int("trace", 0);
+    trace = trace_level != 0;
+    trace_carrier = plus_int("trace_carrier", -1);
     for (int s = 0; s < FIBRES; s++) begin
       cut_request[s] = 1'b0;
       cut_active[s] = 1'b0;
+      cut_on_sum[s] = 1'b0;
     end
     $display("ring of %0d nodes, %0d carriers, %0d periods, DFEs up to %0.1f ns apart, crossing %0.1f ns",
              NODES, carriers, periods, plus_real("spread", 100.0), plus_real("latency", 20.0));
@@ -1049,7 +1117,6 @@ module ring_tb;
     traffic_go = 1'b1;
     $display("%0.1f ns: traffic starts at %0.1f ns, and the times below count from there", $realtime,
              traffic_start);
-    for (int number = 1; number <= 4; number++) schedule_break(number);
     end_at = traffic_start + periods * BLOCK_NS * 1000.0 + final_wait * CORE_NS + 3000.0;
     #(end_at - $realtime);
 
