@@ -244,13 +244,13 @@ role_west           only the working direction's role is used, write the same va
 ==================  ===============================================================
 
 The replay window of node k, in nanoseconds, is
-69.1 + k(90 + L) + 84.5 + 2L + 141.2 + 3.8 + 20, where L is the latency of one
+69.1 + k(110 + L) + 84.5 + 2L + 141.2 + 3.8 + 20, where L is the latency of one
 crossing, and it is programmed in core cycles (divide by 0.941). For a ring of
 eight with L = 26.7 ns this gives:
 
 ====  ====  ====  ====  ====  ====  ====  =============================
 0     1     2     3     4     5     6     node
-395   519   643   767   891   1015  1139  ``REPLAY_WINDOW`` in cycles
+395   540   685   831   976   1121  1266  ``REPLAY_WINDOW`` in cycles
 ====  ====  ====  ====  ====  ====  ====  =============================
 
 The head never turns. Its window selects the finals that it sends again on its

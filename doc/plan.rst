@@ -599,9 +599,10 @@ node 0 and the fronthaul partner, to the head.
 
 L is the latency of one crossing, from the transmit pins of one node to the
 receive pins of the next, with both MACs and PHYs and the cable (the partner's
-pass-through counts in its crossing). A cut-through hop takes about 90 ns from
-header in to header out, one packet time plus the FIFO, adder and packet buffer
-pipeline, and a store-and-forward hop 145 ns (P + F). The figures below assume
+pass-through counts in its crossing). A cut-through hop takes about 110 ns from
+header in to header out (107.6 to 110.5 ns on a ring of RTL nodes), one packet
+time plus the FIFO, adder and packet buffer pipeline, and a store-and-forward
+hop 145 ns (P + F). The figures below assume
 D = 150 cycles, an idle interval of 8 ring cycles and FINAL_WAIT = 2060 cycles,
 derived after the table. Times start when T completes in the history of every node, the DFEs of the
 ring being aligned.
@@ -616,7 +617,7 @@ ring being aligned.
        cycles of fill and two ring cycles)
      - 69.1
    * - Six cut-through hops to node 6, six crossings
-     - 540 + 6L
+     - 660 + 6L
    * - The tail of T is cut just before node 7, at most P + L after T left
        node 6, and the last packet from node 7 needs one more crossing back, so
        it reaches node 6 at most P + 2L after T left node 6
@@ -626,14 +627,14 @@ ring being aligned.
    * - Eight-cycle replay start and the 64-cycle buffer fill
      - 67.8
    * - Six cut-through hops back (nodes 5 to 0), seven crossings
-     - 540 + 7L
+     - 660 + 7L
    * - The head takes the tail and starts the MERGE (8 cycles)
      - 84.5 + 7.5
    * - Total
-     - 1538.3 + 15L
+     - 1778.3 + 15L
 
 The MERGE must start before FINAL_WAIT expires at 1938.5 ns, so
-15L <= 400.2 ns and **L <= 26.7 ns**. This is the hand derivation. It takes
+15L <= 160.2 ns and **L <= 10.7 ns**. This is the hand derivation. It takes
 every step at its worst phase, and the reference model covers 28.0 ns (below). When only
 the fibre from node 6 to node 7 fails, node 7 finds the break after D and node 6
 learns it from the flag in node 7's next idle header, within 8 + 4 ring cycles
@@ -674,13 +675,13 @@ The timers follow from the same figures.
   and 2060 is used.
 * The replay window of the node at position k (k crossings after the first
   node) must reach back to the oldest block that can have been lost, which
-  completed 69.1 + k(90 + L) + P + 2L + D + 3.8 ns before the declaration. At
+  completed 69.1 + k(110 + L) + P + 2L + D + 3.8 ns before the declaration. At
   most 45 ns may be added. The head's window for its final replay adds
-  P + MERGE + S - 90 ns (131 ns), because a final leaves after the last
+  P + MERGE + S - 110 ns (111 ns), because a final leaves after the last
   partial has ended, merged and been filled, not after a hop. A block that completed before T did so at least
   130.2 ns earlier, so it can join the window only when the break was declared
   early enough to pay for its 84.5 ns on the link. For node 6 at L = 26.7 ns
-  this is 1052 ns, and with 20 ns of margin 1139 cycles are programmed.
+  this is 1172 ns, and with 20 ns of margin 1266 cycles are programmed.
 * T is the oldest block in the window and leaves first. Each later block
   leaves one packet time after the one before, 45.7 ns earlier relative to its
   own completion, so T is the worst case. The backlog of about eight blocks at

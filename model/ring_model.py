@@ -19,7 +19,8 @@ PACKET_NS = (PAYLOAD_WORDS + 1) * RING_NS
 BUFFER_WORDS = 64
 
 # pipeline latencies of one node (ns)
-HOP_NS = 90.0
+# The hop is the one measured on a ring of RTL nodes (tb/ring_tb.sv), 107.6 to 110.5 ns.
+HOP_NS = 110.0
 RX_HEADER_NS = 10.0
 LOCAL_FILL_NS = (BLOCK_WORDS + 4) * CORE_NS
 TX_CROSS_NS = 2 * RING_NS
