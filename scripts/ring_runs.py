@@ -116,6 +116,7 @@ def short_runs():
     cut_at = BLOCK_NS + 3 * SLOT_NS
     return [
         Run("quiet_l20", ["+latency=20", "+periods=3"]),
+        Run("quiet_16_carriers_l20", ["+latency=20", "+periods=3", "+carriers=16"]),
         Run("link5_east_l20", ["+latency=20", "+periods=4"] + break_args(1, 5, "e", cut_at, on_sum=True)),
         Run("link6_east_l26.7", ["+latency=26.7", "+periods=4"] + break_args(1, 6, "e", cut_at, on_sum=True)),
         Run("link0_both_l26.7", ["+latency=26.7", "+periods=4"] + break_args(1, 0, "b", cut_at, on_sum=True)),
