@@ -293,7 +293,8 @@ that each start at a ``clock_gate`` near the root.
      - ``u_cg_east``
      - ``u_unpack_e`` (reads the west receive FIFO), core side of the east
        transmit port with ``u_txbuf_e``
-     - direction E works, is active as reverse, or is not idle
+     - direction E works, is active as reverse, its aligner holds a stream,
+       or it is not idle
    * - west side
      - ``u_cg_west``
      - the same for direction W
@@ -301,7 +302,8 @@ that each start at a ``clock_gate`` near the root.
    * - aligner and combiner
      - ``u_cg_align``
      - both aligners with their banks, both combiners
-     - ``enable`` is 1
+     - ``enable`` is 1, and until its streams have ended and its align
+       tables are empty. Sums that arrive while it is closed are discarded.
    * - history and replay
      - ``u_cg_replay``
      - ``replay_seq``
@@ -392,8 +394,10 @@ Each direction's combiner runs one stream at a time.
 * LOCAL sends the own history block alone (first node, replay, head final).
 * PASS sends the remote block with the mask and flags given.
 * MERGE (head only) adds a remote partial, after its packet ended good, to the
-  head's history block and writes the sum back, without sending. The
-  partial's mask is then added to ``head_mask``.
+  head's history block and writes the sum back. The partial's mask is then
+  added to ``head_mask``. A MERGE that makes ``head_mask`` full in the
+  direction of the final port also sends the sum as the final, so a block
+  takes one stream at the head. Any other MERGE sends nothing.
 
 A stream that sends starts only when its packet buffer has room for a whole
 packet (33 words). A COMBINE starts at the header when the combiner is free
@@ -402,7 +406,8 @@ starts from the align bank before its packet has ended reads each word only
 after it has been written, so back-to-back packets lose a few cycles rather
 than a packet time. If a packet that is being sent ends bad, ``ring_tx``
 discards it and the node sends its own block alone for that timestamp, if the
-slot still holds it. Remote partials are served in arrival order, and a header
+slot still holds it. Remote partials are served in arrival order, except
+that no partial waits behind a reverse partial that the head holds. A header
 that arrives while 8 blocks wait in its direction is dropped.
 
 Start rule for a remote sum
@@ -464,23 +469,26 @@ The head sends a final (LOCAL of slot c with ``head_mask`` and the final flag)
 when the mask becomes full, or FINAL_WAIT cycles after the block completed if
 no final has been sent by then (``cnt_final_incomplete`` if the mask is not
 full). A final never starts while a MERGE of its slot is running. It waits for
-the MERGE and carries the mask that results. A final does not wait behind a
-partial that cannot start yet, such as one whose packet has not ended or that
-waits for its local block, and takes the combiner first. A head with a ring
-size of 1 sends each final at once.
+the MERGE and carries the mask that results. A final goes ahead of the
+partials that wait in its direction, one past FINAL_WAIT ahead of a full one,
+so it waits for at most the stream in progress. Only a partial of its own
+block that can merge in that cycle goes first. A head with a ring size of 1
+sends each final at once.
 
 The head sends exactly one final per timestamp and carrier. Each aligner keeps,
 per carrier, the timestamp of the newest final that has left the node, whether
-it was a final from the slot or a partial passed as a final, and it learns the
-finals that the other direction sent from ``slot_final_sent``. A slot whose
+it was a final from the slot or a partial passed as a final. A final from the
+slot has left once its stream has started with the block still in the slot.
+Each aligner learns the other's finals as they leave, and a slot final that
+the other aligner has issued holds back a final of the same carrier until it
+has ended. A slot whose
 timestamp is not newer than that gets no final, and a partial that is not
 newer is dropped (start rule above). A late or missing partial leaves as a
 final only on the final port. On the other port it is dropped, because its
 words are only in that direction's align bank. If the ingress starts a new
 block in a head slot that has had no final of its own, ``cnt_final_lost``
 counts it. This includes a block closed without a final because a passed
-final had the same or a newer timestamp. The reference model does not count
-the case of the same timestamp, and that difference is open.
+final had the same or a newer timestamp.
 
 Finals arrive at the fronthaul partner in timestamp order along one path.
 When the final port changes, a final sent on the new port can overtake an

@@ -34,6 +34,12 @@ OP_IDLE_CHECK = 0x13
 OP_RFAIL_PULSE = 0x14
 OP_REG_SUM = 0x15
 OP_REPEAT_CHECK = 0x16
+OP_REG_SEEN = 0x17
+OP_IDLE_PRESENT = 0x18
+OP_REG_HOLD_GAP = 0x19
+OP_REG_READ_RESET = 0x1A
+OP_TAG = 0x1B
+OP_REG_TAGGED = 0x1C
 
 # port and domain numbers
 EAST_PORT, WEST_PORT = 0, 1
@@ -48,7 +54,16 @@ RX_IDLE_CUT = 2
 RX_GHOST = 8
 RX_HEADER_ONLY = 16
 RX_GAPS = 32
+RX_SHORT = 64
+RX_SOP_END = 128
+RX_STOP = 256
+RX_RFAIL_AFTER = 512
+READY_SLOW = 2
+READY_STALLS = 3
+READY_HOLD = 4
 EXPECT_OPTIONAL = 1
+EXPECT_EITHER_PORT = 2
+EXPECT_SAME_PAYLOAD = 4
 LINK_NORMAL, LINK_SILENT, LINK_STOPPED, LINK_RFAIL = 0, 1, 2, 3
 DONT_CARE = 2
 
@@ -97,6 +112,8 @@ class Script:
         self.manual_keys = set()
         self.choice_count = 0
         self.free_order = {}
+        self.either_choices = set()
+        self.tags = {}
 
     # records
     def record(self, op, select=0, *args):
@@ -130,6 +147,10 @@ class Script:
         """Two registers whose values must add up to `expected`."""
         self.record(OP_REG_SUM, 0, first, second, expected)
 
+    def reg_seen(self, address, first_choice, last_choice, expected):
+        """A register plus the packets of these choices that have left must come to `expected`."""
+        self.record(OP_REG_SEEN, 0, address, first_choice, last_choice, expected)
+
     def poll(self, address, expected, mask, timeout_cycles):
         self.record(OP_POLL_REG, 0, address, expected, mask, timeout_cycles)
 
@@ -161,6 +182,23 @@ class Script:
         """Fail on a block (carrier, ts) that leaves `port` twice as a non-final sum, while on."""
         self.record(OP_REPEAT_CHECK, port, on)
 
+    def reg_hold_gap(self, address, expected, gap, response=0x82):
+        """A read of `address`, then `gap` idle cycles and a frame of another node, which leaves whole after
+        the response, with a cycle of valid at 0 between them."""
+        self.record(OP_REG_HOLD_GAP, 0, address, response, expected, gap)
+
+    def reg_read_reset(self, address, expected, delay_ns, hold=50, response=0x82):
+        """A read of `address` with a core reset of `hold` cycles `delay_ns` after its last byte."""
+        self.record(OP_REG_READ_RESET, 0, address, response, expected, delay_ns, hold)
+
+    def reg_tagged(self, address, tag, total=0, same=False):
+        """Counter `address` and the packets sent under `tag` add up to `total`, or are equal if `same`."""
+        self.record(OP_REG_TAGGED, 0, address, tag, total, 1 if same else 0)
+
+    def idle_present(self, port, interval):
+        """Check every idle header on `port` against the last word moved; 0 turns the check off."""
+        self.record(OP_IDLE_PRESENT, port, interval)
+
     def rfail_pulse(self, port, phase_bin, bins):
         """One idle header with rfail and one without on the next ring cycle.
 
@@ -189,6 +227,22 @@ class Script:
             self.manual_keys.add((packet.carrier, packet.ts))
             if optional:
                 self.optional_keys.add((packet.carrier, packet.ts))
+
+    def expect_either_port(self, label, repeat_port):
+        """Each final that the model has sent so far must leave on one of the two ports.
+
+        It may leave once more on `repeat_port`, as the head's final replay sends it, and
+        never a third time. The finals may come in any order between carriers.
+        """
+        for time, _, packet in self.node.sent_log:
+            if packet.ptype != 1 or not packet.final or packet.kind == "final_again":
+                continue
+            self.choice_count += 1
+            self.either_choices.add(self.choice_count)
+            for port in (EAST_PORT, WEST_PORT, repeat_port):
+                self.manual.append((time, port, packet, self.choice_count))
+            self.manual_keys.add((packet.carrier, packet.ts))
+            self.free_order[(packet.carrier, packet.ts)] = label
 
     def end(self):
         self.record(OP_END)
@@ -336,6 +390,40 @@ class Script:
         self.rx_free[port] = start + int((33 * len(blocks) + 1) * rm.RING_NS / rm.CORE_NS) + 2
         return start
 
+    def rx_burst(self, port, blocks, start):
+        """Queue sum packets back to back on `port`, each with its own ending.
+
+        Each block is (carrier, ts, mask, seed, amplitude, flags, parameter). RX_SHORT ends a
+        packet with eop on payload word `parameter`, RX_SOP_END puts sop in place of the eop,
+        and RX_ERROR sets error on the eop word. Returns the cycle of the first header and the
+        arrival of each packet's last word in ns after the script base.
+        """
+        start = max(start, self.rx_free[port])
+        receive = rm.WEST if port == WEST_PORT else rm.EAST
+        arrival = start * rm.CORE_NS + RX_LATENCY_NS
+        last_words = []
+        for carrier, ts, mask, seed, amplitude, flags, parameter in blocks:
+            header = rm.header_low(1, 0, 0, carrier, mask, 32, ts)
+            self.record(OP_RX_PACKET, port, header & rm.MASK32, header >> 32, seed, amplitude, start, flags,
+                        parameter)
+            packet = rm.Packet(carrier, ts, mask, 0, rm.stimulus_block(seed, amplitude))
+            words = parameter if flags & RX_SHORT else 32
+            good = not flags & (RX_SHORT | RX_SOP_END | RX_ERROR)
+            holder = {}
+
+            def header_event(packet=packet, holder=holder):
+                holder["entry"] = self.node.rx_header(receive, packet)
+
+            def end_event(holder=holder, good=good):
+                self.node.rx_end(holder.get("entry"), good)
+
+            self.sim.at(arrival, header_event)
+            self.sim.at(arrival + words * RX_WORD_NS, end_event)
+            last_words.append(arrival - RX_LATENCY_NS + words * RX_WORD_NS)
+            arrival += (words + 1) * RX_WORD_NS
+        self.rx_free[port] = int((arrival - RX_LATENCY_NS) / rm.CORE_NS) + 4
+        return start, last_words
+
     def rx_raw(self, port, header, start, flags=0, parameter=0, counter=None):
         """Queue a packet with any header; the model only counts `counter`."""
         start = max(start, self.rx_free[port])
@@ -353,21 +441,23 @@ class Script:
         self.inject_idles(until_cycle + 200)
         self.sim.run(until_cycle * rm.CORE_NS)
 
-    def flush_expect(self):
+    def flush_expect(self, ahead_ns=40000.0):
         """Write an EXPECT with its payload for every packet that the model sent."""
         if self.node is None:
             return
-        self.inject_idles(int((self.sim.now + 40000.0) / rm.CORE_NS))
-        self.sim.run(self.sim.now + 40000.0)
+        self.inject_idles(int((self.sim.now + ahead_ns) / rm.CORE_NS))
+        self.sim.run(self.sim.now + ahead_ns)
         log = [(time, port, packet, 0) for time, port, packet in self.node.sent_log
                if (packet.carrier, packet.ts) not in self.manual_keys]
         log = sorted(log + self.manual, key=lambda item: item[0])
+        previous = None
         for time, port, packet, choice in log:
             if packet.ptype != 1:
                 continue
             optional = any(low <= time <= high for low, high in self.optional_windows)
             optional = optional or (packet.carrier, packet.ts) in self.optional_keys
             optional = optional or (port, packet.carrier, packet.ts) in self.optional_sends
+            optional = optional or (port, packet.carrier, packet.ts, packet.mask) in self.optional_sends
             optional = optional or packet.kind == "final_again"
             if LISTING:
                 print(f"  {self.name} expect {self.expect_count:3d} at {time / rm.CORE_NS:7.0f} "
@@ -383,11 +473,20 @@ class Script:
             label = self.free_order.get((packet.carrier, packet.ts))
             if label is not None:
                 group = self.live_group.setdefault(("free", label), self.expect_count)
-            self.record(OP_EXPECT, port, header & rm.MASK32, header >> 32,
-                        EXPECT_OPTIONAL if optional else 0, self.expect_count, group, choice)
+            flags = EXPECT_OPTIONAL if optional else 0
+            if choice in self.either_choices:
+                flags |= EXPECT_EITHER_PORT
+            if packet is previous:
+                flags |= EXPECT_SAME_PAYLOAD
+            self.record(OP_EXPECT, port, header & rm.MASK32, header >> 32, flags, self.expect_count, group, choice)
             self.expect_count += 1
-            for word in rm.payload_words(packet.data):
-                self.records.append(f"{word:064x}")
+            if packet is not previous:
+                for word in rm.payload_words(packet.data):
+                    self.records.append(f"{word:064x}")
+            previous = packet
+            tag = self.tags.get((port, packet.carrier, packet.ts, packet.mask))
+            if tag is not None:
+                self.record(OP_TAG, 0, self.expect_count - 1, tag)
         self.node.sent_log = []
         self.optional_windows = []
         self.manual = []
@@ -566,6 +665,8 @@ def build_resets_script():
     script.wait_expect(40000)
     script.reg_read(counter_address("cnt_drop"), 0)
     script.reg_read(counter_address("cnt_rx_err_w"), 0)
+    restart_core(script)
+    bad_end_cases(script, BAD_END_KINDS, BAD_END_LEADS, 0x80000)
     script.end()
     return script
 
@@ -635,6 +736,16 @@ def run_first():
         script.run_model(3000)
         script.flush_expect()
         script.wait_expect(20000)
+    restart_core(script)
+    script.mark("first finals: first node 0")
+    first_finals_part(script, False)
+    restart_core(script)
+    script.mark("finals between own blocks")
+    first_finals_part(script, True)
+    restart_core(script)
+    live_bursts(script)
+    restart_core(script)
+    head_counters_cases(script)
     script.end()
     return script
 
@@ -697,6 +808,8 @@ def run_head():
     for name in ("cnt_overlap", "cnt_final_incomplete", "cnt_rx_err_w", "cnt_late_local",
                  "cnt_align_overflow_e", "cnt_align_overflow_w", "cnt_missing_local"):
         script.reg_read(counter_address(name), counters[name])
+    restart_core(script)
+    final_port_cases(script)
     script.end()
     return script
 
@@ -766,6 +879,18 @@ def run_replay():
         # the counter runs on across both halves
         replays += script.counters()["cnt_replay"]
         script.reg_read(counter_address("cnt_replay"), replays)
+    restart_core(script)
+    turn_drop_cases(script, TURN_TRIES, 0xE0000)
+    restart_core(script)
+    replay_count_cases(script, "turn", 0xF0000, 2)
+    restart_core(script)
+    replay_count_cases(script, "backlog", 0xF1000, 3)
+    restart_core(script)
+    final_replay_count_cases(script, 0xF2000, 4)
+    restart_core(script)
+    live_turn(script)
+    restart_core(script)
+    cut_break_cases(script, CUT_WORDS, 0x90000)
     script.end()
     return script
 
@@ -844,6 +969,8 @@ def run_break():
         script.reg_read(counter_address(name), counters[name])
     restart_core(script)
     backlog_cases(script)
+    restart_core(script)
+    live_backlog(script)
     script.end()
     return script
 
@@ -1049,6 +1176,16 @@ def run_gated():
     script.wait_until(back + 300)
     script.rfail(EAST_PORT, 0)
     script.wait_expect(30000)
+    restart_core(script)
+    enable_toggle_cases(script, ENABLE_GAPS, 0xA0000)
+    restart_core(script)
+    align_hold_cases(script, [644, 646, 648], 0xB0000)
+    restart_core(script)
+    turn_rewrite_cases(script)
+    restart_core(script)
+    head_rate_cases(script)
+    restart_core(script)
+    held_reverse_cases(script)
     script.end()
     return script
 
@@ -1339,6 +1476,10 @@ def run_races():
     late_cases(script)
     restart_core(script)
     overflow_cases(script)
+    restart_core(script)
+    late_count_cases(script, 6, 0xD0000)
+    restart_core(script)
+    late_count_cases(script, 6, 0xD8000, missing=True)
     script.end()
     return script
 
@@ -1416,6 +1557,14 @@ def run_ports():
     script.link(WEST_PORT, LINK_NORMAL)
     script.poll(REG_STATUS, 0, 0xAF, 3000)
     script.reg_read(counter_address("cnt_break_w"), 1)
+    restart_core(script)
+    script.idle_check(EAST_PORT, 0)
+    script.idle_check(WEST_PORT, 0)
+    idle_hold_cases(script, [8, 1], list(range(1, 25)))
+    restart_core(script)
+    reg_held_cases(script)
+    restart_core(script)
+    reg_reset_cases(script)
     script.end()
     return script
 
@@ -1478,6 +1627,13 @@ def run_replay_pair():
     script.wait_expect(30000)
     script.reg_read(REG_STATUS, 0xA2, 0xEF)
     script.reg_read(counter_address("cnt_break_e"), bursts)
+
+    # the next part starts with the working receive port up
+    script.link(WEST_PORT, LINK_NORMAL)
+    restart_core(script)
+    backlog_late_cases(script, BACKLOG_LATE_TRIES, 0xC0000)
+    restart_core(script)
+    final_starved_cases(script)
     script.end()
     return script
 
@@ -1609,6 +1765,1075 @@ def run_dup_replay():
             script.reg_write(counter_address(name), 0)
     script.end()
     return script
+
+
+
+# carrier order and start offset of each burst; the offsets move the bursts against the aligner's
+# slot scan, which takes one carrier a cycle
+LIVE_BURSTS = [(list(range(16)), 0), (list(range(16)), 7), (list(range(15, -1, -1)), 3),
+               (list(range(15, -1, -1)), 12), ([5, 12, 0, 9, 14, 3, 7, 10, 1, 15, 6, 11, 2, 8, 13, 4], 5),
+               ([11, 2, 8, 13, 4, 5, 12, 0, 9, 14, 3, 7, 10, 1, 15, 6], 10)]
+
+# DFE at live rate: one block every 139 cycles, 16 carriers in turn
+LIVE_SPACING = 139
+LIVE_PERIOD = rm.CARRIERS * LIVE_SPACING
+
+
+def live_dfe(script, first, periods, stamp, run_id, own):
+    """Blocks of every carrier at live rate; returns the cycle at which the last one starts."""
+    begin = first
+    for period in range(periods):
+        ts = stamp + 0x100 * period
+        for carrier in range(rm.CARRIERS):
+            begin = script.dfe(carrier, ts, seed_of(run_id, carrier, ts, own), 16,
+                               first + period * LIVE_PERIOD + carrier * LIVE_SPACING)
+    return begin
+
+
+def live_bursts(script):
+    config = dict(rm.DEFAULT_CONFIG)
+    config.update(node_index=0, ring_size=8, head_index=7, work_dir=rm.EAST, role_east=rm.CFG_FIRST,
+                  role_west=rm.CFG_MEMBER)
+    script.mark("live order: first node 0")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    own = 0
+
+    # sixteen blocks back to back per burst, in completion order on the east port
+    starts = []
+    base = 200
+    for number, (carriers, offset) in enumerate(LIVE_BURSTS):
+        ts = 0x80000 + 0x100 * number
+        for position, carrier in enumerate(carriers):
+            script.dfe(carrier, ts, seed_of(19, carrier, ts, own), 16, base + offset + position * rm.BLOCK_WORDS)
+        starts.append((number, base, carriers[0], offset))
+        base += 2400
+    script.run_model(base + 2000)
+    script.flush_expect()
+
+    script.repeat_check(EAST_PORT, 1)
+    for number, begin, carrier, offset in starts:
+        script.wait_until(begin)
+        script.mark(f"burst {number}: from c{carrier} at +{offset}")
+    script.wait_expect(30000)
+    script.repeat_check(EAST_PORT, 0)
+
+
+# (declaration phase after a block completes, break length) of each turn, in cycles
+LIVE_TURNS = [(30, 6400), (75, 7450), (118, 8500)]
+
+
+def live_turn(script):
+    """A member turned by a silent reverse port replays 16 blocks and then sends live blocks."""
+    watchdog = rm.RING_SETTINGS["watchdog"]
+    config = member_config(3, watchdog=watchdog, replay_window=4000)
+    script.mark("live order: turned member 3")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    own = 3
+
+    # the DFE runs at live rate through every turn
+    first = 200
+    steps = []
+    completion = first + rm.BLOCK_WORDS + 2 * LIVE_PERIOD
+    for phase, length in LIVE_TURNS:
+        silent = completion + phase - watchdog
+        back = silent + length
+        script.link_mode(EAST_PORT, silent, LINK_SILENT)
+        script.link_mode(EAST_PORT, back, LINK_NORMAL)
+        script.optional_between(back - 200, back + 400)
+        steps.append((phase, length, silent, back))
+        completion += ((back + 3000 - completion) // LIVE_SPACING + 1) * LIVE_SPACING
+    periods = (completion - first) // LIVE_PERIOD + 1
+    live_dfe(script, first, periods, 0x90000, 20, own)
+    script.run_model(first + periods * LIVE_PERIOD + 2000)
+    script.flush_expect()
+
+    for phase, length, silent, back in steps:
+        script.mark(f"turn at +{phase} for {length}")
+        link_change(script, EAST_PORT, silent, LINK_SILENT, EAST_PORT, silent + watchdog + 60, 1)
+        link_change(script, EAST_PORT, back, LINK_NORMAL, EAST_PORT, back + 200, 0)
+    script.wait_expect(30000)
+    script.reg_read(counter_address("cnt_replay"), script.counters()["cnt_replay"])
+
+
+
+# (silence after the last partial, break length) of each try, in cycles
+LIVE_BACKLOGS = [(1100, 5000), (1500, 5200), (3000, 5400)]
+
+
+def live_backlog(script):
+    """A member whose working port falls silent sends its backlog and then live blocks as first."""
+    watchdog = 300
+    config = member_config(3, watchdog=watchdog, replay_window=4000)
+    script.mark("live order: new first node 3")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    own = 3
+    first = 200
+    lag = 160
+
+    def completion(index):
+        return first + index * LIVE_SPACING + rm.BLOCK_WORDS
+
+    # partials for a dozen blocks, then silence, then the break
+    steps = []
+    index = rm.CARRIERS
+    for gap, length in LIVE_BACKLOGS:
+        last = index + 12
+        for block in range(index, last + 1):
+            carrier, ts = block % rm.CARRIERS, 0xA0000 + 0x100 * (block // rm.CARRIERS)
+            script.rx(WEST_PORT, carrier, ts, 0x07, seed_of(21, carrier, ts, 9), 14, completion(block) + lag)
+
+        # declare the break halfway between two completions
+        target = completion(last) + lag + gap + watchdog
+        declared = completion((target - completion(0)) // LIVE_SPACING) + LIVE_SPACING // 2
+        silent = declared - watchdog
+        back = declared + length
+        script.link_mode(WEST_PORT, silent, LINK_SILENT)
+        script.link_mode(WEST_PORT, back, LINK_NORMAL)
+        script.optional_between(back - 200, back + 400)
+        steps.append((gap, length, silent, back))
+        index = (back + 1500 - completion(0)) // LIVE_SPACING + 1
+    periods = index // rm.CARRIERS + 1
+    live_dfe(script, first, periods, 0xA0000, 21, own)
+    script.run_model(first + periods * LIVE_PERIOD + 2000)
+    script.flush_expect()
+
+    script.repeat_check(EAST_PORT, 1)
+    for gap, length, silent, back in steps:
+        script.mark(f"backlog, silent after {gap}")
+        link_change(script, WEST_PORT, silent, LINK_SILENT, WEST_PORT, silent + watchdog + 60, 1)
+        link_change(script, WEST_PORT, back, LINK_NORMAL, WEST_PORT, back + 200, 0)
+    script.wait_expect(30000)
+    script.repeat_check(EAST_PORT, 0)
+
+
+def first_finals_part(script, mixed):
+    config = dict(rm.DEFAULT_CONFIG)
+    config.update(node_index=0, ring_size=8, head_index=7, work_dir=rm.EAST, role_east=rm.CFG_FIRST,
+                  role_west=rm.CFG_MEMBER)
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    own = 0
+    ts = 0xB0000 + 0x1000 * mixed
+
+    # twelve finals on the working receive port, one at a time
+    if not mixed:
+        for number in range(12):
+            carrier = (5 * number) % rm.CARRIERS
+            script.rx(WEST_PORT, carrier, ts + 0x100 * number, 0xFF, seed_of(22, carrier, ts, 9), 14,
+                      200 + number * 300, final=1)
+
+    # twelve finals back to back while twelve own blocks complete, in any order between the two
+    else:
+        finals = [(carrier, ts, 0xFF, seed_of(22, carrier, ts, 9), 14, 1) for carrier in range(12)]
+        script.rx_train(WEST_PORT, finals, 200)
+        for carrier in range(12):
+            script.dfe(carrier, ts + 0x100, seed_of(22, carrier, ts + 0x100, own), 16, 200 + carrier * rm.BLOCK_WORDS)
+            script.free_order[(carrier, ts)] = "mixed"
+            script.free_order[(carrier, ts + 0x100)] = "mixed"
+    script.run_model(6000)
+    script.flush_expect()
+    script.wait_expect(30000)
+    script.reg_read(counter_address("cnt_drop"), 0)
+
+
+# end of the three merged partials against A's FINAL_WAIT, in cycles (-200 ns to +100 ns)
+STARVED_OFFSETS = list(range(-212, 107, 29))
+
+# end of one merged partial before A's FINAL_WAIT, with A's next block 2100 cycles after completion
+KILLED_OFFSETS = [-30, -20, -10]
+
+
+def final_starved_cases(script):
+    """A FINAL_WAIT final against merges, and a late partial after a final that could not start."""
+    final_wait = rm.RING_SETTINGS["final_wait"]
+    config = head_config(watchdog=300, local_wait=rm.RING_SETTINGS["local_wait"], final_wait=final_wait)
+    script.mark("final starved: head node 7")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    own = 7
+    blocks = []
+    partials = []
+    tries = []
+    base = 200
+    train_words = int(33 * RX_WORD_NS / rm.CORE_NS)
+    for number, offset in enumerate(STARVED_OFFSETS + KILLED_OFFSETS):
+        alone = (4 * number) % rm.CARRIERS
+        ts = 0xC0000 + 0x200 * number
+        killed = number >= len(STARVED_OFFSETS)
+        others = [(alone + k) % rm.CARRIERS for k in ((1,) if killed else (1, 2, 3))]
+        done = base + rm.BLOCK_WORDS
+        blocks.append((base, alone, ts))
+
+        # Block A has no partial, and its final leaves with the own bit before the next block
+        # starts. Where a MERGE still runs when the next block starts, A gets no final.
+        after = 2100 if killed else 2160
+        blocks.append((done + after, alone, ts + 0x100))
+
+        # full partials of other complete blocks that end around A's FINAL_WAIT
+        train_end = done + final_wait + offset
+        train_start = train_end - len(others) * train_words
+        for order, carrier in enumerate(others):
+            blocks.append((train_start - 400 + order * rm.BLOCK_WORDS, carrier, ts))
+            script.free_order[(carrier, ts)] = f"try {number}"
+        script.free_order[(alone, ts)] = f"try {number}"
+        partials.append((train_start, [(carrier, ts, 0x7F, seed_of(23, carrier, ts, 9), 12, 0) for carrier in others]))
+
+        # a partial of A after its next block has started: dropped, or passed as A's final
+        partials.append((done + after + 300, [(alone, ts, 0x7F, seed_of(23, alone, ts, 9), 12, 0)]))
+        tries.append((number, offset, base, killed))
+        base += 2700
+    for begin, carrier, ts in sorted(blocks):
+        script.dfe(carrier, ts, seed_of(23, carrier, ts, own), 16, begin)
+    for begin, train in sorted(partials):
+        script.rx_train(WEST_PORT, train, begin)
+    script.run_model(base + 5000)
+    script.flush_expect()
+
+    for number, offset, begin, killed in tries:
+        script.wait_until(begin)
+        script.mark(f"try {number}: {'merge' if killed else 'partials'} end {offset:+d}")
+    script.wait_expect(30000)
+    counters = script.counters()
+    for name in ("cnt_final_incomplete", "cnt_drop", "cnt_late_local", "cnt_final_lost", "cnt_overlap"):
+        script.reg_read(counter_address(name), counters[name])
+
+
+
+# offsets of each change of the final port from the model's start of the final that it aims at, in cycles
+PORT_CHANGE_OFFSETS = list(range(-6, 22, 2))
+
+
+def final_port_rfail(script, cycle, on):
+    """Set or clear rfail on the head's east receive port within one ring cycle of `cycle`."""
+    script.wait_until(cycle)
+    script.link(EAST_PORT, LINK_RFAIL if on else LINK_NORMAL)
+    script.rfail_pulse(EAST_PORT, 0, 1)
+
+
+def final_port_traffic(script, periods, first=200):
+    """Ten carriers at live rate, a full partial of each 100 to 600 ns after completion."""
+    own = 7
+    for period in range(periods):
+        ts = 0xD0000 + 0x100 * period
+        for carrier in range(10):
+            begin = script.dfe(carrier, ts, seed_of(24, carrier, ts, own), 16,
+                               first + period * LIVE_PERIOD + carrier * LIVE_SPACING)
+            lag = 106 + (period * 7 + carrier * 3) * 37 % 532
+            script.rx(WEST_PORT, carrier, ts, 0x7F, seed_of(24, carrier, ts, 9), 12, begin + rm.BLOCK_WORDS + lag)
+
+
+def final_port_changes(config):
+    """Aim each change of the final port at a final that the model starts.
+
+    rfail is set for 2 to 3.5 us, then clear for about 1.6 us.
+    """
+    trial = Script("final_port", "")
+    trial.start_model(config)
+    periods = 4 * len(PORT_CHANGE_OFFSETS) + 4
+    final_port_traffic(trial, periods)
+    trial.run_model(200 + periods * LIVE_PERIOD)
+    starts = sorted(time / rm.CORE_NS - 64 for time, _, packet in trial.node.sent_log if packet.final)
+    changes = []
+    cycle = 200 + 2 * LIVE_PERIOD
+    tries = len(PORT_CHANGE_OFFSETS)
+    for number, offset in enumerate(PORT_CHANGE_OFFSETS):
+        hold = 2130 + number * 1590 // max(tries - 1, 1)
+        for on, gap in ((True, hold), (False, 1700)):
+            aim = next(start for start in starts if start > cycle)
+            changes.append((int(aim) + offset, on, number, offset))
+            cycle = int(aim) + offset + gap
+    return changes
+
+
+def final_port_cases(script):
+    """Finals across changes of the final port, with rfail from the partner."""
+    config = head_config(watchdog=300, local_wait=rm.RING_SETTINGS["local_wait"],
+                         final_wait=rm.RING_SETTINGS["final_wait"], replay_window=4000, final_replay=True)
+    changes = final_port_changes(config)
+    script.mark("final port: head node 7")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    periods = (changes[-1][0] + 3000) // LIVE_PERIOD + 1
+    final_port_traffic(script, periods)
+
+    # the partner's idle packets carry rfail from the change on
+    for change, on, number, offset in changes:
+        idle = rm.Packet(0, 0, 0, ptype=0)
+        idle.rfail = 1 if on else 0
+        at = change * rm.CORE_NS + RX_LATENCY_NS + (0.0 if on else rm.RING_NS)
+        script.sim.at(at, script.node.rx_header, rm.EAST, idle)
+        script.link_mode(EAST_PORT, change, LINK_RFAIL if on else LINK_NORMAL)
+    script.run_model(200 + periods * LIVE_PERIOD + 3000)
+    script.expect_either_port("finals", WEST_PORT)
+    script.flush_expect()
+
+    for change, on, number, offset in changes:
+        if on:
+            script.wait_until(change - 50)
+            script.mark(f"try {number}: rfail at {offset:+d}")
+        final_port_rfail(script, change, on)
+    script.wait_expect(30000)
+    counters = script.counters()
+    for name in ("cnt_final_lost", "cnt_final_incomplete", "cnt_drop", "cnt_overlap"):
+        script.reg_read(counter_address(name), counters[name])
+
+
+
+# start of the next block of the oldest carrier against the declaration of the break, in cycles,
+# first with no other block in the window, then with one
+TURN_REWRITE_OFFSETS = list(range(-2, 13))
+TURN_REWRITE_ROUNDS = (False, True)
+
+
+def turn_rewrite_cases(script):
+    """A member turned while the oldest block of its window is rewritten."""
+    watchdog = 300
+    config = member_config(3, watchdog=watchdog, replay_window=2400)
+    script.mark("turn rewrite: member node 3")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    own = 3
+    blocks = []
+    steps = []
+    declared = 3000
+    for number, (remains, offset) in enumerate((remains, offset) for remains in TURN_REWRITE_ROUNDS
+                                               for offset in TURN_REWRITE_OFFSETS):
+        carrier, other = (2 * number) % rm.CARRIERS, (2 * number + 1) % rm.CARRIERS
+        ts = 0xE0000 + 0x200 * number
+
+        # the oldest block completed 2232 cycles before its carrier's next block starts
+        rewrite = declared + offset
+        blocks.append((rewrite - 2232 - rm.BLOCK_WORDS, carrier, ts))
+        blocks.append((rewrite, carrier, ts + 0x100))
+
+        # it is replayed if it is still whole at the declaration
+        samples = rm.scale(rm.stimulus_block(seed_of(25, carrier, ts, own), 16), config["shift"])
+        replayed = rm.Packet(carrier, ts, 1 << own, 0, samples)
+        script.expect_choice(declared, WEST_PORT, [replayed], optional=True)
+
+        # another block of the window, which the turn must still replay
+        if remains:
+            blocks.append((declared - 1000 - rm.BLOCK_WORDS, other, ts))
+        silent = declared - watchdog - 4
+        back = declared + 360
+        script.link_mode(EAST_PORT, silent, LINK_SILENT)
+        script.link_mode(EAST_PORT, back, LINK_NORMAL)
+        steps.append((number, remains, offset, silent, back))
+        declared += 2800
+    for begin, carrier, ts in sorted(blocks):
+        script.dfe(carrier, ts, seed_of(25, carrier, ts, own), 16, begin)
+    script.run_model(declared + 2000)
+    script.flush_expect()
+
+    for number, remains, offset, silent, back in steps:
+        script.mark(f"try {number}: sob {offset:+d}{', one more' if remains else ''}")
+        link_change(script, EAST_PORT, silent, LINK_SILENT, EAST_PORT, silent + watchdog + 60, 1)
+        link_change(script, EAST_PORT, back, LINK_NORMAL, EAST_PORT, back + 200, 0)
+    script.wait_expect(30000)
+
+
+
+def head_rate_cases(script):
+    """Head at live rate: 16 carriers with full partials, every final full."""
+    config = head_config(watchdog=300, local_wait=rm.RING_SETTINGS["local_wait"],
+                         final_wait=rm.RING_SETTINGS["final_wait"])
+    script.mark("head rate: head node 7")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    own = 7
+    first = 200
+    periods = 8
+
+    # the partials of a healthy ring of eight end 750 to 950 ns after completion
+    for period in range(periods):
+        ts = 0xF0000 + 0x100 * period
+        for carrier in range(rm.CARRIERS):
+            begin = script.dfe(carrier, ts, seed_of(26, carrier, ts, own), 16,
+                               first + period * LIVE_PERIOD + carrier * LIVE_SPACING)
+            lag = 700 + (period * 5 + carrier * 7) * 29 % 210
+            script.rx(WEST_PORT, carrier, ts, 0x7F, seed_of(26, carrier, ts, 9), 12, begin + rm.BLOCK_WORDS + lag)
+
+            # the partials do not arrive in carrier order, so neither need the finals
+            script.free_order[(carrier, ts)] = "finals"
+    script.run_model(first + periods * LIVE_PERIOD + 4000)
+    script.flush_expect()
+
+    for period in range(periods):
+        script.wait_until(first + period * LIVE_PERIOD)
+        script.mark(f"period {period}")
+    script.wait_expect(30000)
+    counters = script.counters()
+    for name in ("cnt_final_incomplete", "cnt_final_lost", "cnt_drop", "cnt_overlap", "cnt_align_overflow_e"):
+        script.reg_read(counter_address(name), counters[name])
+
+
+
+# completion of block B after block A, in cycles
+HELD_SPACINGS = list(range(700, 1201, 50))
+
+
+def held_reverse_cases(script):
+    """Reverse partials of two held blocks, the newer one first."""
+    config = head_config(watchdog=300, local_wait=rm.RING_SETTINGS["local_wait"],
+                         final_wait=rm.RING_SETTINGS["final_wait"])
+    script.mark("held reverse: head node 7")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    own = 7
+    tries = []
+    base = 200
+    for number, spacing in enumerate(HELD_SPACINGS):
+        older, newer = (2 * number) % rm.CARRIERS, (2 * number + 1) % rm.CARRIERS
+        ts = 0x100000 + 0x100 * number
+
+        # A, then B, and no working partial for either
+        script.dfe(older, ts, seed_of(27, older, ts, own), 16, base)
+        begin = script.dfe(newer, ts, seed_of(27, newer, ts, own), 16, base + spacing)
+
+        # after a quiet reverse port, the partial of B and then that of A
+        train = [(carrier, ts, 0x07, seed_of(27, carrier, ts, 10), 12, 0) for carrier in (newer, older)]
+        script.rx_train(EAST_PORT, train, begin + rm.BLOCK_WORDS + 213)
+        tries.append((number, spacing, base))
+        base += spacing + 3200
+    script.run_model(base + 3000)
+    script.flush_expect()
+
+    for number, spacing, begin in tries:
+        script.wait_until(begin)
+        script.mark(f"try {number}: B {spacing} after A")
+    script.wait_expect(30000)
+    counters = script.counters()
+    for name in ("cnt_final_incomplete", "cnt_drop", "cnt_overlap", "cnt_final_lost"):
+        script.reg_read(counter_address(name), counters[name])
+
+
+
+def counters_same_stamp(script):
+    """A block closed because a partial of its own timestamp left as the final counts as lost."""
+    config = head_config(watchdog=300, local_wait=200, final_wait=900)
+    script.mark("counters: same-stamp close")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    own = 7
+
+    # the partial waits out LOCAL_WAIT while the own block is still being written, then the
+    # slot is rewritten by the next block
+    ts = 0x110000
+    for number in range(4):
+        carrier = 3 * number
+        header = script.rx(WEST_PORT, carrier, ts, 0x7F, seed_of(28, carrier, ts, 9), 12, 200 + number * 600)
+        script.dfe(carrier, ts, seed_of(28, carrier, ts, own), 16, header + 170)
+        script.dfe(carrier, ts + 0x100, seed_of(28, carrier, ts + 0x100, own), 16, header + 1500)
+    script.run_model(6000)
+    script.flush_expect()
+    script.wait_expect(30000)
+    script.wait_until(6000)
+    counters = script.counters()
+    for name in ("cnt_final_lost", "cnt_missing_local", "cnt_final_incomplete"):
+        script.reg_read(counter_address(name), counters[name])
+
+
+# FINAL_WAIT of each try, with the next block 2150 cycles after completion, and the start of
+# the block against the aligner's 16-cycle slot scan
+LOST_FINAL_TRIES = [(final_wait, phase) for final_wait in (2125, 2140) for phase in range(16)]
+
+
+def counters_final_in_flight(script):
+    """A final that leaves whole just before the next block starts does not count as lost."""
+    config = head_config(watchdog=300, local_wait=600, final_wait=LOST_FINAL_TRIES[0][0])
+    script.mark("counters: final in flight")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    own = 7
+
+    # The aligner finds an expired block on its slot scan, which reaches each carrier once in
+    # 16 cycles, so the start phase rather than FINAL_WAIT moves the final cycle by cycle.
+    steps = []
+    base = 400
+    first_choice = script.choice_count + 1
+    for number, (final_wait, phase) in enumerate(LOST_FINAL_TRIES):
+        carrier = number % rm.CARRIERS
+        ts = 0x120000 + 0x200 * number
+        begin = 16 * (base // 16 + 1) + (carrier + phase) % 16
+        done = begin + rm.BLOCK_WORDS
+        script.dfe(carrier, ts, seed_of(29, carrier, ts, own), 16, begin)
+        script.dfe(carrier, ts + 0x100, seed_of(29, carrier, ts + 0x100, own), 16, done + 2150)
+        samples = rm.scale(rm.stimulus_block(seed_of(29, carrier, ts, own), 16), config["shift"])
+        script.expect_choice(done + final_wait, EAST_PORT, [rm.Packet(carrier, ts, 1 << own, 1, samples)],
+                             optional=True)
+        steps.append((number, final_wait, begin))
+        base = done + 2150 + 200
+    last_choice = script.choice_count
+    script.run_model(base + 4000)
+    script.flush_expect()
+
+    for number, final_wait, begin in steps:
+        script.wait_until(begin - 300)
+        script.mark(f"try {number}: {final_wait}, phase {begin % 16}")
+        script.reg_write(REG_FINAL_WAIT, final_wait)
+    script.wait_expect(30000)
+
+    # every block of a try either got its final out or counts as lost
+    script.reg_seen(counter_address("cnt_final_lost"), first_choice, last_choice, len(steps))
+
+
+def counters_bad_repeat(script):
+    """A partial not newer than the last final is dropped at once and counted, also when it ends bad."""
+    config = head_config(watchdog=300, local_wait=600, final_wait=1500)
+    script.mark("counters: bad repeat")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    own = 7
+    ts = 0x130000
+    for number in range(6):
+        carrier = number
+        begin = script.dfe(carrier, ts, seed_of(30, carrier, ts, own), 16, 200 + number * 700)
+        script.rx(WEST_PORT, carrier, ts, 0x7F, seed_of(30, carrier, ts, 9), 12, begin + 120)
+
+        # the same partial again after the final, ending bad in every other try
+        flags = RX_ERROR if number % 2 == 0 else 0
+        script.rx(WEST_PORT, carrier, ts, 0x7F, seed_of(30, carrier, ts, 9), 12, begin + 500, flags=flags)
+    script.run_model(7000)
+    script.flush_expect()
+    script.wait_expect(30000)
+    script.wait_until(6000)
+    counters = script.counters()
+    for name in ("cnt_drop", "cnt_rx_err_w", "cnt_overlap"):
+        script.reg_read(counter_address(name), counters[name])
+
+
+def head_counters_cases(script):
+    """cnt_final_lost and cnt_drop in three corner cases."""
+    counters_same_stamp(script)
+    restart_core(script)
+    counters_final_in_flight(script)
+    restart_core(script)
+    counters_bad_repeat(script)
+
+
+# The MAC speeds up this long before the bad partial's last word (ns), so that room for the bad
+# partial's stream comes in the cycle in which its end arrives. Whether it does depends on the
+# phase of the ring clocks against core_clk, which moves from try to try, so each lead is tried
+# three times.
+BAD_END_LEADS = [lead / 2 for lead in range(264, 268)] * 3
+BAD_END_KINDS = [("error", RX_ERROR, 0, "work"), ("short", RX_SHORT, 31, "work"), ("sop", RX_SOP_END, 0, "work"),
+                 ("reverse", RX_ERROR, 0, "reverse")]
+
+
+def bad_end_cases(script, kinds, leads, stamp):
+    """Three good partials fill the packet buffer of a slow MAC, then a bad one and four good ones."""
+    config = member_config(3)
+    script.mark("bad end: member node 3")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    own = 3
+    steps = []
+    base = 200
+    number = 0
+    for name, flags, parameter, route in kinds:
+        rx = WEST_PORT if route == "work" else EAST_PORT
+        tx = EAST_PORT if route == "work" else WEST_PORT
+        mask = 0x07 if route == "work" else 0xF0
+        for lead in leads:
+            ts = stamp + 0x100 * number
+            carriers = range(8 * (number % 2), 8 * (number % 2) + 8)
+            number += 1
+
+            # eight own blocks, complete before their partials
+            for order, carrier in enumerate(carriers):
+                script.dfe(carrier, ts, seed_of(20, carrier, ts, own), 16, base + order * rm.BLOCK_WORDS)
+
+            # partials back to back, the fourth ending bad
+            train = []
+            for order, carrier in enumerate(carriers):
+                bad = order == 3
+                train.append((carrier, ts, mask, seed_of(20, carrier, ts, 9), 14, flags if bad else 0,
+                              parameter if bad else 0))
+            first, last_words = script.rx_burst(rx, train, base + 8 * rm.BLOCK_WORDS + 150)
+
+            # the bad partial's own block may go out alone, and the later partials in any order
+            script.optional_keys.add((carriers[3], ts))
+            for carrier in carriers[3:]:
+                script.free_order[(carrier, ts)] = f"bad end {number}"
+            slow = base + 8 * rm.BLOCK_WORDS
+            fast = int(round((last_words[3] - lead) / rm.CORE_NS))
+            steps.append((name, lead, tx, slow, fast))
+
+            # The next try's own blocks go to the other eight slots while this try drains. The odd
+            # spacing moves the clock phases by a different amount at each try.
+            base = first + 1497 - 8 * rm.BLOCK_WORDS - 150
+    script.run_model(base + 3000)
+    script.flush_expect()
+
+    for name, lead, tx, slow, fast in steps:
+        script.wait_until(slow)
+        script.mark(f"bad end {name}: {lead:g} ns")
+        script.tx_ready(tx, READY_SLOW, 14)
+        script.wait_until(fast)
+        script.tx_ready(tx, 0)
+    script.wait_expect(20000)
+    counters = script.counters()
+    for name in ("cnt_rx_err_e", "cnt_rx_err_w"):
+        script.reg_read(counter_address(name), counters[name])
+
+
+# payload words of the cut partial before its link stops dead
+CUT_WORDS = list(range(0, 29, 2))
+
+
+def cut_break_cases(script, words_list, stamp):
+    """The working link goes dead inside a partial, and WATCHDOG declares the break."""
+    watchdog = 300
+    config = member_config(3, watchdog=watchdog, replay_window=800)
+    script.mark("cut break: member node 3")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    script.repeat_check(EAST_PORT, 1)
+    own = 3
+    spacing = 138
+    base = 200
+    for number, words in enumerate(words_list):
+        ts = stamp + 0x100 * number
+        carriers = [(8 * number + order) % 16 for order in range(8)]
+
+        # blocks at live rate, the first two combined with their partials
+        headers = []
+        for order, carrier in enumerate(carriers):
+            begin = script.dfe(carrier, ts, seed_of(21, carrier, ts, own), 16, base + order * spacing)
+            if order < 3:
+                headers.append(script.rx(WEST_PORT, carrier, ts, 0x07, seed_of(21, carrier, ts, 9), 14,
+                                         begin + rm.BLOCK_WORDS + 60, flags=RX_STOP if order == 2 else 0,
+                                         parameter=words, cut_after=watchdog if order == 2 else None))
+
+        # The third partial stops after `words` payload words and ends bad at the declaration. Its
+        # own block leaves alone or with the backlog, in either order.
+        cut = headers[2]
+        script.link_mode(WEST_PORT, cut, LINK_STOPPED)
+        restart = base + 8 * spacing + 300
+        script.link_mode(WEST_PORT, restart, LINK_NORMAL)
+        for carrier in carriers[2:5]:
+            script.free_order[(carrier, ts)] = f"cut {number}"
+        script.run_model(restart)
+
+        # the model sends the first two combined, three blocks alone or in the backlog and three live
+        sent = sorted((packet.carrier, packet.mask) for _, port, packet in script.node.sent_log
+                      if packet.ptype == 1 and packet.ts == ts and port == EAST_PORT)
+        wanted = sorted([(carrier, 0x0F) for carrier in carriers[:2]] + [(carrier, 0x08) for carrier in carriers[2:]])
+        if sent != wanted:
+            raise SystemExit(f"cut break try {number}: the model sends {sent}")
+        script.flush_expect(ahead_ns=0.0)
+
+        # every block of the try must leave before the link comes back
+        script.wait_until(cut)
+        script.mark(f"cut after {words} words")
+        script.rfail(WEST_PORT, DONT_CARE)
+        script.wait_until(cut + watchdog + 60)
+        script.rfail(WEST_PORT, 1)
+        script.wait_expect(restart - cut - watchdog - 80)
+        link_change(script, WEST_PORT, restart, LINK_NORMAL, WEST_PORT, restart + 200, 0)
+        base = restart + 400
+    script.repeat_check(EAST_PORT, 0)
+    counters = script.counters()
+    for name in ("cnt_rx_err_w", "cnt_break_w"):
+        script.reg_read(counter_address(name), counters[name])
+
+
+# cycles that the bench takes from the start of a RING write to the new enable
+ENABLE_WRITE_CYCLES = 111
+
+# how long enable stays at 0 in each of three turns (cycles)
+ENABLE_GAPS = [531, 1063, 1594]
+
+
+def enable_toggle_cases(script, gaps, stamp):
+    """A member at live rate with enable written to 0 and back to 1 in service."""
+    config = member_config(3)
+    script.mark("enable toggle: member node 3")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    own = 3
+    spacing = 138
+    settle = 150
+    ring_on = ring_register(3, 8, 7, rm.EAST, rm.CFG_MEMBER, rm.CFG_MEMBER)
+    ring_off = ring_register(3, 8, 7, rm.EAST, rm.CFG_MEMBER, rm.CFG_MEMBER, enable=0)
+
+    # turns of enable, each followed by 1.9 us of service
+    turns = []
+    at = 1500
+    for gap in gaps:
+        turns.append((at, at + gap))
+        at += gap + 2000
+    finish = at
+
+    def set_enable(value):
+        script.node.cfg["enable"] = value
+        script.node.update_roles()
+
+    for off, on in turns:
+        script.sim.at((off + ENABLE_WRITE_CYCLES) * rm.CORE_NS, set_enable, 0)
+        script.sim.at((on + ENABLE_WRITE_CYCLES) * rm.CORE_NS, set_enable, 1)
+    changes = [cycle + ENABLE_WRITE_CYCLES for turn in turns for cycle in turn]
+
+    # blocks at live rate with a partial each; one near a change of enable may or may not combine
+    for number in range((finish - 200) // spacing):
+        carrier = number % 16
+        ts = stamp + 0x100 * (number // 16)
+        begin = script.dfe(carrier, ts, seed_of(22, carrier, ts, own), 16, 200 + number * spacing)
+        header = script.rx(WEST_PORT, carrier, ts, 0x07, seed_of(22, carrier, ts, 9), 14, begin + rm.BLOCK_WORDS + 60)
+        if any(abs(header - change) < settle for change in changes):
+            script.optional_keys.add((carrier, ts))
+    script.run_model(finish + 1000)
+    script.flush_expect()
+
+    # write SHIFT with enable at 0, as the interface asks, with the value that it holds
+    for number, (off, on) in enumerate(turns):
+        script.wait_until(off)
+        script.mark(f"enable 0 for {on - off} cycles")
+        script.record(OP_REG_WRITE, 0, REG_RING, ring_off)
+        script.reg_write(REG_SHIFT, config["shift"])
+        script.wait_until(on)
+        script.mark("enable 1")
+        script.record(OP_REG_WRITE, 0, REG_RING, ring_on)
+    script.wait_expect(20000)
+    for name in ("cnt_align_overflow_e", "cnt_late_local", "cnt_missing_local"):
+        script.reg_read(counter_address(name), 0)
+
+
+def align_hold_cases(script, waits, stamp):
+    """Twelve partials back to back whose local blocks never come, at LOCAL_WAIT up to 648."""
+    config = member_config(3)
+    script.mark("align hold: member node 3")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    base = 200
+    for number, wait in enumerate(waits):
+        ts = stamp + 0x100 * number
+        script.drain()
+        script.mark(f"LOCAL_WAIT {wait}")
+        script.reg_write(REG_LOCAL_WAIT, wait)
+        script.start_model(dict(script.node.cfg))
+        train = [(carrier, ts, 0x07, seed_of(23, carrier, ts, 9), 14, 0, 0) for carrier in range(12)]
+        script.rx_burst(WEST_PORT, train, base)
+        script.run_model(base + 12 * 90 + wait + 2000)
+        script.flush_expect()
+        script.wait_expect(20000)
+        counters = script.counters()
+        for name in ("cnt_align_overflow_e", "cnt_missing_local"):
+            script.reg_read(counter_address(name), counters[name])
+            script.reg_write(counter_address(name), 0)
+
+
+# Each try is (edge carrier, sob offset, held). At the backlog part's spacing the aligner's slot
+# scan issues the live request of carrier c at about D + 8 + c, so carriers 8 to 11 put it at
+# D + 16 to D + 19, after the sequencer's load at D + 21 has read the sent bit. A held try keeps
+# the east port off over the declaration with a COMBINE waiting for room, so that the live
+# request and the backlog offer both wait for the combiner.
+BACKLOG_LATE_TRIES = ([(carrier, offset, False) for carrier in (8, 9, 10, 11) for offset in range(240, 248)]
+                      + [(0, offset, True) for offset in range(241, 246)] * 3)
+
+
+def backlog_late_cases(script, tries, stamp):
+    """A block that completes as the break is declared leaves once, with a late or held live request."""
+    watchdog = 300
+    config = member_config(3, watchdog=watchdog, replay_window=800)
+    script.mark("backlog late: member node 3")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    own = 3
+    steps = []
+    base = 206
+    for number, (edge, offset, held) in enumerate(tries):
+        ts = stamp + 0x100 * number
+        combined = [(edge + order) % 16 for order in range(5, 8 if held else 7)]
+        after = (edge + 9) % 16
+
+        # blocks combined as a member before the break, the third of a held try waiting for room
+        for order, carrier in enumerate(combined):
+            begin = script.dfe(carrier, ts, seed_of(24, carrier, ts, own), 16, base + order * 130)
+            script.rx(WEST_PORT, carrier, ts, 0x07, seed_of(24, carrier, ts, 9), 14, begin + 100)
+
+        # the edge block, with no partial, then a live block
+        silent = base + 500
+        script.dfe(edge, ts, seed_of(24, edge, ts, own), 16, silent + offset)
+        script.dfe(after, ts, seed_of(24, after, ts, own), 16, silent + watchdog + 300)
+        back = silent + watchdog + 560
+        script.link_mode(WEST_PORT, silent, LINK_SILENT)
+        script.link_mode(WEST_PORT, back, LINK_NORMAL)
+        steps.append((number, edge, offset, held, ts, base, silent, back, combined + [edge, after]))
+
+        # keep the tries a multiple of the 16-cycle slot scan apart
+        base = back + 400
+    script.run_model(base + 2000)
+
+    # the model sends every block of a try once, on the east port
+    for number, edge, offset, held, ts, *_, blocks in steps:
+        sent = sorted((packet.carrier, port) for _, port, packet in script.node.sent_log
+                      if packet.ptype == 1 and packet.ts == ts)
+        if sent != sorted((carrier, EAST_PORT) for carrier in blocks):
+            raise SystemExit(f"backlog late try {number}: the model sends {sent}")
+    script.flush_expect()
+
+    script.repeat_check(EAST_PORT, 1)
+    for number, edge, offset, held, ts, base, silent, back, _ in steps:
+        script.wait_until(base)
+        script.mark(f"late {number}: c{edge} sob {offset}{' held' if held else ''}")
+        if held:
+            script.tx_ready(EAST_PORT, 1, 1)
+        link_change(script, WEST_PORT, silent, LINK_SILENT, WEST_PORT, silent + watchdog + 60, 1)
+        if held:
+            script.wait_until(silent + watchdog + 250)
+            script.tx_ready(EAST_PORT, 0)
+        link_change(script, WEST_PORT, back, LINK_NORMAL, WEST_PORT, back + 200, 0)
+    script.wait_expect(30000)
+    script.repeat_check(EAST_PORT, 0)
+    script.reg_read(counter_address("cnt_break_w"), len(steps))
+
+
+def idle_hold_cases(script, intervals, holds):
+    """Idle headers on a quiet link while the MAC holds ready at 0 after each one."""
+    config = member_config(3, idle_interval=intervals[0])
+    script.mark("idle hold: member node 3")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    for interval in intervals:
+        script.reg_write(REG_IDLE, interval)
+        script.wait(200)
+        for port in (EAST_PORT, WEST_PORT):
+            script.idle_present(port, interval)
+
+        # ready stays 1, then drops for `hold` ring cycles after each idle header that moves
+        script.mark(f"IDLE_INTERVAL {interval}")
+        script.wait(300)
+        for hold in holds:
+            script.mark(f"ready 0 for {hold} ring cycles")
+            for port in (EAST_PORT, WEST_PORT):
+                script.tx_ready(port, READY_HOLD, hold)
+            script.wait(40 * (interval + hold + 2))
+        for port in (EAST_PORT, WEST_PORT):
+            script.tx_ready(port, 0)
+            script.idle_present(port, 0)
+
+
+def reg_held_cases(script):
+    """A read with hop 0 and, a few idle cycles behind it, a 7-byte frame of another node."""
+    script.mark("reg held: held frames")
+    script.reg_write(REG_LOCAL_WAIT, 0x1234)
+    for gap in range(1, 13):
+        script.reg_hold_gap(REG_ID, 0xB1C00004, gap)
+        script.reg_hold_gap(REG_LOCAL_WAIT, 0x1234, gap)
+        script.reg_hold_gap(0x0B, 0, gap, response=0x8F)
+
+
+def reg_reset_cases(script):
+    """Reads of ID and of an unused address with a core reset 30 to 49 ns after the request."""
+    script.mark("reg reset: reads")
+    for delay in range(30, 50):
+        script.reg_read_reset(REG_ID, 0xB1C00004, delay)
+        script.reg_read_reset(0x0B, 0, delay, response=0x8F)
+
+
+def late_count_cases(script, rounds, stamp, missing=False):
+    """Late partials back to back behind a stalling MAC, each counted once in cnt_late_local.
+
+    With `missing`, the slots hold no block and LOCAL_WAIT is 0, so that every partial passes
+    at its header and counts in cnt_missing_local.
+    """
+    config = member_config(3, local_wait=0 if missing else 600)
+    script.mark(f"{'missing' if missing else 'late'} count: member node 3")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    own = 3
+    base = 200
+
+    # the east MAC stalls about 20% of its cycles, in runs of 1 to 13
+    script.tx_ready(EAST_PORT, READY_STALLS, 36)
+    for number in range(rounds):
+        ts = stamp + 0x200 * number
+
+        # the next block of every carrier starts before the partials of the old ones arrive
+        for carrier in range(16 if not missing else 0):
+            script.dfe(carrier, ts, seed_of(25, carrier, ts, own), 16, base + carrier * rm.BLOCK_WORDS)
+        for carrier in range(16 if not missing else 0):
+            script.dfe(carrier, ts + 0x100, seed_of(25, carrier, ts + 0x100, own), 16,
+                       base + (16 + carrier) * rm.BLOCK_WORDS)
+        train = [(carrier, ts, 0x07, seed_of(25, carrier, ts, 9), 14, 0, 0) for carrier in range(16)]
+        first, _ = script.rx_burst(WEST_PORT, train, base + 31 * rm.BLOCK_WORDS + 20)
+        base = first + 16 * 90 + 1500
+        script.run_model(base)
+        counted = dict(script.counters())
+        script.flush_expect(ahead_ns=0.0)
+
+        # read and clear the counters after each round of 16 partials
+        script.wait_until(first)
+        script.mark(f"count round {number}")
+        script.wait_expect(base - first)
+        for name in ("cnt_late_local", "cnt_missing_local", "cnt_align_overflow_e"):
+            script.reg_read(counter_address(name), counted.get(name, 0))
+            script.reg_write(counter_address(name), 0)
+            script.counters()[name] = 0
+    script.tx_ready(EAST_PORT, 0)
+
+
+# Each try is (ring cycles from the reverse partial's last word to the first idle header with
+# rfail, cycles added to the partial's start). The turn then falls from a few cycles before the
+# COMBINE's end to a few after it, at six phases of the receive clock.
+TURN_TRIES = [(gap, shift) for shift in range(6) for gap in (1, 2, 3)]
+
+
+def turn_drop_cases(script, tries, stamp):
+    """A turn just after a reverse COMBINE: cnt_drop counts it only if its packet does not leave."""
+    window = 600
+    config = member_config(3, replay_window=window)
+    script.mark("turn drop: member node 3")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    own = 3
+    tag = 1
+    combined = 0xF0 | 1 << own
+    base = 200
+    for number, (gap, shift) in enumerate(tries):
+        carrier = number % 16
+        ts = stamp + 0x100 * number
+        begin = script.dfe(carrier, ts, seed_of(26, carrier, ts, own), 16, base)
+        header = script.rx(EAST_PORT, carrier, ts, 0xF0, seed_of(26, carrier, ts, 10), 14, begin + 160 + shift,
+                           flags=RX_RFAIL_AFTER, parameter=gap)
+
+        # the neighbour's first idle header with rfail, and the link back without it
+        flagged = header + int((33 + gap) * RX_WORD_NS / rm.CORE_NS)
+        idle = rm.Packet(0, 0, 0, ptype=0)
+        idle.rfail = 1
+        script.sim.at(flagged * rm.CORE_NS + RX_LATENCY_NS, script.node.rx_header, rm.EAST, idle)
+        script.link_mode(EAST_PORT, flagged + 1, LINK_RFAIL)
+        back = flagged + 1200
+        script.link_mode(EAST_PORT, back, LINK_NORMAL)
+
+        # The COMBINE leaves if its packet was whole when the turn came, and the replay of the
+        # block follows it. cnt_drop and the COMBINEs sent add up to the tries.
+        script.optional_sends.add((WEST_PORT, carrier, ts, combined))
+        script.tags[(WEST_PORT, carrier, ts, combined)] = tag
+        base = back + window
+        script.run_model(base)
+        script.flush_expect(ahead_ns=0.0)
+
+        script.wait_until(header)
+        script.mark(f"rfail {gap} ring cycles after")
+        link_change(script, EAST_PORT, back, LINK_NORMAL)
+        script.wait_expect(base - back)
+        script.reg_tagged(counter_address("cnt_drop"), tag, total=number + 1)
+    script.reg_read(counter_address("cnt_break_e"), len(tries))
+
+
+def replay_count_cases(script, route, stamp, tag):
+    """A turn or a backlog, with a DFE burst after the declaration that rewrites the slots being replayed."""
+    watchdog = 300
+    config = member_config(3, watchdog=watchdog, replay_window=2500)
+    script.mark(f"replay count: {route}")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    own = 3
+    spacing = 138
+    base = 200
+    rx_broken = EAST_PORT if route == "turn" else WEST_PORT
+    tx_sent = WEST_PORT if route == "turn" else EAST_PORT
+
+    # sixteen blocks at live rate, none of them sent
+    for carrier in range(16):
+        script.dfe(carrier, stamp, seed_of(27, carrier, stamp, own), 16, base + carrier * spacing)
+    silent = base + 16 * spacing - 200
+    declared = silent + watchdog
+    back = silent + 3500
+    script.link_mode(rx_broken, silent, LINK_SILENT)
+    script.link_mode(rx_broken, back, LINK_NORMAL)
+
+    # the next block of every carrier, back to back from just after the declaration, sent live in
+    # the order in which the slot scan finds them
+    script.free_live_order = True
+    for carrier in range(16):
+        script.dfe(carrier, stamp + 0x100, seed_of(27, carrier, stamp + 0x100, own), 16,
+                   declared + 60 + carrier * rm.BLOCK_WORDS)
+    script.run_model(back + 2000)
+
+    # A replayed block leaves if its stream starts before the burst rewrites its slot, and
+    # cnt_replay must count exactly the blocks that leave.
+    for carrier in range(16):
+        samples = rm.scale(rm.stimulus_block(seed_of(27, carrier, stamp, own), 16), config["shift"])
+        packet = rm.Packet(carrier, stamp, 1 << own, 0, samples)
+        script.expect_choice(declared + carrier, tx_sent, [packet], optional=True)
+        script.tags[(tx_sent, carrier, stamp, 1 << own)] = tag
+    script.flush_expect()
+
+    link_change(script, rx_broken, silent, LINK_SILENT, rx_broken, silent + watchdog + 60, 1)
+    link_change(script, rx_broken, back, LINK_NORMAL, rx_broken, back + 200, 0)
+    script.wait_expect(20000)
+    script.reg_tagged(counter_address("cnt_replay"), tag, same=True)
+
+
+def final_replay_count_cases(script, stamp, tag):
+    """A head of a ring of one whose final port moves, with a DFE burst that rewrites the slots being replayed."""
+    watchdog = 300
+    config = head_config(node_index=0, ring_size=1, head_index=0, watchdog=watchdog, replay_window=2500,
+                         final_replay=True)
+    script.mark("replay count: head finals")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    own = 0
+    spacing = 138
+    base = 200
+
+    # every block leaves as a final on the east port as it completes
+    done = []
+    for carrier in range(16):
+        begin = script.dfe(carrier, stamp, seed_of(27, carrier, stamp, own), 16, base + carrier * spacing)
+        done.append(begin + rm.BLOCK_WORDS + 3)
+    silent = base + 16 * spacing - 200
+    declared = silent + watchdog
+    back = silent + 3500
+    script.link_mode(EAST_PORT, silent, LINK_SILENT)
+    script.link_mode(EAST_PORT, back, LINK_NORMAL)
+    for carrier in range(16):
+        script.dfe(carrier, stamp + 0x100, seed_of(27, carrier, stamp + 0x100, own), 16,
+                   declared + 60 + carrier * rm.BLOCK_WORDS)
+        script.free_order[(carrier, stamp + 0x100)] = "finals after the burst"
+    script.run_model(back + 2000)
+
+    # each final leaves on the east port, and again on the west port if its slot still holds it
+    for carrier in range(16):
+        samples = rm.scale(rm.stimulus_block(seed_of(27, carrier, stamp, own), 16), config["shift"])
+        final = rm.Packet(carrier, stamp, 1 << own, 1, samples)
+        script.expect_choice(done[carrier], EAST_PORT, [final])
+        script.expect_choice(declared + carrier, WEST_PORT, [final], optional=True)
+        script.tags[(WEST_PORT, carrier, stamp, 1 << own)] = tag
+    script.flush_expect()
+
+    link_change(script, EAST_PORT, silent, LINK_SILENT, EAST_PORT, silent + watchdog + 60, 1)
+    link_change(script, EAST_PORT, back, LINK_NORMAL, EAST_PORT, back + 200, 0)
+    script.wait_expect(20000)
+    script.reg_tagged(counter_address("cnt_replay"), tag, same=True)
 
 
 def main():

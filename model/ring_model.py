@@ -195,6 +195,7 @@ class Slot:
         self.sob_time = None
         self.head_mask = 0
         self.final_sent = False
+        self.final_queued = False
         self.sent = [False, False]
         self.data = None
         self.merging = set()
@@ -330,7 +331,9 @@ class Node:
         work = self.cfg["work_dir"]
         rev = 1 - work
         head = self.cfg_role(work) == CFG_HEAD
-        if head:
+        if not self.cfg.get("enable", 1):
+            roles = {work: OFF, rev: OFF}
+        elif head:
             roles = {work: HEAD, rev: HEAD}
         else:
             if self.break_state[rx_port(rev)]:
@@ -405,6 +408,7 @@ class Node:
         slot.sob_time = self.sim.now
         slot.head_mask = 0
         slot.final_sent = False
+        slot.final_queued = False
         slot.sent = [False, False]
         slot.data = None
         slot.final_due = False
@@ -426,12 +430,11 @@ class Node:
         if samples is not None:
             slot.data = scale(samples, self.cfg["shift"])
 
-        # close a head block whose timestamp has already left as a final
+        # Close a head block whose timestamp has already left as a final. It gets no final of
+        # its own, so the overwrite counts it in cnt_final_lost.
         newest = self.final_stamp[carrier]
         if self.is_head() and newest is not None and not ts_newer(slot.ts, newest):
-            slot.final_sent = True
-            if slot.ts != newest:
-                self.counters["cnt_final_lost"] += 1
+            slot.final_queued = True
         for direction in (EAST, WEST):
             if self.roles[direction] == FIRST:
                 self.queues[direction].append({"kind": "live", "carrier": carrier, "ts": slot.ts,
@@ -487,23 +490,30 @@ class Node:
         self.queues[direction] = kept
 
     # head final rule
-    def queue_final(self, carrier):
+    def queue_final(self, carrier, due=False):
         slot = self.slots[carrier]
-        if slot.final_sent:
+        if slot.final_sent or slot.final_queued:
             return
-        slot.final_sent = True
-        self.final_stamp[carrier] = slot.ts
+        slot.final_queued = True
         port = self.final_port()
         self.queues[port].append({"kind": "final", "carrier": carrier, "ts": slot.ts,
-                                  "mask": slot.head_mask, "time": self.sim.now})
+                                  "mask": slot.head_mask, "time": self.sim.now, "due": due})
         self.wake(port)
+
+    def record_final(self, carrier):
+        """A final of the slot has started, so it leaves whole."""
+        slot = self.slots[carrier]
+        slot.final_sent = True
+        self.final_stamp[carrier] = slot.ts
 
     def replay_finals(self, port, time):
         """Send again, on the new final port, every final sent within the replay window."""
         window = self.cfg["replay_window"] * CORE_NS
         chosen = []
         for carrier, slot in enumerate(self.slots):
-            if slot.state == COMPLETE and slot.final_sent and slot.done_time >= time - window:
+            # a MERGE that is sending the final sets the slot's sent bit only at its end
+            if slot.state == COMPLETE and slot.final_sent and not slot.merging \
+                    and slot.done_time >= time - window:
                 chosen.append((slot.done_time, carrier, slot.ts))
         chosen.sort()
         for _, carrier, ts in reversed(chosen):
@@ -514,16 +524,14 @@ class Node:
 
     def final_timeout(self, carrier, ts):
         slot = self.slots[carrier]
-        if slot.ts != ts or slot.state != COMPLETE or slot.final_sent:
+        if slot.ts != ts or slot.state != COMPLETE or slot.final_sent or slot.final_queued:
             return
 
         # a final never starts while a MERGE of its slot runs, and then carries the merged mask
         if slot.merging:
             slot.final_due = True
             return
-        if slot.head_mask != self.full_mask:
-            self.counters["cnt_final_incomplete"] += 1
-        self.queue_final(carrier)
+        self.queue_final(carrier, due=True)
 
     # ring receive
     def rx_header(self, port, packet, time=None):
@@ -541,6 +549,10 @@ class Node:
         if changed:
             self.set_break(port)
         if packet.ptype != 1:
+            return None
+
+        # with enable at 0 a sum is neither combined nor forwarded, and nothing counts it
+        if not self.cfg.get("enable", 1):
             return None
         direction = EAST if port == WEST else WEST
         role = self.roles[direction]
@@ -602,7 +614,13 @@ class Node:
             queue = self.queues[direction]
             if not queue:
                 return
+            if self.roles[direction] == HEAD:
+                self.finals_first(queue)
             if self.serve(direction, queue[0]):
+                continue
+
+            # a reverse partial held at the head lets the partials behind it go first
+            if queue[0].get("held") and self.serve_behind_held(direction, queue):
                 continue
 
             # A head final does not wait behind a partial that cannot start yet, such as one
@@ -620,6 +638,42 @@ class Node:
                     queue.popleft()
                     queue.insert(position, final)
                 return
+
+    def serve_behind_held(self, direction, queue):
+        """Try the entries behind held ones in order, up to the first that waits without a hold."""
+        for position in range(1, len(queue)):
+            entry = queue[position]
+            del queue[position]
+            queue.appendleft(entry)
+            if self.serve(direction, entry):
+                return True
+            if queue and queue[0] is entry:
+                queue.popleft()
+                queue.insert(position, entry)
+            if not entry.get("held"):
+                return False
+        return False
+
+    @staticmethod
+    def finals_first(queue):
+        """A head final goes ahead of the partials, one past FINAL_WAIT first, as the RTL request does.
+
+        A partial in front that belongs to the final's block and has ended good goes first, since
+        the final then carries its mask.
+        """
+        if queue[0]["kind"] == "final":
+            return
+        finals = [index for index, entry in enumerate(queue) if entry["kind"] == "final"]
+        if not finals:
+            return
+        position = next((index for index in finals if queue[index].get("due")), finals[0])
+        final = queue[position]
+        front = queue[0]
+        if front["kind"] == "remote" and front["end"] is not None and front["ok"] \
+                and front["packet"].carrier == final["carrier"] and front["packet"].ts == final["ts"]:
+            return
+        del queue[position]
+        queue.appendleft(final)
 
     def start_stream(self, direction, entry, length_ns, packet):
         """Start a stream to the transmit port; False while the buffer has no room."""
@@ -663,6 +717,8 @@ class Node:
         self.release_align(stream["entry"], direction)
         packet = stream["packet"]
         self.tx[tx_port(direction)].ready(stream["buffer"], packet, self.sim.now)
+        if stream.get("merge"):
+            self.finish_merge(direction, stream["entry"])
         self.wake(direction)
 
     def abort_stream(self, stream):
@@ -710,11 +766,15 @@ class Node:
         # local streams: live, backlog, replay, alone, final
         if kind in ("live", "backlog", "replay", "alone", "final"):
             if not self.slot_holds(entry["carrier"], entry["ts"]):
-                return self.drop_entry(direction, entry, "cnt_final_lost" if kind == "final" else None)
+                return self.drop_entry(direction, entry)
             slot = self.slots[entry["carrier"]]
 
             # send a block once in a direction, whether live or from the backlog
             if kind in ("live", "backlog") and slot.sent[direction]:
+                return self.drop_entry(direction, entry)
+
+            # a MERGE that filled the mask may have sent the final first
+            if kind == "final" and not entry.get("again") and slot.final_sent:
                 return self.drop_entry(direction, entry)
             if kind == "final":
                 packet = self.local_packet(entry["carrier"], slot.head_mask, 1,
@@ -726,6 +786,10 @@ class Node:
                 return False
             if kind != "final":
                 slot.sent[direction] = True
+            elif not entry.get("again"):
+                self.record_final(entry["carrier"])
+                if slot.head_mask != self.full_mask:
+                    self.counters["cnt_final_incomplete"] += 1
             return True
 
         packet = entry["packet"]
@@ -741,7 +805,7 @@ class Node:
             return self.start_stream(direction, entry, BLOCK_WORDS * CORE_NS, packet)
 
         if role in (OFF, FIRST):
-            return self.drop_entry(direction, entry, "cnt_drop")
+            return self.drop_entry(direction, entry, "cnt_drop" if self.cfg.get("enable", 1) else None)
 
         slot = self.slots[packet.carrier]
         holds = self.slot_holds(packet.carrier, packet.ts)
@@ -749,13 +813,16 @@ class Node:
         expired = now >= entry["deadline"] - 1e-9
 
         if role == HEAD:
+            entry["held"] = False
+
+            # a partial not newer than the newest final is dropped at once, whatever its end
+            newest = self.final_stamp[packet.carrier]
+            if newest is not None and not ts_newer(packet.ts, newest):
+                return self.drop_entry(direction, entry, "cnt_drop")
             if entry["end"] is None:
                 return False
             if not entry["ok"]:
                 return self.drop_entry(direction, entry)
-            newest = self.final_stamp[packet.carrier]
-            if newest is not None and not ts_newer(packet.ts, newest):
-                return self.drop_entry(direction, entry, "cnt_drop")
             if holds:
                 if packet.mask & slot.head_mask:
                     return self.drop_entry(direction, entry, "cnt_overlap")
@@ -768,13 +835,28 @@ class Node:
                 work = self.cfg["work_dir"]
                 release = slot.done_time + self.hold_limit_ns()
                 opened = self.sum_open[direction]
-                if direction != work and not self.break_state[rx_port(work)] \
-                        and slot.head_mask == self.own_bit and opened is not None \
-                        and slot.done_time < opened and now < release - 1e-9:
+                entry["held"] = direction != work and not self.break_state[rx_port(work)] \
+                    and slot.head_mask == self.own_bit and opened is not None \
+                    and slot.done_time < opened and now < release - 1e-9
+                if entry["held"]:
                     self.sim.at(release, self.wake, direction)
                     return False
                 if slot.merging:
                     return False
+
+                # a MERGE that fills the mask on the final port sends the final itself
+                if packet.mask | slot.head_mask == self.full_mask and self.final_port() == tx_port(direction) \
+                        and not slot.final_sent:
+                    final = self.local_packet(packet.carrier, self.full_mask, 1, "final")
+                    final.contrib.update(packet.contrib)
+                    if self.track_data and packet.data is not None and slot.data is not None:
+                        final.data = saturating_add(slot.data, packet.data)
+                    if not self.start_stream(direction, entry, MERGE_NS, final):
+                        return False
+                    entry["stream"]["merge"] = True
+                    slot.merging.add(direction)
+                    self.record_final(packet.carrier)
+                    return True
                 self.queues[direction].popleft()
                 slot.merging.add(direction)
                 self.busy_until[direction] = now + MERGE_NS

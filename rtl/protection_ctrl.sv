@@ -24,6 +24,10 @@ module protection_ctrl
   input  logic [15:0][19:0] slot_done_time,
   input  logic [15:0][31:0] slot_ts,
   input  logic [19:0] now,
+  input  logic        sob_now,
+  input  logic [3:0]  sob_now_carrier,
+  input  logic        sob_next,
+  input  logic [3:0]  sob_next_carrier,
 
   input  logic        east_unpack_idle,
   input  logic        east_fifo_valid,
@@ -33,6 +37,10 @@ module protection_ctrl
   input  logic        west_tx_idle,
   input  logic        east_stream_active,
   input  logic        west_stream_active,
+  input  logic        east_stream_pending,
+  input  logic        west_stream_pending,
+  input  logic        east_align_busy,
+  input  logic        west_align_busy,
 
   output logic [1:0]  role_e,
   output logic [1:0]  role_w,
@@ -63,6 +71,7 @@ module protection_ctrl
   output logic        gate_east,
   output logic        gate_west,
   output logic        gate_align,
+  output logic        align_open,
   output logic        gate_replay,
 
   output logic [11:0] status,
@@ -115,7 +124,10 @@ module protection_ctrl
   logic        settling;
   logic        want_east;
   logic        want_west;
+  logic        keep_east;
+  logic        keep_west;
   logic        pending_next;
+  logic        align_want;
 
   logic [3:0]  scan_index;
   logic [3:0]  a_index;
@@ -146,6 +158,11 @@ module protection_ctrl
   logic        second_ok;
   logic [3:0]  second_slot_q;
   logic [31:0] second_ts_q;
+  logic        best_rewrite;
+  logic        second_rewrite;
+  logic        best_hit;
+  logic        second_hit;
+  logic        use_best;
 
   // synchronise receive status
   sync_bits #(
@@ -352,10 +369,18 @@ module protection_ctrl
   end
 
   assign settling = !settle_count[4];
+  assign align_want = settling || enable || east_stream_active || west_stream_active
+    || east_align_busy || west_align_busy;
   assign want_east = enable && (!work_dir || (role_e_next == ROLE_FIRST) || final_e_next
     || (work_dir && rev_active));
   assign want_west = enable && (work_dir || (role_w_next == ROLE_FIRST) || final_w_next
     || (!work_dir && rev_active));
+
+  // A side stays open while its aligner holds a stream, and for one cycle after its role or
+  // final port moves away. The aligner can issue in that last cycle, and ring_tx reports idle
+  // until the first word arrives, several cycles after the issue.
+  assign keep_east = east_stream_pending || (role_e == ROLE_FIRST) || final_here_e;
+  assign keep_west = west_stream_pending || (role_w == ROLE_FIRST) || final_here_w;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -364,10 +389,23 @@ module protection_ctrl
       gate_align <= 1'b1;
       gate_replay <= 1'b1;
     end else begin
-      gate_east <= settling || want_east || !east_unpack_idle || east_fifo_valid || !east_tx_idle;
-      gate_west <= settling || want_west || !west_unpack_idle || west_fifo_valid || !west_tx_idle;
-      gate_align <= settling || enable || east_stream_active || west_stream_active;
+      gate_east <= settling || want_east || keep_east || !east_unpack_idle || east_fifo_valid
+        || !east_tx_idle;
+      gate_west <= settling || want_west || keep_west || !west_unpack_idle || west_fifo_valid
+        || !west_tx_idle;
+      gate_align <= align_want || align_open;
       gate_replay <= settling || pending_next || replay_busy;
+    end
+  end
+
+  // The unpacks pass headers to the aligners only while align_open is 1, and the aligner
+  // region then stays open for the next cycle, when the header reaches the table. A header
+  // taken while the region is stopped would be numbered in the unpack and never in the table.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      align_open <= 1'b1;
+    end else begin
+      align_open <= align_want;
     end
   end
 
@@ -454,6 +492,13 @@ module protection_ctrl
     assign slot_complete[i] = (slot_state[i] == SLOT_COMPLETE);
   end
 
+  // The combiner checks the turn stream's slot two cycles after the turn, so a slot whose next
+  // block loads in this cycle or the next is no longer held by then.
+  assign best_rewrite = (sob_now && (sob_now_carrier == pub_best_slot))
+    || (sob_next && (sob_next_carrier == pub_best_slot));
+  assign second_rewrite = (sob_now && (sob_now_carrier == pub_second_slot))
+    || (sob_next && (sob_next_carrier == pub_second_slot));
+
   always_ff @(posedge clk) begin
     if (rst) begin
       best_ok <= 1'b0;
@@ -463,18 +508,24 @@ module protection_ctrl
       second_slot_q <= '0;
       second_ts_q <= '0;
     end else begin
-      best_ok <= pub_best_valid && slot_complete[pub_best_slot];
+      best_ok <= pub_best_valid && slot_complete[pub_best_slot] && !best_rewrite;
       best_slot_q <= pub_best_slot;
       best_ts_q <= slot_ts[pub_best_slot];
-      second_ok <= pub_second_valid && slot_complete[pub_second_slot];
+      second_ok <= pub_second_valid && slot_complete[pub_second_slot] && !second_rewrite;
       second_slot_q <= pub_second_slot;
       second_ts_q <= slot_ts[pub_second_slot];
     end
   end
 
-  assign first_valid = best_ok || second_ok;
-  assign first_slot = best_ok ? best_slot_q : second_slot_q;
-  assign first_ts = best_ok ? best_ts_q : second_ts_q;
+  // A block that loads in the cycle after the turn is known only from the ingress pin flops in
+  // the turn cycle, so that one check stays after the flops.
+  assign best_hit = sob_next && (sob_next_carrier == best_slot_q);
+  assign second_hit = sob_next && (sob_next_carrier == second_slot_q);
+  assign use_best = best_ok && !best_hit;
+
+  assign first_valid = use_best || (second_ok && !second_hit);
+  assign first_slot = use_best ? best_slot_q : second_slot_q;
+  assign first_ts = use_best ? best_ts_q : second_ts_q;
 
   // collect status fields
   assign status = {gate_replay, gate_align, gate_west, gate_east,

@@ -25,6 +25,7 @@ module ts_aligner
   input  logic first_valid,
   input  logic [3:0] first_slot,
   input  logic [31:0] first_ts,
+  input  logic replay_busy,
   input  logic ls_valid,
   input  logic [3:0] ls_carrier,
   input  logic [31:0] ls_ts,
@@ -48,6 +49,7 @@ module ts_aligner
   input  logic end_ok,
   input  logic drop_overflow,
   output logic align_full,
+  output logic align_busy,
 
   // ring_tx
   input  logic tx_room,
@@ -58,6 +60,7 @@ module ts_aligner
   input  logic [CARRIERS-1:0][19:0] slot_done_time,
   input  logic [CARRIERS-1:0][7:0] slot_head_mask,
   input  logic [CARRIERS-1:0] slot_final_sent,
+  input  logic [CARRIERS-1:0] slot_sent,
   input  logic [19:0] now,
   input  logic done_valid,
   input  logic [3:0] done_carrier,
@@ -81,6 +84,14 @@ module ts_aligner
   input  logic [31:0] other_merge_ts,
   input  logic [3:0] other_merge_carrier,
 
+  // head finals of the other direction
+  output logic final_left,
+  output logic final_pending,
+  input  logic other_final_left,
+  input  logic other_final_pending,
+  input  logic [3:0] other_cmd_carrier,
+  input  logic [31:0] other_cmd_ts,
+
   // combiner
   output logic cmd_valid,
   input  logic cmd_ready,
@@ -91,9 +102,12 @@ module ts_aligner
   output logic [7:0] cmd_pass_mask,
   output logic cmd_final,
   output logic stream_abort,
+  output logic stream_pending,
   output logic release_remote,
   input  logic stream_done,
+  input  logic stream_ending,
   input  logic stream_stale,
+  input  logic stream_started,
   input  logic operand_first,
   output logic rem_push,
   output logic [32*LANES-1:0] rem_data,
@@ -144,9 +158,18 @@ module ts_aligner
   logic [TABLE_SIZE-1:0][19:0] entry_arrival;
   logic [TABLE_SIZE-1:0] entry_ended;
   logic [TABLE_SIZE-1:0] entry_ok;
+  logic [TABLE_SIZE-1:0] entry_counted;
   logic [2:0] head_ptr;
   logic [3:0] entry_count;
   logic [TABLE_SIZE-1:0] wait_vector;
+  logic [TABLE_SIZE-1:0] entry_held;
+  logic skip_phase;
+  logic found_plain;
+  logic found_held;
+  logic take_held;
+  logic [2:0] first_plain;
+  logic [2:0] next_held;
+  logic [2:0] held_ptr;
   logic any_wait;
   logic [2:0] first_wait;
   logic [2:0] dec_ptr;
@@ -160,17 +183,50 @@ module ts_aligner
     end
   end
 
-  // find the oldest waiting block
+  // find the oldest waiting block that is not held
   always_comb begin
     logic [2:0] index;
-    first_wait = head_ptr;
+    first_plain = head_ptr;
+    found_plain = 1'b0;
     for (int i = TABLE_SIZE - 1; i >= 0; i--) begin
       index = head_ptr + 3'(i);
-      if (wait_vector[index]) begin
-        first_wait = index;
+      if (wait_vector[index] && !entry_held[index]) begin
+        first_plain = index;
+        found_plain = 1'b1;
       end
     end
   end
+
+  // take the held blocks in turn
+  always_comb begin
+    logic [2:0] index;
+    next_held = held_ptr;
+    found_held = 1'b0;
+    for (int i = TABLE_SIZE; i >= 1; i--) begin
+      index = held_ptr + 3'(i);
+      if (wait_vector[index] && entry_held[index]) begin
+        next_held = index;
+        found_held = 1'b1;
+      end
+    end
+  end
+
+  // A reverse partial held at the head is decided again only in every second cycle, so that
+  // the partials behind it are still served.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      skip_phase <= 1'b0;
+      held_ptr <= 3'd0;
+    end else begin
+      skip_phase <= ~skip_phase;
+      if (take_held) begin
+        held_ptr <= next_held;
+      end
+    end
+  end
+
+  assign take_held = found_held & (skip_phase | ~found_plain);
+  assign first_wait = take_held ? next_held : first_plain;
 
   assign any_wait = |wait_vector;
   assign head_pop = (entry_state[head_ptr] == ENTRY_DONE);
@@ -190,6 +246,10 @@ module ts_aligner
   logic run_replaceable;
   logic run_head_final;
   logic run_remote_done;
+  logic run_replay;
+  logic run_release;
+  logic turn_last;
+  logic pass_counted;
 
   // capture of cut-through words
   logic capture_valid;
@@ -265,6 +325,8 @@ module ts_aligner
   logic e2_after_final;
   logic e2_alone;
   logic e2_held;
+  logic e2_fills;
+  logic merge_send;
   logic [19:0] hold_limit;
   logic [19:0] e1_done_age;
   logic [19:0] sum_quiet;
@@ -283,6 +345,7 @@ module ts_aligner
   logic d_count_overlap;
   logic d_late;
   logic d_missing;
+  logic d_held;
   logic [1:0] d_kind;
   logic [7:0] d_mask;
   logic d_final;
@@ -311,8 +374,13 @@ module ts_aligner
   // newest final per carrier
   logic [CARRIERS-1:0][31:0] final_ts;
   logic [CARRIERS-1:0] final_known;
-  logic final_left;
   logic final_write;
+  logic learn_valid;
+  logic learn_newer;
+  logic learn_write;
+  logic [3:0] learn_carrier;
+  logic [31:0] learn_ts;
+  logic [31:0] learn_diff;
   logic [3:0] final_write_carrier;
   logic [31:0] final_write_ts;
 
@@ -335,21 +403,32 @@ module ts_aligner
   logic s2_full;
   logic [31:0] s2_ts;
   logic s2_after_final;
-  logic s2_same_final;
+  logic s2_due;
   logic final_mode;
   logic live_mode;
   logic final_candidate;
   logic live_candidate;
   logic scan_learn;
-  logic scan_close;
   logic [CARRIERS-1:0] live_pending;
+  logic [CARRIERS*(CARRIERS-1)/2-1:0] live_before;
+  logic [CARRIERS-1:0][CARRIERS-1:0] live_older;
+  logic [CARRIERS-1:0] live_ready;
+  logic [CARRIERS-1:0] live_oldest;
+  logic [3:0] live_pick;
+  logic scan_live;
+  logic s1_live;
+  logic s2_live;
   logic req_valid;
   logic req_final;
   logic [3:0] req_carrier;
   logic [31:0] req_ts;
   logic [7:0] req_mask;
   logic [2:0] req_hold;
+  logic req_due;
   logic req_blocked;
+  logic req_go;
+  logic req_load;
+  logic claim_first;
 
   // turn check
   logic turn_armed;
@@ -357,16 +436,23 @@ module ts_aligner
 
   // events from the combiner, the unpack and protection_ctrl
   assign turn_take = turn & enable;
-  assign bad_end = end_valid & ~end_ok & run_valid & run_from_table
-    & (run_source != SOURCE_NONE) & (run_index == end_slot);
+
+  // An end pulse in the cycle that issues its entry names the entry before run_index has
+  // caught up, so a running entry that has already ended bad counts as a bad end as well.
+  assign bad_end = run_valid & run_from_table & (run_source != SOURCE_NONE)
+    & ((end_valid & ~end_ok & (run_index == end_slot))
+      | (entry_ended[run_index] & ~entry_ok[run_index]));
 
   // A cut-through that overflows the remote FIFO restarts from the bank. No counter records it.
   assign overflow_confirmed = rem_overflow & capture_valid & capture_confirmed;
   assign overflow_tentative = rem_overflow & capture_valid & ~capture_confirmed;
 
   assign abort_event = turn_take | bad_end | overflow_confirmed;
-  assign run_done = stream_done & run_valid;
-  assign run_stale = stream_stale & run_valid;
+
+  // A pulse from the combiner in the cycle after a turn belongs to the stream that the turn
+  // replaced, so it is ignored.
+  assign run_done = stream_done & run_valid & ~turn_last;
+  assign run_stale = stream_stale & run_valid & ~turn_last;
   assign stale_convert = run_stale & (cmd_kind == KIND_COMBINE);
   assign stale_retry = run_stale & (cmd_kind == KIND_MERGE);
   assign retry = (stale_retry | overflow_confirmed) & ~turn_take;
@@ -435,6 +521,7 @@ module ts_aligner
     e2_overlap <= |(e1_mask & e1_head_mask);
     e2_after_final <= ~final_known[e1_carrier] | (~e1_final_diff[31] & (e1_final_diff != 32'd0));
     e2_alone <= (e1_head_mask == own_mask);
+    e2_fills <= ((e1_mask | e1_head_mask) == full_mask);
     e2_held <= (e1_done_age < hold_limit) & (e1_done_age > sum_open_age);
   end
 
@@ -485,30 +572,32 @@ module ts_aligner
     d_count_overlap = 1'b0;
     d_late = 1'b0;
     d_missing = 1'b0;
+    d_held = 1'b0;
     d_kind = KIND_PASS;
     d_mask = e2_mask;
     d_final = e2_final;
     late_block = e2_newer & ~e2_empty;
     if (d_valid && !enable) begin
       d_drop = 1'b1;
-    end else if (d_valid && ((role == ROLE_OFF) || (role == ROLE_FIRST))) begin
+    end else if (d_valid && ((role == ROLE_OFF) || (role == ROLE_FIRST)) && !e2_final) begin
       d_drop = 1'b1;
       d_count_drop = 1'b1;
     end else if (d_valid && (role == ROLE_HEAD)) begin
-      // wait for the end of the packet, then merge, drop, or pass a late partial as final
+      // drop a partial not newer than the last final at once, otherwise wait for the end of
+      // the packet, then merge, drop, or pass a late partial as final
       if (e2_final) begin
+        d_drop = 1'b1;
+        d_count_drop = 1'b1;
+      end else if (!e2_after_final) begin
         d_drop = 1'b1;
         d_count_drop = 1'b1;
       end else if (d_ended && !d_ok) begin
         d_drop = 1'b1;
-      end else if (d_ended && !e2_after_final) begin
-        d_drop = 1'b1;
-        d_count_drop = 1'b1;
       end else if (d_ended && e2_complete && e2_equal) begin
         d_drop = e2_overlap;
         d_count_overlap = e2_overlap;
-        d_claim = !e2_overlap && !merge_busy && !other_same_block
-          && !(hold_reverse && e2_alone && e2_held);
+        d_held = !e2_overlap && hold_reverse && e2_alone && e2_held;
+        d_claim = !e2_overlap && !merge_busy && !other_same_block && !d_held;
       end else if (d_ended && (late_block || e2_timeout)) begin
         // A late partial leaves as a final only on the final port. On the other port it is
         // dropped and counted, because only this direction's bank holds its words.
@@ -542,6 +631,12 @@ module ts_aligner
     (merge_busy & (merge_carrier == req_carrier))
     | (other_merge_busy & (other_merge_carrier == req_carrier)));
 
+  // A head final goes ahead of the table, so that it waits for at most the stream in progress.
+  // A MERGE claimed for the same carrier still goes first, and the final then carries its
+  // mask. A live send stays behind the table, so that a first node keeps passing finals.
+  assign claim_first = d_claim & (e2_carrier == req_carrier);
+  assign req_go = req_valid & ~req_blocked & (final_mode | live_mode) & ~claim_first;
+
   always_comb begin
     issue_ls = 1'b0;
     issue_table = 1'b0;
@@ -551,13 +646,15 @@ module ts_aligner
     if (issue_free & ~turn_take) begin
       if (ls_valid) begin
         issue_ls = 1'b1;
+      end else if (req_go & req_final) begin
+        issue_request = 1'b1;
       end else if (d_start) begin
         issue_table = 1'b1;
       end else if (d_claim) begin
         issue_claim = 1'b1;
       end else if (replace_valid) begin
         issue_replace = 1'b1;
-      end else if (req_valid & ~req_blocked) begin
+      end else if (req_go) begin
         issue_request = 1'b1;
       end
     end
@@ -583,9 +680,15 @@ module ts_aligner
     endcase
   end
 
-  assign release_remote = (run_source == SOURCE_NONE)
-    | (entry_ended[run_index] & entry_ok[run_index]);
+  assign release_remote = ~run_from_table | (entry_ended[run_index] & entry_ok[run_index]);
+
+  // Free the entry of a bank stream once every read is issued and the packet has ended good.
+  // The rest of the stream needs nothing from the entry, and a waiting partial then holds its
+  // slot for LOCAL_WAIT and one stream. The run no longer counts as from the table.
+  assign run_release = run_valid & run_from_table & (run_source == SOURCE_BANK) & bank_word[6]
+    & entry_ended[run_index] & entry_ok[run_index];
   assign cmd_valid = run_valid & ~run_accepted;
+  assign stream_pending = run_valid;
 
   // Mark a block sent in the cycle after its stream is issued. The combiner can take the
   // command much later while the transmit port is held off, and a backlog scan in between
@@ -651,13 +754,13 @@ module ts_aligner
       run_index <= e2_index;
       run_own <= issue_table & (d_kind == KIND_COMBINE);
       run_replaceable <= issue_table & (role == ROLE_MEMBER) & ~e2_final;
-      run_head_final <= 1'b0;
+      run_head_final <= issue_claim & merge_send;
       cmd_kind <= issue_claim ? KIND_MERGE : d_kind;
       cmd_carrier <= e2_carrier;
       cmd_ts <= e2_ts;
-      cmd_mask <= d_mask;
+      cmd_mask <= (issue_claim & merge_send) ? full_mask : d_mask;
       cmd_pass_mask <= e2_mask;
-      cmd_final <= issue_table & d_final;
+      cmd_final <= issue_table ? d_final : merge_send;
     end else if (issue_replace) begin
       run_source <= SOURCE_NONE;
       run_from_table <= 1'b0;
@@ -685,8 +788,32 @@ module ts_aligner
     end else if (stale_convert) begin
       run_own <= 1'b0;
       cmd_kind <= KIND_PASS;
+    end else if (run_release) begin
+      run_from_table <= 1'b0;
     end
   end
+
+  // note a replay stream and the turn
+  always_ff @(posedge clk) begin
+    if (turn_take | issue_ls) begin
+      run_replay <= 1'b1;
+    end else if (issue_table | issue_claim | issue_replace | issue_request) begin
+      run_replay <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      turn_last <= 1'b0;
+    end else begin
+      turn_last <= turn_take;
+    end
+  end
+
+  // A MERGE that fills the mask on the final port sends the final itself, so that a block
+  // takes one stream at the head instead of two.
+  assign merge_send = final_mode & e2_fills
+    & ~(other_final_pending & (other_cmd_carrier == e2_carrier));
 
   // claim a MERGE for one cycle before starting it, so that a tie with the other direction
   // is seen by both sides (direction E keeps it)
@@ -750,7 +877,7 @@ module ts_aligner
       if (run_valid && run_from_table && (run_index == 3'(i))) begin
         if (retry) begin
           state_next[i] = ENTRY_WAIT;
-        end else if (turn_take || bad_end || run_done) begin
+        end else if (turn_take || bad_end || run_done || run_release) begin
           state_next[i] = ENTRY_DONE;
         end
       end
@@ -783,6 +910,16 @@ module ts_aligner
   always_ff @(posedge clk) begin
     for (int i = 0; i < TABLE_SIZE; i++) begin
       if (hdr_valid && (hdr_slot == 3'(i))) begin
+        entry_held[i] <= 1'b0;
+      end else if (d_valid && (e2_index == 3'(i))) begin
+        entry_held[i] <= d_held;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < TABLE_SIZE; i++) begin
+      if (hdr_valid && (hdr_slot == 3'(i))) begin
         entry_ended[i] <= 1'b0;
         entry_ok[i] <= 1'b0;
       end else if (end_valid && (end_slot == 3'(i))) begin
@@ -797,12 +934,29 @@ module ts_aligner
       head_ptr <= 3'd0;
       entry_count <= 4'd0;
       align_full <= 1'b0;
+      align_busy <= 1'b0;
     end else begin
       if (head_pop) begin
         head_ptr <= head_ptr + 3'd1;
       end
       entry_count <= entry_count + 4'(hdr_valid) - 4'(head_pop);
       align_full <= (entry_count + 4'(hdr_valid) - 4'(head_pop)) == 4'(TABLE_SIZE);
+      align_busy <= (entry_count + 4'(hdr_valid) - 4'(head_pop)) != 4'd0;
+    end
+  end
+
+  // Count a late or missing partial once, when its first stream starts or it is dropped, and
+  // not again when a cut-through that overflowed restarts it from the bank.
+  assign pass_counted = d_valid & (issue_table | d_drop) & (d_late | d_missing);
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < TABLE_SIZE; i++) begin
+      if (hdr_valid && (hdr_slot == 3'(i))) begin
+        entry_counted[i] <= 1'b0;
+      end else if ((pass_counted && (e2_index == 3'(i)))
+          || (stale_convert && run_from_table && (run_index == 3'(i)))) begin
+        entry_counted[i] <= 1'b1;
+      end
     end
   end
 
@@ -934,8 +1088,9 @@ module ts_aligner
     rem_cancel_count <= capture_held + 4'(capture_kept);
   end
 
-  // own block alone after a bad partial
-  assign replace_from_run = bad_end & run_replaceable & (role == ROLE_MEMBER);
+  // Send the own block alone after a bad partial. A node that became first while the partial
+  // was cut by the break still sends it, because the block was marked sent at issue.
+  assign replace_from_run = bad_end & run_replaceable & ((role == ROLE_MEMBER) | (role == ROLE_FIRST));
   assign replace_from_table = d_valid & d_replace;
 
   always_ff @(posedge clk) begin
@@ -960,15 +1115,23 @@ module ts_aligner
   assign final_mode = enable & final_here & (role == ROLE_HEAD);
   assign live_mode = enable & (role == ROLE_FIRST);
 
+  // A first node reads only the slot of its oldest pending live block, so that live blocks
+  // leave in completion order.
   always_ff @(posedge clk) begin
     if (rst) begin
       scan_carrier <= 4'd0;
+      scan_live <= 1'b0;
       s1_valid <= 1'b0;
+      s1_live <= 1'b0;
       s2_valid <= 1'b0;
+      s2_live <= 1'b0;
     end else begin
-      scan_carrier <= scan_carrier + 4'd1;
+      scan_carrier <= live_mode ? live_pick : scan_carrier + 4'd1;
+      scan_live <= live_mode & (live_oldest != '0);
       s1_valid <= 1'b1;
+      s1_live <= scan_live;
       s2_valid <= s1_valid;
+      s2_live <= s1_live;
     end
   end
 
@@ -989,36 +1152,41 @@ module ts_aligner
     s2_full <= (s1_head_mask == full_mask);
     s2_ts <= s1_ts;
     s2_after_final <= ~final_known[s1_carrier] | (~s1_final_diff[31] & (s1_final_diff != 32'd0));
-    s2_same_final <= final_known[s1_carrier] & (s1_final_diff == 32'd0);
   end
 
-  // A slot whose ts is not newer than the newest final gets no final of its own. One with the
-  // same ts is marked as sent, and an older one is left for the history to count in
-  // cnt_final_lost when the ingress overwrites it.
+  // A slot whose ts is not newer than the newest final gets no final of its own, and the
+  // history counts it in cnt_final_lost when the ingress overwrites it. A final of the carrier
+  // that the other direction has issued and not finished blocks the slot until it is learned.
+  assign s2_due = s2_elapsed >= final_wait;
   assign final_candidate = s2_valid & final_mode & s2_complete & ~s2_final_sent & s2_after_final
-    & (s2_full | (s2_elapsed >= final_wait))
+    & (s2_full | s2_due)
     & ~(merge_busy & (merge_carrier == s2_carrier))
-    & ~(other_merge_busy & (other_merge_carrier == s2_carrier));
-  assign live_candidate = s2_valid & live_mode & s2_complete & live_pending[s2_carrier];
-
-  assign scan_close = s2_valid & final_mode & s2_complete & ~s2_final_sent & s2_same_final;
+    & ~(other_merge_busy & (other_merge_carrier == s2_carrier))
+    & ~(other_final_pending & (other_cmd_carrier == s2_carrier));
+  // Live blocks wait while the replay of this direction runs, because its blocks are older.
+  assign live_candidate = s2_valid & s2_live & live_mode & s2_complete & live_pending[s2_carrier]
+    & ~replay_busy;
 
   // learn the finals sent by the other direction's FINAL from the history
   assign scan_learn = s2_valid & (role == ROLE_HEAD) & s2_final_sent & s2_after_final;
 
   // Head finals and live sends share one request. After a final is recorded the request waits
-  // out the scan pipeline, so that it never follows a newer final.
+  // out the scan pipeline, so that it never follows a newer final. A final past FINAL_WAIT
+  // replaces one that is not.
+  assign req_load = (final_candidate | live_candidate) & (req_hold == 3'd0)
+    & (~req_valid | (final_candidate & s2_due & ~req_due));
+
   always_ff @(posedge clk) begin
     if (rst | turn_take | ~(final_mode | live_mode)) begin
       req_valid <= 1'b0;
       req_hold <= 3'd0;
-    end else if (issue_request | final_left | scan_learn) begin
+    end else if (issue_request | final_left | scan_learn | learn_valid) begin
       req_valid <= 1'b0;
       req_hold <= 3'd7;
     end else if (req_valid & req_blocked) begin
       req_valid <= 1'b0;
       req_hold <= 3'd7;
-    end else if ((final_candidate | live_candidate) & ~req_valid & (req_hold == 3'd0)) begin
+    end else if (req_load) begin
       req_valid <= 1'b1;
     end else if (req_hold != 3'd0) begin
       req_hold <= req_hold - 3'd1;
@@ -1026,8 +1194,9 @@ module ts_aligner
   end
 
   always_ff @(posedge clk) begin
-    if ((final_candidate | live_candidate) & ~req_valid) begin
+    if (req_load) begin
       req_final <= final_candidate;
+      req_due <= final_candidate & s2_due;
       req_carrier <= s2_carrier;
       req_ts <= s2_ts;
       req_mask <= final_candidate ? s2_head_mask : own_mask;
@@ -1048,18 +1217,80 @@ module ts_aligner
     end
   end
 
-  // record the newest final that left this node
+  // Keep the completion order of every pair of slots. The bit of pair (i, j), i < j, is set
+  // while slot i holds the older block.
+  for (genvar i = 0; i < CARRIERS; i++) begin : g_live_order
+    for (genvar j = 0; j < CARRIERS; j++) begin : g_pair
+      localparam int PAIR = i * (CARRIERS - 1) - i * (i - 1) / 2 + j - i - 1;
+      if (i < j) begin : g_below
+        always_ff @(posedge clk) begin
+          if (done_valid && (done_carrier == 4'(j))) begin
+            live_before[PAIR] <= 1'b1;
+          end else if (done_valid && (done_carrier == 4'(i))) begin
+            live_before[PAIR] <= 1'b0;
+          end
+        end
+        assign live_older[i][j] = live_ready[j] & ~live_before[PAIR];
+      end else if (i > j) begin : g_above
+        localparam int MIRROR = j * (CARRIERS - 1) - j * (j - 1) / 2 + i - j - 1;
+        assign live_older[i][j] = live_ready[j] & live_before[MIRROR];
+      end else begin : g_self
+        assign live_older[i][j] = 1'b0;
+      end
+    end
+
+    // pick the oldest pending block still held and unsent
+    assign live_ready[i] = live_pending[i] & (slot_state[i] == SLOT_COMPLETE) & ~slot_sent[i];
+    assign live_oldest[i] = live_ready[i] & (live_older[i] == '0);
+  end
+
+  always_comb begin
+    live_pick = 4'd0;
+    for (int i = 0; i < CARRIERS; i++) begin
+      if (live_oldest[i]) begin
+        live_pick = live_pick | 4'(i);
+      end
+    end
+  end
+
+  // Record the newest final that left this node. A final from the slot counts once it has
+  // passed the combiner's start check, because a final killed there never leaves. The slot's
+  // sent bit of a MERGE that sends the final is set with its mask at the end, so that a final
+  // replay never reads the slot half merged.
   always_ff @(posedge clk) begin
     if (rst) begin
       final_left <= 1'b0;
     end else begin
-      final_left <= (issue_request & req_final) | (issue_table & (role == ROLE_HEAD));
+      final_left <= (stream_started & run_valid & run_head_final)
+        | (issue_table & (role == ROLE_HEAD));
     end
   end
 
-  assign final_write = final_left | scan_learn;
-  assign final_write_carrier = final_left ? cmd_carrier : s2_carrier;
-  assign final_write_ts = final_left ? cmd_ts : s2_ts;
+  assign final_pending = run_valid & run_head_final;
+
+  // learn the finals of the other direction, kept until the own record leaves a cycle free
+  assign learn_diff = other_cmd_ts - final_ts[other_cmd_carrier];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      learn_valid <= 1'b0;
+    end else begin
+      learn_valid <= other_final_left | (learn_valid & final_left);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (other_final_left) begin
+      learn_carrier <= other_cmd_carrier;
+      learn_ts <= other_cmd_ts;
+      learn_newer <= ~final_known[other_cmd_carrier] | (~learn_diff[31] & (learn_diff != 32'd0));
+    end
+  end
+
+  assign learn_write = learn_valid & learn_newer & ~final_left;
+  assign final_write = final_left | learn_write | scan_learn;
+  assign final_write_carrier = final_left ? cmd_carrier : learn_write ? learn_carrier : s2_carrier;
+  assign final_write_ts = final_left ? cmd_ts : learn_write ? learn_ts : s2_ts;
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < CARRIERS; c++) begin
@@ -1095,16 +1326,19 @@ module ts_aligner
       replay <= 1'b0;
     end else begin
       mask_or_valid <= run_done & (cmd_kind == KIND_MERGE);
-      final_sent_set <= (issue_request & req_final) | scan_close;
+      final_sent_set <= run_head_final & ((stream_started & run_valid & (cmd_kind != KIND_MERGE))
+        | (run_done & (cmd_kind == KIND_MERGE)));
       sent_set <= run_start & run_own;
-      late_local <= (issue_table & d_late) | (d_valid & d_drop & d_late) | stale_convert;
-      missing_local <= (issue_table & d_missing) | (d_valid & d_drop & d_missing);
-      drop <= (d_valid & d_drop & d_count_drop) | (turn_take & run_valid & run_from_table);
+      late_local <= (pass_counted & d_late & ~entry_counted[e2_index])
+        | (stale_convert & ~entry_counted[run_index]);
+      missing_local <= pass_counted & d_missing & ~entry_counted[e2_index];
+      drop <= (d_valid & d_drop & d_count_drop)
+        | (turn_take & run_valid & (cmd_kind != KIND_LOCAL) & ~stream_done & ~stream_ending);
       overlap <= d_valid & d_drop & d_count_overlap;
-      final_incomplete <= run_done & run_head_final & (cmd_pass_mask != full_mask);
+      final_incomplete <= run_done & run_head_final & (cmd_mask != full_mask);
       align_overflow <= drop_overflow | (hdr_valid & (entry_count == 4'(TABLE_SIZE)));
       rx_err <= end_valid & ~end_ok;
-      replay <= (turn_take & first_valid) | issue_ls;
+      replay <= run_done & run_replay;
     end
   end
 
@@ -1118,8 +1352,8 @@ module ts_aligner
   assign sent_ts = mask_or_ts;
 
   always_ff @(posedge clk) begin
-    final_sent_carrier <= (issue_request & req_final) ? req_carrier : s2_carrier;
-    final_sent_ts <= (issue_request & req_final) ? req_ts : s2_ts;
+    final_sent_carrier <= cmd_carrier;
+    final_sent_ts <= cmd_ts;
   end
 
   // checks
