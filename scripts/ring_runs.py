@@ -111,7 +111,7 @@ def break_args(number, link, fibre, cut_at, repair_at=None, on_sum=False):
     return args
 
 
-# fixed runs of make ring
+# list the fixed runs of make ring
 def short_runs():
     cut_at = BLOCK_NS + 3 * SLOT_NS
     return [
@@ -145,9 +145,9 @@ def hop(args):
     return 0
 
 
-# Coverage sweep over links, fibres and latencies. A cut that takes the eastbound fibre is made
-# just ahead of a sum packet, in slot 1 or 5 of the second period; a cut of the westbound fibre
-# alone is made at two times within slot 3.
+# Sweep coverage over links, fibres and latencies. A cut that takes the eastbound fibre is made
+# just ahead of a sum packet in slot 1 or 5 of the second period, and a cut of the westbound
+# fibre alone at two times within slot 3.
 def sweep_cuts(fibre, count):
     if fibre == "w":
         return [(BLOCK_NS + 3 * SLOT_NS + SLOT_NS * k / count, False) for k in range(count)]
@@ -170,7 +170,7 @@ def sweep(args):
     print(f"ring: sweep of {len(runs)} runs on {args.workers} cores", flush=True)
     done = run_all(runs, args.workers)
 
-    # worst count of blocks not complete over the phases
+    # take the worst count of blocks not complete
     worst = {}
     for run in done:
         found = re.match(r"sweep_l([\d.]+)_link(\d)(\w)_p\d+", run.name)
@@ -209,7 +209,7 @@ def sweep(args):
     return 0
 
 
-# two breaks of one link, each repaired 5 to 8 us later
+# break each link twice and repair it 5 to 8 us later each time
 def repair(args):
     links = [int(value) for value in args.links.split(",")]
     fibres = args.fibres.split(",")

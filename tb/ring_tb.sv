@@ -21,7 +21,6 @@ module ring_tb;
   // run settings
   int carriers = 10;
   int periods = 4;
-  real dfe_spread = 100.0;
   real window_hop = 110.0;
   int watchdog = 150;
   int idle_interval = 8;
@@ -44,12 +43,12 @@ module ring_tb;
     return value;
   endfunction
 
-  // crossing latency of one fibre, +latency for all, +latNe or +latNw for link N
+  // read the crossing latency of one fibre
   function automatic real crossing(input int link, input int direction);
     return plus_real($sformatf("lat%0d%s", link, (direction == EAST) ? "e" : "w"), plus_real("latency", 20.0));
   endfunction
 
-  // ring clock of each node, a few tens of ppm apart
+  // set the ring clocks a few tens of ppm apart
   function automatic real tx_half(input int node);
     int ppm;
     case (node)
@@ -69,7 +68,7 @@ module ring_tb;
     return 0.31 + 0.287 * node;
   endfunction
 
-  // DFE start offset of each node, within dfe_spread
+  // spread the DFE starts over +spread ns
   function automatic real dfe_offset(input int node);
     real share;
     case (node)
@@ -108,7 +107,7 @@ module ring_tb;
     endcase
   endfunction
 
-  // phase of the receive clock at the end of a fibre
+  // place the receive clock at the end of a fibre
   function automatic real fibre_phase(input int fibre);
     case (fibre)
       14: return tx_phase(HEAD) + fibre_delay(14);
@@ -122,7 +121,7 @@ module ring_tb;
   // failure reporting
   int errors = 0;
 
-  // times of the run count from the start of the traffic
+  // count run times from the start of the traffic
   realtime traffic_start = 0.0;
 
   function automatic real run_time();
@@ -134,7 +133,7 @@ module ring_tb;
     $display("RING ERROR at %0.1f ns: %s", run_time(), reason);
   endtask
 
-  // stimulus samples, as in the top-level testbench
+  // stimulus samples
   function automatic logic [31:0] mix32(input logic [31:0] value);
     logic [31:0] x;
     x = value;
@@ -156,7 +155,7 @@ module ring_tb;
     return mix32(seed * 32'h9E3779B1 + index_word * 32'h85EBCA77);
   endfunction
 
-  // ingress scaling of one component
+  // scale one component as the ingress does
   function automatic int scaled(input logic [15:0] component);
     int value;
     int low;
@@ -183,16 +182,16 @@ module ring_tb;
     forever #5.0 reg_clk = ~reg_clk;
   end
 
-  // cut state per fibre, asked by the run and taken between packets
+  // cut state per fibre
   bit cut_request[FIBRES];
   bit cut_active[FIBRES];
   bit cut_on_sum[FIBRES];
 
-  // register ring bytes into node 0 and out of the head
+  // register ring bytes into node 0
   logic [7:0] reg_in_data = '0;
   logic reg_in_valid = 1'b0;
 
-  // partner's link state per receive side, 0 from the head and 1 from node 0
+  // partner's link state, 0 from the head and 1 from node 0
   bit partner_down[2];
 
   // ----------------------------------------------------------------------
@@ -234,7 +233,7 @@ module ring_tb;
       forever #(tx_half(k)) tx_clk = ~tx_clk;
     end
 
-    // links, register ring
+    // connect the links and the register ring
     if (k == 0) begin : west_link
       assign west_rx_clk = fibre[16].recv_clk;
       assign rx_data[WEST] = fibre[16].data;
@@ -314,7 +313,7 @@ module ring_tb;
       .scan_out(scan_out)
     );
 
-    // DFE: one block per carrier every period, the carriers one slot apart
+    // send one block per carrier every period, the carriers one slot apart
     typedef struct {
       logic [3:0] carrier;
       logic [31:0] ts;
@@ -387,7 +386,7 @@ module ring_tb;
       end
     end
 
-    // pin times for the hop: header and last word in on the west port, commit, header out east
+    // record pin times for the hop
     realtime rx_header_at[logic [35:0]];
     realtime rx_last_at[logic [35:0]];
     realtime end_at[logic [35:0]];
@@ -515,7 +514,7 @@ module ring_tb;
   endfunction
 
   // ----------------------------------------------------------------------
-  // fibres: a word leaves the sender's pins and reaches the receive pins one crossing later
+  // carry each word to the receive pins one crossing later
   for (genvar s = 0; s < FIBRES; s++) begin : fibre
     typedef struct {
       realtime at;
@@ -600,7 +599,7 @@ module ring_tb;
   end
 
   // ----------------------------------------------------------------------
-  // fronthaul partner: path 0 takes the head's east port to node 0, path 1 the way back
+  // fronthaul partner, path 0 from the head to node 0 and path 1 back
   typedef struct {
     realtime at;
     int path;
@@ -614,7 +613,7 @@ module ring_tb;
   int finals_seen = 0;
   int wrong_sums = 0;
 
-  // expected sum of the nodes in the mask, compared sample by sample
+  // compare a final with the DFE data of the nodes in its mask
   function automatic bit final_sum_ok(input logic [255:0] words[33], output string detail);
     logic [3:0] carrier;
     logic [31:0] ts;
@@ -735,7 +734,7 @@ module ring_tb;
         end
       end
 
-      // watchdog on this receive side
+      // run the watchdog of this receive side
       partner_down[p] = $realtime - last_header > watchdog * CORE_NS;
 
       // send a queued word, or an idle packet after IDLE_INTERVAL quiet cycles
@@ -833,7 +832,7 @@ module ring_tb;
   endtask
 
   // ----------------------------------------------------------------------
-  // programming, as the integration notes give it
+  // program the ring
   function automatic logic [31:0] ring_value(input int node, input bit enabled);
     logic [1:0] role;
     role = (node == 0) ? CFG_FIRST : (node == HEAD) ? CFG_HEAD : CFG_MEMBER;
@@ -891,7 +890,7 @@ module ring_tb;
   endtask
 
   // ----------------------------------------------------------------------
-  // cuts and repairs, up to four of each, in ns after the traffic starts
+  // cut and repair links
   task automatic cut_fibres(input int link, input string which, input bit cut);
     if (which != "w") cut_request[2 * link] = cut;
     if (which != "e") cut_request[2 * link + 1] = cut;
@@ -980,7 +979,7 @@ module ring_tb;
     end
   end
 
-  // hop figures of the members, nodes 1 to 6
+  // gather the hop figures of members 1 to 6
   bit hop_go = 1'b0;
   int hops_gathered = 0;
   real hop_sum[5];
@@ -1075,7 +1074,10 @@ module ring_tb;
       for (int index = 0; index < 16; index++) begin
         if (counters[node][index] != 0) line = {line, $sformatf(" %s %0d", counter_name(index), counters[node][index])};
       end
-      if (node_late_starts[node] != 0) line = {line, $sformatf(" (DFE: %0d blocks started late)", node_late_starts[node])};
+      if (node_late_starts[node] != 0) line = {line, $sformatf(" (%0d DFE blocks started late)", node_late_starts[node])};
+      if (node_longest_stall[node] != 0) begin
+        line = {line, $sformatf(" (dfe_ready low for up to %0d cycles)", node_longest_stall[node])};
+      end
       $display("  node %0d:%s", node, (line == "") ? " no counts" : line);
     end
   endtask
