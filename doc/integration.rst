@@ -149,11 +149,11 @@ The neighbours must also meet the following:
   more than 13 ring cycles in a row. A longer stall can trip the far node's
   watchdog at the programmed D.
 * Each crossing (both MACs and PHYs and the cable) should take at most
-  26.7 ns. The hand derivation covers every single break in a ring of eight up
-  to 26.7 ns per crossing. The reference model covers every break of links 0
-  to 6 up to 28.0 ns, and a break on link 0 loses one final from 32 ns (ring
-  coverage sweep of commit 76e4608). Blocks lost outside the coverage are
-  counted, never combined with a newer block.
+  26.7 ns, which the ring does not yet meet. With the measured hop of 110 ns
+  the hand derivation covers every single break in a ring of eight only up to
+  10.7 ns per crossing. A ring of eight RTL nodes covers a cut of link 6 up to
+  16 ns, and a cut of link 0 loses one block at any latency. Blocks lost
+  outside the coverage are counted, never combined with a newer block.
 * The fronthaul partner sits on the link between the head and node 0. It must
   take final sums from either of its ring ports and pass every other packet on
   round the ring, idle packets included. Each of its transmit ports must also

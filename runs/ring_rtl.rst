@@ -1,0 +1,248 @@
+Ring of eight RTL nodes
+=======================
+
+The ring testbench (``tb/ring_tb.sv``) joins eight ``bingol_urc`` nodes into
+the ring of *Bingol-URC integration notes*: node 0 first, node 7 the head,
+sums eastbound, and the fronthaul partner on link 7 between the head and
+node 0. Every node is programmed over the register ring in the order of
+Programming a ring, with ``REPLAY_WINDOW`` from the notes' formula for the
+largest crossing of the run. Each node has its own DFE, which sends 10 or 16
+carriers at live rate (one block every 130.2 ns, one block per carrier every
+2.083 us), and the DFEs of the eight nodes start up to 100 ns apart. Each
+fibre brings the words of one transmit port to the receive pins of the next
+node after its own crossing latency, and a run can cut and repair one fibre
+or both of any link, always between packets. The partner passes sums and idle
+packets on, sends its own idle packet after IDLE_INTERVAL quiet ring cycles,
+runs a watchdog on both receive ports and writes its link state into the
+rfail flag. It takes every final off the ring and checks its mask and its
+sum, which it computes from the DFE data of the nodes in the mask.
+
+Each run ends with the blocks at the partner by carrier: complete (full mask
+and right sum), incomplete (with its mask), missing and repeated. A repeat
+with the mask and sum of the first copy comes from the head's final replay,
+which the partner drops, so it is counted but does not fail the run. A wrong
+sum, a repeat that differs, an incomplete block or a missing block does.
+
+=====================================  ==================================================
+Command                                What it runs
+=====================================  ==================================================
+``make ring``                          seven fixed runs on 4 cores, ending with
+                                       ``RING PASS`` or ``RING FAIL``
+``scripts/ring_runs.py hop``           one carrier with the DFEs aligned, for the hop
+``scripts/ring_runs.py sweep``         every link, cut kind and latency on 4 cores,
+                                       table in ``build/ring/sweep.txt``
+``scripts/ring_runs.py repair``        two breaks of each link, each repaired 5 to 8 us
+                                       later, table in ``build/ring/repair.txt``
+=====================================  ==================================================
+
+The fixed runs of ``make ring`` gave these results on main at 8536979, with
+windows from a hop of 110 ns. Each break is made in slot 3 of the second
+period, and the four single cuts just ahead of a sum packet.
+
+==============================  ================================================  ======
+Run                             Blocks at the partner                             Result
+==============================  ================================================  ======
+No break, 10 carriers, 20 ns    30 complete                                       pass
+No break, 16 carriers, 20 ns    48 complete                                       pass
+Link 5 eastbound, 20 ns         40 complete                                       pass
+Link 6 eastbound, 26.7 ns       35 complete, 5 incomplete (mask 80)               fail
+Link 0 both, 26.7 ns            40 complete                                       pass
+Link 7 both, 20 ns              40 complete, 5 repeated by the final replay       pass
+Link 5 both, repaired, 20 ns    69 complete, 1 incomplete (mask c0)               fail
+==============================  ================================================  ======
+
+A run of the testbench binary (``build/ring/obj/ring``) takes plusargs:
+``+latency`` for every crossing and ``+latNe`` or ``+latNw`` for one fibre
+of link N, ``+carriers``, ``+periods``, ``+spread`` (the DFE spread in ns),
+``+cutN``, ``+fibreN`` (``e``, ``w`` or ``b``), ``+cutN_at`` and
+``+repairN_at`` in ns from the start of the traffic, and ``+trace=1`` to
+``3`` with ``+trace_carrier``. With ``+cutN_on_sum=1`` the eastbound fibre
+is cut just ahead of the next sum packet, which is the latest cut that still
+loses that packet, so the sweep needs no phase steps. A run takes about 20 s,
+of which 78 us of simulated time go to programming the ring.
+
+Hop
+---
+
+The hop was measured on members 1 to 6 with one carrier, the DFEs aligned,
+every crossing at 20 ns and ``tx_ready`` at 1, so each partial met an idle
+link. The times are on the pins, and the commit is the cycle in which
+``ring_tx`` commits the packet in its buffer. The figures are those of
+3cb6252, and main at 8536979 gives the same within 0.3 ns.
+
+==============================  ========  ========  ========
+Part of the hop (ns)            Min       Mean      Max
+==============================  ========  ========  ========
+Header in to header out         107.6     108.7     110.5
+Header in to last word in       81.9      81.9      81.9
+Last word in to combiner end    16.4      16.8      17.2
+Combiner end to commit          0.9       0.9       0.9
+Commit to header out            8.1       9.1       10.4
+==============================  ========  ========  ========
+
+A packet is forwarded only once it is whole in the packet buffer, so the hop
+is one packet time plus the receive side, the combiner pipeline and the
+transmit FIFO, about 20 ns more than the 90 ns of the budget. Each ns of hop
+costs 12/15 ns of covered crossing latency on link 6, about 15 ns in all. The
+model's ``HOP_NS``, the notes' replay-window formula and the specification's
+hop budget now use 110 ns.
+
+Coverage
+--------
+
+The sweep cuts each link once in the second block period, at 16 to 32 ns per
+crossing in steps of 2 ns, with 10 carriers and four periods judged. A cut of
+the eastbound fibre, alone or with the westbound one, is made just ahead of a
+sum packet in slot 1 and in slot 5. A cut of the westbound fibre alone is
+made at two times 65 ns apart in slot 3. The table gives the largest latency
+at which every block, at that latency and at every lower one, reached the
+partner complete. The window hop is the hop in the replay-window formula
+that the ring was programmed with. A cut of the westbound fibre alone lost no
+block at any latency, swept on 3cb6252 with windows from a hop of 90 ns,
+but see Repairs for one that did.
+
+======================  ===========  ======  ======  ======  ======  ======  ======  ======  ======
+RTL, window hop         Cut          Link 0  Link 1  Link 2  Link 3  Link 4  Link 5  Link 6  Link 7
+======================  ===========  ======  ======  ======  ======  ======  ======  ======  ======
+3cb6252, 90 ns          eastbound    none    32      32      32      32      28      16      32
+3cb6252, 90 ns          both         none    32      32      32      32      32      20      32
+3cb6252, 110 ns         eastbound    none    32      32      32      32      28      18      32
+3cb6252, 110 ns         both         none    32      32      32      32      32      20      32
+main 8536979, 110 ns    eastbound    none    24      32      32      32      32      16      32
+main 8536979, 110 ns    both         none    none    32      32      32      32      20      32
+======================  ===========  ======  ======  ======  ======  ======  ======  ======  ======
+
+The specification covers every single break to 26.7 ns, and the ring misses
+it. On main at 8536979 a cut of link 6's eastbound fibre is covered to 16 ns
+(18 ns on 3cb6252) and a cut of link 0 loses one block at every latency. The
+mends in main closed the loss on link 5 at 30 ns, but link 1 now loses one
+block at 16 ns (both fibres) and at 26 and 32 ns (eastbound fibre) through
+the same overflow as link 0, and not at the latencies between.
+
+=====================  ==============  ==============  ==============
+Link 6, blocks         3cb6252,        3cb6252,        main 8536979,
+not complete           window 90 ns    window 110 ns   window 110 ns
+=====================  ==============  ==============  ==============
+Eastbound, 20 ns       2               2               2
+Eastbound, 26 ns       2               7               5
+Eastbound, 32 ns       4               10              10
+Both, 20 ns            0               0               0
+Both, 26 ns            6               6               6
+Both, 32 ns            9               9               9
+=====================  ==============  ==============  ==============
+
+Past the edge, the longer window loses more blocks on the eastbound fibre of
+link 6. Node 6 then also replays the oldest lost blocks, which reach the head
+too late in any case, and the younger blocks queue behind them and become
+late as well.
+
+Failures and their causes
+-------------------------
+
+Each case below was traced with ``+trace=3`` through the sum headers on every
+port, the commands of every aligner and every counter step, on 3cb6252 and
+again on main at 8536979 where the case still fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 16 52
+
+   * - Case
+     - Node, unit
+     - Rule
+     - Cause
+   * - Link 0, eastbound or both, every latency: one block with mask fe
+     - Head, ``u_align_w``
+     - Eight waiting blocks per direction
+     - Turned node 0 sends each block west at once, one crossing from the
+       head, while its working partial needs six hops. The head holds each
+       reverse partial until the working one has merged, so its reverse
+       table fills and a header is dropped (``cnt_align_overflow_w``).
+       With the real hop this happens from 16 ns, not from 32 ns. Still
+       seen on main, where link 1 also overflows at some latencies.
+   * - Link 6, eastbound from 20 ns (18 ns on main) and both from 22 ns:
+       finals with mask 80
+     - Node 6 and the head
+     - FINAL_WAIT against the replay path
+     - Node 6 replays the lost blocks west over seven crossings and six
+       hops, and their partials reach the head after FINAL_WAIT, so the
+       head sends its own bit alone (``cnt_final_incomplete``). On main the
+       same cut at 18 ns is declared 17.9 ns later by node 7 and 23.5 ns
+       later by node 6, which was not traced further.
+   * - Link 6, eastbound at 18 ns, windows with a hop of 90 ns: mask 80
+     - Node 6, ``protection_ctrl``
+     - Replay window formula
+     - The lost block completed 1032 ns before node 6 declared the break,
+       outside its window of 1065 cycles (1002 ns), so it was not
+       replayed. The formula with 110 ns gives 1175 cycles and covers it.
+   * - Link 6 at 20 and 22 ns: a block with no final
+     - Head, ``u_align_e``
+     - A final waits for at most one 70-cycle stream
+     - The replayed partial's MERGE starts in the west combiner a few
+       cycles after FINAL_WAIT expired and blocks the final of its slot. The final
+       request then waits for the scan and its hold, and the next block
+       rewrites the slot first (``cnt_final_lost``).
+   * - Link 5, eastbound at 30 ns: a block with no final
+     - Head, ``u_align_e``
+     - The same
+     - The east combiner alternates MERGEs of node 6's partials and finals,
+       about 140 ns per block, and MERGEs win the issue over a final
+       request. The full final of the block started 14 ns after the next
+       block had rewritten its slot. Closed on main, where a MERGE that
+       fills the mask sends the final itself.
+   * - Repairs: blocks lost around the clear
+     - The first node of the break, and the head
+     - Roles recomputed every cycle, no rule for a repair
+     - See Repairs.
+
+Repairs
+-------
+
+Each repair run cuts one link (eastbound fibre, westbound fibre or both) at
+20 ns per crossing, repairs it 5, 6.5 or 8 us later, cuts it again 2.5 us
+after the repair and repairs it once more, in twelve block periods. Every
+block that is not complete is charged to the last cut or repair that can
+have reached it, the last one at most 2.2 us after its DFE start.
+
+=====================  ==================================  ==================================
+RTL                    Breaks with blocks not complete     Repairs with blocks not complete
+=====================  ==================================  ==================================
+3cb6252                5 of 144 (all on link 6)            46 of 144
+main 8536979           5 of 144 (all on link 6)            43 of 144
+=====================  ==================================  ==================================
+
+The losses at a repair follow one pattern. A block that completes as the
+link comes back is sent twice toward the head. The node that was first
+issues it as a LOCAL with its own bit (in one traced case one cycle after
+its role had returned to member), and the node before it, a member again,
+sends its partial on. Both masks carry the first node's bit, so the head
+merges the first and drops the second as an overlap. The block then has only
+the head's bit and the bits of the first node's side, and a final with that
+mask is what the specification allows for a block outside coverage. On
+3cb6252 the head's FINAL_WAIT final of such a block was starved by MERGEs
+until the slot was rewritten in 27 of the 46 repairs, so the block was
+missing instead of incomplete. On main every repair that loses a block loses
+exactly one, and 42 of those 43 blocks reach the partner as incomplete
+finals (``cnt_final_incomplete``), none of them combined twice. The one missing
+block (westbound fibre of link 1, repaired at 7474 ns) had its FINAL_WAIT
+final queued behind a MERGE that took the head's east combiner after the
+wait had expired, and the next block rewrote the slot 12 ns before the final
+started (``cnt_final_lost``). The five breaks are cuts of link 6 at 20 ns,
+outside its coverage. One of them is a cut of the westbound fibre alone,
+which turns node 6 and loses two blocks, so the two westbound cuts of the
+sweep missed the worst case of that kind.
+
+Not run or not checked
+----------------------
+
+* The sweep tries two cuts per link, cut kind and latency. The eastbound cuts
+  are made at the worst point for the packet they hit, but only two blocks of
+  the period were tried as that packet.
+* Coverage was swept with 10 carriers only. With 16 carriers the quiet run
+  was checked, but no break.
+* Westbound cuts alone were swept only with windows from a hop of 90 ns, on
+  3cb6252, and at two times only, which missed a loss on link 6 at 20 ns.
+* The DFEs send at live rate only. Blocks back to back were not run.
+* Link 7 is cut between the head and the partner. A cut between the partner
+  and node 0 was not run.
+* No gate-level netlist was simulated in the ring.
