@@ -643,7 +643,8 @@ ring being aligned.
 
 The MERGE must start before FINAL_WAIT expires at 1938.5 ns, so
 15L <= 160.2 ns and **L <= 10.7 ns**. This is the hand derivation. It takes
-every step at its worst phase, and the reference model covers 28.0 ns (below). When only
+every step at its worst phase, and a ring of eight RTL nodes covers a cut of
+link 6 to 16 ns. When only
 the fibre from node 6 to node 7 fails, node 7 finds the break after D and node 6
 learns it from the flag in node 7's next idle header, within 8 + 4 ring cycles
 (30.7 ns), one crossing and one synchroniser later. That replaces 84.5 + 2L with
@@ -722,13 +723,16 @@ include.
 The reference model computes the same figures by simulation, sweeping a break
 on every link, both fibres or one, and the phase of the break within a block
 (``python3 model/ring_coverage.py --workers 4``, model of commit 76e4608, DFE at
-live rate, head final replay on as in the RTL).
+live rate, head final replay on as in the RTL). Its figures rest on a hop of
+90 ns. With the measured hop of 110 ns the model loses finals on link 5 at
+every latency, which the ring of RTL nodes does not, so the model no longer
+gives the coverage.
 
 ==================================================  ===============  ==========================
 Figure                                              Hand derivation  Reference model
 ==================================================  ===============  ==========================
-Largest L with every break of links 0 to 6 covered  26.7 ns          28.0 ns
-Largest L with breaks on links 2 to 6 covered       26.7 ns          28 ns
+Largest L with every break of links 0 to 6 covered  10.7 ns          28.0 ns
+Largest L with breaks on links 2 to 6 covered       10.7 ns          28 ns
 First-node queueing, 16 blocks back to back         363.8 ns         363.8 ns
 ==================================================  ===============  ==========================
 

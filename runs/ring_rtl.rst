@@ -47,19 +47,33 @@ No break, 16 carriers, 20 ns    48 complete                                     
 Link 5 eastbound, 20 ns         40 complete                                       pass
 Link 6 eastbound, 26.7 ns       35 complete, 5 incomplete (mask 80)               fail
 Link 0 both, 26.7 ns            40 complete                                       pass
-Link 7 both, 20 ns              40 complete, 5 repeated by the final replay       pass
+Link 7 both, 20 ns              40 complete (3cb6252 also repeated 5)             pass
 Link 5 both, repaired, 20 ns    69 complete, 1 incomplete (mask c0)               fail
 ==============================  ================================================  ======
 
-A run of the testbench binary (``build/ring/obj/ring``) takes plusargs:
-``+latency`` for every crossing and ``+latNe`` or ``+latNw`` for one fibre
-of link N, ``+carriers``, ``+periods``, ``+spread`` (the DFE spread in ns),
-``+cutN``, ``+fibreN`` (``e``, ``w`` or ``b``), ``+cutN_at`` and
-``+repairN_at`` in ns from the start of the traffic, and ``+trace=1`` to
-``3`` with ``+trace_carrier``. With ``+cutN_on_sum=1`` the eastbound fibre
-is cut just ahead of the next sum packet, which is the latest cut that still
-loses that packet, so the sweep needs no phase steps. A run takes about 20 s,
-of which 78 us of simulated time go to programming the ring.
+You can run the testbench binary (``build/ring/obj/ring``) with these
+plusargs. A run takes about 20 s on one core, most of it in the 78 us of
+simulated time that programming the ring takes.
+
+=================================  ==========================================================
+Plusarg                            Meaning
+=================================  ==========================================================
+``+latency``                       crossing latency of every fibre in ns, 20 by default
+``+latNe``, ``+latNw``             crossing latency of the eastbound or westbound fibre of
+                                   link N
+``+carriers``, ``+periods``        carriers per period (10) and block periods judged (4)
+``+spread``                        largest DFE start offset between nodes in ns (100)
+``+cutN``, ``+fibreN``             link of break N (1 to 4) and its fibre, ``e``, ``w`` or
+                                   ``b``
+``+cutN_at``, ``+repairN_at``      cut and repair times in ns from the start of the traffic
+``+cutN_on_sum``                   cut the eastbound fibre just ahead of the next sum packet
+``+window_hop``                    hop in the replay-window formula, 110 by default
+``+trace``, ``+trace_carrier``     1 prints breaks, finals and counter steps, 2 adds every
+                                   sum header, 3 every aligner command
+=================================  ==========================================================
+
+A cut just ahead of a sum packet is the latest cut that still loses that
+packet, so an eastbound cut needs no phase steps.
 
 Hop
 ---
@@ -135,6 +149,13 @@ Past the edge, the longer window loses more blocks on the eastbound fibre of
 link 6. Node 6 then also replays the oldest lost blocks, which reach the head
 too late in any case, and the younger blocks queue behind them and become
 late as well.
+
+The reference model no longer agrees with the ring. Swept with its hop at
+110 ns (``python3 model/ring_coverage.py --workers 4 --max-latency 40
+--step 4``), it loses at least one final on link 5 at every latency from 0 ns
+with the DFEs at live rate, where the ring covers link 5 to 32 ns on main.
+Only ``HOP_NS`` was brought to the RTL, and the model's other latencies of a
+node were not compared with it.
 
 Failures and their causes
 -------------------------

@@ -64,7 +64,7 @@ are in runs/release_1_0.rst.
 | Coverage | 90% of lines and branches | 98.0% of lines, 97.4% of branches | `signoff` coverage |
 | Mutants | 85% over all modules, 70% in control | 27 of 30 (90%), 20 of 20 (100%); the three survivors are shown equivalent by proofs (runs/mutants_1_2.rst) and stay counted | `signoff` mutants, `make mutant-proofs` |
 | Planted faults | each caught | replay_load_stale (the M4 fix removed) caught by the bench | `signoff` faults |
-| Ring-latency coverage | every single break in a ring of eight | missed: on a ring of eight RTL nodes, link 6 covered to 16 ns per crossing and link 0 losing one block at every latency from 16 ns (main at 8536979); 10.7 ns by hand with the measured hop of 110 ns | `python3 scripts/ring_runs.py sweep` (runs/ring_rtl.rst) |
+| Ring-latency coverage | every single break in a ring of eight | missed: on a ring of eight RTL nodes, link 6 covered to 16 ns per crossing and link 0 losing one block at every latency from 16 ns (main at 8536979); 10.7 ns by hand with the measured hop of 110 ns | `python3 scripts/ring_runs.py sweep` (run record *Ring of eight RTL nodes*) |
 | Protocol models | no error, each under five minutes | protocol.m 2,638,413 states in 162 s, history_pipeline.m 398,371 states in 50 s | `make model`, commit bdb2591 |
 
 ## What is closed and what is open
@@ -214,7 +214,8 @@ Open:
   response, stated on two internal signals.
 - Case R1 of doc/design_review.rst is open in part. On a ring of eight RTL nodes a break
   on link 0 loses one block at every latency from 16 ns, because the head's reverse align
-  bank overflows, and a cut of link 6 is covered only to 16 ns (runs/ring_rtl.rst).
+  bank overflows, and a cut of link 6 is covered only to 16 ns (run record *Ring of eight
+  RTL nodes*).
 - Size: 130,903 cells after synthesis against about 50,000 planned; doc/plan.rst gives the
   split by unit and why `LANES` stays 4.
 - The margins are thin: setup +8.6 ps at SS, hold +5.6 ps at FF, and the ungated tree's
