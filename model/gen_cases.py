@@ -1192,6 +1192,8 @@ def run_gated():
     held_reverse_cases(script)
     restart_core(script)
     held_plain_cases(script)
+    restart_core(script)
+    held_crowd_cases(script)
     script.end()
     return script
 
@@ -1640,6 +1642,8 @@ def run_replay_pair():
     backlog_late_cases(script, BACKLOG_LATE_TRIES, 0xC0000)
     restart_core(script)
     final_starved_cases(script)
+    restart_core(script)
+    final_due_cases(script)
     script.end()
     return script
 
@@ -2400,6 +2404,101 @@ def held_plain_cases(script):
     for name in ("cnt_final_incomplete", "cnt_drop", "cnt_overlap"):
         script.reg_read(counter_address(name), counters[name])
 
+
+def held_crowd_cases(script):
+    """Reverse partials behind three held ones, more than the align table holds at once."""
+    config = head_config(watchdog=300, local_wait=rm.RING_SETTINGS["local_wait"],
+                         final_wait=rm.RING_SETTINGS["final_wait"])
+    script.mark("held crowd: head node 7")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    own = 7
+    base = 200
+    ts = 0x180000
+    held = [0, 1, 2]
+    plain = [3, 4, 5, 6, 7, 8]
+
+    # complete the held blocks before the reverse port opens, the plain ones after
+    for carrier in held:
+        script.dfe(carrier, ts, seed_of(33, carrier, ts, own), 16, base + carrier * rm.BLOCK_WORDS)
+    for order, carrier in enumerate(plain):
+        script.dfe(carrier, ts, seed_of(33, carrier, ts, own), 16, base + 300 + order * rm.BLOCK_WORDS)
+
+    # Send nine reverse partials (node 0 turned). The three held ones stay at the front of the
+    # table while the six plain ones merge.
+    train = [(carrier, ts, 0x01, seed_of(33, carrier, ts, 0), 12, 0) for carrier in held + plain]
+    script.rx_train(EAST_PORT, train, base + 3 * rm.BLOCK_WORDS + 40)
+
+    # end the holds with the working partials, held blocks first
+    train = [(carrier, ts, 0x7E, seed_of(33, carrier, ts, 6), 12, 0) for carrier in held + plain]
+    script.rx_train(WEST_PORT, train, base + 1100)
+    for carrier in held + plain:
+        script.free_order[(carrier, ts)] = "crowd"
+    script.run_model(base + 5000)
+    script.flush_expect()
+
+    script.wait_until(base)
+    script.mark("3 held and 6 plain")
+    script.wait_expect(30000)
+    counters = script.counters()
+    for name in ("cnt_align_overflow_w", "cnt_final_incomplete", "cnt_overlap", "cnt_drop"):
+        script.reg_read(counter_address(name), counters[name])
+
+
+# cycles from the FINAL_WAIT of block A to the end of its late reverse partial
+DUE_OFFSETS = [2, 6, 12, 24]
+
+
+def final_due_cases(script):
+    """A reverse partial that ends just after FINAL_WAIT, while the final port merges a train."""
+    final_wait = rm.RING_SETTINGS["final_wait"]
+    config = head_config(watchdog=300, local_wait=rm.RING_SETTINGS["local_wait"], final_wait=final_wait)
+    script.mark("final due: head node 7")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    own = 7
+    blocks = []
+    partials = []
+    tries = []
+    base = 200
+    for number, offset in enumerate(DUE_OFFSETS):
+        alone = (4 * number) % rm.CARRIERS
+        others = [(alone + k) % rm.CARRIERS for k in (1, 2, 3)]
+        ts = 0x1C0000 + 0x200 * number
+        done = base + rm.BLOCK_WORDS
+        expiry = done + final_wait
+        blocks.append((base, alone, ts))
+        blocks.append((done + 2160, alone, ts + 0x100))
+
+        # keep the final port busy with full partials of other blocks across the expiry
+        for order, carrier in enumerate(others):
+            blocks.append((expiry - 700 + order * rm.BLOCK_WORDS, carrier, ts))
+            script.free_order[(carrier, ts)] = f"try {number}"
+        script.free_order[(alone, ts)] = f"try {number}"
+        train = [(carrier, ts, 0x7F, seed_of(35, carrier, ts, 6), 12, 0) for carrier in others]
+        partials.append((WEST_PORT, expiry - 100, train))
+
+        # the late reverse partial of A
+        header = expiry + offset - int(32 * RX_WORD_NS / rm.CORE_NS)
+        partials.append((EAST_PORT, header, [(alone, ts, 0x01, seed_of(35, alone, ts, 0), 12, 0)]))
+        tries.append((number, offset, base))
+        base += 2700
+    for begin, carrier, ts in sorted(blocks):
+        script.dfe(carrier, ts, seed_of(35, carrier, ts, own), 16, begin)
+    for port, begin, train in sorted(partials, key=lambda item: item[1]):
+        script.rx_train(port, train, begin)
+    script.run_model(base + 5000)
+    script.flush_expect()
+
+    for number, offset, begin in tries:
+        script.wait_until(begin)
+        script.mark(f"try {number}: reverse end {offset:+d}")
+    script.wait_expect(30000)
+    counters = script.counters()
+    for name in ("cnt_final_incomplete", "cnt_drop", "cnt_final_lost", "cnt_overlap"):
+        script.reg_read(counter_address(name), counters[name])
 
 def counters_same_stamp(script):
     """A block closed because a partial of its own timestamp left as the final counts as lost."""

@@ -506,6 +506,9 @@ class Node:
         slot.final_sent = True
         self.final_stamp[carrier] = slot.ts
 
+        # drop the partials that waited for this final
+        self.sim.at(self.sim.now, self.wake_all)
+
     def replay_finals(self, port, time):
         """Send again, on the new final port, every final sent within the replay window."""
         window = self.cfg["replay_window"] * CORE_NS
@@ -844,9 +847,16 @@ class Node:
                 if slot.merging:
                     return False
 
+                # Past FINAL_WAIT, only a MERGE that sends the final itself goes ahead of the final,
+                # so that the final waits for at most the stream in progress.
+                sends_final = packet.mask | slot.head_mask == self.full_mask \
+                    and self.final_port() == tx_port(direction) and not slot.final_sent
+                due = slot.done_time + self.cfg["final_wait"] * CORE_NS
+                if not slot.final_sent and now >= due - 1e-9 and not sends_final:
+                    return False
+
                 # a MERGE that fills the mask on the final port sends the final itself
-                if packet.mask | slot.head_mask == self.full_mask and self.final_port() == tx_port(direction) \
-                        and not slot.final_sent:
+                if sends_final:
                     final = self.local_packet(packet.carrier, self.full_mask, 1, "final")
                     final.contrib.update(packet.contrib)
                     if self.track_data and packet.data is not None and slot.data is not None:
