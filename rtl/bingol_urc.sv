@@ -301,6 +301,7 @@ module bingol_urc
   logic         e_hdr_err;
   logic         e_drop_overflow;
   logic         e_align_full;
+  logic [2:0]   e_align_slot;
   logic         e_align_busy;
   logic         e_unpack_idle;
   logic         unused_e_pkt_err;
@@ -320,6 +321,7 @@ module bingol_urc
   logic         w_hdr_err;
   logic         w_drop_overflow;
   logic         w_align_full;
+  logic [2:0]   w_align_slot;
   logic         w_align_busy;
   logic         w_unpack_idle;
   logic         unused_w_pkt_err;
@@ -651,6 +653,7 @@ module bingol_urc
     .fifo_rd_en(rx_w_rd_en),
     .port_break(cnt_break_w),
     .align_full(e_align_full),
+    .align_slot(e_align_slot),
     .hdr_valid(e_hdr_valid),
     .hdr_ts(e_hdr_ts),
     .hdr_carrier(e_hdr_carrier),
@@ -685,6 +688,7 @@ module bingol_urc
     .fifo_rd_en(rx_e_rd_en),
     .port_break(cnt_break_e),
     .align_full(w_align_full),
+    .align_slot(w_align_slot),
     .hdr_valid(w_hdr_valid),
     .hdr_ts(w_hdr_ts),
     .hdr_carrier(w_hdr_carrier),
@@ -746,6 +750,7 @@ module bingol_urc
     .drop_overflow(e_drop_overflow),
     .align_full(e_align_full),
     .align_busy(e_align_busy),
+    .align_slot(e_align_slot),
     .tx_room(e_tx_room),
     .slot_ts(slot_ts),
     .slot_state(slot_state),
@@ -911,6 +916,7 @@ module bingol_urc
     .drop_overflow(w_drop_overflow),
     .align_full(w_align_full),
     .align_busy(w_align_busy),
+    .align_slot(w_align_slot),
     .tx_room(w_tx_room),
     .slot_ts(slot_ts),
     .slot_state(slot_state),

@@ -18,6 +18,7 @@ module rx_unpack
   input  logic         port_break,
 
   input  logic         align_full,
+  input  logic [2:0]   align_slot,
   output logic         hdr_valid,
   output logic [31:0]  hdr_ts,
   output logic [3:0]   hdr_carrier,
@@ -44,7 +45,6 @@ module rx_unpack
   logic       end_pending_ok;
   logic       high_half;
   logic [4:0] entry_index;
-  logic [2:0] seq;
   logic [2:0] slot;
 
   // decisions for this cycle
@@ -134,7 +134,6 @@ module rx_unpack
       end_pending_ok <= 1'b0;
       high_half <= 1'b0;
       entry_index <= '0;
-      seq <= '0;
       slot <= '0;
     end else if (fifo_flush) begin
       blk_open <= 1'b0;
@@ -149,8 +148,7 @@ module rx_unpack
       if (do_hdr) begin
         blk_open <= 1'b1;
         dropping <= 1'b0;
-        slot <= seq;
-        seq <= seq + 1'b1;
+        slot <= align_slot;
         high_half <= 1'b0;
         entry_index <= '0;
         end_pending <= fifo_last;

@@ -50,6 +50,7 @@ module ts_aligner
   input  logic drop_overflow,
   output logic align_full,
   output logic align_busy,
+  output logic [2:0] align_slot,
 
   // ring_tx
   input  logic tx_room,
@@ -159,9 +160,11 @@ module ts_aligner
   logic [TABLE_SIZE-1:0] entry_ended;
   logic [TABLE_SIZE-1:0] entry_ok;
   logic [TABLE_SIZE-1:0] entry_counted;
-  logic [2:0] head_ptr;
-  logic [3:0] entry_count;
+  logic [TABLE_SIZE-1:0][TABLE_SIZE-1:0] entry_newer;
   logic [TABLE_SIZE-1:0] wait_vector;
+  logic [TABLE_SIZE-1:0] plain_vector;
+  logic [TABLE_SIZE-1:0] slot_open;
+  logic [2:0] next_slot;
   logic [TABLE_SIZE-1:0] entry_held;
   logic skip_phase;
   logic found_plain;
@@ -173,29 +176,40 @@ module ts_aligner
   logic any_wait;
   logic [2:0] first_wait;
   logic [2:0] dec_ptr;
-  logic head_pop;
   logic [2:0] receive_slot;
   logic [6:0] receive_words;
 
   always_comb begin
     for (int i = 0; i < TABLE_SIZE; i++) begin
       wait_vector[i] = (entry_state[i] == ENTRY_WAIT);
+      plain_vector[i] = wait_vector[i] & ~entry_held[i];
+    end
+  end
+
+  // order the entries by arrival
+  for (genvar i = 0; i < TABLE_SIZE; i++) begin : g_entry_order
+    for (genvar j = 0; j < TABLE_SIZE; j++) begin : g_pair
+      always_ff @(posedge clk) begin
+        if (hdr_valid && (hdr_slot == 3'(i))) begin
+          entry_newer[i][j] <= (i != j);
+        end else if (hdr_valid && (hdr_slot == 3'(j))) begin
+          entry_newer[i][j] <= 1'b0;
+        end
+      end
     end
   end
 
   // find the oldest waiting block that is not held
   always_comb begin
-    logic [2:0] index;
-    first_plain = head_ptr;
-    found_plain = 1'b0;
-    for (int i = TABLE_SIZE - 1; i >= 0; i--) begin
-      index = head_ptr + 3'(i);
-      if (wait_vector[index] && !entry_held[index]) begin
-        first_plain = index;
-        found_plain = 1'b1;
+    first_plain = 3'd0;
+    for (int i = 0; i < TABLE_SIZE; i++) begin
+      if (plain_vector[i] && ((plain_vector & entry_newer[i]) == '0)) begin
+        first_plain = first_plain | 3'(i);
       end
     end
   end
+
+  assign found_plain = |plain_vector;
 
   // take the held blocks in turn
   always_comb begin
@@ -229,7 +243,6 @@ module ts_aligner
   assign first_wait = take_held ? next_held : first_plain;
 
   assign any_wait = |wait_vector;
-  assign head_pop = (entry_state[head_ptr] == ENTRY_DONE);
 
   always_ff @(posedge clk) begin
     dec_ptr <= first_wait;
@@ -326,6 +339,8 @@ module ts_aligner
   logic e2_alone;
   logic e2_held;
   logic e2_fills;
+  logic e2_due;
+  logic due_blocked;
   logic merge_send;
   logic [19:0] hold_limit;
   logic [19:0] e1_done_age;
@@ -523,6 +538,7 @@ module ts_aligner
     e2_alone <= (e1_head_mask == own_mask);
     e2_fills <= ((e1_mask | e1_head_mask) == full_mask);
     e2_held <= (e1_done_age < hold_limit) & (e1_done_age > sum_open_age);
+    e2_due <= (e1_done_age >= final_wait);
   end
 
   // A reverse partial at the head waits for a working partial of its block if the block
@@ -563,6 +579,11 @@ module ts_aligner
   assign other_same_block = other_merge_busy & (other_merge_ts == e2_ts)
     & (other_merge_carrier == e2_carrier);
 
+  // Past FINAL_WAIT, only a MERGE that sends the final itself goes ahead of the final, in either
+  // direction. A MERGE that started after the expiry would hold the final back for a second
+  // stream, and the next block can then rewrite the slot first.
+  assign due_blocked = e2_due & ~(final_mode & e2_fills);
+
   always_comb begin
     d_drop = 1'b0;
     d_start = 1'b0;
@@ -597,7 +618,7 @@ module ts_aligner
         d_drop = e2_overlap;
         d_count_overlap = e2_overlap;
         d_held = !e2_overlap && hold_reverse && e2_alone && e2_held;
-        d_claim = !e2_overlap && !merge_busy && !other_same_block && !d_held;
+        d_claim = !e2_overlap && !merge_busy && !other_same_block && !d_held && !due_blocked;
       end else if (d_ended && (late_block || e2_timeout)) begin
         // A late partial leaves as a final only on the final port. On the other port it is
         // dropped and counted, because only this direction's bank holds its words.
@@ -864,7 +885,7 @@ module ts_aligner
   // table entries
   always_comb begin
     for (int i = 0; i < TABLE_SIZE; i++) begin
-      state_next[i] = entry_state[i];
+      state_next[i] = (entry_state[i] == ENTRY_DONE) ? ENTRY_FREE : entry_state[i];
       if (hdr_valid && (hdr_slot == 3'(i))) begin
         state_next[i] = ENTRY_WAIT;
       end
@@ -880,9 +901,6 @@ module ts_aligner
         end else if (turn_take || bad_end || run_done || run_release) begin
           state_next[i] = ENTRY_DONE;
         end
-      end
-      if (head_pop && (head_ptr == 3'(i))) begin
-        state_next[i] = ENTRY_FREE;
       end
     end
   end
@@ -929,19 +947,37 @@ module ts_aligner
     end
   end
 
+  // A finished entry is free for the next header whatever its place, so held partials never keep
+  // finished ones behind them. The next header goes to the first free entry after the last one
+  // taken, on the other bank where it can, so that a stream that reads the previous packet from
+  // the bank does not lose its cycles to the writes of the next.
+  always_comb begin
+    for (int i = 0; i < TABLE_SIZE; i++) begin
+      slot_open[i] = ((entry_state[i] == ENTRY_FREE) || (entry_state[i] == ENTRY_DONE))
+        && !(hdr_valid && (hdr_slot == 3'(i)));
+    end
+  end
+
+  always_comb begin
+    logic [2:0] index;
+    next_slot = hdr_slot;
+    for (int k = TABLE_SIZE - 1; k >= 0; k--) begin
+      index = hdr_slot + ((k < 4) ? 3'(2 * k + 1) : 3'(2 * k - 6));
+      if (slot_open[index]) begin
+        next_slot = index;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      head_ptr <= 3'd0;
-      entry_count <= 4'd0;
       align_full <= 1'b0;
       align_busy <= 1'b0;
+      align_slot <= 3'd0;
     end else begin
-      if (head_pop) begin
-        head_ptr <= head_ptr + 3'd1;
-      end
-      entry_count <= entry_count + 4'(hdr_valid) - 4'(head_pop);
-      align_full <= (entry_count + 4'(hdr_valid) - 4'(head_pop)) == 4'(TABLE_SIZE);
-      align_busy <= (entry_count + 4'(hdr_valid) - 4'(head_pop)) != 4'd0;
+      align_full <= ~|slot_open;
+      align_busy <= ~&slot_open;
+      align_slot <= next_slot;
     end
   end
 
@@ -1336,7 +1372,7 @@ module ts_aligner
         | (turn_take & run_valid & (cmd_kind != KIND_LOCAL) & ~stream_done & ~stream_ending);
       overlap <= d_valid & d_drop & d_count_overlap;
       final_incomplete <= run_done & run_head_final & (cmd_mask != full_mask);
-      align_overflow <= drop_overflow | (hdr_valid & (entry_count == 4'(TABLE_SIZE)));
+      align_overflow <= drop_overflow;
       rx_err <= end_valid & ~end_ok;
       replay <= run_done & run_replay;
     end
