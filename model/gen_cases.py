@@ -1194,6 +1194,8 @@ def run_gated():
     held_plain_cases(script)
     restart_core(script)
     held_crowd_cases(script)
+    restart_core(script)
+    held_full_cases(script)
     script.end()
     return script
 
@@ -2445,6 +2447,40 @@ def held_crowd_cases(script):
     for name in ("cnt_align_overflow_w", "cnt_final_incomplete", "cnt_overlap", "cnt_drop"):
         script.reg_read(counter_address(name), counters[name])
 
+
+def held_full_cases(script):
+    """Nine held reverse partials, one more than the align table holds."""
+    config = head_config(watchdog=300, local_wait=rm.RING_SETTINGS["local_wait"],
+                         final_wait=rm.RING_SETTINGS["final_wait"])
+    script.mark("held full: head node 7")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    own = 7
+    base = 200
+    ts = 0x1A0000
+    carriers = list(range(9))
+
+    # complete every block before the reverse port opens
+    for carrier in carriers:
+        script.dfe(carrier, ts, seed_of(34, carrier, ts, own), 16, base + carrier * rm.BLOCK_WORDS)
+    train = [(carrier, ts, 0x01, seed_of(34, carrier, ts, 0), 12, 0) for carrier in carriers]
+    script.rx_train(EAST_PORT, train, base + 9 * rm.BLOCK_WORDS + 40)
+
+    # send the working partials once all nine have arrived
+    train = [(carrier, ts, 0x7E, seed_of(34, carrier, ts, 6), 12, 0) for carrier in carriers]
+    script.rx_train(WEST_PORT, train, base + 1450)
+    for carrier in carriers:
+        script.free_order[(carrier, ts)] = "full"
+    script.run_model(base + 5000)
+    script.flush_expect()
+
+    script.wait_until(base)
+    script.mark("9 held")
+    script.wait_expect(30000)
+    counters = script.counters()
+    for name in ("cnt_align_overflow_w", "cnt_final_incomplete", "cnt_overlap", "cnt_drop"):
+        script.reg_read(counter_address(name), counters[name])
 
 # cycles from the FINAL_WAIT of block A to the end of its late reverse partial
 DUE_OFFSETS = [2, 6, 12, 24]

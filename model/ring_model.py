@@ -841,6 +841,12 @@ class Node:
                 entry["held"] = direction != work and not self.break_state[rx_port(work)] \
                     and slot.head_mask == self.own_bit and opened is not None \
                     and slot.done_time < opened and now < release - 1e-9
+
+                # release the newest held partial while at most one entry of the table is free
+                if entry["held"] and self.align_count[direction] >= 7 \
+                        and not any(other is not entry and other.get("held") and other["time"] > entry["time"]
+                                    for other in self.queues[direction]):
+                    entry["held"] = False
                 if entry["held"]:
                     self.sim.at(release, self.wake, direction)
                     return False
