@@ -407,8 +407,10 @@ after it has been written, so back-to-back packets lose a few cycles rather
 than a packet time. If a packet that is being sent ends bad, ``ring_tx``
 discards it and the node sends its own block alone for that timestamp, if the
 slot still holds it. Remote partials are served in arrival order, except
-that no partial waits behind a reverse partial that the head holds. A header
-that arrives while 8 blocks wait in its direction is dropped.
+that no partial waits behind a reverse partial that the head holds. While
+seven of the eight entries of a direction are taken, the head releases the
+newest partial that it holds. A header that arrives while 8 blocks wait in its
+direction is dropped.
 
 Start rule for a remote sum
 ...........................
@@ -471,8 +473,10 @@ no final has been sent by then (``cnt_final_incomplete`` if the mask is not
 full). A final never starts while a MERGE of its slot is running. It waits for
 the MERGE and carries the mask that results. A final goes ahead of the
 partials that wait in its direction, one past FINAL_WAIT ahead of a full one,
-so it waits for at most the stream in progress. Only a partial of its own
-block that can merge in that cycle goes first. A head with a ring size of 1
+so it waits for at most the stream in progress. Past FINAL_WAIT, a MERGE of
+its block starts ahead of it only if it fills the mask on the final port and
+so sends the final itself. Any other partial of the block waits, in either
+direction, and is dropped once the final has left. A head with a ring size of 1
 sends each final at once.
 
 The head sends exactly one final per timestamp and carrier. Each aligner keeps,

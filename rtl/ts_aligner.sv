@@ -165,6 +165,10 @@ module ts_aligner
   logic [TABLE_SIZE-1:0] plain_vector;
   logic [TABLE_SIZE-1:0] slot_open;
   logic [2:0] next_slot;
+  logic [TABLE_SIZE-1:0] held_vector;
+  logic [TABLE_SIZE-1:0] newest_held;
+  logic [TABLE_SIZE-1:0] release_vector;
+  logic crowded;
   logic [TABLE_SIZE-1:0] entry_held;
   logic skip_phase;
   logic found_plain;
@@ -210,6 +214,29 @@ module ts_aligner
   end
 
   assign found_plain = |plain_vector;
+
+  // find the newest held entry
+  for (genvar i = 0; i < TABLE_SIZE; i++) begin : g_newest_held
+    logic [TABLE_SIZE-1:0] newer_than;
+    for (genvar k = 0; k < TABLE_SIZE; k++) begin : g_column
+      assign newer_than[k] = entry_newer[k][i];
+    end
+    assign held_vector[i] = wait_vector[i] & entry_held[i];
+    assign newest_held[i] = held_vector[i] & ((held_vector & newer_than) == '0);
+  end
+
+  // Release the newest held partial while at most one entry is free, so that held partials never
+  // fill the table. The newest most likely belongs to a block that completed after the break and
+  // never crossed it, so its working partial cannot overlap.
+  assign crowded = (slot_open & (slot_open - 8'd1)) == '0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      release_vector <= '0;
+    end else begin
+      release_vector <= crowded ? newest_held : '0;
+    end
+  end
 
   // take the held blocks in turn
   always_comb begin
@@ -340,6 +367,7 @@ module ts_aligner
   logic e2_held;
   logic e2_fills;
   logic e2_due;
+  logic e2_release;
   logic due_blocked;
   logic merge_send;
   logic [19:0] hold_limit;
@@ -539,6 +567,7 @@ module ts_aligner
     e2_fills <= ((e1_mask | e1_head_mask) == full_mask);
     e2_held <= (e1_done_age < hold_limit) & (e1_done_age > sum_open_age);
     e2_due <= (e1_done_age >= final_wait);
+    e2_release <= release_vector[e1_index];
   end
 
   // A reverse partial at the head waits for a working partial of its block if the block
@@ -617,7 +646,7 @@ module ts_aligner
       end else if (d_ended && e2_complete && e2_equal) begin
         d_drop = e2_overlap;
         d_count_overlap = e2_overlap;
-        d_held = !e2_overlap && hold_reverse && e2_alone && e2_held;
+        d_held = !e2_overlap && hold_reverse && e2_alone && e2_held && !e2_release;
         d_claim = !e2_overlap && !merge_busy && !other_same_block && !d_held && !due_blocked;
       end else if (d_ended && (late_block || e2_timeout)) begin
         // A late partial leaves as a final only on the final port. On the other port it is
