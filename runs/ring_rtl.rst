@@ -267,3 +267,123 @@ Not run or not checked
 * Link 7 is cut between the head and the partner. A cut between the partner
   and node 0 was not run.
 * No gate-level netlist was simulated in the ring.
+
+Mends at the head
+-----------------
+
+Two of the losses above were faults of the head's aligner against the
+specification's own rules. Each was given a bench case in the project's
+testbench first, in a run of ``design.json`` after a core restart, and then
+mended in ``ts_aligner``.
+
+The align table was freed only in arrival order. A held reverse partial at the
+front kept every merged entry behind it, so with three held partials and five
+merged ones the table counted eight and the next header was dropped, although
+only three blocks waited. This is the loss on link 0 at every latency and on
+link 1 at some. A finished entry is now free at once, an arrival-order matrix
+picks the oldest waiting entry, and the aligner gives ``rx_unpack`` the next
+free entry (``align_slot``). It searches from the last entry taken, on the
+other bank first, so normal traffic keeps the old slot sequence and the
+alternating banks. With this alone, held partials still filled the table on
+link 1 from 48 ns. The head now also releases the newest held partial while at
+most one entry of its direction is free. That partial most likely belongs to a
+block that completed after the break and never crossed it, so its working
+partial cannot overlap, and the older replayed blocks keep their hold.
+
+A MERGE that started after FINAL_WAIT had expired held the final back for a
+second stream. Past FINAL_WAIT a MERGE of the block now starts ahead of the
+final only if it fills the mask on the final port and so sends the final
+itself. Any other partial of the block waits, in either direction, and is
+dropped once the final has left. The reference model follows both rules, and
+the specification states them in the combiner section.
+
+=============================  ==============================================  ==========  ==========
+Bench part (run)               Rule                                            Case        Fix
+=============================  ==============================================  ==========  ==========
+``held_crowd_cases`` (gated)   a header is dropped only while 8 blocks wait    90f0fe2     956a163
+``final_due_cases``            past FINAL_WAIT the final waits for at most     90f0fe2     956a163
+(replay_pair)                  the stream in progress
+``held_full_cases`` (gated)    held partials never fill the table              8fc6543     69de9ad
+=============================  ==============================================  ==========  ==========
+
+``held_crowd_cases`` completes three blocks at head node 7 before the reverse
+port opens and six after, sends nine reverse partials (mask 01) and then the
+working partials (mask 7e). ``final_due_cases`` ends a reverse partial of block
+A 2, 6, 12 or 24 cycles after A's FINAL_WAIT while the final port merges a
+train of full partials of three other blocks, and starts A's next block 2160
+cycles after A completed. ``held_full_cases`` sends nine reverse partials of
+blocks that all completed before the reverse port opened, and their working
+partials only after all nine have arrived. You run them with
+``scripts/bench_run.sh gated replay_pair``. Before each fix, the runs failed
+as follows (the first two on the RTL of 2021587, the third on 956a163)::
+
+   gated        BENCH FAIL at 194057.6 ns: east tx: unexpected sum packet ptype 1 final 1 rfail 0
+                carrier 8 mask fe length 32 ts 00180000 check e6
+   replay_pair  BENCH FAIL at 148492.2 ns: east tx: packet ptype 1 final 1 rfail 0 carrier 0 mask 80
+                length 32 ts 001c0100 check 1d arrived before expected packet 358 (ptype 1 final 1
+                rfail 0 carrier 0 mask 80 length 32 ts 001c0000 check 1c)
+   gated        BENCH FAIL at 199390.1 ns: east tx: unexpected sum packet ptype 1 final 1 rfail 0
+                carrier 8 mask fe length 32 ts 001a0000 check e4
+
+Without its release rule, the reference model itself drops the ninth header of
+``held_full_cases`` (``cnt_align_overflow_w`` 1, one final with mask fe).
+
+The fixed runs of ``make ring`` give the same results as main at 8536979 on
+69de9ad: five pass, and link 6 eastbound at 26.7 ns (5 finals with mask 80) and
+the repair of link 5 (one final with mask c0) fail. The sweep of links 0, 1
+and 6 (``scripts/ring_runs.py sweep --links 0,1,6 --fibres e,b``) gives the
+largest latency with every block complete, as in Coverage.
+
+======================  ===========  ======  ======  ======
+RTL, window hop         Cut          Link 0  Link 1  Link 6
+======================  ===========  ======  ======  ======
+main 8536979, 110 ns    eastbound    none    24      16
+main 8536979, 110 ns    both         none    none    20
+956a163, 110 ns         eastbound    32      32      16
+956a163, 110 ns         both         32      32      20
+69de9ad, 110 ns         eastbound    32      32      16
+69de9ad, 110 ns         both         32      32      20
+======================  ===========  ======  ======  ======
+
+Links 0 and 1 were also swept from 36 to 60 ns in steps of 4 ns
+(``--latencies 36,40,44,48,52,56,60``).
+
+======================  ===========  ======  ======
+RTL                     Cut          Link 0  Link 1
+======================  ===========  ======  ======
+956a163                 eastbound    60      44
+956a163                 both         60      48
+69de9ad                 eastbound    60      60
+69de9ad                 both         60      60
+======================  ===========  ======  ======
+
+On 956a163 every loss of link 1 from 48 ns was one header dropped by a table
+of held partials (``cnt_align_overflow_w`` 1, one final with mask fc). On
+69de9ad no block of links 0 and 1 was lost at any latency swept.
+
+Link 6 loses as many blocks as before, because its coverage is set by the hop.
+The blocks with no final at 20 and 22 ns are gone. One block still has no final
+with the eastbound fibre cut at 28 ns and both fibres at 30 ns, both outside
+the coverage of link 6. In the traced case (carrier 7, ts 00010100, 28 ns) a
+full partial from node 6 starts its MERGE in the west combiner a few cycles
+before FINAL_WAIT expires, which the rules allow. The final, which the MERGE
+on the other port cannot send, then starts 2 ns after the next block rewrote
+the slot (``cnt_final_lost``)::
+
+   5049.3 ns node 7 aligner W: MERGE carrier 7 ts 00010100 mask 7f final 0
+   5138.7 ns node 7: cnt_final_lost 1
+   5140.6 ns node 7 aligner E: LOCAL carrier 7 ts 00010100 mask ff final 1
+
+The budget of 70 cycles for the stream ahead of a final does not count the
+MERGE's write-back, the settle count and the scan that follow it, about 20
+cycles, and the final started about 90 cycles after the expiry.
+
+Not run or not checked on this branch
+.....................................
+
+* Cuts of the westbound fibre alone, and links 2 to 5 and 7, were not swept.
+* No timing run was made. The new logic is registered: one 20-bit compare in
+  the stage of ``e2_held``, the arrival-order search into ``dec_ptr``, the
+  next-entry search into ``align_slot``, and the release search into its own
+  flops. ``d_claim`` and ``d_held`` each gain one AND term.
+* No gate-level netlist was simulated.
