@@ -112,8 +112,10 @@ made at two times 65 ns apart in slot 3. The table gives the largest latency
 at which every block, at that latency and at every lower one, reached the
 partner complete. The window hop is the hop in the replay-window formula
 that the ring was programmed with. A cut of the westbound fibre alone lost no
-block at any latency, swept on 3cb6252 with windows from a hop of 90 ns,
-but see Repairs for one that did.
+block at any latency, on 3cb6252 with windows from a hop of 90 ns (two cuts
+per cell) and on main (four cuts per cell in slot 3, 16 to 32 ns in steps of
+4 ns). A westbound cut of link 6 made 2.5 us after a repair did lose blocks
+(see Repairs).
 
 ======================  ===========  ======  ======  ======  ======  ======  ======  ======  ======
 RTL, window hop         Cut          Link 0  Link 1  Link 2  Link 3  Link 4  Link 5  Link 6  Link 7
@@ -250,8 +252,9 @@ final queued behind a MERGE that took the head's east combiner after the
 wait had expired, and the next block rewrote the slot 12 ns before the final
 started (``cnt_final_lost``). The five breaks are cuts of link 6 at 20 ns,
 outside its coverage. One of them is a cut of the westbound fibre alone,
-which turns node 6 and loses two blocks, so the two westbound cuts of the
-sweep missed the worst case of that kind.
+which turns node 6 and loses two blocks. No westbound cut of the sweep lost a
+block, so either the repair before it or a cut time that the sweep did not
+try makes the difference, which was not traced.
 
 Not run or not checked
 ----------------------
@@ -261,8 +264,8 @@ Not run or not checked
   the period were tried as that packet.
 * Coverage was swept with 10 carriers only. With 16 carriers the quiet run
   was checked, but no break.
-* Westbound cuts alone were swept only with windows from a hop of 90 ns, on
-  3cb6252, and at two times only, which missed a loss on link 6 at 20 ns.
+* Westbound cuts alone were swept at two or four times in one slot, and a
+  loss on link 6 at 20 ns after a repair was not reproduced by them.
 * The DFEs send at live rate only. Blocks back to back were not run.
 * Link 7 is cut between the head and the partner. A cut between the partner
   and node 0 was not run.

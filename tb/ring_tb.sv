@@ -14,8 +14,8 @@ module ring_tb;
   localparam int WEST = 1;
   localparam int REG_TIMEOUT = 600;
   localparam real CORE_NS = 0.941;
-  localparam real BLOCK_NS = 256.0 / 122.88;
-  localparam real SLOT_NS = BLOCK_NS / 16.0 * 1000.0;
+  localparam real BLOCK_US = 256.0 / 122.88;
+  localparam real SLOT_NS = BLOCK_US / 16.0 * 1000.0;
   localparam logic [31:0] TS_BASE = 32'h0001_0000;
 
   // run settings
@@ -351,7 +351,7 @@ module ring_tb;
           block_t block;
           block.carrier = carrier;
           block.ts = TS_BASE + 32'(256 * period);
-          block.start = traffic_start + period * BLOCK_NS * 1000.0 + carrier * SLOT_NS + dfe_offset(k);
+          block.start = traffic_start + period * BLOCK_US * 1000.0 + carrier * SLOT_NS + dfe_offset(k);
           blocks.push_back(block);
         end
       end
@@ -1035,7 +1035,7 @@ module ring_tb;
         logic [35:0] key;
         real start;
         key = {4'(carrier), TS_BASE + 32'(256 * period)};
-        start = period * BLOCK_NS * 1000.0 + carrier * SLOT_NS;
+        start = period * BLOCK_US * 1000.0 + carrier * SLOT_NS;
         if (!first_final.exists(key)) begin
           missing[carrier]++;
           $display("  missing: carrier %0d ts %08h, DFE start %0.1f ns", carrier, key[31:0], start);
@@ -1119,7 +1119,7 @@ module ring_tb;
     traffic_go = 1'b1;
     $display("%0.1f ns: traffic starts at %0.1f ns, and the times below count from there", $realtime,
              traffic_start);
-    end_at = traffic_start + periods * BLOCK_NS * 1000.0 + final_wait * CORE_NS + 3000.0;
+    end_at = traffic_start + periods * BLOCK_US * 1000.0 + final_wait * CORE_NS + 3000.0;
     #(end_at - $realtime);
 
     report_blocks();
