@@ -1802,6 +1802,10 @@ def live_bursts(script):
                   role_west=rm.CFG_MEMBER)
     script.mark("live order: first node 0")
     start(script, config)
+
+    # The first run sets free_live_order for its own blocks. Clear it here, or every block of a
+    # burst may leave in any order and the oldest-first rule goes unchecked.
+    script.free_live_order = False
     script.rfail(EAST_PORT, 0)
     script.rfail(WEST_PORT, 0)
     own = 0
@@ -1836,6 +1840,9 @@ def live_turn(script):
     config = member_config(3, watchdog=watchdog, replay_window=4000)
     script.mark("live order: turned member 3")
     start(script, config)
+
+    # clear the free order that replay_count_cases leaves set
+    script.free_live_order = False
     script.rfail(EAST_PORT, 0)
     script.rfail(WEST_PORT, 0)
     own = 3

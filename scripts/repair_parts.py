@@ -29,12 +29,13 @@ def idle_hold_part(script):
 
 
 # Each part as its run calls it: (name, run, free live order inherited from the run, call).
-# The first run, and the replay run from replay_count_cases on, leave free_live_order set.
+# The first run, and the replay run from replay_count_cases on, leave free_live_order set until
+# live_bursts or live_turn clears it.
 PARTS = [
     ("first_finals", "first", True, lambda s: g.first_finals_part(s, False)),
     ("first_finals_mixed", "first", True, lambda s: g.first_finals_part(s, True)),
     ("live_bursts", "first", True, g.live_bursts),
-    ("head_counters", "first", True, g.head_counters_cases),
+    ("head_counters", "first", False, g.head_counters_cases),
     ("final_port", "head", False, g.final_port_cases),
     ("final_port_sweep", "head", False, g.final_port_sweep_cases),
     ("final_port_repeat", "head", False, g.final_port_repeat_cases),
@@ -43,7 +44,7 @@ PARTS = [
     ("replay_count_backlog", "replay", True, lambda s: g.replay_count_cases(s, "backlog", 0xF1000, 3)),
     ("replay_count_finals", "replay", True, lambda s: g.final_replay_count_cases(s, 0xF2000, 4)),
     ("live_turn", "replay", True, g.live_turn),
-    ("cut_break", "replay", True, lambda s: g.cut_break_cases(s, g.CUT_WORDS, 0x90000)),
+    ("cut_break", "replay", False, lambda s: g.cut_break_cases(s, g.CUT_WORDS, 0x90000)),
     ("live_backlog", "break", False, g.live_backlog),
     ("enable_toggle", "gated", False, lambda s: g.enable_toggle_cases(s, g.ENABLE_GAPS, 0xA0000)),
     ("align_hold", "gated", False, lambda s: g.align_hold_cases(s, [644, 646, 648], 0xB0000)),
