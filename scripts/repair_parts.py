@@ -29,13 +29,16 @@ def idle_hold_part(script):
 
 
 # Each part as its run calls it: (name, run, free live order inherited from the run, call).
+# head_counters_cases is split into its three parts, which the first run separates by core resets.
 # The first run, and the replay run from replay_count_cases on, leave free_live_order set until
 # live_bursts or live_turn clears it.
 PARTS = [
     ("first_finals", "first", True, lambda s: g.first_finals_part(s, False)),
     ("first_finals_mixed", "first", True, lambda s: g.first_finals_part(s, True)),
     ("live_bursts", "first", True, g.live_bursts),
-    ("head_counters", "first", False, g.head_counters_cases),
+    ("counters_same_stamp", "first", False, g.counters_same_stamp),
+    ("counters_final_in_flight", "first", False, g.counters_final_in_flight),
+    ("counters_bad_repeat", "first", False, g.counters_bad_repeat),
     ("final_port", "head", False, g.final_port_cases),
     ("final_port_sweep", "head", False, g.final_port_sweep_cases),
     ("final_port_repeat", "head", False, g.final_port_repeat_cases),
@@ -64,15 +67,24 @@ PARTS = [
 ]
 
 
-def write_cases(parts, folder):
+def case_name(name, delay):
+    return name if delay == 0 else f"{name}_d{delay}"
+
+
+def write_cases(parts, delays, folder):
     folder.mkdir(parents=True, exist_ok=True)
     for name, run, free_live_order, call in parts:
-        script = g.Script(name, f"Part {name} of the {run} run, alone")
-        script.free_live_order = free_live_order
-        call(script)
-        script.end()
-        path, count = script.write(folder)
-        print(f"repair_parts: wrote {path.name}, {count} records", flush=True)
+        for delay in delays:
+            script = g.Script(case_name(name, delay), f"Part {name} of the {run} run, alone, {delay} cycles late")
+            script.free_live_order = free_live_order
+
+            # move the part against the ring clocks
+            if delay:
+                script.wait(delay)
+            call(script)
+            script.end()
+            path, count = script.write(folder)
+            print(f"repair_parts: wrote {path.name}, {count} records", flush=True)
 
 
 def rtl_tree(ref):
@@ -140,12 +152,14 @@ def main():
     parser.add_argument("--rtl", help="git commit whose rtl/ is simulated (default: the work tree)")
     parser.add_argument("--expect", choices=("pass", "fail"), help="verdict that every part must give")
     parser.add_argument("--jobs", type=int, default=3, help="parallel runs and build jobs (default 3)")
+    parser.add_argument("--delays", type=lambda text: [int(item) for item in text.split(",")], default=[0],
+                        help="core cycles by which each part starts late, comma-separated (default 0)")
     parser.add_argument("--list", action="store_true", help="list the parts and their runs")
     args = parser.parse_args()
 
     if args.list:
         for name, run, *_ in PARTS:
-            print(f"{name:24s} {run}")
+            print(f"{name:26s} {run}")
         return 0
     unknown = set(args.parts) - {name for name, *_ in PARTS}
     if unknown:
@@ -155,33 +169,35 @@ def main():
 
     # write the scripts and build the testbench
     folder = OUT / "cases"
-    write_cases(parts, folder / "tests" / "cases")
+    write_cases(parts, args.delays, folder / "tests" / "cases")
     tree, label = rtl_tree(args.rtl)
     binary = build(tree, label, args.jobs)
 
-    # run every part
+    # run every part at every delay
+    tasks = [(name, delay) for name, *_ in parts for delay in args.delays]
     results = {}
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        jobs = [pool.submit(run_part, binary, folder, name, label) for name, *_ in parts]
-        for job in jobs:
-            name, passed, first, seconds = job.result()
-            results[name] = (passed, first, seconds)
+        jobs = [pool.submit(run_part, binary, folder, case_name(name, delay), label) for name, delay in tasks]
+        for (name, delay), job in zip(tasks, jobs):
+            _, passed, first, seconds = job.result()
+            results[(name, delay)] = (passed, first)
             verdict = "passes" if passed else "FAILS"
-            print(f"repair_parts: {name} {verdict} on {label} in {seconds:.1f} s", flush=True)
+            print(f"repair_parts: {case_name(name, delay)} {verdict} on {label} in {seconds:.1f} s", flush=True)
             if first:
                 print(f"  {first}", flush=True)
 
-    # summary against the expected verdict
+    # summary against the expected verdict, with the first failure of the earliest delay
     print()
-    print(f"{'part':24s} {'run':12s} {'RTL ' + label:14s} first failure")
+    print(f"{'part':26s} {'run':12s} {'fails on ' + label:20s} first failure")
     wrong = 0
     for name, run, *_ in parts:
-        passed, first, _ = results[name]
-        if passed != (expect == "pass"):
-            wrong += 1
-        print(f"{name:24s} {run:12s} {'pass' if passed else 'FAIL':14s} {first}")
-    print(f"repair_parts: every part is expected to {expect} on RTL {label}")
-    print(f"repair_parts: {len(parts) - wrong} passed, {wrong} failed")
+        verdicts = [results[(name, delay)] for delay in args.delays]
+        failed = sum(not passed for passed, _ in verdicts)
+        wrong += failed if expect == "pass" else len(verdicts) - failed
+        first = next((first for passed, first in verdicts if not passed), "")
+        print(f"{name:26s} {run:12s} {f'{failed} of {len(verdicts)}':20s} {first}")
+    print(f"repair_parts: every run is expected to {expect} on RTL {label}")
+    print(f"repair_parts: {len(tasks) - wrong} passed, {wrong} failed")
     return 1 if wrong else 0
 
 
