@@ -84,6 +84,120 @@ from -10 to +13 cycles of a final's start, and ``final_port_repeat_cases``, whic
 sent three times). On 3cb6252 the head run now fails (``expected packet 1136 never came ...
 carrier 2 ... ts 000e1300``); on the current RTL it passes (runs/repair_cases_head.rst).
 
+Each part on both RTLs
+----------------------
+
+A run of the bench stops at its first failure, so the bench of 36ba3fa shows only one part of
+each run failing on 3cb6252. To see every part on its own, ``scripts/repair_parts.py`` writes each
+part as a script of its own, with the arguments and the ``free_live_order`` setting that its run
+gives it, and runs it on one RTL. Its expected packets, stimulus and register checks were compared
+with the same part inside its run and are identical, so only the start time differs. Because
+``restart_core`` leaves the clocks running, a part meets the ring clocks at another phase in its run
+than alone. Each part was therefore started at eight delays (0 to 77 core cycles, which moves its
+start by whole ``reg_clk`` periods because configuration waits for the register ring)::
+
+   scripts/repair_parts.py --delays 0,11,22,33,44,55,66,77
+   scripts/repair_parts.py --rtl 3cb6252 --delays 0,11,22,33,44,55,66,77
+
+``--rtl`` takes any commit and simulates its ``rtl/`` with the current testbench. You list the parts
+with ``--list`` and run some of them by name. ``head_counters_cases`` is run as its three parts and
+``first_finals_part`` with each argument, as the first run separates them by core resets.
+
+Two parts passed on 3cb6252. ``live_bursts`` passed because the first run sets ``free_live_order``
+for its own blocks and the flag stayed set after ``restart_core``. Every live block of a burst
+could then leave in any order, and the oldest-first rule was not checked. ``live_turn`` inherits the
+same flag from ``replay_count_cases`` and still failed, but only on a block of the next timestamp.
+Both parts now clear the flag after ``start``. The parts that follow them in their runs
+(``head_counters_cases`` and ``cut_break_cases``) then also run with strict order and still pass on
+the current RTL. This changed ``first.hex`` and ``replay.hex`` only.
+
+``final_port`` still passes on 3cb6252 at every delay, for the reason given in the record of the
+repair cases at the head (the model now starts each final about 68 cycles earlier). Its fault is
+caught in the same run by ``final_port_sweep_cases`` (lost final) and
+``final_port_repeat_cases`` (third copy). No part was changed for this.
+
+The first failing line below is that of the start without delay. At the other delays a part fails
+in the same way, often at another try of its sweep, with two exceptions. At five delays
+``turn_drop`` fails because the block is never replayed (``west tx: expected packet 3 never came
+... carrier 1 mask 08 ... ts 000e0100``), the second fault named in the record of that case. At
+three delays ``head_rate`` fails on a final with the own bit alone (``unexpected sum packet ...
+final 1 ... mask 80 ... ts 000f0700``) rather than on a final that never leaves.
+
+========================  ===========  ===========  ====================================================  ===========
+Part                      Run          3cb6252      First failing line on 3cb6252                         Current
+========================  ===========  ===========  ====================================================  ===========
+first_finals              first        8 of 8 fail  30562.7 ns east tx: expected packet 0 never came ...  8 of 8 pass
+                                                    final 1 ... carrier 0 mask ff ... ts 000b0000
+first_finals_mixed        first        8 of 8 fail  30562.7 ns east tx: expected packet 0 never came ...  8 of 8 pass
+                                                    final 1 ... carrier 0 mask ff ... ts 000b1000
+live_bursts               first        8 of 8 fail  3652.5 ns east tx: packet ... carrier 12 mask 01 ...  8 of 8 pass
+                                                    ts 00080000 ... arrived before expected packet 11
+                                                    (... carrier 11 ...)
+counters_same_stamp       first        8 of 8 fail  8172.3 ns register 1f reads 00000000, expected        8 of 8 pass
+                                                    00000004
+counters_final_in_flight  first        8 of 8 fail  78222.3 ns register 1f reads 12 (reply 82) with 22    8 of 8 pass
+                                                    packets of choices 1 to 32 seen, expected 32
+                                                    together
+counters_bad_repeat       first        8 of 8 fail  8172.3 ns register 19 reads 00000003, expected        8 of 8 pass
+                                                    00000006
+final_port                head         0 of 8 fail  passes                                                8 of 8 pass
+final_port_sweep          head         8 of 8 fail  54763.6 ns east tx: expected packet 51 never came     8 of 8 pass
+                                                    ... final 1 ... carrier 2 mask ff ... ts 000e1100
+final_port_repeat         head         8 of 8 fail  15927.7 ns west tx: unexpected sum packet ... final   8 of 8 pass
+                                                    1 ... carrier 9 mask ff ... ts 000d0500
+turn_drop                 replay       8 of 8 fail  6012.3 ns register 19 reads 2 with 1 of its packets   8 of 8 pass
+                                                    sent, expected 2 together
+replay_count_turn         replay       8 of 8 fail  8082.3 ns register 1e reads 16 with 12 of its         8 of 8 pass
+                                                    packets sent, expected the same
+replay_count_backlog      replay       8 of 8 fail  8082.3 ns register 1e reads 16 with 12 of its         8 of 8 pass
+                                                    packets sent, expected the same
+replay_count_finals       replay       8 of 8 fail  8082.3 ns register 1e reads 16 with 12 of its         8 of 8 pass
+                                                    packets sent, expected the same
+live_turn                 replay       8 of 8 fail  8378.3 ns west tx: packet ... carrier 4 mask 08 ...   8 of 8 pass
+                                                    ts 00090200 ... arrived before expected packet 17
+                                                    (... carrier 2 ...)
+cut_break                 replay       8 of 8 fail  3794.8 ns east tx: expected packet 2 never came ...   8 of 8 pass
+                                                    carrier 2 mask 08 ... ts 00090000
+live_backlog              break        8 of 8 fail  9353.6 ns east tx: packet ... carrier 0 mask 08 ...   8 of 8 pass
+                                                    ts 000a0300 ... arrived before expected packet 30
+                                                    (... carrier 14 ... ts 000a0200 ...)
+enable_toggle             gated        8 of 8 fail  10677.0 ns ts_aligner.sv:1146: Assertion failed in    8 of 8 pass
+                                                    bingol_urc_tb.dut.u_align_e
+align_hold                gated        8 of 8 fail  4336.0 ns east tx: packet ... carrier 10 mask 07 ...  8 of 8 pass
+                                                    arrived before expected packet 9 (... carrier 9 ...)
+turn_rewrite              gated        8 of 8 fail  20968.0 ns ts_aligner.sv:1145: Assertion failed in    8 of 8 pass
+                                                    bingol_urc_tb.dut.u_align_w
+head_rate                 gated        8 of 8 fail  45416.2 ns east tx: expected packet 70 never came     8 of 8 pass
+                                                    ... final 1 ... carrier 6 mask ff ... ts 000f0400
+held_reverse              gated        8 of 8 fail  4666.3 ns east tx: unexpected sum packet ... final 1  8 of 8 pass
+                                                    ... carrier 0 mask 80 ... ts 00100000
+held_plain                gated        8 of 8 fail  4607.4 ns west tx: unexpected sum packet ... final 1  8 of 8 pass
+                                                    ... carrier 0 mask f0 ... ts 00140000
+late_count                races        8 of 8 fail  6332.3 ns register 17 reads 00000011, expected        8 of 8 pass
+                                                    00000010
+missing_count             races        8 of 8 fail  6772.3 ns register 18 reads 00000011, expected        8 of 8 pass
+                                                    00000010
+bad_end                   resets       8 of 8 fail  88435.4 ns east tx: expected packet 44 never came     8 of 8 pass
+                                                    ... carrier 12 mask 0f ... ts 00080500
+idle_hold                 ports        8 of 8 fail  12297.6 ns east tx: idle header presented 0 ring      8 of 8 pass
+                                                    cycles after the last word moved, IDLE_INTERVAL is 8
+reg_held                  ports        8 of 8 fail  987.3 ns register ring: valid stays 1 after the       8 of 8 pass
+                                                    seventh byte of a frame
+reg_reset                 ports        8 of 8 fail  5622.3 ns register ring: read of 00 with a core       8 of 8 pass
+                                                    reset 39 ns after it answered 82 00000000
+backlog_late              replay_pair  8 of 8 fail  21680.0 ns east tx: block carrier 9 ts 000c0b00 mask  8 of 8 pass
+                                                    08 sent again, first sent at 21595.5 ns
+final_starved             replay_pair  8 of 8 fail  9297.3 ns east tx: packet ... carrier 4 mask 80 ...   8 of 8 pass
+                                                    ts 000c0300 ... arrived before expected packet 8
+                                                    (... ts 000c0200 ...)
+========================  ===========  ===========  ====================================================  ===========
+
+In all, 232 of the 240 runs fail on 3cb6252 and all 240 pass on the current RTL. ``make bench``
+passes with 19 of 19 items after the change, and the twelve runs simulate in 25.1 s. Mutants,
+coverage and the faults check were not run again after ``first.hex`` and ``replay.hex`` changed.
+Each run of a part alone starts from the bench's own reset rather than after ``restart_core``, so a
+part that depends on the state that a core reset leaves outside the core would not be seen here.
+
 Planted faults
 --------------
 
