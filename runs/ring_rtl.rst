@@ -69,7 +69,9 @@ Plusarg                            Meaning
 ``+cutN_on_sum``                   cut the eastbound fibre just ahead of the next sum packet
 ``+window_hop``                    hop in the replay-window formula, 110 by default
 ``+trace``, ``+trace_carrier``     1 prints breaks, finals and counter steps, 2 adds every
-                                   sum header, 3 every aligner command
+                                   sum header, 3 every aligner command, all for one
+                                   carrier if it is given
+``+trace_fibre``                   with ``+trace=4``, every header sent into that fibre
 =================================  ==========================================================
 
 A cut just ahead of a sum packet is the latest cut that still loses that
@@ -190,8 +192,10 @@ again on main at 8536979 where the case still fails.
      - Node 6 replays the lost blocks west over seven crossings and six
        hops, and their partials reach the head after FINAL_WAIT, so the
        head sends its own bit alone (``cnt_final_incomplete``). On main the
-       same cut at 18 ns is declared 17.9 ns later by node 7 and 23.5 ns
-       later by node 6, which was not traced further.
+       same cut at 18 ns is declared 17.9 ns later by node 7, because node
+       6's idle packets run 5 ns later in phase and the last one passes
+       5.1 ns before the cut sum packet instead of 23.1 ns. That is a phase
+       of the cut, not a fault, and 18 ns on 3cb6252 is optimistic by it.
    * - Link 6, eastbound at 18 ns, windows with a hop of 90 ns: mask 80
      - Node 6, ``protection_ctrl``
      - Replay window formula
@@ -261,7 +265,9 @@ Not run or not checked
 
 * The sweep tries two cuts per link, cut kind and latency. The eastbound cuts
   are made at the worst point for the packet they hit, but only two blocks of
-  the period were tried as that packet.
+  the period were tried as that packet, and the phase of the idle packets
+  before it, which moves the declaration by up to one idle interval
+  (23 ns), was not swept.
 * Coverage was swept with 10 carriers only. With 16 carriers the quiet run
   was checked, but no break.
 * Westbound cuts alone were swept at two or four times in one slot, and a

@@ -30,6 +30,7 @@ module ring_tb;
   bit trace = 1'b0;
   int trace_level = 0;
   int trace_carrier = -1;
+  int trace_fibre = -1;
 
   function automatic real plus_real(input string name, input real fallback);
     real value;
@@ -574,6 +575,11 @@ module ring_tb;
         else $display("  %0.1f ns fibre %0d of link %0d repaired", run_time(), s, (s >= 16) ? 7 : s / 2);
       end
       if (send_valid) in_packet = send_sop ? !send_eop : (in_packet && !send_eop);
+      if (trace_level >= 4 && trace_fibre == s && send_valid && send_sop) begin
+        $display("  %0.1f ns fibre %0d: ptype %0d rfail %0d carrier %0d ts %08h mask %02h cut %0d", run_time(), s,
+                 send_data[1:0], send_data[HDR_RFAIL], send_data[7:4], send_data[55:24], send_data[15:8],
+                 cut_active[s]);
+      end
       word.at = $realtime;
       word.valid = send_valid && !cut_active[s];
       word.sop = send_sop;
@@ -1092,6 +1098,7 @@ module ring_tb;
     trace_level = plus_int("trace", 0);
     trace = trace_level != 0;
     trace_carrier = plus_int("trace_carrier", -1);
+    trace_fibre = plus_int("trace_fibre", -1);
     for (int s = 0; s < FIBRES; s++) begin
       cut_request[s] = 1'b0;
       cut_active[s] = 1'b0;
