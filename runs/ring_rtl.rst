@@ -69,7 +69,9 @@ Plusarg                            Meaning
 ``+cutN_on_sum``                   cut the eastbound fibre just ahead of the next sum packet
 ``+window_hop``                    hop in the replay-window formula, 110 by default
 ``+trace``, ``+trace_carrier``     1 prints breaks, finals and counter steps, 2 adds every
-                                   sum header, 3 every aligner command
+                                   sum header, 3 every aligner command, all for one
+                                   carrier if it is given
+``+trace_fibre``                   with ``+trace=4``, every header sent into that fibre
 =================================  ==========================================================
 
 A cut just ahead of a sum packet is the latest cut that still loses that
@@ -112,8 +114,10 @@ made at two times 65 ns apart in slot 3. The table gives the largest latency
 at which every block, at that latency and at every lower one, reached the
 partner complete. The window hop is the hop in the replay-window formula
 that the ring was programmed with. A cut of the westbound fibre alone lost no
-block at any latency, swept on 3cb6252 with windows from a hop of 90 ns,
-but see Repairs for one that did.
+block at any latency, on 3cb6252 with windows from a hop of 90 ns (two cuts
+per cell) and on main (four cuts per cell in slot 3, 16 to 32 ns in steps of
+4 ns). A westbound cut of link 6 made 2.5 us after a repair did lose blocks
+(see Repairs).
 
 ======================  ===========  ======  ======  ======  ======  ======  ======  ======  ======
 RTL, window hop         Cut          Link 0  Link 1  Link 2  Link 3  Link 4  Link 5  Link 6  Link 7
@@ -188,8 +192,10 @@ again on main at 8536979 where the case still fails.
      - Node 6 replays the lost blocks west over seven crossings and six
        hops, and their partials reach the head after FINAL_WAIT, so the
        head sends its own bit alone (``cnt_final_incomplete``). On main the
-       same cut at 18 ns is declared 17.9 ns later by node 7 and 23.5 ns
-       later by node 6, which was not traced further.
+       same cut at 18 ns is declared 17.9 ns later by node 7, because node
+       6's idle packets run 5 ns later in phase and the last one passes
+       5.1 ns before the cut sum packet instead of 23.1 ns. That is a phase
+       of the cut, not a fault, and 18 ns on 3cb6252 is optimistic by it.
    * - Link 6, eastbound at 18 ns, windows with a hop of 90 ns: mask 80
      - Node 6, ``protection_ctrl``
      - Replay window formula
@@ -250,19 +256,22 @@ final queued behind a MERGE that took the head's east combiner after the
 wait had expired, and the next block rewrote the slot 12 ns before the final
 started (``cnt_final_lost``). The five breaks are cuts of link 6 at 20 ns,
 outside its coverage. One of them is a cut of the westbound fibre alone,
-which turns node 6 and loses two blocks, so the two westbound cuts of the
-sweep missed the worst case of that kind.
+which turns node 6 and loses two blocks. No westbound cut of the sweep lost a
+block, so either the repair before it or a cut time that the sweep did not
+try makes the difference, which was not traced.
 
 Not run or not checked
 ----------------------
 
 * The sweep tries two cuts per link, cut kind and latency. The eastbound cuts
   are made at the worst point for the packet they hit, but only two blocks of
-  the period were tried as that packet.
+  the period were tried as that packet, and the phase of the idle packets
+  before it, which moves the declaration by up to one idle interval
+  (23 ns), was not swept.
 * Coverage was swept with 10 carriers only. With 16 carriers the quiet run
   was checked, but no break.
-* Westbound cuts alone were swept only with windows from a hop of 90 ns, on
-  3cb6252, and at two times only, which missed a loss on link 6 at 20 ns.
+* Westbound cuts alone were swept at two or four times in one slot, and a
+  loss on link 6 at 20 ns after a repair was not reproduced by them.
 * The DFEs send at live rate only. Blocks back to back were not run.
 * Link 7 is cut between the head and the partner. A cut between the partner
   and node 0 was not run.

@@ -14,8 +14,8 @@ module ring_tb;
   localparam int WEST = 1;
   localparam int REG_TIMEOUT = 600;
   localparam real CORE_NS = 0.941;
-  localparam real BLOCK_NS = 256.0 / 122.88;
-  localparam real SLOT_NS = BLOCK_NS / 16.0 * 1000.0;
+  localparam real BLOCK_US = 256.0 / 122.88;
+  localparam real SLOT_NS = BLOCK_US / 16.0 * 1000.0;
   localparam logic [31:0] TS_BASE = 32'h0001_0000;
 
   // run settings
@@ -30,6 +30,7 @@ module ring_tb;
   bit trace = 1'b0;
   int trace_level = 0;
   int trace_carrier = -1;
+  int trace_fibre = -1;
 
   function automatic real plus_real(input string name, input real fallback);
     real value;
@@ -351,7 +352,7 @@ module ring_tb;
           block_t block;
           block.carrier = carrier;
           block.ts = TS_BASE + 32'(256 * period);
-          block.start = traffic_start + period * BLOCK_NS * 1000.0 + carrier * SLOT_NS + dfe_offset(k);
+          block.start = traffic_start + period * BLOCK_US * 1000.0 + carrier * SLOT_NS + dfe_offset(k);
           blocks.push_back(block);
         end
       end
@@ -574,6 +575,11 @@ module ring_tb;
         else $display("  %0.1f ns fibre %0d of link %0d repaired", run_time(), s, (s >= 16) ? 7 : s / 2);
       end
       if (send_valid) in_packet = send_sop ? !send_eop : (in_packet && !send_eop);
+      if (trace_level >= 4 && trace_fibre == s && send_valid && send_sop) begin
+        $display("  %0.1f ns fibre %0d: ptype %0d rfail %0d carrier %0d ts %08h mask %02h cut %0d", run_time(), s,
+                 send_data[1:0], send_data[HDR_RFAIL], send_data[7:4], send_data[55:24], send_data[15:8],
+                 cut_active[s]);
+      end
       word.at = $realtime;
       word.valid = send_valid && !cut_active[s];
       word.sop = send_sop;
@@ -1035,7 +1041,7 @@ module ring_tb;
         logic [35:0] key;
         real start;
         key = {4'(carrier), TS_BASE + 32'(256 * period)};
-        start = period * BLOCK_NS * 1000.0 + carrier * SLOT_NS;
+        start = period * BLOCK_US * 1000.0 + carrier * SLOT_NS;
         if (!first_final.exists(key)) begin
           missing[carrier]++;
           $display("  missing: carrier %0d ts %08h, DFE start %0.1f ns", carrier, key[31:0], start);
@@ -1092,6 +1098,7 @@ module ring_tb;
     trace_level = plus_int("trace", 0);
     trace = trace_level != 0;
     trace_carrier = plus_int("trace_carrier", -1);
+    trace_fibre = plus_int("trace_fibre", -1);
     for (int s = 0; s < FIBRES; s++) begin
       cut_request[s] = 1'b0;
       cut_active[s] = 1'b0;
@@ -1119,7 +1126,7 @@ module ring_tb;
     traffic_go = 1'b1;
     $display("%0.1f ns: traffic starts at %0.1f ns, and the times below count from there", $realtime,
              traffic_start);
-    end_at = traffic_start + periods * BLOCK_NS * 1000.0 + final_wait * CORE_NS + 3000.0;
+    end_at = traffic_start + periods * BLOCK_US * 1000.0 + final_wait * CORE_NS + 3000.0;
     #(end_at - $realtime);
 
     report_blocks();
