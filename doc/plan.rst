@@ -747,10 +747,12 @@ head first by the shorter path and was merged, and the complete working partial
 was then dropped as an overlap. The head now holds such a reverse partial until
 a working partial of its block has merged, or until FINAL_WAIT - LOCAL_WAIT
 cycles after the block completed (start rule above), and the model does the
-same. The held partials fill the head's reverse align bank, so a break on link 0
-still loses one final from 32 ns per crossing and two from 53 ns. A break on the
-head's output link lost finals in the model only because the model had no final
-replay, which the RTL has. With the replay window corrected as above, the model
+same. The head releases the newest held partial while seven entries of its
+reverse align bank are taken, so held partials no longer fill it. With the hop
+of 110 ns the model loses no final on link 0 or 1 up to 64 ns per crossing, and
+the ring of RTL nodes none up to 60 ns. A break on the head's output link lost
+finals in the model only because the model had no final replay, which the RTL
+has. With the replay window corrected as above, the model
 covers links 2 to 6 to 28 ns, where it lost the first final at 22 ns before.
 
 

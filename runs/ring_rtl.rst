@@ -387,6 +387,30 @@ The budget of 70 cycles for the stream ahead of a final does not count the
 MERGE's write-back, the settle count and the scan that follow it, about 20
 cycles, and the final started about 90 cycles after the expiry.
 
+The reference model was run with the jobs of ``model/ring_coverage.py``
+(``one_run``, DFE at live rate, every fibre, phase and cut position) for links
+0 and 1 from 0 to 64 ns in steps of 4 ns, with the hop of 110 ns. It lost no
+final, with the release rule and also as it was at 2021587, so the model does
+not show the effect of the release, and the ring of RTL nodes does.
+
+On 69de9ad merged with main, ``make bench`` passes 19 of 19 items, and
+``make xcheck`` and ``make mutant-proofs`` pass. The faults check passes 2 of
+2, and the mutation check gives the figures below (``signoff run
+signoff/bingol_urc.toml --only mutants,coverage -j 4``, run on 69de9ad before
+the merge).
+
+=====================================  =========
+Figure                                 Result
+=====================================  =========
+Mutants caught, all modules            28 of 30
+Mutants caught, control logic          20 of 20
+Lines reached                          98.6%
+Branches reached                       98.1%
+=====================================  =========
+
+The two survivors are ``take`` in ``replay_seq`` stuck at 1 and the write
+enable of the transmit buffer's RAM stuck at 1, neither in the aligner.
+
 Not run or not checked on this branch
 .....................................
 
