@@ -1646,6 +1646,8 @@ def run_replay_pair():
     final_starved_cases(script)
     restart_core(script)
     final_due_cases(script)
+    restart_core(script)
+    final_scan_cases(script)
     script.end()
     return script
 
@@ -2487,6 +2489,55 @@ def held_full_cases(script):
     script.wait_expect(30000)
     counters = script.counters()
     for name in ("cnt_align_overflow_w", "cnt_final_incomplete", "cnt_overlap", "cnt_drop"):
+        script.reg_read(counter_address(name), counters[name])
+
+# cycles from the FINAL_WAIT of block A to the end of the full partial of block B
+SCAN_OFFSETS = [1, 3, 5, 7, 9]
+
+
+def final_scan_cases(script):
+    """A full partial of another block that ends just after a FINAL_WAIT, on the final port."""
+    final_wait = rm.RING_SETTINGS["final_wait"]
+    config = head_config(watchdog=300, local_wait=rm.RING_SETTINGS["local_wait"], final_wait=final_wait)
+    script.mark("final scan: head node 7")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    own = 7
+    blocks = []
+    partials = []
+    tries = []
+    base = 200
+    for number, offset in enumerate(SCAN_OFFSETS):
+        alone = (3 * number) % rm.CARRIERS
+        other = (alone + 1) % rm.CARRIERS
+        ts = 0x1E0000 + 0x200 * number
+        done = base + rm.BLOCK_WORDS
+        expiry = done + final_wait
+
+        # A has no partial, and its next block starts 50 cycles after its FINAL_WAIT
+        blocks.append((base, alone, ts))
+        blocks.append((expiry + 50, alone, ts + 0x100))
+        blocks.append((base + 300, other, ts))
+        header = expiry + offset - int(32 * RX_WORD_NS / rm.CORE_NS)
+        partials.append((header, [(other, ts, 0x7F, seed_of(36, other, ts, 6), 12, 0)]))
+        script.free_order[(alone, ts)] = f"try {number}"
+        script.free_order[(other, ts)] = f"try {number}"
+        tries.append((number, offset, base))
+        base += 2700 + 7 * number
+    for begin, carrier, ts in sorted(blocks):
+        script.dfe(carrier, ts, seed_of(36, carrier, ts, own), 16, begin)
+    for begin, train in sorted(partials):
+        script.rx_train(WEST_PORT, train, begin)
+    script.run_model(base + 5000)
+    script.flush_expect()
+
+    for number, offset, begin in tries:
+        script.wait_until(begin)
+        script.mark(f"try {number}: B ends {offset:+d}")
+    script.wait_expect(30000)
+    counters = script.counters()
+    for name in ("cnt_final_incomplete", "cnt_final_lost", "cnt_drop"):
         script.reg_read(counter_address(name), counters[name])
 
 # cycles from the FINAL_WAIT of block A to the end of its late reverse partial
