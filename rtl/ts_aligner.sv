@@ -447,6 +447,9 @@ module ts_aligner
   logic [31:0] s2_ts;
   logic s2_after_final;
   logic s2_due;
+  logic s2_soon;
+  logic [19:0] s2_done_time;
+  logic [19:0] soon_limit;
   logic final_mode;
   logic live_mode;
   logic final_candidate;
@@ -468,6 +471,9 @@ module ts_aligner
   logic [7:0] req_mask;
   logic [2:0] req_hold;
   logic req_due;
+  logic req_full;
+  logic req_expired;
+  logic [19:0] req_done_time;
   logic req_blocked;
   logic req_go;
   logic req_load;
@@ -685,7 +691,8 @@ module ts_aligner
   // A MERGE claimed for the same carrier still goes first, and the final then carries its
   // mask. A live send stays behind the table, so that a first node keeps passing finals.
   assign claim_first = d_claim & (e2_carrier == req_carrier);
-  assign req_go = req_valid & ~req_blocked & (final_mode | live_mode) & ~claim_first;
+  assign req_go = req_valid & ~req_blocked & (final_mode | live_mode) & ~claim_first
+    & (~req_final | req_full | req_expired);
 
   always_comb begin
     issue_ls = 1'b0;
@@ -1214,6 +1221,8 @@ module ts_aligner
     s2_final_sent <= s1_final_sent;
     s2_head_mask <= s1_head_mask;
     s2_elapsed <= now - s1_done_time;
+    s2_soon <= (now - s1_done_time) >= soon_limit;
+    s2_done_time <= s1_done_time;
     s2_full <= (s1_head_mask == full_mask);
     s2_ts <= s1_ts;
     s2_after_final <= ~final_known[s1_carrier] | (~s1_final_diff[31] & (s1_final_diff != 32'd0));
@@ -1224,7 +1233,7 @@ module ts_aligner
   // that the other direction has issued and not finished blocks the slot until it is learned.
   assign s2_due = s2_elapsed >= final_wait;
   assign final_candidate = s2_valid & final_mode & s2_complete & ~s2_final_sent & s2_after_final
-    & (s2_full | s2_due)
+    & (s2_full | s2_soon)
     & ~(merge_busy & (merge_carrier == s2_carrier))
     & ~(other_merge_busy & (other_merge_carrier == s2_carrier))
     & ~(other_final_pending & (other_cmd_carrier == s2_carrier));
@@ -1235,11 +1244,19 @@ module ts_aligner
   // learn the finals sent by the other direction's FINAL from the history
   assign scan_learn = s2_valid & (role == ROLE_HEAD) & s2_final_sent & s2_after_final;
 
+  // Load a FINAL_WAIT final up to FINAL_LEAD cycles early, so that it is ready at the expiry
+  // whatever the phase of the scan, and a stream that would start after the expiry finds it.
+  localparam logic [19:0] FINAL_LEAD = 20'd32;
+
+  always_ff @(posedge clk) begin
+    soon_limit <= (final_wait > FINAL_LEAD) ? final_wait - FINAL_LEAD : 20'd0;
+  end
+
   // Head finals and live sends share one request. After a final is recorded the request waits
-  // out the scan pipeline, so that it never follows a newer final. A final past FINAL_WAIT
-  // replaces one that is not.
+  // out the scan pipeline, so that it never follows a newer final. A final near FINAL_WAIT
+  // replaces a full one, and one past FINAL_WAIT replaces one that is not yet past it.
   assign req_load = (final_candidate | live_candidate) & (req_hold == 3'd0)
-    & (~req_valid | (final_candidate & s2_due & ~req_due));
+    & (~req_valid | (final_candidate & s2_soon & ~req_due) | (final_candidate & s2_due & ~req_expired));
 
   always_ff @(posedge clk) begin
     if (rst | turn_take | ~(final_mode | live_mode)) begin
@@ -1261,10 +1278,20 @@ module ts_aligner
   always_ff @(posedge clk) begin
     if (req_load) begin
       req_final <= final_candidate;
-      req_due <= final_candidate & s2_due;
+      req_due <= final_candidate & s2_soon;
+      req_full <= s2_full;
+      req_done_time <= s2_done_time;
       req_carrier <= s2_carrier;
       req_ts <= s2_ts;
       req_mask <= final_candidate ? s2_head_mask : own_mask;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (req_load) begin
+      req_expired <= s2_due;
+    end else begin
+      req_expired <= (now - req_done_time) >= final_wait;
     end
   end
 
