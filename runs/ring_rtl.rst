@@ -306,6 +306,15 @@ itself. Any other partial of the block waits, in either direction, and is
 dropped once the final has left. The reference model follows both rules, and
 the specification states them in the combiner section.
 
+The repair of link 1's westbound fibre at 7474 ns still lost its block after
+these mends. The slot scan found a slot past FINAL_WAIT up to 18 cycles after
+the expiry, and a MERGE of another block claimed in that time ran ahead of the
+final (carrier 1 about 24 cycles after the expiry of carrier 9). The scan now
+loads a final once its slot is within 32 cycles of FINAL_WAIT, and the request
+takes the combiner only once the wait has expired. It is therefore ready at the
+expiry and goes ahead of every stream that has not started. The model already
+behaved so and is unchanged.
+
 =============================  ==============================================  ==========  ==========
 Bench part (run)               Rule                                            Case        Fix
 =============================  ==============================================  ==========  ==========
@@ -313,6 +322,8 @@ Bench part (run)               Rule                                            C
 ``final_due_cases``            past FINAL_WAIT the final waits for at most     90f0fe2     956a163
 (replay_pair)                  the stream in progress
 ``held_full_cases`` (gated)    held partials never fill the table              8fc6543     69de9ad
+``final_scan_cases``           past FINAL_WAIT the final goes ahead of every   0125764     e469a7f
+(replay_pair)                  stream that has not started
 =============================  ==============================================  ==========  ==========
 
 ``held_crowd_cases`` completes three blocks at head node 7 before the reverse
@@ -322,9 +333,12 @@ A 2, 6, 12 or 24 cycles after A's FINAL_WAIT while the final port merges a
 train of full partials of three other blocks, and starts A's next block 2160
 cycles after A completed. ``held_full_cases`` sends nine reverse partials of
 blocks that all completed before the reverse port opened, and their working
-partials only after all nine have arrived. You run them with
-``scripts/bench_run.sh gated replay_pair``. Before each fix, the runs failed
-as follows (the first two on the RTL of 2021587, the third on 956a163)::
+partials only after all nine have arrived. ``final_scan_cases`` gives block A
+no partial, ends a full partial of block B 1 to 9 cycles after A's FINAL_WAIT
+on the final port, and starts A's next block 50 cycles after the expiry. You
+run them with ``scripts/bench_run.sh gated replay_pair``. Before each fix, the
+runs failed as follows (the first two on the RTL of 2021587, the third on
+956a163 and the fourth on 69de9ad)::
 
    gated        BENCH FAIL at 194057.6 ns: east tx: unexpected sum packet ptype 1 final 1 rfail 0
                 carrier 8 mask fe length 32 ts 00180000 check e6
@@ -333,15 +347,18 @@ as follows (the first two on the RTL of 2021587, the third on 956a163)::
                 rfail 0 carrier 0 mask 80 length 32 ts 001c0000 check 1c)
    gated        BENCH FAIL at 199390.1 ns: east tx: unexpected sum packet ptype 1 final 1 rfail 0
                 carrier 8 mask fe length 32 ts 001a0000 check e4
+   replay_pair  BENCH FAIL at 166030.7 ns: east tx: packet ptype 1 final 1 rfail 0 carrier 3 mask 80
+                length 32 ts 001e0300 check 2d arrived before expected packet 380 (ptype 1 final 1
+                rfail 0 carrier 3 mask 80 length 32 ts 001e0200 check 2c)
 
 Without its release rule, the reference model itself drops the ninth header of
 ``held_full_cases`` (``cnt_align_overflow_w`` 1, one final with mask fe).
 
 The fixed runs of ``make ring`` give the same results as main at 8536979 on
-69de9ad: five pass, and link 6 eastbound at 26.7 ns (5 finals with mask 80) and
-the repair of link 5 (one final with mask c0) fail. The sweep of links 0, 1
-and 6 (``scripts/ring_runs.py sweep --links 0,1,6 --fibres e,b``) gives the
-largest latency with every block complete, as in Coverage.
+69de9ad and on e469a7f: five pass, and link 6 eastbound at 26.7 ns (5 finals
+with mask 80) and the repair of link 5 (one final with mask c0) fail. The sweep
+of links 0, 1 and 6 (``scripts/ring_runs.py sweep --links 0,1,6 --fibres e,b``)
+gives the largest latency with every block complete, as in Coverage.
 
 ======================  ===========  ======  ======  ======
 RTL, window hop         Cut          Link 0  Link 1  Link 6
@@ -352,10 +369,15 @@ main 8536979, 110 ns    both         none    none    20
 956a163, 110 ns         both         32      32      20
 69de9ad, 110 ns         eastbound    32      32      16
 69de9ad, 110 ns         both         32      32      20
+e469a7f, 110 ns         eastbound    32      32      16
+e469a7f, 110 ns         both         32      32      20
 ======================  ===========  ======  ======  ======
 
-Links 0 and 1 were also swept from 36 to 60 ns in steps of 4 ns
-(``--latencies 36,40,44,48,52,56,60``).
+The counts of blocks not complete per latency are the same on 69de9ad and
+e469a7f.
+
+Links 0 and 1 were also swept from 36 to 60 ns on 956a163 and 69de9ad in steps
+of 4 ns (``--latencies 36,40,44,48,52,56,60``).
 
 ======================  ===========  ======  ======
 RTL                     Cut          Link 0  Link 1
@@ -372,12 +394,12 @@ of held partials (``cnt_align_overflow_w`` 1, one final with mask fc). On
 
 Link 6 loses as many blocks as before, because its coverage is set by the hop.
 The blocks with no final at 20 and 22 ns are gone. One block still has no final
-with the eastbound fibre cut at 28 ns and both fibres at 30 ns, both outside
-the coverage of link 6. In the traced case (carrier 7, ts 00010100, 28 ns) a
-full partial from node 6 starts its MERGE in the west combiner a few cycles
-before FINAL_WAIT expires, which the rules allow. The final, which the MERGE
-on the other port cannot send, then starts 2 ns after the next block rewrote
-the slot (``cnt_final_lost``)::
+(on 956a163, 69de9ad and e469a7f) with the eastbound fibre cut at 28 ns and
+both fibres at 30 ns, both outside the coverage of link 6. In the traced case
+(carrier 7, ts 00010100, 28 ns) a full partial from node 6 starts its MERGE in
+the west combiner a few cycles before FINAL_WAIT expires, which the rules
+allow. The final, which the MERGE on the other port cannot send, then starts 2
+ns after the next block rewrote the slot (``cnt_final_lost``)::
 
    5049.3 ns node 7 aligner W: MERGE carrier 7 ts 00010100 mask 7f final 0
    5138.7 ns node 7: cnt_final_lost 1
@@ -385,7 +407,16 @@ the slot (``cnt_final_lost``)::
 
 The budget of 70 cycles for the stream ahead of a final does not count the
 MERGE's write-back, the settle count and the scan that follow it, about 20
-cycles, and the final started about 90 cycles after the expiry.
+cycles, and the final started about 90 cycles after the expiry. The early load
+of e469a7f does not help here, because a request blocked by a MERGE of its own
+slot is dropped and found again by the scan once the MERGE has settled.
+
+The repair runs of link 1's westbound fibre (``scripts/ring_runs.py repair
+--links 1 --fibres w``) lose a block at 4 of 6 repairs and at none of the 6
+breaks on both 69de9ad and e469a7f. On 69de9ad the block of the repair at
+7474 ns (carrier 9, ts 00010300) had no final. On e469a7f it arrives as an
+incomplete final with mask fc, as the other three do, which is the repair loss
+described in Repairs.
 
 The reference model was run with the jobs of ``model/ring_coverage.py``
 (``one_run``, DFE at live rate, every fibre, phase and cut position) for links
@@ -393,20 +424,19 @@ The reference model was run with the jobs of ``model/ring_coverage.py``
 final, with the release rule and also as it was at 2021587, so the model does
 not show the effect of the release, and the ring of RTL nodes does.
 
-On 69de9ad merged with main, ``make bench`` passes 19 of 19 items, and
-``make xcheck`` and ``make mutant-proofs`` pass. The faults check passes 2 of
-2, and the mutation check gives the figures below (``signoff run
-signoff/bingol_urc.toml --only mutants,coverage -j 4``, run on 69de9ad before
-the merge).
+On e469a7f, which contains the merge of main, ``make bench`` passes 19 of 19
+items, and ``make xcheck``, ``make mutant-proofs`` and the faults check (2 of 2)
+pass. The mutation check (``signoff run signoff/bingol_urc.toml --only
+mutants,coverage -j 4``) gives the figures below.
 
-=====================================  =========
-Figure                                 Result
-=====================================  =========
-Mutants caught, all modules            28 of 30
-Mutants caught, control logic          20 of 20
-Lines reached                          98.6%
-Branches reached                       98.1%
-=====================================  =========
+=====================================  ===========  ===========
+Figure                                 69de9ad      e469a7f
+=====================================  ===========  ===========
+Mutants caught, all modules            28 of 30     28 of 30
+Mutants caught, control logic          20 of 20     20 of 20
+Lines reached                          98.6%        98.6%
+Branches reached                       98.1%        97.9%
+=====================================  ===========  ===========
 
 The two survivors are ``take`` in ``replay_seq`` stuck at 1 and the write
 enable of the transmit buffer's RAM stuck at 1, neither in the aligner.
@@ -416,7 +446,10 @@ Not run or not checked on this branch
 
 * Cuts of the westbound fibre alone, and links 2 to 5 and 7, were not swept.
 * No timing run was made. The new logic is registered: one 20-bit compare in
-  the stage of ``e2_held``, the arrival-order search into ``dec_ptr``, the
-  next-entry search into ``align_slot``, and the release search into its own
-  flops. ``d_claim`` and ``d_held`` each gain one AND term.
+  the stage of ``e2_held``, another beside ``s2_elapsed`` in the scan, the
+  subtract and compare into ``req_expired``, the arrival-order search into
+  ``dec_ptr``, the next-entry search into ``align_slot``, and the release
+  search into its own flops. ``d_claim``, ``d_held`` and ``req_go`` each gain
+  one AND term.
+* The sweep from 36 to 60 ns was not repeated on e469a7f.
 * No gate-level netlist was simulated.
