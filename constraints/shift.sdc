@@ -14,11 +14,14 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# Leave scan_en free. Held at 1, it would open every regional clock gate in
-# silicon, but OpenSTA passes no clock edge through a gate whose SE is
-# constant 1, so the flops behind the four regional gates would go
-# unclocked. Free, the mode also times the capture paths at the shift
-# clock, which the functional mode covers at speed.
+# Hold the scan enable of every scan flop at 1, because this mode only
+# shifts. The clock gates' SE pins stay free: OpenSTA passes no clock edge
+# through a gate whose SE is constant 1, which would leave every flop behind
+# the four regional gates unclocked.
+set scan_enables [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"] -filter "direction == input && name == SE"]
+if {[llength $scan_enables] > 0} {
+  set_case_analysis 1 $scan_enables
+}
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

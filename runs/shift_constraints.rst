@@ -28,3 +28,22 @@ Shift-mode SDC             Unconstrained endpoints
 
 Shift setup and hold on a routed database with the new constraints have not been run yet; the
 next layout's sign-off times them.
+
+Shift hold from the free scan enable
+------------------------------------
+
+The layout of the repaired RTL (run rel15a, signed off from a clone of 3f3e601 on its build
+folder) was the first signed off with ``scan_en`` free in the shift mode, and shift hold failed
+on the paths from the ``scan_en`` port into the scan flops' SE pins::
+
+   fail hold/shift/SS: -0.041802 ns (at least 0), scan_en to u_history.entry_data[1][122]$_DFFE_PP_/SE; 31 of 64052 endpoints miss, by 1.047 ns in all
+   fail hold/shift/FF: -0.04072 ns (at least 0), scan_en to u_history.entry_data[1][122]$_DFFE_PP_/SE; 61 of 64052 endpoints miss, by 1.373 ns in all
+
+Those paths do not exist in a mode that only shifts, and the flow's shift hold repair
+(flow/scan_repair.tcl) leaves them out. constraints/shift.sdc now holds the SE pin of every scan
+flop at 1 and leaves the port and the clock gates' SE pins free, so the regional clocks still
+propagate. On rel15a's final database with the flow's SPEF, in OpenROAD at SS (not the
+sign-off's own extraction), 22,083 SE pins are held, ``check_setup -unconstrained_endpoints``
+reports none, and the worst shift hold is +27.3 ps (``u_ingress.pin_data[108]``). The
+constraint is an input of the flow's scan-repair stage, so the next layout reruns from there;
+shift timing with it has not been signed off yet.
