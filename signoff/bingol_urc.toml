@@ -86,6 +86,13 @@ to = ["u_rst_*.stage_reg"]
 modes = ["func"]
 reason = "every reset port is asserted asynchronously and released through the reset_sync of its own clock"
 
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "east_rx_rst_n", "west_rx_rst_n", "ring_tx_rst_n", "reg_rst_n"]
+to = ["u_rst_*.stage_reg"]
+modes = ["shift"]
+reason = "in shift mode the reset ports still reach only their reset_sync, whose stages are left off the scan chains, so each is asserted asynchronously and released through its own synchroniser as in func"
+
 # planted faults
 [[fault]]
 name = "replay_load_stale"
