@@ -26,12 +26,21 @@ stage's timing repair, applies the ECO stage's swaps without routing and stops t
 pin over the Liberty limits, and adds bench parts and proofs for the mutants that survived in
 1.1 (runs/mutants_1_2.rst).
 
-Work toward release 1.3 (a base with spare cells and a power grid with more margin) and release
-1.4 (a metal-only fix of the backlog repeat on those spares) is on main after the 1.2 documents.
-Neither is released. The layout of 1.3 at commit 0efab11 ended SIGNOFF PASS (run rel14c, not a
-clean build from an empty folder); 1.4 is not built. The figures in the table below are still those
-of release 1.2; 1.3's stand against them in runs/release_1_3.rst, and what the later commits have
+Release 1.3 (a base with spare cells and a power grid with more margin) was laid out and signed
+off at commit 0efab11 (run rel14c, not a clean build from an empty folder) but not released, and
+release 1.4, its metal-only fix of the backlog repeat, was not built. The backlog fix is now in
+the RTL, and the RTL of main has since been repaired for faults of the ring protocol, the ports
+and the shift constraints found at the ports (runs/protocol_repairs.rst). A layout of that RTL as of 8536979 (run rel15a, a clean build from an empty folder) closed
+setup and hold in the functional mode, but its sign-off (run rel15s, runs/repaired_layout.rst)
+failed on shift hold and on the shift mode's reset crossings, both from the new shift
+constraints, which are mended since. The head's mends for two losses found on a ring of RTL nodes
+(cf02000) came after that layout, so the RTL of main is not laid out. The
+figures in the table below are still those of release 1.2, and what the later commits have
 measured is listed under *What is closed and what is open*, with the run that measured it.
+
+eco/ holds the metal-only ECO of release 1.4 on release 1.3's final database. The layout of the
+repaired RTL does not need it, so it is outside the build and CI. It runs at commit d9f189a, where
+`make eco-metal` follows the base's sign-off.
 
 ## Targets and measured figures
 
@@ -64,10 +73,42 @@ are in runs/release_1_0.rst.
 | Coverage | 90% of lines and branches | 98.0% of lines, 97.4% of branches | `signoff` coverage |
 | Mutants | 85% over all modules, 70% in control | 27 of 30 (90%), 20 of 20 (100%); the three survivors are shown equivalent by proofs (runs/mutants_1_2.rst) and stay counted | `signoff` mutants, `make mutant-proofs` |
 | Planted faults | each caught | replay_load_stale (the M4 fix removed) caught by the bench | `signoff` faults |
-| Ring-latency coverage | every single break in a ring of eight | missed: on a ring of eight RTL nodes, link 6 covered to 16 ns per crossing and link 0 losing one block at every latency from 16 ns (main at 8536979); 10.7 ns by hand with the measured hop of 110 ns | `python3 scripts/ring_runs.py sweep` (run record *Ring of eight RTL nodes*) |
+| Ring-latency coverage | every single break in a ring of eight | missed: on a ring of eight RTL nodes at cf02000, link 6 covered to 16 ns per crossing (eastbound) and 20 ns (both), links 0 and 1 to 32 ns; 10.7 ns by hand with the measured hop of 110 ns | `python3 scripts/ring_runs.py sweep` (run record *Ring of eight RTL nodes*) |
 | Protocol models | no error, each under five minutes | protocol.m 2,638,413 states in 162 s, history_pipeline.m 398,371 states in 50 s | `make model`, commit bdb2591 |
 
 ## What is closed and what is open
+
+Closed after release 1.3's layout, toward a layout of the repaired RTL (runs/protocol_repairs.rst):
+- Faults of the ring protocol, the ports and the counters, each with a bench case written
+  before its fix and recorded failing on 3cb6252 (runs/repair_cases_head.rst,
+  runs/repair_cases_streams.rst): a first node's live order and lost pending blocks, the head's
+  FINAL_WAIT final starved, a final lost or sent three times at a change of the final port, the
+  head's rate (a MERGE that fills the mask now sends the final, 84.5 ns a block against 130.2 ns
+  needed), a held reverse partial holding up others, the head's and the streams' counters, a
+  bad end in the issue cycle, a break with a packet in progress, enable toggled in service,
+  align slots held too long, a first node dropping finals, a turn on a rewritten slot, the
+  backlog block sent twice (both timings of the earlier fix), idle spacing, a held register
+  frame glued to the response and a register answer lost in a core reset. Each case is a part
+  of one of the bench's twelve runs. `scripts/repair_parts.py --rtl 3cb6252` runs every part
+  alone on the old RTL: 232 of 240 runs fail (each part at eight start phases), and the eight
+  that pass are one part whose fault two sweep parts in the same run catch; on the current RTL
+  all 240 pass.
+- On cf02000, `make bench` passes 19 of 19 items, `make xcheck` and `make mutant-proofs` pass,
+  the mutation check catches 28 of 30 and 20 of 20 (the two survivors proved equivalent,
+  runs/mutants_repairs.rst), coverage is 98.6% of lines and 97.9% of branches, and the planted
+  faults are caught (2 of 2: the 1.1 fix removed, and live requests formed during a replay).
+- The shift mode's constraints leave `scan_en` free: held at 1, OpenSTA passed no clock through
+  the four regional gates, so 16,320 endpoints were unconstrained in the shift mode of the
+  sign-off and of the hand-off SDC; free, none is (runs/shift_constraints.rst).
+- A ring of eight RTL nodes (tb/ring_tb.sv, `make ring`, runs/ring_rtl.rst) measures the hop,
+  the coverage of single breaks and the cost of repairs. The hop is 107.6 to 110.5 ns, so the
+  model, the replay-window formula and the specification's budget now use 110 ns. Two losses
+  that it showed at the head have bench cases and mends (cf02000): the reverse align table
+  overflowing with held partials on a cut of link 0 or 1, and a FINAL_WAIT final held behind a
+  MERGE that started after the wait.
+- The interface, specification and integration notes state the points that a reader had to
+  guess (DFE valid gaps and stray beats, short register frames, resets, counters, per-carrier
+  time bases, the final replay's repeat, the partner's idle packets).
 
 Closed after release 1.2, toward releases 1.3 and 1.4 (runs/release_1_3.rst, runs/release_1_4.rst):
 - The flow of 1.3 rebuilds the same databases in two clean clones: rel13b (a2093fc) and rel13c
@@ -176,6 +217,36 @@ Closed in earlier releases (runs/release_1_1.rst, runs/release_1_0.rst):
 - Releases are listed by commit in doc/releases.rst, since tags may not reach a copy.
 
 Open:
+- The repaired RTL is not signed off. rel15a (RTL of 8536979) ended SIGNOFF FAIL on shift hold
+  (-41.8 ps, `scan_en` into SE pins) and unlisted reset crossings in the shift mode; with the
+  mended constraints and crossing list (d71aa2b) both checks passed on the same databases (run
+  rel15t), but no layout of d71aa2b or later has been built. Its functional hold at FF is
+  +1.0 ps, its detailed-route step peaked at 35.19 GB, and three spare distances lie up to
+  1.6 um beyond the 25 um reach (runs/repaired_layout.rst).
+- The ring-latency coverage of every single break in a ring of eight is missed on the ring of
+  RTL nodes. With the head's mends (cf02000: table entries freed in any order, the newest held
+  partial released while at most one entry is free, and no MERGE started ahead of a final past
+  FINAL_WAIT), cuts of links 0 and 1 are covered to 32 ns per crossing, the top of the sweep;
+  before them link 0 lost one block at every latency. A cut of link 6 is covered only to 16 ns
+  (eastbound fibre) and 20 ns (both): node 6's replayed partials reach the head after
+  FINAL_WAIT. With the measured hop of 110 ns the hand derivation covers 10.7 ns. On link 6 at
+  28 and 30 ns one block still gets no final, since a MERGE that started just before FINAL_WAIT
+  delays the final past the next block. `make ring` fails 2 of its 7 runs (link 6 at 26.7 ns and
+  a repair of link 5). Links 2 to 5 and 7 were not swept again on cf02000 (runs/ring_rtl.rst).
+- A repair of a link loses one block in 43 of 144 repairs at 20 ns on 8536979 (42 as
+  incomplete finals, one missing), because the first node and the member before it both send
+  the block that completes as the link comes back. The specification does not yet say what a
+  repair may leave incomplete.
+- The reference model with a hop of 110 ns loses finals on link 5 at every latency, where the
+  ring of RTL nodes covers link 5 to 32 ns; only its hop was brought to the RTL. In three
+  directed runs the model still replays a slot that the RTL sees rewritten at the break.
+- No bench case reaches replay_seq's load check of an unsent replay any more, since live
+  requests now wait for the replay, so its removal is no longer a caught fault; whether the
+  check can still act was not shown.
+- The mutation check counts two survivors (28 of 30), proved equivalent by `make
+  mutant-proofs`.
+- Release 1.4 is not built: no `[frozen]` figures, mask list, views or ECO sign-off exist
+  (runs/release_1_4.rst). The fix it carried is now in the RTL.
 - Release 1.3 is signed off but not released. Its clean build rel13c (708a309) stopped in the
   flow's ECO stage on slew (above). rel14c, moved from bb82805 to 0efab11 during detailed routing
   and rerun from global routing in its folder, ended SIGNOFF PASS with 29 checks, but it is not
@@ -186,19 +257,6 @@ Open:
   only where the drop sat was not tried.
 - Three spare distances after legalisation lie 0.1 to 1.1 um beyond the specification's 25 um
   reach (u_comb_w's NOR2 and TIELO, u_rx_w's TIEHI).
-- Release 1.4 is not built. On rel13c's routed database the ECO's first route left 3 M2 shorts at
-  spare pins (33.8 min); without those spares the second round routed clean in 16.9 min. On 1.3's
-  final database (run eco14, with those spares avoided) the route held 2 violations from its sixth
-  pass and was stopped after about 24 minutes to give the cores to 1.3's release run
-  (runs/release_1_4.rst). No `[frozen]` figures, mask list, views or ECO sign-off exist.
-- The fix reads the sent bit again at the load, as planned, but two timings still send a block
-  twice with it: a live request issued 17 or 18 cycles after the declaration, and a live request
-  held behind a busy combiner. Both are kept as tests in eco/misses/ and fail
-  (`make eco-bench-misses`); closing them needs the live request dropped once its slot has been
-  sent or offered (runs/backlog_repeat.rst).
-- The released RTL (1.2, and 1.3 by plan) still repeats the block in the bench case.
-- The ECO configuration's planted fault replaces the fault of 1.1's fix, whose patch does not
-  apply to the fixed `replay_seq`.
 - The router's target of 22 GB is missed: rel12a's router peaked at 33.58 GB and cand12a's at
   33.28 GB. About 1,008 clips are held at once whatever the thread count, and about 10 GB more
   builds up over the first pass. Halving the GCells kept a probe under 20 GB to mid-pass but
@@ -209,9 +267,6 @@ Open:
   only the marker's cause was to change it. Static IR drop rose to 2.54% on VDD and 2.82% on
   VSS (rel12a), from 2.13% and 2.41%, which leaves 0.18% to the 3% limit on VSS; the two grid
   changes were not measured apart.
-- The sign-off's mutants check still counts three survivors (27 of 30). The proof for the
-  register ring's mutant assumes the interface's rule of one frame held behind a pending
-  response, stated on two internal signals.
 - Case R1 of doc/design_review.rst is open in part. On a ring of eight RTL nodes a break
   on link 0 loses one block at every latency from 16 ns, because the head's reverse align
   bank overflows, and a cut of link 6 is covered only to 16 ns (run record *Ring of eight
@@ -220,8 +275,6 @@ Open:
   split by unit and why `LANES` stays 4.
 - The margins are thin: setup +8.6 ps at SS, hold +5.6 ps at FF, and the ungated tree's
   latest SRAM clock is 5.8 ps inside 350 ps at SS.
-- The reference model does not model the head's rate of MERGEs, and a first node's replay of
-  unsent blocks is not checked again at its load (runs/release_1_1.rst, Known weaknesses).
 - The release databases of 1.2, 1.1 and 1.0 were not compared with each other by the layout
   comparison script; 1.1 was compared with 1.0 only through its first build.
 
@@ -234,8 +287,8 @@ rumur (Debian package `rumur`), which CI does not run.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of CI: the bench, mutants and coverage, and the four-state reset check and the mutant proofs with their broken-input run side by side with the flow through placement, then early sign-off on the placed database, the floorplan and scan check with its broken-input run, and the scan shift simulation on the placed design with its broken-chain run, and the ECO's bench and its run without the fix; it ends with a line `ci: N passed, M failed` |
-| `make signoff` | the whole flow to GDS, then the clock report at both corners and its broken-input run, the spare report, the scan shift simulation and its broken-chain run, the hand-off views and `signoff run signoff/bingol_urc.toml`, then `make eco-metal`; it fails if any of them failed |
+| `make ci` | the test command of CI: the bench, mutants and coverage, and the four-state reset check and the mutant proofs with their broken-input run side by side with the flow through placement, then early sign-off on the placed database, the floorplan and scan check with its broken-input run, and the scan shift simulation on the placed design with its broken-chain run; it ends with a line `ci: N passed, M failed` |
+| `make signoff` | the whole flow to GDS, then the clock report at both corners and its broken-input run, the spare report, the scan shift simulation and its broken-chain run, the hand-off views and `signoff run signoff/bingol_urc.toml`; it fails if any of them failed |
 | `make bench` | `signoff run signoff/bingol_urc.toml --only lock,design,bench` |
 | `make place`, `make cts`, `make scan-repair`, `make route`, `make eco`, `make final` | the flow up to each stage in build/flow; a stage reruns only when the content of its inputs (RTL, constraints, settings, its hook scripts) or of an earlier stage has changed |
 | `make clock-report` | insertion delay and skew of each core group (flops and SRAM pins apart), the gate enables' slack, the other clocks and the SLVT share, at SS and FF from the routed database, with a generated excerpt in runs/clock_report.rst |
@@ -249,13 +302,10 @@ rumur (Debian package `rumur`), which CI does not run.
 | `make model` | the two Murphi models |
 | `make cases` | regenerates tests/cases from the reference model |
 | `make xcheck` | the four-state reset check in Icarus, and its run without a reset, which must fail |
-| `make mutant-proofs` | equivalence proofs in Yosys for the three mutants that no bench run can catch, each with a wrong mutant that must fail to prove |
+| `make mutant-proofs` | equivalence proofs in Yosys for the two mutants that no bench run can catch, each with a wrong mutant that must fail to prove |
 | `make mutant-proofs-bad` | the proofs with every wrong mutant swapped in, which must fail |
 | `make spare-report` | the spare cells of a database (`ODB=`, default the final one) by kind, their area share, and the largest distance from each control unit's flops to the nearest spare of each kind |
-| `make eco-bench` | copies the sources to build/eco/src, applies the bench case and the fix from eco/, and runs `signoff run signoff/bingol_urc_eco.toml --only lock,design,bench` there |
-| `make eco-bench-base` | the bench case without the fix, whose break run must fail on a block sent twice |
-| `make eco-bench-misses` | the two bench variants that the fix misses, each of which fails while the miss stands |
-| `make eco-metal` | the metal-only ECO of the backlog fix on the final database: `eco-layout` (mapping, pin edit, routing of the changed nets and the flow's final report, into build/eco/layout), `eco-map-bad`, `eco-signoff` (with `eco-synth`), `eco-clock-report`, `eco-masks`, `eco-masks-moved` and `eco-handoff`; `make signoff` runs it after the base |
+| `make bench-misses` | the bench runs listed in tests/misses.txt, each a known miss that fails while its fault stands; it fails while any of them does (the list is empty at present) |
 
 `build/` holds every result and is never committed. Make it a link to a cache folder if you
 want results to outlive the checkout. In the release run of b91a7dc (rel12a) `make signoff`
@@ -277,7 +327,7 @@ sign-off beside rel12b's detailed route, 13 GB of swap was in use when read at 0
 | constraints/ | SDC for the func and shift modes |
 | flow/ | ORFS configuration and the project's hooks: outline, pins, macros, power grid, scan, clock trunk and balance, scan repair, post-route ECO |
 | scripts/ | CI, stage stamps, the four-state check, the floorplan and scan check, the scan shift simulation, the clock report, the hand-off views, the layout picture, the comparison of two final layouts |
-| signoff/ | the sign-off configuration, the ECO's configuration and the locked limits; no item is pending |
-| eco/ | the fix and the bench case as patches, the ECO's planted fault and known misses, the netlist simulation and mapping of the fix onto spares, the pin edit, the ECO routing, the ECO's layout script and the mask comparison |
+| signoff/ | the sign-off configuration and the locked limits; no item is pending |
+| eco/ | the metal-only ECO of the backlog fix on release 1.3's final database: the fix and bench case as patches, its planted fault and known misses, the netlist simulation and mapping onto spares, the pin edit, the ECO routing, the layout script, the mask comparison, its sign-off configuration and make file (eco/eco.mk). The fix is now in the RTL, so the next layout does not need the ECO; it is outside the build and CI and runs at commit d9f189a (`make eco-metal` there) |
 | doc/ | the specification (plan.rst), interface, integration notes, review table, protocol model results and the list of releases |
 | runs/ | the table of runs and a record of each run that decided something |
