@@ -43,8 +43,8 @@ constraints:
 
 Both are mended on main (9c6a429 holds the scan flops' SE pins at 1, d71aa2b lists the shift
 mode's reset crossings). ``signoff run --only crossings,slack,sdc,constrained,exceptions`` from a
-clean clone of d71aa2b on the same databases (run rel15t) passed crossings (13 of 13) and slack
-(42 of 42). The flow's scan-repair stage reads the shift constraints, so that layout is not the
+clean clone of d71aa2b on the same databases (run rel15t) passed crossings (13 of 13), slack
+(42 of 42), exceptions (3 of 3), constrained (19 of 19) and sdc (24 of 24). The flow's scan-repair stage reads the shift constraints, so that layout is not the
 layout of d71aa2b; it shows the constraints only.
 
 ================================  ==================  ==================

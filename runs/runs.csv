@@ -36,4 +36,4 @@ rel14c,release_1_3.rst,signoff,138887,,19256.9,280.6 x 216.0,55.9,+3.4,0.0,+4.9,
 eco14,release_1_4.rst,route,,,,,,,,,,,2,make eco-layout at 330649e on a copy of rel14c's final database with three spares avoided: mapping and edit passed (58 spares and 129 nets); route held 2 violations from pass 6 to 37 and was stopped by hand at 21:37 UTC for the release run of 1.3
 rel15a,repaired_layout.rst,final,142534,21853,19640.4,280.6 x 216.0,56.5,+5.7,0.0,+1.0,,0,0,make signoff from a clean clone of 8536979 (repaired RTL and shift constraints with scan_en free) with an empty build folder; final database at 13:19 UTC after 2:29; router 64.5 min at 35.19 GB; ECO stage 65 swaps; its own sign-off stopped by hand because the commit's planted fault of the backlog fix no longer failed the bench
 rel15s,repaired_layout.rst,signoff,142534,21853,19640.4,280.6 x 216.0,56.5,+5.7,0.0,-41.8,,0,0,make signoff from a clean clone of 3f3e601 on rel15a's build folder (every stage up to date); SIGNOFF FAIL with 27 passed: shift hold -41.8 ps at SS on scan_en into SE pins and the shift mode's reset crossings unlisted; func hold +28.3/+11.9/+1.0 ps at SS/TT/FF; IR 1.82%; clock report within 350 ps and 80 ps at SS and FF; scan shift and hand-off passed
-rel15t,repaired_layout.rst,signoff,142534,21853,19640.4,280.6 x 216.0,56.5,,,,,,,signoff run --only crossings slack sdc constrained exceptions from a clean clone of d71aa2b on rel15a's databases: crossings 13 of 13 and slack 42 of 42 with the scan flops' SE pins held at 1 and the shift reset crossings listed
+rel15t,repaired_layout.rst,signoff,142534,21853,19640.4,280.6 x 216.0,56.5,,,,,,,signoff run --only crossings slack sdc constrained exceptions from a clean clone of d71aa2b on rel15a's databases: crossings 13 of 13, slack 42 of 42, exceptions 3 of 3, constrained 19 of 19 and sdc 24 of 24 with the scan flops' SE pins held at 1 and the shift reset crossings listed

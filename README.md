@@ -106,6 +106,8 @@ Closed after release 1.3's layout, toward a layout of the repaired RTL (runs/pro
   that it showed at the head have bench cases and mends (cf02000): the reverse align table
   overflowing with held partials on a cut of link 0 or 1, and a FINAL_WAIT final held behind a
   MERGE that started after the wait.
+- CI (`bash .ci/run`, CI=true, empty HOME) on a clean clone of cf02000, the last commit that
+  changes code: 11 passed, 0 failed in 1711 s.
 - The interface, specification and integration notes state the points that a reader had to
   guess (DFE valid gaps and stray beats, short register frames, resets, counters, per-carrier
   time bases, the final replay's repeat, the partner's idle packets).
@@ -219,8 +221,8 @@ Closed in earlier releases (runs/release_1_1.rst, runs/release_1_0.rst):
 Open:
 - The repaired RTL is not signed off. rel15a (RTL of 8536979) ended SIGNOFF FAIL on shift hold
   (-41.8 ps, `scan_en` into SE pins) and unlisted reset crossings in the shift mode; with the
-  mended constraints and crossing list (d71aa2b) both checks passed on the same databases (run
-  rel15t), but no layout of d71aa2b or later has been built. Its functional hold at FF is
+  mended constraints and crossing list (d71aa2b) both checks passed on the same databases, with
+  exceptions, constrained and sdc (run rel15t), but no layout of d71aa2b or later has been built. Its functional hold at FF is
   +1.0 ps, its detailed-route step peaked at 35.19 GB, and three spare distances lie up to
   1.6 um beyond the 25 um reach (runs/repaired_layout.rst).
 - The ring-latency coverage of every single break in a ring of eight is missed on the ring of
