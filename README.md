@@ -324,13 +324,14 @@ sign-off beside rel12b's detailed route, 13 GB of swap was in use when read at 0
 | Folder | Contents |
 |---|---|
 | rtl/ | the RTL, one module per file; rtl/models/ holds simulation models of the two macros |
-| tb/ | the top-level testbench, the four-state check and the scan shift testbench |
+| tb/ | the top-level testbench, the ring of eight RTL nodes, the four-state check, the scan shift testbench and the two cell models of the project's own bench runs |
 | model/ | the reference model, the case generator, the ring coverage sweep and the Murphi models |
 | tests/cases/ | testbench vectors written by model/gen_cases.py |
 | tests/faults/ | planted faults that the sign-off's faults check applies to a copy |
+| tests/misses.txt | bench runs that fail while their fault stands (`make bench-misses`); empty at present |
 | constraints/ | SDC for the func and shift modes |
 | flow/ | ORFS configuration and the project's hooks: outline, pins, macros, power grid, scan, clock trunk and balance, scan repair, post-route ECO |
-| scripts/ | CI, stage stamps, the four-state check, the floorplan and scan check, the scan shift simulation, the clock report, the hand-off views, the layout picture, the comparison of two final layouts |
+| scripts/ | CI, stage stamps, the four-state check, the floorplan and scan check, the scan shift simulation, the clock report, the hand-off views, the layout picture, the comparison of two final layouts, the project's own bench runs, the ring runs and the repair parts |
 | signoff/ | the sign-off configuration and the locked limits; no item is pending |
 | eco/ | the metal-only ECO of the backlog fix on release 1.3's final database: the fix and bench case as patches, its planted fault and known misses, the netlist simulation and mapping onto spares, the pin edit, the ECO routing, the layout script, the mask comparison, its sign-off configuration and make file (eco/eco.mk). The fix is now in the RTL, so the next layout does not need the ECO; it is outside the build and CI and runs at commit d9f189a (`make eco-metal` there) |
 | doc/ | the specification (plan.rst), interface, integration notes, review table, protocol model results and the list of releases |
