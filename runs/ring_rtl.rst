@@ -260,6 +260,64 @@ which turns node 6 and loses two blocks. No westbound cut of the sweep lost a
 block, so either the repair before it or a cut time that the sweep did not
 try makes the difference, which was not traced.
 
+Repairs on 394d622
+..................
+
+The repair sweep was run again on 394d622, whose RTL is that of e469a7f with
+both mends at the head (``scripts/ring_runs.py repair --workers 4``, with the
+ring testbench built afresh). At repairs no block is missing now. Every repair
+that loses a block still loses exactly one, and it reaches the partner as an
+incomplete final from the head.
+
+=====================  ================  ==========  =======  ==========
+RTL                    Repairs losing    Incomplete  Missing  Wrong sum
+=====================  ================  ==========  =======  ==========
+main 8536979           43 of 144         42          1        0
+394d622                43 of 144         43          0        0
+=====================  ================  ==========  =======  ==========
+
+In each of the 72 runs the head's ``cnt_final_incomplete`` equals the number
+of incomplete finals at the partner (54 in all, 43 at repairs and 11 at
+breaks). No final has a wrong sum and no repeat differs from its first copy,
+so no block was combined twice. The repeats, 5 to 12 per run, are all on link
+7 and come from the head's final replay. The repair of link 1's westbound
+fibre at 7474 ns, missing on 8536979, is an incomplete final with mask fc.
+
+The lost block is the one that the DFEs deliver as the fibre comes back. Its
+DFE start lies 1 to 131 ns (about one slot) before the repair, so it
+completes at the nodes beside the link just as they see the clear. Each link
+gives one mask, whichever fibre was cut, with the head's bit and the bits of
+the nodes on one side of the link.
+
+======  ======  ================  ======  ======  ======
+Link    Mask    Repairs losing    East    West    Both
+======  ======  ================  ======  ======  ======
+0       81      8 of 18           5       0       3
+1       fc      6 of 18           0       4       2
+2       87      9 of 18           4       2       3
+3       f0      7 of 18           1       3       3
+4       9f      5 of 18           3       0       2
+5       c0      8 of 18           1       4       3
+6, 7            0 of 36
+======  ======  ================  ======  ======  ======
+
+On links 1 to 4 the head counts one ``cnt_overlap`` for each block lost at a
+repair and none in the other runs, which fits the double send described
+above. On link 0 it counts none, so the other partial of those blocks did
+not reach the head as an overlap. That case was not traced.
+
+The five breaks that lose blocks are all on link 6, as on 8536979. One of
+them, a cut of both fibres at 11511 ns made 2.5 us after a repair, leaves a
+block with no final (``cnt_final_lost`` 1 at the head), although the sweep
+covers a cut of both fibres of link 6 up to 20 ns. It was not traced::
+
+   repair_link1w_d0: repair at 7474 ns: carrier 9 ts 00010300 incomplete mask fc
+   repair_link6b_d1: cut at 11511 ns: carrier 2 ts 00010500 incomplete mask 80; carrier 3 ts 00010500 missing
+     node 7: drop 11 final_incomplete 1 break_w 2 final_lost 1 (dfe_ready low for up to 3 cycles)
+
+Only 20 ns per crossing and 10 carriers were run, and the double send was not
+traced again on this commit.
+
 Not run or not checked
 ----------------------
 
