@@ -553,6 +553,20 @@ side region and combines its own block into every reverse partial, by the
 start rule as MEMBER, whether it sent that block before or not. The head
 merges reverse partials as it merges working ones.
 
+A repair can leave one block incomplete. Roles return to those of the intact
+ring in the cycle in which the clear is seen, and the block that completes at
+the nodes beside the link at that moment (the one that the DFEs deliver as
+the link comes back) can be sent toward the head both by the node that was first
+and by the member before it. Where both partials carry the first node's bit, the
+head merges one and drops the other (``cnt_overlap``). The block then leaves
+the head after FINAL_WAIT as an incomplete final with the head's bit and the
+bits of one side of the link, which the partner receives like a block outside
+coverage, and is counted in ``cnt_final_incomplete``. No block is combined
+twice and none goes missing. In the ring of eight RTL nodes at 20 ns per crossing,
+43 of 144 repairs lost exactly one block each, every one as an incomplete
+final, with no missing block and no wrong sum (*Ring of eight RTL nodes*,
+Repairs).
+
 Changes from the architecture plan
 ..................................
 
