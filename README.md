@@ -235,10 +235,11 @@ Open:
   28 and 30 ns one block still gets no final, since a MERGE that started just before FINAL_WAIT
   delays the final past the next block. `make ring` fails 2 of its 7 runs (link 6 at 26.7 ns and
   a repair of link 5). Links 2 to 5 and 7 were not swept again on cf02000 (runs/ring_rtl.rst).
-- A repair of a link loses one block in 43 of 144 repairs at 20 ns on 8536979 (42 as
-  incomplete finals, one missing), because the first node and the member before it both send
-  the block that completes as the link comes back. The specification does not yet say what a
-  repair may leave incomplete.
+- A repair of a link loses one block in 43 of 144 repairs at 20 ns on 394d622, each as an
+  incomplete final with no block missing or combined twice, and the specification now says so
+  (*First, turned and reverse nodes*). A cut of both fibres of link 6 made 2.5 us after a repair
+  left one block with no final, and the repair losses on link 0 show no overlap count; neither
+  was traced (runs/ring_rtl.rst).
 - The reference model with a hop of 110 ns loses finals on link 5 at every latency, where the
   ring of RTL nodes covers link 5 to 32 ns; only its hop was brought to the RTL. In three
   directed runs the model still replays a slot that the RTL sees rewritten at the break.
