@@ -336,6 +336,7 @@ module ts_aligner
   logic p_valid;
   logic [2:0] p_index;
   logic [3:0] p_carrier;
+  logic [3:0] wait_carrier;
   logic e1_valid;
   logic [2:0] e1_index;
   logic [31:0] e1_ts;
@@ -511,7 +512,8 @@ module ts_aligner
   assign p_from_hdr = hdr_valid & ~any_wait;
   assign p_valid = (p_from_hdr | any_wait) & ~pipe_hold;
   assign p_index = p_from_hdr ? hdr_slot : dec_ptr;
-  assign p_carrier = p_from_hdr ? hdr_carrier : entry_carrier[dec_ptr];
+  assign wait_carrier = entry_carrier[dec_ptr];
+  assign p_carrier = p_from_hdr ? hdr_carrier : wait_carrier;
 
   always_ff @(posedge clk) begin
     if (rst | retry) begin
@@ -536,10 +538,12 @@ module ts_aligner
     e1_mask <= p_from_hdr ? hdr_mask : entry_mask[dec_ptr];
     e1_final <= p_from_hdr ? hdr_final : entry_final[dec_ptr];
     e1_arrival <= p_from_hdr ? now : entry_arrival[dec_ptr];
-    e1_slot_ts <= slot_ts[p_carrier];
-    e1_slot_state <= slot_state[p_carrier];
-    e1_head_mask <= slot_head_mask[p_carrier];
-    e1_done_time <= slot_done_time[p_carrier];
+    // The slot is looked up for both sources and the source chosen last, so that the search for
+    // a waiting entry does not lie ahead of the 16-way lookups on the clock's path.
+    e1_slot_ts <= p_from_hdr ? slot_ts[hdr_carrier] : slot_ts[wait_carrier];
+    e1_slot_state <= p_from_hdr ? slot_state[hdr_carrier] : slot_state[wait_carrier];
+    e1_head_mask <= p_from_hdr ? slot_head_mask[hdr_carrier] : slot_head_mask[wait_carrier];
+    e1_done_time <= p_from_hdr ? slot_done_time[hdr_carrier] : slot_done_time[wait_carrier];
   end
 
   // second stage: modular ts compares and the wait limit
