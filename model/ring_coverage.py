@@ -25,9 +25,11 @@ def one_run(job):
     latency, link, phase, position, fibre, pattern, settings = job
     settings = dict(settings)
     margin = settings.pop("window_margin", rm.WINDOW_MARGIN_NS)
+    carriers = settings.pop("carriers", rm.CARRIERS)
     queueing = rm.FIRST_NODE_QUEUEING_NS if pattern == "burst" else 0.0
     settings["replay_window_per_node"] = rm.replay_window_for(latency, settings["watchdog"], margin, queueing)
-    rows, ring = rm.ring_run(latency, link, phase, position, pattern, fibre=fibre, settings=settings, periods=3)
+    rows, ring = rm.ring_run(latency, link, phase, position, pattern, fibre=fibre, settings=settings, periods=3,
+                             carriers=carriers)
     counted = sum(1 for row in rows if not row[4])
     head = ring.nodes[-1]
     overlap = head.counters["cnt_overlap"]
@@ -117,6 +119,8 @@ def main():
                         help="keep the head from sending its finals again when its final port changes")
     parser.add_argument("--window-margin", type=float, default=rm.WINDOW_MARGIN_NS,
                         help="ns added to the replay window of every node")
+    parser.add_argument("--carriers", type=int, default=rm.CARRIERS,
+                        help="carriers per block period, 10 to compare with the ring testbench")
     parser.add_argument("--quick", action="store_true", help="coarse sweep for a smoke test")
     args = parser.parse_args()
 
@@ -129,7 +133,8 @@ def main():
     settings = dict(rm.RING_SETTINGS)
     settings["final_replay"] = args.final_replay
     settings["window_margin"] = args.window_margin
-    print("ring of eight, node 0 first, node 7 head, sums eastbound")
+    settings["carriers"] = args.carriers
+    print(f"ring of eight, node 0 first, node 7 head, sums eastbound, {args.carriers} carriers")
     print(f"settings: D {settings['watchdog']} cycles, idle interval {settings['idle_interval']} ring cycles, "
           f"final wait {settings['final_wait']} cycles, local wait {settings['local_wait']} cycles, "
           f"head final replay {'on' if args.final_replay else 'off'}")

@@ -965,6 +965,7 @@ class Ring:
                 node_config["replay_window"] = window(index, index == size - 1)
             self.nodes.append(Node(self.sim, node_config, f"node{index}", track_data))
         self.cut = None
+        self.carriers = CARRIERS
         self.fronthaul = {}
         self.partner_heard = {True: 0.0, False: 0.0}
         self.open_entries = {}
@@ -1060,9 +1061,11 @@ class Ring:
         if key not in self.fronthaul:
             self.fronthaul[key] = (self.sim.now, packet)
 
-    def dfe_pattern(self, periods, pattern="live", skew_ns=0.0):
+    def dfe_pattern(self, periods, pattern="live", skew_ns=0.0, carriers=CARRIERS):
+        # Live slots stay a sixteenth of the period with fewer carriers, so the last slots are left empty.
+        self.carriers = carriers
         for period in range(periods):
-            for carrier in range(CARRIERS):
+            for carrier in range(carriers):
                 if pattern == "burst":
                     offset = carrier * BLOCK_WORDS * CORE_NS
                 else:
@@ -1084,7 +1087,7 @@ class Ring:
         rows = []
         for period in range(periods):
             ts = period * 256
-            for carrier in range(CARRIERS):
+            for carrier in range(self.carriers):
                 found = self.fronthaul.get((carrier, ts))
                 if found is None:
                     rows.append((carrier, ts, None, 0, False))
@@ -1144,7 +1147,7 @@ def replay_window_for(latency_ns, watchdog, margin_ns=WINDOW_MARGIN_NS, queueing
 
 
 def ring_run(latency_ns, link, phase, position=0.5, pattern="live", size=8, fibre=None,
-             settings=None, periods=4):
+             settings=None, periods=4, carriers=CARRIERS):
     """One ring run with a break; returns (rows, ring)."""
     config = dict(RING_SETTINGS)
     config.update(settings or {})
@@ -1152,7 +1155,7 @@ def ring_run(latency_ns, link, phase, position=0.5, pattern="live", size=8, fibr
         queueing = FIRST_NODE_QUEUEING_NS if pattern == "burst" else 0.0
         config["replay_window_per_node"] = replay_window_for(latency_ns, config["watchdog"], queueing_ns=queueing)
     ring = Ring(size, latency_ns, config)
-    ring.dfe_pattern(periods + 1, pattern)
+    ring.dfe_pattern(periods + 1, pattern, carriers=carriers)
     if link is not None:
         ring.break_link(link, BLOCK_NS + phase, position, fibre)
     ring.run((periods + 1) * BLOCK_NS + 3000.0)
@@ -1168,10 +1171,12 @@ def main():
     parser.add_argument("--fibre", choices=["east", "west"], default=None, help="cut one fibre only")
     parser.add_argument("--pattern", choices=["live", "burst"], default="live")
     parser.add_argument("--size", type=int, default=8)
+    parser.add_argument("--carriers", type=int, default=CARRIERS, help="carriers per block period")
     args = parser.parse_args()
     fibre = None if args.fibre is None else (EAST if args.fibre == "east" else WEST)
-    print(f"ring of {args.size}, link latency {args.latency} ns, break at link {args.link}")
-    rows, ring = ring_run(args.latency, args.link, args.phase, args.position, args.pattern, args.size, fibre)
+    print(f"ring of {args.size}, {args.carriers} carriers, link latency {args.latency} ns, break at link {args.link}")
+    rows, ring = ring_run(args.latency, args.link, args.phase, args.position, args.pattern, args.size, fibre,
+                          carriers=args.carriers)
     full = sum(1 for row in rows if row[4])
     for carrier, ts, time, mask, good in rows:
         when = "never" if time is None else f"{time:9.1f} ns"
