@@ -161,6 +161,102 @@ with the DFEs at live rate, where the ring covers link 5 to 32 ns on main.
 Only ``HOP_NS`` was brought to the RTL, and the model's other latencies of a
 node were not compared with it.
 
+Reference model and ring on link 5
+..................................
+
+The loss on link 5 comes from the traffic, not from a latency of a node. The
+model's sweep sends 16 carriers, one in every slot of the period, and the ring
+testbench sends 10, so 6 of its 16 slots stay empty. With 16 carriers the ring
+of RTL nodes (bae71a1) loses blocks on link 5 as well, through the same
+overflow at the head. You run such a case with ``+carriers=16``, for example
+``build/ring/obj/ring +carriers=16 +latency=20 +periods=4 +cut1=5 +fibre1=w
++cut1_at=2474.0``. The testbench cannot run a crossing of 8 ns or less.
+
+============================  ==============================  ========================================
+Link 5, 16 carriers           Blocks at the partner (of 64)   Head counters
+============================  ==============================  ========================================
+Westbound, slot 3, 12 ns      58 complete, 4 incomplete,      ``align_overflow_e`` 6, ``final_lost`` 2
+                              2 missing
+Westbound, slot 3, 20 ns      58 complete, 3 incomplete,      ``align_overflow_e`` 6, ``final_lost`` 3
+                              3 missing
+Eastbound, on sum, 12 ns      59 complete, 4 incomplete,      ``align_overflow_e`` 5, ``final_lost`` 1
+                              1 missing
+Eastbound, on sum, 20 ns      56 complete, 4 incomplete,      ``align_overflow_e`` 6, ``final_lost`` 4
+                              4 missing
+Eastbound, on sum, 32 ns      28 complete, 1 incomplete,      ``final_lost`` 35, no overflow
+                              35 missing
+Both, on sum, 12 ns           59 complete, 3 incomplete,      ``align_overflow_e`` 5, ``final_lost`` 2
+                              2 missing
+Both, on sum, 32 ns           54 complete, 7 incomplete,      ``align_overflow_e`` 7, ``final_lost`` 3
+                              3 missing
+============================  ==============================  ========================================
+
+In the traced case (westbound fibre at 20 ns) node 5 turns and replays its
+blocks west, and node 6 becomes the first node east. The head receives node
+6's partial (mask 40) after one crossing, and the partial of nodes 0 to 5
+(mask 3f) after five hops and six crossings round the west side. Its east combiner merges node
+6's partial first and later sends the final as a LOCAL, because the west MERGE
+that fills the mask cannot send on the final port. While node 5's replay
+arrives, one packet time apart, the finals it completes take the east
+combiner first and node 6's partials wait in the east align table. After the
+replay each block still needs two streams in that combiner, more than one
+slot of 130.2 ns, so the table does not drain with 16 carriers. The ninth
+header is dropped (``cnt_align_overflow_e``), and its block leaves as an
+incomplete final with mask bf or, in the RTL, is lost when the next block
+rewrites the slot (``cnt_final_lost``).
+
+=====================================  ==============  ===========================
+East combiner at the head              Model           RTL, command to command
+=====================================  ==============  ===========================
+MERGE without the final                72 cycles       73 cycles (68.7 ns)
+LOCAL final                            68 cycles       76 to 77 cycles (72.5 ns)
+Both, per block                        131.8 ns        about 141 ns
+=====================================  ==============  ===========================
+
+The model's ring runs and its sweep now take the number of carriers
+(``--carriers``, 16 by default). Swept with the DFEs at live rate
+(``python3 model/ring_coverage.py --workers 2 --max-latency 40 --step 4``, 0
+to 40 ns, with ``--carriers 10`` in steps of 1 ns from 13 ns), the model gives
+the largest latency covered below. The ring was swept from 16 to 32 ns only,
+so 32 in its rows means the whole range. Its figures are those of main at
+8536979 for links 2 to 4 and 7 and for every westbound cut, of e469a7f for
+links 0, 1 and 6, and of bae71a1 for link 5 (20 to 32 ns in steps of 4 ns).
+
+==========================  ===========  ======  ======  ======  ======  ======  ======  ======  ======
+Sweep, live rate            Cut          Link 0  Link 1  Link 2  Link 3  Link 4  Link 5  Link 6  Link 7
+==========================  ===========  ======  ======  ======  ======  ======  ======  ======  ======
+Model, 16 carriers          eastbound    40      40      40      40      8       none    12      none
+Model, 16 carriers          both         40      40      40      40      0       none    12      none
+Model, 16 carriers          westbound    40      40      40      40      16      none    20      40
+Model, 10 carriers          eastbound    40      40      40      40      40      36      15      28
+Model, 10 carriers          both         40      40      40      40      40      31      12      15
+Model, 10 carriers          westbound    40      40      40      40      40      40      40      40
+Ring, 10 carriers           eastbound    32      32      32      32      32      32      16      32
+Ring, 10 carriers           both         32      32      32      32      32      32      20      32
+Ring, 10 carriers           westbound    32      32      32      32      32      32      32      32
+==========================  ===========  ======  ======  ======  ======  ======  ======  ======  ======
+
+With 10 carriers the model agrees with the ring on links 0 to 6 eastbound and
+on links 0 to 5 with both fibres, within one step of either sweep. It covers
+less on link 6 with both fibres (12 ns against 20 ns) and on link 7 (28 ns
+eastbound and 15 ns with both fibres, against 32 ns). Those cases were not
+traced. The model cuts at either end of the link and at ten phases of a slot,
+and the ring just ahead of a sum packet in two slots, so the two sweeps do not
+try the same cuts.
+
+The other latencies of a node still differ. The first node's header leaves
+129.3 ns after the DFE start in the model (64 + 68 cycles and 5.1 ns) and 146.7
+to 148.7 ns in the RTL. The head's final leaves 157.4 ns after the header of
+the last partial in the model and 175.1 to 175.5 ns in the RTL, where the MERGE
+starts 14.3 ns after the last word in. The member's hop of 110 ns agrees.
+These figures come from the hop run (``+latency=20 +carriers=1 +spread=0
++periods=3``) with ``+trace=3``. They
+were left in the model, because the loss on link 5 does not depend on them.
+
+Not run: the back-to-back half of the model's sweep with 10 carriers, the ring
+with 16 carriers on links other than 5, and the ring's sweep of links 2 to 4
+and 7 on bae71a1.
+
 Failures and their causes
 -------------------------
 
