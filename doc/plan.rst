@@ -697,8 +697,11 @@ The timers follow from the same figures.
   synchroniser jitter. An idle interval of 8 ring cycles costs at most one word
   (2.56 ns) of delay to a packet and a ninth of an otherwise empty link.
 * The final must start before the next block of its carrier begins, 2150
-  cycles after completion, and it may wait for one MERGE or other stream of at
-  most 70 cycles. FINAL_WAIT is therefore at most 2150 - 70 - 10 = 2070 cycles,
+  cycles after completion. It may wait for one stream that started before
+  FINAL_WAIT expired. The longest is a MERGE of its own block in the other
+  direction, which holds the final until the MERGE's last write-back has
+  settled, 82 cycles from the MERGE's issue in the ring of RTL nodes. With a
+  margin of 3 cycles, FINAL_WAIT is therefore at most 2150 - 85 = 2065 cycles,
   and 2060 is used.
 * The replay window of the node at position k (k crossings after the first
   node) must reach back to the oldest block that can have been lost, which

@@ -1269,9 +1269,6 @@ module ts_aligner
     end else if (issue_request | final_left | scan_learn | learn_valid) begin
       req_valid <= 1'b0;
       req_hold <= 3'd7;
-    end else if (req_valid & req_blocked) begin
-      req_valid <= 1'b0;
-      req_hold <= 3'd7;
     end else if (req_load) begin
       req_valid <= 1'b1;
     end else if (req_hold != 3'd0) begin
@@ -1279,6 +1276,8 @@ module ts_aligner
     end
   end
 
+  // A final blocked by a MERGE of its slot keeps its place and follows the slot's mask, so that
+  // it starts as soon as the MERGE has settled instead of waiting for the scan to find it again.
   always_ff @(posedge clk) begin
     if (req_load) begin
       req_final <= final_candidate;
@@ -1288,6 +1287,9 @@ module ts_aligner
       req_carrier <= s2_carrier;
       req_ts <= s2_ts;
       req_mask <= final_candidate ? s2_head_mask : own_mask;
+    end else if (req_valid & req_blocked) begin
+      req_full <= (slot_head_mask[req_carrier] == full_mask);
+      req_mask <= slot_head_mask[req_carrier];
     end
   end
 
