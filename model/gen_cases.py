@@ -1648,6 +1648,8 @@ def run_replay_pair():
     final_due_cases(script)
     restart_core(script)
     final_scan_cases(script)
+    restart_core(script)
+    final_merge_due_cases(script)
     script.end()
     return script
 
@@ -2593,6 +2595,72 @@ def final_due_cases(script):
     counters = script.counters()
     for name in ("cnt_final_incomplete", "cnt_drop", "cnt_final_lost", "cnt_overlap"):
         script.reg_read(counter_address(name), counters[name])
+
+# cycles from the end of the full partial of block A to its FINAL_WAIT
+MERGE_DUE_OFFSETS = [1, 2, 3, 4, 6, 8, 10, 12]
+
+# cycles from a block's completion to its full partial at the head, at live rate
+PARTIAL_LEAD = 800
+
+
+def final_merge_due_cases(script):
+    """The full partial of a block ends just before its FINAL_WAIT, among live finals."""
+    final_wait = rm.RING_SETTINGS["final_wait"]
+    config = head_config(watchdog=300, local_wait=rm.RING_SETTINGS["local_wait"], final_wait=final_wait)
+    script.mark("final merge due: head node 7")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    own = 7
+    blocks = []
+    partials = []
+    tries = []
+    base = 200
+    for number, offset in enumerate(MERGE_DUE_OFFSETS):
+        alone = (2 - number) % rm.CARRIERS
+        ts = 0x200000 + 0x200 * number
+        done = base + rm.BLOCK_WORDS
+
+        # the next block of A starts 2150 cycles after A completed, as at live rate
+        blocks.append((base, alone, ts))
+        blocks.append((done + 2150, alone, ts + 0x100))
+        script.free_order[(alone, ts)] = f"try {number}"
+
+        # The last word of A's partial reaches the combiner `offset` cycles before FINAL_WAIT
+        # expires. Both times are taken as the model sees them, DFE and receive latency included.
+        due = (done + final_wait) * rm.CORE_NS + DFE_LATENCY_NS
+        header = int((due - RX_LATENCY_NS - 32 * RX_WORD_NS) / rm.CORE_NS) - offset
+        partials.append((header, alone, ts, True))
+
+        # Surround it with live blocks whose full partials merge as finals on the same port.
+        # A partial that would overlap A's on the receive port goes after it.
+        for order in range(5, 13):
+            carrier = (alone + order) % rm.CARRIERS
+            begin = base + order * LIVE_SPACING
+            blocks.append((begin, carrier, ts))
+            script.free_order[(carrier, ts)] = f"try {number}"
+            arrival = begin + rm.BLOCK_WORDS + PARTIAL_LEAD
+            if arrival < header < arrival + 96:
+                arrival = header
+            partials.append((arrival, carrier, ts, False))
+        tries.append((number, offset, base))
+        base += 2700
+    for begin, carrier, ts in sorted(blocks):
+        script.dfe(carrier, ts, seed_of(37, carrier, ts, own), 16, begin)
+    for begin, carrier, ts, late in sorted(partials, key=lambda item: (item[0], not item[3])):
+        sent = script.rx(WEST_PORT, carrier, ts, 0x7F, seed_of(37, carrier, ts, 6), 12, begin)
+        assert sent == begin or not late
+    script.run_model(base + 5000)
+    script.flush_expect()
+
+    for number, offset, begin in tries:
+        script.wait_until(begin)
+        script.mark(f"try {number}: A ends {-offset:+d}")
+    script.wait_expect(30000)
+    counters = script.counters()
+    for name in ("cnt_final_lost", "cnt_final_incomplete", "cnt_drop"):
+        script.reg_read(counter_address(name), counters[name])
+
 
 def counters_same_stamp(script):
     """A block closed because a partial of its own timestamp left as the final counts as lost."""
