@@ -1378,6 +1378,8 @@ def run_finals():
     for work_dir, stamp in ((rm.EAST, 0x30000), (rm.WEST, 0x38000)):
         restart_core(script)
         final_order_cases(script, work_dir, stamp)
+    restart_core(script)
+    final_reverse_merge_cases(script)
     script.end()
     return script
 
@@ -2659,6 +2661,54 @@ def final_merge_due_cases(script):
     script.wait_expect(30000)
     counters = script.counters()
     for name in ("cnt_final_lost", "cnt_final_incomplete", "cnt_drop"):
+        script.reg_read(counter_address(name), counters[name])
+
+
+# cycles from the end of the reverse partial of block A to its FINAL_WAIT
+REVERSE_DUE_OFFSETS = [1, 2, 3, 4, 6, 8, 10, 12]
+
+
+def final_reverse_merge_cases(script):
+    """A reverse partial that fills the mask ends just before FINAL_WAIT, in the direction without the final."""
+    final_wait = rm.RING_SETTINGS["final_wait"]
+    local_wait = rm.RING_SETTINGS["local_wait"]
+    config = head_config(watchdog=300, local_wait=local_wait, final_wait=final_wait)
+    script.mark("final reverse merge: head node 7")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    own = 7
+    tries = []
+    base = 200
+    for number, offset in enumerate(REVERSE_DUE_OFFSETS):
+        carrier = (5 + 3 * number) % rm.CARRIERS
+        ts = 0x240000 + 0x200 * number
+        done = base + rm.BLOCK_WORDS
+
+        # A, and its carrier's next block 2150 cycles after A completed
+        script.dfe(carrier, ts, seed_of(38, carrier, ts, own), 16, base)
+        script.dfe(carrier, ts + 0x100, seed_of(38, carrier, ts + 0x100, own), 16, done + 2150)
+        script.free_order[(carrier, ts)] = f"try {number}"
+
+        # The reverse partial arrives on the east receive port, so its MERGE cannot send the final.
+        # Its last word reaches the combiner `offset` cycles before FINAL_WAIT expires, as the model
+        # counts it, well after the hold of FINAL_WAIT - LOCAL_WAIT has ended.
+        due = (done + final_wait) * rm.CORE_NS + DFE_LATENCY_NS
+        header = int((due - RX_LATENCY_NS - 32 * RX_WORD_NS) / rm.CORE_NS) - offset
+        assert header > done + final_wait - local_wait
+        sent = script.rx(EAST_PORT, carrier, ts, 0x7F, seed_of(38, carrier, ts, 0), 12, header)
+        assert sent == header
+        tries.append((number, offset, base))
+        base += 2700
+    script.run_model(base + 5000)
+    script.flush_expect()
+
+    for number, offset, begin in tries:
+        script.wait_until(begin)
+        script.mark(f"try {number}: reverse partial ends {-offset:+d}")
+    script.wait_expect(30000)
+    counters = script.counters()
+    for name in ("cnt_final_lost", "cnt_final_incomplete", "cnt_drop", "cnt_overlap"):
         script.reg_read(counter_address(name), counters[name])
 
 
