@@ -1378,6 +1378,8 @@ def run_finals():
     for work_dir, stamp in ((rm.EAST, 0x30000), (rm.WEST, 0x38000)):
         restart_core(script)
         final_order_cases(script, work_dir, stamp)
+    restart_core(script)
+    final_reverse_merge_cases(script)
     script.end()
     return script
 
@@ -1648,6 +1650,8 @@ def run_replay_pair():
     final_due_cases(script)
     restart_core(script)
     final_scan_cases(script)
+    restart_core(script)
+    final_merge_due_cases(script)
     script.end()
     return script
 
@@ -2593,6 +2597,120 @@ def final_due_cases(script):
     counters = script.counters()
     for name in ("cnt_final_incomplete", "cnt_drop", "cnt_final_lost", "cnt_overlap"):
         script.reg_read(counter_address(name), counters[name])
+
+# cycles from the end of the full partial of block A to its FINAL_WAIT
+MERGE_DUE_OFFSETS = [1, 2, 3, 4, 6, 8, 10, 12]
+
+# cycles from a block's completion to its full partial at the head, at live rate
+PARTIAL_LEAD = 800
+
+
+def final_merge_due_cases(script):
+    """The full partial of a block ends just before its FINAL_WAIT, among live finals."""
+    final_wait = rm.RING_SETTINGS["final_wait"]
+    config = head_config(watchdog=300, local_wait=rm.RING_SETTINGS["local_wait"], final_wait=final_wait)
+    script.mark("final merge due: head node 7")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    own = 7
+    blocks = []
+    partials = []
+    tries = []
+    base = 200
+    for number, offset in enumerate(MERGE_DUE_OFFSETS):
+        alone = (2 - number) % rm.CARRIERS
+        ts = 0x200000 + 0x200 * number
+        done = base + rm.BLOCK_WORDS
+
+        # the next block of A starts 2150 cycles after A completed, as at live rate
+        blocks.append((base, alone, ts))
+        blocks.append((done + 2150, alone, ts + 0x100))
+        script.free_order[(alone, ts)] = f"try {number}"
+
+        # The last word of A's partial reaches the combiner `offset` cycles before FINAL_WAIT
+        # expires. Both times are taken as the model sees them, DFE and receive latency included.
+        due = (done + final_wait) * rm.CORE_NS + DFE_LATENCY_NS
+        header = int((due - RX_LATENCY_NS - 32 * RX_WORD_NS) / rm.CORE_NS) - offset
+        partials.append((header, alone, ts, True))
+
+        # Surround it with live blocks whose full partials merge as finals on the same port.
+        # A partial that would overlap A's on the receive port goes after it.
+        for order in range(5, 13):
+            carrier = (alone + order) % rm.CARRIERS
+            begin = base + order * LIVE_SPACING
+            blocks.append((begin, carrier, ts))
+            script.free_order[(carrier, ts)] = f"try {number}"
+            arrival = begin + rm.BLOCK_WORDS + PARTIAL_LEAD
+            if arrival < header < arrival + 96:
+                arrival = header
+            partials.append((arrival, carrier, ts, False))
+        tries.append((number, offset, base))
+        base += 2700
+    for begin, carrier, ts in sorted(blocks):
+        script.dfe(carrier, ts, seed_of(37, carrier, ts, own), 16, begin)
+    for begin, carrier, ts, late in sorted(partials, key=lambda item: (item[0], not item[3])):
+        sent = script.rx(WEST_PORT, carrier, ts, 0x7F, seed_of(37, carrier, ts, 6), 12, begin)
+        assert sent == begin or not late
+    script.run_model(base + 5000)
+    script.flush_expect()
+
+    for number, offset, begin in tries:
+        script.wait_until(begin)
+        script.mark(f"try {number}: A ends {-offset:+d}")
+    script.wait_expect(30000)
+    counters = script.counters()
+    for name in ("cnt_final_lost", "cnt_final_incomplete", "cnt_drop"):
+        script.reg_read(counter_address(name), counters[name])
+
+
+# cycles from the end of the reverse partial of block A to its FINAL_WAIT
+REVERSE_DUE_OFFSETS = [1, 2, 3, 4, 6, 8, 10, 12]
+
+
+def final_reverse_merge_cases(script):
+    """A reverse partial that fills the mask ends just before FINAL_WAIT, in the direction without the final."""
+    final_wait = rm.RING_SETTINGS["final_wait"]
+    local_wait = rm.RING_SETTINGS["local_wait"]
+    config = head_config(watchdog=300, local_wait=local_wait, final_wait=final_wait)
+    script.mark("final reverse merge: head node 7")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    own = 7
+    tries = []
+    base = 200
+    for number, offset in enumerate(REVERSE_DUE_OFFSETS):
+        carrier = (5 + 3 * number) % rm.CARRIERS
+        ts = 0x240000 + 0x200 * number
+        done = base + rm.BLOCK_WORDS
+
+        # A, and its carrier's next block 2150 cycles after A completed
+        script.dfe(carrier, ts, seed_of(38, carrier, ts, own), 16, base)
+        script.dfe(carrier, ts + 0x100, seed_of(38, carrier, ts + 0x100, own), 16, done + 2150)
+        script.free_order[(carrier, ts)] = f"try {number}"
+
+        # The reverse partial arrives on the east receive port, so its MERGE cannot send the final.
+        # Its last word reaches the combiner `offset` cycles before FINAL_WAIT expires, as the model
+        # counts it, well after the hold of FINAL_WAIT - LOCAL_WAIT has ended.
+        due = (done + final_wait) * rm.CORE_NS + DFE_LATENCY_NS
+        header = int((due - RX_LATENCY_NS - 32 * RX_WORD_NS) / rm.CORE_NS) - offset
+        assert header > done + final_wait - local_wait
+        sent = script.rx(EAST_PORT, carrier, ts, 0x7F, seed_of(38, carrier, ts, 0), 12, header)
+        assert sent == header
+        tries.append((number, offset, base))
+        base += 2700
+    script.run_model(base + 5000)
+    script.flush_expect()
+
+    for number, offset, begin in tries:
+        script.wait_until(begin)
+        script.mark(f"try {number}: reverse partial ends {-offset:+d}")
+    script.wait_expect(30000)
+    counters = script.counters()
+    for name in ("cnt_final_lost", "cnt_final_incomplete", "cnt_drop", "cnt_overlap"):
+        script.reg_read(counter_address(name), counters[name])
+
 
 def counters_same_stamp(script):
     """A block closed because a partial of its own timestamp left as the final counts as lost."""
