@@ -561,11 +561,15 @@ and by the member before it. Where both partials carry the first node's bit, the
 head merges one and drops the other (``cnt_overlap``). The block then leaves
 the head after FINAL_WAIT as an incomplete final with the head's bit and the
 bits of one side of the link, which the partner receives like a block outside
-coverage, and is counted in ``cnt_final_incomplete``. No block is combined
-twice and none goes missing. In the ring of eight RTL nodes at 20 ns per crossing,
-43 of 144 repairs lost exactly one block each, every one as an incomplete
-final, with no missing block and no wrong sum (*Ring of eight RTL nodes*,
-Repairs).
+coverage, and is counted in ``cnt_final_incomplete``. The two nodes beside the
+link also see the clear at different times. After a cut of the fibre toward the
+head, the member after the link sees it first, so a block that completes
+between the two clears is first at neither node and only its reverse partial
+reaches the head. It leaves the same way, without an overlap. No block is
+combined twice and none goes missing. In the ring of eight RTL nodes at 20 ns
+per crossing, 43 of 144 repairs lost exactly one block each, every one as an
+incomplete final, with no missing block and no wrong sum (*Ring of eight RTL
+nodes*, Repairs and The held final).
 
 Changes from the architecture plan
 ..................................

@@ -253,9 +253,9 @@ These figures come from the hop run (``+latency=20 +carriers=1 +spread=0
 +periods=3``) with ``+trace=3``. They
 were left in the model, because the loss on link 5 does not depend on them.
 
-Not run: the back-to-back half of the model's sweep with 10 carriers, the ring
-with 16 carriers on links other than 5, and the ring's sweep of links 2 to 4
-and 7 on bae71a1.
+Not run: the back-to-back half of the model's sweep with 10 carriers, and the
+ring with 16 carriers on links other than 5. The ring's sweep of every link on
+bae71a1 is in *Runs on 4b8b120* and gives the same rows.
 
 Failures and their causes
 -------------------------
@@ -400,12 +400,14 @@ Link    Mask    Repairs losing    East    West    Both
 On links 1 to 4 the head counts one ``cnt_overlap`` for each block lost at a
 repair and none in the other runs, which fits the double send described
 above. On link 0 it counts none, so the other partial of those blocks did
-not reach the head as an overlap. That case was not traced.
+not reach the head as an overlap. The cause is traced in *The held final*
+below.
 
 The five breaks that lose blocks are all on link 6, as on 8536979. One of
 them, a cut of both fibres at 11511 ns made 2.5 us after a repair, leaves a
 block with no final (``cnt_final_lost`` 1 at the head), although the sweep
-covers a cut of both fibres of link 6 up to 20 ns. It was not traced::
+covers a cut of both fibres of link 6 up to 20 ns. It is traced in *The held
+final* below::
 
    repair_link1w_d0: repair at 7474 ns: carrier 9 ts 00010300 incomplete mask fc
    repair_link6b_d1: cut at 11511 ns: carrier 2 ts 00010500 incomplete mask 80; carrier 3 ts 00010500 missing
@@ -607,3 +609,116 @@ Not run or not checked on this branch
   one AND term.
 * The sweep from 36 to 60 ns was not repeated on e469a7f.
 * No gate-level netlist was simulated.
+
+The held final
+--------------
+
+Three cases were still open on 394d622. Each was traced with ``+trace=3``
+and a probe of the head's aligner on bae71a1, whose RTL behaves as that of
+394d622 (its only RTL change is a restructure proved equivalent with
+``scripts/equiv_rev.sh``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 62
+
+   * - Case
+     - Rule
+     - Cause
+   * - Link 6, eastbound at 28 ns: carrier 7 ts 00010100 with no final.
+       Link 6, both fibres cut at 11511 ns, 2.5 us after a repair: carrier 3
+       ts 00010500 with no final
+     - A final waits for at most the stream in progress
+     - The replayed partial of the block (mask 7f) reaches the head on its
+       east port and merges in the other direction, which cannot send the
+       final. Its MERGE is claimed 6 to 8 cycles before FINAL_WAIT expires,
+       after the final port's aligner has loaded the final early. The final
+       request met the MERGE (``req_blocked``) and was dropped, and the slot
+       scan found it again only once the MERGE had written back and settled:
+       MERGE 67 to 69 cycles, write-back 1, settle 7, scan 14, issue 1, about
+       90 cycles after the expiry. The next block had rewritten the slot 1 to
+       3 cycles earlier, so the combiner killed the final
+       (``cnt_final_lost``). The repair run's cut is not made at a sum packet:
+       the westbound fibre goes 42 ns before the eastbound one.
+   * - Link 0 repairs: one block with mask 81 and no ``cnt_overlap``
+     - A repair may leave one block incomplete
+     - After an eastbound cut, node 1 sees the clear about 45 ns before
+       node 0, which was first. A block that completes between the two (in
+       the traced run 76 ns before node 0's clear) is first at neither node:
+       node 0 is turned and sends it only west as LOCAL (mask 01), and node
+       1, already a member, waits for a working partial that never comes.
+       Only the reverse partial reaches the head, and the block leaves after
+       FINAL_WAIT with mask 81. Nothing overlaps, so no overlap is counted.
+       With a westbound cut the order of the clears is reversed, and no
+       westbound repair of link 0 lost a block.
+
+The first case breaks the start rule, and the aligner now keeps a blocked
+final request loaded (1840c92). While a MERGE of its slot runs in either
+direction the request takes the slot's mask every cycle, and it starts once
+the MERGE has settled. In the ring run of link 6 at 28 ns the final of
+carrier 7 now starts 82 cycles after the MERGE's issue and 11 cycles before
+the slot is rewritten::
+
+   5049.3 ns node 7 aligner W: MERGE carrier 7 ts 00010100 mask 7f final 0
+   5126.5 ns node 7 aligner E: LOCAL carrier 7 ts 00010100 mask ff final 1
+   5202.4 ns node 7 east tx: carrier 7 ts 00010100 mask ff final 1
+
+The specification's bound on FINAL_WAIT now counts that MERGE (at most 2065
+cycles, and 2060 is used). The link 0 case is allowed, and the specification
+now also names it.
+
+Two bench parts were written from the start rule before the mend. On bae71a1
+``final_reverse_merge_cases`` (run ``finals``) fails: a reverse partial of
+block A with mask 7f ends 1 to 12 cycles before A's FINAL_WAIT, and the next
+block of A's carrier starts 2150 cycles after A completed. Offsets of 1 to 3
+cycles fail when run alone, 4 cycles and more pass. ``final_merge_due_cases``
+(run ``replay_pair``) sends the same partial on the west port, whose MERGE
+sends the final itself, and passes before and after the mend::
+
+   finals  BENCH FAIL at 103333.8 ns: east tx: packet ptype 1 final 1 rfail 0 carrier 5 mask 80
+           length 32 ts 00240100 check 75 arrived before expected packet 378 (ptype 1 final 1
+           rfail 0 carrier 5 mask ff length 32 ts 00240000 check 0b)
+
+Runs on 4b8b120
+...............
+
+The sweep of every link on bae71a1 (``scripts/ring_runs.py sweep --workers 4
+--fibres e,b``, 288 runs in 27 min) gives the coverage below. It is the same
+as that of e469a7f on links 0, 1 and 6, and it sweeps links 2 to 5 and 7 on
+the current RTL for the first time. Link 6 was swept again on 4b8b120
+(``--links 6``) after the mend. It loses as many blocks as before, all of
+them as incomplete finals, and no block is missing at any latency, where
+bae71a1 lost one final with the eastbound fibre at 28 ns and one with both
+fibres at 30 ns.
+
+======================  ===========  ======  ======  ======  ======  ======  ======  ======  ======
+RTL                     Cut          Link 0  Link 1  Link 2  Link 3  Link 4  Link 5  Link 6  Link 7
+======================  ===========  ======  ======  ======  ======  ======  ======  ======  ======
+bae71a1                 eastbound    32      32      32      32      32      32      16      32
+bae71a1                 both         32      32      32      32      32      32      20      32
+4b8b120                 eastbound                                                    16
+4b8b120                 both                                                         20
+======================  ===========  ======  ======  ======  ======  ======  ======  ======  ======
+
+The repair sweep on 4b8b120 (``scripts/ring_runs.py repair --workers 4``)
+loses one block at 43 of 144 repairs, as on 394d622, every one an
+incomplete final. The five breaks that lose blocks are on link 6, and none
+of them now leaves a block without a final. In the run traced above,
+carrier 3 is complete and carrier 2 arrives with mask 80, a partial that
+reaches the head after FINAL_WAIT. The 72 runs give 48 incomplete finals,
+no missing block, no wrong sum and no repeat that differs. ``make ring`` on
+4b8b120 fails 2 of 7 runs as before (link 6 eastbound at 26.7 ns, 5
+finals with mask 80, and the repair of link 5, one final with mask c0).
+
+Link 6 stays covered to 16 ns (eastbound) and 20 ns (both fibres), short of
+the 26.7 ns that the integration notes ask. Three changes were made against
+it: the replay windows and the budget brought to the measured hop, the
+head's table and FINAL_WAIT mends, and the held final request. None of them
+moves the edge, because it is set by the path of node 6's replayed partials,
+seven crossings and six hops of 110 ns, against FINAL_WAIT. With 16
+carriers the head also loses blocks on link 5 at every latency tried (see
+*Reference model and ring on link 5*).
+
+Not run: westbound cuts alone on 4b8b120, the sweep of links other than 6
+after the mend, 16 carriers on links other than 5, and a gate-level netlist
+in the ring.
