@@ -37,3 +37,5 @@ eco14,release_1_4.rst,route,,,,,,,,,,,2,make eco-layout at 330649e on a copy of 
 rel15a,repaired_layout.rst,final,142534,21853,19640.4,280.6 x 216.0,56.5,+5.7,0.0,+1.0,,0,0,make signoff from a clean clone of 8536979 (repaired RTL and shift constraints with scan_en free) with an empty build folder; final database at 13:19 UTC after 2:29; router 64.5 min at 35.19 GB; ECO stage 65 swaps; its own sign-off stopped by hand because the commit's planted fault of the backlog fix no longer failed the bench
 rel15s,repaired_layout.rst,signoff,142534,21853,19640.4,280.6 x 216.0,56.5,+5.7,0.0,-41.8,,0,0,make signoff from a clean clone of 3f3e601 on rel15a's build folder (every stage up to date); SIGNOFF FAIL with 27 passed: shift hold -41.8 ps at SS on scan_en into SE pins and the shift mode's reset crossings unlisted; func hold +28.3/+11.9/+1.0 ps at SS/TT/FF; IR 1.82%; clock report within 350 ps and 80 ps at SS and FF; scan shift and hand-off passed
 rel15t,repaired_layout.rst,signoff,142534,21853,19640.4,280.6 x 216.0,56.5,,,,,,,signoff run --only crossings slack sdc constrained exceptions from a clean clone of d71aa2b on rel15a's databases: crossings 13 of 13, slack 42 of 42, exceptions 3 of 3, constrained 19 of 19 and sdc 24 of 24 with the scan flops' SE pins held at 1 and the shift reset crossings listed
+rel16a,layout_4b8b120.rst,placement,134859,,,280.6 x 216.0,,-42.8,-1324.7,-8.7,,not run,not run,make signoff from a clean clone of 394d622 with an empty build folder; SS placed with ideal clocks; worst paths from the aligners' wait search ahead of the 16-way slot lookups into e1_*; stopped during clock-tree synthesis
+rel17a,layout_4b8b120.rst,cts,138392,,,280.6 x 216.0,,-65.5,-6114.6,-8.7,,not run,not run,make signoff from a clean clone of bae71a1 (slot lookups in parallel) with an empty build folder; placed -65.5 ps from u_align_w.run_index into cmd_ts and u_comb_e.rem_count into the history banks; clock-tree stage's repair from -93.7 ps to +0.057 ps; stopped during hold repair for the build of 4b8b120
