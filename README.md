@@ -73,10 +73,28 @@ are in runs/release_1_0.rst.
 | Coverage | 90% of lines and branches | 98.0% of lines, 97.4% of branches | `signoff` coverage |
 | Mutants | 85% over all modules, 70% in control | 27 of 30 (90%), 20 of 20 (100%); the three survivors are shown equivalent by proofs (runs/mutants_1_2.rst) and stay counted | `signoff` mutants, `make mutant-proofs` |
 | Planted faults | each caught | replay_load_stale (the M4 fix removed) caught by the bench | `signoff` faults |
-| Ring-latency coverage | every single break in a ring of eight | missed: on a ring of eight RTL nodes at cf02000, link 6 covered to 16 ns per crossing (eastbound) and 20 ns (both), links 0 and 1 to 32 ns; 10.7 ns by hand with the measured hop of 110 ns | `python3 scripts/ring_runs.py sweep` (run record *Ring of eight RTL nodes*) |
+| Ring-latency coverage | every single break in a ring of eight | missed: on a ring of eight RTL nodes with 10 carriers (bae71a1, link 6 again on 4b8b120), link 6 covered to 16 ns per crossing (eastbound) and 20 ns (both), every other link to 32 ns; with 16 carriers link 5 loses blocks at every latency tried; 10.7 ns by hand with the measured hop of 110 ns | `python3 scripts/ring_runs.py sweep` (run record *Ring of eight RTL nodes*) |
 | Protocol models | no error, each under five minutes | protocol.m 2,638,413 states in 162 s, history_pipeline.m 398,371 states in 50 s | `make model`, commit bdb2591 |
 
 ## What is closed and what is open
+
+Closed toward the layout of 4b8b120 (runs/ring_rtl.rst, *The held final*; runs/layout_4b8b120.rst):
+- A head final blocked by a MERGE of its slot in the other direction was dropped and found
+  again by the slot scan about 90 cycles after FINAL_WAIT, after the next block had rewritten
+  the slot, so the block had no final. It lost a block on link 6 at 28 and 30 ns and on a cut
+  of link 6 made 2.5 us after a repair. The bench part `final_reverse_merge_cases` (finals run)
+  fails on bae71a1 and passes since the request is kept and follows the slot's mask (1840c92);
+  the final then starts 82 cycles after the MERGE's issue, and the specification's bound on
+  FINAL_WAIT counts that MERGE (at most 2065 cycles, 2060 used). The repair sweep on 4b8b120
+  has no missing block.
+- The aligners' slot lookups run for the header and the waiting entry in parallel (bae71a1),
+  proved sequentially equivalent to 394d622 by `scripts/equiv_rev.sh` (3,985 cells), which
+  fails with a wrong lookup swapped in. It removed the placed setup misses into `e1_*`
+  (rel16a: -42.8 ps there).
+- On 4b8b120 (checks on cc1ad8e, the same RTL and bench): `make bench` 19 of 19, `make xcheck`,
+  `make mutant-proofs`, mutants 28 of 30 and 20 of 20, coverage 98.8% of lines and 98.1% of
+  branches, faults 2 of 2. CI (`bash .ci/run`, CI=true, empty HOME) on a clean clone of
+  4b8b120: 11 passed, 0 failed in 1780 s.
 
 Closed after release 1.3's layout, toward a layout of the repaired RTL (runs/protocol_repairs.rst):
 - Faults of the ring protocol, the ports and the counters, each with a bench case written
@@ -226,23 +244,26 @@ Open:
   +1.0 ps, its detailed-route step peaked at 35.19 GB, and three spare distances lie up to
   1.6 um beyond the 25 um reach (runs/repaired_layout.rst).
 - The ring-latency coverage of every single break in a ring of eight is missed on the ring of
-  RTL nodes. With the head's mends (cf02000: table entries freed in any order, the newest held
-  partial released while at most one entry is free, and no MERGE started ahead of a final past
-  FINAL_WAIT), cuts of links 0 and 1 are covered to 32 ns per crossing, the top of the sweep;
-  before them link 0 lost one block at every latency. A cut of link 6 is covered only to 16 ns
-  (eastbound fibre) and 20 ns (both): node 6's replayed partials reach the head after
-  FINAL_WAIT. With the measured hop of 110 ns the hand derivation covers 10.7 ns. On link 6 at
-  28 and 30 ns one block still gets no final, since a MERGE that started just before FINAL_WAIT
-  delays the final past the next block. `make ring` fails 2 of its 7 runs (link 6 at 26.7 ns and
-  a repair of link 5). Links 2 to 5 and 7 were not swept again on cf02000 (runs/ring_rtl.rst).
-- A repair of a link loses one block in 43 of 144 repairs at 20 ns on 394d622, each as an
-  incomplete final with no block missing or combined twice, and the specification now says so
-  (*First, turned and reverse nodes*). A cut of both fibres of link 6 made 2.5 us after a repair
-  left one block with no final, and the repair losses on link 0 show no overlap count; neither
-  was traced (runs/ring_rtl.rst).
-- The reference model with a hop of 110 ns loses finals on link 5 at every latency, where the
-  ring of RTL nodes covers link 5 to 32 ns; only its hop was brought to the RTL. In three
-  directed runs the model still replays a slot that the RTL sees rewritten at the break.
+  RTL nodes (runs/ring_rtl.rst). With 10 carriers, the sweep of bae71a1 covers links 0 to 5 and
+  7 to 32 ns per crossing, the top of the sweep, and link 6 only to 16 ns (eastbound fibre) and
+  20 ns (both), as on 4b8b120 after the held final: node 6's replayed partials reach the head
+  after FINAL_WAIT. Three changes were made against it (replay windows and budget at the
+  measured hop of 110 ns, the head's table and FINAL_WAIT mends, the held final request), and
+  none moves the edge, which the path of seven crossings and six hops of 110 ns sets. With the
+  measured hop the hand derivation covers 10.7 ns. With 16 carriers, the specification's live
+  case, the head loses blocks on a cut of link 5 at every latency tried (12 to 32 ns): its east
+  combiner needs a MERGE and a separate final per block, about 141 ns against a slot of
+  130.2 ns, and its align table overflows. `make ring` fails 2 of its 7 runs (link 6 at
+  26.7 ns, and a repair of link 5 with one incomplete final).
+- A repair of a link loses one block in 43 of 144 repairs at 20 ns on 4b8b120, each as an
+  incomplete final with no block missing or combined twice, and the specification says so
+  (*First, turned and reverse nodes*), with the link 0 case in which the block is first at
+  neither node beside the link.
+- The reference model agrees with the ring of RTL nodes on links 0 to 5 when it runs the
+  ring's 10 carriers (`--carriers 10`), but covers less on link 6 with both fibres (12 ns
+  against 20 ns) and on link 7 (28 ns and 15 ns against 32 ns); those were not traced. Its
+  first node and its head are 17 to 19 ns faster than the RTL's. In three directed runs the
+  model still replays a slot that the RTL sees rewritten at the break.
 - No bench case reaches replay_seq's load check of an unsent replay any more, since live
   requests now wait for the replay, so its removal is no longer a caught fault; whether the
   check can still act was not shown.
@@ -270,10 +291,9 @@ Open:
   only the marker's cause was to change it. Static IR drop rose to 2.54% on VDD and 2.82% on
   VSS (rel12a), from 2.13% and 2.41%, which leaves 0.18% to the 3% limit on VSS; the two grid
   changes were not measured apart.
-- Case R1 of doc/design_review.rst is open in part. On a ring of eight RTL nodes a break
-  on link 0 loses one block at every latency from 16 ns, because the head's reverse align
-  bank overflows, and a cut of link 6 is covered only to 16 ns (run record *Ring of eight
-  RTL nodes*).
+- Case R1 of doc/design_review.rst is open in part: on the ring of eight RTL nodes a cut of
+  link 6 is covered only to 16 ns, and with 16 carriers a cut of link 5 loses blocks (run
+  record *Ring of eight RTL nodes*).
 - Size: 130,903 cells after synthesis against about 50,000 planned; doc/plan.rst gives the
   split by unit and why `LANES` stays 4.
 - The margins are thin: setup +8.6 ps at SS, hold +5.6 ps at FF, and the ungated tree's
