@@ -58,7 +58,14 @@ Held register frame glued to the response  ``reg_held_cases``        3c0a4f0    
                                            (ports)
 Register answer lost in a core reset       ``reg_reset_cases``       a187d5b     f3c2084
                                            (ports)
+Head final dropped behind a MERGE of its   ``final_reverse_merge_    62644ac     1840c92
+slot in the other direction (found on the  cases`` (finals)
+ring of RTL nodes)
 =========================================  ========================  ==========  ========
+
+The last row was found after the others, on the ring of RTL nodes, and its case was recorded
+failing on bae71a1, whose RTL behaves as that of cf02000 (runs/ring_rtl.rst, *The held
+final*). scripts/repair_parts.py was not run for it.
 
 The bench of 36ba3fa on the RTL of 3cb6252
 ------------------------------------------
