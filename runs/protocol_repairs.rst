@@ -12,56 +12,56 @@ runs/shift_constraints.rst and the ring of eight RTL nodes in runs/ring_rtl.rst.
 Faults, cases and fixes
 -----------------------
 
-=========================================  ========================  ==========  ========
-Fault                                      Bench part (run)          Case        Fix
-=========================================  ========================  ==========  ========
-First node serves live blocks in carrier   ``live_bursts`` (first),  ff02c03     42443ab
+=========================================  =============================  ==========  ========
+Fault                                      Bench part (run)               Case        Fix
+=========================================  =============================  ==========  ========
+First node serves live blocks in carrier   ``live_bursts`` (first),       ff02c03     42443ab
 order, and loses an older pending block    ``live_turn`` (replay),
                                            ``live_backlog`` (break)
-Head's FINAL_WAIT final starved by         ``final_starved_cases``   fa2b6d4     7bb5587
+Head's FINAL_WAIT final starved by         ``final_starved_cases``        fa2b6d4     7bb5587
 merges; a killed final recorded as left    (replay_pair)
-Final lost at a change of the final port   ``final_port_cases``      47ca43a     4e9bfd2
+Final lost at a change of the final port   ``final_port_cases``           47ca43a     4e9bfd2
                                            (head)
-Final sent twice at a change of the final  ``final_port_cases``      never seen  7bb5587
-port                                       (head)                    at the
-                                                                     ports
-Head slower than one block per 130.2 ns    ``head_rate_cases``       a8809f5     276c13e
+Final sent twice at a change of the final  ``final_port_cases``           never seen  7bb5587
+port                                       (head)                         at the
+                                                                          ports
+Head slower than one block per 130.2 ns    ``head_rate_cases``            a8809f5     276c13e
                                            (gated)
-Held reverse partial blocks the partials   ``held_reverse_cases``,   77e2d1d,    b26e888
-behind it                                  ``held_plain_cases``      e7ffee3
+Held reverse partial blocks the partials   ``held_reverse_cases``,        77e2d1d,    b26e888
+behind it                                  ``held_plain_cases``           e7ffee3
                                            (gated)
-Head counters (``cnt_final_lost``,         ``head_counters_cases``   5290abf     7bb5587,
-``cnt_drop``)                              (first)                               a7c944c,
-                                                                                 75d3363
-Bad end in the issue cycle stops a         ``bad_end_cases``         ac370f1     ec6728c
+Head counters (``cnt_final_lost``,         ``head_counters_cases``        5290abf     7bb5587,
+``cnt_drop``)                              (first)                                    a7c944c,
+                                                                                      75d3363
+Bad end in the issue cycle stops a         ``bad_end_cases``              ac370f1     ec6728c
 direction                                  (resets)
-Break with a packet in progress hangs the  ``cut_break_cases``       3c8f078     004be72
+Break with a packet in progress hangs the  ``cut_break_cases``            3c8f078     004be72
 node                                       (replay)
-Enable toggled in service trips the table  ``enable_toggle_cases``   eece7cd     f890617
+Enable toggled in service trips the table  ``enable_toggle_cases``        eece7cd     f890617
                                            (gated)
-Align slots held LOCAL_WAIT plus 73        ``align_hold_cases``      8cb5f0c     940af57
+Align slots held LOCAL_WAIT plus 73        ``align_hold_cases``           8cb5f0c     940af57
 cycles                                     (gated)
-First node drops finals                    ``first_finals_part``     1a8c288     b05654d
+First node drops finals                    ``first_finals_part``          1a8c288     b05654d
                                            (first)
-Stream counters (``cnt_late_local``,       ``late_count_cases``      0755182,    45b9a18
-``cnt_missing_local``, ``cnt_drop``,       (races),                  c60f318,
-``cnt_replay``)                            ``turn_drop_cases``,      c0f8ce0,
-                                           ``replay_count_cases``    d57c277
+Stream counters (``cnt_late_local``,       ``late_count_cases``           0755182,    45b9a18
+``cnt_missing_local``, ``cnt_drop``,       (races),                       c60f318,
+``cnt_replay``)                            ``turn_drop_cases``,           c0f8ce0,
+                                           ``replay_count_cases``         d57c277
                                            (replay)
-Turn on a slot rewritten in the turn       ``turn_rewrite_cases``    29a5479     142379f
+Turn on a slot rewritten in the turn       ``turn_rewrite_cases``         29a5479     142379f
 cycle                                      (gated)
-Backlog block sent twice (late live        ``backlog_late_cases``    be79193     42443ab
+Backlog block sent twice (late live        ``backlog_late_cases``         be79193     42443ab
 request, busy combiner)                    (replay_pair)
-Idle packet spacing                        ``idle_hold_cases``       f92d205     8abaee2
+Idle packet spacing                        ``idle_hold_cases``            f92d205     8abaee2
                                            (ports)
-Held register frame glued to the response  ``reg_held_cases``        3c0a4f0     4fa7506
+Held register frame glued to the response  ``reg_held_cases``             3c0a4f0     4fa7506
                                            (ports)
-Register answer lost in a core reset       ``reg_reset_cases``       a187d5b     f3c2084
+Register answer lost in a core reset       ``reg_reset_cases``            a187d5b     f3c2084
                                            (ports)
-Head final dropped behind a MERGE of its   ``final_reverse_merge_    62644ac     1840c92
-slot in the other direction (found on the  cases`` (finals)
+Head final dropped behind a MERGE of its   ``final_reverse_merge_cases``  62644ac     1840c92
+slot in the other direction (found on the  (finals)
 ring of RTL nodes)
-=========================================  ========================  ==========  ========
+=========================================  =============================  ==========  ========
 
 The last row was found after the others, on the ring of RTL nodes, and its case was recorded
 failing on bae71a1, whose RTL behaves as that of cf02000 (runs/ring_rtl.rst, *The held
