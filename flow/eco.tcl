@@ -109,6 +109,46 @@ foreach inst_name [lsort -unique $candidates] {
 }
 puts "ECO: $swapped drivers of nets within 10% of the slew limit swapped to SLVT"
 
+# Clock drivers are left alone above, so a leaf buffer's input over the
+# Liberty slew limit is mended by load: every leaf buffer of its clock goes
+# from SLVT to LVT, whose input has 3.5% less capacitance, and the clock's
+# branches move together, so its skew stays. In rel18a one BUFx12f of
+# west_rx_clk drove 14 leaf buffers over about 100 um, and two of them read
+# 321.3 ps at SS against 320 ps; with the 46 leaves of west_rx_clk in LVT
+# they read 311.8 ps, the clock's latency rose by 14 ps and its worst hold
+# went from 7.9 ps to 6.7 ps.
+set_max_transition 1000000 [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set report [sta::redirect_string_end]
+set_max_transition 288 [current_design]
+set slow_clocks {}
+foreach line [split $report "\n"] {
+  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+  if {![regexp {^clkbuf_leaf_[0-9]+_(\S+)/A$} $name -> clock]} continue
+  lappend slow_clocks $clock
+}
+set leaf_swaps 0
+foreach clock [lsort -unique $slow_clocks] {
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {[string match "clkbuf_leaf_*_$clock" [$inst getName]]} {
+      lappend leaves [$inst getName]
+    }
+  }
+  foreach inst_name [lsort $leaves] {
+    set inst [$block findInst $inst_name]
+    set name [[$inst getMaster] getName]
+    if {![regsub {_ASAP7_75t_SL$} $name {_ASAP7_75t_L} lower]} continue
+    set master [$db findMaster $lower]
+    if {$master != "NULL"} {
+      $inst swapMaster $master
+      incr leaf_swaps
+    }
+  }
+}
+puts "ECO: $leaf_swaps leaf buffers of clocks over the slew limit ([lsort -unique $slow_clocks]) swapped to LVT"
+
 # Repair setup by threshold-voltage swaps alone: every cell on a path that
 # misses by less than the margin goes to SLVT, for up to five passes. The
 # flow's repair_timing crashed here in the global router's callback of
