@@ -39,3 +39,5 @@ rel15s,repaired_layout.rst,signoff,142534,21853,19640.4,280.6 x 216.0,56.5,+5.7,
 rel15t,repaired_layout.rst,signoff,142534,21853,19640.4,280.6 x 216.0,56.5,,,,,,,signoff run --only crossings slack sdc constrained exceptions from a clean clone of d71aa2b on rel15a's databases: crossings 13 of 13, slack 42 of 42, exceptions 3 of 3, constrained 19 of 19 and sdc 24 of 24 with the scan flops' SE pins held at 1 and the shift reset crossings listed
 rel16a,layout_4b8b120.rst,placement,134859,,,280.6 x 216.0,,-42.8,-1324.7,-8.7,,not run,not run,make signoff from a clean clone of 394d622 with an empty build folder; SS placed with ideal clocks; worst paths from the aligners' wait search ahead of the 16-way slot lookups into e1_*; stopped during clock-tree synthesis
 rel17a,layout_4b8b120.rst,cts,138392,,,280.6 x 216.0,,-65.5,-6114.6,-8.7,,not run,not run,make signoff from a clean clone of bae71a1 (slot lookups in parallel) with an empty build folder; placed -65.5 ps from u_align_w.run_index into cmd_ts and u_comb_e.rem_count into the history banks; clock-tree stage's repair from -93.7 ps to +0.057 ps; stopped during hold repair for the build of 4b8b120
+rel18a,layout_4b8b120.rst,route,138626,,,280.6 x 216.0,,+0.107,0.0,,,0,0,make signoff from a clean clone of 4b8b120 with an empty build folder (16:30 UTC); placed -39.4 ps; clock-tree repair -86.1 to +0.036 ps; global route 0 overflow +0.107 ps; router 59.0 min 0 violations peak 36.15 GB; stopped in the ECO stage on two west_rx_clk leaf inputs at 321.34 ps against 320 ps at SS
+rel18s,layout_4b8b120.rst,signoff,147253,22077,20183.8,280.6 x 216.0,57.4,+7.4,0.0,+1.2,,0,0,make signoff from a clean clone of c508f90 on rel18a's build folder (ECO stage swaps west_rx_clk's 46 leaf buffers to LVT); SIGNOFF FAIL with 28 passed: clock slew 62.2 ps at TT against 60 ps on 12 sinks of clknet_leaf_11_ring_tx_clk; setup +7.4/+140.6/+177.9 ps and hold +15.2/+9.4/+1.2 ps at SS/TT/FF; IR 1.81%; power 113.7 mW; clock report within 350/80 ps at SS (337.5/75.4) and FF (247.2/65.0)
