@@ -33,10 +33,16 @@ the RTL, and the RTL of main has since been repaired for faults of the ring prot
 and the shift constraints found at the ports (runs/protocol_repairs.rst). A layout of that RTL as of 8536979 (run rel15a, a clean build from an empty folder) closed
 setup and hold in the functional mode, but its sign-off (run rel15s, runs/repaired_layout.rst)
 failed on shift hold and on the shift mode's reset crossings, both from the new shift
-constraints, which are mended since. The head's mends for two losses found on a ring of RTL nodes
-(cf02000) came after that layout, so the RTL of main is not laid out. The
-figures in the table below are still those of release 1.2, and what the later commits have
-measured is listed under *What is closed and what is open*, with the run that measured it.
+constraints, which are mended since. The RTL of main (4b8b120: the head's mends, the held final
+request and the aligners' parallel slot lookups) was built from an empty folder in run rel18a,
+whose ECO stage stopped on two clock pins over the slew limit. With the ECO stage mended
+(c508f90), `make signoff` from a clean clone on rel18a's databases (run rel18s,
+runs/layout_4b8b120.rst) ended SIGNOFF FAIL with 28 checks passed: the clock slew at TT is
+62.2 ps against 60 ps on one leaf net of ring_tx_clk. Its clock report met 350 ps and 80 ps at
+SS and FF. The RTL of main is therefore laid out but not signed off, the figures in the table
+below are still those of release 1.2, and what the later commits have measured is listed under
+*What is closed and what is open*, with the run that measured it. The commits after c508f90
+change README.md, runs/ and doc/ only.
 
 eco/ holds the metal-only ECO of release 1.4 on release 1.3's final database. The layout of the
 repaired RTL does not need it, so it is outside the build and CI. It runs at commit d9f189a, where
@@ -237,12 +243,17 @@ Closed in earlier releases (runs/release_1_1.rst, runs/release_1_0.rst):
 - Releases are listed by commit in doc/releases.rst, since tags may not reach a copy.
 
 Open:
-- The repaired RTL is not signed off. rel15a (RTL of 8536979) ended SIGNOFF FAIL on shift hold
-  (-41.8 ps, `scan_en` into SE pins) and unlisted reset crossings in the shift mode; with the
-  mended constraints and crossing list (d71aa2b) both checks passed on the same databases, with
-  exceptions, constrained and sdc (run rel15t), but no layout of d71aa2b or later has been built. Its functional hold at FF is
-  +1.0 ps, its detailed-route step peaked at 35.19 GB, and three spare distances lie up to
-  1.6 um beyond the 25 um reach (runs/repaired_layout.rst).
+- The RTL of main is not signed off (runs/layout_4b8b120.rst). rel18s (c508f90 on the databases
+  of rel18a, the clean build of 4b8b120) ended SIGNOFF FAIL with 28 checks passed, on the clock
+  slew at TT: 62.2 ps against 60 ps at 12 sinks of `clknet_leaf_11_ring_tx_clk`, a leaf net that
+  spans 80 um from a BUFx12f that is already SLVT. The tree builder also left a west_rx_clk
+  buffer driving 13 leaves over about 100 um, which the ECO stage now mends by swapping that
+  clock's 46 leaf buffers to LVT (321.3 ps to 311.8 ps at SS). Both need a clock tree that
+  limits the span of a net, so a new build from the clock-tree stage. `signoff run --release`
+  was not run, and rel18s is not a clean build of c508f90. Its figures: setup +7.4 ps at SS,
+  hold +1.2 ps at FF, IR 1.81%, 113.7 mW, clock report 337.5 ps and 75.4 ps at SS, 247.2 ps and
+  65.0 ps at FF, detailed-route step 36.15 GB, and spare distances up to 28.1 um against the
+  25 um reach (`u_prot`).
 - The ring-latency coverage of every single break in a ring of eight is missed on the ring of
   RTL nodes (runs/ring_rtl.rst). With 10 carriers, the sweep of bae71a1 covers links 0 to 5 and
   7 to 32 ns per crossing, the top of the sweep, and link 6 only to 16 ns (eastbound fibre) and
