@@ -46,7 +46,7 @@ paths from a combiner's read request through the history's bank arbitration into
 write-back queue and the bank write data, and from a stream's issue condition into the
 command registers. The clock-tree stage's repair closes them: rel17a from -93.7 ps to
 +0.057 ps, rel18a from -86.1 ps to +0.036 ps (rel15a: -61.4 ps to +0.044 ps). rel16a was
-stopped in clock-tree synthesis at the end of a session, and rel17a in its hold repair, once
+stopped in clock-tree synthesis when the machine was stopped, and rel17a in its hold repair, once
 the held final request was ready, so that rel18a had the machine.
 
 Flow
@@ -126,7 +126,7 @@ and seven of ``u_tx_e.tx_data``) see the slowest edges. The driver is already th
 flavour, and a flop of another flavour changes the pin load by 3%, so no swap mends it. Like
 the west_rx_clk branch above, it is a cluster of the tree builder that spans too far, and the
 mend is a tree that limits the span of a leaf net (or a buffer from the spares on the routed
-database), which this session did not build. rel15a's tree met the limit with 56.5 ps.
+database), which has not been built. rel15a's tree met the limit with 56.5 ps.
 ``signoff run --release`` was not run, since the sign-off failed.
 
 ================================  ==================  ==================
