@@ -100,7 +100,8 @@ Closed toward the layout of 4b8b120 (runs/ring_rtl.rst, *The held final*; runs/l
 - On 4b8b120 (checks on cc1ad8e, the same RTL and bench): `make bench` 19 of 19, `make xcheck`,
   `make mutant-proofs`, mutants 28 of 30 and 20 of 20, coverage 98.8% of lines and 98.1% of
   branches, faults 2 of 2. CI (`bash .ci/run`, CI=true, empty HOME) on a clean clone of
-  4b8b120: 11 passed, 0 failed in 1780 s.
+  4b8b120: 11 passed, 0 failed in 1780 s, and of c508f90, the last commit that changes code
+  or flow: 11 passed, 0 failed in 1671 s.
 
 Closed after release 1.3's layout, toward a layout of the repaired RTL (runs/protocol_repairs.rst):
 - Faults of the ring protocol, the ports and the counters, each with a bench case written
