@@ -88,6 +88,114 @@ foreach {iterm net_name} $leaf_loads {
 }
 puts "Clock: [expr {[llength $leaf_loads] / 2}] flops on nets above the leaves given a leaf buffer"
 
+# Split every leaf net whose flops spread wider than $::leaf_span um (half
+# perimeter of their box) between its buffer and copies of it on the same
+# input net, so that each flop stays at the same tree level. The tree
+# builder's 40 um cluster diameter does not bound a leaf: in the layout of
+# 4b8b120 the ring transmit clock's flops, laid in a row, came in leaves of
+# 30 flops 80 to 96 um wide, and one of them (clknet_leaf_11_ring_tx_clk,
+# 98.3 um) reached 62.2 ps of clock slew at TT against 60 ps. A net is cut
+# at the median of its longer side until each part is within the bound; a
+# part's buffer sits at the centre of its flops.
+set ::leaf_span 70.0
+proc sink_box {iterms} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs [expr {$x / double($dbu)}]
+    lappend ys [expr {$y / double($dbu)}]
+  }
+  set x0 [tcl::mathfunc::min {*}$xs]
+  set x1 [tcl::mathfunc::max {*}$xs]
+  set y0 [tcl::mathfunc::min {*}$ys]
+  set y1 [tcl::mathfunc::max {*}$ys]
+  return [list [expr {$x1 - $x0 + $y1 - $y0}] [expr {$x1 - $x0 >= $y1 - $y0}] \
+    [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+}
+proc split_sinks {iterms} {
+  lassign [sink_box $iterms] span wide
+  if {$span <= $::leaf_span || [llength $iterms] < 2} {
+    return [list $iterms]
+  }
+  set keyed {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend keyed [list [expr {$wide ? $x : $y}] $iterm]
+  }
+  set keyed [lsort -integer -index 0 $keyed]
+  set half [expr {[llength $keyed] / 2}]
+  set low {}
+  set high {}
+  foreach item [lrange $keyed 0 [expr {$half - 1}]] { lappend low [lindex $item 1] }
+  foreach item [lrange $keyed $half end] { lappend high [lindex $item 1] }
+  return [concat [split_sinks $low] [split_sinks $high]]
+}
+set split_nets 0
+set split_buffers 0
+set dbu [$block getDbUnitsPerMicron]
+foreach net [$block getNets] {
+  if {[$net getSigType] != "CLOCK" || ![string match clknet_* [$net getName]]} continue
+  set driver ""
+  set sinks {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      continue
+    }
+    # flops, and the tree builder's dummy loads, whose output is open
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set out [$inst findITerm Y]
+    set dummy [expr {$out != "NULL" && [$out getNet] == "NULL"}]
+    if {!$dummy && (![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]])} {
+      set leaf 0
+      break
+    }
+    lappend sinks $iterm
+  }
+  if {!$leaf || $driver == "" || [llength $sinks] < 2} continue
+  if {[$driver findITerm A] == "NULL"} continue
+  set parts [split_sinks $sinks]
+  if {[llength $parts] < 2} continue
+  incr split_nets
+  set before [lindex [sink_box $sinks] 0]
+  set input_net [[$driver findITerm A] getNet]
+  set master [$driver getMaster]
+  set index 0
+  foreach part $parts {
+    lassign [sink_box $part] span wide cx cy
+    if {$index == 0} {
+      set buffer $driver
+    } else {
+      # clkbuf_leaf_11_ring_tx_clk gives clkbuf_leaf_11p1_ring_tx_clk, which
+      # the ECO stage's leaf buffer patterns take as a leaf of ring_tx_clk
+      set name [$driver getName]
+      if {![regsub {^(clkbuf_leaf_[0-9]+)_} $name "\\1p${index}_" name]} {
+        append name _part$index
+      }
+      set buffer [odb::dbInst_create $block $master $name]
+      set part_net [odb::dbNet_create $block "clknet_[string range $name 7 end]"]
+      $part_net setSigType CLOCK
+      [$buffer findITerm A] connect $input_net
+      [$buffer findITerm Y] connect $part_net
+      foreach iterm $part {
+        $iterm disconnect
+        $iterm connect $part_net
+      }
+      incr split_buffers
+    }
+    $buffer setLocation [expr {round($cx * $dbu)}] [expr {round($cy * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    incr index
+  }
+  puts [format "Clock: leaf %s, %d flops over %.1f um, split in %d" [$net getName] [llength $sinks] $before [llength $parts]]
+}
+global_connect
+puts "Clock: $split_nets leaf nets wider than $::leaf_span um split, $split_buffers leaf buffers added"
+
 # Clock each SRAM from a buffer at its pin, fed from the net above the
 # nearest leaf of its region's tree, so that it sees as many stages as the
 # flops. A leaf's own net reached it through up to 60 um of wire, 40 ps late.

@@ -125,7 +125,7 @@ set_max_transition 288 [current_design]
 set slow_clocks {}
 foreach line [split $report "\n"] {
   if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
-  if {![regexp {^clkbuf_leaf_[0-9]+_(\S+)/A$} $name -> clock]} continue
+  if {![regexp {^clkbuf_leaf_[0-9]+(?:p[0-9]+)?_(\S+)/A$} $name -> clock]} continue
   lappend slow_clocks $clock
 }
 set leaf_swaps 0
