@@ -753,13 +753,13 @@ live rate, head final replay on as in the RTL). Its figures rest on a hop of
 every latency, which the ring of RTL nodes does not, so the model no longer
 gives the coverage.
 
-==================================================  ===============  ==========================
-Figure                                              Hand derivation  Reference model
-==================================================  ===============  ==========================
+==================================================  ===============  ================================
+Figure                                              Hand derivation  Reference model, hop of 90 ns
+==================================================  ===============  ================================
 Largest L with every break of links 0 to 6 covered  10.7 ns          28.0 ns
 Largest L with breaks on links 2 to 6 covered       10.7 ns          28 ns
 First-node queueing, 16 blocks back to back         363.8 ns         363.8 ns
-==================================================  ===============  ==========================
+==================================================  ===============  ================================
 
 The model found two cases that the hand derivation left out. A break on link 0
 or 1 lost one final at any latency: the turned node replayed a block whose

@@ -422,13 +422,16 @@ dropped the complete partial as an overlap. A break on link 1 does the same
 with {0, 1}. The fix is that the head holds a reverse partial while its working
 receive port is up, if the block completed before the current stretch of
 reverse sums began and ``head_mask`` holds only the own bit. The hold ends
-when a working partial of the block has merged, after which the overlap rule
-drops a duplicate, or FINAL_WAIT - LOCAL_WAIT cycles after the block
-completed. A stretch of sums begins with a sum that arrives after a quiet of
+when a working partial of the block has merged, or FINAL_WAIT - LOCAL_WAIT
+cycles after the block completed. In the first case the held duplicate is
+dropped by the overlap rule, or, where the working partial's MERGE filled the
+mask and sent the final, as not newer than that final (counted in
+``cnt_drop``). A
+stretch of sums begins with a sum that arrives after a quiet of
 FINAL_WAIT - LOCAL_WAIT cycles, so that live reverse partials after a break
-are not held. Held partials still fill the head's reverse align bank, and in
-the coverage sweep a break on link 0 loses one final from 32 ns per crossing
-on, when that bank overflows.
+are not held. The head, in the RTL and in the model, releases the newest held
+partial while seven entries of its reverse align bank are taken, so held
+partials do not fill that bank.
 
 Scope of the reverse hold check. Two wider forms of the check failed on the
 model with the hold, each in an order that the link timing excludes, and the
