@@ -395,12 +395,15 @@ Each direction's combiner runs one stream at a time.
 * PASS sends the remote block with the mask and flags given.
 * MERGE (head only) adds a remote partial, after its packet ended good, to the
   head's history block and writes the sum back. The partial's mask is then
-  added to ``head_mask``. A MERGE that makes ``head_mask`` full in the
-  direction of the final port also sends the sum as the final, so a block
+  added to ``head_mask``. A MERGE that makes ``head_mask`` full also sends
+  the sum as the final on the final port, in either direction, so a block
   takes one stream at the head. Any other MERGE sends nothing.
 
 A stream that sends starts only when its packet buffer has room for a whole
-packet (33 words). A COMBINE starts at the header when the combiner is free
+packet (33 words). A MERGE of the other direction writes the final port's
+buffer through one register stage, and the two combiners take that port in
+turn, each waiting for at most the other's stream in progress.
+A COMBINE starts at the header when the combiner is free
 and there is room, and otherwise later from the align bank. A stream that
 starts from the align bank before its packet has ended reads each word only
 after it has been written, so back-to-back packets lose a few cycles rather
@@ -474,8 +477,8 @@ full). A final never starts while a MERGE of its slot is running. It waits for
 the MERGE and carries the mask that results. A final goes ahead of the
 partials that wait in its direction, one past FINAL_WAIT ahead of a full one,
 so it waits for at most the stream in progress. Past FINAL_WAIT, a MERGE of
-its block starts ahead of it only if it fills the mask on the final port and
-so sends the final itself. Any other partial of the block waits, in either
+its block starts ahead of it only if it fills the mask and so sends the final
+itself. Any other partial of the block waits, in either
 direction, and is dropped once the final has left. A head with a ring size of 1
 sends each final at once.
 

@@ -678,9 +678,10 @@ class Node:
         del queue[position]
         queue.appendleft(final)
 
-    def start_stream(self, direction, entry, length_ns, packet):
+    def start_stream(self, direction, entry, length_ns, packet, port=None):
         """Start a stream to the transmit port; False while the buffer has no room."""
-        tx = self.tx[tx_port(direction)]
+        port = tx_port(direction) if port is None else port
+        tx = self.tx[port]
         room = tx.room_time(self.sim.now)
         if room is None:
             return False
@@ -688,7 +689,7 @@ class Node:
             self.sim.at(room, self.wake, direction)
             return False
         self.queues[direction].popleft()
-        stream = {"direction": direction, "entry": entry, "packet": packet,
+        stream = {"direction": direction, "port": port, "entry": entry, "packet": packet,
                   "buffer": tx.reserve(self.sim.now), "earliest": self.sim.now + length_ns,
                   "aborted": False, "finish": None}
         entry["stream"] = stream
@@ -719,10 +720,12 @@ class Node:
         direction = stream["direction"]
         self.release_align(stream["entry"], direction)
         packet = stream["packet"]
-        self.tx[tx_port(direction)].ready(stream["buffer"], packet, self.sim.now)
+        self.tx[stream["port"]].ready(stream["buffer"], packet, self.sim.now)
         if stream.get("merge"):
             self.finish_merge(direction, stream["entry"])
         self.wake(direction)
+        if stream["port"] != tx_port(direction):
+            self.wake(stream["port"])
 
     def abort_stream(self, stream):
         if stream["aborted"]:
@@ -730,7 +733,7 @@ class Node:
         stream["aborted"] = True
         direction = stream["direction"]
         self.release_align(stream["entry"], direction)
-        self.tx[tx_port(direction)].discard(stream["buffer"])
+        self.tx[stream["port"]].discard(stream["buffer"])
         self.busy_until[direction] = self.sim.now
         entry = stream["entry"]
         packet = entry["packet"]
@@ -855,19 +858,18 @@ class Node:
 
                 # Past FINAL_WAIT, only a MERGE that sends the final itself goes ahead of the final,
                 # so that the final waits for at most the stream in progress.
-                sends_final = packet.mask | slot.head_mask == self.full_mask \
-                    and self.final_port() == tx_port(direction) and not slot.final_sent
+                sends_final = packet.mask | slot.head_mask == self.full_mask and not slot.final_sent
                 due = slot.done_time + self.cfg["final_wait"] * CORE_NS
                 if not slot.final_sent and now >= due - 1e-9 and not sends_final:
                     return False
 
-                # a MERGE that fills the mask on the final port sends the final itself
+                # a MERGE that fills the mask sends the final itself, on the final port
                 if sends_final:
                     final = self.local_packet(packet.carrier, self.full_mask, 1, "final")
                     final.contrib.update(packet.contrib)
                     if self.track_data and packet.data is not None and slot.data is not None:
                         final.data = saturating_add(slot.data, packet.data)
-                    if not self.start_stream(direction, entry, MERGE_NS, final):
+                    if not self.start_stream(direction, entry, MERGE_NS, final, self.final_port()):
                         return False
                     entry["stream"]["merge"] = True
                     slot.merging.add(direction)

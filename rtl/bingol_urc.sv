@@ -337,6 +337,27 @@ module bingol_urc
   logic         e_pkt_end;
   logic         e_pkt_ok;
   logic         e_tx_idle;
+  logic         e_port_cross;
+  logic         e_cross_wait;
+  logic         e_cross_busy;
+  logic         e_cross_start;
+  logic [31:0]  e_cross_ts;
+  logic [3:0]   e_cross_carrier;
+  logic [7:0]   e_cross_mask;
+  logic         e_cross_final;
+  logic         e_cross_word_valid;
+  logic [127:0] e_cross_word;
+  logic         e_cross_end;
+  logic         e_cross_ok;
+  logic         e_tx_start;
+  logic [31:0]  e_tx_ts;
+  logic [3:0]   e_tx_carrier;
+  logic [7:0]   e_tx_mask;
+  logic         e_tx_final;
+  logic         e_tx_word_valid;
+  logic [127:0] e_tx_word;
+  logic         e_tx_end;
+  logic         e_tx_ok;
   logic         w_tx_room;
   logic         w_pkt_start;
   logic [31:0]  w_pkt_ts;
@@ -348,6 +369,27 @@ module bingol_urc
   logic         w_pkt_end;
   logic         w_pkt_ok;
   logic         w_tx_idle;
+  logic         w_port_cross;
+  logic         w_cross_wait;
+  logic         w_cross_busy;
+  logic         w_cross_start;
+  logic [31:0]  w_cross_ts;
+  logic [3:0]   w_cross_carrier;
+  logic [7:0]   w_cross_mask;
+  logic         w_cross_final;
+  logic         w_cross_word_valid;
+  logic [127:0] w_cross_word;
+  logic         w_cross_end;
+  logic         w_cross_ok;
+  logic         w_tx_start;
+  logic [31:0]  w_tx_ts;
+  logic [3:0]   w_tx_carrier;
+  logic [7:0]   w_tx_mask;
+  logic         w_tx_final;
+  logic         w_tx_word_valid;
+  logic [127:0] w_tx_word;
+  logic         w_tx_end;
+  logic         w_tx_ok;
 
   logic         e_rd_req;
   logic [3:0]   e_rd_carrier;
@@ -420,6 +462,7 @@ module bingol_urc
   logic [7:0]   e_cmd_mask;
   logic [7:0]   e_cmd_pass_mask;
   logic         e_cmd_final;
+  logic         e_cmd_cross;
   logic         e_stream_abort;
   logic         e_stream_pending;
   logic         e_release_remote;
@@ -429,6 +472,7 @@ module bingol_urc
   logic         e_stream_started;
   logic         e_final_left;
   logic         e_final_pending;
+  logic         e_cross_pending;
   logic         e_operand_first;
   logic         e_rem_push;
   logic [127:0] e_rem_data;
@@ -445,6 +489,7 @@ module bingol_urc
   logic [7:0]   w_cmd_mask;
   logic [7:0]   w_cmd_pass_mask;
   logic         w_cmd_final;
+  logic         w_cmd_cross;
   logic         w_stream_abort;
   logic         w_stream_pending;
   logic         w_release_remote;
@@ -454,6 +499,7 @@ module bingol_urc
   logic         w_stream_started;
   logic         w_final_left;
   logic         w_final_pending;
+  logic         w_cross_pending;
   logic         w_operand_first;
   logic         w_rem_push;
   logic [127:0] w_rem_data;
@@ -780,6 +826,7 @@ module bingol_urc
     .other_merge_carrier(w_merge_carrier),
     .final_left(e_final_left),
     .final_pending(e_final_pending),
+    .cross_pending(e_cross_pending),
     .other_final_left(w_final_left),
     .other_final_pending(w_final_pending),
     .other_cmd_carrier(w_cmd_carrier),
@@ -792,6 +839,7 @@ module bingol_urc
     .cmd_mask(e_cmd_mask),
     .cmd_pass_mask(e_cmd_pass_mask),
     .cmd_final(e_cmd_final),
+    .cmd_cross(e_cmd_cross),
     .stream_abort(e_stream_abort),
     .stream_pending(e_stream_pending),
     .release_remote(e_release_remote),
@@ -830,6 +878,7 @@ module bingol_urc
     .cmd_mask(e_cmd_mask),
     .cmd_pass_mask(e_cmd_pass_mask),
     .cmd_final(e_cmd_final),
+    .cmd_cross(e_cmd_cross),
     .stream_abort(e_stream_abort),
     .release_remote(e_release_remote),
     .stream_done(e_stream_done),
@@ -871,7 +920,22 @@ module bingol_urc
     .pkt_word_valid(e_pkt_word_valid),
     .pkt_word(e_pkt_word),
     .pkt_end(e_pkt_end),
-    .pkt_ok(e_pkt_ok)
+    .pkt_ok(e_pkt_ok),
+    .port_cross(e_port_cross),
+    .cross_wait(e_cross_wait),
+    .cross_busy(e_cross_busy),
+    .other_cross_wait(w_cross_wait),
+    .other_cross_busy(w_cross_busy),
+    .cross_room(w_tx_room & w_port_cross),
+    .cross_start(e_cross_start),
+    .cross_ts(e_cross_ts),
+    .cross_carrier(e_cross_carrier),
+    .cross_mask(e_cross_mask),
+    .cross_final(e_cross_final),
+    .cross_word_valid(e_cross_word_valid),
+    .cross_word(e_cross_word),
+    .cross_end(e_cross_end),
+    .cross_ok(e_cross_ok)
   );
 
   // westbound aligner and combiner
@@ -946,6 +1010,7 @@ module bingol_urc
     .other_merge_carrier(e_merge_carrier),
     .final_left(w_final_left),
     .final_pending(w_final_pending),
+    .cross_pending(w_cross_pending),
     .other_final_left(e_final_left),
     .other_final_pending(e_final_pending),
     .other_cmd_carrier(e_cmd_carrier),
@@ -958,6 +1023,7 @@ module bingol_urc
     .cmd_mask(w_cmd_mask),
     .cmd_pass_mask(w_cmd_pass_mask),
     .cmd_final(w_cmd_final),
+    .cmd_cross(w_cmd_cross),
     .stream_abort(w_stream_abort),
     .stream_pending(w_stream_pending),
     .release_remote(w_release_remote),
@@ -996,6 +1062,7 @@ module bingol_urc
     .cmd_mask(w_cmd_mask),
     .cmd_pass_mask(w_cmd_pass_mask),
     .cmd_final(w_cmd_final),
+    .cmd_cross(w_cmd_cross),
     .stream_abort(w_stream_abort),
     .release_remote(w_release_remote),
     .stream_done(w_stream_done),
@@ -1037,8 +1104,45 @@ module bingol_urc
     .pkt_word_valid(w_pkt_word_valid),
     .pkt_word(w_pkt_word),
     .pkt_end(w_pkt_end),
-    .pkt_ok(w_pkt_ok)
+    .pkt_ok(w_pkt_ok),
+    .port_cross(w_port_cross),
+    .cross_wait(w_cross_wait),
+    .cross_busy(w_cross_busy),
+    .other_cross_wait(e_cross_wait),
+    .other_cross_busy(e_cross_busy),
+    .cross_room(e_tx_room & e_port_cross),
+    .cross_start(w_cross_start),
+    .cross_ts(w_cross_ts),
+    .cross_carrier(w_cross_carrier),
+    .cross_mask(w_cross_mask),
+    .cross_final(w_cross_final),
+    .cross_word_valid(w_cross_word_valid),
+    .cross_word(w_cross_word),
+    .cross_end(w_cross_end),
+    .cross_ok(w_cross_ok)
   );
+
+  // take each port's packet from the own combiner, or from the other one while its cross
+  // stream holds the port
+  assign e_tx_start = e_pkt_start | w_cross_start;
+  assign e_tx_ts = w_cross_start ? w_cross_ts : e_pkt_ts;
+  assign e_tx_carrier = w_cross_start ? w_cross_carrier : e_pkt_carrier;
+  assign e_tx_mask = w_cross_start ? w_cross_mask : e_pkt_mask;
+  assign e_tx_final = w_cross_start ? w_cross_final : e_pkt_final;
+  assign e_tx_word_valid = e_pkt_word_valid | w_cross_word_valid;
+  assign e_tx_word = w_cross_word_valid ? w_cross_word : e_pkt_word;
+  assign e_tx_end = e_pkt_end | w_cross_end;
+  assign e_tx_ok = w_cross_end ? w_cross_ok : e_pkt_ok;
+
+  assign w_tx_start = w_pkt_start | e_cross_start;
+  assign w_tx_ts = e_cross_start ? e_cross_ts : w_pkt_ts;
+  assign w_tx_carrier = e_cross_start ? e_cross_carrier : w_pkt_carrier;
+  assign w_tx_mask = e_cross_start ? e_cross_mask : w_pkt_mask;
+  assign w_tx_final = e_cross_start ? e_cross_final : w_pkt_final;
+  assign w_tx_word_valid = w_pkt_word_valid | e_cross_word_valid;
+  assign w_tx_word = e_cross_word_valid ? e_cross_word : w_pkt_word;
+  assign w_tx_end = w_pkt_end | e_cross_end;
+  assign w_tx_ok = e_cross_end ? e_cross_ok : w_pkt_ok;
 
   // transmit ports: packet buffer in the side region, FIFO write pointers ungated
   ring_tx u_tx_e (
@@ -1046,15 +1150,15 @@ module bingol_urc
     .side_clk(east_clk),
     .core_rst(core_rst_unit[UNIT_TX_E]),
     .tx_room(e_tx_room),
-    .pkt_start(e_pkt_start),
-    .pkt_ts(e_pkt_ts),
-    .pkt_carrier(e_pkt_carrier),
-    .pkt_mask(e_pkt_mask),
-    .pkt_final(e_pkt_final),
-    .pkt_word_valid(e_pkt_word_valid),
-    .pkt_word(e_pkt_word),
-    .pkt_end(e_pkt_end),
-    .pkt_ok(e_pkt_ok),
+    .pkt_start(e_tx_start),
+    .pkt_ts(e_tx_ts),
+    .pkt_carrier(e_tx_carrier),
+    .pkt_mask(e_tx_mask),
+    .pkt_final(e_tx_final),
+    .pkt_word_valid(e_tx_word_valid),
+    .pkt_word(e_tx_word),
+    .pkt_end(e_tx_end),
+    .pkt_ok(e_tx_ok),
     .rfail(rfail_tx_e),
     .idle_interval(idle_interval),
     .side_idle(e_tx_idle),
@@ -1072,15 +1176,15 @@ module bingol_urc
     .side_clk(west_clk),
     .core_rst(core_rst_unit[UNIT_TX_W]),
     .tx_room(w_tx_room),
-    .pkt_start(w_pkt_start),
-    .pkt_ts(w_pkt_ts),
-    .pkt_carrier(w_pkt_carrier),
-    .pkt_mask(w_pkt_mask),
-    .pkt_final(w_pkt_final),
-    .pkt_word_valid(w_pkt_word_valid),
-    .pkt_word(w_pkt_word),
-    .pkt_end(w_pkt_end),
-    .pkt_ok(w_pkt_ok),
+    .pkt_start(w_tx_start),
+    .pkt_ts(w_tx_ts),
+    .pkt_carrier(w_tx_carrier),
+    .pkt_mask(w_tx_mask),
+    .pkt_final(w_tx_final),
+    .pkt_word_valid(w_tx_word_valid),
+    .pkt_word(w_tx_word),
+    .pkt_end(w_tx_end),
+    .pkt_ok(w_tx_ok),
     .rfail(rfail_tx_w),
     .idle_interval(idle_interval),
     .side_idle(w_tx_idle),
@@ -1125,8 +1229,8 @@ module bingol_urc
     .west_tx_idle(w_tx_idle),
     .east_stream_active(e_rdr_active),
     .west_stream_active(w_rdr_active),
-    .east_stream_pending(e_stream_pending),
-    .west_stream_pending(w_stream_pending),
+    .east_stream_pending(e_stream_pending | w_cross_pending),
+    .west_stream_pending(w_stream_pending | e_cross_pending),
     .east_align_busy(e_align_busy),
     .west_align_busy(w_align_busy),
     .role_e(role_e),

@@ -18,6 +18,7 @@ module combiner
   input  logic [7:0] cmd_mask,
   input  logic [7:0] cmd_pass_mask,
   input  logic cmd_final,
+  input  logic cmd_cross,
   input  logic stream_abort,
   input  logic release_remote,
   output logic stream_done,
@@ -71,7 +72,26 @@ module combiner
   output logic pkt_word_valid,
   output logic [32*LANES-1:0] pkt_word,
   output logic pkt_end,
-  output logic pkt_ok
+  output logic pkt_ok,
+
+  // port shared with the other combiner's cross streams
+  output logic port_cross,
+  output logic cross_wait,
+  output logic cross_busy,
+  input  logic other_cross_wait,
+  input  logic other_cross_busy,
+  input  logic cross_room,
+
+  // packet to the other direction's ring_tx
+  output logic cross_start,
+  output logic [31:0] cross_ts,
+  output logic [3:0] cross_carrier,
+  output logic [7:0] cross_mask,
+  output logic cross_final,
+  output logic cross_word_valid,
+  output logic [32*LANES-1:0] cross_word,
+  output logic cross_end,
+  output logic cross_ok
 );
 
   localparam int WORD_BITS = 32 * LANES;
@@ -94,6 +114,8 @@ module combiner
   logic use_remote;
   logic to_hist;
   logic to_port;
+  logic to_own;
+  logic to_cross;
   logic check_pending;
   logic check_fail;
   logic [6:0] read_word;
@@ -142,12 +164,17 @@ module combiner
   logic end_abort;
   logic merge_done;
   logic final_tail;
+  logic cross_end_next;
+  logic own_wait;
+  logic own_busy;
 
   // command acceptance
   // A MERGE with the final flag set is the head's last MERGE of a block. It also sends the sum
-  // as the final, so it needs room like any stream that sends.
+  // as the final, so it needs room like any stream that sends. A cross stream sends on the
+  // other direction's port and needs that port's room and grant.
   assign cmd_ready = (~active | stream_abort)
-    & (tx_room | ((cmd_kind == KIND_MERGE) & ~cmd_final));
+    & (cmd_cross ? cross_room
+       : ((tx_room & ~port_cross) | ((cmd_kind == KIND_MERGE) & ~cmd_final)));
   assign take = cmd_valid & cmd_ready;
   assign take_read = take & (cmd_kind == KIND_LOCAL);
 
@@ -228,6 +255,8 @@ module combiner
       use_remote <= (cmd_kind != KIND_LOCAL);
       to_hist <= (cmd_kind == KIND_MERGE);
       to_port <= (cmd_kind != KIND_MERGE) | cmd_final;
+      to_own <= ((cmd_kind != KIND_MERGE) | cmd_final) & ~cmd_cross;
+      to_cross <= cmd_cross;
     end else if (convert) begin
       kind <= KIND_PASS;
       mask <= pass_mask;
@@ -368,12 +397,12 @@ module combiner
   end
 
   // packet to ring_tx
-  assign pkt_start = sum_valid & sum_first & to_port;
+  assign pkt_start = sum_valid & sum_first & to_own;
   assign pkt_ts = ts;
   assign pkt_carrier = carrier;
   assign pkt_mask = mask;
   assign pkt_final = final_flag;
-  assign pkt_word_valid = sum_valid & to_port;
+  assign pkt_word_valid = sum_valid & to_own;
   assign pkt_word = sum_data;
 
   // end the packet in the cycle after its last word, or at once on abort
@@ -385,11 +414,58 @@ module combiner
       stream_stale <= 1'b0;
       stream_started <= 1'b0;
     end else begin
-      pkt_end <= end_now | end_late | end_abort;
+      pkt_end <= (end_now | end_late | end_abort) & ~to_cross;
       pkt_ok <= ~stream_abort;
       stream_done <= end_now | end_late | merge_done;
       stream_stale <= kill | convert;
       stream_started <= check_pending & check_ok & ~stream_abort;
+    end
+  end
+
+  // grant the own port to a cross stream of the other combiner
+  // The grant moves only in a cycle when the side that loses it neither waits to send nor
+  // sends, so the two combiners never take the port in the same cycle. A side that waits
+  // gets the port after at most the other side's stream in progress.
+  assign own_wait = cmd_valid & ~cmd_cross & ((cmd_kind != KIND_MERGE) | cmd_final);
+  assign own_busy = active & to_own;
+  assign cross_wait = cmd_valid & cmd_cross;
+  assign cross_busy = active & to_cross;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      port_cross <= 1'b0;
+    end else if (port_cross) begin
+      port_cross <= other_cross_wait | other_cross_busy;
+    end else begin
+      port_cross <= other_cross_wait & ~own_wait & ~own_busy;
+    end
+  end
+
+  // The packet for the other port crosses the die through one register stage, so it reaches
+  // that ring_tx a cycle after an own packet would. Its room check covers the extra cycle,
+  // because ring_tx holds tx_room low from the packet's start until it is committed.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cross_start <= 1'b0;
+      cross_word_valid <= 1'b0;
+      cross_end_next <= 1'b0;
+      cross_end <= 1'b0;
+    end else begin
+      cross_start <= sum_valid & sum_first & to_cross;
+      cross_word_valid <= sum_valid & to_cross;
+      cross_end_next <= (end_now | end_late | end_abort) & to_cross;
+      cross_end <= cross_end_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cross_ts <= ts;
+    cross_carrier <= carrier;
+    cross_mask <= mask;
+    cross_final <= final_flag;
+    cross_ok <= pkt_ok;
+    if (sum_valid & to_cross) begin
+      cross_word <= sum_data;
     end
   end
 

@@ -88,6 +88,7 @@ module ts_aligner
   // head finals of the other direction
   output logic final_left,
   output logic final_pending,
+  output logic cross_pending,
   input  logic other_final_left,
   input  logic other_final_pending,
   input  logic [3:0] other_cmd_carrier,
@@ -102,6 +103,7 @@ module ts_aligner
   output logic [7:0] cmd_mask,
   output logic [7:0] cmd_pass_mask,
   output logic cmd_final,
+  output logic cmd_cross,
   output logic stream_abort,
   output logic stream_pending,
   output logic release_remote,
@@ -452,6 +454,7 @@ module ts_aligner
   logic [19:0] s2_done_time;
   logic [19:0] soon_limit;
   logic final_mode;
+  logic head_mode;
   logic live_mode;
   logic final_candidate;
   logic live_candidate;
@@ -621,7 +624,7 @@ module ts_aligner
   // Past FINAL_WAIT, only a MERGE that sends the final itself goes ahead of the final, in either
   // direction. A MERGE that started after the expiry would hold the final back for a second
   // stream, and the next block can then rewrite the slot first.
-  assign due_blocked = e2_due & ~(final_mode & e2_fills);
+  assign due_blocked = e2_due & ~(head_mode & e2_fills);
 
   always_comb begin
     d_drop = 1'b0;
@@ -797,6 +800,7 @@ module ts_aligner
       cmd_mask <= own_mask;
       cmd_pass_mask <= own_mask;
       cmd_final <= 1'b0;
+      cmd_cross <= 1'b0;
     end else if (issue_ls) begin
       run_source <= SOURCE_NONE;
       run_from_table <= 1'b0;
@@ -809,6 +813,7 @@ module ts_aligner
       cmd_mask <= ls_mask;
       cmd_pass_mask <= ls_mask;
       cmd_final <= ls_final;
+      cmd_cross <= 1'b0;
     end else if (issue_table | issue_claim) begin
       run_source <= (issue_table & d_captured) ? SOURCE_CUT : SOURCE_BANK;
       run_from_table <= 1'b1;
@@ -822,6 +827,7 @@ module ts_aligner
       cmd_mask <= (issue_claim & merge_send) ? full_mask : d_mask;
       cmd_pass_mask <= e2_mask;
       cmd_final <= issue_table ? d_final : merge_send;
+      cmd_cross <= issue_claim & merge_send & ~final_here;
     end else if (issue_replace) begin
       run_source <= SOURCE_NONE;
       run_from_table <= 1'b0;
@@ -834,6 +840,7 @@ module ts_aligner
       cmd_mask <= own_mask;
       cmd_pass_mask <= own_mask;
       cmd_final <= 1'b0;
+      cmd_cross <= 1'b0;
     end else if (issue_request) begin
       run_source <= SOURCE_NONE;
       run_from_table <= 1'b0;
@@ -846,6 +853,7 @@ module ts_aligner
       cmd_mask <= req_mask;
       cmd_pass_mask <= req_mask;
       cmd_final <= req_final;
+      cmd_cross <= 1'b0;
     end else if (stale_convert) begin
       run_own <= 1'b0;
       cmd_kind <= KIND_PASS;
@@ -871,9 +879,9 @@ module ts_aligner
     end
   end
 
-  // A MERGE that fills the mask on the final port sends the final itself, so that a block
-  // takes one stream at the head instead of two.
-  assign merge_send = final_mode & e2_fills
+  // A MERGE that fills the mask sends the final itself, on the final port whichever direction
+  // it runs in, so that a block takes one stream at the head instead of two.
+  assign merge_send = head_mode & e2_fills
     & ~(other_final_pending & (other_cmd_carrier == e2_carrier));
 
   // claim a MERGE for one cycle before starting it, so that a tie with the other direction
@@ -1188,7 +1196,8 @@ module ts_aligner
   end
 
   // scan the slots, one a cycle
-  assign final_mode = enable & final_here & (role == ROLE_HEAD);
+  assign head_mode = enable & (role == ROLE_HEAD);
+  assign final_mode = head_mode & final_here;
   assign live_mode = enable & (role == ROLE_FIRST);
 
   // A first node reads only the slot of its oldest pending live block, so that live blocks
@@ -1365,6 +1374,7 @@ module ts_aligner
   end
 
   assign final_pending = run_valid & run_head_final;
+  assign cross_pending = run_valid & cmd_cross;
 
   // learn the finals of the other direction, kept until the own record leaves a cycle free
   assign learn_diff = other_cmd_ts - final_ts[other_cmd_carrier];
