@@ -3328,6 +3328,88 @@ def final_replay_count_cases(script, stamp, tag):
     script.reg_tagged(counter_address("cnt_replay"), tag, same=True)
 
 
+# lead of the partner's rfail over the FINAL_WAIT of a block without a partial, in ns
+REPLAY_DUE_LEADS = [10, 80, 150, 220, 290, 360, 430, 500]
+
+# rfail is held for 2.5 us, and each try takes three periods of live traffic
+REPLAY_DUE_HOLD = 2657
+REPLAY_DUE_PERIODS = 3
+
+
+def live_head_traffic(script, first, periods, stamp, run_id, lonely=()):
+    """16 carriers at live rate, each with a full partial 100 to 600 ns after completion.
+
+    The blocks in `lonely` (carrier, ts) get no partial. Returns the cycle of each block's completion.
+    """
+    own = 7
+    done = {}
+    for period in range(periods):
+        ts = stamp + 0x100 * period
+        for carrier in range(rm.CARRIERS):
+            begin = script.dfe(carrier, ts, seed_of(run_id, carrier, ts, own), 16,
+                               first + period * LIVE_PERIOD + carrier * LIVE_SPACING)
+            done[(carrier, ts)] = begin + rm.BLOCK_WORDS
+            if (carrier, ts) in lonely:
+                continue
+            lag = 106 + (period * 7 + carrier * 3) * 37 % 532
+            script.rx(WEST_PORT, carrier, ts, 0x7F, seed_of(run_id, carrier, ts, 9), 12,
+                      begin + rm.BLOCK_WORDS + lag)
+    return done
+
+
+def run_final_replay_due():
+    script = Script("final_replay_due", "Head node 7: a final due at FINAL_WAIT while the final replay fills "
+                                        "the new final port")
+    final_wait = rm.RING_SETTINGS["final_wait"]
+    config = head_config(watchdog=300, local_wait=rm.RING_SETTINGS["local_wait"], final_wait=final_wait,
+                         replay_window=4000, final_replay=True)
+    script.mark("final replay due: head node 7")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    first = 200
+    stamp = 0x280000
+
+    # block A of carrier 0 has no partial, one A every few periods
+    tries = []
+    lonely = set()
+    for number, lead in enumerate(REPLAY_DUE_LEADS):
+        period = 1 + number * REPLAY_DUE_PERIODS
+        lonely.add((0, stamp + 0x100 * period))
+        tries.append((number, lead, period))
+    periods = 1 + len(REPLAY_DUE_LEADS) * REPLAY_DUE_PERIODS
+    done = live_head_traffic(script, first, periods, stamp, 40, lonely)
+
+    # the partner sets rfail before A's FINAL_WAIT and clears it 2.5 us later
+    changes = []
+    for number, lead, period in tries:
+        expiry = done[(0, stamp + 0x100 * period)] + final_wait
+        change = expiry - int(round(lead / rm.CORE_NS))
+        changes.append((change, True, number, lead))
+        changes.append((change + REPLAY_DUE_HOLD, False, number, lead))
+    for change, on, number, lead in changes:
+        idle = rm.Packet(0, 0, 0, ptype=0)
+        idle.rfail = 1 if on else 0
+        at = change * rm.CORE_NS + RX_LATENCY_NS + (0.0 if on else rm.RING_NS)
+        script.sim.at(at, script.node.rx_header, rm.EAST, idle)
+        script.link_mode(EAST_PORT, change, LINK_RFAIL if on else LINK_NORMAL)
+    script.run_model(first + periods * LIVE_PERIOD + 3000)
+    script.expect_either_port("finals", WEST_PORT)
+    script.flush_expect()
+
+    for change, on, number, lead in changes:
+        if on:
+            script.wait_until(change - 100)
+            script.mark(f"try {number}: rfail {lead} ns ahead")
+        final_port_rfail(script, change, on)
+    script.wait_expect(30000)
+    counters = script.counters()
+    for name in ("cnt_final_lost", "cnt_final_incomplete", "cnt_drop", "cnt_overlap"):
+        script.reg_read(counter_address(name), counters[name])
+    script.end()
+    return script
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench scripts into tests/cases/.")
     parser.add_argument("--out", default=str(Path(__file__).resolve().parent.parent / "tests" / "cases"))
@@ -3337,7 +3419,7 @@ def main():
     LISTING = args.list
     Path(args.out).mkdir(parents=True, exist_ok=True)
     builders = [run_workload, run_first, run_head, run_replay, run_break, run_gated, run_finals, run_races, run_ports,
-                run_replay_pair, run_dup_replay]
+                run_replay_pair, run_dup_replay, run_final_replay_due]
     total = 0
     for builder in builders:
         script = builder()

@@ -664,12 +664,15 @@ class Node:
         A partial in front that belongs to the final's block and has ended good goes first, since
         the final then carries its mask.
         """
-        if queue[0]["kind"] == "final":
-            return
         finals = [index for index, entry in enumerate(queue) if entry["kind"] == "final"]
         if not finals:
             return
         position = next((index for index in finals if queue[index].get("due")), finals[0])
+
+        # A final past FINAL_WAIT also goes ahead of the finals that the final replay sends again,
+        # which can fill the port for a microsecond, longer than the due final has left.
+        if position == 0 or queue[0]["kind"] == "final" and not queue[position].get("due"):
+            return
         final = queue[position]
         front = queue[0]
         if front["kind"] == "remote" and front["end"] is not None and front["ok"] \

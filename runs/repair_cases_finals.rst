@@ -1,0 +1,66 @@
+Repair cases of the head's finals
+=================================
+
+The head sends exactly one final per timestamp and carrier, and every block
+must get its final before the next block of its carrier starts, 2160 cycles
+after completion at live rate. A repeat by the final replay on the new final
+port is allowed, because the partner drops it. The runs below check this at
+the ports of ``bingol_urc``: the finals on both transmit ports, with their
+masks and payloads, and the counters read over the register ring. Each run is
+written by its own function of ``model/gen_cases.py`` into
+``tests/cases/NAME.hex`` and is listed in ``tests/misses.txt``, so you run
+them with::
+
+   scripts/bench_run.sh --misses
+   scripts/bench_run.sh final_replay_due
+
+The reference model gives the expected finals. Every final that it sends must
+leave on one of the two transmit ports, in any order between carriers, and
+may leave once more on the west port, never a third time. The model does not
+fix the mechanism that a repaired RTL uses, only the finals that leave.
+
+======================  ======================================  ===============================
+Run                     Rule                                    First failure on 3234144
+======================  ======================================  ===============================
+``final_replay_due``    a due final is not lost behind the      A's final never leaves, try 1
+                        final replay
+======================  ======================================  ===============================
+
+
+Due final behind the final replay (``final_replay_due``)
+--------------------------------------------------------
+
+Head node 7 works eastbound with FINAL_WAIT 2060, LOCAL_WAIT 600 and
+REPLAY_WINDOW 4000. The DFE runs 16 carriers at live rate (one block every 139
+cycles), the MAC is always ready, and each block gets a full partial (mask 7f)
+on the west port 106 to 638 cycles after it completes. In eight tries, one
+block A of carrier 0 gets no partial, so its final is due at FINAL_WAIT with
+mask 80. The partner sets rfail in its idle headers on the east receive port
+10, 80, 150, 220, 290, 360, 430 and 500 ns before A's FINAL_WAIT, which moves
+the final port west and starts the final replay, and clears it 2.5 us later.
+The tries are three block periods apart, and the run ends with the four
+counters ``cnt_final_lost`` (0), ``cnt_final_incomplete`` (8), ``cnt_drop``
+and ``cnt_overlap`` (both 0).
+
+The specification gives replayed finals priority over new finals. With up to
+15 finals to replay at one packet time each, the replay fills the new port for
+more than a microsecond, while a due final has about 100 cycles. The reference
+model therefore now puts a final past FINAL_WAIT ahead of replayed finals as
+well. This leaves the hex files of the other runs unchanged. In the model A's
+final starts in every try, 3 to 80 cycles after FINAL_WAIT, and the next
+block of carrier 0 starts 97 cycles after it.
+
+Result on 3234144. In try 0 (10 ns) A's final leaves on the west port. In
+tries 1 to 7 A gets no final. In try 1 A completed at about 10936 ns, its
+FINAL_WAIT ended at 12874 ns and rfail reached the east receive port at
+12797 ns. The replay started on the west port at 12984 ns and that port then
+sent finals back to back until 15272 ns, while the next block of carrier 0
+started at 12966 ns::
+
+   12796.6 ns: one rfail header on east rx, 0.137 ns after a core_clk edge (bin 0 of 1)
+     12983.7 ns west tx: packet 190 ts 00280300 carrier 15 mask ff final 1 as expected
+     13068.2 ns west tx: packet 193 ts 00280400 carrier 1 mask ff final 1 as expected
+   BENCH FAIL at 80849.5 ns: east tx: expected packet 219 never came: ptype 1 final 1 rfail 0
+     carrier 0 mask 80 length 32 ts 00280400 check 2c
+
+The run takes 0.9 s of wall time in Verilator and 81 us of simulated time.
