@@ -160,8 +160,9 @@ class Script:
     def rfail(self, port, value):
         self.record(OP_RFAIL, port, value)
 
-    def tx_ready(self, port, mode, period=0):
-        self.record(OP_TX_READY, port, mode, period)
+    def tx_ready(self, port, mode, period=0, length=0):
+        """Set the MAC's ready pattern; READY_STALLS with a `length` holds every stall for that many ring cycles."""
+        self.record(OP_TX_READY, port, mode, period, length)
 
     def reset(self, domain, cycles, access=1):
         self.record(OP_RESET, domain, cycles, access)
@@ -3336,8 +3337,8 @@ REPLAY_DUE_HOLD = 2657
 REPLAY_DUE_PERIODS = 3
 
 
-def live_head_traffic(script, first, periods, stamp, run_id, lonely=()):
-    """16 carriers at live rate, each with a full partial 100 to 600 ns after completion.
+def live_head_traffic(script, first, periods, stamp, run_id, lonely=(), order=range(rm.CARRIERS)):
+    """16 carriers at live rate in `order`, each with a full partial 100 to 600 ns after completion.
 
     The blocks in `lonely` (carrier, ts) get no partial. Returns the cycle of each block's completion.
     """
@@ -3345,13 +3346,13 @@ def live_head_traffic(script, first, periods, stamp, run_id, lonely=()):
     done = {}
     for period in range(periods):
         ts = stamp + 0x100 * period
-        for carrier in range(rm.CARRIERS):
+        for position, carrier in enumerate(order):
             begin = script.dfe(carrier, ts, seed_of(run_id, carrier, ts, own), 16,
-                               first + period * LIVE_PERIOD + carrier * LIVE_SPACING)
+                               first + period * LIVE_PERIOD + position * LIVE_SPACING)
             done[(carrier, ts)] = begin + rm.BLOCK_WORDS
             if (carrier, ts) in lonely:
                 continue
-            lag = 106 + (period * 7 + carrier * 3) * 37 % 532
+            lag = 106 + (period * 7 + position * 3) * 37 % 532
             script.rx(WEST_PORT, carrier, ts, 0x7F, seed_of(run_id, carrier, ts, 9), 12,
                       begin + rm.BLOCK_WORDS + lag)
     return done
@@ -3410,6 +3411,62 @@ def run_final_replay_due():
     return script
 
 
+# time from each move of the final port to the next, in ns
+
+# Time from each move of the final port to the next, in ns, and the MACs' stalls of 13 ring cycles
+# from that move on, in starts per thousand ready cycles: 6 holds ready low in about 7% of the
+# cycles and 19 in about 20%
+QUEUE_MOVES = [(4000 + 3000 * k // 15, 6 if k < 4 else 19) for k in range(16)]
+
+
+def run_final_replay_queue():
+    script = Script("final_replay_queue", "Head node 7: finals queued behind the final replay, with the final port "
+                                          "moving to and fro and the MACs stalling")
+    config = head_config(watchdog=300, local_wait=rm.RING_SETTINGS["local_wait"],
+                         final_wait=rm.RING_SETTINGS["final_wait"], replay_window=4000, final_replay=True)
+    script.mark("final replay queue: head node 7")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    first = 200
+
+    # the partner sets and clears rfail in turn, each move aimed between two completions
+    changes = []
+    change = first + 2 * LIVE_PERIOD + LIVE_SPACING // 2
+    for number, (gap, stalls) in enumerate(QUEUE_MOVES):
+        changes.append((change, number % 2 == 0, number, stalls))
+        change += int(round(gap / rm.CORE_NS))
+    periods = (change - first) // LIVE_PERIOD + 2
+
+    # the DFE sends the carriers in descending order, so a final's age is not its carrier's rank
+    live_head_traffic(script, first, periods, 0x300000, 41, order=range(rm.CARRIERS - 1, -1, -1))
+    for change, on, number, stalls in changes:
+        idle = rm.Packet(0, 0, 0, ptype=0)
+        idle.rfail = 1 if on else 0
+        at = change * rm.CORE_NS + RX_LATENCY_NS + (0.0 if on else rm.RING_NS)
+        script.sim.at(at, script.node.rx_header, rm.EAST, idle)
+        script.link_mode(EAST_PORT, change, LINK_RFAIL if on else LINK_NORMAL)
+    script.run_model(first + periods * LIVE_PERIOD + 3000)
+    script.expect_either_port("finals", WEST_PORT)
+    script.flush_expect()
+
+    # both MACs hold ready low for 13 ring cycles at random moments
+    for change, on, number, stalls in changes:
+        script.wait_until(change - 100)
+        script.mark(f"move {number}: {'set' if on else 'clear'}, stalls {stalls}")
+        for port in (EAST_PORT, WEST_PORT):
+            script.tx_ready(port, READY_STALLS, stalls, 13)
+        final_port_rfail(script, change, on)
+    script.wait_expect(30000)
+    for port in (EAST_PORT, WEST_PORT):
+        script.tx_ready(port, 0)
+    counters = script.counters()
+    for name in ("cnt_final_lost", "cnt_final_incomplete", "cnt_drop", "cnt_overlap"):
+        script.reg_read(counter_address(name), counters[name])
+    script.end()
+    return script
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench scripts into tests/cases/.")
     parser.add_argument("--out", default=str(Path(__file__).resolve().parent.parent / "tests" / "cases"))
@@ -3419,7 +3476,7 @@ def main():
     LISTING = args.list
     Path(args.out).mkdir(parents=True, exist_ok=True)
     builders = [run_workload, run_first, run_head, run_replay, run_break, run_gated, run_finals, run_races, run_ports,
-                run_replay_pair, run_dup_replay, run_final_replay_due]
+                run_replay_pair, run_dup_replay, run_final_replay_due, run_final_replay_queue]
     total = 0
     for builder in builders:
         script = builder()

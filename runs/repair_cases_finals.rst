@@ -12,7 +12,7 @@ written by its own function of ``model/gen_cases.py`` into
 them with::
 
    scripts/bench_run.sh --misses
-   scripts/bench_run.sh final_replay_due
+   scripts/bench_run.sh final_replay_due final_replay_queue
 
 The reference model gives the expected finals. Every final that it sends must
 leave on one of the two transmit ports, in any order between carriers, and
@@ -24,6 +24,8 @@ Run                     Rule                                    First failure on
 ======================  ======================================  ===============================
 ``final_replay_due``    a due final is not lost behind the      A's final never leaves, try 1
                         final replay
+``final_replay_queue``  finals behind the replay leave before   carrier 2 of ts 00300500 lost,
+                        their next blocks                       move 2
 ======================  ======================================  ===============================
 
 
@@ -64,3 +66,46 @@ started at 12966 ns::
      carrier 0 mask 80 length 32 ts 00280400 check 2c
 
 The run takes 0.9 s of wall time in Verilator and 81 us of simulated time.
+
+
+Finals queued behind the final replay (``final_replay_queue``)
+--------------------------------------------------------------
+
+The head is set up as in ``final_replay_due``, with a full partial for every
+block, and the DFE sends the 16 carriers of each period in descending order,
+so that the age of a waiting final does not follow its carrier number. The
+partner sets and clears rfail on the east receive port in turn, 16 moves of
+the final port 4.0 to 7.0 us apart, each between two completions. From each
+move on, both MACs hold ready low for 13 ring cycles at random moments, in
+about 7% of the ring cycles for moves 0 to 3 and about 20% for moves 4 to 15
+(the testbench's stall pattern with a fixed length, started in 6 and 19 of a
+thousand ready cycles). Every final of the model must leave, the replayed
+ones at most once more on the west port, and ``cnt_final_lost``,
+``cnt_final_incomplete``, ``cnt_drop`` and ``cnt_overlap`` must read 0 at the
+end.
+
+The reference model does not stall its links. To see that the stalls leave a
+correct head enough time, the model was also run with every packet on the
+link 25% and 33% longer. It still sends every final, the latest 1831 and 1903
+cycles after its block completed, against 2157 cycles to the next block.
+
+Result on 3234144. Nine blocks get no final, the first at move 2 (7% stalls).
+The replay sends carriers 15 to 4 of ts 00300500 on the west port from
+15147 ns to 16109 ns. Carrier 2 of that period was full from about 15050 ns.
+Four finals of the next period leave after the replay, then carriers 0, 3 and
+1 of ts 00300500, and the next block of carrier 2 starts at 16752 ns before
+its final has left::
+
+     16109.5 ns west tx: packet 274 ts 00300500 carrier 4 mask ff final 1 as expected
+     16227.2 ns west tx: packet 292 ts 00300600 carrier 14 mask ff final 1 as expected
+     16311.7 ns west tx: packet 289 ts 00300600 carrier 15 mask ff final 1 as expected
+     16496.0 ns west tx: packet 295 ts 00300600 carrier 13 mask ff final 1 as expected
+     16580.5 ns west tx: packet 298 ts 00300600 carrier 12 mask ff final 1 as expected
+     16698.3 ns west tx: packet 286 ts 00300500 carrier 0 mask ff final 1 as expected
+   BENCH FAIL at 116095.4 ns: east tx: expected packet 279 never came: ptype 1 final 1 rfail 0
+     carrier 2 mask ff length 32 ts 00300500 check 6a
+
+The eight other lost blocks fall in the moves at 20%. With the carriers in
+ascending order the same run lost one block in 16 moves, and none in the four
+moves at 7%, so the descending order is kept. The run takes 1.2 s of wall
+time in Verilator and 116 us of simulated time.

@@ -544,6 +544,7 @@ module bingol_urc_tb;
   int truncation_until = 0;
   int tx_ready_mode[2] = '{0, 0};
   int tx_ready_period[2] = '{0, 0};
+  int tx_stall_length[2] = '{0, 0};
   int sums_seen[2] = '{0, 0};
   int idles_seen[2] = '{0, 0};
   int idle_interval[2] = '{0, 0};
@@ -832,7 +833,8 @@ module bingol_urc_tb;
         if (stall_left > 0) begin
           stall_left--;
         end else if (mix32(ready_count) % 1000 < tx_ready_period[port]) begin
-          stall_left = 1 + mix32(ready_count + 32'h5bd1e995) % 13;
+          stall_left = (tx_stall_length[port] != 0) ? tx_stall_length[port]
+                                                    : 1 + mix32(ready_count + 32'h5bd1e995) % 13;
         end
       end else begin
         ready_now = (ready_count % tx_ready_period[port]) != 0;
@@ -1359,6 +1361,7 @@ module bingol_urc_tb;
         OP_TX_READY: begin
           tx_ready_mode[select[0]] = argument(entry, 0);
           tx_ready_period[select[0]] = argument(entry, 1);
+          tx_stall_length[select[0]] = argument(entry, 2);
         end
         OP_DFE_DRAIN: while (dfe_queue.size() > 0 || dfe_busy) @(posedge core_clk);
         OP_REG_HOLD: reg_held_frame(argument(entry, 0), argument(entry, 1), argument(entry, 2));
