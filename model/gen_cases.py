@@ -3467,6 +3467,72 @@ def run_final_replay_queue():
     return script
 
 
+# completion of the last of six full blocks against A's FINAL_WAIT, in ns (-250 ns to +50 ns)
+STALL_DUE_OFFSETS = [-250 + 300 * k // 7 for k in range(8)]
+
+# starts of a 13-cycle ready stall per thousand ready cycles, about 7% of the cycles
+STALL_DUE_STALLS = 6
+
+
+def run_final_stall_due():
+    script = Script("final_stall_due", "Head node 7: a FINAL_WAIT final behind six full merges while the MAC "
+                                       "stalls")
+    final_wait = rm.RING_SETTINGS["final_wait"]
+    config = head_config(watchdog=300, local_wait=rm.RING_SETTINGS["local_wait"], final_wait=final_wait)
+    script.mark("final stall due: head node 7")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    own = 7
+    blocks = []
+    trains = []
+    tries = []
+    base = 200
+    stamp = 0x340000
+
+    # Block A of carrier 0 has no partial, and the next block of carrier 0, one period later, is
+    # the next try's A. Six full blocks of other carriers complete back to back around A's
+    # FINAL_WAIT, and their partials arrive back to back from 150 ns before the first starts.
+    rounds = STALL_DUE_OFFSETS * 2
+    for number, offset in enumerate(rounds):
+        ts = stamp + 0x100 * number
+        begin = base + number * LIVE_PERIOD
+        blocks.append((begin, 0, ts))
+        script.free_order[(0, ts)] = f"try {number}"
+        expiry = begin + rm.BLOCK_WORDS + final_wait
+        last = expiry + int(round(offset / rm.CORE_NS))
+        others = [1 + (number + k) % (rm.CARRIERS - 1) for k in range(6)]
+        for order, carrier in enumerate(others):
+            blocks.append((last - (6 - order) * rm.BLOCK_WORDS, carrier, ts))
+            script.free_order[(carrier, ts)] = f"try {number}"
+        lead = int(round(150 / rm.CORE_NS))
+        trains.append((last - 6 * rm.BLOCK_WORDS - lead,
+                       [(carrier, ts, 0x7F, seed_of(42, carrier, ts, 9), 12, 0) for carrier in others]))
+        tries.append((number, offset, begin))
+    for begin, carrier, ts in sorted(blocks):
+        sent = script.dfe(carrier, ts, seed_of(42, carrier, ts, own), 16, begin)
+        assert sent == begin
+    for begin, train in trains:
+        sent = script.rx_train(WEST_PORT, train, begin)
+        assert sent == begin
+    end = base + len(rounds) * LIVE_PERIOD
+    script.dfe(0, stamp + 0x100 * len(rounds), seed_of(42, 0, stamp + 0x100 * len(rounds), own), 16, end)
+    script.run_model(end + 5000)
+    script.flush_expect()
+
+    script.tx_ready(EAST_PORT, READY_STALLS, STALL_DUE_STALLS, 13)
+    for number, offset, begin in tries:
+        script.wait_until(begin)
+        script.mark(f"try {number}: last ends {offset:+d} ns")
+    script.wait_expect(30000)
+    script.tx_ready(EAST_PORT, 0)
+    counters = script.counters()
+    for name in ("cnt_final_lost", "cnt_final_incomplete", "cnt_drop", "cnt_overlap"):
+        script.reg_read(counter_address(name), counters[name])
+    script.end()
+    return script
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench scripts into tests/cases/.")
     parser.add_argument("--out", default=str(Path(__file__).resolve().parent.parent / "tests" / "cases"))
@@ -3476,7 +3542,7 @@ def main():
     LISTING = args.list
     Path(args.out).mkdir(parents=True, exist_ok=True)
     builders = [run_workload, run_first, run_head, run_replay, run_break, run_gated, run_finals, run_races, run_ports,
-                run_replay_pair, run_dup_replay, run_final_replay_due, run_final_replay_queue]
+                run_replay_pair, run_dup_replay, run_final_replay_due, run_final_replay_queue, run_final_stall_due]
     total = 0
     for builder in builders:
         script = builder()

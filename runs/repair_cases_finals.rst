@@ -12,7 +12,7 @@ written by its own function of ``model/gen_cases.py`` into
 them with::
 
    scripts/bench_run.sh --misses
-   scripts/bench_run.sh final_replay_due final_replay_queue
+   scripts/bench_run.sh final_replay_due final_replay_queue final_stall_due
 
 The reference model gives the expected finals. Every final that it sends must
 leave on one of the two transmit ports, in any order between carriers, and
@@ -26,6 +26,8 @@ Run                     Rule                                    First failure on
                         final replay
 ``final_replay_queue``  finals behind the replay leave before   carrier 2 of ts 00300500 lost,
                         their next blocks                       move 2
+``final_stall_due``     a FINAL_WAIT final leaves before the    A's final never leaves, try 4
+                        next block when the MAC stalls
 ======================  ======================================  ===============================
 
 
@@ -109,3 +111,48 @@ The eight other lost blocks fall in the moves at 20%. With the carriers in
 ascending order the same run lost one block in 16 moves, and none in the four
 moves at 7%, so the descending order is kept. The run takes 1.2 s of wall
 time in Verilator and 116 us of simulated time.
+
+
+FINAL_WAIT final behind merges and MAC stalls (``final_stall_due``)
+-------------------------------------------------------------------
+
+A final waits for at most the stream in progress, and the specification
+derives FINAL_WAIT from that stream alone. A stream that sends also waits for
+room for a whole packet in the packet buffer, and so does the final itself,
+which takes longer when the MAC holds ready low.
+
+Head node 7 works eastbound with FINAL_WAIT and LOCAL_WAIT as the integration
+notes give them (2060 and 600 in the reference model's ring settings, from
+which the run takes them). The east MAC holds ready low for 13 ring cycles at
+random moments, about 7% of the ring cycles. Block A of carrier 0 gets no
+partial, and the next block of carrier 0 starts one period (2224 cycles) after
+A, as the next try's A. Six blocks of six other carriers complete back to
+back, the last one 250 ns before to 50 ns after A's FINAL_WAIT in eight steps,
+and their full partials arrive back to back on the west port from 150 ns
+before the first of them starts. Each MERGE fills its mask and sends its final.
+The eight steps are run twice, 16 tries in all, and the finals of one try may
+leave in any order. A's final must leave with mask 80 in every try.
+
+In the reference model, which does not stall, A's final starts 0 to 85 cycles
+after FINAL_WAIT and the next block of carrier 0 starts 97 cycles after it.
+With every packet 15% longer on the link the latest A starts 2154 cycles after
+completion, so the programmed FINAL_WAIT leaves no margin for the stalls. The
+same run with ready always 1 passes on 3234144.
+
+Result on 3234144. A gets no final in tries 4, 6 and 11 (offsets -79, +7 and
+-122 ns). In try 4 A completed at about 10934 ns and its FINAL_WAIT ended at
+12873 ns. The finals of the six full blocks left from 12697 ns to 13224 ns,
+118 to 123 ns apart where the MAC stalled, and the next block of carrier 0
+started at 12964 ns. The run stops when the next try's finals come first::
+
+     12937.6 ns east tx: packet 30 ts 00340400 carrier 7 mask ff final 1 as expected
+   12966.2 ns: try 5: last ends -36 ns
+     13022.1 ns east tx: packet 31 ts 00340400 carrier 8 mask ff final 1 as expected
+     13106.6 ns east tx: packet 32 ts 00340400 carrier 9 mask ff final 1 as expected
+     13224.3 ns east tx: packet 34 ts 00340400 carrier 10 mask ff final 1 as expected
+   BENCH FAIL at 14834.6 ns: east tx: packet ptype 1 final 1 rfail 0 carrier 6 mask ff length 32
+     ts 00340500 check 2e arrived before expected packet 33 (ptype 1 final 1 rfail 0 carrier 0
+     mask 80 length 32 ts 00340400 check 30)
+
+The run takes 0.2 s of wall time in Verilator when it stops there, and 39 us
+of simulated time when it goes to its end.
