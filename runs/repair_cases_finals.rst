@@ -1,0 +1,158 @@
+Repair cases of the head's finals
+=================================
+
+The head sends exactly one final per timestamp and carrier, and every block
+must get its final before the next block of its carrier starts, 2160 cycles
+after completion at live rate. A repeat by the final replay on the new final
+port is allowed, because the partner drops it. The runs below check this at
+the ports of ``bingol_urc``: the finals on both transmit ports, with their
+masks and payloads, and the counters read over the register ring. Each run is
+written by its own function of ``model/gen_cases.py`` into
+``tests/cases/NAME.hex`` and is listed in ``tests/misses.txt``, so you run
+them with::
+
+   scripts/bench_run.sh --misses
+   scripts/bench_run.sh final_replay_due final_replay_queue final_stall_due
+
+The reference model gives the expected finals. Every final that it sends must
+leave on one of the two transmit ports, in any order between carriers, and
+may leave once more on the west port, never a third time. The model does not
+fix the mechanism that a repaired RTL uses, only the finals that leave.
+
+======================  ======================================  ===============================
+Run                     Rule                                    First failure on 3234144
+======================  ======================================  ===============================
+``final_replay_due``    a due final is not lost behind the      A's final never leaves, try 1
+                        final replay
+``final_replay_queue``  finals behind the replay leave before   carrier 2 of ts 00300500 lost,
+                        their next blocks                       move 2
+``final_stall_due``     a FINAL_WAIT final leaves before the    A's final never leaves, try 4
+                        next block when the MAC stalls
+======================  ======================================  ===============================
+
+
+Due final behind the final replay (``final_replay_due``)
+--------------------------------------------------------
+
+Head node 7 works eastbound with FINAL_WAIT 2060, LOCAL_WAIT 600 and
+REPLAY_WINDOW 4000. The DFE runs 16 carriers at live rate (one block every 139
+cycles), the MAC is always ready, and each block gets a full partial (mask 7f)
+on the west port 106 to 638 cycles after it completes. In eight tries, one
+block A of carrier 0 gets no partial, so its final is due at FINAL_WAIT with
+mask 80. The partner sets rfail in its idle headers on the east receive port
+10, 80, 150, 220, 290, 360, 430 and 500 ns before A's FINAL_WAIT, which moves
+the final port west and starts the final replay, and clears it 2.5 us later.
+The tries are three block periods apart, and the run ends with the four
+counters ``cnt_final_lost`` (0), ``cnt_final_incomplete`` (8), ``cnt_drop``
+and ``cnt_overlap`` (both 0).
+
+The specification gives replayed finals priority over new finals. With up to
+15 finals to replay at one packet time each, the replay fills the new port for
+more than a microsecond, while a due final has about 100 cycles. The reference
+model therefore now puts a final past FINAL_WAIT ahead of replayed finals as
+well. This leaves the hex files of the other runs unchanged. In the model A's
+final starts in every try, 3 to 80 cycles after FINAL_WAIT, and the next
+block of carrier 0 starts 97 cycles after it.
+
+Result on 3234144. In try 0 (10 ns) A's final leaves on the west port. In
+tries 1 to 7 A gets no final. In try 1 A completed at about 10936 ns, its
+FINAL_WAIT ended at 12874 ns and rfail reached the east receive port at
+12797 ns. The replay started on the west port at 12984 ns and that port then
+sent finals back to back until 15272 ns, while the next block of carrier 0
+started at 12966 ns::
+
+   12796.6 ns: one rfail header on east rx, 0.137 ns after a core_clk edge (bin 0 of 1)
+     12983.7 ns west tx: packet 190 ts 00280300 carrier 15 mask ff final 1 as expected
+     13068.2 ns west tx: packet 193 ts 00280400 carrier 1 mask ff final 1 as expected
+   BENCH FAIL at 80849.5 ns: east tx: expected packet 219 never came: ptype 1 final 1 rfail 0
+     carrier 0 mask 80 length 32 ts 00280400 check 2c
+
+The run takes 0.9 s of wall time in Verilator and 81 us of simulated time.
+
+
+Finals queued behind the final replay (``final_replay_queue``)
+--------------------------------------------------------------
+
+The head is set up as in ``final_replay_due``, with a full partial for every
+block, and the DFE sends the 16 carriers of each period in descending order,
+so that the age of a waiting final does not follow its carrier number. The
+partner sets and clears rfail on the east receive port in turn, 16 moves of
+the final port 4.0 to 7.0 us apart, each between two completions. From each
+move on, both MACs hold ready low for 13 ring cycles at random moments, in
+about 7% of the ring cycles for moves 0 to 3 and about 20% for moves 4 to 15
+(the testbench's stall pattern with a fixed length, started in 6 and 19 of a
+thousand ready cycles). Every final of the model must leave, the replayed
+ones at most once more on the west port, and ``cnt_final_lost``,
+``cnt_final_incomplete``, ``cnt_drop`` and ``cnt_overlap`` must read 0 at the
+end.
+
+The reference model does not stall its links. To see that the stalls leave a
+correct head enough time, the model was also run with every packet on the
+link 25% and 33% longer. It still sends every final, the latest 1831 and 1903
+cycles after its block completed, against 2157 cycles to the next block.
+
+Result on 3234144. Nine blocks get no final, the first at move 2 (7% stalls).
+The replay sends carriers 15 to 4 of ts 00300500 on the west port from
+15147 ns to 16109 ns. Carrier 2 of that period was full from about 15050 ns.
+Four finals of the next period leave after the replay, then carriers 0, 3 and
+1 of ts 00300500, and the next block of carrier 2 starts at 16752 ns before
+its final has left::
+
+     16109.5 ns west tx: packet 274 ts 00300500 carrier 4 mask ff final 1 as expected
+     16227.2 ns west tx: packet 292 ts 00300600 carrier 14 mask ff final 1 as expected
+     16311.7 ns west tx: packet 289 ts 00300600 carrier 15 mask ff final 1 as expected
+     16496.0 ns west tx: packet 295 ts 00300600 carrier 13 mask ff final 1 as expected
+     16580.5 ns west tx: packet 298 ts 00300600 carrier 12 mask ff final 1 as expected
+     16698.3 ns west tx: packet 286 ts 00300500 carrier 0 mask ff final 1 as expected
+   BENCH FAIL at 116095.4 ns: east tx: expected packet 279 never came: ptype 1 final 1 rfail 0
+     carrier 2 mask ff length 32 ts 00300500 check 6a
+
+The eight other lost blocks fall in the moves at 20%. With the carriers in
+ascending order the same run lost one block in 16 moves, and none in the four
+moves at 7%, so the descending order is kept. The run takes 1.2 s of wall
+time in Verilator and 116 us of simulated time.
+
+
+FINAL_WAIT final behind merges and MAC stalls (``final_stall_due``)
+-------------------------------------------------------------------
+
+A final waits for at most the stream in progress, and the specification
+derives FINAL_WAIT from that stream alone. A stream that sends also waits for
+room for a whole packet in the packet buffer, and so does the final itself,
+which takes longer when the MAC holds ready low.
+
+Head node 7 works eastbound with FINAL_WAIT and LOCAL_WAIT as the integration
+notes give them (2060 and 600 in the reference model's ring settings, from
+which the run takes them). The east MAC holds ready low for 13 ring cycles at
+random moments, about 7% of the ring cycles. Block A of carrier 0 gets no
+partial, and the next block of carrier 0 starts one period (2224 cycles) after
+A, as the next try's A. Six blocks of six other carriers complete back to
+back, the last one 250 ns before to 50 ns after A's FINAL_WAIT in eight steps,
+and their full partials arrive back to back on the west port from 150 ns
+before the first of them starts. Each MERGE fills its mask and sends its final.
+The eight steps are run twice, 16 tries in all, and the finals of one try may
+leave in any order. A's final must leave with mask 80 in every try.
+
+In the reference model, which does not stall, A's final starts 0 to 85 cycles
+after FINAL_WAIT and the next block of carrier 0 starts 97 cycles after it.
+With every packet 15% longer on the link the latest A starts 2154 cycles after
+completion, so the programmed FINAL_WAIT leaves no margin for the stalls. The
+same run with ready always 1 passes on 3234144.
+
+Result on 3234144. A gets no final in tries 4, 6 and 11 (offsets -79, +7 and
+-122 ns). In try 4 A completed at about 10934 ns and its FINAL_WAIT ended at
+12873 ns. The finals of the six full blocks left from 12697 ns to 13224 ns,
+118 to 123 ns apart where the MAC stalled, and the next block of carrier 0
+started at 12964 ns. The run stops when the next try's finals come first::
+
+     12937.6 ns east tx: packet 30 ts 00340400 carrier 7 mask ff final 1 as expected
+   12966.2 ns: try 5: last ends -36 ns
+     13022.1 ns east tx: packet 31 ts 00340400 carrier 8 mask ff final 1 as expected
+     13106.6 ns east tx: packet 32 ts 00340400 carrier 9 mask ff final 1 as expected
+     13224.3 ns east tx: packet 34 ts 00340400 carrier 10 mask ff final 1 as expected
+   BENCH FAIL at 14834.6 ns: east tx: packet ptype 1 final 1 rfail 0 carrier 6 mask ff length 32
+     ts 00340500 check 2e arrived before expected packet 33 (ptype 1 final 1 rfail 0 carrier 0
+     mask 80 length 32 ts 00340400 check 30)
+
+The run takes 0.2 s of wall time in Verilator when it stops there, and 39 us
+of simulated time when it goes to its end.
