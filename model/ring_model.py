@@ -860,8 +860,12 @@ class Node:
                     return False
 
                 # Past FINAL_WAIT, only a MERGE that sends the final itself goes ahead of the final,
-                # so that the final waits for at most the stream in progress.
-                sends_final = packet.mask | slot.head_mask == self.full_mask and not slot.final_sent
+                # so that the final waits for at most the stream in progress. While the final
+                # replay runs on the other direction's port, that direction sends the final.
+                port = self.final_port()
+                replaying = port != tx_port(direction) and any(other.get("again") for other in self.queues[port])
+                sends_final = packet.mask | slot.head_mask == self.full_mask and not slot.final_sent \
+                    and not replaying
                 due = slot.done_time + self.cfg["final_wait"] * CORE_NS
                 if not slot.final_sent and now >= due - 1e-9 and not sends_final:
                     return False
@@ -872,7 +876,7 @@ class Node:
                     final.contrib.update(packet.contrib)
                     if self.track_data and packet.data is not None and slot.data is not None:
                         final.data = saturating_add(slot.data, packet.data)
-                    if not self.start_stream(direction, entry, MERGE_NS, final, self.final_port()):
+                    if not self.start_stream(direction, entry, MERGE_NS, final, port):
                         return False
                     entry["stream"]["merge"] = True
                     slot.merging.add(direction)

@@ -26,6 +26,7 @@ module ts_aligner
   input  logic [3:0] first_slot,
   input  logic [31:0] first_ts,
   input  logic replay_busy,
+  input  logic other_replay_busy,
   input  logic ls_valid,
   input  logic [3:0] ls_carrier,
   input  logic [31:0] ls_ts,
@@ -455,6 +456,7 @@ module ts_aligner
   logic [19:0] soon_limit;
   logic final_mode;
   logic head_mode;
+  logic send_mode;
   logic live_mode;
   logic final_candidate;
   logic live_candidate;
@@ -624,7 +626,7 @@ module ts_aligner
   // Past FINAL_WAIT, only a MERGE that sends the final itself goes ahead of the final, in either
   // direction. A MERGE that started after the expiry would hold the final back for a second
   // stream, and the next block can then rewrite the slot first.
-  assign due_blocked = e2_due & ~(head_mode & e2_fills);
+  assign due_blocked = e2_due & ~(send_mode & e2_fills);
 
   always_comb begin
     d_drop = 1'b0;
@@ -880,8 +882,11 @@ module ts_aligner
   end
 
   // A MERGE that fills the mask sends the final itself, on the final port whichever direction
-  // it runs in, so that a block takes one stream at the head instead of two.
-  assign merge_send = head_mode & e2_fills
+  // it runs in, so that a block takes one stream at the head instead of two. While the final
+  // replay runs on the other direction's port, a MERGE here leaves the final to that direction,
+  // because the replay goes first on the port and this combiner would stall behind it.
+  assign send_mode = head_mode & (final_here | ~other_replay_busy);
+  assign merge_send = send_mode & e2_fills
     & ~(other_final_pending & (other_cmd_carrier == e2_carrier));
 
   // claim a MERGE for one cycle before starting it, so that a tie with the other direction
