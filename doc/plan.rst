@@ -472,8 +472,8 @@ when the mask becomes full, or FINAL_WAIT cycles after the block completed if
 no final has been sent by then (``cnt_final_incomplete`` if the mask is not
 full). A final never starts while a MERGE of its slot is running. It waits for
 the MERGE and carries the mask that results. A final goes ahead of the
-partials that wait in its direction, one past FINAL_WAIT ahead of a full one,
-so it waits for at most the stream in progress. Past FINAL_WAIT, a MERGE of
+partials that wait in its direction, and finals leave in the order in which
+their blocks completed, so it waits for at most the stream in progress. Past FINAL_WAIT, a MERGE of
 its block starts ahead of it only if it fills the mask on the final port and
 so sends the final itself. Any other partial of the block waits, in either
 direction, and is dropped once the final has left. A head with a ring size of 1
@@ -503,7 +503,7 @@ When the head's final port moves to the reverse port, ``replay_seq`` sends
 again on the new port, oldest first, the final of every slot that has sent
 one, still holds that block and completed within REPLAY_WINDOW before the
 change. Each replayed final takes priority over new finals once it is
-offered. This recovers finals lost on the
+offered, except over a final past FINAL_WAIT. This recovers finals lost on the
 broken output link. The replay can also repeat a final that was first sent
 on the new port after the change. The partner keeps the first final of each
 timestamp and carrier and drops a repeat. The protocol model also cancels a pending final replay once

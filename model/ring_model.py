@@ -657,19 +657,34 @@ class Node:
                 return False
         return False
 
-    @staticmethod
-    def finals_first(queue):
-        """A head final goes ahead of the partials, one past FINAL_WAIT first, as the RTL request does.
+    def finals_first(self, queue):
+        """A head final goes ahead of the partials, oldest block first, as the RTL request does.
 
+        A final past FINAL_WAIT also goes ahead of the final replay, which otherwise goes first.
         A partial in front that belongs to the final's block and has ended good goes first, since
         the final then carries its mask.
         """
-        if queue[0]["kind"] == "final":
-            return
         finals = [index for index, entry in enumerate(queue) if entry["kind"] == "final"]
         if not finals:
             return
-        position = next((index for index in finals if queue[index].get("due")), finals[0])
+        fresh = [index for index in finals if not queue[index].get("again")]
+
+        def done(index):
+            slot = self.slots[queue[index]["carrier"]]
+            return slot.done_time if slot.ts == queue[index]["ts"] and slot.done_time is not None else -1.0
+
+        limit = self.cfg["final_wait"] * CORE_NS
+        expired = [index for index in fresh if done(index) + limit <= self.sim.now + 1e-9]
+        if expired:
+            position = min(expired, key=done)
+        elif queue[0]["kind"] == "final" and queue[0].get("again"):
+            return
+        elif fresh:
+            position = min(fresh, key=done)
+        else:
+            position = finals[0]
+        if position == 0:
+            return
         final = queue[position]
         front = queue[0]
         if front["kind"] == "remote" and front["end"] is not None and front["ok"] \

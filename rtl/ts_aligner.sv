@@ -449,6 +449,8 @@ module ts_aligner
   logic s2_after_final;
   logic s2_due;
   logic s2_soon;
+  logic s2_older;
+  logic [19:0] s1_done_diff;
   logic [19:0] s2_done_time;
   logic [19:0] soon_limit;
   logic final_mode;
@@ -471,7 +473,9 @@ module ts_aligner
   logic [31:0] req_ts;
   logic [7:0] req_mask;
   logic [2:0] req_hold;
-  logic req_due;
+  logic req_fresh;
+  logic req_recorded;
+  logic final_urgent;
   logic req_full;
   logic req_expired;
   logic [19:0] req_done_time;
@@ -698,6 +702,10 @@ module ts_aligner
   assign req_go = req_valid & ~req_blocked & (final_mode | live_mode) & ~claim_first
     & (~req_final | req_full | req_expired);
 
+  // A final past FINAL_WAIT goes ahead of the final replay, whose finals have left once
+  // already and can wait within the replay window.
+  assign final_urgent = final_mode & req_valid & req_final & req_expired & ~req_blocked;
+
   always_comb begin
     issue_ls = 1'b0;
     issue_table = 1'b0;
@@ -705,7 +713,9 @@ module ts_aligner
     issue_replace = 1'b0;
     issue_request = 1'b0;
     if (issue_free & ~turn_take) begin
-      if (ls_valid) begin
+      if (req_go & final_urgent) begin
+        issue_request = 1'b1;
+      end else if (ls_valid & ~final_urgent) begin
         issue_ls = 1'b1;
       end else if (req_go & req_final) begin
         issue_request = 1'b1;
@@ -1212,6 +1222,7 @@ module ts_aligner
   end
 
   assign s1_final_diff = s1_ts - final_ts[s1_carrier];
+  assign s1_done_diff = s1_done_time - req_done_time;
 
   always_ff @(posedge clk) begin
     s1_carrier <= scan_carrier;
@@ -1226,6 +1237,7 @@ module ts_aligner
     s2_head_mask <= s1_head_mask;
     s2_elapsed <= now - s1_done_time;
     s2_soon <= (now - s1_done_time) >= soon_limit;
+    s2_older <= s1_done_diff[19];
     s2_done_time <= s1_done_time;
     s2_full <= (s1_head_mask == full_mask);
     s2_ts <= s1_ts;
@@ -1257,17 +1269,25 @@ module ts_aligner
   end
 
   // Head finals and live sends share one request. After a final is recorded the request waits
-  // out the scan pipeline, so that it never follows a newer final. A final near FINAL_WAIT
-  // replaces a full one, and one past FINAL_WAIT replaces one that is not yet past it.
+  // out the scan pipeline, so that it never follows a newer final. A final of a block that
+  // completed earlier replaces the one held, so head finals leave oldest first. The age compare
+  // lags the request by a cycle, so a request just loaded is not replaced.
   assign req_load = (final_candidate | live_candidate) & (req_hold == 3'd0)
-    & (~req_valid | (final_candidate & s2_soon & ~req_due) | (final_candidate & s2_due & ~req_expired));
+    & (~req_valid | (final_candidate & s2_older & ~req_fresh));
+
+  // drop the request only for a final of its own carrier
+  assign req_recorded = (final_left & (cmd_carrier == req_carrier))
+    | (learn_valid & (learn_carrier == req_carrier))
+    | (scan_learn & (s2_carrier == req_carrier));
 
   always_ff @(posedge clk) begin
     if (rst | turn_take | ~(final_mode | live_mode)) begin
       req_valid <= 1'b0;
       req_hold <= 3'd0;
     end else if (issue_request | final_left | scan_learn | learn_valid) begin
-      req_valid <= 1'b0;
+      if (issue_request | req_recorded) begin
+        req_valid <= 1'b0;
+      end
       req_hold <= 3'd7;
     end else if (req_load) begin
       req_valid <= 1'b1;
@@ -1276,12 +1296,19 @@ module ts_aligner
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      req_fresh <= 1'b0;
+    end else begin
+      req_fresh <= req_load;
+    end
+  end
+
   // A final blocked by a MERGE of its slot keeps its place and follows the slot's mask, so that
   // it starts as soon as the MERGE has settled instead of waiting for the scan to find it again.
   always_ff @(posedge clk) begin
     if (req_load) begin
       req_final <= final_candidate;
-      req_due <= final_candidate & s2_soon;
       req_full <= s2_full;
       req_done_time <= s2_done_time;
       req_carrier <= s2_carrier;
