@@ -475,7 +475,7 @@ module ts_aligner
   logic [2:0] req_hold;
   logic req_fresh;
   logic req_recorded;
-  logic final_urgent;
+  logic final_overdue;
   logic req_full;
   logic req_expired;
   logic [19:0] req_done_time;
@@ -703,8 +703,9 @@ module ts_aligner
     & (~req_final | req_full | req_expired);
 
   // A final past FINAL_WAIT goes ahead of the final replay, whose finals have left once
-  // already and can wait within the replay window.
-  assign final_urgent = final_mode & req_valid & req_final & req_expired & ~req_blocked;
+  // already and can wait within the replay window. While it waits for a MERGE of its slot,
+  // only that MERGE may start, so that it waits for one stream at most.
+  assign final_overdue = final_mode & req_valid & req_final & req_expired;
 
   always_comb begin
     issue_ls = 1'b0;
@@ -713,17 +714,17 @@ module ts_aligner
     issue_replace = 1'b0;
     issue_request = 1'b0;
     if (issue_free & ~turn_take) begin
-      if (req_go & final_urgent) begin
+      if (req_go & final_overdue) begin
         issue_request = 1'b1;
-      end else if (ls_valid & ~final_urgent) begin
+      end else if (ls_valid & ~final_overdue) begin
         issue_ls = 1'b1;
       end else if (req_go & req_final) begin
         issue_request = 1'b1;
-      end else if (d_start) begin
+      end else if (d_start & ~final_overdue) begin
         issue_table = 1'b1;
-      end else if (d_claim) begin
+      end else if (d_claim & (~final_overdue | (e2_carrier == req_carrier))) begin
         issue_claim = 1'b1;
-      end else if (replace_valid) begin
+      end else if (replace_valid & ~final_overdue) begin
         issue_replace = 1'b1;
       end else if (req_go) begin
         issue_request = 1'b1;
