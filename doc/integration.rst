@@ -146,13 +146,16 @@ removal.
 The neighbours must also meet the following:
 
 * The ring MACs must not hold ``east_tx_ready`` or ``west_tx_ready`` low for
-  more than 13 ring cycles in a row. A longer stall can trip the far node's
-  watchdog at the programmed D.
+  more than 13 ring cycles in a row, nor for more than 13 of any 46 ring
+  cycles. A longer stall can trip the far node's watchdog at the programmed D,
+  and more frequent stalls can hold the head's final past the start of the
+  next block of its carrier at the programmed FINAL_WAIT.
 * Each crossing (both MACs and PHYs and the cable) should take at most
   26.7 ns, which the ring does not yet meet. With the measured hop of 110 ns
   the hand derivation covers every single break in a ring of eight only up to
-  10.7 ns per crossing. A ring of eight RTL nodes covers a cut of link 6 up to
-  16 ns, and a cut of link 0 loses one block at any latency. Blocks lost
+  4.4 ns per crossing. A ring of eight RTL nodes, measured with FINAL_WAIT at
+  2060 cycles, covers a cut of link 6 up to 16 ns, and a cut of link 0 loses
+  one block at any latency. Blocks lost
   outside the coverage are counted, never combined with a newer block.
 * The fronthaul partner sits on the link between the head and node 0. It must
   take final sums from either of its ring ports and pass every other packet on
@@ -239,7 +242,7 @@ role_west           only the working direction's role is used, write the same va
 ``WATCHDOG``        150
 ``IDLE_INTERVAL``   8
 ``LOCAL_WAIT``      600
-``FINAL_WAIT``      2060
+``FINAL_WAIT``      1960
 ``REPLAY_WINDOW``   by position, see below
 ==================  ===============================================================
 
@@ -256,7 +259,7 @@ eight with L = 26.7 ns this gives:
 The head never turns. Its window selects the finals that it sends again on its
 other port when its output link breaks, counted from each block's completion.
 A lost final completed up to FINAL_WAIT plus D + P + 2L + 3.8 ns before the
-break is declared, about 2,370 cycles, which is longer than a block stays in
+break is declared, about 2,270 cycles, which is longer than a block stays in
 the history (2,150 cycles), so leave the head at its reset value of 4000, which
 takes every final that its slots still hold. Clear the counters by writing
 each of them, set ``IRQ_ENABLE``, then set ``enable``, starting at the head and

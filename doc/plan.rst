@@ -633,7 +633,7 @@ pass-through counts in its crossing). A cut-through hop takes about 110 ns from
 header in to header out (107.6 to 110.5 ns on a ring of RTL nodes), one packet
 time plus the FIFO, adder and packet buffer pipeline, and a store-and-forward
 hop 145 ns (P + F). The figures below assume
-D = 150 cycles, an idle interval of 8 ring cycles and FINAL_WAIT = 2060 cycles,
+D = 150 cycles, an idle interval of 8 ring cycles and FINAL_WAIT = 1960 cycles,
 derived after the table. Times start when T completes in the history of every node, the DFEs of the
 ring being aligned.
 
@@ -663,10 +663,10 @@ ring being aligned.
    * - Total
      - 1778.3 + 15L
 
-The MERGE must start before FINAL_WAIT expires at 1938.5 ns, so
-15L <= 160.2 ns and **L <= 10.7 ns**. This is the hand derivation. It takes
-every step at its worst phase, and a ring of eight RTL nodes covers a cut of
-link 6 to 16 ns. When only
+The MERGE must start before FINAL_WAIT expires at 1844.4 ns, so
+15L <= 66.1 ns and **L <= 4.4 ns**. This is the hand derivation. It takes
+every step at its worst phase. A ring of eight RTL nodes covered a cut of
+link 6 to 16 ns with FINAL_WAIT at 2060 cycles, 94 ns later. When only
 the fibre from node 6 to node 7 fails, node 7 finds the break after D and node 6
 learns it from the flag in node 7's next idle header, within 8 + 4 ring cycles
 (30.7 ns), one crossing and one synchroniser later. That replaces 84.5 + 2L with
@@ -701,12 +701,18 @@ The timers follow from the same figures.
   synchroniser jitter. An idle interval of 8 ring cycles costs at most one word
   (2.56 ns) of delay to a packet and a ninth of an otherwise empty link.
 * The final must start before the next block of its carrier begins, 2150
-  cycles after completion. It may wait for one stream that started before
-  FINAL_WAIT expired. The longest is a MERGE of its own block in the other
-  direction, which holds the final until the MERGE's last write-back has
-  settled, 82 cycles from the MERGE's issue in the ring of RTL nodes. With a
-  margin of 3 cycles, FINAL_WAIT is therefore at most 2150 - 85 = 2065 cycles,
-  and 2060 is used.
+  cycles after completion. Its expiry is registered a cycle late, and it then
+  waits for the stream in progress (S1), which may have been issued in that
+  cycle, and for room for its own packet. A stream that sends finds room once
+  the link has read 33 words since the previous sending stream started, at
+  most 46 ring cycles (125.1 cycles) with a MAC stall of 13 ring cycles. The
+  stream before S1 started at least 69 cycles before S1 was issued, so S1
+  starts at most 56 cycles and the final at most 1 + 56 + 125 = 182 cycles
+  after FINAL_WAIT (170 were measured in the RTL under such stalls). A MERGE
+  of its own block in the other direction holds it for 82 cycles from the
+  MERGE's issue, which does not bind. FINAL_WAIT is therefore at most
+  2150 - 182 = 1968 cycles, and 1960 is used. This holds for finals of blocks
+  that completed at least 125 cycles apart, as with the DFE's even spacing.
 * The replay window of the node at position k (k crossings after the first
   node) must reach back to the oldest block that can have been lost, which
   completed 69.1 + k(110 + L) + P + 2L + D + 3.8 ns before the declaration. At
@@ -756,8 +762,8 @@ gives the coverage.
 ==================================================  ===============  ================================
 Figure                                              Hand derivation  Reference model, hop of 90 ns
 ==================================================  ===============  ================================
-Largest L with every break of links 0 to 6 covered  10.7 ns          28.0 ns
-Largest L with breaks on links 2 to 6 covered       10.7 ns          28 ns
+Largest L with every break of links 0 to 6 covered  4.4 ns           28.0 ns
+Largest L with breaks on links 2 to 6 covered       4.4 ns           28 ns
 First-node queueing, 16 blocks back to back         363.8 ns         363.8 ns
 ==================================================  ===============  ================================
 

@@ -1128,7 +1128,7 @@ RING_SETTINGS = {
     "idle_interval": 8,
     "watchdog": 150,
     "local_wait": 600,
-    "final_wait": 2060,
+    "final_wait": 1960,
 }
 
 # hand figures of the ring-latency budget (ns)

@@ -25,7 +25,7 @@ module ring_tb;
   int watchdog = 150;
   int idle_interval = 8;
   int local_wait = 600;
-  int final_wait = 2060;
+  int final_wait = 1960;
   int shift = 3;
   bit trace = 1'b0;
   int trace_level = 0;
