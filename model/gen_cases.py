@@ -815,6 +815,8 @@ def run_head():
     final_port_sweep_cases(script)
     restart_core(script)
     final_port_repeat_cases(script)
+    restart_core(script)
+    final_stall_due_cases(script)
     script.end()
     return script
 
@@ -1381,6 +1383,8 @@ def run_finals():
         final_order_cases(script, work_dir, stamp)
     restart_core(script)
     final_reverse_merge_cases(script)
+    restart_core(script)
+    final_replay_due_cases(script)
     script.end()
     return script
 
@@ -1782,6 +1786,8 @@ def run_dup_replay():
         # clear the counters read above, since the next direction starts a fresh model
         for name in ("cnt_overlap", "cnt_drop", "cnt_final_incomplete", "cnt_final_lost"):
             script.reg_write(counter_address(name), 0)
+    restart_core(script)
+    final_replay_queue_cases(script)
     script.end()
     return script
 
@@ -3358,9 +3364,8 @@ def live_head_traffic(script, first, periods, stamp, run_id, lonely=(), order=ra
     return done
 
 
-def run_final_replay_due():
-    script = Script("final_replay_due", "Head node 7: a final due at FINAL_WAIT while the final replay fills "
-                                        "the new final port")
+def final_replay_due_cases(script):
+    """A final due at FINAL_WAIT while the final replay fills the new final port."""
     final_wait = rm.RING_SETTINGS["final_wait"]
     config = head_config(watchdog=300, local_wait=rm.RING_SETTINGS["local_wait"], final_wait=final_wait,
                          replay_window=4000, final_replay=True)
@@ -3407,8 +3412,6 @@ def run_final_replay_due():
     counters = script.counters()
     for name in ("cnt_final_lost", "cnt_final_incomplete", "cnt_drop", "cnt_overlap"):
         script.reg_read(counter_address(name), counters[name])
-    script.end()
-    return script
 
 
 # time from each move of the final port to the next, in ns
@@ -3419,9 +3422,8 @@ def run_final_replay_due():
 QUEUE_MOVES = [(4000 + 3000 * k // 15, 6 if k < 4 else 19) for k in range(16)]
 
 
-def run_final_replay_queue():
-    script = Script("final_replay_queue", "Head node 7: finals queued behind the final replay, with the final port "
-                                          "moving to and fro and the MACs stalling")
+def final_replay_queue_cases(script):
+    """Finals queued behind the final replay, with the final port moving to and fro and the MACs stalling."""
     config = head_config(watchdog=300, local_wait=rm.RING_SETTINGS["local_wait"],
                          final_wait=rm.RING_SETTINGS["final_wait"], replay_window=4000, final_replay=True)
     script.mark("final replay queue: head node 7")
@@ -3463,8 +3465,6 @@ def run_final_replay_queue():
     counters = script.counters()
     for name in ("cnt_final_lost", "cnt_final_incomplete", "cnt_drop", "cnt_overlap"):
         script.reg_read(counter_address(name), counters[name])
-    script.end()
-    return script
 
 
 # completion of the last of six full blocks against A's FINAL_WAIT, in ns (-250 ns to +50 ns)
@@ -3474,9 +3474,8 @@ STALL_DUE_OFFSETS = [-250 + 300 * k // 7 for k in range(8)]
 STALL_DUE_STALLS = 6
 
 
-def run_final_stall_due():
-    script = Script("final_stall_due", "Head node 7: a FINAL_WAIT final behind six full merges while the MAC "
-                                       "stalls")
+def final_stall_due_cases(script):
+    """A FINAL_WAIT final behind six full merges while the MAC stalls."""
     final_wait = rm.RING_SETTINGS["final_wait"]
     config = head_config(watchdog=300, local_wait=rm.RING_SETTINGS["local_wait"], final_wait=final_wait)
     script.mark("final stall due: head node 7")
@@ -3529,8 +3528,6 @@ def run_final_stall_due():
     counters = script.counters()
     for name in ("cnt_final_lost", "cnt_final_incomplete", "cnt_drop", "cnt_overlap"):
         script.reg_read(counter_address(name), counters[name])
-    script.end()
-    return script
 
 
 def main():
@@ -3542,7 +3539,7 @@ def main():
     LISTING = args.list
     Path(args.out).mkdir(parents=True, exist_ok=True)
     builders = [run_workload, run_first, run_head, run_replay, run_break, run_gated, run_finals, run_races, run_ports,
-                run_replay_pair, run_dup_replay, run_final_replay_due, run_final_replay_queue, run_final_stall_due]
+                run_replay_pair, run_dup_replay]
     total = 0
     for builder in builders:
         script = builder()
