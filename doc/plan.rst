@@ -473,10 +473,12 @@ no final has been sent by then (``cnt_final_incomplete`` if the mask is not
 full). A final never starts while a MERGE of its slot is running. It waits for
 the MERGE and carries the mask that results. A final goes ahead of the
 partials that wait in its direction, and finals leave in the order in which
-their blocks completed, so it waits for at most the stream in progress. Past FINAL_WAIT, a MERGE of
-its block starts ahead of it only if it fills the mask on the final port and
-so sends the final itself. Any other partial of the block waits, in either
-direction, and is dropped once the final has left. A head with a ring size of 1
+their blocks completed, so it waits for at most the stream in progress. Past
+FINAL_WAIT, a MERGE of its block starts ahead of it only if it fills the mask
+on the final port and so sends the final itself, and while the final waits for
+a MERGE of its block its direction starts no other stream. Any other partial
+of the block waits, in either direction, and is dropped once the final has
+left. A head with a ring size of 1
 sends each final at once.
 
 The head sends exactly one final per timestamp and carrier. Each aligner keeps,
@@ -666,7 +668,8 @@ ring being aligned.
 The MERGE must start before FINAL_WAIT expires at 1844.4 ns, so
 15L <= 66.1 ns and **L <= 4.4 ns**. This is the hand derivation. It takes
 every step at its worst phase. A ring of eight RTL nodes covered a cut of
-link 6 to 16 ns with FINAL_WAIT at 2060 cycles, 94 ns later. When only
+link 6 to 16 ns with FINAL_WAIT at 2060 cycles, which expires 94 ns later.
+When only
 the fibre from node 6 to node 7 fails, node 7 finds the break after D and node 6
 learns it from the flag in node 7's next idle header, within 8 + 4 ring cycles
 (30.7 ns), one crossing and one synchroniser later. That replaces 84.5 + 2L with
