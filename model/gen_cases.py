@@ -3533,6 +3533,49 @@ def run_final_stall_due():
     return script
 
 
+def run_head_break_rate():
+    script = Script("head_break_rate", "Head node 7 at live rate after a break on link 5: two partials per block, "
+                                       "one from each side")
+    config = head_config(watchdog=300, local_wait=rm.RING_SETTINGS["local_wait"],
+                         final_wait=rm.RING_SETTINGS["final_wait"])
+    script.mark("head break rate: head node 7")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    own = 7
+    first = 200
+    periods = 8
+
+    # As after a cut of link 5, node 6 sends its own block first (mask 40) into the working receive
+    # port 100 to 200 ns after completion, and the partial of nodes 0 to 5 (mask 3f) comes round
+    # the other side into the reverse receive port, 600 to 1400 cycles after completion as the
+    # periods go on. The MERGE of the later one cannot send on the final port, so every block takes
+    # a MERGE and a final in the east combiner.
+    for period in range(periods):
+        ts = 0x380000 + 0x100 * period
+        for carrier in range(rm.CARRIERS):
+            begin = script.dfe(carrier, ts, seed_of(43, carrier, ts, own), 16,
+                               first + period * LIVE_PERIOD + carrier * LIVE_SPACING)
+            done = begin + rm.BLOCK_WORDS
+            near = 106 + (carrier * 37 + period * 11) % 106
+            far = 600 + period * 100 + (carrier * 53 + period * 29) % 100
+            script.rx(WEST_PORT, carrier, ts, 0x40, seed_of(43, carrier, ts, 6), 12, done + near)
+            script.rx(EAST_PORT, carrier, ts, 0x3F, seed_of(43, carrier, ts, 5), 12, done + far)
+            script.free_order[(carrier, ts)] = "finals"
+    script.run_model(first + periods * LIVE_PERIOD + 4000)
+    script.flush_expect()
+
+    for period in range(periods):
+        script.wait_until(first + period * LIVE_PERIOD)
+        script.mark(f"period {period}")
+    script.wait_expect(30000)
+    counters = script.counters()
+    for name in ("cnt_final_incomplete", "cnt_final_lost", "cnt_drop", "cnt_overlap", "cnt_align_overflow_e"):
+        script.reg_read(counter_address(name), counters[name])
+    script.end()
+    return script
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench scripts into tests/cases/.")
     parser.add_argument("--out", default=str(Path(__file__).resolve().parent.parent / "tests" / "cases"))
@@ -3542,7 +3585,8 @@ def main():
     LISTING = args.list
     Path(args.out).mkdir(parents=True, exist_ok=True)
     builders = [run_workload, run_first, run_head, run_replay, run_break, run_gated, run_finals, run_races, run_ports,
-                run_replay_pair, run_dup_replay, run_final_replay_due, run_final_replay_queue, run_final_stall_due]
+                run_replay_pair, run_dup_replay, run_final_replay_due, run_final_replay_queue, run_final_stall_due,
+                run_head_break_rate]
     total = 0
     for builder in builders:
         script = builder()

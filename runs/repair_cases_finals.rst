@@ -12,7 +12,7 @@ written by its own function of ``model/gen_cases.py`` into
 them with::
 
    scripts/bench_run.sh --misses
-   scripts/bench_run.sh final_replay_due final_replay_queue final_stall_due
+   scripts/bench_run.sh final_replay_due final_replay_queue final_stall_due head_break_rate
 
 The reference model gives the expected finals. Every final that it sends must
 leave on one of the two transmit ports, in any order between carriers, and
@@ -28,6 +28,8 @@ Run                     Rule                                    First failure on
                         their next blocks                       move 2
 ``final_stall_due``     a FINAL_WAIT final leaves before the    A's final never leaves, try 4
                         next block when the MAC stalls
+``head_break_rate``     every final full at 16 carriers with    final with mask bf in period 3
+                        a MERGE and a final per block
 ======================  ======================================  ===============================
 
 
@@ -156,3 +158,70 @@ started at 12964 ns. The run stops when the next try's finals come first::
 
 The run takes 0.2 s of wall time in Verilator when it stops there, and 39 us
 of simulated time when it goes to its end.
+
+
+Head rate after a break at 16 carriers (``head_break_rate``, ring runs)
+-----------------------------------------------------------------------
+
+The requirements give 16 carriers and one block in 64 cycles per direction,
+which leaves room for replay. After a cut of link 3, 4 or 5 in a ring of
+eight, the first node after the cut sends its partial to the head on the
+working receive port, and the partial of the nodes before the cut comes round
+the other side into the reverse receive port, later. The MERGE of that second
+partial runs in the direction that is not the final port's, so each block
+takes a MERGE and a separate final in the east combiner. Two streams of 64
+cycles take 120 ns, inside the live spacing of 130.2 ns. Every block must
+reach the partner full.
+
+The bench run holds the head's side of this. Head node 7 works eastbound with
+FINAL_WAIT 2060 and LOCAL_WAIT 600, and the DFE runs 16 carriers at live rate
+for eight periods. Each block gets a partial with mask 40 on the west port
+106 to 211 cycles after completion, and a partial with mask 3f on the east
+port 600 to 1400 cycles after completion, later in each period. Every final
+must leave full (mask ff), in any order, and five counters must read 0 at the
+end. In the reference model the latest final starts 1612 cycles after its
+block completed. The same run with 10 of the 16 slots filled passes on
+3234144.
+
+Result on 3234144. The finals leave 138 to 143 ns apart, so the head falls
+behind, and in period 3 a final leaves without node 6's bit::
+
+     10544.0 ns east tx: packet 51 ts 00380300 carrier 3 mask ff final 1 as expected
+     10664.3 ns east tx: packet 52 ts 00380300 carrier 4 mask ff final 1 as expected
+   BENCH FAIL at 10748.8 ns: east tx: unexpected sum packet ptype 1 final 1 rfail 0 carrier 14
+     mask bf length 32 ts 00380200 check e5
+
+Lags of 740, 1000 and 1400 cycles for the mask 3f partial, each in all
+periods, fail the same way in period 2 or 3. The run takes 0.15 s of wall
+time in Verilator.
+
+The ring of eight RTL nodes runs the same cuts with ``+carriers=16``. Three
+runs are in the short set (``make ring``): both fibres of link 3 and the
+eastbound fibre of link 4, each cut just ahead of a sum in slot 3 of the second
+period, and the westbound fibre of link 5 at the start of slot 3, all at
+20 ns per crossing over four periods. The set ``carriers16`` cuts the
+eastbound, the westbound and both fibres of links 3, 4 and 5 at two instants
+each (18 runs, about 21 s each)::
+
+   python3 scripts/ring_runs.py carriers16 --workers 3
+
+Result on 3234144. All three runs of the short set fail (link 3 both: one
+block missing; link 4 east: one incomplete and one missing; link 5 west: three
+incomplete and three missing), and 14 of the 18 runs of ``carriers16`` fail
+with 59 blocks not complete. Every failing run counts ``align_overflow_e`` at
+the head, and the incomplete finals lack the first node's bit (mask 8f, 9f or
+bf)::
+
+   ring: link3e_16_carriers_p0  FAIL  complete 62 incomplete 2 missing 0 repeated 0 wrong sums 0
+   ring: link4e_16_carriers_p0  FAIL  complete 59 incomplete 3 missing 2 repeated 0 wrong sums 0
+   ring: link5b_16_carriers_p0  FAIL  complete 56 incomplete 8 missing 0 repeated 0 wrong sums 0
+     incomplete: carrier 15 ts 00010100, DFE start 4036.5 ns, mask bf at 6324.7 ns from the head
+     node 7: align_overflow_e 8 drop 1 final_incomplete 8 (dfe_ready low for up to 54 cycles)
+   RING FAIL: 14 of 18 runs failed, 59 blocks not complete
+
+The four runs that pass are the westbound cuts of link 3 within slot 3 and
+the cuts of both fibres of link 3 in slots 1 and 5. Link 3 loses the fewest
+blocks of the three links, and link 5 the most.
+The same 18 cuts with the testbench's 10 carriers all pass, with every block
+complete. ``make ring`` as a whole fails 5 of its 10 runs, the two earlier
+failures included (link 6 at 26.7 ns, and the repair of link 5).

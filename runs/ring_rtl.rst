@@ -26,8 +26,10 @@ sum, a repeat that differs, an incomplete block or a missing block does.
 =====================================  ==================================================
 Command                                What it runs
 =====================================  ==================================================
-``make ring``                          seven fixed runs on 4 cores, ending with
+``make ring``                          ten fixed runs on 4 cores, ending with
                                        ``RING PASS`` or ``RING FAIL``
+``scripts/ring_runs.py carriers16``    links 3 to 5 cut with 16 carriers, each fibre
+                                       and both, at two instants
 ``scripts/ring_runs.py hop``           one carrier with the DFEs aligned, for the hop
 ``scripts/ring_runs.py sweep``         every link, cut kind and latency on 4 cores,
                                        table in ``build/ring/sweep.txt``

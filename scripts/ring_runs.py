@@ -122,6 +122,12 @@ def short_runs():
         Run("link0_both_l26.7", ["+latency=26.7", "+periods=4"] + break_args(1, 0, "b", cut_at, on_sum=True)),
         Run("link7_both_l20", ["+latency=20", "+periods=4"] + break_args(1, 7, "b", cut_at, on_sum=True)),
         Run("link5_both_repair_l20", ["+latency=20", "+periods=7"] + break_args(1, 5, "b", cut_at, cut_at + 6000.0)),
+        Run("link3_both_16_carriers_l20", ["+latency=20", "+periods=4", "+carriers=16"]
+            + break_args(1, 3, "b", cut_at, on_sum=True)),
+        Run("link4_east_16_carriers_l20", ["+latency=20", "+periods=4", "+carriers=16"]
+            + break_args(1, 4, "e", cut_at, on_sum=True)),
+        Run("link5_west_16_carriers_l20", ["+latency=20", "+periods=4", "+carriers=16"]
+            + break_args(1, 5, "w", cut_at)),
     ]
 
 
@@ -209,6 +215,26 @@ def sweep(args):
     return 0
 
 
+# cut links 3 to 5 at 20 ns with all 16 carriers, each fibre and both, at two instants
+def carriers16(args):
+    runs = []
+    for link in (3, 4, 5):
+        for fibre in ("e", "w", "b"):
+            for number, (cut_at, on_sum) in enumerate(sweep_cuts(fibre, 2)):
+                runs.append(Run(f"link{link}{fibre}_16_carriers_p{number}",
+                                ["+latency=20", "+periods=4", "+carriers=16"]
+                                + break_args(1, link, fibre, cut_at, on_sum=on_sum)))
+    print(f"ring: {len(runs)} runs with 16 carriers on {args.workers} cores", flush=True)
+    done = run_all(runs, args.workers)
+    failed = [run for run in done if not run.passed]
+    lost = sum(run.lost() or 0 for run in done)
+    if failed:
+        print(f"RING FAIL: {len(failed)} of {len(done)} runs failed, {lost} blocks not complete")
+        return 1
+    print(f"RING PASS: {len(done)} of {len(done)} runs passed")
+    return 0
+
+
 # break each link twice and repair it 5 to 8 us later each time
 def repair(args):
     links = [int(value) for value in args.links.split(",")]
@@ -260,7 +286,7 @@ def repair(args):
 
 def main():
     parser = argparse.ArgumentParser(description="Build and run the ring testbench of eight RTL nodes.")
-    parser.add_argument("set", choices=["short", "hop", "sweep", "repair"])
+    parser.add_argument("set", choices=["short", "hop", "sweep", "repair", "carriers16"])
     parser.add_argument("--workers", type=int, default=4)
     parser.add_argument("--latencies", default="16,18,20,22,24,26,28,30,32")
     parser.add_argument("--latency", type=float, default=20.0, help="crossing latency of the repair runs")
@@ -269,7 +295,7 @@ def main():
     parser.add_argument("--phases", type=int, default=2, help="cuts per link, fibre and latency")
     args = parser.parse_args()
     build()
-    return {"short": short, "hop": hop, "sweep": sweep, "repair": repair}[args.set](args)
+    return {"short": short, "hop": hop, "sweep": sweep, "repair": repair, "carriers16": carriers16}[args.set](args)
 
 
 if __name__ == "__main__":

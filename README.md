@@ -265,8 +265,9 @@ Open:
   measured hop the hand derivation covers 10.7 ns. With 16 carriers, the specification's live
   case, the head loses blocks on a cut of link 5 at every latency tried (12 to 32 ns): its east
   combiner needs a MERGE and a separate final per block, about 141 ns against a slot of
-  130.2 ns, and its align table overflows. `make ring` fails 2 of its 7 runs (link 6 at
-  26.7 ns, and a repair of link 5 with one incomplete final).
+  130.2 ns, and its align table overflows. `make ring` fails 5 of its 10 runs (link 6 at
+  26.7 ns, a repair of link 5 with one incomplete final, and cuts of links 3, 4 and 5 with
+  16 carriers, runs/repair_cases_finals.rst).
 - A repair of a link loses one block in 43 of 144 repairs at 20 ns on 4b8b120, each as an
   incomplete final with no block missing or combined twice, and the specification says so
   (*First, turned and reverse nodes*), with the link 0 case in which the block is first at
@@ -341,7 +342,7 @@ rumur (Debian package `rumur`), which CI does not run.
 | `make mutant-proofs-bad` | the proofs with every wrong mutant swapped in, which must fail |
 | `make spare-report` | the spare cells of a database (`ODB=`, default the final one) by kind, their area share, and the largest distance from each control unit's flops to the nearest spare of each kind |
 | `make bench-misses` | the bench runs listed in tests/misses.txt, each a known miss that fails while its fault stands; it fails while any of them does (the list is empty at present) |
-| `make ring` | seven fixed runs of a ring of eight RTL nodes (tb/ring_tb.sv) with cuts and a repair, ending `RING PASS` or `RING FAIL`; `scripts/ring_runs.py hop`, `sweep` and `repair` give the hop, the coverage table and the repair table (runs/ring_rtl.rst); not run in CI |
+| `make ring` | ten fixed runs of a ring of eight RTL nodes (tb/ring_tb.sv) with cuts and a repair, ending `RING PASS` or `RING FAIL`; `scripts/ring_runs.py hop`, `sweep` and `repair` give the hop, the coverage table and the repair table (runs/ring_rtl.rst), and `carriers16` cuts links 3 to 5 with 16 carriers; not run in CI |
 | `scripts/repair_parts.py` | runs every bench part of the protocol repairs as a run of its own, on the work tree or with `--rtl COMMIT` on that commit's RTL (runs/protocol_repairs.rst) |
 
 `build/` holds every result and is never committed. Make it a link to a cache folder if you
