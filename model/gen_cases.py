@@ -815,6 +815,8 @@ def run_head():
     final_port_sweep_cases(script)
     restart_core(script)
     final_port_repeat_cases(script)
+    restart_core(script)
+    final_stall_due_cases(script)
     script.end()
     return script
 
@@ -1381,6 +1383,8 @@ def run_finals():
         final_order_cases(script, work_dir, stamp)
     restart_core(script)
     final_reverse_merge_cases(script)
+    restart_core(script)
+    final_replay_due_cases(script)
     script.end()
     return script
 
@@ -1782,6 +1786,8 @@ def run_dup_replay():
         # clear the counters read above, since the next direction starts a fresh model
         for name in ("cnt_overlap", "cnt_drop", "cnt_final_incomplete", "cnt_final_lost"):
             script.reg_write(counter_address(name), 0)
+    restart_core(script)
+    final_replay_queue_cases(script)
     script.end()
     return script
 
@@ -3358,9 +3364,8 @@ def live_head_traffic(script, first, periods, stamp, run_id, lonely=(), order=ra
     return done
 
 
-def run_final_replay_due():
-    script = Script("final_replay_due", "Head node 7: a final due at FINAL_WAIT while the final replay fills "
-                                        "the new final port")
+def final_replay_due_cases(script):
+    """A final due at FINAL_WAIT while the final replay fills the new final port."""
     final_wait = rm.RING_SETTINGS["final_wait"]
     config = head_config(watchdog=300, local_wait=rm.RING_SETTINGS["local_wait"], final_wait=final_wait,
                          replay_window=4000, final_replay=True)
@@ -3407,8 +3412,6 @@ def run_final_replay_due():
     counters = script.counters()
     for name in ("cnt_final_lost", "cnt_final_incomplete", "cnt_drop", "cnt_overlap"):
         script.reg_read(counter_address(name), counters[name])
-    script.end()
-    return script
 
 
 # time from each move of the final port to the next, in ns
@@ -3419,9 +3422,8 @@ def run_final_replay_due():
 QUEUE_MOVES = [(4000 + 3000 * k // 15, 6 if k < 4 else 19) for k in range(16)]
 
 
-def run_final_replay_queue():
-    script = Script("final_replay_queue", "Head node 7: finals queued behind the final replay, with the final port "
-                                          "moving to and fro and the MACs stalling")
+def final_replay_queue_cases(script):
+    """Finals queued behind the final replay, with the final port moving to and fro and the MACs stalling."""
     config = head_config(watchdog=300, local_wait=rm.RING_SETTINGS["local_wait"],
                          final_wait=rm.RING_SETTINGS["final_wait"], replay_window=4000, final_replay=True)
     script.mark("final replay queue: head node 7")
@@ -3463,8 +3465,6 @@ def run_final_replay_queue():
     counters = script.counters()
     for name in ("cnt_final_lost", "cnt_final_incomplete", "cnt_drop", "cnt_overlap"):
         script.reg_read(counter_address(name), counters[name])
-    script.end()
-    return script
 
 
 # completion of the last of six full blocks against A's FINAL_WAIT, in ns (-250 ns to +50 ns)
@@ -3474,9 +3474,8 @@ STALL_DUE_OFFSETS = [-250 + 300 * k // 7 for k in range(8)]
 STALL_DUE_STALLS = 6
 
 
-def run_final_stall_due():
-    script = Script("final_stall_due", "Head node 7: a FINAL_WAIT final behind six full merges while the MAC "
-                                       "stalls")
+def final_stall_due_cases(script):
+    """A FINAL_WAIT final behind six full merges while the MAC stalls."""
     final_wait = rm.RING_SETTINGS["final_wait"]
     config = head_config(watchdog=300, local_wait=rm.RING_SETTINGS["local_wait"], final_wait=final_wait)
     script.mark("final stall due: head node 7")
@@ -3529,6 +3528,47 @@ def run_final_stall_due():
     counters = script.counters()
     for name in ("cnt_final_lost", "cnt_final_incomplete", "cnt_drop", "cnt_overlap"):
         script.reg_read(counter_address(name), counters[name])
+
+
+def run_head_break_rate():
+    script = Script("head_break_rate", "Head node 7 at live rate after a break on link 5: two partials per block, "
+                                       "one from each side")
+    config = head_config(watchdog=300, local_wait=rm.RING_SETTINGS["local_wait"],
+                         final_wait=rm.RING_SETTINGS["final_wait"])
+    script.mark("head break rate: head node 7")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    own = 7
+    first = 200
+    periods = 8
+
+    # As after a cut of link 5, node 6 sends its own block first (mask 40) into the working receive
+    # port 100 to 200 ns after completion, and the partial of nodes 0 to 5 (mask 3f) comes round
+    # the other side into the reverse receive port, 600 to 1400 cycles after completion as the
+    # periods go on. The MERGE of the later one cannot send on the final port, so every block takes
+    # a MERGE and a final in the east combiner.
+    for period in range(periods):
+        ts = 0x380000 + 0x100 * period
+        for carrier in range(rm.CARRIERS):
+            begin = script.dfe(carrier, ts, seed_of(43, carrier, ts, own), 16,
+                               first + period * LIVE_PERIOD + carrier * LIVE_SPACING)
+            done = begin + rm.BLOCK_WORDS
+            near = 106 + (carrier * 37 + period * 11) % 106
+            far = 600 + period * 100 + (carrier * 53 + period * 29) % 100
+            script.rx(WEST_PORT, carrier, ts, 0x40, seed_of(43, carrier, ts, 6), 12, done + near)
+            script.rx(EAST_PORT, carrier, ts, 0x3F, seed_of(43, carrier, ts, 5), 12, done + far)
+            script.free_order[(carrier, ts)] = "finals"
+    script.run_model(first + periods * LIVE_PERIOD + 4000)
+    script.flush_expect()
+
+    for period in range(periods):
+        script.wait_until(first + period * LIVE_PERIOD)
+        script.mark(f"period {period}")
+    script.wait_expect(30000)
+    counters = script.counters()
+    for name in ("cnt_final_incomplete", "cnt_final_lost", "cnt_drop", "cnt_overlap", "cnt_align_overflow_e"):
+        script.reg_read(counter_address(name), counters[name])
     script.end()
     return script
 
@@ -3542,7 +3582,7 @@ def main():
     LISTING = args.list
     Path(args.out).mkdir(parents=True, exist_ok=True)
     builders = [run_workload, run_first, run_head, run_replay, run_break, run_gated, run_finals, run_races, run_ports,
-                run_replay_pair, run_dup_replay, run_final_replay_due, run_final_replay_queue, run_final_stall_due]
+                run_replay_pair, run_dup_replay, run_head_break_rate]
     total = 0
     for builder in builders:
         script = builder()
