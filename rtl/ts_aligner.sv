@@ -1286,9 +1286,11 @@ module ts_aligner
   // Head finals and live sends share one request. After a final is recorded the request waits
   // out the scan pipeline, so that it never follows a newer final. A final of a block that
   // completed earlier replaces the one held, so head finals leave oldest first. The age compare
-  // lags the request by a cycle, so a request just loaded is not replaced.
+  // lags the request by a cycle, so a request just loaded is not replaced. A final recorded in
+  // the same cycle blocks the load, because the scan read that carrier's final_ts before it.
   assign req_load = (final_candidate | live_candidate) & (req_hold == 3'd0)
-    & (~req_valid | (final_candidate & s2_older & ~req_fresh));
+    & (~req_valid | (final_candidate & s2_older & ~req_fresh))
+    & ~(final_left | scan_learn | learn_valid);
 
   // drop the request only for a final of its own carrier
   assign req_recorded = (final_left & (cmd_carrier == req_carrier))
