@@ -397,12 +397,15 @@ Each direction's combiner runs one stream at a time.
   head's history block and writes the sum back. The partial's mask is then
   added to ``head_mask``. A MERGE that makes ``head_mask`` full also sends
   the sum as the final on the final port, in either direction, so a block
-  takes one stream at the head. Any other MERGE sends nothing.
+  takes one stream at the head. In the other direction it leaves the final
+  to the final port's direction while that direction runs its final replay
+  or holds a final of another block. Any other MERGE sends nothing.
 
 A stream that sends starts only when its packet buffer has room for a whole
 packet (33 words). A MERGE of the other direction writes the final port's
 buffer through one register stage, and the two combiners take that port in
-turn, each waiting for at most the other's stream in progress.
+turn, each waiting for at most the other's stream in progress. A final past
+FINAL_WAIT keeps the port, and such a MERGE that has not started waits for it.
 A COMBINE starts at the header when the combiner is free
 and there is room, and otherwise later from the align bank. A stream that
 starts from the align bank before its packet has ended reads each word only
@@ -708,9 +711,9 @@ The timers follow from the same figures.
   (2.56 ns) of delay to a packet and a ninth of an otherwise empty link.
 * The final must start before the next block of its carrier begins, 2150
   cycles after completion. Its expiry is registered a cycle late, and it then
-  waits for the stream in progress (S1), which may have been issued in that
-  cycle, and for room for its own packet. A stream that sends finds room once
-  the link has read 33 words since the previous sending stream started, at
+  waits for the stream in progress on its port (S1, from either direction),
+  which may have been issued in that cycle, and for room for its own packet.
+  A stream that sends finds room once the link has read 33 words since the previous sending stream started, at
   most 46 ring cycles (125.1 cycles) with a MAC stall of 13 ring cycles. The
   stream before S1 started at least 69 cycles before S1 was issued, so S1
   starts at most 56 cycles and the final at most 1 + 56 + 125 = 182 cycles

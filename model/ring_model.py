@@ -297,6 +297,7 @@ class Node:
         self.queues = [deque(), deque()]
         self.busy_until = [0.0, 0.0]
         self.port_wait = [{}, {}]
+        self.streams = [None, None]
         self.align_count = [0, 0]
         self.tx = [Transmitter(self, EAST), Transmitter(self, WEST)]
         self.sent_log = []
@@ -694,6 +695,45 @@ class Node:
         del queue[position]
         queue.appendleft(final)
 
+    def due_final(self, port):
+        """The oldest head final past FINAL_WAIT that waits in the final port's direction, or None.
+
+        A final whose block the other direction is merging does not count, as that MERGE may
+        send it.
+        """
+        if self.final_port() != port or self.roles[port] != HEAD:
+            return None
+        limit = self.cfg["final_wait"] * CORE_NS
+        oldest = None
+        for entry in self.queues[port]:
+            if entry["kind"] != "final" or entry.get("again"):
+                continue
+            slot = self.slots[entry["carrier"]]
+            if slot.ts != entry["ts"] or slot.done_time is None or slot.final_sent:
+                continue
+            if slot.done_time + limit > self.sim.now + 1e-9:
+                continue
+            if oldest is None or slot.done_time < self.slots[oldest["carrier"]].done_time:
+                oldest = entry
+        if oldest is not None and (1 - port) in self.slots[oldest["carrier"]].merging:
+            return None
+        return oldest
+
+    def queued_final(self, port):
+        """The carrier of a head final that waits or runs in the final port's direction, or None."""
+        if self.final_port() != port or self.roles[port] != HEAD:
+            return None
+        waiting = [entry for entry in self.queues[port] if entry["kind"] == "final" and not entry.get("again")
+                   and self.slot_holds(entry["carrier"], entry["ts"]) and not self.slots[entry["carrier"]].final_sent]
+        if waiting:
+            return min(waiting, key=lambda entry: self.slots[entry["carrier"]].done_time)["carrier"]
+        stream = self.streams[port]
+        if stream is not None and not stream["aborted"] and stream["port"] == port \
+                and self.busy_until[port] > self.sim.now + 1e-9 and stream["packet"].final \
+                and stream["entry"]["kind"] in ("final", "remote") and not stream["entry"].get("again"):
+            return stream["packet"].carrier
+        return None
+
     def start_stream(self, direction, entry, length_ns, packet, port=None):
         """Start a stream to the transmit port; False while the buffer has no room."""
         port = tx_port(direction) if port is None else port
@@ -708,6 +748,13 @@ class Node:
         if mine is None or mine[0] is not entry:
             waits[direction] = (entry, self.sim.now)
         first = min(waits.items(), key=lambda item: (item[1][1], item[0] != direction))[0]
+
+        # a final past FINAL_WAIT keeps its port from a cross stream that has not started
+        if self.due_final(port) is not None:
+            if direction != port:
+                self.sim.at(self.sim.now + CORE_NS, self.wake, direction)
+                return False
+            first = direction
         room = tx.room_time(self.sim.now)
         if first != direction:
             self.sim.at(self.sim.now if room is None else max(room, self.sim.now), self.wake, first)
@@ -723,6 +770,7 @@ class Node:
                   "buffer": tx.reserve(self.sim.now), "earliest": self.sim.now + length_ns,
                   "aborted": False, "finish": None}
         entry["stream"] = stream
+        self.streams[direction] = stream
         remote = entry["kind"] in ("remote", "forward")
         if remote and entry["end"] is None:
             self.busy_until[direction] = float("inf")
@@ -888,11 +936,14 @@ class Node:
 
                 # Past FINAL_WAIT, only a MERGE that sends the final itself goes ahead of the final,
                 # so that the final waits for at most the stream in progress. While the final
-                # replay runs on the other direction's port, that direction sends the final.
+                # replay runs on the other direction's port, or that direction holds a final of
+                # another block, that direction sends the final.
                 port = self.final_port()
                 replaying = port != tx_port(direction) and any(other.get("again") for other in self.queues[port])
+                queued = self.queued_final(port) if port != tx_port(direction) else None
+                yields = queued is not None and queued != packet.carrier
                 sends_final = packet.mask | slot.head_mask == self.full_mask and not slot.final_sent \
-                    and not replaying
+                    and not replaying and not yields
                 due = slot.done_time + self.cfg["final_wait"] * CORE_NS
                 if not slot.final_sent and now >= due - 1e-9 and not sends_final:
                     return False

@@ -473,6 +473,9 @@ module bingol_urc
   logic         e_final_left;
   logic         e_final_pending;
   logic         e_cross_pending;
+  logic         e_final_due;
+  logic         e_final_queued;
+  logic [3:0]   e_queued_carrier;
   logic         e_operand_first;
   logic         e_rem_push;
   logic [127:0] e_rem_data;
@@ -500,6 +503,9 @@ module bingol_urc
   logic         w_final_left;
   logic         w_final_pending;
   logic         w_cross_pending;
+  logic         w_final_due;
+  logic         w_final_queued;
+  logic [3:0]   w_queued_carrier;
   logic         w_operand_first;
   logic         w_rem_push;
   logic [127:0] w_rem_data;
@@ -828,6 +834,11 @@ module bingol_urc
     .final_left(e_final_left),
     .final_pending(e_final_pending),
     .cross_pending(e_cross_pending),
+    .final_due(e_final_due),
+    .final_queued(e_final_queued),
+    .queued_carrier(e_queued_carrier),
+    .other_final_queued(w_final_queued),
+    .other_queued_carrier(w_queued_carrier),
     .other_final_left(w_final_left),
     .other_final_pending(w_final_pending),
     .other_cmd_carrier(w_cmd_carrier),
@@ -927,7 +938,8 @@ module bingol_urc
     .cross_busy(e_cross_busy),
     .other_cross_wait(w_cross_wait),
     .other_cross_busy(w_cross_busy),
-    .cross_room(w_tx_room & w_port_cross),
+    .final_due(e_final_due),
+    .cross_room(w_tx_room & w_port_cross & ~w_final_due),
     .cross_start(e_cross_start),
     .cross_ts(e_cross_ts),
     .cross_carrier(e_cross_carrier),
@@ -1013,6 +1025,11 @@ module bingol_urc
     .final_left(w_final_left),
     .final_pending(w_final_pending),
     .cross_pending(w_cross_pending),
+    .final_due(w_final_due),
+    .final_queued(w_final_queued),
+    .queued_carrier(w_queued_carrier),
+    .other_final_queued(e_final_queued),
+    .other_queued_carrier(e_queued_carrier),
     .other_final_left(e_final_left),
     .other_final_pending(e_final_pending),
     .other_cmd_carrier(e_cmd_carrier),
@@ -1112,7 +1129,8 @@ module bingol_urc
     .cross_busy(w_cross_busy),
     .other_cross_wait(e_cross_wait),
     .other_cross_busy(e_cross_busy),
-    .cross_room(e_tx_room & e_port_cross),
+    .final_due(w_final_due),
+    .cross_room(e_tx_room & e_port_cross & ~e_final_due),
     .cross_start(w_cross_start),
     .cross_ts(w_cross_ts),
     .cross_carrier(w_cross_carrier),

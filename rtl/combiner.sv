@@ -80,6 +80,7 @@ module combiner
   output logic cross_busy,
   input  logic other_cross_wait,
   input  logic other_cross_busy,
+  input  logic final_due,
   input  logic cross_room,
 
   // packet to the other direction's ring_tx
@@ -425,7 +426,8 @@ module combiner
   // grant the own port to a cross stream of the other combiner
   // The grant moves only in a cycle when the side that loses it neither waits to send nor
   // sends, so the two combiners never take the port in the same cycle. A side that waits
-  // gets the port after at most the other side's stream in progress.
+  // gets the port after at most the other side's stream in progress. An overdue final keeps
+  // the port, and takes it back from a cross stream that has not started.
   assign own_wait = cmd_valid & ~cmd_cross & ((cmd_kind != KIND_MERGE) | cmd_final);
   assign own_busy = active & to_own;
   assign cross_wait = cmd_valid & cmd_cross;
@@ -435,9 +437,9 @@ module combiner
     if (rst) begin
       port_cross <= 1'b0;
     end else if (port_cross) begin
-      port_cross <= other_cross_wait | other_cross_busy;
+      port_cross <= (other_cross_wait & ~final_due) | other_cross_busy;
     end else begin
-      port_cross <= other_cross_wait & ~own_wait & ~own_busy;
+      port_cross <= other_cross_wait & ~own_wait & ~own_busy & ~final_due;
     end
   end
 

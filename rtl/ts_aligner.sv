@@ -90,6 +90,11 @@ module ts_aligner
   output logic final_left,
   output logic final_pending,
   output logic cross_pending,
+  output logic final_due,
+  output logic final_queued,
+  output logic [3:0] queued_carrier,
+  input  logic other_final_queued,
+  input  logic [3:0] other_queued_carrier,
   input  logic other_final_left,
   input  logic other_final_pending,
   input  logic [3:0] other_cmd_carrier,
@@ -481,6 +486,7 @@ module ts_aligner
   logic req_fresh;
   logic req_recorded;
   logic final_overdue;
+  logic run_overdue;
   logic req_full;
   logic req_expired;
   logic [19:0] req_done_time;
@@ -894,9 +900,11 @@ module ts_aligner
 
   // A MERGE that fills the mask sends the final itself, on the final port whichever direction
   // it runs in, so that a block takes one stream at the head instead of two. While the final
-  // replay runs on the other direction's port, a MERGE here leaves the final to that direction,
-  // because the replay goes first on the port and this combiner would stall behind it.
-  assign send_mode = head_mode & (final_here | ~other_replay_busy);
+  // replay runs on the other direction's port, or that direction holds a final of another
+  // block, a MERGE here leaves the final to that direction, because the port serves those
+  // finals first and this combiner would stall behind them.
+  assign send_mode = head_mode & (final_here
+    | (~other_replay_busy & ~(other_final_queued & (other_queued_carrier != e2_carrier))));
   assign merge_send = send_mode & e2_fills
     & ~(other_final_pending & (other_cmd_carrier == e2_carrier));
 
@@ -1410,6 +1418,28 @@ module ts_aligner
 
   assign final_pending = run_valid & run_head_final;
   assign cross_pending = run_valid & cmd_cross;
+
+  // hold the final port against cross streams of the other direction
+  // An overdue final takes the port ahead of a cross stream that has not started, so that it
+  // waits for one stream at most. A final held by the other direction's MERGE of its slot does
+  // not, because that MERGE can be the cross stream that sends it.
+  always_ff @(posedge clk) begin
+    if (rst | turn_take) begin
+      run_overdue <= 1'b0;
+      final_due <= 1'b0;
+      final_queued <= 1'b0;
+      queued_carrier <= '0;
+    end else begin
+      final_queued <= final_mode & ((req_valid & req_final) | final_pending);
+      queued_carrier <= (req_valid & req_final) ? req_carrier : cmd_carrier;
+      if (issue_ls | issue_table | issue_merge | issue_replace | issue_request) begin
+        run_overdue <= issue_request & final_overdue;
+      end
+      final_due <= (final_overdue
+          & ~(other_merge_busy & (other_merge_carrier == req_carrier)))
+        | (cmd_valid & run_overdue);
+    end
+  end
 
   // learn the finals of the other direction, kept until the own record leaves a cycle free
   assign learn_diff = other_cmd_ts - final_ts[other_cmd_carrier];
