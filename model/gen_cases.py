@@ -904,7 +904,7 @@ def run_replay():
 
 def run_break():
     script = Script("break", "Breaks at member node 3: stopped clock, idle-only link, rfail, missing local, "
-                             "backlog against a live block")
+                             "backlog against a live block, head rate after a break at 16 carriers")
     watchdog = 300
     config = member_config(3, watchdog=watchdog, replay_window=800, local_wait=400)
     script.mark("break: member node 3")
@@ -978,6 +978,8 @@ def run_break():
     backlog_cases(script)
     restart_core(script)
     live_backlog(script)
+    restart_core(script)
+    head_break_rate_cases(script)
     script.end()
     return script
 
@@ -3530,9 +3532,8 @@ def final_stall_due_cases(script):
         script.reg_read(counter_address(name), counters[name])
 
 
-def run_head_break_rate():
-    script = Script("head_break_rate", "Head node 7 at live rate after a break on link 5: two partials per block, "
-                                       "one from each side")
+def head_break_rate_cases(script):
+    """Head node 7 at live rate after a break on link 5: two partials per block, one from each side."""
     config = head_config(watchdog=300, local_wait=rm.RING_SETTINGS["local_wait"],
                          final_wait=rm.RING_SETTINGS["final_wait"])
     script.mark("head break rate: head node 7")
@@ -3569,8 +3570,6 @@ def run_head_break_rate():
     counters = script.counters()
     for name in ("cnt_final_incomplete", "cnt_final_lost", "cnt_drop", "cnt_overlap", "cnt_align_overflow_e"):
         script.reg_read(counter_address(name), counters[name])
-    script.end()
-    return script
 
 
 def main():
@@ -3582,7 +3581,7 @@ def main():
     LISTING = args.list
     Path(args.out).mkdir(parents=True, exist_ok=True)
     builders = [run_workload, run_first, run_head, run_replay, run_break, run_gated, run_finals, run_races, run_ports,
-                run_replay_pair, run_dup_replay, run_head_break_rate]
+                run_replay_pair, run_dup_replay]
     total = 0
     for builder in builders:
         script = builder()
