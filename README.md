@@ -79,7 +79,7 @@ are in runs/release_1_0.rst.
 | Coverage | 90% of lines and branches | 98.0% of lines, 97.4% of branches | `signoff` coverage |
 | Mutants | 85% over all modules, 70% in control | 27 of 30 (90%), 20 of 20 (100%); the three survivors are shown equivalent by proofs (runs/mutants_1_2.rst) and stay counted | `signoff` mutants, `make mutant-proofs` |
 | Planted faults | each caught | replay_load_stale (the M4 fix removed) caught by the bench | `signoff` faults |
-| Ring-latency coverage | every single break in a ring of eight | missed: on a ring of eight RTL nodes with 10 carriers (bae71a1, link 6 again on 4b8b120), link 6 covered to 16 ns per crossing (eastbound) and 20 ns (both), every other link to 32 ns; with 16 carriers link 5 loses blocks at every latency tried; 10.7 ns by hand with the measured hop of 110 ns | `python3 scripts/ring_runs.py sweep` (run record *Ring of eight RTL nodes*) |
+| Ring-latency coverage | every single break in a ring of eight | missed: on a ring of eight RTL nodes with 10 carriers (bae71a1, link 6 again on 4b8b120), link 6 covered to 16 ns per crossing (eastbound) and 20 ns (both), every other link to 32 ns; with 16 carriers cuts of links 3 to 5 lose no block at 20 ns (other latencies not swept); 10.7 ns by hand with the measured hop of 110 ns | `python3 scripts/ring_runs.py sweep` (run record *Ring of eight RTL nodes*) |
 | Protocol models | no error, each under five minutes | protocol.m 2,638,413 states in 162 s, history_pipeline.m 398,371 states in 50 s | `make model`, commit bdb2591 |
 
 ## What is closed and what is open
@@ -263,11 +263,10 @@ Open:
   measured hop of 110 ns, the head's table and FINAL_WAIT mends, the held final request), and
   none moves the edge, which the path of seven crossings and six hops of 110 ns sets. With the
   measured hop the hand derivation covers 10.7 ns. With 16 carriers, the specification's live
-  case, the head loses blocks on a cut of link 5 at every latency tried (12 to 32 ns): its east
-  combiner needs a MERGE and a separate final per block, about 141 ns against a slot of
-  130.2 ns, and its align table overflows. `make ring` fails 5 of its 10 runs (link 6 at
-  26.7 ns, a repair of link 5 with one incomplete final, and cuts of links 3, 4 and 5 with
-  16 carriers, runs/repair_cases_finals.rst).
+  case, cuts of links 3, 4 and 5 at 20 ns lose no block in any fibre (`scripts/ring_runs.py
+  carriers16`, 18 runs), because a MERGE that fills the mask sends the final on the final port
+  from either direction. Other latencies with 16 carriers have not been swept. `make ring`
+  fails 2 of its 10 runs (link 6 at 26.7 ns, and a repair of link 5 with one incomplete final).
 - A repair of a link loses one block in 43 of 144 repairs at 20 ns on 4b8b120, each as an
   incomplete final with no block missing or combined twice, and the specification says so
   (*First, turned and reverse nodes*), with the link 0 case in which the block is first at
@@ -305,8 +304,7 @@ Open:
   VSS (rel12a), from 2.13% and 2.41%, which leaves 0.18% to the 3% limit on VSS; the two grid
   changes were not measured apart.
 - Case R1 of doc/design_review.rst is open in part: on the ring of eight RTL nodes a cut of
-  link 6 is covered only to 16 ns, and with 16 carriers a cut of link 5 loses blocks (run
-  record *Ring of eight RTL nodes*).
+  link 6 is covered only to 16 ns (run record *Ring of eight RTL nodes*).
 - Size: 130,903 cells after synthesis against about 50,000 planned; doc/plan.rst gives the
   split by unit and why `LANES` stays 4.
 - The margins are thin: setup +8.6 ps at SS, hold +5.6 ps at FF, and the ungated tree's
