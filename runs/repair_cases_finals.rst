@@ -225,3 +225,49 @@ blocks of the three links, and link 5 the most.
 The same 18 cuts with the testbench's 10 carriers all pass, with every block
 complete. ``make ring`` as a whole fails 5 of its 10 runs, the two earlier
 failures included (link 6 at 26.7 ns, and the repair of link 5).
+
+
+Ring coverage at 10 carriers (ring runs)
+----------------------------------------
+
+The set ``coverage10`` cuts one fibre of link 3 at 28 ns per crossing and one
+fibre of link 6 at 20 ns, in the ring of eight RTL nodes with the testbench's
+10 carriers, at four instants spread over the second period (16 runs)::
+
+   python3 scripts/ring_runs.py coverage10 --workers 3
+
+============================  ============================  ========================================
+Cut                           Result on 3234144             Blocks not complete
+============================  ============================  ========================================
+link 3, either fibre, 28 ns   8 of 8 pass                   none
+link 6, eastbound, 20 ns      4 of 4 fail                   2 each, final mask 80
+link 6, westbound, 20 ns      1 of 4 fails (slot 13)        carriers 8 and 9 of ts 00010100, mask 80
+============================  ============================  ========================================
+
+A loss on link 3 at 28 ns was not seen. Besides these 8 runs, 132 more at 28 ns
+passed: a cut in each of the 16 slots, at two phases for the eastbound fibre
+(one waiting for a sum) and five for the westbound, the sweep's own instants,
+DFE spreads of 0 and 200 ns, and cuts in the fourth period of six. So did 24
+runs at 30, 32 and 36 ns.
+
+The lost blocks on link 6 leave the head after FINAL_WAIT with its own bit
+only. In the eastbound run with the cut in slot 2, the fibre from node 6 is
+cut at 3005 ns just ahead of node 6's partial of carrier 0 (mask 7f). The head
+declares its west receive port broken at 3151 ns (WATCHDOG and the
+synchroniser), and node 6 learns it from the rfail flag of the head's next
+idle header at 3185 ns, turns and replays its window oldest first. The
+replayed block of carrier 0 leaves node 6 at 3261 ns, gains the bits of nodes
+5 to 0 in six cut-through hops, and leaves node 0 with mask 7f at 4035 ns.
+After the partner's crossing its last word reaches the head at about 4140 ns,
+while the head issues the FINAL_WAIT final of carrier 0 (mask 80) at 4143 ns
+and then drops the partial (``cnt_drop``). Carrier 1 follows 130 ns later in
+the same way. The chain of seven crossings and six hops of 110 ns is the one
+that the hand derivation binds on link 6.
+
+In the westbound run the fibre into node 6 is cut at 3776 ns. Node 6 declares
+the break by its own watchdog at 3928 ns and turns, so node 5's partial of
+carrier 8 (mask 3f, sent at 3915 ns) reaches a turned node and is dropped
+there. The replay starts with three older blocks whose partials had already
+passed to the head, and the block of carrier 8 leaves node 6 at 4257 ns,
+node 0 at 5087 ns, and ends at the head a few ns after its FINAL_WAIT final
+has been issued at 5185 ns. Carrier 9 follows in the same way.

@@ -215,6 +215,16 @@ def sweep(args):
     return 0
 
 
+def verdict(done):
+    failed = [run for run in done if not run.passed]
+    lost = sum(run.lost() or 0 for run in done)
+    if failed:
+        print(f"RING FAIL: {len(failed)} of {len(done)} runs failed, {lost} blocks not complete")
+        return 1
+    print(f"RING PASS: {len(done)} of {len(done)} runs passed")
+    return 0
+
+
 # cut links 3 to 5 at 20 ns with all 16 carriers, each fibre and both, at two instants
 def carriers16(args):
     runs = []
@@ -225,14 +235,26 @@ def carriers16(args):
                                 ["+latency=20", "+periods=4", "+carriers=16"]
                                 + break_args(1, link, fibre, cut_at, on_sum=on_sum)))
     print(f"ring: {len(runs)} runs with 16 carriers on {args.workers} cores", flush=True)
+    return verdict(run_all(runs, args.workers))
+
+
+# Cut one fibre of link 3 at 28 ns and of link 6 at 20 ns, with 10 carriers. The cuts are spread
+# over the second period, because an eastbound cut ahead of a sum takes the first sum that the
+# sender starts after the asked time, and node 6 starts its first sum of a period only in slot 7.
+def coverage10(args):
+    runs = []
+    for link, latency in ((3, 28), (6, 20)):
+        for fibre in ("e", "w"):
+            for slot in (2.0, 6.0, 9.5, 13.0):
+                cut_at = BLOCK_NS + slot * SLOT_NS
+                runs.append(Run(f"link{link}{fibre}_l{latency}_s{slot:g}", [f"+latency={latency}", "+periods=4"]
+                                + break_args(1, link, fibre, cut_at, on_sum=fibre == "e")))
+    print(f"ring: {len(runs)} runs with 10 carriers on {args.workers} cores", flush=True)
     done = run_all(runs, args.workers)
-    failed = [run for run in done if not run.passed]
-    lost = sum(run.lost() or 0 for run in done)
-    if failed:
-        print(f"RING FAIL: {len(failed)} of {len(done)} runs failed, {lost} blocks not complete")
-        return 1
-    print(f"RING PASS: {len(done)} of {len(done)} runs passed")
-    return 0
+    for run in done:
+        for kind, carrier, ts, start, mask in run.bad:
+            print(f"  {run.name}: carrier {carrier} ts {ts} {kind}" + (f", mask {mask}" if mask else ""))
+    return verdict(done)
 
 
 # break each link twice and repair it 5 to 8 us later each time
@@ -286,7 +308,7 @@ def repair(args):
 
 def main():
     parser = argparse.ArgumentParser(description="Build and run the ring testbench of eight RTL nodes.")
-    parser.add_argument("set", choices=["short", "hop", "sweep", "repair", "carriers16"])
+    parser.add_argument("set", choices=["short", "hop", "sweep", "repair", "carriers16", "coverage10"])
     parser.add_argument("--workers", type=int, default=4)
     parser.add_argument("--latencies", default="16,18,20,22,24,26,28,30,32")
     parser.add_argument("--latency", type=float, default=20.0, help="crossing latency of the repair runs")
@@ -295,7 +317,9 @@ def main():
     parser.add_argument("--phases", type=int, default=2, help="cuts per link, fibre and latency")
     args = parser.parse_args()
     build()
-    return {"short": short, "hop": hop, "sweep": sweep, "repair": repair, "carriers16": carriers16}[args.set](args)
+    sets = {"short": short, "hop": hop, "sweep": sweep, "repair": repair, "carriers16": carriers16,
+            "coverage10": coverage10}
+    return sets[args.set](args)
 
 
 if __name__ == "__main__":
