@@ -221,8 +221,7 @@ bf)::
 
 The four runs that pass are the westbound cuts of link 3 within slot 3 and
 the cuts of both fibres of link 3 in slots 1 and 5. Link 3 loses the fewest
-blocks of the three links, and link 5 the most.
-The same 18 cuts with the testbench's 10 carriers all pass, with every block
+blocks of the three links, and link 5 the most. The same 18 cuts with the testbench's 10 carriers all pass, with every block
 complete. ``make ring`` as a whole fails 5 of its 10 runs, the two earlier
 failures included (link 6 at 26.7 ns, and the repair of link 5).
 
@@ -267,7 +266,7 @@ that the hand derivation binds on link 6.
 In the westbound run the fibre into node 6 is cut at 3776 ns. Node 6 declares
 the break by its own watchdog at 3928 ns and turns, so node 5's partial of
 carrier 8 (mask 3f, sent at 3915 ns) reaches a turned node and is dropped
-there. The replay starts with three older blocks whose partials had already
-passed to the head, and the block of carrier 8 leaves node 6 at 4257 ns,
+there. The replay starts with three older blocks (carriers 5 to 7) whose partials
+had already passed to the head, and the block of carrier 8 leaves node 6 at 4257 ns,
 node 0 at 5087 ns, and ends at the head a few ns after its FINAL_WAIT final
 has been issued at 5185 ns. Carrier 9 follows in the same way.
