@@ -3417,9 +3417,9 @@ def final_replay_due_cases(script):
 # time from each move of the final port to the next, in ns
 
 # Time from each move of the final port to the next, in ns, and the MACs' stalls of 13 ring cycles
-# from that move on, in starts per thousand ready cycles: 6 holds ready low in about 7% of the
-# cycles and 19 in about 20%
-QUEUE_MOVES = [(4000 + 3000 * k // 15, 6 if k < 4 else 19) for k in range(16)]
+# from that move on, in starts per thousand ready cycles once 46 cycles have passed since the last
+# stall began: 7 holds ready low in about 7% of the cycles and 50 in about 20%
+QUEUE_MOVES = [(4000 + 3000 * k // 15, 7 if k < 4 else 50) for k in range(16)]
 
 
 def final_replay_queue_cases(script):
@@ -3471,7 +3471,7 @@ def final_replay_queue_cases(script):
 STALL_DUE_OFFSETS = [-250 + 300 * k // 7 for k in range(8)]
 
 # starts of a 13-cycle ready stall per thousand ready cycles, about 7% of the cycles
-STALL_DUE_STALLS = 6
+STALL_DUE_STALLS = 7
 
 
 def final_stall_due_cases(script):

@@ -270,3 +270,23 @@ there. The replay starts with three older blocks (carriers 5 to 7) whose partial
 had already passed to the head, and the block of carrier 8 leaves node 6 at 4257 ns,
 node 0 at 5087 ns, and ends at the head a few ns after its FINAL_WAIT final
 has been issued at 5185 ns. Carrier 9 follows in the same way.
+
+
+Later runs on main
+------------------
+
+The RTL of main now sends a final past FINAL_WAIT ahead of the final replay
+and the other finals oldest first, and FINAL_WAIT is 1960 cycles. There
+``final_replay_due``, ``final_replay_queue`` and ``final_stall_due`` pass, and
+they run as parts of ``finals``, ``dup_replay`` and ``head`` in the sign-off
+bench. ``head_break_rate`` still fails in the same way.
+
+The integration notes now also allow the MAC to hold ready low in at most 13
+of any 46 ring cycles, and the stall pattern above broke that, with up to 39
+low cycles in 46. Stalls of a fixed length now start at least 46 ring cycles
+apart, and the parts use 7 and 50 starts per thousand ready cycles, which
+hold ready low in 6.8% and 19.9% of the cycles. With this pattern the three
+parts, run alone with FINAL_WAIT 2060 on the RTL of 3234144, still fail
+(``final_replay_queue`` first at carrier 10 of ts 00300a00, six blocks lost
+in all), and with FINAL_WAIT 1960 on that RTL only ``final_replay_due``
+fails. On main all twelve runs of ``make bench`` pass.

@@ -713,6 +713,7 @@ module bingol_urc_tb;
     bit reset_seen = 1'b0;
     int ready_count = 0;
     int stall_left = 0;
+    int stall_gap = 0;
     int slow_count = 0;
     int hold_left = 0;
     int mode_seen = 0;
@@ -830,11 +831,16 @@ module bingol_urc_tb;
         if (hold_left > 0) hold_left--;
       end else if (tx_ready_mode[port] == READY_STALLS) begin
         ready_now = stall_left == 0;
+        if (stall_gap > 0) stall_gap--;
         if (stall_left > 0) begin
           stall_left--;
-        end else if (mix32(ready_count) % 1000 < tx_ready_period[port]) begin
+        end else if (stall_gap == 0 && mix32(ready_count) % 1000 < tx_ready_period[port]) begin
           stall_left = (tx_stall_length[port] != 0) ? tx_stall_length[port]
                                                     : 1 + mix32(ready_count + 32'h5bd1e995) % 13;
+
+          // Start stalls of a fixed length 46 ring cycles apart, so that ready is low in at most
+          // 13 of any 46 cycles, as the integration notes allow.
+          if (tx_stall_length[port] != 0) stall_gap = 46;
         end
       end else begin
         ready_now = (ready_count % tx_ready_period[port]) != 0;
