@@ -3414,8 +3414,6 @@ def final_replay_due_cases(script):
         script.reg_read(counter_address(name), counters[name])
 
 
-# time from each move of the final port to the next, in ns
-
 # Time from each move of the final port to the next, in ns, and the MACs' stalls of 13 ring cycles
 # from that move on, in starts per thousand ready cycles once 46 cycles have passed since the last
 # stall began: 7 holds ready low in about 7% of the cycles and 50 in about 20%
