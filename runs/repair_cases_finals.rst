@@ -290,3 +290,12 @@ parts, run alone with FINAL_WAIT 2060 on the RTL of 3234144, still fail
 (``final_replay_queue`` first at carrier 10 of ts 00300a00, six blocks lost
 in all), and with FINAL_WAIT 1960 on that RTL only ``final_replay_due``
 fails. On main all twelve runs of ``make bench`` pass.
+
+The ring sets were run again on main (bfce5d3, FINAL_WAIT 1960 in the ring
+testbench as well). ``make ring`` fails the same 5 of its 10 runs, link 6 at
+26.7 ns now with 10 incomplete blocks. ``carriers16`` fails 13 of 18 runs
+with 64 blocks not complete. In ``coverage10`` link 3 at 28 ns still passes
+all 8 runs, link 6 eastbound loses 4 or 5 blocks at each instant, and link 6
+westbound loses blocks at two of the four instants (slots 9.5 and 13), all
+with final mask 80, because the replayed partials now miss a FINAL_WAIT that
+expires 94 ns earlier.
