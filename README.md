@@ -339,7 +339,7 @@ rumur (Debian package `rumur`), which CI does not run.
 | `make mutant-proofs` | equivalence proofs in Yosys for the two mutants that no bench run can catch, each with a wrong mutant that must fail to prove |
 | `make mutant-proofs-bad` | the proofs with every wrong mutant swapped in, which must fail |
 | `make spare-report` | the spare cells of a database (`ODB=`, default the final one) by kind, their area share, and the largest distance from each control unit's flops to the nearest spare of each kind |
-| `make bench-misses` | the bench runs listed in tests/misses.txt, each a known miss that fails while its fault stands; it fails while any of them does (at present head_break_rate, runs/repair_cases_finals.rst) |
+| `make bench-misses` | the bench runs listed in tests/misses.txt, each a known miss that fails while its fault stands; it fails while any of them does (the list is empty at present) |
 | `make ring` | ten fixed runs of a ring of eight RTL nodes (tb/ring_tb.sv) with cuts and a repair, ending `RING PASS` or `RING FAIL`; `scripts/ring_runs.py hop`, `sweep` and `repair` give the hop, the coverage table and the repair table (runs/ring_rtl.rst), and `carriers16` cuts links 3 to 5 with 16 carriers; not run in CI |
 | `scripts/repair_parts.py` | runs every bench part of the protocol repairs as a run of its own, on the work tree or with `--rtl COMMIT` on that commit's RTL (runs/protocol_repairs.rst) |
 
@@ -360,7 +360,7 @@ sign-off beside rel12b's detailed route, 13 GB of swap was in use when read at 0
 | model/ | the reference model, the case generator, the ring coverage sweep and the Murphi models |
 | tests/cases/ | testbench vectors written by model/gen_cases.py |
 | tests/faults/ | planted faults that the sign-off's faults check applies to a copy |
-| tests/misses.txt | bench runs that fail while their fault stands (`make bench-misses`) |
+| tests/misses.txt | bench runs that fail while their fault stands (`make bench-misses`); empty at present |
 | constraints/ | SDC for the func and shift modes |
 | flow/ | ORFS configuration and the project's hooks: outline, pins, macros, power grid, scan, clock trunk and balance, scan repair, post-route ECO |
 | scripts/ | CI, stage stamps, the four-state check, the floorplan and scan check, the scan shift simulation, the clock report, the hand-off views, the layout picture, the comparison of two final layouts, the project's own bench runs, the ring runs and the repair parts |
