@@ -153,9 +153,12 @@ The neighbours must also meet the following:
 * Each crossing (both MACs and PHYs and the cable) should take at most
   26.7 ns, which the ring does not yet meet. With the measured hop of 110 ns
   the hand derivation covers every single break in a ring of eight only up to
-  4.4 ns per crossing. A ring of eight RTL nodes, measured with FINAL_WAIT at
-  2060 cycles, covers a cut of link 6 up to 16 ns, and a cut of link 0 loses
-  one block at any latency. Blocks lost
+  4.4 ns per crossing. A ring of eight RTL nodes with 10 carriers, cut once
+  on each link at two instants for each fibre and for both, loses no block up
+  to 32 ns per crossing on links 0 to 4 and 7, up to 28 ns on link 5, and up
+  to 12 ns on link 6 (32 ns for its westbound fibre alone). With 16 carriers
+  it loses none on any link at 12 ns. A repair of a link can lose one block,
+  which leaves as an incomplete final. Blocks lost
   outside the coverage are counted, never combined with a newer block.
 * The fronthaul partner sits on the link between the head and node 0. It must
   take final sums from either of its ring ports and pass every other packet on

@@ -673,9 +673,8 @@ ring being aligned.
 
 The MERGE must start before FINAL_WAIT expires at 1844.4 ns, so
 15L <= 66.1 ns and **L <= 4.4 ns**. This is the hand derivation. It takes
-every step at its worst phase. A ring of eight RTL nodes covered a cut of
-link 6 to 16 ns with FINAL_WAIT at 2060 cycles, which expires 94 ns later.
-When only
+every step at its worst phase. The coverage of the ring of RTL nodes is given
+in the integration notes (Port budgets). When only
 the fibre from node 6 to node 7 fails, node 7 finds the break after D and node 6
 learns it from the flag in node 7's next idle header, within 8 + 4 ring cycles
 (30.7 ns), one crossing and one synchroniser later. That replaces 84.5 + 2L with
@@ -764,9 +763,9 @@ The reference model computes the same figures by simulation, sweeping a break
 on every link, both fibres or one, and the phase of the break within a block
 (``python3 model/ring_coverage.py --workers 4``, model of commit 76e4608, DFE at
 live rate, head final replay on as in the RTL). Its figures rest on a hop of
-90 ns. With the measured hop of 110 ns the model loses finals on link 5 at
-every latency, which the ring of RTL nodes does not, so the model no longer
-gives the coverage.
+90 ns, and with the measured hop of 110 ns and 16 carriers the model loses
+finals on link 5 at every latency, so the model no longer gives the
+coverage.
 
 ==================================================  ===============  ================================
 Figure                                              Hand derivation  Reference model, hop of 90 ns
@@ -785,8 +784,7 @@ a working partial of its block has merged, or until FINAL_WAIT - LOCAL_WAIT
 cycles after the block completed (start rule above), and the model does the
 same. The head releases the newest held partial while seven entries of its
 reverse align bank are taken, so held partials no longer fill it. With the hop
-of 110 ns the model loses no final on link 0 or 1 up to 64 ns per crossing, and
-the ring of RTL nodes none up to 60 ns. A break on the head's output link lost
+of 110 ns the model loses no final on link 0 or 1 up to 64 ns per crossing. A break on the head's output link lost
 finals in the model only because the model had no final replay, which the RTL
 has. With the replay window corrected as above, the model
 covers links 2 to 6 to 28 ns, where it lost the first final at 22 ns before.

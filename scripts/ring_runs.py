@@ -171,7 +171,7 @@ def sweep(args):
             for fibre in fibres:
                 for number, (cut_at, on_sum) in enumerate(sweep_cuts(fibre, args.phases)):
                     runs.append(Run(f"sweep_l{latency:g}_link{link}{fibre}_p{number}",
-                                    [f"+latency={latency}", "+periods=4"]
+                                    [f"+latency={latency}", "+periods=4", f"+carriers={args.carriers}"]
                                     + break_args(1, link, fibre, cut_at, on_sum=on_sum)))
     print(f"ring: sweep of {len(runs)} runs on {args.workers} cores", flush=True)
     done = run_all(runs, args.workers)
@@ -185,7 +185,7 @@ def sweep(args):
         lost = 999 if lost is None else lost
         worst[key] = max(worst.get(key, 0), lost)
 
-    lines = [f"Blocks not complete at the partner, worst of {args.phases} cuts per cell, 10 carriers, "
+    lines = [f"Blocks not complete at the partner, worst of {args.phases} cuts per cell, {args.carriers} carriers, "
              "DFEs up to 100 ns apart", ""]
     header = "  latency ns | " + " ".join(f"link {link}" for link in links)
     for fibre in fibres:
@@ -210,8 +210,9 @@ def sweep(args):
     table = "\n".join(lines)
     print()
     print(table)
-    (OUT / "sweep.txt").write_text(table + "\n")
-    print(f"ring: table written to {OUT / 'sweep.txt'}")
+    name = "sweep.txt" if args.carriers == 10 else f"sweep_{args.carriers}_carriers.txt"
+    (OUT / name).write_text(table + "\n")
+    print(f"ring: table written to {OUT / name}")
     return 0
 
 
@@ -315,6 +316,7 @@ def main():
     parser.add_argument("--links", default="0,1,2,3,4,5,6,7")
     parser.add_argument("--fibres", default="e,w,b")
     parser.add_argument("--phases", type=int, default=2, help="cuts per link, fibre and latency")
+    parser.add_argument("--carriers", type=int, default=10, help="carriers of the sweep")
     args = parser.parse_args()
     build()
     sets = {"short": short, "hop": hop, "sweep": sweep, "repair": repair, "carriers16": carriers16,
