@@ -26,7 +26,7 @@ sum, a repeat that differs, an incomplete block or a missing block does.
 =====================================  ==================================================
 Command                                What it runs
 =====================================  ==================================================
-``make ring``                          ten fixed runs on 4 cores, ending with
+``make ring``                          twelve fixed runs on 4 cores, ending with
                                        ``RING PASS`` or ``RING FAIL``
 ``scripts/ring_runs.py carriers16``    links 3 to 5 cut with 16 carriers, each fibre
                                        and both, at two instants

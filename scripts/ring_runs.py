@@ -128,6 +128,10 @@ def short_runs():
             + break_args(1, 4, "e", cut_at, on_sum=True)),
         Run("link5_west_16_carriers_l20", ["+latency=20", "+periods=4", "+carriers=16"]
             + break_args(1, 5, "w", cut_at)),
+        Run("link1_east_16_carriers_l20", ["+latency=20", "+periods=4", "+carriers=16"]
+            + break_args(1, 1, "e", BLOCK_NS + 5 * SLOT_NS, on_sum=True)),
+        Run("link6_both_16_carriers_l12", ["+latency=12", "+periods=4", "+carriers=16"]
+            + break_args(1, 6, "b", BLOCK_NS + 1 * SLOT_NS, on_sum=True)),
     ]
 
 
