@@ -399,7 +399,8 @@ Each direction's combiner runs one stream at a time.
   the sum as the final on the final port, in either direction, so a block
   takes one stream at the head. In the other direction it leaves the final
   to the final port's direction while that direction runs its final replay
-  or holds a final of another block. Any other MERGE sends nothing.
+  or has a final of another block waiting or running past FINAL_WAIT. Any
+  other MERGE sends nothing.
 
 A stream that sends starts only when its packet buffer has room for a whole
 packet (33 words). A MERGE of the other direction writes the final port's

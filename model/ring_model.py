@@ -720,9 +720,11 @@ class Node:
         return oldest
 
     def queued_final(self, port):
-        """The carrier of a head final that waits or runs in the final port's direction, or None."""
+        """The carrier of a head final that waits in the final port's direction, or that runs there
+        past FINAL_WAIT, or None."""
         if self.final_port() != port or self.roles[port] != HEAD:
             return None
+        limit = self.cfg["final_wait"] * CORE_NS
         waiting = [entry for entry in self.queues[port] if entry["kind"] == "final" and not entry.get("again")
                    and self.slot_holds(entry["carrier"], entry["ts"]) and not self.slots[entry["carrier"]].final_sent]
         if waiting:
@@ -730,8 +732,10 @@ class Node:
         stream = self.streams[port]
         if stream is not None and not stream["aborted"] and stream["port"] == port \
                 and self.busy_until[port] > self.sim.now + 1e-9 and stream["packet"].final \
-                and stream["entry"]["kind"] in ("final", "remote") and not stream["entry"].get("again"):
-            return stream["packet"].carrier
+                and stream["entry"]["kind"] == "final" and not stream["entry"].get("again"):
+            done = self.slots[stream["packet"].carrier].done_time
+            if done is not None and stream["start"] >= done + limit - 1e-9:
+                return stream["packet"].carrier
         return None
 
     def start_stream(self, direction, entry, length_ns, packet, port=None):
@@ -767,7 +771,7 @@ class Node:
         del waits[direction]
         self.queues[direction].popleft()
         stream = {"direction": direction, "port": port, "entry": entry, "packet": packet,
-                  "buffer": tx.reserve(self.sim.now), "earliest": self.sim.now + length_ns,
+                  "buffer": tx.reserve(self.sim.now), "start": self.sim.now, "earliest": self.sim.now + length_ns,
                   "aborted": False, "finish": None}
         entry["stream"] = stream
         self.streams[direction] = stream

@@ -1420,6 +1420,8 @@ module ts_aligner
   assign cross_pending = run_valid & cmd_cross;
 
   // hold the final port against cross streams of the other direction
+  // A final that the combiner has taken counts only if it is overdue. A cross MERGE then waits
+  // for that stream alone, and leaving the final to this side would cost it a second stream.
   // An overdue final takes the port ahead of a cross stream that has not started, so that it
   // waits for one stream at most. A final held by the other direction's MERGE of its slot does
   // not, because that MERGE can be the cross stream that sends it.
@@ -1430,7 +1432,7 @@ module ts_aligner
       final_queued <= 1'b0;
       queued_carrier <= '0;
     end else begin
-      final_queued <= final_mode & ((req_valid & req_final) | final_pending);
+      final_queued <= final_mode & ((req_valid & req_final) | (final_pending & (cmd_valid | run_overdue)));
       queued_carrier <= (req_valid & req_final) ? req_carrier : cmd_carrier;
       if (issue_ls | issue_table | issue_merge | issue_replace | issue_request) begin
         run_overdue <= issue_request & final_overdue;
