@@ -157,8 +157,12 @@ The neighbours must also meet the following:
   on each link at two instants for each fibre and for both, loses no block up
   to 32 ns per crossing on links 0 to 4 and 7, up to 28 ns on link 5, and up
   to 12 ns on link 6 (32 ns for its westbound fibre alone). With 16 carriers
-  it loses one or two blocks on link 1 and up to four on link 6 at 12 ns, and
-  none on the other links at 12 and 20 ns. A repair of a link can lose one block,
+  it loses none on link 1 up to 32 ns and none on the other links at 12 and
+  20 ns, except link 6. There a cut of the eastbound fibre alone loses none up
+  to 11 ns and of the westbound fibre alone up to 9 ns, and a cut of both
+  loses two or more blocks at 8.7 ns, the least latency that the ring of RTL
+  nodes can run, because node 6's replay of the blocks in flight reaches the
+  head after FINAL_WAIT. A repair of a link can lose one block,
   which leaves as an incomplete final. Blocks lost
   outside the coverage are counted, never combined with a newer block.
 * The fronthaul partner sits on the link between the head and node 0. It must
