@@ -686,8 +686,8 @@ The other breaks are shorter. For a break on the link from node k to k + 1, the
 replay from node k takes 2k + 2 crossings and 2k hops. The new first node k + 1
 sends its backlog to the head over the crossings that the working path had
 left, seven in all with the detection. The rows for links 0 to 5 were derived
-with the earlier send delay of 60.2 ns and the P + L term, and have not been
-recomputed. The reference model covers each of them to 28 ns or more.
+with the earlier send delay of 60.2 ns, the P + L term and a FINAL_WAIT of
+2060 cycles, and have not been recomputed.
 
 ===========  ==================  ================================  ======================
 Link cut     Largest L (ns)      Binding path                      Back-to-back DFE (ns)
@@ -698,7 +698,7 @@ Link cut     Largest L (ns)      Binding path                      Back-to-back 
 3 to 4       111                 replay from node 3, one fibre     60 (estimate)
 4 to 5       74                  replay from node 4, one fibre     31 (estimate)
 5 to 6       49                  replay from node 5                11 (estimate)
-6 to 7       26.7                replay from node 6                not covered
+6 to 7       4.4                 replay from node 6                not covered
 7 to 0       no limit            partials unaffected               no limit
 ===========  ==================  ================================  ======================
 
