@@ -8,11 +8,8 @@ port is allowed, because the partner drops it. The runs below check this at
 the ports of ``bingol_urc``: the finals on both transmit ports, with their
 masks and payloads, and the counters read over the register ring. Each run is
 written by its own function of ``model/gen_cases.py`` into
-``tests/cases/NAME.hex`` and is listed in ``tests/misses.txt``, so you run
-them with::
-
-   scripts/bench_run.sh --misses
-   scripts/bench_run.sh final_replay_due final_replay_queue final_stall_due head_break_rate
+``tests/cases/NAME.hex``. They were listed in ``tests/misses.txt`` while they
+failed, and now run as parts of the sign-off bench (last section).
 
 The reference model gives the expected finals. Every final that it sends must
 leave on one of the two transmit ports, in any order between carriers, and
@@ -299,3 +296,39 @@ all 8 runs, link 6 eastbound loses 4 or 5 blocks at each instant, and link 6
 westbound loses blocks at two of the four instants (slots 9.5 and 13), all
 with final mask 80, because the replayed partials now miss a FINAL_WAIT that
 expires 94 ns earlier.
+
+
+Runs on dc37f59 and 4ae380a
+---------------------------
+
+In dc37f59 a MERGE that fills the mask sends the final on the final port from
+either direction, through a register stage into the other port's packet
+buffer, and the two combiners take that port in turn. ``head_break_rate`` now
+runs as a part of ``break`` (``head_break_rate_cases``) and passes, and
+``tests/misses.txt`` lists no run. ``carriers16`` passes 18 of 18 runs, each
+with 64 of 64 blocks complete.
+
+A 16-carrier sweep of dc37f59 (``scripts/ring_runs.py sweep --carriers 16
+--latencies 12,20``, 96 runs) still lost one or two blocks on every cut of
+link 1, with finals of mask fc after the head's west align bank overflowed.
+The two new fixed runs ``link1_east_16_carriers_l20`` and
+``link6_both_16_carriers_l12`` of ``make ring`` fail on dc37f59. 64caeda lets
+a cross MERGE's final wait only for a running final that was issued past
+FINAL_WAIT, and ``link1_east_16_carriers_l20`` passes there. The link 6 run
+still fails with four finals of mask 80: node 6's replay of the blocks in
+flight ends at the head 3.8 to 81.9 ns after their FINAL_WAIT, which is the
+coverage limit of the hand derivation (4.4 ns), not a fault.
+
+===========================  ====================  ====================
+Run                          dc37f59               4ae380a (64caeda)
+===========================  ====================  ====================
+link1_east_16_carriers_l20   62 / 2 / 0, FAIL      64 / 0 / 0, pass
+link6_both_16_carriers_l12   60 / 4 / 0, FAIL      60 / 4 / 0, FAIL
+``make ring``, 12 runs       4 fail                3 fail
+===========================  ====================  ====================
+
+(complete / incomplete / missing blocks). A weakness remains: the folded parts
+``final_replay_queue`` and ``final_stall_due`` also pass on the aligner of
+3234144 when FINAL_WAIT is 1960, so only ``final_replay_due`` still catches
+the old order there, and no part checks oldest-first order on its own.
+
