@@ -724,3 +724,30 @@ carriers the head also loses blocks on link 5 at every latency tried (see
 Not run: westbound cuts alone on 4b8b120, the sweep of links other than 6
 after the mend, 16 carriers on links other than 5, and a gate-level netlist
 in the ring.
+
+
+Runs on dc37f59 and 4ae380a
+---------------------------
+
+dc37f59 lowers FINAL_WAIT from 2060 to 1960 cycles, so that a final starts before the next
+block of its carrier also when the MAC stalls, and a MERGE that fills the mask sends the final
+on the final port from either direction. 4ae380a adds 64caeda (a cross MERGE's final waits only
+for a running final issued past FINAL_WAIT). The sweep
+(``scripts/ring_runs.py sweep --workers 4 --latencies 10,12,16,20,24,28,32``, 10 carriers, 336
+runs) gave the same table on both commits:
+
+======================  ===========  ======  ======  ======  ======  ======  ======  ======  ======
+RTL                     Cut          Link 0  Link 1  Link 2  Link 3  Link 4  Link 5  Link 6  Link 7
+======================  ===========  ======  ======  ======  ======  ======  ======  ======  ======
+dc37f59, 4ae380a        eastbound    32      32      32      32      32      28      12      32
+dc37f59, 4ae380a        westbound    32      32      32      32      32      32      32      32
+dc37f59, 4ae380a        both         32      32      32      32      32      32      12      32
+======================  ===========  ======  ======  ======  ======  ======  ======  ======  ======
+
+Link 6 loses 2 to 10 blocks from 16 ns on, each a final of mask 80, because node 6's replayed
+partials now reach the head after a FINAL_WAIT that expires 94 ns earlier than before. Link 5
+eastbound loses one block at 32 ns.
+
+With 16 carriers (``--carriers 16 --latencies 12,20``, 96 runs), dc37f59 lost one or two
+blocks on every cut of link 1 at both latencies, and on link 6 at 12 ns (both fibres, and the
+eastbound fibre at one instant) and at 20 ns. Links 0, 2 to 5 and 7 lost none.

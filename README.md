@@ -84,6 +84,29 @@ are in runs/release_1_0.rst.
 
 ## What is closed and what is open
 
+Closed toward the layout of dc37f59 (runs/repair_cases_finals.rst, runs/layout_dc37f59.rst):
+- Clock leaves: the tree builder put up to 30 ring_tx_clk flops on one leaf over 78 to 111 um,
+  and rel18s failed on 62.2 ps of clock slew at TT. The tree stage now splits every leaf whose
+  flops spread over 70 um among copies of its buffer (3234144). rel19a, a clean build of
+  3234144, ended SIGNOFF PASS with 29 checks and a worst clock slew of 46.3 ps.
+- Head finals: a final past FINAL_WAIT goes ahead of the final replay, finals leave in the
+  order their blocks completed, a final recorded for one carrier no longer clears the request
+  of another, and while an overdue final waits for a MERGE of its block its direction starts
+  no other stream. The specification's bound now counts the stream in progress and the wait
+  for packet-buffer room with the MAC stalling, so FINAL_WAIT is 1960 cycles (was 2060), and
+  the integration notes allow the MAC at most 13 low cycles in any 46. The bench parts
+  `final_replay_due` (finals run), `final_replay_queue` (dup_replay) and `final_stall_due`
+  (head) fail on 3234144 and pass now.
+- Head rate after a break at 16 carriers: a MERGE that fills the mask sends the final on the
+  final port from either direction, through a register stage, and the combiners take the port
+  in turn. The bench part `head_break_rate` (break run) fails on 3234144 and passes now;
+  `scripts/ring_runs.py carriers16` (links 3 to 5, every fibre, 20 ns) goes from 14 of 18 runs
+  failing to none. A cut of link 1 at 16 carriers still lost one or two blocks on dc37f59
+  (ring run `link1_east_16_carriers_l20`); 64caeda, after the layout, mends it.
+- Documents: the integration notes give the coverage of the ring of RTL nodes once, the
+  coverage table's model column names its 90 ns hop, and the head's hold of reverse partials
+  is described as the RTL and model do it now.
+
 Closed toward the layout of 4b8b120 (runs/ring_rtl.rst, *The held final*; runs/layout_4b8b120.rst):
 - A head final blocked by a MERGE of its slot in the other direction was dropped and found
   again by the slot scan about 90 cycles after FINAL_WAIT, after the next block had rewritten
