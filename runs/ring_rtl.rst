@@ -751,3 +751,8 @@ eastbound loses one block at 32 ns.
 With 16 carriers (``--carriers 16 --latencies 12,20``, 96 runs), dc37f59 lost one or two
 blocks on every cut of link 1 at both latencies, and on link 6 at 12 ns (both fibres, and the
 eastbound fibre at one instant) and at 20 ns. Links 0, 2 to 5 and 7 lost none.
+On 4ae380a the same 16-carrier sweep loses no block on links 0 to 5 and 7 at 12 and 20 ns, and
+link 6 still loses blocks (2 to 8) except for a westbound cut at 12 ns. There node 6's replay
+of the blocks in flight ends at the head up to 82 ns after their FINAL_WAIT, the coverage limit
+that the hand derivation gives (4.4 ns per crossing); with both fibres cut, link 6 loses blocks
+even at 8.7 ns, the least latency that the ring testbench runs.
