@@ -79,7 +79,7 @@ are in runs/release_1_0.rst.
 | Coverage | 90% of lines and branches | 98.0% of lines, 97.4% of branches | `signoff` coverage |
 | Mutants | 85% over all modules, 70% in control | 27 of 30 (90%), 20 of 20 (100%); the three survivors are shown equivalent by proofs (runs/mutants_1_2.rst) and stay counted | `signoff` mutants, `make mutant-proofs` |
 | Planted faults | each caught | replay_load_stale (the M4 fix removed) caught by the bench | `signoff` faults |
-| Ring-latency coverage | every single break in a ring of eight | missed: on a ring of eight RTL nodes with 10 carriers (bae71a1, link 6 again on 4b8b120), link 6 covered to 16 ns per crossing (eastbound) and 20 ns (both), every other link to 32 ns; with 16 carriers cuts of links 3 to 5 lose no block at 20 ns (other latencies not swept); 10.7 ns by hand with the measured hop of 110 ns | `python3 scripts/ring_runs.py sweep` (run record *Ring of eight RTL nodes*) |
+| Ring-latency coverage | every single break in a ring of eight | missed: on a ring of eight RTL nodes with 10 carriers (4ae380a), link 6 covered to 12 ns per crossing (eastbound and both), link 5 to 28 ns (eastbound), every other link to 32 ns; with 16 carriers every link but 6 loses no block at 12 and 20 ns; 4.4 ns by hand with the measured hop of 110 ns and FINAL_WAIT 1960 | `python3 scripts/ring_runs.py sweep` (run record *Ring of eight RTL nodes*) |
 | Protocol models | no error, each under five minutes | protocol.m 2,638,413 states in 162 s, history_pipeline.m 398,371 states in 50 s | `make model`, commit bdb2591 |
 
 ## What is closed and what is open
@@ -114,7 +114,7 @@ Closed toward the layout of 4b8b120 (runs/ring_rtl.rst, *The held final*; runs/l
   of link 6 made 2.5 us after a repair. The bench part `final_reverse_merge_cases` (finals run)
   fails on bae71a1 and passes since the request is kept and follows the slot's mask (1840c92);
   the final then starts 82 cycles after the MERGE's issue, and the specification's bound on
-  FINAL_WAIT counts that MERGE (at most 2065 cycles, 2060 used). The repair sweep on 4b8b120
+  FINAL_WAIT counted that MERGE (at most 2065 cycles, 2060 used; now 1960, above). The repair sweep on 4b8b120
   has no missing block.
 - The aligners' slot lookups run for the header and the waiting entry in parallel (bae71a1),
   proved sequentially equivalent to 394d622 by `scripts/equiv_rev.sh` (3,985 cells), which
@@ -278,18 +278,22 @@ Open:
   hold +1.2 ps at FF, IR 1.81%, 113.7 mW, clock report 337.5 ps and 75.4 ps at SS, 247.2 ps and
   65.0 ps at FF, detailed-route step 36.15 GB, and spare distances up to 28.1 um against the
   25 um reach (`u_prot`).
-- The ring-latency coverage of every single break in a ring of eight is missed on the ring of
-  RTL nodes (runs/ring_rtl.rst). With 10 carriers, the sweep of bae71a1 covers links 0 to 5 and
-  7 to 32 ns per crossing, the top of the sweep, and link 6 only to 16 ns (eastbound fibre) and
-  20 ns (both), as on 4b8b120 after the held final: node 6's replayed partials reach the head
-  after FINAL_WAIT. Three changes were made against it (replay windows and budget at the
-  measured hop of 110 ns, the head's table and FINAL_WAIT mends, the held final request), and
-  none moves the edge, which the path of seven crossings and six hops of 110 ns sets. With the
-  measured hop the hand derivation covers 10.7 ns. With 16 carriers, the specification's live
-  case, cuts of links 3, 4 and 5 at 20 ns lose no block in any fibre (`scripts/ring_runs.py
-  carriers16`, 18 runs), because a MERGE that fills the mask sends the final on the final port
-  from either direction. Other latencies with 16 carriers have not been swept. `make ring`
-  fails 2 of its 10 runs (link 6 at 26.7 ns, and a repair of link 5 with one incomplete final).
+- The ring-latency coverage of every single break in a ring of eight is missed, and it is less
+  than before (runs/ring_rtl.rst, *Runs on dc37f59 and 4ae380a*). With 10 carriers, the sweep
+  of 4ae380a covers links 0 to 4 and 7 to 32 ns per crossing, the top of the sweep, link 5 to
+  28 ns (eastbound fibre) and link 6 only to 12 ns (eastbound fibre and both; bae71a1 reached
+  16 and 20 ns), because FINAL_WAIT is now 94 ns shorter and node 6's replayed partials reach
+  the head after it. With 16 carriers every link but 6 loses no block at 12 and 20 ns; link 6
+  loses blocks with both fibres cut even at 8.7 ns, the least latency the ring testbench runs.
+  The hand derivation covers 4.4 ns. `make ring` fails 3 of its 12 runs (link 6 at 26.7 ns,
+  a repair of link 5 with one incomplete final, and link 6 with 16 carriers at 12 ns).
+- FINAL_WAIT's bound holds for finals of blocks that complete at least 125 cycles apart, as
+  with the DFE's even spacing; a burst of blocks from the DFE can still lose a final. It also
+  rests on a new limit for the neighbours' MACs (at most 13 low cycles in any 46), which the
+  reference model does not model; the bench's `late_count_cases` part stalls outside it.
+- The bench parts `final_replay_queue` and `final_stall_due` also pass on the aligner of
+  3234144 once FINAL_WAIT is 1960, so only `final_replay_due` still catches the old order
+  there, and no part checks that finals leave oldest first on its own.
 - A repair of a link loses one block in 43 of 144 repairs at 20 ns on 4b8b120, each as an
   incomplete final with no block missing or combined twice, and the specification says so
   (*First, turned and reverse nodes*), with the link 0 case in which the block is first at
@@ -327,7 +331,7 @@ Open:
   VSS (rel12a), from 2.13% and 2.41%, which leaves 0.18% to the 3% limit on VSS; the two grid
   changes were not measured apart.
 - Case R1 of doc/design_review.rst is open in part: on the ring of eight RTL nodes a cut of
-  link 6 is covered only to 16 ns (run record *Ring of eight RTL nodes*).
+  link 6 is covered only to 12 ns (run record *Ring of eight RTL nodes*).
 - Size: 130,903 cells after synthesis against about 50,000 planned; doc/plan.rst gives the
   split by unit and why `LANES` stays 4.
 - The margins are thin: setup +8.6 ps at SS, hold +5.6 ps at FF, and the ungated tree's
