@@ -5,7 +5,7 @@ read_rtlil enable.il
 expose -input tx_pair/w:u_tx.fifo_free tx_pair/w:u_tx.fifo_wr_flush tx_pair/w:u_tx.u_txbuf.u_sram.watched
 
 # Expose the state that the invariant reads
-expose tx_pair/w:u_tx.u_txbuf.u_sram.stale tx_pair/w:u_tx.pkt_active tx_pair/w:u_tx.end_wait tx_pair/w:u_tx.hdr_pending tx_pair/w:u_tx.pay_pending tx_pair/w:u_tx.p1_valid tx_pair/w:u_tx.ready_count tx_pair/w:u_tx.word_count tx_pair/w:u_tx.rd_addr tx_pair/w:u_tx.rd_index tx_pair/w:u_tx.base_addr tx_pair/w:u_tx.tx_room_reg tx_pair/w:pkt_start tx_pair/w:pkt_end tx_pair/w:pkt_ok tx_pair/w:u_comb.active tx_pair/w:u_comb.to_port tx_pair/w:u_comb.pair_count tx_pair/w:u_comb.op_valid tx_pair/w:u_comb.op_first tx_pair/w:u_comb.sum_valid tx_pair/w:u_comb.sum_first tx_pair/w:u_comb.end_wait tx_pair/w:u_comb.op_last tx_pair/w:u_comb.sum_last tx_pair/w:u_comb.out_count
+expose tx_pair/w:u_tx.u_txbuf.u_sram.stale tx_pair/w:u_tx.pkt_active tx_pair/w:u_tx.end_wait tx_pair/w:u_tx.hdr_pending tx_pair/w:u_tx.pay_pending tx_pair/w:u_tx.p1_valid tx_pair/w:u_tx.ready_count tx_pair/w:u_tx.word_count tx_pair/w:u_tx.rd_addr tx_pair/w:u_tx.rd_index tx_pair/w:u_tx.base_addr tx_pair/w:u_tx.tx_room_reg tx_pair/w:pkt_start tx_pair/w:pkt_end tx_pair/w:pkt_ok tx_pair/w:u_comb.active tx_pair/w:u_comb.to_port tx_pair/w:u_comb.to_own tx_pair/w:u_comb.to_cross tx_pair/w:u_comb.port_cross tx_pair/w:u_comb.pair_count tx_pair/w:u_comb.op_valid tx_pair/w:u_comb.op_first tx_pair/w:u_comb.sum_valid tx_pair/w:u_comb.sum_first tx_pair/w:u_comb.end_wait tx_pair/w:u_comb.op_last tx_pair/w:u_comb.sum_last tx_pair/w:u_comb.out_count
 rename tx_pair tx_core
 
 # Wrap the pair in the invariant

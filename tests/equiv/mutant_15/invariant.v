@@ -14,7 +14,7 @@ module tx_invariant (
   wire active, end_wait, hdr_pending, pay_pending, stale, p1_valid, tx_room, pkt_start, pkt_end, pkt_ok;
   wire [6:0] ready_count, word_count, pair_count, out_count;
   wire [5:0] rd_addr, base_addr, rd_index;
-  wire comb_active, to_port, op_valid, op_first, sum_valid, sum_first, comb_end_wait, op_last, sum_last;
+  wire comb_active, to_port, to_own, to_cross, port_cross, op_valid, op_first, sum_valid, sum_first, comb_end_wait, op_last, sum_last;
   tx_core u_core (
     .clk(clk), .rst(rst), .en_align(en_align), .en_side(en_side), .cmd_valid(cmd_valid), .cmd_kind(cmd_kind),
     .cmd_carrier(cmd_carrier), .cmd_ts(cmd_ts), .cmd_mask(cmd_mask), .cmd_pass_mask(cmd_pass_mask),
@@ -29,7 +29,8 @@ module tx_invariant (
     .\u_tx.word_count (word_count), .\u_tx.rd_addr (rd_addr), .\u_tx.rd_index (rd_index),
     .\u_tx.base_addr (base_addr), .\u_tx.tx_room_reg (tx_room), .\pkt_start (pkt_start),
     .\pkt_end (pkt_end), .\pkt_ok (pkt_ok),
-    .\u_comb.active (comb_active), .\u_comb.to_port (to_port), .\u_comb.pair_count (pair_count),
+    .\u_comb.active (comb_active), .\u_comb.to_port (to_port), .\u_comb.to_own (to_own),
+    .\u_comb.to_cross (to_cross), .\u_comb.port_cross (port_cross), .\u_comb.pair_count (pair_count),
     .\u_comb.op_valid (op_valid), .\u_comb.op_first (op_first), .\u_comb.sum_valid (sum_valid),
     .\u_comb.sum_first (sum_first), .\u_comb.end_wait (comb_end_wait), .\u_comb.op_last (op_last),
     .\u_comb.sum_last (sum_last), .\u_comb.out_count (out_count)
@@ -55,7 +56,10 @@ module tx_invariant (
   wire [6:0] pairs = {1'b0, word_count[6:1]} - {6'd0, pay_pending};
   wire written = ((from_base == 6'd0) & !hdr_pending)
     | ((from_base >= 6'd1) & (from_base <= 6'd32) & ({1'b0, from_base} - 7'd1 < pairs));
+  // Keep the pair to its own streams, since the harness ties the cross inputs low
+  wire own_only = (to_own == to_port) & !to_cross & !port_cross;
   assign invariant = (started | !stale)
+    & own_only
     & room_rule
     & (!tx_room | (!active & !end_wait & (ready_count <= 7'd31)))
     & (!first_pending | ((ready_count <= 7'd31) & !end_wait & (!active | !(pkt_end & pkt_ok))))

@@ -24,13 +24,16 @@ module tx_pair
 
   // Wire the combiner and transmit port as in bingol_urc
   combiner #(.LANES(4)) u_comb (
-    .clk(align_clk), .rst(rst), .cmd_valid, .cmd_ready(), .cmd_kind, .cmd_carrier, .cmd_ts, .cmd_mask,
+    .clk(align_clk), .rst(rst), .cmd_valid, .cmd_ready(), .cmd_kind, .cmd_cross(1'b0), .cmd_carrier, .cmd_ts, .cmd_mask,
     .cmd_pass_mask, .cmd_final, .stream_abort, .release_remote, .stream_done(), .stream_stale(),
     .operand_first(), .rem_push, .rem_data, .rem_flush, .rem_cancel, .rem_cancel_count, .rem_count(),
     .rem_overflow(), .rd_req(), .rd_carrier(), .rd_word(), .rd_gnt, .rd_valid, .rd_data, .wb_valid(),
     .wb_carrier(), .wb_word(), .wb_data(), .wb_ready, .rdr_active(), .rdr_carrier(), .rdr_next_word(),
     .rdr_ts(), .slot_ts, .slot_state, .tx_room, .pkt_start, .pkt_ts, .pkt_carrier, .pkt_mask, .pkt_final,
-    .pkt_word_valid, .pkt_word, .pkt_end, .pkt_ok
+    .pkt_word_valid, .pkt_word, .pkt_end, .pkt_ok, .port_cross(), .cross_wait(), .cross_busy(),
+    .other_cross_wait(1'b0), .other_cross_busy(1'b0), .final_due(1'b0), .cross_room(1'b0),
+    .cross_start(), .cross_ts(), .cross_carrier(), .cross_mask(), .cross_final(), .cross_word_valid(),
+    .cross_word(), .cross_end(), .cross_ok()
   );
 
   ring_tx u_tx (
