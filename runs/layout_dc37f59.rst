@@ -54,4 +54,46 @@ Cells after synth    138,616
 Clock slew           46.3 ps worst
 ===================  ==================================================
 
-``signoff run --release`` was not run on rel19a, because rel19b holds the RTL of main.
+``signoff run --release`` was not run on rel19a, because rel19b holds the newer RTL.
+
+rel19b
+------
+
+rel19b started at 23:25 UTC, while rel19a was in detailed routing, and ended SIGNOFF PASS with
+29 checks passed in 2 h 57 min. Its two routers did not overlap. Synthesis gave 141,142 cells,
+2,516 more than rel18a; the cross-port stream adds about 183 flops a direction.
+
+Placement gave -56.6 ps at SS with ideal clocks, the worst paths into the address and write
+data of ``u_history.u_hist0.u_sram`` (the history write-back group of earlier builds) and one
+new path into ``u_align_w.learn_newer`` (-45.9 ps). The tree stage's repair reached +0.130 ps,
+with 6,715 hold buffers, after splitting two leaves (ring_tx_clk 90.1 um, reg_clk 88.4 um).
+Global routing gave +0.190 ps with no overflow. The detailed router took 61.9 min, 0
+violations, 36.7 GB. The ECO stage went from -15.9 ps to +3.2 ps with 159 flavour swaps and
+touched no clock.
+
+======================  ===============================  ===============================
+Check                   rel19a (3234144)                 rel19b (dc37f59)
+======================  ===============================  ===============================
+Setup, func, SS/TT/FF   +5.5 / +137.0 / +176.4 ps        +3.2 / +136.1 / +174.0 ps
+Hold, SS/TT/FF          +21.9 / +9.9 / +1.6 ps           +13.2 / +13.6 / +4.3 ps
+Clock slew at TT        46.3 ps                          43.3 ps (``u_replay.ls_ts[9]``)
+Clock report, SS        339.0 / 74.6 ps                  341.8 / 66.0 ps
+Clock report, FF        248.6 / 65.3 ps                  249.8 / 59.2 ps
+IR drop, VDD / VSS      1.69% / 1.81%                    1.69% / 1.82%
+Power at TT, workload   113.8 mW                         114.4 mW
+Placed cells            147,316                          149,862
+Utilisation             57.4%                            58.0%
+Mutants, all / control  28 of 30 / 20 of 20              28 of 30 / 18 of 20 (two proved
+                                                         equivalent by the check)
+Coverage, lines/branch  98.8% / 98.1%                    98.8% / 98.3%
+Router                  58.8 min, 36.4 GB                61.9 min, 36.7 GB
+======================  ===============================  ===============================
+
+The clock report of rel19b is in runs/clock_report.rst and its figures in runs/signoff.csv,
+both written by the run. The picture (runs/layout_dc37f59.png) is ``make picture
+PICTURE_STAGE=6_final`` on rel19b's database.
+
+Not met or not run: the spare cells lie up to 27.6 um from the flops of ``u_prot`` against the
+specification's 25 um reach (spare report of rel19b); the hold margin at FF is 4.3 ps; the
+router's peak stays near 37 GB; commit 64caeda, which follows dc37f59 and changes the head's
+final-port rule, has not been laid out.

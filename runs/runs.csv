@@ -41,3 +41,5 @@ rel16a,layout_4b8b120.rst,placement,134859,,,280.6 x 216.0,,-42.8,-1324.7,-8.7,,
 rel17a,layout_4b8b120.rst,cts,138392,,,280.6 x 216.0,,-65.5,-6114.6,-8.7,,not run,not run,make signoff from a clean clone of bae71a1 (slot lookups in parallel) with an empty build folder; placed -65.5 ps from u_align_w.run_index into cmd_ts and u_comb_e.rem_count into the history banks; clock-tree stage's repair from -93.7 ps to +0.057 ps; stopped during hold repair for the build of 4b8b120
 rel18a,layout_4b8b120.rst,route,138626,,,280.6 x 216.0,,+0.107,0.0,,,0,0,make signoff from a clean clone of 4b8b120 with an empty build folder (16:30 UTC); placed -39.4 ps; clock-tree repair -86.1 to +0.036 ps; global route 0 overflow +0.107 ps; router 59.0 min 0 violations peak 36.15 GB; stopped in the ECO stage on two west_rx_clk leaf inputs at 321.34 ps against 320 ps at SS
 rel18s,layout_4b8b120.rst,signoff,147253,22077,20183.8,280.6 x 216.0,57.4,+7.4,0.0,+1.2,,0,0,make signoff from a clean clone of c508f90 on rel18a's build folder (ECO stage swaps west_rx_clk's 46 leaf buffers to LVT); SIGNOFF FAIL with 28 passed: clock slew 62.2 ps at TT against 60 ps on 12 sinks of clknet_leaf_11_ring_tx_clk; setup +7.4/+140.6/+177.9 ps and hold +15.2/+9.4/+1.2 ps at SS/TT/FF; IR 1.81%; power 113.7 mW; clock report within 350/80 ps at SS (337.5/75.4) and FF (247.2/65.0)
+rel19a,layout_dc37f59.rst,signoff,147316,22077,20190.0,280.6 x 216.0,57.4,+5.5,0.0,+1.6,,0,0,make signoff from a clean clone of 3234144 (RTL of 4b8b120; clock leaves wider than 70 um split) with an empty build folder (22:03 UTC); SIGNOFF PASS with 29 checks; clock slew 46.3 ps at TT; setup +5.5/+137.0/+176.4 ps and hold +21.9/+9.9/+1.6 ps at SS/TT/FF; IR 1.81%; 113.8 mW; clock report 339.0/74.6 ps at SS and 248.6/65.3 ps at FF; router 58.8 min 36.4 GB
+rel19b,layout_dc37f59.rst,signoff,149862,22457,20526.5,280.6 x 216.0,58.0,+3.2,0.0,+4.3,,0,0,make signoff from a clean clone of dc37f59 (head final scheduling and cross-port MERGE finals) with an empty build folder (23:25 UTC); SIGNOFF PASS with 29 checks in 2 h 57 min; placed -56.6 ps; clock-tree repair to +0.130 ps with 6715 hold buffers; global route +0.190 ps; router 61.9 min 0 violations 36.7 GB; ECO -15.9 to +3.2 ps with 159 swaps; setup +3.2/+136.1/+174.0 ps and hold +13.2/+13.6/+4.3 ps at SS/TT/FF; clock slew 43.3 ps; IR 1.82%; 114.4 mW; clock report 341.8/66.0 ps at SS and 249.8/59.2 ps at FF

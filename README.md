@@ -8,41 +8,28 @@ controller turns the ring round and replays the node's stored samples into the r
 The block is laid out flat in ASAP7 as `bingol_urc` at 1.0625 GHz (941 ps), with ten SRAM
 macros and `LANES` = 4.
 
-![Routed layout of the release run of 1.2](runs/release_1_2.png)
+![Routed layout of run rel19b, commit dc37f59](runs/layout_dc37f59.png)
 
-Releases are listed with their commits in doc/releases.rst. The figures below are those of
-release 1.2, commit b91a7dc: `make signoff` from a clean clone of that commit with an empty
-build folder (run rel12a, runs/release_1_2.rst) ended SIGNOFF PASS with 29 checks passed, the
-lock included; its clock report met 350 ps and 80 ps in every group at SS and FF. A second
-clean clone (run rel12b), built side by side with it, ended SIGNOFF PASS with the same final
-database and the same checksums for all nine hand-off views, and `signoff run --release` on
-rel12a's results ended SIGNOFF PASS with 30 checks passed (the lock and the record included).
-The commits from b91a7dc to 6069e98 change only README.md, runs/ and doc/. Release 1.1 is commit 71fa01f
-(runs/release_1_1.rst) and release 1.0 is commit 2a8f687 (runs/release_1_0.rst).
+Releases are listed with their commits in doc/releases.rst. The figures below are those of run
+rel19b: `make signoff` from a clean clone of commit dc37f59 with an empty build folder
+(runs/layout_dc37f59.rst) ended SIGNOFF PASS with 29 checks passed, the lock included, and its
+clock report met 350 ps and 80 ps in every group at SS and FF. RELEASE_LINE dc37f59 holds the
+repairs of the ring protocol, the ports and the shift constraints (runs/protocol_repairs.rst),
+the head's mends, the head's final scheduling with FINAL_WAIT at 1960 cycles, and the MERGE that
+sends the final on the final port from either direction (runs/repair_cases_finals.rst). The RTL
+of main has one change after it, 64caeda (a cross MERGE's final waits only for a running final
+issued past FINAL_WAIT, which mends a loss on a cut of link 1 at 16 carriers), which has not
+been laid out. The commits after 64caeda change README.md, runs/, doc/ and the mutant 15 proof
+harness (tests/equiv) only.
 
-Release 1.2 changes the power grid in two places, for the routing marker of 1.1 and for the
-detailed router's memory (runs/router_memory.rst), repairs slew again after the global-route
-stage's timing repair, applies the ECO stage's swaps without routing and stops that stage on a
-pin over the Liberty limits, and adds bench parts and proofs for the mutants that survived in
-1.1 (runs/mutants_1_2.rst).
-
-Release 1.3 (a base with spare cells and a power grid with more margin) was laid out and signed
-off at commit 0efab11 (run rel14c, not a clean build from an empty folder) but not released, and
-release 1.4, its metal-only fix of the backlog repeat, was not built. The backlog fix is now in
-the RTL, and the RTL of main has since been repaired for faults of the ring protocol, the ports
-and the shift constraints found at the ports (runs/protocol_repairs.rst). A layout of that RTL as of 8536979 (run rel15a, a clean build from an empty folder) closed
-setup and hold in the functional mode, but its sign-off (run rel15s, runs/repaired_layout.rst)
-failed on shift hold and on the shift mode's reset crossings, both from the new shift
-constraints, which are mended since. The RTL of main (4b8b120: the head's mends, the held final
-request and the aligners' parallel slot lookups) was built from an empty folder in run rel18a,
-whose ECO stage stopped on two clock pins over the slew limit. With the ECO stage mended
-(c508f90), `make signoff` from a clean clone on rel18a's databases (run rel18s,
-runs/layout_4b8b120.rst) ended SIGNOFF FAIL with 28 checks passed: the clock slew at TT is
-62.2 ps against 60 ps on one leaf net of ring_tx_clk. Its clock report met 350 ps and 80 ps at
-SS and FF. The RTL of main is therefore laid out but not signed off, the figures in the table
-below are still those of release 1.2, and what the later commits have measured is listed under
-*What is closed and what is open*, with the run that measured it. The commits after c508f90
-change README.md, runs/ and doc/ only.
+Release 1.2 is commit b91a7dc (runs/release_1_2.rst), release 1.1 commit 71fa01f and release
+1.0 commit 2a8f687. Release 1.3 was signed off at commit 0efab11 (run rel14c, not a clean build
+from an empty folder) but not released, and release 1.4, its metal-only fix of the backlog
+repeat, was not built; that fix is in the RTL since. Two earlier layouts of the repaired RTL
+did not sign off: rel15a/rel15s (8536979, runs/repaired_layout.rst) on shift hold and the shift
+mode's reset crossings, and rel18a/rel18s (4b8b120, runs/layout_4b8b120.rst) on the clock slew
+at TT of one ring_tx_clk leaf, which the tree stage now splits (rel19a, a clean build of
+3234144, SIGNOFF PASS).
 
 eco/ holds the metal-only ECO of release 1.4 on release 1.3's final database. The layout of the
 repaired RTL does not need it, so it is outside the build and CI. It runs at commit d9f189a, where
@@ -50,35 +37,34 @@ repaired RTL does not need it, so it is outside the build and CI. It runs at com
 
 ## Targets and measured figures
 
-Figures come from the release run of 1.2 (runs/release_1_2.rst, run rel12a at commit b91a7dc).
-The figures of 1.1 stand beside them in runs/release_1_2.rst (1.2 against 1.1); release 1.0's
-are in runs/release_1_0.rst.
+Figures come from run rel19b at commit dc37f59 (runs/layout_dc37f59.rst, runs/signoff.csv,
+runs/clock_report.rst). Release 1.2's figures are in runs/release_1_2.rst.
 
 | Target | Specification | Measured | Check |
 |---|---|---|---|
-| Core clock, setup | 941 ps at SS, func and shift | +8.6 ps at SS, +127.1 ps at TT, +172.3 ps at FF (func); shift +5.81 ns at SS | `signoff` slack |
-| Hold | 10 ps uncertainty, no negative slack, SS and FF | +26.5 ps at SS, +14.7 ps at TT, +5.6 ps at FF, both modes (`u_comb_e.pkt_word[31]` into the east transmit SRAM's `wd_in[159]`) | `signoff` slack |
-| Core insertion delay | at most 350 ps to every flop and SRAM clock pin, SS and FF | 344.2 ps at SS (SRAMs on the ungated tree), 259.4 ps at FF | `make clock-report` |
-| Core skew | at most 80 ps, SS and FF | 50.6 ps at SS, 65.3 ps at FF | `make clock-report` |
-| Gate enables | no negative slack | setup +471.9 ps, hold +199.8 ps at SS; setup +648.8 ps, hold +120.2 ps at FF (worst gate) | `make clock-report` |
-| Clock slew | 60 ps at TT | 55.2 ps at `u_unpack_w.word_data[115]$_DFF_P_/CLK` | `signoff` clocks |
-| SLVT share | at most 35% of cells | 6.7% (9,068 of 136,303 standard cells) | `make clock-report` |
-| Slew, capacitance | Liberty limits | met at every corner; worst slew 0.2855 ns at FF against 0.32 ns, capacitance 11.98 fF against 23.04 fF; the ECO stage stops on a pin over either | `signoff` electrical |
-| Static IR drop | at most 3% per rail | 2.54% on VDD (17.8 mV, at `clkbuf_leaf_124_core_clk_ungated`), 2.82% on VSS (19.7 mV, at `clkload5`); 1.1 had 2.13% and 2.41% | `signoff` ir |
-| Power | | 112.5 mW at TT on the workload, 63.2 mW of it in the SRAMs' typical views (an estimate) and 15.0 mW in the clock trees | `signoff` power |
-| Detailed routing | no violations | router converged to 0 in 69.1 min at a peak of 33.58 GB (1.1: 60.7 min at 47.05 GB, and an ECO router of 42.4 min at 47.8 GB); the ECO stage routes nothing; routing check passed (6 of 6) with no net named in the flow; target of 22 GB missed (runs/router_memory.rst) | `signoff` routing |
+| Core clock, setup | 941 ps at SS, func and shift | +3.2 ps at SS, +136.1 ps at TT, +174.0 ps at FF (func); shift +4.94 ns at SS | `signoff` slack |
+| Hold | 10 ps uncertainty, no negative slack, SS and FF | +13.2 ps at SS, +13.6 ps at TT, +4.3 ps at FF, both modes | `signoff` slack |
+| Core insertion delay | at most 350 ps to every flop and SRAM clock pin, SS and FF | 341.8 ps at SS, 249.8 ps at FF | `make clock-report` |
+| Core skew | at most 80 ps, SS and FF | 66.0 ps at SS, 59.2 ps at FF | `make clock-report` |
+| Gate enables | no negative slack | setup +488.5 ps, hold +233.0 ps at SS; setup +651.3 ps, hold +136.4 ps at FF (worst gate) | `make clock-report` |
+| Clock slew | 60 ps at TT | 43.3 ps at `u_replay.ls_ts[9]$_SDFFE_PP0P_/CLK`; leaves wider than 70 um are split at the tree stage | `signoff` clocks |
+| SLVT share | at most 35% of cells | 4.7% (7,069 of 149,862 standard cells) | `make clock-report` |
+| Slew, capacitance | Liberty limits | met at every corner; worst slew 0.2787 ns at SS against 0.32 ns, capacitance 13.5 fF at FF against 23.04 fF; the ECO stage stops on a pin over either | `signoff` electrical |
+| Static IR drop | at most 3% per rail | 1.69% on VDD (11.8 mV), 1.82% on VSS (12.7 mV), both at `u_align_e.u_bank1.u_sram` | `signoff` ir |
+| Power | | 114.4 mW at TT on the workload, 63.2 mW of it in the SRAMs' typical views (an estimate) and 15.8 mW in the clock trees | `signoff` power |
+| Detailed routing | no violations | router converged to 0 in 61.9 min at a peak of 36.7 GB; the ECO stage routes nothing; routing check passed (6 of 6); target of 22 GB missed (runs/router_memory.rst) | `signoff` routing |
 | DRC | no class beyond a stock ASAP7 block | none beyond stock | `signoff` drc |
 | LVS | clean | clean | `signoff` lvs |
 | Netlist against RTL | equal | rtl and equiv pass | `signoff` rtl, equiv |
-| Outline | fixed at RTL freeze, 284.904 x 220.320 um die | 280.584 x 216.000 um core | `signoff` placement |
-| Cells | about 50,000 | 130,903 after synthesis, 136,303 standard cells placed; doc/plan.rst splits them by unit | `signoff` size, placement |
-| Hold buffers | | 7,217 (7,157 in 1.1, 8,035 in 1.0) | flow logs |
+| Outline | fixed at RTL freeze, 284.904 x 220.320 um die | 280.584 x 216.000 um core, 58.0% utilisation | `signoff` placement |
+| Cells | about 50,000 | 141,142 after synthesis, 149,862 standard cells placed; doc/plan.rst splits them by unit | `signoff` size, placement |
+| Hold buffers | | 6,715 at the clock-tree stage and 617 at global route | flow logs |
 | Scan chains | every flop but the synchronisers, by clock domain | 12 chains; all shift in simulation on the final database, and a broken copy fails on its chain alone | `make scan-flush`, `make scan-flush-bad` |
 | Ingress rate per lane | at least 990 samples per thousand valid cycles | 1000 per lane, 4000 with 4 lanes | `signoff` bench, test=workload |
 | Testbench and netlists | every run passes | 12 runs (19 items) on the RTL, with the order and mask of finals checked per carrier and port; gatesim 24 of 24 on the synthesised and final netlists | `signoff` bench, gatesim |
-| Coverage | 90% of lines and branches | 98.0% of lines, 97.4% of branches | `signoff` coverage |
-| Mutants | 85% over all modules, 70% in control | 27 of 30 (90%), 20 of 20 (100%); the three survivors are shown equivalent by proofs (runs/mutants_1_2.rst) and stay counted | `signoff` mutants, `make mutant-proofs` |
-| Planted faults | each caught | replay_load_stale (the M4 fix removed) caught by the bench | `signoff` faults |
+| Coverage | 90% of lines and branches | 98.8% of lines, 98.3% of branches | `signoff` coverage |
+| Mutants | 85% over all modules, 70% in control | 28 of 30 (93.3%), 18 of 20 in control (90%, two more proved equivalent by the check); the two survivors overall are shown equivalent by `make mutant-proofs` | `signoff` mutants, `make mutant-proofs` |
+| Planted faults | each caught | 2 of 2 caught by the bench | `signoff` faults |
 | Ring-latency coverage | every single break in a ring of eight | missed: on a ring of eight RTL nodes with 10 carriers (4ae380a), link 6 covered to 12 ns per crossing (eastbound and both), link 5 to 28 ns (eastbound), every other link to 32 ns; with 16 carriers every link but 6 loses no block at 12 and 20 ns; 4.4 ns by hand with the measured hop of 110 ns and FINAL_WAIT 1960 | `python3 scripts/ring_runs.py sweep` (run record *Ring of eight RTL nodes*) |
 | Protocol models | no error, each under five minutes | protocol.m 2,638,413 states in 162 s, history_pipeline.m 398,371 states in 50 s | `make model`, commit bdb2591 |
 
@@ -267,17 +253,15 @@ Closed in earlier releases (runs/release_1_1.rst, runs/release_1_0.rst):
 - Releases are listed by commit in doc/releases.rst, since tags may not reach a copy.
 
 Open:
-- The RTL of main is not signed off (runs/layout_4b8b120.rst). rel18s (c508f90 on the databases
-  of rel18a, the clean build of 4b8b120) ended SIGNOFF FAIL with 28 checks passed, on the clock
-  slew at TT: 62.2 ps against 60 ps at 12 sinks of `clknet_leaf_11_ring_tx_clk`, a leaf net that
-  spans 80 um from a BUFx12f that is already SLVT. The tree builder also left a west_rx_clk
-  buffer driving 13 leaves over about 100 um, which the ECO stage now mends by swapping that
-  clock's 46 leaf buffers to LVT (321.3 ps to 311.8 ps at SS). Both need a clock tree that
-  limits the span of a net, so a new build from the clock-tree stage. `signoff run --release`
-  was not run, and rel18s is not a clean build of c508f90. Its figures: setup +7.4 ps at SS,
-  hold +1.2 ps at FF, IR 1.81%, 113.7 mW, clock report 337.5 ps and 75.4 ps at SS, 247.2 ps and
-  65.0 ps at FF, detailed-route step 36.15 GB, and spare distances up to 28.1 um against the
-  25 um reach (`u_prot`).
+- The RTL of main is not laid out as it stands: rel19b (dc37f59) is signed off, and 64caeda
+  after it changes the head's final-port rule, so the next layout takes main as a whole.
+- Two control mutants survive in rel19b's mutation check, both on `run_overdue` in the west
+  aligner (`issue_request` stuck at 0, and the issue OR stuck at 1): no bench part shows an
+  overdue final that has started its stream losing the port to a cross stream. They need a
+  better bench part; the check still scores 18 of 20 (90%) in control.
+- The mutant 15 proof covers the transmit pair's own streams only: its harness ties the
+  combiner's cross-port inputs low, so packets that cross from the other combiner are outside
+  the proof.
 - The ring-latency coverage of every single break in a ring of eight is missed, and it is less
   than before (runs/ring_rtl.rst, *Runs on dc37f59 and 4ae380a*). With 10 carriers, the sweep
   of 4ae380a covers links 0 to 4 and 7 to 32 ns per crossing, the top of the sweep, link 5 to
@@ -306,7 +290,7 @@ Open:
 - No bench case reaches replay_seq's load check of an unsent replay any more, since live
   requests now wait for the replay, so its removal is no longer a caught fault; whether the
   check can still act was not shown.
-- The mutation check counts two survivors (28 of 30), proved equivalent by `make
+- The mutation check counts two survivors overall (28 of 30), proved equivalent by `make
   mutant-proofs`.
 - Release 1.4 is not built: no `[frozen]` figures, mask list, views or ECO sign-off exist
   (runs/release_1_4.rst). The fix it carried is now in the RTL.
@@ -318,9 +302,10 @@ Open:
   0.05 GB over the limit of 1.2's figure (rel13c, before the slew fix: 34.69 GB). The denser M5
   straps add 48,447 V2 to V4 cuts, which the router holds in every clip; a grid with extra straps
   only where the drop sat was not tried.
-- Three spare distances after legalisation lie 0.1 to 1.1 um beyond the specification's 25 um
-  reach (u_comb_w's NOR2 and TIELO, u_rx_w's TIEHI).
-- The router's target of 22 GB is missed: rel12a's router peaked at 33.58 GB and cand12a's at
+- Spare cells lie up to 27.6 um from the flops of `u_prot` in rel19b, beyond the
+  specification's 25 um reach; other units reach up to 26.8 um.
+- The router's target of 22 GB is missed: rel19b's router peaked at 36.7 GB, rel12a's at
+  33.58 GB and cand12a's at
   33.28 GB. About 1,008 clips are held at once whatever the thread count, and about 10 GB more
   builds up over the first pass. Halving the GCells kept a probe under 20 GB to mid-pass but
   doubled the pass time and left six times the violations (runs/router_memory.rst). Two
@@ -328,14 +313,14 @@ Open:
   started an hour apart.
 - The power grid changed for the router's memory as well as for the marker's cause, though
   only the marker's cause was to change it. Static IR drop rose to 2.54% on VDD and 2.82% on
-  VSS (rel12a), from 2.13% and 2.41%, which leaves 0.18% to the 3% limit on VSS; the two grid
-  changes were not measured apart.
+  VSS (rel12a), from 2.13% and 2.41%; the two grid changes were not measured apart. The grid
+  of 1.3 brought it to 1.69% and 1.82% (rel19b).
 - Case R1 of doc/design_review.rst is open in part: on the ring of eight RTL nodes a cut of
   link 6 is covered only to 12 ns (run record *Ring of eight RTL nodes*).
-- Size: 130,903 cells after synthesis against about 50,000 planned; doc/plan.rst gives the
+- Size: 141,142 cells after synthesis against about 50,000 planned; doc/plan.rst gives the
   split by unit and why `LANES` stays 4.
-- The margins are thin: setup +8.6 ps at SS, hold +5.6 ps at FF, and the ungated tree's
-  latest SRAM clock is 5.8 ps inside 350 ps at SS.
+- The margins are thin: setup +3.2 ps at SS, hold +4.3 ps at FF, and the core's latest clock
+  pin is 8.2 ps inside 350 ps at SS (rel19b).
 - The release databases of 1.2, 1.1 and 1.0 were not compared with each other by the layout
   comparison script; 1.1 was compared with 1.0 only through its first build.
 
