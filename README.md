@@ -258,7 +258,12 @@ Open:
 - Two control mutants survive in rel19b's mutation check, both on `run_overdue` in the west
   aligner (`issue_request` stuck at 0, and the issue OR stuck at 1): no bench part shows an
   overdue final that has started its stream losing the port to a cross stream. They need a
-  better bench part; the check still scores 18 of 20 (90%) in control.
+  better bench part; the check still scores 18 of 20 (90%) in control. A part tried against
+  them (a due final waiting for room under MAC stalls while a reverse MERGE fills another
+  block's mask) changed only the order of two finals under either mutant, so it was not kept.
+  That try also found the reference model and the RTL disagreeing when a reverse MERGE fills
+  a block's mask within a few cycles of its own FINAL_WAIT: the RTL sends the final across
+  with a full mask, the model expects an incomplete final. Which one is right was not settled.
 - The mutant 15 proof covers the transmit pair's own streams only: its harness ties the
   combiner's cross-port inputs low, so packets that cross from the other combiner are outside
   the proof.
