@@ -89,6 +89,12 @@ Closed toward the layout of dc37f59 (runs/repair_cases_finals.rst, runs/layout_d
   `scripts/ring_runs.py carriers16` (links 3 to 5, every fibre, 20 ns) goes from 14 of 18 runs
   failing to none. A cut of link 1 at 16 carriers still lost one or two blocks on dc37f59
   (ring run `link1_east_16_carriers_l20`); 64caeda, after the layout, mends it.
+- Checks: rel19b's sign-off on dc37f59 passed the bench (19 of 19), gatesim (24 of 24),
+  coverage (98.8% of lines, 98.3% of branches), mutants (28 of 30, 18 of 20 in control) and
+  faults (2 of 2). `make bench` passes 19 of 19 and `make xcheck` passes on 64caeda. CI
+  (`bash .ci/run`, CI=true, empty HOME) on a clean clone of 60ee076, the last commit that
+  changes code or tests: 11 passed, 0 failed in 1781 s (the run on 4ae380a before it failed
+  the mutant 15 proof, whose harness missed the combiner's new ports).
 - Documents: the integration notes give the coverage of the ring of RTL nodes once, the
   coverage table's model column names its 90 ns hop, and the head's hold of reverse partials
   is described as the RTL and model do it now.
