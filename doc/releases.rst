@@ -78,6 +78,19 @@ records belong to that release.
        bb82805), and the detailed-route step peaked 0.05 GB over 1.2's.
        The clean build of 708a309 (rel13c) stopped on slew in the ECO
        stage.
+   * - 1.5
+     - dc37f59
+     - 2026-12-26
+     - released
+     - rel19b (runs/layout_dc37f59.rst)
+     - The RTL repairs of the ring protocol, the ports and the shift
+       constraints, the head's final scheduling (FINAL_WAIT 1960) and the
+       MERGE that sends the final on the final port from either direction.
+       The tree stage splits clock leaves wider than 70 um. The layout was
+       rebuilt from synthesis. ``make signoff`` (run rel19b) 23:25 to 02:22
+       UTC, SIGNOFF PASS with 29 checks; ``signoff run --release`` SIGNOFF
+       PASS with 30, and the trunk report within 350 ps and 80 ps at SS and
+       FF.
 
 Release 1.1 keeps the outline, pins, macro places, power grid, clock trunk and
 flow settings of release 1.0, but for the guard of the region balance, which

@@ -93,6 +93,10 @@ The clock report of rel19b is in runs/clock_report.rst and its figures in runs/s
 both written by the run. The picture (runs/layout_dc37f59.png) is ``make picture
 PICTURE_STAGE=6_final`` on rel19b's database.
 
+``signoff run signoff/bingol_urc.toml --release -j 8`` on rel19b's results (02:25 to 03:11 UTC)
+ended SIGNOFF PASS with 30 checks passed, the record included, so dc37f59 is release 1.5
+(doc/releases.rst).
+
 Not met or not run: the spare cells lie up to 27.6 um from the flops of ``u_prot`` against the
 specification's 25 um reach (spare report of rel19b); the hold margin at FF is 4.3 ps; the
 router's peak stays near 37 GB; commit 64caeda, which follows dc37f59 and changes the head's

@@ -13,7 +13,9 @@ macros and `LANES` = 4.
 Releases are listed with their commits in doc/releases.rst. The figures below are those of run
 rel19b: `make signoff` from a clean clone of commit dc37f59 with an empty build folder
 (runs/layout_dc37f59.rst) ended SIGNOFF PASS with 29 checks passed, the lock included, and its
-clock report met 350 ps and 80 ps in every group at SS and FF. RELEASE_LINE dc37f59 holds the
+clock report met 350 ps and 80 ps in every group at SS and FF, and `signoff run --release` on
+its results ended SIGNOFF PASS with 30 checks passed (the record included), so dc37f59 is
+release 1.5. It holds the
 repairs of the ring protocol, the ports and the shift constraints (runs/protocol_repairs.rst),
 the head's mends, the head's final scheduling with FINAL_WAIT at 1960 cycles, and the MERGE that
 sends the final on the final port from either direction (runs/repair_cases_finals.rst). The RTL
