@@ -1387,6 +1387,9 @@ def run_finals():
     final_reverse_merge_cases(script)
     restart_core(script)
     final_replay_due_cases(script)
+    for work_dir, stamp in ((rm.WEST, 0x2C0000), (rm.EAST, 0x2C8000)):
+        restart_core(script)
+        final_running_due_cases(script, work_dir, stamp)
     script.end()
     return script
 
@@ -3567,6 +3570,62 @@ def head_break_rate_cases(script):
     script.wait_expect(30000)
     counters = script.counters()
     for name in ("cnt_final_incomplete", "cnt_final_lost", "cnt_drop", "cnt_overlap", "cnt_align_overflow_e"):
+        script.reg_read(counter_address(name), counters[name])
+
+
+# end of B's reverse partial against the expiry of A, in ns
+RUNNING_DUE_OFFSETS = list(range(-20, 51, 10))
+
+
+def final_running_due_cases(script, work_dir, stamp):
+    """Reverse MERGEs that fill one block and complete the next while an overdue final runs."""
+    final_wait = rm.RING_SETTINGS["final_wait"]
+    config = head_config(work_dir=work_dir, watchdog=300, local_wait=rm.RING_SETTINGS["local_wait"],
+                         final_wait=final_wait)
+    direction = "east" if work_dir == rm.EAST else "west"
+    script.mark(f"final running due: {direction}")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    own = 7
+    rx_work = WEST_PORT if work_dir == rm.EAST else EAST_PORT
+    rx_rev = EAST_PORT if work_dir == rm.EAST else WEST_PORT
+    tries = []
+    base = 200
+    for number, offset in enumerate(RUNNING_DUE_OFFSETS):
+        ts = stamp + 0x100 * number
+
+        # A of carrier 0 has no partial, so its final starts just after FINAL_WAIT
+        begin = script.dfe(0, ts, seed_of(46, 0, ts, own), 16, base)
+        due = (begin + rm.BLOCK_WORDS + final_wait) * rm.CORE_NS + DFE_LATENCY_NS
+
+        # C of carrier 2 expires 125 - offset / 2 ns after B's reverse partial has ended
+        script.dfe(2, ts, seed_of(46, 2, ts, own), 16, base + int(round((125 + offset / 2) / rm.CORE_NS)))
+        script.dfe(1, ts, seed_of(46, 1, ts, own), 16, base + 400)
+
+        # The reverse partial of B fills its mask while the final of A runs, so its MERGE leaves
+        # the final to the final port's direction and needs no port. The reverse partial of C
+        # follows and leaves C one node short. C merges before its FINAL_WAIT only if B's MERGE
+        # has not waited for the port behind A.
+        script.rx_train(rx_work, [(1, ts, 0x78, seed_of(46, 1, ts, 3), 12, 0),
+                                  (2, ts, 0x78, seed_of(46, 2, ts, 3), 12, 0)], base + 700)
+        header = int((due + offset - RX_LATENCY_NS - 32 * RX_WORD_NS) / rm.CORE_NS)
+        sent = script.rx_train(rx_rev, [(1, ts, 0x07, seed_of(46, 1, ts, 0), 12, 0),
+                                        (2, ts, 0x03, seed_of(46, 2, ts, 0), 12, 0)], header)
+        assert sent == header
+        for carrier in range(3):
+            script.free_order[(carrier, ts)] = f"try {number}"
+        tries.append((number, offset, base))
+        base += 2700
+    script.run_model(base + 3000)
+    script.flush_expect()
+
+    for number, offset, begin in tries:
+        script.wait_until(begin)
+        script.mark(f"try {number}: B ends {offset:+d} ns")
+    script.wait_expect(30000)
+    counters = script.counters()
+    for name in ("cnt_final_lost", "cnt_final_incomplete", "cnt_drop", "cnt_overlap"):
         script.reg_read(counter_address(name), counters[name])
 
 
