@@ -864,6 +864,10 @@ class Node:
             # a MERGE that filled the mask may have sent the final first
             if kind == "final" and not entry.get("again") and slot.final_sent:
                 return self.drop_entry(direction, entry)
+
+            # wait for a MERGE of the slot, which can be a cross MERGE still waiting for the port
+            if kind == "final" and not entry.get("again") and slot.merging:
+                return False
             if kind == "final":
                 packet = self.local_packet(entry["carrier"], slot.head_mask, 1,
                                            "final_again" if entry.get("again") else "final")
@@ -902,6 +906,8 @@ class Node:
 
         if role == HEAD:
             entry["held"] = False
+            if entry.pop("claimed", False):
+                slot.merging.discard(direction)
 
             # a partial not newer than the newest final is dropped at once, whatever its end
             newest = self.final_stamp[packet.carrier]
@@ -946,8 +952,14 @@ class Node:
                 replaying = port != tx_port(direction) and any(other.get("again") for other in self.queues[port])
                 queued = self.queued_final(port) if port != tx_port(direction) else None
                 yields = queued is not None and queued != packet.carrier
+
+                # a final that already waits for room or for the port leaves with the mask it has
+                waiting = self.port_wait[port].get(1 - direction) if port != tx_port(direction) else None
+                taken = waiting is not None and waiting[0]["kind"] == "final" \
+                    and waiting[0]["carrier"] == packet.carrier and not waiting[0].get("again") \
+                    and self.queues[port] and self.queues[port][0] is waiting[0]
                 sends_final = packet.mask | slot.head_mask == self.full_mask and not slot.final_sent \
-                    and not replaying and not yields
+                    and not replaying and not yields and not taken
                 due = slot.done_time + self.cfg["final_wait"] * CORE_NS
                 if not slot.final_sent and now >= due - 1e-9 and not sends_final:
                     return False
@@ -958,7 +970,14 @@ class Node:
                     final.contrib.update(packet.contrib)
                     if self.track_data and packet.data is not None and slot.data is not None:
                         final.data = saturating_add(slot.data, packet.data)
+
+                    # A cross MERGE holds its block from its claim, as the RTL does, so that the
+                    # final neither starts nor keeps the port while the MERGE waits for it.
+                    cross = port != tx_port(direction)
+                    if cross:
+                        slot.merging.add(direction)
                     if not self.start_stream(direction, entry, MERGE_NS, final, port):
+                        entry["claimed"] = cross
                         return False
                     entry["stream"]["merge"] = True
                     slot.merging.add(direction)
