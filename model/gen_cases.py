@@ -817,6 +817,8 @@ def run_head():
     final_port_repeat_cases(script)
     restart_core(script)
     final_stall_due_cases(script)
+    restart_core(script)
+    own_fill_due_cases(script)
     script.end()
     return script
 
@@ -3567,6 +3569,75 @@ def head_break_rate_cases(script):
     script.wait_expect(30000)
     counters = script.counters()
     for name in ("cnt_final_incomplete", "cnt_final_lost", "cnt_drop", "cnt_overlap", "cnt_align_overflow_e"):
+        script.reg_read(counter_address(name), counters[name])
+
+
+# end of the reverse partial that fills B, from B's own FINAL_WAIT, in ns
+OWN_FILL_OFFSETS = [-100 + 5 * k for k in range(41)]
+
+# offsets at which the stream order decides whether the MERGE or the expiry sends B's final
+OWN_FILL_EITHER_LOW, OWN_FILL_EITHER_HIGH = -10, 60
+
+
+def own_fill_due_cases(script):
+    """A reverse MERGE fills a block's mask across that block's own FINAL_WAIT, westbound."""
+    final_wait = 600
+    config = head_config(work_dir=rm.WEST, watchdog=300, local_wait=400, final_wait=final_wait)
+    script.mark("own fill due: head node 7, westbound")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    own = 7
+    period = 1100
+    base = 200
+    stamp = 0x3E0000
+    full = [2, 3, 4]
+    tries = []
+    trains = []
+
+    # B of carrier 0 takes its working partial early. Three full blocks complete around its
+    # FINAL_WAIT, so that the final port is busy and the MAC stalls when B expires.
+    for number, offset in enumerate(OWN_FILL_OFFSETS):
+        ts = stamp + 0x100 * number
+        begin = base + number * period
+        expiry = begin + rm.BLOCK_WORDS + final_wait
+        script.dfe(0, ts, seed_of(45, 0, ts, own), 16, begin)
+        for order, carrier in enumerate(full):
+            script.dfe(carrier, ts, seed_of(45, carrier, ts, own), 16, expiry + (order - 1) * rm.BLOCK_WORDS)
+            script.free_order[(carrier, ts)] = f"try {number}"
+        script.free_order[(0, ts)] = f"try {number}"
+        lead = int(round(150 / rm.CORE_NS))
+        trains.append((begin + rm.BLOCK_WORDS + 120, [(0, ts, 0x78, seed_of(45, 0, ts, 8), 12, 0)]))
+        trains.append((expiry - rm.BLOCK_WORDS - lead,
+                       [(carrier, ts, 0x7F, seed_of(45, carrier, ts, 9), 12, 0) for carrier in full]))
+        header = expiry + int(round(offset / rm.CORE_NS)) - int(32 * RX_WORD_NS / rm.CORE_NS)
+        script.rx(WEST_PORT, 0, ts, 0x07, seed_of(45, 0, ts, 10), 12, header)
+
+        # near the boundary B's final may leave full or incomplete, but exactly once
+        if OWN_FILL_EITHER_LOW <= offset <= OWN_FILL_EITHER_HIGH:
+            local = rm.scale(rm.stimulus_block(seed_of(45, 0, ts, own), 16), config["shift"])
+            merged = rm.saturating_add(local, rm.stimulus_block(seed_of(45, 0, ts, 8), 12))
+            filled = rm.saturating_add(merged, rm.stimulus_block(seed_of(45, 0, ts, 10), 12))
+            script.expect_choice(expiry, WEST_PORT, [rm.Packet(0, ts, 0xFF, 1, filled),
+                                                     rm.Packet(0, ts, 0xF8, 1, merged)])
+        tries.append((number, offset, begin))
+    for begin, train in sorted(trains, key=lambda item: item[0]):
+        script.rx_train(EAST_PORT, train, begin)
+    end = base + len(OWN_FILL_OFFSETS) * period
+    script.dfe(0, stamp + 0x100 * len(OWN_FILL_OFFSETS), seed_of(45, 0, stamp + 0x100 * len(OWN_FILL_OFFSETS), own),
+               16, end)
+    script.run_model(end + 3000)
+    script.flush_expect()
+
+    # hold the final port off for 13 ring cycles in every 46, the most that the MAC may stall
+    script.tx_ready(WEST_PORT, READY_STALLS, 1000, 13)
+    for number, offset, begin in tries:
+        script.wait_until(begin)
+        script.mark(f"try {number}: B filled {offset:+d} ns")
+    script.wait_expect(30000)
+    script.tx_ready(WEST_PORT, 0)
+    counters = script.counters()
+    for name in ("cnt_final_lost", "cnt_overlap"):
         script.reg_read(counter_address(name), counters[name])
 
 
