@@ -407,6 +407,8 @@ packet (33 words). A MERGE of the other direction writes the final port's
 buffer through one register stage, and the two combiners take that port in
 turn, each waiting for at most the other's stream in progress. A final past
 FINAL_WAIT keeps the port, and such a MERGE that has not started waits for it.
+A MERGE of the final's own block that fills the mask and was claimed before
+the final was taken is the exception, because it sends that final itself.
 A COMBINE starts at the header when the combiner is free
 and there is room, and otherwise later from the align bank. A stream that
 starts from the align bank before its packet has ended reads each word only
