@@ -487,6 +487,7 @@ module ts_aligner
   logic req_recorded;
   logic final_overdue;
   logic run_overdue;
+  logic other_final_block;
   logic req_full;
   logic req_expired;
   logic [19:0] req_done_time;
@@ -633,6 +634,12 @@ module ts_aligner
   assign other_same_block = other_merge_busy & (other_merge_ts == e2_ts)
     & (other_merge_carrier == e2_carrier);
 
+  // A final of the block that the other direction has issued is taken with its mask. A MERGE
+  // must not write the history under it before it reads, so the partial waits and is dropped
+  // once the final has left.
+  assign other_final_block = other_final_pending & (other_cmd_ts == e2_ts)
+    & (other_cmd_carrier == e2_carrier);
+
   // Past FINAL_WAIT, only a MERGE that sends the final itself goes ahead of the final, in either
   // direction. A MERGE that started after the expiry would hold the final back for a second
   // stream, and the next block can then rewrite the slot first.
@@ -672,7 +679,8 @@ module ts_aligner
         d_drop = e2_overlap;
         d_count_overlap = e2_overlap;
         d_held = !e2_overlap && hold_reverse && e2_alone && e2_held && !e2_release;
-        d_claim = !e2_overlap && !merge_busy && !other_same_block && !d_held && !due_blocked;
+        d_claim = !e2_overlap && !merge_busy && !other_same_block && !other_final_block && !d_held
+          && !due_blocked;
       end else if (d_ended && (late_block || e2_timeout)) begin
         // A late partial leaves as a final only on the final port. On the other port it is
         // dropped and counted, because only this direction's bank holds its words.
@@ -744,8 +752,12 @@ module ts_aligner
   end
 
   assign ls_ready = issue_ls;
-  assign claim_withdraw = claim_pending & (DIRECTION != 0) & other_merge_busy
-    & (other_merge_ts == merge_ts) & (other_merge_carrier == merge_carrier);
+  // Withdraw a claim that ties with the other direction's MERGE of the block, or with its
+  // final of the block issued in the same cycle.
+  assign claim_withdraw = claim_pending & (
+    ((DIRECTION != 0) & other_merge_busy & (other_merge_ts == merge_ts)
+      & (other_merge_carrier == merge_carrier))
+    | (other_final_pending & (other_cmd_ts == merge_ts) & (other_cmd_carrier == merge_carrier)));
   assign issue_merge = claim_pending & ~claim_withdraw & ~abort_event;
 
   // drop a tentative capture that will not be cut through
