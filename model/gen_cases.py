@@ -3641,6 +3641,79 @@ def own_fill_due_cases(script):
         script.reg_read(counter_address(name), counters[name])
 
 
+TAKEN_FILL_OFFSETS = [-10 + 5 * k for k in range(33)]
+TAKEN_FILL_EITHER_LOW, TAKEN_FILL_EITHER_HIGH = -10, 30
+
+
+def taken_fill_cases(script):
+    """A reverse MERGE fills a block's mask while its FINAL_WAIT final waits for room, westbound."""
+    final_wait = 600
+    config = head_config(work_dir=rm.WEST, watchdog=300, local_wait=400, final_wait=final_wait)
+    script.mark("taken fill: head node 7, westbound")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    own = 7
+    period = 1100
+    base = 200
+    stamp = 0x3F0000
+    busy = [2, 3]
+    lead = int(round(150 / rm.CORE_NS))
+    tries = []
+
+    # B of carrier 0 takes its working partial early. Full blocks of carriers 2 and 3 complete
+    # just before B's FINAL_WAIT, so that their finals fill the packet buffer while the MAC
+    # stalls, and B's final is issued and then waits tens of cycles for room.
+    for number, offset in enumerate(TAKEN_FILL_OFFSETS):
+        ts = stamp + 0x100 * number
+        begin = base + number * period
+        expiry = begin + rm.BLOCK_WORDS + final_wait
+        script.dfe(0, ts, seed_of(47, 0, ts, own), 16, begin)
+        script.rx(EAST_PORT, 0, ts, 0x78, seed_of(47, 0, ts, 8), 12, begin + rm.BLOCK_WORDS + 120)
+        first = expiry - 40 - 80 * len(busy)
+        script.rx_train(EAST_PORT, [(carrier, ts, 0x7F, seed_of(47, carrier, ts, 9), 12, 0) for carrier in busy],
+                        first - lead - int(33 * len(busy) * RX_WORD_NS / rm.CORE_NS))
+        for order, carrier in enumerate(busy):
+            script.dfe(carrier, ts, seed_of(47, carrier, ts, own), 16, first + 80 * order)
+            script.free_order[(carrier, ts)] = f"try {number}"
+        header = expiry + int(round(offset / rm.CORE_NS)) - int(32 * RX_WORD_NS / rm.CORE_NS)
+        script.rx(WEST_PORT, 0, ts, 0x07, seed_of(47, 0, ts, 10), 12, header)
+        script.free_order[(0, ts)] = f"try {number}"
+
+        # accept B full or incomplete near the claim-issue boundary, but exactly once
+        if TAKEN_FILL_EITHER_LOW <= offset <= TAKEN_FILL_EITHER_HIGH:
+            local = rm.scale(rm.stimulus_block(seed_of(47, 0, ts, own), 16), config["shift"])
+            merged = rm.saturating_add(local, rm.stimulus_block(seed_of(47, 0, ts, 8), 12))
+            filled = rm.saturating_add(merged, rm.stimulus_block(seed_of(47, 0, ts, 10), 12))
+            script.expect_choice(expiry, WEST_PORT, [rm.Packet(0, ts, 0xFF, 1, filled),
+                                                     rm.Packet(0, ts, 0xF8, 1, merged)])
+        tries.append((number, offset, begin))
+    end = base + len(TAKEN_FILL_OFFSETS) * period
+    script.dfe(0, stamp + 0x100 * len(TAKEN_FILL_OFFSETS), seed_of(47, 0, stamp + 0x100 * len(TAKEN_FILL_OFFSETS), own),
+               16, end)
+    script.run_model(end + 3000)
+    script.flush_expect()
+
+    # stall the final port for 13 ring cycles in every 46
+    script.tx_ready(WEST_PORT, READY_STALLS, 1000, 13)
+    for number, offset, begin in tries:
+        script.wait_until(begin)
+        script.mark(f"try {number}: B filled {offset:+d} ns")
+    script.wait_expect(30000)
+    script.tx_ready(WEST_PORT, 0)
+    counters = script.counters()
+    for name in ("cnt_final_lost", "cnt_overlap"):
+        script.reg_read(counter_address(name), counters[name])
+
+
+def run_taken_fill():
+    script = Script("taken_fill", "Head node 7: a reverse MERGE fills a block's mask while its FINAL_WAIT final "
+                                  "waits for room")
+    taken_fill_cases(script)
+    script.end()
+    return script
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench scripts into tests/cases/.")
     parser.add_argument("--out", default=str(Path(__file__).resolve().parent.parent / "tests" / "cases"))
@@ -3650,7 +3723,7 @@ def main():
     LISTING = args.list
     Path(args.out).mkdir(parents=True, exist_ok=True)
     builders = [run_workload, run_first, run_head, run_replay, run_break, run_gated, run_finals, run_races, run_ports,
-                run_replay_pair, run_dup_replay]
+                run_replay_pair, run_dup_replay, run_taken_fill]
     total = 0
     for builder in builders:
         script = builder()
