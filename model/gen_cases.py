@@ -1280,7 +1280,7 @@ def head_config(**extra):
 
 def run_finals():
     script = Script("finals", "Head finals: one final per block, late and missing partials, DFE during a MERGE, "
-                                "and a broken reverse receive port")
+                                "a broken reverse receive port, and a MERGE of a block whose final is taken")
     watchdog = 300
     config = head_config(local_wait=200, final_wait=900, watchdog=watchdog, final_replay=True)
     script.mark("finals: head node 7")
@@ -1389,6 +1389,8 @@ def run_finals():
     final_reverse_merge_cases(script)
     restart_core(script)
     final_replay_due_cases(script)
+    restart_core(script)
+    taken_fill_cases(script)
     script.end()
     return script
 
@@ -3706,13 +3708,6 @@ def taken_fill_cases(script):
         script.reg_read(counter_address(name), counters[name])
 
 
-def run_taken_fill():
-    script = Script("taken_fill", "Head node 7: a reverse MERGE fills a block's mask while its FINAL_WAIT final "
-                                  "waits for room")
-    taken_fill_cases(script)
-    script.end()
-    return script
-
 
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench scripts into tests/cases/.")
@@ -3723,7 +3718,7 @@ def main():
     LISTING = args.list
     Path(args.out).mkdir(parents=True, exist_ok=True)
     builders = [run_workload, run_first, run_head, run_replay, run_break, run_gated, run_finals, run_races, run_ports,
-                run_replay_pair, run_dup_replay, run_taken_fill]
+                run_replay_pair, run_dup_replay]
     total = 0
     for builder in builders:
         script = builder()
