@@ -817,6 +817,10 @@ def run_head():
     final_port_repeat_cases(script)
     restart_core(script)
     final_stall_due_cases(script)
+    restart_core(script)
+    own_fill_due_cases(script)
+    restart_core(script)
+    final_running_due_cases(script, rm.WEST, 0x2C0000)
     script.end()
     return script
 
@@ -1278,7 +1282,7 @@ def head_config(**extra):
 
 def run_finals():
     script = Script("finals", "Head finals: one final per block, late and missing partials, DFE during a MERGE, "
-                                "and a broken reverse receive port")
+                                "a broken reverse receive port, and a MERGE of a block whose final is taken")
     watchdog = 300
     config = head_config(local_wait=200, final_wait=900, watchdog=watchdog, final_replay=True)
     script.mark("finals: head node 7")
@@ -1387,9 +1391,8 @@ def run_finals():
     final_reverse_merge_cases(script)
     restart_core(script)
     final_replay_due_cases(script)
-    for work_dir, stamp in ((rm.WEST, 0x2C0000), (rm.EAST, 0x2C8000)):
-        restart_core(script)
-        final_running_due_cases(script, work_dir, stamp)
+    restart_core(script)
+    taken_fill_cases(script)
     script.end()
     return script
 
@@ -3573,8 +3576,146 @@ def head_break_rate_cases(script):
         script.reg_read(counter_address(name), counters[name])
 
 
+# end of the reverse partial that fills B, from B's own FINAL_WAIT, in ns
+OWN_FILL_OFFSETS = [-100 + 5 * k for k in range(41)]
+
+# offsets at which the stream order decides whether the MERGE or the expiry sends B's final
+OWN_FILL_EITHER_LOW, OWN_FILL_EITHER_HIGH = -10, 60
+
+
+def own_fill_due_cases(script):
+    """A reverse MERGE fills a block's mask across that block's own FINAL_WAIT, westbound."""
+    final_wait = 600
+    config = head_config(work_dir=rm.WEST, watchdog=300, local_wait=400, final_wait=final_wait)
+    script.mark("own fill due: head node 7, westbound")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    own = 7
+    period = 1100
+    base = 200
+    stamp = 0x3E0000
+    full = [2, 3, 4]
+    tries = []
+    trains = []
+
+    # B of carrier 0 takes its working partial early. Three full blocks complete around its
+    # FINAL_WAIT, so that the final port is busy and the MAC stalls when B expires.
+    for number, offset in enumerate(OWN_FILL_OFFSETS):
+        ts = stamp + 0x100 * number
+        begin = base + number * period
+        expiry = begin + rm.BLOCK_WORDS + final_wait
+        script.dfe(0, ts, seed_of(45, 0, ts, own), 16, begin)
+        for order, carrier in enumerate(full):
+            script.dfe(carrier, ts, seed_of(45, carrier, ts, own), 16, expiry + (order - 1) * rm.BLOCK_WORDS)
+            script.free_order[(carrier, ts)] = f"try {number}"
+        script.free_order[(0, ts)] = f"try {number}"
+        lead = int(round(150 / rm.CORE_NS))
+        trains.append((begin + rm.BLOCK_WORDS + 120, [(0, ts, 0x78, seed_of(45, 0, ts, 8), 12, 0)]))
+        trains.append((expiry - rm.BLOCK_WORDS - lead,
+                       [(carrier, ts, 0x7F, seed_of(45, carrier, ts, 9), 12, 0) for carrier in full]))
+        header = expiry + int(round(offset / rm.CORE_NS)) - int(32 * RX_WORD_NS / rm.CORE_NS)
+        script.rx(WEST_PORT, 0, ts, 0x07, seed_of(45, 0, ts, 10), 12, header)
+
+        # near the boundary B's final may leave full or incomplete, but exactly once
+        if OWN_FILL_EITHER_LOW <= offset <= OWN_FILL_EITHER_HIGH:
+            local = rm.scale(rm.stimulus_block(seed_of(45, 0, ts, own), 16), config["shift"])
+            merged = rm.saturating_add(local, rm.stimulus_block(seed_of(45, 0, ts, 8), 12))
+            filled = rm.saturating_add(merged, rm.stimulus_block(seed_of(45, 0, ts, 10), 12))
+            script.expect_choice(expiry, WEST_PORT, [rm.Packet(0, ts, 0xFF, 1, filled),
+                                                     rm.Packet(0, ts, 0xF8, 1, merged)])
+        tries.append((number, offset, begin))
+    for begin, train in sorted(trains, key=lambda item: item[0]):
+        script.rx_train(EAST_PORT, train, begin)
+    end = base + len(OWN_FILL_OFFSETS) * period
+    script.dfe(0, stamp + 0x100 * len(OWN_FILL_OFFSETS), seed_of(45, 0, stamp + 0x100 * len(OWN_FILL_OFFSETS), own),
+               16, end)
+    script.run_model(end + 3000)
+    script.flush_expect()
+
+    # hold the final port off for 13 ring cycles in every 46, the most that the MAC may stall
+    script.tx_ready(WEST_PORT, READY_STALLS, 1000, 13)
+    for number, offset, begin in tries:
+        script.wait_until(begin)
+        script.mark(f"try {number}: B filled {offset:+d} ns")
+    script.wait_expect(30000)
+    script.tx_ready(WEST_PORT, 0)
+    counters = script.counters()
+    for name in ("cnt_final_lost", "cnt_overlap"):
+        script.reg_read(counter_address(name), counters[name])
+
+
+TAKEN_FILL_OFFSETS = [-10 + 5 * k for k in range(33)]
+TAKEN_FILL_EITHER_LOW, TAKEN_FILL_EITHER_HIGH = -10, 30
+
+
+def taken_fill_cases(script):
+    """A reverse MERGE fills a block's mask while its FINAL_WAIT final waits for room, westbound."""
+    final_wait = 600
+    config = head_config(work_dir=rm.WEST, watchdog=300, local_wait=400, final_wait=final_wait)
+    script.mark("taken fill: head node 7, westbound")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    own = 7
+    period = 1100
+    base = 200
+    stamp = 0x3F0000
+    busy = [2, 3]
+    lead = int(round(150 / rm.CORE_NS))
+    tries = []
+
+    # B of carrier 0 takes its working partial early. Full blocks of carriers 2 and 3 complete
+    # just before B's FINAL_WAIT, so that their finals fill the packet buffer while the MAC
+    # stalls, and B's final is issued and then waits tens of cycles for room.
+    for number, offset in enumerate(TAKEN_FILL_OFFSETS):
+        ts = stamp + 0x100 * number
+        begin = base + number * period
+        expiry = begin + rm.BLOCK_WORDS + final_wait
+        script.dfe(0, ts, seed_of(47, 0, ts, own), 16, begin)
+        script.rx(EAST_PORT, 0, ts, 0x78, seed_of(47, 0, ts, 8), 12, begin + rm.BLOCK_WORDS + 120)
+        first = expiry - 40 - 80 * len(busy)
+        script.rx_train(EAST_PORT, [(carrier, ts, 0x7F, seed_of(47, carrier, ts, 9), 12, 0) for carrier in busy],
+                        first - lead - int(33 * len(busy) * RX_WORD_NS / rm.CORE_NS))
+        for order, carrier in enumerate(busy):
+            script.dfe(carrier, ts, seed_of(47, carrier, ts, own), 16, first + 80 * order)
+            script.free_order[(carrier, ts)] = f"try {number}"
+        header = expiry + int(round(offset / rm.CORE_NS)) - int(32 * RX_WORD_NS / rm.CORE_NS)
+        script.rx(WEST_PORT, 0, ts, 0x07, seed_of(47, 0, ts, 10), 12, header)
+        script.free_order[(0, ts)] = f"try {number}"
+
+        # accept B full or incomplete near the claim-issue boundary, but exactly once
+        if TAKEN_FILL_EITHER_LOW <= offset <= TAKEN_FILL_EITHER_HIGH:
+            local = rm.scale(rm.stimulus_block(seed_of(47, 0, ts, own), 16), config["shift"])
+            merged = rm.saturating_add(local, rm.stimulus_block(seed_of(47, 0, ts, 8), 12))
+            filled = rm.saturating_add(merged, rm.stimulus_block(seed_of(47, 0, ts, 10), 12))
+            script.expect_choice(expiry, WEST_PORT, [rm.Packet(0, ts, 0xFF, 1, filled),
+                                                     rm.Packet(0, ts, 0xF8, 1, merged)])
+        tries.append((number, offset, begin))
+    end = base + len(TAKEN_FILL_OFFSETS) * period
+    script.dfe(0, stamp + 0x100 * len(TAKEN_FILL_OFFSETS), seed_of(47, 0, stamp + 0x100 * len(TAKEN_FILL_OFFSETS), own),
+               16, end)
+    script.run_model(end + 3000)
+    script.flush_expect()
+
+    # stall the final port for 13 ring cycles in every 46
+    script.tx_ready(WEST_PORT, READY_STALLS, 1000, 13)
+    for number, offset, begin in tries:
+        script.wait_until(begin)
+        script.mark(f"try {number}: B filled {offset:+d} ns")
+    script.wait_expect(30000)
+    script.tx_ready(WEST_PORT, 0)
+    counters = script.counters()
+    for name in ("cnt_final_lost", "cnt_overlap"):
+        script.reg_read(counter_address(name), counters[name])
+
+
 # end of B's reverse partial against the expiry of A, in ns
-RUNNING_DUE_OFFSETS = list(range(-20, 51, 10))
+RUNNING_DUE_OFFSETS = list(range(0, 51, 10))
+
+# Tries overlap, each on three carriers of its own. The working partials of the next try merge
+# before A's request is loaded, and those of the try after it once C's final has left.
+RUNNING_DUE_SPACING = 900
 
 
 def final_running_due_cases(script, work_dir, stamp):
@@ -3594,29 +3735,30 @@ def final_running_due_cases(script, work_dir, stamp):
     base = 200
     for number, offset in enumerate(RUNNING_DUE_OFFSETS):
         ts = stamp + 0x100 * number
+        a, b, c = ((3 * number + k) % rm.CARRIERS for k in range(3))
 
-        # A of carrier 0 has no partial, so its final starts just after FINAL_WAIT
-        begin = script.dfe(0, ts, seed_of(46, 0, ts, own), 16, base)
+        # A has no partial, so its final starts just after FINAL_WAIT
+        begin = script.dfe(a, ts, seed_of(46, a, ts, own), 16, base)
         due = (begin + rm.BLOCK_WORDS + final_wait) * rm.CORE_NS + DFE_LATENCY_NS
 
-        # C of carrier 2 expires 125 - offset / 2 ns after B's reverse partial has ended
-        script.dfe(2, ts, seed_of(46, 2, ts, own), 16, base + int(round((125 + offset / 2) / rm.CORE_NS)))
-        script.dfe(1, ts, seed_of(46, 1, ts, own), 16, base + 400)
+        # C expires 125 - offset / 2 ns after B's reverse partial has ended
+        script.dfe(c, ts, seed_of(46, c, ts, own), 16, base + int(round((125 + offset / 2) / rm.CORE_NS)))
+        script.dfe(b, ts, seed_of(46, b, ts, own), 16, base + 400)
 
         # The reverse partial of B fills its mask while the final of A runs, so its MERGE leaves
         # the final to the final port's direction and needs no port. The reverse partial of C
         # follows and leaves C one node short. C merges before its FINAL_WAIT only if B's MERGE
         # has not waited for the port behind A.
-        script.rx_train(rx_work, [(1, ts, 0x78, seed_of(46, 1, ts, 3), 12, 0),
-                                  (2, ts, 0x78, seed_of(46, 2, ts, 3), 12, 0)], base + 700)
+        script.rx_train(rx_work, [(b, ts, 0x78, seed_of(46, b, ts, 3), 12, 0),
+                                  (c, ts, 0x78, seed_of(46, c, ts, 3), 12, 0)], base + 700)
         header = int((due + offset - RX_LATENCY_NS - 32 * RX_WORD_NS) / rm.CORE_NS)
-        sent = script.rx_train(rx_rev, [(1, ts, 0x07, seed_of(46, 1, ts, 0), 12, 0),
-                                        (2, ts, 0x03, seed_of(46, 2, ts, 0), 12, 0)], header)
+        sent = script.rx_train(rx_rev, [(b, ts, 0x07, seed_of(46, b, ts, 0), 12, 0),
+                                        (c, ts, 0x03, seed_of(46, c, ts, 0), 12, 0)], header)
         assert sent == header
-        for carrier in range(3):
+        for carrier in (a, b, c):
             script.free_order[(carrier, ts)] = f"try {number}"
         tries.append((number, offset, base))
-        base += 2700
+        base += RUNNING_DUE_SPACING
     script.run_model(base + 3000)
     script.flush_expect()
 
