@@ -408,7 +408,7 @@ buffer through one register stage, and the two combiners take that port in
 turn, each waiting for at most the other's stream in progress. A final past
 FINAL_WAIT keeps the port, and such a MERGE that has not started waits for it.
 A MERGE of the final's own block that fills the mask and was claimed before
-the final was taken is the exception, because it sends that final itself.
+the final was issued is the exception, because it sends that final itself.
 A COMBINE starts at the header when the combiner is free
 and there is room, and otherwise later from the align bank. A stream that
 starts from the align bank before its packet has ended reads each word only
@@ -487,7 +487,11 @@ FINAL_WAIT, a MERGE of its block starts ahead of it only if it fills the mask
 and so sends the final itself, and while the final waits for
 a MERGE of its block its direction starts no other stream. Any other partial
 of the block waits, in either direction, and is dropped once the final has
-left. A head with a ring size of 1
+left. Once the final is issued, it is taken with the mask it has, and no MERGE
+of its block starts in either direction until it has left, because the MERGE
+would write the history before the final reads it. A MERGE claimed in the
+cycle in which the other direction issues the final is withdrawn. A head with
+a ring size of 1
 sends each final at once.
 
 The head sends exactly one final per timestamp and carrier. Each aligner keeps,
