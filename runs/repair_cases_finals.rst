@@ -332,3 +332,41 @@ link6_both_16_carriers_l12   60 / 4 / 0, FAIL      60 / 4 / 0, FAIL
 3234144 when FINAL_WAIT is 1960, so only ``final_replay_due`` still catches
 the old order there, and no part checks oldest-first order on its own.
 
+
+
+A MERGE under an issued final
+-----------------------------
+
+On 926bfe1 a head final that the final port's direction had issued could
+still wait tens of cycles in its combiner for the stream in progress and for
+packet-buffer room. In that window the other direction claimed a plain MERGE
+of the same block (``merge_send`` was off because of the pending final, but
+``due_blocked`` did not look at it), started it at once and wrote the merged
+words back before the final read the history. The final then carried the
+reverse partial's samples under a mask without the reverse bits. When the
+claim fell in the very cycle of the final's issue, the MERGE sent a second
+final with the full mask instead.
+
+The bench part ``taken_fill_cases`` (finals run) sweeps the end of the
+reverse partial from 10 ns before to 150 ns after the block's FINAL_WAIT, with
+the final port stalled 13 ring cycles in every 46 and two finals ahead of the
+block's final. On 926bfe1 the finals run fails::
+
+  BENCH FAIL at 186521.0 ns: west tx: packet 1616 (ptype 1 final 1 rfail 0
+  carrier 0 mask f8 length 32 ts 003f0500 check 42) payload word 0 sample 0:
+  expected I 119 Q 4804, seen I -1192 Q 6184
+
+In 679b8a3 a partial waits while the other direction holds an issued final of
+its block and is dropped once that final has left, and a claim made in the
+issue cycle is withdrawn. The finals run passes there (b90795b), ``make
+bench`` passes 19 of 19 items, ``make xcheck`` and ``make mutant-proofs``
+pass, and ``make ring`` gives the same 3 failing runs of 12 as before, with
+the same block counts.
+
+================================  ==========  ==========
+Run                               926bfe1     b90795b
+================================  ==========  ==========
+finals (with ``taken_fill``)      FAIL        pass
+``make bench``                    19 of 19    19 of 19
+``make ring``, 12 runs            3 fail      3 fail
+================================  ==========  ==========
