@@ -360,8 +360,8 @@ In 679b8a3 a partial waits while the other direction holds an issued final of
 its block and is dropped once that final has left, and a claim made in the
 issue cycle is withdrawn. The finals run passes there (b90795b), ``make
 bench`` passes 19 of 19 items, ``make xcheck`` and ``make mutant-proofs``
-pass, and ``make ring`` gives the same 3 failing runs of 12 as before, with
-the same block counts.
+pass, and ``make ring`` on 679b8a3 fails the same 3 runs of 12 as on 4ae380a
+(whose RTL is that of 926bfe1), with the same block counts.
 
 ================================  ==========  ==========
 Run                               926bfe1     b90795b
