@@ -3643,9 +3643,11 @@ def own_fill_due_cases(script):
 
 TAKEN_FILL_OFFSETS = [-10 + 5 * k for k in range(33)]
 TAKEN_FILL_EITHER_LOW, TAKEN_FILL_EITHER_HIGH = -10, 30
+TAKEN_FILL_TIE_OFFSETS = list(range(31))
 
 
-def taken_fill_cases(script):
+def taken_fill_cases(script, offsets=TAKEN_FILL_OFFSETS, either=(TAKEN_FILL_EITHER_LOW, TAKEN_FILL_EITHER_HIGH),
+                     stamp=0x3F0000):
     """A reverse MERGE fills a block's mask while its FINAL_WAIT final waits for room, westbound."""
     final_wait = 600
     config = head_config(work_dir=rm.WEST, watchdog=300, local_wait=400, final_wait=final_wait)
@@ -3656,7 +3658,6 @@ def taken_fill_cases(script):
     own = 7
     period = 1100
     base = 200
-    stamp = 0x3F0000
     busy = [2, 3]
     lead = int(round(150 / rm.CORE_NS))
     tries = []
@@ -3664,7 +3665,7 @@ def taken_fill_cases(script):
     # B of carrier 0 takes its working partial early. Full blocks of carriers 2 and 3 complete
     # just before B's FINAL_WAIT, so that their finals fill the packet buffer while the MAC
     # stalls, and B's final is issued and then waits tens of cycles for room.
-    for number, offset in enumerate(TAKEN_FILL_OFFSETS):
+    for number, offset in enumerate(offsets):
         ts = stamp + 0x100 * number
         begin = base + number * period
         expiry = begin + rm.BLOCK_WORDS + final_wait
@@ -3681,16 +3682,15 @@ def taken_fill_cases(script):
         script.free_order[(0, ts)] = f"try {number}"
 
         # accept B full or incomplete near the claim-issue boundary, but exactly once
-        if TAKEN_FILL_EITHER_LOW <= offset <= TAKEN_FILL_EITHER_HIGH:
+        if either[0] <= offset <= either[1]:
             local = rm.scale(rm.stimulus_block(seed_of(47, 0, ts, own), 16), config["shift"])
             merged = rm.saturating_add(local, rm.stimulus_block(seed_of(47, 0, ts, 8), 12))
             filled = rm.saturating_add(merged, rm.stimulus_block(seed_of(47, 0, ts, 10), 12))
             script.expect_choice(expiry, WEST_PORT, [rm.Packet(0, ts, 0xFF, 1, filled),
                                                      rm.Packet(0, ts, 0xF8, 1, merged)])
         tries.append((number, offset, begin))
-    end = base + len(TAKEN_FILL_OFFSETS) * period
-    script.dfe(0, stamp + 0x100 * len(TAKEN_FILL_OFFSETS), seed_of(47, 0, stamp + 0x100 * len(TAKEN_FILL_OFFSETS), own),
-               16, end)
+    end = base + len(offsets) * period
+    script.dfe(0, stamp + 0x100 * len(offsets), seed_of(47, 0, stamp + 0x100 * len(offsets), own), 16, end)
     script.run_model(end + 3000)
     script.flush_expect()
 
@@ -3706,10 +3706,17 @@ def taken_fill_cases(script):
         script.reg_read(counter_address(name), counters[name])
 
 
+def taken_fill_tie_cases(script):
+    """The same fill in steps of 1 ns around the issue of B's final, so that one claim meets the issue."""
+    taken_fill_cases(script, TAKEN_FILL_TIE_OFFSETS, (0, 30), 0x3F4000)
+
+
 def run_taken_fill():
     script = Script("taken_fill", "Head node 7: a reverse MERGE fills a block's mask while its FINAL_WAIT final "
                                   "waits for room")
     taken_fill_cases(script)
+    restart_core(script)
+    taken_fill_tie_cases(script)
     script.end()
     return script
 
