@@ -356,6 +356,14 @@ block's final. On 926bfe1 the finals run fails::
   carrier 0 mask f8 length 32 ts 003f0500 check 42) payload word 0 sample 0:
   expected I 119 Q 4804, seen I -1192 Q 6184
 
+A second part, ``taken_fill_tie_cases`` (ports run), sweeps the same end 0
+to 30 ns after the expiry in steps of 1 ns and accepts either final, exactly
+once. At that run's clock phase the claim meets the issue, and on 926bfe1 the
+ports run fails with two finals of one block::
+
+  BENCH FAIL at 96109.5 ns: west tx: final carrier 0 ts 003f4e00 mask ff
+  after a final of the same ts with mask f8
+
 In 679b8a3 a partial waits while the other direction holds an issued final of
 its block and is dropped once that final has left, and a claim made in the
 issue cycle is withdrawn. The finals run passes there (b90795b), ``make
@@ -367,6 +375,11 @@ pass, and ``make ring`` on 679b8a3 fails the same 3 runs of 12 as on 4ae380a
 Run                               926bfe1     b90795b
 ================================  ==========  ==========
 finals (with ``taken_fill``)      FAIL        pass
+ports (with the 1 ns sweep)       FAIL        pass (b1c03c5)
 ``make bench``                    19 of 19    19 of 19
 ``make ring``, 12 runs            3 fail      3 fail
 ================================  ==========  ==========
+
+The tries that accept either final do not read ``cnt_drop``, whose count
+depends on which final leaves, so a MERGE that starts after the final has
+left is seen only if its sum reaches a port.
