@@ -408,7 +408,7 @@ buffer through one register stage, and the two combiners take that port in
 turn, each waiting for at most the other's stream in progress. A final past
 FINAL_WAIT keeps the port, and such a MERGE that has not started waits for it.
 A MERGE of the final's own block that fills the mask and was claimed before
-the final was taken is the exception, because it sends that final itself.
+the final was issued is the exception, because it sends that final itself.
 A COMBINE starts at the header when the combiner is free
 and there is room, and otherwise later from the align bank. A stream that
 starts from the align bank before its packet has ended reads each word only
@@ -487,7 +487,11 @@ FINAL_WAIT, a MERGE of its block starts ahead of it only if it fills the mask
 and so sends the final itself, and while the final waits for
 a MERGE of its block its direction starts no other stream. Any other partial
 of the block waits, in either direction, and is dropped once the final has
-left. A head with a ring size of 1
+left. Once the final is issued, it is taken with the mask it has, and no MERGE
+of its block starts in either direction until it has left, because the MERGE
+would write the history before the final reads it. A MERGE claimed in the
+cycle in which the other direction issues the final is withdrawn. A head with
+a ring size of 1
 sends each final at once.
 
 The head sends exactly one final per timestamp and carrier. Each aligner keeps,
@@ -843,7 +847,7 @@ The allowance is one fix of 50 gates in each of the eleven control units:
 ``reg_ring``, the two receive ports and the two transmit ports. That is 550
 gates. A spare is only of use near the logic that it joins, so reach sets
 the count rather than the allowance. Every flop of a control unit must have
-a spare group within 25 um (Manhattan) when the spares are placed, and a
+a spare of each kind within 25 um (Manhattan) in the routed layout, and a
 spare flop of its own clock within 25 um.
 
 Each group holds the gates below, and its inputs are tied low through tie
@@ -869,13 +873,16 @@ Tie high, tie low      ``TIEHIx1``, ``TIELOx1`` (LVT)        1 each
 Groups are placed after global placement (``flow/spares.tcl``). A grid of
 30 um over the rows, outside a 4 um keep-out round each SRAM, gives the
 first groups. A group is then added on the control flop that lies farthest
-from every group, until none is farther than 25 um. So the groups are
+from every group, until none is farther than 21 um. So the groups are
 densest where control logic is spread between the SRAMs. Detailed placement
-then legalises each group's cells round its site.
+then legalises each group's cells round its site, and the clock tree and
+timing repair move flops later, which together added up to 2.6 um in the
+routed layout of dc37f59 (run rel19b), placed to 25 um. The 4 um between the
+placement reach and the 25 um keep that inside the reach.
 
 A group also gets a spare scan flop (``SDFHx1_ASAP7_75t_L``, as the design's
 flops) on each clock that has a flop within 15 um of it, and more are added
-until every control flop has a spare flop of its own clock within 25 um.
+until every control flop has a spare flop of its own clock within 21 um.
 The clocks are the ungated core clock, the four regional gates, both
 receive clocks, ``ring_tx_clk`` and ``reg_clk``. A fix in the register ring
 or a port therefore never takes a core flop, which would make an
