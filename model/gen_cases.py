@@ -1592,6 +1592,8 @@ def run_ports():
     reg_reset_cases(script)
     restart_core(script)
     taken_fill_tie_cases(script)
+    restart_core(script)
+    final_age_order_cases(script)
     script.end()
     return script
 
@@ -3535,6 +3537,46 @@ def final_stall_due_cases(script):
     script.tx_ready(EAST_PORT, 0)
     counters = script.counters()
     for name in ("cnt_final_lost", "cnt_final_incomplete", "cnt_drop", "cnt_overlap"):
+        script.reg_read(counter_address(name), counters[name])
+
+
+# carriers in the order in which their blocks complete, far from the order of the slot scan
+AGE_ORDERS = [[9, 3, 14, 6, 1, 12, 4, 15, 0, 10, 7, 2, 13, 5, 11, 8],
+              [8, 11, 5, 13, 2, 7, 10, 0, 15, 4, 12, 1, 6, 14, 3, 9]]
+
+
+def final_age_order_cases(script):
+    """Sixteen FINAL_WAIT finals queued at once, which must leave in the order their blocks completed."""
+    final_wait = rm.RING_SETTINGS["final_wait"]
+    config = head_config(watchdog=300, local_wait=rm.RING_SETTINGS["local_wait"], final_wait=final_wait)
+    script.mark("final age order: head node 7")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    own = 7
+    base = 200
+    stamp = 0x420000
+    rounds = []
+
+    # Blocks complete back to back, one every 64 cycles, and a final takes about 90, so the
+    # finals queue up from FINAL_WAIT on. Node 6 is missing from every partial. No final is put
+    # in free_order, so the bench holds them to the model's order across carriers.
+    for number, order in enumerate(AGE_ORDERS):
+        ts = stamp + 0x100 * number
+        for position, carrier in enumerate(order):
+            begin = script.dfe(carrier, ts, seed_of(48, carrier, ts, own), 16, base + position * rm.BLOCK_WORDS)
+            script.rx(WEST_PORT, carrier, ts, 0x3F, seed_of(48, carrier, ts, 9), 12, begin + rm.BLOCK_WORDS + 100)
+        rounds.append((number, base))
+        base += len(order) * rm.BLOCK_WORDS + final_wait + len(order) * 100 + 600
+    script.run_model(base + 2000)
+    script.flush_expect()
+
+    for number, begin in rounds:
+        script.wait_until(begin)
+        script.mark(f"round {number}: first carrier {AGE_ORDERS[number][0]}")
+    script.wait_expect(30000)
+    counters = script.counters()
+    for name in ("cnt_final_incomplete", "cnt_final_lost", "cnt_drop"):
         script.reg_read(counter_address(name), counters[name])
 
 
