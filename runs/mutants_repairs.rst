@@ -126,3 +126,45 @@ Both columns come from the command above on this branch, before and after
 the new part. The bench, coverage, mutation check and proofs were run on the
 RTL. Gate-level simulation and the layout flow were not run, since no RTL
 changed.
+
+
+Survivors on run_overdue
+------------------------
+
+The mutation check of rel19b (dc37f59) left two control mutants alive in the
+west aligner, both on ``run_overdue``: mutant 94 (``issue_request`` stuck at 0
+in ``issue_request & final_overdue``) and mutant 111 (the issue OR above it
+stuck at 1). Either leaves ``run_overdue`` at 0 once an overdue final has been
+issued. A trace of each, emulated by a throwaway edit of one aligner, showed
+that the port is never given to a cross stream while the final waits, because
+the final's own command and ``final_overdue`` hold it. What the mutants change
+is ``final_queued`` while the final runs: a reverse MERGE that fills another
+block then becomes a cross MERGE and waits behind the final, instead of
+merging at once and leaving its final to the final port's direction.
+
+The part ``final_running_due_cases`` (head run) turns that delay into a wrong
+mask. Block A has no partial, so its final starts just after FINAL_WAIT. Block
+B's reverse partial ends 0 to 50 ns after A's expiry, and block C's reverse
+partial follows it on the same port, with C's own FINAL_WAIT shortly after.
+With the RTL, B merges at once and C merges before its expiry (mask fb). Under
+either mutant, B waits about 70 ns behind A, C's partial misses its FINAL_WAIT
+and C leaves with mask f8::
+
+  FAIL at 232601.0 ns: west tx carrier c5 ts 002c0100 mask f8
+
+The sign-off mutation check on 946f853 (``signoff run signoff/bingol_urc.toml
+--only mutants,coverage -j 3``, 7.4 min) catches both in the head run.
+
+=============================  ======================  ======================
+Figure                         dc37f59 (rel19b)        946f853
+=============================  ======================  ======================
+Mutants, all modules           28 of 30 (93.3%)        28 of 30 (93.3%)
+Mutants, control logic         18 of 20 (90%)          20 of 20 (100%)
+Lines covered                  98.8%                   98.8%
+Branches covered               98.3%                   98.3%
+=============================  ======================  ======================
+
+The two survivors over all modules are still mutants 2 and 15, which ``make
+mutant-proofs`` shows equivalent. The part covers the west final port only;
+a copy for the east port made the head run end too close to the
+testbench's 250 us watchdog and was not kept.
