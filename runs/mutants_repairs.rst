@@ -148,9 +148,8 @@ B's reverse partial ends 0 to 50 ns after A's expiry, and block C's reverse
 partial follows it on the same port, with C's own FINAL_WAIT shortly after.
 With the RTL, B merges at once and C merges before its expiry (mask fb). Under
 either mutant, B waits about 70 ns behind A, C's partial misses its FINAL_WAIT
-and C leaves with mask f8::
-
-  FAIL at 232601.0 ns: west tx carrier c5 ts 002c0100 mask f8
+and C leaves with mask f8: the head run fails at 232601.0 ns on the west port's
+final of ts 002c0100, which the bench expects with mask fb.
 
 The sign-off mutation check on 946f853 (``signoff run signoff/bingol_urc.toml
 --only mutants,coverage -j 3``, 7.4 min) catches both in the head run.
