@@ -756,3 +756,28 @@ link 6 still loses blocks (2 to 8) except for a westbound cut at 12 ns. There no
 of the blocks in flight ends at the head up to 82 ns after their FINAL_WAIT, the coverage limit
 that the hand derivation gives (4.4 ns per crossing); with both fibres cut, link 6 loses blocks
 even at 8.7 ns, the least latency that the ring testbench runs.
+
+
+Runs on 679b8a3
+---------------
+
+679b8a3 keeps a MERGE from starting under a final of its block that the other
+direction has issued. The ring was run on main at cdb7064, whose RTL is that
+of 679b8a3: ``make ring`` fails the same 3 of 12 runs with the same block
+counts as on 4ae380a, ``scripts/ring_runs.py carriers16`` passes 18 of 18,
+and two sweeps with 10 carriers gave the table below (``sweep --links 5,6
+--latencies 10,12,14,16,18,20,24,28,32``, 108 runs in 9.7 min on 5 cores, and
+``sweep --links 0,1,2,3,4,7 --latencies 28,32``, 72 runs in 6.1 min).
+
+======================  ===========  ======  ======  ======  ======  ======  ======  ======  ======
+RTL                     Cut          Link 0  Link 1  Link 2  Link 3  Link 4  Link 5  Link 6  Link 7
+======================  ===========  ======  ======  ======  ======  ======  ======  ======  ======
+679b8a3                 eastbound    32      32      32      32      32      28      12      32
+679b8a3                 westbound    32      32      32      32      32      32      32      32
+679b8a3                 both         32      32      32      32      32      32      14      32
+======================  ===========  ======  ======  ======  ======  ======  ======  ======  ======
+
+Links 0 to 4 and 7 were swept at 28 and 32 ns only, so their 32 means no
+loss at either. Link 6 loses 2 blocks from 14 ns on the eastbound fibre and
+from 16 ns with both fibres, up to 10 at 32 ns, and link 5 one block at 32 ns
+on the eastbound fibre, as on 4ae380a; 14 ns was not swept there.
