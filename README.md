@@ -65,7 +65,7 @@ runs/clock_report.rst). Release 1.2's figures are in runs/release_1_2.rst.
 | Coverage | 90% of lines and branches | 98.8% of lines, 98.3% of branches | `signoff` coverage |
 | Mutants | 85% over all modules, 70% in control | 28 of 30 (93.3%), 18 of 20 in control (90%, two more proved equivalent by the check); the two survivors overall are shown equivalent by `make mutant-proofs` | `signoff` mutants, `make mutant-proofs` |
 | Planted faults | each caught | 2 of 2 caught by the bench | `signoff` faults |
-| Ring-latency coverage | every single break in a ring of eight | missed: on a ring of eight RTL nodes with 10 carriers (RTL of 679b8a3), link 6 covered to 12 ns per crossing on its eastbound fibre and 14 ns with both, link 5 to 28 ns (eastbound), every other link to 32 ns; with 16 carriers every link but 6 loses no block at 12 and 20 ns; 4.4 ns by hand with the measured hop of 110 ns and FINAL_WAIT 1960 | `python3 scripts/ring_runs.py sweep` (run record *Ring of eight RTL nodes*) |
+| Ring-latency coverage | every single break in a ring of eight | missed: on a ring of eight RTL nodes with 10 carriers (RTL of 679b8a3), link 6 covered to 12 ns per crossing on its eastbound fibre and 14 ns with both, link 5 to 28 ns (eastbound), every other link to 32 ns; with 16 carriers every link but 6 loses no block at 12 and 20 ns (sweep of 4ae380a); 4.4 ns by hand with the measured hop of 110 ns and FINAL_WAIT 1960 | `python3 scripts/ring_runs.py sweep` (run record *Ring of eight RTL nodes*) |
 | Protocol models | no error, each under five minutes | protocol.m 2,638,413 states in 162 s, history_pipeline.m 398,371 states in 50 s | `make model`, commit bdb2591 |
 
 ## What is closed and what is open
