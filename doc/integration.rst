@@ -156,7 +156,8 @@ The neighbours must also meet the following:
   4.4 ns per crossing. A ring of eight RTL nodes with 10 carriers, cut once
   on each link at two instants for each fibre and for both, loses no block up
   to 32 ns per crossing on links 0 to 4 and 7, up to 28 ns on link 5, and up
-  to 12 ns on link 6 (32 ns for its westbound fibre alone). With 16 carriers
+  to 12 ns on link 6 (14 ns with both fibres cut, 32 ns for its westbound
+  fibre alone). With 16 carriers
   it loses none on link 1 up to 32 ns and none on the other links at 12 and
   20 ns, except link 6. There a cut of the eastbound fibre alone loses none up
   to 11 ns and of the westbound fibre alone up to 9 ns, and a cut of both
