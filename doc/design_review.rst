@@ -57,18 +57,17 @@ Results). The ring coverage sweep is reported in the specification,
      - Cut-through hops (about 90 ns), a replay window bounded by time and
        sent oldest first, and the coverage derived (29 ns per crossing).
        Partials whose local block is gone pass without the node's bit.
-     - open in part: the head now holds a duplicate replay until the
-       working partial has merged, and the model replays the head's finals
-       as the RTL does. Every break of links 0 to 6 is covered to 28.0 ns
-       per crossing in the model (links 2 to 6 to 28 ns after the replay
-       window was corrected), against 26.7 ns by hand; a break on link 0
-       still loses one final from 32 ns and two from 53 ns
+     - open in part: the RTL's hop is 110 ns, since a packet is forwarded
+       once it is whole in the packet buffer, and FINAL_WAIT is 1960
+       cycles. The hand derivation covers a break of link 6 to 4.4 ns per
+       crossing. A ring of eight RTL nodes with 10 carriers covers link 6
+       to 12 ns (eastbound fibre) and 14 ns (both fibres), link 5 to 28 ns
+       and the other links to 32 ns, against the 26.7 ns asked
      - replay (turn and replay at each offset), break, races (late part),
-       dup_replay (links 0 and 1 from 0 to 60 ns), and the sweep
-       ``python3 model/ring_coverage.py --workers 4`` (figures in the
-       specification, *Ring-latency budget*)
-     - release_1_1 (bench); ring coverage sweep of commit 76e4608 (dup_replay
-       fails on the frozen RTL and passes from 76e4608 on)
+       dup_replay (links 0 and 1 from 0 to 60 ns), ``make ring`` and
+       ``scripts/ring_runs.py sweep`` on the ring of RTL nodes
+     - release_1_1 (bench); sweeps of the ring of RTL nodes on the RTL of
+       679b8a3 (run record *Ring of eight RTL nodes*)
    * - R2
      - serious
      - A replay that owns one phase of a fixed four-cycle bank schedule
