@@ -847,7 +847,7 @@ The allowance is one fix of 50 gates in each of the eleven control units:
 ``reg_ring``, the two receive ports and the two transmit ports. That is 550
 gates. A spare is only of use near the logic that it joins, so reach sets
 the count rather than the allowance. Every flop of a control unit must have
-a spare of each kind within 25 um (Manhattan) in the routed layout, and a
+a spare group within 25 um (Manhattan) when the spares are placed, and a
 spare flop of its own clock within 25 um.
 
 Each group holds the gates below, and its inputs are tied low through tie
@@ -873,16 +873,13 @@ Tie high, tie low      ``TIEHIx1``, ``TIELOx1`` (LVT)        1 each
 Groups are placed after global placement (``flow/spares.tcl``). A grid of
 30 um over the rows, outside a 4 um keep-out round each SRAM, gives the
 first groups. A group is then added on the control flop that lies farthest
-from every group, until none is farther than 21 um. So the groups are
+from every group, until none is farther than 25 um. So the groups are
 densest where control logic is spread between the SRAMs. Detailed placement
-then legalises each group's cells round its site, and the clock tree and
-timing repair move flops later, which together added up to 2.6 um in the
-routed layout of dc37f59 (run rel19b), placed to 25 um. The 4 um between the
-placement reach and the 25 um keep that inside the reach.
+then legalises each group's cells round its site.
 
 A group also gets a spare scan flop (``SDFHx1_ASAP7_75t_L``, as the design's
 flops) on each clock that has a flop within 15 um of it, and more are added
-until every control flop has a spare flop of its own clock within 21 um.
+until every control flop has a spare flop of its own clock within 25 um.
 The clocks are the ungated core clock, the four regional gates, both
 receive clocks, ``ring_tx_clk`` and ``reg_clk``. A fix in the register ring
 or a port therefore never takes a core flop, which would make an

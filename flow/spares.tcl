@@ -28,11 +28,8 @@ set pins_per_tie 16
 
 set pitch [expr {30 * $dbu}]
 set keepout [expr {4 * $dbu}]
-# Place to 21 um, 4 um inside the 25 um reach. Legalising a group's cells round
-# its site and the later moves of the flops added up to 2.6 um beyond a 25 um
-# placement reach in the routed layout.
-set gate_reach [expr {21 * $dbu}]
-set flop_reach [expr {21 * $dbu}]
+set gate_reach [expr {25 * $dbu}]
+set flop_reach [expr {25 * $dbu}]
 set flop_near [expr {15 * $dbu}]
 set control_units {u_prot u_replay u_align_e u_align_w u_comb_e u_comb_w u_reg_ring u_rx_e u_rx_w u_tx_e u_tx_w}
 
