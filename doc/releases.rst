@@ -91,6 +91,20 @@ records belong to that release.
        UTC, SIGNOFF PASS with 29 checks; ``signoff run --release`` SIGNOFF
        PASS with 30, and the trunk report within 350 ps and 80 ps at SS and
        FF.
+   * - 1.6
+     - b90795b
+     - 2026-12-26
+     - released
+     - rel20b (runs/release_1_6.rst)
+     - The head's mends after 1.5: a cross MERGE's final waits only for a
+       running final issued past FINAL_WAIT, and no MERGE of a block starts
+       in either direction under its issued final, which could put the
+       reverse partial's samples into a final whose mask did not list them.
+       The flow, constraints, outline and grid are those of 1.5. The layout
+       was rebuilt from synthesis. ``make signoff`` (run rel20b) 04:10 to
+       07:09 UTC, SIGNOFF PASS with 29 checks; ``signoff run --release``
+       SIGNOFF PASS with 30, and the trunk report within 350 ps and 80 ps at
+       SS and FF.
 
 Release 1.1 keeps the outline, pins, macro places, power grid, clock trunk and
 flow settings of release 1.0, but for the guard of the region balance, which

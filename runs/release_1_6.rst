@@ -44,6 +44,12 @@ Spare reach, worst           29.2 um (``u_rx_w``, tie high)
 Router                       64.9 min, 36.6 GB
 ===========================  ==================================
 
+``signoff run signoff/bingol_urc.toml --release -j 8`` on rel20b's results (07:18 to 08:05 UTC,
+beside rel20c's router) ended SIGNOFF PASS with 30 checks passed, the record included (18 of
+18), so b90795b is release 1.6 (doc/releases.rst). The picture (runs/release_1_6.png) is ``make
+picture PICTURE_STAGE=6_final`` on rel20b's database, and runs/clock_report.rst and
+runs/signoff.csv were written by the run.
+
 The mutation check of rel20b reads the bench of b90795b, which does not yet hold the part that
 catches the two ``run_overdue`` mutants (runs/mutants_repairs.rst). The spares of b90795b are
 placed to 25 um, and the routed layout has them up to 29.2 um from the flops of ``u_rx_w``
@@ -75,5 +81,5 @@ domain's skew went 0.5 ps over 80 ps. Whether the 40 extra spare flops, which ar
 their clocks, moved it was not traced. FF passed. The spare report of rel20c's final database
 gave every control flop a spare of each kind within 23.5 um (``u_comb_e``, tie high), so the
 21 um reach did what it was meant to. rel20c was stopped after the clock report and the spare
-report, before its sign-off checks, and the 21 um reach was reverted (b8fd02e), so that main
+report, before its sign-off ended, and the 21 um reach was reverted (b8fd02e), so that main
 builds the layout of rel20b.

@@ -8,28 +8,26 @@ controller turns the ring round and replays the node's stored samples into the r
 The block is laid out flat in ASAP7 as `bingol_urc` at 1.0625 GHz (941 ps), with ten SRAM
 macros and `LANES` = 4.
 
-![Routed layout of run rel19b, commit dc37f59](runs/layout_dc37f59.png)
+![Routed layout of run rel20b, commit b90795b](runs/release_1_6.png)
 
 Releases are listed with their commits in doc/releases.rst. The figures below are those of run
-rel19b: `make signoff` from a clean clone of commit dc37f59 with an empty build folder
-(runs/layout_dc37f59.rst) ended SIGNOFF PASS with 29 checks passed, the lock included, and its
+rel20b: `make signoff` from a clean clone of commit b90795b with an empty build folder
+(runs/release_1_6.rst) ended SIGNOFF PASS with 29 checks passed, the lock included, and its
 clock report met 350 ps and 80 ps in every group at SS and FF, and `signoff run --release` on
-its results ended SIGNOFF PASS with 30 checks passed (the record included), so dc37f59 is
-release 1.5. It holds the
-repairs of the ring protocol, the ports and the shift constraints, and the head's final
-scheduling with FINAL_WAIT at 1960 cycles. Main has two RTL changes after it that are not yet
-laid out: 64caeda (a cross MERGE's final waits only for a running final issued past
-FINAL_WAIT) and 679b8a3 (no MERGE of a block starts under its issued final), and one flow
-change, e328af4 (spares placed to 21 um).
+its results ended SIGNOFF PASS with 30 checks passed (the record included), so b90795b is
+release 1.6. It holds the repairs of the ring protocol, the ports and the shift constraints,
+the head's final scheduling with FINAL_WAIT at 1960 cycles, the MERGE that sends the final on
+the final port from either direction, and the head's mends after release 1.5: 64caeda (a cross
+MERGE's final waits only for a running final issued past FINAL_WAIT) and 679b8a3 (no MERGE of a
+block starts under its issued final). The commits after b90795b change the bench's cases, the
+documents and the run records only; the flow, constraints and RTL of main are those
+of b90795b (a trial of a tighter spare reach, rel20c, was reverted).
 
-Release 1.2 is commit b91a7dc (runs/release_1_2.rst), release 1.1 commit 71fa01f and release
-1.0 commit 2a8f687. Release 1.3 was signed off at commit 0efab11 (run rel14c, not a clean build
-from an empty folder) but not released, and release 1.4, its metal-only fix of the backlog
-repeat, was not built; that fix is in the RTL since. Two earlier layouts of the repaired RTL
-did not sign off: rel15a/rel15s (8536979, runs/repaired_layout.rst) on shift hold and the shift
-mode's reset crossings, and rel18a/rel18s (4b8b120, runs/layout_4b8b120.rst) on the clock slew
-at TT of one ring_tx_clk leaf, which the tree stage now splits (rel19a, a clean build of
-3234144, SIGNOFF PASS).
+Release 1.5 is commit dc37f59 (runs/layout_dc37f59.rst), release 1.2 commit b91a7dc
+(runs/release_1_2.rst), release 1.1 commit 71fa01f and release 1.0 commit 2a8f687. Release 1.3
+was signed off at commit 0efab11 (run rel14c, not a clean build from an empty folder) but not
+released, and release 1.4, its metal-only fix of the backlog repeat, was not built; that fix is
+in the RTL since.
 
 eco/ holds the metal-only ECO of release 1.4 on release 1.3's final database. The layout of the
 repaired RTL does not need it, so it is outside the build and CI. It runs at commit d9f189a, where
@@ -37,33 +35,34 @@ repaired RTL does not need it, so it is outside the build and CI. It runs at com
 
 ## Targets and measured figures
 
-Figures come from run rel19b at commit dc37f59 (runs/layout_dc37f59.rst, runs/signoff.csv,
-runs/clock_report.rst). Release 1.2's figures are in runs/release_1_2.rst.
+Figures come from run rel20b at commit b90795b (runs/release_1_6.rst, runs/signoff.csv,
+runs/clock_report.rst), unless a row names another run. Release 1.5's figures are in
+runs/layout_dc37f59.rst and release 1.2's in runs/release_1_2.rst.
 
 | Target | Specification | Measured | Check |
 |---|---|---|---|
-| Core clock, setup | 941 ps at SS, func and shift | +3.2 ps at SS, +136.1 ps at TT, +174.0 ps at FF (func); shift +4.94 ns at SS | `signoff` slack |
-| Hold | 10 ps uncertainty, no negative slack, SS and FF | +13.2 ps at SS, +13.6 ps at TT, +4.3 ps at FF, both modes | `signoff` slack |
-| Core insertion delay | at most 350 ps to every flop and SRAM clock pin, SS and FF | 341.8 ps at SS, 249.8 ps at FF | `make clock-report` |
-| Core skew | at most 80 ps, SS and FF | 66.0 ps at SS, 59.2 ps at FF | `make clock-report` |
-| Gate enables | no negative slack | setup +488.5 ps, hold +233.0 ps at SS; setup +651.3 ps, hold +136.4 ps at FF (worst gate) | `make clock-report` |
-| Clock slew | 60 ps at TT | 43.3 ps at `u_replay.ls_ts[9]$_SDFFE_PP0P_/CLK`; leaves wider than 70 um are split at the tree stage | `signoff` clocks |
-| SLVT share | at most 35% of cells | 4.7% (7,069 of 149,862 standard cells) | `make clock-report` |
-| Slew, capacitance | Liberty limits | met at every corner; worst slew 0.2787 ns at SS against 0.32 ns, capacitance 13.5 fF at FF against 23.04 fF; the ECO stage stops on a pin over either | `signoff` electrical |
+| Core clock, setup | 941 ps at SS, func and shift | +3.4 ps at SS, +131.6 ps at TT, +176.1 ps at FF (func); shift +4.96 ns at SS | `signoff` slack |
+| Hold | 10 ps uncertainty, no negative slack, SS and FF | +17.9 ps at SS, +11.1 ps at TT, +6.1 ps at FF, both modes | `signoff` slack |
+| Core insertion delay | at most 350 ps to every flop and SRAM clock pin, SS and FF | 336.7 ps at SS, 244.6 ps at FF | `make clock-report` |
+| Core skew | at most 80 ps, SS and FF | 76.8 ps at SS, 64.0 ps at FF | `make clock-report` |
+| Gate enables | no negative slack | setup +419.7 ps, hold +216.1 ps at SS; setup +619.4 ps, hold +131.0 ps at FF (worst gate) | `make clock-report` |
+| Clock slew | 60 ps at TT | 51.9 ps at `u_reg_file.final_wait[18]$_SDFFE_PP0P_/CLK`; leaves wider than 70 um are split at the tree stage | `signoff` clocks |
+| SLVT share | at most 35% of cells | 6.4% (9,616 of 150,175 standard cells) | `make clock-report` |
+| Slew, capacitance | Liberty limits | met at every corner; worst slew 0.2652 ns at SS against 0.32 ns, capacitance 13.0 fF at FF against 23.04 fF; the ECO stage stops on a pin over either | `signoff` electrical |
 | Static IR drop | at most 3% per rail | 1.69% on VDD (11.8 mV), 1.82% on VSS (12.7 mV), both at `u_align_e.u_bank1.u_sram` | `signoff` ir |
-| Power | | 114.4 mW at TT on the workload, 63.2 mW of it in the SRAMs' typical views (an estimate) and 15.8 mW in the clock trees | `signoff` power |
-| Detailed routing | no violations | router converged to 0 in 61.9 min at a peak of 36.7 GB; the ECO stage routes nothing; routing check passed (6 of 6); target of 22 GB missed (runs/router_memory.rst) | `signoff` routing |
+| Power | | 114.6 mW at TT on the workload, 63.2 mW of it in the SRAMs' typical views (an estimate) and 15.9 mW in the clock trees | `signoff` power |
+| Detailed routing | no violations | router converged to 0 in 64.9 min at a peak of 36.6 GB; the ECO stage routes nothing; routing check passed (6 of 6); target of 22 GB missed (runs/router_memory.rst) | `signoff` routing |
 | DRC | no class beyond a stock ASAP7 block | none beyond stock | `signoff` drc |
 | LVS | clean | clean | `signoff` lvs |
 | Netlist against RTL | equal | rtl and equiv pass | `signoff` rtl, equiv |
 | Outline | fixed at RTL freeze, 284.904 x 220.320 um die | 280.584 x 216.000 um core, 58.0% utilisation | `signoff` placement |
-| Cells | about 50,000 | 141,142 after synthesis, 149,862 standard cells placed; doc/plan.rst splits them by unit | `signoff` size, placement |
-| Hold buffers | | 6,715 at the clock-tree stage and 617 at global route | flow logs |
+| Cells | about 50,000 | 140,974 after synthesis, 150,175 standard cells placed; doc/plan.rst splits them by unit | `signoff` size, placement |
+| Hold buffers | | 6,760 at the clock-tree stage, 366 in the scan repair and 429 at global route | flow logs |
 | Scan chains | every flop but the synchronisers, by clock domain | 12 chains; all shift in simulation on the final database, and a broken copy fails on its chain alone | `make scan-flush`, `make scan-flush-bad` |
 | Ingress rate per lane | at least 990 samples per thousand valid cycles | 1000 per lane, 4000 with 4 lanes | `signoff` bench, test=workload |
 | Testbench and netlists | every run passes | 12 runs (19 items) on the RTL, with the order and mask of finals checked per carrier and port; gatesim 24 of 24 on the synthesised and final netlists | `signoff` bench, gatesim |
 | Coverage | 90% of lines and branches | 98.8% of lines, 98.3% of branches | `signoff` coverage |
-| Mutants | 85% over all modules, 70% in control | 28 of 30 (93.3%), 18 of 20 in control (90%, two more proved equivalent by the check); the two survivors overall are shown equivalent by `make mutant-proofs` | `signoff` mutants, `make mutant-proofs` |
+| Mutants | 85% over all modules, 70% in control | 28 of 30 (93.3%), 18 of 20 in control (90%, two more proved equivalent by the check); with the bench of 946f853, 20 of 20 in control (runs/mutants_repairs.rst); the two survivors overall are shown equivalent by `make mutant-proofs` | `signoff` mutants, `make mutant-proofs` |
 | Planted faults | each caught | 2 of 2 caught by the bench | `signoff` faults |
 | Ring-latency coverage | every single break in a ring of eight | missed: on a ring of eight RTL nodes with 10 carriers (RTL of 679b8a3), link 6 covered to 12 ns per crossing on its eastbound fibre and 14 ns with both, link 5 to 28 ns (eastbound), every other link to 32 ns; with 16 carriers every link but 6 loses no block at 12 and 20 ns (sweep of 4ae380a); 4.4 ns by hand with the measured hop of 110 ns and FINAL_WAIT 1960 | `python3 scripts/ring_runs.py sweep` (run record *Ring of eight RTL nodes*) |
 | Protocol models | no error, each under five minutes | protocol.m 2,638,413 states in 162 s, history_pipeline.m 398,371 states in 50 s | `make model`, commit bdb2591 |
@@ -71,7 +70,9 @@ runs/clock_report.rst). Release 1.2's figures are in runs/release_1_2.rst.
 ## What is closed and what is open
 
 Closed, with the run records that hold the failing runs and the figures:
-- Layout and sign-off: see the figures above and the layout record of their run.
+- Layout of the repaired RTL with the head's mends: rel20b (b90795b) ended SIGNOFF PASS with 29
+  checks, met the clock report, and its release run passed, so b90795b is release 1.6
+  (runs/release_1_6.rst).
 - Head finals (runs/repair_cases_finals.rst): a final past FINAL_WAIT goes ahead of the final
   replay, queued finals leave in the order in which their blocks completed, and the request of
   one carrier is cleared only by a final of that carrier. The specification's bound counts the
@@ -148,14 +149,17 @@ Open:
   requests wait for the replay; whether the check can still act was not shown.
 - Size: 141,142 cells after synthesis against about 50,000 planned; doc/plan.rst gives the
   split by unit and why `LANES` stays 4.
-- The router's target of 22 GB is missed: rel19b's router peaked at 36.7 GB. About 1,008 clips
+- The router's target of 22 GB is missed: rel20b's router peaked at 36.6 GB. About 1,008 clips
   are held at once whatever the thread count (runs/router_memory.rst), and two routers do not
   fit side by side in the machine's 47 GB.
 - Case R1 of doc/design_review.rst is open in part, through the link 6 coverage above.
-- The margins are thin: setup +3.2 ps at SS, hold +4.3 ps at FF, and the core's latest clock
-  pin 8.2 ps inside 350 ps at SS (rel19b).
-- Spare cells lay up to 27.6 um from the flops of `u_prot` in rel19b, placed to 25 um. The
-  flow now places them to 21 um (e328af4), which has not yet been laid out.
+- The margins are thin: setup +3.4 ps at SS, hold +6.1 ps at FF, and the core's skew 3.2 ps
+  inside 80 ps at SS (rel20b).
+- Spare cells lie up to 29.2 um from the flops of `u_rx_w` in rel20b (tie high), beyond the
+  specification's 25 um; the groups are placed to 25 um, and legalisation and the later moves
+  of the flops add the rest. rel20c placed them to 21 um and kept every control flop within
+  23.5 um, but its clock report failed at SS on 80.5 ps of core skew, so the change was
+  reverted (runs/release_1_6.rst); whether the extra spare flops moved the tree was not traced.
 - Earlier releases: release 1.3 (0efab11, run rel14c) is signed off but not released, since
   rel14c was not a clean build from an empty folder, and release 1.4, its metal-only fix of the
   backlog repeat, was not built; that fix is in the RTL since. The release databases of 1.2, 1.1
