@@ -122,8 +122,8 @@ Open:
   FINAL_WAIT's 1844.4 ns, so L <= 4.4 ns. Reaching 26.7 ns needs a hop of about 90 ns, which a
   packet buffer that forwards a packet only once it is whole does not give, and a FINAL_WAIT of
   about 2060 cycles, which the final's worst wait of 182 cycles no longer allows. `make ring`
-  fails 3 of its 12 runs (link 6 at 26.7 ns, a repair of link 5
-  with one incomplete final, and link 6 with 16 carriers at 12 ns).
+  fails 3 of its 12 runs (link 6 at 26.7 ns, a repair of link 5 with one incomplete final, and
+  link 6 with 16 carriers at 12 ns).
 - FINAL_WAIT's bound holds for blocks that complete at least 125 cycles apart, as with the
   DFE's even spacing; a burst of blocks can still lose a final. It rests on the MAC limit of 13
   low cycles in any 46, which the reference model does not model, and the bench part
@@ -147,7 +147,7 @@ Open:
   combiner's cross-port inputs low.
 - No bench case reaches replay_seq's load check of an unsent replay any more, since live
   requests wait for the replay; whether the check can still act was not shown.
-- Size: 141,142 cells after synthesis against about 50,000 planned; doc/plan.rst gives the
+- Size: 140,974 cells after synthesis against about 50,000 planned; doc/plan.rst gives the
   split by unit and why `LANES` stays 4.
 - The router's target of 22 GB is missed: rel20b's router peaked at 36.6 GB. About 1,008 clips
   are held at once whatever the thread count (runs/router_memory.rst), and two routers do not
@@ -155,9 +155,9 @@ Open:
 - Case R1 of doc/design_review.rst is open in part, through the link 6 coverage above.
 - The margins are thin: setup +3.4 ps at SS, hold +6.1 ps at FF, and the core's skew 3.2 ps
   inside 80 ps at SS (rel20b).
-- Spare cells lie up to 29.2 um from the flops of `u_rx_w` in rel20b (tie high), beyond the
-  specification's 25 um; the groups are placed to 25 um, and legalisation and the later moves
-  of the flops add the rest. rel20c placed them to 21 um and kept every control flop within
+- Spare cells are placed within the specification's 25 um of every control flop, but in the
+  routed layout of rel20b they lie up to 29.2 um from the flops of `u_rx_w` (tie high), since
+  legalisation and the later moves of the flops add the rest. rel20c placed them to 21 um and kept every control flop within
   23.5 um, but its clock report failed at SS on 80.5 ps of core skew, so the change was
   reverted (runs/release_1_6.rst); whether the extra spare flops moved the tree was not traced.
 - Earlier releases: release 1.3 (0efab11, run rel14c) is signed off but not released, since
