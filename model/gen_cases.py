@@ -3627,6 +3627,21 @@ OWN_FILL_OFFSETS = [-100 + 5 * k for k in range(41)]
 OWN_FILL_EITHER_LOW, OWN_FILL_EITHER_HIGH = -10, 60
 
 
+def run_fill_tries(script, tries):
+    """Run the fill tries with the west final port stalled, then read the loss counters."""
+
+    # hold the final port off for 13 ring cycles in every 46, the most that the MAC may stall
+    script.tx_ready(WEST_PORT, READY_STALLS, 1000, 13)
+    for number, offset, begin in tries:
+        script.wait_until(begin)
+        script.mark(f"try {number}: B filled {offset:+d} ns")
+    script.wait_expect(30000)
+    script.tx_ready(WEST_PORT, 0)
+    counters = script.counters()
+    for name in ("cnt_final_lost", "cnt_overlap"):
+        script.reg_read(counter_address(name), counters[name])
+
+
 def own_fill_due_cases(script):
     """A reverse MERGE fills a block's mask across that block's own FINAL_WAIT, westbound."""
     final_wait = 600
@@ -3677,16 +3692,7 @@ def own_fill_due_cases(script):
     script.run_model(end + 3000)
     script.flush_expect()
 
-    # hold the final port off for 13 ring cycles in every 46, the most that the MAC may stall
-    script.tx_ready(WEST_PORT, READY_STALLS, 1000, 13)
-    for number, offset, begin in tries:
-        script.wait_until(begin)
-        script.mark(f"try {number}: B filled {offset:+d} ns")
-    script.wait_expect(30000)
-    script.tx_ready(WEST_PORT, 0)
-    counters = script.counters()
-    for name in ("cnt_final_lost", "cnt_overlap"):
-        script.reg_read(counter_address(name), counters[name])
+    run_fill_tries(script, tries)
 
 
 TAKEN_FILL_OFFSETS = [-10 + 5 * k for k in range(33)]
@@ -3742,16 +3748,7 @@ def taken_fill_cases(script, offsets=TAKEN_FILL_OFFSETS, either=(TAKEN_FILL_EITH
     script.run_model(end + 3000)
     script.flush_expect()
 
-    # stall the final port for 13 ring cycles in every 46
-    script.tx_ready(WEST_PORT, READY_STALLS, 1000, 13)
-    for number, offset, begin in tries:
-        script.wait_until(begin)
-        script.mark(f"try {number}: B filled {offset:+d} ns")
-    script.wait_expect(30000)
-    script.tx_ready(WEST_PORT, 0)
-    counters = script.counters()
-    for name in ("cnt_final_lost", "cnt_overlap"):
-        script.reg_read(counter_address(name), counters[name])
+    run_fill_tries(script, tries)
 
 
 def taken_fill_tie_cases(script):
