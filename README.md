@@ -102,8 +102,9 @@ Closed, with the run records that hold the failing runs and the figures:
   20 in control logic (two more proved equivalent by the check); the two survivors overall are
   shown equivalent by `make mutant-proofs` (runs/mutants_repairs.rst). Coverage is 98.8% of
   lines and 98.3% of branches.
-- CI (`bash .ci/run`, CI=true, empty HOME) on a clean clone of 1751833: 11 passed, 0 failed in
-  1701 s.
+- CI (`bash .ci/run`, CI=true, empty HOME) on a clean clone of 4957e02, the last commit that
+  changes code or bench cases: 11 passed, 0 failed in 1731 s; on b8fd02e, whose flow is that of
+  release 1.6: 11 passed, 0 failed in 1791 s.
 
 Open:
 - The ring-latency coverage of every single break in a ring of eight is missed on links 5 and
