@@ -60,9 +60,9 @@ Results). The ring coverage sweep is reported in the specification,
      - open in part: the RTL's hop is 110 ns, since a packet is forwarded
        once it is whole in the packet buffer, and FINAL_WAIT is 1960
        cycles. The hand derivation covers a break of link 6 to 4.4 ns per
-       crossing. A ring of eight RTL nodes with 10 carriers covers link 6
-       to 12 ns (eastbound fibre) and 14 ns (both fibres), link 5 to 28 ns
-       and the other links to 32 ns, against the 26.7 ns asked
+       crossing, against the 26.7 ns asked. A ring of eight RTL nodes with
+       10 carriers loses blocks on link 6 from 14 ns (eastbound fibre) and
+       16 ns (both fibres)
      - replay (turn and replay at each offset), break, races (late part),
        dup_replay (links 0 and 1 from 0 to 60 ns), ``make ring`` and
        ``scripts/ring_runs.py sweep`` on the ring of RTL nodes

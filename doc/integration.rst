@@ -152,20 +152,17 @@ The neighbours must also meet the following:
   next block of its carrier at the programmed FINAL_WAIT.
 * Each crossing (both MACs and PHYs and the cable) should take at most
   26.7 ns, which the ring does not yet meet. With the measured hop of 110 ns
-  the hand derivation covers every single break in a ring of eight only up to
-  4.4 ns per crossing. A ring of eight RTL nodes with 10 carriers, cut once
-  on each link at two instants for each fibre and for both, loses no block up
-  to 32 ns per crossing on links 0 to 4 and 7, up to 28 ns on link 5, and up
-  to 12 ns on link 6 (14 ns with both fibres cut, 32 ns for its westbound
-  fibre alone). With 16 carriers
-  it loses none on link 1 up to 32 ns and none on the other links at 12 and
-  20 ns, except link 6. There a cut of the eastbound fibre alone loses none up
-  to 11 ns and of the westbound fibre alone up to 9 ns, and a cut of both
-  loses two or more blocks at 8.7 ns, the least latency that the ring of RTL
-  nodes can run, because node 6's replay of the blocks in flight reaches the
-  head after FINAL_WAIT. A repair of a link can lose one block,
-  which leaves as an incomplete final. Blocks lost
-  outside the coverage are counted, never combined with a newer block.
+  the hand derivation covers every single break in a ring of eight, at any
+  instant of the cut, only up to 4.4 ns per crossing. The ring of eight RTL
+  nodes cuts each fibre at two instants of the block period, so its runs show
+  where blocks are lost but give no coverage figure. With 10 carriers a cut of
+  link 6 loses blocks from 14 ns per crossing on the eastbound fibre and from
+  16 ns with both fibres cut. With 16 carriers a cut of both fibres of link 6
+  loses blocks at 8.7 ns, the least latency that the ring of RTL nodes can
+  run, because node 6's replay of the blocks in flight reaches the head after
+  FINAL_WAIT. A repair of a link can lose one block, which leaves as an
+  incomplete final. Blocks lost outside the coverage are counted, never
+  combined with a newer block.
 * The fronthaul partner sits on the link between the head and node 0. It must
   take final sums from either of its ring ports and pass every other packet on
   round the ring, idle packets included. Each of its transmit ports must also

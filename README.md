@@ -64,7 +64,7 @@ runs/layout_dc37f59.rst and release 1.2's in runs/release_1_2.rst.
 | Coverage | 90% of lines and branches | 98.8% of lines, 98.3% of branches | `signoff` coverage |
 | Mutants | 85% over all modules, 70% in control | 28 of 30 (93.3%), 18 of 20 in control (90%, two more proved equivalent by the check); with the bench of 946f853, 20 of 20 in control (runs/mutants_repairs.rst); the two survivors overall are shown equivalent by `make mutant-proofs` | `signoff` mutants, `make mutant-proofs` |
 | Planted faults | each caught | 2 of 2 caught by the bench | `signoff` faults |
-| Ring-latency coverage | every single break in a ring of eight | missed: on a ring of eight RTL nodes with 10 carriers (RTL of 679b8a3), link 6 covered to 12 ns per crossing on its eastbound fibre and 14 ns with both, link 5 to 28 ns (eastbound), every other link to 32 ns; with 16 carriers every link but 6 loses no block at 12 and 20 ns (sweep of 4ae380a); 4.4 ns by hand with the measured hop of 110 ns and FINAL_WAIT 1960 | `python3 scripts/ring_runs.py sweep` (run record *Ring of eight RTL nodes*) |
+| Ring-latency coverage | every single break in a ring of eight | missed: 4.4 ns per crossing by hand with the measured hop of 110 ns and FINAL_WAIT 1960, for any instant of the cut; the ring of eight RTL nodes (RTL of 679b8a3, 10 carriers, two instants of the cut per fibre) loses blocks on link 6 from 14 ns (eastbound fibre) and 16 ns (both fibres), and with 16 carriers at 8.7 ns (both fibres) | `python3 scripts/ring_runs.py sweep` (run record *Ring of eight RTL nodes*) |
 | Protocol models | no error, each under five minutes | protocol.m 2,638,413 states in 162 s, history_pipeline.m 398,371 states in 50 s | `make model`, commit bdb2591 |
 
 ## What is closed and what is open
@@ -107,15 +107,16 @@ Closed, with the run records that hold the failing runs and the figures:
   release 1.6: 11 passed, 0 failed in 1791 s.
 
 Open:
-- The ring-latency coverage of every single break in a ring of eight is missed on links 5 and
-  6 (run record *Ring of eight RTL nodes*). With 10 carriers the ring of RTL nodes covers links
-  0 to 4 and 7 to 32 ns per crossing, the top of the sweep, link 5 to 28 ns on its eastbound
-  fibre and link 6 only to 12 ns on its eastbound fibre and 14 ns with both, against 26.7 ns in the
-  specification. With 16 carriers a cut of both fibres of link 6 loses blocks at the least
+- The ring-latency coverage of every single break in a ring of eight is missed (run record
+  *Ring of eight RTL nodes*). The hand derivation covers any instant of a cut only up to 4.4 ns
+  per crossing, against 26.7 ns in the specification. The ring of RTL nodes cuts each fibre at
+  two instants of the block period, so it shows losses rather than coverage: with 10 carriers a
+  cut of link 6 loses blocks from 14 ns on the eastbound fibre and 16 ns with both, and with 16
+  carriers a cut of both fibres of link 6 loses blocks at the least
   latency that the ring testbench runs (8.7 ns). Three changes were made against the link 6
   edge (run record, *Runs on 4b8b120*): the replay windows and the budget brought to the
   measured hop of 110 ns, the head's align-table and FINAL_WAIT mends (956a163,
-  69de9ad), which took links 0 and 1 from a loss at some latency to 32 ns, and the held final
+  69de9ad), which ended the losses on links 0 and 1 at the instants swept, and the held final
   request (1840c92). None moved the edge, whose best figure is 16 ns on the eastbound fibre and
   20 ns with both (bae71a1 and 4b8b120, FINAL_WAIT 2060); FINAL_WAIT's lowering to 1960 cycles
   since brought it to 12 and 14 ns. The edge is set by the path: node 6's replay crosses seven links
