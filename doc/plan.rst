@@ -482,7 +482,14 @@ no final has been sent by then (``cnt_final_incomplete`` if the mask is not
 full). A final never starts while a MERGE of its slot is running. It waits for
 the MERGE and carries the mask that results. A final goes ahead of the
 partials that wait in its direction, and finals leave in the order in which
-their blocks completed, so it waits for at most the stream in progress. Past
+their blocks completed, so it waits for at most the stream in progress.
+The final port sends at most one final a packet time (90 cycles), so blocks
+that complete closer together than that, as in a burst from the DFE, would
+queue their finals past the next blocks of their slots. The head therefore
+sends the oldest block that still owes a final early, as soon as any block that
+owes one has an age plus 90 cycles for each older block that owes one of at
+least FINAL_WAIT. Blocks that complete at least 90 cycles apart never trigger
+this, and their finals leave at FINAL_WAIT. Past
 FINAL_WAIT, a MERGE of its block starts ahead of it only if it fills the mask
 and so sends the final itself, and while the final waits for
 a MERGE of its block its direction starts no other stream. Any other partial
@@ -726,8 +733,12 @@ The timers follow from the same figures.
   after FINAL_WAIT (170 were measured in the RTL under such stalls). A MERGE
   of its own block in the other direction holds it for 82 cycles from the
   MERGE's issue, which does not bind. FINAL_WAIT is therefore at most
-  2150 - 182 = 1968 cycles, and 1960 is used. This holds for finals of blocks
-  that completed at least 125 cycles apart, as with the DFE's even spacing.
+  2150 - 182 = 1968 cycles, and 1960 is used. In a burst the early send
+  issues the oldest final in time for the queue behind it, and each later
+  final follows within a packet time, so every final starts within
+  1 + 56 + 90 = 147 cycles of its own FINAL_WAIT when the MAC does not stall. Under stalls at the MAC limit each final of the queue takes
+  up to 125 cycles of the link instead of 90, so a burst whose finals all leave
+  at FINAL_WAIT can still lose the last of them.
 * The replay window of the node at position k (k crossings after the first
   node) must reach back to the oldest block that can have been lost, which
   completed 69.1 + k(110 + L) + P + 2L + D + 3.8 ns before the declaration. At

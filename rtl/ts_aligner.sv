@@ -474,6 +474,21 @@ module ts_aligner
   logic [CARRIERS-1:0] live_ready;
   logic [CARRIERS-1:0] live_oldest;
   logic [3:0] live_pick;
+  logic [CARRIERS-1:0] owed_scan;
+  logic [CARRIERS-1:0] owed;
+  logic [CARRIERS-1:0][CARRIERS-1:0] owed_older;
+  logic [CARRIERS-1:0] owed_oldest;
+  logic [CARRIERS-1:0] s1_owed_row;
+  logic s1_owed_oldest;
+  logic s2_owed_oldest;
+  logic [10:0] s2_owed_lead;
+  logic s3_owed;
+  logic [19:0] s3_queue_age;
+  logic [3:0] s3_carrier;
+  logic [CARRIERS-1:0] press_slot;
+  logic [2:0] press_quiet;
+  logic queue_press;
+  logic req_pressed;
   logic scan_live;
   logic s1_live;
   logic s2_live;
@@ -719,12 +734,12 @@ module ts_aligner
   // mask. A live send stays behind the table, so that a first node keeps passing finals.
   assign claim_first = d_claim & (e2_carrier == req_carrier);
   assign req_go = req_valid & ~req_blocked & (final_mode | live_mode) & ~claim_first
-    & (~req_final | req_full | req_expired);
+    & (~req_final | req_full | req_expired | req_pressed);
 
   // A final past FINAL_WAIT goes ahead of the final replay, whose finals have left once
   // already and can wait within the replay window. While it waits for a MERGE of its slot,
   // only that MERGE may start, so that it waits for one stream at most.
-  assign final_overdue = final_mode & req_valid & req_final & req_expired;
+  assign final_overdue = final_mode & req_valid & req_final & (req_expired | req_pressed);
 
   always_comb begin
     issue_ls = 1'b0;
@@ -1231,6 +1246,9 @@ module ts_aligner
     end
   end
 
+  // final port time of one packet, 33 ring words
+  localparam logic [10:0] PACKET_CYCLES = 11'd90;
+
   // scan the slots, one a cycle
   assign head_mode = enable & (role == ROLE_HEAD);
   assign final_mode = head_mode & final_here;
@@ -1277,6 +1295,10 @@ module ts_aligner
     s2_full <= (s1_head_mask == full_mask);
     s2_ts <= s1_ts;
     s2_after_final <= ~final_known[s1_carrier] | (~s1_final_diff[31] & (s1_final_diff != 32'd0));
+    s1_owed_row <= owed_older[scan_carrier];
+    s1_owed_oldest <= owed_oldest[scan_carrier];
+    s2_owed_oldest <= s1_owed_oldest;
+    s2_owed_lead <= 11'($countones(s1_owed_row)) * PACKET_CYCLES;
   end
 
   // A slot whose ts is not newer than the newest final gets no final of its own, and the
@@ -1284,7 +1306,7 @@ module ts_aligner
   // that the other direction has issued and not finished blocks the slot until it is learned.
   assign s2_due = s2_elapsed >= final_wait;
   assign final_candidate = s2_valid & final_mode & s2_complete & ~s2_final_sent & s2_after_final
-    & (s2_full | s2_soon)
+    & (s2_full | s2_soon | (queue_press & s2_owed_oldest))
     & ~(merge_busy & (merge_carrier == s2_carrier))
     & ~(other_merge_busy & (other_merge_carrier == s2_carrier))
     & ~(other_final_pending & (other_cmd_carrier == s2_carrier));
@@ -1359,6 +1381,12 @@ module ts_aligner
 
   always_ff @(posedge clk) begin
     if (req_load) begin
+      req_pressed <= final_candidate & queue_press & s2_owed_oldest;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (req_load) begin
       req_expired <= s2_due;
     end else begin
       req_expired <= (now - req_done_time) >= final_wait;
@@ -1405,6 +1433,59 @@ module ts_aligner
     assign live_ready[i] = live_pending[i] & (slot_state[i] == SLOT_COMPLETE) & ~slot_sent[i];
     assign live_oldest[i] = live_ready[i] & (live_older[i] == '0);
   end
+
+  // Finals owed by the head, in completion order. The scan keeps a slot's owed bit, and a final
+  // that has left clears it at once.
+  always_ff @(posedge clk) begin
+    if (rst | ~final_mode) begin
+      owed_scan <= '0;
+    end else if (s2_valid) begin
+      owed_scan[s2_carrier] <= s2_complete & ~s2_final_sent & s2_after_final;
+    end
+  end
+
+  for (genvar i = 0; i < CARRIERS; i++) begin : g_owed
+    assign owed[i] = owed_scan[i] & (slot_state[i] == SLOT_COMPLETE) & ~slot_final_sent[i];
+    for (genvar j = 0; j < CARRIERS; j++) begin : g_pair
+      localparam int PAIR = i * (CARRIERS - 1) - i * (i - 1) / 2 + j - i - 1;
+      localparam int MIRROR = j * (CARRIERS - 1) - j * (j - 1) / 2 + i - j - 1;
+      if (i < j) begin : g_below
+        assign owed_older[i][j] = owed[j] & ~live_before[PAIR];
+      end else if (i > j) begin : g_above
+        assign owed_older[i][j] = owed[j] & live_before[MIRROR];
+      end else begin : g_self
+        assign owed_older[i][j] = 1'b0;
+      end
+    end
+    assign owed_oldest[i] = owed[i] & (owed_older[i] == '0);
+  end
+
+  // The final port sends at most one final a packet time, so finals of blocks that completed
+  // close together would wait past the next blocks of their slots. Send the oldest owed final
+  // early once any owed block's age plus a packet time for each older owed final reaches
+  // FINAL_WAIT. Blocks spread at least a packet time apart never trigger it.
+  always_ff @(posedge clk) begin
+    s3_owed <= s2_valid & s2_complete & ~s2_final_sent & s2_after_final;
+    s3_carrier <= s2_carrier;
+    s3_queue_age <= s2_elapsed + 20'(s2_owed_lead);
+  end
+
+  // Each slot keeps its verdict until it is scanned again. A final that leaves changes every
+  // rank, so it clears them all, and the verdicts still in the scan pipeline are ignored.
+  always_ff @(posedge clk) begin
+    if (rst | ~final_mode | final_left | other_final_left) begin
+      press_slot <= '0;
+      press_quiet <= 3'd4;
+    end else begin
+      press_slot[s3_carrier] <= s3_owed & owed[s3_carrier] & (s3_queue_age >= final_wait)
+        & (press_quiet == 3'd0);
+      if (press_quiet != 3'd0) begin
+        press_quiet <= press_quiet - 3'd1;
+      end
+    end
+  end
+
+  assign queue_press = press_slot != '0;
 
   always_comb begin
     live_pick = 4'd0;
