@@ -125,10 +125,11 @@ Open:
   about 2060 cycles, which the final's worst wait of 182 cycles no longer allows. `make ring`
   fails 3 of its 12 runs (link 6 at 26.7 ns, a repair of link 5 with one incomplete final, and
   link 6 with 16 carriers at 12 ns).
-- FINAL_WAIT's bound holds for blocks that complete at least 125 cycles apart, as with the
-  DFE's even spacing; a burst of blocks can still lose a final. It rests on the MAC limit of 13
-  low cycles in any 46, which the reference model does not model, and the bench part
-  `late_count_cases` stalls outside that limit.
+- FINAL_WAIT's bound rests on the MAC limit of 13 low cycles in any 46, which the reference
+  model does not model, and the bench part `late_count_cases` stalls outside that limit. The
+  head sends the finals of a burst early enough for a link that takes 90 cycles a packet, so
+  under stalls at that limit a burst of blocks whose finals all leave at FINAL_WAIT can still
+  lose the last of them.
 - The parts that check the head's final order against the old aligner: `final_replay_queue`
   and `final_stall_due` pass on 3234144's aligner at FINAL_WAIT 1960; `final_replay_due` and
   the ports run's `final_age_order_cases` fail there.
