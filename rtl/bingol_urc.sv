@@ -403,11 +403,11 @@ module bingol_urc
   logic [127:0] e_wb_data;
   logic         e_wb_ready;
   logic         e_wb_empty;
-  logic         e_rdr_active;
-  logic [3:0]   e_rdr_carrier;
-  logic [6:0]   e_rdr_next_word;
-  logic [31:0]  e_rdr_ts;
-  logic         e_final_busy;
+  logic [1:0]        e_rdr_active;
+  logic [1:0][3:0]   e_rdr_carrier;
+  logic [1:0][6:0]   e_rdr_next_word;
+  logic [1:0][31:0]  e_rdr_ts;
+  logic [1:0]        e_final_busy;
   logic         w_rd_req;
   logic [3:0]   w_rd_carrier;
   logic [5:0]   w_rd_word;
@@ -420,11 +420,11 @@ module bingol_urc
   logic [127:0] w_wb_data;
   logic         w_wb_ready;
   logic         w_wb_empty;
-  logic         w_rdr_active;
-  logic [3:0]   w_rdr_carrier;
-  logic [6:0]   w_rdr_next_word;
-  logic [31:0]  w_rdr_ts;
-  logic         w_final_busy;
+  logic [1:0]        w_rdr_active;
+  logic [1:0][3:0]   w_rdr_carrier;
+  logic [1:0][6:0]   w_rdr_next_word;
+  logic [1:0][31:0]  w_rdr_ts;
+  logic [1:0]        w_final_busy;
 
   logic         e_mask_or_valid;
   logic [3:0]   e_mask_or_carrier;
@@ -464,6 +464,8 @@ module bingol_urc
   logic         e_cmd_final;
   logic         e_cmd_cross;
   logic         e_stream_abort;
+  logic         e_abort_all;
+  logic         e_stream_settled;
   logic         e_stream_pending;
   logic         e_release_remote;
   logic         e_stream_done;
@@ -472,6 +474,8 @@ module bingol_urc
   logic         e_stream_started;
   logic         e_final_left;
   logic         e_final_pending;
+  logic [3:0]   e_pending_carrier;
+  logic [31:0]  e_pending_ts;
   logic         e_cross_pending;
   logic         e_final_due;
   logic         e_final_queued;
@@ -494,6 +498,8 @@ module bingol_urc
   logic         w_cmd_final;
   logic         w_cmd_cross;
   logic         w_stream_abort;
+  logic         w_abort_all;
+  logic         w_stream_settled;
   logic         w_stream_pending;
   logic         w_release_remote;
   logic         w_stream_done;
@@ -502,6 +508,8 @@ module bingol_urc
   logic         w_stream_started;
   logic         w_final_left;
   logic         w_final_pending;
+  logic [3:0]   w_pending_carrier;
+  logic [31:0]  w_pending_ts;
   logic         w_cross_pending;
   logic         w_final_due;
   logic         w_final_queued;
@@ -833,6 +841,8 @@ module bingol_urc
     .other_merge_carrier(w_merge_carrier),
     .final_left(e_final_left),
     .final_pending(e_final_pending),
+    .pending_carrier(e_pending_carrier),
+    .pending_ts(e_pending_ts),
     .cross_pending(e_cross_pending),
     .final_due(e_final_due),
     .final_queued(e_final_queued),
@@ -841,8 +851,8 @@ module bingol_urc
     .other_queued_carrier(w_queued_carrier),
     .other_final_left(w_final_left),
     .other_final_pending(w_final_pending),
-    .other_cmd_carrier(w_cmd_carrier),
-    .other_cmd_ts(w_cmd_ts),
+    .other_cmd_carrier(w_pending_carrier),
+    .other_cmd_ts(w_pending_ts),
     .cmd_valid(e_cmd_valid),
     .cmd_ready(e_cmd_ready),
     .cmd_kind(e_cmd_kind),
@@ -853,8 +863,10 @@ module bingol_urc
     .cmd_final(e_cmd_final),
     .cmd_cross(e_cmd_cross),
     .stream_abort(e_stream_abort),
+    .abort_all(e_abort_all),
     .stream_pending(e_stream_pending),
     .release_remote(e_release_remote),
+    .stream_settled(e_stream_settled),
     .stream_done(e_stream_done),
     .stream_ending(e_stream_ending),
     .stream_stale(e_stream_stale),
@@ -892,7 +904,9 @@ module bingol_urc
     .cmd_final(e_cmd_final),
     .cmd_cross(e_cmd_cross),
     .stream_abort(e_stream_abort),
+    .abort_all(e_abort_all),
     .release_remote(e_release_remote),
+    .stream_settled(e_stream_settled),
     .stream_done(e_stream_done),
     .stream_ending(e_stream_ending),
     .stream_stale(e_stream_stale),
@@ -1024,6 +1038,8 @@ module bingol_urc
     .other_merge_carrier(e_merge_carrier),
     .final_left(w_final_left),
     .final_pending(w_final_pending),
+    .pending_carrier(w_pending_carrier),
+    .pending_ts(w_pending_ts),
     .cross_pending(w_cross_pending),
     .final_due(w_final_due),
     .final_queued(w_final_queued),
@@ -1032,8 +1048,8 @@ module bingol_urc
     .other_queued_carrier(e_queued_carrier),
     .other_final_left(e_final_left),
     .other_final_pending(e_final_pending),
-    .other_cmd_carrier(e_cmd_carrier),
-    .other_cmd_ts(e_cmd_ts),
+    .other_cmd_carrier(e_pending_carrier),
+    .other_cmd_ts(e_pending_ts),
     .cmd_valid(w_cmd_valid),
     .cmd_ready(w_cmd_ready),
     .cmd_kind(w_cmd_kind),
@@ -1044,8 +1060,10 @@ module bingol_urc
     .cmd_final(w_cmd_final),
     .cmd_cross(w_cmd_cross),
     .stream_abort(w_stream_abort),
+    .abort_all(w_abort_all),
     .stream_pending(w_stream_pending),
     .release_remote(w_release_remote),
+    .stream_settled(w_stream_settled),
     .stream_done(w_stream_done),
     .stream_ending(w_stream_ending),
     .stream_stale(w_stream_stale),
@@ -1083,7 +1101,9 @@ module bingol_urc
     .cmd_final(w_cmd_final),
     .cmd_cross(w_cmd_cross),
     .stream_abort(w_stream_abort),
+    .abort_all(w_abort_all),
     .release_remote(w_release_remote),
+    .stream_settled(w_stream_settled),
     .stream_done(w_stream_done),
     .stream_ending(w_stream_ending),
     .stream_stale(w_stream_stale),
@@ -1247,8 +1267,8 @@ module bingol_urc
     .west_unpack_idle(w_unpack_idle),
     .west_fifo_valid(rx_e_rd_valid),
     .west_tx_idle(w_tx_idle),
-    .east_stream_active(e_rdr_active),
-    .west_stream_active(w_rdr_active),
+    .east_stream_active(|e_rdr_active),
+    .west_stream_active(|w_rdr_active),
     .east_stream_pending(e_stream_pending | w_cross_pending),
     .west_stream_pending(w_stream_pending | e_cross_pending),
     .east_align_busy(e_align_busy),

@@ -20,7 +20,9 @@ module combiner
   input  logic cmd_final,
   input  logic cmd_cross,
   input  logic stream_abort,
+  input  logic abort_all,
   input  logic release_remote,
+  output logic stream_settled,
   output logic stream_done,
   output logic stream_ending,
   output logic stream_stale,
@@ -52,11 +54,11 @@ module combiner
   input  logic wb_ready,
 
   // overtake guard
-  output logic rdr_active,
-  output logic [3:0] rdr_carrier,
-  output logic [6:0] rdr_next_word,
-  output logic [31:0] rdr_ts,
-  output logic final_busy,
+  output logic [1:0] rdr_active,
+  output logic [1:0][3:0] rdr_carrier,
+  output logic [1:0][6:0] rdr_next_word,
+  output logic [1:0][31:0] rdr_ts,
+  output logic [1:0] final_busy,
 
   // history slot table
   input  logic [CARRIERS-1:0][31:0] slot_ts,
@@ -103,30 +105,43 @@ module combiner
   localparam logic [6:0] LAST_WORD = 7'(BLOCK_WORDS - 1);
   localparam logic [2:0] REMOTE_TOP = 3'(REMOTE_DEPTH - 1);
 
-  // stream state
-  logic active;
-  logic [1:0] kind;
-  logic [3:0] carrier;
-  logic [31:0] ts;
-  logic [7:0] mask;
-  logic [7:0] pass_mask;
-  logic final_flag;
-  logic use_local;
-  logic use_remote;
-  logic to_hist;
-  logic to_port;
-  logic to_own;
-  logic to_cross;
-  logic check_pending;
-  logic check_fail;
-  logic [6:0] read_word;
-  logic [6:0] pair_count;
-  logic [6:0] out_count;
-  logic started;
-  logic end_wait;
+  // stream slots
+  // Two slots let the next stream be taken, checked and start its reads while the words of the
+  // one before still pass the adder and its write-backs or packet end drain. Every stage that
+  // carries a word also carries the slot of its stream.
+  logic [1:0] active;
+  logic [1:0][1:0] kind;
+  logic [1:0][3:0] carrier;
+  logic [1:0][31:0] ts;
+  logic [1:0][7:0] mask;
+  logic [1:0][7:0] pass_mask;
+  logic [1:0] final_flag;
+  logic [1:0] use_local;
+  logic [1:0] use_remote;
+  logic [1:0] to_hist;
+  logic [1:0] to_port;
+  logic [1:0] to_own;
+  logic [1:0] to_cross;
+  logic [1:0] check_wait;
+  logic [1:0] check_pending;
+  logic [1:0] check_fail;
+  logic [1:0] release_seen;
+  logic [1:0][6:0] read_word;
+  logic [1:0][6:0] pair_count;
+  logic [1:0][6:0] out_count;
+  logic [1:0] started;
+  logic [1:0] end_wait;
+  logic young;
+  logic older;
+  logic put;
+
+  // start check of the stream taken last
+  logic [3:0] check_carrier;
+  logic [31:0] check_ts;
 
   // history reads in flight and the remote FIFO
   logic [2:0] inflight;
+  logic [2:0] inflight_slot;
   logic [WORD_BITS-1:0] remote_fifo [REMOTE_DEPTH];
   logic [2:0] remote_wr;
   logic [2:0] remote_rd;
@@ -134,11 +149,13 @@ module combiner
 
   // adder pipeline
   logic op_valid;
+  logic op_slot;
   logic op_first;
   logic op_last;
   logic [WORD_BITS-1:0] op_local;
   logic [WORD_BITS-1:0] op_remote;
   logic sum_valid;
+  logic sum_slot;
   logic sum_first;
   logic sum_last;
   logic [WORD_BITS-1:0] sum_data;
@@ -147,42 +164,91 @@ module combiner
   // control terms
   logic take;
   logic take_read;
-  logic kill;
-  logic convert;
+  logic slot_free;
+  logic port_free;
+  logic sibling_quiet;
+  logic check_soon;
   logic check_ok;
+  logic [1:0] kill;
+  logic [1:0] convert;
+  logic [1:0] abort;
+  logic [1:0] dropped;
   logic granted;
+  logic grant_slot;
   logic [3:0] inflight_count;
   logic remote_claimable;
+  logic older_reading;
+  logic older_clear;
+  logic read_slot;
   logic read_more;
+  logic pop_slot;
   logic pop;
   logic remote_pop;
   logic remote_overflow;
   logic remote_write;
   logic [2:0] remote_wr_back;
-  logic released;
-  logic end_now;
-  logic end_late;
-  logic end_abort;
-  logic merge_done;
-  logic final_tail;
+  logic [1:0] keep_remote;
+  logic [3:0] remote_kept;
+  logic [1:0] released;
+  logic [1:0] end_now;
+  logic [1:0] end_late;
+  logic [1:0] end_abort;
+  logic [1:0] merge_done;
+  logic [1:0] final_tail;
   logic cross_end_next;
+  logic cross_ok_next;
   logic own_wait;
   logic own_busy;
+
+  // slot order
+  // A stream is taken into the free slot, or into the slot of the newest stream when that one
+  // is aborted in the same cycle. The other active slot, if any, always holds the older stream.
+  assign older = ~young;
+  assign put = (active[young] & ~stream_abort & ~abort_all) ? ~young : young;
+
+  // aborts
+  // stream_abort ends the stream taken last, the only one that can still fail. abort_all, on a
+  // turn, ends both.
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      abort[s] = abort_all | (stream_abort & (young == 1'(s)));
+      dropped[s] = abort[s] | kill[s] | convert[s];
+    end
+  end
 
   // command acceptance
   // A MERGE with the final flag set is the head's last MERGE of a block. It also sends the sum
   // as the final, so it needs room like any stream that sends. A cross stream sends on the
-  // other direction's port and needs that port's room and grant.
-  assign cmd_ready = (~active | stream_abort)
+  // other direction's port and needs that port's room and grant. Only one stream at a time
+  // sends on a port, because ring_tx reports room only once the packet before has started.
+  // A final also waits for a final in the other slot, so that the two never pass their
+  // history updates in the same cycle.
+  assign slot_free = ~active[put] | (put == young);
+  assign port_free = cmd_cross ? ~|(active & ~abort & to_cross) : ~|(active & ~abort & to_own);
+  assign cmd_ready = slot_free
+    & ~(active[~put] & ~abort[~put] & cmd_final & final_flag[~put])
+    & (((cmd_kind == KIND_MERGE) & ~cmd_final) | port_free)
     & (cmd_cross ? cross_room
        : ((tx_room & ~port_cross) | ((cmd_kind == KIND_MERGE) & ~cmd_final)));
   assign take = cmd_valid & cmd_ready;
-  assign take_read = take & (cmd_kind == KIND_LOCAL);
 
   // start check: the slot must still hold the block, or the stream is dropped or passed on
-  assign check_ok = (slot_ts[carrier] == ts) & (slot_state[carrier] == SLOT_COMPLETE);
-  assign kill = active & check_fail & (kind != KIND_COMBINE);
-  assign convert = active & check_fail & (kind == KIND_COMBINE);
+  assign check_ok = (slot_ts[check_carrier] == check_ts) & (slot_state[check_carrier] == SLOT_COMPLETE);
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      kill[s] = active[s] & check_fail[s] & (kind[s] != KIND_COMBINE);
+      convert[s] = active[s] & check_fail[s] & (kind[s] == KIND_COMBINE);
+    end
+  end
+
+  // The newer stream is checked when the older one has at most four reads left, so that the
+  // overtake guard does not hold the ingress for a whole stream ahead of its reads.
+  assign check_soon = ~older_reading | (read_word[older][5:2] == 4'hF);
+
+  // the newest stream is settled once checked and released, and the older one has ended
+  assign stream_settled = active[young] & ~active[older] & ~check_wait[young]
+    & ~check_pending[young] & ~check_fail[young] & released[young];
 
   // history read request
   // A local word is read only when its remote word is already in the FIFO, so every read
@@ -190,126 +256,184 @@ module combiner
   // that each write-back follows its read grant by exactly five cycles.
   // Reads wait for the start check, because a read in the check cycle can meet a word that the
   // next block has already overwritten. Only word 0 of a LOCAL goes with the command, for the
-  // turn latency.
+  // turn latency, and only while no older stream still reads.
+  // The newer stream reads once the older one has issued its reads, or has popped every
+  // remote word if it reads none, so that the FIFO words not yet claimed are its own.
   assign inflight_count = 4'(inflight[0]) + 4'(inflight[1]) + 4'(inflight[2]);
   assign remote_claimable = remote_count > inflight_count;
-  assign read_more = active & use_local & ~check_pending & ~check_fail & ~read_word[6]
-    & (~use_remote | remote_claimable)
-    & (~to_hist | wb_ready);
+  assign older_reading = active[older] & use_local[older] & ~check_fail[older]
+    & ~read_word[older][6];
+  assign older_clear = ~active[older] | ~use_remote[older] | use_local[older]
+    | pair_count[older][6];
+  assign read_slot = older_reading ? older : young;
+  assign read_more = active[read_slot] & use_local[read_slot] & ~check_wait[read_slot]
+    & ~check_pending[read_slot]
+    & ~check_fail[read_slot] & ~read_word[read_slot][6]
+    & (older_reading | older_clear)
+    & (~use_remote[read_slot] | remote_claimable)
+    & (~to_hist[read_slot] | wb_ready);
+  assign sibling_quiet = ~active[~put] | abort[~put]
+    | ((~use_local[~put] | read_word[~put][6]) & (use_local[~put] | ~use_remote[~put] | pair_count[~put][6]));
+  assign take_read = take & (cmd_kind == KIND_LOCAL) & ~read_more & sibling_quiet;
 
   always_comb begin
-    if (take) begin
-      rd_req = take_read;
+    if (take_read) begin
+      rd_req = 1'b1;
       rd_carrier = cmd_carrier;
       rd_word = 6'd0;
+      grant_slot = put;
     end else begin
-      rd_req = read_more & ~stream_abort;
-      rd_carrier = carrier;
-      rd_word = read_word[5:0];
+      rd_req = read_more & ~abort[read_slot];
+      rd_carrier = carrier[read_slot];
+      rd_word = read_word[read_slot][5:0];
+      grant_slot = read_slot;
     end
   end
 
   assign granted = rd_req & rd_gnt;
 
-  // pair a returning local word with its remote word
-  assign pop = active & ~stream_abort & ~check_fail & ~pair_count[6]
-    & (use_local ? inflight[2] : (remote_count != 4'd0));
-  assign remote_pop = pop & use_remote;
+  // pair a returning local word with its remote word, older stream first
+  assign pop_slot = (active[older] & ~pair_count[older][6]) ? older : young;
+  assign pop = active[pop_slot] & ~abort[pop_slot] & ~check_fail[pop_slot] & ~pair_count[pop_slot][6]
+    & (use_local[pop_slot] ? (inflight[2] & (inflight_slot[2] == pop_slot)) : (remote_count != 4'd0));
+  assign remote_pop = pop & use_remote[pop_slot];
   assign remote_overflow = rem_push & (remote_count == 4'(REMOTE_DEPTH)) & ~remote_pop;
   assign remote_write = rem_push & ~remote_overflow;
 
   // end of stream
-  assign released = ~use_remote | release_remote;
-  assign end_now = active & to_port & ~end_wait & sum_valid & sum_last & released
-    & ~stream_abort;
-  assign end_late = end_wait & released & ~stream_abort;
-  assign end_abort = stream_abort & active & to_port & (started | pkt_start);
-  assign merge_done = wb_valid & (out_count == LAST_WORD);
-  assign stream_ending = end_now | end_late;
+  // The aligner's release names its own stream, so a slot keeps the release it has seen.
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      released[s] = ~use_remote[s] | release_seen[s] | ((young == 1'(s)) & release_remote);
+      end_now[s] = active[s] & to_port[s] & ~end_wait[s] & sum_valid & (sum_slot == 1'(s))
+        & sum_last & released[s] & ~abort[s];
+      end_late[s] = end_wait[s] & released[s] & ~abort[s];
+      end_abort[s] = abort[s] & active[s] & to_port[s]
+        & (started[s] | (pkt_start & (sum_slot == 1'(s))));
+      merge_done[s] = wb_valid & (sum_slot == 1'(s)) & (out_count[s] == LAST_WORD);
+    end
+  end
+
+  assign stream_ending = |(end_now | end_late);
 
   // stream registers
   always_ff @(posedge clk) begin
     if (rst) begin
-      active <= 1'b0;
-      check_pending <= 1'b0;
-      check_fail <= 1'b0;
+      active <= '0;
+      check_wait <= '0;
+      check_pending <= '0;
+      check_fail <= '0;
+      release_seen <= '0;
+      young <= 1'b0;
     end else begin
-      check_fail <= check_pending & ~check_ok & ~stream_abort;
-      check_pending <= take & (cmd_kind != KIND_PASS);
       if (take) begin
-        active <= 1'b1;
-      end else if (stream_abort | kill | end_now | end_late | merge_done) begin
-        active <= 1'b0;
+        young <= put;
+      end
+      for (int s = 0; s < 2; s++) begin
+        check_fail[s] <= check_pending[s] & ~check_ok & ~abort[s];
+        if (take & (put == 1'(s))) begin
+          check_wait[s] <= (cmd_kind != KIND_PASS) & ~sibling_quiet;
+          check_pending[s] <= (cmd_kind != KIND_PASS) & sibling_quiet;
+        end else begin
+          check_wait[s] <= check_wait[s] & ~check_soon & ~abort[s];
+          check_pending[s] <= check_wait[s] & check_soon & ~abort[s];
+        end
+        if (take & (put == 1'(s))) begin
+          active[s] <= 1'b1;
+          release_seen[s] <= 1'b0;
+        end else begin
+          if (abort[s] | kill[s] | end_now[s] | end_late[s] | merge_done[s]) begin
+            active[s] <= 1'b0;
+          end
+          if ((young == 1'(s)) & release_remote) begin
+            release_seen[s] <= 1'b1;
+          end
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (take) begin
-      kind <= cmd_kind;
-      carrier <= cmd_carrier;
-      ts <= cmd_ts;
-      mask <= cmd_mask;
-      pass_mask <= cmd_pass_mask;
-      final_flag <= cmd_final;
-      use_local <= (cmd_kind != KIND_PASS);
-      use_remote <= (cmd_kind != KIND_LOCAL);
-      to_hist <= (cmd_kind == KIND_MERGE);
-      to_port <= (cmd_kind != KIND_MERGE) | cmd_final;
-      to_own <= ((cmd_kind != KIND_MERGE) | cmd_final) & ~cmd_cross;
-      to_cross <= cmd_cross;
-    end else if (convert) begin
-      kind <= KIND_PASS;
-      mask <= pass_mask;
-      use_local <= 1'b0;
+      check_carrier <= cmd_carrier;
+      check_ts <= cmd_ts;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      if (take & (put == 1'(s))) begin
+        kind[s] <= cmd_kind;
+        carrier[s] <= cmd_carrier;
+        ts[s] <= cmd_ts;
+        mask[s] <= cmd_mask;
+        pass_mask[s] <= cmd_pass_mask;
+        final_flag[s] <= cmd_final;
+        use_local[s] <= (cmd_kind != KIND_PASS);
+        use_remote[s] <= (cmd_kind != KIND_LOCAL);
+        to_hist[s] <= (cmd_kind == KIND_MERGE);
+        to_port[s] <= (cmd_kind != KIND_MERGE) | cmd_final;
+        to_own[s] <= ((cmd_kind != KIND_MERGE) | cmd_final) & ~cmd_cross;
+        to_cross[s] <= cmd_cross;
+      end else if (convert[s]) begin
+        kind[s] <= KIND_PASS;
+        mask[s] <= pass_mask[s];
+        use_local[s] <= 1'b0;
+      end
     end
   end
 
   // count words read, paired and sent
   always_ff @(posedge clk) begin
-    if (rst) begin
-      read_word <= 7'd0;
-      pair_count <= 7'd0;
-      out_count <= 7'd0;
-      started <= 1'b0;
-      end_wait <= 1'b0;
-    end else if (take) begin
-      read_word <= granted ? 7'd1 : 7'd0;
-      pair_count <= 7'd0;
-      out_count <= 7'd0;
-      started <= 1'b0;
-      end_wait <= 1'b0;
-    end else begin
-      if (granted) begin
-        read_word <= read_word + 7'd1;
-      end
-      if (pop) begin
-        pair_count <= pair_count + 7'd1;
-      end
-      if (sum_valid) begin
-        out_count <= out_count + 7'd1;
-      end
-      if (pkt_start) begin
-        started <= 1'b1;
-      end
-      if (active & to_port & sum_valid & sum_last & ~released) begin
-        end_wait <= 1'b1;
-      end
-      if (stream_abort | end_late) begin
-        end_wait <= 1'b0;
+    for (int s = 0; s < 2; s++) begin
+      if (rst) begin
+        read_word[s] <= 7'd0;
+        pair_count[s] <= 7'd0;
+        out_count[s] <= 7'd0;
+        started[s] <= 1'b0;
+        end_wait[s] <= 1'b0;
+      end else if (take & (put == 1'(s))) begin
+        read_word[s] <= (granted & take_read) ? 7'd1 : 7'd0;
+        pair_count[s] <= 7'd0;
+        out_count[s] <= 7'd0;
+        started[s] <= 1'b0;
+        end_wait[s] <= 1'b0;
+      end else begin
+        if (granted & (grant_slot == 1'(s))) begin
+          read_word[s] <= read_word[s] + 7'd1;
+        end
+        if (pop & (pop_slot == 1'(s))) begin
+          pair_count[s] <= pair_count[s] + 7'd1;
+        end
+        if (sum_valid & (sum_slot == 1'(s))) begin
+          out_count[s] <= out_count[s] + 7'd1;
+        end
+        if (pkt_start & (sum_slot == 1'(s))) begin
+          started[s] <= 1'b1;
+        end
+        if (active[s] & to_port[s] & sum_valid & (sum_slot == 1'(s)) & sum_last & ~released[s]) begin
+          end_wait[s] <= 1'b1;
+        end
+        if (abort[s] | end_late[s]) begin
+          end_wait[s] <= 1'b0;
+        end
       end
     end
   end
 
-  // Reads in flight are tracked here, so that data returning for a dropped stream is ignored.
+  // Reads in flight carry their slot, so that data returning for a dropped stream is ignored
+  // and the other stream's reads are kept.
   always_ff @(posedge clk) begin
     if (rst) begin
       inflight <= 3'd0;
-    end else if (stream_abort | kill | convert) begin
-      inflight <= {2'd0, granted};
     end else begin
-      inflight <= {inflight[1:0], granted};
+      inflight <= {inflight[1] & ~dropped[inflight_slot[1]], inflight[0] & ~dropped[inflight_slot[0]],
+                   granted};
     end
+  end
+
+  always_ff @(posedge clk) begin
+    inflight_slot <= {inflight_slot[1:0], grant_slot};
   end
 
   // remote FIFO
@@ -324,13 +448,25 @@ module combiner
     ? 3'({1'b0, remote_wr} - rem_cancel_count)
     : 3'({1'b0, remote_wr} + 4'(REMOTE_DEPTH) - rem_cancel_count);
 
+  // A flush drops the words of the aborted stream and of any later one, and keeps those of an
+  // older stream that has already been released, whose words are all in the FIFO.
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      keep_remote[s] = active[s] & use_remote[s] & ~dropped[s] & ~abort_all;
+    end
+    remote_kept = keep_remote[0] ? 4'(7'd64 - pair_count[0])
+      : keep_remote[1] ? 4'(7'd64 - pair_count[1]) : 4'd0;
+  end
+
   always_ff @(posedge clk) begin
-    if (rst | rem_flush) begin
+    if (rst) begin
       remote_wr <= 3'd0;
       remote_rd <= 3'd0;
       remote_count <= 4'd0;
     end else begin
-      if (rem_cancel) begin
+      if (rem_flush) begin
+        remote_wr <= remote_rd + remote_kept[2:0];
+      end else if (rem_cancel) begin
         remote_wr <= remote_wr_back;
       end else if (remote_write) begin
         remote_wr <= (remote_wr == REMOTE_TOP) ? 3'd0 : remote_wr + 3'd1;
@@ -338,7 +474,9 @@ module combiner
       if (remote_pop) begin
         remote_rd <= (remote_rd == REMOTE_TOP) ? 3'd0 : remote_rd + 3'd1;
       end
-      if (rem_cancel) begin
+      if (rem_flush) begin
+        remote_count <= remote_kept - 4'(remote_pop);
+      end else if (rem_cancel) begin
         remote_count <= remote_count - rem_cancel_count - 4'(remote_pop);
       end else begin
         remote_count <= remote_count + 4'(remote_write) - 4'(remote_pop);
@@ -351,7 +489,7 @@ module combiner
 
   // operand stage, the adder input
   always_ff @(posedge clk) begin
-    if (rst | stream_abort | kill) begin
+    if (rst) begin
       op_valid <= 1'b0;
     end else begin
       op_valid <= pop;
@@ -360,10 +498,11 @@ module combiner
 
   // Operand and sum registers load every cycle, with no enable, to save the hold multiplexers.
   always_ff @(posedge clk) begin
-    op_first <= (pair_count == 7'd0);
-    op_last <= (pair_count == LAST_WORD);
-    op_local <= use_local ? rd_data : '0;
-    op_remote <= use_remote ? remote_fifo[remote_rd] : '0;
+    op_slot <= pop_slot;
+    op_first <= (pair_count[pop_slot] == 7'd0);
+    op_last <= (pair_count[pop_slot] == LAST_WORD);
+    op_local <= use_local[pop_slot] ? rd_data : '0;
+    op_remote <= use_remote[pop_slot] ? remote_fifo[remote_rd] : '0;
   end
 
   assign operand_first = op_valid & op_first;
@@ -384,26 +523,27 @@ module combiner
 
   // sum stage
   always_ff @(posedge clk) begin
-    if (rst | stream_abort | kill) begin
+    if (rst) begin
       sum_valid <= 1'b0;
     end else begin
-      sum_valid <= op_valid;
+      sum_valid <= op_valid & ~dropped[op_slot];
     end
   end
 
   always_ff @(posedge clk) begin
+    sum_slot <= op_slot;
     sum_first <= op_first;
     sum_last <= op_last;
     sum_data <= sum_next;
   end
 
   // packet to ring_tx
-  assign pkt_start = sum_valid & sum_first & to_own;
-  assign pkt_ts = ts;
-  assign pkt_carrier = carrier;
-  assign pkt_mask = mask;
-  assign pkt_final = final_flag;
-  assign pkt_word_valid = sum_valid & to_own;
+  assign pkt_start = sum_valid & sum_first & to_own[sum_slot];
+  assign pkt_ts = ts[sum_slot];
+  assign pkt_carrier = carrier[sum_slot];
+  assign pkt_mask = mask[sum_slot];
+  assign pkt_final = final_flag[sum_slot];
+  assign pkt_word_valid = sum_valid & to_own[sum_slot];
   assign pkt_word = sum_data;
 
   // end the packet in the cycle after its last word, or at once on abort
@@ -415,11 +555,11 @@ module combiner
       stream_stale <= 1'b0;
       stream_started <= 1'b0;
     end else begin
-      pkt_end <= (end_now | end_late | end_abort) & ~to_cross;
-      pkt_ok <= ~stream_abort;
-      stream_done <= end_now | end_late | merge_done;
-      stream_stale <= kill | convert;
-      stream_started <= check_pending & check_ok & ~stream_abort;
+      pkt_end <= |((end_now | end_late | end_abort) & ~to_cross);
+      pkt_ok <= ~|(end_abort & ~to_cross);
+      stream_done <= |(end_now | end_late | merge_done);
+      stream_stale <= |(kill | convert);
+      stream_started <= |(check_pending & ~abort) & check_ok;
     end
   end
 
@@ -429,9 +569,9 @@ module combiner
   // gets the port after at most the other side's stream in progress. An overdue final keeps
   // the port, and takes it back from a cross stream that has not started.
   assign own_wait = cmd_valid & ~cmd_cross & ((cmd_kind != KIND_MERGE) | cmd_final);
-  assign own_busy = active & to_own;
+  assign own_busy = |(active & to_own);
   assign cross_wait = cmd_valid & cmd_cross;
-  assign cross_busy = active & to_cross;
+  assign cross_busy = |(active & to_cross);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -453,42 +593,47 @@ module combiner
       cross_end_next <= 1'b0;
       cross_end <= 1'b0;
     end else begin
-      cross_start <= sum_valid & sum_first & to_cross;
-      cross_word_valid <= sum_valid & to_cross;
-      cross_end_next <= (end_now | end_late | end_abort) & to_cross;
+      cross_start <= sum_valid & sum_first & to_cross[sum_slot];
+      cross_word_valid <= sum_valid & to_cross[sum_slot];
+      cross_end_next <= |((end_now | end_late | end_abort) & to_cross);
       cross_end <= cross_end_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    cross_ts <= ts;
-    cross_carrier <= carrier;
-    cross_mask <= mask;
-    cross_final <= final_flag;
-    cross_ok <= pkt_ok;
-    if (sum_valid & to_cross) begin
+    cross_ts <= ts[sum_slot];
+    cross_carrier <= carrier[sum_slot];
+    cross_mask <= mask[sum_slot];
+    cross_final <= final_flag[sum_slot];
+    cross_ok_next <= ~|(end_abort & to_cross);
+    cross_ok <= cross_ok_next;
+    if (sum_valid & to_cross[sum_slot]) begin
       cross_word <= sum_data;
     end
   end
 
   // write-back to the history
-  assign wb_valid = sum_valid & to_hist;
-  assign wb_carrier = carrier;
-  assign wb_word = out_count[5:0];
+  assign wb_valid = sum_valid & to_hist[sum_slot];
+  assign wb_carrier = carrier[sum_slot];
+  assign wb_word = out_count[sum_slot][5:0];
   assign wb_data = sum_data;
 
-  // overtake guard
-  assign rdr_active = active & (use_local | to_hist);
-  assign rdr_carrier = carrier;
-  assign rdr_next_word = to_hist ? out_count : read_word;
-  assign rdr_ts = ts;
+  // overtake guard, one reader for each slot
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      rdr_active[s] = active[s] & (use_local[s] | to_hist[s]);
+      rdr_carrier[s] = carrier[s];
+      rdr_next_word[s] = to_hist[s] ? out_count[s] : read_word[s];
+      rdr_ts[s] = ts[s];
+    end
+  end
 
   // A final from the slot that has passed its start check leaves whole, so the history does
   // not count its block as lost. A partial passed as a final is of another block. The cycle
   // after a MERGE that sends the final is covered too, until the aligner reports its sent bit.
   always_ff @(posedge clk) begin
     if (rst) begin
-      final_tail <= 1'b0;
+      final_tail <= '0;
     end else begin
       final_tail <= merge_done & final_flag;
     end
@@ -500,8 +645,9 @@ module combiner
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (!(inflight[2] && !rd_valid));
-      assert (!(pop && use_local && use_remote && (remote_count == 4'd0)));
+      assert (!(pop && use_local[pop_slot] && use_remote[pop_slot] && (remote_count == 4'd0)));
       assert (!(rem_cancel && rem_push));
+      assert (!(rem_flush && rem_cancel));
     end
   end
 

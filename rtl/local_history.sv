@@ -51,16 +51,16 @@ module local_history
   output logic                 w_wb_ready,
   output logic                 w_wb_empty,
 
-  input  logic                 e_rdr_active,
-  input  logic [3:0]           e_rdr_carrier,
-  input  logic [6:0]           e_rdr_next_word,
-  input  logic [31:0]          e_rdr_ts,
-  input  logic                 e_final_busy,
-  input  logic                 w_rdr_active,
-  input  logic [3:0]           w_rdr_carrier,
-  input  logic [6:0]           w_rdr_next_word,
-  input  logic [31:0]          w_rdr_ts,
-  input  logic                 w_final_busy,
+  input  logic [1:0]           e_rdr_active,
+  input  logic [1:0][3:0]      e_rdr_carrier,
+  input  logic [1:0][6:0]      e_rdr_next_word,
+  input  logic [1:0][31:0]     e_rdr_ts,
+  input  logic [1:0]           e_final_busy,
+  input  logic [1:0]           w_rdr_active,
+  input  logic [1:0][3:0]      w_rdr_carrier,
+  input  logic [1:0][6:0]      w_rdr_next_word,
+  input  logic [1:0][31:0]     w_rdr_ts,
+  input  logic [1:0]           w_final_busy,
 
   input  logic                 e_mask_or_valid,
   input  logic [3:0]           e_mask_or_carrier,
@@ -118,10 +118,11 @@ module local_history
   logic [1:0][127:0] wb_data;
   logic [1:0]        wb_ready;
   logic [1:0]        wb_empty;
-  logic [1:0]        rdr_active;
-  logic [1:0][3:0]   rdr_carrier;
-  logic [1:0][6:0]   rdr_next_word;
-  logic [1:0][31:0]  rdr_ts;
+  // Readers are numbered 2 * direction + combiner slot.
+  logic [3:0]        rdr_active;
+  logic [3:0][3:0]   rdr_carrier;
+  logic [3:0][6:0]   rdr_next_word;
+  logic [3:0][31:0]  rdr_ts;
 
   assign rd_req = {w_rd_req, e_rd_req};
   assign rd_carrier = {w_rd_carrier, e_rd_carrier};
@@ -363,12 +364,20 @@ module local_history
     logic input_blocked;
     logic blocked;
 
-    assign head_blocked = rdr_active[1-dir] & (rdr_carrier[1-dir] == head_carrier)
-      & (rdr_next_word[1-dir] <= {1'b0, head_word});
-    assign store_blocked = rdr_active[1-dir] & (rdr_carrier[1-dir] == carrier_store[read_pointer])
-      & (rdr_next_word[1-dir] <= {1'b0, word_store[read_pointer]});
-    assign input_blocked = rdr_active[1-dir] & (rdr_carrier[1-dir] == wb_carrier[dir])
-      & (rdr_next_word[1-dir] <= {1'b0, wb_word[dir]});
+    always_comb begin
+      head_blocked = 1'b0;
+      store_blocked = 1'b0;
+      input_blocked = 1'b0;
+      for (int slot = 0; slot < 2; slot++) begin
+        head_blocked |= rdr_active[2*(1-dir)+slot] & (rdr_carrier[2*(1-dir)+slot] == head_carrier)
+          & (rdr_next_word[2*(1-dir)+slot] <= {1'b0, head_word});
+        store_blocked |= rdr_active[2*(1-dir)+slot]
+          & (rdr_carrier[2*(1-dir)+slot] == carrier_store[read_pointer])
+          & (rdr_next_word[2*(1-dir)+slot] <= {1'b0, word_store[read_pointer]});
+        input_blocked |= rdr_active[2*(1-dir)+slot] & (rdr_carrier[2*(1-dir)+slot] == wb_carrier[dir])
+          & (rdr_next_word[2*(1-dir)+slot] <= {1'b0, wb_word[dir]});
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (head_from_store) begin
@@ -399,11 +408,11 @@ module local_history
   end
 
   // register the reader pointers at the input
-  logic [1:0]        reader_active;
-  logic [1:0][3:0]   reader_carrier;
-  logic [1:0][6:0]   reader_next_word;
-  logic [1:0][31:0]  reader_ts;
-  logic [1:0][31:0]  reader_slot_ts;
+  logic [3:0]        reader_active;
+  logic [3:0][3:0]   reader_carrier;
+  logic [3:0][6:0]   reader_next_word;
+  logic [3:0][31:0]  reader_ts;
+  logic [3:0][31:0]  reader_slot_ts;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -414,11 +423,11 @@ module local_history
   end
 
   always_ff @(posedge clk) begin
-    for (int dir = 0; dir < 2; dir++) begin
-      reader_carrier[dir] <= rdr_carrier[dir];
-      reader_next_word[dir] <= rdr_next_word[dir];
-      reader_ts[dir] <= rdr_ts[dir];
-      reader_slot_ts[dir] <= slot_ts[rdr_carrier[dir]];
+    for (int reader = 0; reader < 4; reader++) begin
+      reader_carrier[reader] <= rdr_carrier[reader];
+      reader_next_word[reader] <= rdr_next_word[reader];
+      reader_ts[reader] <= rdr_ts[reader];
+      reader_slot_ts[reader] <= slot_ts[rdr_carrier[reader]];
     end
   end
 
@@ -432,7 +441,7 @@ module local_history
   // also waits while a write-back queue holds an entry of it. The registered queue contents
   // lack the write-backs presented in the last cycle, but the stream that presented one
   // still showed that word as its next word two cycles ago, so the reader hold covers it.
-  logic [1:0]                       reader_old;
+  logic [3:0]                       reader_old;
   logic [15:0]                      wb_slot_busy;
   logic [15:0]                      slot_young;
   logic                             sob_previous;
@@ -443,8 +452,8 @@ module local_history
   logic [INGRESS_DEPTH-1:0]         entry_hold;
   logic [1:0]                       ingress_hold;
 
-  for (genvar dir = 0; dir < 2; dir++) begin : g_old
-    assign reader_old[dir] = reader_active[dir] & (reader_ts[dir] != reader_slot_ts[dir]);
+  for (genvar reader = 0; reader < 4; reader++) begin : g_old
+    assign reader_old[reader] = reader_active[reader] & (reader_ts[reader] != reader_slot_ts[reader]);
   end
 
   always_ff @(posedge clk) begin
@@ -491,16 +500,16 @@ module local_history
   end
 
   for (genvar entry = 0; entry < INGRESS_DEPTH; entry++) begin : g_hold
-    logic [1:0] reader_holds;
+    logic [3:0] reader_holds;
 
     assign entry_arriving[entry] = push & (entry_in == INGRESS_POINTER_BITS'(entry));
     assign entry_carrier_next[entry] = entry_arriving[entry] ? ingress_carrier : entry_carrier[entry];
     assign entry_word_next[entry] = entry_arriving[entry] ? ingress_word : entry_word[entry];
 
-    for (genvar dir = 0; dir < 2; dir++) begin : g_dir
-      assign reader_holds[dir] = reader_old[dir]
-        & (reader_carrier[dir] == entry_carrier_next[entry])
-        & (reader_next_word[dir] <= {1'b0, entry_word_next[entry]});
+    for (genvar reader = 0; reader < 4; reader++) begin : g_reader
+      assign reader_holds[reader] = reader_old[reader]
+        & (reader_carrier[reader] == entry_carrier_next[entry])
+        & (reader_next_word[reader] <= {1'b0, entry_word_next[entry]});
     end
 
     always_ff @(posedge clk) begin
@@ -904,8 +913,10 @@ module local_history
 
   assign overwritten_complete = (slot_state[ingress_carrier] == SLOT_COMPLETE)
     | (complete & (complete_carrier == ingress_carrier));
-  assign final_running = (e_final_busy & (e_rdr_carrier == ingress_carrier))
-    | (w_final_busy & (w_rdr_carrier == ingress_carrier))
+  assign final_running = (e_final_busy[0] & (e_rdr_carrier[0] == ingress_carrier))
+    | (e_final_busy[1] & (e_rdr_carrier[1] == ingress_carrier))
+    | (w_final_busy[0] & (w_rdr_carrier[0] == ingress_carrier))
+    | (w_final_busy[1] & (w_rdr_carrier[1] == ingress_carrier))
     | (|final_flight);
 
   always_ff @(posedge clk) begin
@@ -947,10 +958,10 @@ module local_history
 
   always_ff @(posedge clk) begin
     if (!rst) begin
-      for (int dir = 0; dir < 2; dir++) begin
-        if (rd_gnt[dir] && rdr_active[dir] && rdr_carrier[dir] == rd_carrier[dir]
-            && rdr_ts[dir] != slot_ts[rd_carrier[dir]]) begin
-          assert ({1'b0, rd_word[dir]} >= written[rd_carrier[dir]]);
+      for (int reader = 0; reader < 4; reader++) begin
+        if (rd_gnt[reader/2] && rdr_active[reader] && rdr_carrier[reader] == rd_carrier[reader/2]
+            && rdr_ts[reader] != slot_ts[rd_carrier[reader/2]]) begin
+          assert ({1'b0, rd_word[reader/2]} >= written[rd_carrier[reader/2]]);
         end
       end
     end

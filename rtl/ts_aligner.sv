@@ -89,6 +89,8 @@ module ts_aligner
   // head finals of the other direction
   output logic final_left,
   output logic final_pending,
+  output logic [3:0] pending_carrier,
+  output logic [31:0] pending_ts,
   output logic cross_pending,
   output logic final_due,
   output logic final_queued,
@@ -111,8 +113,10 @@ module ts_aligner
   output logic cmd_final,
   output logic cmd_cross,
   output logic stream_abort,
+  output logic abort_all,
   output logic stream_pending,
   output logic release_remote,
+  input  logic stream_settled,
   input  logic stream_done,
   input  logic stream_ending,
   input  logic stream_stale,
@@ -296,7 +300,22 @@ module ts_aligner
   logic run_remote_done;
   logic run_replay;
   logic run_release;
+  logic run_handoff;
   logic turn_last;
+
+  // stream handed to the combiner's older slot, kept until it is done
+  logic tail_valid;
+  logic tail_done;
+  logic [1:0] tail_kind;
+  logic tail_head_final;
+  logic tail_replay;
+  logic [3:0] tail_carrier;
+  logic [31:0] tail_ts;
+  logic [7:0] tail_mask;
+  logic [7:0] tail_pass_mask;
+  logic done_merge;
+  logic final_hold;
+  logic hold_finals;
   logic pass_counted;
 
   // capture of cut-through words
@@ -487,6 +506,7 @@ module ts_aligner
   logic req_recorded;
   logic final_overdue;
   logic run_overdue;
+  logic tail_overdue;
   logic other_final_block;
   logic req_full;
   logic req_expired;
@@ -517,12 +537,14 @@ module ts_aligner
 
   // A pulse from the combiner in the cycle after a turn belongs to the stream that the turn
   // replaced, so it is ignored.
-  assign run_done = stream_done & run_valid & ~turn_last;
+  assign run_done = stream_done & run_valid & ~turn_last & ~tail_valid;
+  assign tail_done = stream_done & tail_valid & ~turn_last;
+  assign done_merge = tail_done ? (tail_kind == KIND_MERGE) : (run_done & (cmd_kind == KIND_MERGE));
   assign run_stale = stream_stale & run_valid & ~turn_last;
   assign stale_convert = run_stale & (cmd_kind == KIND_COMBINE);
   assign stale_retry = run_stale & (cmd_kind == KIND_MERGE);
   assign retry = (stale_retry | overflow_confirmed) & ~turn_take;
-  assign issue_free = (~run_valid | run_done) & ~claim_pending & ~abort_event & ~run_stale;
+  assign issue_free = (~run_valid | run_done | run_handoff) & ~claim_pending & ~abort_event & ~run_stale;
 
   // decision pipeline, first stage: block fields and the slot they meet
   assign p_from_hdr = hdr_valid & ~any_wait;
@@ -680,14 +702,14 @@ module ts_aligner
         d_count_overlap = e2_overlap;
         d_held = !e2_overlap && hold_reverse && e2_alone && e2_held && !e2_release;
         d_claim = !e2_overlap && !merge_busy && !other_same_block && !other_final_block && !d_held
-          && !due_blocked;
+          && !due_blocked && !(merge_send && hold_finals);
       end else if (d_ended && (late_block || e2_timeout)) begin
         // A late partial leaves as a final only on the final port. On the other port it is
         // dropped and counted, because only this direction's bank holds its words.
         d_late = late_block;
         d_missing = !late_block;
         d_final = 1'b1;
-        d_start = final_here;
+        d_start = final_here && !hold_finals;
         d_drop = !final_here;
         d_count_drop = !final_here;
       end
@@ -710,8 +732,8 @@ module ts_aligner
   end
 
   // choose what the combiner does next
-  assign req_blocked = req_final & (
-    (merge_busy & (merge_carrier == req_carrier))
+  assign req_blocked = req_final & (hold_finals
+    | (merge_busy & (merge_carrier == req_carrier))
     | (other_merge_busy & (other_merge_carrier == req_carrier)));
 
   // A head final goes ahead of the table, so that it waits for at most the stream in progress.
@@ -783,7 +805,42 @@ module ts_aligner
   assign run_release = run_valid & run_from_table & (run_source == SOURCE_BANK) & bank_word[6]
     & entry_ended[run_index] & entry_ok[run_index];
   assign cmd_valid = run_valid & ~run_accepted;
-  assign stream_pending = run_valid;
+  assign stream_pending = run_valid | tail_valid;
+
+  // Hand the stream to the combiner's older slot once it is checked, its remote words are all
+  // in the FIFO and its packet has ended good, so that the next stream can be issued while its
+  // last words drain. A head final is handed over only after final_left has named it and dropped
+  // a request of its slot, and no other head final is issued until it is done. A replay stream
+  // is not handed over, because replay_seq offers its next block only some cycles after the
+  // issue, and a new final must not pass it meanwhile.
+  assign run_handoff = run_valid & run_accepted & stream_settled & run_remote_done & release_remote
+    & ~cmd_cross & ~run_replay & ~tail_valid & ~stream_done & ~stream_started & ~final_left
+    & ~abort_event & ~run_stale & ~turn_last;
+  assign final_hold = tail_valid & tail_head_final;
+  assign hold_finals = final_hold | (run_handoff & run_head_final);
+
+  always_ff @(posedge clk) begin
+    if (rst | turn_take) begin
+      tail_valid <= 1'b0;
+    end else if (run_handoff) begin
+      tail_valid <= 1'b1;
+    end else if (tail_done) begin
+      tail_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (run_handoff) begin
+      tail_kind <= cmd_kind;
+      tail_head_final <= run_head_final;
+      tail_replay <= run_replay;
+      tail_carrier <= cmd_carrier;
+      tail_ts <= cmd_ts;
+      tail_mask <= cmd_mask;
+      tail_pass_mask <= cmd_pass_mask;
+      tail_overdue <= run_overdue;
+    end
+  end
 
   // Mark a block sent in the cycle after its stream is issued. The combiner can take the
   // command much later while the transmit port is held off, and a backlog scan in between
@@ -809,7 +866,7 @@ module ts_aligner
     end else if (issue_ls | issue_table | issue_merge | issue_replace | issue_request) begin
       run_valid <= 1'b1;
       run_accepted <= 1'b0;
-    end else if (run_done | (run_stale & ~stale_convert)) begin
+    end else if (run_done | run_handoff | (run_stale & ~stale_convert)) begin
       run_valid <= 1'b0;
     end else if (cmd_valid & cmd_ready) begin
       run_accepted <= 1'b1;
@@ -955,7 +1012,7 @@ module ts_aligner
       merge_busy <= 1'b1;
       merge_drain <= 1'b0;
       merge_settle <= '0;
-    end else if (run_done & (cmd_kind == KIND_MERGE)) begin
+    end else if (done_merge) begin
       merge_drain <= 1'b1;
     end else if (merge_drain & wb_empty & (merge_settle == MERGE_SETTLE_CYCLES)) begin
       merge_busy <= 1'b0;
@@ -982,7 +1039,7 @@ module ts_aligner
       if (run_valid && run_from_table && (run_index == 3'(i))) begin
         if (retry) begin
           state_next[i] = ENTRY_WAIT;
-        end else if (turn_take || bad_end || run_done || run_release) begin
+        end else if (turn_take || bad_end || run_done || run_release || run_handoff) begin
           state_next[i] = ENTRY_DONE;
         end
       end
@@ -1114,7 +1171,7 @@ module ts_aligner
       if (issue_table & d_captured) begin
         capture_confirmed <= 1'b1;
       end
-      if (run_done & capture_confirmed) begin
+      if ((run_done | run_handoff) & capture_confirmed) begin
         capture_valid <= 1'b0;
         capture_confirmed <= 1'b0;
       end
@@ -1195,10 +1252,12 @@ module ts_aligner
   always_ff @(posedge clk) begin
     if (rst) begin
       stream_abort <= 1'b0;
+      abort_all <= 1'b0;
       rem_flush <= 1'b0;
       rem_cancel <= 1'b0;
     end else begin
-      stream_abort <= abort_event;
+      stream_abort <= abort_event & run_valid & (run_accepted | cmd_ready);
+      abort_all <= turn_take;
       rem_flush <= abort_event | stale_retry;
       rem_cancel <= (capture_cancel | overflow_tentative) & ~abort_event;
     end
@@ -1428,7 +1487,9 @@ module ts_aligner
     end
   end
 
-  assign final_pending = run_valid & run_head_final;
+  assign final_pending = (run_valid & run_head_final) | final_hold;
+  assign pending_carrier = final_hold ? tail_carrier : cmd_carrier;
+  assign pending_ts = final_hold ? tail_ts : cmd_ts;
   assign cross_pending = run_valid & cmd_cross;
 
   // hold the final port against cross streams of the other direction
@@ -1444,8 +1505,9 @@ module ts_aligner
       final_queued <= 1'b0;
       queued_carrier <= '0;
     end else begin
-      final_queued <= final_mode & ((req_valid & req_final) | (final_pending & (cmd_valid | run_overdue)));
-      queued_carrier <= (req_valid & req_final) ? req_carrier : cmd_carrier;
+      final_queued <= final_mode & ((req_valid & req_final)
+        | (run_valid & run_head_final & (cmd_valid | run_overdue)) | (final_hold & tail_overdue));
+      queued_carrier <= (req_valid & req_final) ? req_carrier : pending_carrier;
       if (issue_ls | issue_table | issue_merge | issue_replace | issue_request) begin
         run_overdue <= issue_request & final_overdue;
       end
@@ -1512,35 +1574,36 @@ module ts_aligner
       rx_err <= 1'b0;
       replay <= 1'b0;
     end else begin
-      mask_or_valid <= run_done & (cmd_kind == KIND_MERGE);
-      final_sent_set <= run_head_final & ((stream_started & run_valid & (cmd_kind != KIND_MERGE))
-        | (run_done & (cmd_kind == KIND_MERGE)));
+      mask_or_valid <= done_merge;
+      final_sent_set <= (run_head_final & stream_started & run_valid & (cmd_kind != KIND_MERGE))
+        | (done_merge & (tail_done ? tail_head_final : run_head_final));
       sent_set <= run_start & run_own;
       late_local <= (pass_counted & d_late & ~entry_counted[e2_index])
         | (stale_convert & ~entry_counted[run_index]);
       missing_local <= pass_counted & d_missing & ~entry_counted[e2_index];
       drop <= (d_valid & d_drop & d_count_drop)
-        | (turn_take & run_valid & (cmd_kind != KIND_LOCAL) & ~stream_done & ~stream_ending);
+        | (turn_take & ((run_valid & (cmd_kind != KIND_LOCAL)) | (tail_valid & (tail_kind != KIND_LOCAL)))
+          & ~stream_done & ~stream_ending);
       overlap <= d_valid & d_drop & d_count_overlap;
-      final_incomplete <= run_done & run_head_final & (cmd_mask != full_mask);
+      final_incomplete <= tail_done ? (tail_head_final & (tail_mask != full_mask))
+        : (run_done & run_head_final & (cmd_mask != full_mask));
       align_overflow <= drop_overflow;
       rx_err <= end_valid & ~end_ok;
-      replay <= run_done & run_replay;
+      replay <= tail_done ? tail_replay : (run_done & run_replay);
     end
   end
 
   always_ff @(posedge clk) begin
-    mask_or_carrier <= cmd_carrier;
-    mask_or_ts <= cmd_ts;
-    mask_or_bits <= cmd_pass_mask;
+    mask_or_carrier <= tail_done ? tail_carrier : cmd_carrier;
+    mask_or_ts <= tail_done ? tail_ts : cmd_ts;
+    mask_or_bits <= tail_done ? tail_pass_mask : cmd_pass_mask;
+    sent_carrier <= cmd_carrier;
+    sent_ts <= cmd_ts;
   end
 
-  assign sent_carrier = mask_or_carrier;
-  assign sent_ts = mask_or_ts;
-
   always_ff @(posedge clk) begin
-    final_sent_carrier <= cmd_carrier;
-    final_sent_ts <= cmd_ts;
+    final_sent_carrier <= tail_done ? tail_carrier : cmd_carrier;
+    final_sent_ts <= tail_done ? tail_ts : cmd_ts;
   end
 
   // checks
@@ -1551,7 +1614,7 @@ module ts_aligner
     if (rst) begin
       turn_armed <= 1'b0;
       turn_age <= 4'd0;
-    end else if (turn_take & first_valid & ~run_valid & tx_room) begin
+    end else if (turn_take & first_valid & ~run_valid & ~tail_valid & tx_room) begin
       turn_armed <= 1'b1;
       turn_age <= 4'd1;
     end else if (operand_first) begin
