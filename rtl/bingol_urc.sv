@@ -403,6 +403,7 @@ module bingol_urc
   logic [127:0] e_wb_data;
   logic         e_wb_ready;
   logic         e_wb_empty;
+  logic         e_wb_last;
   logic [1:0]        e_rdr_active;
   logic [1:0][3:0]   e_rdr_carrier;
   logic [1:0][6:0]   e_rdr_next_word;
@@ -420,6 +421,7 @@ module bingol_urc
   logic [127:0] w_wb_data;
   logic         w_wb_ready;
   logic         w_wb_empty;
+  logic         w_wb_last;
   logic [1:0]        w_rdr_active;
   logic [1:0][3:0]   w_rdr_carrier;
   logic [1:0][6:0]   w_rdr_next_word;
@@ -448,9 +450,15 @@ module bingol_urc
   logic [31:0]  w_sent_ts;
 
   logic         e_merge_busy;
+  logic         e_drain_busy;
+  logic [31:0]  e_drain_ts;
+  logic [3:0]   e_drain_carrier;
   logic [31:0]  e_merge_ts;
   logic [3:0]   e_merge_carrier;
   logic         w_merge_busy;
+  logic         w_drain_busy;
+  logic [31:0]  w_drain_ts;
+  logic [3:0]   w_drain_carrier;
   logic [31:0]  w_merge_ts;
   logic [3:0]   w_merge_carrier;
 
@@ -603,12 +611,14 @@ module bingol_urc
     .e_wb_data(e_wb_data),
     .e_wb_ready(e_wb_ready),
     .e_wb_empty(e_wb_empty),
+    .e_wb_last(e_wb_last),
     .w_wb_valid(w_wb_valid),
     .w_wb_carrier(w_wb_carrier),
     .w_wb_word(w_wb_word),
     .w_wb_data(w_wb_data),
     .w_wb_ready(w_wb_ready),
     .w_wb_empty(w_wb_empty),
+    .w_wb_last(w_wb_last),
     .e_rdr_active(e_rdr_active),
     .e_rdr_carrier(e_rdr_carrier),
     .e_rdr_next_word(e_rdr_next_word),
@@ -823,6 +833,7 @@ module bingol_urc
     .done_valid(done_valid),
     .done_carrier(done_carrier),
     .wb_empty(e_wb_empty),
+    .wb_last(e_wb_last),
     .mask_or_valid(e_mask_or_valid),
     .mask_or_carrier(e_mask_or_carrier),
     .mask_or_ts(e_mask_or_ts),
@@ -839,6 +850,12 @@ module bingol_urc
     .other_merge_busy(w_merge_busy),
     .other_merge_ts(w_merge_ts),
     .other_merge_carrier(w_merge_carrier),
+    .drain_busy(e_drain_busy),
+    .drain_ts(e_drain_ts),
+    .drain_carrier(e_drain_carrier),
+    .other_drain_busy(w_drain_busy),
+    .other_drain_ts(w_drain_ts),
+    .other_drain_carrier(w_drain_carrier),
     .final_left(e_final_left),
     .final_pending(e_final_pending),
     .pending_carrier(e_pending_carrier),
@@ -1020,6 +1037,7 @@ module bingol_urc
     .done_valid(done_valid),
     .done_carrier(done_carrier),
     .wb_empty(w_wb_empty),
+    .wb_last(w_wb_last),
     .mask_or_valid(w_mask_or_valid),
     .mask_or_carrier(w_mask_or_carrier),
     .mask_or_ts(w_mask_or_ts),
@@ -1036,6 +1054,12 @@ module bingol_urc
     .other_merge_busy(e_merge_busy),
     .other_merge_ts(e_merge_ts),
     .other_merge_carrier(e_merge_carrier),
+    .drain_busy(w_drain_busy),
+    .drain_ts(w_drain_ts),
+    .drain_carrier(w_drain_carrier),
+    .other_drain_busy(e_drain_busy),
+    .other_drain_ts(e_drain_ts),
+    .other_drain_carrier(e_drain_carrier),
     .final_left(w_final_left),
     .final_pending(w_final_pending),
     .pending_carrier(w_pending_carrier),

@@ -44,12 +44,14 @@ module local_history
   input  logic [127:0]         e_wb_data,
   output logic                 e_wb_ready,
   output logic                 e_wb_empty,
+  output logic                 e_wb_last,
   input  logic                 w_wb_valid,
   input  logic [3:0]           w_wb_carrier,
   input  logic [5:0]           w_wb_word,
   input  logic [127:0]         w_wb_data,
   output logic                 w_wb_ready,
   output logic                 w_wb_empty,
+  output logic                 w_wb_last,
 
   input  logic [1:0]           e_rdr_active,
   input  logic [1:0][3:0]      e_rdr_carrier,
@@ -275,6 +277,10 @@ module local_history
   logic [1:0]                      wb_blocked;
   logic [1:0][WB_STORE-1:0]        wb_store_valid;
   logic [1:0][WB_STORE-1:0][3:0]   wb_store_carrier;
+
+  // pulse when a direction's queue writes the last word of a block
+  assign e_wb_last = wb_go[0] & (wb_head_word[0] == 6'd63);
+  assign w_wb_last = wb_go[1] & (wb_head_word[1] == 6'd63);
 
   for (genvar dir = 0; dir < 2; dir++) begin : g_wb
     logic [WB_STORE-1:0][3:0]   carrier_store;

@@ -67,6 +67,7 @@ module ts_aligner
   input  logic done_valid,
   input  logic [3:0] done_carrier,
   input  logic wb_empty,
+  input  logic wb_last,
   output logic mask_or_valid,
   output logic [3:0] mask_or_carrier,
   output logic [31:0] mask_or_ts,
@@ -85,6 +86,12 @@ module ts_aligner
   input  logic other_merge_busy,
   input  logic [31:0] other_merge_ts,
   input  logic [3:0] other_merge_carrier,
+  output logic drain_busy,
+  output logic [31:0] drain_ts,
+  output logic [3:0] drain_carrier,
+  input  logic other_drain_busy,
+  input  logic [31:0] other_drain_ts,
+  input  logic [3:0] other_drain_carrier,
 
   // head finals of the other direction
   output logic final_left,
@@ -440,6 +447,13 @@ module ts_aligner
   logic [31:0] replace_ts;
   logic merge_drain;
   logic [2:0] merge_settle;
+  logic merge_written;
+  logic merge_moved;
+  logic drain_done;
+  logic drain_written;
+  logic [2:0] drain_settle;
+  logic merge_behind;
+  logic [CARRIERS-1:0] drain_block;
   localparam logic [2:0] MERGE_SETTLE_CYCLES = 3'd6;
 
   // newest final per carrier
@@ -653,8 +667,16 @@ module ts_aligner
   // block starts from the bank.
   assign d_captured = capture_valid & ~capture_confirmed & (capture_slot == e2_index)
     & ~rem_overflow;
-  assign other_same_block = other_merge_busy & (other_merge_ts == e2_ts)
-    & (other_merge_carrier == e2_carrier);
+  assign other_same_block = (other_merge_busy & (other_merge_ts == e2_ts)
+      & (other_merge_carrier == e2_carrier))
+    | (other_drain_busy & (other_drain_ts == e2_ts) & (other_drain_carrier == e2_carrier))
+    | (drain_busy & (drain_ts == e2_ts) & (drain_carrier == e2_carrier));
+
+  // A MERGE can be claimed behind the one in progress once that one has left the run, its
+  // write-backs then draining under the drain record.
+  assign merge_moved = merge_busy & ~claim_pending & ~(run_valid & (cmd_kind == KIND_MERGE));
+  assign merge_behind = merge_moved & ~drain_busy
+    & ~((merge_ts == e2_ts) & (merge_carrier == e2_carrier));
 
   // A final of the block that the other direction has issued is taken with its mask. A MERGE
   // must not write the history under it before it reads, so the partial waits and is dropped
@@ -701,7 +723,7 @@ module ts_aligner
         d_drop = e2_overlap;
         d_count_overlap = e2_overlap;
         d_held = !e2_overlap && hold_reverse && e2_alone && e2_held && !e2_release;
-        d_claim = !e2_overlap && !merge_busy && !other_same_block && !other_final_block && !d_held
+        d_claim = !e2_overlap && (!merge_busy || merge_behind) && !other_same_block && !other_final_block && !d_held
           && !due_blocked && !(merge_send && hold_finals);
       end else if (d_ended && (late_block || e2_timeout)) begin
         // A late partial leaves as a final only on the final port. On the other port it is
@@ -732,7 +754,7 @@ module ts_aligner
   end
 
   // choose what the combiner does next
-  assign req_blocked = req_final & (hold_finals
+  assign req_blocked = req_final & (hold_finals | drain_block[req_carrier]
     | (merge_busy & (merge_carrier == req_carrier))
     | (other_merge_busy & (other_merge_carrier == req_carrier)));
 
@@ -1012,7 +1034,7 @@ module ts_aligner
       merge_busy <= 1'b1;
       merge_drain <= 1'b0;
       merge_settle <= '0;
-    end else if (done_merge) begin
+    end else if (done_merge & ~(drain_busy & ~drain_done)) begin
       merge_drain <= 1'b1;
     end else if (merge_drain & wb_empty & (merge_settle == MERGE_SETTLE_CYCLES)) begin
       merge_busy <= 1'b0;
@@ -1020,6 +1042,60 @@ module ts_aligner
       merge_settle <= '0;
     end else if (merge_drain & wb_empty) begin
       merge_settle <= merge_settle + 3'd1;
+    end
+  end
+
+  // note the last write-back of the MERGE in the record
+  always_ff @(posedge clk) begin
+    if (rst | issue_claim) begin
+      merge_written <= 1'b0;
+    end else if (wb_last & ~(drain_busy & ~drain_written)) begin
+      merge_written <= 1'b1;
+    end
+  end
+
+  // Drain record: a MERGE whose record a new claim takes over keeps the interlock until its
+  // last write-back is in its bank and the settle count has run. The queue writes in order, so
+  // the first last word written after the move is its own.
+  always_ff @(posedge clk) begin
+    if (rst | turn_take) begin
+      drain_busy <= 1'b0;
+      drain_done <= 1'b0;
+      drain_written <= 1'b0;
+      drain_settle <= '0;
+    end else if (issue_claim & merge_busy) begin
+      drain_busy <= 1'b1;
+      drain_done <= merge_drain | done_merge;
+      drain_written <= merge_written | wb_last;
+      drain_settle <= '0;
+    end else if (drain_busy) begin
+      if (done_merge) begin
+        drain_done <= 1'b1;
+      end
+      if (wb_last) begin
+        drain_written <= 1'b1;
+      end
+      if (drain_done & drain_written) begin
+        drain_settle <= drain_settle + 3'd1;
+        if (drain_settle == MERGE_SETTLE_CYCLES) begin
+          drain_busy <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_claim & merge_busy) begin
+      drain_ts <= merge_ts;
+      drain_carrier <= merge_carrier;
+    end
+  end
+
+  // finals wait for a drain of their slot in either direction
+  always_comb begin
+    for (int c = 0; c < CARRIERS; c++) begin
+      drain_block[c] = (drain_busy & (drain_carrier == 4'(c)))
+        | (other_drain_busy & (other_drain_carrier == 4'(c)));
     end
   end
 
@@ -1346,6 +1422,7 @@ module ts_aligner
     & (s2_full | s2_soon)
     & ~(merge_busy & (merge_carrier == s2_carrier))
     & ~(other_merge_busy & (other_merge_carrier == s2_carrier))
+    & ~drain_block[s2_carrier]
     & ~(other_final_pending & (other_cmd_carrier == s2_carrier));
   // Live blocks wait while the replay of this direction runs, because its blocks are older.
   assign live_candidate = s2_valid & s2_live & live_mode & s2_complete & live_pending[s2_carrier]
