@@ -338,6 +338,12 @@ module ts_aligner
   // bank reads
   logic [6:0] bank_word;
   logic [2:0] bank_pipe;
+  logic [2:0] bank_keep;
+  logic [1:0] read_bank;
+  logic bank_tail;
+  logic run_reads_done;
+  logic flush_due;
+  logic flush_pending;
   logic [1:0] bank_pipe_count;
   logic bank_read;
   logic bank_write_hit;
@@ -674,7 +680,8 @@ module ts_aligner
 
   // A MERGE can be claimed behind the one in progress once that one has left the run, its
   // write-backs then draining under the drain record.
-  assign merge_moved = merge_busy & ~claim_pending & ~(run_valid & (cmd_kind == KIND_MERGE));
+  assign merge_moved = merge_busy & ~claim_pending
+    & (~(run_valid & (cmd_kind == KIND_MERGE)) | run_handoff);
   assign merge_behind = merge_moved & ~drain_busy
     & ~((merge_ts == e2_ts) & (merge_carrier == e2_carrier));
 
@@ -835,7 +842,8 @@ module ts_aligner
   // a request of its slot, and no other head final is issued until it is done. A replay stream
   // is not handed over, because replay_seq offers its next block only some cycles after the
   // issue, and a new final must not pass it meanwhile.
-  assign run_handoff = run_valid & run_accepted & stream_settled & run_remote_done & release_remote
+  assign run_reads_done = (run_source == SOURCE_BANK) ? bank_word[6] : run_remote_done;
+  assign run_handoff = run_valid & run_accepted & stream_settled & run_reads_done & release_remote
     & ~cmd_cross & ~run_replay & ~tail_valid & ~stream_done & ~stream_started & ~final_left
     & ~abort_event & ~run_stale & ~turn_last;
   assign final_hold = tail_valid & tail_head_final;
@@ -1226,7 +1234,7 @@ module ts_aligner
   // capture of cut-through words into the combiner's remote FIFO
   assign capture_start = hdr_valid & enable & (role == ROLE_MEMBER) & ~any_wait
     & (~capture_valid | (capture_confirmed & run_remote_done))
-    & ~turn_take & ~abort_event & ~claim_pending
+    & ~turn_take & ~abort_event & ~claim_pending & ~|(bank_pipe & bank_keep)
     & (~run_valid | (run_accepted & (run_source != SOURCE_NONE) & run_remote_done));
   assign capture_push = word_valid & capture_valid & (word_slot == capture_slot);
   assign capture_kept = capture_push & ~rem_overflow;
@@ -1273,11 +1281,19 @@ module ts_aligner
     & bank_credit & bank_raw_ok & ~abort_event & ~stale_retry;
   assign bank_done = bank_word[6] & (bank_pipe == 3'd0);
 
+  // Words of a stream already handed over stay in the pipe when the next stream is aborted.
+  assign bank_tail = |(bank_pipe[1:0] & bank_keep[1:0]);
+
   always_ff @(posedge clk) begin
-    if (rst | abort_event | stale_retry) begin
+    if (rst | turn_take) begin
       bank_pipe <= 3'd0;
+      bank_keep <= 3'd0;
+    end else if (abort_event | stale_retry) begin
+      bank_pipe <= {bank_pipe[1:0] & bank_keep[1:0], 1'b0};
+      bank_keep <= {bank_keep[1:0], 1'b0};
     end else begin
       bank_pipe <= {bank_pipe[1:0], bank_read};
+      bank_keep <= run_handoff ? {bank_pipe[1:0], bank_read} : {bank_keep[1:0], 1'b0};
     end
   end
 
@@ -1289,9 +1305,10 @@ module ts_aligner
     end
   end
 
-  // register the bank multiplexer in its own stage
+  // register the bank multiplexer in its own stage, with the bank of the read two cycles back
   always_ff @(posedge clk) begin
-    bank_data <= run_index[0] ? bank_rdata[1] : bank_rdata[0];
+    read_bank <= {read_bank[0], run_index[0]};
+    bank_data <= read_bank[1] ? bank_rdata[1] : bank_rdata[0];
   end
 
   assign bank_request[0] = bank_write[0] | (bank_read & ~run_index[0]);
@@ -1334,13 +1351,25 @@ module ts_aligner
     end else begin
       stream_abort <= abort_event & run_valid & (run_accepted | cmd_ready);
       abort_all <= turn_take;
-      rem_flush <= abort_event | stale_retry;
+      rem_flush <= flush_due & ~(bank_tail & ~turn_take);
       rem_cancel <= (capture_cancel | overflow_tentative) & ~abort_event;
     end
   end
 
   always_ff @(posedge clk) begin
     rem_cancel_count <= capture_held + 4'(capture_kept);
+  end
+
+  // A flush waits until the handed-over stream's last bank words are in the FIFO, because the
+  // combiner keeps that stream's words by their count.
+  assign flush_due = abort_event | stale_retry | flush_pending;
+
+  always_ff @(posedge clk) begin
+    if (rst | turn_take) begin
+      flush_pending <= 1'b0;
+    end else begin
+      flush_pending <= flush_due & bank_tail;
+    end
   end
 
   // Send the own block alone after a bad partial. A node that became first while the partial
