@@ -4,7 +4,7 @@ module local_history
   import bingol_pkg::*;
 #(
   parameter int INGRESS_DEPTH = 8,
-  parameter int WB_DEPTH = 7,
+  parameter int WB_DEPTH = 8,
   parameter int WB_LAG = 5
 ) (
   input  logic                 clk,
