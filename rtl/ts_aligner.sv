@@ -184,6 +184,7 @@ module ts_aligner
   logic [TABLE_SIZE-1:0] plain_vector;
   logic [TABLE_SIZE-1:0] slot_open;
   logic [2:0] next_slot;
+  logic [2:0] place_base;
   logic [TABLE_SIZE-1:0] held_vector;
   logic [TABLE_SIZE-1:0] newest_held;
   logic [TABLE_SIZE-1:0] release_vector;
@@ -1175,7 +1176,10 @@ module ts_aligner
   // A finished entry is free for the next header whatever its place, so held partials never keep
   // finished ones behind them. The next header goes to the first free entry after the last one
   // taken, on the other bank where it can, so that a stream that reads the previous packet from
-  // the bank does not lose its cycles to the writes of the next.
+  // the bank does not lose its cycles to the writes of the next. While a bank stream still reads,
+  // the other bank is the one it does not read, because at the head the stream often reads a
+  // packet older than the previous one, and it gets only about one cycle in four of a bank that
+  // a packet in arrival writes.
   always_comb begin
     for (int i = 0; i < TABLE_SIZE; i++) begin
       slot_open[i] = ((entry_state[i] == ENTRY_FREE) || (entry_state[i] == ENTRY_DONE))
@@ -1183,11 +1187,14 @@ module ts_aligner
     end
   end
 
+  assign place_base = (run_valid & (run_source == SOURCE_BANK) & ~bank_word[6])
+    ? {hdr_slot[2:1], run_index[0]} : hdr_slot;
+
   always_comb begin
     logic [2:0] index;
     next_slot = hdr_slot;
     for (int k = TABLE_SIZE - 1; k >= 0; k--) begin
-      index = hdr_slot + ((k < 4) ? 3'(2 * k + 1) : 3'(2 * k - 6));
+      index = place_base + ((k < 4) ? 3'(2 * k + 1) : 3'(2 * k - 6));
       if (slot_open[index]) begin
         next_slot = index;
       end
