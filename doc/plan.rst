@@ -66,12 +66,18 @@ Block period of a carrier      2.083 us                    256 / 122.88 MHz
 Mean spacing of blocks         130.2 ns                    2.083 us / 16
 Core datapath, ``LANES`` = 4   4.25 Gsample/s              4 samples at 1.0625 GHz
 One block through a stream     60.2 ns (F)                 64 cycles of 0.941 ns
+Two streams of one direction   124 ns                      at most 132 cycles
 One packet on a link           84.48 ns (P)                33 words of 2.56 ns
 Link payload                   3.03 Gsample/s              256 samples per P
 =============================  ==========================  ==============================
 
 The link, not the core datapath, limits what a node can send. Live traffic
 loads it to 65%, and the remaining 54% over live traffic is what replay uses.
+
+The sums of consecutive streams in one direction follow each other with a gap
+of at most two cycles (see Streams below). A head whose partials all lack one
+member needs a MERGE and a final for every block, and the two take at most 132
+cycles against the 138.4 cycles (130.2 ns) between blocks.
 
 
 Size and lane count
@@ -116,7 +122,7 @@ multiplexers around them. The four 256-bit clock-crossing FIFOs, one in each
 ring port, hold four words each, and the receive FIFOs an output word as
 well. They take 4,726 flops and 24,330 cells, 17.0% of the design, counted
 inside the ring transmit and receive rows. The history holds the 8-entry
-ingress queue, two write-back queues of seven 128-bit words, the slot table
+ingress queue, two write-back queues of eight 128-bit words, the slot table
 of 16 carriers and the output registers of its four banks. Each aligner keeps
 a table of eight waiting blocks and the timestamp of the newest final of each
 carrier, and each combiner a remote FIFO of eight 128-bit words. The estimate
@@ -224,10 +230,12 @@ The queues between the memories are sized as follows.
        other five hold the DFE's words while reads take their banks, and the
        queue catches up by writing two entries a cycle to different banks.
    * - Write-back queues (``local_history``), one per direction
-     - 7
-     - ``wb_ready`` falls once a queue holds two words, and the reads granted
+     - 8
+     - ``wb_ready`` falls once a queue holds three words, and the reads granted
        before that deliver at most five more, one per cycle of the 5-cycle
-       lag from read grant to write-back, so 2 + 5 words fit. An RTL
+       lag from read grant to write-back, so 3 + 5 words fit. The third word
+       absorbs a write-back that loses its bank to the first read of the next
+       MERGE, which would otherwise stall that MERGE for three cycles. An RTL
        assertion checks that none is lost.
 
 
@@ -387,7 +395,16 @@ receive port is broken. Members pass finals on unchanged.
 Streams
 .......
 
-Each direction's combiner runs one stream at a time.
+Each direction's combiner reads, adds and sends or writes back one word a
+cycle, and its words pass the adder one stream at a time. It has two stream
+slots, so the next stream is taken while the last words of the one before
+still drain, and its first sum follows that stream's last sum within two
+cycles. The next stream is taken once the one before has passed its start
+check, has all its remote words in the combiner and, for a partial, has
+ended good. Its own start check runs when the stream before has at most four
+reads left, and its reads follow that stream's last read. A stream that
+sends waits for a stream before it that sends on the same port, and a final
+waits for a final before it.
 
 * COMBINE adds a remote partial to the own history block and sends it with
   the own bit added to the mask.
@@ -419,7 +436,9 @@ slot still holds it. Remote partials are served in arrival order, except
 that no partial waits behind a reverse partial that the head holds. While
 seven of the eight entries of a direction are taken, the head releases the
 newest partial that it holds. A header that arrives while 8 blocks wait in its
-direction is dropped.
+direction is dropped. While a stream still reads from an align bank, the next
+header goes to the other bank, because a read gets only about one cycle in
+four of a bank that an arriving packet writes.
 
 Start rule for a remote sum
 ...........................
@@ -472,8 +491,9 @@ For a sum with timestamp T, carrier c, mask m and final flag f:
 
 Only one MERGE of a given timestamp and carrier runs at a time. A second
 partial of the same block waits in its align bank until the history has
-written the first MERGE's last write-back into its bank (the write-back queue
-of that direction is empty), not merely until the word was presented.
+written the first MERGE's last write-back into its bank, not merely until the
+word was presented. A MERGE of another block starts right behind it, and the
+final of the first MERGE's block waits in the same way.
 Direction E goes first if both become ready in the same cycle.
 
 The head sends a final (LOCAL of slot c with ``head_mask`` and the final flag)
