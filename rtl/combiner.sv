@@ -110,11 +110,11 @@ module combiner
   // one before still pass the adder and its write-backs or packet end drain. Every stage that
   // carries a word also carries the slot of its stream.
   logic [1:0] active;
-  logic [1:0][1:0] kind;
-  logic [1:0][3:0] carrier;
-  logic [1:0][31:0] ts;
-  logic [1:0][7:0] mask;
-  logic [1:0][7:0] pass_mask;
+  logic [1:0] kind [2];
+  logic [3:0] carrier [2];
+  logic [31:0] ts [2];
+  logic [7:0] mask [2];
+  logic [7:0] pass_mask [2];
   logic [1:0] final_flag;
   logic [1:0] use_local;
   logic [1:0] use_remote;
@@ -126,9 +126,9 @@ module combiner
   logic [1:0] check_pending;
   logic [1:0] check_fail;
   logic [1:0] release_seen;
-  logic [1:0][6:0] read_word;
-  logic [1:0][6:0] pair_count;
-  logic [1:0][6:0] out_count;
+  logic [6:0] read_word [2];
+  logic [6:0] pair_count [2];
+  logic [6:0] out_count [2];
   logic [1:0] started;
   logic [1:0] end_wait;
   logic young;
