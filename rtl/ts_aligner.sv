@@ -67,6 +67,7 @@ module ts_aligner
   input  logic done_valid,
   input  logic [3:0] done_carrier,
   input  logic wb_empty,
+  input  logic wb_last,
   output logic mask_or_valid,
   output logic [3:0] mask_or_carrier,
   output logic [31:0] mask_or_ts,
@@ -85,10 +86,18 @@ module ts_aligner
   input  logic other_merge_busy,
   input  logic [31:0] other_merge_ts,
   input  logic [3:0] other_merge_carrier,
+  output logic drain_busy,
+  output logic [31:0] drain_ts,
+  output logic [3:0] drain_carrier,
+  input  logic other_drain_busy,
+  input  logic [31:0] other_drain_ts,
+  input  logic [3:0] other_drain_carrier,
 
   // head finals of the other direction
   output logic final_left,
   output logic final_pending,
+  output logic [3:0] pending_carrier,
+  output logic [31:0] pending_ts,
   output logic cross_pending,
   output logic final_due,
   output logic final_queued,
@@ -111,8 +120,10 @@ module ts_aligner
   output logic cmd_final,
   output logic cmd_cross,
   output logic stream_abort,
+  output logic abort_all,
   output logic stream_pending,
   output logic release_remote,
+  input  logic stream_settled,
   input  logic stream_done,
   input  logic stream_ending,
   input  logic stream_stale,
@@ -173,6 +184,7 @@ module ts_aligner
   logic [TABLE_SIZE-1:0] plain_vector;
   logic [TABLE_SIZE-1:0] slot_open;
   logic [2:0] next_slot;
+  logic [2:0] place_base;
   logic [TABLE_SIZE-1:0] held_vector;
   logic [TABLE_SIZE-1:0] newest_held;
   logic [TABLE_SIZE-1:0] release_vector;
@@ -296,7 +308,22 @@ module ts_aligner
   logic run_remote_done;
   logic run_replay;
   logic run_release;
+  logic run_handoff;
   logic turn_last;
+
+  // stream handed to the combiner's older slot, kept until it is done
+  logic tail_valid;
+  logic tail_done;
+  logic [1:0] tail_kind;
+  logic tail_head_final;
+  logic tail_replay;
+  logic [3:0] tail_carrier;
+  logic [31:0] tail_ts;
+  logic [7:0] tail_mask;
+  logic [7:0] tail_pass_mask;
+  logic done_merge;
+  logic final_hold;
+  logic hold_finals;
   logic pass_counted;
 
   // capture of cut-through words
@@ -312,6 +339,12 @@ module ts_aligner
   // bank reads
   logic [6:0] bank_word;
   logic [2:0] bank_pipe;
+  logic [2:0] bank_keep;
+  logic [1:0] read_bank;
+  logic bank_tail;
+  logic run_reads_done;
+  logic flush_due;
+  logic flush_pending;
   logic [1:0] bank_pipe_count;
   logic bank_read;
   logic bank_write_hit;
@@ -421,6 +454,13 @@ module ts_aligner
   logic [31:0] replace_ts;
   logic merge_drain;
   logic [2:0] merge_settle;
+  logic merge_written;
+  logic merge_moved;
+  logic drain_done;
+  logic drain_written;
+  logic [2:0] drain_settle;
+  logic merge_behind;
+  logic [CARRIERS-1:0] drain_block;
   localparam logic [2:0] MERGE_SETTLE_CYCLES = 3'd6;
 
   // newest final per carrier
@@ -502,6 +542,7 @@ module ts_aligner
   logic req_recorded;
   logic final_overdue;
   logic run_overdue;
+  logic tail_overdue;
   logic other_final_block;
   logic req_full;
   logic req_expired;
@@ -532,12 +573,14 @@ module ts_aligner
 
   // A pulse from the combiner in the cycle after a turn belongs to the stream that the turn
   // replaced, so it is ignored.
-  assign run_done = stream_done & run_valid & ~turn_last;
+  assign run_done = stream_done & run_valid & ~turn_last & ~tail_valid;
+  assign tail_done = stream_done & tail_valid & ~turn_last;
+  assign done_merge = tail_done ? (tail_kind == KIND_MERGE) : (run_done & (cmd_kind == KIND_MERGE));
   assign run_stale = stream_stale & run_valid & ~turn_last;
   assign stale_convert = run_stale & (cmd_kind == KIND_COMBINE);
   assign stale_retry = run_stale & (cmd_kind == KIND_MERGE);
   assign retry = (stale_retry | overflow_confirmed) & ~turn_take;
-  assign issue_free = (~run_valid | run_done) & ~claim_pending & ~abort_event & ~run_stale;
+  assign issue_free = (~run_valid | run_done | run_handoff) & ~claim_pending & ~abort_event & ~run_stale;
 
   // decision pipeline, first stage: block fields and the slot they meet
   assign p_from_hdr = hdr_valid & ~any_wait;
@@ -646,8 +689,17 @@ module ts_aligner
   // block starts from the bank.
   assign d_captured = capture_valid & ~capture_confirmed & (capture_slot == e2_index)
     & ~rem_overflow;
-  assign other_same_block = other_merge_busy & (other_merge_ts == e2_ts)
-    & (other_merge_carrier == e2_carrier);
+  assign other_same_block = (other_merge_busy & (other_merge_ts == e2_ts)
+      & (other_merge_carrier == e2_carrier))
+    | (other_drain_busy & (other_drain_ts == e2_ts) & (other_drain_carrier == e2_carrier))
+    | (drain_busy & (drain_ts == e2_ts) & (drain_carrier == e2_carrier));
+
+  // A MERGE can be claimed behind the one in progress once that one has left the run, its
+  // write-backs then draining under the drain record.
+  assign merge_moved = merge_busy & ~claim_pending
+    & (~(run_valid & (cmd_kind == KIND_MERGE)) | run_handoff);
+  assign merge_behind = merge_moved & ~drain_busy
+    & ~((merge_ts == e2_ts) & (merge_carrier == e2_carrier));
 
   // A final of the block that the other direction has issued is taken with its mask. A MERGE
   // must not write the history under it before it reads, so the partial waits and is dropped
@@ -694,15 +746,15 @@ module ts_aligner
         d_drop = e2_overlap;
         d_count_overlap = e2_overlap;
         d_held = !e2_overlap && hold_reverse && e2_alone && e2_held && !e2_release;
-        d_claim = !e2_overlap && !merge_busy && !other_same_block && !other_final_block && !d_held
-          && !due_blocked;
+        d_claim = !e2_overlap && (!merge_busy || merge_behind) && !other_same_block && !other_final_block && !d_held
+          && !due_blocked && !(merge_send && hold_finals);
       end else if (d_ended && (late_block || e2_timeout)) begin
         // A late partial leaves as a final only on the final port. On the other port it is
         // dropped and counted, because only this direction's bank holds its words.
         d_late = late_block;
         d_missing = !late_block;
         d_final = 1'b1;
-        d_start = final_here;
+        d_start = final_here && !hold_finals;
         d_drop = !final_here;
         d_count_drop = !final_here;
       end
@@ -725,8 +777,8 @@ module ts_aligner
   end
 
   // choose what the combiner does next
-  assign req_blocked = req_final & (
-    (merge_busy & (merge_carrier == req_carrier))
+  assign req_blocked = req_final & (hold_finals | drain_block[req_carrier]
+    | (merge_busy & (merge_carrier == req_carrier))
     | (other_merge_busy & (other_merge_carrier == req_carrier)));
 
   // A head final goes ahead of the table, so that it waits for at most the stream in progress.
@@ -798,7 +850,43 @@ module ts_aligner
   assign run_release = run_valid & run_from_table & (run_source == SOURCE_BANK) & bank_word[6]
     & entry_ended[run_index] & entry_ok[run_index];
   assign cmd_valid = run_valid & ~run_accepted;
-  assign stream_pending = run_valid;
+  assign stream_pending = run_valid | tail_valid;
+
+  // Hand the stream to the combiner's older slot once it is checked, its remote words are all
+  // in the FIFO and its packet has ended good, so that the next stream can be issued while its
+  // last words drain. A head final is handed over only after final_left has named it and dropped
+  // a request of its slot, and no other head final is issued until it is done. A replay stream
+  // is not handed over, because replay_seq offers its next block only some cycles after the
+  // issue, and a new final must not pass it meanwhile.
+  assign run_reads_done = (run_source == SOURCE_BANK) ? bank_word[6] : run_remote_done;
+  assign run_handoff = run_valid & run_accepted & stream_settled & run_reads_done & release_remote
+    & ~cmd_cross & ~run_replay & ~tail_valid & ~stream_done & ~stream_started & ~final_left
+    & ~abort_event & ~run_stale & ~turn_last;
+  assign final_hold = tail_valid & tail_head_final;
+  assign hold_finals = final_hold | (run_handoff & run_head_final);
+
+  always_ff @(posedge clk) begin
+    if (rst | turn_take) begin
+      tail_valid <= 1'b0;
+    end else if (run_handoff) begin
+      tail_valid <= 1'b1;
+    end else if (tail_done) begin
+      tail_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (run_handoff) begin
+      tail_kind <= cmd_kind;
+      tail_head_final <= run_head_final;
+      tail_replay <= run_replay;
+      tail_carrier <= cmd_carrier;
+      tail_ts <= cmd_ts;
+      tail_mask <= cmd_mask;
+      tail_pass_mask <= cmd_pass_mask;
+      tail_overdue <= run_overdue;
+    end
+  end
 
   // Mark a block sent in the cycle after its stream is issued. The combiner can take the
   // command much later while the transmit port is held off, and a backlog scan in between
@@ -824,7 +912,7 @@ module ts_aligner
     end else if (issue_ls | issue_table | issue_merge | issue_replace | issue_request) begin
       run_valid <= 1'b1;
       run_accepted <= 1'b0;
-    end else if (run_done | (run_stale & ~stale_convert)) begin
+    end else if (run_done | run_handoff | (run_stale & ~stale_convert)) begin
       run_valid <= 1'b0;
     end else if (cmd_valid & cmd_ready) begin
       run_accepted <= 1'b1;
@@ -970,7 +1058,7 @@ module ts_aligner
       merge_busy <= 1'b1;
       merge_drain <= 1'b0;
       merge_settle <= '0;
-    end else if (run_done & (cmd_kind == KIND_MERGE)) begin
+    end else if (done_merge & ~(drain_busy & ~drain_done)) begin
       merge_drain <= 1'b1;
     end else if (merge_drain & wb_empty & (merge_settle == MERGE_SETTLE_CYCLES)) begin
       merge_busy <= 1'b0;
@@ -978,6 +1066,60 @@ module ts_aligner
       merge_settle <= '0;
     end else if (merge_drain & wb_empty) begin
       merge_settle <= merge_settle + 3'd1;
+    end
+  end
+
+  // note the last write-back of the MERGE in the record
+  always_ff @(posedge clk) begin
+    if (rst | issue_claim) begin
+      merge_written <= 1'b0;
+    end else if (wb_last & ~(drain_busy & ~drain_written)) begin
+      merge_written <= 1'b1;
+    end
+  end
+
+  // Drain record: a MERGE whose record a new claim takes over keeps the interlock until its
+  // last write-back is in its bank and the settle count has run. The queue writes in order, so
+  // the first last word written after the move is its own.
+  always_ff @(posedge clk) begin
+    if (rst | turn_take) begin
+      drain_busy <= 1'b0;
+      drain_done <= 1'b0;
+      drain_written <= 1'b0;
+      drain_settle <= '0;
+    end else if (issue_claim & merge_busy) begin
+      drain_busy <= 1'b1;
+      drain_done <= merge_drain | done_merge;
+      drain_written <= merge_written | wb_last;
+      drain_settle <= '0;
+    end else if (drain_busy) begin
+      if (done_merge) begin
+        drain_done <= 1'b1;
+      end
+      if (wb_last) begin
+        drain_written <= 1'b1;
+      end
+      if (drain_done & drain_written) begin
+        drain_settle <= drain_settle + 3'd1;
+        if (drain_settle == MERGE_SETTLE_CYCLES) begin
+          drain_busy <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_claim & merge_busy) begin
+      drain_ts <= merge_ts;
+      drain_carrier <= merge_carrier;
+    end
+  end
+
+  // finals wait for a drain of their slot in either direction
+  always_comb begin
+    for (int c = 0; c < CARRIERS; c++) begin
+      drain_block[c] = (drain_busy & (drain_carrier == 4'(c)))
+        | (other_drain_busy & (other_drain_carrier == 4'(c)));
     end
   end
 
@@ -997,7 +1139,7 @@ module ts_aligner
       if (run_valid && run_from_table && (run_index == 3'(i))) begin
         if (retry) begin
           state_next[i] = ENTRY_WAIT;
-        end else if (turn_take || bad_end || run_done || run_release) begin
+        end else if (turn_take || bad_end || run_done || run_release || run_handoff) begin
           state_next[i] = ENTRY_DONE;
         end
       end
@@ -1049,7 +1191,10 @@ module ts_aligner
   // A finished entry is free for the next header whatever its place, so held partials never keep
   // finished ones behind them. The next header goes to the first free entry after the last one
   // taken, on the other bank where it can, so that a stream that reads the previous packet from
-  // the bank does not lose its cycles to the writes of the next.
+  // the bank does not lose its cycles to the writes of the next. While a bank stream still reads,
+  // the other bank is the one it does not read, because at the head the stream often reads a
+  // packet older than the previous one, and it gets only about one cycle in four of a bank that
+  // a packet in arrival writes.
   always_comb begin
     for (int i = 0; i < TABLE_SIZE; i++) begin
       slot_open[i] = ((entry_state[i] == ENTRY_FREE) || (entry_state[i] == ENTRY_DONE))
@@ -1057,11 +1202,14 @@ module ts_aligner
     end
   end
 
+  assign place_base = (run_valid & (run_source == SOURCE_BANK) & ~bank_word[6])
+    ? {hdr_slot[2:1], run_index[0]} : hdr_slot;
+
   always_comb begin
     logic [2:0] index;
     next_slot = hdr_slot;
     for (int k = TABLE_SIZE - 1; k >= 0; k--) begin
-      index = hdr_slot + ((k < 4) ? 3'(2 * k + 1) : 3'(2 * k - 6));
+      index = place_base + ((k < 4) ? 3'(2 * k + 1) : 3'(2 * k - 6));
       if (slot_open[index]) begin
         next_slot = index;
       end
@@ -1108,7 +1256,7 @@ module ts_aligner
   // capture of cut-through words into the combiner's remote FIFO
   assign capture_start = hdr_valid & enable & (role == ROLE_MEMBER) & ~any_wait
     & (~capture_valid | (capture_confirmed & run_remote_done))
-    & ~turn_take & ~abort_event & ~claim_pending
+    & ~turn_take & ~abort_event & ~claim_pending & ~|(bank_pipe & bank_keep)
     & (~run_valid | (run_accepted & (run_source != SOURCE_NONE) & run_remote_done));
   assign capture_push = word_valid & capture_valid & (word_slot == capture_slot);
   assign capture_kept = capture_push & ~rem_overflow;
@@ -1129,7 +1277,7 @@ module ts_aligner
       if (issue_table & d_captured) begin
         capture_confirmed <= 1'b1;
       end
-      if (run_done & capture_confirmed) begin
+      if ((run_done | run_handoff) & capture_confirmed) begin
         capture_valid <= 1'b0;
         capture_confirmed <= 1'b0;
       end
@@ -1155,11 +1303,19 @@ module ts_aligner
     & bank_credit & bank_raw_ok & ~abort_event & ~stale_retry;
   assign bank_done = bank_word[6] & (bank_pipe == 3'd0);
 
+  // Words of a stream already handed over stay in the pipe when the next stream is aborted.
+  assign bank_tail = |(bank_pipe[1:0] & bank_keep[1:0]);
+
   always_ff @(posedge clk) begin
-    if (rst | abort_event | stale_retry) begin
+    if (rst | turn_take) begin
       bank_pipe <= 3'd0;
+      bank_keep <= 3'd0;
+    end else if (abort_event | stale_retry) begin
+      bank_pipe <= {bank_pipe[1:0] & bank_keep[1:0], 1'b0};
+      bank_keep <= {bank_keep[1:0], 1'b0};
     end else begin
       bank_pipe <= {bank_pipe[1:0], bank_read};
+      bank_keep <= run_handoff ? {bank_pipe[1:0], bank_read} : {bank_keep[1:0], 1'b0};
     end
   end
 
@@ -1171,9 +1327,10 @@ module ts_aligner
     end
   end
 
-  // register the bank multiplexer in its own stage
+  // register the bank multiplexer in its own stage, with the bank of the read two cycles back
   always_ff @(posedge clk) begin
-    bank_data <= run_index[0] ? bank_rdata[1] : bank_rdata[0];
+    read_bank <= {read_bank[0], run_index[0]};
+    bank_data <= read_bank[1] ? bank_rdata[1] : bank_rdata[0];
   end
 
   assign bank_request[0] = bank_write[0] | (bank_read & ~run_index[0]);
@@ -1210,17 +1367,31 @@ module ts_aligner
   always_ff @(posedge clk) begin
     if (rst) begin
       stream_abort <= 1'b0;
+      abort_all <= 1'b0;
       rem_flush <= 1'b0;
       rem_cancel <= 1'b0;
     end else begin
-      stream_abort <= abort_event;
-      rem_flush <= abort_event | stale_retry;
+      stream_abort <= abort_event & run_valid & (run_accepted | cmd_ready);
+      abort_all <= turn_take;
+      rem_flush <= flush_due & ~(bank_tail & ~turn_take);
       rem_cancel <= (capture_cancel | overflow_tentative) & ~abort_event;
     end
   end
 
   always_ff @(posedge clk) begin
     rem_cancel_count <= capture_held + 4'(capture_kept);
+  end
+
+  // A flush waits until the handed-over stream's last bank words are in the FIFO, because the
+  // combiner keeps that stream's words by their count.
+  assign flush_due = abort_event | stale_retry | flush_pending;
+
+  always_ff @(posedge clk) begin
+    if (rst | turn_take) begin
+      flush_pending <= 1'b0;
+    end else begin
+      flush_pending <= flush_due & bank_tail;
+    end
   end
 
   // Send the own block alone after a bad partial. A node that became first while the partial
@@ -1309,6 +1480,7 @@ module ts_aligner
     & (s2_full | s2_soon | (queue_press & s2_owed_oldest))
     & ~(merge_busy & (merge_carrier == s2_carrier))
     & ~(other_merge_busy & (other_merge_carrier == s2_carrier))
+    & ~drain_block[s2_carrier]
     & ~(other_final_pending & (other_cmd_carrier == s2_carrier));
   // Live blocks wait while the replay of this direction runs, because its blocks are older.
   assign live_candidate = s2_valid & s2_live & live_mode & s2_complete & live_pending[s2_carrier]
@@ -1509,7 +1681,9 @@ module ts_aligner
     end
   end
 
-  assign final_pending = run_valid & run_head_final;
+  assign final_pending = (run_valid & run_head_final) | final_hold;
+  assign pending_carrier = final_hold ? tail_carrier : cmd_carrier;
+  assign pending_ts = final_hold ? tail_ts : cmd_ts;
   assign cross_pending = run_valid & cmd_cross;
 
   // hold the final port against cross streams of the other direction
@@ -1525,8 +1699,9 @@ module ts_aligner
       final_queued <= 1'b0;
       queued_carrier <= '0;
     end else begin
-      final_queued <= final_mode & ((req_valid & req_final) | (final_pending & (cmd_valid | run_overdue)));
-      queued_carrier <= (req_valid & req_final) ? req_carrier : cmd_carrier;
+      final_queued <= final_mode & ((req_valid & req_final)
+        | (run_valid & run_head_final & (cmd_valid | run_overdue)) | (final_hold & tail_overdue));
+      queued_carrier <= (req_valid & req_final) ? req_carrier : pending_carrier;
       if (issue_ls | issue_table | issue_merge | issue_replace | issue_request) begin
         run_overdue <= issue_request & final_overdue;
       end
@@ -1593,35 +1768,36 @@ module ts_aligner
       rx_err <= 1'b0;
       replay <= 1'b0;
     end else begin
-      mask_or_valid <= run_done & (cmd_kind == KIND_MERGE);
-      final_sent_set <= run_head_final & ((stream_started & run_valid & (cmd_kind != KIND_MERGE))
-        | (run_done & (cmd_kind == KIND_MERGE)));
+      mask_or_valid <= done_merge;
+      final_sent_set <= (run_head_final & stream_started & run_valid & (cmd_kind != KIND_MERGE))
+        | (done_merge & (tail_done ? tail_head_final : run_head_final));
       sent_set <= run_start & run_own;
       late_local <= (pass_counted & d_late & ~entry_counted[e2_index])
         | (stale_convert & ~entry_counted[run_index]);
       missing_local <= pass_counted & d_missing & ~entry_counted[e2_index];
       drop <= (d_valid & d_drop & d_count_drop)
-        | (turn_take & run_valid & (cmd_kind != KIND_LOCAL) & ~stream_done & ~stream_ending);
+        | (turn_take & ((run_valid & (cmd_kind != KIND_LOCAL)) | (tail_valid & (tail_kind != KIND_LOCAL)))
+          & ~stream_done & ~stream_ending);
       overlap <= d_valid & d_drop & d_count_overlap;
-      final_incomplete <= run_done & run_head_final & (cmd_mask != full_mask);
+      final_incomplete <= tail_done ? (tail_head_final & (tail_mask != full_mask))
+        : (run_done & run_head_final & (cmd_mask != full_mask));
       align_overflow <= drop_overflow;
       rx_err <= end_valid & ~end_ok;
-      replay <= run_done & run_replay;
+      replay <= tail_done ? tail_replay : (run_done & run_replay);
     end
   end
 
   always_ff @(posedge clk) begin
-    mask_or_carrier <= cmd_carrier;
-    mask_or_ts <= cmd_ts;
-    mask_or_bits <= cmd_pass_mask;
+    mask_or_carrier <= tail_done ? tail_carrier : cmd_carrier;
+    mask_or_ts <= tail_done ? tail_ts : cmd_ts;
+    mask_or_bits <= tail_done ? tail_pass_mask : cmd_pass_mask;
+    sent_carrier <= cmd_carrier;
+    sent_ts <= cmd_ts;
   end
 
-  assign sent_carrier = mask_or_carrier;
-  assign sent_ts = mask_or_ts;
-
   always_ff @(posedge clk) begin
-    final_sent_carrier <= cmd_carrier;
-    final_sent_ts <= cmd_ts;
+    final_sent_carrier <= tail_done ? tail_carrier : cmd_carrier;
+    final_sent_ts <= tail_done ? tail_ts : cmd_ts;
   end
 
   // checks
@@ -1632,7 +1808,7 @@ module ts_aligner
     if (rst) begin
       turn_armed <= 1'b0;
       turn_age <= 4'd0;
-    end else if (turn_take & first_valid & ~run_valid & tx_room) begin
+    end else if (turn_take & first_valid & ~run_valid & ~tail_valid & tx_room) begin
       turn_armed <= 1'b1;
       turn_age <= 4'd1;
     end else if (operand_first) begin
