@@ -40,6 +40,7 @@ OP_REG_HOLD_GAP = 0x19
 OP_REG_READ_RESET = 0x1A
 OP_TAG = 0x1B
 OP_REG_TAGGED = 0x1C
+OP_WINDOW = 0x1D
 
 # port and domain numbers
 EAST_PORT, WEST_PORT = 0, 1
@@ -114,6 +115,7 @@ class Script:
         self.free_order = {}
         self.either_choices = set()
         self.tags = {}
+        self.windows = {}
 
     # records
     def record(self, op, select=0, *args):
@@ -244,6 +246,10 @@ class Script:
                 self.manual.append((time, port, packet, self.choice_count))
             self.manual_keys.add((packet.carrier, packet.ts))
             self.free_order[(packet.carrier, packet.ts)] = label
+
+    def window(self, port, carrier, ts, mask, first, last=None):
+        """The header of this packet must leave `port` from cycle `first` to cycle `last` of the part."""
+        self.windows[(port, carrier, ts & rm.MASK32, mask)] = (first, rm.MASK32 if last is None else last)
 
     def end(self):
         self.record(OP_END)
@@ -488,6 +494,9 @@ class Script:
             tag = self.tags.get((port, packet.carrier, packet.ts, packet.mask))
             if tag is not None:
                 self.record(OP_TAG, 0, self.expect_count - 1, tag)
+            window = self.windows.get((port, packet.carrier, packet.ts, packet.mask))
+            if window is not None:
+                self.record(OP_WINDOW, port, self.expect_count - 1, *window)
         self.node.sent_log = []
         self.optional_windows = []
         self.manual = []

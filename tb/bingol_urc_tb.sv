@@ -41,6 +41,7 @@ module bingol_urc_tb;
   localparam logic [7:0] OP_REG_READ_RESET = 8'h1A;
   localparam logic [7:0] OP_TAG = 8'h1B;
   localparam logic [7:0] OP_REG_TAGGED = 8'h1C;
+  localparam logic [7:0] OP_WINDOW = 8'h1D;
 
   // link modes and flags
   localparam int LINK_NORMAL = 0;
@@ -624,10 +625,65 @@ module bingol_urc_tb;
     end
     sums_seen[port]++;
     if (tag_of.exists(expected[port][found].id)) tag_seen[tag_of[expected[port][found].id]]++;
+    check_window(port, expected[port][found].id);
     $display("  %0t ns %s tx: packet %0d ts %08h carrier %0d mask %02h final %0d as expected",
              $realtime, port_name(port), expected[port][found].id, header[55:24], header[7:4], header[15:8],
              header[2]);
   endtask
+
+  // A window bounds the core cycle at which an expected packet's header leaves its port. A
+  // header still missing at the end of its window fails then, not only at the end of the part.
+  typedef struct {
+    int id;
+    int port;
+    logic [63:0] header;
+    int unsigned start;
+    int unsigned first;
+    int unsigned last;
+  } window_t;
+
+  window_t windows[$];
+  int unsigned sop_cycle[2] = '{0, 0};
+  logic [63:0] sop_header[2];
+  bit sop_open[2] = '{1'b0, 1'b0};
+  int windows_met = 0;
+
+  function automatic string window_text(input window_t window);
+    return $sformatf("packet %0d carrier %0d ts %08h mask %02h final %0d", window.id, window.header[7:4],
+                     window.header[55:24], window.header[15:8], window.header[2]);
+  endfunction
+
+  task automatic check_window(input int port, input int id);
+    for (int k = 0; k < windows.size(); k++) begin
+      if (windows[k].id == id && windows[k].port == port) begin
+        if (sop_cycle[port] < windows[k].first) begin
+          fail($sformatf("%s tx: %s left at cycle %0d, %0d cycles before its window opens at cycle %0d",
+                         port_name(port), window_text(windows[k]), sop_cycle[port] - windows[k].start,
+                         windows[k].first - sop_cycle[port], windows[k].first - windows[k].start));
+        end else if (sop_cycle[port] > windows[k].last) begin
+          fail($sformatf("%s tx: %s left at cycle %0d, %0d cycles after its window closed at cycle %0d",
+                         port_name(port), window_text(windows[k]), sop_cycle[port] - windows[k].start,
+                         sop_cycle[port] - windows[k].last, windows[k].last - windows[k].start));
+        end else begin
+          windows_met++;
+        end
+        windows.delete(k);
+        return;
+      end
+    end
+  endtask
+
+  // fail a header still missing when its window closes, unless its packet is on the way
+  always @(posedge core_clk) begin
+    for (int k = windows.size() - 1; k >= 0; k--) begin
+      if (cycle > windows[k].last && !(sop_open[windows[k].port] && sop_cycle[windows[k].port] <= windows[k].last
+                                       && header_matches(sop_header[windows[k].port], windows[k].header))) begin
+        fail($sformatf("%s tx: %s not sent by cycle %0d, where its window closed", port_name(windows[k].port),
+                       window_text(windows[k]), windows[k].last - windows[k].start));
+        windows.delete(k);
+      end
+    end
+  end
 
   // newest final per carrier on each transmit port
   logic [31:0] newest_final_ts[2][16];
@@ -784,6 +840,9 @@ module bingol_urc_tb;
             end else begin
               if (data[HDR_FINAL]) check_final_order(port, data[63:0]);
               else if (repeat_check[port]) check_repeat(port, data[63:0]);
+              sop_cycle[port] = cycle;
+              sop_header[port] = data[63:0];
+              sop_open[port] = 1'b1;
               words[0] = data;
               count = 1;
               in_packet = 1'b1;
@@ -804,6 +863,7 @@ module bingol_urc_tb;
               end
               in_packet = 1'b0;
               check_sum_packet(port, words);
+              sop_open[port] = 1'b0;
             end
           end else if (cycle > truncation_until) begin
             fail($sformatf("%s tx: word outside a packet (sop %0d eop %0d)", port_name(port), sop, eop));
@@ -1373,6 +1433,16 @@ module bingol_urc_tb;
         OP_REG_HOLD: reg_held_frame(argument(entry, 0), argument(entry, 1), argument(entry, 2));
         OP_IDLE_CHECK: idle_interval[select[0]] = argument(entry, 0);
         OP_TAG: tag_of[argument(entry, 0)] = argument(entry, 1);
+        OP_WINDOW: begin
+          window_t window;
+          window.id = argument(entry, 0);
+          window.port = select[0];
+          window.header = expected[select[0]][$].header;
+          window.start = base;
+          window.first = base + argument(entry, 1);
+          window.last = (argument(entry, 2) == 32'hFFFF_FFFF) ? 32'hFFFF_FFFF : base + argument(entry, 2);
+          windows.push_back(window);
+        end
         OP_REG_TAGGED: begin
           int seen;
           seen = tag_seen.exists(argument(entry, 1)) ? tag_seen[argument(entry, 1)] : 0;
@@ -1508,6 +1578,7 @@ module bingol_urc_tb;
              $realtime, idle_spacings_checked[0], idle_spacings_checked[1]);
     $display("%0t ns: %0d blocks checked for a repeat on east tx, %0d on west tx", $realtime, blocks_once[0],
              blocks_once[1]);
+    $display("%0t ns: %0d headers inside their windows", $realtime, windows_met);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
