@@ -3826,6 +3826,133 @@ def final_running_due_cases(script, work_dir, stamp):
         script.reg_read(counter_address(name), counters[name])
 
 
+# Bounds on a final's header at the pins, in cycles from its block's first beat. At FINAL_WAIT the
+# header cannot leave before FINAL_WAIT + FINAL_FIRST (ingress latency, 64 beats, a fill of 64
+# cycles and the crossing into ring_tx_clk). A final that starts before the next block of its
+# carrier leaves within FINAL_LEAVE of that block's first beat, because it fills while the packet
+# ahead of it ends on the link.
+FINAL_FIRST = int((DFE_LATENCY_NS + rm.TX_CROSS_NS) / rm.CORE_NS) + 2 * rm.BLOCK_WORDS
+FINAL_LEAVE = 130
+BURST_PERIODS = 4
+
+
+def head_rate_config(work_dir):
+    return head_config(work_dir=work_dir, replay_window=4000, **rm.RING_SETTINGS)
+
+
+def own_final(script, carrier, ts, seed):
+    """The head's block alone as an incomplete final."""
+    local = rm.scale(rm.stimulus_block(seed, 16), script.node.cfg["shift"])
+    return rm.Packet(carrier, ts, 0x80, 1, local)
+
+
+def model_finals(script):
+    """The finals that the model has sent so far, by block."""
+    return {(packet.carrier, packet.ts): packet for _, _, packet in script.node.sent_log
+            if packet.ptype == 1 and packet.final}
+
+
+def burst_final_cases(script, work_dir, stamp):
+    """Blocks sent back to back with no partial: every block gets one final before its next block."""
+    final_wait = rm.RING_SETTINGS["final_wait"]
+    direction = "east" if work_dir == rm.EAST else "west"
+    script.mark(f"burst finals: {direction}")
+    start(script, head_rate_config(work_dir))
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    port = EAST_PORT if work_dir == rm.EAST else WEST_PORT
+    first = 200
+    blocks = []
+
+    # each period's 16 blocks one every 64 cycles, and one more burst to close the last period
+    for period in range(BURST_PERIODS + 1):
+        ts = stamp + 0x100 * period
+        for carrier in range(rm.CARRIERS):
+            planned = first + period * LIVE_PERIOD + carrier * rm.BLOCK_WORDS
+            seed = seed_of(60, carrier, ts, 7)
+            begin = script.dfe(carrier, ts, seed, 16, planned)
+            assert begin == planned
+            blocks.append((period, carrier, ts, seed, begin))
+    end = first + (BURST_PERIODS + 1) * LIVE_PERIOD
+    script.run_model(end + final_wait + 2000)
+
+    # The model also sends one final per packet time on the final port and loses two blocks of
+    # every burst. The expected finals are therefore built here from the rule, and checked against
+    # the model's where it sends one.
+    sent = model_finals(script)
+    for period, carrier, ts, seed, begin in blocks:
+        final = own_final(script, carrier, ts, seed)
+        model = sent.get((carrier, ts))
+        assert model is None or (model.mask == final.mask and (model.data == final.data).all())
+        script.expect_choice(begin + rm.BLOCK_WORDS + final_wait, port, [final])
+        script.free_order[(carrier, ts)] = f"burst {period}"
+        last = begin + LIVE_PERIOD + FINAL_LEAVE if period < BURST_PERIODS else None
+        script.window(port, carrier, ts, final.mask, 0, last)
+    script.flush_expect()
+
+    for period in range(BURST_PERIODS + 1):
+        script.wait_until(first + period * LIVE_PERIOD)
+        script.mark(f"burst {period}")
+    script.wait_expect(30000)
+    script.reg_read(counter_address("cnt_final_incomplete"), len(blocks))
+    for name in ("cnt_final_lost", "cnt_drop", "cnt_overlap"):
+        script.reg_read(counter_address(name), 0)
+
+
+def even_final_cases(script, work_dir, stamp):
+    """Blocks spread evenly with no partial: every final starts at FINAL_WAIT, not before."""
+    final_wait = rm.RING_SETTINGS["final_wait"]
+    direction = "east" if work_dir == rm.EAST else "west"
+    script.mark(f"even finals: {direction}")
+    start(script, head_rate_config(work_dir))
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    port = EAST_PORT if work_dir == rm.EAST else WEST_PORT
+    first = 200
+    periods = 3
+    blocks = []
+    for period in range(periods + 1):
+        ts = stamp + 0x100 * period
+        for carrier in range(rm.CARRIERS):
+            begin = script.dfe(carrier, ts, seed_of(61, carrier, ts, 7), 16,
+                               first + period * LIVE_PERIOD + carrier * LIVE_SPACING)
+            blocks.append((period, carrier, ts, begin))
+    end = first + (periods + 1) * LIVE_PERIOD
+    script.run_model(end + final_wait + 2000)
+
+    # the model's finals, each one in its block's window
+    sent = model_finals(script)
+    assert len(sent) == len(blocks)
+    for period, carrier, ts, begin in blocks:
+        assert sent[(carrier, ts)].mask == 0x80
+        last = begin + LIVE_PERIOD + FINAL_LEAVE if period < periods else None
+        script.window(port, carrier, ts, 0x80, begin + final_wait + FINAL_FIRST, last)
+    script.flush_expect()
+
+    for period in range(periods + 1):
+        script.wait_until(first + period * LIVE_PERIOD)
+        script.mark(f"period {period}")
+    script.wait_expect(30000)
+    counters = script.counters()
+    assert counters["cnt_final_incomplete"] == len(blocks)
+    for name in ("cnt_final_incomplete", "cnt_final_lost", "cnt_drop", "cnt_overlap"):
+        script.reg_read(counter_address(name), counters[name])
+
+
+def run_burst_finals():
+    script = Script("burst_finals", "Head finals of blocks sent back to back and spread evenly, on both final ports")
+    script.mark("burst finals: head node 7")
+    for number, work_dir in enumerate((rm.EAST, rm.WEST)):
+        if number:
+            restart_core(script)
+        burst_final_cases(script, work_dir, 0x500000 + 0x10000 * number)
+    for number, work_dir in enumerate((rm.EAST, rm.WEST)):
+        restart_core(script)
+        even_final_cases(script, work_dir, 0x520000 + 0x10000 * number)
+    script.end()
+    return script
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench scripts into tests/cases/.")
     parser.add_argument("--out", default=str(Path(__file__).resolve().parent.parent / "tests" / "cases"))
@@ -3835,7 +3962,7 @@ def main():
     LISTING = args.list
     Path(args.out).mkdir(parents=True, exist_ok=True)
     builders = [run_workload, run_first, run_head, run_replay, run_break, run_gated, run_finals, run_races, run_ports,
-                run_replay_pair, run_dup_replay]
+                run_replay_pair, run_dup_replay, run_burst_finals]
     total = 0
     for builder in builders:
         script = builder()
