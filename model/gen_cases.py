@@ -3953,6 +3953,83 @@ def run_burst_finals():
     return script
 
 
+# lag of a working partial's header after its block completes, in ns
+SHORT_LAG_LOW, SHORT_LAG_HIGH = 100, 600
+SHORT_PERIODS = 4
+
+
+def short_mask_cases(script, work_dir, stamp):
+    """Live rate at the head with every partial one member short: one MERGE and one final per block."""
+    final_wait = rm.RING_SETTINGS["final_wait"]
+    direction = "east" if work_dir == rm.EAST else "west"
+    script.mark(f"short mask rate: {direction}")
+
+    # The bench's neighbour sends an idle packet after 24 quiet ring cycles, not 8, so a sum packet
+    # and the idle after it leave 158 cycles between headers. WATCHDOG is raised to 300 for that.
+    config = head_rate_config(work_dir)
+    config.update(watchdog=300)
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    port = EAST_PORT if work_dir == rm.EAST else WEST_PORT
+    receive = WEST_PORT if work_dir == rm.EAST else EAST_PORT
+    first = 200
+    blocks = []
+    partials = []
+
+    # Node 1's bit is missing from every partial (mask 7d). Its header arrives 100 to 600 ns after
+    # its block completes, the lag swept up and down by 31 ns a block so that no partial waits for
+    # the one before on the link. The last period's blocks close the one before.
+    for period in range(SHORT_PERIODS + 1):
+        ts = stamp + 0x100 * period
+        for carrier in range(rm.CARRIERS):
+            begin = script.dfe(carrier, ts, seed_of(62, carrier, ts, 7), 16,
+                               first + period * LIVE_PERIOD + carrier * LIVE_SPACING)
+            done = begin + rm.BLOCK_WORDS
+            blocks.append((period, carrier, ts, begin))
+            phase = (period * rm.CARRIERS + carrier) % (2 * rm.CARRIERS)
+            sweep = min(phase, 2 * rm.CARRIERS - phase) / rm.CARRIERS
+            lag = SHORT_LAG_LOW + (SHORT_LAG_HIGH - SHORT_LAG_LOW) * sweep
+            partials.append((done + int(round(lag / rm.CORE_NS)), carrier, ts))
+
+    # send them in order of arrival, as one link does
+    for when, carrier, ts in sorted(partials):
+        header = script.rx(receive, carrier, ts, 0x7D, seed_of(62, carrier, ts, 9), 12, when)
+        assert header == when
+    end = first + (SHORT_PERIODS + 1) * LIVE_PERIOD
+    script.run_model(end + final_wait + 2000)
+
+    # the model's finals, full but for node 1, each one in its block's window
+    sent = model_finals(script)
+    assert len(sent) == len(blocks)
+    for period, carrier, ts, begin in blocks:
+        assert sent[(carrier, ts)].mask == 0xFD
+        last = begin + LIVE_PERIOD + FINAL_LEAVE if period < SHORT_PERIODS else None
+        script.window(port, carrier, ts, 0xFD, begin + final_wait + FINAL_FIRST, last)
+    script.flush_expect()
+
+    for period in range(SHORT_PERIODS + 1):
+        script.wait_until(first + period * LIVE_PERIOD)
+        script.mark(f"period {period}")
+    script.wait_expect(30000)
+    counters = script.counters()
+    assert counters["cnt_final_incomplete"] == len(blocks)
+    for name in ("cnt_final_incomplete", "cnt_final_lost", "cnt_drop", "cnt_overlap", "cnt_late_local",
+                 "cnt_missing_local", "cnt_align_overflow_e", "cnt_align_overflow_w"):
+        assert name == "cnt_final_incomplete" or counters[name] == 0
+        script.reg_read(counter_address(name), counters[name])
+
+
+def run_short_mask():
+    script = Script("short_mask", "Head node 7 at live rate with every partial one member short, both directions")
+    for number, work_dir in enumerate((rm.EAST, rm.WEST)):
+        if number:
+            restart_core(script)
+        short_mask_cases(script, work_dir, 0x540000 + 0x10000 * number)
+    script.end()
+    return script
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench scripts into tests/cases/.")
     parser.add_argument("--out", default=str(Path(__file__).resolve().parent.parent / "tests" / "cases"))
@@ -3962,7 +4039,7 @@ def main():
     LISTING = args.list
     Path(args.out).mkdir(parents=True, exist_ok=True)
     builders = [run_workload, run_first, run_head, run_replay, run_break, run_gated, run_finals, run_races, run_ports,
-                run_replay_pair, run_dup_replay, run_burst_finals]
+                run_replay_pair, run_dup_replay, run_burst_finals, run_short_mask]
     total = 0
     for builder in builders:
         script = builder()
