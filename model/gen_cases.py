@@ -583,6 +583,10 @@ def run_workload():
     script.reg_read(counter_address("cnt_late_local"), 0)
     script.reg_read(counter_address("cnt_align_overflow_e"), 0)
     script.reg_read(counter_address("cnt_final_lost"), 0)
+    restart_core(script)
+    burst_final_parts(script)
+    restart_core(script)
+    short_mask_parts(script)
     script.end()
     return script
 
@@ -3939,8 +3943,7 @@ def even_final_cases(script, work_dir, stamp):
         script.reg_read(counter_address(name), counters[name])
 
 
-def run_burst_finals():
-    script = Script("burst_finals", "Head finals of blocks sent back to back and spread evenly, on both final ports")
+def burst_final_parts(script):
     script.mark("burst finals: head node 7")
     for number, work_dir in enumerate((rm.EAST, rm.WEST)):
         if number:
@@ -3949,8 +3952,6 @@ def run_burst_finals():
     for number, work_dir in enumerate((rm.EAST, rm.WEST)):
         restart_core(script)
         even_final_cases(script, work_dir, 0x520000 + 0x10000 * number)
-    script.end()
-    return script
 
 
 # lag of a working partial's header after its block completes, in ns
@@ -4020,14 +4021,11 @@ def short_mask_cases(script, work_dir, stamp):
         script.reg_read(counter_address(name), counters[name])
 
 
-def run_short_mask():
-    script = Script("short_mask", "Head node 7 at live rate with every partial one member short, both directions")
+def short_mask_parts(script):
     for number, work_dir in enumerate((rm.EAST, rm.WEST)):
         if number:
             restart_core(script)
         short_mask_cases(script, work_dir, 0x540000 + 0x10000 * number)
-    script.end()
-    return script
 
 
 def main():
@@ -4039,7 +4037,7 @@ def main():
     LISTING = args.list
     Path(args.out).mkdir(parents=True, exist_ok=True)
     builders = [run_workload, run_first, run_head, run_replay, run_break, run_gated, run_finals, run_races, run_ports,
-                run_replay_pair, run_dup_replay, run_burst_finals, run_short_mask]
+                run_replay_pair, run_dup_replay]
     total = 0
     for builder in builders:
         script = builder()

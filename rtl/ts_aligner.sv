@@ -1796,8 +1796,8 @@ module ts_aligner
   end
 
   always_ff @(posedge clk) begin
-    final_sent_carrier <= tail_done ? tail_carrier : cmd_carrier;
-    final_sent_ts <= tail_done ? tail_ts : cmd_ts;
+    final_sent_carrier <= (tail_done & tail_head_final) ? tail_carrier : cmd_carrier;
+    final_sent_ts <= (tail_done & tail_head_final) ? tail_ts : cmd_ts;
   end
 
   // checks
