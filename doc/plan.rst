@@ -66,7 +66,7 @@ Block period of a carrier      2.083 us                    256 / 122.88 MHz
 Mean spacing of blocks         130.2 ns                    2.083 us / 16
 Core datapath, ``LANES`` = 4   4.25 Gsample/s              4 samples at 1.0625 GHz
 One block through a stream     60.2 ns (F)                 64 cycles of 0.941 ns
-Two streams of one direction   124 ns                      at most 132 cycles
+Two streams of one direction   124 ns                      132 cycles, reads granted
 One packet on a link           84.48 ns (P)                33 words of 2.56 ns
 Link payload                   3.03 Gsample/s              256 samples per P
 =============================  ==========================  ==============================
@@ -74,10 +74,13 @@ Link payload                   3.03 Gsample/s              256 samples per P
 The link, not the core datapath, limits what a node can send. Live traffic
 loads it to 65%, and the remaining 54% over live traffic is what replay uses.
 
-The sums of consecutive streams in one direction follow each other with a gap
-of at most two cycles (see Streams below). A head whose partials all lack one
-member needs a MERGE and a final for every block, and the two take at most 132
-cycles against the 138.4 cycles (130.2 ns) between blocks.
+The sums of consecutive streams in one direction follow each other within two
+cycles when every read is granted (see Streams below). A head whose partials
+all lack one member needs a MERGE and a final for every block, and the two
+then take 128 to 132 cycles against the 138.4 cycles (130.2 ns) between
+blocks. A MERGE that reads an align bank while an arriving packet writes it
+loses cycles, up to 120 cycles for one stream in a trace of that case, and
+the bench checks that the head keeps its rate there.
 
 
 Size and lane count
@@ -398,13 +401,13 @@ Streams
 Each direction's combiner reads, adds and sends or writes back one word a
 cycle, and its words pass the adder one stream at a time. It has two stream
 slots, so the next stream is taken while the last words of the one before
-still drain, and its first sum follows that stream's last sum within two
-cycles. The next stream is taken once the one before has passed its start
-check, has all its remote words in the combiner and, for a partial, has
-ended good. Its own start check runs when the stream before has at most four
-reads left, and its reads follow that stream's last read. A stream that
-sends waits for a stream before it that sends on the same port, and a final
-waits for a final before it.
+still drain, and with every read granted its first sum follows that
+stream's last sum within two cycles. The next stream is taken once the one
+before has passed its start check, has all its remote words in the combiner
+and, for a partial, has ended good. Its own start check runs when the stream
+before has at most four reads left, and its reads follow that stream's last
+read. A stream that sends waits for a stream before it that sends on the same
+port, and a final waits for a final before it.
 
 * COMBINE adds a remote partial to the own history block and sends it with
   the own bit added to the mask.
@@ -756,9 +759,10 @@ The timers follow from the same figures.
   2150 - 182 = 1968 cycles, and 1960 is used. In a burst the early send
   issues the oldest final in time for the queue behind it, and each later
   final follows within a packet time, so every final starts within
-  1 + 56 + 90 = 147 cycles of its own FINAL_WAIT when the MAC does not stall. Under stalls at the MAC limit each final of the queue takes
-  up to 125 cycles of the link instead of 90, so a burst whose finals all leave
-  at FINAL_WAIT can still lose the last of them.
+  1 + 56 + 90 = 147 cycles of its own FINAL_WAIT when the MAC does not
+  stall. Under stalls at the MAC limit each final of the queue takes up to
+  125 cycles of the link instead of 90, so a burst whose finals all leave at
+  FINAL_WAIT can still lose the last of them.
 * The replay window of the node at position k (k crossings after the first
   node) must reach back to the oldest block that can have been lost, which
   completed 69.1 + k(110 + L) + P + 2L + D + 3.8 ns before the declaration. At
