@@ -1607,6 +1607,7 @@ def run_ports():
     taken_fill_tie_cases(script)
     restart_core(script)
     final_age_order_cases(script)
+    merge_backlog_parts(script)
     script.end()
     return script
 
@@ -4026,6 +4027,71 @@ def short_mask_parts(script):
         if number:
             restart_core(script)
         short_mask_cases(script, work_dir, 0x540000 + 0x10000 * number)
+
+
+# FINAL_WAIT expiry of the last partial in the backlog, in cycles after the late block completes
+BACKLOG_MARGIN = 600
+BACKLOG_BLOCKS = 7
+
+
+def merge_backlog_cases(script, work_dir, stamp, margin=BACKLOG_MARGIN, late=2200):
+    """Partials of seven blocks wait behind one whose local block is late, then merge back to back."""
+    final_wait = rm.RING_SETTINGS["final_wait"]
+    direction = "east" if work_dir == rm.EAST else "west"
+    script.mark(f"merge backlog: {direction}")
+    config = head_rate_config(work_dir)
+    config.update(watchdog=300)
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    receive = WEST_PORT if work_dir == rm.EAST else EAST_PORT
+    blocks = []
+
+    # Carrier 7 expires first, at BACKLOG_MARGIN, which eight MERGEs back to back meet at the
+    # two-stream rate. Carriers 1 to 6 follow after the whole backlog, carrier 8 after a DFE stall.
+    for number in sorted(range(1, BACKLOG_BLOCKS + 1), key=lambda n: n != BACKLOG_BLOCKS):
+        done = late + (margin if number == BACKLOG_BLOCKS else 800 + rm.BLOCK_WORDS * number) - final_wait
+        seed = seed_of(63, number, stamp, 7)
+        begin = script.dfe(number, stamp, seed, 16, done - rm.BLOCK_WORDS)
+        assert begin == done - rm.BLOCK_WORDS
+        blocks.append((number, begin))
+    begin = script.dfe(BACKLOG_BLOCKS + 1, stamp, seed_of(63, BACKLOG_BLOCKS + 1, stamp, 7), 16,
+                       late - rm.BLOCK_WORDS)
+    blocks.append((BACKLOG_BLOCKS + 1, begin))
+
+    # Carrier 8's partial arrives first and waits for its block, and the partials of carriers 1 to 7
+    # queue behind it in the align bank, as after a short outage of the link. Node 1's bit is
+    # missing from all of them, so every MERGE writes back and every final leaves at FINAL_WAIT.
+    arrival = late - 590
+    header = script.rx(receive, BACKLOG_BLOCKS + 1, stamp, 0x7D, seed_of(63, BACKLOG_BLOCKS + 1, stamp, 9), 12,
+                       arrival)
+    assert header == arrival
+    for number in range(1, BACKLOG_BLOCKS + 1):
+        script.rx(receive, number, stamp, 0x7D, seed_of(63, number, stamp, 9), 12, arrival)
+    script.run_model(late + final_wait + 2000)
+
+    # every final carries its partial
+    sent = model_finals(script)
+    assert len(sent) == len(blocks)
+    for carrier, begin in blocks:
+        assert sent[(carrier, stamp)].mask == 0xFD
+    script.flush_expect()
+
+    script.wait_until(late)
+    script.mark("merge backlog: carrier 8 complete")
+    script.wait_expect(30000)
+    counters = script.counters()
+    assert counters["cnt_final_incomplete"] == len(blocks)
+    for name in ("cnt_final_incomplete", "cnt_final_lost", "cnt_drop", "cnt_overlap", "cnt_late_local",
+                 "cnt_missing_local", "cnt_align_overflow_e", "cnt_align_overflow_w"):
+        assert name == "cnt_final_incomplete" or counters[name] == 0
+        script.reg_read(counter_address(name), counters[name])
+
+
+def merge_backlog_parts(script):
+    for number, work_dir in enumerate((rm.EAST, rm.WEST)):
+        restart_core(script)
+        merge_backlog_cases(script, work_dir, 0x560000 + 0x10000 * number)
 
 
 def main():
