@@ -710,7 +710,12 @@ ring being aligned.
 
 The MERGE must start before FINAL_WAIT expires at 1844.4 ns, so
 15L <= 66.1 ns and **L <= 4.4 ns**. This is the hand derivation. It takes
-every step at its worst phase. The coverage of the ring of RTL nodes is given
+every step at its worst phase. A hop cannot be shorter than one packet time
+(84.5 ns), because the packet buffer holds each packet to its end and the
+ring port has no way to abort a packet once it has started. With that hop and
+FINAL_WAIT at its bound of 1968 cycles below, L would still be at most
+25.3 ns, so 26.7 ns needs a history that keeps a block past the start of the
+next block of its carrier, or a shorter replay path than this protocol has. The coverage of the ring of RTL nodes is given
 in the integration notes (Port budgets). When only
 the fibre from node 6 to node 7 fails, node 7 finds the break after D and node 6
 learns it from the flag in node 7's next idle header, within 8 + 4 ring cycles
