@@ -84,6 +84,14 @@ Closed, with the run records that hold the failing runs and the figures:
   other direction could write the history under an issued final, which then left with the
   reverse partial's samples under a mask without them, or, on a claim in the issue cycle, a
   second final followed.
+- Head's final rate (runs/repair_cases_rate.rst): the head sends the oldest owed final early
+  when finals due closer than a packet time would queue past their slots' next blocks
+  (98ff243), and each combiner holds two streams, so the next is taken and reads while the one
+  before drains and a MERGE and a final take 128 to 132 cycles with every read granted
+  (ddac75f to ee6f8e6, c78b284). The bench parts `burst_finals` (16 blocks back to back, both
+  final ports, and the same blocks spread evenly) and `short_mask` (every partial one member
+  short at 16 carriers) fail on 6fde609 and pass since c78b284 in the workload run; a part in
+  the ports run merges eight non-filling partials back to back.
 - Ring protocol, ports and counters (runs/protocol_repairs.rst, runs/repair_cases_head.rst,
   runs/repair_cases_streams.rst): each repair has a bench part written before its fix and
   recorded failing. `scripts/repair_parts.py --rtl 3cb6252` fails 232 of 240 part runs on the
@@ -121,16 +129,26 @@ Open:
   20 ns with both (bae71a1 and 4b8b120, FINAL_WAIT 2060); FINAL_WAIT's lowering to 1960 cycles
   since brought it to 12 and 14 ns. The edge is set by the path: node 6's replay crosses seven links
   and six hops back to the head, which the hand derivation gives as 1778.3 + 15L ns against
-  FINAL_WAIT's 1844.4 ns, so L <= 4.4 ns. Reaching 26.7 ns needs a hop of about 90 ns, which a
-  packet buffer that forwards a packet only once it is whole does not give, and a FINAL_WAIT of
-  about 2060 cycles, which the final's worst wait of 182 cycles no longer allows. `make ring`
-  fails 3 of its 12 runs (link 6 at 26.7 ns, a repair of link 5 with one incomplete final, and
-  link 6 with 16 carriers at 12 ns).
+  FINAL_WAIT's 1844.4 ns, so L <= 4.4 ns. A hop cannot be shorter than one packet time (84.5
+  ns) while the packet buffer holds each packet to its end, and with that hop and FINAL_WAIT at
+  its bound of 1968 cycles L would still be at most 25.3 ns, so 26.7 ns needs a history that
+  keeps a block past the start of the next block of its carrier, or a shorter replay path; no
+  RTL change was made for it. `make ring` fails 3 of its 12 runs with the same block counts on
+  c78b284 as before (link 6 at 26.7 ns, a repair of link 5 with one incomplete final, and link
+  6 with 16 carriers at 12 ns).
 - FINAL_WAIT's bound rests on the MAC limit of 13 low cycles in any 46, which the reference
   model does not model, and the bench part `late_count_cases` stalls outside that limit. The
   head sends the finals of a burst early enough for a link that takes 90 cycles a packet, so
   under stalls at that limit a burst of blocks whose finals all leave at FINAL_WAIT can still
   lose the last of them.
+- A MERGE that reads an align bank while an arriving packet writes it gets about one cycle in
+  four of that bank: in a trace of the short-mask case, 14 of 192 streams took more than 66
+  cycles, up to 120. The head keeps its rate there, with less margin than the 128 to 132
+  cycles of granted reads suggest.
+- With blocks due less than a packet time apart and partials still queued, the reference model
+  and the RTL lose different blocks (seen at 66 to 72 cycles between expiries); the ports
+  run's MERGE backlog part keeps its expiries after the backlog. A DFE that sends back to back
+  while every partial is one member short was not run.
 - The parts that check the head's final order against the old aligner: `final_replay_queue`
   and `final_stall_due` pass on 3234144's aligner at FINAL_WAIT 1960; `final_replay_due` and
   the ports run's `final_age_order_cases` fail there.
