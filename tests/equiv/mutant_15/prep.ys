@@ -9,6 +9,13 @@ read_slang --top tx_pair --single-unit --ignore-timing --ignore-assertions -Irtl
 hierarchy -top tx_pair
 proc
 flatten
+
+# Map the combiner's slot arrays to flops
+# Their write ports run on the gated clock. As flops they move onto the align
+# enable with the rest, while a memory would write on every step of the proof.
+memory_collect
+memory_map
+
 opt_expr
 opt_clean
 write_rtlil gated.il
