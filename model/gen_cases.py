@@ -1518,6 +1518,8 @@ def run_races():
     late_count_cases(script, 6, 0xD0000)
     restart_core(script)
     late_count_cases(script, 6, 0xD8000, missing=True)
+    restart_core(script)
+    bank_tail_cases(script, range(121, 133), 0xE0000)
     script.end()
     return script
 
@@ -4026,6 +4028,34 @@ def short_mask_parts(script):
         if number:
             restart_core(script)
         short_mask_cases(script, work_dir, 0x540000 + 0x10000 * number)
+
+
+def bank_tail_cases(script, offsets, stamp):
+    """A header that arrives while the last reads of a bank stream drain, one core cycle apart."""
+    config = member_config(3)
+    script.mark("bank tail: member node 3")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    own = 3
+    base = 200
+    for number, offset in enumerate(offsets):
+        ts = stamp + 0x100 * number
+        waiting, arriving = number % 8, number % 8 + 8
+
+        # the arriving partial's block is complete, the waiting partial's block comes late
+        script.dfe(arriving, ts, seed_of(24, arriving, ts, own), 16, base)
+        script.rx(EAST_PORT, waiting, ts, 0xF0, seed_of(24, waiting, ts, 10), 14, base + 70)
+        local = script.dfe(waiting, ts, seed_of(24, waiting, ts, own), 16, base + 200)
+
+        # place the next header around the last bank reads of that COMBINE
+        script.rx(EAST_PORT, arriving, ts, 0xF0, seed_of(24, arriving, ts, 10), 14, local + offset)
+        base = local + 400 + number % 4
+    script.run_model(base + 1000)
+    script.flush_expect()
+    script.wait_expect(base + 5000)
+    for name in ("cnt_align_overflow_e", "cnt_align_overflow_w", "cnt_missing_local"):
+        script.reg_read(counter_address(name), 0)
 
 
 def main():
