@@ -184,7 +184,9 @@ The neighbours must also meet the following:
   every 2.083 us, and honour ``dfe_ready``. ``dfe_valid`` may be 0 between
   the beats of a block. It should spread the 16 blocks of a
   period evenly. Blocks sent back to back are combined correctly, but reduce
-  the ring coverage near the head. The DFEs of all nodes must deliver the same
+  the ring coverage, because the head sends the finals of a burst before
+  FINAL_WAIT where they would otherwise queue past the next blocks of their
+  carriers. The DFEs of all nodes must deliver the same
   timestamp within LOCAL_WAIT of each other.
 
 
