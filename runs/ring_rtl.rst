@@ -781,3 +781,31 @@ Links 0 to 4 and 7 were swept at 28 and 32 ns only, so their 32 means no
 loss at either. Link 6 loses 2 blocks from 14 ns on the eastbound fibre and
 from 16 ns with both fibres, up to 10 at 32 ns, and link 5 one block at 32 ns
 on the eastbound fibre, as on 4ae380a; 14 ns was not swept there.
+
+
+Runs on c78b284
+---------------
+
+c78b284 sends the finals of a burst early and gives each combiner two stream
+slots. The ring was run on main at a3880e9, whose RTL is that of c78b284.
+``python3 scripts/ring_runs.py short`` fails the same 3 of 12 runs with the
+same block counts as before. Two sweeps of link 6, each fibre and both cut at
+two instants, gave the blocks that reached the partner incomplete, worst of
+the two cuts, with no block missing, repeated or summed wrongly:
+
+===========  =======================  =======================
+Latency      10 carriers (e / w / b)  16 carriers (e / w / b)
+===========  =======================  =======================
+10 ns        0 / 0 / 0                not run
+12 ns        0 / 0 / 0                2 / 1 / 4
+14 ns        2 / 0 / 0                not run
+16 ns        5 / 0 / 2                6 / 2 / 6
+20 ns        not run                  5 / 7 / 8
+===========  =======================  =======================
+
+(``sweep --links 6 --latencies 10,12,14,16``, 24 runs in 2.5 min, and
+``sweep --links 6 --latencies 12,16,20 --carriers 16``, 18 runs in 2.1 min,
+both on 4 cores.) The edge with 10 carriers is where it was on 679b8a3, and
+with 16 carriers link 6 loses blocks at every latency swept. The cause is
+unchanged: node 6's replay of the blocks in flight reaches the head after
+FINAL_WAIT.
