@@ -947,6 +947,11 @@ standard-cell area plus the macro area, over the core area. The macros take
 or 234 x 180 um. The flow recomputes the outline from the scan-inserted area
 of every synthesis. In run reduced_queues_place, 17,080 um2 of standard cells
 gave (17,080 + 14,348) / 0.53 = 59,298 um2, a core of 277.7 x 213.8 um.
+The outline was fixed at RTL freeze at 280.584 x 216.000 um. The combiners'
+second stream slots and the head's final queue raised the placed standard
+cells from 18,669 um2 (54.5%, RTL of release 1.6) to 21,425 um2 (59.0%, RTL
+of c78b284), both in the placement that CI runs, and ``make check-floorplan``
+expects the placed utilisation within 4 points of 59%.
 
 ::
 

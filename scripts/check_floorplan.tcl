@@ -34,7 +34,7 @@ foreach inst [$block getInsts] {
 }
 set utilisation [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 set aspect [expr {$core_width / $core_height}]
-result [expr {abs($utilisation - 53.0) <= 4.0}] [format "utilisation %.1f%% (cells %.0f um2, macros %.0f um2), 53%% within 4 points" $utilisation $cell_area $macro_area]
+result [expr {abs($utilisation - 59.0) <= 4.0}] [format "utilisation %.1f%% (cells %.0f um2, macros %.0f um2), 59%% within 4 points" $utilisation $cell_area $macro_area]
 result [expr {abs($aspect - 1.3) <= 0.02}] [format "core %.2f x %.2f um, aspect %.3f, 1.3 within 0.02" $core_width $core_height $aspect]
 
 # macros by name
