@@ -532,6 +532,7 @@ module local_history
   logic [3:0]         read_busy;
   logic [3:0]         wb_claim;
   logic [1:0]         wb_want;
+  logic [1:0]         wb_steer;
   logic [1:0][1:0]    rd_bank;
   logic [1:0][1:0]    wb_bank;
   logic [1:0][1:0]    write_bank;
@@ -556,6 +557,9 @@ module local_history
 
   assign wb_want[0] = wb_head_valid[0] & ~wb_blocked[0] & ~read_busy[wb_bank[0]];
   assign wb_want[1] = wb_head_valid[1] & ~wb_blocked[1] & ~read_busy[wb_bank[1]];
+  assign wb_steer[0] = wb_head_valid[0] & ~wb_blocked[0];
+  assign wb_steer[1] = wb_head_valid[1] & ~wb_blocked[1];
+
   assign wb_go[0] = wb_want[0] & ~(first[1] & wb_want[1] & (wb_bank[1] == wb_bank[0]));
   assign wb_go[1] = wb_want[1] & ~(first[0] & wb_want[0] & (wb_bank[0] == wb_bank[1]));
 
@@ -596,9 +600,12 @@ module local_history
         | ({8{select[5]}} & {candidate_carrier[1], candidate_word[1][5:2]});
       // steer write data by bank alone, since the macro ignores it without a write; this keeps
       // the overtake guard and write_go off the 128-bit data path into wd_in
-      if (select[2]) begin
+      // A read of the bank clears we_in, so the write-back choice leaves out read_busy and the
+      // read requests. It then starts from flops and matches wb_go whenever the bank writes.
+      if (wb_steer[0] & (wb_bank[0] == 2'(bank))
+          & ~(first[1] & wb_steer[1] & (wb_bank[1] == 2'(bank)))) begin
         bank_wdata[bank] = wb_head_data[0];
-      end else if (select[3]) begin
+      end else if (wb_steer[1] & (wb_bank[1] == 2'(bank))) begin
         bank_wdata[bank] = wb_head_data[1];
       end else if (candidate_valid[0] & candidate_live[0] & (write_bank[0] == 2'(bank))) begin
         bank_wdata[bank] = candidate_data[0];
