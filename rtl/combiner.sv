@@ -133,6 +133,12 @@ module combiner
   logic [1:0] end_wait;
   logic young;
   logic older;
+  logic young_next;
+  logic [1:0] active_next;
+  logic [1:0] check_wait_next;
+  logic [1:0] check_pending_next;
+  logic [1:0] check_fail_next;
+  logic settled;
   logic put;
 
   // start check of the stream taken last
@@ -146,6 +152,7 @@ module combiner
   logic [2:0] remote_wr;
   logic [2:0] remote_rd;
   logic [3:0] remote_count;
+  logic [3:0] remote_count_next;
 
   // adder pipeline
   logic op_valid;
@@ -175,7 +182,8 @@ module combiner
   logic [1:0] dropped;
   logic granted;
   logic grant_slot;
-  logic [3:0] inflight_count;
+  logic [1:0] inflight_kept;
+  logic [3:0] inflight_kept_count;
   logic remote_claimable;
   logic older_reading;
   logic older_clear;
@@ -247,8 +255,9 @@ module combiner
   assign check_soon = ~older_reading | (read_word[older][5:2] == 4'hF);
 
   // the newest stream is settled once checked and released, and the older one has ended
-  assign stream_settled = active[young] & ~active[older] & ~check_wait[young]
-    & ~check_pending[young] & ~check_fail[young] & released[young];
+  // Everything but the release is registered from the next slot state, so that the aligner's
+  // handoff and issue do not wait for the slot multiplexers.
+  assign stream_settled = settled & released[young];
 
   // history read request
   // A local word is read only when its remote word is already in the FIFO, so every read
@@ -259,8 +268,6 @@ module combiner
   // turn latency, and only while no older stream still reads.
   // The newer stream reads once the older one has issued its reads, or has popped every
   // remote word if it reads none, so that the FIFO words not yet claimed are its own.
-  assign inflight_count = 4'(inflight[0]) + 4'(inflight[1]) + 4'(inflight[2]);
-  assign remote_claimable = remote_count > inflight_count;
   assign older_reading = active[older] & use_local[older] & ~check_fail[older]
     & ~read_word[older][6];
   assign older_clear = ~active[older] | ~use_remote[older] | use_local[older]
@@ -316,6 +323,23 @@ module combiner
 
   assign stream_ending = |(end_now | end_late);
 
+  // next slot state
+  always_comb begin
+    young_next = take ? put : young;
+    for (int s = 0; s < 2; s++) begin
+      check_fail_next[s] = check_pending[s] & ~check_ok & ~abort[s];
+      if (take & (put == 1'(s))) begin
+        check_wait_next[s] = (cmd_kind != KIND_PASS) & ~sibling_quiet;
+        check_pending_next[s] = (cmd_kind != KIND_PASS) & sibling_quiet;
+        active_next[s] = 1'b1;
+      end else begin
+        check_wait_next[s] = check_wait[s] & ~check_soon & ~abort[s];
+        check_pending_next[s] = check_wait[s] & check_soon & ~abort[s];
+        active_next[s] = active[s] & ~(abort[s] | kill[s] | end_now[s] | end_late[s] | merge_done[s]);
+      end
+    end
+  end
+
   // stream registers
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -325,26 +349,19 @@ module combiner
       check_fail <= '0;
       release_seen <= '0;
       young <= 1'b0;
+      settled <= 1'b0;
     end else begin
-      if (take) begin
-        young <= put;
-      end
+      young <= young_next;
+      active <= active_next;
+      check_wait <= check_wait_next;
+      check_pending <= check_pending_next;
+      check_fail <= check_fail_next;
+      settled <= active_next[young_next] & ~active_next[~young_next] & ~check_wait_next[young_next]
+        & ~check_pending_next[young_next] & ~check_fail_next[young_next];
       for (int s = 0; s < 2; s++) begin
-        check_fail[s] <= check_pending[s] & ~check_ok & ~abort[s];
         if (take & (put == 1'(s))) begin
-          check_wait[s] <= (cmd_kind != KIND_PASS) & ~sibling_quiet;
-          check_pending[s] <= (cmd_kind != KIND_PASS) & sibling_quiet;
-        end else begin
-          check_wait[s] <= check_wait[s] & ~check_soon & ~abort[s];
-          check_pending[s] <= check_wait[s] & check_soon & ~abort[s];
-        end
-        if (take & (put == 1'(s))) begin
-          active[s] <= 1'b1;
           release_seen[s] <= 1'b0;
         end else begin
-          if (abort[s] | kill[s] | end_now[s] | end_late[s] | merge_done[s]) begin
-            active[s] <= 1'b0;
-          end
           if ((young == 1'(s)) & release_remote) begin
             release_seen[s] <= 1'b1;
           end
@@ -427,8 +444,7 @@ module combiner
     if (rst) begin
       inflight <= 3'd0;
     end else begin
-      inflight <= {inflight[1] & ~dropped[inflight_slot[1]], inflight[0] & ~dropped[inflight_slot[0]],
-                   granted};
+      inflight <= {inflight_kept, granted};
     end
   end
 
@@ -474,13 +490,34 @@ module combiner
       if (remote_pop) begin
         remote_rd <= (remote_rd == REMOTE_TOP) ? 3'd0 : remote_rd + 3'd1;
       end
-      if (rem_flush) begin
-        remote_count <= remote_kept - 4'(remote_pop);
-      end else if (rem_cancel) begin
-        remote_count <= remote_count - rem_cancel_count - 4'(remote_pop);
-      end else begin
-        remote_count <= remote_count + 4'(remote_write) - 4'(remote_pop);
-      end
+      remote_count <= remote_count_next;
+    end
+  end
+
+  always_comb begin
+    if (rem_flush) begin
+      remote_count_next = remote_kept - 4'(remote_pop);
+    end else if (rem_cancel) begin
+      remote_count_next = remote_count - rem_cancel_count - 4'(remote_pop);
+    end else begin
+      remote_count_next = remote_count + 4'(remote_write) - 4'(remote_pop);
+    end
+  end
+
+  // register the remote word claim
+  // A read may claim a remote word that no read in flight has claimed yet. The compare is made a
+  // cycle ahead from the next FIFO count and the reads that stay in flight, and the grant of this
+  // cycle picks the result, to keep the FIFO count off the read request and the bank grant.
+  assign inflight_kept = {inflight[1] & ~dropped[inflight_slot[1]], inflight[0] & ~dropped[inflight_slot[0]]};
+  assign inflight_kept_count = 4'(inflight_kept[0]) + 4'(inflight_kept[1]);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      remote_claimable <= 1'b0;
+    end else if (granted) begin
+      remote_claimable <= remote_count_next > inflight_kept_count + 4'd1;
+    end else begin
+      remote_claimable <= remote_count_next > inflight_kept_count;
     end
   end
 
