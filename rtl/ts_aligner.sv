@@ -108,6 +108,8 @@ module ts_aligner
   input  logic other_final_pending,
   input  logic [3:0] other_cmd_carrier,
   input  logic [31:0] other_cmd_ts,
+  input  logic [3:0] other_run_carrier,
+  input  logic [31:0] other_run_ts,
 
   // combiner
   output logic cmd_valid,
@@ -1712,7 +1714,9 @@ module ts_aligner
   end
 
   // learn the finals of the other direction, kept until the own record leaves a cycle free
-  assign learn_diff = other_cmd_ts - final_ts[other_cmd_carrier];
+  // A final leaves from the run and never from the tail, so the other direction's command
+  // flops name it and the learn skips the pending multiplexer on its way across the die.
+  assign learn_diff = other_run_ts - final_ts[other_run_carrier];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1724,9 +1728,9 @@ module ts_aligner
 
   always_ff @(posedge clk) begin
     if (other_final_left) begin
-      learn_carrier <= other_cmd_carrier;
-      learn_ts <= other_cmd_ts;
-      learn_newer <= ~final_known[other_cmd_carrier] | (~learn_diff[31] & (learn_diff != 32'd0));
+      learn_carrier <= other_run_carrier;
+      learn_ts <= other_run_ts;
+      learn_newer <= ~final_known[other_run_carrier] | (~learn_diff[31] & (learn_diff != 32'd0));
     end
   end
 
@@ -1823,6 +1827,7 @@ module ts_aligner
       assert (!(turn_armed && (turn_age >= 4'd8) && !operand_first));
       assert (!(hdr_valid && (entry_state[hdr_slot] != ENTRY_FREE)));
       assert (!(rem_push && rem_cancel));
+      assert (!(final_left && final_hold));
     end
   end
 
