@@ -588,7 +588,13 @@ module ts_aligner
   assign p_from_hdr = hdr_valid & ~any_wait;
   assign p_valid = (p_from_hdr | any_wait) & ~pipe_hold;
   assign p_index = p_from_hdr ? hdr_slot : dec_ptr;
-  assign wait_carrier = entry_carrier[dec_ptr];
+
+  // Register the carrier of the entry that dec_ptr will name, taking a header written into that
+  // entry in the same cycle, so that the 16-way slot lookups start from flops.
+  always_ff @(posedge clk) begin
+    wait_carrier <= (hdr_valid && (hdr_slot == first_wait)) ? hdr_carrier : entry_carrier[first_wait];
+  end
+
   assign p_carrier = p_from_hdr ? hdr_carrier : wait_carrier;
 
   always_ff @(posedge clk) begin
