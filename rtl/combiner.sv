@@ -138,6 +138,9 @@ module combiner
   logic [1:0] check_wait_next;
   logic [1:0] check_pending_next;
   logic [1:0] check_fail_next;
+  logic [1:0] use_local_next;
+  logic [1:0] read_done_next;
+  logic older_reading_next;
   logic settled;
   logic put;
 
@@ -268,11 +271,8 @@ module combiner
   // turn latency, and only while no older stream still reads.
   // The newer stream reads once the older one has issued its reads, or has popped every
   // remote word if it reads none, so that the FIFO words not yet claimed are its own.
-  assign older_reading = active[older] & use_local[older] & ~check_fail[older]
-    & ~read_word[older][6];
   assign older_clear = ~active[older] | ~use_remote[older] | use_local[older]
     | pair_count[older][6];
-  assign read_slot = older_reading ? older : young;
   assign read_more = active[read_slot] & use_local[read_slot] & ~check_wait[read_slot]
     & ~check_pending[read_slot]
     & ~check_fail[read_slot] & ~read_word[read_slot][6]
@@ -332,12 +332,19 @@ module combiner
         check_wait_next[s] = (cmd_kind != KIND_PASS) & ~sibling_quiet;
         check_pending_next[s] = (cmd_kind != KIND_PASS) & sibling_quiet;
         active_next[s] = 1'b1;
+        use_local_next[s] = (cmd_kind != KIND_PASS);
+        read_done_next[s] = 1'b0;
       end else begin
         check_wait_next[s] = check_wait[s] & ~check_soon & ~abort[s];
         check_pending_next[s] = check_wait[s] & check_soon & ~abort[s];
         active_next[s] = active[s] & ~(abort[s] | kill[s] | end_now[s] | end_late[s] | merge_done[s]);
+        use_local_next[s] = use_local[s] & ~convert[s];
+        read_done_next[s] = read_word[s][6]
+          ^ (granted & (grant_slot == 1'(s)) & (read_word[s][5:0] == 6'h3F));
       end
     end
+    older_reading_next = active_next[~young_next] & use_local_next[~young_next]
+      & ~check_fail_next[~young_next] & ~read_done_next[~young_next];
   end
 
   // stream registers
@@ -350,6 +357,8 @@ module combiner
       release_seen <= '0;
       young <= 1'b0;
       settled <= 1'b0;
+      older_reading <= 1'b0;
+      read_slot <= 1'b0;
     end else begin
       young <= young_next;
       active <= active_next;
@@ -358,6 +367,9 @@ module combiner
       check_fail <= check_fail_next;
       settled <= active_next[young_next] & ~active_next[~young_next] & ~check_wait_next[young_next]
         & ~check_pending_next[young_next] & ~check_fail_next[young_next];
+      // keep the read slot in flops so that rd_req and rd_word start the bank grant early
+      older_reading <= older_reading_next;
+      read_slot <= older_reading_next ? ~young_next : young_next;
       for (int s = 0; s < 2; s++) begin
         if (take & (put == 1'(s))) begin
           release_seen[s] <= 1'b0;

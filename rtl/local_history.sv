@@ -307,23 +307,29 @@ module local_history
     assign head_from_input = head_free & (store_count == '0) & wb_valid[dir];
     assign store_push = wb_valid[dir] & ~head_from_input;
 
+    // Write every input into the free entry at write_pointer, also one that goes straight to
+    // the head, to keep wb_go off the store enables. Only store_push moves the pointer.
     always_ff @(posedge clk) begin
-      if (store_push) begin
+      if (wb_valid[dir]) begin
         carrier_store[write_pointer] <= wb_carrier[dir];
         word_store[write_pointer] <= wb_word[dir];
         data_store[write_pointer] <= wb_data[dir];
       end
     end
 
+    // Load the head whenever it is free, from the input when nothing is stored even without a
+    // write-back, because head_valid then marks it empty. The grant only enables the load.
     always_ff @(posedge clk) begin
-      if (head_from_store) begin
-        head_carrier <= carrier_store[read_pointer];
-        head_word <= word_store[read_pointer];
-        head_data <= data_store[read_pointer];
-      end else if (head_from_input) begin
-        head_carrier <= wb_carrier[dir];
-        head_word <= wb_word[dir];
-        head_data <= wb_data[dir];
+      if (head_free) begin
+        if (store_count != '0) begin
+          head_carrier <= carrier_store[read_pointer];
+          head_word <= word_store[read_pointer];
+          head_data <= data_store[read_pointer];
+        end else begin
+          head_carrier <= wb_carrier[dir];
+          head_word <= wb_word[dir];
+          head_data <= wb_data[dir];
+        end
       end
     end
 
