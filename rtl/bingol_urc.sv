@@ -482,9 +482,8 @@ module bingol_urc
   logic         e_stream_started;
   logic         e_final_left;
   logic         e_final_pending;
-  logic         e_held_final;
-  logic [3:0]   e_held_carrier;
-  logic [31:0]  e_held_ts;
+  logic [3:0]   e_pending_carrier;
+  logic [31:0]  e_pending_ts;
   logic         e_cross_pending;
   logic         e_final_due;
   logic         e_final_queued;
@@ -517,9 +516,8 @@ module bingol_urc
   logic         w_stream_started;
   logic         w_final_left;
   logic         w_final_pending;
-  logic         w_held_final;
-  logic [3:0]   w_held_carrier;
-  logic [31:0]  w_held_ts;
+  logic [3:0]   w_pending_carrier;
+  logic [31:0]  w_pending_ts;
   logic         w_cross_pending;
   logic         w_final_due;
   logic         w_final_queued;
@@ -860,9 +858,8 @@ module bingol_urc
     .other_drain_carrier(w_drain_carrier),
     .final_left(e_final_left),
     .final_pending(e_final_pending),
-    .held_final(e_held_final),
-    .held_carrier(e_held_carrier),
-    .held_ts(e_held_ts),
+    .pending_carrier(e_pending_carrier),
+    .pending_ts(e_pending_ts),
     .cross_pending(e_cross_pending),
     .final_due(e_final_due),
     .final_queued(e_final_queued),
@@ -871,9 +868,8 @@ module bingol_urc
     .other_queued_carrier(w_queued_carrier),
     .other_final_left(w_final_left),
     .other_final_pending(w_final_pending),
-    .other_held_final(w_held_final),
-    .other_held_carrier(w_held_carrier),
-    .other_held_ts(w_held_ts),
+    .other_cmd_carrier(w_pending_carrier),
+    .other_cmd_ts(w_pending_ts),
     .other_run_carrier(w_cmd_carrier),
     .other_run_ts(w_cmd_ts),
     .cmd_valid(e_cmd_valid),
@@ -1068,9 +1064,8 @@ module bingol_urc
     .other_drain_carrier(e_drain_carrier),
     .final_left(w_final_left),
     .final_pending(w_final_pending),
-    .held_final(w_held_final),
-    .held_carrier(w_held_carrier),
-    .held_ts(w_held_ts),
+    .pending_carrier(w_pending_carrier),
+    .pending_ts(w_pending_ts),
     .cross_pending(w_cross_pending),
     .final_due(w_final_due),
     .final_queued(w_final_queued),
@@ -1079,9 +1074,8 @@ module bingol_urc
     .other_queued_carrier(e_queued_carrier),
     .other_final_left(e_final_left),
     .other_final_pending(e_final_pending),
-    .other_held_final(e_held_final),
-    .other_held_carrier(e_held_carrier),
-    .other_held_ts(e_held_ts),
+    .other_cmd_carrier(e_pending_carrier),
+    .other_cmd_ts(e_pending_ts),
     .other_run_carrier(e_cmd_carrier),
     .other_run_ts(e_cmd_ts),
     .cmd_valid(w_cmd_valid),

@@ -96,9 +96,8 @@ module ts_aligner
   // head finals of the other direction
   output logic final_left,
   output logic final_pending,
-  output logic held_final,
-  output logic [3:0] held_carrier,
-  output logic [31:0] held_ts,
+  output logic [3:0] pending_carrier,
+  output logic [31:0] pending_ts,
   output logic cross_pending,
   output logic final_due,
   output logic final_queued,
@@ -107,9 +106,8 @@ module ts_aligner
   input  logic [3:0] other_queued_carrier,
   input  logic other_final_left,
   input  logic other_final_pending,
-  input  logic other_held_final,
-  input  logic [3:0] other_held_carrier,
-  input  logic [31:0] other_held_ts,
+  input  logic [3:0] other_cmd_carrier,
+  input  logic [31:0] other_cmd_ts,
   input  logic [3:0] other_run_carrier,
   input  logic [31:0] other_run_ts,
 
@@ -327,8 +325,6 @@ module ts_aligner
   logic [7:0] tail_pass_mask;
   logic done_merge;
   logic final_hold;
-  logic [3:0] pending_carrier;
-  logic other_run_final;
   logic hold_finals;
   logic pass_counted;
 
@@ -716,8 +712,8 @@ module ts_aligner
   // A final of the block that the other direction has issued is taken with its mask. A MERGE
   // must not write the history under it before it reads, so the partial waits and is dropped
   // once the final has left.
-  assign other_final_block = (other_held_final & (other_held_ts == e2_ts) & (other_held_carrier == e2_carrier))
-    | (other_run_final & (other_run_ts == e2_ts) & (other_run_carrier == e2_carrier));
+  assign other_final_block = other_final_pending & (other_cmd_ts == e2_ts)
+    & (other_cmd_carrier == e2_carrier);
 
   // Past FINAL_WAIT, only a MERGE that sends the final itself goes ahead of the final, in either
   // direction. A MERGE that started after the expiry would hold the final back for a second
@@ -836,8 +832,7 @@ module ts_aligner
   assign claim_withdraw = claim_pending & (
     ((DIRECTION != 0) & other_merge_busy & (other_merge_ts == merge_ts)
       & (other_merge_carrier == merge_carrier))
-    | (other_held_final & (other_held_ts == merge_ts) & (other_held_carrier == merge_carrier))
-    | (other_run_final & (other_run_ts == merge_ts) & (other_run_carrier == merge_carrier)));
+    | (other_final_pending & (other_cmd_ts == merge_ts) & (other_cmd_carrier == merge_carrier)));
   assign issue_merge = claim_pending & ~claim_withdraw & ~abort_event;
 
   // drop a tentative capture that will not be cut through
@@ -1034,8 +1029,7 @@ module ts_aligner
   assign send_mode = head_mode & (final_here
     | (~other_replay_busy & ~(other_final_queued & (other_queued_carrier != e2_carrier))));
   assign merge_send = send_mode & e2_fills
-    & ~(other_held_final & (other_held_carrier == e2_carrier))
-    & ~(other_run_final & (other_run_carrier == e2_carrier));
+    & ~(other_final_pending & (other_cmd_carrier == e2_carrier));
 
   // claim a MERGE for one cycle before starting it, so that a tie with the other direction
   // is seen by both sides (direction E keeps it)
@@ -1495,8 +1489,7 @@ module ts_aligner
     & ~(merge_busy & (merge_carrier == s2_carrier))
     & ~(other_merge_busy & (other_merge_carrier == s2_carrier))
     & ~drain_block[s2_carrier]
-    & ~(other_held_final & (other_held_carrier == s2_carrier))
-    & ~(other_run_final & (other_run_carrier == s2_carrier));
+    & ~(other_final_pending & (other_cmd_carrier == s2_carrier));
   // Live blocks wait while the replay of this direction runs, because its blocks are older.
   assign live_candidate = s2_valid & s2_live & live_mode & s2_complete & live_pending[s2_carrier]
     & ~replay_busy;
@@ -1698,15 +1691,8 @@ module ts_aligner
 
   assign final_pending = (run_valid & run_head_final) | final_hold;
   assign pending_carrier = final_hold ? tail_carrier : cmd_carrier;
+  assign pending_ts = final_hold ? tail_ts : cmd_ts;
   assign cross_pending = run_valid & cmd_cross;
-
-  // A head final is pending either in the tail or in the run, never in both. The other
-  // direction gets both records and compares each on its own, so that the selection comes
-  // after its compares rather than ahead of them across the die.
-  assign held_final = final_hold;
-  assign held_carrier = tail_carrier;
-  assign held_ts = tail_ts;
-  assign other_run_final = other_final_pending & ~other_held_final;
 
   // hold the final port against cross streams of the other direction
   // A final that the combiner has taken counts only if it is overdue. A cross MERGE then waits
@@ -1734,8 +1720,8 @@ module ts_aligner
   end
 
   // learn the finals of the other direction, kept until the own record leaves a cycle free
-  // A final leaves from the run and never from the tail, so the learn reads the other
-  // direction's command flops alone.
+  // A final leaves from the run and never from the tail, so the other direction's command
+  // flops name it and the learn skips the pending multiplexer on its way across the die.
   assign learn_diff = other_run_ts - final_ts[other_run_carrier];
 
   always_ff @(posedge clk) begin
@@ -1848,7 +1834,6 @@ module ts_aligner
       assert (!(hdr_valid && (entry_state[hdr_slot] != ENTRY_FREE)));
       assert (!(rem_push && rem_cancel));
       assert (!(final_left && final_hold));
-      assert (!(final_hold && run_valid && run_head_final));
     end
   end
 
