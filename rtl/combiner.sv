@@ -142,6 +142,10 @@ module combiner
   logic [1:0] read_done_next;
   logic older_reading_next;
   logic settled;
+  logic older_ready;
+  logic older_check;
+  logic young_check;
+  logic check_passed;
   logic put;
 
   // start check of the stream taken last
@@ -253,14 +257,19 @@ module combiner
     end
   end
 
+  // the older slot still reads unless its start check failed a cycle ago
+  assign older_reading = older_ready & ~(older_check & ~check_passed);
+  assign read_slot = older_reading ? older : young;
+
   // The newer stream is checked when the older one has at most four reads left, so that the
   // overtake guard does not hold the ingress for a whole stream ahead of its reads.
   assign check_soon = ~older_reading | (read_word[older][5:2] == 4'hF);
 
   // the newest stream is settled once checked and released, and the older one has ended
-  // Everything but the release is registered from the next slot state, so that the aligner's
-  // handoff and issue do not wait for the slot multiplexers.
-  assign stream_settled = settled & released[young];
+  // The slot terms are registered from the next slot state, so that the aligner's handoff and
+  // issue do not wait for the slot multiplexers. The start check's result and the release join
+  // them here, because the slot table compare is too late to register ahead.
+  assign stream_settled = settled & ~(young_check & ~check_passed) & released[young];
 
   // history read request
   // A local word is read only when its remote word is already in the FIFO, so every read
@@ -344,7 +353,7 @@ module combiner
       end
     end
     older_reading_next = active_next[~young_next] & use_local_next[~young_next]
-      & ~check_fail_next[~young_next] & ~read_done_next[~young_next];
+      & ~read_done_next[~young_next];
   end
 
   // stream registers
@@ -357,8 +366,10 @@ module combiner
       release_seen <= '0;
       young <= 1'b0;
       settled <= 1'b0;
-      older_reading <= 1'b0;
-      read_slot <= 1'b0;
+      older_ready <= 1'b0;
+      older_check <= 1'b0;
+      young_check <= 1'b0;
+      check_passed <= 1'b0;
     end else begin
       young <= young_next;
       active <= active_next;
@@ -366,10 +377,12 @@ module combiner
       check_pending <= check_pending_next;
       check_fail <= check_fail_next;
       settled <= active_next[young_next] & ~active_next[~young_next] & ~check_wait_next[young_next]
-        & ~check_pending_next[young_next] & ~check_fail_next[young_next];
+        & ~check_pending_next[young_next];
       // keep the read slot in flops so that rd_req and rd_word start the bank grant early
-      older_reading <= older_reading_next;
-      read_slot <= older_reading_next ? ~young_next : young_next;
+      older_ready <= older_reading_next;
+      older_check <= check_pending[~young_next] & ~abort[~young_next];
+      young_check <= check_pending[young_next] & ~abort[young_next];
+      check_passed <= check_ok;
       for (int s = 0; s < 2; s++) begin
         if (take & (put == 1'(s))) begin
           release_seen[s] <= 1'b0;
