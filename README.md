@@ -23,6 +23,15 @@ block starts under its issued final). The commits after b90795b change the bench
 documents and the run records only; the flow, constraints and RTL of main are those
 of b90795b (a trial of a tighter spare reach, rel20c, was reverted).
 
+Main's RTL has changed since release 1.6 and is not signed off. From c78b284 on it holds the
+head's final-rate mends (the early send of a burst's finals and the combiners' two stream
+slots, runs/repair_cases_rate.rst), which pass the bench, coverage, the mutation check and CI.
+Their layout, run rel21c from a clean clone of edc9ed9, misses setup at SS: the repair after the
+clock tree ended at -71.9 ps with 1,675 failing endpoints, and global-route repair held -72 ps
+with 3,886, against -48 ps and 559 for release 1.6 (runs/layout_edc9ed9.rst). The table below
+therefore gives release 1.6's layout figures, and the function rows name the commit they come
+from.
+
 Release 1.5 is commit dc37f59 (runs/layout_dc37f59.rst), release 1.2 commit b91a7dc
 (runs/release_1_2.rst), release 1.1 commit 71fa01f and release 1.0 commit 2a8f687. Release 1.3
 was signed off at commit 0efab11 (run rel14c, not a clean build from an empty folder) but not
@@ -60,9 +69,9 @@ runs/layout_dc37f59.rst and release 1.2's in runs/release_1_2.rst.
 | Hold buffers | | 6,760 at the clock-tree stage, 366 in the scan repair and 429 at global route | flow logs |
 | Scan chains | every flop but the synchronisers, by clock domain | 12 chains; all shift in simulation on the final database, and a broken copy fails on its chain alone | `make scan-flush`, `make scan-flush-bad` |
 | Ingress rate per lane | at least 990 samples per thousand valid cycles | 1000 per lane, 4000 with 4 lanes | `signoff` bench, test=workload |
-| Testbench and netlists | every run passes | 12 runs (19 items) on the RTL, with the order and mask of finals checked per carrier and port; gatesim 24 of 24 on the synthesised and final netlists | `signoff` bench, gatesim |
-| Coverage | 90% of lines and branches | 98.8% of lines, 98.3% of branches | `signoff` coverage |
-| Mutants | 85% over all modules, 70% in control | 28 of 30 (93.3%), 18 of 20 in control (90%, two more proved equivalent by the check); with the bench of 946f853, 20 of 20 in control (runs/mutants_repairs.rst); the two survivors overall are shown equivalent by `make mutant-proofs` | `signoff` mutants, `make mutant-proofs` |
+| Testbench and netlists | every run passes | 12 runs (19 items) on the RTL of main (7aab1d6, CI), with the order and mask of finals checked per carrier and port and the head's final rate at 16 carriers; gatesim 24 of 24 on release 1.6's synthesised and final netlists (rel20b), not run on main's RTL outside the failed layout | `signoff` bench, gatesim |
+| Coverage | 90% of lines and branches | 98.9% of lines, 98.3% of branches (c78b284) | `signoff` coverage |
+| Mutants | 85% over all modules, 70% in control | 26 of 30 (86.7%), 19 of 20 in control (95%, two more proved equivalent by the check), on edc9ed9; survivors 2 and 15 are shown equivalent by `make mutant-proofs`, 24 and 29 were not reached by bench parts written for them and are not proved, and control survivor 101 (`merge_written` inverted in the drain record) was not traced | `signoff` mutants, `make mutant-proofs` |
 | Planted faults | each caught | 2 of 2 caught by the bench | `signoff` faults |
 | Ring-latency coverage | every single break in a ring of eight | missed: 4.4 ns per crossing by hand with the measured hop of 110 ns and FINAL_WAIT 1960, for any instant of the cut; the ring of eight RTL nodes (RTL of 679b8a3, 10 carriers, two instants of the cut per fibre) loses blocks on link 6 from 14 ns (eastbound fibre) and 16 ns (both fibres), and with 16 carriers at 8.7 ns (both fibres) | `python3 scripts/ring_runs.py sweep` (run record *Ring of eight RTL nodes*) |
 | Protocol models | no error, each under five minutes | protocol.m 2,638,413 states in 162 s, history_pipeline.m 398,371 states in 50 s | `make model`, commit bdb2591 |
@@ -91,7 +100,8 @@ Closed, with the run records that hold the failing runs and the figures:
   (ddac75f to ee6f8e6, c78b284). The bench parts `burst_finals` (16 blocks back to back, both
   final ports, and the same blocks spread evenly) and `short_mask` (every partial one member
   short at 16 carriers) fail on 6fde609 and pass since c78b284 in the workload run; a part in
-  the ports run merges eight non-filling partials back to back.
+  the ports run merges eight non-filling partials back to back. Their layout misses setup (see
+  Open).
 - Ring protocol, ports and counters (runs/protocol_repairs.rst, runs/repair_cases_head.rst,
   runs/repair_cases_streams.rst): each repair has a bench part written before its fix and
   recorded failing. `scripts/repair_parts.py --rtl 3cb6252` fails 232 of 240 part runs on the
@@ -106,15 +116,24 @@ Closed, with the run records that hold the failing runs and the figures:
   and the order of age across carriers in the ports run. The reference model and the RTL agree
   on a MERGE that fills a block's mask across the block's own FINAL_WAIT, and the specification
   states which MERGE may still send the final (runs/repair_cases_finals.rst).
-- Mutants: the sign-off's mutation check on 946f853 catches 28 of 30 over all modules and 20 of
-  20 in control logic (two more proved equivalent by the check); the two survivors overall are
-  shown equivalent by `make mutant-proofs` (runs/mutants_repairs.rst). Coverage is 98.8% of
-  lines and 98.3% of branches.
-- CI (`bash .ci/run`, CI=true, empty HOME) on a clean clone of 4957e02, the last commit that
-  changes code or bench cases: 11 passed, 0 failed in 1731 s; on b8fd02e, whose flow is that of
-  release 1.6: 11 passed, 0 failed in 1791 s.
+- Mutants: the sign-off's mutation check on edc9ed9 catches 26 of 30 over all modules and 19 of
+  20 in control logic (two more proved equivalent by the check). Of the survivors overall, 2 and
+  15 are shown equivalent by `make mutant-proofs`, whose mutant-15 invariant now covers the two
+  stream slots; 24 and 29 are listed under Open. Coverage is 98.9% of lines and 98.3% of
+  branches (c78b284).
+- CI (`bash .ci/run`, CI=true, empty HOME) on a clean clone of 7aab1d6, the last commit that
+  changes code, checks or bench cases: 11 passed, 0 failed in 2191 s. The CI run on edc9ed9
+  failed 3 steps (the mutant-15 proof and its wrong-input run, and the floorplan check's
+  utilisation band of 53%), which 0c0f435 and 7aab1d6 mend.
 
 Open:
+- Layout of main's RTL: rel21c (edc9ed9) misses setup at SS, -72 ps at global route with 3,886
+  failing endpoints (runs/layout_edc9ed9.rst), so the head's final-rate mends are not signed
+  off and release 1.6 stays the last layout. The worst paths start in the combiners' new slot
+  logic: the remote FIFO count through the read request and the history's bank arbitration into
+  the SRAMs' write data (-229 ps at placement), the combiner's stream state through the
+  aligner's hand-over into its issue choice, and the other direction's pending final into the
+  final-timestamp compare. They need register stages in the RTL.
 - The ring-latency coverage of every single break in a ring of eight is missed (run record
   *Ring of eight RTL nodes*). The hand derivation covers any instant of a cut only up to 4.4 ns
   per crossing, against 26.7 ns in the specification. The ring of RTL nodes cuts each fibre at
@@ -164,12 +183,22 @@ Open:
   on bae71a1) and on link 7 (28 ns and 15 ns against 32 ns); those were not traced. Its first
   node and its head are 17 to 19 ns faster than the RTL's. In three directed runs the model
   still replays a slot that the RTL sees rewritten at the break.
+- Mutants 24 (the end flag of a cross packet when the other slot's stream is aborted in the
+  same cycle) and 29 (a member's capture starting while a bank stream's last words are in the
+  read pipe) survive. Bench parts were written for both; probes over every run found neither
+  case reached (the kept bank words leave before a capture's first word can arrive, and a cross
+  stream ends only on its own last sum), but neither is proved. Control survivor 101 (the drain
+  record's `merge_written` inverted) was not traced. A combiner reading found that `merge_done`
+  would end a final MERGE still waiting for its release; a MERGE starts only after its packet
+  ended good and is released from its first cycle, so by that reading it cannot happen, which
+  was not proved.
 - The mutant 15 proof covers the transmit pair's own streams only: its harness ties the
   combiner's cross-port inputs low.
 - No bench case reaches replay_seq's load check of an unsent replay any more, since live
   requests wait for the replay; whether the check can still act was not shown.
-- Size: 140,974 cells after synthesis against about 50,000 planned; doc/plan.rst gives the
-  split by unit and why `LANES` stays 4.
+- Size: 140,974 cells after synthesis in release 1.6 and 156,496 for main's RTL (rel21c)
+  against about 50,000 planned; doc/plan.rst gives the split by unit of release 1.6 and why
+  `LANES` stays 4.
 - The router's target of 22 GB is missed: rel20b's router peaked at 36.6 GB. About 1,008 clips
   are held at once whatever the thread count (runs/router_memory.rst), and two routers do not
   fit side by side in the machine's 47 GB.
