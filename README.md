@@ -134,6 +134,9 @@ Open:
   the SRAMs' write data (-229 ps at placement), the combiner's stream state through the
   aligner's hand-over into its issue choice, and the other direction's pending final into the
   final-timestamp compare. They need register stages in the RTL.
+- The combiners' two stream slots change the plan's one stream at a time in each direction.
+  The change has not had the review that the requirements ask for changes to the
+  architecture, and doc/design_review.rst has no row for it.
 - The ring-latency coverage of every single break in a ring of eight is missed (run record
   *Ring of eight RTL nodes*). The hand derivation covers any instant of a cut only up to 4.4 ns
   per crossing, against 26.7 ns in the specification. The ring of RTL nodes cuts each fibre at
