@@ -8,7 +8,8 @@ of which held for the plan and was fixed in the specification before the RTL
 was written. The Murphi models of *Protocol models* found M1 to M4
 in the rules as then written. The plan for a base with spare cells and a
 metal-only fix on it (releases 1.3 and 1.4) was read in the same way and
-gave E1 to E5. No requirement was eased.
+gave E1 to E5, and the two-slot combiners gave C1 to C4 (Architecture reviews
+in closure). No requirement was eased.
 
 You select a testbench run with ``+test=NAME``. The runs are workload,
 resets, first, head, replay, break, gated, finals, races, ports,
@@ -336,12 +337,62 @@ Results). The ring coverage sweep is reported in the specification,
      - runs/eco_route_trial.rst (20 nets, 7 min 03 s, 8.46 GB);
        runs/release_1_4.rst (127 nets, 3 violations, 33.8 min)
 
+   * - C1
+     - serious
+     - Head, L = 26.7 ns, 16 blocks back to back, every partial one member
+       short. The early send fires for block 16 at cycle 1570; from 1584 the
+       working combiner still owes 10 MERGEs and 16 finals, 26 streams of 64
+       cycles, so the last starts at 3184 against its next block at 3110, or
+       a final leaves ahead of its own partial.
+     - Count the combiner time of MERGEs still owed in the early send, or
+       send each owed final right behind its block's MERGE in a burst.
+     - open
+     - not run (no bench part sends a burst with short partials)
+     - none
+   * - C2
+     - serious
+     - With two stream slots the stream before S1 can start 60 cycles, not
+       69, before S1 is issued (start check at four reads left), so a final
+       past FINAL_WAIT can wait 1 + 65 + 125 = 191 cycles under MAC stalls
+       at the limit, and FINAL_WAIT 1960 lets it start 1 cycle after the
+       next block of its carrier.
+     - Lower FINAL_WAIT to 1950 and derive the budget again, or hold a
+       sending stream's start check until the sending stream before it has
+       ended.
+     - open
+     - not run (``late_count_cases`` stalls outside the MAC limit)
+     - none
+   * - C3
+     - serious as written
+     - The memory table addressed align-bank rows by block sequence number,
+       so a header steered away from the bank being read could take the row
+       of a block still waiting.
+     - The table's entries own their rows, and a header takes a free entry;
+       the specification now says so (Memories, Streams).
+     - fixed in the specification; the RTL places headers by free entry
+     - races (``bank_tail_cases``: headers around the end of a bank stream)
+     - make bench on 7aab1d6 (CI)
+   * - C4
+     - unclear rule
+     - A second partial of a block with a MERGE in progress could be read as
+       passing its overlap check before the first MERGE's mask is in
+       ``head_mask``, so one node's samples would be counted twice.
+     - The specification now says that its start rule is decided after the
+       first MERGE's last write-back, against the mask that it added. The
+       aligner holds such a claim under the drain record until then.
+     - fixed in the specification; the RTL was read, not changed
+     - the repair run of the ring of RTL nodes (overlapping partials, no
+       wrong sum)
+     - ``scripts/ring_runs.py short`` on a3880e9
+
 
 Architecture reviews in closure
 -------------------------------
 
 Any change to the architecture during closure gets the same review as the
-plan before it lands, with its cases added to the table above. No
-architecture change has been made in closure so far, so no such review has
-been held. The first full pass asked for no RTL change (see the RTL freeze
-record).
+plan before it lands, with its cases added to the table above. The
+combiners' two stream slots and the early send of a burst's finals changed
+the plan's streams and the head's final scheduling. They were read from the
+requirements and the specification alone after they had landed on main, and
+gave C1 to C4. C1 and C2 are open, so the change is not released. The first
+full pass asked for no RTL change (see the RTL freeze record).

@@ -157,9 +157,9 @@ Memories
    * - ``u_align_e/u_bank0``, ``u_align_e/u_bank1``, and the same for
        ``u_align_w``
      - fakeram_256x128
-     - Remote blocks of one direction, 8 blocks in two banks. Block sequence
-       number n goes to bank n mod 2 at row ((n/2) mod 4) * 64 + w for block
-       word w.
+     - Remote blocks of one direction, 8 blocks in two banks. Entry i of the
+       aligner's table owns bank i mod 2 at rows (i/2) * 64 + w for block
+       word w, and a header takes a free entry (Streams below).
    * - ``u_hist0`` to ``u_hist3``
      - fakeram_256x128
      - Local history, one slot per carrier. Word w of carrier c is in bank
@@ -439,9 +439,11 @@ slot still holds it. Remote partials are served in arrival order, except
 that no partial waits behind a reverse partial that the head holds. While
 seven of the eight entries of a direction are taken, the head releases the
 newest partial that it holds. A header that arrives while 8 blocks wait in its
-direction is dropped. While a stream still reads from an align bank, the next
-header goes to the other bank, because a read gets only about one cycle in
-four of a bank that an arriving packet writes.
+direction is dropped. A header takes the first free entry after the last one
+taken, on the other bank where one is free. While a stream still reads from an
+align bank, the other bank is the one that the stream does not read, because a
+read gets only about one cycle in four of a bank that an arriving packet
+writes. A waiting entry is never written.
 
 Start rule for a remote sum
 ...........................
@@ -495,8 +497,10 @@ For a sum with timestamp T, carrier c, mask m and final flag f:
 Only one MERGE of a given timestamp and carrier runs at a time. A second
 partial of the same block waits in its align bank until the history has
 written the first MERGE's last write-back into its bank, not merely until the
-word was presented. A MERGE of another block starts right behind it, and the
-final of the first MERGE's block waits in the same way.
+word was presented. Its start rule (overlap, full mask, newest final) is then
+decided against the mask that the first MERGE added. A MERGE of another block
+starts right behind it, and the final of the first MERGE's block waits in the
+same way.
 Direction E goes first if both become ready in the same cycle.
 
 The head sends a final (LOCAL of slot c with ``head_mask`` and the final flag)

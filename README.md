@@ -134,9 +134,12 @@ Open:
   the SRAMs' write data (-229 ps at placement), the combiner's stream state through the
   aligner's hand-over into its issue choice, and the other direction's pending final into the
   final-timestamp compare. They need register stages in the RTL.
-- The combiners' two stream slots change the plan's one stream at a time in each direction.
-  The change has not had the review that the requirements ask for changes to the
-  architecture, and doc/design_review.rst has no row for it.
+- The combiners' two stream slots and the early send were reviewed from the requirements and
+  the specification after they had landed (doc/design_review.rst, C1 to C4). Two findings are
+  open: a burst from the DFE whose partials are all one member short needs more combiner time
+  than the early send allows for (C1, not run), and with two slots a final past FINAL_WAIT can
+  wait 191 cycles under MAC stalls at the limit, one more than FINAL_WAIT 1960 leaves (C2).
+  C3 and C4 were wording of the specification, now corrected.
 - The ring-latency coverage of every single break in a ring of eight is missed (run record
   *Ring of eight RTL nodes*). The hand derivation covers any instant of a cut only up to 4.4 ns
   per crossing, against 26.7 ns in the specification. The ring of RTL nodes cuts each fibre at
