@@ -20,8 +20,17 @@ Stage, SS setup                  release 1.6 (rel20b)    rel21c (edc9ed9)
 Cells after synthesis            140,974                 156,496
 Placement, ideal clocks          -55.3 ps                -229.1 ps
 After the tree's repair          -48 ps, 559 endpoints   -71.9 ps, 1,675
-Global route's repair            +0.072 ps               -72.0 ps, 3,886
+Global route's repair            +0.072 ps               -72.2 ps, 791
+Detailed router                  64.9 min, 36.6 GB       75.3 min, 39.4 GB
+Routed, before the ECO stage     -16.0 ps                -93.0 ps
+After the ECO's flavour swaps    +3.4 ps (189 swaps)     -75.5 ps (878 swaps)
+Hold after the ECO, worst        +6.1 ps at FF           +1.3 ps
 ===============================  ======================  ======================
+
+The router converged to 0 violations (54,750 after its first pass, 45,404 in
+release 1.6). The sign-off checks of the run had not ended when this record
+was written, so its SIGNOFF verdict is not given here; with -75.5 ps of setup
+at SS it cannot pass.
 
 The tree stage's setup repair took 1,862 s (167 s in release 1.6). The worst
 path at placement, read with OpenSTA on ``3_place.odb`` with the SS views and

@@ -45,3 +45,4 @@ rel19a,layout_dc37f59.rst,signoff,147316,22077,20190.0,280.6 x 216.0,57.4,+5.5,0
 rel19b,layout_dc37f59.rst,signoff,149862,22457,20526.5,280.6 x 216.0,58.0,+3.2,0.0,+4.3,,0,0,make signoff from a clean clone of dc37f59 (head final scheduling and cross-port MERGE finals) with an empty build folder (23:25 UTC); SIGNOFF PASS with 29 checks in 2 h 57 min; placed -56.6 ps; clock-tree repair to +0.130 ps with 6715 hold buffers; global route +0.190 ps; router 61.9 min 0 violations 36.7 GB; ECO -15.9 to +3.2 ps with 159 swaps; setup +3.2/+136.1/+174.0 ps and hold +13.2/+13.6/+4.3 ps at SS/TT/FF; clock slew 43.3 ps; IR 1.82%; 114.4 mW; clock report 341.8/66.0 ps at SS and 249.8/59.2 ps at FF
 rel20b,release_1_6.rst,signoff,150175,22457,20562.8,280.6 x 216.0,58.0,+3.4,0.0,+6.1,,0,0,make signoff from a clean clone of b90795b (head mends 64caeda and 679b8a3) with an empty build folder (04:10 UTC); SIGNOFF PASS with 29 checks in 2 h 58 min; placed -55.3 ps; global route +0.072 ps; router 64.9 min 0 violations 36.6 GB; ECO -16.0 to +3.4 ps with 189 swaps; setup +3.4/+131.6/+176.1 ps and hold +17.9/+11.1/+6.1 ps at SS/TT/FF; clock slew 51.9 ps; IR 1.82%; 114.6 mW; clock report 336.7/76.8 ps at SS and 244.6/64.0 ps at FF; spare reach up to 29.2 um
 rel20c,release_1_6.rst,clock report,,,,280.6 x 216.0,,+3.8,0.0,+5.4,,0,0,make scan-repair then make signoff from a clean clone of 7dbb8ec (spares placed to 21 um) with an empty build folder (05:16 UTC); router 71.3 min 0 violations 36.0 GB; ECO -27.3 to +3.8 ps with 196 swaps; clock report FAIL at SS on 80.5 ps of core skew (FF passed); spare reach up to 23.5 um; stopped before its sign-off ended; the 21 um reach reverted in b8fd02e
+rel21c,layout_edc9ed9.rst,eco,156496,,,280.6 x 216.0,59.0,-75.5,-3260.2,+1.3,,0,,make signoff from a clean clone of edc9ed9 (early send of burst finals and two-slot combiners) with an empty build folder (11:09 UTC); placed -229.1 ps; tree repair -71.9 ps (1675 endpoints); global route -72.2 ps (791); router 75.3 min 0 violations 39.4 GB; ECO -93.0 to -75.5 ps with 878 swaps; setup missed at SS; sign-off not ended at the time of the record

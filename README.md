@@ -27,8 +27,9 @@ Main's RTL has changed since release 1.6 and is not signed off. From c78b284 on 
 head's final-rate mends (the early send of a burst's finals and the combiners' two stream
 slots, runs/repair_cases_rate.rst), which pass the bench, coverage, the mutation check and CI.
 Their layout, run rel21c from a clean clone of edc9ed9, misses setup at SS: the repair after the
-clock tree ended at -71.9 ps with 1,675 failing endpoints, and global-route repair held -72 ps
-with 3,886, against -48 ps and 559 for release 1.6 (runs/layout_edc9ed9.rst). The table below
+clock tree ended at -71.9 ps with 1,675 failing endpoints, global-route repair at -72.2 ps,
+and the routed database (0 router violations) at -75.5 ps after the ECO stage's flavour swaps,
+against -48 ps, +0.07 ps and +3.4 ps for release 1.6 (runs/layout_edc9ed9.rst). The table below
 therefore gives release 1.6's layout figures, and the function rows name the commit they come
 from.
 
@@ -127,8 +128,8 @@ Closed, with the run records that hold the failing runs and the figures:
   utilisation band of 53%), which 0c0f435 and 7aab1d6 mend.
 
 Open:
-- Layout of main's RTL: rel21c (edc9ed9) misses setup at SS, -72 ps at global route with 3,886
-  failing endpoints (runs/layout_edc9ed9.rst), so the head's final-rate mends are not signed
+- Layout of main's RTL: rel21c (edc9ed9) misses setup at SS, -75.5 ps on the routed database
+  after the ECO stage (runs/layout_edc9ed9.rst), so the head's final-rate mends are not signed
   off and release 1.6 stays the last layout. The worst paths start in the combiners' new slot
   logic: the remote FIFO count through the read request and the history's bank arbitration into
   the SRAMs' write data (-229 ps at placement), the combiner's stream state through the
