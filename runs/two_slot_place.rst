@@ -7,7 +7,8 @@ two slots lengthened, and keep every port and every cycle of the design as it wa
 all 12 bench runs are identical to those of 7aab1d6, and the ring runs lose the same blocks.
 
 Each placement was run with ``make place FLOW_CORES=5`` in its own build folder and timed with
-``build/sta_place.tcl`` (SS, ideal clocks, placement parasitics).
+``scripts/sta_place.tcl`` (``RESULTS=build/flow/results openroad -exit -no_init -no_splash
+scripts/sta_place.tcl``; SS, ideal clocks, placement parasitics).
 
 Cause
 -----

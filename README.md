@@ -29,7 +29,10 @@ slots, runs/repair_cases_rate.rst), which pass the bench, coverage, the mutation
 Their layout, run rel21c from a clean clone of edc9ed9, misses setup at SS: the repair after the
 clock tree ended at -71.9 ps with 1,675 failing endpoints, global-route repair at -72.2 ps,
 and the routed database (0 router violations) at -75.5 ps after the ECO stage's flavour swaps,
-against -48 ps, +0.07 ps and +3.4 ps for release 1.6 (runs/layout_edc9ed9.rst). The table below
+against -48 ps, +0.07 ps and +3.4 ps for release 1.6 (runs/layout_edc9ed9.rst). Register stages
+added since (3ae5b44 to d8f947e, cycle for cycle the same behaviour) take the placement from
+-229.1 ps to -64.3 ps at SS, against -55.3 ps for release 1.6 (runs/two_slot_place.rst); that
+RTL has not been laid out past placement. The table below
 therefore gives release 1.6's layout figures, and the function rows name the commit they come
 from.
 
@@ -72,7 +75,7 @@ runs/layout_dc37f59.rst and release 1.2's in runs/release_1_2.rst.
 | Ingress rate per lane | at least 990 samples per thousand valid cycles | 1000 per lane, 4000 with 4 lanes | `signoff` bench, test=workload |
 | Testbench and netlists | every run passes | 12 runs (19 items) on the RTL of main (7aab1d6, CI), with the order and mask of finals checked per carrier and port and the head's final rate at 16 carriers; gatesim 24 of 24 on release 1.6's synthesised and final netlists (rel20b), not run on main's RTL outside the failed layout | `signoff` bench, gatesim |
 | Coverage | 90% of lines and branches | 98.9% of lines, 98.3% of branches (c78b284) | `signoff` coverage |
-| Mutants | 85% over all modules, 70% in control | 26 of 30 (86.7%), 19 of 20 in control (95%, two more proved equivalent by the check), on edc9ed9; survivors 2 and 15 are shown equivalent by `make mutant-proofs`, 24 and 29 were not reached by bench parts written for them and are not proved, and control survivor 101 (`merge_written` inverted in the drain record) was not traced | `signoff` mutants, `make mutant-proofs` |
+| Mutants | 85% over all modules, 70% in control | 26 of 30 (86.7%), 19 of 20 in control (95%, two more proved equivalent by the check), on d8f947e; survivors 2 and 15 are shown equivalent by `make mutant-proofs`, 22 and 26 are not caught by the bench (a start check taken by the wrong stream kind, and a cross packet's end flag), and control survivor 101 was not traced | `signoff` mutants, `make mutant-proofs` |
 | Planted faults | each caught | 2 of 2 caught by the bench | `signoff` faults |
 | Ring-latency coverage | every single break in a ring of eight | missed: 4.4 ns per crossing by hand with the measured hop of 110 ns and FINAL_WAIT 1960, for any instant of the cut; the ring of eight RTL nodes (RTL of 679b8a3, 10 carriers, two instants of the cut per fibre) loses blocks on link 6 from 14 ns (eastbound fibre) and 16 ns (both fibres), and with 16 carriers at 8.7 ns (both fibres) | `python3 scripts/ring_runs.py sweep` (run record *Ring of eight RTL nodes*) |
 | Protocol models | no error, each under five minutes | protocol.m 2,638,413 states in 162 s, history_pipeline.m 398,371 states in 50 s | `make model`, commit bdb2591 |
@@ -117,11 +120,12 @@ Closed, with the run records that hold the failing runs and the figures:
   and the order of age across carriers in the ports run. The reference model and the RTL agree
   on a MERGE that fills a block's mask across the block's own FINAL_WAIT, and the specification
   states which MERGE may still send the final (runs/repair_cases_finals.rst).
-- Mutants: the sign-off's mutation check on edc9ed9 catches 26 of 30 over all modules and 19 of
-  20 in control logic (two more proved equivalent by the check). Of the survivors overall, 2 and
-  15 are shown equivalent by `make mutant-proofs`, whose mutant-15 invariant now covers the two
-  stream slots; 24 and 29 are listed under Open. Coverage is 98.9% of lines and 98.3% of
-  branches (c78b284).
+- Mutants: the sign-off's mutation check on d8f947e catches 26 of 30 over all modules and 19 of
+  20 in control logic (two more proved equivalent by the check); on edc9ed9 it was 26 of 30 as
+  well, with other sites drawn. Of the survivors overall, 2 and 15 are shown equivalent by
+  `make mutant-proofs`, whose mutant-15 invariant now covers the two stream slots; 22 and 26
+  are listed under Open. Coverage is 98.9% of lines and 98.3% of branches (c78b284 and
+  d8f947e).
 - CI (`bash .ci/run`, CI=true, empty HOME) on a clean clone of 7aab1d6, the last commit that
   changes code, checks or bench cases: 11 passed, 0 failed in 2191 s. The CI run on edc9ed9
   failed 3 steps (the mutant-15 proof and its wrong-input run, and the floorplan check's
@@ -134,7 +138,11 @@ Open:
   logic: the remote FIFO count through the read request and the history's bank arbitration into
   the SRAMs' write data (-229 ps at placement), the combiner's stream state through the
   aligner's hand-over into its issue choice, and the other direction's pending final into the
-  final-timestamp compare. They need register stages in the RTL.
+  final-timestamp compare. Register stages on these paths (3ae5b44 to d8f947e) bring the
+  placement to -64.3 ps with 430 failing endpoints (runs/two_slot_place.rst). The rest runs
+  through the aligner's issue choice (`release_remote` into `run_overdue`, -64.3 to -50.5 ps),
+  the history's ingress queue into the write data (-52.1 ps, as before the change) and
+  `learn_newer` (-50.4 ps). The layout has not been built again.
 - The combiners' two stream slots and the early send were reviewed from the requirements and
   the specification after they had landed (doc/design_review.rst, C1 to C4). Two findings are
   open: a burst from the DFE whose partials are all one member short needs more combiner time
@@ -190,15 +198,15 @@ Open:
   on bae71a1) and on link 7 (28 ns and 15 ns against 32 ns); those were not traced. Its first
   node and its head are 17 to 19 ns faster than the RTL's. In three directed runs the model
   still replays a slot that the RTL sees rewritten at the break.
-- Mutants 24 (the end flag of a cross packet when the other slot's stream is aborted in the
-  same cycle) and 29 (a member's capture starting while a bank stream's last words are in the
-  read pipe) survive. Bench parts were written for both; probes over every run found neither
-  case reached (the kept bank words leave before a capture's first word can arrive, and a cross
-  stream ends only on its own last sum), but neither is proved. Control survivor 101 (the drain
-  record's `merge_written` inverted) was not traced. A combiner reading found that `merge_done`
-  would end a final MERGE still waiting for its release; a MERGE starts only after its packet
-  ended good and is released from its first cycle, so by that reading it cannot happen, which
-  was not proved.
+- Mutants 22 (a command kind bit inverted in the combiner's start-check choice, so a MERGE
+  skips its start check and a PASS gets one) and 26 (the end flag of a cross packet when the
+  other slot's stream is aborted in the same cycle) survive the bench on d8f947e. On edc9ed9
+  the draw held 24 and 29 instead: bench parts were written for them, probes over every run
+  found neither case reached, and neither is proved. Control survivor 101 (the drain record's
+  `merge_written` inverted) was not traced. A combiner reading found that `merge_done` would
+  end a final MERGE still waiting for its release; a MERGE starts only after its packet ended
+  good and is released from its first cycle, so by that reading it cannot happen, which was
+  not proved.
 - The mutant 15 proof covers the transmit pair's own streams only: its harness ties the
   combiner's cross-port inputs low.
 - No bench case reaches replay_seq's load check of an unsent replay any more, since live
