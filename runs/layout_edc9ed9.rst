@@ -45,4 +45,5 @@ placement), and a third through the other direction's pending final into
 ``u_align_e.learn_newer``, the endpoint that the repairs report last.
 
 The RTL needs register stages on these paths before the layout is built
-again. Nothing of this run is a release.
+again. Those added since (3ae5b44 to d8f947e) are in the record *Placement of
+the two-slot combiners*. Nothing of this run is a release.
