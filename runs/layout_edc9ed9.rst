@@ -25,10 +25,14 @@ Detailed router                  64.9 min, 36.6 GB       75.3 min, 39.4 GB
 Routed, before the ECO stage     -16.0 ps                -93.0 ps
 After the ECO's flavour swaps    +3.4 ps (189 swaps)     -75.5 ps (878 swaps)
 Hold after the ECO, worst        +6.1 ps at FF           +1.3 ps
+Clock report, SS latest / skew   336.7 / 76.8 ps         328.7 / 90.5 ps (FAIL)
+Clock report, FF latest / skew   244.6 / 64.0 ps         241.5 / 75.3 ps
 ===============================  ======================  ======================
 
 The router converged to 0 violations (54,750 after its first pass, 45,404 in
-release 1.6). The sign-off checks of the run had not ended when this record
+release 1.6). The clock report fails at SS on the core's skew: the west side's
+flops arrive from 238.2 ps and the ungated branch's up to 328.7 ps, 90.5 ps
+apart against 80 ps (``make clock-report`` in the run's clone). The sign-off checks of the run had not ended when this record
 was written, so its SIGNOFF verdict is not given here; with -75.5 ps of setup
 at SS it cannot pass.
 

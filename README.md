@@ -29,6 +29,7 @@ slots, runs/repair_cases_rate.rst), which pass the bench, coverage, the mutation
 Their layout, run rel21c from a clean clone of edc9ed9, misses setup at SS: the repair after the
 clock tree ended at -71.9 ps with 1,675 failing endpoints, global-route repair at -72.2 ps,
 and the routed database (0 router violations) at -75.5 ps after the ECO stage's flavour swaps,
+and its clock report fails at SS on 90.5 ps of core skew,
 against -48 ps, +0.07 ps and +3.4 ps for release 1.6 (runs/layout_edc9ed9.rst). Register stages
 added since (3ae5b44 to d8f947e, cycle for cycle the same behaviour) take the placement from
 -229.1 ps to -64.3 ps at SS, against -55.3 ps for release 1.6 (runs/two_slot_place.rst); that
