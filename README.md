@@ -27,15 +27,14 @@ Main's RTL has changed since release 1.6 and is not signed off. From c78b284 on 
 head's final-rate mends (the early send of a burst's finals and the combiners' two stream
 slots, runs/repair_cases_rate.rst), which pass the bench, coverage, the mutation check and CI.
 Their layout, run rel21c from a clean clone of edc9ed9, misses setup at SS: the repair after the
-clock tree ended at -71.9 ps with 1,675 failing endpoints, global-route repair at -72.2 ps,
-and the routed database (0 router violations) at -75.5 ps after the ECO stage's flavour swaps,
-and its clock report fails at SS on 90.5 ps of core skew,
-against -48 ps, +0.07 ps and +3.4 ps for release 1.6 (runs/layout_edc9ed9.rst). Register stages
-added since (3ae5b44 to d8f947e, cycle for cycle the same behaviour) take the placement from
--229.1 ps to -64.3 ps at SS, against -55.3 ps for release 1.6 (runs/two_slot_place.rst); that
-RTL has not been laid out past placement. The table below
-therefore gives release 1.6's layout figures, and the function rows name the commit they come
-from.
+clock tree ended at -71.9 ps with 1,675 failing endpoints, global-route repair at -72.2 ps, and
+the routed database (0 router violations) at -75.5 ps after the ECO stage's flavour swaps,
+against -48 ps, +0.07 ps and +3.4 ps for release 1.6. Its clock report fails at SS on 90.5 ps
+of core skew (runs/layout_edc9ed9.rst). Register stages added since (3ae5b44 to d8f947e, cycle
+for cycle the same behaviour) take the placement from -229.1 ps to -64.3 ps at SS, against
+-55.3 ps for release 1.6 (runs/two_slot_place.rst); that RTL has not been laid out past
+placement. The table below therefore gives release 1.6's layout figures, and the function
+rows name the commit they come from.
 
 Release 1.5 is commit dc37f59 (runs/layout_dc37f59.rst), release 1.2 commit b91a7dc
 (runs/release_1_2.rst), release 1.1 commit 71fa01f and release 1.0 commit 2a8f687. Release 1.3
