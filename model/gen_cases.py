@@ -3906,9 +3906,32 @@ def burst_final_cases(script, work_dir, stamp):
         script.reg_read(counter_address(name), 0)
 
 
+def live_final_windows(script, port, blocks, mask, first, periods):
+    """Expect the model's final of every block, each in its window, and return the counters."""
+    final_wait = rm.RING_SETTINGS["final_wait"]
+    end = first + (periods + 1) * LIVE_PERIOD
+    script.run_model(end + final_wait + 2000)
+
+    # the model's finals, each one with the given mask in its block's window
+    sent = model_finals(script)
+    assert len(sent) == len(blocks)
+    for period, carrier, ts, begin in blocks:
+        assert sent[(carrier, ts)].mask == mask
+        last = begin + LIVE_PERIOD + FINAL_LEAVE if period < periods else None
+        script.window(port, carrier, ts, mask, begin + final_wait + FINAL_FIRST, last)
+    script.flush_expect()
+
+    for period in range(periods + 1):
+        script.wait_until(first + period * LIVE_PERIOD)
+        script.mark(f"period {period}")
+    script.wait_expect(30000)
+    counters = script.counters()
+    assert counters["cnt_final_incomplete"] == len(blocks)
+    return counters
+
+
 def even_final_cases(script, work_dir, stamp):
     """Blocks spread evenly with no partial: every final starts at FINAL_WAIT, not before."""
-    final_wait = rm.RING_SETTINGS["final_wait"]
     direction = "east" if work_dir == rm.EAST else "west"
     script.mark(f"even finals: {direction}")
     start(script, head_rate_config(work_dir))
@@ -3924,24 +3947,7 @@ def even_final_cases(script, work_dir, stamp):
             begin = script.dfe(carrier, ts, seed_of(61, carrier, ts, 7), 16,
                                first + period * LIVE_PERIOD + carrier * LIVE_SPACING)
             blocks.append((period, carrier, ts, begin))
-    end = first + (periods + 1) * LIVE_PERIOD
-    script.run_model(end + final_wait + 2000)
-
-    # the model's finals, each one in its block's window
-    sent = model_finals(script)
-    assert len(sent) == len(blocks)
-    for period, carrier, ts, begin in blocks:
-        assert sent[(carrier, ts)].mask == 0x80
-        last = begin + LIVE_PERIOD + FINAL_LEAVE if period < periods else None
-        script.window(port, carrier, ts, 0x80, begin + final_wait + FINAL_FIRST, last)
-    script.flush_expect()
-
-    for period in range(periods + 1):
-        script.wait_until(first + period * LIVE_PERIOD)
-        script.mark(f"period {period}")
-    script.wait_expect(30000)
-    counters = script.counters()
-    assert counters["cnt_final_incomplete"] == len(blocks)
+    counters = live_final_windows(script, port, blocks, 0x80, first, periods)
     for name in ("cnt_final_incomplete", "cnt_final_lost", "cnt_drop", "cnt_overlap"):
         script.reg_read(counter_address(name), counters[name])
 
@@ -3964,7 +3970,6 @@ SHORT_PERIODS = 4
 
 def short_mask_cases(script, work_dir, stamp):
     """Live rate at the head with every partial one member short: one MERGE and one final per block."""
-    final_wait = rm.RING_SETTINGS["final_wait"]
     direction = "east" if work_dir == rm.EAST else "west"
     script.mark(f"short mask rate: {direction}")
 
@@ -4000,24 +4005,7 @@ def short_mask_cases(script, work_dir, stamp):
     for when, carrier, ts in sorted(partials):
         header = script.rx(receive, carrier, ts, 0x7D, seed_of(62, carrier, ts, 9), 12, when)
         assert header == when
-    end = first + (SHORT_PERIODS + 1) * LIVE_PERIOD
-    script.run_model(end + final_wait + 2000)
-
-    # the model's finals, full but for node 1, each one in its block's window
-    sent = model_finals(script)
-    assert len(sent) == len(blocks)
-    for period, carrier, ts, begin in blocks:
-        assert sent[(carrier, ts)].mask == 0xFD
-        last = begin + LIVE_PERIOD + FINAL_LEAVE if period < SHORT_PERIODS else None
-        script.window(port, carrier, ts, 0xFD, begin + final_wait + FINAL_FIRST, last)
-    script.flush_expect()
-
-    for period in range(SHORT_PERIODS + 1):
-        script.wait_until(first + period * LIVE_PERIOD)
-        script.mark(f"period {period}")
-    script.wait_expect(30000)
-    counters = script.counters()
-    assert counters["cnt_final_incomplete"] == len(blocks)
+    counters = live_final_windows(script, port, blocks, 0xFD, first, SHORT_PERIODS)
     for name in ("cnt_final_incomplete", "cnt_final_lost", "cnt_drop", "cnt_overlap", "cnt_late_local",
                  "cnt_missing_local", "cnt_align_overflow_e", "cnt_align_overflow_w"):
         assert name == "cnt_final_incomplete" or counters[name] == 0
