@@ -32,9 +32,9 @@ Clock report, FF latest / skew   244.6 / 64.0 ps         241.5 / 75.3 ps
 The router converged to 0 violations (54,750 after its first pass, 45,404 in
 release 1.6). The clock report fails at SS on the core's skew: the west side's
 flops arrive from 238.2 ps and the ungated branch's up to 328.7 ps, 90.5 ps
-apart against 80 ps (``make clock-report`` in the run's clone). The sign-off checks of the run had not ended when this record
-was written, so its SIGNOFF verdict is not given here; with -75.5 ps of setup
-at SS it cannot pass.
+apart against 80 ps (``make clock-report`` in the run's clone). The run's sign-off stopped when the machine's disk filled, after equiv,
+crossings, coverage, lvs and gatesim (24 of 24) had passed, so it gave no
+verdict; with -75.5 ps of setup at SS it could not have passed.
 
 The tree stage's setup repair took 1,862 s (167 s in release 1.6). The worst
 path at placement, read with OpenSTA on ``3_place.odb`` with the SS views and

@@ -47,4 +47,4 @@ rel20b,release_1_6.rst,signoff,150175,22457,20562.8,280.6 x 216.0,58.0,+3.4,0.0,
 rel20c,release_1_6.rst,clock report,,,,280.6 x 216.0,,+3.8,0.0,+5.4,,0,0,make scan-repair then make signoff from a clean clone of 7dbb8ec (spares placed to 21 um) with an empty build folder (05:16 UTC); router 71.3 min 0 violations 36.0 GB; ECO -27.3 to +3.8 ps with 196 swaps; clock report FAIL at SS on 80.5 ps of core skew (FF passed); spare reach up to 23.5 um; stopped before its sign-off ended; the 21 um reach reverted in b8fd02e
 two_slot_base_place,two_slot_place.rst,placement,156496,,,,59,-229.1,-244920.8,,,not run,not run,SS placed with ideal clocks; RTL of 7aab1d6; combiner read request through the history bank grant into wd_in and the write-back store enables
 two_slot_place,two_slot_place.rst,placement,156417,,,,59,-64.3,-6706.7,,,not run,not run,SS placed with ideal clocks; RTL of d8f947e; 430 endpoints; aligner release_remote into the issue priority and the history ingress head into wd_in remain
-rel21c,layout_edc9ed9.rst,eco,156496,,,280.6 x 216.0,59.0,-75.5,-3260.2,+1.3,,0,,make signoff from a clean clone of edc9ed9 (early send of burst finals and two-slot combiners) with an empty build folder (11:09 UTC); placed -229.1 ps; tree repair -71.9 ps (1675 endpoints); global route -72.2 ps (791); router 75.3 min 0 violations 39.4 GB; ECO -93.0 to -75.5 ps with 878 swaps; setup missed at SS; sign-off not ended at the time of the record
+rel21c,layout_edc9ed9.rst,eco,156496,,,280.6 x 216.0,59.0,-75.5,-3260.2,+1.3,,0,,make signoff from a clean clone of edc9ed9 (early send of burst finals and two-slot combiners) with an empty build folder (11:09 UTC); placed -229.1 ps; tree repair -71.9 ps (1675 endpoints); global route -72.2 ps (791); router 75.3 min 0 violations 39.4 GB; ECO -93.0 to -75.5 ps with 878 swaps; setup missed at SS; clock report FAIL at SS on 90.5 ps of core skew; sign-off stopped when the disk filled after equiv crossings coverage lvs and gatesim passed
