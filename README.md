@@ -73,7 +73,7 @@ runs/layout_dc37f59.rst and release 1.2's in runs/release_1_2.rst.
 | Hold buffers | | 6,760 at the clock-tree stage, 366 in the scan repair and 429 at global route | flow logs |
 | Scan chains | every flop but the synchronisers, by clock domain | 12 chains; all shift in simulation on the final database, and a broken copy fails on its chain alone | `make scan-flush`, `make scan-flush-bad` |
 | Ingress rate per lane | at least 990 samples per thousand valid cycles | 1000 per lane, 4000 with 4 lanes | `signoff` bench, test=workload |
-| Testbench and netlists | every run passes | 12 runs (19 items) on the RTL of main (7aab1d6, CI), with the order and mask of finals checked per carrier and port and the head's final rate at 16 carriers; gatesim 24 of 24 on release 1.6's synthesised and final netlists (rel20b), not run on main's RTL outside the failed layout | `signoff` bench, gatesim |
+| Testbench and netlists | every run passes | 12 runs (19 items) on the RTL of main (ea8e86f, CI), with the order and mask of finals checked per carrier and port and the head's final rate at 16 carriers; gatesim 24 of 24 on release 1.6's synthesised and final netlists (rel20b), not run on main's RTL outside the failed layout | `signoff` bench, gatesim |
 | Coverage | 90% of lines and branches | 98.9% of lines, 98.3% of branches (c78b284) | `signoff` coverage |
 | Mutants | 85% over all modules, 70% in control | 26 of 30 (86.7%), 19 of 20 in control (95%, two more proved equivalent by the check), on d8f947e; survivors 2 and 15 are shown equivalent by `make mutant-proofs`, 22 and 26 are not caught by the bench (a start check taken by the wrong stream kind, and a cross packet's end flag), and control survivor 101 was not traced | `signoff` mutants, `make mutant-proofs` |
 | Planted faults | each caught | 2 of 2 caught by the bench | `signoff` faults |
@@ -126,10 +126,9 @@ Closed, with the run records that hold the failing runs and the figures:
   `make mutant-proofs`, whose mutant-15 invariant now covers the two stream slots; 22 and 26
   are listed under Open. Coverage is 98.9% of lines and 98.3% of branches (c78b284 and
   d8f947e).
-- CI (`bash .ci/run`, CI=true, empty HOME) on a clean clone of 7aab1d6, the last commit that
-  changes code, checks or bench cases: 11 passed, 0 failed in 2191 s. The CI run on edc9ed9
-  failed 3 steps (the mutant-15 proof and its wrong-input run, and the floorplan check's
-  utilisation band of 53%), which 0c0f435 and 7aab1d6 mend.
+- CI (`bash .ci/run`, CI=true, empty HOME) on a clean clone of ea8e86f, the last commit that
+  changes code, checks or bench cases: 11 passed, 0 failed in 2001 s (placed utilisation
+  58.9%). On 7aab1d6, before the register stages: 11 passed in 2191 s.
 
 Open:
 - Layout of main's RTL: rel21c (edc9ed9) misses setup at SS, -75.5 ps on the routed database
