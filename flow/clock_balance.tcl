@@ -387,3 +387,93 @@ foreach root $regions {
   puts [format "Region %-18s %2d delay buffers, %6.1f to %6.1f ps, routed latest predicted %6.1f ps, target %6.1f ps less %.1f ps" \
     $root $count $low $high $predicted $target $::balance_guard]
 }
+
+# Pad the early leaves of the core domain. The region balance above moves a
+# region's sinks together, so the core's skew is the latest region's latest
+# sink less the earliest sink of any region, and a region's own spread counts
+# in full. In rel20b the west side spread over 61.1 ps at SS and its earliest
+# flop set the core's skew at 76.8 ps; in rel21c the west side's flops
+# arrived from 238.2 ps against 328.7 ps at the ungated branch, 90.5 ps apart
+# against 80 ps. Each leaf buffer whose earliest sink is predicted more than
+# $::skew_goal ps before the core's latest gets delay buffers at its input, as
+# many as bring that sink up to the goal while its latest sink stays
+# $::balance_guard ps under the core's latest, so the core's insertion delay
+# is not raised. The routed shrink of each region applies to the leaves as to
+# its latest sink. Two passes: the first takes 15 ps a buffer, the second
+# mends what the first predicted wrong.
+set ::skew_goal 60.0
+set ::regions $regions
+proc routed_arrival {root arrival} {
+  set input [expr {$root == "clk_tap_ungated" ? "A" : "CLK"}]
+  set tap [get_property [get_pins $root/$input] arrival_max_rise]
+  return [expr {$arrival - [dict get $::routed_shrink $root] * ($arrival - $tap)}]
+}
+proc leaf_arrivals {root leaf} {
+  set arrivals {}
+  foreach iterm [$leaf getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {![$master isSequential] && ![$master isBlock]} continue
+    if {[string match ICG* [$master getName]]} continue
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    lappend arrivals [routed_arrival $root [get_property $pin arrival_max_rise]]
+  }
+  return $arrivals
+}
+proc core_extremes {} {
+  set low 1e9
+  set high -1e9
+  foreach root $::regions {
+    foreach leaf [lindex [walk_tree [region_net $root]] 0] {
+      set arrivals [leaf_arrivals $root $leaf]
+      if {![llength $arrivals]} continue
+      set low [expr {min($low, [tcl::mathfunc::min {*}$arrivals])}]
+      set high [expr {max($high, [tcl::mathfunc::max {*}$arrivals])}]
+    }
+  }
+  return [list $low $high]
+}
+lassign [core_extremes] core_low core_high
+puts [format "Clock: core sinks predicted routed %.1f to %.1f ps before leaf padding" $core_low $core_high]
+set leaf_step 15.0
+for {set pass 1} {$pass <= 2} {incr pass} {
+  set floor [expr {$core_high - $::skew_goal}]
+  set ceiling [expr {$core_high - $::balance_guard}]
+  set pads {}
+  foreach root $regions {
+    foreach leaf [lindex [walk_tree [region_net $root]] 0] {
+      set arrivals [leaf_arrivals $root $leaf]
+      if {![llength $arrivals]} continue
+      set low [tcl::mathfunc::min {*}$arrivals]
+      set high [tcl::mathfunc::max {*}$arrivals]
+      if {$low >= $floor} continue
+      set driver [driver_of $leaf]
+      if {$driver == "" || [$driver findITerm A] == "NULL"} continue
+      if {![string match BUF* [[$driver getMaster] getName]]} continue
+      set want [expr {int(ceil(($floor - $low) / $leaf_step))}]
+      set room [expr {int(floor(($ceiling - $high) / $leaf_step))}]
+      set count [expr {min($want, $room, 3)}]
+      if {$count > 0} {
+        lappend pads [$driver getName] $count
+      }
+    }
+  }
+  set added 0
+  foreach {name count} $pads {
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
+    set x [expr {$x / double($dbu) - 2.0}]
+    set y [expr {$y / double($dbu)}]
+    for {set i 0} {$i < $count} {incr i} {
+      insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins $name/A] -location [list $x $y] \
+        -buffer_name clk_pad -net_name clk_pad_net
+      incr added
+    }
+  }
+  estimate_parasitics -placement
+  set before_high $core_high
+  lassign [core_extremes] core_low core_high
+  puts [format "Clock: leaf padding pass %d, %d leaves given %d delay buffers, core sinks predicted routed %.1f to %.1f ps" \
+    $pass [expr {[llength $pads] / 2}] $added $core_low $core_high]
+  if {$added == 0} break
+}

@@ -84,6 +84,7 @@ export HOLD_SLACK_MARGIN = 10
 # routing
 # Design repair again after the global-route stage's timing repair, whose
 # buffer removal left a net over the slew limit in the candidate build
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_margin.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_repair.tcl
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
