@@ -347,8 +347,11 @@ Results). The ring coverage sweep is reported in the specification,
      - Count the combiner time of MERGEs still owed in the early send, or
        send each owed final right behind its block's MERGE in a burst.
      - open
-     - not run (no bench part sends a burst with short partials)
-     - none
+     - ``burst_short``, a listed miss (tests/misses.txt): fails eastbound
+       on carrier 14 of the first burst, whose final has not left when its
+       window closes at cycle 3450; finals leave 84.5 ns apart until the
+       next burst's MERGEs start, then 107 to 123 ns apart
+     - ``scripts/bench_run.sh --misses`` on a0fe722
    * - C2
      - serious
      - With two stream slots the stream before S1 can start 60 cycles, not

@@ -4019,6 +4019,77 @@ def short_mask_parts(script):
         short_mask_cases(script, work_dir, 0x540000 + 0x10000 * number)
 
 
+def burst_short_cases(script, work_dir, stamp):
+    """Blocks back to back with every partial one member short: each final carries its partial."""
+    final_wait = rm.RING_SETTINGS["final_wait"]
+    direction = "east" if work_dir == rm.EAST else "west"
+    script.mark(f"burst short mask: {direction}")
+    config = head_rate_config(work_dir)
+    config.update(watchdog=300)
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    port = EAST_PORT if work_dir == rm.EAST else WEST_PORT
+    receive = WEST_PORT if work_dir == rm.EAST else EAST_PORT
+    first = 200
+    blocks = []
+
+    # each period's 16 blocks one every 64 cycles, and one more burst to close the last period
+    for period in range(BURST_PERIODS + 1):
+        ts = stamp + 0x100 * period
+        for carrier in range(rm.CARRIERS):
+            planned = first + period * LIVE_PERIOD + carrier * rm.BLOCK_WORDS
+            seed = seed_of(64, carrier, ts, 7)
+            begin = script.dfe(carrier, ts, seed, 16, planned)
+            assert begin == planned
+            blocks.append((period, carrier, ts, seed, begin))
+
+    # Node 1's bit is missing from every partial (mask 7d). Each header arrives SHORT_LAG_LOW ns
+    # after its block completes, or once the link has carried the partial before it, so the
+    # partials of a burst follow one another on the link, the last about 560 ns after its block.
+    for period, carrier, ts, seed, begin in blocks:
+        done = begin + rm.BLOCK_WORDS
+        script.rx(receive, carrier, ts, 0x7D, seed_of(64, carrier, ts, 9), 12,
+                  done + int(round(SHORT_LAG_LOW / rm.CORE_NS)))
+    end = first + (BURST_PERIODS + 1) * LIVE_PERIOD
+    script.run_model(end + final_wait + 2000)
+
+    # The expected finals are built here from the rule (the head's block plus the partial, mask fd,
+    # before the next block of the carrier), since the model sends one final per packet time and
+    # loses blocks of a burst; they are checked against the model's where it sends one.
+    sent = model_finals(script)
+    for period, carrier, ts, seed, begin in blocks:
+        local = rm.scale(rm.stimulus_block(seed, 16), script.node.cfg["shift"])
+        partial = rm.stimulus_block(seed_of(64, carrier, ts, 9), 12)
+        final = rm.Packet(carrier, ts, 0xFD, 1, rm.saturating_add(local, partial))
+        model = sent.get((carrier, ts))
+        assert model is None or model.mask != 0xFD or (model.data == final.data).all()
+        script.expect_choice(begin + rm.BLOCK_WORDS + final_wait, port, [final])
+        script.free_order[(carrier, ts)] = f"burst {period}"
+        last = begin + LIVE_PERIOD + FINAL_LEAVE if period < BURST_PERIODS else None
+        script.window(port, carrier, ts, final.mask, 0, last)
+    script.flush_expect()
+
+    for period in range(BURST_PERIODS + 1):
+        script.wait_until(first + period * LIVE_PERIOD)
+        script.mark(f"burst {period}")
+    script.wait_expect(30000)
+    script.reg_read(counter_address("cnt_final_incomplete"), len(blocks))
+    for name in ("cnt_final_lost", "cnt_drop", "cnt_overlap", "cnt_late_local", "cnt_missing_local",
+                 "cnt_align_overflow_e", "cnt_align_overflow_w"):
+        script.reg_read(counter_address(name), 0)
+
+
+def run_burst_short():
+    script = Script("burst_short", "Head node 7, blocks back to back with every partial one member short, both directions")
+    for number, work_dir in enumerate((rm.EAST, rm.WEST)):
+        if number:
+            restart_core(script)
+        burst_short_cases(script, work_dir, 0x560000 + 0x10000 * number)
+    script.end()
+    return script
+
+
 # FINAL_WAIT expiry of the last partial in the backlog, in cycles after the late block completes
 BACKLOG_MARGIN = 600
 BACKLOG_BLOCKS = 7
@@ -4121,7 +4192,7 @@ def main():
     LISTING = args.list
     Path(args.out).mkdir(parents=True, exist_ok=True)
     builders = [run_workload, run_first, run_head, run_replay, run_break, run_gated, run_finals, run_races, run_ports,
-                run_replay_pair, run_dup_replay]
+                run_replay_pair, run_dup_replay, run_burst_short]
     total = 0
     for builder in builders:
         script = builder()

@@ -145,7 +145,7 @@ Open:
 - The combiners' two stream slots and the early send were reviewed from the requirements and
   the specification after they had landed (doc/design_review.rst, C1 to C4). Two findings are
   open: a burst from the DFE whose partials are all one member short needs more combiner time
-  than the early send allows for (C1, not run), and with two slots a final past FINAL_WAIT can
+  than the early send allows for (C1; the bench run `burst_short`, a listed miss, fails on a0fe722), and with two slots a final past FINAL_WAIT can
   wait 191 cycles under MAC stalls at the limit, one more than FINAL_WAIT 1960 leaves (C2).
   C3 and C4 were wording of the specification, now corrected.
 - The ring-latency coverage of every single break in a ring of eight is missed (run record
@@ -181,7 +181,7 @@ Open:
 - With blocks due less than a packet time apart and partials still queued, the reference model
   and the RTL lose different blocks (seen at 66 to 72 cycles between expiries); the ports
   run's MERGE backlog part keeps its expiries after the backlog. A DFE that sends back to back
-  while every partial is one member short was not run.
+  while every partial is one member short loses finals (C1 above, `burst_short`).
 - The parts that check the head's final order against the old aligner: `final_replay_queue`
   and `final_stall_due` pass on 3234144's aligner at FINAL_WAIT 1960; `final_replay_due` and
   the ports run's `final_age_order_cases` fail there.
@@ -256,7 +256,7 @@ rumur (Debian package `rumur`), which CI does not run.
 | `make mutant-proofs` | equivalence proofs in Yosys for the two mutants that no bench run can catch, each with a wrong mutant that must fail to prove |
 | `make mutant-proofs-bad` | the proofs with every wrong mutant swapped in, which must fail |
 | `make spare-report` | the spare cells of a database (`ODB=`, default the final one) by kind, their area share, and the largest distance from each control unit's flops to the nearest spare of each kind |
-| `make bench-misses` | the bench runs listed in tests/misses.txt, each a known miss that fails while its fault stands; it fails while any of them does (the list is empty at present) |
+| `make bench-misses` | the bench runs listed in tests/misses.txt, each a known miss that fails while its fault stands; it fails while any of them does (`burst_short` at present) |
 | `make ring` | twelve fixed runs of a ring of eight RTL nodes (tb/ring_tb.sv) with cuts and a repair, ending `RING PASS` or `RING FAIL`; `scripts/ring_runs.py hop`, `sweep` and `repair` give the hop, the coverage table and the repair table (runs/ring_rtl.rst), and `carriers16` cuts links 3 to 5 with 16 carriers; not run in CI |
 | `scripts/repair_parts.py` | runs every bench part of the protocol repairs as a run of its own, on the work tree or with `--rtl COMMIT` on that commit's RTL (runs/protocol_repairs.rst) |
 
@@ -277,7 +277,7 @@ sign-off beside rel12b's detailed route, 13 GB of swap was in use when read at 0
 | model/ | the reference model, the case generator, the ring coverage sweep and the Murphi models |
 | tests/cases/ | testbench vectors written by model/gen_cases.py |
 | tests/faults/ | planted faults that the sign-off's faults check applies to a copy |
-| tests/misses.txt | bench runs that fail while their fault stands (`make bench-misses`); empty at present |
+| tests/misses.txt | bench runs that fail while their fault stands (`make bench-misses`): `burst_short` |
 | constraints/ | SDC for the func and shift modes |
 | flow/ | ORFS configuration and the project's hooks: outline, pins, macros, power grid, scan, clock trunk and balance, scan repair, post-route ECO |
 | scripts/ | CI, stage stamps, the four-state check, the floorplan and scan check, the scan shift simulation, the clock report, the hand-off views, the layout picture, the comparison of two final layouts, the project's own bench runs, the ring runs and the repair parts |
