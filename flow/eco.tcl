@@ -149,6 +149,106 @@ foreach clock [lsort -unique $slow_clocks] {
 }
 puts "ECO: $leaf_swaps leaf buffers of clocks over the slew limit ([lsort -unique $slow_clocks]) swapped to LVT"
 
+# Narrow the core domain's skew by slowing the buffers of its earliest
+# leaves. The tree stage balances on estimated wires, and the routed skew at
+# SS came out at 76.8 ps in rel20b and 90.5 ps in rel21c against the clock
+# report's limit of 80 ps. The core's sinks are every flop and SRAM clock pin
+# below the core_clk port, through the trunk, the taps and the regional
+# gates. While their late arrivals here spread over more than $skew_goal ps,
+# each leaf buffer whose earliest sink lies more than $skew_goal ps before
+# the latest, and whose own latest sink lies $skew_room ps or more before it, goes
+# one flavour slower (SLVT to LVT, LVT to RVT), for up to four passes. A
+# swap keeps the routed wires, and the setup and hold passes below judge
+# the paths on the clock that results. This session reads both corners, so
+# an arrival is the slow corner's.
+set skew_goal 72.0
+set skew_room 10.0
+proc core_clock_sinks {} {
+  set block [ord::get_db_block]
+  set sinks {}
+  set leaves [dict create]
+  set nets [list [[$block findBTerm core_clk] getNet]]
+  set seen [dict create]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[string match ICG* [$master getName]]} {
+        lappend nets [[$inst findITerm GCLK] getNet]
+      } elseif {[$master isSequential] || [$master isBlock]} {
+        if {[string toupper [[$iterm getMTerm] getName]] != "CLK"} {
+          error "ECO: core clock net [$net getName] reaches [$inst getName]/[[$iterm getMTerm] getName], not a clock pin"
+        }
+        set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+        lappend sinks $pin
+        if {$driver != ""} {
+          dict lappend leaves [$driver getName] $pin
+        }
+      } elseif {[$inst findITerm Y] != "NULL" && [[$inst findITerm Y] getNet] != "NULL"} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return [list $sinks $leaves]
+}
+proc pin_arrival {name} {
+  set value [get_property [get_pins $name] arrival_max_rise]
+  if {![string is double -strict $value] || abs($value) > 1e6} {
+    error "ECO: no arrival at $name (got '$value')"
+  }
+  return $value
+}
+lassign [core_clock_sinks] core_sinks core_leaves
+if {[llength $core_sinks] < 1000} {
+  error "ECO: only [llength $core_sinks] core clock sinks found below core_clk"
+}
+set skew_swaps 0
+set slower_clock {_SL _L _L _R}
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set arrivals [dict create]
+  foreach pin $core_sinks {
+    dict set arrivals $pin [pin_arrival $pin]
+  }
+  set low [tcl::mathfunc::min {*}[dict values $arrivals]]
+  set high [tcl::mathfunc::max {*}[dict values $arrivals]]
+  puts [format "ECO: core clock sinks %d, late arrivals %.1f to %.1f ps, skew %.1f ps" \
+    [llength $core_sinks] $low $high [expr {$high - $low}]]
+  if {$high - $low <= $skew_goal} break
+  set swaps 0
+  foreach name [lsort [dict keys $core_leaves]] {
+    set times {}
+    foreach pin [dict get $core_leaves $name] {
+      lappend times [dict get $arrivals $pin]
+    }
+    set leaf_low [tcl::mathfunc::min {*}$times]
+    set leaf_high [tcl::mathfunc::max {*}$times]
+    if {$high - $leaf_low <= $skew_goal || $high - $leaf_high < $skew_room} continue
+    set inst [$block findInst $name]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    if {![regexp {^(.*_ASAP7_75t)(_SL|_L)$} [[$inst getMaster] getName] -> base flavour]} continue
+    set master [$db findMaster $base[dict get $slower_clock $flavour]]
+    if {$master != "NULL"} {
+      $inst swapMaster $master
+      incr swaps
+    }
+  }
+  puts "ECO: skew pass $pass, $swaps leaf buffers of early core sinks swapped to a slower flavour"
+  incr skew_swaps $swaps
+  if {$swaps == 0} break
+}
+puts "ECO: $skew_swaps leaf buffer swaps for the core's skew"
+
 # Repair setup by threshold-voltage swaps alone: every cell on a path that
 # misses by less than the margin goes to SLVT, for up to five passes. The
 # flow's repair_timing crashed here in the global router's callback of
