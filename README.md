@@ -25,16 +25,18 @@ of b90795b (a trial of a tighter spare reach, rel20c, was reverted).
 
 Main's RTL has changed since release 1.6 and is not signed off. From c78b284 on it holds the
 head's final-rate mends (the early send of a burst's finals and the combiners' two stream
-slots, runs/repair_cases_rate.rst), which pass the bench, coverage, the mutation check and CI.
-Their layout, run rel21c from a clean clone of edc9ed9, misses setup at SS: the repair after the
-clock tree ended at -71.9 ps with 1,675 failing endpoints, global-route repair at -72.2 ps, and
-the routed database (0 router violations) at -75.5 ps after the ECO stage's flavour swaps,
-against -48 ps, +0.07 ps and +3.4 ps for release 1.6. Its clock report fails at SS on 90.5 ps
-of core skew (runs/layout_edc9ed9.rst). Register stages added since (3ae5b44 to d8f947e, cycle
-for cycle the same behaviour) take the placement from -229.1 ps to -64.3 ps at SS, against
--55.3 ps for release 1.6 (runs/two_slot_place.rst); that RTL has not been laid out past
-placement. The table below therefore gives release 1.6's layout figures, and the function
+slots, runs/repair_cases_rate.rst), and from d8f947e the register stages that shorten the paths
+they lengthened (runs/two_slot_place.rst); they pass the bench, coverage, the mutation check and
+CI. Their layout, run rel22a (`make signoff` from a clean clone of a0fe722 with an empty build
+folder, moved to 0f4e98b before the ECO stage, whose script is that commit's only change to the
+build's inputs; runs/layout_0f4e98b.rst), meets setup (+3.6 ps at SS), hold (+5.3 ps at FF) and
+the clock report (329.8 ps and 70.9 ps at SS, 244.7 ps and 67.9 ps at FF), but ended SIGNOFF
+FAIL on two checks: `rtl` (the final netlist against the RTL, 5,370 registers unproved) and
+`clocks` (64.7 ps of clock slew at TT on one west-side leaf, against 60 ps). The release run
+was not made. The table below therefore gives release 1.6's layout figures, and the function
 rows name the commit they come from.
+
+![Routed layout of run rel22a, commit 0f4e98b, not signed off](runs/layout_0f4e98b.png)
 
 Release 1.5 is commit dc37f59 (runs/layout_dc37f59.rst), release 1.2 commit b91a7dc
 (runs/release_1_2.rst), release 1.1 commit 71fa01f and release 1.0 commit 2a8f687. Release 1.3
@@ -73,7 +75,7 @@ runs/layout_dc37f59.rst and release 1.2's in runs/release_1_2.rst.
 | Hold buffers | | 6,760 at the clock-tree stage, 366 in the scan repair and 429 at global route | flow logs |
 | Scan chains | every flop but the synchronisers, by clock domain | 12 chains; all shift in simulation on the final database, and a broken copy fails on its chain alone | `make scan-flush`, `make scan-flush-bad` |
 | Ingress rate per lane | at least 990 samples per thousand valid cycles | 1000 per lane, 4000 with 4 lanes | `signoff` bench, test=workload |
-| Testbench and netlists | every run passes | 12 runs (19 items) on the RTL of main (ea8e86f, CI), with the order and mask of finals checked per carrier and port and the head's final rate at 16 carriers; gatesim 24 of 24 on release 1.6's synthesised and final netlists (rel20b), not run on main's RTL outside the failed layout | `signoff` bench, gatesim |
+| Testbench and netlists | every run passes | 12 runs (19 items) on the RTL of main (0f4e98b, CI), with the order and mask of finals checked per carrier and port and the head's final rate at 16 carriers; gatesim 24 of 24 on release 1.6's synthesised and final netlists (rel20b), and on those of rel22a (0f4e98b, not signed off) | `signoff` bench, gatesim |
 | Coverage | 90% of lines and branches | 98.9% of lines, 98.3% of branches (c78b284) | `signoff` coverage |
 | Mutants | 85% over all modules, 70% in control | 26 of 30 (86.7%), 19 of 20 in control (95%, two more proved equivalent by the check), on d8f947e; survivors 2 and 15 are shown equivalent by `make mutant-proofs`, 22 and 26 are not caught by the bench (a start check taken by the wrong stream kind, and a cross packet's end flag), and control survivor 101 was not traced | `signoff` mutants, `make mutant-proofs` |
 | Planted faults | each caught | 2 of 2 caught by the bench | `signoff` faults |
@@ -126,22 +128,23 @@ Closed, with the run records that hold the failing runs and the figures:
   `make mutant-proofs`, whose mutant-15 invariant now covers the two stream slots; 22 and 26
   are listed under Open. Coverage is 98.9% of lines and 98.3% of branches (c78b284 and
   d8f947e).
-- CI (`bash .ci/run`, CI=true, empty HOME) on a clean clone of ea8e86f, the last commit that
-  changes code, checks or bench cases: 11 passed, 0 failed in 2001 s (placed utilisation
-  58.9%). On 7aab1d6, before the register stages: 11 passed in 2191 s.
+- CI (`bash .ci/run`, CI=true, empty HOME) on a clean clone of 0f4e98b, the last commit that
+  changes code, checks or bench cases: 11 passed, 0 failed in 2781 s (run ciB, beside rel22a's
+  sign-off). On a0fe722: 11 passed in 2220 s.
+- Clock tree of main's layout (rel22a): the tree stage pads the core's early leaves (a0fe722)
+  and the core's skew at SS came to 70.9 ps, against 90.5 ps in rel21c and 76.8 ps in release
+  1.6; global-route repair with a 10 ps margin and the ECO stage's swaps end at +3.6 ps at SS.
 
 Open:
-- Layout of main's RTL: rel21c (edc9ed9) misses setup at SS, -75.5 ps on the routed database
-  after the ECO stage (runs/layout_edc9ed9.rst), so the head's final-rate mends are not signed
-  off and release 1.6 stays the last layout. The worst paths start in the combiners' new slot
-  logic: the remote FIFO count through the read request and the history's bank arbitration into
-  the SRAMs' write data (-229 ps at placement), the combiner's stream state through the
-  aligner's hand-over into its issue choice, and the other direction's pending final into the
-  final-timestamp compare. Register stages on these paths (3ae5b44 to d8f947e) bring the
-  placement to -64.3 ps with 430 failing endpoints (runs/two_slot_place.rst). The rest runs
-  through the aligner's issue choice (`release_remote` into `run_overdue`, -64.3 to -50.5 ps),
-  the history's ingress queue into the write data (-52.1 ps, as before the change) and
-  `learn_newer` (-50.4 ps). The layout has not been built again.
+- Layout of main's RTL: rel22a (0f4e98b, runs/layout_0f4e98b.rst) ended SIGNOFF FAIL, so the
+  head's final-rate mends are not signed off and release 1.6 stays the last release. `rtl`
+  leaves 5,370 of 24,105 registers and 554 SRAM inputs unproved, from registers of `u_comb_e`
+  and the state registers of `u_prot`; equiv (synthesis netlist against final) and gatesim pass,
+  release 1.6's RTL passed `rtl`, and the change since then that it turns on was not found.
+  `clocks` fails on six clock pins of the west-side leaf `clkbuf_leaf_16_u_cg_west.gclk` at TT
+  (up to 64.7 ps against 60 ps), where the slew grows along the routed leaf net; the tree stage
+  splits leaves by span only and nothing checks clock slew at TT before sign-off. Both need a
+  new layout.
 - The combiners' two stream slots and the early send were reviewed from the requirements and
   the specification after they had landed (doc/design_review.rst, C1 to C4). Two findings are
   open: a burst from the DFE whose partials are all one member short needs more combiner time
