@@ -3859,38 +3859,36 @@ def model_finals(script):
             if packet.ptype == 1 and packet.final}
 
 
-def burst_final_cases(script, work_dir, stamp):
-    """Blocks sent back to back with no partial: every block gets one final before its next block."""
-    final_wait = rm.RING_SETTINGS["final_wait"]
-    direction = "east" if work_dir == rm.EAST else "west"
-    script.mark(f"burst finals: {direction}")
-    start(script, head_rate_config(work_dir))
+def start_rate_head(script, work_dir, **settings):
+    """Start the head of the rate parts with no failed link; return its final and receive ports."""
+    config = head_rate_config(work_dir)
+    config.update(settings)
+    start(script, config)
     script.rfail(EAST_PORT, 0)
     script.rfail(WEST_PORT, 0)
-    port = EAST_PORT if work_dir == rm.EAST else WEST_PORT
-    first = 200
-    blocks = []
+    if work_dir == rm.EAST:
+        return EAST_PORT, WEST_PORT
+    return WEST_PORT, EAST_PORT
 
-    # each period's 16 blocks one every 64 cycles, and one more burst to close the last period
+
+def burst_blocks(script, stamp, run_id, first):
+    """Each period's 16 blocks one every 64 cycles, and one more burst to close the last period."""
+    blocks = []
     for period in range(BURST_PERIODS + 1):
         ts = stamp + 0x100 * period
         for carrier in range(rm.CARRIERS):
             planned = first + period * LIVE_PERIOD + carrier * rm.BLOCK_WORDS
-            seed = seed_of(60, carrier, ts, 7)
+            seed = seed_of(run_id, carrier, ts, 7)
             begin = script.dfe(carrier, ts, seed, 16, planned)
             assert begin == planned
             blocks.append((period, carrier, ts, seed, begin))
-    end = first + (BURST_PERIODS + 1) * LIVE_PERIOD
-    script.run_model(end + final_wait + 2000)
+    return blocks
 
-    # The model also sends one final per packet time on the final port and loses two blocks of
-    # every burst. The expected finals are therefore built here from the rule, and checked against
-    # the model's where it sends one.
-    sent = model_finals(script)
-    for period, carrier, ts, seed, begin in blocks:
-        final = own_final(script, carrier, ts, seed)
-        model = sent.get((carrier, ts))
-        assert model is None or (model.mask == final.mask and (model.data == final.data).all())
+
+def burst_windows(script, port, blocks, finals, first, zero_counters):
+    """Expect each block's final once, before the next block of its carrier, and read the counters."""
+    final_wait = rm.RING_SETTINGS["final_wait"]
+    for (period, carrier, ts, seed, begin), final in zip(blocks, finals):
         script.expect_choice(begin + rm.BLOCK_WORDS + final_wait, port, [final])
         script.free_order[(carrier, ts)] = f"burst {period}"
         last = begin + LIVE_PERIOD + FINAL_LEAVE if period < BURST_PERIODS else None
@@ -3902,8 +3900,32 @@ def burst_final_cases(script, work_dir, stamp):
         script.mark(f"burst {period}")
     script.wait_expect(30000)
     script.reg_read(counter_address("cnt_final_incomplete"), len(blocks))
-    for name in ("cnt_final_lost", "cnt_drop", "cnt_overlap"):
+    for name in zero_counters:
         script.reg_read(counter_address(name), 0)
+
+
+def burst_final_cases(script, work_dir, stamp):
+    """Blocks sent back to back with no partial: every block gets one final before its next block."""
+    final_wait = rm.RING_SETTINGS["final_wait"]
+    direction = "east" if work_dir == rm.EAST else "west"
+    script.mark(f"burst finals: {direction}")
+    port, _ = start_rate_head(script, work_dir)
+    first = 200
+    blocks = burst_blocks(script, stamp, 60, first)
+    end = first + (BURST_PERIODS + 1) * LIVE_PERIOD
+    script.run_model(end + final_wait + 2000)
+
+    # The model also sends one final per packet time on the final port and loses two blocks of
+    # every burst. The expected finals are therefore built here from the rule, and checked against
+    # the model's where it sends one.
+    sent = model_finals(script)
+    finals = []
+    for period, carrier, ts, seed, begin in blocks:
+        final = own_final(script, carrier, ts, seed)
+        model = sent.get((carrier, ts))
+        assert model is None or (model.mask == final.mask and (model.data == final.data).all())
+        finals.append(final)
+    burst_windows(script, port, blocks, finals, first, ("cnt_final_lost", "cnt_drop", "cnt_overlap"))
 
 
 def live_final_windows(script, port, blocks, mask, first, periods):
@@ -3934,10 +3956,7 @@ def even_final_cases(script, work_dir, stamp):
     """Blocks spread evenly with no partial: every final starts at FINAL_WAIT, not before."""
     direction = "east" if work_dir == rm.EAST else "west"
     script.mark(f"even finals: {direction}")
-    start(script, head_rate_config(work_dir))
-    script.rfail(EAST_PORT, 0)
-    script.rfail(WEST_PORT, 0)
-    port = EAST_PORT if work_dir == rm.EAST else WEST_PORT
+    port, _ = start_rate_head(script, work_dir)
     first = 200
     periods = 3
     blocks = []
@@ -3972,16 +3991,9 @@ def short_mask_cases(script, work_dir, stamp):
     """Live rate at the head with every partial one member short: one MERGE and one final per block."""
     direction = "east" if work_dir == rm.EAST else "west"
     script.mark(f"short mask rate: {direction}")
-
     # The bench's neighbour sends an idle packet after 24 quiet ring cycles, not 8, so a sum packet
     # and the idle after it leave 158 cycles between headers. WATCHDOG is raised to 300 for that.
-    config = head_rate_config(work_dir)
-    config.update(watchdog=300)
-    start(script, config)
-    script.rfail(EAST_PORT, 0)
-    script.rfail(WEST_PORT, 0)
-    port = EAST_PORT if work_dir == rm.EAST else WEST_PORT
-    receive = WEST_PORT if work_dir == rm.EAST else EAST_PORT
+    port, receive = start_rate_head(script, work_dir, watchdog=300)
     first = 200
     blocks = []
     partials = []
@@ -4024,25 +4036,9 @@ def burst_short_cases(script, work_dir, stamp):
     final_wait = rm.RING_SETTINGS["final_wait"]
     direction = "east" if work_dir == rm.EAST else "west"
     script.mark(f"burst short mask: {direction}")
-    config = head_rate_config(work_dir)
-    config.update(watchdog=300)
-    start(script, config)
-    script.rfail(EAST_PORT, 0)
-    script.rfail(WEST_PORT, 0)
-    port = EAST_PORT if work_dir == rm.EAST else WEST_PORT
-    receive = WEST_PORT if work_dir == rm.EAST else EAST_PORT
+    port, receive = start_rate_head(script, work_dir, watchdog=300)
     first = 200
-    blocks = []
-
-    # each period's 16 blocks one every 64 cycles, and one more burst to close the last period
-    for period in range(BURST_PERIODS + 1):
-        ts = stamp + 0x100 * period
-        for carrier in range(rm.CARRIERS):
-            planned = first + period * LIVE_PERIOD + carrier * rm.BLOCK_WORDS
-            seed = seed_of(64, carrier, ts, 7)
-            begin = script.dfe(carrier, ts, seed, 16, planned)
-            assert begin == planned
-            blocks.append((period, carrier, ts, seed, begin))
+    blocks = burst_blocks(script, stamp, 64, first)
 
     # Node 1's bit is missing from every partial (mask 7d). Each header arrives SHORT_LAG_LOW ns
     # after its block completes, or once the link has carried the partial before it, so the
@@ -4058,26 +4054,17 @@ def burst_short_cases(script, work_dir, stamp):
     # before the next block of the carrier), since the model sends one final per packet time and
     # loses blocks of a burst; they are checked against the model's where it sends one.
     sent = model_finals(script)
+    finals = []
     for period, carrier, ts, seed, begin in blocks:
         local = rm.scale(rm.stimulus_block(seed, 16), script.node.cfg["shift"])
         partial = rm.stimulus_block(seed_of(64, carrier, ts, 9), 12)
         final = rm.Packet(carrier, ts, 0xFD, 1, rm.saturating_add(local, partial))
         model = sent.get((carrier, ts))
         assert model is None or model.mask != 0xFD or (model.data == final.data).all()
-        script.expect_choice(begin + rm.BLOCK_WORDS + final_wait, port, [final])
-        script.free_order[(carrier, ts)] = f"burst {period}"
-        last = begin + LIVE_PERIOD + FINAL_LEAVE if period < BURST_PERIODS else None
-        script.window(port, carrier, ts, final.mask, 0, last)
-    script.flush_expect()
-
-    for period in range(BURST_PERIODS + 1):
-        script.wait_until(first + period * LIVE_PERIOD)
-        script.mark(f"burst {period}")
-    script.wait_expect(30000)
-    script.reg_read(counter_address("cnt_final_incomplete"), len(blocks))
-    for name in ("cnt_final_lost", "cnt_drop", "cnt_overlap", "cnt_late_local", "cnt_missing_local",
-                 "cnt_align_overflow_e", "cnt_align_overflow_w"):
-        script.reg_read(counter_address(name), 0)
+        finals.append(final)
+    burst_windows(script, port, blocks, finals, first,
+                  ("cnt_final_lost", "cnt_drop", "cnt_overlap", "cnt_late_local", "cnt_missing_local",
+                   "cnt_align_overflow_e", "cnt_align_overflow_w"))
 
 
 def run_burst_short():
