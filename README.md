@@ -129,8 +129,9 @@ Closed, with the run records that hold the failing runs and the figures:
   are listed under Open. Coverage is 98.9% of lines and 98.3% of branches (c78b284 and
   d8f947e).
 - CI (`bash .ci/run`, CI=true, empty HOME) on a clean clone of 0f4e98b, the last commit that
-  changes code, checks or bench cases: 11 passed, 0 failed in 2781 s (run ciB, beside rel22a's
-  sign-off). On a0fe722: 11 passed in 2220 s.
+  changes the RTL, the flow, the checks or the bench's hex files: 11 passed, 0 failed in 2781 s
+  (run ciB, beside rel22a's sign-off). On a0fe722: 11 passed in 2220 s. f410eaa after it
+  refactors the case generator, which writes the same hex files.
 - Clock tree of main's layout (rel22a): the tree stage pads the core's early leaves (a0fe722)
   and the core's skew at SS came to 70.9 ps, against 90.5 ps in rel21c and 76.8 ps in release
   1.6; global-route repair with a 10 ps margin and the ECO stage's swaps end at +3.6 ps at SS.
