@@ -148,10 +148,12 @@ Open:
   new layout.
 - The combiners' two stream slots and the early send were reviewed from the requirements and
   the specification after they had landed (doc/design_review.rst, C1 to C4). Two findings are
-  open: a burst from the DFE whose partials are all one member short needs more combiner time
-  than the early send allows for (C1; the bench run `burst_short`, a listed miss, fails on a0fe722), and with two slots a final past FINAL_WAIT can
-  wait 191 cycles under MAC stalls at the limit, one more than FINAL_WAIT 1960 leaves (C2).
-  C3 and C4 were wording of the specification, now corrected.
+  open. C1: a burst from the DFE whose partials are all one member short needs more combiner
+  time than the early send counts; the bench run `burst_short` (a listed miss) fails on a0fe722,
+  where carrier 14's final of the first burst has not left when its window closes, because the
+  next burst's MERGEs take the combiner between finals. C2: with two slots a final past
+  FINAL_WAIT can wait 191 cycles under MAC stalls at the limit, one more than FINAL_WAIT 1960
+  leaves; not run. C3 and C4 were wording of the specification, now corrected.
 - The ring-latency coverage of every single break in a ring of eight is missed (run record
   *Ring of eight RTL nodes*). The hand derivation covers any instant of a cut only up to 4.4 ns
   per crossing, against 26.7 ns in the specification. The ring of RTL nodes cuts each fibre at
