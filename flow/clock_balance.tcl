@@ -94,10 +94,13 @@ puts "Clock: [expr {[llength $leaf_loads] / 2}] flops on nets above the leaves g
 # builder's 40 um cluster diameter does not bound a leaf: in the layout of
 # 4b8b120 the ring transmit clock's flops, laid in a row, came in leaves of
 # 30 flops 80 to 96 um wide, and one of them (clknet_leaf_11_ring_tx_clk,
-# 98.3 um) reached 62.2 ps of clock slew at TT against 60 ps. A net is cut
+# 98.3 um) reached 62.2 ps of clock slew at TT against 60 ps. In rel22a
+# (0f4e98b) a leaf within 70 um, clknet_leaf_16_u_cg_west.gclk (31 sinks over
+# 27 x 22 um, 49 um), reached 64.7 ps at TT at its far sinks once routed,
+# with 24.0 ps at its buffer's output, so the bound is 45 um. A net is cut
 # at the median of its longer side until each part is within the bound; a
 # part's buffer sits at the centre of its flops.
-set ::leaf_span 70.0
+set ::leaf_span 45.0
 proc sink_box {iterms} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set xs {}
