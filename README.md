@@ -128,10 +128,10 @@ Closed, with the run records that hold the failing runs and the figures:
   `make mutant-proofs`, whose mutant-15 invariant now covers the two stream slots; 22 and 26
   are listed under Open. Coverage is 98.9% of lines and 98.3% of branches (c78b284 and
   d8f947e).
-- CI (`bash .ci/run`, CI=true, empty HOME) on a clean clone of 0f4e98b, the last commit that
-  changes the RTL, the flow, the checks or the bench's hex files: 11 passed, 0 failed in 2781 s
-  (run ciB, beside rel22a's sign-off). On a0fe722: 11 passed in 2220 s. f410eaa after it
-  refactors the case generator, which writes the same hex files.
+- CI (`bash .ci/run`, CI=true, empty HOME) on a clean clone of 0f4e98b: 11 passed, 0 failed in
+  2781 s (run ciB, beside rel22a's sign-off). On a0fe722: 11 passed in 2220 s. The commits after
+  0f4e98b change only what CI does not run: the tree stage's leaf bound (3b64c81), the case
+  generator's structure (f410eaa, which writes the same hex files) and documents.
 - Clock tree of main's layout (rel22a): the tree stage pads the core's early leaves (a0fe722)
   and the core's skew at SS came to 70.9 ps, against 90.5 ps in rel21c and 76.8 ps in release
   1.6; global-route repair with a 10 ps margin and the ECO stage's swaps end at +3.6 ps at SS.
@@ -144,8 +144,9 @@ Open:
   release 1.6's RTL passed `rtl`, and the change since then that it turns on was not found.
   `clocks` fails on six clock pins of the west-side leaf `clkbuf_leaf_16_u_cg_west.gclk` at TT
   (up to 64.7 ps against 60 ps), where the slew grows along the routed leaf net; the tree stage
-  splits leaves by span only and nothing checks clock slew at TT before sign-off. Both need a
-  new layout.
+  splits leaves by span only and nothing checks clock slew at TT before sign-off; 3b64c81
+  lowers the span bound from 70 um to 45 um for the next layout, which has not been run. Both
+  failures need a new layout.
 - The combiners' two stream slots and the early send were reviewed from the requirements and
   the specification after they had landed (doc/design_review.rst, C1 to C4). Two findings are
   open. C1: a burst from the DFE whose partials are all one member short needs more combiner
