@@ -82,7 +82,9 @@ passed, and so did gatesim on both netlists, so the difference lies between the 
 synthesis netlist as the check reads them. Release 1.6's RTL passed this check; which change
 since then it turns on was not found. The closure pass saw the same pattern (3 registers
 different, 5,066 unmatched) when synthesis recoded those state registers, but this run's
-synthesis does not run the FSM pass.
+synthesis does not run the FSM pass. Run again alone on rel22a's results (``signoff run --only
+rtl -v``, 427 s), the check passes ports, outputs (529 of 529), clocks and resets (23,815
+registers) and fails registers and macros with the same counts.
 
 Checks
 ------
