@@ -19,9 +19,8 @@ release 1.6. It holds the repairs of the ring protocol, the ports and the shift 
 the head's final scheduling with FINAL_WAIT at 1960 cycles, the MERGE that sends the final on
 the final port from either direction, and the head's mends after release 1.5: 64caeda (a cross
 MERGE's final waits only for a running final issued past FINAL_WAIT) and 679b8a3 (no MERGE of a
-block starts under its issued final). The commits after b90795b change the bench's cases, the
-documents and the run records only; the flow, constraints and RTL of main are those
-of b90795b (a trial of a tighter spare reach, rel20c, was reverted).
+block starts under its issued final). Main's constraints are those of b90795b; its RTL and flow
+have changed since, as the next paragraph says.
 
 Main's RTL has changed since release 1.6 and is not signed off. From c78b284 on it holds the
 head's final-rate mends (the early send of a burst's finals and the combiners' two stream
