@@ -216,15 +216,16 @@ Open:
   combiner's cross-port inputs low.
 - No bench case reaches replay_seq's load check of an unsent replay any more, since live
   requests wait for the replay; whether the check can still act was not shown.
-- Size: 140,974 cells after synthesis in release 1.6 and 156,496 for main's RTL (rel21c)
+- Size: 140,974 cells after synthesis in release 1.6 and 156,407 for main's RTL (rel22a)
   against about 50,000 planned; doc/plan.rst gives the split by unit of release 1.6 and why
   `LANES` stays 4.
-- The router's target of 22 GB is missed: rel20b's router peaked at 36.6 GB. About 1,008 clips
+- The router's target of 22 GB is missed: rel20b's router peaked at 36.6 GB and rel22a's at
+  39.1 GB. About 1,008 clips
   are held at once whatever the thread count (runs/router_memory.rst), and two routers do not
   fit side by side in the machine's 47 GB.
 - Case R1 of doc/design_review.rst is open in part, through the link 6 coverage above.
 - The margins are thin: setup +3.4 ps at SS, hold +6.1 ps at FF, and the core's skew 3.2 ps
-  inside 80 ps at SS (rel20b).
+  inside 80 ps at SS (rel20b); in rel22a setup +3.6 ps at SS and hold +5.3 ps at FF.
 - Spare cells are placed within the specification's 25 um of every control flop, but in the
   routed layout of rel20b they lie up to 29.2 um from the flops of `u_rx_w` (tie high), since
   legalisation and the later moves of the flops add the rest. rel20c placed them to 21 um and kept every control flop within
