@@ -60,7 +60,7 @@ runs/layout_dc37f59.rst and release 1.2's in runs/release_1_2.rst.
 | Core insertion delay | at most 350 ps to every flop and SRAM clock pin, SS and FF | 336.7 ps at SS, 244.6 ps at FF | `make clock-report` |
 | Core skew | at most 80 ps, SS and FF | 76.8 ps at SS, 64.0 ps at FF | `make clock-report` |
 | Gate enables | no negative slack | setup +419.7 ps, hold +216.1 ps at SS; setup +619.4 ps, hold +131.0 ps at FF (worst gate) | `make clock-report` |
-| Clock slew | 60 ps at TT | 51.9 ps at `u_reg_file.final_wait[18]$_SDFFE_PP0P_/CLK`; leaves wider than 70 um are split at the tree stage | `signoff` clocks |
+| Clock slew | 60 ps at TT | 51.9 ps at `u_reg_file.final_wait[18]$_SDFFE_PP0P_/CLK`; leaves wider than 70 um were split at the tree stage (45 um on main since 3b64c81, not laid out) | `signoff` clocks |
 | SLVT share | at most 35% of cells | 6.4% (9,616 of 150,175 standard cells) | `make clock-report` |
 | Slew, capacitance | Liberty limits | met at every corner; worst slew 0.2652 ns at SS against 0.32 ns, capacitance 13.0 fF at FF against 23.04 fF; the ECO stage stops on a pin over either | `signoff` electrical |
 | Static IR drop | at most 3% per rail | 1.69% on VDD (11.8 mV), 1.82% on VSS (12.7 mV), both at `u_align_e.u_bank1.u_sram` | `signoff` ir |
@@ -113,8 +113,8 @@ Closed, with the run records that hold the failing runs and the figures:
   RTL before the repairs.
 - Shift mode: `scan_en` is left free in the shift constraints, so the gated regions are timed
   (runs/shift_constraints.rst).
-- Clock tree: leaves whose flops spread over 70 um are split at the tree stage
-  (runs/layout_dc37f59.rst).
+- Clock tree: leaves whose flops spread over 70 um were split at the tree stage from release
+  1.5 on (runs/layout_dc37f59.rst); main splits them over 45 um since 3b64c81, not laid out.
 - Ring of eight RTL nodes (tb/ring_tb.sv, runs/ring_rtl.rst): the hop is 107.6 to 110.5 ns,
   and the specification's budget, the replay-window formula and the model use 110 ns.
 - Bench: 12 runs (19 items) with the order and mask of finals checked per carrier and port,
