@@ -765,13 +765,21 @@ The timers follow from the same figures.
   after FINAL_WAIT (170 were measured in the RTL under such stalls). A MERGE
   of its own block in the other direction holds it for 82 cycles from the
   MERGE's issue, which does not bind. FINAL_WAIT is therefore at most
-  2150 - 182 = 1968 cycles, and 1960 is used. In a burst the early send
-  issues the oldest final in time for the queue behind it, and each later
-  final follows within a packet time, so every final starts within
-  1 + 56 + 90 = 147 cycles of its own FINAL_WAIT when the MAC does not
-  stall. Under stalls at the MAC limit each final of the queue takes up to
-  125 cycles of the link instead of 90, so a burst whose finals all leave at
-  FINAL_WAIT can still lose the last of them.
+  2150 - 182 = 1968 cycles, and 1960 is used. With the combiners' two
+  stream slots the stream before S1 can start 60 cycles, not 69, before S1
+  is issued, which gives 191 cycles and leaves a final under stalls at the
+  MAC limit one cycle late (review finding C2, open). In a burst the early
+  send issues the oldest final in time for the queue behind it, and each
+  later final follows within a packet time when no MERGE comes between, so
+  every final starts within 1 + 56 + 90 = 147 cycles of its own FINAL_WAIT
+  when the MAC does not stall. Under stalls at the MAC limit each final of
+  the queue takes up to 125 cycles of the link instead of 90, so a burst
+  whose finals all leave at FINAL_WAIT can still lose the last of them. When
+  every partial of a burst is one member short, the next burst's MERGEs take
+  the combiner between finals, which then leave up to 123 ns apart, and the
+  early send, which counts a packet time per owed final and nothing for
+  MERGEs, starts them too late (review finding C1, bench run
+  ``burst_short``).
 * The replay window of the node at position k (k crossings after the first
   node) must reach back to the oldest block that can have been lost, which
   completed 69.1 + k(110 + L) + P + 2L + D + 3.8 ns before the declaration. At
