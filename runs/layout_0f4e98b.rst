@@ -32,10 +32,10 @@ Clock report, SS latest / skew   336.7 / 76.8 ps         329.8 / 70.9 ps
 Clock report, FF latest / skew   244.6 / 64.0 ps         244.7 / 67.9 ps
 ===============================  ======================  ======================
 
-The tree stage's padding gave 17 leaves a delay buffer each in two passes and moved the
-predicted core sinks from 236.2-307.9 ps to 247.0-307.9 ps. Its setup repair took 343 s
-(1,862 s in rel21c). The clock report (``make clock-report`` in the run's clone,
-runs/clock_report_0f4e98b.rst) passes at SS and FF; the west side's flops arrive from
+The tree stage's padding added 17 delay buffers in front of leaf buffers in two passes (11,
+then 6) and moved the predicted core sinks from 236.2-307.9 ps to 247.0-307.9 ps. Its setup
+repair took 343 s (1,862 s in rel21c). The clock report (``make clock-report`` in the run's
+clone, runs/clock_report_0f4e98b.rst) passes at SS and FF; the west side's flops arrive from
 258.9 ps at SS, against 238.2 ps in rel21c.
 
 Sign-off figures
