@@ -127,10 +127,10 @@ Closed, with the run records that hold the failing runs and the figures:
   `make mutant-proofs`, whose mutant-15 invariant now covers the two stream slots; 22 and 26
   are listed under Open. Coverage is 98.9% of lines and 98.3% of branches (c78b284 and
   d8f947e).
-- CI (`bash .ci/run`, CI=true, empty HOME) on a clean clone of 0f4e98b: 11 passed, 0 failed in
-  2781 s (run ciB, beside rel22a's sign-off). On a0fe722: 11 passed in 2220 s. The commits after
-  0f4e98b change only what CI does not run: the tree stage's leaf bound (3b64c81), the case
-  generator's structure (f410eaa, which writes the same hex files) and documents.
+- CI (`bash .ci/run`, CI=true, empty HOME) on a clean clone of b103099, after the last change
+  to code, checks or bench cases: 11 passed, 0 failed in 2301 s (run ciC). On 0f4e98b, rel22a's
+  commit: 11 passed in 2781 s (run ciB, beside rel22a's sign-off). The commits after b103099
+  change documents only.
 - Clock tree of main's layout (rel22a): the tree stage pads the core's early leaves (a0fe722)
   and the core's skew at SS came to 70.9 ps, against 90.5 ps in rel21c and 76.8 ps in release
   1.6; global-route repair with a 10 ps margin and the ECO stage's swaps end at +3.6 ps at SS.
