@@ -39,7 +39,12 @@ export ADDER_MAP_FILE :=
 # access_state of reg_ring, and the sign-off's comparison with the RTL then
 # left 3 registers different and 5,066 unmatched (closure pass); the same
 # comparison on a netlist synthesised with -nofsm passed.
-export SYNTH_ARGS = -noabc -nofsm
+# -nordff keeps the registers behind the remote FIFO and write-back store
+# reads where the RTL has them. Merged into the memories' read ports, they
+# came back from memory_map moved and renamed, and the comparison with the
+# RTL left 5,314 registers unproved from the combiners on (synthesis of
+# main's RTL); with -nordff it proved all of them.
+export SYNTH_ARGS = -noabc -nofsm -nordff
 export ABC_AREA = 0
 export ABC_CLOCK_PERIOD_IN_PS = 941
 
