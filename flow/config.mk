@@ -42,8 +42,8 @@ export ADDER_MAP_FILE :=
 # -nordff keeps the registers behind the remote FIFO and write-back store
 # reads where the RTL has them. Merged into the memories' read ports, they
 # came back from memory_map moved and renamed, and the comparison with the
-# RTL left 5,314 registers unproved from the combiners on (synthesis of
-# main's RTL); with -nordff it proved all of them.
+# RTL left 6,465 of 23,859 registers unproved from the combiners on; with
+# -nordff it proved all of them (both on the synthesised netlist of 846003b).
 export SYNTH_ARGS = -noabc -nofsm -nordff
 export ABC_AREA = 0
 export ABC_CLOCK_PERIOD_IN_PS = 941
