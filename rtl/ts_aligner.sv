@@ -181,6 +181,7 @@ module ts_aligner
   logic [TABLE_SIZE-1:0] entry_ended;
   logic [TABLE_SIZE-1:0] entry_ok;
   logic [TABLE_SIZE-1:0] entry_counted;
+  logic [TABLE_SIZE-1:0] entry_short;
   logic [TABLE_SIZE-1:0][TABLE_SIZE-1:0] entry_newer;
   logic [TABLE_SIZE-1:0] wait_vector;
   logic [TABLE_SIZE-1:0] plain_vector;
@@ -524,9 +525,19 @@ module ts_aligner
   logic s1_owed_oldest;
   logic s2_owed_oldest;
   logic [10:0] s2_owed_lead;
+  logic [3:0] s2_owed_count;
   logic s3_owed;
   logic [19:0] s3_queue_age;
+  logic [10:0] s3_merge_lead;
   logic [3:0] s3_carrier;
+  logic s4_owed;
+  logic [19:0] s4_queue_age;
+  logic [3:0] s4_carrier;
+  logic [TABLE_SIZE-1:0] merge_pending;
+  logic [3:0] merge_count;
+  logic [3:0] merge_gaps;
+  logic [CARRIERS-1:0] due_slot;
+  logic owed_due;
   logic [CARRIERS-1:0] press_slot;
   logic [2:0] press_quiet;
   logic queue_press;
@@ -810,13 +821,13 @@ module ts_aligner
     if (issue_free & ~turn_take) begin
       if (req_go & final_overdue) begin
         issue_request = 1'b1;
-      end else if (ls_valid & ~final_overdue) begin
+      end else if (ls_valid & ~final_overdue & ~owed_due) begin
         issue_ls = 1'b1;
       end else if (req_go & req_final) begin
         issue_request = 1'b1;
-      end else if (d_start & ~final_overdue) begin
+      end else if (d_start & ~final_overdue & ~owed_due) begin
         issue_table = 1'b1;
-      end else if (d_claim & (~final_overdue | (e2_carrier == req_carrier))) begin
+      end else if (d_claim & (~final_overdue | (e2_carrier == req_carrier)) & ~(owed_due & ~e2_due)) begin
         issue_claim = 1'b1;
       end else if (replace_valid & ~final_overdue) begin
         issue_replace = 1'b1;
@@ -1169,6 +1180,7 @@ module ts_aligner
         entry_carrier[i] <= hdr_carrier;
         entry_mask[i] <= hdr_mask;
         entry_final[i] <= hdr_final;
+        entry_short[i] <= ~hdr_final & ((hdr_mask | own_mask) != full_mask);
         entry_arrival[i] <= now;
       end
     end
@@ -1428,6 +1440,10 @@ module ts_aligner
   // final port time of one packet, 33 ring words
   localparam logic [10:0] PACKET_CYCLES = 11'd90;
 
+  // A MERGE taken between two finals holds the second back by two streams of the combiner
+  // (132 cycles with every read granted) less the packet time that it waits for anyway.
+  localparam logic [10:0] MERGE_CYCLES = 11'd42;
+
   // scan the slots, one a cycle
   assign head_mode = enable & (role == ROLE_HEAD);
   assign final_mode = head_mode & final_here;
@@ -1478,6 +1494,7 @@ module ts_aligner
     s1_owed_oldest <= owed_oldest[scan_carrier];
     s2_owed_oldest <= s1_owed_oldest;
     s2_owed_lead <= 11'($countones(s1_owed_row)) * PACKET_CYCLES;
+    s2_owed_count <= 4'($countones(s1_owed_row));
   end
 
   // A slot whose ts is not newer than the newest final gets no final of its own, and the
@@ -1640,14 +1657,39 @@ module ts_aligner
     assign owed_oldest[i] = owed[i] & (owed_older[i] == '0);
   end
 
+  // count short partials of owed blocks
+  always_ff @(posedge clk) begin
+    if (rst | ~final_mode) begin
+      merge_pending <= '0;
+      merge_count <= '0;
+    end else begin
+      for (int i = 0; i < TABLE_SIZE; i++) begin
+        merge_pending[i] <= entry_short[i] & owed[entry_carrier[i]]
+          & ((entry_state[i] == ENTRY_WAIT) | (entry_state[i] == ENTRY_RUN));
+      end
+      merge_count <= 4'($countones(merge_pending));
+    end
+  end
+
+  // The MERGE in the last gap before a final is the stream in progress that FINAL_WAIT allows
+  // for, so only the gaps between the older owed finals are counted.
+  assign merge_gaps = (s2_owed_count > merge_count) ? merge_count
+    : (s2_owed_count != 4'd0) ? s2_owed_count - 4'd1 : 4'd0;
+
   // The final port sends at most one final a packet time, so finals of blocks that completed
   // close together would wait past the next blocks of their slots. Send the oldest owed final
-  // early once any owed block's age plus a packet time for each older owed final reaches
-  // FINAL_WAIT. Blocks spread at least a packet time apart never trigger it.
+  // early once any owed block's age plus its lead reaches FINAL_WAIT. The lead is a packet time
+  // for each older owed final and MERGE_CYCLES for each pending short MERGE that the combiner
+  // can take between those finals. Blocks spread at least a packet time apart with full partials
+  // never trigger it.
   always_ff @(posedge clk) begin
     s3_owed <= s2_valid & s2_complete & ~s2_final_sent & s2_after_final;
     s3_carrier <= s2_carrier;
     s3_queue_age <= s2_elapsed + 20'(s2_owed_lead);
+    s3_merge_lead <= 11'(merge_gaps) * MERGE_CYCLES;
+    s4_owed <= s3_owed;
+    s4_carrier <= s3_carrier;
+    s4_queue_age <= s3_queue_age + 20'(s3_merge_lead);
   end
 
   // Each slot keeps its verdict until it is scanned again. A final that leaves changes every
@@ -1655,9 +1697,9 @@ module ts_aligner
   always_ff @(posedge clk) begin
     if (rst | ~final_mode | final_left | other_final_left) begin
       press_slot <= '0;
-      press_quiet <= 3'd4;
+      press_quiet <= 3'd5;
     end else begin
-      press_slot[s3_carrier] <= s3_owed & owed[s3_carrier] & (s3_queue_age >= final_wait)
+      press_slot[s4_carrier] <= s4_owed & owed[s4_carrier] & (s4_queue_age >= final_wait)
         & (press_quiet == 3'd0);
       if (press_quiet != 3'd0) begin
         press_quiet <= press_quiet - 3'd1;
@@ -1666,6 +1708,21 @@ module ts_aligner
   end
 
   assign queue_press = press_slot != '0;
+
+  // While an owed final is past FINAL_WAIT, no stream of a block that is not due starts, even
+  // in the cycles before the next final's request is loaded again. A MERGE or replay taken in
+  // that gap would hold back every due final behind it by one stream.
+  always_ff @(posedge clk) begin
+    if (rst | ~final_mode) begin
+      due_slot <= '0;
+      owed_due <= 1'b0;
+    end else begin
+      if (s2_valid) begin
+        due_slot[s2_carrier] <= s2_complete & ~s2_final_sent & s2_after_final & s2_due;
+      end
+      owed_due <= |(due_slot & owed);
+    end
+  end
 
   always_comb begin
     live_pick = 4'd0;
