@@ -587,6 +587,7 @@ def run_workload():
     burst_final_parts(script)
     restart_core(script)
     short_mask_parts(script)
+    burst_short_parts(script)
     script.end()
     return script
 
@@ -4067,14 +4068,10 @@ def burst_short_cases(script, work_dir, stamp):
                    "cnt_align_overflow_e", "cnt_align_overflow_w"))
 
 
-def run_burst_short():
-    script = Script("burst_short", "Head node 7, blocks back to back with every partial one member short, both directions")
+def burst_short_parts(script):
     for number, work_dir in enumerate((rm.EAST, rm.WEST)):
-        if number:
-            restart_core(script)
+        restart_core(script)
         burst_short_cases(script, work_dir, 0x560000 + 0x10000 * number)
-    script.end()
-    return script
 
 
 # FINAL_WAIT expiry of the last partial in the backlog, in cycles after the late block completes
@@ -4179,7 +4176,7 @@ def main():
     LISTING = args.list
     Path(args.out).mkdir(parents=True, exist_ok=True)
     builders = [run_workload, run_first, run_head, run_replay, run_break, run_gated, run_finals, run_races, run_ports,
-                run_replay_pair, run_dup_replay, run_burst_short]
+                run_replay_pair, run_dup_replay]
     total = 0
     for builder in builders:
         script = builder()

@@ -27,6 +27,10 @@ if [ "${1:-}" = "--misses" ]; then
 else
   tests="$*"
 fi
+if [ -z "$tests" ] && [ $expect = fail ]; then
+  echo "bench_run: no known miss listed"
+  exit 0
+fi
 [ -n "$tests" ] || { echo "bench_run: no test named"; exit 2; }
 
 # run each and read its verdict
