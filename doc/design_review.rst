@@ -344,14 +344,14 @@ Results). The ring coverage sweep is reported in the specification,
        working combiner still owes 10 MERGEs and 16 finals, 26 streams of 64
        cycles, so the last starts at 3184 against its next block at 3110, or
        a final leaves ahead of its own partial.
-     - Count the combiner time of MERGEs still owed in the early send, or
-       send each owed final right behind its block's MERGE in a burst.
-     - open
-     - ``burst_short``, a listed miss (tests/misses.txt): fails eastbound
-       on carrier 14 of the first burst, whose final has not left when its
-       window closes at cycle 3450; finals leave 84.5 ns apart until the
-       next burst's MERGEs start, then 107 to 123 ns apart
-     - ``scripts/bench_run.sh --misses`` on a0fe722
+     - The early send counts 42 cycles for each pending MERGE that will not
+       fill its mask, up to one fewer than the older owed finals, and no
+       stream of a block that is not due starts ahead of a final past
+       FINAL_WAIT.
+     - fixed in ``ts_aligner`` (d2b390a)
+     - the ``burst_short`` parts of the workload run (16 carriers back to
+       back, mask 7d, both working directions)
+     - make bench on a70d670
    * - C2
      - serious
      - With two stream slots the stream before S1 can start 60 cycles, not
@@ -397,5 +397,5 @@ plan before it lands, with its cases added to the table above. The
 combiners' two stream slots and the early send of a burst's finals changed
 the plan's streams and the head's final scheduling. They were read from the
 requirements and the specification alone after they had landed on main, and
-gave C1 to C4. C1 and C2 are open, so the change is not released. The first
+gave C1 to C4. C2 is open, so the change is not released. The first
 full pass asked for no RTL change (see the RTL freeze record).

@@ -182,13 +182,11 @@ The neighbours must also meet the following:
   counts in its crossing.
 * The DFE must send every block as 64 beats in a row, one block per carrier
   every 2.083 us, and honour ``dfe_ready``. ``dfe_valid`` may be 0 between
-  the beats of a block. It should spread the 16 blocks of a
-  period evenly. Blocks sent back to back reduce the ring coverage, because
-  the head sends the finals of a burst before FINAL_WAIT where they would
-  otherwise queue past the next blocks of their carriers. With 16 carriers
-  sent back to back and every partial one member short, the head still loses
-  finals of a burst (a known fault). The DFEs of all nodes must deliver the same
-  timestamp within LOCAL_WAIT of each other.
+  the beats of a block. It should spread the 16 blocks of a period evenly.
+  Blocks sent back to back reduce the ring coverage, because the head sends
+  the finals of a burst before FINAL_WAIT where they would otherwise queue
+  past the next blocks of their carriers. The DFEs of all nodes must deliver
+  the same timestamp within LOCAL_WAIT of each other.
 
 
 Resets

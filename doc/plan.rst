@@ -510,13 +510,22 @@ full). A final never starts while a MERGE of its slot is running. It waits for
 the MERGE and carries the mask that results. A final goes ahead of the
 partials that wait in its direction, and finals leave in the order in which
 their blocks completed, so it waits for at most the stream in progress.
+While any block that owes a final is past FINAL_WAIT, the final port's
+direction starts no MERGE, passed partial or replayed final of a block that is
+not yet due, and due finals therefore leave one behind the other.
 The final port sends at most one final a packet time (90 cycles), so blocks
 that complete closer together than that, as in a burst from the DFE, would
 queue their finals past the next blocks of their slots. The head therefore
 sends the oldest block that still owes a final early, as soon as any block that
-owes one has an age plus 90 cycles for each older block that owes one of at
-least FINAL_WAIT. Blocks that complete at least 90 cycles apart never trigger
-this, and their finals leave at FINAL_WAIT. Past
+owes one has an age plus its lead of at least FINAL_WAIT. The lead counts 90
+cycles for each older block that owes a final, and 42 cycles for each MERGE in
+the final port's direction that waits or runs for a block that owes a final and
+will not fill its mask, at most one fewer than the older blocks. Such a MERGE
+between two finals holds the second back by 42 cycles, because the two streams
+take 132 cycles, and the MERGE just ahead of a final is the stream in progress
+that FINAL_WAIT allows for. Blocks that complete at least 90 cycles apart with
+full partials, or at least 132 cycles apart, never trigger this, and their
+finals leave at FINAL_WAIT. Past
 FINAL_WAIT, a MERGE of its block starts ahead of it only if it fills the mask
 and so sends the final itself, and while the final waits for
 a MERGE of its block its direction starts no other stream. Any other partial
@@ -775,11 +784,11 @@ The timers follow from the same figures.
   when the MAC does not stall. Under stalls at the MAC limit each final of
   the queue takes up to 125 cycles of the link instead of 90, so a burst
   whose finals all leave at FINAL_WAIT can still lose the last of them. When
-  every partial of a burst is one member short, the next burst's MERGEs take
-  the combiner between finals, which then leave up to 123 ns apart, and the
-  early send, which counts a packet time per owed final and nothing for
-  MERGEs, starts them too late (review finding C1, bench run
-  ``burst_short``).
+  every partial of a burst is one member short, the early send also counts
+  the MERGEs that wait between the finals, and the next burst's MERGEs wait
+  behind the finals that are past FINAL_WAIT (review finding C1). In the
+  bench's back-to-back bursts with mask 7d partials, the latest final's header
+  leaves about 30 cycles inside its window in either direction.
 * The replay window of the node at position k (k crossings after the first
   node) must reach back to the oldest block that can have been lost, which
   completed 69.1 + k(110 + L) + P + 2L + D + 3.8 ns before the declaration. At

@@ -33,7 +33,11 @@ the clock report (329.8 ps and 70.9 ps at SS, 244.7 ps and 67.9 ps at FF), but e
 FAIL on two checks: `rtl` (the final netlist against the RTL, 5,370 registers unproved) and
 `clocks` (64.7 ps of clock slew at TT on one west-side leaf, against 60 ps). The release run
 was not made. The table below therefore gives release 1.6's layout figures, and the function
-rows name the commit they come from.
+rows name the commit they come from. From d2b390a on, the early send also counts the MERGEs
+that fall between owed finals, and a final past FINAL_WAIT keeps the combiner against later
+blocks (review finding C1). That RTL passes the bench (12 runs, 19 items) and the mutation
+check (26 of 30, and 20 of 20 in control, with the same four survivors overall), and its
+coverage, CI and layout have not been run.
 
 ![Routed layout of run rel22a, commit 0f4e98b, not signed off](runs/layout_0f4e98b.png)
 
@@ -106,7 +110,11 @@ Closed, with the run records that hold the failing runs and the figures:
   final ports, and the same blocks spread evenly) and `short_mask` (every partial one member
   short at 16 carriers) fail on 6fde609 and pass since c78b284 in the workload run; a part in
   the ports run merges eight non-filling partials back to back. Their layout misses setup (see
-  Open).
+  Open). Review finding C1 is closed by d2b390a: the early send also counts 42 cycles for each
+  pending MERGE that will not fill its mask, and while a final is past FINAL_WAIT no stream of a
+  later block starts ahead of it. The `burst_short` parts (16 carriers back to back with every
+  partial one member short, both working directions) fail on 846003b and pass since d2b390a in
+  the workload run, the latest final about 30 cycles inside its window.
 - Ring protocol, ports and counters (runs/protocol_repairs.rst, runs/repair_cases_head.rst,
   runs/repair_cases_streams.rst): each repair has a bench part written before its fix and
   recorded failing. `scripts/repair_parts.py --rtl 3cb6252` fails 232 of 240 part runs on the
@@ -147,13 +155,10 @@ Open:
   lowers the span bound from 70 um to 45 um for the next layout, which has not been run. Both
   failures need a new layout.
 - The combiners' two stream slots and the early send were reviewed from the requirements and
-  the specification after they had landed (doc/design_review.rst, C1 to C4). Two findings are
-  open. C1: a burst from the DFE whose partials are all one member short needs more combiner
-  time than the early send counts; the bench run `burst_short` (a listed miss) fails on a0fe722,
-  where carrier 14's final of the first burst has not left when its window closes, because the
-  next burst's MERGEs take the combiner between finals. C2: with two slots a final past
-  FINAL_WAIT can wait 191 cycles under MAC stalls at the limit, one more than FINAL_WAIT 1960
-  leaves; not run. C3 and C4 were wording of the specification, now corrected.
+  the specification after they had landed (doc/design_review.rst, C1 to C4). C2 is open: with
+  two slots a final past FINAL_WAIT can wait 191 cycles under MAC stalls at the limit, one more
+  than FINAL_WAIT 1960 leaves; not run. C1 is closed (see Head's final rate above), and C3 and
+  C4 were wording of the specification, now corrected.
 - The ring-latency coverage of every single break in a ring of eight is missed (run record
   *Ring of eight RTL nodes*). The hand derivation covers any instant of a cut only up to 4.4 ns
   per crossing, against 26.7 ns in the specification. The ring of RTL nodes cuts each fibre at
@@ -186,8 +191,7 @@ Open:
   cycles of granted reads suggest.
 - With blocks due less than a packet time apart and partials still queued, the reference model
   and the RTL lose different blocks (seen at 66 to 72 cycles between expiries); the ports
-  run's MERGE backlog part keeps its expiries after the backlog. A DFE that sends back to back
-  while every partial is one member short loses finals (C1 above, `burst_short`).
+  run's MERGE backlog part keeps its expiries after the backlog.
 - The parts that check the head's final order against the old aligner: `final_replay_queue`
   and `final_stall_due` pass on 3234144's aligner at FINAL_WAIT 1960; `final_replay_due` and
   the ports run's `final_age_order_cases` fail there.
@@ -263,7 +267,7 @@ rumur (Debian package `rumur`), which CI does not run.
 | `make mutant-proofs` | equivalence proofs in Yosys for the two mutants that no bench run can catch, each with a wrong mutant that must fail to prove |
 | `make mutant-proofs-bad` | the proofs with every wrong mutant swapped in, which must fail |
 | `make spare-report` | the spare cells of a database (`ODB=`, default the final one) by kind, their area share, and the largest distance from each control unit's flops to the nearest spare of each kind |
-| `make bench-misses` | the bench runs listed in tests/misses.txt, each a known miss that fails while its fault stands; it fails while any of them does (`burst_short` at present) |
+| `make bench-misses` | the bench runs listed in tests/misses.txt, each a known miss that fails while its fault stands; it fails while any of them does and passes on an empty list, as it is now |
 | `make ring` | twelve fixed runs of a ring of eight RTL nodes (tb/ring_tb.sv) with cuts and a repair, ending `RING PASS` or `RING FAIL`; `scripts/ring_runs.py hop`, `sweep` and `repair` give the hop, the coverage table and the repair table (runs/ring_rtl.rst), and `carriers16` cuts links 3 to 5 with 16 carriers; not run in CI |
 | `scripts/repair_parts.py` | runs every bench part of the protocol repairs as a run of its own, on the work tree or with `--rtl COMMIT` on that commit's RTL (runs/protocol_repairs.rst) |
 
@@ -284,7 +288,7 @@ sign-off beside rel12b's detailed route, 13 GB of swap was in use when read at 0
 | model/ | the reference model, the case generator, the ring coverage sweep and the Murphi models |
 | tests/cases/ | testbench vectors written by model/gen_cases.py |
 | tests/faults/ | planted faults that the sign-off's faults check applies to a copy |
-| tests/misses.txt | bench runs that fail while their fault stands (`make bench-misses`): `burst_short` |
+| tests/misses.txt | bench runs that fail while their fault stands (`make bench-misses`), none at present |
 | constraints/ | SDC for the func and shift modes |
 | flow/ | ORFS configuration and the project's hooks: outline, pins, macros, power grid, scan, clock trunk and balance, scan repair, post-route ECO |
 | scripts/ | CI, stage stamps, the four-state check, the floorplan and scan check, the scan shift simulation, the clock report, the hand-off views, the layout picture, the comparison of two final layouts, the project's own bench runs, the ring runs and the repair parts |
