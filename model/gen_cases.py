@@ -1610,6 +1610,8 @@ def run_ports():
     taken_fill_tie_cases(script)
     restart_core(script)
     final_age_order_cases(script)
+    restart_core(script)
+    passed_final_slot_cases(script, 0x580000)
     merge_backlog_parts(script)
     script.end()
     return script
@@ -4165,6 +4167,48 @@ def bank_tail_cases(script, offsets, stamp):
     script.wait_expect(base + 5000)
     for name in ("cnt_align_overflow_e", "cnt_align_overflow_w", "cnt_missing_local"):
         script.reg_read(counter_address(name), 0)
+
+
+def passed_final_slot_cases(script, stamp):
+    """Late partials passed as finals on their own, after one has overlapped a MERGE that drains."""
+    config = head_config(watchdog=300, local_wait=300, final_wait=1500)
+    script.mark("passed final slot: head node 7")
+    start(script, config)
+    script.rfail(EAST_PORT, 0)
+    script.rfail(WEST_PORT, 0)
+    own = 7
+    base = 200
+
+    for number in range(2):
+        ts = stamp + 0x200 * number
+        merged, late, alone = 3 * number, 3 * number + 1, 3 * number + 2
+
+        # the slots of the two late carriers already hold the next block
+        script.dfe(late, ts + 0x100, seed_of(64, late, ts + 0x100, own), 16, base)
+        script.dfe(alone, ts + 0x100, seed_of(64, alone, ts + 0x100, own), 16, base + rm.BLOCK_WORDS)
+
+        # The partial of nodes 0 to 3 waits for its block, and the late partial behind it is
+        # passed once that MERGE has read its remote words. The passed final then overlaps the
+        # MERGE and is taken into the combiner's other slot.
+        header = script.rx(WEST_PORT, merged, ts, 0x0F, seed_of(64, merged, ts, 9), 12, base + 300)
+        script.rx(WEST_PORT, late, ts, 0x7F, seed_of(64, late, ts, 9), 12, header)
+        script.dfe(merged, ts, seed_of(64, merged, ts, own), 16, header + 110)
+
+        # the next late partial finds the combiner idle and is taken into that slot again
+        script.rx(WEST_PORT, alone, ts, 0x7F, seed_of(64, alone, ts, 9), 12, header + 500)
+        base = header + 3000
+    script.run_model(base)
+    sent = model_finals(script)
+    for number in range(2):
+        ts = stamp + 0x200 * number
+        assert sent[(3 * number, ts)].mask == 0x8F
+        assert sent[(3 * number + 1, ts)].mask == 0x7F and sent[(3 * number + 2, ts)].mask == 0x7F
+    script.flush_expect()
+    script.wait_expect(base + 5000)
+    counters = script.counters()
+    assert counters["cnt_late_local"] == 4
+    for name in ("cnt_late_local", "cnt_final_incomplete", "cnt_final_lost", "cnt_drop", "cnt_missing_local"):
+        script.reg_read(counter_address(name), counters[name])
 
 
 def main():
