@@ -36,8 +36,8 @@ was not made. The table below therefore gives release 1.6's layout figures, and 
 rows name the commit they come from. From d2b390a on, the early send also counts the MERGEs
 that fall between owed finals, and a final past FINAL_WAIT keeps the combiner against later
 blocks (review finding C1). That RTL passes the bench (12 runs, 19 items) and the mutation
-check (26 of 30, and 20 of 20 in control, with the same four survivors overall), and its
-coverage, CI and layout have not been run.
+check (27 of 30, and 20 of 20 in control, with the bench of b1bc86d), and its coverage, CI
+and layout have not been run.
 
 ![Routed layout of run rel22a, commit 0f4e98b, not signed off](runs/layout_0f4e98b.png)
 
@@ -80,7 +80,7 @@ runs/layout_dc37f59.rst and release 1.2's in runs/release_1_2.rst.
 | Ingress rate per lane | at least 990 samples per thousand valid cycles | 1000 per lane, 4000 with 4 lanes | `signoff` bench, test=workload |
 | Testbench and netlists | every run passes | 12 runs (19 items) on the RTL of main (0f4e98b, CI), with the order and mask of finals checked per carrier and port and the head's final rate at 16 carriers; gatesim 24 of 24 on release 1.6's synthesised and final netlists (rel20b), and on those of rel22a (0f4e98b, not signed off) | `signoff` bench, gatesim |
 | Coverage | 90% of lines and branches | 98.9% of lines, 98.3% of branches (c78b284) | `signoff` coverage |
-| Mutants | 85% over all modules, 70% in control | 26 of 30 (86.7%), 19 of 20 in control (95%, two more proved equivalent by the check), on d8f947e; survivors 2 and 15 are shown equivalent by `make mutant-proofs`, 22 and 26 are not caught by the bench (a start check taken by the wrong stream kind, and a cross packet's end flag), and control survivor 101 was not traced | `signoff` mutants, `make mutant-proofs` |
+| Mutants | 85% over all modules, 70% in control | 27 of 30 (90.0%), 20 of 20 in control (100%, two more proved equivalent by the check), on b1bc86d; survivors 2 and 15 are shown equivalent by `make mutant-proofs`, and 26 (a cross packet's ok flag) cannot reach a port | `signoff` mutants, `make mutant-proofs` |
 | Planted faults | each caught | 2 of 2 caught by the bench | `signoff` faults |
 | Ring-latency coverage | every single break in a ring of eight | missed: 4.4 ns per crossing by hand with the measured hop of 110 ns and FINAL_WAIT 1960, for any instant of the cut; the ring of eight RTL nodes (RTL of 679b8a3, 10 carriers, two instants of the cut per fibre) loses blocks on link 6 from 14 ns (eastbound fibre) and 16 ns (both fibres), and with 16 carriers at 8.7 ns (both fibres) | `python3 scripts/ring_runs.py sweep` (run record *Ring of eight RTL nodes*) |
 | Protocol models | no error, each under five minutes | protocol.m 2,638,413 states in 162 s, history_pipeline.m 398,371 states in 50 s | `make model`, commit bdb2591 |
@@ -129,11 +129,16 @@ Closed, with the run records that hold the failing runs and the figures:
   and the order of age across carriers in the ports run. The reference model and the RTL agree
   on a MERGE that fills a block's mask across the block's own FINAL_WAIT, and the specification
   states which MERGE may still send the final (runs/repair_cases_finals.rst).
-- Mutants: the sign-off's mutation check on d8f947e catches 26 of 30 over all modules and 19 of
-  20 in control logic (two more proved equivalent by the check); on edc9ed9 it was 26 of 30 as
-  well, with other sites drawn. Of the survivors overall, 2 and 15 are shown equivalent by
-  `make mutant-proofs`, whose mutant-15 invariant now covers the two stream slots; 22 and 26
-  are listed under Open. Coverage is 98.9% of lines and 98.3% of branches (c78b284 and
+- Mutants: the sign-off's mutation check on b1bc86d catches 27 of 30 over all modules and 20 of
+  20 in control logic (two more proved equivalent by the check). It was 26 of 30 and 19 of 20
+  on d8f947e, and 26 of 30 on edc9ed9 with other sites drawn. Of the survivors overall, 2 and
+  15 are shown equivalent by `make mutant-proofs`, whose mutant-15 invariant now covers the two
+  stream slots, and 26 is listed under Open. Mutant 22 (a command kind bit inverted where the
+  east combiner's slot 1 arms its start check) is caught by the ports run's part
+  `passed_final_slot_cases`. There a late partial passed as a final overlaps a MERGE at the
+  head, so the combiner moves to its second slot, and the next late partial is taken into
+  that slot with the other one idle. The mutant runs a start check on that PASS, which fails
+  and drops the final. Coverage is 98.9% of lines and 98.3% of branches (c78b284 and
   d8f947e).
 - CI (`bash .ci/run`, CI=true, empty HOME) on a clean clone of b103099, after the last change
   to code, checks or bench cases: 11 passed, 0 failed in 2301 s (run ciC). On 0f4e98b, rel22a's
@@ -207,15 +212,23 @@ Open:
   on bae71a1) and on link 7 (28 ns and 15 ns against 32 ns); those were not traced. Its first
   node and its head are 17 to 19 ns faster than the RTL's. In three directed runs the model
   still replays a slot that the RTL sees rewritten at the break.
-- Mutants 22 (a command kind bit inverted in the combiner's start-check choice, so a MERGE
-  skips its start check and a PASS gets one) and 26 (the end flag of a cross packet when the
-  other slot's stream is aborted in the same cycle) survive the bench on d8f947e. On edc9ed9
-  the draw held 24 and 29 instead: bench parts were written for them, probes over every run
-  found neither case reached, and neither is proved. Control survivor 101 (the drain record's
-  `merge_written` inverted) was not traced. A combiner reading found that `merge_done` would
-  end a final MERGE still waiting for its release; a MERGE starts only after its packet ended
-  good and is released from its first cycle, so by that reading it cannot happen, which was
-  not proved.
+- Mutant 26 (`to_cross[0]` of the west combiner stuck at 1 where the cross packet's ok flag is
+  formed) survives on b1bc86d, and no stimulus can show it at the ports. An abort ends a
+  stream's packet only once that packet has started on the own port, so `end_abort & to_cross`
+  is always 0 and `cross_ok` is always 1 in the RTL. The mutant clears `cross_ok` while an
+  own-port stream in slot 0 ends on abort, but the east transmit port reads `cross_ok` only
+  with `cross_end`, which a cross stream raises at its normal end alone. A turn aborts both
+  slots and `stream_abort` names only the newest stream, so the two would meet only if a stream
+  were taken behind a running cross stream. The aligner never hands a cross stream over to the
+  older slot, and it issues nothing behind one until that stream has ended. The same reading
+  shows that an aborted cross stream would leave its packet open in the other direction's
+  ring_tx, with `tx_room` held low. Cross streams run only at the head, which is never turned,
+  never cuts through and starts a stream only after its packet ended good, so by this reading
+  the open packet is not reached either. Neither reading was proved. Control survivor 101 of
+  d8f947e's draw (the drain record's `merge_written` inverted) was not traced. A combiner
+  reading found that `merge_done` would end a final MERGE still waiting for its release; a
+  MERGE starts only after its packet ended good and is released from its first cycle, so by
+  that reading it cannot happen, which was not proved.
 - The mutant 15 proof covers the transmit pair's own streams only: its harness ties the
   combiner's cross-port inputs low.
 - No bench case reaches replay_seq's load check of an unsent replay any more, since live
