@@ -25,21 +25,22 @@ have changed since, as the next paragraph says.
 Main's RTL has changed since release 1.6 and is not signed off. From c78b284 on it holds the
 head's final-rate mends (the early send of a burst's finals and the combiners' two stream
 slots, runs/repair_cases_rate.rst), and from d8f947e the register stages that shorten the paths
-they lengthened (runs/two_slot_place.rst); they pass the bench, coverage, the mutation check and
-CI. Their layout, run rel22a (`make signoff` from a clean clone of a0fe722 with an empty build
-folder, moved to 0f4e98b before the ECO stage, whose script is that commit's only change to the
-build's inputs; runs/layout_0f4e98b.rst), meets setup (+3.6 ps at SS), hold (+5.3 ps at FF) and
-the clock report (329.8 ps and 70.9 ps at SS, 244.7 ps and 67.9 ps at FF), but ended SIGNOFF
-FAIL on two checks: `rtl` (the final netlist against the RTL, 5,370 registers unproved) and
-`clocks` (64.7 ps of clock slew at TT on one west-side leaf, against 60 ps). The release run
-was not made. The table below therefore gives release 1.6's layout figures, and the function
-rows name the commit they come from. From d2b390a on, the early send also counts the MERGEs
-that fall between owed finals, and a final past FINAL_WAIT keeps the combiner against later
-blocks (review finding C1). That RTL passes the bench (12 runs, 19 items) and the mutation
-check (27 of 30, and 20 of 20 in control, with the bench of b1bc86d), and its coverage, CI
-and layout have not been run.
+they lengthened (runs/two_slot_place.rst). Their latest layout, run rel23a (`make signoff` from
+a clean clone of 75a2300 with an empty build folder, runs/layout_75a2300.rst), passes 27
+checks, `rtl` among them since synthesis keeps registers out of memory read ports
+(runs/rtl_compare.rst), and meets setup (+5.2 ps at SS), hold (+2.9 ps at FF) and the clock
+report (334.4 ps and 73.5 ps at SS, 243.8 ps and 74.8 ps at FF). It ended SIGNOFF FAIL on one
+clock pin: a spare flop on a branch net of `ring_tx_clk` sees 125.3 ps of clock slew at TT,
+against 60 ps. The release run was not made, and the two-slot change is not released while
+review finding C2 is open. The table below therefore gives release 1.6's layout figures, and
+the function rows name the commit they come from. From d2b390a on, main's RTL also counts the
+MERGEs that fall between owed finals in the early send, and a final past FINAL_WAIT keeps the
+combiner against later blocks (review finding C1). That RTL passes the bench (12 runs, 19
+items), coverage (98.9% of lines, 98.3% of branches), the mutation check (27 of 30, and 20 of
+20 in control, with the bench of b1bc86d) and CI on 97dfe97, and it has not been laid out; its
+placement in CI read -135.4 ps at SS with ideal clocks, against -120.6 ps in rel23a.
 
-![Routed layout of run rel22a, commit 0f4e98b, not signed off](runs/layout_0f4e98b.png)
+![Routed layout of run rel23a, commit 75a2300, not signed off](runs/layout_75a2300.png)
 
 Release 1.5 is commit dc37f59 (runs/layout_dc37f59.rst), release 1.2 commit b91a7dc
 (runs/release_1_2.rst), release 1.1 commit 71fa01f and release 1.0 commit 2a8f687. Release 1.3
@@ -64,7 +65,7 @@ runs/layout_dc37f59.rst and release 1.2's in runs/release_1_2.rst.
 | Core insertion delay | at most 350 ps to every flop and SRAM clock pin, SS and FF | 336.7 ps at SS, 244.6 ps at FF | `make clock-report` |
 | Core skew | at most 80 ps, SS and FF | 76.8 ps at SS, 64.0 ps at FF | `make clock-report` |
 | Gate enables | no negative slack | setup +419.7 ps, hold +216.1 ps at SS; setup +619.4 ps, hold +131.0 ps at FF (worst gate) | `make clock-report` |
-| Clock slew | 60 ps at TT | 51.9 ps at `u_reg_file.final_wait[18]$_SDFFE_PP0P_/CLK`; leaves wider than 70 um were split at the tree stage (45 um on main since 3b64c81, not laid out) | `signoff` clocks |
+| Clock slew | 60 ps at TT | 51.9 ps at `u_reg_file.final_wait[18]$_SDFFE_PP0P_/CLK`; leaves wider than 70 um were split at the tree stage (45 um on main since 3b64c81; rel23a, not signed off, read 125.3 ps on one spare flop hung from a branch net) | `signoff` clocks |
 | SLVT share | at most 35% of cells | 6.4% (9,616 of 150,175 standard cells) | `make clock-report` |
 | Slew, capacitance | Liberty limits | met at every corner; worst slew 0.2652 ns at SS against 0.32 ns, capacitance 13.0 fF at FF against 23.04 fF; the ECO stage stops on a pin over either | `signoff` electrical |
 | Static IR drop | at most 3% per rail | 1.69% on VDD (11.8 mV), 1.82% on VSS (12.7 mV), both at `u_align_e.u_bank1.u_sram` | `signoff` ir |
@@ -78,7 +79,7 @@ runs/layout_dc37f59.rst and release 1.2's in runs/release_1_2.rst.
 | Hold buffers | | 6,760 at the clock-tree stage, 366 in the scan repair and 429 at global route | flow logs |
 | Scan chains | every flop but the synchronisers, by clock domain | 12 chains; all shift in simulation on the final database, and a broken copy fails on its chain alone | `make scan-flush`, `make scan-flush-bad` |
 | Ingress rate per lane | at least 990 samples per thousand valid cycles | 1000 per lane, 4000 with 4 lanes | `signoff` bench, test=workload |
-| Testbench and netlists | every run passes | 12 runs (19 items) on the RTL of main (0f4e98b, CI), with the order and mask of finals checked per carrier and port and the head's final rate at 16 carriers; gatesim 24 of 24 on release 1.6's synthesised and final netlists (rel20b), and on those of rel22a (0f4e98b, not signed off) | `signoff` bench, gatesim |
+| Testbench and netlists | every run passes | 12 runs (19 items) on the RTL of main (97dfe97, CI), with the order and mask of finals checked per carrier and port and the head's final rate at 16 carriers; gatesim 24 of 24 on release 1.6's synthesised and final netlists (rel20b), and on those of rel23a (75a2300, not signed off) | `signoff` bench, gatesim |
 | Coverage | 90% of lines and branches | 98.9% of lines, 98.3% of branches (c78b284) | `signoff` coverage |
 | Mutants | 85% over all modules, 70% in control | 27 of 30 (90.0%), 20 of 20 in control (100%, two more proved equivalent by the check), on b1bc86d; survivors 2 and 15 are shown equivalent by `make mutant-proofs`, and 26 (a cross packet's ok flag) cannot reach a port | `signoff` mutants, `make mutant-proofs` |
 | Planted faults | each caught | 2 of 2 caught by the bench | `signoff` faults |
@@ -109,8 +110,8 @@ Closed, with the run records that hold the failing runs and the figures:
   (ddac75f to ee6f8e6, c78b284). The bench parts `burst_finals` (16 blocks back to back, both
   final ports, and the same blocks spread evenly) and `short_mask` (every partial one member
   short at 16 carriers) fail on 6fde609 and pass since c78b284 in the workload run; a part in
-  the ports run merges eight non-filling partials back to back. Their layout misses setup (see
-  Open). Review finding C1 is closed by d2b390a: the early send also counts 42 cycles for each
+  the ports run merges eight non-filling partials back to back. Their layout (rel23a) meets setup and misses one
+  clock pin (see Open). Review finding C1 is mended in the RTL by d2b390a, not laid out: the early send also counts 42 cycles for each
   pending MERGE that will not fill its mask, and while a final is past FINAL_WAIT no stream of a
   later block starts ahead of it. The `burst_short` parts (16 carriers back to back with every
   partial one member short, both working directions) fail on 846003b and pass since d2b390a in
@@ -122,7 +123,7 @@ Closed, with the run records that hold the failing runs and the figures:
 - Shift mode: `scan_en` is left free in the shift constraints, so the gated regions are timed
   (runs/shift_constraints.rst).
 - Clock tree: leaves whose flops spread over 70 um were split at the tree stage from release
-  1.5 on (runs/layout_dc37f59.rst); main splits them over 45 um since 3b64c81, not laid out.
+  1.5 on (runs/layout_dc37f59.rst); main splits them over 45 um since 3b64c81 (rel23a, 54 leaves).
 - Ring of eight RTL nodes (tb/ring_tb.sv, runs/ring_rtl.rst): the hop is 107.6 to 110.5 ns,
   and the specification's budget, the replay-window formula and the model use 110 ns.
 - Bench: 12 runs (19 items) with the order and mask of finals checked per carrier and port,
@@ -140,30 +141,32 @@ Closed, with the run records that hold the failing runs and the figures:
   that slot with the other one idle. The mutant runs a start check on that PASS, which fails
   and drops the final. Coverage is 98.9% of lines and 98.3% of branches (c78b284 and
   d8f947e).
-- CI (`bash .ci/run`, CI=true, empty HOME) on a clean clone of b103099, after the last change
-  to code, checks or bench cases: 11 passed, 0 failed in 2301 s (run ciC). On 0f4e98b, rel22a's
-  commit: 11 passed in 2781 s (run ciB, beside rel22a's sign-off). The commits after b103099
-  change documents only.
-- Clock tree of main's layout (rel22a): the tree stage pads the core's early leaves (a0fe722)
-  and the core's skew at SS came to 70.9 ps, against 90.5 ps in rel21c and 76.8 ps in release
-  1.6; global-route repair with a 10 ps margin and the ECO stage's swaps end at +3.6 ps at SS.
+- CI (`bash .ci/run`, CI=true, empty HOME) on a clean clone of 97dfe97, after the last change
+  to code, checks or bench cases: 11 passed, 0 failed in 3643 s (run ciF, beside rel23a's
+  sign-off). On 75a2300, rel23a's commit: 11 passed in 2401 s (run ciD). The commits after
+  97dfe97 change documents and run records only.
+- Comparison with the RTL: synthesis with `-nordff` (75a2300) keeps registers out of memory
+  read ports, and `rtl` passes on rel23a's final netlist; without it, the two-slot combiner's
+  netlists failed from ddac75f on (runs/rtl_compare.rst).
+- Clock tree of main's layout (rel23a): the tree stage pads the core's early leaves (a0fe722)
+  and splits leaves wider than 45 um (3b64c81, 54 leaves), and the ECO stage's skew step took
+  the core's extracted skew from 84.6 ps to 73.5 ps at SS with 40 leaf buffer swaps; the clock
+  report passes at SS and FF, and rel22a's slow west leaf is gone.
 
 Open:
-- Layout of main's RTL: rel22a (0f4e98b, runs/layout_0f4e98b.rst) ended SIGNOFF FAIL, so the
-  head's final-rate mends are not signed off and release 1.6 stays the last release. `rtl`
-  leaves 5,370 of 24,105 registers and 554 SRAM inputs unproved, from registers of `u_comb_e`
-  and the state registers of `u_prot`; equiv (synthesis netlist against final) and gatesim pass,
-  release 1.6's RTL passed `rtl`, and the change since then that it turns on was not found.
-  `clocks` fails on six clock pins of the west-side leaf `clkbuf_leaf_16_u_cg_west.gclk` at TT
-  (up to 64.7 ps against 60 ps), where the slew grows along the routed leaf net; the tree stage
-  splits leaves by span only and nothing checks clock slew at TT before sign-off; 3b64c81
-  lowers the span bound from 70 um to 45 um for the next layout, which has not been run. Both
-  failures need a new layout.
+- Layout of main's RTL: rel23a (75a2300, runs/layout_75a2300.rst) ended SIGNOFF FAIL on
+  `clocks`, so the head's final-rate mends are not signed off and release 1.6 stays the last
+  release. The one pin over the limit is `spare_41_flop_ring_tx_clk/CLK`, 125.3 ps of clock
+  slew at TT against 60 ps: the spare flop hangs from `net33610`, a branch net of
+  `ring_tx_clk` behind a repair buffer, 45 um from its driver, instead of from a leaf. How it
+  came there was not traced, nothing checks clock slew at TT before sign-off, and no ECO was
+  made. The C1 mend (d2b390a) is not laid out either.
 - The combiners' two stream slots and the early send were reviewed from the requirements and
   the specification after they had landed (doc/design_review.rst, C1 to C4). C2 is open: with
   two slots a final past FINAL_WAIT can wait 191 cycles under MAC stalls at the limit, one more
-  than FINAL_WAIT 1960 leaves; not run. C1 is closed (see Head's final rate above), and C3 and
-  C4 were wording of the specification, now corrected.
+  than FINAL_WAIT 1960 leaves; not run. C1 is mended in the RTL and bench (see Head's final
+  rate above) but not laid out, and C3 and C4 were wording of the specification, now
+  corrected.
 - The ring-latency coverage of every single break in a ring of eight is missed (run record
   *Ring of eight RTL nodes*). The hand derivation covers any instant of a cut only up to 4.4 ns
   per crossing, against 26.7 ns in the specification. The ring of RTL nodes cuts each fibre at
@@ -233,16 +236,16 @@ Open:
   combiner's cross-port inputs low.
 - No bench case reaches replay_seq's load check of an unsent replay any more, since live
   requests wait for the replay; whether the check can still act was not shown.
-- Size: 140,974 cells after synthesis in release 1.6 and 156,407 for main's RTL (rel22a)
+- Size: 140,974 cells after synthesis in release 1.6 and 155,884 for main's RTL (rel23a)
   against about 50,000 planned; doc/plan.rst gives the split by unit of release 1.6 and why
   `LANES` stays 4.
 - The router's target of 22 GB is missed: rel20b's router peaked at 36.6 GB and rel22a's at
-  39.1 GB. About 1,008 clips
+  39.1 GB, rel23a's at 40.5 GB. About 1,008 clips
   are held at once whatever the thread count (runs/router_memory.rst), and two routers do not
   fit side by side in the machine's 47 GB.
 - Case R1 of doc/design_review.rst is open in part, through the link 6 coverage above.
 - The margins are thin: setup +3.4 ps at SS, hold +6.1 ps at FF, and the core's skew 3.2 ps
-  inside 80 ps at SS (rel20b); in rel22a setup +3.6 ps at SS and hold +5.3 ps at FF.
+  inside 80 ps at SS (rel20b); in rel23a setup +5.2 ps at SS and hold +2.9 ps at FF.
 - Spare cells are placed within the specification's 25 um of every control flop, but in the
   routed layout of rel20b they lie up to 29.2 um from the flops of `u_rx_w` (tie high), since
   legalisation and the later moves of the flops add the rest. rel20c placed them to 21 um and kept every control flop within
