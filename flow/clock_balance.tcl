@@ -52,9 +52,25 @@ proc walk_tree {net} {
 # a net that feeds six leaf buffers over 85 um, and the clock slew at that
 # flop was 126.18 ps at TT against 60 ps. A west-side flop sat on such a net
 # too. The buffer puts each at the level of the other flops of its tree.
+# Every net that reaches a flop's clock pin is looked at, whatever its name:
+# the tree builder's repair of long clock wires cuts a branch net behind a
+# buffer named wire* onto a net named net*, and in rel23a (75a2300)
+# spare_41_flop_ring_tx_clk hung from such a net, net33610, beside 15 leaf
+# buffers, and saw 125.3 ps of clock slew at TT.
+proc clock_pin_net {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isSequential] && ![$master isBlock] && [[$iterm getMTerm] getName] == "CLK"} {
+      return 1
+    }
+  }
+  return 0
+}
 set leaf_loads {}
 foreach net [$block getNets] {
-  if {[$net getSigType] != "CLOCK" || ![string match clknet_* [$net getName]]} continue
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[$net getSigType] != "CLOCK" && ![clock_pin_net $net]} continue
   set flops {}
   set children 0
   foreach iterm [$net getITerms] {
