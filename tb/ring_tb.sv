@@ -22,6 +22,7 @@ module ring_tb;
   int carriers = 10;
   int periods = 4;
   real window_hop = 110.0;
+  real block_spacing = SLOT_NS;
   int watchdog = 150;
   int idle_interval = 8;
   int local_wait = 600;
@@ -328,6 +329,7 @@ module ring_tb;
     int longest_stall = 0;
     int stall = 0;
     int late_starts = 0;
+    realtime dfe_last_at[logic [35:0]];
 
     function automatic logic [127:0] beat_data(input block_t block, input int index);
       logic [31:0] seed;
@@ -352,7 +354,7 @@ module ring_tb;
           block_t block;
           block.carrier = carrier;
           block.ts = TS_BASE + 32'(256 * period);
-          block.start = traffic_start + period * BLOCK_US * 1000.0 + carrier * SLOT_NS + dfe_offset(k);
+          block.start = traffic_start + period * BLOCK_US * 1000.0 + carrier * block_spacing + dfe_offset(k);
           blocks.push_back(block);
         end
       end
@@ -373,6 +375,7 @@ module ring_tb;
         if (beat < BLOCK_WORDS) begin
           present(beat);
         end else begin
+          dfe_last_at[{current.carrier, current.ts}] = $realtime;
           busy = 1'b0;
           dfe_valid <= 1'b0;
           dfe_sob <= 1'b0;
@@ -422,6 +425,62 @@ module ring_tb;
       if (tx_valid[EAST] && tx_sop[EAST] && tx_data[EAST][1:0] == PTYPE_SUM && !tx_data[EAST][HDR_FINAL]
           && !tx_header_at.exists(key)) begin
         tx_header_at[key] = $realtime - 2.0 * tx_half(k);
+      end
+    end
+
+    // record when each block completes in the history
+    realtime complete_at[logic [35:0]];
+
+    always @(posedge core_clk) begin
+      automatic logic [35:0] key = {dut.u_history.complete_carrier, dut.u_history.complete_ts};
+      if (dut.u_history.complete && !complete_at.exists(key)) complete_at[key] = $realtime;
+    end
+
+    // print node 0's delay from completion to header out, by carrier
+    if (k == 0) begin : first_send
+      initial begin
+        real delay;
+        real beat_lag;
+        real low;
+        real high;
+        real lag_low;
+        real lag_high;
+        int count;
+        wait (first_send_go);
+        low = 0.0;
+        high = 0.0;
+        count = 0;
+        $display("first node: completion in the history to header out, ns");
+        for (int carrier = 0; carrier < carriers; carrier++) begin
+          real carrier_low;
+          real carrier_high;
+          int seen;
+          seen = 0;
+          foreach (tx_header_at[key]) begin
+            if (key[35:32] == carrier && complete_at.exists(key) && dfe_last_at.exists(key)) begin
+              delay = tx_header_at[key] - complete_at[key];
+              beat_lag = complete_at[key] - dfe_last_at[key];
+              if (seen == 0 || delay < carrier_low) carrier_low = delay;
+              if (seen == 0 || delay > carrier_high) carrier_high = delay;
+              if (count == 0 || delay < low) low = delay;
+              if (count == 0 || delay > high) high = delay;
+              if (count == 0 || beat_lag < lag_low) lag_low = beat_lag;
+              if (count == 0 || beat_lag > lag_high) lag_high = beat_lag;
+              seen++;
+              count++;
+            end
+          end
+          if (seen > 0) begin
+            $display("  carrier %2d  %0d blocks  min %6.1f  max %6.1f", carrier, seen, carrier_low, carrier_high);
+          end
+        end
+        if (count > 0) begin
+          $display("  last DFE beat to completion  min %0.1f  max %0.1f", lag_low, lag_high);
+          $display("FIGURE first_send_ns min %0.1f max %0.1f blocks %0d", low, high, count);
+        end else begin
+          $display("first node: no block left node 0");
+        end
+        first_send_done = 1'b1;
       end
     end
 
@@ -985,6 +1044,10 @@ module ring_tb;
     end
   end
 
+  // hand the first node's figures over at the end
+  bit first_send_go = 1'b0;
+  bit first_send_done = 1'b0;
+
   // gather the hop figures of members 1 to 6
   bit hop_go = 1'b0;
   int hops_gathered = 0;
@@ -1041,7 +1104,7 @@ module ring_tb;
         logic [35:0] key;
         real start;
         key = {4'(carrier), TS_BASE + 32'(256 * period)};
-        start = period * BLOCK_US * 1000.0 + carrier * SLOT_NS;
+        start = period * BLOCK_US * 1000.0 + carrier * block_spacing;
         if (!first_final.exists(key)) begin
           missing[carrier]++;
           $display("  missing: carrier %0d ts %08h, DFE start %0.1f ns", carrier, key[31:0], start);
@@ -1095,6 +1158,7 @@ module ring_tb;
     carriers = plus_int("carriers", 10);
     periods = plus_int("periods", 4);
     window_hop = plus_real("window_hop", 110.0);
+    block_spacing = plus_real("block_spacing", SLOT_NS);
     trace_level = plus_int("trace", 0);
     trace = trace_level != 0;
     trace_carrier = plus_int("trace_carrier", -1);
@@ -1132,7 +1196,11 @@ module ring_tb;
     report_blocks();
     $display("counters");
     report_counters();
-    if (breaks_asked == 0) report_hop();
+    if (breaks_asked == 0) begin
+      first_send_go = 1'b1;
+      wait (first_send_done);
+      report_hop();
+    end
     if (errors == 0) $display("RING PASS");
     else $display("RING FAIL: %0d errors", errors);
     $finish;
