@@ -701,9 +701,10 @@ ring being aligned.
 
    * - Step, both fibres of link 6 to 7 cut
      - Time (ns)
-   * - Node 0 streams T into its packet buffer and its header leaves (68
-       cycles of fill and two ring cycles)
-     - 69.1
+   * - Node 0 streams T into its packet buffer and its header leaves
+       (worst of 128 blocks on the ring of RTL nodes, RTL of 222be94, run
+       record *First node's send delay*)
+     - 83.9
    * - Six cut-through hops to node 6, six crossings
      - 660 + 6L
    * - The tail of T is cut just before node 7, at most P + L after T left
@@ -719,15 +720,15 @@ ring being aligned.
    * - The head takes the tail and starts the MERGE (8 cycles)
      - 84.5 + 7.5
    * - Total
-     - 1778.3 + 15L
+     - 1793.1 + 15L
 
 The MERGE must start before FINAL_WAIT expires at 1844.4 ns, so
-15L <= 66.1 ns and **L <= 4.4 ns**. This is the hand derivation. It takes
+15L <= 51.3 ns and **L <= 3.4 ns**. This is the hand derivation. It takes
 every step at its worst phase. A hop cannot be shorter than one packet time
 (84.5 ns), because the packet buffer holds each packet to its end and the
 ring port has no way to abort a packet once it has started. With that hop and
 FINAL_WAIT at its bound of 1968 cycles below, L would still be at most
-25.3 ns, so 26.7 ns needs a history that keeps a block past the start of the
+24.3 ns, so 26.7 ns needs a history that keeps a block past the start of the
 next block of its carrier, or a shorter replay path than this protocol has. The coverage of the ring of RTL nodes is given
 in the integration notes (Port budgets). When only
 the fibre from node 6 to node 7 fails, node 7 finds the break after D and node 6
@@ -752,7 +753,7 @@ Link cut     Largest L (ns)      Binding path                      Back-to-back 
 3 to 4       111                 replay from node 3, one fibre     60 (estimate)
 4 to 5       74                  replay from node 4, one fibre     31 (estimate)
 5 to 6       49                  replay from node 5                11 (estimate)
-6 to 7       4.4                 replay from node 6                not covered
+6 to 7       3.4                 replay from node 6                not covered
 7 to 0       no limit            partials unaffected               no limit
 ===========  ==================  ================================  ======================
 
@@ -807,8 +808,9 @@ The timers follow from the same figures.
 These figures assume that the DFE spreads the 16 blocks of a period evenly. If
 it sends them back to back, one every 64 cycles, the first node's link drains
 them at one per 84.48 ns and block j of the burst leaves j * 24.26 ns late (j
-from 0), the 16th by 363.8 ns. The 16th leaves 424 ns after its own completion,
-well inside the history, and the room rule keeps the packet buffer within 64
+from 0), the 16th by 363.8 ns. The 16th leaves at most 447 ns after its own
+completion (*First node's send delay*), well inside the history, and the room
+rule keeps the packet buffer within 64
 words. For the ring budget, though, the replay window must grow by the same
 363.8 ns, and the older blocks it then holds go ahead of a lost block. In the
 worst case (the sixth block of a burst, 121.3 ns late with four older blocks of
@@ -838,8 +840,8 @@ coverage.
 ==================================================  ===============  ================================
 Figure                                              Hand derivation  Reference model, hop of 90 ns
 ==================================================  ===============  ================================
-Largest L with every break of links 0 to 6 covered  4.4 ns           28.0 ns
-Largest L with breaks on links 2 to 6 covered       4.4 ns           28 ns
+Largest L with every break of links 0 to 6 covered  3.4 ns           28.0 ns
+Largest L with breaks on links 2 to 6 covered       3.4 ns           28 ns
 First-node queueing, 16 blocks back to back         363.8 ns         363.8 ns
 ==================================================  ===============  ================================
 
