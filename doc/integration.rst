@@ -153,7 +153,7 @@ The neighbours must also meet the following:
 * Each crossing (both MACs and PHYs and the cable) should take at most
   26.7 ns, which the ring does not yet meet. With the measured hop of 110 ns
   the hand derivation covers every single break in a ring of eight, at any
-  instant of the cut, only up to 4.4 ns per crossing. The ring of eight RTL
+  instant of the cut, only up to 3.4 ns per crossing. The ring of eight RTL
   nodes cuts each fibre at two instants of the block period, so its runs show
   where blocks are lost but give no coverage figure. With 10 carriers a cut of
   link 6 loses blocks from 14 ns per crossing on the eastbound fibre and from
@@ -254,13 +254,14 @@ role_west           only the working direction's role is used, write the same va
 ==================  ===============================================================
 
 The replay window of node k, in nanoseconds, is
-69.1 + k(110 + L) + 84.5 + 2L + 141.2 + 3.8 + 20, where L is the latency of one
-crossing, and it is programmed in core cycles (divide by 0.941). For a ring of
-eight with L = 26.7 ns this gives:
+83.9 + k(110 + L) + 84.5 + 2L + 141.2 + 3.8 + 20, where 83.9 ns is the first
+node's send delay (*Bingol-URC specification*, Ring-latency budget) and L is
+the latency of one crossing. It is programmed in core cycles (divide by 0.941
+and round down). For a ring of eight with L = 26.7 ns this gives:
 
 ====  ====  ====  ====  ====  ====  ====  =============================
 0     1     2     3     4     5     6     node
-395   540   685   831   976   1121  1266  ``REPLAY_WINDOW`` in cycles
+411   556   701   846   992   1137  1282  ``REPLAY_WINDOW`` in cycles
 ====  ====  ====  ====  ====  ====  ====  =============================
 
 The head never turns. Its window selects the finals that it sends again on its
