@@ -441,7 +441,7 @@ check was narrowed to the case that the hold is meant for.
   link 0 broke before node 0 had sent T. Node 1 became first and sent {1},
   which the head merged. Node 0 sent {0} only after the fibre into node 1 was
   repaired, and node 1, a member again, combined it into {0, 1}, which the
-  head dropped. In the ring node 0 sends its block 69.1 ns after completion,
+  head dropped. In the ring node 0 sends its block within 83.9 ns of completion,
   so it cannot still hold the block once a break has been declared and
   repaired.
 * Every overlap drop after a reverse merge (50,124 states). The fibre from
