@@ -83,7 +83,7 @@ runs/layout_dc37f59.rst and release 1.2's in runs/release_1_2.rst.
 | Coverage | 90% of lines and branches | 98.9% of lines, 98.3% of branches (c78b284) | `signoff` coverage |
 | Mutants | 85% over all modules, 70% in control | 27 of 30 (90.0%), 20 of 20 in control (100%, two more proved equivalent by the check), on b1bc86d; survivors 2 and 15 are shown equivalent by `make mutant-proofs`, and 26 (a cross packet's ok flag) cannot reach a port | `signoff` mutants, `make mutant-proofs` |
 | Planted faults | each caught | 2 of 2 caught by the bench | `signoff` faults |
-| Ring-latency coverage | every single break in a ring of eight | missed: 4.4 ns per crossing by hand with the measured hop of 110 ns and FINAL_WAIT 1960, for any instant of the cut; the ring of eight RTL nodes (RTL of 679b8a3, 10 carriers, two instants of the cut per fibre) loses blocks on link 6 from 14 ns (eastbound fibre) and 16 ns (both fibres), and with 16 carriers at 8.7 ns (both fibres) | `python3 scripts/ring_runs.py sweep` (run record *Ring of eight RTL nodes*) |
+| Ring-latency coverage | every single break in a ring of eight | missed: 3.4 ns per crossing by hand with the measured hop of 110 ns and FINAL_WAIT 1960, for any instant of the cut; the ring of eight RTL nodes (RTL of 679b8a3, 10 carriers, two instants of the cut per fibre) loses blocks on link 6 from 14 ns (eastbound fibre) and 16 ns (both fibres), and with 16 carriers at 8.7 ns (both fibres) | `python3 scripts/ring_runs.py sweep` (run record *Ring of eight RTL nodes*) |
 | Protocol models | no error, each under five minutes | protocol.m 2,638,413 states in 162 s, history_pipeline.m 398,371 states in 50 s | `make model`, commit bdb2591 |
 
 ## What is closed and what is open
@@ -168,7 +168,7 @@ Open:
   rate above) but not laid out, and C3 and C4 were wording of the specification, now
   corrected.
 - The ring-latency coverage of every single break in a ring of eight is missed (run record
-  *Ring of eight RTL nodes*). The hand derivation covers any instant of a cut only up to 4.4 ns
+  *Ring of eight RTL nodes*). The hand derivation covers any instant of a cut only up to 3.4 ns
   per crossing, against 26.7 ns in the specification. The ring of RTL nodes cuts each fibre at
   two instants of the block period, so it shows losses rather than coverage: with 10 carriers a
   cut of link 6 loses blocks from 14 ns on the eastbound fibre and 16 ns with both, and with 16
@@ -180,10 +180,10 @@ Open:
   request (1840c92). None moved the edge, whose best figure is 16 ns on the eastbound fibre and
   20 ns with both (bae71a1 and 4b8b120, FINAL_WAIT 2060); FINAL_WAIT's lowering to 1960 cycles
   since brought it to 12 and 14 ns. The edge is set by the path: node 6's replay crosses seven links
-  and six hops back to the head, which the hand derivation gives as 1778.3 + 15L ns against
-  FINAL_WAIT's 1844.4 ns, so L <= 4.4 ns. A hop cannot be shorter than one packet time (84.5
+  and six hops back to the head, which the hand derivation gives as 1793.1 + 15L ns against
+  FINAL_WAIT's 1844.4 ns, so L <= 3.4 ns. A hop cannot be shorter than one packet time (84.5
   ns) while the packet buffer holds each packet to its end, and with that hop and FINAL_WAIT at
-  its bound of 1968 cycles L would still be at most 25.3 ns, so 26.7 ns needs a history that
+  its bound of 1968 cycles L would still be at most 24.3 ns, so 26.7 ns needs a history that
   keeps a block past the start of the next block of its carrier, or a shorter replay path; no
   RTL change was made for it. `make ring` fails 3 of its 12 runs with the same block counts on
   c78b284 as before (link 6 at 26.7 ns, a repair of link 5 with one incomplete final, and link
