@@ -60,7 +60,7 @@ Results). The ring coverage sweep is reported in the specification,
        Partials whose local block is gone pass without the node's bit.
      - open in part: the RTL's hop is 110 ns, since a packet is forwarded
        once it is whole in the packet buffer, and FINAL_WAIT is 1960
-       cycles. The hand derivation covers a break of link 6 to 4.4 ns per
+       cycles. The hand derivation covers a break of link 6 to 3.4 ns per
        crossing, against the 26.7 ns asked. A ring of eight RTL nodes with
        10 carriers loses blocks on link 6 from 14 ns (eastbound fibre) and
        16 ns (both fibres)
