@@ -58,16 +58,16 @@ Back to back, block 16 of 16 (8 blocks)    445.4           446.8
 The minimum and maximum of block 16 lie 363.8 and 362.9 ns above those of
 block 1, as the specification's queueing of 15 * 24.26 = 363.8 ns gives.
 
-A run of 4 periods of each kind gave the same minimum and maximum. From the
+Runs of 4 periods of each kind gave figures inside these ranges. From the
 last DFE beat at the pins the delays are 3.8 ns longer (4.7 ns for some
 blocks of a burst).
 
-In a trace of carrier 3 (``+trace=3 +trace_carrier=3``, two periods) the
-aligner issued the LOCAL stream about 7 ns after completion (reckoned from
-the DFE start), and the header left 75.9 and 76.4 ns after the issue. The step is
-therefore longer than its 68 cycles and two ring cycles at both ends, by the
-issue and by the pipeline and crossing behind the fill. Where exactly the
-76 ns go was not traced.
+In a trace of carrier 3 (``+trace=3 +trace_carrier=3``, two periods, blocks
+spread evenly) the aligner issued the LOCAL stream about 7 ns after
+completion, reckoned from the DFE start, and the header left 75.9 and
+76.4 ns after the issue. The old figure left out the issue, and the pipeline
+and crossing behind the fill take about 7 ns more than it allowed. Where
+exactly those 76 ns go was not traced.
 
 Documents
 ---------
@@ -83,7 +83,6 @@ Total of the link 6 path                             1778.3 + 15L ns   1793.1 + 
 Largest L, hand derivation                           4.4 ns            3.4 ns
 Largest L with a hop of one packet, FINAL_WAIT 1968  25.3 ns           24.3 ns
 16th block of a burst, after its completion          424 ns            447 ns
-Oldest lost block of node 6, L = 26.7 ns             1172 ns           1187 ns
 ``REPLAY_WINDOW`` of nodes 0 to 6 (cycles)           395 540 685 831   411 556 701 846
                                                      976 1121 1266     992 1137 1282
 ===================================================  ================  ================
@@ -93,7 +92,10 @@ Not checked
 
 Only node 0's east port was measured, at one crossing latency and with
 ``tx_ready`` at 1. The budget's replay start at node 6 (72 cycles, 67.8 ns)
-holds the same fill and crossing and was not measured. The rows of the budget
+holds a fill of the same kind and was not measured. The rows of the budget
 for links 0 to 5 and the reference model's send delay were not recomputed.
-The ring testbench and the model still program ``REPLAY_WINDOW`` from
-69.1 ns, so the ring runs keep their earlier windows.
+The specification's replay-window rule under the timers still starts from
+69.1 ns, and its figures for node 6 (1172 ns, 1266 cycles) were not
+changed. With 83.9 ns they would be 1187 ns and 1282 cycles. The ring
+testbench and the model still program ``REPLAY_WINDOW`` from 69.1 ns, so the
+ring runs keep their earlier windows.
