@@ -792,13 +792,13 @@ The timers follow from the same figures.
   leaves about 30 cycles inside its window in either direction.
 * The replay window of the node at position k (k crossings after the first
   node) must reach back to the oldest block that can have been lost, which
-  completed 69.1 + k(110 + L) + P + 2L + D + 3.8 ns before the declaration. At
+  completed 83.9 + k(110 + L) + P + 2L + D + 3.8 ns before the declaration. At
   most 45 ns may be added. The head's window for its final replay adds
   P + MERGE + S - 110 ns (111 ns), because a final leaves after the last
   partial has ended, merged and been filled, not after a hop. A block that completed before T did so at least
   130.2 ns earlier, so it can join the window only when the break was declared
   early enough to pay for its 84.5 ns on the link. For node 6 at L = 26.7 ns
-  this is 1172 ns, and with 20 ns of margin 1266 cycles are programmed.
+  this is 1187 ns, and with 20 ns of margin 1282 cycles are programmed.
 * T is the oldest block in the window and leaves first. Each later block
   leaves one packet time after the one before, 45.7 ns earlier relative to its
   own completion, so T is the worst case. The backlog of about eight blocks at
