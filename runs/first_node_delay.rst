@@ -94,8 +94,7 @@ Only node 0's east port was measured, at one crossing latency and with
 ``tx_ready`` at 1. The budget's replay start at node 6 (72 cycles, 67.8 ns)
 holds a fill of the same kind and was not measured. The rows of the budget
 for links 0 to 5 and the reference model's send delay were not recomputed.
-The specification's replay-window rule under the timers still starts from
-69.1 ns, and its figures for node 6 (1172 ns, 1266 cycles) were not
-changed. With 83.9 ns they would be 1187 ns and 1282 cycles. The ring
-testbench and the model still program ``REPLAY_WINDOW`` from 69.1 ns, so the
+The specification's replay-window rule under the timers starts from 83.9 ns
+too, which gives node 6 1187 ns and 1282 cycles (1172 ns and 1266 cycles
+before). The ring testbench and the model still program ``REPLAY_WINDOW`` from 69.1 ns, so the
 ring runs keep their earlier windows.
