@@ -41,6 +41,8 @@ OP_REG_READ_RESET = 0x1A
 OP_TAG = 0x1B
 OP_REG_TAGGED = 0x1C
 OP_WINDOW = 0x1D
+OP_RX_IDLE = 0x1E
+OP_FINAL_CHECK = 0x1F
 
 # port and domain numbers
 EAST_PORT, WEST_PORT = 0, 1
@@ -62,6 +64,9 @@ RX_RFAIL_AFTER = 512
 READY_SLOW = 2
 READY_STALLS = 3
 READY_HOLD = 4
+CHECK_CARRY = 1
+CHECK_EARLY = 2
+CHECK_COUNT = 4
 EXPECT_OPTIONAL = 1
 EXPECT_EITHER_PORT = 2
 EXPECT_SAME_PAYLOAD = 4
@@ -246,6 +251,20 @@ class Script:
                 self.manual.append((time, port, packet, self.choice_count))
             self.manual_keys.add((packet.carrier, packet.ts))
             self.free_order[(packet.carrier, packet.ts)] = label
+
+    def rx_idle(self, port, interval):
+        """The neighbour on `port` sends an idle packet after `interval` quiet ring cycles (24 until set)."""
+        self.record(OP_RX_IDLE, port, interval)
+
+    def final_check(self, port, flags, final_wait=0, margin=0, lead_older=0, lead_merge=0, own=0x80, full=0xFF):
+        """Check every final on `port` against the partials that ended good and the early send; 0 turns it off.
+
+        CHECK_CARRY: a final carries every partial of its block that ended good `margin` cycles before
+        its header. CHECK_EARLY: a final that left before its own FINAL_WAIT needs an owed block whose
+        age plus `lead_older` per older owed block and `lead_merge` per waiting MERGE reached FINAL_WAIT.
+        CHECK_COUNT only counts the finals and the blocks closed without one.
+        """
+        self.record(OP_FINAL_CHECK, port, flags, final_wait, margin, lead_older, lead_merge, own, full)
 
     def window(self, port, carrier, ts, mask, first, last=None):
         """The header of this packet must leave `port` from cycle `first` to cycle `last` of the part."""
@@ -3874,13 +3893,13 @@ def start_rate_head(script, work_dir, **settings):
     return WEST_PORT, EAST_PORT
 
 
-def burst_blocks(script, stamp, run_id, first):
+def burst_blocks(script, stamp, run_id, first, order=range(rm.CARRIERS)):
     """Each period's 16 blocks one every 64 cycles, and one more burst to close the last period."""
     blocks = []
     for period in range(BURST_PERIODS + 1):
         ts = stamp + 0x100 * period
-        for carrier in range(rm.CARRIERS):
-            planned = first + period * LIVE_PERIOD + carrier * rm.BLOCK_WORDS
+        for place, carrier in enumerate(order):
+            planned = first + period * LIVE_PERIOD + place * rm.BLOCK_WORDS
             seed = seed_of(run_id, carrier, ts, 7)
             begin = script.dfe(carrier, ts, seed, 16, planned)
             assert begin == planned
@@ -3888,21 +3907,27 @@ def burst_blocks(script, stamp, run_id, first):
     return blocks
 
 
-def burst_windows(script, port, blocks, finals, first, zero_counters):
-    """Expect each block's final once, before the next block of its carrier, and read the counters."""
+def burst_windows(script, port, blocks, finals, first, zero_counters, leave=FINAL_LEAVE, incomplete=True):
+    """Expect each block's final once, before the next block of its carrier, and read the counters.
+
+    A block's final is one packet, or a list of packets of which exactly one must leave.
+    """
     final_wait = rm.RING_SETTINGS["final_wait"]
     for (period, carrier, ts, seed, begin), final in zip(blocks, finals):
-        script.expect_choice(begin + rm.BLOCK_WORDS + final_wait, port, [final])
+        choices = final if isinstance(final, list) else [final]
+        script.expect_choice(begin + rm.BLOCK_WORDS + final_wait, port, choices)
         script.free_order[(carrier, ts)] = f"burst {period}"
-        last = begin + LIVE_PERIOD + FINAL_LEAVE if period < BURST_PERIODS else None
-        script.window(port, carrier, ts, final.mask, 0, last)
+        last = begin + LIVE_PERIOD + leave if period < BURST_PERIODS else None
+        for choice in choices:
+            script.window(port, carrier, ts, choice.mask, 0, last)
     script.flush_expect()
 
     for period in range(BURST_PERIODS + 1):
         script.wait_until(first + period * LIVE_PERIOD)
         script.mark(f"burst {period}")
     script.wait_expect(30000)
-    script.reg_read(counter_address("cnt_final_incomplete"), len(blocks))
+    if incomplete:
+        script.reg_read(counter_address("cnt_final_incomplete"), len(blocks))
     for name in zero_counters:
         script.reg_read(counter_address(name), 0)
 

@@ -10,7 +10,7 @@ module bingol_urc_tb;
   localparam int SCRIPT_DEPTH = 32768;
   localparam int IDLE_GAP = 24;
   localparam int REG_TIMEOUT = 400;
-  localparam real WATCHDOG_NS = 250000.0;
+  real watchdog_ns = 250000.0;
 
   // script operations, as written by model/gen_cases.py
   localparam logic [7:0] OP_END = 8'h00;
@@ -42,6 +42,8 @@ module bingol_urc_tb;
   localparam logic [7:0] OP_TAG = 8'h1B;
   localparam logic [7:0] OP_REG_TAGGED = 8'h1C;
   localparam logic [7:0] OP_WINDOW = 8'h1D;
+  localparam logic [7:0] OP_RX_IDLE = 8'h1E;
+  localparam logic [7:0] OP_FINAL_CHECK = 8'h1F;
 
   // link modes and flags
   localparam int LINK_NORMAL = 0;
@@ -62,6 +64,9 @@ module bingol_urc_tb;
   localparam int READY_SLOW = 2;
   localparam int READY_STALLS = 3;
   localparam int READY_HOLD = 4;
+  localparam int CHECK_CARRY = 1;
+  localparam int CHECK_EARLY = 2;
+  localparam int CHECK_COUNT = 4;
 
   // clocks
   real core_period = 0.941;
@@ -198,6 +203,9 @@ module bingol_urc_tb;
 
   // failure reporting
   int errors = 0;
+
+  // With +keep_going a failed script runs on to its end, so that a record can count every part.
+  bit keep_going = $test$plusargs("keep_going");
   string test_name = "workload";
 
   function automatic string port_name(input int port);
@@ -254,8 +262,9 @@ module bingol_urc_tb;
 
   // global watchdog
   initial begin
-    #(WATCHDOG_NS);
-    fail($sformatf("watchdog: run %s still going after %0.0f ns", test_name, WATCHDOG_NS));
+    void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
+    #(watchdog_ns);
+    fail($sformatf("watchdog: run %s still going after %0.0f ns", test_name, watchdog_ns));
     $display("BENCH FAIL: watchdog");
     $finish;
   end
@@ -324,6 +333,7 @@ module bingol_urc_tb;
           dfe_stray_left--;
         end else begin
           dfe_beat++;
+          if (dfe_beat == 64 && (dfe_current.flags & DFE_WRONG_CARRIER) == 0) ledger_block_done(dfe_current);
         end
       end
       if (dfe_stray_left > 0) begin
@@ -338,6 +348,7 @@ module bingol_urc_tb;
     end
     if (!dfe_busy && dfe_queue.size() > 0 && cycle >= base + dfe_queue[0].start) begin
       dfe_current = dfe_queue.pop_front();
+      ledger_block_start(dfe_current);
       dfe_busy = 1'b1;
       dfe_beat = 0;
       dfe_stray_left = ((dfe_current.flags & DFE_STRAY) != 0) ? dfe_current.parameter_value : 0;
@@ -373,6 +384,7 @@ module bingol_urc_tb;
   int link_mode[2] = '{LINK_NORMAL, LINK_NORMAL};
   bit link_last_idle[2] = '{1'b0, 1'b0};
   bit header_burst[2] = '{1'b0, 1'b0};
+  int rx_idle_gap[2] = '{IDLE_GAP, IDLE_GAP};
 
   // a one-word rfail pulse waits for a ring edge in its phase bin against core_clk
   int pulse_step[2] = '{0, 0};
@@ -448,6 +460,7 @@ module bingol_urc_tb;
           eop <= (current.flags & RX_SOP_END) == 0;
           sop <= (current.flags & RX_SOP_END) != 0;
           error <= (current.flags & RX_ERROR) != 0;
+          if ((current.flags & (RX_ERROR | RX_SHORT | RX_SOP_END)) == 0) ledger_partial_end(current.header);
           busy = 1'b0;
           if ((current.flags & RX_RFAIL_AFTER) != 0) rfail_gap = current.parameter_value + 1;
         end
@@ -495,7 +508,7 @@ module bingol_urc_tb;
         eop <= (current.flags & RX_HEADER_ONLY) != 0;
         data <= {192'd0, current.header};
         quiet = 0;
-      end else if (link_last_idle[port] || (quiet >= IDLE_GAP
+      end else if (link_last_idle[port] || (quiet >= rx_idle_gap[port]
                    && (link_mode[port] == LINK_NORMAL || link_mode[port] == LINK_RFAIL))) begin
         link_last_idle[port] = 1'b0;
         valid <= 1'b1;
@@ -592,7 +605,10 @@ module bingol_urc_tb;
     // the other packets of a choice are no longer wanted
     if (expected[port][found].choice != 0 && !expected[port][found].either_port) begin
       foreach (expected[port][k]) begin
-        if (expected[port][k].choice == expected[port][found].choice) expected[port][k].matched = 1'b1;
+        if (expected[port][k].choice == expected[port][found].choice) begin
+          expected[port][k].matched = 1'b1;
+          if (k != found) drop_window(port, expected[port][k].id);
+        end
       end
     end
 
@@ -640,6 +656,7 @@ module bingol_urc_tb;
     int unsigned start;
     int unsigned first;
     int unsigned last;
+    bit any_mask;
   } window_t;
 
   window_t windows[$];
@@ -651,6 +668,12 @@ module bingol_urc_tb;
   function automatic string window_text(input window_t window);
     return $sformatf("packet %0d carrier %0d ts %08h mask %02h final %0d", window.id, window.header[7:4],
                      window.header[55:24], window.header[15:8], window.header[2]);
+  endfunction
+
+  function automatic void drop_window(input int port, input int id);
+    for (int k = windows.size() - 1; k >= 0; k--) begin
+      if (windows[k].id == id && windows[k].port == port) windows.delete(k);
+    end
   endfunction
 
   task automatic check_window(input int port, input int id);
@@ -673,17 +696,193 @@ module bingol_urc_tb;
     end
   endtask
 
+  // A window of a choice is met by any packet of its block, since the other packets of the
+  // choice carry other masks.
+  function automatic bit window_header(input logic [63:0] seen, input window_t window);
+    if (!window.any_mask) return header_matches(seen, window.header);
+    return seen[7:4] == window.header[7:4] && seen[55:24] == window.header[55:24] && seen[2] == window.header[2];
+  endfunction
+
   // fail a header still missing when its window closes, unless its packet is on the way
   always @(posedge core_clk) begin
     for (int k = windows.size() - 1; k >= 0; k--) begin
       if (cycle > windows[k].last && !(sop_open[windows[k].port] && sop_cycle[windows[k].port] <= windows[k].last
-                                       && header_matches(sop_header[windows[k].port], windows[k].header))) begin
+                                       && window_header(sop_header[windows[k].port], windows[k]))) begin
         fail($sformatf("%s tx: %s not sent by cycle %0d, where its window closed", port_name(windows[k].port),
                        window_text(windows[k]), windows[k].last - windows[k].start));
         windows.delete(k);
       end
     end
   end
+
+  // ----------------------------------------------------------------------
+  // final ledger: blocks that owe a final, partials that ended good, and the finals at the pins
+  localparam int FINAL_FILL = 64;
+
+  typedef struct {
+    logic [35:0] key;
+    logic [7:0] mask;
+    int unsigned ended;
+  } partial_t;
+
+  int final_check_port = -1;
+  int final_check_flags = 0;
+  int unsigned final_check_wait = 0;
+  int unsigned carry_margin = 0;
+  int unsigned lead_older = 0;
+  int unsigned lead_merge = 0;
+  logic [7:0] own_bit = 8'h80;
+  logic [7:0] full_mask = 8'hFF;
+  int unsigned block_done_at[logic [35:0]];
+  bit block_owed[logic [35:0]];
+  int unsigned block_replaced_at[logic [35:0]];
+  partial_t partials_ended[$];
+  int ledger_finals = 0;
+  int ledger_carried = 0;
+  int ledger_missed = 0;
+  int ledger_early = 0;
+  int ledger_early_bad = 0;
+  int ledger_closed = 0;
+
+  function automatic string block_text(input logic [35:0] key);
+    return $sformatf("carrier %0d ts %08h", key[35:32], key[31:0]);
+  endfunction
+
+  function automatic void ledger_block_done(input dfe_block_t block);
+    if (final_check_port < 0) return;
+    block_done_at[{block.carrier, block.ts}] = cycle;
+    block_owed[{block.carrier, block.ts}] = 1'b1;
+  endfunction
+
+  // A new block of a carrier ends the wait of the one before. Its final may still be on the
+  // way to the pins, so it counts as lost only if no final of it has left when the check ends.
+  function automatic void ledger_block_start(input dfe_block_t block);
+    logic [35:0] replaced[$];
+    if (final_check_port < 0) return;
+    foreach (block_owed[key]) begin
+      if (key[35:32] == block.carrier && key[31:0] != block.ts) replaced.push_back(key);
+    end
+    foreach (replaced[k]) begin
+      block_owed.delete(replaced[k]);
+      block_replaced_at[replaced[k]] = cycle;
+    end
+  endfunction
+
+  function automatic void ledger_partial_end(input logic [63:0] header);
+    partial_t partial;
+    if (final_check_port < 0 || header[1:0] != PTYPE_SUM || header[HDR_FINAL]) return;
+    partial.key = {header[7:4], header[55:24]};
+    partial.mask = header[15:8];
+    partial.ended = cycle;
+    partials_ended.push_back(partial);
+  endfunction
+
+  // Largest age plus lead of a block that owes a final at `issue`. The lead counts lead_older
+  // for each older owed block and lead_merge for each partial of an owed block that ended good
+  // and does not fill the mask, at most one fewer than the older blocks. A partial whose MERGE
+  // has already run is counted too, since the pins do not show it.
+  function automatic int best_age_lead(input int unsigned issue, output logic [35:0] which);
+    int best;
+    int merges;
+    best = -1;
+    which = '0;
+    merges = 0;
+    foreach (partials_ended[k]) begin
+      if (block_owed.exists(partials_ended[k].key) && partials_ended[k].ended <= issue
+          && (partials_ended[k].mask | own_bit) != full_mask) merges++;
+    end
+    foreach (block_owed[key]) begin
+      int older;
+      int score;
+      if (block_done_at[key] > issue) continue;
+      older = 0;
+      foreach (block_owed[other]) begin
+        if (block_done_at[other] < block_done_at[key]) older++;
+      end
+      score = issue - block_done_at[key] + lead_older * older;
+      if (older > 0) score += lead_merge * ((merges < older - 1) ? merges : older - 1);
+      if (score > best) begin
+        best = score;
+        which = key;
+      end
+    end
+    return best;
+  endfunction
+
+  task automatic ledger_final(input int port, input logic [63:0] header);
+    logic [35:0] key;
+    logic [7:0] mask;
+    int unsigned issue;
+    if (port != final_check_port) return;
+    key = {header[7:4], header[55:24]};
+    mask = header[15:8];
+    ledger_finals++;
+
+    // carry every partial of the block that ended good carry_margin cycles before the header
+    if ((final_check_flags & CHECK_CARRY) != 0) begin
+      foreach (partials_ended[k]) begin
+        if (partials_ended[k].key != key || partials_ended[k].ended + carry_margin > cycle) continue;
+        if ((mask & partials_ended[k].mask) == partials_ended[k].mask) begin
+          ledger_carried++;
+        end else begin
+          ledger_missed++;
+          fail($sformatf("%s tx: final %s mask %02h left at cycle %0d without the partial of mask %02h that ended good at cycle %0d",
+                         port_name(port), block_text(key), mask, cycle - base, partials_ended[k].mask,
+                         partials_ended[k].ended - base));
+        end
+      end
+    end
+
+    // The final's stream was issued at least FINAL_FILL cycles before its header, because the
+    // packet buffer holds a packet until its last word is in. A final issued before its own
+    // FINAL_WAIT needs an owed block whose age plus lead reached FINAL_WAIT by then.
+    issue = cycle - FINAL_FILL;
+    if ((final_check_flags & CHECK_EARLY) != 0 && mask != full_mask && block_done_at.exists(key)
+        && issue < block_done_at[key] + final_check_wait) begin
+      logic [35:0] which;
+      logic [35:0] older;
+      bit older_owed;
+      int best;
+      ledger_early++;
+      best = best_age_lead(issue, which);
+      older_owed = 1'b0;
+      foreach (block_owed[other]) begin
+        if (block_done_at[other] < block_done_at[key] && !older_owed) begin
+          older_owed = 1'b1;
+          older = other;
+        end
+      end
+      if (best < int'(final_check_wait)) begin
+        ledger_early_bad++;
+        fail($sformatf("%s tx: final %s mask %02h left at cycle %0d, %0d cycles after its block completed, and no owed block had an age plus lead of FINAL_WAIT (largest %0d cycles, %s)",
+                       port_name(port), block_text(key), mask, cycle - base, cycle - block_done_at[key], best,
+                       block_text(which)));
+      end else if (older_owed) begin
+        ledger_early_bad++;
+        fail($sformatf("%s tx: final %s mask %02h left at cycle %0d, %0d cycles after its block completed, ahead of the older %s that still owes its final",
+                       port_name(port), block_text(key), mask, cycle - base, cycle - block_done_at[key],
+                       block_text(older)));
+      end
+    end
+    block_owed.delete(key);
+    block_replaced_at.delete(key);
+  endtask
+
+  function automatic void ledger_report();
+    if (final_check_port < 0) return;
+    foreach (block_replaced_at[key]) begin
+      $display("  final check: %s got no final, its next block began at cycle %0d", block_text(key),
+               block_replaced_at[key] - base);
+      ledger_closed++;
+    end
+    foreach (block_owed[key]) begin
+      $display("  final check: %s got no final", block_text(key));
+      ledger_closed++;
+    end
+    $display("%0t ns: final check on %s tx: %0d finals, %0d partials carried, %0d left out, %0d finals before FINAL_WAIT, %0d of them against the early-send rule, %0d blocks without a final",
+             $realtime, port_name(final_check_port), ledger_finals, ledger_carried, ledger_missed, ledger_early,
+             ledger_early_bad, ledger_closed);
+  endfunction
 
   // newest final per carrier on each transmit port
   logic [31:0] newest_final_ts[2][16];
@@ -839,6 +1038,7 @@ module bingol_urc_tb;
               fail($sformatf("%s tx: sum header with eop", port_name(port)));
             end else begin
               if (data[HDR_FINAL]) check_final_order(port, data[63:0]);
+              if (data[HDR_FINAL]) ledger_final(port, data[63:0]);
               else if (repeat_check[port]) check_repeat(port, data[63:0]);
               sop_cycle[port] = cycle;
               sop_header[port] = data[63:0];
@@ -1433,6 +1633,28 @@ module bingol_urc_tb;
         OP_REG_HOLD: reg_held_frame(argument(entry, 0), argument(entry, 1), argument(entry, 2));
         OP_IDLE_CHECK: idle_interval[select[0]] = argument(entry, 0);
         OP_TAG: tag_of[argument(entry, 0)] = argument(entry, 1);
+        OP_RX_IDLE: rx_idle_gap[select[0]] = argument(entry, 0);
+        OP_FINAL_CHECK: begin
+          ledger_report();
+          final_check_port = (argument(entry, 0) == 0) ? -1 : select[0];
+          final_check_flags = argument(entry, 0);
+          final_check_wait = argument(entry, 1);
+          carry_margin = argument(entry, 2);
+          lead_older = argument(entry, 3);
+          lead_merge = argument(entry, 4);
+          own_bit = argument(entry, 5);
+          full_mask = argument(entry, 6);
+          block_done_at.delete();
+          block_owed.delete();
+          block_replaced_at.delete();
+          partials_ended.delete();
+          ledger_finals = 0;
+          ledger_carried = 0;
+          ledger_missed = 0;
+          ledger_early = 0;
+          ledger_early_bad = 0;
+          ledger_closed = 0;
+        end
         OP_WINDOW: begin
           window_t window;
           window.id = argument(entry, 0);
@@ -1441,6 +1663,7 @@ module bingol_urc_tb;
           window.start = base;
           window.first = base + argument(entry, 1);
           window.last = (argument(entry, 2) == 32'hFFFF_FFFF) ? 32'hFFFF_FFFF : base + argument(entry, 2);
+          window.any_mask = expected[select[0]][$].choice != 0;
           windows.push_back(window);
         end
         OP_REG_TAGGED: begin
@@ -1522,9 +1745,14 @@ module bingol_urc_tb;
           return;
         end
       endcase
-      if (errors != 0) return;
+      if (errors != 0 && !keep_going) return;
     end
   endtask
+
+  string counter_names[16] = '{"cnt_ingress_drop", "cnt_rx_hdr_err_e", "cnt_rx_hdr_err_w", "cnt_rx_err_e",
+                                "cnt_rx_err_w", "cnt_align_overflow_e", "cnt_align_overflow_w", "cnt_late_local",
+                                "cnt_missing_local", "cnt_drop", "cnt_overlap", "cnt_final_incomplete",
+                                "cnt_break_e", "cnt_break_w", "cnt_replay", "cnt_final_lost"};
 
   // ----------------------------------------------------------------------
   // main sequence
@@ -1562,6 +1790,18 @@ module bingol_urc_tb;
 
     if (errors == 0) run_script();
     if (errors == 0 && test_name == "resets") core_reset_flush();
+    ledger_report();
+
+    // show the counters of a failed run
+    if (errors != 0) begin
+      string line;
+      line = "";
+      for (int address = 8'h10; address <= 8'h1F; address++) begin
+        reg_read(address, response, value);
+        if (response == 8'h82 && value != 0) line = {line, $sformatf(" %s %0d", counter_names[address - 8'h10], value)};
+      end
+      $display("%0t ns: counters at the end of the run:%s", $realtime, line);
+    end
 
     $display("%0t ns: DFE offered beats in %0d cycles, %0d accepted, held off in %0d cycles (longest %0d)",
              $realtime, dfe_valid_cycles, dfe_accepted_beats, dfe_stall_cycles, dfe_longest_stall);
