@@ -4236,6 +4236,208 @@ def passed_final_slot_cases(script, stamp):
         script.reg_read(counter_address(name), counters[name])
 
 
+# MAC ready at the integration notes' limit: each stall 13 ring cycles long, one starting every 46
+STALL_LENGTH = 13
+STALL_STARTS = 1000
+STALL_PHASES = (0, 31, 62, 93)
+
+# On its way out behind the packet ahead, a final's header can meet two stalls of 13 ring cycles.
+STALL_LEAVE = 71
+BURST_FIRST = 300
+BURST_ZERO = ("cnt_final_lost", "cnt_drop", "cnt_overlap", "cnt_late_local", "cnt_missing_local",
+              "cnt_align_overflow_e", "cnt_align_overflow_w")
+
+# Partials lack one member. Their lag after completion starts at LAG_LOW and rises through a burst
+# by LAG_RISES, to 600 ns, or by LAG_RING_RISE to about the head's latency in a ring of eight. With
+# no rise the link spaces them, and the last arrives about 525 ns after its block.
+LAG_LOW = 100
+LAG_RISES = (0, 500)
+LAG_RING_RISE = 770
+SHORT_MASKS = (0x3F, 0x7D)
+BURST_ORDERS = (list(range(rm.CARRIERS)), AGE_ORDERS[0], AGE_ORDERS[1], list(range(rm.CARRIERS - 1, -1, -1)))
+
+# masks of the mixed part, four of them filling, with lags of 100 ns to 1 us
+MIXED_MASKS = (0x7F, 0x7F, 0x7D, 0x3F, 0x5F, 0x7E, 0x7F, 0x77, 0x6F, 0x7B, 0x1F, 0x7C, 0x7F, 0x3E, 0x4F, 0x75)
+MIXED_LAG_HIGH = 1000
+
+# The lead of an early final may grow to 126 cycles per older owed final, a packet's time on a link
+# at the MAC limit, and counts 42 per waiting MERGE, at most one fewer than the older blocks.
+LEAD_OLDER = 126
+LEAD_MERGE = 42
+
+# A final issued just after a partial ended good can wait for the stream in progress (up to 120
+# cycles when its reads meet an arriving packet), fill for 64 cycles and wait for 36 words on the link.
+CARRY_MARGIN = 300
+
+
+def burst_stall_cases(script, work_dir, stamp, phase):
+    """Blocks back to back with no partial while both MACs stall at the limit: one final per block."""
+    final_wait = rm.RING_SETTINGS["final_wait"]
+    direction = "east" if work_dir == rm.EAST else "west"
+    script.mark(f"burst stall: {direction} phase {phase}")
+    port, _ = start_rate_head(script, work_dir)
+    script.final_check(port, CHECK_COUNT)
+
+    # start the stalls of both ports at the part's phase
+    script.wait_until(20 + phase)
+    for side in (EAST_PORT, WEST_PORT):
+        script.tx_ready(side, READY_STALLS, STALL_STARTS, STALL_LENGTH)
+    blocks = burst_blocks(script, stamp, 65, BURST_FIRST)
+    end = BURST_FIRST + (BURST_PERIODS + 1) * LIVE_PERIOD
+    script.run_model(end + final_wait + 2000)
+
+    # the head's block alone, checked against the model's final where it sends one
+    sent = model_finals(script)
+    finals = []
+    for period, carrier, ts, seed, begin in blocks:
+        final = own_final(script, carrier, ts, seed)
+        model = sent.get((carrier, ts))
+        assert model is None or (model.mask == final.mask and (model.data == final.data).all())
+        finals.append(final)
+    burst_windows(script, port, blocks, finals, BURST_FIRST, ("cnt_final_lost", "cnt_drop", "cnt_overlap"),
+                  FINAL_LEAVE + STALL_LEAVE)
+    for side in (EAST_PORT, WEST_PORT):
+        script.tx_ready(side, 0)
+    script.final_check(port, 0)
+
+
+def head_sum(script, seed, partial_seed, mask):
+    """The head's block plus one partial, as the final of a MERGE."""
+    local = rm.scale(rm.stimulus_block(seed, 16), script.node.cfg["shift"])
+    partial = rm.stimulus_block(partial_seed, 12)
+    return local, rm.saturating_add(local, partial)
+
+
+def burst_lag_cases(script, work_dir, stamp, rise, order):
+    """Blocks back to back, each partial one member short and late by 100 ns plus up to `rise`."""
+    final_wait = rm.RING_SETTINGS["final_wait"]
+    direction = "east" if work_dir == rm.EAST else "west"
+    script.mark(f"burst lag +{rise}: {direction} c{order[0]}")
+    port, receive = start_rate_head(script, work_dir)
+
+    # The neighbour sends its idle packets as the integration notes ask, so WATCHDOG stays at 150.
+    script.rx_idle(receive, rm.RING_SETTINGS["idle_interval"])
+    script.final_check(port, CHECK_CARRY | CHECK_EARLY, final_wait, CARRY_MARGIN, LEAD_OLDER, LEAD_MERGE)
+    blocks = burst_blocks(script, stamp, 66, BURST_FIRST, order)
+
+    # send each header `lag` ns after its block completes, or once the link is free
+    masks = []
+    for index, (period, carrier, ts, seed, begin) in enumerate(blocks):
+        place = index % rm.CARRIERS
+        lag = LAG_LOW + rise * place / (rm.CARRIERS - 1)
+        mask = SHORT_MASKS[index % len(SHORT_MASKS)]
+        when = begin + rm.BLOCK_WORDS + int(round(lag / rm.CORE_NS))
+        header = script.rx(receive, carrier, ts, mask, seed_of(66, carrier, ts, 9), 12, when)
+        assert rise == 0 or header == when
+        masks.append(mask)
+    end = BURST_FIRST + (BURST_PERIODS + 1) * LIVE_PERIOD
+    script.run_model(end + final_wait + 2000)
+
+    # every final is the head's block and its partial, checked against the model's where they agree
+    sent = model_finals(script)
+    finals = []
+    for (period, carrier, ts, seed, begin), mask in zip(blocks, masks):
+        _, total = head_sum(script, seed, seed_of(66, carrier, ts, 9), mask)
+        final = rm.Packet(carrier, ts, 0x80 | mask, 1, total)
+        model = sent.get((carrier, ts))
+        assert model is None or model.mask != final.mask or (model.data == final.data).all()
+        finals.append(final)
+    burst_windows(script, port, blocks, finals, BURST_FIRST, BURST_ZERO)
+    script.final_check(port, 0)
+
+
+def burst_mixed_cases(script, work_dir, stamp, order):
+    """Blocks back to back with partials of every kind up to 1 us late: each final carries those in time."""
+    final_wait = rm.RING_SETTINGS["final_wait"]
+    direction = "east" if work_dir == rm.EAST else "west"
+    script.mark(f"burst mixed: {direction} c{order[0]}")
+    port, receive = start_rate_head(script, work_dir)
+    script.rx_idle(receive, rm.RING_SETTINGS["idle_interval"])
+    script.final_check(port, CHECK_CARRY, final_wait, CARRY_MARGIN)
+    blocks = burst_blocks(script, stamp, 67, BURST_FIRST, order)
+
+    # Draw each header from 100 ns to 1 us after its block completes, in the order of the blocks,
+    # leaving the link room for the partials still to come in that burst.
+    low = int(round(LAG_LOW / rm.CORE_NS))
+    high = int(round(MIXED_LAG_HIGH / rm.CORE_NS))
+    spacing = int(34 * rm.RING_NS / rm.CORE_NS) + 2
+    masks = []
+    free = 0
+    for index, (period, carrier, ts, seed, begin) in enumerate(blocks):
+        done = begin + rm.BLOCK_WORDS
+        later = rm.CARRIERS - 1 - index % rm.CARRIERS
+        first = max(done + low, free)
+        last = done + high - (spacing - rm.BLOCK_WORDS) * later
+        when = first + int(rm.mix32(seed_of(67, carrier, ts, 5))) % (last - first + 1)
+        mask = MIXED_MASKS[(index + period) % len(MIXED_MASKS)]
+        header = script.rx(receive, carrier, ts, mask, seed_of(67, carrier, ts, 9), 12, when)
+        assert header == when
+        free = when + spacing
+        masks.append(mask)
+    end = BURST_FIRST + (BURST_PERIODS + 1) * LIVE_PERIOD
+    script.run_model(end + final_wait + 2000)
+
+    # each block's final is its block alone or with its partial
+    finals = []
+    for (period, carrier, ts, seed, begin), mask in zip(blocks, masks):
+        local, total = head_sum(script, seed, seed_of(67, carrier, ts, 9), mask)
+        finals.append([rm.Packet(carrier, ts, 0x80, 1, local), rm.Packet(carrier, ts, 0x80 | mask, 1, total)])
+    burst_windows(script, port, blocks, finals, BURST_FIRST, ("cnt_final_lost", "cnt_overlap", "cnt_late_local",
+                                                               "cnt_missing_local", "cnt_align_overflow_e",
+                                                               "cnt_align_overflow_w"), incomplete=False)
+    script.final_check(port, 0)
+
+
+def run_burst_stall():
+    script = Script("burst_stall", "Head node 7, blocks back to back with no partial, both MACs stalling 13 ring "
+                                   "cycles in every 46")
+    for number, phase in enumerate(STALL_PHASES):
+        if number:
+            restart_core(script)
+        burst_stall_cases(script, (rm.EAST, rm.WEST)[number % 2], 0x600000 + 0x10000 * number, phase)
+    script.end()
+    return script
+
+
+def burst_part_list(rises, orders, both):
+    """Every lag rise with every carrier order, in both working directions or east and west in turn."""
+    directions = (rm.EAST, rm.WEST)
+    if both:
+        return [(rise, order, work_dir) for rise in rises for order in orders for work_dir in directions]
+    return [(rise, order, directions[number % 2]) for rise in rises for number, order in enumerate(orders)]
+
+
+def run_burst_lag():
+    script = Script("burst_lag", "Head node 7, blocks back to back with partials one member short, 100 to 600 ns late")
+    for number, (rise, order, work_dir) in enumerate(burst_part_list(LAG_RISES, BURST_ORDERS[::2], True)):
+        if number:
+            restart_core(script)
+        burst_lag_cases(script, work_dir, 0x640000 + 0x10000 * number, rise, order)
+    script.end()
+    return script
+
+
+def run_burst_lag_ring():
+    script = Script("burst_lag_ring", "Head node 7, blocks back to back with partials one member short, 100 to 870 "
+                                      "ns late")
+    for number, (rise, order, work_dir) in enumerate(burst_part_list((LAG_RING_RISE,), BURST_ORDERS, False)):
+        if number:
+            restart_core(script)
+        burst_lag_cases(script, work_dir, 0x760000 + 0x10000 * number, rise, order)
+    script.end()
+    return script
+
+
+def run_burst_mixed():
+    script = Script("burst_mixed", "Head node 7, blocks back to back with partials of every kind up to 1 us late")
+    for number, (_, order, work_dir) in enumerate(burst_part_list((None,), BURST_ORDERS, False)):
+        if number:
+            restart_core(script)
+        burst_mixed_cases(script, work_dir, 0x800000 + 0x10000 * number, order)
+    script.end()
+    return script
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench scripts into tests/cases/.")
     parser.add_argument("--out", default=str(Path(__file__).resolve().parent.parent / "tests" / "cases"))
@@ -4245,7 +4447,7 @@ def main():
     LISTING = args.list
     Path(args.out).mkdir(parents=True, exist_ok=True)
     builders = [run_workload, run_first, run_head, run_replay, run_break, run_gated, run_finals, run_races, run_ports,
-                run_replay_pair, run_dup_replay]
+                run_replay_pair, run_dup_replay, run_burst_stall, run_burst_lag, run_burst_lag_ring, run_burst_mixed]
     total = 0
     for builder in builders:
         script = builder()
