@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import os
 import re
 import subprocess
 import sys
@@ -32,7 +33,7 @@ def build():
     OUT.mkdir(parents=True, exist_ok=True)
     command = ["verilator", "--timing", "--timescale", "1ns/1fs", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY", "--x-initial", "unique",
-               "--x-assign", "unique", "--Mdir", str(OUT / "obj"), "--cc", "--main", "--exe", "--build", "-j", "4",
+               "--x-assign", "unique", "--Mdir", str(OUT / "obj"), "--cc", "--main", "--exe", "--build", "-j", os.environ.get("BUILD_JOBS", "4"),
                "--top-module", "ring_tb", "-o", "ring", "-Itb", "-Irtl"] + sources()
     with open(OUT / "build.log", "w") as log:
         result = subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT)
@@ -133,6 +134,47 @@ def short_runs():
         Run("link6_both_16_carriers_l12", ["+latency=12", "+periods=4", "+carriers=16"]
             + break_args(1, 6, "b", BLOCK_NS + 1 * SLOT_NS, on_sum=True)),
     ]
+
+
+# Cut link 6 (node 6 to node 7) with 16 carriers, the eastbound fibre or both, at two instants
+# between packets, at 20 ns and at the 26.7 ns per crossing of the integration notes.
+def link6_runs():
+    runs = []
+    for latency in (20.0, 26.7):
+        for fibre in ("e", "b"):
+            for number, (cut_at, on_sum) in enumerate(sweep_cuts(fibre, 2)):
+                runs.append(Run(f"link6{fibre}_16_carriers_l{latency:g}_p{number}",
+                                [f"+latency={latency}", "+periods=4", "+carriers=16"]
+                                + break_args(1, 6, fibre, cut_at, on_sum=on_sum)))
+    return runs
+
+
+def link6(args):
+    print(f"ring: single cuts of link 6 with 16 carriers, {len(link6_runs())} runs on {args.workers} cores",
+          flush=True)
+    done = run_all(link6_runs(), args.workers)
+    report_bad(done)
+    return verdict(done)
+
+
+# run named runs of the fixed sets, as the list of known misses does
+def named(args):
+    known = {run.name: run for run in short_runs() + link6_runs()}
+    missing = [name for name in args.names if name not in known]
+    if missing or not args.names:
+        print(f"ring: no run named {' '.join(missing)}; known runs: {' '.join(known)}")
+        return 2
+    done = run_all([known[name] for name in args.names], args.workers)
+    report_bad(done)
+    return verdict(done)
+
+
+def report_bad(done):
+    for run in done:
+        for line in run.errors[:3]:
+            print(f"  {run.name}: {line}")
+        for kind, carrier, ts, start, mask in run.bad:
+            print(f"  {run.name}: carrier {carrier} ts {ts} {kind}" + (f", mask {mask}" if mask else ""))
 
 
 def short(args):
@@ -313,7 +355,8 @@ def repair(args):
 
 def main():
     parser = argparse.ArgumentParser(description="Build and run the ring testbench of eight RTL nodes.")
-    parser.add_argument("set", choices=["short", "hop", "sweep", "repair", "carriers16", "coverage10"])
+    parser.add_argument("set", choices=["short", "hop", "sweep", "repair", "carriers16", "coverage10", "link6", "run"])
+    parser.add_argument("names", nargs="*", help="runs of the fixed sets, for the set run")
     parser.add_argument("--workers", type=int, default=4)
     parser.add_argument("--latencies", default="16,18,20,22,24,26,28,30,32")
     parser.add_argument("--latency", type=float, default=20.0, help="crossing latency of the repair runs")
@@ -324,7 +367,7 @@ def main():
     args = parser.parse_args()
     build()
     sets = {"short": short, "hop": hop, "sweep": sweep, "repair": repair, "carriers16": carriers16,
-            "coverage10": coverage10}
+            "coverage10": coverage10, "link6": link6, "run": named}
     return sets[args.set](args)
 
 
