@@ -35,6 +35,11 @@ Command                                What it runs
                                        table in ``build/ring/sweep.txt``
 ``scripts/ring_runs.py repair``        two breaks of each link, each repaired 5 to 8 us
                                        later, table in ``build/ring/repair.txt``
+``scripts/ring_runs.py link6``         link 6 cut with 16 carriers, eastbound fibre and
+                                       both, at 20 and 26.7 ns (``make ring-link6``,
+                                       runs/head_burst_cases.rst)
+``scripts/ring_runs.py run RUN``       runs of ``short`` and ``link6`` by name, as
+                                       ``tests/misses.txt`` lists them
 =====================================  ==================================================
 
 The fixed runs of ``make ring`` gave these results on main at 8536979, with

@@ -192,7 +192,12 @@ Open:
   model does not model, and the bench part `late_count_cases` stalls outside that limit. The
   head sends the finals of a burst early enough for a link that takes 90 cycles a packet, so
   under stalls at that limit a burst of blocks whose finals all leave at FINAL_WAIT can still
-  lose the last of them.
+  lose the last of them. The runs listed in tests/misses.txt fail on 222be94
+  (runs/head_burst_cases.rst): with 16 blocks back to back and stalls at that limit,
+  `burst_stall` loses 12 of 80 finals in every part; partials one member short and up to 600
+  or 870 ns late (`burst_lag`, `burst_lag_ring`) are left out of finals or their blocks lose
+  finals; partials of every kind up to 1 us late are left out (`burst_mixed`); and cuts of link
+  6 with 16 carriers leave 5 to 12 of 64 blocks incomplete at 20 and 26.7 ns.
 - A MERGE that reads an align bank while an arriving packet writes it gets about one cycle in
   four of that bank: in a trace of the short-mask case, 14 of 192 streams took more than 66
   cycles, up to 120. The head keeps its rate there, with less margin than the 128 to 132
@@ -283,8 +288,9 @@ rumur (Debian package `rumur`), which CI does not run.
 | `make mutant-proofs` | equivalence proofs in Yosys for the two mutants that no bench run can catch, each with a wrong mutant that must fail to prove |
 | `make mutant-proofs-bad` | the proofs with every wrong mutant swapped in, which must fail |
 | `make spare-report` | the spare cells of a database (`ODB=`, default the final one) by kind, their area share, and the largest distance from each control unit's flops to the nearest spare of each kind |
-| `make bench-misses` | the bench runs listed in tests/misses.txt, each a known miss that fails while its fault stands; it fails while any of them does and passes on an empty list, as it is now |
+| `make bench-misses` | the runs listed in tests/misses.txt, bench runs and runs of the ring of eight RTL nodes, each a known miss that fails while its fault stands; it fails while any of them does and passes on an empty list |
 | `make ring` | twelve fixed runs of a ring of eight RTL nodes (tb/ring_tb.sv) with cuts and a repair, ending `RING PASS` or `RING FAIL`; `scripts/ring_runs.py hop`, `sweep` and `repair` give the hop, the coverage table and the repair table (runs/ring_rtl.rst), and `carriers16` cuts links 3 to 5 with 16 carriers; not run in CI |
+| `make ring-link6` | eight runs of the ring of eight RTL nodes with 16 carriers that cut link 6, the eastbound fibre or both, at 20 and 26.7 ns per crossing (runs/head_burst_cases.rst); not run in CI |
 | `scripts/repair_parts.py` | runs every bench part of the protocol repairs as a run of its own, on the work tree or with `--rtl COMMIT` on that commit's RTL (runs/protocol_repairs.rst) |
 
 `build/` holds every result and is never committed. Make it a link to a cache folder if you
@@ -304,7 +310,7 @@ sign-off beside rel12b's detailed route, 13 GB of swap was in use when read at 0
 | model/ | the reference model, the case generator, the ring coverage sweep and the Murphi models |
 | tests/cases/ | testbench vectors written by model/gen_cases.py |
 | tests/faults/ | planted faults that the sign-off's faults check applies to a copy |
-| tests/misses.txt | bench runs that fail while their fault stands (`make bench-misses`), none at present |
+| tests/misses.txt | bench and ring runs that fail while their fault stands (`make bench-misses`): the head's finals of back-to-back blocks and the cuts of link 6 (runs/head_burst_cases.rst) |
 | constraints/ | SDC for the func and shift modes |
 | flow/ | ORFS configuration and the project's hooks: outline, pins, macros, power grid, scan, clock trunk and balance, scan repair, post-route ECO |
 | scripts/ | CI, stage stamps, the four-state check, the floorplan and scan check, the scan shift simulation, the clock report, the hand-off views, the layout picture, the comparison of two final layouts, the project's own bench runs, the ring runs and the repair parts |
