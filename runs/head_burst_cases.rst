@@ -232,9 +232,11 @@ Command                                    Result
 the four with ``+keep_going``              3.7, 7.7, 3.9 and 1.7 s
 ``scripts/ring_runs.py link6``             8 of 8 fail, 4 min 18 s on one core
 the twelve runs of design.json             pass, 37 s in all, run one by one
+the checks of ``make bench``, ``-j 2``     lock, design and bench pass, 19 of 19 bench
+                                           items, the runs 49 s in all
 =========================================  ==========================================
 
-``make bench``, coverage and the mutation check were not run with this bench.
+Coverage and the mutation check were not run with this bench.
 
 
 What the checks do not cover
