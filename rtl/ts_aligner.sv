@@ -1437,12 +1437,13 @@ module ts_aligner
     end
   end
 
-  // final port time of one packet, 33 ring words
-  localparam logic [10:0] PACKET_CYCLES = 11'd90;
+  // Final port time of one packet with the MAC at its limit: 33 words take 46 ring cycles
+  // (125.1 cycles) when tx_ready is low 13 of every 46. A MAC that never stalls takes 90.
+  localparam logic [10:0] PACKET_CYCLES = 11'd126;
 
   // A MERGE taken between two finals holds the second back by two streams of the combiner
   // (132 cycles with every read granted) less the packet time that it waits for anyway.
-  localparam logic [10:0] MERGE_CYCLES = 11'd42;
+  localparam logic [10:0] MERGE_CYCLES = 11'd132 - PACKET_CYCLES;
 
   // scan the slots, one a cycle
   assign head_mode = enable & (role == ROLE_HEAD);
@@ -1680,8 +1681,7 @@ module ts_aligner
   // close together would wait past the next blocks of their slots. Send the oldest owed final
   // early once any owed block's age plus its lead reaches FINAL_WAIT. The lead is a packet time
   // for each older owed final and MERGE_CYCLES for each pending short MERGE that the combiner
-  // can take between those finals. Blocks spread at least a packet time apart with full partials
-  // never trigger it.
+  // can take between those finals. Blocks spread at least 132 cycles apart never trigger it.
   always_ff @(posedge clk) begin
     s3_owed <= s2_valid & s2_complete & ~s2_final_sent & s2_after_final;
     s3_carrier <= s2_carrier;
