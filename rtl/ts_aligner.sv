@@ -539,6 +539,10 @@ module ts_aligner
   logic [CARRIERS-1:0] due_slot;
   logic owed_due;
   logic [CARRIERS-1:0] press_slot;
+  logic [CARRIERS-1:0] press_keep;
+  logic [19:0] keep_limit;
+  logic [CARRIERS-1:0] owed_last;
+  logic owed_drop;
   logic [2:0] press_quiet;
   logic queue_press;
   logic req_pressed;
@@ -1692,16 +1696,32 @@ module ts_aligner
     s4_queue_age <= s3_queue_age + 20'(s3_merge_lead);
   end
 
-  // Each slot keeps its verdict until it is scanned again. A final that leaves changes every
-  // rank, so it clears them all, and the verdicts still in the scan pipeline are ignored.
   always_ff @(posedge clk) begin
-    if (rst | ~final_mode | final_left | other_final_left) begin
+    keep_limit <= final_wait + 20'(PACKET_CYCLES + MERGE_CYCLES);
+    owed_last <= owed;
+  end
+
+  assign owed_drop = (owed_last & ~owed) != '0;
+
+  // A verdict lasts while its slot owes a final, until the slot is scanned again. A slot that
+  // stops owing lowers the rank of every younger one, so only the verdicts that reach
+  // FINAL_WAIT with one final and one MERGE fewer are kept, and those still in the scan
+  // pipeline are ignored.
+  always_ff @(posedge clk) begin
+    if (rst | ~final_mode) begin
       press_slot <= '0;
+      press_keep <= '0;
+      press_quiet <= 3'd5;
+    end else if (owed_drop) begin
+      press_slot <= press_keep & owed;
+      press_keep <= '0;
       press_quiet <= 3'd5;
     end else begin
-      press_slot[s4_carrier] <= s4_owed & owed[s4_carrier] & (s4_queue_age >= final_wait)
-        & (press_quiet == 3'd0);
-      if (press_quiet != 3'd0) begin
+      press_slot <= press_slot & owed;
+      if (press_quiet == 3'd0) begin
+        press_slot[s4_carrier] <= s4_owed & owed[s4_carrier] & (s4_queue_age >= final_wait);
+        press_keep[s4_carrier] <= s4_owed & owed[s4_carrier] & (s4_queue_age >= keep_limit);
+      end else begin
         press_quiet <= press_quiet - 3'd1;
       end
     end
