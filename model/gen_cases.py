@@ -2518,9 +2518,11 @@ def held_full_cases(script):
     train = [(carrier, ts, 0x01, seed_of(34, carrier, ts, 0), 12, 0) for carrier in carriers]
     script.rx_train(EAST_PORT, train, base + 9 * rm.BLOCK_WORDS + 40)
 
-    # send the working partials once all nine have arrived
+    # Send the working partials once all nine headers have arrived. The early send takes the
+    # first final of these back-to-back blocks about 1530 cycles after base, and the model has
+    # no early send, so the first working partial must end well before it.
     train = [(carrier, ts, 0x7E, seed_of(34, carrier, ts, 6), 12, 0) for carrier in carriers]
-    script.rx_train(WEST_PORT, train, base + 1450)
+    script.rx_train(WEST_PORT, train, base + 1340)
     for carrier in carriers:
         script.free_order[(carrier, ts)] = "full"
     script.run_model(base + 5000)

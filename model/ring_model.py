@@ -944,10 +944,10 @@ class Node:
                 if slot.merging:
                     return False
 
-                # Past FINAL_WAIT, only a MERGE that sends the final itself goes ahead of the final,
-                # so that the final waits for at most the stream in progress. While the final
-                # replay runs on the other direction's port, or that direction holds a final of
-                # another block, that direction sends the final.
+                # A MERGE sends the final itself when it fills the mask or its block is past
+                # FINAL_WAIT, so that the final waits for at most the stream in progress. While the
+                # final replay runs on the other direction's port, or that direction holds a final
+                # of another block, that direction sends the final.
                 port = self.final_port()
                 replaying = port != tx_port(direction) and any(other.get("again") for other in self.queues[port])
                 queued = self.queued_final(port) if port != tx_port(direction) else None
@@ -958,15 +958,15 @@ class Node:
                 taken = waiting is not None and waiting[0]["kind"] == "final" \
                     and waiting[0]["carrier"] == packet.carrier and not waiting[0].get("again") \
                     and self.queues[port] and self.queues[port][0] is waiting[0]
-                sends_final = packet.mask | slot.head_mask == self.full_mask and not slot.final_sent \
-                    and not replaying and not yields and not taken
                 due = slot.done_time + self.cfg["final_wait"] * CORE_NS
+                closes = packet.mask | slot.head_mask == self.full_mask or now >= due - 1e-9
+                sends_final = closes and not slot.final_sent and not replaying and not yields and not taken
                 if not slot.final_sent and now >= due - 1e-9 and not sends_final:
                     return False
 
-                # a MERGE that fills the mask sends the final itself, on the final port
+                # such a MERGE sends the final on the final port, with the merged mask
                 if sends_final:
-                    final = self.local_packet(packet.carrier, self.full_mask, 1, "final")
+                    final = self.local_packet(packet.carrier, packet.mask | slot.head_mask, 1, "final")
                     final.contrib.update(packet.contrib)
                     if self.track_data and packet.data is not None and slot.data is not None:
                         final.data = saturating_add(slot.data, packet.data)
@@ -982,6 +982,8 @@ class Node:
                     entry["stream"]["merge"] = True
                     slot.merging.add(direction)
                     self.record_final(packet.carrier)
+                    if final.mask != self.full_mask:
+                        self.counters["cnt_final_incomplete"] += 1
                     return True
                 self.queues[direction].popleft()
                 slot.merging.add(direction)

@@ -488,6 +488,8 @@ module bingol_urc
   logic         e_final_due;
   logic         e_final_queued;
   logic [3:0]   e_queued_carrier;
+  logic         e_final_ready;
+  logic         e_ready_partial;
   logic         e_operand_first;
   logic         e_rem_push;
   logic [127:0] e_rem_data;
@@ -522,6 +524,8 @@ module bingol_urc
   logic         w_final_due;
   logic         w_final_queued;
   logic [3:0]   w_queued_carrier;
+  logic         w_final_ready;
+  logic         w_ready_partial;
   logic         w_operand_first;
   logic         w_rem_push;
   logic [127:0] w_rem_data;
@@ -872,6 +876,10 @@ module bingol_urc
     .other_cmd_ts(w_pending_ts),
     .other_run_carrier(w_cmd_carrier),
     .other_run_ts(w_cmd_ts),
+    .final_ready(e_final_ready),
+    .other_final_ready(w_final_ready),
+    .ready_partial(e_ready_partial),
+    .other_ready_partial(w_ready_partial),
     .cmd_valid(e_cmd_valid),
     .cmd_ready(e_cmd_ready),
     .cmd_kind(e_cmd_kind),
@@ -1078,6 +1086,10 @@ module bingol_urc
     .other_cmd_ts(e_pending_ts),
     .other_run_carrier(e_cmd_carrier),
     .other_run_ts(e_cmd_ts),
+    .final_ready(w_final_ready),
+    .other_final_ready(e_final_ready),
+    .ready_partial(w_ready_partial),
+    .other_ready_partial(e_ready_partial),
     .cmd_valid(w_cmd_valid),
     .cmd_ready(w_cmd_ready),
     .cmd_kind(w_cmd_kind),

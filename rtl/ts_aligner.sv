@@ -110,6 +110,10 @@ module ts_aligner
   input  logic [31:0] other_cmd_ts,
   input  logic [3:0] other_run_carrier,
   input  logic [31:0] other_run_ts,
+  output logic final_ready,
+  input  logic other_final_ready,
+  output logic ready_partial,
+  input  logic other_ready_partial,
 
   // combiner
   output logic cmd_valid,
@@ -283,14 +287,16 @@ module ts_aligner
       held_ptr <= 3'd0;
     end else begin
       skip_phase <= ~skip_phase;
-      if (take_held) begin
+      if (take_held & ~ready_any) begin
         held_ptr <= next_held;
       end
     end
   end
 
+  // A waiting partial of the block whose final is queued at the final port is decided ahead of
+  // the others, so that it merges into that final instead of waiting behind them.
   assign take_held = found_held & (skip_phase | ~found_plain);
-  assign first_wait = take_held ? next_held : first_plain;
+  assign first_wait = ready_any ? ready_index : take_held ? next_held : first_plain;
 
   assign any_wait = |wait_vector;
 
@@ -413,6 +419,10 @@ module ts_aligner
   logic e2_fills;
   logic e2_due;
   logic e2_release;
+  logic e2_ready;
+  logic e2_closes;
+  logic [7:0] e2_sum_mask;
+  logic e1_ready;
   logic due_blocked;
   logic merge_send;
   logic [19:0] hold_limit;
@@ -521,6 +531,9 @@ module ts_aligner
   logic [CARRIERS-1:0] owed;
   logic [CARRIERS-1:0][CARRIERS-1:0] owed_older;
   logic [CARRIERS-1:0] owed_oldest;
+  logic [CARRIERS-1:0] owed_open;
+  logic [CARRIERS-1:0][CARRIERS-1:0] open_older;
+  logic [CARRIERS-1:0] open_oldest;
   logic [CARRIERS-1:0] s1_owed_row;
   logic s1_owed_oldest;
   logic s2_owed_oldest;
@@ -544,6 +557,17 @@ module ts_aligner
   logic [CARRIERS-1:0] owed_last;
   logic owed_drop;
   logic [2:0] press_quiet;
+  logic [CARRIERS-1:0] press_first;
+  logic ready_valid;
+  logic ready_queued;
+  logic [3:0] ready_carrier;
+  logic [31:0] ready_ts;
+  logic [TABLE_SIZE-1:0] ready_next;
+  logic [2:0] ready_first;
+  logic ready_any;
+  logic [2:0] ready_index;
+  logic partial_block;
+  logic [2:0] req_settle;
   logic queue_press;
   logic req_pressed;
   logic scan_live;
@@ -675,7 +699,13 @@ module ts_aligner
     e2_held <= (e1_done_age < hold_limit) & (e1_done_age > sum_open_age);
     e2_due <= (e1_done_age >= final_wait);
     e2_release <= release_vector[e1_index];
+    e2_ready <= e1_ready;
+    e2_closes <= ((e1_mask | e1_head_mask) == full_mask) | (e1_done_age >= final_wait) | e1_ready;
+    e2_sum_mask <= e1_mask | e1_head_mask;
   end
+
+  // the final port may send this block's final now
+  assign e1_ready = press_first[e1_carrier] | (ready_valid & (ready_carrier == e1_carrier));
 
   // A reverse partial at the head waits for a working partial of its block if the block
   // completed before the current stretch of sums began, at most until FINAL_WAIT - LOCAL_WAIT
@@ -733,7 +763,7 @@ module ts_aligner
   // Past FINAL_WAIT, only a MERGE that sends the final itself goes ahead of the final, in either
   // direction. A MERGE that started after the expiry would hold the final back for a second
   // stream, and the next block can then rewrite the slot first.
-  assign due_blocked = e2_due & ~(send_mode & e2_fills);
+  assign due_blocked = e2_due & ~send_mode;
 
   always_comb begin
     d_drop = 1'b0;
@@ -768,7 +798,7 @@ module ts_aligner
       end else if (d_ended && e2_complete && e2_equal) begin
         d_drop = e2_overlap;
         d_count_overlap = e2_overlap;
-        d_held = !e2_overlap && hold_reverse && e2_alone && e2_held && !e2_release;
+        d_held = !e2_overlap && hold_reverse && e2_alone && e2_held && !e2_release && !e2_ready;
         d_claim = !e2_overlap && (!merge_busy || merge_behind) && !other_same_block && !other_final_block && !d_held
           && !due_blocked && !(merge_send && hold_finals);
       end else if (d_ended && (late_block || e2_timeout)) begin
@@ -800,9 +830,13 @@ module ts_aligner
   end
 
   // choose what the combiner does next
+  // A final also waits while a partial of its block waits ended good in either direction, which
+  // is then decided first and sends the final itself. The check lags the request's load by four
+  // cycles.
   assign req_blocked = req_final & (hold_finals | drain_block[req_carrier]
     | (merge_busy & (merge_carrier == req_carrier))
-    | (other_merge_busy & (other_merge_carrier == req_carrier)));
+    | (other_merge_busy & (other_merge_carrier == req_carrier))
+    | partial_block | (req_settle != 3'd0));
 
   // A head final goes ahead of the table, so that it waits for at most the stream in progress.
   // A MERGE claimed for the same carrier still goes first, and the final then carries its
@@ -981,7 +1015,7 @@ module ts_aligner
       cmd_kind <= issue_claim ? KIND_MERGE : d_kind;
       cmd_carrier <= e2_carrier;
       cmd_ts <= e2_ts;
-      cmd_mask <= (issue_claim & merge_send) ? full_mask : d_mask;
+      cmd_mask <= (issue_claim & merge_send) ? e2_sum_mask : d_mask;
       cmd_pass_mask <= e2_mask;
       cmd_final <= issue_table ? d_final : merge_send;
       cmd_cross <= issue_claim & merge_send & ~final_here;
@@ -1036,14 +1070,15 @@ module ts_aligner
     end
   end
 
-  // A MERGE that fills the mask sends the final itself, on the final port whichever direction
-  // it runs in, so that a block takes one stream at the head instead of two. While the final
-  // replay runs on the other direction's port, or that direction holds a final of another
-  // block, a MERGE here leaves the final to that direction, because the port serves those
-  // finals first and this combiner would stall behind them.
+  // A MERGE sends the final itself when it fills the mask, or when the block's final may leave
+  // now (due or sent early), on the final port whichever direction it runs in, so that a block
+  // takes one stream at the head instead of two. While the final replay runs on the other
+  // direction's port, or that direction holds a final of another block, a MERGE here leaves
+  // the final to that direction, because the port serves those finals first and this combiner
+  // would stall behind them.
   assign send_mode = head_mode & (final_here
     | (~other_replay_busy & ~(other_final_queued & (other_queued_carrier != e2_carrier))));
-  assign merge_send = send_mode & e2_fills
+  assign merge_send = send_mode & e2_closes
     & ~(other_final_pending & (other_cmd_carrier == e2_carrier));
 
   // claim a MERGE for one cycle before starting it, so that a tie with the other direction
@@ -1508,9 +1543,6 @@ module ts_aligner
   assign s2_due = s2_elapsed >= final_wait;
   assign final_candidate = s2_valid & final_mode & s2_complete & ~s2_final_sent & s2_after_final
     & (s2_full | s2_soon | (queue_press & s2_owed_oldest))
-    & ~(merge_busy & (merge_carrier == s2_carrier))
-    & ~(other_merge_busy & (other_merge_carrier == s2_carrier))
-    & ~drain_block[s2_carrier]
     & ~(other_final_pending & (other_cmd_carrier == s2_carrier));
   // Live blocks wait while the replay of this direction runs, because its blocks are older.
   assign live_candidate = s2_valid & s2_live & live_mode & s2_complete & live_pending[s2_carrier]
@@ -1563,6 +1595,52 @@ module ts_aligner
     end else begin
       req_fresh <= req_load;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | req_load) begin
+      req_settle <= 3'd4;
+    end else if (req_settle != 3'd0) begin
+      req_settle <= req_settle - 3'd1;
+    end
+  end
+
+  // find the waiting partials of the block whose final is queued at the final port
+  always_comb begin
+    ready_next = '0;
+    ready_first = 3'd0;
+    for (int i = TABLE_SIZE - 1; i >= 0; i--) begin
+      ready_next[i] = ready_queued & wait_vector[i] & entry_ended[i] & entry_ok[i]
+        & (entry_carrier[i] == ready_carrier) & (entry_ts[i] == ready_ts);
+      if (ready_next[i]) begin
+        ready_first = 3'(i);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      final_ready <= 1'b0;
+      ready_valid <= 1'b0;
+      ready_queued <= 1'b0;
+      ready_any <= 1'b0;
+      ready_partial <= 1'b0;
+      partial_block <= 1'b0;
+    end else begin
+      final_ready <= final_overdue;
+      ready_valid <= final_mode ? final_overdue : (head_mode & other_final_ready);
+      ready_queued <= final_mode ? (req_valid & req_final) : (head_mode & other_final_queued);
+      ready_any <= ready_next != '0;
+      ready_partial <= ready_next != '0;
+      partial_block <= ready_any | other_ready_partial;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ready_index <= ready_first;
+    ready_carrier <= final_mode ? req_carrier : other_queued_carrier;
+    ready_ts <= final_mode ? req_ts : slot_ts[other_queued_carrier];
+    press_first <= queue_press ? open_oldest : '0;
   end
 
   // A final blocked by a MERGE of its slot keeps its place and follows the slot's mask, so that
@@ -1646,20 +1724,28 @@ module ts_aligner
     end
   end
 
+  // The open slots leave out a block whose final is already issued in either direction, so that
+  // the next block in line is known while that final waits for the port.
   for (genvar i = 0; i < CARRIERS; i++) begin : g_owed
     assign owed[i] = owed_scan[i] & (slot_state[i] == SLOT_COMPLETE) & ~slot_final_sent[i];
+    assign owed_open[i] = owed[i] & ~(final_pending & (pending_carrier == 4'(i)))
+      & ~(other_final_pending & (other_cmd_carrier == 4'(i)));
     for (genvar j = 0; j < CARRIERS; j++) begin : g_pair
       localparam int PAIR = i * (CARRIERS - 1) - i * (i - 1) / 2 + j - i - 1;
       localparam int MIRROR = j * (CARRIERS - 1) - j * (j - 1) / 2 + i - j - 1;
       if (i < j) begin : g_below
         assign owed_older[i][j] = owed[j] & ~live_before[PAIR];
+        assign open_older[i][j] = owed_open[j] & ~live_before[PAIR];
       end else if (i > j) begin : g_above
         assign owed_older[i][j] = owed[j] & live_before[MIRROR];
+        assign open_older[i][j] = owed_open[j] & live_before[MIRROR];
       end else begin : g_self
         assign owed_older[i][j] = 1'b0;
+        assign open_older[i][j] = 1'b0;
       end
     end
     assign owed_oldest[i] = owed[i] & (owed_older[i] == '0);
+    assign open_oldest[i] = owed_open[i] & (open_older[i] == '0);
   end
 
   // count short partials of owed blocks
