@@ -568,6 +568,7 @@ module ts_aligner
   logic [2:0] ready_index;
   logic partial_block;
   logic [2:0] req_settle;
+  logic req_settling;
   logic queue_press;
   logic req_pressed;
   logic scan_live;
@@ -836,7 +837,7 @@ module ts_aligner
   assign req_blocked = req_final & (hold_finals | drain_block[req_carrier]
     | (merge_busy & (merge_carrier == req_carrier))
     | (other_merge_busy & (other_merge_carrier == req_carrier))
-    | partial_block | (req_settle != 3'd0));
+    | partial_block | req_settling);
 
   // A head final goes ahead of the table, so that it waits for at most the stream in progress.
   // A MERGE claimed for the same carrier still goes first, and the final then carries its
@@ -1598,10 +1599,12 @@ module ts_aligner
   end
 
   always_ff @(posedge clk) begin
-    if (rst | req_load) begin
-      req_settle <= 3'd4;
-    end else if (req_settle != 3'd0) begin
-      req_settle <= req_settle - 3'd1;
+    if (rst) begin
+      req_settle <= 3'd0;
+      req_settling <= 1'b0;
+    end else begin
+      req_settle <= req_load ? 3'd4 : (req_settle != 3'd0) ? req_settle - 3'd1 : 3'd0;
+      req_settling <= req_load | (req_settle > 3'd1);
     end
   end
 
