@@ -209,6 +209,8 @@ module ts_aligner
   logic [2:0] dec_ptr;
   logic [2:0] receive_slot;
   logic [6:0] receive_words;
+  logic ready_any;
+  logic [2:0] ready_index;
 
   always_comb begin
     for (int i = 0; i < TABLE_SIZE; i++) begin
@@ -564,8 +566,6 @@ module ts_aligner
   logic [31:0] ready_ts;
   logic [TABLE_SIZE-1:0] ready_next;
   logic [2:0] ready_first;
-  logic ready_any;
-  logic [2:0] ready_index;
   logic partial_block;
   logic [2:0] req_settle;
   logic req_settling;
