@@ -701,7 +701,7 @@ module ts_aligner
     e2_due <= (e1_done_age >= final_wait);
     e2_release <= release_vector[e1_index];
     e2_ready <= e1_ready;
-    e2_closes <= ((e1_mask | e1_head_mask) == full_mask) | (e1_done_age >= final_wait) | e1_ready;
+    e2_closes <= ((e1_mask | e1_head_mask) == full_mask) | e1_ready;
     e2_sum_mask <= e1_mask | e1_head_mask;
   end
 
@@ -1079,7 +1079,7 @@ module ts_aligner
   // would stall behind them.
   assign send_mode = head_mode & (final_here
     | (~other_replay_busy & ~(other_final_queued & (other_queued_carrier != e2_carrier))));
-  assign merge_send = send_mode & e2_closes
+  assign merge_send = send_mode & (e2_closes | e2_due)
     & ~(other_final_pending & (other_cmd_carrier == e2_carrier));
 
   // claim a MERGE for one cycle before starting it, so that a tie with the other direction
