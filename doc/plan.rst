@@ -415,20 +415,21 @@ port, and a final waits for a final before it.
 * PASS sends the remote block with the mask and flags given.
 * MERGE (head only) adds a remote partial, after its packet ended good, to the
   head's history block and writes the sum back. The partial's mask is then
-  added to ``head_mask``. A MERGE that makes ``head_mask`` full also sends
-  the sum as the final on the final port, in either direction, so a block
-  takes one stream at the head. In the other direction it leaves the final
-  to the final port's direction while that direction runs its final replay
-  or has a final of another block waiting or running past FINAL_WAIT. Any
-  other MERGE sends nothing.
+  added to ``head_mask``. A MERGE that makes ``head_mask`` full, or whose
+  block's final may leave now (past FINAL_WAIT or sent early, see the final
+  rule below), also sends the sum as the final with the merged mask on the
+  final port, in either direction, so a block takes one stream at the head.
+  In the other direction it leaves the final to the final port's direction
+  while that direction runs its final replay or has a final of another block
+  waiting or running past FINAL_WAIT. Any other MERGE sends nothing.
 
 A stream that sends starts only when its packet buffer has room for a whole
 packet (33 words). A MERGE of the other direction writes the final port's
 buffer through one register stage, and the two combiners take that port in
 turn, each waiting for at most the other's stream in progress. A final past
 FINAL_WAIT keeps the port, and such a MERGE that has not started waits for it.
-A MERGE of the final's own block that fills the mask and was claimed before
-the final was issued is the exception, because it sends that final itself.
+A MERGE of the final's own block that was claimed before the final was
+issued is the exception, because it sends that final itself.
 A COMBINE starts at the header when the combiner is free
 and there is room, and otherwise later from the align bank. A stream that
 starts from the align bank before its packet has ended reads each word only
@@ -483,7 +484,8 @@ For a sum with timestamp T, carrier c, mask m and final flag f:
    * - HEAD
      - slot c complete with T
      - drop if m overlaps ``head_mask`` (``cnt_overlap``), otherwise MERGE.
-       After the MERGE, if ``head_mask`` is full, send the final.
+       The MERGE sends the final if ``head_mask`` becomes full or the
+       block's final may leave now.
    * - HEAD
      - slot c newer than T
      - if this direction's transmit port is the final port, PASS as a final
@@ -513,24 +515,29 @@ their blocks completed, so it waits for at most the stream in progress.
 While any block that owes a final is past FINAL_WAIT, the final port's
 direction starts no MERGE, passed partial or replayed final of a block that is
 not yet due, and due finals therefore leave one behind the other.
-The final port sends at most one final a packet time (90 cycles), so blocks
-that complete closer together than that, as in a burst from the DFE, would
-queue their finals past the next blocks of their slots. The head therefore
-sends the oldest block that still owes a final early, as soon as any block that
-owes one has an age plus its lead of at least FINAL_WAIT. The lead counts 90
-cycles for each older block that owes a final, and 42 cycles for each MERGE in
-the final port's direction that waits or runs for a block that owes a final and
-will not fill its mask, at most one fewer than the older blocks. Such a MERGE
-between two finals holds the second back by 42 cycles, because the two streams
-take 132 cycles, and the MERGE just ahead of a final is the stream in progress
-that FINAL_WAIT allows for. Blocks that complete at least 90 cycles apart with
-full partials, or at least 132 cycles apart, never trigger this, and their
-finals leave at FINAL_WAIT. Past
-FINAL_WAIT, a MERGE of its block starts ahead of it only if it fills the mask
-and so sends the final itself, and while the final waits for
-a MERGE of its block its direction starts no other stream. Any other partial
-of the block waits, in either direction, and is dropped once the final has
-left. Once the final is issued, it is taken with the mask it has, and no MERGE
+The final port sends at most one final a packet time, 90 cycles, or up to
+125.1 cycles (46 ring cycles) with the MAC at its limit of 13 low cycles in any
+46, so blocks that complete closer together than that, as in a burst from the DFE,
+would queue their finals past the next blocks of their slots. The head
+therefore sends the oldest block that still owes a final early, as soon as any
+block that owes one has an age plus its lead of at least FINAL_WAIT. The lead
+counts 126 cycles for each older block that owes a final, and 6 cycles for each
+MERGE in the final port's direction that waits or runs for a block that owes a
+final and will not fill its mask, at most one fewer than the older blocks. Such
+a MERGE between two finals holds the second back by 6 cycles, because the two
+streams take 132 cycles, and the MERGE just ahead of a final is the stream in
+progress that FINAL_WAIT allows for. Blocks that complete at least 126 cycles
+apart with full partials, or at least 132 cycles apart, never trigger this, and
+their finals leave at FINAL_WAIT. When the MAC does not stall, a burst's finals
+therefore leave up to 36 cycles per older block earlier than the link needs.
+Past FINAL_WAIT, and while the head sends a block's final early, a MERGE of
+that block sends the final itself whatever its mask, so the block takes one
+stream. Such a final does not leave while a partial of its block waits in
+either direction with its packet ended good. That partial is decided first,
+and its MERGE sends the final. While the final waits for a MERGE of its block
+its direction starts no other stream. A partial that ends after the final is
+issued waits, in either direction, and is dropped once the final has left.
+Once the final is issued, it is taken with the mask it has, and no MERGE
 of its block starts in either direction until it has left, because the MERGE
 would write the history before the final reads it. A MERGE claimed in the
 cycle in which the other direction issues the final is withdrawn. A head with
@@ -778,17 +785,16 @@ The timers follow from the same figures.
   stream slots the stream before S1 can start 60 cycles, not 69, before S1
   is issued, which gives 191 cycles and leaves a final under stalls at the
   MAC limit one cycle late (review finding C2, open). In a burst the early
-  send issues the oldest final in time for the queue behind it, and each
-  later final follows within a packet time when no MERGE comes between, so
-  every final starts within 1 + 56 + 90 = 147 cycles of its own FINAL_WAIT
-  when the MAC does not stall. Under stalls at the MAC limit each final of
-  the queue takes up to 125 cycles of the link instead of 90, so a burst
-  whose finals all leave at FINAL_WAIT can still lose the last of them. When
-  every partial of a burst is one member short, the early send also counts
-  the MERGEs that wait between the finals, and the next burst's MERGEs wait
-  behind the finals that are past FINAL_WAIT (review finding C1). In the
-  bench's back-to-back bursts with mask 7d partials, the latest final's header
-  leaves about 30 cycles inside its window in either direction.
+  send issues the oldest final in time for a queue whose finals each take
+  126 cycles of the link, the packet time at the MAC limit, and each later
+  final follows within a packet time when no MERGE comes between, so every
+  final starts within 1 + 56 + 125 = 182 cycles of its own FINAL_WAIT with
+  or without stalls. When every partial of a burst is one member short, the
+  early send also counts the MERGEs that wait between the finals, and the
+  next burst's MERGEs wait behind the finals that are past FINAL_WAIT
+  (review finding C1). In the workload run's back-to-back bursts with mask
+  7d partials, on 14249ee, the latest final's header leaves 46 cycles inside
+  its window.
 * The replay window of the node at position k (k crossings after the first
   node) must reach back to the oldest block that can have been lost, which
   completed 69.1 + k(110 + L) + P + 2L + D + 3.8 ns before the declaration. At
