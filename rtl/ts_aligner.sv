@@ -534,6 +534,8 @@ module ts_aligner
   logic [CARRIERS-1:0][CARRIERS-1:0] owed_older;
   logic [CARRIERS-1:0] owed_oldest;
   logic [CARRIERS-1:0] owed_open;
+  logic [CARRIERS-1:0] final_started;
+  logic slot_final_left;
   logic [CARRIERS-1:0][CARRIERS-1:0] open_older;
   logic [CARRIERS-1:0] open_oldest;
   logic [CARRIERS-1:0] s1_owed_row;
@@ -1727,10 +1729,33 @@ module ts_aligner
     end
   end
 
+  // A MERGE that sends the final sets the slot's sent bit only at its end, so a slot whose final
+  // has started is marked until then, because its final has left.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_final_left <= 1'b0;
+    end else begin
+      slot_final_left <= stream_started & run_valid & run_head_final;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CARRIERS; c++) begin
+      if (rst | ~final_mode) begin
+        final_started[c] <= 1'b0;
+      end else begin
+        final_started[c] <= (final_started[c] & ~slot_final_sent[c] & (slot_state[c] == SLOT_COMPLETE))
+          | (slot_final_left & (cmd_carrier == 4'(c)))
+          | (other_final_left & (other_run_carrier == 4'(c)));
+      end
+    end
+  end
+
   // The open slots leave out a block whose final is already issued in either direction, so that
   // the next block in line is known while that final waits for the port.
   for (genvar i = 0; i < CARRIERS; i++) begin : g_owed
-    assign owed[i] = owed_scan[i] & (slot_state[i] == SLOT_COMPLETE) & ~slot_final_sent[i];
+    assign owed[i] = owed_scan[i] & (slot_state[i] == SLOT_COMPLETE) & ~slot_final_sent[i]
+      & ~final_started[i];
     assign owed_open[i] = owed[i] & ~(final_pending & (pending_carrier == 4'(i)))
       & ~(other_final_pending & (other_cmd_carrier == 4'(i)));
     for (genvar j = 0; j < CARRIERS; j++) begin : g_pair
