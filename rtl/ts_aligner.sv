@@ -425,6 +425,8 @@ module ts_aligner
   logic e2_closes;
   logic [7:0] e2_sum_mask;
   logic e1_ready;
+  logic e1_shared;
+  logic e2_shared;
   logic due_blocked;
   logic merge_send;
   logic [19:0] hold_limit;
@@ -703,12 +705,16 @@ module ts_aligner
     e2_due <= (e1_done_age >= final_wait);
     e2_release <= release_vector[e1_index];
     e2_ready <= e1_ready;
-    e2_closes <= ((e1_mask | e1_head_mask) == full_mask) | e1_ready;
+    e2_shared <= e1_shared;
+    e2_closes <= ((e1_mask | e1_head_mask) == full_mask) | (e1_ready & ~e1_shared);
     e2_sum_mask <= e1_mask | e1_head_mask;
   end
 
-  // the final port may send this block's final now
+  // The final port may send this block's final now. While the other direction also holds a
+  // partial of the block that has ended good, a MERGE here leaves the final to the later one, so
+  // that the final carries both.
   assign e1_ready = press_first[e1_carrier] | (ready_valid & (ready_carrier == e1_carrier));
+  assign e1_shared = other_ready_partial & (ready_carrier == e1_carrier);
 
   // A reverse partial at the head waits for a working partial of its block if the block
   // completed before the current stretch of sums began, at most until FINAL_WAIT - LOCAL_WAIT
@@ -1081,7 +1087,7 @@ module ts_aligner
   // would stall behind them.
   assign send_mode = head_mode & (final_here
     | (~other_replay_busy & ~(other_final_queued & (other_queued_carrier != e2_carrier))));
-  assign merge_send = send_mode & (e2_closes | e2_due)
+  assign merge_send = send_mode & (e2_closes | (e2_due & ~e2_shared))
     & ~(other_final_pending & (other_cmd_carrier == e2_carrier));
 
   // claim a MERGE for one cycle before starting it, so that a tie with the other direction
