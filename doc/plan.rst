@@ -534,7 +534,8 @@ Past FINAL_WAIT, and while the head sends a block's final early, a MERGE of
 that block sends the final itself whatever its mask, so the block takes one
 stream. Such a final does not leave while a partial of its block waits in
 either direction with its packet ended good. That partial is decided first,
-and its MERGE sends the final. While the final waits for a MERGE of its block
+and its MERGE sends the final, or, when both directions hold one, the second
+MERGE does. While the final waits for a MERGE of its block
 its direction starts no other stream. A partial that ends after the final is
 issued waits, in either direction, and is dropped once the final has left.
 Once the final is issued, it is taken with the mask it has, and no MERGE
