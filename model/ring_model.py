@@ -200,6 +200,7 @@ class Slot:
         self.data = None
         self.merging = set()
         self.final_due = False
+        self.full_wait = False
         self.contrib = {}
 
 
@@ -414,6 +415,7 @@ class Node:
         slot.sent = [False, False]
         slot.data = None
         slot.final_due = False
+        slot.full_wait = False
         self.wake_all()
 
     def _drop_block(self, carrier):
@@ -608,7 +610,24 @@ class Node:
         self.wake_all()
 
     # combiner service, one stream a direction
+    def owes_final(self, carrier):
+        slot = self.slots[carrier]
+        newest = self.final_stamp[carrier]
+        return slot.state == COMPLETE and not slot.final_sent \
+            and (newest is None or ts_newer(slot.ts, newest))
+
+    def behind_older(self, carrier):
+        """A block of an older timestamp still owes its final."""
+        slot = self.slots[carrier]
+        return any(other is not slot and self.owes_final(index) and ts_newer(slot.ts, other.ts)
+                   for index, other in enumerate(self.slots))
+
     def wake_all(self):
+        # a full final that waited for older timestamps is queued in its turn
+        for carrier, slot in enumerate(self.slots):
+            if slot.full_wait and not self.behind_older(carrier):
+                slot.full_wait = False
+                self.queue_final(carrier)
         self.wake(EAST)
         self.wake(WEST)
 
@@ -959,7 +978,8 @@ class Node:
                     and waiting[0]["carrier"] == packet.carrier and not waiting[0].get("again") \
                     and self.queues[port] and self.queues[port][0] is waiting[0]
                 due = slot.done_time + self.cfg["final_wait"] * CORE_NS
-                closes = packet.mask | slot.head_mask == self.full_mask or now >= due - 1e-9
+                fills = packet.mask | slot.head_mask == self.full_mask
+                closes = (fills and not self.behind_older(packet.carrier)) or now >= due - 1e-9
                 sends_final = closes and not slot.final_sent and not replaying and not yields and not taken
                 if not slot.final_sent and now >= due - 1e-9 and not sends_final:
                     return False
@@ -1034,7 +1054,11 @@ class Node:
             slot.contrib.update(packet.contrib)
             if self.track_data and packet.data is not None and slot.data is not None:
                 slot.data = saturating_add(slot.data, packet.data)
-            if slot.head_mask == self.full_mask:
+            if slot.head_mask == self.full_mask and slot.final_due:
+                self.final_timeout(packet.carrier, slot.ts)
+            elif slot.head_mask == self.full_mask and self.behind_older(packet.carrier):
+                slot.full_wait = True
+            elif slot.head_mask == self.full_mask:
                 self.queue_final(packet.carrier)
             elif slot.final_due and not slot.merging:
                 self.final_timeout(packet.carrier, slot.ts)

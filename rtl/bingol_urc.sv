@@ -490,6 +490,7 @@ module bingol_urc
   logic [3:0]   e_queued_carrier;
   logic         e_final_ready;
   logic         e_ready_partial;
+  logic [15:0]  e_owed_slots;
   logic         e_operand_first;
   logic         e_rem_push;
   logic [127:0] e_rem_data;
@@ -526,6 +527,7 @@ module bingol_urc
   logic [3:0]   w_queued_carrier;
   logic         w_final_ready;
   logic         w_ready_partial;
+  logic [15:0]  w_owed_slots;
   logic         w_operand_first;
   logic         w_rem_push;
   logic [127:0] w_rem_data;
@@ -880,6 +882,8 @@ module bingol_urc
     .other_final_ready(w_final_ready),
     .ready_partial(e_ready_partial),
     .other_ready_partial(w_ready_partial),
+    .owed_slots(e_owed_slots),
+    .other_owed(w_owed_slots),
     .cmd_valid(e_cmd_valid),
     .cmd_ready(e_cmd_ready),
     .cmd_kind(e_cmd_kind),
@@ -1090,6 +1094,8 @@ module bingol_urc
     .other_final_ready(e_final_ready),
     .ready_partial(w_ready_partial),
     .other_ready_partial(e_ready_partial),
+    .owed_slots(w_owed_slots),
+    .other_owed(e_owed_slots),
     .cmd_valid(w_cmd_valid),
     .cmd_ready(w_cmd_ready),
     .cmd_kind(w_cmd_kind),

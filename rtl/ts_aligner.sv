@@ -114,6 +114,8 @@ module ts_aligner
   input  logic other_final_ready,
   output logic ready_partial,
   input  logic other_ready_partial,
+  output logic [CARRIERS-1:0] owed_slots,
+  input  logic [CARRIERS-1:0] other_owed,
 
   // combiner
   output logic cmd_valid,
@@ -426,6 +428,10 @@ module ts_aligner
   logic [7:0] e2_sum_mask;
   logic e1_ready;
   logic e1_shared;
+  logic e1_behind;
+  logic [CARRIERS-1:0] e1_other_ts;
+  logic [CARRIERS-1:0] s1_other_ts;
+  logic s2_behind;
   logic e2_shared;
   logic due_blocked;
   logic merge_send;
@@ -706,7 +712,7 @@ module ts_aligner
     e2_release <= release_vector[e1_index];
     e2_ready <= e1_ready;
     e2_shared <= e1_shared;
-    e2_closes <= ((e1_mask | e1_head_mask) == full_mask) | (e1_ready & ~e1_shared);
+    e2_closes <= (((e1_mask | e1_head_mask) == full_mask) & ~e1_behind) | (e1_ready & ~e1_shared);
     e2_sum_mask <= e1_mask | e1_head_mask;
   end
 
@@ -715,6 +721,19 @@ module ts_aligner
   // that the final carries both.
   assign e1_ready = press_first[e1_carrier] | (ready_valid & (ready_carrier == e1_carrier));
   assign e1_shared = other_ready_partial & (ready_carrier == e1_carrier);
+
+  // Finals leave in timestamp order. A MERGE that fills the mask while a block of an older
+  // timestamp still owes its final only merges, and the full final waits for its turn. The
+  // other direction's MERGE reads the owed slots of the final port's direction.
+  always_comb begin
+    logic [31:0] diff;
+    for (int j = 0; j < CARRIERS; j++) begin
+      diff = e1_ts - slot_ts[j];
+      e1_other_ts[j] = ~diff[31] & (diff != 32'd0);
+    end
+  end
+
+  assign e1_behind = ((final_mode ? owed : other_owed) & e1_other_ts) != '0;
 
   // A reverse partial at the head waits for a working partial of its block if the block
   // completed before the current stretch of sums began, at most until FINAL_WAIT - LOCAL_WAIT
@@ -1519,6 +1538,14 @@ module ts_aligner
   end
 
   assign s1_final_diff = s1_ts - final_ts[s1_carrier];
+
+  always_comb begin
+    logic [31:0] diff;
+    for (int j = 0; j < CARRIERS; j++) begin
+      diff = s1_ts - slot_ts[j];
+      s1_other_ts[j] = ~diff[31] & (diff != 32'd0);
+    end
+  end
   assign s1_done_diff = s1_done_time - req_done_time;
 
   always_ff @(posedge clk) begin
@@ -1543,6 +1570,7 @@ module ts_aligner
     s1_owed_oldest <= owed_oldest[scan_carrier];
     s2_owed_oldest <= s1_owed_oldest;
     s2_owed_lead <= 11'($countones(s1_owed_row)) * PACKET_CYCLES;
+    s2_behind <= (owed & s1_other_ts) != '0;
     s2_owed_count <= 4'($countones(s1_owed_row));
   end
 
@@ -1551,7 +1579,7 @@ module ts_aligner
   // that the other direction has issued and not finished blocks the slot until it is learned.
   assign s2_due = s2_elapsed >= final_wait;
   assign final_candidate = s2_valid & final_mode & s2_complete & ~s2_final_sent & s2_after_final
-    & (s2_full | s2_soon | (queue_press & s2_owed_oldest))
+    & ((s2_full & ~s2_behind) | s2_soon | (queue_press & s2_owed_oldest))
     & ~(other_final_pending & (other_cmd_carrier == s2_carrier));
   // Live blocks wait while the replay of this direction runs, because its blocks are older.
   assign live_candidate = s2_valid & s2_live & live_mode & s2_complete & live_pending[s2_carrier]
@@ -1822,6 +1850,10 @@ module ts_aligner
   end
 
   assign owed_drop = (owed_last & ~owed) != '0;
+
+  always_ff @(posedge clk) begin
+    owed_slots <= owed;
+  end
 
   // A verdict lasts while its slot owes a final, until the slot is scanned again. A slot that
   // stops owing lowers the rank of every younger one, so only the verdicts that reach
