@@ -1698,9 +1698,13 @@ module ts_aligner
     end
   end
 
+  // A request stays pressed only while the early send still names its block, because a slot that
+  // stops owing can end the press before the request is issued.
   always_ff @(posedge clk) begin
     if (req_load) begin
       req_pressed <= final_candidate & queue_press & s2_owed_oldest;
+    end else begin
+      req_pressed <= press_first[req_carrier];
     end
   end
 
