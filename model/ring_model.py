@@ -617,10 +617,10 @@ class Node:
             and (newest is None or ts_newer(slot.ts, newest))
 
     def behind_older(self, carrier):
-        """A block of an older timestamp still owes its final."""
+        """A block of another timestamp that completed earlier still owes its final."""
         slot = self.slots[carrier]
-        return any(other is not slot and self.owes_final(index) and ts_newer(slot.ts, other.ts)
-                   for index, other in enumerate(self.slots))
+        return any(other is not slot and self.owes_final(index) and other.done_time < slot.done_time
+                   and other.ts != slot.ts for index, other in enumerate(self.slots))
 
     def wake_all(self):
         # a full final that waited for older timestamps is queued in its turn

@@ -430,6 +430,7 @@ module ts_aligner
   logic e1_shared;
   logic e1_behind;
   logic [CARRIERS-1:0] e1_other_ts;
+  logic [CARRIERS-1:0] e1_order_row;
   logic [CARRIERS-1:0] s1_other_ts;
   logic s2_behind;
   logic e2_shared;
@@ -542,6 +543,8 @@ module ts_aligner
   logic [CARRIERS-1:0][CARRIERS-1:0] owed_older;
   logic [CARRIERS-1:0] owed_oldest;
   logic [CARRIERS-1:0] owed_open;
+  logic [CARRIERS-1:0] order_owed;
+  logic [CARRIERS-1:0][CARRIERS-1:0] order_older;
   logic [CARRIERS-1:0] final_started;
   logic slot_final_left;
   logic [CARRIERS-1:0][CARRIERS-1:0] open_older;
@@ -676,6 +679,10 @@ module ts_aligner
     e1_slot_state <= p_from_hdr ? slot_state[hdr_carrier] : slot_state[wait_carrier];
     e1_head_mask <= p_from_hdr ? slot_head_mask[hdr_carrier] : slot_head_mask[wait_carrier];
     e1_done_time <= p_from_hdr ? slot_done_time[hdr_carrier] : slot_done_time[wait_carrier];
+    e1_order_row <= order_older[p_carrier];
+    for (int j = 0; j < CARRIERS; j++) begin
+      e1_other_ts[j] <= slot_ts[j] != (p_from_hdr ? hdr_ts : entry_ts[dec_ptr]);
+    end
   end
 
   // second stage: modular ts compares and the wait limit
@@ -722,18 +729,11 @@ module ts_aligner
   assign e1_ready = press_first[e1_carrier] | (ready_valid & (ready_carrier == e1_carrier));
   assign e1_shared = other_ready_partial & (ready_carrier == e1_carrier);
 
-  // Finals leave in timestamp order. A MERGE that fills the mask while a block of an older
-  // timestamp still owes its final only merges, and the full final waits for its turn. The
-  // other direction's MERGE reads the owed slots of the final port's direction.
-  always_comb begin
-    logic [31:0] diff;
-    for (int j = 0; j < CARRIERS; j++) begin
-      diff = e1_ts - slot_ts[j];
-      e1_other_ts[j] = ~diff[31] & (diff != 32'd0);
-    end
-  end
-
-  assign e1_behind = ((final_mode ? owed : other_owed) & e1_other_ts) != '0;
+  // Finals of different timestamps leave in completion order. A MERGE that fills the mask while
+  // an older block of another timestamp still owes its final only merges, and the full final
+  // waits for its turn. The other direction's MERGE reads the owed slots of the final port's
+  // direction. The slot compares are registered with the block fields.
+  assign e1_behind = (e1_order_row & e1_other_ts) != '0;
 
   // A reverse partial at the head waits for a working partial of its block if the block
   // completed before the current stretch of sums began, at most until FINAL_WAIT - LOCAL_WAIT
@@ -1539,13 +1539,7 @@ module ts_aligner
 
   assign s1_final_diff = s1_ts - final_ts[s1_carrier];
 
-  always_comb begin
-    logic [31:0] diff;
-    for (int j = 0; j < CARRIERS; j++) begin
-      diff = s1_ts - slot_ts[j];
-      s1_other_ts[j] = ~diff[31] & (diff != 32'd0);
-    end
-  end
+
   assign s1_done_diff = s1_done_time - req_done_time;
 
   always_ff @(posedge clk) begin
@@ -1555,6 +1549,9 @@ module ts_aligner
     s1_head_mask <= slot_head_mask[scan_carrier];
     s1_done_time <= slot_done_time[scan_carrier];
     s1_ts <= slot_ts[scan_carrier];
+    for (int j = 0; j < CARRIERS; j++) begin
+      s1_other_ts[j] <= slot_ts[j] != slot_ts[scan_carrier];
+    end
     s2_carrier <= s1_carrier;
     s2_complete <= (s1_state == SLOT_COMPLETE);
     s2_final_sent <= s1_final_sent;
@@ -1570,7 +1567,7 @@ module ts_aligner
     s1_owed_oldest <= owed_oldest[scan_carrier];
     s2_owed_oldest <= s1_owed_oldest;
     s2_owed_lead <= 11'($countones(s1_owed_row)) * PACKET_CYCLES;
-    s2_behind <= (owed & s1_other_ts) != '0;
+    s2_behind <= (s1_owed_row & s1_other_ts) != '0;
     s2_owed_count <= 4'($countones(s1_owed_row));
   end
 
@@ -1802,12 +1799,15 @@ module ts_aligner
       if (i < j) begin : g_below
         assign owed_older[i][j] = owed[j] & ~live_before[PAIR];
         assign open_older[i][j] = owed_open[j] & ~live_before[PAIR];
+        assign order_older[i][j] = order_owed[j] & ~live_before[PAIR];
       end else if (i > j) begin : g_above
         assign owed_older[i][j] = owed[j] & live_before[MIRROR];
         assign open_older[i][j] = owed_open[j] & live_before[MIRROR];
+        assign order_older[i][j] = order_owed[j] & live_before[MIRROR];
       end else begin : g_self
         assign owed_older[i][j] = 1'b0;
         assign open_older[i][j] = 1'b0;
+        assign order_older[i][j] = 1'b0;
       end
     end
     assign owed_oldest[i] = owed[i] & (owed_older[i] == '0);
@@ -1858,6 +1858,8 @@ module ts_aligner
   always_ff @(posedge clk) begin
     owed_slots <= owed;
   end
+
+  assign order_owed = final_mode ? owed : other_owed;
 
   // A verdict lasts while its slot owes a final, until the slot is scanned again. A slot that
   // stops owing lowers the rank of every younger one, so only the verdicts that reach
