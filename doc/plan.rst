@@ -419,6 +419,9 @@ port, and a final waits for a final before it.
   block's final may leave now (past FINAL_WAIT or sent early, see the final
   rule below), also sends the sum as the final with the merged mask on the
   final port, in either direction, so a block takes one stream at the head.
+  A MERGE that fills the mask while a block of another timestamp that
+  completed earlier still owes its final only merges, and the full final
+  then leaves in its turn.
   In the other direction it leaves the final to the final port's direction
   while that direction runs its final replay or has a final of another block
   waiting or running past FINAL_WAIT. Any other MERGE sends nothing.
