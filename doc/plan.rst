@@ -797,7 +797,7 @@ The timers follow from the same figures.
   early send also counts the MERGEs that wait between the finals, and the
   next burst's MERGEs wait behind the finals that are past FINAL_WAIT
   (review finding C1). In the workload run's back-to-back bursts with mask
-  7d partials, on 14249ee, the latest final's header leaves 46 cycles inside
+  7d partials, on adee46d, the latest final's header leaves 46 cycles inside
   its window.
 * The replay window of the node at position k (k crossings after the first
   node) must reach back to the oldest block that can have been lost, which
