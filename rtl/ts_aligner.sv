@@ -110,6 +110,12 @@ module ts_aligner
   input  logic [31:0] other_cmd_ts,
   input  logic [3:0] other_run_carrier,
   input  logic [31:0] other_run_ts,
+  output logic final_ready,
+  input  logic other_final_ready,
+  output logic ready_partial,
+  input  logic other_ready_partial,
+  output logic [CARRIERS-1:0] owed_slots,
+  input  logic [CARRIERS-1:0] other_owed,
 
   // combiner
   output logic cmd_valid,
@@ -205,6 +211,8 @@ module ts_aligner
   logic [2:0] dec_ptr;
   logic [2:0] receive_slot;
   logic [6:0] receive_words;
+  logic ready_any;
+  logic [2:0] ready_index;
 
   always_comb begin
     for (int i = 0; i < TABLE_SIZE; i++) begin
@@ -283,14 +291,16 @@ module ts_aligner
       held_ptr <= 3'd0;
     end else begin
       skip_phase <= ~skip_phase;
-      if (take_held) begin
+      if (take_held & ~ready_any) begin
         held_ptr <= next_held;
       end
     end
   end
 
+  // A waiting partial of the block whose final is queued at the final port is decided ahead of
+  // the others, so that it merges into that final instead of waiting behind them.
   assign take_held = found_held & (skip_phase | ~found_plain);
-  assign first_wait = take_held ? next_held : first_plain;
+  assign first_wait = ready_any ? ready_index : take_held ? next_held : first_plain;
 
   assign any_wait = |wait_vector;
 
@@ -413,6 +423,17 @@ module ts_aligner
   logic e2_fills;
   logic e2_due;
   logic e2_release;
+  logic e2_ready;
+  logic e2_closes;
+  logic [7:0] e2_sum_mask;
+  logic e1_ready;
+  logic e1_shared;
+  logic e1_behind;
+  logic [CARRIERS-1:0] e1_other_ts;
+  logic [CARRIERS-1:0] e1_order_row;
+  logic [CARRIERS-1:0] s1_other_ts;
+  logic s2_behind;
+  logic e2_shared;
   logic due_blocked;
   logic merge_send;
   logic [19:0] hold_limit;
@@ -521,6 +542,13 @@ module ts_aligner
   logic [CARRIERS-1:0] owed;
   logic [CARRIERS-1:0][CARRIERS-1:0] owed_older;
   logic [CARRIERS-1:0] owed_oldest;
+  logic [CARRIERS-1:0] owed_open;
+  logic [CARRIERS-1:0] order_owed;
+  logic [CARRIERS-1:0][CARRIERS-1:0] order_older;
+  logic [CARRIERS-1:0] final_started;
+  logic slot_final_left;
+  logic [CARRIERS-1:0][CARRIERS-1:0] open_older;
+  logic [CARRIERS-1:0] open_oldest;
   logic [CARRIERS-1:0] s1_owed_row;
   logic s1_owed_oldest;
   logic s2_owed_oldest;
@@ -539,7 +567,21 @@ module ts_aligner
   logic [CARRIERS-1:0] due_slot;
   logic owed_due;
   logic [CARRIERS-1:0] press_slot;
+  logic [CARRIERS-1:0] press_keep;
+  logic [19:0] keep_limit;
+  logic [CARRIERS-1:0] owed_last;
+  logic owed_drop;
   logic [2:0] press_quiet;
+  logic [CARRIERS-1:0] press_first;
+  logic ready_valid;
+  logic ready_queued;
+  logic [3:0] ready_carrier;
+  logic [31:0] ready_ts;
+  logic [TABLE_SIZE-1:0] ready_next;
+  logic [2:0] ready_first;
+  logic partial_block;
+  logic [2:0] req_settle;
+  logic req_settling;
   logic queue_press;
   logic req_pressed;
   logic scan_live;
@@ -637,6 +679,10 @@ module ts_aligner
     e1_slot_state <= p_from_hdr ? slot_state[hdr_carrier] : slot_state[wait_carrier];
     e1_head_mask <= p_from_hdr ? slot_head_mask[hdr_carrier] : slot_head_mask[wait_carrier];
     e1_done_time <= p_from_hdr ? slot_done_time[hdr_carrier] : slot_done_time[wait_carrier];
+    e1_order_row <= order_older[p_carrier];
+    for (int j = 0; j < CARRIERS; j++) begin
+      e1_other_ts[j] <= slot_ts[j] != (p_from_hdr ? hdr_ts : entry_ts[dec_ptr]);
+    end
   end
 
   // second stage: modular ts compares and the wait limit
@@ -671,7 +717,23 @@ module ts_aligner
     e2_held <= (e1_done_age < hold_limit) & (e1_done_age > sum_open_age);
     e2_due <= (e1_done_age >= final_wait);
     e2_release <= release_vector[e1_index];
+    e2_ready <= e1_ready;
+    e2_shared <= e1_shared;
+    e2_closes <= (((e1_mask | e1_head_mask) == full_mask) & ~e1_behind) | (e1_ready & ~e1_shared);
+    e2_sum_mask <= e1_mask | e1_head_mask;
   end
+
+  // The final port may send this block's final now. While the other direction also holds a
+  // partial of the block that has ended good, a MERGE here leaves the final to the later one, so
+  // that the final carries both.
+  assign e1_ready = press_first[e1_carrier] | (ready_valid & (ready_carrier == e1_carrier));
+  assign e1_shared = other_ready_partial & (ready_carrier == e1_carrier);
+
+  // Finals of different timestamps leave in completion order. A MERGE that fills the mask while
+  // an older block of another timestamp still owes its final only merges, and the full final
+  // waits for its turn. The other direction's MERGE reads the owed slots of the final port's
+  // direction. The slot compares are registered with the block fields.
+  assign e1_behind = (e1_order_row & e1_other_ts) != '0;
 
   // A reverse partial at the head waits for a working partial of its block if the block
   // completed before the current stretch of sums began, at most until FINAL_WAIT - LOCAL_WAIT
@@ -729,7 +791,7 @@ module ts_aligner
   // Past FINAL_WAIT, only a MERGE that sends the final itself goes ahead of the final, in either
   // direction. A MERGE that started after the expiry would hold the final back for a second
   // stream, and the next block can then rewrite the slot first.
-  assign due_blocked = e2_due & ~(send_mode & e2_fills);
+  assign due_blocked = e2_due & ~send_mode;
 
   always_comb begin
     d_drop = 1'b0;
@@ -764,7 +826,7 @@ module ts_aligner
       end else if (d_ended && e2_complete && e2_equal) begin
         d_drop = e2_overlap;
         d_count_overlap = e2_overlap;
-        d_held = !e2_overlap && hold_reverse && e2_alone && e2_held && !e2_release;
+        d_held = !e2_overlap && hold_reverse && e2_alone && e2_held && !e2_release && !e2_ready;
         d_claim = !e2_overlap && (!merge_busy || merge_behind) && !other_same_block && !other_final_block && !d_held
           && !due_blocked && !(merge_send && hold_finals);
       end else if (d_ended && (late_block || e2_timeout)) begin
@@ -796,9 +858,13 @@ module ts_aligner
   end
 
   // choose what the combiner does next
+  // A final also waits while a partial of its block waits ended good in either direction, which
+  // is then decided first and sends the final itself. The check lags the request's load by four
+  // cycles.
   assign req_blocked = req_final & (hold_finals | drain_block[req_carrier]
     | (merge_busy & (merge_carrier == req_carrier))
-    | (other_merge_busy & (other_merge_carrier == req_carrier)));
+    | (other_merge_busy & (other_merge_carrier == req_carrier))
+    | partial_block | req_settling);
 
   // A head final goes ahead of the table, so that it waits for at most the stream in progress.
   // A MERGE claimed for the same carrier still goes first, and the final then carries its
@@ -977,7 +1043,7 @@ module ts_aligner
       cmd_kind <= issue_claim ? KIND_MERGE : d_kind;
       cmd_carrier <= e2_carrier;
       cmd_ts <= e2_ts;
-      cmd_mask <= (issue_claim & merge_send) ? full_mask : d_mask;
+      cmd_mask <= (issue_claim & merge_send) ? e2_sum_mask : d_mask;
       cmd_pass_mask <= e2_mask;
       cmd_final <= issue_table ? d_final : merge_send;
       cmd_cross <= issue_claim & merge_send & ~final_here;
@@ -1032,14 +1098,15 @@ module ts_aligner
     end
   end
 
-  // A MERGE that fills the mask sends the final itself, on the final port whichever direction
-  // it runs in, so that a block takes one stream at the head instead of two. While the final
-  // replay runs on the other direction's port, or that direction holds a final of another
-  // block, a MERGE here leaves the final to that direction, because the port serves those
-  // finals first and this combiner would stall behind them.
+  // A MERGE sends the final itself when it fills the mask, or when the block's final may leave
+  // now (due or sent early), on the final port whichever direction it runs in, so that a block
+  // takes one stream at the head instead of two. While the final replay runs on the other
+  // direction's port, or that direction holds a final of another block, a MERGE here leaves
+  // the final to that direction, because the port serves those finals first and this combiner
+  // would stall behind them.
   assign send_mode = head_mode & (final_here
     | (~other_replay_busy & ~(other_final_queued & (other_queued_carrier != e2_carrier))));
-  assign merge_send = send_mode & e2_fills
+  assign merge_send = send_mode & (e2_closes | (e2_due & ~e2_shared))
     & ~(other_final_pending & (other_cmd_carrier == e2_carrier));
 
   // claim a MERGE for one cycle before starting it, so that a tie with the other direction
@@ -1437,12 +1504,13 @@ module ts_aligner
     end
   end
 
-  // final port time of one packet, 33 ring words
-  localparam logic [10:0] PACKET_CYCLES = 11'd90;
+  // Final port time of one packet with the MAC at its limit: 33 words take 46 ring cycles
+  // (125.1 cycles) when tx_ready is low 13 of every 46. A MAC that never stalls takes 90.
+  localparam logic [10:0] PACKET_CYCLES = 11'd126;
 
   // A MERGE taken between two finals holds the second back by two streams of the combiner
   // (132 cycles with every read granted) less the packet time that it waits for anyway.
-  localparam logic [10:0] MERGE_CYCLES = 11'd42;
+  localparam logic [10:0] MERGE_CYCLES = 11'd132 - PACKET_CYCLES;
 
   // scan the slots, one a cycle
   assign head_mode = enable & (role == ROLE_HEAD);
@@ -1470,6 +1538,8 @@ module ts_aligner
   end
 
   assign s1_final_diff = s1_ts - final_ts[s1_carrier];
+
+
   assign s1_done_diff = s1_done_time - req_done_time;
 
   always_ff @(posedge clk) begin
@@ -1479,6 +1549,9 @@ module ts_aligner
     s1_head_mask <= slot_head_mask[scan_carrier];
     s1_done_time <= slot_done_time[scan_carrier];
     s1_ts <= slot_ts[scan_carrier];
+    for (int j = 0; j < CARRIERS; j++) begin
+      s1_other_ts[j] <= slot_ts[j] != slot_ts[scan_carrier];
+    end
     s2_carrier <= s1_carrier;
     s2_complete <= (s1_state == SLOT_COMPLETE);
     s2_final_sent <= s1_final_sent;
@@ -1494,6 +1567,7 @@ module ts_aligner
     s1_owed_oldest <= owed_oldest[scan_carrier];
     s2_owed_oldest <= s1_owed_oldest;
     s2_owed_lead <= 11'($countones(s1_owed_row)) * PACKET_CYCLES;
+    s2_behind <= (s1_owed_row & s1_other_ts) != '0;
     s2_owed_count <= 4'($countones(s1_owed_row));
   end
 
@@ -1502,10 +1576,7 @@ module ts_aligner
   // that the other direction has issued and not finished blocks the slot until it is learned.
   assign s2_due = s2_elapsed >= final_wait;
   assign final_candidate = s2_valid & final_mode & s2_complete & ~s2_final_sent & s2_after_final
-    & (s2_full | s2_soon | (queue_press & s2_owed_oldest))
-    & ~(merge_busy & (merge_carrier == s2_carrier))
-    & ~(other_merge_busy & (other_merge_carrier == s2_carrier))
-    & ~drain_block[s2_carrier]
+    & ((s2_full & ~s2_behind) | s2_soon | (queue_press & s2_owed_oldest))
     & ~(other_final_pending & (other_cmd_carrier == s2_carrier));
   // Live blocks wait while the replay of this direction runs, because its blocks are older.
   assign live_candidate = s2_valid & s2_live & live_mode & s2_complete & live_pending[s2_carrier]
@@ -1560,6 +1631,54 @@ module ts_aligner
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      req_settle <= 3'd0;
+      req_settling <= 1'b0;
+    end else begin
+      req_settle <= req_load ? 3'd4 : (req_settle != 3'd0) ? req_settle - 3'd1 : 3'd0;
+      req_settling <= req_load | (req_settle > 3'd1);
+    end
+  end
+
+  // find the waiting partials of the block whose final is queued at the final port
+  always_comb begin
+    ready_next = '0;
+    ready_first = 3'd0;
+    for (int i = TABLE_SIZE - 1; i >= 0; i--) begin
+      ready_next[i] = ready_queued & wait_vector[i] & entry_ended[i] & entry_ok[i]
+        & (entry_carrier[i] == ready_carrier) & (entry_ts[i] == ready_ts);
+      if (ready_next[i]) begin
+        ready_first = 3'(i);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      final_ready <= 1'b0;
+      ready_valid <= 1'b0;
+      ready_queued <= 1'b0;
+      ready_any <= 1'b0;
+      ready_partial <= 1'b0;
+      partial_block <= 1'b0;
+    end else begin
+      final_ready <= final_overdue;
+      ready_valid <= final_mode ? final_overdue : (head_mode & other_final_ready);
+      ready_queued <= final_mode ? (req_valid & req_final) : (head_mode & other_final_queued);
+      ready_any <= ready_next != '0;
+      ready_partial <= ready_next != '0;
+      partial_block <= ready_any | other_ready_partial;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ready_index <= ready_first;
+    ready_carrier <= final_mode ? req_carrier : other_queued_carrier;
+    ready_ts <= final_mode ? req_ts : slot_ts[other_queued_carrier];
+    press_first <= queue_press ? open_oldest : '0;
+  end
+
   // A final blocked by a MERGE of its slot keeps its place and follows the slot's mask, so that
   // it starts as soon as the MERGE has settled instead of waiting for the scan to find it again.
   always_ff @(posedge clk) begin
@@ -1576,9 +1695,13 @@ module ts_aligner
     end
   end
 
+  // A request stays pressed only while the early send still names its block, because a slot that
+  // stops owing can end the press before the request is issued.
   always_ff @(posedge clk) begin
     if (req_load) begin
       req_pressed <= final_candidate & queue_press & s2_owed_oldest;
+    end else begin
+      req_pressed <= press_first[req_carrier];
     end
   end
 
@@ -1641,20 +1764,54 @@ module ts_aligner
     end
   end
 
+  // A MERGE that sends the final sets the slot's sent bit only at its end, so a slot whose final
+  // has started is marked until then, because its final has left.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_final_left <= 1'b0;
+    end else begin
+      slot_final_left <= stream_started & run_valid & run_head_final;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CARRIERS; c++) begin
+      if (rst | ~final_mode) begin
+        final_started[c] <= 1'b0;
+      end else begin
+        final_started[c] <= (final_started[c] & ~slot_final_sent[c] & (slot_state[c] == SLOT_COMPLETE))
+          | (slot_final_left & (cmd_carrier == 4'(c)))
+          | (other_final_left & (other_run_carrier == 4'(c)));
+      end
+    end
+  end
+
+  // The open slots leave out a block whose final is already issued in either direction, so that
+  // the next block in line is known while that final waits for the port.
   for (genvar i = 0; i < CARRIERS; i++) begin : g_owed
-    assign owed[i] = owed_scan[i] & (slot_state[i] == SLOT_COMPLETE) & ~slot_final_sent[i];
+    assign owed[i] = owed_scan[i] & (slot_state[i] == SLOT_COMPLETE) & ~slot_final_sent[i]
+      & ~final_started[i];
+    assign owed_open[i] = owed[i] & ~(final_pending & (pending_carrier == 4'(i)))
+      & ~(other_final_pending & (other_cmd_carrier == 4'(i)));
     for (genvar j = 0; j < CARRIERS; j++) begin : g_pair
       localparam int PAIR = i * (CARRIERS - 1) - i * (i - 1) / 2 + j - i - 1;
       localparam int MIRROR = j * (CARRIERS - 1) - j * (j - 1) / 2 + i - j - 1;
       if (i < j) begin : g_below
         assign owed_older[i][j] = owed[j] & ~live_before[PAIR];
+        assign open_older[i][j] = owed_open[j] & ~live_before[PAIR];
+        assign order_older[i][j] = order_owed[j] & ~live_before[PAIR];
       end else if (i > j) begin : g_above
         assign owed_older[i][j] = owed[j] & live_before[MIRROR];
+        assign open_older[i][j] = owed_open[j] & live_before[MIRROR];
+        assign order_older[i][j] = order_owed[j] & live_before[MIRROR];
       end else begin : g_self
         assign owed_older[i][j] = 1'b0;
+        assign open_older[i][j] = 1'b0;
+        assign order_older[i][j] = 1'b0;
       end
     end
     assign owed_oldest[i] = owed[i] & (owed_older[i] == '0);
+    assign open_oldest[i] = owed_open[i] & (open_older[i] == '0);
   end
 
   // count short partials of owed blocks
@@ -1680,8 +1837,7 @@ module ts_aligner
   // close together would wait past the next blocks of their slots. Send the oldest owed final
   // early once any owed block's age plus its lead reaches FINAL_WAIT. The lead is a packet time
   // for each older owed final and MERGE_CYCLES for each pending short MERGE that the combiner
-  // can take between those finals. Blocks spread at least a packet time apart with full partials
-  // never trigger it.
+  // can take between those finals. Blocks spread at least 132 cycles apart never trigger it.
   always_ff @(posedge clk) begin
     s3_owed <= s2_valid & s2_complete & ~s2_final_sent & s2_after_final;
     s3_carrier <= s2_carrier;
@@ -1692,16 +1848,38 @@ module ts_aligner
     s4_queue_age <= s3_queue_age + 20'(s3_merge_lead);
   end
 
-  // Each slot keeps its verdict until it is scanned again. A final that leaves changes every
-  // rank, so it clears them all, and the verdicts still in the scan pipeline are ignored.
   always_ff @(posedge clk) begin
-    if (rst | ~final_mode | final_left | other_final_left) begin
+    keep_limit <= final_wait + 20'(PACKET_CYCLES + MERGE_CYCLES);
+    owed_last <= owed;
+  end
+
+  assign owed_drop = (owed_last & ~owed) != '0;
+
+  always_ff @(posedge clk) begin
+    owed_slots <= owed;
+  end
+
+  assign order_owed = final_mode ? owed : other_owed;
+
+  // A verdict lasts while its slot owes a final, until the slot is scanned again. A slot that
+  // stops owing lowers the rank of every younger one, so only the verdicts that reach
+  // FINAL_WAIT with one final and one MERGE fewer are kept, and those still in the scan
+  // pipeline are ignored.
+  always_ff @(posedge clk) begin
+    if (rst | ~final_mode) begin
       press_slot <= '0;
+      press_keep <= '0;
+      press_quiet <= 3'd5;
+    end else if (owed_drop) begin
+      press_slot <= press_keep & owed;
+      press_keep <= '0;
       press_quiet <= 3'd5;
     end else begin
-      press_slot[s4_carrier] <= s4_owed & owed[s4_carrier] & (s4_queue_age >= final_wait)
-        & (press_quiet == 3'd0);
-      if (press_quiet != 3'd0) begin
+      press_slot <= press_slot & owed;
+      if (press_quiet == 3'd0) begin
+        press_slot[s4_carrier] <= s4_owed & owed[s4_carrier] & (s4_queue_age >= final_wait);
+        press_keep[s4_carrier] <= s4_owed & owed[s4_carrier] & (s4_queue_age >= keep_limit);
+      end else begin
         press_quiet <= press_quiet - 3'd1;
       end
     end
