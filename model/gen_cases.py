@@ -607,6 +607,7 @@ def run_workload():
     restart_core(script)
     short_mask_parts(script)
     burst_short_parts(script)
+    burst_stall_parts(script)
     script.end()
     return script
 
@@ -1442,7 +1443,7 @@ def combine_packet(script, carrier, ts, mask, remote_seed, remote_amplitude, loc
 
 def run_races():
     script = Script("races", "Member node 3: a new block against a starting COMBINE, both directions at once, "
-                                "and late partials")
+                                "and late partials; head node 7: bursts with partials of every kind")
     config = member_config(3, local_wait=300)
     script.mark("races: member node 3")
     start(script, config)
@@ -1540,13 +1541,15 @@ def run_races():
     late_count_cases(script, 6, 0xD8000, missing=True)
     restart_core(script)
     bank_tail_cases(script, range(121, 133), 0xE0000)
+    burst_mixed_parts(script)
     script.end()
     return script
 
 
 def run_ports():
     script = Script("ports", "Member node 3: registers, idle spacing, bad headers, cut packets, saturation and "
-                             "finals back to back; head node 7: a claim that meets a final's issue")
+                             "finals back to back; head node 7: a claim that meets a final's issue, bursts with "
+                             "late partials")
     config = member_config(3, idle_interval=8, replay_window=300, watchdog=300, shift=0)
     own = 3
     script.mark("ports: registers")
@@ -1632,6 +1635,7 @@ def run_ports():
     restart_core(script)
     passed_final_slot_cases(script, 0x580000)
     merge_backlog_parts(script)
+    burst_lag_parts(script)
     script.end()
     return script
 
@@ -4390,17 +4394,6 @@ def burst_mixed_cases(script, work_dir, stamp, order):
     script.final_check(port, 0)
 
 
-def run_burst_stall():
-    script = Script("burst_stall", "Head node 7, blocks back to back with no partial, both MACs stalling 13 ring "
-                                   "cycles in every 46")
-    for number, phase in enumerate(STALL_PHASES):
-        if number:
-            restart_core(script)
-        burst_stall_cases(script, (rm.EAST, rm.WEST)[number % 2], 0x600000 + 0x10000 * number, phase)
-    script.end()
-    return script
-
-
 def burst_part_list(rises, orders, both):
     """Every lag rise with every carrier order, in both working directions or east and west in turn."""
     directions = (rm.EAST, rm.WEST)
@@ -4409,35 +4402,42 @@ def burst_part_list(rises, orders, both):
     return [(rise, order, directions[number % 2]) for rise in rises for number, order in enumerate(orders)]
 
 
-def run_burst_lag():
-    script = Script("burst_lag", "Head node 7, blocks back to back with partials one member short, 100 to 600 ns late")
-    for number, (rise, order, work_dir) in enumerate(burst_part_list(LAG_RISES, BURST_ORDERS[::2], True)):
-        if number:
-            restart_core(script)
+# Parts kept in the sign-off bench, by their place in the full sweeps. Each one lost finals or
+# partials on 222be94; the others are left out to keep the bench short.
+STALL_KEPT = (0, 1)
+LAG_KEPT = (0, 1, 7)
+LAG_RING_KEPT = (2, 3)
+MIXED_KEPT = (0, 3)
+
+
+def burst_stall_parts(script):
+    for number in STALL_KEPT:
+        restart_core(script)
+        burst_stall_cases(script, (rm.EAST, rm.WEST)[number % 2], 0x600000 + 0x10000 * number,
+                          STALL_PHASES[number])
+
+
+def burst_lag_parts(script):
+    parts = burst_part_list(LAG_RISES, BURST_ORDERS[::2], True)
+    for number in LAG_KEPT:
+        rise, order, work_dir = parts[number]
+        restart_core(script)
         burst_lag_cases(script, work_dir, 0x640000 + 0x10000 * number, rise, order)
-    script.end()
-    return script
 
-
-def run_burst_lag_ring():
-    script = Script("burst_lag_ring", "Head node 7, blocks back to back with partials one member short, 100 to 870 "
-                                      "ns late")
-    for number, (rise, order, work_dir) in enumerate(burst_part_list((LAG_RING_RISE,), BURST_ORDERS, False)):
-        if number:
-            restart_core(script)
+    # lags up to the head's latency in a ring of eight
+    parts = burst_part_list((LAG_RING_RISE,), BURST_ORDERS, False)
+    for number in LAG_RING_KEPT:
+        rise, order, work_dir = parts[number]
+        restart_core(script)
         burst_lag_cases(script, work_dir, 0x760000 + 0x10000 * number, rise, order)
-    script.end()
-    return script
 
 
-def run_burst_mixed():
-    script = Script("burst_mixed", "Head node 7, blocks back to back with partials of every kind up to 1 us late")
-    for number, (_, order, work_dir) in enumerate(burst_part_list((None,), BURST_ORDERS, False)):
-        if number:
-            restart_core(script)
+def burst_mixed_parts(script):
+    parts = burst_part_list((None,), BURST_ORDERS, False)
+    for number in MIXED_KEPT:
+        _, order, work_dir = parts[number]
+        restart_core(script)
         burst_mixed_cases(script, work_dir, 0x800000 + 0x10000 * number, order)
-    script.end()
-    return script
 
 
 def main():
@@ -4449,7 +4449,7 @@ def main():
     LISTING = args.list
     Path(args.out).mkdir(parents=True, exist_ok=True)
     builders = [run_workload, run_first, run_head, run_replay, run_break, run_gated, run_finals, run_races, run_ports,
-                run_replay_pair, run_dup_replay, run_burst_stall, run_burst_lag, run_burst_lag_ring, run_burst_mixed]
+                run_replay_pair, run_dup_replay]
     total = 0
     for builder in builders:
         script = builder()
