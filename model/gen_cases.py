@@ -4266,10 +4266,10 @@ BURST_ORDERS = (list(range(rm.CARRIERS)), AGE_ORDERS[0], AGE_ORDERS[1], list(ran
 MIXED_MASKS = (0x7F, 0x7F, 0x7D, 0x3F, 0x5F, 0x7E, 0x7F, 0x77, 0x6F, 0x7B, 0x1F, 0x7C, 0x7F, 0x3E, 0x4F, 0x75)
 MIXED_LAG_HIGH = 1000
 
-# The lead of an early final may grow to 126 cycles per older owed final, a packet's time on a link
-# at the MAC limit, and counts 42 per waiting MERGE, at most one fewer than the older blocks.
+# The early send's lead: 126 cycles per older owed final, a packet's time on a link at the MAC
+# limit, and 6 per waiting MERGE that will not fill its mask, at most one fewer than the older blocks.
 LEAD_OLDER = 126
-LEAD_MERGE = 42
+LEAD_MERGE = 6
 
 # A final issued just after a partial ended good can wait for the stream in progress (up to 120
 # cycles when its reads meet an arriving packet), fill for 64 cycles and wait for 36 words on the link.

@@ -717,7 +717,10 @@ module bingol_urc_tb;
 
   // ----------------------------------------------------------------------
   // final ledger: blocks that owe a final, partials that ended good, and the finals at the pins
-  localparam int FINAL_FILL = 64;
+  // A final's header leaves at least 70 cycles after its issue: 64 cycles of fill, since the
+  // packet buffer holds a packet until its last word is in, and two ring cycles (5.12 ns) for the
+  // write pointer to cross into ring_tx_clk. The early-send check takes the issue that late.
+  localparam int ISSUE_TO_HEADER = 70;
 
   typedef struct {
     logic [35:0] key;
@@ -833,10 +836,9 @@ module bingol_urc_tb;
       end
     end
 
-    // The final's stream was issued at least FINAL_FILL cycles before its header, because the
-    // packet buffer holds a packet until its last word is in. A final issued before its own
-    // FINAL_WAIT needs an owed block whose age plus lead reached FINAL_WAIT by then.
-    issue = cycle - FINAL_FILL;
+    // A final issued before its own FINAL_WAIT needs an owed block whose age plus lead reached
+    // FINAL_WAIT by then.
+    issue = cycle - ISSUE_TO_HEADER;
     if ((final_check_flags & CHECK_EARLY) != 0 && mask != full_mask && block_done_at.exists(key)
         && issue < block_done_at[key] + final_check_wait) begin
       logic [35:0] which;
