@@ -4405,8 +4405,8 @@ def burst_part_list(rises, orders, both):
 # Parts kept in the sign-off bench, by their place in the full sweeps. Each one lost finals or
 # partials on 222be94; the others are left out to keep the bench short.
 STALL_KEPT = (0, 1)
-LAG_KEPT = (0, 1, 7)
-LAG_RING_KEPT = (2, 3)
+LAG_KEPT = (0,)
+LAG_RING_KEPT = (0, 1, 2, 3)
 MIXED_KEPT = (0, 3)
 
 
