@@ -9,9 +9,12 @@ carrier begins, that each final carries the partials that it merged, and that
 a final leaves before its FINAL_WAIT only by the early send (*Start rule for a
 remote sum*). Its *Ring-latency budget* and the integration notes ask that
 every single break in a ring of eight is covered up to 26.7 ns per crossing.
-The runs below check these rules at the ports. None of them passes on 222be94,
-and all are listed in ``tests/misses.txt``, so ``scripts/bench_run.sh
---misses`` (``make bench-misses``) runs them and fails while any of them does.
+The runs below check these rules at the ports. None of them passes on 222be94.
+The four bench runs pass on the RTL of 2f5da72, so nine of their parts were
+moved into the sign-off runs and the runs themselves were removed (*Parts in
+the sign-off runs* below). The ring runs stay in ``tests/misses.txt``, so
+``scripts/bench_run.sh --misses`` (``make bench-misses``) runs them and fails
+while any of them does.
 
 =======================  ===============================================  ==============================================
 Run                      Case                                             First failure on 222be94
@@ -59,14 +62,17 @@ end good at the receive pins and the finals at the pins. It fails:
   header left 83 to 141 cycles after the aligner took the final's command,
   168 under stalls (a probe in a copy of the bench in build/, not committed).
 * in ``burst_lag`` and ``burst_lag_ring``, a final that leaves before its own
-  FINAL_WAIT if, when its stream was issued (taken as 64 cycles before its
-  header, the latest possible), no block that owes a final had an age plus
-  lead of FINAL_WAIT, or an older block still owed its final. The lead counts
-  126 cycles for every older owed block, the link's time per packet at the
-  MAC limit, and 42 for every partial of an owed block that ended good and
-  does not fill the mask, at most one fewer than the older blocks. The
-  specification counts 90 cycles per older block today, and the check allows
-  a lead of up to 126.
+  FINAL_WAIT if, when its stream was issued, no block that owes a final had an
+  age plus lead of FINAL_WAIT, or an older block still owed its final. The
+  lead counts 126 cycles for every older owed block, the link's time per
+  packet at the MAC limit, and 6 for every partial of an owed block that
+  ended good and does not fill the mask, at most one fewer than the older
+  blocks, as the specification's *Start rule for a remote sum* gives it. The
+  issue is taken 70 cycles before the header, the least that the RTL needs:
+  64 cycles of fill, because the packet buffer holds a packet until its last
+  word is in, and two ring cycles (5.12 ns) for the write pointer to cross
+  into ``ring_tx_clk``. Before d389ba3 the check counted 42 cycles per partial
+  and took the issue 64 cycles before the header.
 
 ``burst_mixed`` accepts either final of a block, the head's block alone or
 with its partial, and relies on the ledger for the partials.
@@ -144,9 +150,10 @@ bank of the working direction was full, and one loses a final. Partials up to
   BENCH FAIL at 7803.1 ns: east tx: packet 31 carrier 15 ts 00760100 mask fd
   final 1 not sent by cycle 5838, where its window closed
 
-The early-send check rejected no final in these runs. Between 41 and 56
-finals of every part left before their FINAL_WAIT, and each had an owed block
-due by the lead above. The same runs generated with 90 cycles per older block
+The early-send check, at 42 cycles per partial, rejected no final in these
+runs. Between 41 and 56 finals of every part left before their FINAL_WAIT,
+and each had an owed block due by that lead. The same runs generated with 90
+cycles per older block
 (a copy of the generator in build/, not committed) reject one final in
 ``lag +500, west, c8`` and one in ``ring +770, east, c8``. Each is the final
 of a burst's first block, sent about 1000 cycles after it completed and just
@@ -157,9 +164,8 @@ final::
   its block completed, and no owed block had an age plus lead of FINAL_WAIT
   (largest 1645 cycles, carrier 3 ts 006b0200)
 
-With 126 cycles per older block these finals pass, so the check as committed
-does not catch an early final that the specification's present lead forbids
-by less than 36 cycles per older block.
+With 126 cycles per older block these finals pass. The specification now
+counts 126 cycles per older block, so they are within its rule.
 
 Partials of every kind (``burst_mixed``)
 ........................................
@@ -215,10 +221,71 @@ whose partials were on link 6 or behind it when it was cut::
   link6e_16_carriers_l20_p0: carrier 10 ts 00010000 incomplete, mask 80
 
 
+Parts in the sign-off runs
+--------------------------
+
+On the RTL of 2f5da72 the four bench runs pass, so their parts were moved
+into three of the twelve sign-off runs, each part after a core reset at the
+end of its host's builder in ``model/gen_cases.py``. The sign-off bench had
+to stay short, so nine of the twenty parts were kept, each one that fails on
+222be94 in its new place. Every part keeps its timestamps and seeds, so its
+stimulus is the one described above. The hosts start each part at another
+time, so the ring clocks meet it at other phases, and the first failures on
+222be94 are not all those of the table above.
+
+==============  ===================================================  ==========  ==========
+Run             Parts appended                                       Records     Before
+==============  ===================================================  ==========  ==========
+``workload``    ``burst_stall`` east phase 0, west phase 31          30915       25239
+``ports``       ``burst_lag`` +0 east c0, ``burst_lag_ring`` +770    22172       7582
+                east c0, west c9, east c8, west c15
+``races``       ``burst_mixed`` east c0, west c15                    23743       12471
+==============  ===================================================  ==========  ==========
+
+The other nine hex files are byte for byte as before. The parts left out are
+``burst_stall`` east phase 62 and west phase 93, ``burst_lag`` +0 west c0,
++0 east c8, +0 west c8 and all four +500 parts, and ``burst_mixed`` west c9
+and east c8. In the ports run, +0 west c0 and +500 west c8 passed on 222be94
+apart from the packet left over from the part before, so the two
+``burst_lag_ring`` parts that lose finals took their place.
+
+The three hosts run on 222be94's RTL (a copy of ``rtl/`` at that commit in
+build/, with this bench and these vectors) fail at their first moved part::
+
+  workload: BENCH FAIL at 137363.9 ns: east tx: packet 715 carrier 11 ts 00600000
+    mask 80 final 1 not sent by cycle 3429, where its window closed
+  ports:    BENCH FAIL at 162897.3 ns: east tx: final carrier 15 ts 00640400 mask 80
+    left at cycle 12330 without the partial of mask 7d that ended good at cycle 10864
+  races:    BENCH FAIL at 123880.3 ns: east tx: final carrier 13 ts 00800200 mask 80
+    left at cycle 7695 without the partial of mask 75 that ended good at cycle 6735
+
+With ``+keep_going`` each moved part fails on its own:
+
+============================  ======================================  ======================================
+Part                          222be94                                 2f5da72
+============================  ======================================  ======================================
+stall, east, phase 0          68 of 80 finals, ``cnt_final_lost`` 12  80 finals, none lost
+stall, west, phase 31         68 of 80 finals, ``cnt_final_lost`` 12  80 finals, none lost
+lag +0, east, c0              1 partial left out,                     80 finals, 80 partials carried
+                              ``cnt_align_overflow_e`` 1
+ring +770, east, c0           2 left out, ``cnt_final_lost`` 1        80 finals, 80 partials carried
+ring +770, west, c9           ``cnt_final_lost`` 3                    80 finals, 80 partials carried
+ring +770, east, c8           1 left out, ``cnt_final_lost`` 3        80 finals, 80 partials carried
+ring +770, west, c15          ``cnt_final_lost`` 6                    80 finals, 80 partials carried
+mixed, east, c0               3 partials left out                     none left out
+mixed, west, c15              4 partials left out                     none left out
+============================  ======================================  ======================================
+
+The early-send check rejected no final on either RTL. On 2f5da72, 71 or 72
+finals of each ``burst_lag`` part left before their FINAL_WAIT, and on
+222be94 41 to 53.
+
+
 Runs and times
 --------------
 
-All on 222be94's RTL with the bench of this record, one simulation at a time.
+The first table is from 222be94's RTL with the bench of 8695167, one
+simulation at a time.
 
 =========================================  ==========================================
 Command                                    Result
@@ -236,22 +303,55 @@ the checks of ``make bench``, ``-j 2``     lock, design and bench pass, 19 of 19
                                            items, the runs 49 s in all
 =========================================  ==========================================
 
-Coverage and the mutation check were not run with this bench.
+The second is from b47eccf, whose bench and vectors ran on the RTL of
+2f5da72 and, where named, on a copy of 222be94's RTL. The machine ran a layout
+of 8 threads beside them (load average about 11), and the twelve runs took
+44.5 s one by one on 2f5da72 before the parts were moved.
+
+==============================================  ==========================================
+Command                                         Result
+==============================================  ==========================================
+``scripts/bench_run.sh`` with the twelve runs   all pass, 47.7 s with the bench build
+of design.json, ``BUILD_JOBS=2``                (built before)
+the twelve runs one by one                      all pass, 49.2 s in all: workload 3.9,
+                                                resets 2.2, first 3.5, head 6.6, replay
+                                                3.2, break 3.4, gated 4.2, finals 5.2,
+                                                races 2.7, ports 5.0, replay_pair 5.0,
+                                                dup_replay 4.3 s
+workload, ports, races on 222be94               fail at the lines above, 2.9, 2.5 and
+                                                2.2 s
+the same with ``+keep_going``                   5.4, 8.4 and 3.5 s
+the checks of ``make bench``, ``-j 1``          lock 2 of 2, design 14 of 14, bench 19 of
+                                                19 items pass, 163 s; the runs 52 s in all,
+                                                which the check notes as over 40 s
+==============================================  ==========================================
+
+The ring runs of ``tests/misses.txt`` were not run on 2f5da72. Coverage and
+the mutation check were not run with either bench.
 
 
 What the checks do not cover
 ----------------------------
 
-* The early-send check allows 126 cycles per older owed block, and it counts
-  every partial of an owed block that ended good as a waiting MERGE, merged or
-  not, since the pins do not show a MERGE. It caught none of the early finals
-  on 222be94 that the lead of 90 cycles rejects. It runs only in
-  ``burst_lag`` and ``burst_lag_ring``.
+* The early-send check counts every partial of an owed block that ended good
+  as a waiting MERGE, merged or not, since the pins do not show a MERGE, so
+  a final may leave up to 6 cycles per merged partial earlier than the
+  specification's rule allows. It takes a block's age from its last beat at
+  the DFE pins and the issue from the header, at the bound of 70 cycles,
+  which adds the cycles that the RTL's issue runs ahead of that bound. In a
+  probe on 2f5da72 (a copy of the bench in build/, not committed) the header
+  left 83 to 99 cycles after the combiner took the final's command in the
+  ``burst_lag`` parts, and up to 148 in the stall and mixed parts.
+  It rejected no final on 222be94 either, and it runs only in the five
+  ``burst_lag`` parts of the ports run.
+* Eleven of the twenty parts are not run in the sign-off bench (listed under
+  *Parts in the sign-off runs*), among them every part with partials rising
+  to 600 ns and the stall phases 62 and 93.
 * The ledger judges a partial only if it ended 300 cycles before the final's
   header, so a final that leaves out a partial that ended just before the
   final was issued is not caught.
-* The bench runs stop at their first failure, so ``--misses`` shows only the
-  first part that fails. The counts above need ``+keep_going``.
+* A bench run stops at its first failure, so it shows only the first part
+  that fails. The counts above need ``+keep_going``.
 * The MAC stalls run at fixed phases with a fixed length of 13 ring cycles,
   and with partials only in ``burst_lag``'s pattern; stalls and partials
   together, and shorter stalls, are not run.

@@ -190,14 +190,12 @@ Open:
   6 with 16 carriers at 12 ns).
 - FINAL_WAIT's bound rests on the MAC limit of 13 low cycles in any 46, which the reference
   model does not model, and the bench part `late_count_cases` stalls outside that limit. The
-  head sends the finals of a burst early enough for a link that takes 90 cycles a packet, so
-  under stalls at that limit a burst of blocks whose finals all leave at FINAL_WAIT can still
-  lose the last of them. The runs listed in tests/misses.txt fail on 222be94
-  (runs/head_burst_cases.rst): with 16 blocks back to back and stalls at that limit,
-  `burst_stall` loses 12 of 80 finals in every part; partials one member short and up to 600
-  or 870 ns late (`burst_lag`, `burst_lag_ring`) are left out of finals or their blocks lose
-  finals; partials of every kind up to 1 us late are left out (`burst_mixed`); and cuts of link
-  6 with 16 carriers leave 5 to 12 of 64 blocks incomplete at 20 and 26.7 ns.
+  bench parts of the head's back-to-back bursts (runs/head_burst_cases.rst) fail on 222be94
+  and pass on 2f5da72's RTL: MAC stalls at that limit in the workload run, partials one member
+  short and up to 600 or 870 ns late in the ports run, and partials of every kind up to 1 us
+  late in the races run. Nine of their twenty parts are in the sign-off runs, and the other
+  eleven are not run. The ring runs listed in tests/misses.txt stay there: cuts of link 6 with
+  16 carriers left 5 to 12 of 64 blocks incomplete at 20 and 26.7 ns on 222be94.
 - A MERGE that reads an align bank while an arriving packet writes it gets about one cycle in
   four of that bank: in a trace of the short-mask case, 14 of 192 streams took more than 66
   cycles, up to 120. The head keeps its rate there, with less margin than the 128 to 132
@@ -310,7 +308,7 @@ sign-off beside rel12b's detailed route, 13 GB of swap was in use when read at 0
 | model/ | the reference model, the case generator, the ring coverage sweep and the Murphi models |
 | tests/cases/ | testbench vectors written by model/gen_cases.py |
 | tests/faults/ | planted faults that the sign-off's faults check applies to a copy |
-| tests/misses.txt | bench and ring runs that fail while their fault stands (`make bench-misses`): the head's finals of back-to-back blocks and the cuts of link 6 (runs/head_burst_cases.rst) |
+| tests/misses.txt | bench and ring runs that fail while their fault stands (`make bench-misses`): the cuts of link 6 with 16 carriers (runs/head_burst_cases.rst) |
 | constraints/ | SDC for the func and shift modes |
 | flow/ | ORFS configuration and the project's hooks: outline, pins, macros, power grid, scan, clock trunk and balance, scan repair, post-route ECO |
 | scripts/ | CI, stage stamps, the four-state check, the floorplan and scan check, the scan shift simulation, the clock report, the hand-off views, the layout picture, the comparison of two final layouts, the project's own bench runs, the ring runs and the repair parts |
