@@ -326,8 +326,10 @@ the checks of ``make bench``, ``-j 1``          lock 2 of 2, design 14 of 14, be
                                                 which the check notes as over 40 s
 ==============================================  ==========================================
 
-The ring runs of ``tests/misses.txt`` were not run on 2f5da72. Coverage and
-the mutation check were not run with either bench.
+``scripts/bench_run.sh --misses`` on 2f5da72 (411 s with the ring build)
+fails all eight ring runs with the block counts of the table above, 5 to 12
+of 64 incomplete, so they stay listed. Coverage and the mutation check were
+not run with either bench.
 
 
 What the checks do not cover
@@ -342,7 +344,10 @@ What the checks do not cover
   probe on 2f5da72 (a copy of the bench in build/, not committed) the header
   left 83 to 99 cycles after the combiner took the final's command in the
   ``burst_lag`` parts, and up to 148 in the stall and mixed parts.
-  It rejected no final on 222be94 either, and it runs only in the five
+  The same probe printed each early final's largest age plus lead less
+  FINAL_WAIT: 41 to 188 cycles (median 139) over 356 early finals, so a final
+  sent up to about 40 cycles earlier than on 2f5da72 would still pass. It
+  rejected no final on 222be94 either, and it runs only in the five
   ``burst_lag`` parts of the ports run.
 * Eleven of the twenty parts are not run in the sign-off bench (listed under
   *Parts in the sign-off runs*), among them every part with partials rising

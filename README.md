@@ -195,7 +195,8 @@ Open:
   short and up to 600 or 870 ns late in the ports run, and partials of every kind up to 1 us
   late in the races run. Nine of their twenty parts are in the sign-off runs, and the other
   eleven are not run. The ring runs listed in tests/misses.txt stay there: cuts of link 6 with
-  16 carriers left 5 to 12 of 64 blocks incomplete at 20 and 26.7 ns on 222be94.
+  16 carriers leave 5 to 12 of 64 blocks incomplete at 20 and 26.7 ns, on 222be94 and on
+  2f5da72 alike.
 - A MERGE that reads an align bank while an arriving packet writes it gets about one cycle in
   four of that bank: in a trace of the short-mask case, 14 of 192 streams took more than 66
   cycles, up to 120. The head keeps its rate there, with less margin than the 128 to 132
