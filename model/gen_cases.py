@@ -1635,6 +1635,8 @@ def run_ports():
     restart_core(script)
     passed_final_slot_cases(script, 0x580000)
     merge_backlog_parts(script)
+    restart_core(script)
+    due_backlog_cases(script, 0x5A0000)
     burst_lag_parts(script)
     script.end()
     return script
@@ -4170,6 +4172,55 @@ def merge_backlog_parts(script):
     for number, work_dir in enumerate((rm.EAST, rm.WEST)):
         restart_core(script)
         merge_backlog_cases(script, work_dir, 0x560000 + 0x10000 * number)
+
+
+def due_backlog_cases(script, stamp, late=4000, arrival=1200, due=200, order=(8, 1, 7, 2, 3), target=7):
+    """The partial of a due block waits behind partials of other blocks: its final carries it."""
+    final_wait = rm.RING_SETTINGS["final_wait"]
+    script.mark("due backlog: east")
+    port, receive = start_rate_head(script, rm.EAST, watchdog=300, local_wait=arrival + 300)
+    script.final_check(port, CHECK_CARRY, final_wait, CARRY_MARGIN)
+
+    # The target block reaches FINAL_WAIT `due` cycles before the first carrier's block completes,
+    # and the others reach it after the whole backlog has merged.
+    completions = {order[0]: late, target: late - due - final_wait}
+    others = [carrier for carrier in order[1:] if carrier != target]
+    for number, carrier in enumerate(others):
+        completions[carrier] = late + 300 + 130 * number - final_wait
+    seeds = {}
+    for carrier in sorted(completions, key=completions.get):
+        seeds[carrier] = seed_of(68, carrier, stamp, 7)
+        begin = script.dfe(carrier, stamp, seeds[carrier], 16, completions[carrier] - rm.BLOCK_WORDS)
+        assert begin == completions[carrier] - rm.BLOCK_WORDS
+
+    # The first partial waits for its block, and the others queue behind it in the align table
+    # with their packets ended good. Node 1's bit is missing from all of them.
+    for carrier in order:
+        header = script.rx(receive, carrier, stamp, 0x7D, seed_of(68, carrier, stamp, 9), 12, late - arrival)
+    assert header < late - due - CARRY_MARGIN
+    script.run_model(late + final_wait + 3000)
+
+    # Every final carries its partial. The model sends the target's final without it, so that
+    # final is built here from the rule and the others are checked against the model's.
+    sent = model_finals(script)
+    assert len(sent) == len(order)
+    for carrier in order:
+        _, total = head_sum(script, seeds[carrier], seed_of(68, carrier, stamp, 9), 0x7D)
+        final = rm.Packet(carrier, stamp, 0xFD, 1, total)
+        model = sent[(carrier, stamp)]
+        if carrier == target:
+            script.expect_choice(late - due, port, [final])
+        else:
+            assert model.mask == final.mask and (model.data == final.data).all()
+    script.flush_expect()
+
+    script.wait_until(late - due)
+    script.mark("due backlog: target due")
+    script.wait_expect(30000)
+    for name in ("cnt_final_lost", "cnt_drop", "cnt_overlap", "cnt_late_local", "cnt_missing_local",
+                 "cnt_align_overflow_e", "cnt_align_overflow_w"):
+        script.reg_read(counter_address(name), 0)
+    script.final_check(port, 0)
 
 
 def bank_tail_cases(script, offsets, stamp):
