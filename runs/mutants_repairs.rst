@@ -167,3 +167,73 @@ The two survivors over all modules are still mutants 2 and 15, which ``make
 mutant-proofs`` shows equivalent. The part covers the west final port only;
 a copy for the east port made the head run end too close to the
 testbench's 250 us watchdog and was not kept.
+
+Survivors on 53ca2ee
+--------------------
+
+The mutation check on 53ca2ee catches 24 of 30 mutants over all modules.
+Besides mutants 2, 15 and 27, it lists mutants 21, 28 and 29 as survivors.
+Each of the three was applied by hand to a copy of ``rtl/`` under
+``build/``, in the named aligner only (the change is gated on the
+``DIRECTION`` parameter of ``ts_aligner``), and the bench was built against
+that copy with ``-j 2``.
+
+======  ===========================================  ==========================
+Mutant  Line and change                              Hand copy
+======  ===========================================  ==========================
+21      ``rtl/ts_aligner.sv:1649``,                  caught by ``gated`` and
+        ``entry_ts[i] == ready_ts`` stuck at 0 in    ``ports`` of 53ca2ee, and
+        ``ready_next`` of ``u_align_e``              by the new part
+28      ``rtl/ts_aligner.sv:1782``, bit 0 of         passes ``ports``,
+        ``SLOT_COMPLETE`` inverted in the hold term  ``races`` and
+        of ``final_started`` in ``u_align_e``        ``workload``, no part
+29      ``rtl/ts_aligner.sv:780``,                   passes all 12 runs, no
+        ``~claim_pending`` stuck at 0 in             part
+        ``merge_moved`` of ``u_align_w``
+======  ===========================================  ==========================
+
+Mutant 21 takes away the rule that a due final does not leave while a partial
+of its block waits in the align table with its packet ended good. The part
+``due_backlog_cases`` (ports run) sets the east port as the final port. The
+partial of carrier 8 waits for its late block, and the partials of carriers 1,
+7, 2 and 3 queue behind it, all one member short. Carrier 7 reaches
+FINAL_WAIT 200 cycles before carrier 8's block completes, about 800 cycles
+after its partial ended. With the RTL, every final leaves with mask fd. With
+the mutant, run as a part of its own, the final check fails::
+
+   BENCH FAIL at 5966.7 ns: east tx: final carrier 7 ts 005a0000 mask 80 left at cycle 3890 without the partial of mask 7d that ended good at cycle 3077
+
+The protocol model sends carrier 7's final with mask 80 in this part, so that
+final is built in the generator from the specification's rule, and the other
+four are checked against the model. Note that the hand copy of mutant 21 also
+fails the ports and gated runs of 53ca2ee, before the new part is reached::
+
+   ports: BENCH FAIL at 138106.3 ns: east tx: unexpected sum packet ptype 1 final 1 rfail 0 carrier 7 mask 80 length 32 ts 00560000 check 26
+   gated: BENCH FAIL at 187560.3 ns: west tx: unexpected sum packet ptype 1 final 1 rfail 0 carrier 10 mask 80 length 32 ts 00140100 check b5
+
+The sign-off's mutant therefore differs from the hand copy in some way that
+was not found. The check was not run again on the new bench.
+
+Mutant 29 was not caught. Blocks of 16 carriers at the head, with the west
+port as the final port and every partial one member short, were tried evenly
+spread 128 to 139 cycles apart (fixed lags, the swept lags of
+``short_mask_cases``, and reverse partials beside the working ones), as a
+train of partials at the link's rate, and as a backlog behind a late block
+(``merge_backlog_cases`` with FINAL_WAIT margins of 440 to 600 cycles). The
+mutant's finals leave at the same cycle as the RTL's, or up to 8 cycles
+later. At a margin of 440 cycles the first final is 71 cycles later, and
+both still meet a window on it of FINAL_WAIT plus 72 cycles to the header
+plus two streams (132 cycles). Some of
+these parts failed on the RTL and passed on the mutant: with swept lags 130
+cycles apart, and with reverse partials 136 cycles apart, a final missed its
+window before the next block of its carrier. Those parts were not added.
+
+Mutant 28 was built but no part was written for it.
+
+Runs on 81fa00b
+...............
+
+All twelve runs pass on the unmodified RTL with the new ports run
+(``scripts/bench_run.sh`` with every test of ``design.json``, 41.7 s in
+total including an incremental build). ``tests/cases/ports.hex`` grows from
+22172 to 22375 records, and the other eleven files are unchanged.
