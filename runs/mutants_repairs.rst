@@ -228,7 +228,13 @@ these parts failed on the RTL and passed on the mutant: with swept lags 130
 cycles apart, and with reverse partials 136 cycles apart, a final missed its
 window before the next block of its carrier. Those parts were not added.
 
-Mutant 28 was built but no part was written for it.
+Mutant 28 was not caught either. Pairs of blocks 60 to 120 cycles apart at
+an east final port, the older one with a partial one member short whose
+MERGE sends its final early, give the same packets at the same cycles on the
+mutant as on the RTL, and so do the ports and races runs. In one of these
+pairs (60 cycles apart, the partial's header 40 cycles before the early send)
+the RTL sends the older block's final with mask 80 where the model sends fd,
+because the partial ends as the final is issued. That pair was not added.
 
 Runs on 81fa00b
 ...............
