@@ -50,3 +50,4 @@ two_slot_place,two_slot_place.rst,placement,156417,,,,59,-64.3,-6706.7,,,not run
 rel21c,layout_edc9ed9.rst,eco,156496,,,280.6 x 216.0,59.0,-75.5,-3260.2,+1.3,,0,,make signoff from a clean clone of edc9ed9 (early send of burst finals and two-slot combiners) with an empty build folder (11:09 UTC); placed -229.1 ps; tree repair -71.9 ps (1675 endpoints); global route -72.2 ps (791); router 75.3 min 0 violations 39.4 GB; ECO -93.0 to -75.5 ps with 878 swaps; setup missed at SS; clock report FAIL at SS on 90.5 ps of core skew; sign-off stopped when the disk filled after equiv crossings coverage lvs and gatesim passed
 rel22a,layout_0f4e98b.rst,signoff,156407,23877,22597.9,280.6 x 216.0,61.4,+3.6,0.0,+5.3,,0,0,make signoff from a clean clone of a0fe722 with an empty build folder (16:44 UTC) moved to 0f4e98b (ECO script) during global routing; placed -64.3 ps; tree repair +0.11 ps; router 80.8 min 0 violations 39.1 GB; ECO -16.2 to +3.6 ps with 109 swaps; clock report PASS at SS 329.8/70.9 ps and FF 244.7/67.9 ps; SIGNOFF FAIL with 26 passed: rtl (5370 registers unproved) and clocks (TT clock slew 64.7 ps on one west-side leaf)
 rel23a,layout_75a2300.rst,signoff,155884,23868,22617.5,280.6 x 216.0,61.4,+5.2,0.0,+2.9,,0,0,make signoff from a clean clone of 75a2300 (synthesis with -nordff; leaf split bound 45 um) with an empty build folder (23:24 UTC); placed -120.6 ps; tree repair +0.11 ps; global route repair -2.5 ps with a 10 ps margin; router 103.7 min 0 violations 40.5 GB; ECO -14.1 to +5.2 ps with 239 swaps (40 for the core skew 84.6 to 73.5 ps); clock report PASS at SS 334.4/73.5 ps and FF 243.8/74.8 ps; SIGNOFF FAIL with 27 passed (rtl passes): clocks (TT clock slew 125.3 ps on spare_41_flop_ring_tx_clk hung from a branch net)
+rel24a,layout_222be94.rst,signoff,157697,24014,22727.6,280.6 x 216.0,61.6,+6.4,0.0,+5.0,,0,0,make signoff from a clean clone of 222be94 (RTL of d2b390a; leaf buffer for flops on any clock net above the leaves) with an empty build folder (06:16 UTC); placed -135.4 ps; tree repair -7.1 ps; router 110.3 min 0 violations 40.2 GB; ECO -9.0 to +6.4 ps with 112 swaps (3 for the core skew 74.1 to 71.4 ps); clock report PASS at SS 344.8/71.4 ps and FF 251.3/65.0 ps; SIGNOFF FAIL with 28 passed: clocks (TT clock slew 101.5 ps at u_history.g_wb[0].head_data[97] on a leaf part; 7 pins over)

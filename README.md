@@ -24,23 +24,24 @@ have changed since, as the next paragraph says.
 
 Main's RTL has changed since release 1.6 and is not signed off. From c78b284 on it holds the
 head's final-rate mends (the early send of a burst's finals and the combiners' two stream
-slots, runs/repair_cases_rate.rst), and from d8f947e the register stages that shorten the paths
-they lengthened (runs/two_slot_place.rst). Their latest layout, run rel23a (`make signoff` from
-a clean clone of 75a2300 with an empty build folder, runs/layout_75a2300.rst), passes 27
-checks, `rtl` among them since synthesis keeps registers out of memory read ports
-(runs/rtl_compare.rst), and meets setup (+5.2 ps at SS), hold (+2.9 ps at FF) and the clock
-report (334.4 ps and 73.5 ps at SS, 243.8 ps and 74.8 ps at FF). It ended SIGNOFF FAIL on one
-clock pin: a spare flop on a branch net of `ring_tx_clk` sees 125.3 ps of clock slew at TT,
-against 60 ps. The release run was not made, and the two-slot change is not released while
-review finding C2 is open. The table below therefore gives release 1.6's layout figures, and
-the function rows name the commit they come from. From d2b390a on, main's RTL also counts the
-MERGEs that fall between owed finals in the early send, and a final past FINAL_WAIT keeps the
-combiner against later blocks (review finding C1). That RTL passes the bench (12 runs, 19
-items), coverage (98.9% of lines, 98.3% of branches), the mutation check (27 of 30, and 20 of
-20 in control, with the bench of b1bc86d) and CI on 97dfe97, and it has not been laid out; its
-placement in CI read -135.4 ps at SS with ideal clocks, against -120.6 ps in rel23a.
+slots, runs/repair_cases_rate.rst), from d8f947e the register stages that shorten the paths
+they lengthened (runs/two_slot_place.rst), and from d2b390a the mend of review finding C1. Their
+latest layout, run rel24a (`make signoff` from a clean clone of 222be94 with an empty build
+folder, runs/layout_222be94.rst), ended SIGNOFF FAIL with 28 checks passed and one failed,
+`clocks` (7 clock pins over 60 ps of slew at TT, the worst 101.5 ps), met setup (+6.4 ps at SS)
+and hold (+5.0 ps at FF), and met the clock report (344.8 ps and 71.4 ps at
+SS, 251.3 ps and 65.0 ps at FF). Its release run was not made, and the two-slot change is not
+released while review finding C2 is open. The table below therefore gives release 1.6's layout
+figures, and the rows of main name their run.
 
-![Routed layout of run rel23a, commit 75a2300, not signed off](runs/layout_75a2300.png)
+From 2f5da72 on, main's RTL also sends a burst's finals early enough for a link at the MAC
+limit, and a MERGE sends its block's final whatever its mask once that final is due or sent
+early (runs/head_burst_cases.rst). That RTL passes the bench (12 runs, 19 items) and coverage
+(98.97% of lines, 98.31% of branches), misses the mutation figure (24 of 30), and has not been
+laid out. Both misses are listed in signoff/pending, and its placement in CI (run ci1) read -102.7 ps at SS with ideal
+clocks, against -135.4 ps for the RTL of rel24a.
+
+![Routed layout of run rel24a, commit 222be94](runs/layout_222be94.png)
 
 Release 1.5 is commit dc37f59 (runs/layout_dc37f59.rst), release 1.2 commit b91a7dc
 (runs/release_1_2.rst), release 1.1 commit 71fa01f and release 1.0 commit 2a8f687. Release 1.3
@@ -65,7 +66,7 @@ runs/layout_dc37f59.rst and release 1.2's in runs/release_1_2.rst.
 | Core insertion delay | at most 350 ps to every flop and SRAM clock pin, SS and FF | 336.7 ps at SS, 244.6 ps at FF | `make clock-report` |
 | Core skew | at most 80 ps, SS and FF | 76.8 ps at SS, 64.0 ps at FF | `make clock-report` |
 | Gate enables | no negative slack | setup +419.7 ps, hold +216.1 ps at SS; setup +619.4 ps, hold +131.0 ps at FF (worst gate) | `make clock-report` |
-| Clock slew | 60 ps at TT | 51.9 ps at `u_reg_file.final_wait[18]$_SDFFE_PP0P_/CLK`; leaves wider than 70 um were split at the tree stage (45 um on main since 3b64c81; rel23a, not signed off, read 125.3 ps on one spare flop hung from a branch net) | `signoff` clocks |
+| Clock slew | 60 ps at TT | 51.9 ps at `u_reg_file.final_wait[18]$_SDFFE_PP0P_/CLK`; leaves wider than 70 um were split at the tree stage (45 um on main since 3b64c81); rel23a read 125.3 ps on one spare flop hung from a branch net, and from 222be94 every flop on a clock net above the leaves gets a leaf buffer (rel24a: 101.5 ps at `u_history.g_wb[0].head_data[97]$_DFFE_PP_/CLK` on a leaf part of the splitting, 7 pins over, cause not traced) | `signoff` clocks |
 | SLVT share | at most 35% of cells | 6.4% (9,616 of 150,175 standard cells) | `make clock-report` |
 | Slew, capacitance | Liberty limits | met at every corner; worst slew 0.2652 ns at SS against 0.32 ns, capacitance 13.0 fF at FF against 23.04 fF; the ECO stage stops on a pin over either | `signoff` electrical |
 | Static IR drop | at most 3% per rail | 1.69% on VDD (11.8 mV), 1.82% on VSS (12.7 mV), both at `u_align_e.u_bank1.u_sram` | `signoff` ir |
@@ -79,9 +80,9 @@ runs/layout_dc37f59.rst and release 1.2's in runs/release_1_2.rst.
 | Hold buffers | | 6,760 at the clock-tree stage, 366 in the scan repair and 429 at global route | flow logs |
 | Scan chains | every flop but the synchronisers, by clock domain | 12 chains; all shift in simulation on the final database, and a broken copy fails on its chain alone | `make scan-flush`, `make scan-flush-bad` |
 | Ingress rate per lane | at least 990 samples per thousand valid cycles | 1000 per lane, 4000 with 4 lanes | `signoff` bench, test=workload |
-| Testbench and netlists | every run passes | 12 runs (19 items) on the RTL of main (97dfe97, CI), with the order and mask of finals checked per carrier and port and the head's final rate at 16 carriers; gatesim 24 of 24 on release 1.6's synthesised and final netlists (rel20b), and on those of rel23a (75a2300, not signed off) | `signoff` bench, gatesim |
-| Coverage | 90% of lines and branches | 98.9% of lines, 98.3% of branches (c78b284) | `signoff` coverage |
-| Mutants | 85% over all modules, 70% in control | 27 of 30 (90.0%), 20 of 20 in control (100%, two more proved equivalent by the check), on b1bc86d; survivors 2 and 15 are shown equivalent by `make mutant-proofs`, and 26 (a cross packet's ok flag) cannot reach a port | `signoff` mutants, `make mutant-proofs` |
+| Testbench and netlists | every run passes | 12 runs (19 items) on the RTL of main (05ab916, CI run ci1), with the order and mask of finals checked per carrier and port, the head's final rate at 16 carriers and the finals of back-to-back blocks under MAC stalls and late partials; gatesim 24 of 24 on release 1.6's synthesised and final netlists (rel20b), and on those of rel24a (222be94) | `signoff` bench, gatesim |
+| Coverage | 90% of lines and branches | 98.97% of lines, 98.31% of branches (05ab916, CI run ci1) | `signoff` coverage |
+| Mutants | 85% over all modules, 70% in control | missed on main: 24 of 30 (80%), 17 of 20 in control (85%, two more proved equivalent by the check), on 05ab916 (CI run ci1), listed in signoff/pending; survivors 2 and 15 are shown equivalent by `make mutant-proofs`, 27 (a cross packet's ok flag) cannot reach a port, and 21, 28 and 29 in the head's rules of 2f5da72 have no catching part yet. rel24a's bench on 222be94 passed the check (2 of 2 items) | `signoff` mutants, `make mutant-proofs` |
 | Planted faults | each caught | 2 of 2 caught by the bench | `signoff` faults |
 | Ring-latency coverage | every single break in a ring of eight | missed: 3.4 ns per crossing by hand with the measured hop of 110 ns and FINAL_WAIT 1960, for any instant of the cut; the ring of eight RTL nodes (RTL of 679b8a3, 10 carriers, two instants of the cut per fibre) loses blocks on link 6 from 14 ns (eastbound fibre) and 16 ns (both fibres), and with 16 carriers at 8.7 ns (both fibres) | `python3 scripts/ring_runs.py sweep` (run record *Ring of eight RTL nodes*) |
 | Protocol models | no error, each under five minutes | protocol.m 2,638,413 states in 162 s, history_pipeline.m 398,371 states in 50 s | `make model`, commit bdb2591 |
@@ -98,7 +99,7 @@ Closed, with the run records that hold the failing runs and the figures:
   stream in progress and the wait for packet-buffer room under MAC stalls, so FINAL_WAIT is 1960
   cycles and the integration notes limit the MAC to 13 low cycles in any 46. A MERGE that fills
   the mask sends the final on the final port from either direction, so a block takes one stream
-  at the head, and 16 carriers pass cuts of links 1 and 3 to 5. Once a final is issued, no MERGE
+  at the head. Once a final is issued, no MERGE
   of its block starts in either direction until it has left (679b8a3): on 926bfe1 a MERGE of the
   other direction could write the history under an issued final, which then left with the
   reverse partial's samples under a mask without them, or, on a claim in the issue cycle, a
@@ -110,12 +111,25 @@ Closed, with the run records that hold the failing runs and the figures:
   (ddac75f to ee6f8e6, c78b284). The bench parts `burst_finals` (16 blocks back to back, both
   final ports, and the same blocks spread evenly) and `short_mask` (every partial one member
   short at 16 carriers) fail on 6fde609 and pass since c78b284 in the workload run; a part in
-  the ports run merges eight non-filling partials back to back. Their layout (rel23a) meets setup and misses one
-  clock pin (see Open). Review finding C1 is mended in the RTL by d2b390a, not laid out: the early send also counts 42 cycles for each
-  pending MERGE that will not fill its mask, and while a final is past FINAL_WAIT no stream of a
-  later block starts ahead of it. The `burst_short` parts (16 carriers back to back with every
-  partial one member short, both working directions) fail on 846003b and pass since d2b390a in
-  the workload run, the latest final about 30 cycles inside its window.
+  the ports run merges eight non-filling partials back to back. Review finding C1 is mended by
+  d2b390a: the early send also counts each pending MERGE that will not fill its mask, and while
+  a final is past FINAL_WAIT no stream of a later block starts ahead of it. The `burst_short`
+  parts (16 carriers back to back with every partial one member short, both working
+  directions) fail on 846003b and pass since d2b390a in the workload run. rel24a lays out this
+  RTL.
+- Head finals of back-to-back blocks (runs/head_burst_cases.rst): on 222be94, with 16 blocks
+  back to back, MAC stalls at the notes' limit lost 12 of 80 finals in every part, and partials
+  one member short up to 870 ns late, or of every kind up to 1 us late, were left out of their
+  finals or their blocks lost finals. From 2f5da72 the early send counts 126 cycles for each
+  older owed final (the packet time at the MAC limit) and 6 for each MERGE between finals, a
+  verdict lasts only while its slot owes a final, and a MERGE of a block whose final is due or
+  sent early sends that final with the merged mask. Such a final waits while a partial of its
+  block has ended good in either direction. The parts now in the workload, ports and races
+  runs fail on 222be94's RTL and pass on 2f5da72's.
+- First node's send delay (runs/first_node_delay.rst): 81.6 to 83.9 ns from completion to the
+  header on the ring of RTL nodes (RTL of 222be94), for a block alone or the first of a burst,
+  and 445.4 to 446.8 ns for the 16th of a burst. The specification's budget, its replay-window
+  rule and the integration notes' REPLAY_WINDOW table use 83.9 ns.
 - Ring protocol, ports and counters (runs/protocol_repairs.rst, runs/repair_cases_head.rst,
   runs/repair_cases_streams.rst): each repair has a bench part written before its fix and
   recorded failing. `scripts/repair_parts.py --rtl 3cb6252` fails 232 of 240 part runs on the
@@ -141,31 +155,31 @@ Closed, with the run records that hold the failing runs and the figures:
   that slot with the other one idle. The mutant runs a start check on that PASS, which fails
   and drops the final. Coverage is 98.9% of lines and 98.3% of branches (c78b284 and
   d8f947e).
-- CI (`bash .ci/run`, CI=true, empty HOME) on a clean clone of 97dfe97, after the last change
-  to code, checks or bench cases: 11 passed, 0 failed in 3643 s (run ciF, beside rel23a's
-  sign-off). On 75a2300, rel23a's commit: 11 passed in 2401 s (run ciD). The commits after
-  97dfe97 change documents and run records only.
+- CI (`bash .ci/run`, CI=true, empty HOME) on a clean clone of 05ab916, the last change to code,
+  checks, bench cases or the pending list's keys: 11 passed, 0 failed in 3663 s (run ci1, beside
+  rel24a's sign-off), the mutation check OPEN on its pending row. The commits after 05ab916
+  change documents, run records and the pending list's reasons only.
 - Comparison with the RTL: synthesis with `-nordff` (75a2300) keeps registers out of memory
   read ports, and `rtl` passes on rel23a's final netlist; without it, the two-slot combiner's
   netlists failed from ddac75f on (runs/rtl_compare.rst).
-- Clock tree of main's layout (rel23a): the tree stage pads the core's early leaves (a0fe722)
-  and splits leaves wider than 45 um (3b64c81, 54 leaves), and the ECO stage's skew step took
-  the core's extracted skew from 84.6 ps to 73.5 ps at SS with 40 leaf buffer swaps; the clock
-  report passes at SS and FF, and rel22a's slow west leaf is gone.
+- Clock tree of main's layouts: the tree stage pads the core's early leaves (a0fe722), splits
+  leaves wider than 45 um (3b64c81), and gives a leaf buffer to every flop on a clock net above
+  the leaves, whatever the net's name (222be94). In rel24a it split 45 leaves with 55 buffers
+  and buffered 5 flops, and the ECO stage's skew step took the core's extracted skew from 74.1
+  ps to 71.4 ps at SS with 3 leaf buffer swaps. The clock report passes at SS and FF.
 
 Open:
-- Layout of main's RTL: rel23a (75a2300, runs/layout_75a2300.rst) ended SIGNOFF FAIL on
-  `clocks`, so the head's final-rate mends are not signed off and release 1.6 stays the last
-  release. The one pin over the limit is `spare_41_flop_ring_tx_clk/CLK`, 125.3 ps of clock
-  slew at TT against 60 ps: the spare flop hangs from `net33610`, a branch net of
-  `ring_tx_clk` behind a repair buffer, 45 um from its driver, instead of from a leaf. How it
-  came there was not traced, nothing checks clock slew at TT before sign-off, and no ECO was
-  made. The C1 mend (d2b390a) is not laid out either.
+- Layout of main's RTL: rel24a (222be94, runs/layout_222be94.rst) ended SIGNOFF FAIL on
+  `clocks`: 7 of 24,280 clock pins over 60 ps of slew at TT, the worst 101.5 ps on
+  `clknet_leaf_132p1_core_clk_ungated`, a leaf part made by the 45 um splitting. Why was not
+  traced, and no ECO was made. The RTL from 2f5da72 on is not laid out (signoff/pending, rows
+  `layout` and `clock-slew`). Its timing is known only from CI's placement (-102.7 ps at SS with ideal clocks, run ci1), and the head's new rules
+  add about 3,500 cells to each aligner in a placement of the aligner alone.
 - The combiners' two stream slots and the early send were reviewed from the requirements and
   the specification after they had landed (doc/design_review.rst, C1 to C4). C2 is open: with
   two slots a final past FINAL_WAIT can wait 191 cycles under MAC stalls at the limit, one more
   than FINAL_WAIT 1960 leaves; not run. C1 is mended in the RTL and bench (see Head's final
-  rate above) but not laid out, and C3 and C4 were wording of the specification, now
+  rate above) and laid out in rel24a, and C3 and C4 were wording of the specification, now
   corrected.
 - The ring-latency coverage of every single break in a ring of eight is missed (run record
   *Ring of eight RTL nodes*). The hand derivation covers any instant of a cut only up to 3.4 ns
@@ -187,16 +201,25 @@ Open:
   keeps a block past the start of the next block of its carrier, or a shorter replay path; no
   RTL change was made for it. `make ring` fails 3 of its 12 runs with the same block counts on
   c78b284 as before (link 6 at 26.7 ns, a repair of link 5 with one incomplete final, and link
-  6 with 16 carriers at 12 ns).
+  6 with 16 carriers at 12 ns). On 05ab916, `scripts/ring_runs.py carriers16` (links 3 to 5,
+  16 carriers, 20 ns, two instants of the cut per fibre) passes 18 of 18 runs; other instants of
+  those cuts were not run. The ring testbench and the reference model still program
+  REPLAY_WINDOW from a first-node send of 69.1 ns, about 15 ns below the integration notes'
+  table.
 - FINAL_WAIT's bound rests on the MAC limit of 13 low cycles in any 46, which the reference
   model does not model, and the bench part `late_count_cases` stalls outside that limit. The
-  bench parts of the head's back-to-back bursts (runs/head_burst_cases.rst) fail on 222be94
-  and pass on 2f5da72's RTL: MAC stalls at that limit in the workload run, partials one member
-  short and up to 600 or 870 ns late in the ports run, and partials of every kind up to 1 us
-  late in the races run. Nine of their twenty parts are in the sign-off runs, and the other
-  eleven are not run. The ring runs listed in tests/misses.txt stay there: cuts of link 6 with
-  16 carriers leave 5 to 12 of 64 blocks incomplete at 20 and 26.7 ns, on 222be94 and on
-  2f5da72 alike.
+  reference model has no early send, so some expected finals of the back-to-back parts are built
+  from the specification's rule, and in one part the model sends a final without a partial that
+  the rule carries.
+- The head's rules of 2f5da72 were probed outside the bench (runs/head_burst_cases.rst and
+  runs/mutants_repairs.rst). With 16 blocks about 130 cycles apart and swept partial lags, or
+  with reverse partials 136 cycles apart, a final misses its window on main's RTL; these cases
+  were not traced and are not in the bench. When the MAC does not stall, a burst's finals leave
+  up to 36 cycles per older block earlier than the link needs. Under stalls, a partial that
+  arrives later than about 940 cycles after the first block of a burst completes cannot be
+  carried. The bench's early-send check leaves every early final at least 41 cycles, so a final
+  up to 40 cycles too early would pass. None of the 600 ns lag parts is in the sign-off bench,
+  and the sign-off bench takes about 50 s against the 40 s that tests/misses.txt sets.
 - A MERGE that reads an align bank while an arriving packet writes it gets about one cycle in
   four of that bank: in a trace of the short-mask case, 14 of 192 streams took more than 66
   cycles, up to 120. The head keeps its rate there, with less margin than the 128 to 132
@@ -240,16 +263,17 @@ Open:
   combiner's cross-port inputs low.
 - No bench case reaches replay_seq's load check of an unsent replay any more, since live
   requests wait for the replay; whether the check can still act was not shown.
-- Size: 140,974 cells after synthesis in release 1.6 and 155,884 for main's RTL (rel23a)
+- Size: 140,974 cells after synthesis in release 1.6 and 157,697 for the RTL of 222be94 (rel24a)
   against about 50,000 planned; doc/plan.rst gives the split by unit of release 1.6 and why
   `LANES` stays 4.
 - The router's target of 22 GB is missed: rel20b's router peaked at 36.6 GB and rel22a's at
-  39.1 GB, rel23a's at 40.5 GB. About 1,008 clips
+  39.1 GB, rel23a's at 40.5 GB and rel24a's at 40.2 GB. About 1,008 clips
   are held at once whatever the thread count (runs/router_memory.rst), and two routers do not
   fit side by side in the machine's 47 GB.
 - Case R1 of doc/design_review.rst is open in part, through the link 6 coverage above.
 - The margins are thin: setup +3.4 ps at SS, hold +6.1 ps at FF, and the core's skew 3.2 ps
-  inside 80 ps at SS (rel20b); in rel23a setup +5.2 ps at SS and hold +2.9 ps at FF.
+  inside 80 ps at SS (rel20b); in rel24a setup +6.4 ps at SS, hold +5.0 ps at FF and the core's latest sink 5.2 ps inside
+  350 ps at SS.
 - Spare cells are placed within the specification's 25 um of every control flop, but in the
   routed layout of rel20b they lie up to 29.2 um from the flops of `u_rx_w` (tie high), since
   legalisation and the later moves of the flops add the rest. rel20c placed them to 21 um and kept every control flop within
@@ -313,7 +337,7 @@ sign-off beside rel12b's detailed route, 13 GB of swap was in use when read at 0
 | constraints/ | SDC for the func and shift modes |
 | flow/ | ORFS configuration and the project's hooks: outline, pins, macros, power grid, scan, clock trunk and balance, scan repair, post-route ECO |
 | scripts/ | CI, stage stamps, the four-state check, the floorplan and scan check, the scan shift simulation, the clock report, the hand-off views, the layout picture, the comparison of two final layouts, the project's own bench runs, the ring runs and the repair parts |
-| signoff/ | the sign-off configuration and the locked limits; no item is pending |
+| signoff/ | the sign-off configuration, the locked limits and the pending list (signoff/pending), which names the mutation figure and missing layout of main's RTL, the link 6 coverage and the FINAL_WAIT bound under stalls |
 | eco/ | the metal-only ECO of the backlog fix on release 1.3's final database: the fix and bench case as patches, its planted fault and known misses, the netlist simulation and mapping onto spares, the pin edit, the ECO routing, the layout script, the mask comparison, its sign-off configuration and make file (eco/eco.mk). The fix is now in the RTL, so the next layout does not need the ECO; it is outside the build and CI and runs at commit d9f189a (`make eco-metal` there) |
 | doc/ | the specification (plan.rst), interface, integration notes, review table, protocol model results and the list of releases |
 | runs/ | the table of runs and a record of each run that decided something |
