@@ -49,9 +49,12 @@ wire repair, and this run does not show the rule at work.
 
 The worst pin over the clock slew limit hangs from ``clknet_leaf_132p1_core_clk_ungated``, a
 leaf part that the 45 um splitting made. Its BUFx12f (SLVT) driver sits at (171.4, 154.4) um
-and drives 11 flops and one dummy load, and the flop sits at (148.4, 162.5) um. Why the slew
-there reaches 101.5 ps was not traced (the buffer's input slew, its routed wire, or the part's
-placement after legalisation), nor which nets hold the other six pins. No ECO was made.
+and drives 11 flops and one dummy load: four flops next to it and seven, with the dummy load,
+at x = 148 to 150 um, 23 um away, the worst of them at (148.4, 162.5) um. Read at TT on the
+sign-off's extraction (an OpenROAD session after the run), the buffer's input slew is 49.0 ps
+and its output slew 10.8 ps, and the net holds 13.8 fF of wire, so the 101.5 ps at the far
+flops comes from the routed wire of the part, not from the buffer. The route itself, the other
+six pins' nets and why the buffer sits at one end of its flops were not read. No ECO was made.
 
 The clock report (``make clock-report`` in the run's clone, runs/clock_report_222be94.rst)
 passes at SS and FF, with the core's latest sink 5.2 ps inside 350 ps at SS.
