@@ -66,7 +66,7 @@ runs/layout_dc37f59.rst and release 1.2's in runs/release_1_2.rst.
 | Core insertion delay | at most 350 ps to every flop and SRAM clock pin, SS and FF | 336.7 ps at SS, 244.6 ps at FF | `make clock-report` |
 | Core skew | at most 80 ps, SS and FF | 76.8 ps at SS, 64.0 ps at FF | `make clock-report` |
 | Gate enables | no negative slack | setup +419.7 ps, hold +216.1 ps at SS; setup +619.4 ps, hold +131.0 ps at FF (worst gate) | `make clock-report` |
-| Clock slew | 60 ps at TT | 51.9 ps at `u_reg_file.final_wait[18]$_SDFFE_PP0P_/CLK`; leaves wider than 70 um were split at the tree stage (45 um on main since 3b64c81); rel23a read 125.3 ps on one spare flop hung from a branch net, and from 222be94 every flop on a clock net above the leaves gets a leaf buffer (rel24a: 101.5 ps at `u_history.g_wb[0].head_data[97]$_DFFE_PP_/CLK` on a leaf part of the splitting, 7 pins over, cause not traced) | `signoff` clocks |
+| Clock slew | 60 ps at TT | 51.9 ps at `u_reg_file.final_wait[18]$_SDFFE_PP0P_/CLK`; leaves wider than 70 um were split at the tree stage (45 um on main since 3b64c81); rel23a read 125.3 ps on one spare flop hung from a branch net, and from 222be94 every flop on a clock net above the leaves gets a leaf buffer (rel24a: 101.5 ps at `u_history.g_wb[0].head_data[97]$_DFFE_PP_/CLK` on a leaf part of the splitting, 7 pins over, from the part's routed wire; the route was not read) | `signoff` clocks |
 | SLVT share | at most 35% of cells | 6.4% (9,616 of 150,175 standard cells) | `make clock-report` |
 | Slew, capacitance | Liberty limits | met at every corner; worst slew 0.2652 ns at SS against 0.32 ns, capacitance 13.0 fF at FF against 23.04 fF; the ECO stage stops on a pin over either | `signoff` electrical |
 | Static IR drop | at most 3% per rail | 1.69% on VDD (11.8 mV), 1.82% on VSS (12.7 mV), both at `u_align_e.u_bank1.u_sram` | `signoff` ir |
@@ -171,8 +171,9 @@ Closed, with the run records that hold the failing runs and the figures:
 Open:
 - Layout of main's RTL: rel24a (222be94, runs/layout_222be94.rst) ended SIGNOFF FAIL on
   `clocks`: 7 of 24,280 clock pins over 60 ps of slew at TT, the worst 101.5 ps on
-  `clknet_leaf_132p1_core_clk_ungated`, a leaf part made by the 45 um splitting. Why was not
-  traced, and no ECO was made. The RTL from 2f5da72 on is not laid out (signoff/pending, rows
+  `clknet_leaf_132p1_core_clk_ungated`, a leaf part made by the 45 um splitting. Its buffer's output
+  slew is 10.8 ps, so the slew comes from the part's routed wire to flops 23 um away; the route
+  was not read, and no ECO was made. The RTL from 2f5da72 on is not laid out (signoff/pending, rows
   `layout` and `clock-slew`). Its timing is known only from CI's placement (-102.7 ps at SS with ideal clocks, run ci1), and the head's new rules
   add about 3,500 cells to each aligner in a placement of the aligner alone.
 - The combiners' two stream slots and the early send were reviewed from the requirements and
